@@ -1,0 +1,37 @@
+// Two-clock 128x128 memory built from two 128x64 register file macros.
+module crossing_ram (
+  input  logic         write_clk,
+  input  logic         write_enable,
+  input  logic [6:0]   write_address,
+  input  logic [127:0] write_data,
+  input  logic         read_clk,
+  input  logic         read_enable,
+  input  logic [6:0]   read_address,
+  output logic [127:0] read_data
+);
+
+  fakeregfile_128x64 u_macro_low (
+    .wclk      (write_clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data[63:0]),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (read_clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data[63:0])
+  );
+
+  fakeregfile_128x64 u_macro_high (
+    .wclk      (write_clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data[127:64]),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (read_clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data[127:64])
+  );
+
+endmodule

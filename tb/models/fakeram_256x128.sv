@@ -1,0 +1,24 @@
+// Simulation model of the 256x128 single-port state SRAM macro.
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] mem [0:255];
+
+  // Read returns the old word on a write, and an unknown word without an access
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
