@@ -1,0 +1,252 @@
+gibbon_toe interface
+====================
+
+gibbon_toe has four asynchronous clock inputs, one active-low reset for each,
+two MAC client streams, an AXI4 master, a register ring node and scan ports.
+Every port is registered at the pin in its own clock domain. The frame
+format, the sequence rules and the state words are in the specification.
+
+Ports
+-----
+
+Clocks, resets and test:
+
+==============  ===  =====  ========  =============================================
+port            dir  width  clock     function
+==============  ===  =====  ========  =============================================
+core_clk        in   1      \-        engine clock, 969.7 ps
+mac_clk         in   1      \-        MAC stream clock, 1280 ps
+fab_clk         in   1      \-        fabric clock, 1000 ps
+ring_clk        in   1      \-        ring clock, 10 ns
+rst_core_n      in   1      async     core reset, active low
+rst_mac_n       in   1      async     MAC-side reset, active low
+rst_fab_n       in   1      async     fabric-side reset, active low
+rst_ring_n      in   1      async     ring reset, active low
+test_mode       in   1      static    1 holds every reset released (scan)
+scan_en         in   1      static    1 shifts the scan chains, opens the gates
+scan_in         in   8      various   chain inputs: 0-4 core, 5 mac, 6 fab, 7 ring
+scan_out        out  8      various   chain outputs, same order
+==============  ===  =====  ========  =============================================
+
+MAC receive stream (from the MAC, mac_clk):
+
+==============  ===  =====  =============================================
+port            dir  width  function
+==============  ===  =====  =============================================
+mac_rx_valid    in   1      a word is offered
+mac_rx_ready    out  1      the engine takes the word
+mac_rx_data     in   128    byte i in bits 8i+7:8i
+mac_rx_keep     in   16     byte valid
+mac_rx_last     in   1      last word of the frame
+mac_rx_error    in   1      with last: bad FCS or a MAC fault
+==============  ===  =====  =============================================
+
+MAC transmit stream (to the MAC, mac_clk):
+
+==============  ===  =====  =============================================
+port            dir  width  function
+==============  ===  =====  =============================================
+mac_tx_valid    out  1      a word is offered
+mac_tx_ready    in   1      the MAC takes the word
+mac_tx_data     out  128    byte i in bits 8i+7:8i
+mac_tx_keep     out  16     byte valid
+mac_tx_last     out  1      last word of the frame
+mac_tx_error    out  1      with last: the MAC must send a bad FCS
+==============  ===  =====  =============================================
+
+A word moves on a rising mac_clk edge with valid and ready both high. Valid
+may fall between the words of a frame (the neighbour buffers a frame before
+it starts to send it), and the engine never takes back a word it offered. The
+engine holds mac_rx_ready low while the receive crossing is in reset, and it
+keeps it high otherwise unless mac_rx_fifo is full.
+
+AXI4 master (fab_clk): the write address, write data, write response, read
+address and read data channels with these signals, and no others.
+
+==============  ===  =====  =============================================
+port            dir  width  value
+==============  ===  =====  =============================================
+axi_awid        out  4      0
+axi_awaddr      out  48     the command's block address
+axi_awlen       out  8      length / 16 - 1
+axi_awsize      out  3      4 (16 bytes)
+axi_awburst     out  2      1 (INCR)
+axi_awvalid     out  1
+axi_awready     in   1
+axi_wdata       out  128
+axi_wstrb       out  16     all ones, or zero while a core reset drains
+axi_wlast       out  1
+axi_wvalid      out  1
+axi_wready      in   1
+axi_bid         in   4      ignored
+axi_bresp       in   2      OKAY or EXOKAY done, else status 1
+axi_bvalid      in   1
+axi_bready      out  1      always 1 out of reset
+axi_arid        out  4      0
+axi_araddr      out  48     the command's block address
+axi_arlen       out  8      length / 16 - 1
+axi_arsize      out  3      4
+axi_arburst     out  2      1 (INCR)
+axi_arvalid     out  1
+axi_arready     in   1
+axi_rid         in   4      ignored
+axi_rdata       in   128
+axi_rresp       in   2      any beat not OKAY makes the read status 1
+axi_rlast       in   1
+axi_rvalid      in   1
+axi_rready      out  1      1 out of reset, since AR waits for room
+==============  ===  =====  =============================================
+
+Every read and write uses ID 0, so responses return in order. The engine
+issues at most 8 reads and 8 writes outstanding, and never more read beats
+than read_buffer has room for. A burst's W beats follow its AW in order, and
+the next AW may go before the previous burst's B response.
+
+Register ring (ring_clk):
+
+==============  ===  =====  =============================================
+port            dir  width  function
+==============  ===  =====  =============================================
+ring_in_valid   in   1      a flit arrives
+ring_in_data    in   16     the flit
+ring_out_valid  out  1      a flit leaves
+ring_out_data   out  16     the flit
+==============  ===  =====  =============================================
+
+Ring protocol
+-------------
+
+The ring master keeps at most one message on the ring. A message is four
+flits, each marked by valid, and may have idle cycles between its flits.
+
+====  ======  =====================================================
+flit  bits    field
+====  ======  =====================================================
+0     15      write (1) or read (0)
+0     14      done: set by the node that executed the access
+0     13      error: no such register, or the engine is in reset
+0     12:8    0
+0     7:0     hop count: the node addressed is the one that sees 0
+1     15:0    register address
+2     15:0    data bits 31:16 (read data on return)
+3     15:0    data bits 15:0
+====  ======  =====================================================
+
+A node that receives a message with done clear and a hop count above zero
+forwards it with the count one lower. A node that receives done clear and a
+hop count of zero executes it, then sends it on with done set, the read data
+or the write data in flits 2 and 3, and the error bit. A message with done
+set is forwarded unchanged. A node sends flits out one per cycle, and holds a
+message for as long as its access takes (a connection command waits for the
+state write). A ring reset alone loses the message in flight. A message that
+reaches this node while the core is in reset returns with error set.
+
+Registers
+---------
+
+Registers are 32 bits, word addressed, and reset by the core reset. Bits not
+listed read 0 and ignore writes. A write to a read-only register or to an
+unlisted address returns error.
+
+=======  ====================  ====  ===========  ======================================
+address  name                  type  reset        function
+=======  ====================  ====  ===========  ======================================
+0x00     ID                    RO    0x67740001   block identifier and revision
+0x02     LOCAL_MAC_HIGH        RW    0            15:0, local MAC bits 47:32
+0x03     LOCAL_MAC_LOW         RW    0            31:0, local MAC bits 31:0
+0x04     ETHERTYPE             RW    0x88B5       15:0
+0x05     ADVERTISED_WINDOW     RW    8            7:0, a write of 0 is taken as 1
+0x06     TICK_DIVIDER          RW    1031         15:0, core cycles per tick, 0 as 1
+0x07     RETRANSMIT_TIMEOUT    RW    100          13:0, ticks
+0x08     RETRY_LIMIT           RW    8            3:0, 0 as 1
+0x09     ACK_EVERY             RW    4            3:0, accepted frames per ACK, 0 as 1
+0x0A     ACK_DELAY             RW    10           15:0, ticks
+0x10     CONN_SELECT           RW    0            7:0, the connection of 0x11-0x1A
+0x11     CONN_PEER_MAC_HIGH    RW    0            15:0
+0x12     CONN_PEER_MAC_LOW     RW    0            31:0
+0x13     CONN_RCV_NXT          RW    0            23:0, first sequence expected
+0x14     CONN_SND_NXT          RW    0            23:0, first sequence to send
+0x15     CONN_COMMAND          WO    \-           1 open, 2 close, 3 read state
+0x16     CONN_STATUS           RO    0            see below
+0x17     CONN_STATE_RCV_NXT    RO    0            23:0, from the last read state
+0x18     CONN_STATE_SND_UNA    RO    0            23:0
+0x19     CONN_STATE_SND_NXT    RO    0            23:0
+0x1A     CONN_STATE_RETRY      RO    0            3:0
+0x20     RX_ACCEPTED           RO    0            frames accepted
+0x21     RX_DROPPED_SEQUENCE   RO    0            frames ahead of or behind rcv_nxt
+0x22     RX_DROPPED_CLOSED     RO    0            frames for a closed connection
+0x23     RX_BAD_FCS            RO    0            frames ended with mac_rx_error
+0x24     RX_TRUNCATED          RO    0            frames shorter than their length
+0x25     RX_NOT_FOR_US         RO    0            MAC, EtherType or opcode mismatch
+0x26     RX_NO_ROOM            RO    0            in-sequence frames without room
+0x27     RX_STALE_ACK          RO    0            acknowledges outside the range
+0x28     TX_FRAMES             RO    0            frames sent, replays included
+0x29     TX_REPLAYED           RO    0            frames sent again
+0x2A     TX_ABORTED            RO    0            frames ended with mac_tx_error
+0x2B     CLOSED_BY_RETRY       RO    0            connections closed at the limit
+=======  ====================  ====  ===========  ======================================
+
+Counters count by one per event, wrap at 2\ :sup:`32` and clear on the core
+reset.
+
+CONN_STATUS bits: 0 busy (a connection command is in progress), 1 the
+selected connection is open, 2 the selected connection is closing, 3 the last
+command was refused.
+
+A connection command applies to CONN_SELECT and takes effect before the ring
+message returns. Open writes receive state (``rcv_nxt`` from CONN_RCV_NXT,
+``snd_una`` from CONN_SND_NXT, the peer MAC, peer window 1, progress time
+now, the flags clear) and transmit state (``snd_nxt`` from CONN_SND_NXT,
+retry count 0), then sets the open flag. Open of a connection that is open or
+closing is refused. Close of a closed connection is refused. Read state loads
+CONN_STATE_* from the two state words and the connection's retry count.
+
+Where requests meet
+-------------------
+
+Two frames of one connection back to back
+   The second frame's state read sees the first frame's commit through the
+   bypass, so both are judged against the right ``rcv_nxt``. If the first
+   frame ends with an error, the second is judged against the unchanged
+   ``rcv_nxt``.
+
+A ring command to a connection under traffic
+   The command is queued to the owner and applied in its write slot between
+   frame commits. A frame whose decision was taken before the open flag
+   cleared on a close commits normally, and its effects are then discarded
+   by the close. Frames whose decision comes after it are dropped as closed.
+
+A replay and a new frame on one connection
+   A new frame waits while its connection is in replay, and goes after the
+   last replayed frame, so frames leave in sequence order.
+
+A timer expiry during a replay
+   Ignored. The replay re-arms the deadline with its first frame.
+
+An acknowledge during a replay
+   Applied. Slots it frees are not sent, and the replay ends at the first
+   sequence at or past ``snd_nxt``.
+
+A NAK equal to snd_una during a replay of the same snd_una
+   Ignored (``nak_replayed`` is set).
+
+AXI requests to one address
+   The engine keeps the order of the host's commands on one connection in
+   its AXI bursts, and issues reads and writes on their own channels. A read
+   and a write to one address from different commands can pass each other on
+   the fabric, so their order is free unless the host waits for the write's
+   REPLY before it sends the read.
+
+Two connections' write data
+   Data frames are matched to their own connection's command in the write
+   table, and AW follows the order of data commits, so each block goes to its
+   own address whatever the order of arrival.
+
+A ring access during a core reset
+   Returns with error set, and changes nothing.
+
+The first cycle after a reset ends
+   mac_rx_ready, the AXI valid signals and ring_out_valid are low in the
+   first cycle after their domain's reset is released, and the first transfer
+   offered after that is taken normally. A frame for a connection in the first
+   cycle after a core reset is dropped as closed.

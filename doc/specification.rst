@@ -1,0 +1,561 @@
+gibbon_toe specification
+========================
+
+gibbon_toe is the transport engine for one 100GbE port of an Ethernet-attached
+SSD controller. It terminates a lean reliable transport carried directly in
+Ethernet frames, with MAC addressing only and no IP layer, for 256
+connections. Hosts send read and write commands and write data; the engine
+turns them into AXI4 bursts to the flash fabric and returns read data and
+replies. Every frame that carries a command, data or a reply is numbered and
+kept until it is acknowledged, and lost frames are recovered by go-back-N
+replay. The engine is configured over a 16-bit daisy-chained register ring.
+
+The ports, the registers and the outcome of requests that meet on one
+resource are specified in the interface notes (doc/interface.rst). This
+document gives the protocol, the structure and the derivations behind the
+sizes.
+
+Clocks and units
+----------------
+
+=========  ============  =========  ==================  ======================
+clock      frequency     period     source              setup uncertainty
+=========  ============  =========  ==================  ======================
+core_clk   1031.25 MHz   969.70 ps  chip clock tree     29.1 ps
+mac_clk    781.25 MHz    1280 ps    MAC/PCS neighbour   38.4 ps
+fab_clk    1000 MHz      1000 ps    flash fabric        30.0 ps
+ring_clk   100 MHz       10 ns      register ring       300 ps
+=========  ============  =========  ==================  ======================
+
+The four clocks are asynchronous to each other. Hold uncertainty is 8 ps.
+core_clk is 6.6 times the 156.25 MHz Ethernet reference, which leaves 32%
+headroom over the line. In scan shift all four clock pins run at 100 MHz.
+
+=======================  ========  ===========  ================================
+module                   clock     gated region job
+=======================  ========  ===========  ================================
+mac_rx_fifo              mac, core receive      MAC receive crossing, flops
+receive_parser           core      receive      header checks, payload split
+connection_engine        core      connection   state check, accept or drop
+state_store              core      free         state SRAMs, slots, timer scan
+command_translator       core      command      commands to AXI, replies
+payload_buffer           core, fab receive      write data crossing, SRAM
+read_buffer              fab, core transmit     read data crossing, SRAM
+fabric_port              fab       none         AXI4 master
+transmit_encapsulator    core      transmit     frame building, transmit state
+retransmit_manager       core      transmit     slots, replay
+mac_tx_fifo              core, mac transmit     MAC transmit crossing, flops
+ring_node                ring      none         register ring node
+register_file            core      free         configuration, counters
+clock_control            core      free         regional gates and enables
+reset_control            all       none         reset synchronizers, handshakes
+=======================  ========  ===========  ================================
+
+Frames
+------
+
+Frames are carried on the MAC client streams as 128-bit words. Byte *i* of a
+word is ``data[8*i+7:8*i]`` and is valid when ``keep[i]`` is set. Every word of
+a frame but the last has all 16 bytes valid, and the last has a contiguous
+run of valid bytes from byte 0. The MAC adds the FCS on transmit and strips it
+on receive. A frame with a bad FCS is flagged with ``mac_rx_error`` on its last
+word. Multi-byte fields are in network order, so the first byte on the wire is
+the most significant.
+
+The header is 32 bytes, exactly two words.
+
+=======  ======  ===================  =========================================
+word     bytes   field                value
+=======  ======  ===================  =========================================
+0        0-5     destination MAC      the local MAC on receive, the peer MAC on
+                                      transmit
+0        6-11    source MAC           the peer MAC on receive, the local MAC on
+                                      transmit
+0        12-13   EtherType            ETHERTYPE register (reset 0x88B5)
+0        14      opcode               see the opcode table
+0        15      connection           0 to 255
+1        16-18   sequence             24 bits, 0 in ACK and NAK
+1        19-21   acknowledge          24 bits, cumulative
+1        22      window               frames the sender may still accept
+1        23      status               REPLY status, 0 elsewhere
+1        24-25   length               payload bytes
+1        26-27   tag                  the host's command tag, echoed
+1        28-31   reserved             0 on transmit, ignored on receive
+=======  ======  ===================  =========================================
+
+Payload starts at word 2, so no byte shifter is needed in either direction.
+The engine pads every frame to at least 60 bytes on the client stream (four
+words, the last with ``keep`` 0x0FFF), with zero bytes. It accepts padded
+frames and ignores words beyond the payload.
+
+======  ==========  =========  ==========================================
+opcode  name        direction  payload
+======  ==========  =========  ==========================================
+0x01    CMD_READ    to engine  one command word
+0x02    CMD_WRITE   to engine  one command word
+0x03    DATA_WRITE  to engine  the write data, length bytes
+0x11    DATA_READ   to host    the read data, length bytes
+0x12    REPLY       to host    none; status in byte 23
+0x20    ACK         both       none
+0x21    NAK         both       none
+======  ==========  =========  ==========================================
+
+The command word holds the byte address of the block (bytes 32 to 37, 48
+bits, 16-byte aligned) and the transfer length in bytes (bytes 38 and 39, a
+multiple of 16 from 16 to 1024). The length field of a command frame is 16.
+A command with a length out of range or an unaligned address is accepted and
+answered with a REPLY of status 3, and moves no data.
+
+======  ===================================================
+status  meaning
+======  ===================================================
+0       done
+1       fabric error (AXI SLVERR or DECERR)
+2       lost to a fabric reset
+3       bad command
+======  ===================================================
+
+A frame is processed when it has been received whole, the accept-or-drop
+decision has been taken and its state has been written. A frame is dropped
+silently and counted when its destination MAC, EtherType or opcode does not
+match, when it ends before its header and payload are complete (truncated),
+or when it ends with ``mac_rx_error``.
+
+Sequence rules
+--------------
+
+Each connection has three 24-bit sequence numbers: ``rcv_nxt``, the next
+sequence expected from the host; ``snd_una``, the oldest sequence the engine
+has sent and not yet had acknowledged; and ``snd_nxt``, the next sequence the
+engine will assign. All arithmetic on them is modulo 2\ :sup:`24`.
+
+Commands, data and replies take a sequence number and are kept until
+acknowledged. ACK and NAK take none, skip the sequence check and are never
+answered.
+
+Acknowledges
+   Every frame with a good FCS carries a cumulative acknowledge, which is
+   applied whether the frame is accepted or dropped, and also for ACK and NAK.
+   An acknowledge ``a`` is applied only when ``(a - snd_una) <= (snd_nxt -
+   snd_una)``. Then ``snd_una`` becomes ``a``, the slots of every sequence
+   before ``a`` are freed, the last progress time is set to the current time
+   and the retry count restarts. An acknowledge outside that range is stale and
+   is ignored and counted. The window byte of the frame is stored as the peer
+   window at the same time.
+
+Acceptance
+   A sequenced frame is accepted only when its sequence equals ``rcv_nxt`` and
+   room is free for it. A command needs a free command-queue entry. CMD_WRITE
+   also needs a free write-table entry and no write already open on the
+   connection. DATA_WRITE needs an open write on the connection whose length
+   equals the frame's, and room in payload_buffer for its length. The room is
+   reserved at the decision, and ``rcv_nxt`` advances when the frame commits.
+
+Drops
+   A frame whose sequence equals ``rcv_nxt`` but that finds no room is dropped
+   and answered with a plain ACK, so the host replays it on its own timer. A
+   frame ahead of ``rcv_nxt`` is dropped and answered with one NAK of
+   ``rcv_nxt``. The connection's ``nak_sent`` bit suppresses further NAKs
+   until ``rcv_nxt`` moves. A frame behind ``rcv_nxt`` is dropped and answered
+   with a plain ACK. A frame for a closed connection is dropped without an
+   answer and counted.
+
+Commit at the last word
+   The decision is posted at most 8 cycles after the first word leaves
+   mac_rx_fifo, with the state read included. State is written only after the
+   last word has left the FIFO with ``mac_rx_error`` low. A frame that ends
+   with an error or is truncated changes no state, releases its reservation,
+   rolls back any payload it wrote and is not answered.
+
+Sending
+   The engine may have at most ``max(peer_window, 1)`` sequenced frames
+   outstanding on a connection. At window 0 one frame still goes as a probe,
+   so its timer and replay recover a window update that was lost. The engine
+   advertises the ADVERTISED_WINDOW register (never 0) and relies on drops and
+   replay when it has no room, so no host waits for a window to reopen.
+
+Replay
+   Everything from ``snd_una`` is resent in sequence order when the
+   connection's timer expires, or on a NAK whose value equals ``snd_una``. A
+   NAK starts a replay only once for each value of ``snd_una`` (the
+   ``nak_replayed`` bit). Plain and carried acknowledges never start a replay,
+   and an expiry while the connection is queued for or in replay is ignored.
+   Replayed frames carry the current acknowledge and window.
+
+Timer
+   The time base counts ticks of TICK_DIVIDER core cycles (1 us at reset) in
+   16 bits. Every sequenced frame sent sets the deadline to the current time
+   plus RETRANSMIT_TIMEOUT. The timer scan reports an expiry for a connection
+   that is open, has frames outstanding, whose deadline has passed (``now -
+   deadline`` below 2\ :sup:`15` as a 16-bit difference) and whose last
+   progress is at least RETRANSMIT_TIMEOUT old. The age is ``(now -
+   progress) mod 2^16`` read as an unsigned number, so an age that wraps after
+   a long idle period can only read too small by a multiple of the range. The
+   expiry is then late by at most one timeout plus one scan, never by half the
+   range. RETRANSMIT_TIMEOUT must be below 2\ :sup:`14` ticks.
+
+Retry limit and close
+   Each expiry without progress since the previous one adds one to the
+   connection's retry count. When the count would reach RETRY_LIMIT the
+   connection is closed instead of replayed. A close, by retry limit or by
+   software, clears the open flag at once, frees every retransmit slot of the
+   connection, and discards its queued commands, its write-table entry and
+   any read data that returns for it (the DATA_READ frame is read from
+   read_buffer and not sent). The close completes when no command, write,
+   read or slot of the connection is left, and only then can the connection be
+   opened again. Frames that arrive for it meanwhile are dropped as for a
+   closed connection.
+
+Acknowledge policy
+   A plain ACK is sent for a connection after ACK_EVERY accepted frames that no
+   outgoing frame has acknowledged, or when its oldest unacknowledged accepted
+   frame is ACK_DELAY ticks old. Every outgoing frame carries ``rcv_nxt`` and
+   clears the count.
+
+Write data matching
+   Accepted CMD_WRITE commands go to an 8-entry write table (one open write
+   per connection). A DATA_WRITE frame carries the whole block of its command.
+   Each committed DATA_WRITE frame queues (connection, length, table entry) in
+   commit order, and AW is issued in that order with the table's address, so
+   payload_buffer is always read in the order it was written. Two writers on
+   different connections therefore never exchange data, and a data frame
+   never waits for another connection's command. The write is answered with a
+   REPLY after its B response.
+
+Reads
+   A CMD_READ becomes one AXI read burst of ``length / 16`` beats, issued only
+   when read_buffer has room for the whole burst, so ``axi_r_ready`` stays
+   high. The data returns as one DATA_READ frame with the command's tag.
+
+State words
+-----------
+
+Receive state is one 128-bit word per connection, written by
+connection_engine.
+
+=========  ==============  ====================================================
+bits       field           use
+=========  ==============  ====================================================
+23:0       rcv_nxt         next expected host sequence
+47:24      snd_una         oldest unacknowledged engine sequence
+95:48      peer_mac        the host's MAC address
+103:96     peer_window     window of the host's last good frame
+119:104    progress_time   time of the last acknowledge progress
+120        write_open      a CMD_WRITE waits for its data
+121        nak_sent        a NAK of this rcv_nxt has been sent
+122        nak_replayed    a NAK of this snd_una has started a replay
+127:123    reserved        0
+=========  ==============  ====================================================
+
+Transmit state is one 128-bit word per connection, written by
+transmit_encapsulator.
+
+=========  ==============  ====================================================
+bits       field           use
+=========  ==============  ====================================================
+23:0       snd_nxt         next engine sequence
+39:24      deadline        retransmit deadline in ticks
+43:40      retry_count     expiries since the last progress
+67:44      expiry_una      snd_una at the last expiry
+127:68     reserved        0
+=========  ==============  ====================================================
+
+The 256 open flags and the 256 closing flags are flip-flops that the core
+reset clears, because an SRAM cannot be reset. A connection is usable only
+with its open flag set.
+
+Slot schedules
+--------------
+
+Both state SRAMs are single-ported and have no write mask. A free-running
+two-bit slot counter gives each a fixed four-phase schedule.
+
+=====  ==============================  ======================================
+phase  receive state                   transmit state
+=====  ==============================  ======================================
+0      connection_engine read          transmit_encapsulator read
+1      transmit_encapsulator read      connection_engine read
+2      connection_engine write         transmit_encapsulator write
+3      timer scan or ring read         timer scan or ring read
+=====  ==============================  ======================================
+
+Only the owner writes, as a read-modify-write in its own slots. Ring writes,
+opens and closes are queued to the owner as requests, and so are timer
+re-arms. A request is served in the owner's write slot when no frame commit
+needs it, and within 16 cycles at the most. The owner keeps the values of its
+writes that have not reached the SRAM and forwards them to a read of the same
+connection (the same-connection bypass). Phase 3 reads both words of one
+connection: a pending ring read takes it, otherwise the timer scan, which
+visits each connection once every 1024 cycles.
+
+The transmit read in phase 1 gives connection_engine a ``snd_nxt`` that may
+lag a send by up to 8 cycles. That is safe, because ``snd_nxt`` advances
+before the frame's last word leaves the engine, and no acknowledge of it can
+return within that time.
+
+Pipeline
+--------
+
+Receive:
+
+1. mac_rx_fifo crosses to core_clk. Its read side starts a frame only when
+   both header words are present, because the core side drains 1.32 times
+   faster than the MAC fills and would otherwise split the header.
+2. receive_parser checks destination MAC, EtherType and opcode on word 0, and
+   passes the connection number to connection_engine at once.
+3. connection_engine reads receive state in its next phase 0 slot (at most 4
+   cycles), takes transmit state from phase 1, compares the sequence with
+   ``rcv_nxt`` with the bypass from the frame ahead, checks the acknowledge,
+   asks command_translator for room and posts the decision within 8 cycles.
+4. Payload words go to payload_buffer or, for a command, to the command word
+   register as they arrive.
+5. At the last word the frame commits or rolls back. The state write goes to
+   the next phase 2 slot. The acknowledge frees slots in retransmit_manager,
+   and any answer (ACK, NAK) is queued to the encapsulator.
+
+One header every 4 cycles is accepted, which at 969.7 ps is 257 million
+frames per second, against 148.81 million 64-byte frames per second at line
+rate. The receive path never waits on the transmit side. Answers go to an
+8-entry control queue, and when it is full the ACK is counted as owed and sent
+by the acknowledge policy instead. A NAK that finds the queue full is not sent
+and ``nak_sent`` stays clear, so the next frame ahead sends it.
+
+Transmit: transmit_encapsulator sends one frame at a time, in this order of
+priority: control frames (ACK, NAK), replay, REPLY, DATA_READ. For a
+sequenced frame it takes a free slot, reads ``snd_nxt`` in phase 0 and the
+peer MAC, ``rcv_nxt`` and window in phase 1, checks the window, builds the two
+header words, writes the payload into the slot's lines as it sends it, and
+writes ``snd_nxt + 1`` and the deadline in phase 2 before the last word goes
+to mac_tx_fifo. A frame waiting for window holds the sources behind it.
+
+A DATA_READ frame starts as soon as its first beat has crossed into the
+core, and the fabric delivers the rest faster than the MAC drains it. If a
+fabric reset cuts the burst, the frame ends at once with ``mac_tx_error`` on a
+last word, its slot is freed and ``snd_nxt`` does not advance, and the error
+REPLY takes that sequence number.
+
+Retransmit buffer
+-----------------
+
+The buffer is four 256x256 banks, 1024 lines of 256 bits, in 32 slots of 32
+lines (1 KB). Slot *s* is in bank ``s / 8`` at lines ``32 * (s mod 8)`` to
+``32 * (s mod 8) + 31``. Line *k* of a slot holds payload words ``2k`` (bits
+127:0) and ``2k + 1`` (bits 255:128). The banks are 256 bits wide so that a
+single-ported bank can take a write and give a read in alternate cycles, one
+128-bit word per cycle each way. A frame's writes never leave its slot (R2).
+
+Each slot has a descriptor in flip-flops: valid, connection, sequence,
+opcode (DATA_READ or REPLY), tag, length in bytes and status. Both header
+words are rebuilt on replay from the descriptor with the current peer MAC,
+acknowledge and window. A REPLY takes a descriptor and no lines.
+
+Memories
+--------
+
+=================  ==================  =====  ==============================  ============
+memory             macro               count  organization                    clocks
+=================  ==================  =====  ==============================  ============
+receive state      fakeram_256x128     1      one word per connection         core
+transmit state     fakeram_256x128     1      one word per connection         core
+retransmit buffer  fakeram7_256x256    4      32 slots of 32 lines            core
+payload_buffer     fakeregfile_128x64  2      128 words of 128 bits           core, fab
+read_buffer        fakeregfile_128x64  2      128 words of 128 bits           fab, core
+=================  ==================  =====  ==============================  ============
+
+Every SRAM output is registered next to the macro and used a cycle later,
+because a read takes 218 ps plus the 10% derate of a typical-only view.
+
+Fabric read latency
+-------------------
+
+read_buffer holds 2 KB, two 1 KB bursts. With whole-burst credit a read for
+the next burst can be issued only when a whole 1 KB has drained, and a
+DATA_READ frame starts on its first beat. Full transmit rate then needs the
+next burst's first beat in the core while the other 1 KB drains. A 66-word
+frame takes 66 mac_clk cycles, 84.5 ns. The AR crossing into fab_clk and the
+write pointer's crossing back take about 3 cycles each, 15 ns with the
+pipeline. The fabric's first-beat latency from AR accepted to the first R
+beat must therefore be at most about 70 ns. The testbench's fabric model uses
+60 ns and returns the beats of a burst back to back. The transmit target
+assumes 1 KB read frames; smaller frames each take a whole slot (R21) and keep
+less data in flight.
+
+Throughput figures
+------------------
+
+The workload run prints two figures.
+
+``FIGURE rx_line_rate_pct``
+   64-byte frames processed per second, offered back to back on mac_rx, as a
+   percent of 148.81 million per second. The offered frames are a mix of
+   CMD_READ (16-byte reads) and ACK frames on at least 16 open connections,
+   each in sequence, measured over a window of at least 2000 frames. At least
+   100.
+
+``FIGURE tx_word_pct``
+   Over a window of sustained 1 KB reads at the fabric latency above, the
+   share of mac_clk cycles with the sink ready and read data pending in which
+   a word moves on mac_tx. At least 99.
+
+Resets and mode changes
+-----------------------
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop synchronizer in that domain. Functional flops take the synchronized
+reset synchronously, because ASAP7's scan flops have no asynchronous reset.
+Another domain's reset reaches a domain only as a level through a plain
+two-flop synchronizer with no asynchronous pin, so both its edges are
+synchronous there. A crossing holds each side's reset request until the other
+side has acknowledged it, so both halves of a crossing are in reset together,
+and both ports tied to it hold ready and valid low until both halves are out.
+Transfers stop before the pointers clear.
+
+MAC reset alone
+   Frames in flight are cut. Receive drops the partial frame. Transmit
+   completes the frame in progress into its slot, discarding the words, and
+   counts it as sent, so the peer's NAK or the timer replays it.
+
+Core reset alone
+   Every connection closes (open flags clear) and software reopens them over
+   the ring. Before the MAC half of mac_tx_fifo holds valid low, it ends a
+   frame in progress with ``mac_tx_error`` on a last word. fabric_port keeps
+   its outstanding counts through the core reset: it finishes open W bursts
+   with ``axi_wstrb`` zero, takes and discards the R beats and B responses
+   still owed, and only then lets the fabric half of the crossings leave
+   reset, so no stale beat reaches a later read.
+
+Fab reset alone
+   Commands in flight are completed with a REPLY of status 2. A DATA_READ
+   frame that is cut ends with ``mac_tx_error``.
+
+Ring reset alone
+   The ring access in flight is lost. Register contents are kept.
+
+Scan shift
+   test_mode holds every synchronized reset released and scan_en opens every
+   regional gate.
+
+Clock plan
+----------
+
+core_clk enters on the bottom edge. A buffered trunk on M6 and M7, at double
+width and double spacing, rises to a hub near the L's centroid below the
+inner corner, and turns the corner to reach the receive region beside the
+MAC. Four regional gates (ICG cells behind the clock_gate wrapper) sit on the
+trunk: receive, connection state, transmit and command. Each drives a subtree
+that the tree builder makes over its region. At least 85% of core_clk flops
+sit behind a gate. The free-running rest are the enable flops, the crossing
+FIFOs' pointer synchronizers, state_store (SRAMs, slot counter, timer scan,
+time base), the open and closing flags, register_file and the reset
+synchronizers.
+
+Each enable is a free-running flop beside its gate. Its input is the OR of
+the region's FIFO and queue flags, its pipeline valid bits, the valid bits of
+work that other regions offer it, and every synchronized reset that reaches
+its flops. Every request between regions is a valid and ready handshake held
+until taken, so a region that wakes one cycle after work arrives loses none.
+The enable flops reset to 1, so reset reaches the gated flops, which take it
+synchronously (R7). The transmit enable also includes the slot valid bits and
+an owed acknowledge, so replay and acknowledge timers run while anything is
+owed.
+
+The enable flop launches at leaf time and the gate captures about 250 ps
+earlier, so the path has about 510 ps at SS after clock-to-output, derate,
+uncertainty and the gate's setup, and must be only a wire.
+
+Budgets at SS: trunk to gate at most 100 ps, gate to leaf at most 230 ps,
+insertion at most 350 ps to every flop and SRAM clock pin (aim 320), and skew
+within 80 ps in each domain across both arms. mac_clk enters at the notch's
+inner corner and serves both MAC FIFOs, fab_clk enters on the left edge and
+ring_clk on the bottom edge.
+
+Timing budget
+-------------
+
+At SS a core_clk cycle leaves about 740 ps for logic and wire between RVT scan
+flops: 969.7 ps less 29.1 ps of uncertainty, about 23 ps of clock derate, the
+5% data derate, 36 ps of setup and 97 ps of clock-to-output. Pipeline stages
+are cut to 660 ps, so that a path still closes when clock skew falls against
+it. The 24-bit sequence compare with its same-connection bypass is one cycle.
+Port registers sit at the pins.
+
+Floorplan
+---------
+
+The bounding box is W by H with W = 1.25 H, and the notch takes 0.4 W by
+0.4 H at the upper right, so the L covers 0.84 W H. The macros take
+15,105 um\ :sup:`2`. With the cell area of the first placement and a
+utilization of 54% on the L, the outline follows (see the flow's floorplan
+script for the arithmetic). The die is a rectilinear L.
+
+* Upper arm, right: receive. mac_rx pins on the notch's left edge,
+  mac_rx_fifo beside them, receive_parser flowing left.
+* Bottom arm, right: transmit. The four retransmit banks stand in a row flush
+  with the bottom edge from the right edge to about x = 90, mirrored in pairs
+  so that each pair's pins face one channel.
+* Centre: connection. Both state SRAMs stand side by side across the two arms
+  at about x = 55 to 100, pins facing a shared channel.
+* Left: command region and fabric_port, with the four 128x64 macros along the
+  left edge, pins facing inward.
+* Bottom left: ring_node, register_file and the core_clk entry.
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and
+M2 rails, straps on M5 and M6, and an M8 and M9 mesh. Static drop stays within
+3% per rail with 9 mW per 256x256, 5 mW per 256x128 and 2 mW per 128x64 macro.
+
+Unit boundaries
+---------------
+
+Signals between units are named from the producer's side. Every request that
+crosses a gated region's edge is a valid and ready handshake, held until
+taken, and the consumer's enable includes the valid.
+
+mac_rx_fifo to receive_parser (core side)
+   ``rx_valid``, ``rx_ready``, ``rx_data[127:0]``, ``rx_keep[15:0]``,
+   ``rx_last``, ``rx_error``, and ``rx_flush``, a level that is high while
+   the crossing is in reset. A frame cut by a MAC reset is ended by
+   ``rx_flush``, and the parser drops it as truncated.
+
+transmit_encapsulator to mac_tx_fifo (core side)
+   ``tx_valid``, ``tx_ready``, ``tx_data[127:0]``, ``tx_keep[15:0]``,
+   ``tx_last``, ``tx_error``. While the MAC side is in reset, ``tx_ready`` is
+   high and the words are discarded, and ``tx_discard`` is high.
+
+connection_engine to command_translator (room and commit)
+   One reservation at a time, in frame order. ``reserve_valid`` with
+   ``reserve_kind`` (0 read, 1 write, 2 data), ``reserve_connection``,
+   ``reserve_length`` is answered by ``reserve_ready`` with
+   ``reserve_granted``. A granted reservation ends with exactly one of
+   ``commit_valid`` (with kind, connection, tag, address, length) and
+   ``release_valid``, each taken by its ready. For a DATA_WRITE the payload
+   words go to payload_buffer on ``payload_valid``, ``payload_data[127:0]``
+   (no backpressure; the room is reserved), commit makes them visible to the
+   fabric side and release rolls them back.
+
+command_translator to transmit_encapsulator
+   Replies: ``reply_valid``, ``reply_ready``, ``reply_connection``,
+   ``reply_tag``, ``reply_status[7:0]``. Read data frames: ``read_valid``,
+   ``read_ready``, ``read_data[127:0]``, ``read_first`` (with
+   ``read_connection``, ``read_tag``, ``read_length``), ``read_last`` and
+   ``read_abort`` (the burst was cut by a fab reset; the frame ends with an
+   error). Read data of a closing connection is consumed by the translator
+   and never offered.
+
+connection_engine to command_translator and retransmit_manager (close)
+   ``purge_valid``, ``purge_connection`` start a purge. ``purge_busy`` from
+   each stays high while anything of that connection is left. One purge at a
+   time.
+
+register_file to connection_engine
+   ``config`` values as levels (local MAC, EtherType, advertised window, tick
+   divider, timeout, retry limit, ACK_EVERY, ACK_DELAY). Connection commands:
+   ``command_valid``, ``command_ready``, ``command_op``,
+   ``command_connection``, peer MAC, initial ``rcv_nxt`` and ``snd_nxt``,
+   answered by ``command_done`` with the refusal bit and the read-back
+   values. Counter events are one-cycle pulses from the units' free-running
+   or awake logic into ``count_event[11:0]``.
+
+Units to clock_control
+   Each unit gives ``busy``, the OR of its valid bits and non-empty queues,
+   and the valid bits of requests it offers to another region. clock_control
+   ORs them per region with the synchronized resets into the enable flops.
