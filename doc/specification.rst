@@ -508,7 +508,10 @@ Unit boundaries
 
 Signals between units are named from the producer's side. Every request that
 crosses a gated region's edge is a valid and ready handshake, held until
-taken, and the consumer's enable includes the valid.
+taken, and the consumer's enable includes the valid. A ready given to
+another region is qualified by the giver's own enable copy (``awake_receive``,
+``awake_connection``, ``awake_transmit``, ``awake_command`` from
+clock_control), because a region whose clock is stopped takes nothing.
 
 mac_rx_fifo to receive_parser (core side)
    ``rx_valid``, ``rx_ready``, ``rx_data[127:0]``, ``rx_keep[15:0]``,
@@ -530,7 +533,10 @@ connection_engine to command_translator (room and commit)
    ``release_valid``, each taken by its ready. For a DATA_WRITE the payload
    words go to payload_buffer on ``payload_valid``, ``payload_data[127:0]``
    (no backpressure; the room is reserved), commit makes them visible to the
-   fabric side and release rolls them back.
+   fabric side and release rolls them back. A request is answered at the
+   earliest in the second cycle after it is offered, and only once the
+   previous granted reservation has been committed or released. Payload
+   words are written only after their reservation is granted.
 
 command_translator to transmit_encapsulator
    Replies: ``reply_valid``, ``reply_ready``, ``reply_connection``,
@@ -539,11 +545,14 @@ command_translator to transmit_encapsulator
    ``read_connection``, ``read_tag``, ``read_length``), ``read_last`` and
    ``read_abort`` (the burst was cut by a fab reset; the frame ends with an
    error). Read data of a closing connection is consumed by the translator
-   and never offered.
+   and never offered. ``read_abort`` is offered only inside a frame whose
+   first word has been taken, as a transfer of its own with ``read_last``
+   set, and its data is discarded.
 
 connection_engine to command_translator and retransmit_manager (close)
-   ``purge_valid``, ``purge_connection`` start a purge. ``purge_busy`` from
-   each stays high while anything of that connection is left. One purge at a
+   ``purge_valid``, ``purge_connection`` start a purge and are held until
+   ``purge_ready``. ``purge_busy`` from each is high from the next cycle and
+   stays high while anything of that connection is left. One purge at a
    time.
 
 register_file to connection_engine
@@ -553,7 +562,8 @@ register_file to connection_engine
    ``command_connection``, peer MAC, initial ``rcv_nxt`` and ``snd_nxt``,
    answered by ``command_done`` with the refusal bit and the read-back
    values. Counter events are one-cycle pulses from the units' free-running
-   or awake logic into ``count_event[11:0]``.
+   or awake logic into ``count_event[11:0]``, where bit *i* counts the
+   register at address 0x20 + *i*.
 
 Units to clock_control
    Each unit gives ``busy``, the OR of its valid bits and non-empty queues,

@@ -1,0 +1,924 @@
+// Read and write commands to AXI bursts, completions to replies.
+module command_translator (
+  input  logic         clk,                // clk_command
+  input  logic         reset,              // core_reset
+  input  logic         awake,              // awake_command
+  output logic         busy,
+
+  // RESERVATIONS
+  input  logic         reserve_valid,
+  output logic         reserve_ready,
+  input  logic [1:0]   reserve_kind,       // 0 read, 1 write, 2 data
+  input  logic [7:0]   reserve_connection,
+  input  logic [15:0]  reserve_length,
+  output logic         reserve_granted,
+  input  logic         commit_valid,
+  output logic         commit_ready,
+  input  logic [1:0]   commit_kind,
+  input  logic [7:0]   commit_connection,
+  input  logic [15:0]  commit_tag,
+  input  logic [47:0]  commit_address,
+  input  logic [15:0]  commit_length,
+  input  logic         release_valid,
+  output logic         release_ready,
+
+  // PAYLOAD BUFFER
+  output logic         payload_update_valid,
+  input  logic         payload_update_ready,
+  output logic         payload_update_commit,
+  input  logic [7:0]   payload_used_words,
+
+  // FABRIC REQUESTS AND RESPONSES
+  input  logic         fabric_reset,       // core half of the fabric crossings
+  output logic         request_valid,
+  input  logic         request_ready,
+  output logic         request_write,
+  output logic [47:0]  request_address,
+  output logic [5:0]   request_beats,
+  input  logic         response_valid,
+  output logic         response_ready,
+  input  logic         response_write,
+  input  logic         response_error,
+
+  // READ BUFFER
+  input  logic         buffer_valid,
+  output logic         buffer_ready,
+  input  logic [127:0] buffer_data,
+
+  // REPLIES
+  output logic         reply_valid,
+  input  logic         reply_ready,
+  output logic [7:0]   reply_connection,
+  output logic [15:0]  reply_tag,
+  output logic [7:0]   reply_status,
+
+  // READ DATA FRAMES
+  output logic         read_valid,
+  input  logic         read_ready,
+  output logic [127:0] read_data,
+  output logic         read_first,
+  output logic         read_last,
+  output logic         read_abort,
+  output logic [7:0]   read_connection,
+  output logic [15:0]  read_tag,
+  output logic [15:0]  read_length,
+
+  // PURGE
+  input  logic         purge_valid,
+  output logic         purge_ready,
+  input  logic [7:0]   purge_connection,
+  output logic         purge_busy
+);
+
+  // KINDS, ENTRY STATES AND STATUS
+  localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_WRITE = 2'd1;
+  localparam logic [1:0] KIND_DATA = 2'd2;
+
+  localparam logic [2:0] ENTRY_FREE = 3'd0;
+  localparam logic [2:0] ENTRY_PENDING = 3'd1;
+  localparam logic [2:0] ENTRY_OPEN = 3'd2;
+  localparam logic [2:0] ENTRY_DATA = 3'd3;
+  localparam logic [2:0] ENTRY_COMMITTED = 3'd4;
+
+  localparam logic [7:0] STATUS_DONE = 8'd0;
+  localparam logic [7:0] STATUS_FABRIC_ERROR = 8'd1;
+  localparam logic [7:0] STATUS_FABRIC_RESET = 8'd2;
+  localparam logic [7:0] STATUS_BAD_COMMAND = 8'd3;
+
+  localparam logic [7:0] BUFFER_WORDS = 8'd128;
+
+  // WRITE TABLE
+  logic [2:0]  table_state [8];
+  logic [7:0]  table_connection [8];
+  logic [15:0] table_tag [8];
+  logic [43:0] table_address [8];     // bits 47:4
+  logic [6:0]  table_words [8];       // 1 to 64
+  logic [7:0]  table_purged;
+
+  // COMMAND QUEUE
+  logic [7:0]  command_entry_valid;
+  logic [7:0]  command_entry_dead;
+  logic [7:0]  command_entry_bad;
+  logic [7:0]  command_entry_connection [8];
+  logic [15:0] command_entry_tag [8];
+  logic [43:0] command_entry_address [8];
+  logic [6:0]  command_entry_words [8];
+  logic [2:0]  command_head;
+  logic [2:0]  command_tail;
+  logic [3:0]  command_count;
+
+  // COMMITTED DATA AND WRITES IN FLIGHT
+  logic [2:0]  committed_entry [8];
+  logic [2:0]  committed_head;
+  logic [2:0]  committed_tail;
+  logic [3:0]  committed_count;
+  logic [2:0]  flight_entry [8];
+  logic [2:0]  committed_front;       // entry at the committed head, a cycle old
+  logic        committed_settled;
+  logic [2:0]  flight_front;          // entry at the flight head, a cycle old
+  logic        flight_settled;
+  logic        read_room;             // read queue not full, a cycle old
+  logic [2:0]  flush_index;
+  logic [2:0]  flight_head;
+  logic [2:0]  flight_tail;
+  logic [3:0]  flight_count;
+
+  // READ QUEUE
+  // Entries from head to data are delivered, from head to done are completed.
+  logic [7:0]  read_entry_connection [8];
+  logic [15:0] read_entry_tag [8];
+  logic [6:0]  read_entry_words [8];
+  logic [7:0]  read_entry_purged;
+  logic [7:0]  read_entry_error;
+  logic [7:0]  read_entry_valid;
+  logic [3:0]  read_head;
+  logic [3:0]  read_data_pointer;
+  logic [3:0]  read_done_pointer;
+  logic [3:0]  read_tail;
+  logic [2:0]  read_tail_index;
+  logic        read_push;
+  logic [7:0]  read_credit;           // free read_buffer words
+  logic        debit_valid;
+  logic [6:0]  debit_words;
+  logic        credit_return;         // a word was taken in the last cycle
+  logic        credit_ok;             // credit covers the head command, a cycle old
+  logic        command_settled;       // head unchanged since credit_ok was taken
+  logic [6:0]  delivered_words;
+  logic        frame_discard;
+
+  // RESERVATION
+  logic        captured;
+  logic [1:0]  captured_kind;
+  logic [7:0]  captured_connection;
+  logic [15:0] captured_length;
+  logic        evaluated;
+  logic        evaluated_grant;
+  logic [2:0]  evaluated_entry;
+  logic        reservation_active;
+  logic [1:0]  reservation_kind;
+  logic [7:0]  reservation_connection;
+  logic [2:0]  reservation_entry;
+  logic [6:0]  reservation_words;
+  logic        reservation_purged;
+  logic        reservation_poisoned;
+  logic [6:0]  held_words;
+  logic        held_active;
+  logic [1:0]  held_settle;
+
+  // REPLY SOURCES
+  logic        poison_valid;
+  logic [7:0]  poison_connection;
+  logic [15:0] poison_tag;
+  logic        flushing;
+  logic        abort_pending;
+  logic        prefer_write;
+
+  // PURGE
+  logic        purge_active;
+  logic [7:0]  purge_target;
+  logic [7:0]  purge_target_copy;     // for the entry comparisons, to share the fan-out
+  logic [1:0]  purge_age;
+  logic        purge_match;
+  logic        purge_match_seen;
+  logic        purge_marking;
+  logic [7:0]  command_hit;           // connection equals the target, a cycle old
+  logic [7:0]  command_fresh;         // written at the last edge
+  logic [7:0]  table_hit;
+  logic [7:0]  table_fresh;
+  logic [7:0]  read_hit;
+  logic [7:0]  read_fresh;
+  logic        other_hit;             // reservation, poison or reply of the target
+
+  // RESERVATION DECISION
+  // The request is first copied, then judged, and answered in the cycle
+  // after, so the table search starts from registers. A data reservation
+  // is judged only after the previous update has settled, because the
+  // buffer commits everything written up to the update.
+  logic       update_free;
+  logic [7:0] table_free;
+  logic [7:0] table_open_here;
+  logic [7:0] table_data_match;
+  logic [2:0] free_index;
+  logic [2:0] match_index;
+  logic [7:0] room_words;
+  logic       decision;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      table_free[i] = table_state[i] == ENTRY_FREE;
+      table_open_here[i] = (table_state[i] == ENTRY_OPEN || table_state[i] == ENTRY_DATA) && table_connection[i] == captured_connection;
+      table_data_match[i] = table_state[i] == ENTRY_OPEN && table_connection[i] == captured_connection && {5'd0, table_words[i], 4'd0} == captured_length;
+    end
+  end
+
+  always_comb begin
+    free_index = 3'd0;
+    match_index = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (table_free[i])
+        free_index = 3'(i);
+      if (table_data_match[i])
+        match_index = 3'(i);
+    end
+  end
+
+  assign room_words = BUFFER_WORDS - payload_used_words - {1'b0, held_words};
+
+  always_comb begin
+    decision = 1'b0;
+    case (captured_kind)
+      KIND_READ:
+        decision = command_count != 4'd8;
+      KIND_WRITE:
+        decision = command_count != 4'd8 && |table_free && !(|table_open_here);
+      KIND_DATA:
+        decision = |table_data_match && !fabric_reset && room_words >= {1'b0, captured_length[10:4]};
+      default:
+        decision = 1'b0;
+    endcase
+    if (purge_active && purge_target == captured_connection)
+      decision = 1'b0;
+  end
+
+  // HANDSHAKES WITH THE CONNECTION ENGINE
+  logic reserve_take;
+  logic commit_take;
+  logic release_take;
+  logic purge_take;
+  logic commit_purged;
+  logic commit_bad;
+
+  assign update_free = !payload_update_valid && !held_active;
+  assign reserve_ready = awake && evaluated;
+  assign reserve_granted = evaluated_grant;
+  assign reserve_take = reserve_valid && reserve_ready;
+
+  assign commit_ready = awake && reservation_active && (reservation_kind != KIND_DATA || (update_free && !poison_valid));
+  assign commit_take = commit_valid && commit_ready;
+  assign release_ready = awake && reservation_active && (reservation_kind != KIND_DATA || update_free);
+  assign release_take = release_valid && release_ready;
+
+  assign purge_ready = awake && !purge_active;
+  assign purge_take = purge_valid && purge_ready;
+  assign purge_busy = purge_active;
+
+  assign commit_purged = reservation_purged;
+  assign commit_bad = commit_length[3:0] != 4'd0 || commit_length < 16'd16 || commit_length > 16'd1024 || commit_address[3:0] != 4'd0;
+
+  // FABRIC REQUESTS
+  logic [2:0] command_index;
+  logic       command_head_valid;
+  logic       read_candidate;
+  logic       write_candidate;
+  logic       choose_write;
+  logic       request_load;
+  logic [2:0] committed_index;
+
+  assign command_index = command_head;
+  assign command_head_valid = command_entry_valid[command_index];
+  assign committed_index = committed_front;
+
+  assign read_candidate = command_head_valid && !command_entry_dead[command_index] && !command_entry_bad[command_index] && read_room && !debit_valid && credit_ok && command_settled && !flushing && !fabric_reset;
+  assign write_candidate = committed_count != 4'd0 && committed_settled && !flushing && !fabric_reset;
+  assign choose_write = write_candidate && (!read_candidate || prefer_write);
+
+  // The request is registered and loaded only when empty, so the queue
+  // heads and the table reach the crossing through a flop.
+  assign request_load = (read_candidate || write_candidate) && !request_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset || fabric_reset) begin
+      request_valid <= 1'b0;
+    end else if (request_load) begin
+      request_valid <= 1'b1;
+      request_write <= choose_write;
+      request_address <= choose_write ? {table_address[committed_index], 4'd0} : {command_entry_address[command_index], 4'd0};
+      request_beats <= choose_write ? 6'(table_words[committed_index] - 7'd1) : 6'(command_entry_words[command_index] - 7'd1);
+    end else if (request_ready) begin
+      request_valid <= 1'b0;
+    end
+  end
+
+  // REPLY SLOT ARBITRATION
+  logic       slot_free;
+  logic [2:0] flight_index;
+  logic [2:0] read_head_index;
+  logic       write_response_go;
+  logic       write_response_reply;
+  logic       read_completion_go;
+  logic       retire_possible;
+  logic       retire_reply;
+  logic       retire_go;
+  logic       poison_go;
+  logic       bad_go;
+  logic       dead_go;
+  logic       slot_used_write;
+  logic       slot_used_retire;
+  logic       slot_used_poison;
+
+  // Each reply source has the slot in its own turn of four, so no source
+  // waits on the choices of the others within a cycle.
+  logic [1:0] reply_turn;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      reply_turn <= 2'd0;
+    else
+      reply_turn <= reply_turn + 2'd1;
+  end
+
+  assign slot_free = !reply_valid && !flushing;
+  assign flight_index = flight_front;
+  assign read_head_index = read_head[2:0];
+
+  assign write_response_reply = !table_purged[flight_index];
+  assign write_response_go = response_valid && response_write && flight_count != 4'd0 && flight_settled && !flushing && (!write_response_reply || (slot_free && reply_turn == 2'd0));
+  assign read_completion_go = response_valid && !response_write && read_done_pointer != read_tail && !flushing;
+  assign response_ready = write_response_go || read_completion_go;
+  assign slot_used_write = write_response_go && write_response_reply;
+
+  assign retire_possible = read_head != read_data_pointer && read_head != read_done_pointer && !flushing;
+  assign retire_reply = read_entry_error[read_head_index] && !read_entry_purged[read_head_index];
+  assign retire_go = retire_possible && (!retire_reply || (slot_free && reply_turn == 2'd1));
+  assign slot_used_retire = retire_go && retire_reply;
+
+  assign poison_go = poison_valid && slot_free && reply_turn == 2'd2;
+  assign slot_used_poison = poison_go;
+
+  assign dead_go = command_head_valid && command_entry_dead[command_index] && !flushing;
+  assign bad_go = command_head_valid && !command_entry_dead[command_index] && command_entry_bad[command_index] && slot_free && reply_turn == 2'd3;
+
+  // READ DATA FRAMES
+  logic [2:0] data_index;
+  logic       data_entry_valid;
+  logic       frame_hidden;
+  logic       word_take;
+  logic       word_last;
+  logic       abort_take;
+
+  // The entry being delivered is copied into registers each cycle. A frame
+  // goes on only while the copy is a cycle old and its entry has not
+  // changed, so the encapsulator sees flops. A first word already offered
+  // stays offered if a purge marks its entry.
+  logic        data_settled;
+  logic [7:0]  data_connection;
+  logic [15:0] data_tag;
+  logic [6:0]  data_last_word;
+  logic [6:0]  data_words;
+  logic        data_purged;
+  logic        data_changing;
+  logic        data_present;
+
+  assign data_index = read_data_pointer[2:0];
+  assign data_entry_valid = data_present && !flushing && data_settled;
+  assign frame_hidden = delivered_words == 7'd0 ? data_purged : frame_discard;
+  assign word_last = delivered_words == data_last_word;
+  assign data_changing = (word_take && word_last) || (read_push && read_tail_index == data_index) || (purge_marking && read_hit[data_index] && !read_entry_purged[data_index] && !read_valid) || flushing;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      data_settled <= 1'b0;
+      data_present <= 1'b0;
+    end else begin
+      data_settled <= !data_changing;
+      data_present <= read_data_pointer != read_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_connection <= read_entry_connection[data_index];
+    data_tag <= read_entry_tag[data_index];
+    data_words <= read_entry_words[data_index];
+    data_last_word <= read_entry_words[data_index] - 7'd1;
+    if (!read_valid)
+      data_purged <= read_entry_purged[data_index];
+  end
+
+  assign read_valid = abort_pending || (data_entry_valid && buffer_valid && !frame_hidden);
+  assign read_data = buffer_data;
+  assign read_first = !abort_pending && delivered_words == 7'd0;
+  assign read_last = abort_pending || word_last;
+  assign read_abort = abort_pending;
+  assign read_connection = data_connection;
+  assign read_tag = data_tag;
+  assign read_length = {5'd0, data_words, 4'd0};
+
+  assign buffer_ready = awake && data_entry_valid && !abort_pending && (frame_hidden || read_ready);
+  assign word_take = buffer_valid && buffer_ready;
+  assign abort_take = abort_pending && read_ready && awake;
+
+  // FLUSH AFTER A FABRIC RESET
+  // Reads are walked in queue order, then writes by table entry, because
+  // every committed entry is either queued for AW or waiting for B.
+  logic any_in_flight;
+  logic flush_read;
+  logic flush_read_reply;
+  logic flush_write;
+  logic flush_write_hit;
+  logic flush_reply;
+  logic flush_go;
+
+  assign any_in_flight = read_head != read_tail || flight_count != 4'd0 || committed_count != 4'd0;
+  assign flush_read = flushing && !abort_pending && read_head != read_tail;
+  assign flush_write = flushing && !abort_pending && read_head == read_tail && (flight_count != 4'd0 || committed_count != 4'd0);
+  assign flush_write_hit = table_state[flush_index] == ENTRY_COMMITTED;
+
+  // A read whose data was all delivered ends without a reply
+  assign flush_read_reply = !read_entry_purged[read_head_index] && read_head == read_data_pointer;
+  assign flush_reply = flush_read ? flush_read_reply : flush_write_hit && !table_purged[flush_index];
+
+  // The walk waits for a free reply slot at every entry, replied or not
+  assign flush_go = (flush_read || flush_write) && !reply_valid;
+
+  // REPLY OUTPUT
+  logic reply_load;
+
+  assign reply_load = !reply_valid && ((flush_go && flush_reply) || slot_used_write || slot_used_retire || slot_used_poison || bad_go);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reply_valid <= 1'b0;
+    end else if (reply_valid) begin
+      if (reply_ready)
+        reply_valid <= 1'b0;
+    end else if (flush_go && flush_reply) begin
+      reply_valid <= 1'b1;
+      reply_status <= STATUS_FABRIC_RESET;
+      if (flush_read) begin
+        reply_connection <= read_entry_connection[read_head_index];
+        reply_tag <= read_entry_tag[read_head_index];
+      end else begin
+        reply_connection <= table_connection[flush_index];
+        reply_tag <= table_tag[flush_index];
+      end
+    end else if (slot_used_write) begin
+      reply_valid <= 1'b1;
+      reply_connection <= table_connection[flight_index];
+      reply_tag <= table_tag[flight_index];
+      reply_status <= response_error ? STATUS_FABRIC_ERROR : STATUS_DONE;
+    end else if (slot_used_retire) begin
+      reply_valid <= 1'b1;
+      reply_connection <= read_entry_connection[read_head_index];
+      reply_tag <= read_entry_tag[read_head_index];
+      reply_status <= STATUS_FABRIC_ERROR;
+    end else if (slot_used_poison) begin
+      reply_valid <= 1'b1;
+      reply_connection <= poison_connection;
+      reply_tag <= poison_tag;
+      reply_status <= STATUS_FABRIC_RESET;
+    end else if (bad_go) begin
+      reply_valid <= 1'b1;
+      reply_connection <= command_entry_connection[command_index];
+      reply_tag <= command_entry_tag[command_index];
+      reply_status <= STATUS_BAD_COMMAND;
+    end
+  end
+
+  // RESERVATION STATE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      captured <= 1'b0;
+      evaluated <= 1'b0;
+      evaluated_grant <= 1'b0;
+      evaluated_entry <= 3'd0;
+      reservation_active <= 1'b0;
+      reservation_kind <= KIND_READ;
+      reservation_connection <= 8'd0;
+      reservation_entry <= 3'd0;
+      reservation_words <= 7'd0;
+      reservation_purged <= 1'b0;
+      reservation_poisoned <= 1'b0;
+    end else begin
+      if (reserve_take) begin
+        captured <= 1'b0;
+        evaluated <= 1'b0;
+      end else if (captured && !evaluated && (captured_kind != KIND_DATA || update_free)) begin
+        evaluated <= 1'b1;
+        evaluated_grant <= decision;
+        evaluated_entry <= captured_kind == KIND_DATA ? match_index : free_index;
+      end else if (reserve_valid && !reservation_active && !captured) begin
+        captured <= 1'b1;
+        captured_kind <= reserve_kind;
+        captured_connection <= reserve_connection;
+        captured_length <= reserve_length;
+      end
+
+      if (reserve_take && evaluated_grant) begin
+        reservation_active <= 1'b1;
+        reservation_kind <= reserve_kind;
+        reservation_connection <= reserve_connection;
+        reservation_entry <= evaluated_entry;
+        reservation_words <= reserve_length[10:4];
+        reservation_purged <= (purge_active && purge_target == reserve_connection) || (purge_take && purge_connection == reserve_connection);
+        reservation_poisoned <= 1'b0;
+      end else if (commit_take || release_take) begin
+        reservation_active <= 1'b0;
+      end else begin
+        if ((purge_active && purge_target == reservation_connection) || (purge_take && purge_connection == reservation_connection))
+          reservation_purged <= 1'b1;
+        if (fabric_reset && reservation_kind == KIND_DATA)
+          reservation_poisoned <= 1'b1;
+      end
+    end
+  end
+
+  // PAYLOAD BUFFER UPDATES
+  // The updated words stay counted for two cycles after the update is taken,
+  // until the buffer's used count has caught up.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      payload_update_valid <= 1'b0;
+      payload_update_commit <= 1'b0;
+      held_words <= 7'd0;
+      held_active <= 1'b0;
+      held_settle <= 2'd0;
+    end else begin
+      if (payload_update_valid && payload_update_ready) begin
+        payload_update_valid <= 1'b0;
+        held_settle <= 2'd2;
+      end else if (held_settle != 2'd0) begin
+        held_settle <= held_settle - 2'd1;
+        if (held_settle == 2'd1) begin
+          held_active <= 1'b0;
+          held_words <= 7'd0;
+        end
+      end
+
+      if ((commit_take || release_take) && reservation_kind == KIND_DATA) begin
+        payload_update_valid <= 1'b1;
+        payload_update_commit <= commit_take && !commit_purged && !reservation_poisoned;
+        held_active <= 1'b1;
+        held_words <= reservation_words;
+      end
+    end
+  end
+
+  // POISONED DATA
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      poison_valid <= 1'b0;
+    end else if (poison_go) begin
+      poison_valid <= 1'b0;
+    end else if (commit_take && reservation_kind == KIND_DATA && reservation_poisoned && !commit_purged) begin
+      poison_valid <= 1'b1;
+      poison_connection <= table_connection[reservation_entry];
+      poison_tag <= table_tag[reservation_entry];
+    end
+  end
+
+  // WRITE TABLE
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      for (int i = 0; i < 8; i++) begin
+        table_state[i] <= ENTRY_FREE;
+        table_purged[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (purge_marking && table_hit[i] && !table_fresh[i]) begin
+          if (table_state[i] == ENTRY_OPEN)
+            table_state[i] <= ENTRY_FREE;
+          if (table_state[i] == ENTRY_COMMITTED)
+            table_purged[i] <= 1'b1;
+        end
+      end
+
+      if (reserve_take && evaluated_grant && reserve_kind == KIND_WRITE) begin
+        table_state[evaluated_entry] <= ENTRY_PENDING;
+        table_connection[evaluated_entry] <= reserve_connection;
+        table_purged[evaluated_entry] <= 1'b0;
+      end
+      if (reserve_take && evaluated_grant && reserve_kind == KIND_DATA)
+        table_state[evaluated_entry] <= ENTRY_DATA;
+
+      if (commit_take && reservation_kind == KIND_WRITE) begin
+        table_tag[reservation_entry] <= commit_tag;
+        table_address[reservation_entry] <= commit_address[47:4];
+        table_words[reservation_entry] <= commit_length[10:4];
+        if (commit_purged || commit_bad)
+          table_state[reservation_entry] <= ENTRY_FREE;
+        else
+          table_state[reservation_entry] <= ENTRY_OPEN;
+      end
+      if (commit_take && reservation_kind == KIND_DATA) begin
+        if (commit_purged || reservation_poisoned)
+          table_state[reservation_entry] <= ENTRY_FREE;
+        else
+          table_state[reservation_entry] <= ENTRY_COMMITTED;
+      end
+      if (release_take && reservation_kind == KIND_WRITE)
+        table_state[reservation_entry] <= ENTRY_FREE;
+      if (release_take && reservation_kind == KIND_DATA)
+        table_state[reservation_entry] <= commit_purged ? ENTRY_FREE : ENTRY_OPEN;
+
+      if (write_response_go)
+        table_state[flight_index] <= ENTRY_FREE;
+      if (flush_go && flush_write && flush_write_hit)
+        table_state[flush_index] <= ENTRY_FREE;
+    end
+  end
+
+  // COMMAND QUEUE
+  logic command_push;
+  logic command_pop;
+
+  assign command_push = commit_take && !commit_purged && (reservation_kind == KIND_READ || (reservation_kind == KIND_WRITE && commit_bad));
+  assign command_pop = (request_load && !choose_write) || dead_go || bad_go;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command_entry_valid <= 8'd0;
+      command_entry_dead <= 8'd0;
+      command_head <= 3'd0;
+      command_tail <= 3'd0;
+      command_count <= 4'd0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (purge_marking && command_hit[i] && !command_fresh[i] && command_entry_valid[i])
+          command_entry_dead[i] <= 1'b1;
+      end
+
+      if (command_pop) begin
+        command_entry_valid[command_head] <= 1'b0;
+        command_head <= command_head + 3'd1;
+      end
+      if (command_push) begin
+        command_entry_valid[command_tail] <= 1'b1;
+        command_entry_dead[command_tail] <= 1'b0;
+        command_entry_bad[command_tail] <= commit_bad;
+        command_entry_connection[command_tail] <= reservation_connection;
+        command_entry_tag[command_tail] <= commit_tag;
+        command_entry_address[command_tail] <= commit_address[47:4];
+        command_entry_words[command_tail] <= commit_length[10:4];
+        command_tail <= command_tail + 3'd1;
+      end
+      if (command_push && !command_pop)
+        command_count <= command_count + 4'd1;
+      else if (command_pop && !command_push)
+        command_count <= command_count - 4'd1;
+    end
+  end
+
+  // COMMITTED DATA QUEUE AND WRITES IN FLIGHT
+  logic committed_push;
+  logic committed_pop;
+  logic flight_push;
+  logic flight_pop;
+
+  assign committed_push = commit_take && reservation_kind == KIND_DATA && !commit_purged && !reservation_poisoned;
+  assign committed_pop = request_load && choose_write;
+  assign flight_push = request_load && choose_write;
+  assign flight_pop = write_response_go;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      committed_head <= 3'd0;
+      committed_tail <= 3'd0;
+      committed_count <= 4'd0;
+      flight_head <= 3'd0;
+      flight_tail <= 3'd0;
+      flight_count <= 4'd0;
+      prefer_write <= 1'b0;
+      committed_settled <= 1'b0;
+      flight_settled <= 1'b0;
+      flush_index <= 3'd0;
+    end else begin
+      committed_settled <= !committed_pop && !(committed_push && committed_count == 4'd0);
+      flight_settled <= !flight_pop && !(flight_push && flight_count == 4'd0);
+
+      if (committed_push) begin
+        committed_entry[committed_tail] <= reservation_entry;
+        committed_tail <= committed_tail + 3'd1;
+      end
+      if (committed_pop)
+        committed_head <= committed_head + 3'd1;
+      if (committed_push && !committed_pop)
+        committed_count <= committed_count + 4'd1;
+      else if (committed_pop && !committed_push)
+        committed_count <= committed_count - 4'd1;
+
+      if (flight_push) begin
+        flight_entry[flight_tail] <= committed_index;
+        flight_tail <= flight_tail + 3'd1;
+      end
+      if (flight_pop)
+        flight_head <= flight_head + 3'd1;
+      if (flight_push && !flight_pop)
+        flight_count <= flight_count + 4'd1;
+      else if (flight_pop && !flight_push)
+        flight_count <= flight_count - 4'd1;
+
+      if (request_load)
+        prefer_write <= !choose_write;
+
+      // The write walk of a flush empties both queues at its end
+      if (flush_go && flush_write) begin
+        flush_index <= flush_index + 3'd1;
+        if (flush_index == 3'd7) begin
+          committed_head <= committed_tail;
+          committed_count <= 4'd0;
+          flight_head <= flight_tail;
+          flight_count <= 4'd0;
+        end
+      end
+    end
+  end
+
+  // Queue fronts are copied a cycle ahead, so the table is reached through
+  // one index register.
+  always_ff @(posedge clk) begin
+    committed_front <= committed_entry[committed_head];
+    flight_front <= flight_entry[flight_head];
+  end
+
+  // READ QUEUE
+  logic read_retire;
+  logic [2:0] read_done_index;
+
+  assign read_push = request_load && !choose_write;
+  assign read_retire = retire_go || (flush_go && flush_read);
+  assign read_tail_index = read_tail[2:0];
+
+  // Loads are at least two cycles apart, so a room flag a cycle old has
+  // seen every push before the next load.
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_room <= 1'b0;
+    else
+      read_room <= read_tail - read_head != 4'd8;
+  end
+  assign read_done_index = read_done_pointer[2:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_head <= 4'd0;
+      read_data_pointer <= 4'd0;
+      read_done_pointer <= 4'd0;
+      read_tail <= 4'd0;
+      read_entry_valid <= 8'd0;
+      read_entry_purged <= 8'd0;
+      read_entry_error <= 8'd0;
+      read_credit <= BUFFER_WORDS;
+      debit_valid <= 1'b0;
+      debit_words <= 7'd0;
+      credit_return <= 1'b0;
+      credit_ok <= 1'b0;
+      command_settled <= 1'b0;
+      delivered_words <= 7'd0;
+      frame_discard <= 1'b0;
+      abort_pending <= 1'b0;
+      flushing <= 1'b0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (purge_marking && read_hit[i] && !read_fresh[i] && read_entry_valid[i])
+          read_entry_purged[i] <= 1'b1;
+      end
+
+      if (read_push) begin
+        read_entry_valid[read_tail_index] <= 1'b1;
+        read_entry_purged[read_tail_index] <= 1'b0;
+        read_entry_error[read_tail_index] <= 1'b0;
+        read_entry_connection[read_tail_index] <= command_entry_connection[command_index];
+        read_entry_tag[read_tail_index] <= command_entry_tag[command_index];
+        read_entry_words[read_tail_index] <= command_entry_words[command_index];
+        read_tail <= read_tail + 4'd1;
+      end
+
+      if (read_completion_go) begin
+        read_entry_error[read_done_index] <= response_error;
+        read_done_pointer <= read_done_pointer + 4'd1;
+      end
+
+      if (read_retire) begin
+        read_entry_valid[read_head_index] <= 1'b0;
+        read_head <= read_head + 4'd1;
+      end
+      if (flush_go && flush_read) begin
+        if (read_data_pointer == read_head)
+          read_data_pointer <= read_data_pointer + 4'd1;
+        if (read_done_pointer == read_head)
+          read_done_pointer <= read_done_pointer + 4'd1;
+      end
+
+      if (word_take) begin
+        if (delivered_words == 7'd0)
+          frame_discard <= data_purged;
+        if (word_last) begin
+          delivered_words <= 7'd0;
+          read_data_pointer <= read_data_pointer + 4'd1;
+        end else begin
+          delivered_words <= delivered_words + 7'd1;
+        end
+      end
+
+      // Credit returns a cycle after each word taken, and whole after a
+      // flush. A burst's credit is taken in the cycle after its AR, and no
+      // AR goes meanwhile.
+      debit_valid <= read_push;
+      debit_words <= command_entry_words[command_index];
+      credit_ok <= read_credit - (debit_valid ? {1'b0, debit_words} : 8'd0) >= {1'b0, command_entry_words[command_index]};
+      command_settled <= !command_pop && !(command_push && command_count == 4'd0);
+      if (flushing && !any_in_flight && !abort_pending)
+        read_credit <= BUFFER_WORDS;
+      else if (debit_valid && credit_return)
+        read_credit <= read_credit - {1'b0, debit_words} + 8'd1;
+      else if (debit_valid)
+        read_credit <= read_credit - {1'b0, debit_words};
+      else if (credit_return)
+        read_credit <= read_credit + 8'd1;
+      credit_return <= word_take && !flushing;
+
+      if (flushing && !any_in_flight && !abort_pending) begin
+        flushing <= 1'b0;
+        delivered_words <= 7'd0;
+      end else if (fabric_reset && !flushing && any_in_flight) begin
+        flushing <= 1'b1;
+        abort_pending <= delivered_words != 7'd0 && !frame_discard;
+      end
+
+      if (abort_take)
+        abort_pending <= 1'b0;
+    end
+  end
+
+  // PURGE
+  logic [7:0] purge_hits;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      purge_hits[i] = (command_entry_valid[i] && (command_hit[i] || command_fresh[i])) || (table_state[i] != ENTRY_FREE && (table_hit[i] || table_fresh[i])) || (read_entry_valid[i] && (read_hit[i] || read_fresh[i]));
+    end
+  end
+
+  // Entries are compared with the target a cycle ahead, because the target
+  // fans out to every entry. An entry written in between counts as a hit.
+  // Marking starts once the comparisons see the new target.
+  assign purge_marking = purge_active && purge_age != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command_hit <= 8'd0;
+      command_fresh <= 8'd0;
+      table_hit <= 8'd0;
+      table_fresh <= 8'd0;
+      read_hit <= 8'd0;
+      read_fresh <= 8'd0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        command_hit[i] <= command_entry_connection[i] == purge_target_copy;
+        command_fresh[i] <= command_push && command_tail == 3'(i);
+        table_hit[i] <= table_connection[i] == purge_target_copy;
+        table_fresh[i] <= reserve_take && evaluated_grant && reserve_kind == KIND_WRITE && evaluated_entry == 3'(i);
+        read_hit[i] <= read_entry_connection[i] == purge_target_copy;
+        read_fresh[i] <= read_push && read_tail_index == 3'(i);
+      end
+      other_hit <= (reservation_active && reservation_connection == purge_target) || reserve_take || (poison_valid && poison_connection == purge_target) || poison_go || commit_take || (reply_valid && reply_connection == purge_target) || reply_load;
+    end
+  end
+
+  assign purge_match = |purge_hits || other_hit;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      purge_active <= 1'b0;
+      purge_target <= 8'd0;
+      purge_target_copy <= 8'd0;
+      purge_age <= 2'd0;
+      purge_match_seen <= 1'b0;
+    end else begin
+      purge_match_seen <= purge_match;
+      if (purge_take) begin
+        purge_active <= 1'b1;
+        purge_target <= purge_connection;
+        purge_target_copy <= purge_connection;
+        purge_age <= 2'd0;
+      end else if (purge_active) begin
+        if (purge_age != 2'd2)
+          purge_age <= purge_age + 2'd1;
+        else if (!purge_match_seen && !purge_match)
+          purge_active <= 1'b0;
+      end
+    end
+  end
+
+  // ACTIVITY
+  assign busy = captured || request_valid || command_count != 4'd0 || committed_count != 4'd0 || reply_valid || poison_valid || flushing || abort_pending || purge_active || payload_update_valid || held_active || (read_head != read_data_pointer && read_head != read_done_pointer);
+
+  // INVARIANTS
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (command_count <= 4'd8);
+      assert (committed_count <= 4'd8);
+      assert (flight_count + committed_count <= 4'd8);
+      assert (read_tail - read_head <= 4'd8);
+      assert (read_credit <= BUFFER_WORDS);
+      assert (!(commit_take && release_take));
+      assert (!(reserve_take && reservation_active));
+      assert (!data_entry_valid || (data_connection == read_entry_connection[data_index] && data_words == read_entry_words[data_index]));
+      assert (!evaluated || !reserve_valid || (reserve_kind == captured_kind && reserve_connection == captured_connection && reserve_length == captured_length));
+      assert (!commit_valid || !reservation_active || (commit_kind == reservation_kind && commit_connection == reservation_connection));
+    end
+  end
+
+endmodule

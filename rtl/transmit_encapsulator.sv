@@ -1,0 +1,706 @@
+// Builds ACK, NAK, REPLY, DATA_READ and replayed frames and owns the transmit state.
+module transmit_encapsulator (
+  input  logic         clk,                // clk_transmit
+  input  logic         reset,
+  input  logic         awake,
+  output logic         busy,
+
+  // CONFIGURATION
+  input  logic [47:0]  local_mac,
+  input  logic [15:0]  ethertype,
+  input  logic [7:0]   advertised_window,
+  input  logic [13:0]  retransmit_timeout,
+  input  logic [15:0]  now,
+  input  logic [1:0]   phase,
+
+  // CONTROL FRAMES FROM CONNECTION_ENGINE
+  input  logic         control_valid,
+  output logic         control_ready,
+  input  logic         control_nak,
+  input  logic [7:0]   control_connection,
+  output logic         carried_valid,
+  input  logic         carried_ready,
+  output logic [7:0]   carried_connection,
+  output logic [23:0]  carried_ack,
+
+  // REPLIES AND READ DATA FROM COMMAND_TRANSLATOR
+  input  logic         reply_valid,
+  output logic         reply_ready,
+  input  logic [7:0]   reply_connection,
+  input  logic [15:0]  reply_tag,
+  input  logic [7:0]   reply_status,
+  input  logic         read_valid,
+  output logic         read_ready,
+  input  logic [127:0] read_data,
+  input  logic         read_first,
+  input  logic         read_last,
+  input  logic         read_abort,
+  input  logic [7:0]   read_connection,
+  input  logic [15:0]  read_tag,
+  input  logic [15:0]  read_length,
+
+  // RETRANSMIT MANAGER
+  output logic [7:0]   check_connection,
+  input  logic         check_replaying,
+  input  logic         resend_valid,
+  output logic         resend_ready,
+  input  logic [7:0]   resend_connection,
+  input  logic [23:0]  resend_sequence,
+  input  logic         resend_reply,
+  input  logic [15:0]  resend_tag,
+  input  logic [10:0]  resend_length,
+  input  logic [1:0]   resend_status,
+  input  logic         resend_word_valid,
+  output logic         resend_word_ready,
+  input  logic [127:0] resend_word_data,
+  input  logic         resend_word_last,
+  output logic         allocate_valid,
+  input  logic         allocate_ready,
+  input  logic [4:0]   allocate_slot,
+  output logic [7:0]   allocate_connection,
+  output logic [23:0]  allocate_sequence,
+  output logic         allocate_reply,
+  output logic [15:0]  allocate_tag,
+  output logic [10:0]  allocate_length,
+  output logic [1:0]   allocate_status,
+  output logic         slot_release_valid,
+  output logic [4:0]   slot_release_slot,
+  output logic         payload_write_valid,
+  output logic [4:0]   payload_write_slot,
+  output logic [5:0]   payload_write_index,
+  output logic [127:0] payload_write_data,
+  output logic         payload_write_last,
+
+  // STATE STORE
+  output logic         receive_read_valid,
+  output logic [7:0]   receive_read_connection,
+  output logic         transmit_read_valid,
+  output logic [7:0]   transmit_read_connection,
+  output logic         transmit_write_valid,
+  output logic [7:0]   transmit_write_connection,
+  output logic [127:0] transmit_write_data,
+  input  logic [127:0] receive_word,
+  input  logic [127:0] transmit_word,
+
+  // RE-ARM AND OPEN
+  input  logic         rearm_valid,
+  output logic         rearm_ready,
+  input  logic [7:0]   rearm_connection,
+  input  logic [3:0]   rearm_retry_count,
+  input  logic [23:0]  rearm_expiry_una,
+  input  logic         open_valid,
+  output logic         open_ready,
+  input  logic [7:0]   open_connection,
+  input  logic [23:0]  open_snd_nxt,
+
+  // MAC TRANSMIT CROSSING
+  output logic         tx_valid,
+  input  logic         tx_ready,
+  output logic [127:0] tx_data,
+  output logic [15:0]  tx_keep,
+  output logic         tx_last,
+  output logic         tx_error,
+  input  logic         tx_discard,
+
+  // COUNTERS
+  output logic         count_frame,
+  output logic         count_replayed,
+  output logic         count_aborted
+);
+
+  localparam logic [7:0] OPCODE_DATA_READ = 8'h11;
+  localparam logic [7:0] OPCODE_REPLY = 8'h12;
+  localparam logic [7:0] OPCODE_ACK = 8'h20;
+  localparam logic [7:0] OPCODE_NAK = 8'h21;
+
+  localparam logic [2:0] KIND_ACK = 3'd0;
+  localparam logic [2:0] KIND_NAK = 3'd1;
+  localparam logic [2:0] KIND_REPLAY = 3'd2;
+  localparam logic [2:0] KIND_REPLY = 3'd3;
+  localparam logic [2:0] KIND_DATA = 3'd4;
+
+  // DEADLINE
+  logic [15:0] deadline_value;
+
+  always_ff @(posedge clk) begin
+    deadline_value <= now + {2'b00, retransmit_timeout};
+  end
+
+  // TRANSMIT STATE PORT
+  // Every write is a read-modify-write that holds the port from its phase 0 read to its phase 2 write,
+  // so no other write of transmit state can fall between them.
+  localparam logic [2:0] PORT_IDLE = 3'd0;
+  localparam logic [2:0] PORT_READ = 3'd1;
+  localparam logic [2:0] PORT_WAIT = 3'd2;
+  localparam logic [2:0] PORT_HELD = 3'd3;
+  localparam logic [2:0] PORT_WRITE = 3'd4;
+
+  localparam logic [1:0] OWNER_FRAME = 2'd0;
+  localparam logic [1:0] OWNER_REARM = 2'd1;
+  localparam logic [1:0] OWNER_OPEN = 2'd2;
+
+  logic [2:0]   port_state;
+  logic [1:0]   port_owner;
+  logic [7:0]   port_connection;
+  logic [127:0] port_word;
+  logic [127:0] port_write_word;
+  logic         port_request;
+  logic         port_commit;
+  logic         port_cancel;
+  logic [127:0] port_commit_word;
+  logic         port_written;
+  logic [7:0]   frame_connection;
+
+  assign transmit_read_valid = port_state == PORT_READ;
+  assign transmit_read_connection = port_connection;
+  assign transmit_write_valid = port_state == PORT_WRITE;
+  assign transmit_write_connection = port_connection;
+  assign transmit_write_data = port_write_word;
+  assign port_written = (port_state == PORT_WRITE) && (phase == 2'd2);
+
+  assign open_ready = awake && port_written && (port_owner == OWNER_OPEN);
+  assign rearm_ready = awake && port_written && (port_owner == OWNER_REARM);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_state <= PORT_IDLE;
+      port_owner <= OWNER_FRAME;
+    end else begin
+      case (port_state)
+        PORT_IDLE: begin
+          if (port_request) begin
+            port_owner <= OWNER_FRAME;
+            port_state <= PORT_READ;
+          end else if (open_valid) begin
+            port_owner <= OWNER_OPEN;
+            port_state <= PORT_WRITE;
+          end else if (rearm_valid) begin
+            port_owner <= OWNER_REARM;
+            port_state <= PORT_READ;
+          end
+        end
+
+        PORT_READ: begin
+          if (phase == 2'd0)
+            port_state <= PORT_WAIT;
+        end
+
+        PORT_WAIT: begin
+          if (phase == 2'd2)
+            port_state <= (port_owner == OWNER_REARM) ? PORT_WRITE : PORT_HELD;
+        end
+
+        PORT_HELD: begin
+          if (port_commit)
+            port_state <= PORT_WRITE;
+          else if (port_cancel)
+            port_state <= PORT_IDLE;
+        end
+
+        default: begin
+          if (phase == 2'd2)
+            port_state <= PORT_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_state == PORT_IDLE) begin
+      if (port_request)
+        port_connection <= frame_connection;
+      else if (open_valid)
+        port_connection <= open_connection;
+      else if (rearm_valid)
+        port_connection <= rearm_connection;
+    end
+
+    if ((port_state == PORT_WAIT) && (phase == 2'd2))
+      port_word <= transmit_word;
+
+    if ((port_state == PORT_IDLE) && !port_request && open_valid)
+      port_write_word <= {60'd0, open_snd_nxt, 4'd0, now, open_snd_nxt};
+    else if ((port_state == PORT_WAIT) && (phase == 2'd2) && (port_owner == OWNER_REARM))
+      port_write_word <= {60'd0, rearm_expiry_una, rearm_retry_count, deadline_value, transmit_word[23:0]};
+    else if ((port_state == PORT_HELD) && port_commit)
+      port_write_word <= port_commit_word;
+  end
+
+  // SOURCE SELECTION
+  localparam logic [3:0] FRAME_IDLE = 4'd0;
+  localparam logic [3:0] FRAME_READ = 4'd1;
+  localparam logic [3:0] FRAME_CHECK = 4'd2;
+  localparam logic [3:0] FRAME_ALLOCATE = 4'd3;
+  localparam logic [3:0] FRAME_HEADER0 = 4'd4;
+  localparam logic [3:0] FRAME_HEADER1 = 4'd5;
+  localparam logic [3:0] FRAME_PAYLOAD = 4'd6;
+  localparam logic [3:0] FRAME_PAD = 4'd7;
+  localparam logic [3:0] FRAME_LAST = 4'd8;
+  localparam logic [3:0] FRAME_FINISH = 4'd9;
+  localparam logic [3:0] FRAME_ROLLBACK = 4'd10;
+
+  logic [3:0]   frame_state;
+  logic [2:0]   frame_kind;
+  logic [23:0]  frame_sequence;
+  logic [15:0]  frame_tag;
+  logic [10:0]  frame_length;
+  logic [1:0]   frame_status;
+  logic         frame_replay_reply;
+  logic [4:0]   frame_slot;
+  logic [5:0]   frame_index;
+  logic [6:0]   frame_payload_words;
+  logic         frame_aborted;
+  logic         frame_written;
+  logic [127:0] frame_receive_word;
+  logic         frame_receive_ready;
+  logic         receive_issued;
+  logic         window_open;
+  logic         needs_port;
+  logic         select_control;
+  logic         select_replay;
+  logic         select_reply;
+  logic         select_read;
+  logic         new_frame_blocked;
+  logic         port_release;
+  logic         write_done;
+
+  assign check_connection = (frame_state != FRAME_IDLE) ? frame_connection
+                            : (reply_valid ? reply_connection : read_connection);
+  assign new_frame_blocked = check_replaying;
+  assign select_control = control_valid;
+  assign select_replay = !control_valid && resend_valid;
+  assign select_reply = !control_valid && !resend_valid && reply_valid && !new_frame_blocked;
+  assign select_read = !control_valid && !resend_valid && !reply_valid && read_valid && read_first
+                       && !new_frame_blocked;
+  assign needs_port = (frame_kind == KIND_REPLAY) || (frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA);
+  assign write_done = !needs_port || frame_written;
+
+  // receive state read in phase 1, captured in phase 3
+  assign receive_read_valid = (frame_state == FRAME_READ) && !receive_issued && !frame_receive_ready;
+  assign receive_read_connection = frame_connection;
+  assign port_request = (((frame_state == FRAME_READ) && needs_port) || (frame_state == FRAME_ROLLBACK))
+                        && (port_state == PORT_IDLE) && !frame_written;
+
+  // window check on the captured words, in two steps
+  logic [23:0] outstanding;
+  logic [7:0]  window_limit;
+
+  assign window_limit = (frame_receive_word[103:96] == 8'd0) ? 8'd1 : frame_receive_word[103:96];
+
+  always_ff @(posedge clk) begin
+    outstanding <= port_word[23:0] - frame_receive_word[47:24];
+    window_open <= outstanding < {16'd0, window_limit};
+  end
+
+  // OUTPUT REGISTER
+  logic         out_free;
+  logic         out_load;
+  logic [127:0] out_data;
+  logic [15:0]  out_keep;
+  logic         out_last;
+  logic         out_error;
+
+  assign out_free = !tx_valid || tx_ready;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tx_valid <= 1'b0;
+    end else begin
+      if (out_load)
+        tx_valid <= 1'b1;
+      else if (tx_ready)
+        tx_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      tx_data <= out_data;
+      tx_keep <= out_keep;
+      tx_last <= out_last;
+      tx_error <= out_error;
+    end
+  end
+
+  // HEADER WORDS
+  logic [7:0]   frame_opcode;
+  logic [127:0] header_word0;
+  logic [127:0] header_word1;
+  logic [7:0]   word0_bytes [16];
+  logic [7:0]   word1_bytes [16];
+  logic [23:0]  header_sequence;
+  logic [23:0]  header_ack;
+  logic [47:0]  peer_mac;
+  logic [7:0]   header_window;
+
+  assign peer_mac = frame_receive_word[95:48];
+  assign header_ack = frame_receive_word[23:0];
+  assign header_window = (advertised_window == 8'd0) ? 8'd1 : advertised_window;
+  assign header_sequence = ((frame_kind == KIND_ACK) || (frame_kind == KIND_NAK)) ? 24'd0 : frame_sequence;
+
+  always_comb begin
+    case (frame_kind)
+      KIND_ACK: frame_opcode = OPCODE_ACK;
+      KIND_NAK: frame_opcode = OPCODE_NAK;
+      KIND_REPLY: frame_opcode = OPCODE_REPLY;
+      KIND_DATA: frame_opcode = OPCODE_DATA_READ;
+      default: frame_opcode = frame_replay_reply ? OPCODE_REPLY : OPCODE_DATA_READ;
+    endcase
+
+    for (int i = 0; i < 6; i++) begin
+      word0_bytes[i] = peer_mac[47 - 8 * i -: 8];
+      word0_bytes[6 + i] = local_mac[47 - 8 * i -: 8];
+    end
+    word0_bytes[12] = ethertype[15:8];
+    word0_bytes[13] = ethertype[7:0];
+    word0_bytes[14] = frame_opcode;
+    word0_bytes[15] = frame_connection;
+
+    word1_bytes[0] = header_sequence[23:16];
+    word1_bytes[1] = header_sequence[15:8];
+    word1_bytes[2] = header_sequence[7:0];
+    word1_bytes[3] = header_ack[23:16];
+    word1_bytes[4] = header_ack[15:8];
+    word1_bytes[5] = header_ack[7:0];
+    word1_bytes[6] = header_window;
+    word1_bytes[7] = {6'd0, frame_status};
+    word1_bytes[8] = {5'd0, frame_length[10:8]};
+    word1_bytes[9] = frame_length[7:0];
+    word1_bytes[10] = frame_tag[15:8];
+    word1_bytes[11] = frame_tag[7:0];
+    for (int i = 12; i < 16; i++)
+      word1_bytes[i] = 8'd0;
+
+    for (int i = 0; i < 16; i++) begin
+      header_word0[8 * i +: 8] = word0_bytes[i];
+      header_word1[8 * i +: 8] = word1_bytes[i];
+    end
+  end
+
+  // FRAME SEQUENCE
+  logic       take_read;
+  logic       take_resend_word;
+  logic       payload_word_last;
+  logic [127:0] payload_word;
+  logic       payload_abort;
+  logic       short_frame;
+  logic       pad_last;
+  logic [127:0] held_word;
+
+  assign payload_word = (frame_kind == KIND_DATA) ? read_data : resend_word_data;
+  assign payload_word_last = (frame_kind == KIND_DATA) ? read_last : resend_word_last;
+  assign payload_abort = (frame_kind == KIND_DATA) && read_abort;
+  // one payload word leaves room for a single pad word, none leaves two
+  assign short_frame = frame_payload_words < 7'd2;
+
+  // payload waits for the state write, so an abort never overtakes it
+  assign take_read = awake && (frame_state == FRAME_PAYLOAD) && (frame_kind == KIND_DATA) && out_free && read_valid
+                     && write_done;
+  assign take_resend_word = awake && (frame_state == FRAME_PAYLOAD) && (frame_kind == KIND_REPLAY) && out_free
+                            && resend_word_valid;
+  assign read_ready = take_read;
+  assign resend_word_ready = take_resend_word;
+
+  assign control_ready = awake && (frame_state == FRAME_IDLE) && select_control;
+  assign reply_ready = awake && allocate_valid && allocate_ready && (frame_kind == KIND_REPLY);
+  assign resend_ready = awake && (frame_state == FRAME_IDLE) && select_replay;
+
+  assign allocate_valid = (frame_state == FRAME_ALLOCATE) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))
+                          && window_open && !check_replaying;
+  assign allocate_connection = frame_connection;
+  assign allocate_sequence = frame_sequence;
+  assign allocate_reply = frame_kind == KIND_REPLY;
+  assign allocate_tag = frame_tag;
+  assign allocate_length = frame_length;
+  assign allocate_status = frame_status;
+
+  // the new snd_nxt and deadline, or the deadline alone for a replay
+  always_comb begin
+    port_commit_word = port_word;
+    if (frame_state == FRAME_ROLLBACK) begin
+      port_commit_word[23:0] = frame_sequence;
+    end else begin
+      port_commit_word[39:24] = deadline_value;
+      if (frame_kind != KIND_REPLAY)
+        port_commit_word[23:0] = frame_sequence + 24'd1;
+    end
+  end
+
+  always_comb begin
+    out_load = 1'b0;
+    out_data = 128'd0;
+    out_keep = 16'hFFFF;
+    out_last = 1'b0;
+    out_error = 1'b0;
+    port_commit = 1'b0;
+    port_cancel = 1'b0;
+    case (frame_state)
+      FRAME_HEADER0: begin
+        out_load = out_free;
+        out_data = header_word0;
+      end
+      FRAME_HEADER1: begin
+        out_load = out_free;
+        out_data = header_word1;
+      end
+      FRAME_PAYLOAD: begin
+        out_load = take_read || take_resend_word;
+        out_data = payload_word;
+        if (payload_abort) begin
+          out_last = 1'b1;
+          out_error = 1'b1;
+        end else if (payload_word_last && !short_frame) begin
+          // the last word waits for the state write, so it is held instead
+          out_load = 1'b0;
+        end
+      end
+      FRAME_PAD: begin
+        out_load = out_free && (!pad_last || write_done);
+        out_last = pad_last;
+        out_keep = pad_last ? 16'h0FFF : 16'hFFFF;
+      end
+      FRAME_LAST: begin
+        out_load = out_free && write_done;
+        out_data = held_word;
+        out_last = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+    // snd_nxt and the deadline are written as the header leaves, and an aborted read frame takes snd_nxt back
+    if ((frame_state == FRAME_HEADER0) && needs_port && (port_state == PORT_HELD))
+      port_commit = 1'b1;
+    if ((frame_state == FRAME_ROLLBACK) && (port_state == PORT_HELD) && (port_owner == OWNER_FRAME))
+      port_commit = 1'b1;
+    if (port_release)
+      port_cancel = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_state <= FRAME_IDLE;
+      frame_kind <= KIND_ACK;
+      frame_written <= 1'b0;
+      frame_receive_ready <= 1'b0;
+      receive_issued <= 1'b0;
+      frame_aborted <= 1'b0;
+      frame_index <= 6'd0;
+      pad_last <= 1'b0;
+      carried_valid <= 1'b0;
+      count_frame <= 1'b0;
+      count_replayed <= 1'b0;
+      count_aborted <= 1'b0;
+      slot_release_valid <= 1'b0;
+    end else begin
+      count_frame <= 1'b0;
+      count_replayed <= 1'b0;
+      count_aborted <= 1'b0;
+      slot_release_valid <= 1'b0;
+
+      if (carried_valid && carried_ready)
+        carried_valid <= 1'b0;
+
+      // receive word tracking
+      if (receive_read_valid && (phase == 2'd1))
+        receive_issued <= 1'b1;
+      if (receive_issued && (phase == 2'd3)) begin
+        frame_receive_ready <= 1'b1;
+        receive_issued <= 1'b0;
+      end
+      if (port_written && (port_owner == OWNER_FRAME))
+        frame_written <= 1'b1;
+
+      case (frame_state)
+        FRAME_IDLE: begin
+          frame_written <= 1'b0;
+          frame_receive_ready <= 1'b0;
+          frame_aborted <= 1'b0;
+          frame_index <= 6'd0;
+          if (awake && !carried_valid) begin
+            if (select_control) begin
+              frame_kind <= control_nak ? KIND_NAK : KIND_ACK;
+              frame_state <= FRAME_READ;
+            end else if (select_replay) begin
+              frame_kind <= KIND_REPLAY;
+              frame_state <= FRAME_READ;
+            end else if (select_reply) begin
+              frame_kind <= KIND_REPLY;
+              frame_state <= FRAME_READ;
+            end else if (select_read) begin
+              frame_kind <= KIND_DATA;
+              frame_state <= FRAME_READ;
+            end
+          end
+        end
+
+        FRAME_READ: begin
+          if (frame_receive_ready && (!needs_port || (port_state == PORT_HELD && port_owner == OWNER_FRAME)))
+            frame_state <= FRAME_CHECK;
+        end
+
+        // window_open is registered from the captured words during this cycle
+        FRAME_CHECK: begin
+          frame_state <= FRAME_ALLOCATE;
+        end
+
+        FRAME_ALLOCATE: begin
+          if ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA)) begin
+            if (!window_open || check_replaying || !allocate_ready) begin
+              // give way to control frames and replays, then try again
+              frame_state <= FRAME_IDLE;
+            end else begin
+              frame_slot <= allocate_slot;
+              frame_state <= FRAME_HEADER0;
+            end
+          end else begin
+            frame_state <= FRAME_HEADER0;
+          end
+          if ((frame_kind == KIND_ACK) || (frame_kind == KIND_NAK))
+            frame_payload_words <= 7'd0;
+          else if (frame_kind == KIND_REPLY)
+            frame_payload_words <= 7'd0;
+          else if ((frame_kind == KIND_REPLAY) && frame_replay_reply)
+            frame_payload_words <= 7'd0;
+          else
+            frame_payload_words <= 7'(({1'b0, frame_length} + 12'd15) >> 4);
+        end
+
+        FRAME_HEADER0: begin
+          if (out_free) begin
+            frame_state <= FRAME_HEADER1;
+            carried_valid <= 1'b1;
+          end
+        end
+
+        FRAME_HEADER1: begin
+          if (out_free) begin
+            if (frame_payload_words != 7'd0) begin
+              frame_state <= FRAME_PAYLOAD;
+            end else begin
+              frame_state <= FRAME_PAD;
+              pad_last <= 1'b0;
+            end
+          end
+        end
+
+        FRAME_PAYLOAD: begin
+          if (take_read || take_resend_word) begin
+            frame_index <= frame_index + 6'd1;
+            if (payload_abort) begin
+              frame_aborted <= 1'b1;
+              slot_release_valid <= 1'b1;
+              frame_state <= FRAME_FINISH;
+            end else if (payload_word_last) begin
+              if (short_frame) begin
+                frame_state <= FRAME_PAD;
+                pad_last <= 1'b1;
+              end else begin
+                frame_state <= FRAME_LAST;
+              end
+            end
+          end
+        end
+
+        FRAME_PAD: begin
+          if (out_load) begin
+            if (pad_last)
+              frame_state <= FRAME_FINISH;
+            else
+              pad_last <= 1'b1;
+          end
+        end
+
+        FRAME_LAST: begin
+          if (out_load)
+            frame_state <= FRAME_FINISH;
+        end
+
+        FRAME_FINISH: begin
+          count_frame <= !frame_aborted;
+          count_replayed <= (frame_kind == KIND_REPLAY) && !frame_aborted;
+          count_aborted <= frame_aborted;
+          frame_written <= 1'b0;
+          frame_state <= frame_aborted ? FRAME_ROLLBACK : FRAME_IDLE;
+        end
+
+        default: begin
+          if (frame_written)
+            frame_state <= FRAME_IDLE;
+        end
+      endcase
+
+      if (port_release)
+        frame_receive_ready <= 1'b0;
+    end
+  end
+
+  // the port lets go of a frame that gave way
+  assign port_release = (frame_state == FRAME_ALLOCATE) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))
+                        && !(allocate_valid && allocate_ready);
+
+  always_ff @(posedge clk) begin
+    if ((frame_state == FRAME_IDLE) && awake && !carried_valid) begin
+      if (select_control) begin
+        frame_connection <= control_connection;
+        frame_tag <= 16'd0;
+        frame_length <= 11'd0;
+        frame_status <= 2'd0;
+      end else if (select_replay) begin
+        frame_connection <= resend_connection;
+        frame_sequence <= resend_sequence;
+        frame_tag <= resend_tag;
+        frame_length <= resend_length;
+        frame_status <= resend_status;
+        frame_replay_reply <= resend_reply;
+      end else if (select_reply) begin
+        frame_connection <= reply_connection;
+        frame_tag <= reply_tag;
+        frame_length <= 11'd0;
+        frame_status <= reply_status[1:0];
+      end else if (select_read) begin
+        frame_connection <= read_connection;
+        frame_tag <= read_tag;
+        frame_length <= read_length[10:0];
+        frame_status <= 2'd0;
+      end
+    end
+
+    if ((frame_state == FRAME_CHECK) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA)))
+      frame_sequence <= port_word[23:0];
+
+    if (receive_issued && (phase == 2'd3))
+      frame_receive_word <= receive_word;
+
+    if ((frame_state == FRAME_PAYLOAD) && (take_read || take_resend_word) && payload_word_last && !short_frame)
+      held_word <= payload_word;
+  end
+
+  // SLOT WRITES
+  assign payload_write_valid = take_read && (frame_kind == KIND_DATA) && !payload_abort;
+  assign payload_write_slot = frame_slot;
+  assign payload_write_index = frame_index;
+  assign payload_write_data = read_data;
+  assign payload_write_last = read_last;
+  assign slot_release_slot = frame_slot;
+
+  // OUTGOING ACKNOWLEDGE
+  assign carried_connection = frame_connection;
+  assign carried_ack = frame_receive_word[23:0];
+
+  // BUSY
+  assign busy = (frame_state != FRAME_IDLE) || (port_state != PORT_IDLE) || tx_valid || carried_valid
+                || count_frame || count_replayed || count_aborted || slot_release_valid;
+
+  logic unused_bits;
+
+  assign unused_bits = ^{tx_discard, receive_word[127:104], frame_receive_word[127:104], read_length[15:11],
+                         reply_status[7:2], transmit_word[127:24]};
+
+  // ASSERTIONS
+  last_word_after_write: assert property (@(posedge clk) disable iff (reset)
+    (out_load && out_last && !out_error && needs_port) |-> frame_written);
+
+  slot_write_in_range: assert property (@(posedge clk) disable iff (reset)
+    payload_write_valid |-> (frame_index < 6'd63) || payload_write_last);
+
+endmodule
