@@ -1,0 +1,91 @@
+include = "signoff/gibbon_toe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/gibbon_toe/synth/gibbon_toe.v"
+def = "build/gibbon_toe/results/asap7/gibbon_toe/base/6_final.def"
+gds = "build/gibbon_toe/results/asap7/gibbon_toe/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the eight chains are stitched in the layout database after synthesis, and the RTL ties scan_out low and leaves scan_in unread"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_mac_n", "rst_fab_n", "rst_ring_n"]
+reason = "each reset pin is asserted asynchronously and released through the reset_sync of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_mac_rx_fifo.u_fifo.write_gray", "u_mac_rx_fifo.u_fifo.read_gray",
+  "u_mac_tx_fifo.u_fifo.write_gray", "u_mac_tx_fifo.u_fifo.read_gray",
+  "u_fabric_port.u_request_crossing.write_gray", "u_fabric_port.u_request_crossing.read_gray",
+  "u_fabric_port.u_read_response_crossing.write_gray", "u_fabric_port.u_read_response_crossing.read_gray",
+  "u_fabric_port.u_write_response_crossing.write_gray", "u_fabric_port.u_write_response_crossing.read_gray",
+  "u_payload_buffer.visible_gray", "u_payload_buffer.read_gray",
+  "u_read_buffer.write_gray",
+]
+reason = "Gray pointers of the crossing FIFOs and SRAM buffers, each bit into the first stage of a sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "u_reset_control.u_rx_handshake.near_request_out", "u_reset_control.u_rx_handshake.far_request_out",
+  "u_reset_control.u_rx_handshake.u_near_acknowledge.stage2", "u_reset_control.u_rx_handshake.u_far_acknowledge.stage2",
+  "u_reset_control.u_tx_handshake.near_request_out", "u_reset_control.u_tx_handshake.far_request_out",
+  "u_reset_control.u_tx_handshake.u_near_acknowledge.stage2", "u_reset_control.u_tx_handshake.u_far_acknowledge.stage2",
+  "u_reset_control.u_fabric_handshake.near_request_out", "u_reset_control.u_fabric_handshake.far_request_out",
+  "u_reset_control.u_fabric_handshake.u_near_acknowledge.stage2", "u_reset_control.u_fabric_handshake.u_far_acknowledge.stage2",
+  "u_reset_control.u_access_handshake.near_request_out", "u_reset_control.u_access_handshake.far_request_out",
+  "u_reset_control.u_access_handshake.u_near_acknowledge.stage2", "u_reset_control.u_access_handshake.u_far_acknowledge.stage2",
+]
+reason = "request and acknowledge levels of the crossing reset handshakes, each into the first stage of a sync_2ff"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.access_request", "u_register_file.access_done"]
+reason = "request and done levels of the register ring access, each into the first stage of a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_mac_rx_fifo.u_fifo.storage", "u_mac_tx_fifo.u_fifo.storage",
+  "u_fabric_port.u_request_crossing.storage", "u_fabric_port.u_read_response_crossing.storage",
+  "u_fabric_port.u_write_response_crossing.storage",
+]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+  "u_ring_node.access_address", "u_ring_node.access_write", "u_ring_node.access_write_data",
+  "u_register_file.access_read_data", "u_register_file.access_error",
+]
+reason = "register access words, held steady from the request until the synchronized acknowledge"
