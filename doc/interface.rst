@@ -250,3 +250,10 @@ The first cycle after a reset ends
    first cycle after their domain's reset is released, and the first transfer
    offered after that is taken normally. A frame for a connection in the first
    cycle after a core reset is dropped as closed.
+
+   The ring has no ready, so its reset release is fixed in time instead. The
+   ring node leaves reset on the second rising ring_clk edge after rst_ring_n
+   rises, and takes flits from the third edge on, which is the first cycle
+   after the ring reset ends. The ring master sends no flit before that edge,
+   because a flit sent earlier is ignored and the rest of its message would be
+   framed wrongly.

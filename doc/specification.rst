@@ -438,16 +438,76 @@ Scan shift
 Clock plan
 ----------
 
-core_clk enters on the bottom edge. A buffered trunk on M6 and M7, at double
-width and double spacing, rises to a hub near the L's centroid below the
-inner corner, and turns the corner to reach the receive region beside the
-MAC. Four regional gates (ICG cells behind the clock_gate wrapper) sit on the
-trunk: receive, connection state, transmit and command. Each drives a subtree
-that the tree builder makes over its region. At least 85% of core_clk flops
-sit behind a gate. The free-running rest are the enable flops, the crossing
-FIFOs' pointer synchronizers, state_store (SRAMs, slot counter, timer scan,
-time base), the open and closing flags, register_file and the reset
-synchronizers.
+core_clk has one buffered trunk from the pin to a hub, four regional gates at
+the centres of their regions, and a tree below each gate and below the hub for
+the free-running flops. The tree builder makes those trees, and the trunk is
+placed by script and left as it is. The regions are taken from the placed
+design, because the placer gathered each unit's flops around its macros and
+pins rather than in the strips of the floorplan outline. Receive lies in the
+upper arm near the left edge, next to payload_buffer. Transmit covers both
+arms around the inner corner, from the bank channels to the top of the upper
+arm. Connection lies around the state SRAMs and command along the left edge.
+
+============  =====  ====  ===============  =====================================
+region        flops  SRAM  centre (um)      extent, 5% to 95% of flops (um)
+============  =====  ====  ===============  =====================================
+receive         190     2  (53.5, 146.5)    x 34 to 71, y 88 to 182
+connection    2,041     0  (75.0, 85.5)     x 41 to 100, y 37 to 168
+transmit      5,861     6  (160.0, 113.0)   x 102 to 232, y 32 to 181
+command       2,201     0  (34.0, 104.0)    x 7 to 52, y 58 to 149
+free-running  1,691     2  (67.5, 89.0)     x 40 to 103, y 38 to 160
+============  =====  ====  ===============  =====================================
+
+The counts are those of the placed design. The SRAM clock pins are the write
+clocks of payload_buffer (receive), the four retransmit banks and the read
+clocks of read_buffer (transmit), and the two state SRAMs (free-running).
+Of the 11,984 core_clk flops, 10,293 (85.9%) sit behind a gate. The 1,691
+free-running flops are these:
+
+* register_file, 851 flops, which must answer the ring in any state.
+* state_store, 436 flops (slot counter, timer scan, time base and the read
+  words), because all three regions use the state SRAMs.
+* the open and closing flags, 266 flops, which the core reset clears.
+* crossing pointers and their synchronizers, 104 flops.
+* reset synchronizers and handshakes, 26 flops.
+* the four enable flops and their four awake copies.
+
+Trunk
+~~~~~
+
+core_clk enters at (90.1, 0.1) on the bottom edge. An entry buffer at the pin
+drives a straight M7 run north along x = 90.1 to the hub at (90.1, 90.6),
+which stands in the strip between the top of the bank row (y = 86.2) and the
+foot of the receive state SRAM (y = 95.0). Five hub buffers there drive one
+branch each. The four gate branches are wires on M6 and M7 to the gate's clock
+pin. The fifth is the root of the free-running tree.
+
+==========  ==============  ================================================
+branch      gate at (um)    route from the hub
+==========  ==============  ================================================
+transmit    (160.0, 113.0)  M6 east 70 um above the bank row, M7 north 22 um
+connection  (75.0, 85.5)    M6 west 15 um, M7 south 5 um
+command     (34.0, 104.0)   M6 west 56 um, M7 north 13 um
+receive     (53.5, 146.5)   M6 west 37 um, M7 north 56 um, left of the SRAM
+==========  ==============  ================================================
+
+The transmit branch turns north at x = 160.0, 5 um inside the inner corner
+(165.0, 131.8), so its gate sits in the corner of the L and its tree reaches
+the bank channels below, the bottom arm beside the mac_tx pins to the east and
+the upper arm beside the mac_rx pins to the north. Every trunk net carries a
+non-default rule of double width and double spacing, and clock nets that reach
+no register or SRAM clock pin (the trunk and the upper levels of each tree)
+route on M6 and M7 alone. M6 carries the 0.288 um supply straps every 5.4 um,
+so the branches along x run between them. The entry buffer is a BUFx24 and
+the hub buffers are BUFx16f, all RVT.
+
+Gates and enables
+~~~~~~~~~~~~~~~~~
+
+Each ICG is placed at its region's centre, and its enable flop and the
+inverter between the flop's QN and the gate's ENA are placed beside it, so
+that the enable is a wire of a few microns. The enable flops stay on the
+free-running tree.
 
 Each enable is a free-running flop beside its gate. Its input is the OR of
 the region's FIFO and queue flags, its pipeline valid bits, the valid bits of
@@ -459,15 +519,72 @@ synchronously (R7). The transmit enable also includes the slot valid bits and
 an owed acknowledge, so replay and acknowledge timers run while anything is
 owed.
 
-The enable flop launches at leaf time and the gate captures about 250 ps
-earlier, so the path has about 510 ps at SS after clock-to-output, derate,
-uncertainty and the gate's setup, and must be only a wire.
+Trees
+~~~~~
 
-Budgets at SS: trunk to gate at most 100 ps, gate to leaf at most 230 ps,
-insertion at most 350 ps to every flop and SRAM clock pin (aim 320), and skew
-within 80 ps in each domain across both arms. mac_clk enters at the notch's
-inner corner and serves both MAC FIFOs, fab_clk enters on the left edge and
-ring_clk on the bottom edge.
+The tree builder makes one tree on each gate's output net and one on the
+free-running root, and no others on core_clk. The SRAM clock pins are taken
+off their nets before the tree and joined to the nearest leaf net of their own
+region's tree after it, because the builder would otherwise give the macros a
+tree of their own with a different insertion delay. Each tree is built with a
+skew limit of 40 ps. The trees are then levelled: a region whose mean arrival
+is more than 15 ps ahead of the latest region gets buffers after its gate,
+one at a time, until it is within 15 ps. Clock wires are estimated with M5's
+resistance and capacitance, which is close to what the trees get.
+
+Budgets
+~~~~~~~
+
+The budgets hold at SS, and the figures below are estimates from the Liberty
+tables and the layer values before the tree is built.
+
+==================================  ==========  ==========
+stage                               budget      estimate
+==================================  ==========  ==========
+pin to gate clock pin (trunk)       100 ps      105 ps
+gate to leaf, transmit              230 ps      220 ps
+insertion, every flop and SRAM      350 ps      325 ps
+skew in each domain                 80 ps       70 ps
+==================================  ==========  ==========
+
+The trunk estimate is the port's driving cell from the constraints (BUFx4,
+about 30 ps into the entry buffer), the entry buffer into 86 um of M7 and five
+buffer inputs (about 40 ps), a hub buffer into at most 93 um and one gate
+(about 32 ps) and the wires (about 5 ps at double width). The transmit tree
+has the most sinks: 5,867 pins in clusters of about 25 give four levels of
+about 38 ps with their wires, after about 50 ps in the ICG. The smaller trees
+are padded up to it, so that insertion is about 325 ps everywhere, and skew
+is the 40 ps inside a tree plus 15 ps either way between trees.
+
+The enable flop launches at leaf time, about 325 ps, and the gate captures at
+about 105 ps, so the enable loses 220 ps of the 969.7 ps cycle. After 29.1 ps
+of uncertainty, about 97 ps of clock-to-output, 10 ps in the inverter, the
+gate's setup of about 36 ps and 5% derate, about 560 ps of setup slack is
+left. For hold the gate's clock comes about 220 ps ahead of the launch, so
+hold is met by that margin at every corner.
+
+Other clocks
+~~~~~~~~~~~~
+
+The other three clocks each get one tree from their pin, built by the tree
+builder with the same skew limit, with their SRAM clock pins handled as on
+core_clk.
+
+========  ===============  =====  ====  ======================================
+clock     pin (um)         flops  SRAM  sinks
+========  ===============  =====  ====  ======================================
+mac_clk   (164.8, 136.0)   1,112     0  mac_rx_fifo storage in the upper arm,
+                                        mac_tx_fifo beside the mac_tx pins
+fab_clk   (0.1, 105.7)     1,162     4  fabric_port and the buffers' fab
+                                        sides along the left edge
+ring_clk  (29.6, 0.1)        132     0  ring_node at the bottom left
+========  ===============  =====  ====  ======================================
+
+mac_clk enters at the notch's inner corner, and its tree reaches both MAC
+FIFOs from there: mac_rx_fifo's MAC side, which the placer drew west into the
+upper arm next to receive_parser, and mac_tx_fifo's MAC side to the east. fab_clk
+enters on the left edge beside the register files, and ring_clk on the bottom
+edge below ring_node.
 
 Timing budget
 -------------

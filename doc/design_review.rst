@@ -1,0 +1,171 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. A second reading of the plan added cases
+S1 to S6. Every row below is a fault shown by a failing case, with the fix now
+in the specification and the test or run that covers it. Test names are the
+testbench's runs (``+test=NAME``).
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 25
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - A 1 KB DATA_WRITE with the right sequence ends with a bad FCS long after
+       the accept. ``rcv_nxt`` had advanced, so the block was lost silently,
+       and a corrupt acknowledge could free unsent frames.
+     - Decide within 8 cycles, but write state, forward it and free slots only
+       after the last word with no error.
+     - ``errors`` (bad FCS on a 1 KB write and on a short frame with an
+       acknowledge)
+   * - R2
+     - A 66-word frame needs 33 lines and overwrote the next slot's first line.
+     - Slots hold payload only (32 lines); headers are rebuilt from the
+       descriptor on replay.
+     - ``sequence`` (full 1 KB replay beside an outstanding slot); RTL
+       assertion in retransmit_manager
+   * - R3
+     - Each duplicate acknowledge started a replay, and the replays kept
+       answering each other on a lossless link.
+     - NAK once per gap; replay only on expiry or on a NAK equal to
+       ``snd_una``, once per value; expiry ignored during replay.
+     - message model; ``sequence`` (one loss among 16, replays bounded)
+   * - R4
+     - A replayed host frame moved ``snd_una`` backwards, and a valid
+       acknowledge across the 24-bit wrap was refused.
+     - Apply an acknowledge only inside ``[snd_una, snd_nxt]`` modulo
+       2\ :sup:`24`.
+     - ``sequence`` (wrap with stale acknowledges); message model
+   * - R5
+     - A ring write between a read and a write of the same connection was
+       lost, and a re-arm from the scan's stale copy rolled ``snd_nxt`` back.
+     - Only the owner writes; ring writes and re-arms are queued requests
+       that pass the bypass.
+     - pipeline model; ``ring`` (close and reopen under traffic)
+   * - R6
+     - The first words of a write landed in a sleeping region, the state
+       SRAMs stopped while in use, and a lost last reply was never replayed.
+     - payload_buffer's write port in the receive region; state SRAMs and
+       timer scan free-running; enables include offered work, slot valid
+       bits and owed acknowledges.
+     - ``gating``; RTL assertion in clock_control
+   * - R7
+     - Gated flops saw no clock edge during reset and left it unknown.
+     - Enables include the synchronized resets and reset to 1.
+     - four-state simulation; each reset alone
+   * - R8
+     - With all slots full, read commands stalled the receive path and the
+       acknowledges that would free slots sat behind them.
+     - Room is checked and reserved at the decision; a frame without room is
+       dropped and answered; every good acknowledge is applied.
+     - ``buffers``; message model deadlock check
+   * - R9
+     - The core_clk logic budget was overstated by 120 ps.
+     - 740 ps budget, stages cut to 660 ps.
+     - placed timing at SS (runs/)
+   * - R10
+     - The transmit-state write slot needed up to 1.58 writes per round.
+     - Peer window and progress time in receive state; transmit state written
+       once per frame sent.
+     - pipeline model; ``workload``
+   * - R11
+     - The allowed fabric latency was twice too long for full transmit rate.
+     - Derived as about 70 ns; the fabric model uses 60 ns; one AXI ID.
+     - ``workload`` (tx_word_pct)
+   * - R12
+     - The retransmit row and the state SRAMs did not fit where planned.
+     - Row from the right edge to about x = 90; state SRAMs across both arms.
+     - floorplan run and its picture; floorplan check in CI
+   * - S1
+     - Write commands from two connections, with the second connection's data
+       first: one FIFO gave B's data to A's address, or filled with data that
+       no command could take and blocked every write.
+     - Write table of accepted CMD_WRITE commands; AW issued in data-commit
+       order with the table's address.
+     - ``buffers`` (two writers, data in the other order)
+   * - S2
+     - A core reset alone left AXI bursts open; owed read beats later reached
+       a new read, and the fabric took a new write's beats for an old burst.
+     - fabric_port keeps its counts through a core reset, finishes W bursts
+       with strobes low and discards owed R and B before the crossing opens.
+     - ``reset_core`` (reads and writes open)
+   * - S3
+     - A peer that died with 32 frames outstanding held every slot, and a
+       close did not free them.
+     - Retry limit closes the connection; a close frees slots, queued
+       commands and returning data, and completes before a reopen.
+     - ``ring`` (retry limit, then other connections and a reopen)
+   * - S4
+     - Another domain's asynchronous reset reached a clock-gate enable flop
+       and could make it metastable.
+     - Other domains' resets arrive as levels through plain two-flop
+       synchronizers, held by handshake until both sides confirm.
+     - crossings check; each reset alone
+   * - S5
+     - A lost window update at window 0 stopped the connection for good, and
+       read data of other connections behind it.
+     - One frame may go at window 0 as a probe; the engine never advertises
+       a zero window.
+     - ``sequence`` (lost window update)
+   * - S6
+     - After a long idle period the progress time wrapped, and replay started
+       up to half the range late.
+     - The age of the progress time is read as an unsigned 16-bit
+       difference, so an expiry is late by at most one timeout.
+     - ``gating`` (replay after a wrapped idle period)
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - R13
+     - The enable budget left out clock-to-output.
+     - About 510 ps, the enable flop to gate path is only a wire.
+     - enable slack per gate at SS and FF (routed design)
+   * - R14
+     - Peer MAC was in both state words.
+     - Only in receive state.
+     - specification
+   * - R15
+     - Acknowledges were answered, so two ends could answer each other.
+     - ACK and NAK are never answered.
+     - every run's host checker
+   * - R16
+     - Reads of different IDs could return reordered into one FIFO.
+     - One AXI ID.
+     - fabric model checks ID 0
+   * - R17
+     - Open flags in SRAM were stale in the first cycle after a core reset.
+     - 256 open flags in flops cleared by the core reset.
+     - ``reset_core`` (frame in the first cycle)
+   * - R18
+     - A frame for a closed connection was answered from stale state.
+     - Dropped without an answer and counted.
+     - ``errors``, ``reset_core``
+   * - R19
+     - A core reset cut a mac_tx frame with no last word.
+     - The MAC half ends it with ``mac_tx_error``.
+     - ``reset_core`` (MAC sink framing check)
+   * - R20
+     - A fab reset left a short frame in its slot.
+     - End with ``mac_tx_error``, free the slot, keep ``snd_nxt``.
+     - ``reset_fab``
+   * - R21
+     - Small read frames each hold a whole slot.
+     - The transmit target assumes 1 KB frames (stated).
+     - specification
