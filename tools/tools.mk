@@ -13,3 +13,12 @@ synthesize = NUM_CORES=$(NUM_CORES) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) > 
 # to other tools.
 LAYOUT_TOOL = OPENROAD_EXE=$(shell command -v $(LAYPNR))
 odb_to_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit -no_init -threads $(NUM_CORES) scripts/odb_to_def.tcl
+
+# SIMULATION
+# $(1) file list, $(2) top, $(3) log. Poppy runs four states, and every register and memory starts
+# unknown. Gate netlists run on the kit's cell models without their specify blocks. Exit status 1
+# means a $error or a failed assertion.
+POPPY ?= poppy
+SIM_THREADS ?= 4
+simulate = $(POPPY) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f $(1) --top $(2) > $(3) 2>&1
+simulate_gates = $(POPPY) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify -f $(1) --top $(2) > $(3) 2>&1
