@@ -113,3 +113,108 @@ picture: $(PLACED_DEF)
 
 clean:
 	rm -rf $(BUILD)
+
+# SCAN SHIFT SIMULATION
+# The routed netlist shifts a walking 1 and a PRBS run through all eight chains, and each chain's
+# output is compared after exactly its length, with the inversions of the chain report.
+SCAN_SIM_DIR = $(BUILD)/scan_sim
+SCAN_NETLIST = $(RESULTS)/6_final.v
+KIT_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+MACRO_MODELS = tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
+SCAN_BENCH = $(SCAN_SIM_DIR)/scan_chains_pkg.sv tests/scan/scan_tb.sv
+BROKEN_CHAIN = 3
+
+.PHONY: scan-sim scan-sim-bad xcheck xcheck-bad targets targets-bad
+
+$(SCAN_NETLIST): $(RESULTS)/6_final.odb
+
+# The kit models RVT cells only. LVT and SLVT cells have the same logic under other names, so they
+# get renamed run-time copies, without the primitives that the RVT files already define.
+$(SCAN_SIM_DIR)/cells.f: $(wildcard $(KIT_MODELS)/*_RVT_*.v)
+	rm -rf $(SCAN_SIM_DIR)/cells && mkdir -p $(SCAN_SIM_DIR)/cells
+	for model in $^; do \
+	  cp $$model $(SCAN_SIM_DIR)/cells/; \
+	  for vt in L SL; do \
+	    sed -e '/^primitive/,/^endprimitive/d' -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model \
+	      > $(SCAN_SIM_DIR)/cells/$$(basename $$model .v)_$$vt.v; \
+	  done; \
+	done
+	ls $(SCAN_SIM_DIR)/cells/*.v > $@
+
+$(SCAN_SIM_DIR)/scan_chains_pkg.sv: $(REPORTS)/scan_chains.txt scripts/scan_sim_inputs.py
+	mkdir -p $(SCAN_SIM_DIR)
+	$(PYTHON) scripts/scan_sim_inputs.py --chains $< --package $@
+
+scan-sim: $(SCAN_SIM_DIR)/cells.f $(SCAN_BENCH) $(SCAN_NETLIST)
+	{ cat $<; printf '%s\n' $(MACRO_MODELS) $(SCAN_NETLIST) $(SCAN_BENCH); } > $(SCAN_SIM_DIR)/files.f
+	$(call simulate_gates,$(SCAN_SIM_DIR)/files.f,scan_tb,$(SCAN_SIM_DIR)/scan.log) \
+	  || { grep -E '^(SCAN|ERROR)' $(SCAN_SIM_DIR)/scan.log | head -20; exit 1; }
+	grep '^SCAN' $(SCAN_SIM_DIR)/scan.log
+	grep -qx 'SCAN PASS' $(SCAN_SIM_DIR)/scan.log
+
+# A copy of the netlist with the SI nets of two neighbours swapped in the middle of one chain. That
+# chain must fail and the other seven pass.
+scan-sim-bad: $(SCAN_SIM_DIR)/cells.f $(SCAN_BENCH) $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_sim_inputs.py --chains $(REPORTS)/scan_chains.txt --package $(SCAN_SIM_DIR)/scan_chains_pkg.sv \
+	  --order $(REPORTS)/scan_chain_order.txt --netlist $(SCAN_NETLIST) --break-chain $(BROKEN_CHAIN) \
+	  --broken-netlist $(SCAN_SIM_DIR)/broken_chain.v
+	{ cat $<; printf '%s\n' $(MACRO_MODELS) $(SCAN_SIM_DIR)/broken_chain.v $(SCAN_BENCH); } > $(SCAN_SIM_DIR)/broken_chain.f
+	$(call simulate_gates,$(SCAN_SIM_DIR)/broken_chain.f,scan_tb,$(SCAN_SIM_DIR)/broken_chain.log); test $$? -eq 1
+	grep '^SCAN' $(SCAN_SIM_DIR)/broken_chain.log
+	grep -q '^SCAN chain $(BROKEN_CHAIN) on .* [1-9][0-9]* mismatches$$' $(SCAN_SIM_DIR)/broken_chain.log
+	grep -qx 'SCAN 7 passed, 1 failed' $(SCAN_SIM_DIR)/broken_chain.log
+
+# FOUR-STATE RESET SIMULATION
+# The RTL starts unknown with all four resets asserted. After each reset pin is released, every
+# one-bit control output of its domain must stay known for at least 400 of its clock cycles.
+XCHECK_DIR = $(BUILD)/xcheck
+XCHECK_BENCH = tb/models/clock_gate_cell.sv $(MACRO_MODELS) tests/xcheck/xcheck_tb.sv
+
+xcheck:
+	mkdir -p $(XCHECK_DIR)
+	printf '%s\n' $(RTL) $(XCHECK_BENCH) > $(XCHECK_DIR)/files.f
+	$(call simulate,$(XCHECK_DIR)/files.f,xcheck_tb,$(XCHECK_DIR)/xcheck.log) \
+	  || { grep -E '^(XCHECK|ERROR)' $(XCHECK_DIR)/xcheck.log | head -20; exit 1; }
+	grep 'XCHECK' $(XCHECK_DIR)/xcheck.log
+	grep -qx 'XCHECK PASS' $(XCHECK_DIR)/xcheck.log
+
+# A copy of the RTL with one file patched by tests/cases/$(1).sed must leave an output unknown.
+# $(1) case, $(2) patched file's name, $(3) output expected unknown
+define xcheck_case
+	rm -rf $(XCHECK_DIR)/$(1) && mkdir -p $(XCHECK_DIR)/$(1)
+	cp $(RTL) $(XCHECK_DIR)/$(1)/
+	sed -f tests/cases/$(1).sed $(filter %/$(2),$(RTL)) > $(XCHECK_DIR)/$(1)/$(2)
+	! cmp -s $(filter %/$(2),$(RTL)) $(XCHECK_DIR)/$(1)/$(2)
+	printf '%s\n' $(addprefix $(XCHECK_DIR)/$(1)/,$(notdir $(RTL))) $(XCHECK_BENCH) > $(XCHECK_DIR)/$(1)/files.f
+	$(call simulate,$(XCHECK_DIR)/$(1)/files.f,xcheck_tb,$(XCHECK_DIR)/$(1).log); test $$? -eq 1
+	grep 'XCHECK' $(XCHECK_DIR)/$(1).log
+	grep -q '^XCHECK FAIL$$' $(XCHECK_DIR)/$(1).log
+	grep -q 'XCHECK $(3) is x' $(XCHECK_DIR)/$(1).log
+endef
+
+xcheck-bad:
+	$(call xcheck_case,xcheck_no_tx_last_reset,mac_tx_fifo.sv,mac_tx_last)
+	$(call xcheck_case,xcheck_gates_shut_in_reset,clock_control.sv,[a-z_]*)
+
+# TARGETS
+# Utilization on the L, SLVT share and placed instance count, on the final DEF where the flow has
+# written one, else on the placed DEF.
+TARGETS_DEF ?= $(or $(wildcard $(RESULTS)/6_final.def),$(PLACED_DEF))
+
+targets: $(TARGETS_DEF)
+	$(PYTHON) scripts/check_targets.py --def $(TARGETS_DEF)
+
+# Each altered copy of the DEF must miss its own target.
+# $(1) case, $(2) target, $(3) the miss expected
+define targets_case
+	sed -f tests/cases/$(1).sed $(TARGETS_DEF) > $(BUILD)/$(1).def
+	$(PYTHON) scripts/check_targets.py --def $(BUILD)/$(1).def --target $(2) > $(BUILD)/$(1).txt; test $$? -eq 1
+	cat $(BUILD)/$(1).txt
+	grep -qx 'MISS $(3)' $(BUILD)/$(1).txt
+	grep -qx '1 misses' $(BUILD)/$(1).txt
+endef
+
+targets-bad: $(TARGETS_DEF)
+	$(call targets_case,def_units_1100,utilization,utilization on the L within 54.0 +- 4.0%)
+	$(call targets_case,def_all_slvt,slvt,SLVT share at most 35.0%)
+	$(call targets_case,def_half_cells,instances,placed instances within 10% of 50000)
