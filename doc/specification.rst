@@ -327,6 +327,10 @@ peer MAC, ``rcv_nxt`` and window in phase 1, checks the window, builds the two
 header words, writes the payload into the slot's lines as it sends it, and
 writes ``snd_nxt + 1`` and the deadline in phase 2 before the last word goes
 to mac_tx_fifo. A frame waiting for window holds the sources behind it.
+While a DATA_READ frame has at most 12 payload words left to send, the next
+DATA_READ frame is chosen if no other source is waiting, and its state reads
+are done then, so its header follows the last word at once. A control frame,
+replay or REPLY that arrives after that choice goes after the chosen frame.
 
 A DATA_READ frame starts as soon as its first beat has crossed into the
 core, and the fabric delivers the rest faster than the MAC drains it. If a
@@ -664,7 +668,12 @@ command_translator to transmit_encapsulator
    error). Read data of a closing connection is consumed by the translator
    and never offered. ``read_abort`` is offered only inside a frame whose
    first word has been taken, as a transfer of its own with ``read_last``
-   set, and its data is discarded.
+   set, and its data is discarded. ``next_valid`` with ``next_connection``,
+   ``next_tag`` and ``next_length`` shows, a cycle late, the read frame that
+   will be offered after the one in delivery. The encapsulator reads that
+   frame's state words while the current frame streams, and starts the frame
+   only when its first word is offered with the same connection, tag and
+   length.
 
 connection_engine to command_translator and retransmit_manager (close)
    ``purge_valid``, ``purge_connection`` start a purge and are held until

@@ -97,10 +97,11 @@ module clock_control (
   );
 
   // INVARIANTS
-  assert property (@(posedge core_clk) disable iff (core_reset) $past(receive_work) && receive_work |-> enable_receive);
-  assert property (@(posedge core_clk) disable iff (core_reset) $past(connection_work) && connection_work |-> enable_connection);
-  assert property (@(posedge core_clk) disable iff (core_reset) $past(transmit_work) && transmit_work |-> enable_transmit);
-  assert property (@(posedge core_clk) disable iff (core_reset) $past(command_work) && command_work |-> enable_command);
-  assert property (@(posedge core_clk) disable iff (core_reset) enable_receive == awake_receive && enable_connection == awake_connection && enable_transmit == awake_transmit && enable_command == awake_command);
+  // Checked only once core_reset is a known 0, because the enable flops are unknown until the first reset.
+  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) $past(receive_work) && receive_work |-> enable_receive);
+  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) $past(connection_work) && connection_work |-> enable_connection);
+  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) $past(transmit_work) && transmit_work |-> enable_transmit);
+  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) $past(command_work) && command_work |-> enable_command);
+  assert property (@(posedge core_clk) disable iff (core_reset !== 1'b0) enable_receive == awake_receive && enable_connection == awake_connection && enable_transmit == awake_transmit && enable_command == awake_command);
 
 endmodule

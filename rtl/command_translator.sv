@@ -62,6 +62,10 @@ module command_translator (
   output logic [7:0]   read_connection,
   output logic [15:0]  read_tag,
   output logic [15:0]  read_length,
+  output logic         next_valid,         // the frame offered after the current one
+  output logic [7:0]   next_connection,
+  output logic [15:0]  next_tag,
+  output logic [15:0]  next_length,
 
   // PURGE
   input  logic         purge_valid,
@@ -192,9 +196,10 @@ module command_translator (
 
   // RESERVATION DECISION
   // The request is first copied, then judged, and answered in the cycle
-  // after, so the table search starts from registers. A data reservation
-  // is judged only after the previous update has settled, because the
-  // buffer commits everything written up to the update.
+  // after, so the table search starts from registers. The copy may be taken
+  // while the previous reservation is still open, and the judgement waits
+  // only for its commit or release. The words of an update that the
+  // buffer's used count has not caught up with are held out of the room.
   logic       update_free;
   logic [7:0] table_free;
   logic [7:0] table_open_here;
@@ -405,6 +410,30 @@ module command_translator (
   assign read_length = {5'd0, data_words, 4'd0};
 
   assign buffer_ready = awake && data_entry_valid && !abort_pending && (frame_hidden || read_ready);
+
+  // NEXT FRAME
+  // The entry behind the frame in delivery is shown a cycle late, so the
+  // encapsulator can read its state while the current frame streams. The
+  // frame itself still starts only with its first word on read_valid.
+  logic [3:0] next_pointer;
+  logic [2:0] next_index;
+
+  assign next_pointer = (delivered_words == 7'd0) ? read_data_pointer : read_data_pointer + 4'd1;
+  assign next_index = next_pointer[2:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_valid <= 1'b0;
+    end else begin
+      next_valid <= next_pointer != read_tail && !read_entry_purged[next_index] && !flushing && !fabric_reset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_connection <= read_entry_connection[next_index];
+    next_tag <= read_entry_tag[next_index];
+    next_length <= {5'd0, read_entry_words[next_index], 4'd0};
+  end
   assign word_take = buffer_valid && buffer_ready;
   assign abort_take = abort_pending && read_ready && awake;
 
@@ -493,11 +522,11 @@ module command_translator (
       if (reserve_take) begin
         captured <= 1'b0;
         evaluated <= 1'b0;
-      end else if (captured && !evaluated && (captured_kind != KIND_DATA || update_free)) begin
+      end else if (captured && !evaluated && !reservation_active) begin
         evaluated <= 1'b1;
         evaluated_grant <= decision;
         evaluated_entry <= captured_kind == KIND_DATA ? match_index : free_index;
-      end else if (reserve_valid && !reservation_active && !captured) begin
+      end else if (reserve_valid && !captured) begin
         captured <= 1'b1;
         captured_kind <= reserve_kind;
         captured_connection <= reserve_connection;

@@ -190,19 +190,45 @@ module connection_engine (
   assign selected_open = open_flags[selected_connection];
   assign selected_closing = closing_valid && (closing_connection == selected_connection);
 
-  // WRITE REGISTER
-  // The last word written stays here after it lands, so every read of that connection can take it.
+  // WRITE REGISTERS
+  // The newest commit write stays here after it lands, so every read of that connection can take it.
+  // A commit write that loses its slot to an open waits one round in the older register, and both
+  // are forwarded to reads, newest first.
   logic         write_valid;
   logic         latest_valid;
   logic [7:0]   write_connection;
   logic [127:0] write_data;
+  logic         older_valid;
+  logic [7:0]   older_connection;
+  logic [127:0] older_data;
   logic         write_issue;
   logic         write_issue_commit;
-  logic [7:0]   issue_connection;
   logic [127:0] issue_data;
   logic         write_lands;
+  logic         older_lands;
 
-  assign write_lands = write_valid && (phase == 2'd2);
+  // open write, queued to the slot
+  logic         request_valid;
+  logic [7:0]   request_connection;
+  logic [127:0] request_data;
+  logic         request_issue;
+  logic         request_fresh;
+  logic [3:0]   request_age;              // cycles since the open write was queued
+  logic         request_urgent;
+  logic         request_conflict;
+  logic         request_wins;
+  logic         request_lands;
+
+  // SLOT ARBITRATION
+  // An open takes the slot when no commit write waits, and after two rounds it takes it anyway, so it
+  // lands within three. It never passes a commit write of its own connection.
+  assign request_urgent = request_age >= 4'd8;
+  assign request_conflict = (write_valid && (write_connection == request_connection))
+                            || (older_valid && (older_connection == request_connection));
+  assign request_wins = request_valid && !request_conflict && (request_urgent || (!write_valid && !older_valid));
+  assign request_lands = request_wins && (phase == 2'd2);
+  assign older_lands = older_valid && !request_wins && (phase == 2'd2);
+  assign write_lands = write_valid && !older_valid && !request_wins && (phase == 2'd2);
 
   // A new write reaches the waiting frames a cycle later, and the decision forwards it meanwhile.
   logic write_fresh;
@@ -211,28 +237,71 @@ module connection_engine (
     if (reset) begin
       write_valid <= 1'b0;
       latest_valid <= 1'b0;
+      older_valid <= 1'b0;
       write_fresh <= 1'b0;
     end else begin
       write_fresh <= write_issue;
       if (write_issue) begin
         write_valid <= 1'b1;
         latest_valid <= 1'b1;
-      end else if (write_lands) begin
-        write_valid <= 1'b0;
+        older_valid <= write_valid && !write_lands;
+      end else begin
+        if (write_lands)
+          write_valid <= 1'b0;
+        if (older_lands)
+          older_valid <= 1'b0;
+        if (request_lands && !write_valid && (write_connection == request_connection))
+          latest_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_issue) begin
-      write_connection <= issue_connection;
+      write_connection <= stage_connection;
       write_data <= issue_data;
+      older_connection <= write_connection;
+      older_data <= write_data;
     end
   end
 
-  assign receive_write_valid = write_valid;
-  assign receive_write_connection = write_connection;
-  assign receive_write_data = write_data;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_valid <= 1'b0;
+      request_fresh <= 1'b0;
+      request_age <= 4'd0;
+    end else begin
+      request_fresh <= request_issue;
+      if (request_issue) begin
+        request_valid <= 1'b1;
+        request_age <= 4'd0;
+      end else if (request_lands) begin
+        request_valid <= 1'b0;
+      end else if (request_valid && (request_age != 4'hF)) begin
+        request_age <= request_age + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_issue) begin
+      request_connection <= command_target;
+      request_data <= {5'd0, 3'b000, now, 8'd1, command_mac, command_snd, command_rcv};
+    end
+  end
+
+  always_comb begin
+    receive_write_valid = write_valid || older_valid || request_valid;
+    receive_write_connection = write_connection;
+    receive_write_data = write_data;
+    if (request_wins) begin
+      receive_write_connection = request_connection;
+      receive_write_data = request_data;
+    end else if (older_valid) begin
+      receive_write_connection = older_connection;
+      receive_write_data = older_data;
+    end
+  end
 
   // READ STAGE: TWO FRAMES IN ORDER
   logic [1:0]   frame_valid;
@@ -247,6 +316,7 @@ module connection_engine (
   logic [15:0]  frame_tag [2];
   logic [47:0]  frame_address [2];
   logic [15:0]  frame_block_length [2];
+  logic [1:0]   frame_block_bad;
   logic [1:0]   frame_end;
   logic [1:0]   frame_end_good;
   logic [1:0]   frame_receive_state [2];
@@ -336,8 +406,24 @@ module connection_engine (
   logic [127:0] captured_word;
   logic         capture_bypass;
 
+  logic         capture_older;
+  logic         capture_request;
+
   assign capture_bypass = latest_valid && (write_connection == frame_connection[receive_return_frame]);
-  assign captured_word = capture_bypass ? write_data : receive_word;
+  assign capture_older = older_valid && (older_connection == frame_connection[receive_return_frame]);
+  assign capture_request = request_valid && (request_connection == frame_connection[receive_return_frame]);
+
+  // A landed commit word is older than an open of the same connection.
+  always_comb begin
+    if (capture_bypass && (write_valid || !capture_request))
+      captured_word = write_data;
+    else if (capture_older)
+      captured_word = older_data;
+    else if (capture_request)
+      captured_word = request_data;
+    else
+      captured_word = receive_word;
+  end
 
   // Two frames can wait for their state words, so a short frame behind a slow decision is not stalled.
   assign start_ready = awake && !(&frame_valid);
@@ -430,6 +516,7 @@ module connection_engine (
   logic [15:0]  stage_length;
   logic [47:0]  stage_address;
   logic [15:0]  stage_block_length;
+  logic         stage_block_bad;          // the command word fails its length or alignment check
   logic [127:0] stage_word;
   logic [23:0]  stage_snd_nxt;
   logic         stage_granted;
@@ -443,6 +530,13 @@ module connection_engine (
   logic [23:0]  stage_rcv_nxt_next;
 
   assign commit_free = !stage_valid;
+
+  // BAD COMMAND WORD
+  // A CMD_WRITE with a bad command word is accepted and answered by the translator, and must not open a write.
+  logic block_bad;
+
+  assign block_bad = (block_length[3:0] != 4'd0) || (block_length < 16'd16) || (block_length > 16'd1024)
+                     || (block_address[3:0] != 4'd0);
 
   // FRAME EVENTS FROM THE PARSER
 
@@ -541,11 +635,14 @@ module connection_engine (
       if (block_valid && !newest_in_commit && (tail == e[0])) begin
         frame_address[e] <= block_address;
         frame_block_length[e] <= block_length;
+        frame_block_bad[e] <= block_bad;
       end
 
       // word capture, then snoop on every later write of the same connection
       if (write_fresh && (write_connection == frame_connection[e]))
         frame_word[e] <= write_data;
+      else if (request_fresh && (request_connection == frame_connection[e]))
+        frame_word[e] <= request_data;
       else if (receive_return && (receive_return_frame == e[0]))
         frame_word[e] <= captured_word;
 
@@ -635,12 +732,14 @@ module connection_engine (
       stage_length <= frame_length[head];
       stage_address <= block_to_head ? block_address : frame_address[head];
       stage_block_length <= block_to_head ? block_length : frame_block_length[head];
+      stage_block_bad <= block_to_head ? block_bad : frame_block_bad[head];
       stage_word <= head_word;
       stage_snd_nxt <= frame_snd_nxt[head];
       stage_granted <= (frame_room[head] == ROOM_GRANTED);
     end else if (block_valid && newest_in_commit) begin
       stage_address <= block_address;
       stage_block_length <= block_length;
+      stage_block_bad <= block_bad;
     end
   end
 
@@ -787,7 +886,7 @@ module connection_engine (
   assign resolve_granted = resolve_early ? (frame_room[head] == ROOM_GRANTED) : stage_granted;
   assign resolve_take = resolve_early ? (head_end_good && (head_class == CLASS_ACCEPT)) : resolve_accept;
 
-  assign outputs_free = !free_valid && !replay_valid && !write_valid;
+  assign outputs_free = !free_valid && !replay_valid && !older_valid;
   assign commit_go = stage_valid && stage_prepared && stage_end && stage_resolved && outputs_free;
   assign commit_done = commit_go;
 
@@ -805,7 +904,7 @@ module connection_engine (
     if (commit_accept) begin
       commit_word[23:0] = stage_rcv_nxt_next;
       commit_word[121] = 1'b0;
-      if (stage_opcode == OPCODE_CMD_WRITE)
+      if ((stage_opcode == OPCODE_CMD_WRITE) && !stage_block_bad)
         commit_word[120] = 1'b1;
       if (stage_opcode == OPCODE_DATA_WRITE)
         commit_word[120] = 1'b0;
@@ -1027,13 +1126,12 @@ module connection_engine (
 
   // The open write waits for a slot that no frame commit needs.
   assign open_refused = open_flags[command_target] || (closing_valid && (closing_connection == command_target));
-  assign open_write_issue = (command_state == COMMAND_OPEN_WRITE) && !open_refused && !write_valid && !write_issue_commit;
+  assign open_write_issue = (command_state == COMMAND_OPEN_WRITE) && !open_refused && !request_valid && !write_issue_commit;
 
   assign write_issue_commit = commit_go && commit_write;
-  assign write_issue = write_issue_commit || open_write_issue;
-  assign issue_connection = write_issue_commit ? stage_connection : command_target;
-  assign issue_data = write_issue_commit ? commit_word
-                      : {5'd0, 3'b000, now, 8'd1, command_mac, command_snd, command_rcv};
+  assign write_issue = write_issue_commit;
+  assign request_issue = open_write_issue;
+  assign issue_data = commit_word;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1079,7 +1177,7 @@ module connection_engine (
         end
 
         COMMAND_OPEN_WAIT: begin
-          if (write_lands)
+          if (request_lands)
             receive_open_written <= 1'b1;
           if (open_valid && open_ready) begin
             open_valid <= 1'b0;
@@ -1146,7 +1244,15 @@ module connection_engine (
   assign unused_word_bits = ^{readback_word[127:48], transmit_word[127:68], transmit_word[39:24]};
 
   assign readback_bypass = latest_valid && (write_connection == command_target);
-  assign readback_word = readback_bypass ? write_data : receive_word;
+
+  always_comb begin
+    if (readback_bypass)
+      readback_word = write_data;
+    else if (older_valid && (older_connection == command_target))
+      readback_word = older_data;
+    else
+      readback_word = receive_word;
+  end
 
   always_ff @(posedge clk) begin
     if (state_read_done) begin
@@ -1240,7 +1346,7 @@ module connection_engine (
   end
 
   // BUSY
-  assign busy = (|frame_valid) || stage_valid || write_valid || decision_valid
+  assign busy = (|frame_valid) || stage_valid || write_valid || older_valid || request_valid || request_fresh || decision_valid
                 || (queue_count != 4'd0) || (|owed_valid)
                 || commit_valid || release_valid || free_valid || replay_valid
                 || (command_state != COMMAND_IDLE) || command_done || open_valid || state_read_valid
@@ -1261,6 +1367,15 @@ module connection_engine (
 
   write_in_owner_slot: assert property (@(posedge clk) disable iff (reset)
     ($past(write_valid) && !write_valid) |-> ($past(phase) == 2'd2));
+
+  older_in_owner_slot: assert property (@(posedge clk) disable iff (reset)
+    ($past(older_valid) && !older_valid) |-> ($past(phase) == 2'd2));
+
+  older_behind_newest: assert property (@(posedge clk) disable iff (reset)
+    older_valid |-> write_valid);
+
+  request_in_time: assert property (@(posedge clk) disable iff (reset)
+    request_valid |-> (request_age != 4'hF));
 
   decision_in_time: assert property (@(posedge clk) disable iff (reset)
     (frame_valid[head] && frame_header_ok[head] && frame_header[head]) |-> (frame_age[head] <= 4'd6));

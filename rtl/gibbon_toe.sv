@@ -552,6 +552,10 @@ module gibbon_toe #(
   logic [7:0]   read_connection;
   logic [15:0]  read_tag;
   logic [15:0]  read_length;
+  logic         next_valid;
+  logic [7:0]   next_connection;
+  logic [15:0]  next_tag;
+  logic [15:0]  next_length;
 
   command_translator u_command_translator (
     .clk                   (clk_command),
@@ -604,6 +608,10 @@ module gibbon_toe #(
     .read_connection       (read_connection),
     .read_tag              (read_tag),
     .read_length           (read_length),
+    .next_valid            (next_valid),
+    .next_connection       (next_connection),
+    .next_tag              (next_tag),
+    .next_length           (next_length),
     .purge_valid           (purge_valid),
     .purge_ready           (purge_ready),
     .purge_connection      (purge_connection),
@@ -779,6 +787,10 @@ module gibbon_toe #(
     .read_connection           (read_connection),
     .read_tag                  (read_tag),
     .read_length               (read_length),
+    .next_valid                (next_valid),
+    .next_connection           (next_connection),
+    .next_tag                  (next_tag),
+    .next_length               (next_length),
     .check_connection          (check_connection),
     .check_replaying           (check_replaying),
     .resend_valid              (resend_valid),

@@ -70,6 +70,7 @@ module receive_parser (
   logic       frame_accepted;
   logic [6:0] payload_expected;
   logic [6:0] payload_count;
+  logic [3:0] payload_last_byte;          // last byte the final payload word must hold
   logic       frame_error;
 
   // WORD 0 FIELDS
@@ -87,6 +88,7 @@ module receive_parser (
 
   // WORD 1 FIELDS
   logic [6:0] data_words;
+  logic [3:0] data_last_byte;
 
   assign header_sequence = {rx_data[7:0], rx_data[15:8], rx_data[23:16]};
   assign header_ack = {rx_data[31:24], rx_data[39:32], rx_data[47:40]};
@@ -94,6 +96,18 @@ module receive_parser (
   assign header_length = {rx_data[71:64], rx_data[79:72]};
   assign header_tag = {rx_data[87:80], rx_data[95:88]};
   assign data_words = (header_length > 16'd1024) ? 7'd64 : 7'(({1'b0, header_length} + 17'd15) >> 4);
+  assign data_last_byte = (header_length > 16'd1024) ? 4'hF : header_length[3:0] - 4'd1;
+
+  // LAST WORD LENGTH
+  // keep runs from byte 0, so a word holds byte i exactly when keep[i] is set.
+  logic header_whole;
+  logic payload_whole;
+  logic payload_short;
+
+  assign header_whole = rx_keep[15];
+  assign payload_whole = rx_keep[payload_last_byte];
+  assign payload_short = ((payload_count + 7'd1) < payload_expected)
+                         || (((payload_count + 7'd1) == payload_expected) && !payload_whole);
 
   // COMMAND WORD FIELDS
   assign block_address = {rx_data[7:0], rx_data[15:8], rx_data[23:16], rx_data[31:24], rx_data[39:32], rx_data[47:40]};
@@ -143,11 +157,11 @@ module receive_parser (
       block_valid = 1'b1;
     if ((state == STATE_WORD1) && take && rx_last && frame_good_header) begin
       end_valid = 1'b1;
-      end_good = !rx_error && (data_words_expected(frame_opcode, data_words) == 7'd0);
+      end_good = !rx_error && (data_words_expected(frame_opcode, data_words) == 7'd0) && header_whole;
     end
     if ((state == STATE_PAYLOAD) && take && rx_last) begin
       end_valid = 1'b1;
-      end_good = !rx_error && ((payload_count + 7'd1) >= payload_expected);
+      end_good = !rx_error && !payload_short;
     end
     if ((state == STATE_PAYLOAD) && cut) begin
       end_valid = 1'b1;
@@ -177,6 +191,7 @@ module receive_parser (
       frame_accepted <= 1'b0;
       payload_count <= 7'd0;
       payload_expected <= 7'd0;
+      payload_last_byte <= 4'hF;
       count_bad_fcs <= 1'b0;
       count_truncated <= 1'b0;
       count_not_for_us <= 1'b0;
@@ -211,6 +226,7 @@ module receive_parser (
             state <= STATE_WORD0;
           end else if (take) begin
             payload_expected <= data_words_expected(frame_opcode, data_words);
+            payload_last_byte <= (frame_opcode == OPCODE_DATA_WRITE) ? data_last_byte : 4'hF;
             if (!frame_good_header) begin
               if (rx_last) begin
                 count_not_for_us <= 1'b1;
@@ -220,7 +236,7 @@ module receive_parser (
               end
             end else if (rx_last) begin
               count_bad_fcs <= rx_error;
-              count_truncated <= !rx_error && (data_words_expected(frame_opcode, data_words) != 7'd0);
+              count_truncated <= !rx_error && ((data_words_expected(frame_opcode, data_words) != 7'd0) || !header_whole);
               state <= (frame_opcode == OPCODE_DATA_WRITE) ? STATE_DRAIN : STATE_WORD0;
             end else if (frame_opcode == OPCODE_DATA_WRITE) begin
               state <= STATE_DECIDE;
@@ -249,7 +265,7 @@ module receive_parser (
               payload_count <= payload_count + 7'd1;
             if (rx_last) begin
               count_bad_fcs <= rx_error;
-              count_truncated <= !rx_error && ((payload_count + 7'd1) < payload_expected);
+              count_truncated <= !rx_error && payload_short;
               state <= STATE_WORD0;
             end
           end
@@ -281,7 +297,7 @@ module receive_parser (
 
   logic unused_bits;
 
-  assign unused_bits = ^{rx_keep, rx_data[127:96]};
+  assign unused_bits = ^{rx_data[127:96]};
 
   // ASSERTIONS
   payload_only_after_accept: assert property (@(posedge clk) disable iff (reset)

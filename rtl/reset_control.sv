@@ -77,6 +77,7 @@ module reset_control (
   logic fabric_fab_pending;
   logic access_core_pending;
   logic access_ring_pending;
+  logic access_half_ring;
 
   reset_handshake u_rx_handshake (
     .test_mode         (test_mode),
@@ -132,14 +133,19 @@ module reset_control (
     .far_clk           (ring_clk),
     .far_domain_reset  (!ring_synced_n),
     .far_hold          (1'b0),
-    .far_reset         (access_reset_ring),
+    .far_reset         (access_half_ring),
     .far_pending       (access_ring_pending)
   );
+
+  // The ring has no ready, so the node leaves reset with its own synchronizer, on the second
+  // ring_clk edge after rst_ring_n rises. Only its half of the access crossing waits for the
+  // acknowledge, which ends by the sixth edge, and an access starts no earlier than the seventh.
+  assign access_reset_ring = access_half_ring || access_ring_pending;
 
   // DOMAIN RESETS
   assign core_reset = !core_synced_n || rx_core_pending || tx_core_pending || fabric_core_pending || access_core_pending;
   assign mac_reset = !mac_synced_n || rx_mac_pending || tx_mac_pending;
   assign fab_reset = !fab_synced_n || fabric_fab_pending;
-  assign ring_reset = !ring_synced_n || access_ring_pending;
+  assign ring_reset = !ring_synced_n;
 
 endmodule

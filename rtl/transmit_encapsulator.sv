@@ -38,6 +38,10 @@ module transmit_encapsulator (
   input  logic [7:0]   read_connection,
   input  logic [15:0]  read_tag,
   input  logic [15:0]  read_length,
+  input  logic         next_valid,
+  input  logic [7:0]   next_connection,
+  input  logic [15:0]  next_tag,
+  input  logic [15:0]  next_length,
 
   // RETRANSMIT MANAGER
   output logic [7:0]   check_connection,
@@ -126,6 +130,25 @@ module transmit_encapsulator (
     deadline_value <= now + {2'b00, retransmit_timeout};
   end
 
+  // NEXT FRAME PREFETCH
+  // While a DATA_READ frame sends its last words, both state words of the next one are read and held,
+  // so that its header follows the last word at once. The port stays free for open and re-arm
+  // requests, which go first, and a prefetch that holds the port gives way to them.
+  localparam logic [6:0] PREFETCH_WORDS = 7'd12;
+
+  logic        prefetch_active;
+  logic [7:0]  prefetch_connection;
+  logic [15:0] prefetch_tag;
+  logic [15:0] prefetch_length;
+  logic        prefetch_start;
+  logic        prefetch_cancel;
+  logic        prefetch_ready;
+  logic        prefetch_match;
+  logic        prefetch_offered;
+  logic        prefetch_take;
+  logic [1:0]  prefetch_age;               // cycles the words have been ready, for the window check
+  logic [6:0]  words_left;
+
   // TRANSMIT STATE PORT
   // Every write is a read-modify-write that holds the port from its phase 0 read to its phase 2 write,
   // so no other write of transmit state can fall between them.
@@ -161,6 +184,19 @@ module transmit_encapsulator (
   assign open_ready = awake && port_written && (port_owner == OWNER_OPEN);
   assign rearm_ready = awake && port_written && (port_owner == OWNER_REARM);
 
+  // An open or re-arm that has waited two rounds goes ahead of the next frame.
+  logic [3:0] port_wait;
+  logic       frame_port_go;
+
+  assign frame_port_go = port_request && !((port_wait >= 4'd8) && (open_valid || rearm_valid));
+
+  always_ff @(posedge clk) begin
+    if (reset || !(open_valid || rearm_valid) || open_ready || rearm_ready)
+      port_wait <= 4'd0;
+    else if (port_wait != 4'hF)
+      port_wait <= port_wait + 4'd1;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       port_state <= PORT_IDLE;
@@ -168,7 +204,7 @@ module transmit_encapsulator (
     end else begin
       case (port_state)
         PORT_IDLE: begin
-          if (port_request) begin
+          if (frame_port_go) begin
             port_owner <= OWNER_FRAME;
             port_state <= PORT_READ;
           end else if (open_valid) begin
@@ -176,6 +212,9 @@ module transmit_encapsulator (
             port_state <= PORT_WRITE;
           end else if (rearm_valid) begin
             port_owner <= OWNER_REARM;
+            port_state <= PORT_READ;
+          end else if (prefetch_start) begin
+            port_owner <= OWNER_FRAME;
             port_state <= PORT_READ;
           end
         end
@@ -207,18 +246,20 @@ module transmit_encapsulator (
 
   always_ff @(posedge clk) begin
     if (port_state == PORT_IDLE) begin
-      if (port_request)
+      if (frame_port_go)
         port_connection <= frame_connection;
       else if (open_valid)
         port_connection <= open_connection;
       else if (rearm_valid)
         port_connection <= rearm_connection;
+      else if (prefetch_start)
+        port_connection <= next_connection;
     end
 
     if ((port_state == PORT_WAIT) && (phase == 2'd2))
       port_word <= transmit_word;
 
-    if ((port_state == PORT_IDLE) && !port_request && open_valid)
+    if ((port_state == PORT_IDLE) && !frame_port_go && open_valid)
       port_write_word <= {60'd0, open_snd_nxt, 4'd0, now, open_snd_nxt};
     else if ((port_state == PORT_WAIT) && (phase == 2'd2) && (port_owner == OWNER_REARM))
       port_write_word <= {60'd0, rearm_expiry_una, rearm_retry_count, deadline_value, transmit_word[23:0]};
@@ -238,6 +279,7 @@ module transmit_encapsulator (
   localparam logic [3:0] FRAME_LAST = 4'd8;
   localparam logic [3:0] FRAME_FINISH = 4'd9;
   localparam logic [3:0] FRAME_ROLLBACK = 4'd10;
+  localparam logic [3:0] FRAME_NEXT = 4'd11;
 
   logic [3:0]   frame_state;
   logic [2:0]   frame_kind;
@@ -276,8 +318,8 @@ module transmit_encapsulator (
   assign write_done = !needs_port || frame_written;
 
   // receive state read in phase 1, captured in phase 3
-  assign receive_read_valid = (frame_state == FRAME_READ) && !receive_issued && !frame_receive_ready;
-  assign receive_read_connection = frame_connection;
+  assign receive_read_valid = ((frame_state == FRAME_READ) || prefetch_active) && !receive_issued && !frame_receive_ready;
+  assign receive_read_connection = prefetch_active ? prefetch_connection : frame_connection;
   assign port_request = (((frame_state == FRAME_READ) && needs_port) || (frame_state == FRAME_ROLLBACK))
                         && (port_state == PORT_IDLE) && !frame_written;
 
@@ -393,9 +435,9 @@ module transmit_encapsulator (
   // one payload word leaves room for a single pad word, none leaves two
   assign short_frame = frame_payload_words < 7'd2;
 
-  // payload waits for the state write, so an abort never overtakes it
+  // an abort waits for the state write, so it never overtakes it
   assign take_read = awake && (frame_state == FRAME_PAYLOAD) && (frame_kind == KIND_DATA) && out_free && read_valid
-                     && write_done;
+                     && (write_done || !read_abort);
   assign take_resend_word = awake && (frame_state == FRAME_PAYLOAD) && (frame_kind == KIND_REPLAY) && out_free
                             && resend_word_valid;
   assign read_ready = take_read;
@@ -472,7 +514,7 @@ module transmit_encapsulator (
       port_commit = 1'b1;
     if ((frame_state == FRAME_ROLLBACK) && (port_state == PORT_HELD) && (port_owner == OWNER_FRAME))
       port_commit = 1'b1;
-    if (port_release)
+    if (port_release || prefetch_cancel)
       port_cancel = 1'b1;
   end
 
@@ -620,7 +662,21 @@ module transmit_encapsulator (
           count_replayed <= (frame_kind == KIND_REPLAY) && !frame_aborted;
           count_aborted <= frame_aborted;
           frame_written <= 1'b0;
-          frame_state <= frame_aborted ? FRAME_ROLLBACK : FRAME_IDLE;
+          if (frame_aborted)
+            frame_state <= FRAME_ROLLBACK;
+          else if (prefetch_take)
+            frame_state <= (prefetch_age == 2'd2) ? FRAME_ALLOCATE : FRAME_CHECK;
+          else if (prefetch_active)
+            frame_state <= FRAME_NEXT;
+          else
+            frame_state <= FRAME_IDLE;
+        end
+
+        FRAME_NEXT: begin
+          if (prefetch_take)
+            frame_state <= (prefetch_age == 2'd2) ? FRAME_ALLOCATE : FRAME_CHECK;
+          else if (!prefetch_active)
+            frame_state <= FRAME_IDLE;
         end
 
         default: begin
@@ -631,6 +687,13 @@ module transmit_encapsulator (
 
       if (port_release)
         frame_receive_ready <= 1'b0;
+
+      if (prefetch_start)
+        frame_receive_ready <= 1'b0;
+      if (prefetch_take) begin
+        frame_kind <= KIND_DATA;
+        frame_index <= 6'd0;
+      end
     end
   end
 
@@ -665,7 +728,14 @@ module transmit_encapsulator (
       end
     end
 
-    if ((frame_state == FRAME_CHECK) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA)))
+    if (prefetch_take) begin
+      frame_connection <= prefetch_connection;
+      frame_tag <= prefetch_tag;
+      frame_length <= prefetch_length[10:0];
+      frame_status <= 2'd0;
+    end
+
+    if (((frame_state == FRAME_CHECK) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))) || prefetch_take)
       frame_sequence <= port_word[23:0];
 
     if (receive_issued && (phase == 2'd3))
@@ -673,6 +743,48 @@ module transmit_encapsulator (
 
     if ((frame_state == FRAME_PAYLOAD) && (take_read || take_resend_word) && payload_word_last && !short_frame)
       held_word <= payload_word;
+  end
+
+  // PREFETCH CONTROL
+  assign words_left = frame_payload_words - {1'b0, frame_index};
+  assign prefetch_start = awake && !prefetch_active && (frame_state == FRAME_PAYLOAD) && (frame_kind == KIND_DATA)
+                          && frame_written && (port_state == PORT_IDLE) && !port_request && !open_valid && !rearm_valid
+                          && next_valid && (frame_index >= 6'd2) && (words_left <= PREFETCH_WORDS)
+                          && !control_valid && !resend_valid && !reply_valid && !carried_valid && !receive_issued;
+  assign prefetch_match = next_valid && (next_connection == prefetch_connection) && (next_tag == prefetch_tag)
+                          && (next_length == prefetch_length);
+  assign prefetch_offered = read_valid && read_first && (read_connection == prefetch_connection)
+                            && (read_tag == prefetch_tag) && (read_length == prefetch_length);
+  assign prefetch_ready = prefetch_active && frame_receive_ready && (port_state == PORT_HELD);
+  assign prefetch_take = prefetch_ready && prefetch_match && prefetch_offered
+                         && (((frame_state == FRAME_FINISH) && !frame_aborted) || (frame_state == FRAME_NEXT));
+  assign prefetch_cancel = prefetch_active && (port_state == PORT_HELD) && !prefetch_take
+                           && (!prefetch_match || open_valid || rearm_valid || (frame_state == FRAME_ROLLBACK)
+                               || (read_valid && read_first && !prefetch_offered));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      prefetch_active <= 1'b0;
+      prefetch_age <= 2'd0;
+    end else begin
+      if (prefetch_start)
+        prefetch_active <= 1'b1;
+      else if (prefetch_take || prefetch_cancel)
+        prefetch_active <= 1'b0;
+
+      if (!prefetch_ready)
+        prefetch_age <= 2'd0;
+      else if (prefetch_age != 2'd2)
+        prefetch_age <= prefetch_age + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_start) begin
+      prefetch_connection <= next_connection;
+      prefetch_tag <= next_tag;
+      prefetch_length <= next_length;
+    end
   end
 
   // SLOT WRITES
@@ -688,7 +800,7 @@ module transmit_encapsulator (
   assign carried_ack = frame_receive_word[23:0];
 
   // BUSY
-  assign busy = (frame_state != FRAME_IDLE) || (port_state != PORT_IDLE) || tx_valid || carried_valid
+  assign busy = (frame_state != FRAME_IDLE) || (port_state != PORT_IDLE) || tx_valid || carried_valid || prefetch_active
                 || count_frame || count_replayed || count_aborted || slot_release_valid;
 
   logic unused_bits;
