@@ -1,0 +1,99 @@
+package bench_state;
+
+  // CLOCK EDGES
+  event    core_edge;
+  event    mac_edge;
+  event    fab_edge;
+  event    ring_edge;
+  longint  core_cycles;
+  real     core_period_ns;
+
+  realtime watchdog_ns;
+
+  // RESETS
+  logic    core_reset_n;
+  logic    mac_reset_n;
+  logic    fab_reset_n;
+  logic    ring_reset_n;
+
+  // HOST DRIVER
+  int      host_gap_pattern;       // 0 back to back, 1 random idle cycles
+  bit      host_abandon;           // drop the rest of the frame in progress
+  bit      host_busy;
+  int      host_word_index;
+  longint  host_frames_taken;
+  realtime host_last_taken_time;
+
+  // MAC SINK
+  int      sink_ready_pattern;     // 0 always, 1 three in four, 2 eight on and eight off
+  bit      sink_measure;
+  bit      sink_in_frame;
+  bit      sink_data_read_frame;
+  longint  sink_eligible_cycles;
+  longint  sink_moved_cycles;
+  int      sink_data_read_started;
+
+  // FABRIC
+  int          fabric_ready_pattern;   // 0 always, 1 random, 2 write data slow
+  bit          fabric_hold_reads;
+  bit          fabric_hold_writes;
+  int          fabric_pause_after_beats;
+  int          fabric_pause_cycles;
+  bit          fabric_read_paused;
+  bit          fabric_check_room;      // read beats owed and unsent within read_buffer
+  int          fabric_reads_pending;
+  int          fabric_bursts_open;
+  int          fabric_responses_pending;
+  int          fabric_zero_strobe_beats;
+  logic [47:0] fabric_write_addresses[$];
+  logic [47:0] fabric_read_addresses[$];
+
+  // RING
+  logic [15:0] ring_send_queue[$];
+  logic [15:0] ring_received[$];
+  bit          ring_expecting;
+  bit          ring_cut;
+  int          ring_idle_between;
+
+  function automatic void initialize();
+    core_cycles = 0;
+    core_period_ns = 0.9697;
+    watchdog_ns = 200000;
+    core_reset_n = 0;
+    mac_reset_n = 0;
+    fab_reset_n = 0;
+    ring_reset_n = 0;
+    host_gap_pattern = 0;
+    host_abandon = 0;
+    host_busy = 0;
+    host_word_index = 0;
+    host_frames_taken = 0;
+    host_last_taken_time = 0;
+    sink_ready_pattern = 0;
+    sink_measure = 0;
+    sink_in_frame = 0;
+    sink_data_read_frame = 0;
+    sink_eligible_cycles = 0;
+    sink_moved_cycles = 0;
+    sink_data_read_started = 0;
+    fabric_ready_pattern = 0;
+    fabric_hold_reads = 0;
+    fabric_hold_writes = 0;
+    fabric_pause_after_beats = 0;
+    fabric_pause_cycles = 500;
+    fabric_read_paused = 0;
+    fabric_check_room = 0;
+    fabric_reads_pending = 0;
+    fabric_bursts_open = 0;
+    fabric_responses_pending = 0;
+    fabric_zero_strobe_beats = 0;
+    fabric_write_addresses.delete();
+    fabric_read_addresses.delete();
+    ring_send_queue.delete();
+    ring_received.delete();
+    ring_expecting = 0;
+    ring_cut = 0;
+    ring_idle_between = 0;
+  endfunction
+
+endpackage

@@ -1,0 +1,1736 @@
+package gibbon_runs;
+
+  import reference_model::*;
+  import bench_state::*;
+
+  class runs;
+
+    localparam int RETURN_TIMEOUT_CYCLES = 300;
+
+    // results of a ring message sent from a forked process
+    static bit          message_done;
+    static logic [15:0] forked_head;
+    static logic [31:0] forked_data;
+    static bit          forked_returned;
+
+    // WAITING
+    static task wait_ns(realtime time_ns);
+      #(time_ns);
+    endtask
+
+    static task wait_mac(int cycles);
+      repeat (cycles) @(mac_edge);
+    endtask
+
+    static task wait_answered(command order, realtime limit_ns, string what);
+      realtime start;
+      start = $realtime;
+      while (!order.answered && $realtime - start < limit_ns)
+        wait_mac(8);
+      if (!order.answered)
+        fail($sformatf("%s: connection %0d tag %04h not answered within %0.0f ns",
+                       what, order.connection, order.tag, limit_ns));
+    endtask
+
+    static function string quiet_report();
+      if (transmit_queue.size() != 0)
+        return $sformatf("%0d host frames queued", transmit_queue.size());
+      if (outstanding.size() != 0) begin
+        bit [23:0] key;
+        void'(outstanding.first(key));
+        return $sformatf("%0d commands unanswered, first connection %0d tag %04h",
+                         outstanding.size(), key[23:16], key[15:0]);
+      end
+      for (int connection = 0; connection < CONNECTIONS; connection++)
+        if (connection_open[connection] &&
+            (unacked[connection].size() != 0 || host_una[connection] != host_next[connection] ||
+             ack_sent[connection] != engine_top[connection] || engine_next[connection] != engine_top[connection]))
+          return $sformatf("connection %0d: host next %06h acknowledged to %06h, engine next %06h top %06h acknowledged to %06h",
+                           connection, host_next[connection], host_una[connection], engine_next[connection],
+                           engine_top[connection], ack_sent[connection]);
+      return "quiet";
+    endfunction
+
+    static task quiesce(realtime limit_ns, string what);
+      realtime start;
+      realtime quiet_since;
+      start = $realtime;
+      quiet_since = -1;
+      forever begin
+        wait_mac(32);
+        if (quiet() && !host_busy && !sink_in_frame) begin
+          if (quiet_since < 0)
+            quiet_since = $realtime;
+          else if ($realtime - quiet_since > 500)
+            break;
+        end else
+          quiet_since = -1;
+        if ($realtime - start > limit_ns) begin
+          fail($sformatf("%s: not quiet after %0.0f ns (%s)", what, limit_ns, quiet_report()));
+          break;
+        end
+      end
+    endtask
+
+    // RING ACCESS
+    // One message on the ring at a time.
+    static task ring_access(input bit write, input bit done, input logic [15:0] address,
+                            input logic [31:0] data, input logic [7:0] hops, input int idle_cycles,
+                            output logic [15:0] head, output logic [31:0] read_data, output bit returned);
+      int waited;
+      ring_received.delete();
+      ring_expecting = 1;
+      ring_cut = 0;
+      returned = 0;
+      head = 0;
+      read_data = 0;
+      ring_idle_between = idle_cycles;
+      ring_send_queue.push_back({write, done, 1'b0, 5'b0, hops});
+      ring_send_queue.push_back(address);
+      ring_send_queue.push_back(data[31:16]);
+      ring_send_queue.push_back(data[15:0]);
+
+      while (ring_send_queue.size() != 0 && !ring_cut)
+        @(ring_edge);
+      waited = 0;
+      while (ring_received.size() < 4 && waited < RETURN_TIMEOUT_CYCLES && !ring_cut) begin
+        @(ring_edge);
+        if (!ring_reset_n)
+          ring_cut = 1;
+        waited++;
+      end
+      // a stray fifth flit would be caught by the ring master
+      @(ring_edge);
+      ring_expecting = 0;
+      if (ring_received.size() < 4)
+        return;
+      returned = 1;
+      head = ring_received[0];
+      read_data = {ring_received[2], ring_received[3]};
+      if (ring_received[1] !== address)
+        fail($sformatf("ring message for %04h came back with address %04h", address, ring_received[1]));
+      if (head[15] !== write || head[12:8] !== 5'b0)
+        fail($sformatf("ring message for %04h came back with head %04h", address, head));
+    endtask
+
+    static task ring_message(bit write, logic [15:0] address, logic [31:0] value, output logic [15:0] head,
+                                output logic [31:0] data, output bit returned);
+      ring_access(write, 1'b0, address, value, 8'd0, 0, head, data, returned);
+    endtask
+
+    static task ring_write(logic [15:0] address, logic [31:0] value);
+      logic [15:0] head;
+      logic [31:0] data;
+      bit returned;
+      ring_message(1, address, value, head, data, returned);
+      if (!returned)
+        fail($sformatf("ring write of %04h did not return", address));
+      else if (!head[14] || head[13])
+        fail($sformatf("ring write of %04h returned head %04h", address, head));
+      else if (data !== value)
+        fail($sformatf("ring write of %04h returned data %08h, wrote %08h", address, data, value));
+      configuration_written(address, value);
+    endtask
+
+    static task ring_read(logic [15:0] address, output logic [31:0] value);
+      logic [15:0] head;
+      bit returned;
+      ring_message(0, address, 0, head, value, returned);
+      if (!returned)
+        fail($sformatf("ring read of %04h did not return", address));
+      else if (!head[14] || head[13])
+        fail($sformatf("ring read of %04h returned head %04h", address, head));
+    endtask
+
+    static task ring_expect(logic [15:0] address, logic [31:0] expected, string what);
+      logic [31:0] value;
+      ring_read(address, value);
+      if (value !== expected)
+        fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, value, expected));
+    endtask
+
+    static task ring_expect_error(bit write, logic [15:0] address, logic [31:0] value, string what);
+      logic [15:0] head;
+      logic [31:0] data;
+      bit returned;
+      ring_message(write, address, value, head, data, returned);
+      if (!returned)
+        fail($sformatf("%s: ring %s of %04h did not return", what, write ? "write" : "read", address));
+      else if (!head[13])
+        fail($sformatf("%s: ring %s of %04h returned head %04h without error", what,
+                       write ? "write" : "read", address, head));
+    endtask
+
+    // CONNECTIONS
+    static logic [31:0] written_select = 32'hFFFF_FFFF;
+    static logic [47:0] written_peer = 48'hFFFF_FFFF_FFFF;
+    static logic [31:0] written_rcv_nxt = 32'hFFFF_FFFF;
+    static logic [31:0] written_snd_nxt = 32'hFFFF_FFFF;
+
+    // Connection registers read 0 after a core reset.
+    static task forget_written_registers();
+      written_select = 0;
+      written_peer = 0;
+      written_rcv_nxt = 0;
+      written_snd_nxt = 0;
+    endtask
+
+    static task select_connection(int connection);
+      if (written_select != 32'(connection)) begin
+        ring_write(REG_CONN_SELECT, 32'(connection));
+        written_select = 32'(connection);
+      end
+    endtask
+
+    static task connection_status(int connection, output logic [31:0] status);
+      select_connection(connection);
+      ring_read(REG_CONN_STATUS, status);
+    endtask
+
+    static task open_connection(int connection, logic [23:0] rcv_nxt, logic [23:0] snd_nxt);
+      logic [31:0] status;
+      select_connection(connection);
+      if (written_peer[47:32] != host_mac(connection)[47:32]) begin
+        ring_write(REG_CONN_PEER_MAC_HIGH, 32'(host_mac(connection)[47:32]));
+        written_peer[47:32] = host_mac(connection)[47:32];
+      end
+      if (written_peer[31:0] != host_mac(connection)[31:0]) begin
+        ring_write(REG_CONN_PEER_MAC_LOW, host_mac(connection)[31:0]);
+        written_peer[31:0] = host_mac(connection)[31:0];
+      end
+      if (written_rcv_nxt != 32'(rcv_nxt)) begin
+        ring_write(REG_CONN_RCV_NXT, 32'(rcv_nxt));
+        written_rcv_nxt = 32'(rcv_nxt);
+      end
+      if (written_snd_nxt != 32'(snd_nxt)) begin
+        ring_write(REG_CONN_SND_NXT, 32'(snd_nxt));
+        written_snd_nxt = 32'(snd_nxt);
+      end
+      reset_connection(connection, rcv_nxt, snd_nxt);
+      connection_open[connection] = 1;
+      ring_write(REG_CONN_COMMAND, COMMAND_OPEN);
+      ring_read(REG_CONN_STATUS, status);
+      if (status[STATUS_REFUSED] || !status[STATUS_OPEN])
+        fail($sformatf("open of connection %0d: CONN_STATUS %01h", connection, status[3:0]));
+    endtask
+
+    static task wait_closed(int connection, realtime limit_ns, string what);
+      logic [31:0] status;
+      realtime start;
+      start = $realtime;
+      forever begin
+        connection_status(connection, status);
+        if (!status[STATUS_OPEN] && !status[STATUS_CLOSING])
+          break;
+        if ($realtime - start > limit_ns) begin
+          fail($sformatf("%s: connection %0d still has CONN_STATUS %01h after %0.0f ns",
+                         what, connection, status[3:0], limit_ns));
+          break;
+        end
+        wait_ns(200);
+      end
+      connection_closing[connection] = 0;
+      reset_connection(connection, 0, 0);
+    endtask
+
+    static task close_connection(int connection, string what);
+      logic [31:0] status;
+      forget_writes(connection);
+      connection_open[connection] = 0;
+      connection_closing[connection] = 1;
+      closing_since[connection] = $realtime + 1.0e9;
+      select_connection(connection);
+      ring_write(REG_CONN_COMMAND, COMMAND_CLOSE);
+      closing_since[connection] = $realtime;
+      ring_read(REG_CONN_STATUS, status);
+      if (status[STATUS_REFUSED] || status[STATUS_OPEN])
+        fail($sformatf("%s: close of connection %0d gives CONN_STATUS %01h", what, connection, status[3:0]));
+      wait_closed(connection, 20000, what);
+    endtask
+
+    static task read_state(int connection, output logic [23:0] rcv_nxt, output logic [23:0] snd_una,
+                              output logic [23:0] snd_nxt, output logic [3:0] retry);
+      logic [31:0] value;
+      select_connection(connection);
+      ring_write(REG_CONN_COMMAND, COMMAND_READ_STATE);
+      ring_read(REG_STATE_RCV_NXT, value);
+      rcv_nxt = value[23:0];
+      if (value[31:24] != 0)
+        fail($sformatf("CONN_STATE_RCV_NXT %08h has bits above 23", value));
+      ring_read(REG_STATE_SND_UNA, value);
+      snd_una = value[23:0];
+      ring_read(REG_STATE_SND_NXT, value);
+      snd_nxt = value[23:0];
+      ring_read(REG_STATE_RETRY, value);
+      retry = value[3:0];
+    endtask
+
+    // After quiesce: the engine's state equals the reference model's.
+    static task check_state(int connection, string what);
+      logic [23:0] rcv_nxt;
+      logic [23:0] snd_una;
+      logic [23:0] snd_nxt;
+      logic [3:0] retry;
+      read_state(connection, rcv_nxt, snd_una, snd_nxt, retry);
+      if (rcv_nxt !== host_next[connection] || snd_una !== ack_sent[connection] ||
+          snd_nxt !== engine_top[connection] || retry !== 0)
+        fail($sformatf("%s: connection %0d state rcv_nxt %06h snd_una %06h snd_nxt %06h retry %0d, model %06h %06h %06h 0",
+                       what, connection, rcv_nxt, snd_una, snd_nxt, retry,
+                       host_next[connection], ack_sent[connection], engine_top[connection]));
+    endtask
+
+    typedef logic [31:0] counters_t [12];
+
+    static task read_counters(output counters_t values);
+      for (int index = 0; index < 12; index++)
+        ring_read(REG_RX_ACCEPTED + 16'(index), values[index]);
+    endtask
+
+    static function logic [31:0] counter_delta(counters_t counts_before, counters_t counts_after, logic [15:0] address);
+      return counts_after[address - REG_RX_ACCEPTED] - counts_before[address - REG_RX_ACCEPTED];
+    endfunction
+
+    static task expect_delta(counters_t counts_before, counters_t counts_after, logic [15:0] address, int expected,
+                                string what);
+      logic [31:0] delta;
+      delta = counter_delta(counts_before, counts_after, address);
+      if (delta !== 32'(expected))
+        fail($sformatf("%s: counter %02h moved by %0d, expected %0d", what, address, delta, expected));
+    endtask
+
+    // SET-UP
+    localparam logic [47:0] LOCAL_MAC_VALUE = 48'h02_47_42_54_4F_45;
+
+    static task configure_local_mac();
+      ring_write(REG_LOCAL_MAC_HIGH, 32'(LOCAL_MAC_VALUE[47:32]));
+      ring_write(REG_LOCAL_MAC_LOW, LOCAL_MAC_VALUE[31:0]);
+    endtask
+
+    static task configure_timers(int divider, int timeout);
+      ring_write(REG_TICK_DIVIDER, 32'(divider));
+      ring_write(REG_RETRANSMIT_TIMEOUT, 32'(timeout));
+    endtask
+
+    static task reset_all();
+      core_reset_n = 0;
+      mac_reset_n = 0;
+      fab_reset_n = 0;
+      ring_reset_n = 0;
+      #40.3;
+      core_reset_n = 1;
+      #1.4;
+      mac_reset_n = 1;
+      #1.3;
+      fab_reset_n = 1;
+      #18.6;
+      ring_reset_n = 1;
+      #200;
+    endtask
+
+    static function logic [47:0] block_address(int block);
+      return 48'h0010_0000_0000 + 48'(block) * 48'h400;
+    endfunction
+
+    static int seed_count = 1;
+
+    static function command write_block(int connection, int block, int length);
+      host_frame data_frame;
+      command order;
+      order = send_write(connection, block_address(block), length, 32'h00D0_0000 + 32'(seed_count), data_frame);
+      seed_count++;
+      queue_frame(data_frame);
+      return order;
+    endfunction
+
+    static function command read_block(int connection, int block, int length);
+      return send_read(connection, block_address(block), length);
+    endfunction
+
+    static function int commands_outstanding(int connection);
+      bit [23:0] key;
+      int count;
+      count = 0;
+      if (outstanding.first(key))
+        do
+          if (connection < 0 || int'(key[23:16]) == connection)
+            count++;
+        while (outstanding.next(key));
+      return count;
+    endfunction
+
+    // A read and a write of one block may pass each other, so traffic keeps
+    // a write away from any command on its block and a read away from writes.
+    static function bit block_busy(int block, bit for_write);
+      bit [23:0] key;
+      if (outstanding.first(key))
+        do
+          if ((for_write || outstanding[key].opcode == CMD_WRITE) &&
+              outstanding[key].address[47:10] == block_address(block)[47:10])
+            return 1;
+        while (outstanding.next(key));
+      return 0;
+    endfunction
+
+    // BACKGROUND TRAFFIC
+    static bit traffic_on = 0;
+    static int traffic_connections[$];
+    static int traffic_length = 256;
+    static int traffic_depth = 3;
+
+    static task traffic_loop();
+      int turn;
+      turn = 0;
+      while (traffic_on) begin
+        foreach (traffic_connections[index]) begin
+          int connection;
+          int block;
+          connection = traffic_connections[index];
+          if (!connection_open[connection] || commands_outstanding(connection) >= traffic_depth)
+            continue;
+          block = 64 + 8 * connection + (turn % 8);
+          if (turn % 3 == 0 && !block_busy(block, 1))
+            void'(write_block(connection, block, traffic_length));
+          else if (turn % 3 != 0 && !block_busy(block, 0))
+            void'(read_block(connection, block, traffic_length));
+          turn++;
+        end
+        wait_mac(16);
+      end
+    endtask
+
+    // WORKLOAD
+    static task workload();
+      counters_t counts_before;
+      counters_t counts_after;
+      longint start_taken;
+      realtime first_time;
+      realtime last_time;
+      real rx_pct;
+      real tx_pct;
+      int issued;
+      int base;
+
+      configure_local_mac();
+      for (int connection = 0; connection < 16; connection++) begin
+        host_window[connection] = 64;
+        open_connection(connection, 24'h00A000, 24'h00B000);
+      end
+      read_counters(counts_before);
+
+      // 1 KB WRITES
+      for (int connection = 0; connection < 16; connection++)
+        void'(write_block(connection, connection, 1024));
+      quiesce(30000, "workload writes");
+
+      // RECEIVE RATE
+      // One CMD_READ in four frames, the rest ACKs, round robin over 16
+      // connections and offered back to back.
+      start_taken = host_frames_taken;
+      for (int index = 0; index < 2400; index++) begin
+        int connection;
+        connection = index % 16;
+        if ((index / 16 + connection) % 4 == 0)
+          void'(read_block(connection, (index / 16) % 32, 16));
+        else
+          queue_ack(connection);
+      end
+      while (host_frames_taken < start_taken + 200)
+        @(mac_edge);
+      first_time = host_last_taken_time;
+      while (host_frames_taken < start_taken + 2200)
+        @(mac_edge);
+      last_time = host_last_taken_time;
+
+      // The crossing FIFO can hold three frames taken but not yet processed,
+      // so those are not counted.
+      rx_pct = real'(2000 - 3) / ((last_time - first_time) * 1.0e-9) / 148.81e6 * 100.0;
+      quiesce(40000, "workload small reads");
+
+      // TRANSMIT RATE
+      read_beats_delivered = 0;
+      data_words_sent = 0;
+      base = sink_data_read_started;
+      issued = 0;
+      fork
+        begin
+          while (issued < 48) begin
+            if (commands_outstanding(-1) < 6) begin
+              void'(read_block(issued % 16, issued % 32, 1024));
+              issued++;
+            end else
+              wait_mac(4);
+          end
+        end
+        begin
+          while (sink_data_read_started < base + 4)
+            @(mac_edge);
+          sink_measure = 1;
+          while (sink_data_read_started < base + 44)
+            @(mac_edge);
+          sink_measure = 0;
+        end
+      join
+      quiesce(40000, "workload 1 KB reads");
+      if (sink_eligible_cycles == 0)
+        fail("workload: no cycle with read data pending was measured");
+      tx_pct = 100.0 * real'(sink_moved_cycles) / real'(sink_eligible_cycles == 0 ? 1 : sink_eligible_cycles);
+
+      for (int connection = 0; connection < 16; connection += 5)
+        check_state(connection, "workload");
+      read_counters(counts_after);
+      expect_delta(counts_before, counts_after, REG_RX_BAD_FCS, 0, "workload");
+      expect_delta(counts_before, counts_after, REG_TX_ABORTED, 0, "workload");
+      $display("workload: %0d frames sent, %0d replayed, %0d dropped for no room, %0d stale acknowledges",
+               counter_delta(counts_before, counts_after, REG_TX_FRAMES), counter_delta(counts_before, counts_after, REG_TX_REPLAYED),
+               counter_delta(counts_before, counts_after, REG_RX_NO_ROOM), counter_delta(counts_before, counts_after, REG_RX_STALE_ACK));
+      $display("workload: receive window %0.1f ns, transmit window %0d of %0d cycles",
+               last_time - first_time, sink_moved_cycles, sink_eligible_cycles);
+      $display("FIGURE rx_line_rate_pct %0.1f", rx_pct);
+      $display("FIGURE tx_word_pct %0.1f", tx_pct);
+      if (rx_pct < 100.0)
+        fail($sformatf("workload: rx_line_rate_pct %0.1f, the specification asks at least 100", rx_pct));
+      if (tx_pct < 99.0)
+        fail($sformatf("workload: tx_word_pct %0.1f, the specification asks at least 99", tx_pct));
+    endtask
+
+    // FRAME ERRORS
+    static task errors();
+      counters_t counts_before;
+      counters_t counts_after;
+      command order;
+      command orders[$];
+      host_frame data_frame;
+      host_frame item;
+      byte unsigned none[$];
+      byte unsigned payload[$];
+      logic [23:0] rcv_nxt;
+      logic [23:0] snd_una;
+      logic [23:0] snd_nxt;
+      logic [3:0] retry;
+      int writes_before;
+      int reads_before;
+      int control_seen;
+      realtime start;
+      realtime closed_seen;
+
+      configure_local_mac();
+      for (int connection = 1; connection <= 4; connection++)
+        open_connection(connection, 24'h000100 * connection, 24'h020000 + connection);
+      host_timer_enabled = 0;
+      read_counters(counts_before);
+
+      // BAD FCS ON A 1 KB DATA_WRITE (R1)
+      order = send_write(1, block_address(1), 1024, 32'hBAD0_0001, data_frame);
+      data_frame.bad_fcs = 1;
+      queue_frame(data_frame);
+      writes_before = fabric_write_addresses.size();
+      wait_ns(3000);
+      if (order.answered)
+        fail("R1: a write whose data frame ended with mac_rx_error was answered");
+      if (fabric_write_addresses.size() != writes_before)
+        fail("R1: a data frame that ended with mac_rx_error reached the fabric");
+      read_state(1, rcv_nxt, snd_una, snd_nxt, retry);
+      if (rcv_nxt !== data_frame.sequence_number)
+        fail($sformatf("R1: rcv_nxt %06h after a bad data frame, expected %06h", rcv_nxt, data_frame.sequence_number));
+      queue_frame(data_frame);
+      wait_answered(order, 5000, "R1 data frame sent again");
+
+      // BAD FCS ON A SHORT FRAME WITH AN ACKNOWLEDGE (R1)
+      hold_acks[2] = 1;
+      for (int index = 0; index < 3; index++)
+        orders.push_back(read_block(2, 20 + index, 16));
+      foreach (orders[index])
+        wait_answered(orders[index], 5000, "R1 reads before the bad acknowledge");
+      orders.delete();
+      item = new_frame(2, ACK, 0, none);
+      item.force_ack = 1;
+      item.ack_value = engine_next[2];
+      item.bad_fcs = 1;
+      queue_frame(item);
+      wait_ns(1000);
+      read_state(2, rcv_nxt, snd_una, snd_nxt, retry);
+      if (snd_una !== ack_sent[2] || snd_nxt !== engine_top[2])
+        fail($sformatf("R1: snd_una %06h snd_nxt %06h after an acknowledge with a bad FCS, expected %06h %06h",
+                       snd_una, snd_nxt, ack_sent[2], engine_top[2]));
+      hold_acks[2] = 0;
+      send_ack(2);
+      wait_ns(1000);
+      check_state(2, "R1 good acknowledge after the bad one");
+
+      // TWO FRAMES BACK TO BACK, THE FIRST WITH A BAD FCS
+      // The second is judged against the unchanged rcv_nxt, so it is ahead,
+      // dropped and answered with one NAK of rcv_nxt.
+      control_seen = control_frames[2];
+      orders.push_back(read_block(2, 23, 16));
+      data_frame = unacked[2][unacked[2].size() - 1];
+      data_frame.bad_fcs = 1;
+      orders.push_back(read_block(2, 24, 16));
+      start = $realtime;
+      while (control_frames[2] == control_seen && $realtime - start < 2000)
+        wait_mac(4);
+      if (control_frames[2] == control_seen || last_control_opcode[2] != NAK ||
+          last_control_value[2] != data_frame.sequence_number)
+        fail($sformatf("back to back: the frame behind a bad FCS got %0d control frames, last opcode %02h value %06h, expected a NAK of %06h",
+                       control_frames[2] - control_seen, last_control_opcode[2], last_control_value[2],
+                       data_frame.sequence_number));
+      foreach (orders[index])
+        wait_answered(orders[index], 5000, "back to back frames sent again");
+      orders.delete();
+
+      // TRUNCATED FRAMES
+      order = send_write(3, block_address(3), 1024, 32'h7A11_0001, data_frame);
+      data_frame.cut_words = 20;
+      queue_frame(data_frame);
+      wait_ns(2000);
+      if (order.answered)
+        fail("truncated: a write whose data frame was cut was answered");
+      queue_frame(data_frame);
+      wait_answered(order, 5000, "truncated data frame sent again");
+
+      order = read_block(3, 30, 16);
+      item = unacked[3][unacked[3].size() - 1];
+      item.cut_words = 1;
+      wait_ns(1000);
+      if (order.answered)
+        fail("truncated: a read command cut inside its header was answered");
+      queue_frame(item);
+      wait_answered(order, 5000, "truncated read command sent again");
+
+      // NOT FOR US
+      item = new_frame(4, ACK, 0, none);
+      item.force_destination = 1;
+      item.destination = LOCAL_MAC_VALUE ^ 48'h0000_0000_0100;
+      queue_frame(item);
+      item = new_frame(4, ACK, 0, none);
+      item.force_ethertype = 1;
+      item.type_field = 16'h0800;
+      queue_frame(item);
+      item = new_frame(4, ACK, 0, none);
+      item.force_opcode = 1;
+      item.wrong_opcode = 8'h7E;
+      queue_frame(item);
+      wait_ns(1000);
+
+      // BAD COMMANDS
+      reads_before = fabric_read_addresses.size();
+      orders.push_back(send_read(1, block_address(40), 0));
+      orders.push_back(send_read(1, block_address(40), 1040));
+      orders.push_back(send_read(1, block_address(40), 24));
+      orders.push_back(send_read(1, block_address(40) + 48'd8, 64));
+      foreach (orders[index])
+        wait_answered(orders[index], 5000, "bad command");
+      orders.delete();
+      if (fabric_read_addresses.size() != reads_before)
+        fail("bad commands reached the fabric");
+
+      // FABRIC ERROR ON A WRITE
+      for (int word = 0; word < 16; word++)
+        slverr_words[block_address(41)[47:4] + 44'(word)] = 1;
+      order = write_block(1, 41, 256);
+      wait_answered(order, 5000, "write with SLVERR");
+      if (order.answer_status != STATUS_FABRIC_ERROR)
+        fail($sformatf("write with SLVERR answered with status %0d", order.answer_status));
+      for (int word = 0; word < 16; word++)
+        undefined_words[block_address(41)[47:4] + 44'(word)] = 1;
+
+      // CLOSED CONNECTION (R18)
+      host_timer_enabled = 1;
+      quiesce(20000, "errors before the close");
+      close_connection(4, "errors");
+      closed_seen = last_engine_frame_time[4];
+      for (int index = 0; index < 3; index++) begin
+        payload.delete();
+        command_payload(block_address(50 + index), 16, payload);
+        queue_frame(new_frame(4, CMD_READ, 16'hC000 + 16'(index), payload));
+      end
+      wait_ns(3000);
+      if (last_engine_frame_time[4] != closed_seen)
+        fail("R18: the engine answered a frame for a closed connection");
+
+      quiesce(20000, "errors");
+      for (int connection = 1; connection <= 3; connection++)
+        check_state(connection, "errors");
+      read_counters(counts_after);
+      expect_delta(counts_before, counts_after, REG_RX_BAD_FCS, 3, "errors");
+      expect_delta(counts_before, counts_after, REG_RX_TRUNCATED, 2, "errors");
+      expect_delta(counts_before, counts_after, REG_RX_NOT_FOR_US, 3, "errors");
+      expect_delta(counts_before, counts_after, REG_RX_DROPPED_CLOSED, 3, "errors");
+
+      // PAYLOAD SHORT IN ITS LAST WORD
+      // Checked last, so that the checks above run whatever its outcome.
+      counts_before = counts_after;
+      order = send_write(3, block_address(4), 64, 32'h7A11_0002, data_frame);
+      data_frame.last_keep_bytes = 8;
+      queue_frame(data_frame);
+      wait_ns(2000);
+      if (order.answered)
+        fail("truncated: a write whose data frame lacked its last 8 bytes was answered");
+      queue_frame(data_frame);
+      wait_answered(order, 5000, "short data frame sent again");
+      quiesce(10000, "short data frame");
+      read_counters(counts_after);
+      expect_delta(counts_before, counts_after, REG_RX_TRUNCATED, 1, "payload short in its last word");
+    endtask
+
+    // SEQUENCE RULES
+    static task wait_engine_frames(int connection, int count, realtime limit_ns, string what);
+      realtime start;
+      start = $realtime;
+      while (engine_frames[connection] < count && $realtime - start < limit_ns)
+        wait_mac(8);
+      if (engine_frames[connection] < count)
+        fail($sformatf("%s: %0d engine frames on connection %0d after %0.0f ns, expected %0d",
+                       what, engine_frames[connection], connection, limit_ns, count));
+    endtask
+
+    static task send_forced_ack(int connection, byte unsigned opcode, logic [23:0] value);
+      host_frame item;
+      byte unsigned none[$];
+      item = new_frame(connection, opcode, 0, none);
+      item.force_ack = 1;
+      item.ack_value = value;
+      queue_frame(item);
+    endtask
+
+    static task expect_snd_una(int connection, logic [23:0] expected, string what);
+      logic [23:0] rcv_nxt;
+      logic [23:0] snd_una;
+      logic [23:0] snd_nxt;
+      logic [3:0] retry;
+      wait_ns(600);
+      read_state(connection, rcv_nxt, snd_una, snd_nxt, retry);
+      if (snd_una !== expected)
+        fail($sformatf("%s: snd_una %06h, expected %06h", what, snd_una, expected));
+    endtask
+
+    static task sequence_rules();
+      counters_t counts_before;
+      counters_t counts_after;
+      command order;
+      command orders[$];
+      host_frame data_frame;
+      logic [23:0] rcv_nxt;
+      logic [23:0] snd_una;
+      logic [23:0] snd_nxt;
+      logic [3:0] retry;
+      int count;
+      int control_count[CONNECTIONS];
+      realtime sent_time;
+      realtime tick_ns;
+
+      configure_local_mac();
+      for (int connection = 5; connection <= 10; connection++)
+        host_window[connection] = 32;
+      host_window[8] = 0;
+      open_connection(5, 24'hFFFFF8, 24'hFFFFF0);
+      open_connection(6, 24'h300000, 24'h400000);
+      open_connection(7, 24'h310000, 24'h500000);
+      read_counters(counts_before);
+
+      // ACKNOWLEDGES ACROSS THE 24-BIT WRAP (R4)
+      hold_acks[5] = 1;
+      for (int index = 0; index < 24; index++)
+        orders.push_back(read_block(5, 200 + index, 16));
+      foreach (orders[index])
+        wait_answered(orders[index], 20000, "R4 reads across the wrap");
+      orders.delete();
+      read_state(5, rcv_nxt, snd_una, snd_nxt, retry);
+      if (rcv_nxt !== 24'h000010 || snd_una !== 24'hFFFFF0 || snd_nxt !== 24'h000008)
+        fail($sformatf("R4: state %06h %06h %06h across the wrap, expected 000010 fffff0 000008",
+                       rcv_nxt, snd_una, snd_nxt));
+      send_forced_ack(5, ACK, 24'hFFFFE0);
+      expect_snd_una(5, 24'hFFFFF0, "R4 acknowledge behind snd_una");
+      send_forced_ack(5, ACK, 24'h000100);
+      expect_snd_una(5, 24'hFFFFF0, "R4 acknowledge beyond snd_nxt");
+      send_forced_ack(5, ACK, 24'hFFFFFA);
+      expect_snd_una(5, 24'hFFFFFA, "R4 acknowledge across the wrap");
+      send_forced_ack(5, ACK, 24'hFFFFF4);
+      expect_snd_una(5, 24'hFFFFFA, "R4 acknowledge of a replayed host frame");
+      send_forced_ack(5, ACK, 24'h000004);
+      expect_snd_una(5, 24'h000004, "R4 acknowledge past the wrap");
+      hold_acks[5] = 0;
+      send_ack(5);
+      quiesce(10000, "R4");
+      check_state(5, "R4");
+      read_counters(counts_after);
+      expect_delta(counts_before, counts_after, REG_RX_STALE_ACK, 3, "R4 stale acknowledges");
+
+      // ONE LOSS AMONG SIXTEEN OUTSTANDING (R3)
+      counts_before = counts_after;
+      hold_acks[6] = 1;
+      drop_once[frame_key(6, 24'h400004)] = 1;
+      for (int index = 0; index < 16; index++)
+        void'(read_block(6, 240 + index, 256));
+      wait_engine_frames(6, 16, 20000, "R3 first sends");
+      wait_ns(300);
+      if (engine_frames[6] != 16 || replays[6] != 0)
+        fail($sformatf("R3: %0d frames and %0d replays before any NAK, expected 16 and 0",
+                       engine_frames[6], replays[6]));
+      send_forced_ack(6, ACK, 24'h400004);
+      send_forced_ack(6, NAK, 24'h400004);
+      send_forced_ack(6, NAK, 24'h400004);
+      hold_acks[6] = 0;
+      quiesce(20000, "R3 replay");
+      if (replays[6] < 1 || replays[6] > 16)
+        fail($sformatf("R3: %0d frames replayed for one loss among 16 outstanding", replays[6]));
+      count = replays[6];
+      for (int index = 0; index < 4; index++)
+        queue_ack(6);
+      send_forced_ack(6, NAK, engine_next[6]);
+      for (int index = 0; index < 8; index++)
+        void'(read_block(6, 240 + index, 16));
+      quiesce(20000, "R3 after the replay");
+      if (replays[6] != count)
+        fail($sformatf("R3: duplicate acknowledges started %0d more replays", replays[6] - count));
+      read_counters(counts_after);
+      expect_delta(counts_before, counts_after, REG_TX_REPLAYED, replays[6], "R3 replay count");
+      $display("R3: %0d frames replayed for one loss among 16 outstanding", count);
+
+      // FULL 1 KB REPLAY BESIDE AN OUTSTANDING SLOT (R2)
+      counts_before = counts_after;
+      hold_acks[7] = 1;
+      drop_once[frame_key(7, 24'h500000)] = 1;
+      for (int index = 0; index < 4; index++)
+        void'(read_block(7, index, 1024));
+      wait_engine_frames(7, 4, 20000, "R2 first sends");
+      send_forced_ack(7, NAK, 24'h500000);
+      hold_acks[7] = 0;
+      quiesce(20000, "R2 replay");
+      if (replays[7] < 1 || replays[7] > 4)
+        fail($sformatf("R2: %0d frames replayed for one loss among 4 outstanding", replays[7]));
+
+      // ACKNOWLEDGE DURING A REPLAY
+      // All 16 frames of 1 KB are replayed after a NAK. After the third one an
+      // ACK frees the first 12, whose slots must then not be sent. The timers
+      // are still at their reset values, so no expiry mixes in.
+      host_window[14] = 32;
+      open_connection(14, 24'h3A8000, 24'hB10000);
+      hold_acks[14] = 1;
+      for (int index = 0; index < 16; index++) begin
+        while (commands_outstanding(14) >= 4)
+          wait_mac(8);
+        void'(read_block(14, 320 + index, 1024));
+      end
+      wait_engine_frames(14, 16, 30000, "acknowledge during a replay, first sends");
+      send_forced_ack(14, NAK, 24'hB10000);
+      sent_time = $realtime;
+      while (replays[14] < 3 && $realtime - sent_time < 10000)
+        wait_mac(4);
+      send_forced_ack(14, ACK, 24'hB1000C);
+      floor_connection = 14;
+      floor_sequence = 24'hB1000C;
+      floor_time = $realtime + 400;
+      hold_acks[14] = 0;
+      quiesce(20000, "acknowledge during a replay");
+      floor_connection = -1;
+      if (replays[14] > 16)
+        fail($sformatf("acknowledge during a replay: %0d frames replayed of 16", replays[14]));
+      check_state(14, "acknowledge during a replay");
+
+      // LOST WINDOW UPDATE AT WINDOW 0
+      configure_timers(10, 50);
+      open_connection(8, 24'h320000, 24'h600000);
+      hold_acks[8] = 1;
+      for (int index = 0; index < 3; index++)
+        orders.push_back(read_block(8, 260 + index, 16));
+      wait_engine_frames(8, 1, 10000, "window 0 probe");
+      wait_ns(1000);
+      if (engine_top[8] != 24'h600001)
+        fail("window 0: more than one frame outstanding at window 0");
+      host_window[8] = 4;
+      begin
+        host_frame item;
+        byte unsigned none[$];
+        item = new_frame(8, ACK, 0, none);
+        item.force_ack = 1;
+        item.ack_value = engine_next[8];
+        item.lose = 1;
+        queue_frame(item);
+      end
+      hold_acks[8] = 0;
+      foreach (orders[index])
+        wait_answered(orders[index], 20000, "window 0 reads after a lost window update");
+      orders.delete();
+      if (replays[8] < 1)
+        fail("window 0: the probe was never replayed");
+
+      // CONTROL QUEUE FULL
+      // With mac_tx stopped, 16 frames behind rcv_nxt ask for 16 ACKs. The
+      // control queue holds 8, and the rest are owed and sent by the
+      // acknowledge policy. A NAK that finds the queue full is not sent, and
+      // the next frame ahead sends it.
+      for (int connection = 40; connection < 56; connection++) begin
+        host_window[connection] = 16;
+        open_connection(connection, 24'h3B8000, 24'hB20000);
+        void'(read_block(connection, 340, 16));
+      end
+      quiesce(20000, "control queue set-up");
+      sink_ready_pattern = 3;
+      for (int connection = 40; connection < 56; connection++)
+        queue_frame(stray_command(connection, host_next[connection] - 1, 16'hD000 + 16'(connection)));
+      wait_ns(1000);
+      for (int connection = 40; connection < 56; connection++)
+        control_count[connection] = control_frames[connection];
+      queue_frame(stray_command(40, host_next[40] + 5, 16'hD100));
+      wait_ns(500);
+      sink_ready_pattern = 0;
+      wait_ns(3000);
+      for (int connection = 40; connection < 56; connection++)
+        if (control_frames[connection] == control_count[connection])
+          fail($sformatf("control queue full: connection %0d never got the ACK for its frame behind rcv_nxt",
+                         connection));
+      if (nak_frames[40] != 0)
+        fail("control queue full: a NAK that found the queue full was sent");
+      queue_frame(stray_command(40, host_next[40] + 6, 16'hD101));
+      wait_ns(1500);
+      if (nak_frames[40] != 1)
+        fail($sformatf("control queue full: %0d NAKs for the next frame ahead, expected 1", nak_frames[40]));
+      quiesce(20000, "control queue full");
+
+      // NO FRAME ANSWERS AN ACKNOWLEDGE (R15)
+      open_connection(9, 24'h330000, 24'h700000);
+      wait_ns(500);
+      count = engine_frames[9] + control_frames[9];
+      for (int index = 0; index < 8; index++)
+        queue_ack(9);
+      send_forced_ack(9, NAK, 24'h700000);
+      send_forced_ack(9, NAK, 24'h700000);
+      wait_ns(3000);
+      if (engine_frames[9] + control_frames[9] != count)
+        fail($sformatf("R15: %0d engine frames answered acknowledges", engine_frames[9] + control_frames[9] - count));
+
+      // ACKNOWLEDGE POLICY
+      // ACK_DELAY is long here, so that only ACK_EVERY can send the ACK.
+      open_connection(10, 24'h340000, 24'h800000);
+      ring_write(REG_ACK_DELAY, 1000);
+      ring_write(REG_ACK_EVERY, 2);
+      fabric_hold_writes = 1;
+      order = write_block(10, 270, 64);
+      sent_time = $realtime;
+      while (host_una[10] != host_next[10] && $realtime - sent_time < 3000)
+        wait_mac(4);
+      if (host_una[10] != host_next[10])
+        fail("ACK_EVERY 2: two accepted frames were not acknowledged");
+      if (order.answered)
+        fail("ACK_EVERY 2: the write was answered while its B response was held");
+      fabric_hold_writes = 0;
+      wait_answered(order, 5000, "write after ACK_EVERY");
+
+      ring_write(REG_ACK_EVERY, 8);
+      ring_write(REG_ACK_DELAY, 40);
+      tick_ns = 10.0 * core_period_ns;
+      order = send_write(10, block_address(271), 64, 32'hACDE_0001, data_frame);
+      count = host_frames_taken;
+      while (host_frames_taken == count)
+        @(mac_edge);
+      sent_time = host_last_taken_time;
+      while (host_una[10] != order_sequence(data_frame) && $realtime - sent_time < 5000)
+        @(mac_edge);
+      if (host_una[10] != order_sequence(data_frame))
+        fail("ACK_DELAY: the lone accepted command was never acknowledged");
+      else if ($realtime - sent_time < 39 * tick_ns ||
+               $realtime - sent_time > 40 * tick_ns + 1280 * core_period_ns + 50)
+        fail($sformatf("ACK_DELAY 40 ticks of %0.1f ns: acknowledged %0.1f ns after the command",
+                       tick_ns, $realtime - sent_time));
+      queue_frame(data_frame);
+      wait_answered(order, 5000, "write after ACK_DELAY");
+
+      // ACK_EVERY 0 ACTS AS 1
+      quiesce(10000, "ACK_DELAY");
+      ring_write(REG_ACK_DELAY, 1000);
+      ring_write(REG_ACK_EVERY, 0);
+      fabric_hold_writes = 1;
+      order = send_write(10, block_address(272), 64, 32'hACDE_0002, data_frame);
+      sent_time = $realtime;
+      while (host_una[10] != data_frame.sequence_number && $realtime - sent_time < 2000)
+        wait_mac(4);
+      if (host_una[10] != data_frame.sequence_number)
+        fail("ACK_EVERY 0: one accepted frame was not acknowledged");
+      queue_frame(data_frame);
+      fabric_hold_writes = 0;
+      wait_answered(order, 5000, "write after ACK_EVERY 0");
+      ring_write(REG_ACK_EVERY, 4);
+      ring_write(REG_ACK_DELAY, 10);
+
+      // ADVERTISED_WINDOW 0 GOES OUT AS 1
+      quiesce(10000, "ADVERTISED_WINDOW");
+      ring_write(REG_ADVERTISED_WINDOW, 0);
+      order = read_block(10, 273, 64);
+      wait_answered(order, 5000, "read with ADVERTISED_WINDOW 0");
+      quiesce(10000, "ADVERTISED_WINDOW 0");
+      ring_write(REG_ADVERTISED_WINDOW, 8);
+
+      quiesce(20000, "sequence");
+      for (int connection = 6; connection <= 10; connection++)
+        check_state(connection, "sequence");
+    endtask
+
+    static function logic [23:0] order_sequence(host_frame item);
+      return item.sequence_number;
+    endfunction
+
+    // CLOCK GATING AND TIMERS
+    static task gating();
+      command order;
+
+      configure_local_mac();
+      host_window[11] = 32;
+      open_connection(11, 24'h350000, 24'h900000);
+
+      // WRITE COMMAND AND DATA BACK TO BACK AFTER IDLE (R6)
+      wait_ns(3000);
+      order = write_block(11, 300, 1024);
+      wait_answered(order, 10000, "R6 write after idle");
+      wait_ns(3000);
+      order = read_block(11, 300, 1024);
+      wait_answered(order, 10000, "R6 read after idle");
+
+      // LOST LAST REPLY RECOVERED BY THE TIMER (R6)
+      configure_timers(10, 50);
+      wait_ns(3000);
+      order = write_block(11, 301, 256);
+      drop_once[frame_key(11, engine_top[11])] = 1;
+      wait_answered(order, 20000, "R6 lost last reply");
+      if (replays[11] < 1)
+        fail("R6: the lost reply was answered without a replay");
+      quiesce(10000, "R6");
+      check_state(11, "R6");
+
+      // REPLAY AFTER A LONG IDLE PERIOD
+      // With one core cycle per tick, each open sets its progress time. The
+      // read on connection 13 comes about 40000 cycles later, so the age of
+      // progress is above 2^15 at the deadline. The read on connection 12
+      // comes 65536 - 1000 cycles later, so the age wraps and reads about
+      // 1000. Both reads carry a stale acknowledge, so nothing moves the
+      // progress time in between.
+      configure_timers(1, 2000);
+      host_window[12] = 32;
+      host_window[13] = 32;
+      open_connection(13, 24'h370000, 24'hA10000);
+      open_time[13] = $realtime;
+      open_connection(12, 24'h360000, 24'hA00000);
+      open_time[12] = $realtime;
+      replay_after_idle(13, 303, 40000, "progress age above 2^15");
+      replay_after_idle(12, 302, 65536 - 1000 - 120, "time base wrap");
+      quiesce(20000, "time base wrap");
+      check_state(12, "time base wrap");
+      check_state(13, "progress age above 2^15");
+    endtask
+
+    static realtime open_time[CONNECTIONS];
+
+    static task replay_after_idle(int connection, int block, int idle_cycles, string what);
+      command order;
+      host_frame item;
+      bit [31:0] key;
+      realtime first_start;
+      realtime first_end;
+      real since_deadline;
+      logic [23:0] snd_init;
+      snd_init = engine_top[connection];
+      while ($realtime < open_time[connection] + real'(idle_cycles) * core_period_ns)
+        wait_ns(100);
+      order = read_block(connection, block, 16);
+      item = unacked[connection][unacked[connection].size() - 1];
+      item.force_ack = 1;
+      item.ack_value = snd_init - 1;
+      key = frame_key(connection, snd_init);
+      drop_once[key] = 1;
+      wait_answered(order, 20000, what);
+      if (!first_copy.exists(key) || replays[connection] < 1) begin
+        fail($sformatf("%s: the read was answered without a replay", what));
+        return;
+      end
+      first_start = first_copy[key].start_time;
+      first_end = first_copy[key].end_time;
+      since_deadline = (last_replay_start[connection] - first_end) / core_period_ns - 2000.0;
+      $display("%s: first send %0.0f cycles after the open, replay %0.0f cycles after the deadline", what,
+               (first_end - open_time[connection]) / core_period_ns, since_deadline);
+      if (last_replay_start[connection] - first_start < 2000.0 * core_period_ns)
+        fail($sformatf("%s: replay %0.0f cycles after the first send, timeout is 2000", what,
+                       (last_replay_start[connection] - first_start) / core_period_ns));
+      if (since_deadline > 2000.0 + 1024.0 + 200.0)
+        fail($sformatf("%s: expiry %0.0f cycles after the deadline, more than one timeout and one scan",
+                       what, since_deadline));
+    endtask
+
+    // FULL BUFFERS
+    static task buffers();
+      command orders[$];
+      host_frame data_frames[4];
+      command writes[4];
+      int order_of_data[4];
+      int aw_before;
+      int total;
+      realtime start;
+
+      configure_local_mac();
+      for (int connection = 0; connection < 8; connection++) begin
+        host_window[connection] = 16;
+        open_connection(connection, 24'h370000 + 24'(connection), 24'hB00000 + 24'(connection));
+      end
+
+      // EVERY SLOT FULL (R8)
+      for (int connection = 0; connection < 8; connection++)
+        hold_acks[connection] = 1;
+      for (int round = 0; round < 6; round++)
+        for (int connection = 0; connection < 8; connection++)
+          orders.push_back(read_block(connection, 8 * connection + round, 1024));
+      start = $realtime;
+      while (outstanding_frames() < SLOTS && $realtime - start < 30000)
+        wait_mac(16);
+      wait_ns(2000);
+      total = outstanding_frames();
+      if (total != SLOTS)
+        fail($sformatf("R8: %0d frames outstanding with acknowledges held, expected every one of %0d slots",
+                       total, SLOTS));
+      for (int connection = 0; connection < 8; connection++)
+        orders.push_back(read_block(connection, 8 * connection + 6, 1024));
+      for (int connection = 0; connection < 8; connection++) begin
+        hold_acks[connection] = 0;
+        queue_ack(connection);
+      end
+      foreach (orders[index])
+        wait_answered(orders[index], 60000, "R8 reads with every slot full");
+      orders.delete();
+      quiesce(30000, "R8");
+
+      // WRITE DATA IN THE OTHER ORDER THAN THE COMMANDS
+      order_of_data = '{3, 1, 2, 0};
+      aw_before = fabric_write_addresses.size();
+      for (int index = 0; index < 4; index++)
+        writes[index] = send_write(index + 1, block_address(400 + index), 256 + 256 * (index / 2),
+                                   32'h5EC0_0000 + 32'(index), data_frames[index]);
+      wait_ns(500);
+      foreach (order_of_data[index])
+        queue_frame(data_frames[order_of_data[index]]);
+      foreach (writes[index])
+        wait_answered(writes[index], 20000, "writes with data in the other order");
+      foreach (data_frames[index])
+        if (data_frames[index].sent_count != 1)
+          fail($sformatf("write data of connection %0d sent %0d times with payload_buffer room free",
+                         index + 1, data_frames[index].sent_count));
+      if (fabric_write_addresses.size() != aw_before + 4)
+        fail($sformatf("writes with data in the other order: %0d AW, expected 4",
+                       fabric_write_addresses.size() - aw_before));
+      else
+        foreach (order_of_data[index])
+          if (fabric_write_addresses[aw_before + index] != block_address(400 + order_of_data[index]))
+            fail($sformatf("AW %0d went to %012h, data order gives %012h", index,
+                           fabric_write_addresses[aw_before + index], block_address(400 + order_of_data[index])));
+      for (int index = 0; index < 4; index++)
+        orders.push_back(read_block(index + 1, 400 + index, 256 + 256 * (index / 2)));
+      quiesce(20000, "writes with data in the other order");
+
+      // READ_BUFFER ROOM
+      // With mac_tx stopped, reads of 576 bytes (36 beats) queue up, and the
+      // engine may ask only for beats that read_buffer can take.
+      read_beats_delivered = 0;
+      data_words_sent = 0;
+      fabric_check_room = 1;
+      sink_ready_pattern = 3;
+      for (int connection = 1; connection <= 6; connection++)
+        orders.push_back(read_block(connection, 410 + connection, 576));
+      wait_ns(3000);
+      sink_ready_pattern = 0;
+      quiesce(20000, "read_buffer room");
+      fabric_check_room = 0;
+      for (int connection = 0; connection < 8; connection += 3)
+        check_state(connection, "buffers");
+    endtask
+
+    // REGISTER RING
+    static task ring_raw(bit write, bit done, logic [15:0] address, logic [31:0] value, logic [7:0] hops,
+                            int idle_cycles, output logic [15:0] head, output logic [31:0] data,
+                            output bit returned);
+      ring_access(write, done, address, value, hops, idle_cycles, head, data, returned);
+    endtask
+
+    static task ring();
+      register_entry_t entry;
+      logic [15:0] head;
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [23:0] rcv_nxt;
+      logic [23:0] snd_una;
+      logic [23:0] snd_nxt;
+      logic [3:0] retry;
+      bit returned;
+      counters_t counts_before;
+      counters_t counts_after;
+      logic [15:0] unlisted[8];
+      realtime start;
+      int frames_low;
+      int frames_high;
+      logic [23:0] una_before;
+      realtime release_time;
+
+      // RESET VALUES
+      for (int index = 0; index < REGISTER_COUNT; index++) begin
+        entry = register_map(index);
+        if (entry.access != WRITE_ONLY)
+          ring_expect(entry.address, entry.reset_value, "reset value");
+      end
+
+      // UNLISTED ADDRESSES
+      unlisted = '{16'h01, 16'h0B, 16'h0F, 16'h1B, 16'h1F, 16'h2C, 16'h40, 16'hFFFF};
+      foreach (unlisted[index]) begin
+        ring_expect_error(0, unlisted[index], 0, "read of an unlisted address");
+        ring_expect_error(1, unlisted[index], 32'h1234_5678, "write of an unlisted address");
+      end
+
+      // READ-ONLY REGISTERS
+      for (int index = 0; index < REGISTER_COUNT; index++) begin
+        entry = register_map(index);
+        if (entry.access == READ_ONLY) begin
+          ring_expect_error(1, entry.address, ~entry.reset_value, "write of a read-only register");
+          ring_expect(entry.address, entry.reset_value, "read-only register after a write");
+        end
+      end
+
+      // READ-WRITE REGISTERS
+      for (int index = 0; index < REGISTER_COUNT; index++) begin
+        entry = register_map(index);
+        if (entry.access == READ_WRITE) begin
+          ring_write(entry.address, 32'hFFFF_FFFF);
+          ring_expect(entry.address, entry.mask, "unlisted bits of a register");
+          ring_write(entry.address, 32'hA5C3_5A3C & entry.mask);
+          ring_expect(entry.address, 32'hA5C3_5A3C & entry.mask, "register read back");
+          ring_write(entry.address, 32'h5A3C_A5C3 & entry.mask);
+          ring_expect(entry.address, 32'h5A3C_A5C3 & entry.mask, "register read back");
+          ring_write(entry.address, entry.reset_value);
+        end
+      end
+      forget_written_registers();
+
+      // FLITS WITH IDLE CYCLES BETWEEN THEM
+      ring_raw(1, 0, REG_ACK_DELAY, 32'h0000_0123, 0, 3, head, data, returned);
+      if (!returned || !head[14] || head[13] || data !== 32'h123)
+        fail($sformatf("ring write with idle cycles between flits: returned %0b head %04h data %08h",
+                       returned, head, data));
+      ring_expect(REG_ACK_DELAY, 32'h123, "ring write with idle cycles between flits");
+      ring_write(REG_ACK_DELAY, 10);
+
+      // FORWARDING
+      ring_raw(1, 0, REG_ETHERTYPE, 32'h0000_1111, 8'd2, 0, head, data, returned);
+      if (!returned || head !== 16'h8001 || data !== 32'h1111)
+        fail($sformatf("message with hop count 2 came back with head %04h data %08h", head, data));
+      ring_raw(0, 1, REG_ID, 32'h0000_2222, 8'd0, 0, head, data, returned);
+      if (!returned || head !== 16'h4000 || data !== 32'h2222)
+        fail($sformatf("message with done set came back with head %04h data %08h", head, data));
+      ring_expect(REG_ETHERTYPE, 32'h88B5, "register after a forwarded write");
+
+      // CONNECTION COMMANDS
+      configure_local_mac();
+      open_connection(20, 24'h111111, 24'h222222);
+      read_state(20, rcv_nxt, snd_una, snd_nxt, retry);
+      if (rcv_nxt !== 24'h111111 || snd_una !== 24'h222222 || snd_nxt !== 24'h222222 || retry !== 0)
+        fail($sformatf("read state after open: %06h %06h %06h %0d", rcv_nxt, snd_una, snd_nxt, retry));
+      ring_write(REG_CONN_COMMAND, COMMAND_OPEN);
+      ring_read(REG_CONN_STATUS, status);
+      if (status[3:0] !== 4'b1010)
+        fail($sformatf("open of an open connection: CONN_STATUS %01h, expected a", status[3:0]));
+      close_connection(20, "ring close");
+      ring_write(REG_CONN_COMMAND, COMMAND_CLOSE);
+      ring_read(REG_CONN_STATUS, status);
+      if (status[3:0] !== 4'b1000)
+        fail($sformatf("close of a closed connection: CONN_STATUS %01h, expected 8", status[3:0]));
+      open_connection(20, 24'h111200, 24'h222300);
+
+      // CLOSE AND REOPEN UNDER TRAFFIC (R5)
+      configure_timers(10, 50);
+      // Connection 9 has bits 0 and 3 set and 25 differs from it in bit 4
+      // alone, so a close that takes the wrong connection shows.
+      host_window[9] = 16;
+      host_window[25] = 16;
+      open_connection(9, 24'h380000, 24'hC00000);
+      open_connection(25, 24'h390000, 24'hC10000);
+      traffic_connections = '{9, 25};
+      traffic_length = 256;
+      sink_ready_pattern = 2;
+      fabric_ready_pattern = 1;
+      host_gap_pattern = 1;
+      traffic_on = 1;
+      fork
+        traffic_loop();
+      join_none
+      wait_ns(4000);
+      una_before = host_una[25];
+      read_state(25, rcv_nxt, snd_una, snd_nxt, retry);
+      if (distance(rcv_nxt, una_before) > distance(host_next[25], una_before) ||
+          distance(snd_nxt, snd_una) > SLOTS)
+        fail($sformatf("read state under traffic: rcv_nxt %06h snd_una %06h snd_nxt %06h", rcv_nxt, snd_una, snd_nxt));
+      hold_acks[9] = 1;
+      hold_acks[25] = 1;
+      wait_ns(1000);
+      close_connection(9, "close under traffic");
+      hold_acks[25] = 0;
+      send_ack(25);
+      wait_ns(2000);
+      open_connection(9, 24'h381000, 24'hC01000);
+      wait_ns(4000);
+
+      // RETRY LIMIT
+      ring_write(REG_RETRY_LIMIT, 3);
+      host_window[23] = 16;
+      open_connection(23, 24'h3A0000, 24'hD00000);
+      read_counters(counts_before);
+      for (int index = 0; index < 4; index++)
+        void'(read_block(23, 500 + index, 16));
+      deaf[23] = 1;
+      start = $realtime;
+      forever begin
+        connection_status(23, status);
+        if (!status[STATUS_OPEN] || $realtime - start > 60000)
+          break;
+        wait_ns(300);
+      end
+      if (status[STATUS_OPEN])
+        fail("retry limit: a peer that never acknowledges kept its connection open");
+      forget_writes(23);
+      connection_open[23] = 0;
+      connection_closing[23] = 1;
+      closing_since[23] = $realtime;
+      frames_low = 4 + 4 * 2;
+      frames_high = 4 + 4 * 3;
+      if (deaf_frames[23] < frames_low || deaf_frames[23] > frames_high)
+        fail($sformatf("retry limit 3: %0d frames sent before the close, expected %0d to %0d",
+                       deaf_frames[23], frames_low, frames_high));
+      wait_closed(23, 20000, "retry limit");
+      read_counters(counts_after);
+      expect_delta(counts_before, counts_after, REG_CLOSED_BY_RETRY, 1, "retry limit");
+      wait_ns(2000);
+      open_connection(23, 24'h3A1000, 24'hD01000);
+      void'(read_block(23, 504, 64));
+      void'(write_block(23, 505, 64));
+      wait_ns(3000);
+
+      traffic_on = 0;
+      sink_ready_pattern = 0;
+      fabric_ready_pattern = 0;
+      host_gap_pattern = 0;
+      ring_write(REG_RETRY_LIMIT, 8);
+      quiesce(20000, "ring traffic");
+      check_state(9, "reopen under traffic");
+      check_state(25, "close of another connection");
+      check_state(23, "reopen after the retry limit");
+
+      // CLOSE WITH READ DATA STILL OWED
+      // The fabric holds the read's beats, so the close can complete only
+      // after they have come back and been dropped. The connection is
+      // reopened at once, and no frame of the old read may follow. Checked
+      // last, so that the checks above run whatever its outcome.
+      host_window[26] = 16;
+      open_connection(26, 24'h3C8000, 24'hC20000);
+      fabric_hold_reads = 1;
+      void'(read_block(26, 520, 1024));
+      start = $realtime;
+      while (fabric_reads_pending == 0 && $realtime - start < 5000)
+        wait_mac(4);
+      release_time = -1;
+      fork
+        begin
+          wait_ns(2000);
+          release_time = $realtime;
+          fabric_hold_reads = 0;
+        end
+      join_none
+      close_connection(26, "close with read data owed");
+      if (release_time < 0 || fabric_reads_pending != 0)
+        fail("close with read data owed: the close completed while the fabric still owed the read");
+      open_connection(26, 24'h3C9000, 24'hC21000);
+      void'(read_block(26, 521, 256));
+      quiesce(20000, "reopen after a close with read data owed");
+      check_state(26, "reopen after a close with read data owed");
+    endtask
+
+    // CORE RESET ALONE
+    static task core_reset_model();
+      bit [23:0] key;
+      core_reset_count++;
+      if (outstanding.first(key))
+        do
+          if (outstanding[key].opcode == CMD_WRITE)
+            for (int word = 0; word < outstanding[key].length / 16; word++)
+              undefined_words[outstanding[key].address[47:4] + 44'(word)] = 1;
+        while (outstanding.next(key));
+      for (int connection = 0; connection < CONNECTIONS; connection++)
+        if (connection_open[connection] || connection_closing[connection]) begin
+          connection_open[connection] = 0;
+          connection_closing[connection] = 0;
+          reset_connection(connection, 0, 0);
+        end
+      transmit_queue.delete();
+      for (int connection = 0; connection < CONNECTIONS; connection++)
+        queued_count[connection] = 0;
+      reset_configuration();
+      forget_written_registers();
+    endtask
+
+    static task wait_fabric_idle(realtime limit_ns, string what);
+      realtime start;
+      start = $realtime;
+      while ((fabric_reads_pending != 0 || fabric_bursts_open != 0 || fabric_responses_pending != 0) &&
+             $realtime - start < limit_ns)
+        wait_ns(100);
+      if (fabric_reads_pending != 0 || fabric_bursts_open != 0)
+        fail($sformatf("%s: %0d reads and %0d W bursts still open after %0.0f ns", what,
+                       fabric_reads_pending, fabric_bursts_open, limit_ns));
+    endtask
+
+    static task reset_core();
+      host_frame item;
+      byte unsigned payload[$];
+      logic [31:0] value;
+      realtime start;
+      command orders[$];
+      int zero_before;
+
+      configure_local_mac();
+      for (int connection = 0; connection < 4; connection++) begin
+        host_window[connection] = 16;
+        open_connection(connection, 24'h3B0000 + 24'(connection), 24'hE00000 + 24'(connection));
+      end
+      sink_ready_pattern = 1;
+      fabric_ready_pattern = 2;
+      fabric_pause_after_beats = 40;
+      fabric_pause_cycles = 5000;
+      traffic_connections = '{0, 1, 2, 3};
+      traffic_length = 1024;
+      traffic_depth = 2;
+      traffic_on = 1;
+      fork
+        traffic_loop();
+      join_none
+
+      // wait for a frame on mac_tx, an open W burst and owed read beats together
+      start = $realtime;
+      while (!(sink_in_frame && fabric_bursts_open != 0 && fabric_read_paused) &&
+             $realtime - start < 40000)
+        wait_mac(1);
+      if (!(sink_in_frame && fabric_bursts_open != 0 && fabric_read_paused))
+        note("core reset: no moment with a mac_tx frame, an open W burst and owed read beats together");
+      traffic_on = 0;
+      zero_before = fabric_zero_strobe_beats;
+
+      // CORE RESET
+      #0.37;
+      core_reset_n = 0;
+      core_reset_model();
+      host_abandon = 1;
+      wait_ns(30);
+      ring_expect_error(1, REG_ADVERTISED_WINDOW, 5, "ring access during a core reset");
+
+      // a frame for connection 0, to the reset local MAC, offered before the
+      // reset ends so that it is there in the first cycle after (R17)
+      command_payload(block_address(600), 16, payload);
+      item = new_frame(0, CMD_READ, 16'hE000, payload);
+      queue_frame(item);
+      wait_ns(200);
+      core_reset_n = 1;
+      wait_ns(1000);
+
+      // reopen at once, so that the new read meets the owed beats (S2)
+      ring_expect(REG_RX_DROPPED_CLOSED, 1, "R17 frame in the first cycle after a core reset");
+      ring_expect(REG_RX_NOT_FOR_US, 0, "R17 frame in the first cycle after a core reset");
+      configure_local_mac();
+      open_connection(0, 24'h3C0000, 24'hE10000);
+      orders.push_back(read_block(0, 64 + 7, 1024));
+      orders.push_back(read_block(0, 630, 1024));
+
+      // host still sending to closed connections (R18)
+      for (int connection = 1; connection < 4; connection++) begin
+        payload.delete();
+        command_payload(block_address(610 + connection), 16, payload);
+        queue_frame(new_frame(connection, CMD_READ, 16'hE100 + 16'(connection), payload));
+      end
+      wait_fabric_idle(20000, "core reset");
+      $display("core reset: %0d W beats with zero strobes", fabric_zero_strobe_beats - zero_before);
+      ring_expect(REG_RX_DROPPED_CLOSED, 4, "R18 frames after a core reset");
+      ring_expect(REG_ADVERTISED_WINDOW, 8, "ring write during a core reset");
+      ring_expect(REG_ETHERTYPE, 32'h88B5, "ETHERTYPE after a core reset");
+      connection_status(1, value);
+      if (value[STATUS_OPEN])
+        fail("core reset: connection 1 still open");
+      fabric_pause_after_beats = 0;
+      fabric_ready_pattern = 0;
+
+      // REOPEN, NO STALE BEAT
+      for (int connection = 1; connection < 4; connection++)
+        open_connection(connection, 24'h3C0000 + 24'(connection), 24'hE10000 + 24'(connection));
+      for (int connection = 0; connection < 4; connection++) begin
+        orders.push_back(read_block(connection, 64 + 8 * connection + 6, 1024));
+        void'(write_block(connection, 620 + connection, 512));
+        orders.push_back(read_block(connection, 632 + connection, 1024));
+      end
+      quiesce(30000, "after the core reset");
+      for (int connection = 0; connection < 4; connection++)
+        orders.push_back(read_block(connection, 620 + connection, 512));
+      quiesce(20000, "reads after the core reset");
+      for (int connection = 0; connection < 4; connection++)
+        check_state(connection, "after the core reset");
+    endtask
+
+    // MAC RESET ALONE
+    static task reset_mac();
+      realtime start;
+      configure_local_mac();
+      configure_timers(10, 50);
+      for (int connection = 0; connection < 4; connection++) begin
+        host_window[connection] = 16;
+        open_connection(connection, 24'h3D0000 + 24'(connection), 24'hF00000 + 24'(connection));
+      end
+      sink_ready_pattern = 1;
+      traffic_connections = '{0, 1, 2, 3};
+      traffic_length = 256;
+      traffic_depth = 3;
+      traffic_on = 1;
+      fork
+        traffic_loop();
+      join_none
+
+      start = $realtime;
+      while (!(host_busy && host_word_index > 0 && sink_in_frame) && $realtime - start < 20000)
+        wait_mac(1);
+      if (!(host_busy && sink_in_frame))
+        note("MAC reset: no moment with frames in flight both ways");
+      allow_gaps = 1;
+      #0.29;
+      mac_reset_n = 0;
+      wait_ns(25.6);
+      queue_ack(0);
+      #0.41;
+      mac_reset_n = 1;
+      wait_ns(6000);
+      traffic_on = 0;
+      quiesce(40000, "MAC reset");
+      for (int connection = 0; connection < 4; connection++)
+        check_state(connection, "MAC reset");
+
+      // A MAC RESET OF ONE EDGE
+      // The crossings hold the request until both halves have seen it, so a
+      // pulse that covers one mac_clk edge resets both halves all the same.
+      traffic_on = 1;
+      fork
+        traffic_loop();
+      join_none
+      start = $realtime;
+      while (!(sink_in_frame && sink_data_read_frame) && $realtime - start < 20000)
+        wait_mac(1);
+      #0.33;
+      mac_reset_n = 0;
+      if (verbose)
+        $display("%0.3f MAC reset of one edge", $realtime);
+      #1.2;
+      mac_reset_n = 1;
+      wait_ns(4000);
+      traffic_on = 0;
+      quiesce(40000, "MAC reset of one edge");
+      allow_gaps = 0;
+      for (int connection = 0; connection < 4; connection++)
+        check_state(connection, "MAC reset of one edge");
+    endtask
+
+    // FAB RESET ALONE
+    static task reset_fab();
+      counters_t counts_before;
+      counters_t counts_after;
+      realtime start;
+      int aborted_before;
+      command order;
+
+      configure_local_mac();
+      for (int connection = 0; connection < 4; connection++) begin
+        host_window[connection] = 16;
+        open_connection(connection, 24'h3E0000 + 24'(connection), 24'h010000 + 24'(connection));
+      end
+      read_counters(counts_before);
+      fabric_pause_after_beats = 24;
+      fabric_pause_cycles = 2000;
+      traffic_connections = '{0, 1, 2, 3};
+      traffic_length = 1024;
+      traffic_depth = 2;
+      traffic_on = 1;
+      fork
+        traffic_loop();
+      join_none
+
+      // wait for a DATA_READ frame on mac_tx whose burst is paused (R20)
+      start = $realtime;
+      while (!(sink_in_frame && sink_data_read_frame && fabric_read_paused) && $realtime - start < 20000)
+        wait_mac(1);
+      if (!(sink_in_frame && sink_data_read_frame && fabric_read_paused))
+        fail("R20: no DATA_READ frame in progress on a paused burst");
+      traffic_on = 0;
+      aborted_before = aborted_frames;
+
+      #0.43;
+      fab_reset_n = 0;
+      fabric_reset_count++;
+      wait_ns(15);
+      fabric_pause_after_beats = 0;
+      order = read_block(1, 700, 64);
+      #0.31;
+      fab_reset_n = 1;
+      fabric_reset_end = $realtime;
+
+      start = $realtime;
+      while (aborted_frames == aborted_before && $realtime - start < 3000)
+        wait_mac(4);
+      if (aborted_frames == aborted_before)
+        fail("R20: the cut DATA_READ frame did not end with mac_tx_error");
+      wait_answered(order, 10000, "read offered right after the fab reset");
+      quiesce(30000, "fab reset");
+      read_counters(counts_after);
+      expect_delta(counts_before, counts_after, REG_TX_ABORTED, 1, "R20");
+      for (int connection = 0; connection < 4; connection++)
+        check_state(connection, "fab reset");
+
+      // A FAB RESET OF ONE EDGE
+      // The crossings hold the request until both halves have seen it, so a
+      // pulse that covers one fab_clk edge resets both halves all the same.
+      traffic_length = 256;
+      traffic_depth = 3;
+      traffic_on = 1;
+      fork
+        traffic_loop();
+      join_none
+      wait_ns(3000);
+      #0.27;
+      fab_reset_n = 0;
+      fabric_reset_count++;
+      if (verbose)
+        $display("%0.3f fab reset of one edge", $realtime);
+      #1.0;
+      fab_reset_n = 1;
+      fabric_reset_end = $realtime;
+      wait_ns(3000);
+      traffic_on = 0;
+      quiesce(30000, "fab reset of one edge");
+      for (int connection = 0; connection < 4; connection++)
+        check_state(connection, "fab reset of one edge");
+    endtask
+
+    // RING RESET ALONE
+    static task reset_ring();
+      configure_local_mac();
+      ring_write(REG_ADVERTISED_WINDOW, 12);
+      ring_write(REG_ACK_DELAY, 7);
+      for (int connection = 0; connection < 2; connection++) begin
+        host_window[connection] = 16;
+        open_connection(connection, 24'h3F0000 + 24'(connection), 24'h020000 + 24'(connection));
+      end
+      traffic_connections = '{0, 1};
+      traffic_length = 256;
+      traffic_depth = 3;
+      traffic_on = 1;
+      fork
+        traffic_loop();
+      join_none
+      wait_ns(2000);
+
+      // RESET WHILE A MESSAGE GOES IN
+      message_done = 0;
+      fork
+        begin
+          ring_raw(0, 0, REG_ID, 0, 8'd0, 3, forked_head, forked_data, forked_returned);
+          message_done = 1;
+        end
+      join_none
+      wait_ns(55);
+      #0.7;
+      ring_reset_n = 0;
+      while (!message_done)
+        @(ring_edge);
+      if (forked_returned)
+        fail("ring reset: a message cut while it went in came back");
+      wait_ns(40);
+      #0.3;
+      ring_reset_n = 1;
+      repeat (3)
+        @(ring_edge);
+      ring_expect(REG_ADVERTISED_WINDOW, 12, "ADVERTISED_WINDOW after a ring reset");
+
+      // RESET WHILE A MESSAGE COMES BACK
+      message_done = 0;
+      ring_received.delete();
+      fork
+        begin
+          ring_raw(0, 0, REG_ID, 0, 8'd0, 0, forked_head, forked_data, forked_returned);
+          message_done = 1;
+        end
+      join_none
+      while (ring_received.size() == 0 && !message_done)
+        @(ring_edge);
+      if (message_done)
+        fail("ring reset: a read of ID did not come back");
+      #1.3;
+      ring_reset_n = 0;
+      while (!message_done)
+        @(ring_edge);
+      wait_ns(50);
+      #0.3;
+      ring_reset_n = 1;
+      repeat (3)
+        @(ring_edge);
+
+      // CONTENTS KEPT
+      ring_expect(REG_ID, ID_VALUE, "ID after a ring reset");
+      ring_expect(REG_ACK_DELAY, 7, "ACK_DELAY after a ring reset");
+      ring_expect(REG_LOCAL_MAC_LOW, LOCAL_MAC_VALUE[31:0], "LOCAL_MAC_LOW after a ring reset");
+      wait_ns(2000);
+      traffic_on = 0;
+      quiesce(20000, "ring reset");
+      for (int connection = 0; connection < 2; connection++)
+        check_state(connection, "ring reset");
+
+      // MESSAGE IN THE FIRST CYCLE AFTER A RING RESET
+      // The ring master holds it until the second ring_clk edge after the
+      // release, so the head flit is there when the node first takes flits.
+      #0.7;
+      ring_reset_n = 0;
+      wait_ns(40);
+      message_done = 0;
+      fork
+        begin
+          ring_raw(0, 0, REG_ADVERTISED_WINDOW, 0, 8'd0, 0, forked_head, forked_data, forked_returned);
+          message_done = 1;
+        end
+      join_none
+      wait_ns(20);
+      #0.3;
+      ring_reset_n = 1;
+      while (!message_done)
+        @(ring_edge);
+      if (!forked_returned || !forked_head[14] || forked_head[13] || forked_data !== 32'd12)
+        fail($sformatf("ring message offered in the first cycle after the ring reset: returned %0b head %04h data %08h",
+                       forked_returned, forked_head, forked_data));
+    endtask
+
+    // RUN SELECTION
+    static task run(string name);
+      watchdog_ns = 200000;
+      case (name)
+        "workload":   watchdog_ns = 400000;
+        "gating":     watchdog_ns = 300000;
+        default: ;
+      endcase
+      reset_all();
+      case (name)
+        "workload":   workload();
+        "errors":     errors();
+        "sequence":   sequence_rules();
+        "gating":     gating();
+        "buffers":    buffers();
+        "ring":       ring();
+        "reset_core": reset_core();
+        "reset_mac":  reset_mac();
+        "reset_fab":  reset_fab();
+        "reset_ring": reset_ring();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
+  endclass
+
+endpackage

@@ -1,0 +1,1106 @@
+package reference_model;
+
+  // SIZES
+  localparam int CONNECTIONS = 256;
+  localparam int SLOTS = 32;
+  localparam int HEADER_BYTES = 32;
+  localparam int MINIMUM_FRAME_BYTES = 60;
+  localparam int MAXIMUM_PAYLOAD = 1024;
+  localparam int READ_BUFFER_WORDS = 128;
+  localparam int AXI_OUTSTANDING = 8;
+  localparam int FABRIC_READ_LATENCY_NS = 60;
+
+  // The notes give no time for the engine to recover from a fab reset, so a
+  // command sent shortly after one may still be lost to it.
+  localparam real FABRIC_RECOVERY_NS = 500.0;
+
+  // A frame already on its way when a close takes effect may still go out.
+  localparam real CLOSE_GRACE_NS = 500.0;
+
+  // OPCODES
+  localparam byte unsigned CMD_READ   = 8'h01;
+  localparam byte unsigned CMD_WRITE  = 8'h02;
+  localparam byte unsigned DATA_WRITE = 8'h03;
+  localparam byte unsigned DATA_READ  = 8'h11;
+  localparam byte unsigned REPLY      = 8'h12;
+  localparam byte unsigned ACK        = 8'h20;
+  localparam byte unsigned NAK        = 8'h21;
+
+  // REPLY STATUS
+  localparam byte unsigned STATUS_DONE         = 0;
+  localparam byte unsigned STATUS_FABRIC_ERROR = 1;
+  localparam byte unsigned STATUS_FABRIC_RESET = 2;
+  localparam byte unsigned STATUS_BAD_COMMAND  = 3;
+
+  // REGISTERS
+  localparam logic [15:0] REG_ID                 = 16'h00;
+  localparam logic [15:0] REG_LOCAL_MAC_HIGH     = 16'h02;
+  localparam logic [15:0] REG_LOCAL_MAC_LOW      = 16'h03;
+  localparam logic [15:0] REG_ETHERTYPE          = 16'h04;
+  localparam logic [15:0] REG_ADVERTISED_WINDOW  = 16'h05;
+  localparam logic [15:0] REG_TICK_DIVIDER       = 16'h06;
+  localparam logic [15:0] REG_RETRANSMIT_TIMEOUT = 16'h07;
+  localparam logic [15:0] REG_RETRY_LIMIT        = 16'h08;
+  localparam logic [15:0] REG_ACK_EVERY          = 16'h09;
+  localparam logic [15:0] REG_ACK_DELAY          = 16'h0A;
+  localparam logic [15:0] REG_CONN_SELECT        = 16'h10;
+  localparam logic [15:0] REG_CONN_PEER_MAC_HIGH = 16'h11;
+  localparam logic [15:0] REG_CONN_PEER_MAC_LOW  = 16'h12;
+  localparam logic [15:0] REG_CONN_RCV_NXT       = 16'h13;
+  localparam logic [15:0] REG_CONN_SND_NXT       = 16'h14;
+  localparam logic [15:0] REG_CONN_COMMAND       = 16'h15;
+  localparam logic [15:0] REG_CONN_STATUS        = 16'h16;
+  localparam logic [15:0] REG_STATE_RCV_NXT      = 16'h17;
+  localparam logic [15:0] REG_STATE_SND_UNA      = 16'h18;
+  localparam logic [15:0] REG_STATE_SND_NXT      = 16'h19;
+  localparam logic [15:0] REG_STATE_RETRY        = 16'h1A;
+  localparam logic [15:0] REG_RX_ACCEPTED        = 16'h20;
+  localparam logic [15:0] REG_RX_DROPPED_SEQUENCE = 16'h21;
+  localparam logic [15:0] REG_RX_DROPPED_CLOSED  = 16'h22;
+  localparam logic [15:0] REG_RX_BAD_FCS         = 16'h23;
+  localparam logic [15:0] REG_RX_TRUNCATED       = 16'h24;
+  localparam logic [15:0] REG_RX_NOT_FOR_US      = 16'h25;
+  localparam logic [15:0] REG_RX_NO_ROOM         = 16'h26;
+  localparam logic [15:0] REG_RX_STALE_ACK       = 16'h27;
+  localparam logic [15:0] REG_TX_FRAMES          = 16'h28;
+  localparam logic [15:0] REG_TX_REPLAYED        = 16'h29;
+  localparam logic [15:0] REG_TX_ABORTED         = 16'h2A;
+  localparam logic [15:0] REG_CLOSED_BY_RETRY    = 16'h2B;
+
+  localparam logic [31:0] ID_VALUE = 32'h6774_0001;
+
+  localparam logic [31:0] COMMAND_OPEN  = 1;
+  localparam logic [31:0] COMMAND_CLOSE = 2;
+  localparam logic [31:0] COMMAND_READ_STATE = 3;
+
+  localparam int STATUS_BUSY    = 0;
+  localparam int STATUS_OPEN    = 1;
+  localparam int STATUS_CLOSING = 2;
+  localparam int STATUS_REFUSED = 3;
+
+  typedef enum int {READ_ONLY, READ_WRITE, WRITE_ONLY} register_access_t;
+
+  typedef struct {
+    logic [15:0]      address;
+    register_access_t access;
+    logic [31:0]      reset_value;
+    logic [31:0]      mask;
+  } register_entry_t;
+
+  // ERRORS
+  bit    verbose;
+  int    error_count;
+  int    note_count;
+  string first_error;
+
+  function automatic void fail(string reason);
+    error_count++;
+    if (error_count == 1)
+      first_error = reason;
+    $display("BENCH FAIL: %s (at %0.3f ns)", reason, $realtime);
+    $error("%s", reason);
+  endfunction
+
+  function automatic void note(string text);
+    note_count++;
+    $display("NOTE: %s (at %0.3f ns)", text, $realtime);
+  endfunction
+
+  // REGISTER MAP
+  function automatic register_entry_t register_map(int index);
+    register_entry_t entry;
+    case (index)
+      0:  entry = '{REG_ID,                  READ_ONLY,  ID_VALUE,     32'hFFFF_FFFF};
+      1:  entry = '{REG_LOCAL_MAC_HIGH,      READ_WRITE, 0,            32'h0000_FFFF};
+      2:  entry = '{REG_LOCAL_MAC_LOW,       READ_WRITE, 0,            32'hFFFF_FFFF};
+      3:  entry = '{REG_ETHERTYPE,           READ_WRITE, 32'h88B5,     32'h0000_FFFF};
+      4:  entry = '{REG_ADVERTISED_WINDOW,   READ_WRITE, 8,            32'h0000_00FF};
+      5:  entry = '{REG_TICK_DIVIDER,        READ_WRITE, 1031,         32'h0000_FFFF};
+      6:  entry = '{REG_RETRANSMIT_TIMEOUT,  READ_WRITE, 100,          32'h0000_3FFF};
+      7:  entry = '{REG_RETRY_LIMIT,         READ_WRITE, 8,            32'h0000_000F};
+      8:  entry = '{REG_ACK_EVERY,           READ_WRITE, 4,            32'h0000_000F};
+      9:  entry = '{REG_ACK_DELAY,           READ_WRITE, 10,           32'h0000_FFFF};
+      10: entry = '{REG_CONN_SELECT,         READ_WRITE, 0,            32'h0000_00FF};
+      11: entry = '{REG_CONN_PEER_MAC_HIGH,  READ_WRITE, 0,            32'h0000_FFFF};
+      12: entry = '{REG_CONN_PEER_MAC_LOW,   READ_WRITE, 0,            32'hFFFF_FFFF};
+      13: entry = '{REG_CONN_RCV_NXT,        READ_WRITE, 0,            32'h00FF_FFFF};
+      14: entry = '{REG_CONN_SND_NXT,        READ_WRITE, 0,            32'h00FF_FFFF};
+      15: entry = '{REG_CONN_COMMAND,        WRITE_ONLY, 0,            32'h0000_0003};
+      16: entry = '{REG_CONN_STATUS,         READ_ONLY,  0,            32'h0000_000F};
+      17: entry = '{REG_STATE_RCV_NXT,       READ_ONLY,  0,            32'h00FF_FFFF};
+      18: entry = '{REG_STATE_SND_UNA,       READ_ONLY,  0,            32'h00FF_FFFF};
+      19: entry = '{REG_STATE_SND_NXT,       READ_ONLY,  0,            32'h00FF_FFFF};
+      20: entry = '{REG_STATE_RETRY,         READ_ONLY,  0,            32'h0000_000F};
+      21: entry = '{REG_RX_ACCEPTED,         READ_ONLY,  0,            32'hFFFF_FFFF};
+      22: entry = '{REG_RX_DROPPED_SEQUENCE, READ_ONLY,  0,            32'hFFFF_FFFF};
+      23: entry = '{REG_RX_DROPPED_CLOSED,   READ_ONLY,  0,            32'hFFFF_FFFF};
+      24: entry = '{REG_RX_BAD_FCS,          READ_ONLY,  0,            32'hFFFF_FFFF};
+      25: entry = '{REG_RX_TRUNCATED,        READ_ONLY,  0,            32'hFFFF_FFFF};
+      26: entry = '{REG_RX_NOT_FOR_US,       READ_ONLY,  0,            32'hFFFF_FFFF};
+      27: entry = '{REG_RX_NO_ROOM,          READ_ONLY,  0,            32'hFFFF_FFFF};
+      28: entry = '{REG_RX_STALE_ACK,        READ_ONLY,  0,            32'hFFFF_FFFF};
+      29: entry = '{REG_TX_FRAMES,           READ_ONLY,  0,            32'hFFFF_FFFF};
+      30: entry = '{REG_TX_REPLAYED,         READ_ONLY,  0,            32'hFFFF_FFFF};
+      31: entry = '{REG_TX_ABORTED,          READ_ONLY,  0,            32'hFFFF_FFFF};
+      default: entry = '{REG_CLOSED_BY_RETRY, READ_ONLY, 0,            32'hFFFF_FFFF};
+    endcase
+    return entry;
+  endfunction
+
+  localparam int REGISTER_COUNT = 33;
+
+  function automatic bit register_exists(logic [15:0] address);
+    for (int index = 0; index < REGISTER_COUNT; index++)
+      if (register_map(index).address == address)
+        return 1;
+    return 0;
+  endfunction
+
+  // CONFIGURATION AS PROGRAMMED
+  logic [47:0] local_mac;
+  logic [15:0] ethertype;
+  logic [7:0]  advertised_window;
+  logic [15:0] tick_divider;
+  logic [13:0] retransmit_timeout;
+  logic [3:0]  retry_limit;
+  logic [3:0]  ack_every;
+  logic [15:0] ack_delay;
+
+  function automatic void reset_configuration();
+    local_mac = 0;
+    ethertype = 16'h88B5;
+    advertised_window = 8;
+    tick_divider = 1031;
+    retransmit_timeout = 100;
+    retry_limit = 8;
+    ack_every = 4;
+    ack_delay = 10;
+  endfunction
+
+  function automatic void configuration_written(logic [15:0] address, logic [31:0] value);
+    case (address)
+      REG_LOCAL_MAC_HIGH:     local_mac[47:32] = value[15:0];
+      REG_LOCAL_MAC_LOW:      local_mac[31:0] = value;
+      REG_ETHERTYPE:          ethertype = value[15:0];
+      REG_ADVERTISED_WINDOW:  advertised_window = value[7:0];
+      REG_TICK_DIVIDER:       tick_divider = value[15:0];
+      REG_RETRANSMIT_TIMEOUT: retransmit_timeout = value[13:0];
+      REG_RETRY_LIMIT:        retry_limit = value[3:0];
+      REG_ACK_EVERY:          ack_every = value[3:0];
+      REG_ACK_DELAY:          ack_delay = value[15:0];
+      default: ;
+    endcase
+  endfunction
+
+  function automatic byte unsigned expected_window();
+    return (advertised_window == 0) ? 8'd1 : advertised_window;
+  endfunction
+
+  function automatic int tick_cycles();
+    return (tick_divider == 0) ? 1 : int'(tick_divider);
+  endfunction
+
+  function automatic logic [47:0] host_mac(int connection);
+    return 48'h02_48_4F_53_00_00 | 48'(connection);
+  endfunction
+
+  // DATA PATTERNS
+  function automatic logic [31:0] mix(logic [31:0] value);
+    value = value ^ (value >> 16);
+    value = value * 32'h45D9_F3B5;
+    value = value ^ (value >> 13);
+    value = value * 32'h2C1B_3C6D;
+    value = value ^ (value >> 16);
+    return value;
+  endfunction
+
+  function automatic logic [127:0] hashed_word(logic [31:0] seed, logic [31:0] index);
+    logic [127:0] word;
+    for (int part = 0; part < 4; part++)
+      word[32*part +: 32] = mix(seed ^ mix(index + 32'(part) * 32'h9E37_79B9));
+    return word;
+  endfunction
+
+  // Never-written fabric words read as a function of their address, so both
+  // the fabric model and the memory image agree without preloading.
+  function automatic logic [127:0] initial_word(logic [43:0] index);
+    return hashed_word(32'h5EED_0001 ^ 32'(index[43:32]), index[31:0]);
+  endfunction
+
+  // MEMORIES
+  logic [127:0] fabric_memory [bit [43:0]];
+  logic [127:0] memory_image [bit [43:0]];
+  bit           undefined_words [bit [43:0]];
+
+  function automatic logic [127:0] fabric_word(logic [43:0] index);
+    if (fabric_memory.exists(index))
+      return fabric_memory[index];
+    return initial_word(index);
+  endfunction
+
+  function automatic logic [127:0] image_word(logic [43:0] index);
+    if (memory_image.exists(index))
+      return memory_image[index];
+    return initial_word(index);
+  endfunction
+
+  // FRAMES ON THE CLIENT STREAM
+  class frame;
+    byte unsigned bytes[$];
+    bit           error;
+    realtime      start_time;
+    realtime      end_time;
+
+    function automatic logic [63:0] field(int offset, int count);
+      logic [63:0] value;
+      value = 0;
+      for (int index = 0; index < count; index++)
+        value = (value << 8) | 64'(bytes[offset + index]);
+      return value;
+    endfunction
+
+    function automatic logic [47:0] destination();  return field(0, 6);   endfunction
+    function automatic logic [47:0] source();       return field(6, 6);   endfunction
+    function automatic logic [15:0] ethertype();    return field(12, 2);  endfunction
+    function automatic byte unsigned opcode();      return bytes[14];     endfunction
+    function automatic int connection();            return int'(bytes[15]); endfunction
+    function automatic logic [23:0] sequence_number();     return field(16, 3);  endfunction
+    function automatic logic [23:0] acknowledge();  return field(19, 3);  endfunction
+    function automatic byte unsigned window();      return bytes[22];     endfunction
+    function automatic byte unsigned status();      return bytes[23];     endfunction
+    function automatic int length();                return int'(field(24, 2)); endfunction
+    function automatic logic [15:0] tag();          return field(26, 2);  endfunction
+    function automatic logic [31:0] reserved();     return field(28, 4);  endfunction
+  endclass
+
+  function automatic void put_field(ref byte unsigned bytes[$], input int offset, input int count,
+                                    input logic [63:0] value);
+    for (int index = 0; index < count; index++)
+      bytes[offset + index] = value[8*(count - 1 - index) +: 8];
+  endfunction
+
+  function automatic frame build_frame(logic [47:0] destination, logic [47:0] source,
+                                       logic [15:0] type_field, byte unsigned opcode,
+                                       int connection, logic [23:0] sequence_number,
+                                       logic [23:0] acknowledge, byte unsigned window,
+                                       byte unsigned status, logic [15:0] length,
+                                       logic [15:0] tag, byte unsigned payload[$]);
+    frame result;
+    result = new;
+    repeat (HEADER_BYTES) result.bytes.push_back(0);
+    put_field(result.bytes, 0, 6, destination);
+    put_field(result.bytes, 6, 6, source);
+    put_field(result.bytes, 12, 2, type_field);
+    result.bytes[14] = opcode;
+    result.bytes[15] = byte'(connection);
+    put_field(result.bytes, 16, 3, sequence_number);
+    put_field(result.bytes, 19, 3, acknowledge);
+    result.bytes[22] = window;
+    result.bytes[23] = status;
+    put_field(result.bytes, 24, 2, length);
+    put_field(result.bytes, 26, 2, tag);
+    foreach (payload[index])
+      result.bytes.push_back(payload[index]);
+    while (result.bytes.size() < MINIMUM_FRAME_BYTES)
+      result.bytes.push_back(0);
+    return result;
+  endfunction
+
+  function automatic void words_to_bytes(logic [127:0] words[$], ref byte unsigned bytes[$]);
+    foreach (words[word])
+      for (int index = 0; index < 16; index++)
+        bytes.push_back(words[word][8*index +: 8]);
+  endfunction
+
+  // Command word: block address in bytes 32 to 37 and length in 38 and 39,
+  // both in network order, so the address's top byte is byte 0 of the word.
+  function automatic void command_payload(logic [47:0] address, int length, ref byte unsigned bytes[$]);
+    for (int index = 0; index < 6; index++)
+      bytes.push_back(address[8*(5 - index) +: 8]);
+    bytes.push_back(byte'(length >> 8));
+    bytes.push_back(byte'(length));
+    repeat (8) bytes.push_back(0);
+  endfunction
+
+  // HOST FRAMES
+  class host_frame;
+    int           connection;
+    byte unsigned opcode;
+    bit           sequenced;
+    logic [23:0]  sequence_number;
+    logic [15:0]  tag;
+    logic [15:0]  length;
+    byte unsigned payload[$];
+    bit           queued;
+    int           sent_count;
+
+    // faults for the next transmission only
+    bit           bad_fcs;
+    int           cut_words;
+    bit           lose;
+    bit           force_destination;
+    logic [47:0]  destination;
+    bit           force_ethertype;
+    logic [15:0]  type_field;
+    bit           force_opcode;
+    byte unsigned wrong_opcode;
+    bit           force_ack;
+    logic [23:0]  ack_value;
+    bit           force_window;
+    byte unsigned window_value;
+    int           last_keep_bytes;
+
+    function automatic bit faulty();
+      return bad_fcs || cut_words != 0 || lose || force_destination || force_ethertype ||
+             force_opcode || last_keep_bytes != 0;
+    endfunction
+
+    function automatic void clear_faults();
+      bad_fcs = 0;
+      cut_words = 0;
+      lose = 0;
+      force_destination = 0;
+      force_ethertype = 0;
+      force_opcode = 0;
+      force_ack = 0;
+      force_window = 0;
+      last_keep_bytes = 0;
+    endfunction
+  endclass
+
+  class command;
+    int           connection;
+    byte unsigned opcode;
+    logic [15:0]  tag;
+    logic [47:0]  address;
+    int           length;
+    logic [127:0] data[$];
+    bit           bad;
+    int           fabric_resets_at_send;
+    realtime      sent_time;
+    realtime      answer_time;
+    byte unsigned answer_status;
+    bit           answered;
+  endclass
+
+  // HOST AND ENGINE STATE PER CONNECTION
+  bit          connection_open [CONNECTIONS];
+  bit          connection_closing [CONNECTIONS];
+  realtime     closing_since [CONNECTIONS];
+  logic [23:0] host_next [CONNECTIONS];
+  logic [23:0] host_una [CONNECTIONS];
+  logic [23:0] engine_next [CONNECTIONS];
+  logic [23:0] engine_top [CONNECTIONS];
+  logic [23:0] ack_sent [CONNECTIONS];
+  logic [7:0]  host_window [CONNECTIONS];
+  int          window_limit [CONNECTIONS];
+  bit          host_nak_sent [CONNECTIONS];
+  logic [23:0] host_nak_replayed [CONNECTIONS];
+  bit          host_nak_replayed_valid [CONNECTIONS];
+  realtime     host_progress [CONNECTIONS];
+  logic [15:0] next_tag [CONNECTIONS];
+  bit          ack_queued [CONNECTIONS];
+  int          queued_count [CONNECTIONS];
+  bit          hold_acks [CONNECTIONS];
+  bit          deaf [CONNECTIONS];
+  bit          lost_pending [CONNECTIONS];
+  int          control_budget [CONNECTIONS];
+  int          replays [CONNECTIONS];
+  int          engine_frames [CONNECTIONS];
+  int          control_frames [CONNECTIONS];
+  int          nak_frames [CONNECTIONS];
+  byte unsigned last_control_opcode [CONNECTIONS];
+  logic [23:0] last_control_value [CONNECTIONS];
+  int          deaf_frames [CONNECTIONS];
+  realtime     last_engine_frame_time [CONNECTIONS];
+  realtime     last_replay_start [CONNECTIONS];
+  logic [23:0] initial_rcv_nxt [CONNECTIONS];
+  host_frame   unacked [CONNECTIONS][$];
+
+  frame        first_copy [bit [31:0]];
+  bit          drop_once [bit [31:0]];
+  logic [15:0] aborted_tags [bit [31:0]];
+  command      outstanding [bit [23:0]];
+  host_frame   transmit_queue [$];
+
+  bit          allow_gaps;
+  int          floor_connection;
+  logic [23:0] floor_sequence;
+  realtime     floor_time;
+  bit          host_timer_enabled;
+  realtime     host_timeout_ns;
+  int          fabric_reset_count;
+  realtime     fabric_reset_end;
+  int          core_reset_count;
+  int          total_replays;
+  int          control_frames_closed;
+  int          aborted_frames;
+  int          tx_frame_count;
+  int          answered_commands;
+  bit          slverr_words [bit [43:0]];
+
+  // WORKLOAD ACCOUNTING
+  longint      read_beats_delivered;
+  longint      data_words_sent;
+
+  function automatic bit [31:0] frame_key(int connection, logic [23:0] sequence_number);
+    return {8'(connection), sequence_number};
+  endfunction
+
+  function automatic bit [23:0] command_key(int connection, logic [15:0] tag);
+    return {8'(connection), tag};
+  endfunction
+
+  // Modular distance a - b in the 24-bit sequence space.
+  function automatic int distance(logic [23:0] a, logic [23:0] b);
+    logic [23:0] difference;
+    difference = a - b;
+    return int'(difference);
+  endfunction
+
+  function automatic void reset_connection(int connection, logic [23:0] rcv_nxt, logic [23:0] snd_nxt);
+    bit [31:0] key;
+    bit [23:0] command_index;
+    bit [31:0] frame_keys[$];
+    bit [23:0] command_keys[$];
+    host_next[connection] = rcv_nxt;
+    host_una[connection] = rcv_nxt;
+    initial_rcv_nxt[connection] = rcv_nxt;
+    engine_next[connection] = snd_nxt;
+    engine_top[connection] = snd_nxt;
+    ack_sent[connection] = snd_nxt;
+    window_limit[connection] = 1;
+    host_nak_sent[connection] = 0;
+    host_nak_replayed_valid[connection] = 0;
+    host_progress[connection] = $realtime;
+    ack_queued[connection] = 0;
+    queued_count[connection] = 0;
+    hold_acks[connection] = 0;
+    deaf[connection] = 0;
+    lost_pending[connection] = 0;
+    control_budget[connection] = 0;
+    replays[connection] = 0;
+    engine_frames[connection] = 0;
+    control_frames[connection] = 0;
+    nak_frames[connection] = 0;
+    deaf_frames[connection] = 0;
+    unacked[connection].delete();
+    // collect the keys first, because next() cannot start from a deleted key
+    if (first_copy.first(key))
+      do
+        if (key[31:24] == 8'(connection))
+          frame_keys.push_back(key);
+      while (first_copy.next(key));
+    foreach (frame_keys[index])
+      first_copy.delete(frame_keys[index]);
+    if (outstanding.first(command_index))
+      do
+        if (command_index[23:16] == 8'(connection))
+          command_keys.push_back(command_index);
+      while (outstanding.next(command_index));
+    foreach (command_keys[index])
+      outstanding.delete(command_keys[index]);
+    for (int index = transmit_queue.size() - 1; index >= 0; index--)
+      if (transmit_queue[index].connection == connection) begin
+        transmit_queue[index].queued = 0;
+        transmit_queue.delete(index);
+      end
+  endfunction
+
+  function automatic void reset_model();
+    reset_configuration();
+    error_count = 0;
+    note_count = 0;
+    first_error = "";
+    fabric_memory.delete();
+    memory_image.delete();
+    undefined_words.delete();
+    first_copy.delete();
+    drop_once.delete();
+    aborted_tags.delete();
+    outstanding.delete();
+    transmit_queue.delete();
+    slverr_words.delete();
+    for (int connection = 0; connection < CONNECTIONS; connection++) begin
+      connection_open[connection] = 0;
+      connection_closing[connection] = 0;
+      host_window[connection] = 32;
+      next_tag[connection] = 16'h0100 + 16'(connection);
+      last_engine_frame_time[connection] = 0;
+      last_replay_start[connection] = 0;
+      reset_connection(connection, 0, 0);
+    end
+    allow_gaps = 0;
+    floor_connection = -1;
+    host_timer_enabled = 1;
+    host_timeout_ns = 4000;
+    fabric_reset_count = 0;
+    fabric_reset_end = -1.0e9;
+    core_reset_count = 0;
+    total_replays = 0;
+    control_frames_closed = 0;
+    aborted_frames = 0;
+    tx_frame_count = 0;
+    answered_commands = 0;
+    read_beats_delivered = 0;
+    data_words_sent = 0;
+  endfunction
+
+  // HOST TRANSMIT
+  function automatic void queue_frame(host_frame item);
+    if (item.queued)
+      return;
+    item.queued = 1;
+    if (item.sequenced)
+      queued_count[item.connection]++;
+    transmit_queue.push_back(item);
+  endfunction
+
+  function automatic host_frame next_queued();
+    host_frame item;
+    item = transmit_queue.pop_front();
+    item.queued = 0;
+    if (item.sequenced)
+      queued_count[item.connection]--;
+    return item;
+  endfunction
+
+  // An ACK frame of its own, whatever else is queued.
+  function automatic void queue_ack(int connection);
+    byte unsigned none[$];
+    queue_frame(new_frame(connection, ACK, 0, none));
+  endfunction
+
+  function automatic host_frame new_frame(int connection, byte unsigned opcode, logic [15:0] tag,
+                                          byte unsigned payload[$]);
+    host_frame item;
+    item = new;
+    item.connection = connection;
+    item.opcode = opcode;
+    item.tag = tag;
+    item.payload = payload;
+    item.length = 16'(payload.size());
+    item.sequenced = (opcode == CMD_READ) || (opcode == CMD_WRITE) || (opcode == DATA_WRITE);
+    if (item.sequenced) begin
+      item.sequence_number = host_next[connection];
+      host_next[connection] = host_next[connection] + 1;
+      unacked[connection].push_back(item);
+    end
+    return item;
+  endfunction
+
+  // A command frame with a sequence of the test's choosing, behind or ahead
+  // of the host's own numbering and never replayed by the host.
+  function automatic host_frame stray_command(int connection, logic [23:0] sequence_number, logic [15:0] tag);
+    host_frame item;
+    item = new;
+    item.connection = connection;
+    item.opcode = CMD_READ;
+    item.sequenced = 1;
+    item.sequence_number = sequence_number;
+    item.tag = tag;
+    command_payload(48'h0010_0000_0000, 16, item.payload);
+    item.length = 16;
+    return item;
+  endfunction
+
+  function automatic void send_ack(int connection);
+    host_frame item;
+    byte unsigned none[$];
+    if (ack_queued[connection])
+      return;
+    item = new_frame(connection, ACK, 0, none);
+    ack_queued[connection] = 1;
+    queue_frame(item);
+  endfunction
+
+  function automatic void send_nak(int connection);
+    host_frame item;
+    byte unsigned none[$];
+    item = new_frame(connection, NAK, 0, none);
+    queue_frame(item);
+  endfunction
+
+  function automatic command new_command(int connection, byte unsigned opcode, logic [47:0] address,
+                                         int length);
+    command order;
+    order = new;
+    order.connection = connection;
+    order.opcode = opcode;
+    order.tag = next_tag[connection];
+    next_tag[connection] = next_tag[connection] + 16'h0200;
+    order.address = address;
+    order.length = length;
+    order.bad = (length < 16) || (length > MAXIMUM_PAYLOAD) || (length % 16 != 0) || (address[3:0] != 0);
+    order.fabric_resets_at_send = fabric_reset_count;
+    order.sent_time = $realtime;
+    outstanding[command_key(connection, order.tag)] = order;
+    return order;
+  endfunction
+
+  function automatic host_frame command_frame(command order);
+    byte unsigned payload[$];
+    command_payload(order.address, order.length, payload);
+    return new_frame(order.connection, order.opcode, order.tag, payload);
+  endfunction
+
+  function automatic command send_read(int connection, logic [47:0] address, int length);
+    command order;
+    order = new_command(connection, CMD_READ, address, length);
+    queue_frame(command_frame(order));
+    return order;
+  endfunction
+
+  // The write's data frame is built and numbered here but queued by the
+  // caller, so that a test can reorder or delay it.
+  function automatic command send_write(int connection, logic [47:0] address, int length,
+                                        logic [31:0] seed, output host_frame data_frame);
+    command order;
+    byte unsigned payload[$];
+    order = new_command(connection, CMD_WRITE, address, length);
+    for (int word = 0; word < length / 16; word++)
+      order.data.push_back(hashed_word(seed, 32'(word)));
+    queue_frame(command_frame(order));
+    words_to_bytes(order.data, payload);
+    data_frame = new_frame(connection, DATA_WRITE, order.tag, payload);
+    return order;
+  endfunction
+
+  // Host frame to bytes, at the moment its first word goes out, so that it
+  // carries the host's current acknowledge.
+  function automatic frame host_frame_bytes(host_frame item, output int cut_words, output int last_keep_bytes);
+    frame result;
+    logic [23:0] acknowledge;
+    byte unsigned window;
+    int connection;
+    connection = item.connection;
+    if (item.force_ack)
+      acknowledge = item.ack_value;
+    else if (hold_acks[connection])
+      acknowledge = ack_sent[connection];
+    else
+      acknowledge = engine_next[connection];
+    window = item.force_window ? item.window_value : host_window[connection];
+    result = build_frame(item.force_destination ? item.destination : local_mac,
+                         host_mac(connection),
+                         item.force_ethertype ? item.type_field : ethertype,
+                         item.force_opcode ? item.wrong_opcode : item.opcode,
+                         connection, item.sequenced ? item.sequence_number : 24'h0,
+                         acknowledge, window, 0, item.length, item.tag, item.payload);
+    result.error = item.bad_fcs;
+    cut_words = item.cut_words;
+    last_keep_bytes = item.last_keep_bytes;
+    if (item.opcode == ACK)
+      ack_queued[connection] = 0;
+    if (!item.faulty() && connection_open[connection]) begin
+      // a forced acknowledge outside the range is stale, and the engine then
+      // keeps both its snd_una and its peer window
+      if (!item.force_ack ||
+          distance(acknowledge, ack_sent[connection]) <= distance(engine_top[connection], ack_sent[connection])) begin
+        ack_sent[connection] = acknowledge;
+        if (int'(window) > window_limit[connection])
+          window_limit[connection] = int'(window);
+      end
+      if (item.sequenced) begin
+        control_budget[connection]++;
+      end
+    end
+    if (verbose)
+      $display("%0.3f host   c%0d op %02h seq %06h ack %06h win %0d len %0d tag %04h%s%s%s", $realtime,
+               connection, result.opcode(), result.sequence_number(), acknowledge, window, item.length, item.tag,
+               item.bad_fcs ? " bad-fcs" : "", item.cut_words != 0 ? " cut" : "", item.faulty() ? " faulty" : "");
+    if (item.sequenced && item.sent_count == 0 && unacked[connection].size() != 0 && unacked[connection][0] == item)
+      host_progress[connection] = $realtime;
+    item.sent_count++;
+    item.clear_faults();
+    return result;
+  endfunction
+
+  // Go-back-N replay of the host's own unacknowledged frames.
+  // Frames built but never sent stay with the test that built them.
+  function automatic void host_replay(int connection);
+    for (int index = 0; index < unacked[connection].size(); index++)
+      if (unacked[connection][index].sent_count != 0)
+        queue_frame(unacked[connection][index]);
+    host_progress[connection] = $realtime;
+  endfunction
+
+
+  function automatic void host_timer_scan();
+    if (!host_timer_enabled)
+      return;
+    for (int connection = 0; connection < CONNECTIONS; connection++)
+      if (connection_open[connection] && unacked[connection].size() != 0 && unacked[connection][0].sent_count != 0 &&
+          $realtime - host_progress[connection] > host_timeout_ns &&
+          queued_count[connection] == 0)
+        host_replay(connection);
+  endfunction
+
+  function automatic void apply_engine_acknowledge(int connection, logic [23:0] acknowledge);
+    if (distance(acknowledge, host_una[connection]) > distance(host_next[connection], host_una[connection])) begin
+      fail($sformatf("connection %0d: engine acknowledge %06h outside [%06h, %06h]",
+                     connection, acknowledge, host_una[connection], host_next[connection]));
+      return;
+    end
+    if (acknowledge != host_una[connection]) begin
+      host_una[connection] = acknowledge;
+      host_progress[connection] = $realtime;
+      while (unacked[connection].size() != 0) begin
+        if (distance(unacked[connection][0].sequence_number, acknowledge) < (1 << 23))
+          break;
+        void'(unacked[connection].pop_front());
+      end
+    end
+  endfunction
+
+  // The fate of a write in flight when its connection closes is free, so
+  // its block is no longer checked.
+  function automatic void forget_writes(int connection);
+    bit [23:0] key;
+    if (outstanding.first(key))
+      do
+        if (int'(key[23:16]) == connection && outstanding[key].opcode == CMD_WRITE)
+          for (int word = 0; word < outstanding[key].length / 16; word++)
+            undefined_words[outstanding[key].address[47:4] + 44'(word)] = 1;
+      while (outstanding.next(key));
+  endfunction
+
+  // ANSWERS TO COMMANDS
+  function automatic bit words_undefined(logic [47:0] address, int length);
+    for (int word = 0; word < length / 16; word++)
+      if (undefined_words.exists(address[47:4] + 44'(word)))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit words_slverr(logic [47:0] address, int length);
+    for (int word = 0; word < length / 16; word++)
+      if (slverr_words.exists(address[47:4] + 44'(word)))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void check_answer(frame item);
+    int connection;
+    command order;
+    bit [23:0] key;
+    int mismatches;
+    connection = item.connection();
+    key = command_key(connection, item.tag());
+    if (!outstanding.exists(key)) begin
+      fail($sformatf("connection %0d: %s with tag %04h answers no outstanding command",
+                     connection, item.opcode() == REPLY ? "REPLY" : "DATA_READ", item.tag()));
+      return;
+    end
+    order = outstanding[key];
+    outstanding.delete(key);
+    order.answered = 1;
+    order.answer_time = $realtime;
+    order.answer_status = item.status();
+    answered_commands++;
+
+    if (item.opcode() == DATA_READ) begin
+      if (order.opcode != CMD_READ || order.bad) begin
+        fail($sformatf("connection %0d tag %04h: DATA_READ answers a %s command",
+                       connection, order.tag, order.bad ? "bad" : "write"));
+        return;
+      end
+      if (item.length() != order.length) begin
+        fail($sformatf("connection %0d tag %04h: DATA_READ length %0d, command asked %0d",
+                       connection, order.tag, item.length(), order.length));
+        return;
+      end
+      if (words_undefined(order.address, order.length))
+        return;
+      mismatches = 0;
+      for (int word = 0; word < order.length / 16; word++) begin
+        logic [127:0] expected;
+        logic [127:0] seen;
+        expected = image_word(order.address[47:4] + 44'(word));
+        for (int index = 0; index < 16; index++)
+          seen[8*index +: 8] = item.bytes[HEADER_BYTES + 16*word + index];
+        if (seen !== expected) begin
+          if (mismatches == 0)
+            fail($sformatf("connection %0d tag %04h: read data word %0d at %012h is %032h, written %032h",
+                           connection, order.tag, word, order.address + 48'(16*word), seen, expected));
+          mismatches++;
+        end
+      end
+      return;
+    end
+
+    case (item.status())
+      STATUS_DONE: begin
+        if (order.bad || order.opcode != CMD_WRITE) begin
+          fail($sformatf("connection %0d tag %04h: REPLY status 0 for a %s",
+                         connection, order.tag, order.bad ? "bad command" : "read"));
+          return;
+        end
+        for (int word = 0; word < order.length / 16; word++) begin
+          bit [43:0] index;
+          index = order.address[47:4] + 44'(word);
+          if (fabric_word(index) !== order.data[word])
+            fail($sformatf("connection %0d tag %04h: write word %0d did not land at %012h",
+                           connection, order.tag, word, order.address + 48'(16*word)));
+          memory_image[index] = order.data[word];
+          if (undefined_words.exists(index))
+            undefined_words.delete(index);
+        end
+      end
+      STATUS_FABRIC_ERROR: begin
+        if (order.bad || !words_slverr(order.address, order.length))
+          fail($sformatf("connection %0d tag %04h: REPLY status 1 with no fabric error injected",
+                         connection, order.tag));
+      end
+      STATUS_FABRIC_RESET: begin
+        if (order.bad || (fabric_reset_count == order.fabric_resets_at_send &&
+                          order.sent_time > fabric_reset_end + FABRIC_RECOVERY_NS))
+          fail($sformatf("connection %0d tag %04h: REPLY status 2 with no fabric reset since the command",
+                         connection, order.tag));
+        if (order.opcode == CMD_WRITE)
+          for (int word = 0; word < order.length / 16; word++)
+            undefined_words[order.address[47:4] + 44'(word)] = 1;
+      end
+      STATUS_BAD_COMMAND: begin
+        if (!order.bad)
+          fail($sformatf("connection %0d tag %04h: REPLY status 3 for a good command",
+                         connection, order.tag));
+      end
+      default:
+        fail($sformatf("connection %0d tag %04h: REPLY status %0d is undefined",
+                       connection, order.tag, item.status()));
+    endcase
+    if (order.bad && item.status() != STATUS_BAD_COMMAND)
+      fail($sformatf("connection %0d tag %04h: bad command answered with status %0d",
+                     connection, order.tag, item.status()));
+  endfunction
+
+  // ENGINE FRAMES AS THE HOST SEES THEM
+  function automatic bit same_content(frame first, frame again);
+    if (first.opcode() != again.opcode() || first.tag() != again.tag() ||
+        first.length() != again.length() || first.status() != again.status() ||
+        first.bytes.size() != again.bytes.size())
+      return 0;
+    for (int index = HEADER_BYTES; index < first.bytes.size(); index++)
+      if (first.bytes[index] != again.bytes[index])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int outstanding_frames();
+    int total;
+    total = 0;
+    for (int connection = 0; connection < CONNECTIONS; connection++)
+      if (connection_open[connection])
+        total += distance(engine_top[connection], ack_sent[connection]);
+    return total;
+  endfunction
+
+  function automatic void check_header(frame item);
+    int connection;
+    int length;
+    int expected_bytes;
+    connection = item.connection();
+    length = item.length();
+    if (item.destination() != host_mac(connection))
+      fail($sformatf("connection %0d: engine frame to %012h, peer is %012h",
+                     connection, item.destination(), host_mac(connection)));
+    if (item.source() != local_mac)
+      fail($sformatf("connection %0d: engine frame from %012h, local MAC is %012h",
+                     connection, item.source(), local_mac));
+    if (item.ethertype() != ethertype)
+      fail($sformatf("connection %0d: EtherType %04h, register holds %04h",
+                     connection, item.ethertype(), ethertype));
+    if (item.window() != expected_window())
+      fail($sformatf("connection %0d: window %0d, ADVERTISED_WINDOW gives %0d",
+                     connection, item.window(), expected_window()));
+    if (item.reserved() != 0)
+      fail($sformatf("connection %0d: reserved bytes %08h", connection, item.reserved()));
+    case (item.opcode())
+      ACK, NAK: begin
+        if (item.sequence_number() != 0 || length != 0 || item.status() != 0)
+          fail($sformatf("connection %0d: %s with sequence %06h length %0d status %0d",
+                         connection, item.opcode() == ACK ? "ACK" : "NAK", item.sequence_number(), length, item.status()));
+      end
+      REPLY: begin
+        if (length != 0)
+          fail($sformatf("connection %0d: REPLY with length %0d", connection, length));
+      end
+      DATA_READ: begin
+        if (length < 16 || length > MAXIMUM_PAYLOAD || length % 16 != 0 || item.status() != 0)
+          fail($sformatf("connection %0d: DATA_READ with length %0d status %0d", connection, length, item.status()));
+      end
+      default:
+        fail($sformatf("connection %0d: engine sent opcode %02h", connection, item.opcode()));
+    endcase
+    expected_bytes = HEADER_BYTES + length;
+    if (expected_bytes < MINIMUM_FRAME_BYTES)
+      expected_bytes = MINIMUM_FRAME_BYTES;
+    if (item.bytes.size() != expected_bytes)
+      fail($sformatf("connection %0d: opcode %02h frame of %0d bytes, expected %0d",
+                     connection, item.opcode(), item.bytes.size(), expected_bytes));
+    for (int index = HEADER_BYTES + length; index < item.bytes.size(); index++)
+      if (item.bytes[index] != 0) begin
+        fail($sformatf("connection %0d: pad byte %0d is %02h", connection, index, item.bytes[index]));
+        break;
+      end
+  endfunction
+
+  function automatic void take_engine_frame(frame item);
+    int connection;
+    logic [23:0] sequence_number;
+    bit [31:0] key;
+    int ahead;
+
+    tx_frame_count++;
+    if (verbose && item.bytes.size() >= HEADER_BYTES)
+      $display("%0.3f engine c%0d op %02h seq %06h ack %06h win %0d len %0d tag %04h status %0d from %0.3f%s", $realtime,
+               item.connection(), item.opcode(), item.sequence_number(), item.acknowledge(), item.window(),
+               item.length(), item.tag(), item.status(), item.start_time, item.error ? " error" : "");
+    if (item.bytes.size() < HEADER_BYTES) begin
+      if (!item.error)
+        fail($sformatf("engine frame of %0d bytes has no whole header", item.bytes.size()));
+      aborted_frames++;
+      return;
+    end
+    connection = item.connection();
+    if (item.error) begin
+      aborted_frames++;
+      if (item.opcode() == DATA_READ)
+        aborted_tags[frame_key(connection, item.sequence_number())] = item.tag();
+      return;
+    end
+
+    last_engine_frame_time[connection] = $realtime;
+    if (!connection_open[connection]) begin
+      if (connection_closing[connection]) begin
+        if (item.opcode() != ACK && item.opcode() != NAK &&
+            item.start_time > closing_since[connection] + CLOSE_GRACE_NS)
+          fail($sformatf("connection %0d: opcode %02h sequence %06h sent %0.0f ns after its close took effect",
+                         connection, item.opcode(), item.sequence_number(),
+                         item.start_time - closing_since[connection]));
+        return;
+      end
+      if (item.opcode() == ACK || item.opcode() == NAK) begin
+        control_frames_closed++;
+        return;
+      end
+      fail($sformatf("connection %0d is closed but the engine sent opcode %02h sequence %06h",
+                     connection, item.opcode(), item.sequence_number()));
+      return;
+    end
+
+    check_header(item);
+    if (item.opcode() == ACK || item.opcode() == NAK) begin
+      control_frames[connection]++;
+      if (item.opcode() == NAK)
+        nak_frames[connection]++;
+      last_control_opcode[connection] = item.opcode();
+      last_control_value[connection] = item.acknowledge();
+    end else
+      engine_frames[connection]++;
+    if (deaf[connection]) begin
+      if (item.opcode() != ACK && item.opcode() != NAK)
+        deaf_frames[connection]++;
+      return;
+    end
+
+    apply_engine_acknowledge(connection, item.acknowledge());
+
+    if (item.opcode() == ACK || item.opcode() == NAK) begin
+      control_budget[connection]--;
+      if (control_budget[connection] < 0)
+        fail($sformatf("connection %0d: %s with no sequenced host frame left to answer",
+                       connection, item.opcode() == ACK ? "ACK" : "NAK"));
+      if (item.opcode() == NAK && item.acknowledge() != host_next[connection] &&
+          !(host_nak_replayed_valid[connection] && host_nak_replayed[connection] == item.acknowledge())) begin
+        host_nak_replayed[connection] = item.acknowledge();
+        host_nak_replayed_valid[connection] = 1;
+        host_replay(connection);
+      end
+      return;
+    end
+
+    sequence_number = item.sequence_number();
+    key = frame_key(connection, sequence_number);
+    if (first_copy.exists(key)) begin
+      if (!same_content(first_copy[key], item))
+        fail($sformatf("connection %0d: replay of sequence %06h differs from the first copy",
+                       connection, sequence_number));
+      replays[connection]++;
+      total_replays++;
+      last_replay_start[connection] = item.start_time;
+      if (connection == floor_connection && item.start_time > floor_time &&
+          distance(floor_sequence, sequence_number) < (1 << 23) && sequence_number != floor_sequence)
+        fail($sformatf("connection %0d: sequence %06h replayed after an acknowledge of %06h freed its slot",
+                       connection, sequence_number, floor_sequence));
+    end else begin
+      first_copy[key] = item;
+      if (aborted_tags.exists(key)) begin
+        if (item.opcode() != REPLY || item.status() != STATUS_FABRIC_RESET || item.tag() != aborted_tags[key])
+          fail($sformatf("connection %0d: sequence %06h of the cut DATA_READ (tag %04h) went to opcode %02h tag %04h status %0d",
+                         connection, sequence_number, aborted_tags[key], item.opcode(), item.tag(), item.status()));
+        aborted_tags.delete(key);
+      end
+      ahead = distance(sequence_number, engine_top[connection]);
+      if (ahead >= (1 << 23)) begin
+        // below the highest sequence seen and never seen itself, so a MAC
+        // reset cut its first copy
+        if (!allow_gaps)
+          fail($sformatf("connection %0d: sequence %06h first seen after %06h",
+                         connection, sequence_number, engine_top[connection] - 1));
+      end else begin
+        if (ahead != 0 && !allow_gaps)
+          fail($sformatf("connection %0d: new sequence %06h, next new sequence is %06h",
+                         connection, sequence_number, engine_top[connection]));
+        if (distance(sequence_number, ack_sent[connection]) >= window_limit[connection])
+          fail($sformatf("connection %0d: sequence %06h beyond window %0d from acknowledge %06h",
+                         connection, sequence_number, window_limit[connection], ack_sent[connection]));
+        engine_top[connection] = sequence_number + 1;
+        if (outstanding_frames() > SLOTS)
+          fail($sformatf("%0d sequenced frames outstanding, the retransmit buffer has %0d slots",
+                         outstanding_frames(), SLOTS));
+      end
+    end
+
+    ahead = distance(sequence_number, engine_next[connection]);
+    if (ahead == 0) begin
+      if (drop_once.exists(key)) begin
+        drop_once.delete(key);
+        lost_pending[connection] = 1;
+        return;
+      end
+      engine_next[connection] = sequence_number + 1;
+      lost_pending[connection] = 0;
+      host_nak_sent[connection] = 0;
+      check_answer(item);
+      if (!hold_acks[connection])
+        send_ack(connection);
+    end else if (ahead < (1 << 23)) begin
+      if (!lost_pending[connection] && !allow_gaps)
+        fail($sformatf("connection %0d: sequence %06h arrived while %06h was never sent",
+                       connection, sequence_number, engine_next[connection]));
+      if (!host_nak_sent[connection] && !hold_acks[connection]) begin
+        host_nak_sent[connection] = 1;
+        send_nak(connection);
+      end
+    end else begin
+      if (!hold_acks[connection])
+        send_ack(connection);
+    end
+  endfunction
+
+  // Everything the host sent is acknowledged, every command is answered and
+  // the host has acknowledged every engine frame.
+  function automatic bit quiet();
+    if (transmit_queue.size() != 0 || outstanding.size() != 0)
+      return 0;
+    for (int connection = 0; connection < CONNECTIONS; connection++)
+      if (connection_open[connection] &&
+          (unacked[connection].size() != 0 || host_una[connection] != host_next[connection] ||
+           ack_sent[connection] != engine_top[connection] || engine_next[connection] != engine_top[connection]))
+        return 0;
+    return 1;
+  endfunction
+
+endpackage
