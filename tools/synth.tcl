@@ -42,10 +42,16 @@ set_keep_registers
 # CLOCK GATES
 set_dont_touch [get_cells -hierarchical *u_gate_*.u_cell]
 
+# TIE CELLS
+# Each constant output gets a tie cell of its own. Outputs that share one tie net are joined by
+# assigns in the netlist, which sign-off reads as drivers that can fight.
+set_tie_cells -per_port
+
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# The stages guide the equivalence check and do not change the netlist.
+synthesize -stages $out_dir/stages
 report_results > $out_dir/synth_results.txt
 report_cell_usage -flat > $out_dir/synth_stat.txt
 report_design_area > $out_dir/synth_area.txt

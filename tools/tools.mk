@@ -13,6 +13,8 @@ synthesize = NUM_CORES=$(NUM_CORES) $(GATESYN) tools/synth.tcl $(1) $(2) $(3) > 
 # to other tools.
 LAYOUT_TOOL = OPENROAD_EXE=$(shell command -v $(LAYPNR))
 odb_to_def = ODB_FILE=$(1) DEF_FILE=$(2) $(LAYPNR) -exit -no_init -threads $(NUM_CORES) scripts/odb_to_def.tcl
+odb_to_netlist = ODB_FILE=$(1) VERILOG_FILE=$(2) $(LAYPNR) -exit -no_init -threads $(NUM_CORES) \
+  scripts/functional_netlist.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
 
 # SIMULATION
 # $(1) file list, $(2) top, $(3) log. Poppy runs four states, and every register and memory starts
@@ -22,3 +24,27 @@ POPPY ?= poppy
 SIM_THREADS ?= 4
 simulate = $(POPPY) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f $(1) --top $(2) > $(3) 2>&1
 simulate_gates = $(POPPY) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify -f $(1) --top $(2) > $(3) 2>&1
+
+# EQUIVALENCE
+# The reference is the RTL as gatesyn reads it, without scan_out, which the RTL ties low and the
+# layout drives from the chains. $(1) reference file, $(2) libraries, $(3) sources.
+equiv_reference = $(GATESYN) ref --top gibbon_toe $(addprefix --lib ,$(2)) --remove-port scan_out \
+  --findings $(1).findings -o $(1) $(3) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+
+# $(1) working folder, $(2) job name, $(3) netlist and $(4) stages, both in inputs/, $(5) libraries.
+# eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the
+# physical path of $(1) and reads from inputs/ below it. Exit 0 is a proof, 1 a difference and 2 no
+# answer within the budget. The status goes to $(2).status and the verdict line to the screen.
+EQUIV_BUDGET_S ?= 300
+EQUIV_THREADS ?= 4
+comma = ,
+space = $(subst x, ,x)
+yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(patsubst %,'%',$(1))))]
+equiv_check = sed -e "s|@NETLIST@|$(3)|" -e "s|@STAGES@|$(4)|" -e "s|@NAME@|$(2)|" -e "s|@LIBS@|$(call yaml_list,$(5))|" \
+  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" tools/equiv_job.yaml > $(1)/$(2).yaml \
+  && cd -P $(1) && { eqcheck --config $(2).yaml > $(2).out 2>&1; echo $$? > $(2).status; } \
+  && grep -h "Verdict:" $(2).out | sed "s/^.*\] //"
+
+# CONSTRAINT WARNINGS
+# laypnr's warnings for a constraint whose object list came out empty.
+SDC_NO_MATCH = \[WARNING STA-[0-9]+\] .*( not found\.| keeps nothing\.| does nothing: )
