@@ -218,3 +218,128 @@ targets-bad: $(TARGETS_DEF)
 	$(call targets_case,def_units_1100,utilization,utilization on the L within 54.0 +- 4.0%)
 	$(call targets_case,def_all_slvt,slvt,SLVT share at most 35.0%)
 	$(call targets_case,def_half_cells,instances,placed instances within 10% of 50000)
+
+# PLACEMENT GATES
+# The placed database in func mode: endpoints constrained, macros legal and supply pins connected.
+# The stage logs up to placement and the check's own log must hold no warning of a constraint that
+# matches nothing.
+LOGS = $(BUILD)/logs/asap7/gibbon_toe/base
+GATES_DIR = $(BUILD)/place_gates
+PLACE_LOGS = $(addprefix $(LOGS)/,1_synth.log 2_1_floorplan.log 2_2_floorplan_macro.log 2_3_floorplan_tapcell.log \
+  2_4_floorplan_pdn.log 3_1_place_gp_skip_io.log 3_2_place_iop.log 3_3_place_gp.log 3_4_place_resized.log 3_5_place_dp.log)
+
+.PHONY: place-gates place-gates-bad equiv equiv-bad ci
+
+# $(1) run, $(2) database, $(3) constraints, $(4) stage logs
+define check_placed
+	mkdir -p $(GATES_DIR)
+	$(FLOW) run RUN_SCRIPT=$(abspath scripts/check_placed.tcl) RUN_LOG_NAME_STEM=gates_$(1) \
+	  PLACED_ODB=$(abspath $(2)) PLACED_SDC=$(abspath $(3)) PLACED_REPORTS=$(abspath $(GATES_DIR))/$(1) \
+	  > /dev/null 2>&1; echo $$? > $(GATES_DIR)/$(1).status
+	grep -qE '^[0-9]+ misses$$' $(LOGS)/gates_$(1).log || { tail -20 $(LOGS)/gates_$(1).log; exit 1; }
+	grep -hE '$(SDC_NO_MATCH)' $(LOGS)/gates_$(1).log $(4) > $(GATES_DIR)/$(1).unmatched; test $$? -le 1
+	{ grep -E '^(PASS|MISS) ' $(LOGS)/gates_$(1).log; \
+	  if [ -s $(GATES_DIR)/$(1).unmatched ]; then \
+	    echo "MISS every constraint matches an object ($$(wc -l < $(GATES_DIR)/$(1).unmatched) warnings)"; \
+	  else echo "PASS every constraint matches an object"; fi; } > $(GATES_DIR)/$(1).txt
+	echo "$$(grep -c '^MISS' $(GATES_DIR)/$(1).txt) misses" >> $(GATES_DIR)/$(1).txt
+	cat $(GATES_DIR)/$(1).txt
+	head -3 $(GATES_DIR)/$(1).unmatched
+endef
+
+place-gates: $(RESULTS)/3_place.odb
+	$(call check_placed,placed,$<,$(SDC),$(PLACE_LOGS))
+	test "$$(cat $(GATES_DIR)/placed.status)" = 0
+	grep -qx '0 misses' $(GATES_DIR)/placed.txt
+
+# Altered copies of the placed database, made by the scripts in tests/cases.
+$(GATES_DIR)/%.odb: $(RESULTS)/3_place.odb tests/cases/%.tcl
+	mkdir -p $(GATES_DIR)
+	$(FLOW) run RUN_SCRIPT=$(abspath tests/cases/$*.tcl) RUN_LOG_NAME_STEM=gates_edit_$* \
+	  PLACED_ODB=$(abspath $<) EDITED_ODB=$(abspath $@) > /dev/null 2>&1 || { tail -20 $(LOGS)/gates_edit_$*.log; exit 1; }
+
+$(GATES_DIR)/%.sdc: $(SDC) tests/cases/%.sed
+	mkdir -p $(GATES_DIR)
+	sed -f tests/cases/$*.sed $(SDC) > $@
+	! cmp -s $(SDC) $@
+
+# Against the run on the placed database as it is, each altered input must change exactly the items
+# named, and each of them to a MISS. An item that already misses must miss by more. A macro in the
+# notch also leaves its pins off the grid and fails the legality check.
+# $(1) run, $(2) database, $(3) constraints, $(4) items, each in quotes
+define gates_case
+	$(call check_placed,$(1),$(2),$(3))
+	diff $(GATES_DIR)/placed.txt $(GATES_DIR)/$(1).txt | sed -n 's/^> //p' | grep -v ' misses$$' \
+	  | sed 's/ (.*//' > $(GATES_DIR)/$(1).changed; test $$? -le 1
+	printf 'MISS %s\n' $(4) | diff - $(GATES_DIR)/$(1).changed
+endef
+
+place-gates-bad: $(RESULTS)/3_place.odb $(addprefix $(GATES_DIR)/,no_output_delay.sdc unmatched_clock.sdc \
+  macro_in_notch.odb cut_supply.odb)
+	$(call check_placed,placed,$<,$(SDC),$(PLACE_LOGS))
+	$(call gates_case,no_output_delay,$<,$(GATES_DIR)/no_output_delay.sdc,'no unconstrained endpoint in func mode' \
+	  'every port delayed or bounded$(comma) every register clocked')
+	$(call gates_case,unmatched_clock,$<,$(GATES_DIR)/unmatched_clock.sdc,'every constraint matches an object')
+	$(call gates_case,macro_in_notch,$(GATES_DIR)/macro_in_notch.odb,$(SDC),'placement legal' \
+	  'macros inside the die polygon' 'grid of VDD connected' 'grid of VSS connected')
+	$(call gates_case,cut_supply,$(GATES_DIR)/cut_supply.odb,$(SDC),'every supply pin on VDD or VSS')
+
+# EQUIVALENCE
+# The placed netlist, with the chains stitched and the port and repair buffers in, against the RTL in
+# func mode: scan_en and test_mode are held at 0, scan_out is taken off both sides and scan_in is unread.
+EQUIV_DIR = $(BUILD)/equiv
+KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+  $(wildcard $(KIT_LIBS)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*))) \
+  $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeregfile_128x64,$(KIT_LIBS)/$(macro).lib)
+
+$(EQUIV_DIR)/inputs/reference.v: $(RTL)
+	mkdir -p $(@D)
+	$(call equiv_reference,$@,$(EQUIV_LIBS),$(RTL))
+
+$(EQUIV_DIR)/inputs/placed.v: $(RESULTS)/3_place.odb scripts/functional_netlist.tcl
+	mkdir -p $(@D)
+	$(call odb_to_netlist,$<,$@)
+
+# The stages are those of the synthesis run whose netlist was laid out.
+equiv: $(EQUIV_DIR)/inputs/reference.v $(EQUIV_DIR)/inputs/placed.v
+	rm -rf $(EQUIV_DIR)/inputs/stages && cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	$(call equiv_check,$(EQUIV_DIR),placed,placed.v,stages,$(EQUIV_LIBS))
+	test "$$(cat $(EQUIV_DIR)/placed.status)" = 0
+
+# A copy of the placed netlist in which the AND2 before one bit of an AXI output register is an OR2
+# must be found unequal.
+equiv-bad: $(EQUIV_DIR)/inputs/reference.v $(EQUIV_DIR)/inputs/placed.v
+	rm -rf $(EQUIV_DIR)/inputs/stages && cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
+	$(PYTHON) tests/cases/and_to_or.py --netlist $(EQUIV_DIR)/inputs/placed.v --register u_fabric_port.axi_ \
+	  --output $(EQUIV_DIR)/inputs/and_to_or.v
+	$(call equiv_check,$(EQUIV_DIR),and_to_or,and_to_or.v,stages,$(EQUIV_LIBS))
+	test "$$(cat $(EQUIV_DIR)/and_to_or.status)" = 1
+
+# CI
+# CI works in its own folder, which it empties first. Every step runs even after one has failed, so
+# that a run reports them all, and the last line counts the steps that passed and failed.
+CI_BUILD = build/ci
+CI_STEPS = signoff-rtl place place-gates place-gates-bad check check-bad equiv signoff-early
+
+.PHONY: signoff-rtl signoff-early
+
+signoff-rtl:
+	mkdir -p build
+	signoff run signoff/gibbon_toe.toml --only lock,design,bench -D build=$(BUILD)
+
+signoff-early: $(PLACED_DEF)
+	signoff run signoff/gibbon_toe.toml -D build=$(BUILD) --early $(PLACED_DEF)
+
+ci:
+	mkdir -p build
+	rm -rf $(CI_BUILD) && mkdir -p $(CI_BUILD)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step BUILD=$(CI_BUILD); then result=PASS; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "CI $$result $$step ($$(( $$(date +%s) - start )) s)" | tee -a $(CI_BUILD)/ci_steps.txt; \
+	done; \
+	echo "CI: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -197,3 +197,7 @@ foreach port [$block getBTerms] {
   }
 }
 puts "Ports: $added buffers added"
+
+# SUPPLIES
+# The flow joined every supply pin before these buffers existed.
+global_connect

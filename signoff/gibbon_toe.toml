@@ -1,10 +1,14 @@
 include = "signoff/gibbon_toe.limits.toml"
 design = "design.json"
 
+# CI builds in its own folder and passes -D build=build/ci.
+[vars]
+build = "build/gibbon_toe"
+
 [files]
-synth = "build/gibbon_toe/synth/gibbon_toe.v"
-def = "build/gibbon_toe/results/asap7/gibbon_toe/base/6_final.def"
-gds = "build/gibbon_toe/results/asap7/gibbon_toe/base/6_final.gds"
+synth = "$build/synth/gibbon_toe.v"
+def = "$build/results/asap7/gibbon_toe/base/6_final.def"
+gds = "$build/results/asap7/gibbon_toe/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -24,8 +28,10 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x256"
 model = ["tb/models/fakeram7_256x256.sv"]
 
+# The Makefile's run-time copy of the kit's view, with the supply bars clear of the pins.
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "$build/views/fakeregfile_128x64.lef"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # SCAN

@@ -1,0 +1,1 @@
+/set_output_delay .*\[get_ports mac_rx_ready\]/d
