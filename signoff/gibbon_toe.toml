@@ -95,3 +95,14 @@ from = [
   "u_register_file.access_read_data", "u_register_file.access_error",
 ]
 reason = "register access words, held steady from the request until the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_arid", "axi_awid", "axi_arsize", "axi_awsize", "axi_arburst", "axi_awburst"]
+reason = "the interface fixes them: every burst uses ID 0, 16-byte beats and INCR bursts"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bid", "axi_rid", "axi_bresp[0]"]
+reason = "every burst uses ID 0, so responses return in order and need no ID, and OKAY and EXOKAY both count as done"
