@@ -213,8 +213,9 @@ Two frames of one connection back to back
 A ring command to a connection under traffic
    The command is queued to the owner and applied in its write slot between
    frame commits. A frame whose decision was taken before the open flag
-   cleared on a close commits normally, and its effects are then discarded
-   by the close. Frames whose decision comes after it are dropped as closed.
+   cleared on a close is released at its last word and writes nothing, and
+   the close completes after it. Frames whose decision comes after the close
+   are dropped as closed.
 
 A replay and a new frame on one connection
    A new frame waits while its connection is in replay, and goes after the

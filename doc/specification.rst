@@ -156,7 +156,8 @@ Drops
    and answered with a plain ACK, so the host replays it on its own timer. A
    frame ahead of ``rcv_nxt`` is dropped and answered with one NAK of
    ``rcv_nxt``. The connection's ``nak_sent`` bit suppresses further NAKs
-   until ``rcv_nxt`` moves. A frame behind ``rcv_nxt`` is dropped and answered
+   until ``rcv_nxt`` moves. A frame is ahead when ``(sequence - rcv_nxt)`` is
+   below 2\ :sup:`23`, and behind otherwise. A frame behind ``rcv_nxt`` is dropped and answered
    with a plain ACK. A frame for a closed connection is dropped without an
    answer and counted.
 
@@ -204,7 +205,12 @@ Retry limit and close
    read_buffer and not sent). The close completes when no command, write,
    read or slot of the connection is left, and only then can the connection be
    opened again. Frames that arrive for it meanwhile are dropped as for a
-   closed connection.
+   closed connection. A frame of the connection that was decided before the
+   close writes nothing at its last word, and the close completes only after
+   it, so a quick reopen cannot be overwritten by its commit. The engine does
+   not see a host that gives up at its own retry limit while the engine has
+   nothing outstanding, so software must close the engine's side before it
+   reopens the connection for another host.
 
 Acknowledge policy
    A plain ACK is sent for a connection after ACK_EVERY accepted frames that no
@@ -282,7 +288,11 @@ phase  receive state                   transmit state
 Only the owner writes, as a read-modify-write in its own slots. Ring writes,
 opens and closes are queued to the owner as requests, and so are timer
 re-arms. A request is served in the owner's write slot when no frame commit
-needs it, and within 16 cycles at the most. The owner keeps the values of its
+needs it. Frame commits alone can fill every write slot when 64-byte frames
+arrive back to back, so a request that has waited two rounds takes the slot
+anyway, and the commit write that it displaces waits one round in a second
+write register, where the bypass still reads it. A request is therefore served
+within 16 cycles at the most. The owner keeps the values of its
 writes that have not reached the SRAM and forwards them to a read of the same
 connection (the same-connection bypass). Phase 3 reads both words of one
 connection: a pending ring read takes it, otherwise the timer scan, which
@@ -426,7 +436,11 @@ Core reset alone
    its outstanding counts through the core reset: it finishes open W bursts
    with ``axi_wstrb`` zero, takes and discards the R beats and B responses
    still owed, and only then lets the fabric half of the crossings leave
-   reset, so no stale beat reaches a later read.
+   reset, so no stale beat reaches a later read. A host learns of a core reset
+   only by silence: frames it replays are dropped as closed, and a host whose
+   frames were all acknowledged has nothing to replay. Hosts must therefore
+   time out their outstanding commands, and software reopens connections
+   only after that time.
 
 Fab reset alone
    Commands in flight are completed with a REPLY of status 2. A DATA_READ

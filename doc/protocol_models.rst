@@ -1,0 +1,321 @@
+Protocol models
+===============
+
+The ordering and replay rules of the transport are checked by two Murphi
+models in ``model/`` before the connection-state RTL is written.
+``messages.m`` holds a host and the engine exchanging frames over a lossy
+link. ``pipeline.m`` holds the connection-state pipeline cycle by cycle,
+with both state SRAMs and their slot schedule. ``make model`` generates each
+verifier with rumur (Debian package ``rumur``), compiles it with ``cc -O2
+-mcx16`` and runs it with 4 threads for at most 300 s. A time-out, a crash or
+a result other than the expected one fails the target. The models run
+outside CI.
+
+Each model also has switches that bring back a rule of an earlier draft.
+For every switch, make builds that variant and fails unless the checker
+reports the counterexample that the switch is known for, so every check is
+seen to fail on a bad rule.
+
+Message model
+-------------
+
+A host and the engine share one connection and one link each way. The link
+loses frames but never reorders them. A frame with a bad FCS is treated as
+lost, because nothing of it is applied. The host follows the same transport
+rules as the engine: it accepts only ``rcv_nxt``, sends one NAK per gap,
+replays from ``snd_una`` on its timer or on a NAK of ``snd_una`` (once per
+value), and closes at the retry limit. Its replays resend the frame as it
+was first sent, with the acknowledge and window of that time, so stale
+acknowledges reach the engine.
+
+The engine holds, for the connection, ``rcv_nxt``, ``snd_una``,
+``snd_nxt``, ``nak_sent``, ``nak_replayed``, the peer window, the retry
+count, the replay position and ``write_open``, and shares these tables with
+every connection: retransmit slots, the command queue, the write table, the
+queue of committed writes, payload_buffer room, the fabric's outstanding
+transfers with the core's list of issued ones, and read_buffer and reply
+room. A read is issued only with room reserved for its data, and a write
+only after its data has committed. The fabric returns transfers in issue
+order. Core resets and software closes are budgeted, so that every run ends
+in a stretch where only the protocol moves and the deadlock check can see a
+stuck connection.
+
+Two configurations are run.
+
+=======================  ================  ======================
+size                     messages          messages_two_commands
+=======================  ================  ======================
+sequence space           3 bits            3 bits
+ADVERTISED_WINDOW        2                 2
+host receive room        1 (window 0, 1)   2 (window 0 to 2)
+commands in flight       1                 2
+command types            read, write       read
+retransmit slots         2                 2
+command queue            1                 2
+write table              1                 1
+link depth each way      1                 1
+RETRY_LIMIT              2                 2
+core reset or close      1 per run         none
+=======================  ================  ======================
+
+The first covers writes, window 0, the retry limit, close and core reset. The
+second has two commands in flight, which is the smallest case in which a
+replayed host frame carries an acknowledge older than ``snd_una``. Both
+start two sequences below the wrap and reopen at other values, so both
+sequence spaces wrap.
+
+Checks:
+
+- A message that its receiver does not expect is an error: a response for
+  no pending command or of the wrong kind, write data with no open write or
+  for another command, a frame ahead of ``rcv_nxt`` by the window or more, a
+  fabric completion with nothing issued or for another command, and a replay
+  of a sequence with no slot.
+- Data and order: each response is matched to its command by tag and kind
+  and is taken once. Commands and data are accepted only at ``rcv_nxt``.
+- Ownership: every outstanding sequence has exactly one slot, every valid
+  slot belongs to one outstanding frame of an open connection, a connection
+  has at most one open write, and a closed connection owns no slot, queue
+  entry, write, transfer or response.
+- ``snd_una`` never moves backwards: the peer's ``rcv_nxt`` always lies in
+  ``[snd_una, snd_nxt]``, for each direction.
+- Deadlock: rumur's check for a state from which no rule changes anything.
+- Progress: at most two replays (one each side) follow one loss, drop for
+  room, close or reset. A retry-limit close on a link that has lost nothing
+  is allowed only while the host's receive buffer is full.
+
+Not covered:
+
+- A second connection. With two connections the state count did not settle
+  within five minutes at any size that keeps writes and two commands, so
+  slots and buffers shared by two connections are checked only in the
+  pipeline model (receive state) and by the testbench.
+- More than two frames outstanding, and two engine frames outstanding
+  together with writes.
+- The acknowledge policy (ACK_EVERY, ACK_DELAY). An owed ACK may go at any
+  time.
+- The 8-entry control queue and a NAK that finds it full.
+- Fab reset, lengths, status codes and the 16-bit time base.
+- A liveness property. A run with one was several times slower, and the
+  budgeted resets with the deadlock check stand in for it.
+
+Pipeline model
+--------------
+
+The model steps one core cycle at a time. A two-bit slot counter gives the
+schedule of the specification (owner read in phase 0, other side's read in
+phase 1, owner write in phase 2, shared read-only slot in phase 3). Both
+state SRAMs are single-ported with no write mask, their outputs are
+registered and used a cycle later, and there are two connections.
+
+Receive half:
+
+- mac_rx_fifo is a backlog of up to two whole frames, which the line refills
+  at most once every 8 cycles. A frame has 4 words or 12 words (standing in
+  for 66) and may end with ``mac_rx_error``.
+- Two frames can be in connection_engine at once, the one ahead waiting for
+  its decision or last word and the next one reading state. A frame reads
+  receive state in phase 0, transmit state in phase 1, and is decided in
+  phase 2 with the bypass from write-back.
+- At the last word an accepted frame without error writes ``rcv_nxt + 1``
+  into a one-entry write-back register, which reaches the SRAM in the next
+  phase 2 slot and is forwarded to any later decision on its connection.
+- Ring close and open requests are served in a phase 2 slot that no commit
+  needs. The open and closing flags are flops. The ring master opens a
+  connection only after its close has completed.
+
+Transmit half:
+
+- The encapsulator sends at most one frame every 8 cycles, reading transmit
+  state in phase 0 and writing ``snd_nxt + 1`` in phase 2.
+- The timer scan reads one connection in phase 3 and may report an expiry.
+  The re-arm is a request to the encapsulator, which applies it as a
+  read-modify-write in a round that no send has taken.
+
+The halves meet only in the other side's read slot, which writes nothing,
+so they are checked in separate runs. Together they did not finish within
+five minutes.
+
+Checks:
+
+- A decision sees the newest ``rcv_nxt`` of its connection, and the state
+  has not changed between the decision and the commit. Any last word may
+  carry an error, after which the frame changes nothing.
+- No write is lost in either SRAM (the SRAM, or the write-back for its
+  connection, always equals the reference value) and the write-back never
+  overflows.
+- The encapsulator reads the newest ``snd_nxt``.
+- A ring request and a re-arm request are served within 20 cycles.
+
+Not covered: ``snd_una`` and the acknowledge check (``snd_una`` shares the
+word and the write of ``rcv_nxt``), the lag of the phase 1 transmit read,
+ring reads, the open's write of transmit state, and fields other than ``rcv_nxt``, ``snd_nxt`` and one deadline
+bit. The line rate in the model is one 64-byte frame every 8 cycles against
+6.9 on the line, so the request bound of the specification is derived below
+rather than taken from the model.
+
+Runs
+----
+
+Figures from one ``make -C model`` run on the 15-core build machine, with
+4 verifier threads. Times are those of the verifiers, without generation and
+compilation. The whole target took 319 s.
+
+======================  ==================================  =========  ==========  ======
+configuration           result                              states     rules       time
+======================  ==================================  =========  ==========  ======
+messages                no error                            4,267,811  17,326,483  45 s
+messages_two_commands   no error                            5,836,832  20,457,504  68 s
+pipeline_receive        no error                            896,320    1,578,496   12 s
+pipeline_transmit       no error                            768        960         0 s
+old_wrap_compare        slot invariant fails                6,418      13,249      0 s
+old_duplicate_replay    replay bound fails                  2,718      6,005       0 s
+old_no_probe            deadlock                            82,935     280,536     1 s
+old_stale_completion    completion with nothing issued      83         124         0 s
+old_no_bypass           stale decision                      1,101      1,239       0 s
+old_close_commit        state changed before commit         34,874     50,960      0 s
+old_scan_write          transmit write lost                 41         42          0 s
+old_request_bound       ring request past 16 cycles         764,883    1,336,252   10 s
+======================  ==================================  =========  ==========  ======
+
+The counts of the failing variants are those explored when the first error
+was found, and vary from run to run with the thread timing. Most of the
+319 s goes into compiling the twelve verifiers.
+
+Decisions taken to write the models
+-----------------------------------
+
+- A frame is ahead of ``rcv_nxt`` when ``(seq - rcv_nxt) mod 2^24`` is
+  below 2\ :sup:`23` and behind otherwise.
+- The window byte of a frame is taken only when its acknowledge is applied.
+- A write command leaves the command queue as soon as it reaches the head,
+  since the write table holds all that AW needs. Otherwise a write waiting
+  for its data would hold reads of other connections behind it while their
+  own data filled payload_buffer.
+- The write-table entry is freed when AW is issued. A write whose data has
+  committed still goes to the fabric after a close, so payload_buffer is
+  read in order, and its REPLY is dropped.
+- Room for the read data or the reply is reserved when the transfer is
+  issued.
+- A replay goes ahead of new frames of its connection.
+- A timeout is longer than the round trip plus the acknowledge delay, so a
+  timer expires only once nothing is owed or in flight on its connection.
+- Software reopens a connection only after the link has drained, with new
+  initial sequences.
+
+Counterexamples
+---------------
+
+Each counterexample below has a directed test in ``tests/cases``. The make
+target names the variant that shows it again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 25 15
+
+   * - counterexample
+     - rule that fixed it
+     - make target
+     - test
+   * - A replayed host frame carries an acknowledge below ``snd_una``. A plain
+       compare with ``snd_nxt`` applies it, ``snd_una`` moves back and a
+       sequence is outstanding with no slot.
+     - Apply ``a`` only when ``(a - snd_una) mod 2^24 <= (snd_nxt - snd_una)
+       mod 2^24``.
+     - old_wrap_compare
+     - protocol_stale_ack, protocol_sequence_wrap
+   * - After one lost DATA_READ both timers replay, and the host's replayed
+       command carries acknowledge ``snd_una`` again, which starts a third
+       replay. On a lossless link this never ends.
+     - Replay only on expiry or a NAK of ``snd_una``, once per value.
+     - old_duplicate_replay
+     - protocol_duplicate_ack
+   * - At window 0 the engine holds its frame, the host drains its buffer,
+       and its window update is lost. Nothing is outstanding, so no timer
+       runs, and the connection is stuck.
+     - Send one frame as a probe at window 0.
+     - old_no_probe
+     - protocol_lost_window_update
+   * - A read completion issued before a core reset reaches the core after
+       it, with nothing issued or matched to a new read.
+     - fabric_port keeps its counts through the core reset and discards
+       what is still owed.
+     - old_stale_completion
+     - protocol_core_reset_completion
+   * - The second of two back-to-back frames of one connection is decided on
+       the SRAM value, before the first's write has landed.
+     - Forward the newest value from write-back to the decision.
+     - old_no_bypass
+     - protocol_same_connection_bypass
+   * - A 12-word frame is decided while its connection is open, a close and
+       a reopen are served before its last word, and its commit writes the
+       old ``rcv_nxt + 1`` over the new initial sequence.
+     - A close completes only when no frame of the connection is left in
+       connection_engine (new, see below).
+     - old_close_commit
+     - protocol_close_during_frame
+   * - The timer scan writes its copy of transmit state back a round later,
+       and a send in between loses its ``snd_nxt`` advance.
+     - Re-arms are requests that the encapsulator applies to the newest
+       word.
+     - old_scan_write
+     - protocol_rearm_during_send
+   * - Two frames wait in mac_rx_fifo and more arrive at line rate. Every
+       phase 2 slot carries a commit, and a ring request waits 16 cycles.
+     - A request that has waited two rounds displaces a commit write by
+       one round, so the bound of 16 cycles holds (see below).
+     - old_request_bound
+     - protocol_ring_request_burst
+   * - A new DATA_READ goes out while a timer replay of an older one is
+       queued. The host sees a gap and NAKs, and a second replay of the same
+       frames starts.
+     - A replay goes ahead of new frames of its connection.
+     - none, found while the model was written
+     - protocol_nak_during_replay
+   * - After a core reset, a host whose commands were all acknowledged has
+       nothing outstanding, so its timer never runs, and the closed engine
+       sends nothing. Both sides wait forever.
+     - The host keeps a command timeout and then closes (new, see below).
+     - none, found while the model was written
+     - protocol_core_reset_completion
+   * - A host closes at its retry limit while the engine has nothing
+       outstanding. The engine never notices, and the connection can never
+       be reopened.
+     - Software closes the engine side of a connection whose host has given
+       up (new, see below).
+     - none, found while the model was written
+     - none, a rule for software
+
+Rules the specification must change
+-----------------------------------
+
+The models found three rules of the current specification wrong or
+incomplete, and one case that it leaves open.
+
+- The specification serves a ring or re-arm request "within 16 cycles at
+  the most". That is wrong under a burst: with two 64-byte frames waiting
+  in mac_rx_fifo, every phase 2 slot can carry a commit for 16 cycles
+  (old_request_bound). A request waits while commits take every slot. In W
+  cycles there are W/4 slots and at most 2 + W/6.93 commits, so a free slot
+  is certain once W/4 > 3 + W/6.93, that is W > 28.4. Rather than loosen the
+  bound to 32 cycles, the specification now lets a request that has waited
+  two rounds take the write slot, and the displaced commit write waits one
+  round in a second register that the bypass reads. The model still gives
+  commits priority, so it checks the rule of the bound only in its old form
+  (old_request_bound); the RTL's assertion ``request_in_time`` and the
+  testbench cover the new one.
+- A close completes when no command, write, read or slot of the connection
+  is left. It must also wait until no frame of the connection is in
+  connection_engine, because a frame decided before the close still
+  commits (old_close_commit). Without this the rule leans on the ring being
+  slower than a 1 KB frame.
+- After a core reset, a host with acknowledged commands and nothing to send
+  learns of the reset only from a command timeout of its own. The
+  specification should say so under the core reset.
+- A host can close at its retry limit while the engine, with nothing
+  outstanding, keeps the connection open. Software must close the engine
+  side before a reopen, and the specification should say so under close.
+
+The split of ahead and behind at half the sequence space, and the window
+byte taken only with an applied acknowledge, are also not written in the
+specification yet.

@@ -1,0 +1,489 @@
+-- SIZES
+const
+  CONNECTIONS : 2;
+  VALUES : 4;                 -- 2-bit rcv_nxt
+  SEND_VALUES : 2;            -- snd_nxt only needs to show a roll back
+  SHORT_WORDS : 4;
+  LONG_WORDS : 12;            -- stands in for a 66-word frame
+  -- A 64-byte frame takes 6.9 core cycles on the line. Arrivals and sends are
+  -- allowed once every 8 cycles (two rounds), which keeps the counters out of
+  -- the state.
+  MAC_BACKLOG : 2;            -- whole frames that mac_rx_fifo holds
+  REQUEST_BOUND : 5;          -- rounds of 4 cycles, 20 cycles
+  AGE_LIMIT : 5;
+
+-- HALVES
+-- The two sides meet only in the other side's read slot, which writes
+-- nothing, so each half is checked in a run of its own.
+  RECEIVE_SIDE : true;
+  TRANSMIT_SIDE : true;
+
+-- RULE SWITCHES
+-- Each switch set to false brings back a rule that an earlier draft had.
+  BYPASS : true;              -- false: no forwarding from write-back
+  CLOSE_WAITS_FOR_FRAMES : true; -- false: a close completes with a frame still in the engine
+  REARM_AS_REQUEST : true;    -- false: the timer scan writes its copy back a round later
+
+type
+  value : 0..VALUES-1;
+  send_value : 0..SEND_VALUES-1;
+  connection : 0..CONNECTIONS-1;
+  phase : 0..3;
+  word_count : 0..LONG_WORDS;
+  age : 0..AGE_LIMIT;
+
+  receive_word : record
+    rcv_nxt : value;
+  end;
+
+  transmit_word : record
+    snd_nxt : send_value;
+    deadline : boolean;       -- one bit of the deadline field
+  end;
+
+  frame_stage : enum { WAIT_READ, WAIT_DATA, WAIT_DECIDE, DECIDED };
+
+  frame_state : record
+    conn : connection;
+    seq : value;
+    words_left : word_count;
+    stage : frame_stage;
+    receive_data : receive_word;   -- registered SRAM output
+    used : receive_word;           -- value the decision was taken on
+    accepted : boolean;
+    failed : boolean;              -- mac_rx_error on the last word
+  end;
+
+  write_back : record
+    conn : connection;
+    data : receive_word;
+  end;
+
+  request_kind : enum { CLOSE, OPEN };
+
+  ring_request : record
+    kind : request_kind;
+    conn : connection;
+    data : value;
+    waited : age;
+  end;
+
+  transmit_job : record
+    conn : connection;
+    rearm : boolean;
+    read : boolean;
+    data : transmit_word;
+  end;
+
+  rearm_request : record
+    conn : connection;
+    deadline : boolean;
+    waited : age;
+  end;
+
+  scan_copy : record
+    conn : connection;
+    data : transmit_word;
+  end;
+
+var
+  slot : phase;
+  receive_ram : array [connection] of receive_word;
+  transmit_ram : array [connection] of transmit_word;
+  open : array [connection] of boolean;
+  closing : array [connection] of boolean;
+
+  mac_recent : boolean;       -- a frame arrived in the last round
+  backlog : 0..MAC_BACKLOG;
+  frames : array [0..1] of frame_state;  -- 0 is the frame ahead, undefined when empty
+  pending_write : write_back; -- undefined when empty
+  ring : ring_request;
+  send_recent : boolean;      -- a frame was sent in the last round
+  job : transmit_job;
+  rearm : rearm_request;
+  scan : scan_copy;
+  scan_next : connection;
+
+  -- checker state, not hardware
+  receive_shadow : array [connection] of receive_word;
+  transmit_shadow : array [connection] of transmit_word;
+
+function next_value(v : value) : value;
+begin
+  return (v + 1) % VALUES;
+end;
+
+function frame_busy(c : connection) : boolean;
+begin
+  for i := 0 to 1 do
+    if !isundefined(frames[i].conn) then
+      if frames[i].conn = c then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- the stream is free once the newest frame has passed its last word
+function stream_free() : boolean;
+begin
+  if !isundefined(frames[1].conn) then
+    return false;
+  endif;
+  if isundefined(frames[0].conn) then
+    return true;
+  endif;
+  return frames[0].words_left = 0;
+end;
+
+function streaming() : 0..2;
+begin
+  if !isundefined(frames[1].conn) then
+    return 1;
+  endif;
+  if !isundefined(frames[0].conn) then
+    if frames[0].words_left > 0 then
+      return 0;
+    endif;
+  endif;
+  return 2;
+end;
+
+startstate "two open connections"
+begin
+  slot := 0;
+  for c : connection do
+    receive_ram[c].rcv_nxt := 0;
+    transmit_ram[c].snd_nxt := 0;
+    transmit_ram[c].deadline := false;
+    open[c] := true;
+    closing[c] := false;
+    receive_shadow[c] := receive_ram[c];
+    transmit_shadow[c] := transmit_ram[c];
+  endfor;
+  mac_recent := false;
+  backlog := 0;
+  undefine frames;
+  undefine pending_write;
+  undefine ring;
+  send_recent := false;
+  undefine job;
+  undefine rearm;
+  undefine scan;
+  scan_next := 0;
+end;
+
+-- ONE CORE CYCLE
+-- frame_choice: 0 none, else a short or long frame on a connection, with
+-- the sequence that the host sends next. request_choice: 0 none, else a
+-- close or an open. send_choice: 0 none, else a send on a connection.
+procedure cycle(frame_choice : 0..4; request_choice : 0..4; send_choice : 0..2;
+                bad_fcs : boolean; arrive : boolean; expire : boolean);
+var
+  in_start : 0..2;
+  in_conn : connection;
+  in_request : 0..2;
+  in_request_conn : connection;
+  in_send : boolean;
+  in_send_conn : connection;
+  current : receive_word;
+  last : 0..2;
+  new_index : 0..1;
+begin
+  if frame_choice = 0 then
+    in_start := 0;
+  else
+    in_start := (frame_choice - 1) / 2 + 1;
+    in_conn := (frame_choice - 1) % 2;
+  endif;
+  if request_choice = 0 then
+    in_request := 0;
+  else
+    in_request := (request_choice - 1) / 2 + 1;
+    in_request_conn := (request_choice - 1) % 2;
+  endif;
+  in_send := send_choice != 0;
+  if in_send then
+    in_send_conn := send_choice - 1;
+  endif;
+
+  -- MAC ARRIVALS
+  if arrive then
+    backlog := backlog + 1;
+  endif;
+  if slot = 0 then
+    mac_recent := arrive;
+  endif;
+
+  -- RECEIVE STATE SLOTS
+  -- phase 2 writes first, and a decision in the same cycle still sees the
+  -- value through the bypass
+  switch slot
+  case 0:
+    for i := 0 to 1 do
+      if !isundefined(frames[i].conn) then
+        if frames[i].stage = WAIT_READ then
+          frames[i].receive_data := receive_ram[frames[i].conn];
+          frames[i].stage := WAIT_DATA;
+        endif;
+      endif;
+    endfor;
+  case 2:
+    if !isundefined(pending_write.conn) then
+      for i := 0 to 1 do
+        if BYPASS & !isundefined(frames[i].conn) then
+          if frames[i].stage = WAIT_DECIDE & frames[i].conn = pending_write.conn then
+            frames[i].receive_data := pending_write.data;
+          endif;
+        endif;
+      endfor;
+      receive_ram[pending_write.conn] := pending_write.data;
+      undefine pending_write;
+    elsif !isundefined(ring.conn) then
+      if ring.kind = CLOSE then
+        open[ring.conn] := false;
+        closing[ring.conn] := true;
+      else
+        receive_ram[ring.conn].rcv_nxt := ring.data;
+        receive_shadow[ring.conn] := receive_ram[ring.conn];
+        open[ring.conn] := true;
+        for i := 0 to 1 do
+          if BYPASS & !isundefined(frames[i].conn) then
+            if frames[i].stage = WAIT_DECIDE & frames[i].conn = ring.conn then
+              frames[i].receive_data := receive_ram[ring.conn];
+            endif;
+          endif;
+        endfor;
+      endif;
+      undefine ring;
+    endif;
+  else
+  endswitch;
+
+  -- TRANSMIT STATE SLOTS
+  switch slot
+  case 0:
+    if !isundefined(job.conn) then
+      job.data := transmit_ram[job.conn];
+      job.read := true;
+      if !job.rearm then
+        assert job.data = transmit_shadow[job.conn] "encapsulator read a stale snd_nxt";
+      endif;
+    endif;
+  case 1:
+    for i := 0 to 1 do
+      if !isundefined(frames[i].conn) then
+        if frames[i].stage = WAIT_DATA then
+          frames[i].stage := WAIT_DECIDE;
+        endif;
+      endif;
+    endfor;
+  case 2:
+    if !isundefined(job.conn) then
+      if job.read then
+        if job.rearm then
+          job.data.deadline := rearm.deadline;
+          undefine rearm;
+        else
+          job.data.snd_nxt := (job.data.snd_nxt + 1) % SEND_VALUES;
+        endif;
+        transmit_ram[job.conn] := job.data;
+        transmit_shadow[job.conn] := job.data;
+        undefine job;
+      endif;
+    endif;
+  case 3:
+    if !isundefined(scan.conn) then
+      transmit_ram[scan.conn].snd_nxt := scan.data.snd_nxt;
+      transmit_ram[scan.conn].deadline := !scan.data.deadline;
+      transmit_shadow[scan.conn].deadline := !scan.data.deadline;
+      undefine scan;
+    endif;
+    if expire then
+      if REARM_AS_REQUEST then
+        rearm.conn := scan_next;
+        rearm.deadline := !transmit_ram[scan_next].deadline;
+        rearm.waited := 0;
+      else
+        scan.conn := scan_next;
+        scan.data := transmit_ram[scan_next];
+      endif;
+    endif;
+    scan_next := (scan_next + 1) % CONNECTIONS;
+  endswitch;
+
+  -- DECISION
+  for i := 0 to 1 do
+    if !isundefined(frames[i].conn) then
+      if frames[i].stage = WAIT_DECIDE & slot = 2 then
+        alias f : frames[i] do
+          current := f.receive_data;
+          if BYPASS & !isundefined(pending_write.conn) then
+            if pending_write.conn = f.conn then
+              current := pending_write.data;
+            endif;
+          endif;
+          assert current = receive_shadow[f.conn] "decision on a stale rcv_nxt or snd_una";
+          f.used := current;
+          f.accepted := open[f.conn] & f.seq = current.rcv_nxt;
+          undefine f.seq;
+          undefine f.receive_data;
+          f.stage := DECIDED;
+        endalias;
+      endif;
+    endif;
+  endfor;
+
+  -- WORDS AND COMMIT
+  last := streaming();
+  if last < 2 then
+    frames[last].words_left := frames[last].words_left - 1;
+    frames[last].failed := bad_fcs;
+  endif;
+  if !isundefined(frames[0].conn) then
+    if frames[0].words_left = 0 & frames[0].stage = DECIDED then
+      alias f : frames[0] do
+        if !f.failed & f.accepted then
+          assert receive_shadow[f.conn] = f.used "state changed between decision and commit";
+          assert isundefined(pending_write.conn) "write-back overrun";
+          pending_write.conn := f.conn;
+          pending_write.data.rcv_nxt := next_value(f.used.rcv_nxt);
+          receive_shadow[f.conn] := pending_write.data;
+        endif;
+      endalias;
+      frames[0] := frames[1];
+      undefine frames[1];
+    endif;
+  endif;
+
+  -- FRAME START
+  if in_start != 0 then
+    backlog := backlog - 1;
+    if isundefined(frames[0].conn) then
+      new_index := 0;
+    else
+      new_index := 1;
+    endif;
+    alias f : frames[new_index] do
+      f.conn := in_conn;
+      f.seq := receive_shadow[in_conn].rcv_nxt;
+      if in_start = 1 then
+        f.words_left := SHORT_WORDS - 1;
+      else
+        f.words_left := LONG_WORDS - 1;
+      endif;
+      f.stage := WAIT_READ;
+      f.failed := false;
+    endalias;
+  endif;
+
+  -- RING AND TIMER REQUESTS
+  if !isundefined(ring.conn) & slot = 3 then
+    assert ring.waited < REQUEST_BOUND "ring request waited past its bound";
+    ring.waited := ring.waited + 1;
+  endif;
+  if in_request != 0 then
+    ring.conn := in_request_conn;
+    ring.waited := 0;
+    if in_request = 1 then
+      ring.kind := CLOSE;
+      undefine ring.data;
+    else
+      ring.kind := OPEN;
+      ring.data := next_value(receive_shadow[in_request_conn].rcv_nxt);
+    endif;
+  endif;
+  if !isundefined(rearm.conn) & slot = 3 then
+    assert rearm.waited < REQUEST_BOUND "re-arm request waited past its bound";
+    rearm.waited := rearm.waited + 1;
+  endif;
+
+  -- TRANSMIT OWNER
+  -- a re-arm is taken only in a round that no send has claimed
+  if slot = 3 & isundefined(job.conn) then
+    if in_send then
+      job.conn := in_send_conn;
+      job.rearm := false;
+      job.read := false;
+      undefine job.data;
+    elsif !isundefined(rearm.conn) then
+      job.conn := rearm.conn;
+      job.rearm := true;
+      job.read := false;
+      undefine job.data;
+    endif;
+  endif;
+  if slot = 3 then
+    send_recent := in_send;
+  endif;
+
+  -- A frame decided before a close still commits, and the close completes
+  -- only when it has left, so that a reopen cannot land under its commit.
+  for c : connection do
+    if closing[c] & (!CLOSE_WAITS_FOR_FRAMES | !frame_busy(c)) then
+      closing[c] := false;
+    endif;
+  endfor;
+
+  slot := (slot + 1) % 4;
+end;
+
+function frame_ok(frame_choice : 0..4; bad_fcs : boolean) : boolean;
+begin
+  return (frame_choice = 0 | (stream_free() & backlog > 0))
+         & (bad_fcs -> (streaming() < 2 & frames[streaming()].words_left = 1));
+end;
+
+-- the ring and the MAC act at phase 0, the encapsulator and the timer scan
+-- at phase 3
+ruleset frame_choice : 0..4; request_choice : 0..4; bad_fcs : boolean; arrive : boolean do
+rule "cycle in phase 0"
+  slot = 0 & frame_ok(frame_choice, bad_fcs)
+  & (RECEIVE_SIDE | (frame_choice = 0 & request_choice = 0 & !arrive))
+  & (request_choice = 0 | (isundefined(ring.conn)
+     & ((request_choice <= 2 & open[(request_choice - 1) % 2])
+        | (request_choice > 2 & !open[(request_choice - 1) % 2]
+           & !closing[(request_choice - 1) % 2]))))
+  & (arrive -> (!mac_recent & backlog < MAC_BACKLOG))
+==>
+begin
+  cycle(frame_choice, request_choice, 0, bad_fcs, arrive, false);
+end;
+end;
+
+ruleset frame_choice : 0..4; bad_fcs : boolean do
+rule "cycle in phase 1 or 2"
+  (slot = 1 | slot = 2) & frame_ok(frame_choice, bad_fcs)
+  & (RECEIVE_SIDE | frame_choice = 0)
+==>
+begin
+  cycle(frame_choice, 0, 0, bad_fcs, false, false);
+end;
+end;
+
+ruleset frame_choice : 0..4; send_choice : 0..2; bad_fcs : boolean; expire : boolean do
+rule "cycle in phase 3"
+  slot = 3 & frame_ok(frame_choice, bad_fcs)
+  & (RECEIVE_SIDE | frame_choice = 0)
+  & (TRANSMIT_SIDE | (send_choice = 0 & !expire))
+  & (send_choice = 0 | (!send_recent & isundefined(job.conn) & open[send_choice - 1]))
+  & (expire -> isundefined(rearm.conn))
+==>
+begin
+  cycle(frame_choice, 0, send_choice, bad_fcs, false, expire);
+end;
+end;
+
+-- INVARIANTS
+invariant "no receive write lost"
+  forall c : connection do
+    (!isundefined(pending_write.conn) & pending_write.conn = c) |
+    receive_ram[c] = receive_shadow[c]
+  endforall;
+
+invariant "no transmit write lost"
+  forall c : connection do
+    transmit_ram[c] = transmit_shadow[c]
+    | (!isundefined(job.conn) & job.conn = c & job.read)
+  endforall;
