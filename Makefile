@@ -343,3 +343,9 @@ ci:
 	done; \
 	echo "CI: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# PROTOCOL MODELS
+# Outside CI: about five minutes on 4 threads.
+.PHONY: model
+model:
+	$(MAKE) -C model
