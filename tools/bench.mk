@@ -10,13 +10,13 @@ BENCH_TESTS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(p.split("=")[1]
 BENCH_SOURCES = design.json $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv)
 BENCH_BINARY = $(BENCH_DIR)/verilator/Vgibbon_tb
 
-.PHONY: bench bench-verilator bench-poppy bench-results
+.PHONY: bench bench-verilator bench-simulator bench-results
 
-bench: bench-verilator bench-poppy bench-results
+bench: bench-verilator bench-simulator bench-results
 
 bench-verilator: $(addprefix bench-verilator-,$(BENCH_TESTS))
 
-bench-poppy: $(addprefix bench-poppy-,$(BENCH_TESTS))
+bench-simulator: $(addprefix bench-simulator-,$(BENCH_TESTS))
 
 $(BENCH_DIR)/files.f: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
@@ -39,14 +39,14 @@ bench-verilator-%: $(BENCH_BINARY)
 	  > $(BENCH_DIR)/verilator/$*.log 2>&1; echo $$? > $(BENCH_DIR)/verilator/$*.log.status
 	@$(call bench_verdict,$(BENCH_DIR)/verilator/$*.log,verilator $* ($$(cat $(BENCH_DIR)/verilator/$*.time)))
 
-bench-poppy-%: $(BENCH_DIR)/files.f
-	mkdir -p $(BENCH_DIR)/poppy
-	/usr/bin/time -q -f '%e s' -o $(BENCH_DIR)/poppy/$*.time $(POPPY) sim --threads 4 --timescale 1ns/1ps \
-	  -f $< --top gibbon_tb +test=$* > $(BENCH_DIR)/poppy/$*.log 2>&1; echo $$? > $(BENCH_DIR)/poppy/$*.log.status
-	@$(call bench_verdict,$(BENCH_DIR)/poppy/$*.log,poppy $* ($$(cat $(BENCH_DIR)/poppy/$*.time)))
+bench-simulator-%: $(BENCH_DIR)/files.f
+	mkdir -p $(BENCH_DIR)/simulator
+	/usr/bin/time -q -f '%e s' -o $(BENCH_DIR)/simulator/$*.time $(POPPY) sim --threads 4 --timescale 1ns/1ps \
+	  -f $< --top gibbon_tb +test=$* > $(BENCH_DIR)/simulator/$*.log 2>&1; echo $$? > $(BENCH_DIR)/simulator/$*.log.status
+	@$(call bench_verdict,$(BENCH_DIR)/simulator/$*.log,simulator $* ($$(cat $(BENCH_DIR)/simulator/$*.time)))
 
 # FIGURE lines and verdicts of the last runs
 bench-results:
-	@for log in $(BENCH_DIR)/verilator/*.log $(BENCH_DIR)/poppy/*.log; do \
+	@for log in $(BENCH_DIR)/verilator/*.log $(BENCH_DIR)/simulator/*.log; do \
 	  [ "$$(basename $$log)" = build.log ] && continue; \
 	  printf '%s %s\n' "$$log" "$$(grep -E '^(BENCH|FIGURE)' $$log | tr '\n' ' ')"; done
