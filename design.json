@@ -101,7 +101,8 @@
       "+test=reset_core",
       "+test=reset_mac",
       "+test=reset_fab",
-      "+test=reset_ring"
+      "+test=reset_ring",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",
@@ -115,8 +116,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -23,6 +23,8 @@ package bench_state;
   int      host_word_index;
   longint  host_frames_taken;
   realtime host_last_taken_time;
+  int      host_pause_at_word;     // hold the frame in progress before this word, -1 never
+  bit      host_paused;
 
   // MAC SINK
   int      sink_ready_pattern;     // 0 always, 1 three in four, 2 eight on and eight off
@@ -41,6 +43,10 @@ package bench_state;
   int          fabric_pause_cycles;
   bit          fabric_read_paused;
   bit          fabric_check_room;      // read beats owed and unsent within read_buffer
+  int          fabric_read_latency_ns;
+  logic [47:0] fabric_slow_address;    // a read of this address waits fabric_slow_ns
+  int          fabric_slow_ns;
+  bit          fabric_slow_done;
   int          fabric_reads_pending;
   int          fabric_bursts_open;
   int          fabric_responses_pending;
@@ -69,6 +75,8 @@ package bench_state;
     host_word_index = 0;
     host_frames_taken = 0;
     host_last_taken_time = 0;
+    host_pause_at_word = -1;
+    host_paused = 0;
     sink_ready_pattern = 0;
     sink_measure = 0;
     sink_in_frame = 0;
@@ -83,6 +91,10 @@ package bench_state;
     fabric_pause_cycles = 500;
     fabric_read_paused = 0;
     fabric_check_room = 0;
+    fabric_read_latency_ns = 60;
+    fabric_slow_address = '1;
+    fabric_slow_ns = 0;
+    fabric_slow_done = 0;
     fabric_reads_pending = 0;
     fabric_bursts_open = 0;
     fabric_responses_pending = 0;

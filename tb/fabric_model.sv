@@ -189,7 +189,7 @@ module fabric_model (
         check_burst("AR", axi_arid, axi_araddr, axi_arlen, axi_arsize, axi_arburst);
         burst.address = axi_araddr;
         burst.beats = int'(axi_arlen) + 1;
-        burst.ready_cycle = cycle + FABRIC_READ_LATENCY_NS - 1;
+        burst.ready_cycle = cycle + (axi_araddr == fabric_slow_address ? fabric_slow_ns : fabric_read_latency_ns) - 1;
         reads.push_back(burst);
         fabric_read_addresses.push_back(axi_araddr);
         if (verbose)
@@ -239,6 +239,9 @@ module fabric_model (
               fail("axi_wstrb zero with no core reset since the burst's AW");
           end else
             fail($sformatf("axi_wstrb %04h, expected all ones or zero", axi_wstrb));
+          if (verbose)
+            $display("%0.3f fabric W %012h strobe %04h last %0b data %032h", $realtime,
+                     writes[0].address + 48'(16 * writes[0].received), axi_wstrb, axi_wlast, axi_wdata);
           writes[0].received++;
           if (axi_wlast !== (writes[0].received == writes[0].beats))
             fail($sformatf("axi_wlast %b on beat %0d of %0d", axi_wlast, writes[0].received, writes[0].beats));
@@ -265,6 +268,8 @@ module fabric_model (
         read_beats_owed--;
         read_beats_delivered++;
         if (read_beat == reads[0].beats) begin
+          if (reads[0].address == fabric_slow_address)
+            fabric_slow_done = 1;
           void'(reads.pop_front());
           read_beat = 0;
           fabric_read_paused = 0;

@@ -233,7 +233,7 @@ package gibbon_runs;
       reset_connection(connection, 0, 0);
     endtask
 
-    static task close_connection(int connection, string what);
+    static task start_close(int connection, string what);
       logic [31:0] status;
       forget_writes(connection);
       connection_open[connection] = 0;
@@ -245,6 +245,10 @@ package gibbon_runs;
       ring_read(REG_CONN_STATUS, status);
       if (status[STATUS_REFUSED] || status[STATUS_OPEN])
         fail($sformatf("%s: close of connection %0d gives CONN_STATUS %01h", what, connection, status[3:0]));
+    endtask
+
+    static task close_connection(int connection, string what);
+      start_close(connection, what);
       wait_closed(connection, 20000, what);
     endtask
 
@@ -1260,12 +1264,18 @@ package gibbon_runs;
       if (distance(rcv_nxt, una_before) > distance(host_next[25], una_before) ||
           distance(snd_nxt, snd_una) > SLOTS)
         fail($sformatf("read state under traffic: rcv_nxt %06h snd_una %06h snd_nxt %06h", rcv_nxt, snd_una, snd_nxt));
-      hold_acks[9] = 1;
+      // 25 holds its acknowledges and loses a frame, so its recovery needs a
+      // slot that a close of the wrong connection would free.
+      drop_once[frame_key(25, engine_top[25])] = 1;
       hold_acks[25] = 1;
-      wait_ns(1000);
-      close_connection(9, "close under traffic");
+      wait_ns(500);
+      start_close(9, "close under traffic");
+      wait_ns(500);
       hold_acks[25] = 0;
       send_ack(25);
+      if (lost_pending[25])
+        send_forced_ack(25, NAK, engine_next[25]);
+      wait_closed(9, 20000, "close under traffic");
       wait_ns(2000);
       open_connection(9, 24'h381000, 24'hC01000);
       wait_ns(4000);
@@ -1318,8 +1328,7 @@ package gibbon_runs;
       // CLOSE WITH READ DATA STILL OWED
       // The fabric holds the read's beats, so the close can complete only
       // after they have come back and been dropped. The connection is
-      // reopened at once, and no frame of the old read may follow. Checked
-      // last, so that the checks above run whatever its outcome.
+      // reopened at once, and no frame of the old read may follow.
       host_window[26] = 16;
       open_connection(26, 24'h3C8000, 24'hC20000);
       fabric_hold_reads = 1;
@@ -1342,6 +1351,32 @@ package gibbon_runs;
       void'(read_block(26, 521, 256));
       quiesce(20000, "reopen after a close with read data owed");
       check_state(26, "reopen after a close with read data owed");
+
+      // CLOSE OF A CONNECTION WAITING FOR WINDOW
+      // Connection 27 stops acknowledging until its window is full, with
+      // reads still queued, and is then closed while 28 carries traffic. The
+      // close discards 27's read data, so it completes and 28 goes on.
+      // Checked last, so that the checks above run whatever its outcome.
+      host_window[27] = 16;
+      host_window[28] = 16;
+      open_connection(27, 24'h3D8000, 24'hC30000);
+      open_connection(28, 24'h3D9000, 24'hC31000);
+      traffic_connections = '{27, 28};
+      traffic_on = 1;
+      fork
+        traffic_loop();
+      join_none
+      wait_ns(2000);
+      hold_acks[27] = 1;
+      start = $realtime;
+      while (distance(engine_top[27], ack_sent[27]) < 16 && $realtime - start < 20000)
+        wait_mac(8);
+      wait_ns(500);
+      close_connection(27, "close of a connection waiting for window");
+      wait_ns(3000);
+      traffic_on = 0;
+      quiesce(20000, "close of a connection waiting for window");
+      check_state(28, "traffic beside a close waiting for window");
     endtask
 
     // CORE RESET ALONE
@@ -1707,12 +1742,557 @@ package gibbon_runs;
                        forked_returned, forked_head, forked_data));
     endtask
 
+    // PROTOCOL MODEL CASES
+    // One case for each scenario of the protocol models, each on its own
+    // connections.
+    static task protocol();
+      configure_local_mac();
+      case_stale_ack();
+      case_sequence_wrap();
+      case_same_connection_bypass();
+      case_duplicate_ack();
+      case_close_during_frame();
+      case_ring_request_burst();
+      configure_timers(10, 100);
+      case_lost_window_update();
+      case_retry_limit_close();
+      configure_timers(10, 50);
+      case_nak_during_replay();
+      case_rearm_during_send();
+      case_core_reset_completion();
+    endtask
+
+    static task wait_sends(int connection, logic [23:0] sequence_number, int count, realtime limit_ns,
+                           string what);
+      bit [31:0] key;
+      realtime start;
+      key = frame_key(connection, sequence_number);
+      start = $realtime;
+      while ((!send_times.exists(key) || send_times[key].size() < count) && $realtime - start < limit_ns)
+        wait_mac(4);
+      if (!send_times.exists(key) || send_times[key].size() < count)
+        fail($sformatf("%s: sequence %06h of connection %0d not sent %0d times within %0.0f ns",
+                       what, sequence_number, connection, count, limit_ns));
+    endtask
+
+    static function int sends(int connection, logic [23:0] sequence_number);
+      bit [31:0] key;
+      key = frame_key(connection, sequence_number);
+      return send_times.exists(key) ? send_times[key].size() : 0;
+    endfunction
+
+    static task expect_retry(int connection, logic [3:0] expected, string what);
+      logic [23:0] rcv_nxt;
+      logic [23:0] snd_una;
+      logic [23:0] snd_nxt;
+      logic [3:0] retry;
+      read_state(connection, rcv_nxt, snd_una, snd_nxt, retry);
+      if (retry !== expected)
+        fail($sformatf("%s: retry count %0d, expected %0d", what, retry, expected));
+    endtask
+
+    // STALE ACKNOWLEDGE IN A REPLAYED HOST FRAME
+    static task case_stale_ack();
+      counters_t counts_before;
+      counters_t counts_after;
+      command first;
+      command second;
+      host_frame lost;
+      host_frame stale;
+      host_timer_enabled = 0;
+      host_window[5] = 16;
+      open_connection(5, 24'h000010, 24'h000200);
+      read_counters(counts_before);
+      hold_acks[5] = 1;
+      next_tag[5] = 16'h0010;
+      first = read_block(5, 600, 16);
+      next_tag[5] = 16'h0011;
+      second = read_block(5, 601, 16);
+      lost = unacked[5][unacked[5].size() - 1];
+      lost.lose = 1;
+      wait_answered(first, 5000, "stale acknowledge, step 1");
+      if (first.answer_sequence !== 24'h000200)
+        fail($sformatf("stale acknowledge: step 1 answered as %06h", first.answer_sequence));
+      send_forced_ack(5, ACK, 24'h000201);
+      expect_snd_una(5, 24'h000201, "stale acknowledge, step 4");
+      lost.force_ack = 1;
+      lost.ack_value = 24'h000200;
+      queue_frame(lost);
+      wait_answered(second, 5000, "stale acknowledge, step 5");
+      if (second.answer_sequence !== 24'h000201)
+        fail($sformatf("stale acknowledge: step 5 answered as %06h", second.answer_sequence));
+      expect_snd_una(5, 24'h000201, "stale acknowledge of the replayed command");
+      read_counters(counts_after);
+      expect_delta(counts_before, counts_after, REG_RX_STALE_ACK, 1, "stale acknowledge of step 5");
+      hold_acks[5] = 0;
+      send_ack(5);
+
+      // again, with DATA_READ 0x000201 outstanding when the stale frame comes
+      counts_before = counts_after;
+      host_window[15] = 16;
+      open_connection(15, 24'h000010, 24'h000200);
+      first = read_block(15, 602, 16);
+      wait_answered(first, 5000, "stale acknowledge, outstanding case, first read");
+      wait_ns(500);
+      hold_acks[15] = 1;
+      second = read_block(15, 603, 16);
+      wait_answered(second, 5000, "stale acknowledge, outstanding case, second read");
+      stale = stray_command(15, 24'h000010, 16'h0E10);
+      stale.force_ack = 1;
+      stale.ack_value = 24'h000200;
+      queue_frame(stale);
+      wait_ns(2000);
+      expect_snd_una(15, 24'h000201, "stale acknowledge with 0x000201 outstanding");
+      if (replays[15] != 0)
+        fail("stale acknowledge with 0x000201 outstanding: a replay started");
+      hold_acks[15] = 0;
+      send_ack(15);
+      expect_snd_una(15, 24'h000202, "acknowledge of 0x000202");
+      read_counters(counts_after);
+      expect_delta(counts_before, counts_after, REG_RX_STALE_ACK, 1, "stale acknowledge, outstanding case");
+      host_timer_enabled = 1;
+      quiesce(10000, "stale acknowledge");
+    endtask
+
+    // ACKNOWLEDGES ACROSS THE SEQUENCE WRAP
+    // The case sends an ACK of FFFFFA after the first eight reads, when
+    // snd_nxt is FFFFF8 and that acknowledge is stale by the sequence rules.
+    // Its "six slots stay valid" fits FFFFF2, so FFFFF2 goes there and
+    // FFFFFA after the ten further reads.
+    static task case_sequence_wrap();
+      counters_t counts_before;
+      counters_t counts_after;
+      command orders[$];
+      logic [23:0] rcv_nxt;
+      logic [23:0] snd_una;
+      logic [23:0] snd_nxt;
+      logic [3:0] retry;
+      host_window[12] = 32;
+      open_connection(12, 24'hFFFFFE, 24'hFFFFF0);
+      read_counters(counts_before);
+      hold_acks[12] = 1;
+      for (int index = 0; index < 8; index++)
+        orders.push_back(read_block(12, 610 + index, 16));
+      foreach (orders[index])
+        wait_answered(orders[index], 10000, "sequence wrap, first eight reads");
+      foreach (orders[index])
+        if (orders[index].answer_sequence !== 24'hFFFFF0 + 24'(index))
+          fail($sformatf("sequence wrap: read %0d answered as %06h", index, orders[index].answer_sequence));
+      read_state(12, rcv_nxt, snd_una, snd_nxt, retry);
+      if (rcv_nxt !== 24'h000006 || snd_una !== 24'hFFFFF0 || snd_nxt !== 24'hFFFFF8)
+        fail($sformatf("sequence wrap: state %06h %06h %06h, expected 000006 fffff0 fffff8", rcv_nxt, snd_una, snd_nxt));
+      send_forced_ack(12, ACK, 24'hFFFFF2);
+      expect_snd_una(12, 24'hFFFFF2, "sequence wrap, ACK of FFFFF2");
+      orders.delete();
+      for (int index = 0; index < 10; index++)
+        orders.push_back(read_block(12, 620 + index, 16));
+      foreach (orders[index])
+        wait_answered(orders[index], 10000, "sequence wrap, ten more reads");
+      foreach (orders[index])
+        if (orders[index].answer_sequence !== 24'hFFFFF8 + 24'(index))
+          fail($sformatf("sequence wrap: read %0d answered as %06h", index + 8, orders[index].answer_sequence));
+      send_forced_ack(12, ACK, 24'hFFFFFA);
+      expect_snd_una(12, 24'hFFFFFA, "sequence wrap, ACK of FFFFFA");
+      send_forced_ack(12, ACK, 24'h000000);
+      expect_snd_una(12, 24'h000000, "sequence wrap, ACK of 000000");
+      send_forced_ack(12, ACK, 24'hFFFFF8);
+      expect_snd_una(12, 24'h000000, "sequence wrap, stale ACK of FFFFF8");
+      read_counters(counts_after);
+      expect_delta(counts_before, counts_after, REG_RX_STALE_ACK, 1, "sequence wrap");
+      if (replays[12] != 0)
+        fail($sformatf("sequence wrap: %0d frames replayed", replays[12]));
+      hold_acks[12] = 0;
+      send_ack(12);
+      quiesce(10000, "sequence wrap");
+      check_state(12, "sequence wrap");
+    endtask
+
+    // BACK-TO-BACK FRAMES ON ONE CONNECTION
+    // Six rounds start at different offsets to the slot counter; the last two
+    // end the first frame with mac_rx_error.
+    static task case_same_connection_bypass();
+      command orders[$];
+      host_frame item;
+      logic [23:0] first_sequence;
+      int reads_before;
+      host_window[6] = 16;
+      host_window[9] = 16;
+      open_connection(6, 24'h000040, 24'h000300);
+      open_connection(9, 24'h000900, 24'h000310);
+      for (int round = 0; round < 6; round++) begin
+        quiesce(10000, "back-to-back frames");
+        wait_ns(13.7 * real'(round) + 2.9);
+        orders.delete();
+        reads_before = fabric_read_addresses.size();
+        first_sequence = host_next[6];
+        if (round >= 4) begin
+          item = stray_command(6, first_sequence, 16'hB000 + 16'(round));
+          item.bad_fcs = 1;
+          queue_frame(item);
+          orders.push_back(read_block(6, 630, 16));
+        end else begin
+          orders.push_back(read_block(6, 630, 16));
+          queue_frame(stray_command(6, first_sequence, 16'hB100 + 16'(round)));
+        end
+        orders.push_back(read_block(6, 631, 16));
+        orders.push_back(read_block(9, 632, 16));
+        orders.push_back(read_block(6, 633, 16));
+        foreach (orders[index])
+          wait_answered(orders[index], 10000, "back-to-back frames");
+        quiesce(10000, "back-to-back frames");
+        if (fabric_read_addresses.size() - reads_before != 4)
+          fail($sformatf("back-to-back frames, round %0d: %0d reads reached the fabric, expected 4", round,
+                         fabric_read_addresses.size() - reads_before));
+        if (round < 4 && !acks_seen.exists(frame_key(6, first_sequence + 1)) &&
+            !acks_seen.exists(frame_key(6, first_sequence + 2)) && !acks_seen.exists(frame_key(6, first_sequence + 3)))
+          fail($sformatf("back-to-back frames, round %0d: the repeated frame %06h got no plain ACK", round,
+                         first_sequence));
+      end
+      check_state(6, "back-to-back frames");
+      check_state(9, "back-to-back frames");
+    endtask
+
+    // DUPLICATE ACKNOWLEDGES START NO REPLAY
+    static task case_duplicate_ack();
+      ring_write(REG_ADVERTISED_WINDOW, 16);
+      host_window[7] = 16;
+      open_connection(7, 24'h000100, 24'h000400);
+      hold_acks[7] = 1;
+      drop_once[frame_key(7, 24'h000404)] = 1;
+      for (int index = 0; index < 16; index++)
+        void'(read_block(7, 640 + index, 16));
+      wait_sends(7, 24'h00040F, 1, 20000, "duplicate acknowledges, first sends");
+      send_forced_ack(7, ACK, 24'h000404);
+      send_forced_ack(7, NAK, 24'h000404);
+      for (int index = 0; index < 11; index++)
+        send_forced_ack(7, ACK, 24'h000404);
+      for (int index = 0; index < 4; index++)
+        void'(read_block(7, 656 + index, 16));
+      send_forced_ack(7, NAK, 24'h000404);
+      hold_acks[7] = 0;
+      quiesce(20000, "duplicate acknowledges");
+      for (int index = 0; index < 20; index++) begin
+        int expected;
+        expected = (index >= 4 && index < 16) ? 2 : 1;
+        if (sends(7, 24'h000400 + 24'(index)) != expected)
+          fail($sformatf("duplicate acknowledges: sequence %06h sent %0d times, expected %0d",
+                         24'h000400 + 24'(index), sends(7, 24'h000400 + 24'(index)), expected));
+      end
+      ring_write(REG_ADVERTISED_WINDOW, 8);
+      check_state(7, "duplicate acknowledges");
+    endtask
+
+    // CLOSE WHILE A LONG FRAME IS BEING RECEIVED
+    static task case_close_during_frame();
+      command order;
+      host_frame data_frame;
+      logic [23:0] rcv_nxt;
+      logic [23:0] snd_una;
+      logic [23:0] snd_nxt;
+      logic [3:0] retry;
+      int writes_before;
+      realtime start;
+      host_window[11] = 16;
+      open_connection(11, 24'h000090, 24'h000B00);
+      order = send_write(11, block_address(660), 1024, 32'hC105_0001, data_frame);
+      wait_ns(500);
+      writes_before = fabric_write_addresses.size();
+      host_pause_at_word = 20;
+      queue_frame(data_frame);
+      start = $realtime;
+      while (!host_paused && $realtime - start < 2000)
+        wait_mac(1);
+      if (!host_paused)
+        fail("close during a frame: the data frame never reached its 20th word");
+      start_close(11, "close during a frame");
+      host_pause_at_word = -1;
+      wait_closed(11, 20000, "close during a frame");
+      open_connection(11, 24'h000500, 24'h000C00);
+      read_state(11, rcv_nxt, snd_una, snd_nxt, retry);
+      if (rcv_nxt !== 24'h000500)
+        fail($sformatf("close during a frame: rcv_nxt %06h after the reopen, expected 000500", rcv_nxt));
+      order = read_block(11, 661, 16);
+      wait_answered(order, 5000, "close during a frame, read after the reopen");
+      void'(write_block(11, 662, 1024));
+      quiesce(10000, "close during a frame");
+      if (fabric_write_addresses.size() != writes_before + 1)
+        fail($sformatf("close during a frame: %0d AW, expected only the write after the reopen",
+                       fabric_write_addresses.size() - writes_before));
+      check_state(11, "close during a frame");
+    endtask
+
+    // RING REQUEST DURING A BURST OF FRAMES
+    // The ring request is an open of connection 1, which writes its receive
+    // state, while 16 reads of 16 bytes arrive back to back on connection 0.
+    static task case_ring_request_burst();
+      counters_t counts_before;
+      counters_t counts_after;
+      host_frame burst[$];
+      logic [23:0] rcv_nxt;
+      logic [23:0] snd_una;
+      logic [23:0] snd_nxt;
+      logic [3:0] retry;
+      longint taken;
+      host_window[0] = 64;
+      host_window[1] = 16;
+      open_connection(0, 24'h000A00, 24'h000D00);
+      select_connection(1);
+      read_counters(counts_before);
+      taken = host_frames_taken;
+      for (int index = 0; index < 16; index++) begin
+        void'(read_block(0, 670 + index % 8, 16));
+        burst.push_back(unacked[0][unacked[0].size() - 1]);
+      end
+      while (host_frames_taken < taken + 4)
+        wait_mac(1);
+      open_connection(1, 24'h000A80, 24'h000D80);
+      quiesce(20000, "ring request during a burst");
+      read_counters(counts_after);
+      expect_delta(counts_before, counts_after, REG_RX_NO_ROOM, 0, "ring request during a burst");
+      expect_delta(counts_before, counts_after, REG_RX_DROPPED_SEQUENCE, 0, "ring request during a burst");
+      foreach (burst[index])
+        if (burst[index].sent_count != 1)
+          fail($sformatf("ring request during a burst: frame %0d sent %0d times", index, burst[index].sent_count));
+      read_state(1, rcv_nxt, snd_una, snd_nxt, retry);
+      if (rcv_nxt !== 24'h000A80 || snd_una !== 24'h000D80 || snd_nxt !== 24'h000D80)
+        fail($sformatf("ring request during a burst: connection 1 state %06h %06h %06h", rcv_nxt, snd_una, snd_nxt));
+      check_state(0, "ring request during a burst");
+    endtask
+
+    // WINDOW 0 AND A LOST WINDOW UPDATE
+    static task case_lost_window_update();
+      command order;
+      host_frame item;
+      byte unsigned none[$];
+      bit [31:0] key;
+      realtime interval;
+      host_window[3] = 0;
+      open_connection(3, 24'h000020, 24'h000050);
+      hold_acks[3] = 1;
+      key = frame_key(3, 24'h000050);
+      drop_once[key] = 1;
+      order = read_block(3, 680, 16);
+      wait_sends(3, 24'h000050, 1, 5000, "lost window update, probe");
+      send_forced_ack(3, ACK, 24'h000050);
+      host_window[3] = 1;
+      item = new_frame(3, ACK, 0, none);
+      item.force_ack = 1;
+      item.ack_value = 24'h000050;
+      item.lose = 1;
+      queue_frame(item);
+      wait_sends(3, 24'h000050, 2, 10000, "lost window update, replay");
+      if (engine_frames[3] != 2)
+        fail($sformatf("lost window update: %0d frames before the replay was taken, expected the probe and its replay",
+                       engine_frames[3]));
+      interval = send_times[key][1] - send_times[key][0];
+      if (interval < 1000.0 * core_period_ns)
+        fail($sformatf("lost window update: replay %0.0f ns after the probe, RETRANSMIT_TIMEOUT is 100 ticks", interval));
+      expect_retry(3, 1, "lost window update, after the replay");
+      hold_acks[3] = 0;
+      send_ack(3);
+      wait_answered(order, 5000, "lost window update");
+      expect_snd_una(3, 24'h000051, "lost window update");
+      expect_retry(3, 0, "lost window update, after the acknowledge");
+      quiesce(10000, "lost window update");
+      check_state(3, "lost window update");
+    endtask
+
+    // RETRY LIMIT CLOSES THE CONNECTION
+    // The read data is held for 600 ticks, longer than the case's 300, so that
+    // the close has to wait for it.
+    static task case_retry_limit_close();
+      counters_t counts_before;
+      counters_t counts_after;
+      host_frame data_frame;
+      byte unsigned payload[$];
+      logic [31:0] status;
+      realtime start;
+      bit refused_seen;
+      bit [31:0] key;
+      ring_write(REG_RETRY_LIMIT, 3);
+      host_window[20] = 16;
+      host_window[21] = 16;
+      open_connection(20, 24'h000000, 24'h000010);
+      open_connection(21, 24'h000100, 24'h000E00);
+      read_counters(counts_before);
+      traffic_connections = '{21};
+      traffic_length = 256;
+      traffic_depth = 2;
+      traffic_on = 1;
+      fork
+        traffic_loop();
+      join_none
+      fabric_slow_address = block_address(691);
+      fabric_slow_ns = int'(6000.0 * core_period_ns);
+      fabric_slow_done = 0;
+      void'(send_write(20, block_address(690), 512, 32'h5E7B_0001, data_frame));
+      queue_frame(data_frame);
+      void'(read_block(20, 691, 1024));
+      deaf[20] = 1;
+      start = $realtime;
+      refused_seen = 0;
+      forever begin
+        connection_status(20, status);
+        if (!status[STATUS_OPEN] && status[STATUS_CLOSING] && !refused_seen) begin
+          if (!connection_closing[20]) begin
+            forget_writes(20);
+            connection_open[20] = 0;
+            connection_closing[20] = 1;
+            closing_since[20] = $realtime;
+          end
+          ring_write(REG_CONN_COMMAND, COMMAND_OPEN);
+          ring_read(REG_CONN_STATUS, status);
+          if (!status[STATUS_REFUSED] || status[STATUS_OPEN])
+            fail($sformatf("retry limit: open while closing gave CONN_STATUS %01h", status[3:0]));
+          refused_seen = 1;
+        end
+        if (!status[STATUS_OPEN] && !status[STATUS_CLOSING])
+          break;
+        if ($realtime - start > 40000) begin
+          fail("retry limit: connection 20 not closed after 40000 ns");
+          break;
+        end
+        wait_ns(200);
+      end
+      if (!fabric_slow_done)
+        fail("retry limit: the close was reported before the held read data had come back");
+      if (!refused_seen)
+        note("retry limit: the closing state was not seen, so no open was tried during it");
+      key = frame_key(20, 24'h000010);
+      if (sends(20, 24'h000010) != 3)
+        fail($sformatf("retry limit 3: REPLY 000010 sent %0d times, expected the first and two replays",
+                       sends(20, 24'h000010)));
+      else
+        for (int index = 1; index < 3; index++)
+          if (send_times[key][index] - send_times[key][index - 1] < 1000.0 * core_period_ns ||
+              send_times[key][index] - send_times[key][index - 1] > (1000.0 + 1024.0 + 300.0) * core_period_ns)
+            fail($sformatf("retry limit: replay %0d of 000010 came %0.0f ns after the send before it",
+                           index, send_times[key][index] - send_times[key][index - 1]));
+      wait_closed(20, 1000, "retry limit");
+      for (int index = 0; index < 2; index++) begin
+        payload.delete();
+        command_payload(block_address(692), 16, payload);
+        queue_frame(new_frame(20, CMD_READ, 16'hC200 + 16'(index), payload));
+      end
+      wait_ns(2000);
+      traffic_on = 0;
+      quiesce(20000, "retry limit");
+      read_counters(counts_after);
+      expect_delta(counts_before, counts_after, REG_CLOSED_BY_RETRY, 1, "retry limit");
+      expect_delta(counts_before, counts_after, REG_RX_DROPPED_CLOSED, 2, "retry limit");
+      check_state(21, "retry limit, the other connection");
+      fabric_slow_address = '1;
+      ring_write(REG_RETRY_LIMIT, 8);
+    endtask
+
+    // NAK WHILE A TIMER REPLAY IS QUEUED
+    // The second read's data comes after the first frame's deadline and one
+    // timer scan, so the replay is queued when it arrives.
+    static task case_nak_during_replay();
+      command first;
+      command second;
+      host_window[8] = 16;
+      open_connection(8, 24'h000700, 24'h000030);
+      drop_once[frame_key(8, 24'h000030)] = 1;
+      fabric_slow_address = block_address(701);
+      fabric_slow_ns = int'((500.0 + 1024.0 + 300.0) * core_period_ns);
+      first = read_block(8, 700, 16);
+      second = read_block(8, 701, 16);
+      wait_answered(first, 20000, "NAK during a replay, first read");
+      wait_answered(second, 20000, "NAK during a replay, second read");
+      quiesce(10000, "NAK during a replay");
+      if (host_naks[8] != 0)
+        fail($sformatf("NAK during a replay: the host sent %0d NAKs", host_naks[8]));
+      if (sends(8, 24'h000030) > 2)
+        fail($sformatf("NAK during a replay: 000030 sent %0d times", sends(8, 24'h000030)));
+      if (sends(8, 24'h000030) == 2 && sends(8, 24'h000031) >= 1 &&
+          send_times[frame_key(8, 24'h000031)][0] < send_times[frame_key(8, 24'h000030)][1])
+        fail("NAK during a replay: new frame 000031 left before the replay of 000030");
+      fabric_slow_address = '1;
+      check_state(8, "NAK during a replay");
+    endtask
+
+    // TIMER RE-ARM WHILE A FRAME IS BEING SENT
+    // A lost DATA_READ, then a REPLY on the same connection whose B response
+    // is released at four times around the expiry.
+    static task case_rearm_during_send();
+      command read;
+      command write;
+      command next;
+      logic [23:0] lost;
+      host_window[2] = 16;
+      open_connection(2, 24'h000200, 24'h000060);
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        lost = engine_top[2];
+        hold_acks[2] = 1;
+        drop_once[frame_key(2, lost)] = 1;
+        read = read_block(2, 710 + attempt, 16);
+        wait_sends(2, lost, 1, 5000, "re-arm during a send");
+        fabric_hold_writes = 1;
+        write = write_block(2, 714 + attempt, 64);
+        wait_ns((400.0 + 350.0 * real'(attempt)) * core_period_ns);
+        fabric_hold_writes = 0;
+        wait_answered(read, 20000, "re-arm during a send, lost read");
+        wait_answered(write, 20000, "re-arm during a send, write");
+        hold_acks[2] = 0;
+        send_ack(2);
+        next = read_block(2, 718 + attempt, 16);
+        wait_answered(next, 5000, "re-arm during a send, next read");
+        if (next.answer_sequence !== lost + 2)
+          fail($sformatf("re-arm during a send, attempt %0d: next frame %06h, expected %06h", attempt,
+                         next.answer_sequence, lost + 2));
+        quiesce(10000, "re-arm during a send");
+      end
+      check_state(2, "re-arm during a send");
+    endtask
+
+    // CORE RESET WITH FABRIC TRANSFERS IN FLIGHT
+    static task case_core_reset_completion();
+      command order;
+      byte unsigned payload[$];
+      realtime start;
+      host_window[4] = 16;
+      open_connection(4, 24'h000400, 24'h000F00);
+      fabric_read_latency_ns = 500;
+      next_tag[4] = 16'h0031;
+      void'(read_block(4, 720, 1024));
+      start = $realtime;
+      while (fabric_reads_pending == 0 && $realtime - start < 2000)
+        wait_mac(1);
+      // The frame during the reset comes 10 ns in, after the core reset has
+      // reached mac_rx_ready through its synchronizer.
+      #0.41;
+      core_reset_n = 0;
+      core_reset_model();
+      wait_ns(10);
+      command_payload(block_address(721), 16, payload);
+      queue_frame(new_frame(4, CMD_READ, 16'h0032, payload));
+      wait_ns(20.0 * core_period_ns - 10);
+      core_reset_n = 1;
+      wait_mac(2);
+      payload.delete();
+      command_payload(block_address(722), 16, payload);
+      queue_frame(new_frame(4, CMD_READ, 16'h0033, payload));
+      wait_ns(1000);
+      ring_expect(REG_RX_DROPPED_CLOSED, 2, "core reset with reads owed, frames to the closed connection");
+      configure_local_mac();
+      open_connection(4, 24'h000480, 24'h000F80);
+      next_tag[4] = 16'h0005;
+      order = read_block(4, 723, 16);
+      wait_answered(order, 5000, "core reset with reads owed, read after the reopen");
+      wait_fabric_idle(5000, "core reset with reads owed");
+      fabric_read_latency_ns = 60;
+      quiesce(10000, "core reset with reads owed");
+      check_state(4, "core reset with reads owed");
+    endtask
+
     // RUN SELECTION
     static task run(string name);
       watchdog_ns = 200000;
       case (name)
         "workload":   watchdog_ns = 400000;
         "gating":     watchdog_ns = 300000;
+      "protocol":   watchdog_ns = 300000;
         default: ;
       endcase
       reset_all();
@@ -1727,6 +2307,7 @@ package gibbon_runs;
         "reset_mac":  reset_mac();
         "reset_fab":  reset_fab();
         "reset_ring": reset_ring();
+      "protocol":   protocol();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask

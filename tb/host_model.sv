@@ -126,7 +126,8 @@ module host_model (
       else if (!host_busy)
         load_next();
 
-      if (host_busy && !(host_gap_pattern == 1 && !mac_rx_valid_held() && ($urandom % 8) == 0)) begin
+      host_paused = host_busy && host_word_index == host_pause_at_word && !mac_rx_valid_held();
+      if (host_busy && !host_paused && !(host_gap_pattern == 1 && !mac_rx_valid_held() && ($urandom % 8) == 0)) begin
         mac_rx_valid <= 1'b1;
         mac_rx_data <= words[host_word_index];
         mac_rx_keep <= keeps[host_word_index];

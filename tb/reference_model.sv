@@ -379,6 +379,7 @@ package reference_model;
     int           fabric_resets_at_send;
     realtime      sent_time;
     realtime      answer_time;
+    logic [23:0]  answer_sequence;
     byte unsigned answer_status;
     bit           answered;
   endclass
@@ -420,6 +421,9 @@ package reference_model;
   frame        first_copy [bit [31:0]];
   bit          drop_once [bit [31:0]];
   logic [15:0] aborted_tags [bit [31:0]];
+  realtime     send_times [bit [31:0]][$];
+  bit          acks_seen [bit [31:0]];
+  int          host_naks [CONNECTIONS];
   command      outstanding [bit [23:0]];
   host_frame   transmit_queue [$];
 
@@ -483,6 +487,7 @@ package reference_model;
     engine_frames[connection] = 0;
     control_frames[connection] = 0;
     nak_frames[connection] = 0;
+    host_naks[connection] = 0;
     deaf_frames[connection] = 0;
     unacked[connection].delete();
     // collect the keys first, because next() cannot start from a deleted key
@@ -518,6 +523,8 @@ package reference_model;
     first_copy.delete();
     drop_once.delete();
     aborted_tags.delete();
+    send_times.delete();
+    acks_seen.delete();
     outstanding.delete();
     transmit_queue.delete();
     slverr_words.delete();
@@ -692,6 +699,8 @@ package reference_model;
     last_keep_bytes = item.last_keep_bytes;
     if (item.opcode == ACK)
       ack_queued[connection] = 0;
+    if (item.opcode == NAK && !item.faulty())
+      host_naks[connection]++;
     if (!item.faulty() && connection_open[connection]) begin
       // a forced acknowledge outside the range is stale, and the engine then
       // keeps both its snd_una and its peer window
@@ -730,7 +739,8 @@ package reference_model;
     if (!host_timer_enabled)
       return;
     for (int connection = 0; connection < CONNECTIONS; connection++)
-      if (connection_open[connection] && unacked[connection].size() != 0 && unacked[connection][0].sent_count != 0 &&
+      if (connection_open[connection] && !deaf[connection] && unacked[connection].size() != 0 &&
+          unacked[connection][0].sent_count != 0 &&
           $realtime - host_progress[connection] > host_timeout_ns &&
           queued_count[connection] == 0)
         host_replay(connection);
@@ -796,6 +806,7 @@ package reference_model;
     outstanding.delete(key);
     order.answered = 1;
     order.answer_time = $realtime;
+    order.answer_sequence = item.sequence_number();
     order.answer_status = item.status();
     answered_commands++;
 
@@ -840,8 +851,9 @@ package reference_model;
           bit [43:0] index;
           index = order.address[47:4] + 44'(word);
           if (fabric_word(index) !== order.data[word])
-            fail($sformatf("connection %0d tag %04h: write word %0d did not land at %012h",
-                           connection, order.tag, word, order.address + 48'(16*word)));
+            fail($sformatf("connection %0d tag %04h: write word %0d did not land at %012h (holds %032h, written %032h)",
+                           connection, order.tag, word, order.address + 48'(16*word), fabric_word(index),
+                           order.data[word]));
           memory_image[index] = order.data[word];
           if (undefined_words.exists(index))
             undefined_words.delete(index);
@@ -991,6 +1003,10 @@ package reference_model;
     end
 
     check_header(item);
+    if (item.opcode() == DATA_READ || item.opcode() == REPLY)
+      send_times[frame_key(connection, item.sequence_number())].push_back(item.start_time);
+    if (item.opcode() == ACK)
+      acks_seen[frame_key(connection, item.acknowledge())] = 1;
     if (item.opcode() == ACK || item.opcode() == NAK) begin
       control_frames[connection]++;
       if (item.opcode() == NAK)
