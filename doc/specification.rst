@@ -444,7 +444,10 @@ Core reset alone
 
 Fab reset alone
    Commands in flight are completed with a REPLY of status 2. A DATA_READ
-   frame that is cut ends with ``mac_tx_error``.
+   frame that is cut ends with ``mac_tx_error``. Only commands accepted before
+   the core half of the fabric crossings went into reset are answered with
+   status 2, and a DATA_WRITE frame that arrives before those replies have all
+   been sent finds no room.
 
 Ring reset alone
    The ring access in flight is lost. Register contents are kept.
@@ -680,8 +683,11 @@ command_translator to transmit_encapsulator
    ``read_connection``, ``read_tag``, ``read_length``), ``read_last`` and
    ``read_abort`` (the burst was cut by a fab reset; the frame ends with an
    error). Read data of a closing connection is consumed by the translator
-   and never offered. ``read_abort`` is offered only inside a frame whose
-   first word has been taken, as a transfer of its own with ``read_last``
+   and never offered. A reply or read frame that was already offered when its
+   connection closed stays offered with ``reply_drop`` or ``read_drop`` high,
+   and the encapsulator then takes the reply or first word without starting a
+   frame, while the translator consumes the rest. ``read_abort`` is offered
+   only inside a frame whose first word has been taken, as a transfer of its own with ``read_last``
    set, and its data is discarded. ``next_valid`` with ``next_connection``,
    ``next_tag`` and ``next_length`` shows, a cycle late, the read frame that
    will be offered after the one in delivery. The encapsulator reads that

@@ -51,6 +51,7 @@ module command_translator (
   output logic [7:0]   reply_connection,
   output logic [15:0]  reply_tag,
   output logic [7:0]   reply_status,
+  output logic         reply_drop,         // reply of a closed connection
 
   // READ DATA FRAMES
   output logic         read_valid,
@@ -59,6 +60,7 @@ module command_translator (
   output logic         read_first,
   output logic         read_last,
   output logic         read_abort,
+  output logic         read_drop,          // offered frame of a closed connection
   output logic [7:0]   read_connection,
   output logic [15:0]  read_tag,
   output logic [15:0]  read_length,
@@ -230,6 +232,10 @@ module command_translator (
 
   assign room_words = BUFFER_WORDS - payload_used_words - {1'b0, held_words};
 
+  // Write data is refused, and an open data reservation poisoned, until the
+  // flush after a fabric reset has ended. The flush empties the committed
+  // queue, and payload_buffer would keep the words of a commit made meanwhile.
+
   always_comb begin
     decision = 1'b0;
     case (captured_kind)
@@ -238,7 +244,7 @@ module command_translator (
       KIND_WRITE:
         decision = command_count != 4'd8 && |table_free && !(|table_open_here);
       KIND_DATA:
-        decision = |table_data_match && !fabric_reset && room_words >= {1'b0, captured_length[10:4]};
+        decision = |table_data_match && !fabric_reset && !flushing && room_words >= {1'b0, captured_length[10:4]};
       default:
         decision = 1'b0;
     endcase
@@ -365,13 +371,15 @@ module command_translator (
   // The entry being delivered is copied into registers each cycle. A frame
   // goes on only while the copy is a cycle old and its entry has not
   // changed, so the encapsulator sees flops. A first word already offered
-  // stays offered if a purge marks its entry.
+  // stays offered if a purge marks its entry, and read_drop then asks the
+  // encapsulator to take that word without sending the frame.
   logic        data_settled;
   logic [7:0]  data_connection;
   logic [15:0] data_tag;
   logic [6:0]  data_last_word;
   logic [6:0]  data_words;
   logic        data_purged;
+  logic        data_closed;
   logic        data_changing;
   logic        data_present;
 
@@ -396,6 +404,7 @@ module command_translator (
     data_tag <= read_entry_tag[data_index];
     data_words <= read_entry_words[data_index];
     data_last_word <= read_entry_words[data_index] - 7'd1;
+    data_closed <= read_entry_purged[data_index];
     if (!read_valid)
       data_purged <= read_entry_purged[data_index];
   end
@@ -405,6 +414,7 @@ module command_translator (
   assign read_first = !abort_pending && delivered_words == 7'd0;
   assign read_last = abort_pending || word_last;
   assign read_abort = abort_pending;
+  assign read_drop = !abort_pending && data_closed;
   assign read_connection = data_connection;
   assign read_tag = data_tag;
   assign read_length = {5'd0, data_words, 4'd0};
@@ -504,6 +514,15 @@ module command_translator (
     end
   end
 
+  // A reply that waits for window when its connection closes is marked, and
+  // the encapsulator takes it without sending it.
+  always_ff @(posedge clk) begin
+    if (reset || reply_load)
+      reply_drop <= 1'b0;
+    else if (reply_valid && purge_active && reply_connection == purge_target)
+      reply_drop <= 1'b1;
+  end
+
   // RESERVATION STATE
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -540,13 +559,13 @@ module command_translator (
         reservation_entry <= evaluated_entry;
         reservation_words <= reserve_length[10:4];
         reservation_purged <= (purge_active && purge_target == reserve_connection) || (purge_take && purge_connection == reserve_connection);
-        reservation_poisoned <= 1'b0;
+        reservation_poisoned <= reserve_kind == KIND_DATA && (fabric_reset || flushing);
       end else if (commit_take || release_take) begin
         reservation_active <= 1'b0;
       end else begin
         if ((purge_active && purge_target == reservation_connection) || (purge_take && purge_connection == reservation_connection))
           reservation_purged <= 1'b1;
-        if (fabric_reset && reservation_kind == KIND_DATA)
+        if ((fabric_reset || flushing) && reservation_kind == KIND_DATA)
           reservation_poisoned <= 1'b1;
       end
     end
@@ -832,7 +851,7 @@ module command_translator (
 
       if (word_take) begin
         if (delivered_words == 7'd0)
-          frame_discard <= data_purged;
+          frame_discard <= data_purged || data_closed;
         if (word_last) begin
           delivered_words <= 7'd0;
           read_data_pointer <= read_data_pointer + 4'd1;

@@ -543,12 +543,14 @@ module gibbon_toe #(
   logic [7:0]   reply_connection;
   logic [15:0]  reply_tag;
   logic [7:0]   reply_status;
+  logic         reply_drop;
   logic         read_valid;
   logic         read_ready;
   logic [127:0] read_data;
   logic         read_first;
   logic         read_last;
   logic         read_abort;
+  logic         read_drop;
   logic [7:0]   read_connection;
   logic [15:0]  read_tag;
   logic [15:0]  read_length;
@@ -599,12 +601,14 @@ module gibbon_toe #(
     .reply_connection      (reply_connection),
     .reply_tag             (reply_tag),
     .reply_status          (reply_status),
+    .reply_drop            (reply_drop),
     .read_valid            (read_valid),
     .read_ready            (read_ready),
     .read_data             (read_data),
     .read_first            (read_first),
     .read_last             (read_last),
     .read_abort            (read_abort),
+    .read_drop             (read_drop),
     .read_connection       (read_connection),
     .read_tag              (read_tag),
     .read_length           (read_length),
@@ -778,12 +782,14 @@ module gibbon_toe #(
     .reply_connection          (reply_connection),
     .reply_tag                 (reply_tag),
     .reply_status              (reply_status),
+    .reply_drop                (reply_drop),
     .read_valid                (read_valid),
     .read_ready                (read_ready),
     .read_data                 (read_data),
     .read_first                (read_first),
     .read_last                 (read_last),
     .read_abort                (read_abort),
+    .read_drop                 (read_drop),
     .read_connection           (read_connection),
     .read_tag                  (read_tag),
     .read_length               (read_length),
@@ -914,6 +920,7 @@ module gibbon_toe #(
   ) u_mac_tx_fifo (
     .core_clk      (core_clk),
     .clk_transmit  (clk_transmit),
+    .core_reset    (core_reset),
     .tx_reset_core (tx_reset_core),
     .tx_valid      (tx_valid),
     .tx_ready      (tx_ready),

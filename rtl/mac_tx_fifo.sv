@@ -5,6 +5,7 @@ module mac_tx_fifo #(
   // CORE SIDE
   input  logic         core_clk,
   input  logic         clk_transmit,
+  input  logic         core_reset,
   input  logic         tx_reset_core,
   input  logic         tx_valid,
   output logic         tx_ready,
@@ -30,9 +31,31 @@ module mac_tx_fifo #(
 
   // CORE SIDE
   logic                   write_ready;
+  logic                   write_valid;
+  logic                   core_take;
+  logic                   frame_continues;   // frame on tx open after this cycle
+  logic                   core_frame_open;
+  logic                   discard_tail;
 
-  assign tx_discard = tx_reset_core;
-  assign tx_ready = write_ready || tx_reset_core;
+  assign tx_discard = tx_reset_core || discard_tail;
+  assign tx_ready = write_ready || tx_discard;
+  assign write_valid = tx_valid && !tx_discard;
+  assign core_take = tx_valid && tx_ready;
+  assign frame_continues = core_take ? !tx_last : core_frame_open;
+
+  // DISCARD TO FRAME END
+  // A short MAC reset can release the core half while the encapsulator is
+  // still in a frame. The rest of that frame is dropped up to its last word,
+  // or the MAC would see it with no header.
+  always_ff @(posedge clk_transmit) begin
+    if (core_reset) begin
+      core_frame_open <= 1'b0;
+      discard_tail <= 1'b0;
+    end else begin
+      core_frame_open <= frame_continues;
+      discard_tail <= frame_continues && (tx_reset_core || discard_tail);
+    end
+  end
 
   // CROSSING
   logic                   read_valid;
@@ -46,7 +69,7 @@ module mac_tx_fifo #(
     .write_clk      (clk_transmit),
     .write_sync_clk (core_clk),
     .write_reset    (tx_reset_core),
-    .write_valid    (tx_valid),
+    .write_valid    (write_valid),
     .write_ready    (write_ready),
     .write_data     ({tx_error, tx_last, tx_keep, tx_data}),
     /* verilator lint_off PINCONNECTEMPTY */

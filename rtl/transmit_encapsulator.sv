@@ -29,12 +29,14 @@ module transmit_encapsulator (
   input  logic [7:0]   reply_connection,
   input  logic [15:0]  reply_tag,
   input  logic [7:0]   reply_status,
+  input  logic         reply_drop,
   input  logic         read_valid,
   output logic         read_ready,
   input  logic [127:0] read_data,
   input  logic         read_first,
   input  logic         read_last,
   input  logic         read_abort,
+  input  logic         read_drop,
   input  logic [7:0]   read_connection,
   input  logic [15:0]  read_tag,
   input  logic [15:0]  read_length,
@@ -311,9 +313,9 @@ module transmit_encapsulator (
   assign new_frame_blocked = check_replaying;
   assign select_control = control_valid;
   assign select_replay = !control_valid && resend_valid;
-  assign select_reply = !control_valid && !resend_valid && reply_valid && !new_frame_blocked;
-  assign select_read = !control_valid && !resend_valid && !reply_valid && read_valid && read_first
-                       && !new_frame_blocked;
+  assign select_reply = !control_valid && !resend_valid && reply_valid && !reply_drop && !new_frame_blocked;
+  assign select_read = !control_valid && !resend_valid && !(reply_valid && !reply_drop) && read_valid && read_first
+                       && !read_drop && !new_frame_blocked;
   assign needs_port = (frame_kind == KIND_REPLAY) || (frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA);
   assign write_done = !needs_port || frame_written;
 
@@ -421,6 +423,8 @@ module transmit_encapsulator (
 
   // FRAME SEQUENCE
   logic       take_read;
+  logic       drop_read;
+  logic       drop_reply;
   logic       take_resend_word;
   logic       payload_word_last;
   logic [127:0] payload_word;
@@ -440,15 +444,21 @@ module transmit_encapsulator (
                      && (write_done || !read_abort);
   assign take_resend_word = awake && (frame_state == FRAME_PAYLOAD) && (frame_kind == KIND_REPLAY) && out_free
                             && resend_word_valid;
-  assign read_ready = take_read;
+  assign read_ready = take_read || drop_read;
   assign resend_word_ready = take_resend_word;
 
+  // A reply or read frame whose connection closed after it was offered is
+  // taken here and never started. The translator drops the rest of the frame.
+  assign drop_read = awake && (frame_state == FRAME_IDLE) && read_valid && read_first && read_drop;
+  assign drop_reply = awake && (frame_state == FRAME_IDLE) && reply_valid && reply_drop;
+
   assign control_ready = awake && (frame_state == FRAME_IDLE) && select_control;
-  assign reply_ready = awake && allocate_valid && allocate_ready && (frame_kind == KIND_REPLY);
+  assign reply_ready = (awake && allocate_valid && allocate_ready && (frame_kind == KIND_REPLY)) || drop_reply;
   assign resend_ready = awake && (frame_state == FRAME_IDLE) && select_replay;
 
   assign allocate_valid = (frame_state == FRAME_ALLOCATE) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))
-                          && window_open && !check_replaying;
+                          && window_open && !check_replaying && !(frame_kind == KIND_DATA && read_drop)
+                          && !(frame_kind == KIND_REPLY && reply_drop);
   assign allocate_connection = frame_connection;
   assign allocate_sequence = frame_sequence;
   assign allocate_reply = frame_kind == KIND_REPLY;
@@ -587,7 +597,7 @@ module transmit_encapsulator (
 
         FRAME_ALLOCATE: begin
           if ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA)) begin
-            if (!window_open || check_replaying || !allocate_ready) begin
+            if (!(allocate_valid && allocate_ready)) begin
               // give way to control frames and replays, then try again
               frame_state <= FRAME_IDLE;
             end else begin
@@ -753,7 +763,7 @@ module transmit_encapsulator (
                           && !control_valid && !resend_valid && !reply_valid && !carried_valid && !receive_issued;
   assign prefetch_match = next_valid && (next_connection == prefetch_connection) && (next_tag == prefetch_tag)
                           && (next_length == prefetch_length);
-  assign prefetch_offered = read_valid && read_first && (read_connection == prefetch_connection)
+  assign prefetch_offered = read_valid && read_first && !read_drop && (read_connection == prefetch_connection)
                             && (read_tag == prefetch_tag) && (read_length == prefetch_length);
   assign prefetch_ready = prefetch_active && frame_receive_ready && (port_state == PORT_HELD);
   assign prefetch_take = prefetch_ready && prefetch_match && prefetch_offered
