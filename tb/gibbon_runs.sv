@@ -637,6 +637,45 @@ package gibbon_runs;
       for (int word = 0; word < 16; word++)
         undefined_words[block_address(41)[47:4] + 44'(word)] = 1;
 
+      // FABRIC ERROR ON A READ
+      slverr_words[block_address(42)[47:4] + 44'(5)] = 1;
+      order = read_block(1, 42, 256);
+      wait_answered(order, 5000, "read with SLVERR");
+      if (order.answer_status != STATUS_FABRIC_ERROR)
+        fail($sformatf("read with SLVERR answered with status %0d", order.answer_status));
+      else if (!order.data_seen)
+        note("read with SLVERR: REPLY of status 1 without a DATA_READ before it");
+
+      // FABRIC ERROR ON A READ OF A CLOSING CONNECTION
+      // The fabric holds both reads until the close of 5 has taken effect.
+      // The error reply of 5 must then be dropped with its connection, and
+      // that of 6 behind it must still go out.
+      open_connection(5, 24'h000500, 24'h020005);
+      open_connection(6, 24'h000600, 24'h020006);
+      slverr_words[block_address(43)[47:4] + 44'(2)] = 1;
+      slverr_words[block_address(44)[47:4] + 44'(3)] = 1;
+      fabric_hold_reads = 1;
+      orders.push_back(read_block(5, 43, 256));
+      orders.push_back(read_block(6, 44, 256));
+      start = $realtime;
+      while (fabric_reads_pending < 2 && $realtime - start < 5000)
+        wait_mac(4);
+      if (fabric_reads_pending < 2)
+        fail($sformatf("read with SLVERR on a closing connection: %0d reads reached the fabric, expected 2",
+                       fabric_reads_pending));
+      fork
+        begin
+          wait_ns(1000);
+          fabric_hold_reads = 0;
+        end
+      join_none
+      close_connection(5, "read with SLVERR on a closing connection");
+      wait_answered(orders[1], 5000, "read with SLVERR behind a closing connection");
+      if (orders[1].answer_status != STATUS_FABRIC_ERROR)
+        fail($sformatf("read with SLVERR behind a closing connection answered with status %0d",
+                       orders[1].answer_status));
+      orders.delete();
+
       // CLOSED CONNECTION (R18)
       host_timer_enabled = 1;
       quiesce(20000, "errors before the close");
@@ -654,6 +693,7 @@ package gibbon_runs;
       quiesce(20000, "errors");
       for (int connection = 1; connection <= 3; connection++)
         check_state(connection, "errors");
+      check_state(6, "errors");
       read_counters(counts_after);
       expect_delta(counts_before, counts_after, REG_RX_BAD_FCS, 3, "errors");
       expect_delta(counts_before, counts_after, REG_RX_TRUNCATED, 2, "errors");
@@ -830,6 +870,40 @@ package gibbon_runs;
       if (replays[14] > 16)
         fail($sformatf("acknowledge during a replay: %0d frames replayed of 16", replays[14]));
       check_state(14, "acknowledge during a replay");
+
+      // CLOSE DURING ANOTHER CONNECTION'S REPLAY
+      // Connection 19 (0x13) differs from 3 in bit 4 alone. A NAK replays all
+      // twelve of 19's frames, with the sink at half rate, and 3 is closed
+      // while the replay runs. The whole replay must still go out, well
+      // before the 100 us timer could send the rest.
+      host_window[3] = 16;
+      host_window[19] = 16;
+      open_connection(3, 24'h3A9000, 24'hB18000);
+      open_connection(19, 24'h3AA000, 24'hB19000);
+      hold_acks[19] = 1;
+      for (int index = 0; index < 12; index++) begin
+        while (commands_outstanding(19) >= 4)
+          wait_mac(8);
+        void'(read_block(19, 360 + index, 1024));
+      end
+      wait_engine_frames(19, 12, 30000, "close during a replay, first sends");
+      select_connection(3);
+      sink_ready_pattern = 2;
+      send_forced_ack(19, NAK, 24'hB19000);
+      sent_time = $realtime;
+      while (replays[19] < 2 && $realtime - sent_time < 10000)
+        wait_mac(4);
+      close_connection(3, "close during a replay");
+      while (replays[19] < 12 && $realtime - sent_time < 8000)
+        wait_mac(4);
+      if (replays[19] != 12)
+        fail($sformatf("close during a replay: %0d of connection 19's 12 frames replayed within 8000 ns of its NAK",
+                       replays[19]));
+      sink_ready_pattern = 0;
+      hold_acks[19] = 0;
+      send_ack(19);
+      quiesce(20000, "close during a replay");
+      check_state(19, "close during a replay");
 
       // LOST WINDOW UPDATE AT WINDOW 0
       configure_timers(10, 50);
@@ -1572,7 +1646,9 @@ package gibbon_runs;
       counters_t counts_after;
       realtime start;
       int aborted_before;
+      int reads_before;
       command order;
+      command orders[$];
 
       configure_local_mac();
       for (int connection = 0; connection < 4; connection++) begin
@@ -1620,6 +1696,43 @@ package gibbon_runs;
       expect_delta(counts_before, counts_after, REG_TX_ABORTED, 1, "R20");
       for (int connection = 0; connection < 4; connection++)
         check_state(connection, "fab reset");
+
+      // A FAB RESET OF ONE EDGE WITH READS WAITING FOR AR
+      // The fabric takes no address, so the AR register, the staged request
+      // and the request crossing all hold reads when the pulse comes. Each of
+      // them is lost to the reset, so none may reach the fabric after it, and
+      // reads sent after the reset must return their own data.
+      fabric_ready_pattern = 3;
+      for (int index = 0; index < 6; index++)
+        orders.push_back(read_block(index % 4, 740 + index, 256));
+      wait_ns(1000);
+      reads_before = fabric_read_addresses.size();
+      #0.27;
+      fab_reset_n = 0;
+      fabric_reset_count++;
+      #1.0;
+      fab_reset_n = 1;
+      fabric_reset_end = $realtime;
+      wait_ns(200);
+      fabric_ready_pattern = 0;
+      foreach (orders[index]) begin
+        wait_answered(orders[index], 5000, "reads waiting for AR at a fab reset of one edge");
+        if (orders[index].answered && orders[index].answer_status != STATUS_FABRIC_RESET)
+          fail($sformatf("read of block %0d waiting for AR at a fab reset of one edge answered with status %0d",
+                         740 + index, orders[index].answer_status));
+      end
+      orders.delete();
+      wait_ns(600);
+      for (int index = 0; index < 6; index++)
+        orders.push_back(read_block(index % 4, 750 + index, 256));
+      foreach (orders[index])
+        wait_answered(orders[index], 5000, "reads after a fab reset of one edge");
+      orders.delete();
+      for (int index = reads_before; index < fabric_read_addresses.size(); index++)
+        if (fabric_read_addresses[index] >= block_address(740) && fabric_read_addresses[index] < block_address(746))
+          fail($sformatf("AR %012h, a read lost to the fab reset of one edge, reached the fabric after the reset",
+                         fabric_read_addresses[index]));
+      quiesce(20000, "reads waiting for AR at a fab reset of one edge");
 
       // A FAB RESET OF ONE EDGE
       // The crossings hold the request until both halves have seen it, so a

@@ -382,6 +382,7 @@ package reference_model;
     logic [23:0]  answer_sequence;
     byte unsigned answer_status;
     bit           answered;
+    bit           data_seen;
   endclass
 
   // HOST AND ENGINE STATE PER CONNECTION
@@ -803,6 +804,21 @@ package reference_model;
       return;
     end
     order = outstanding[key];
+
+    // A read whose beats carry SLVERR still sends its DATA_READ cut-through,
+    // and its status 1 follows in a REPLY. The data of such a frame is not
+    // checked.
+    if (item.opcode() == DATA_READ && order.opcode == CMD_READ && !order.bad &&
+        words_slverr(order.address, order.length)) begin
+      if (order.data_seen)
+        fail($sformatf("connection %0d tag %04h: a second DATA_READ for one read", connection, order.tag));
+      if (item.length() != order.length)
+        fail($sformatf("connection %0d tag %04h: DATA_READ length %0d, command asked %0d",
+                       connection, order.tag, item.length(), order.length));
+      order.data_seen = 1;
+      return;
+    end
+
     outstanding.delete(key);
     order.answered = 1;
     order.answer_time = $realtime;
