@@ -687,8 +687,10 @@ command_translator to transmit_encapsulator
    connection closed stays offered with ``reply_drop`` or ``read_drop`` high,
    and the encapsulator then takes the reply or first word without starting a
    frame, while the translator consumes the rest. ``read_abort`` is offered
-   only inside a frame whose first word has been taken, as a transfer of its own with ``read_last``
-   set, and its data is discarded. ``next_valid`` with ``next_connection``,
+   as a transfer of its own with ``read_last`` set, and its data is
+   discarded, either inside a frame whose first word has been taken or, with
+   ``read_first`` and ``read_drop`` also set, in place of a first word that
+   was still offered when the fab reset began. ``next_valid`` with ``next_connection``,
    ``next_tag`` and ``next_length`` shows, a cycle late, the read frame that
    will be offered after the one in delivery. The encapsulator reads that
    frame's state words while the current frame streams, and starts the frame

@@ -178,6 +178,7 @@ module command_translator (
   logic [15:0] poison_tag;
   logic        flushing;
   logic        abort_pending;
+  logic        abort_first;           // the abort stands for a first word that was offered
   logic        prefer_write;
 
   // PURGE
@@ -411,10 +412,10 @@ module command_translator (
 
   assign read_valid = abort_pending || (data_entry_valid && buffer_valid && !frame_hidden);
   assign read_data = buffer_data;
-  assign read_first = !abort_pending && delivered_words == 7'd0;
+  assign read_first = abort_pending ? abort_first : delivered_words == 7'd0;
   assign read_last = abort_pending || word_last;
   assign read_abort = abort_pending;
-  assign read_drop = !abort_pending && data_closed;
+  assign read_drop = abort_pending ? abort_first : data_closed;
   assign read_connection = data_connection;
   assign read_tag = data_tag;
   assign read_length = {5'd0, data_words, 4'd0};
@@ -446,6 +447,18 @@ module command_translator (
   end
   assign word_take = buffer_valid && buffer_ready;
   assign abort_take = abort_pending && read_ready && awake;
+
+  // ABORT AT THE START OF A FLUSH
+  // The encapsulator may have chosen an offered first word and sent the
+  // header, so that word is never withdrawn. It turns into an abort that also
+  // reads as a dropped first word, which cuts a started frame and is dropped
+  // otherwise. A word taken in the cycle the flush starts is counted, so a
+  // frame that has just ended gets no abort and one just begun gets one.
+  logic frame_continues;
+  logic first_offered;
+
+  assign frame_continues = word_take ? !word_last && (delivered_words == 7'd0 ? !(data_purged || data_closed) : !frame_discard) : delivered_words != 7'd0 && !frame_discard;
+  assign first_offered = read_valid && read_first && !word_take;
 
   // FLUSH AFTER A FABRIC RESET
   // Reads are walked in queue order, then writes by table entry, because
@@ -816,6 +829,7 @@ module command_translator (
       delivered_words <= 7'd0;
       frame_discard <= 1'b0;
       abort_pending <= 1'b0;
+      abort_first <= 1'b0;
       flushing <= 1'b0;
     end else begin
       for (int i = 0; i < 8; i++) begin
@@ -882,7 +896,8 @@ module command_translator (
         delivered_words <= 7'd0;
       end else if (fabric_reset && !flushing && any_in_flight) begin
         flushing <= 1'b1;
-        abort_pending <= delivered_words != 7'd0 && !frame_discard;
+        abort_pending <= frame_continues || first_offered;
+        abort_first <= first_offered;
       end
 
       if (abort_take)
