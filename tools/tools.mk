@@ -48,3 +48,16 @@ equiv_check = sed -e "s|@NETLIST@|$(3)|" -e "s|@STAGES@|$(4)|" -e "s|@NAME@|$(2)
 # CONSTRAINT WARNINGS
 # laypnr's warnings for a constraint whose object list came out empty.
 SDC_NO_MATCH = \[WARNING STA-[0-9]+\] .*( not found\.| keeps nothing\.| does nothing: )
+
+# HAND-OFF VIEWS
+# laypnr writes the views, because only it reads its own final database. $(1) database, $(2) LEF
+# file, $(3) log.
+write_abstract = ODB_FILE=$(1) LEF_FILE=$(2) $(LAYPNR) -exit -no_init -threads $(NUM_CORES) scripts/write_abstract.tcl \
+  > $(3) 2>&1 || { tail -20 $(3); exit 1; }; grep -h "^Abstract:" $(3)
+
+# One session a corner. $(1) corner, $(2) database, $(3) constraints, $(4) output folder, $(5) log.
+# LPN-0006 in the log says that write_timing_model leaves out the exceptions with -to, which are the
+# crossing bounds between clocks.
+write_timing_views = CORNER=$(1) ODB_FILE=$(2) SDC_FILE=$(3) LIB_FILE=$(4)/gibbon_toe_$(1).lib \
+  SPEF_FILE=$(4)/gibbon_toe_$(1).spef CLOCK_FILE=$(4)/clocks_$(1).rpt \
+  $(LAYPNR) -exit -no_init -threads $(NUM_CORES) scripts/write_timing_views.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
