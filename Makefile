@@ -52,8 +52,8 @@ endef
 $(eval $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl,$(TOOL_VERSIONS) $(NUM_CORES)))
 $(eval $(call stamp,floorplan,$(NETLIST) $(SDC) $(REGFILE_LEF) $(FLOORPLAN_SCRIPTS),$(FLOW_SETTINGS)))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl,$(FLOW_SETTINGS)))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/config.mk flow/post_cts.tcl,$(FLOW_SETTINGS)))
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk,$(FLOW_SETTINGS)))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl,$(FLOW_SETTINGS)))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/clock_route.tcl,$(FLOW_SETTINGS)))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb flow/config.mk,$(FLOW_SETTINGS)))
 
 # MACRO VIEWS
@@ -349,3 +349,57 @@ ci:
 .PHONY: model
 model:
 	$(MAKE) -C model
+
+# CLOCK TREE REPORTS
+# On the routed DEF with the flow's extracted SPEF, in a session for each corner. Each script exits
+# 1 on a miss, and its lines from "Design" on are kept in the reports folder.
+ROUTED_DEF = $(RESULTS)/6_final.def
+ROUTED_SPEF = $(RESULTS)/6_final.spef
+CLOCK_REPORTS = $(REPORTS)/clock
+# $(1) script, $(2) corner, $(3) DEF, $(4) SPEF or empty for wires estimated from the placement,
+# $(5) output file
+clock_report = (FLOW_HOME=$(FLOW_HOME) REGFILE_LEF=$(abspath $(REGFILE_LEF)) SDC_FILE=$(abspath $(SDC)) \
+  CORNER=$(2) DEF_FILE=$(abspath $(3)) SPEF_FILE=$(if $(4),$(abspath $(4))) \
+  openroad -no_init -exit scripts/$(1).tcl > $(5).log 2>&1; status=$$?; \
+  sed -n '/^Design /,$$p' $(5).log > $(5); cat $(5); exit $$status)
+
+.PHONY: clock-reports clock-latency clock-share clock-enables clock-reports-bad
+
+$(ROUTED_DEF) $(ROUTED_SPEF): $(RESULTS)/6_final.odb ;
+
+clock-reports: clock-latency clock-share clock-enables
+
+clock-latency: $(ROUTED_DEF) $(ROUTED_SPEF)
+	mkdir -p $(CLOCK_REPORTS)
+	$(call clock_report,clock_latency,slow,$(ROUTED_DEF),$(ROUTED_SPEF),$(CLOCK_REPORTS)/latency_slow.txt)
+	$(call clock_report,clock_latency,fast,$(ROUTED_DEF),$(ROUTED_SPEF),$(CLOCK_REPORTS)/latency_fast.txt)
+
+clock-share: $(ROUTED_DEF) $(ROUTED_SPEF)
+	mkdir -p $(CLOCK_REPORTS)
+	$(call clock_report,gated_share,slow,$(ROUTED_DEF),$(ROUTED_SPEF),$(CLOCK_REPORTS)/gated_share.txt)
+
+clock-enables: $(ROUTED_DEF) $(ROUTED_SPEF)
+	mkdir -p $(CLOCK_REPORTS)
+	$(call clock_report,enable_slack,slow,$(ROUTED_DEF),$(ROUTED_SPEF),$(CLOCK_REPORTS)/enables_slow.txt)
+	$(call clock_report,enable_slack,fast,$(ROUTED_DEF),$(ROUTED_SPEF),$(CLOCK_REPORTS)/enables_fast.txt)
+
+# Each report must fail on a copy of the routed DEF that breaks its own target, and for that reason:
+# slow leaves on the transmit tree, the transmit gate cut off its tree, and the transmit enable flop
+# moved far from its gate (wires estimated, because the SPEF keeps the old wire).
+clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
+	mkdir -p $(CLOCK_REPORTS)
+	sed -f tests/cases/slow_transmit_leaves.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/slow_leaves.def
+	$(call clock_report,clock_latency,slow,$(CLOCK_REPORTS)/slow_leaves.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/slow_leaves.txt); \
+	  test $$? -eq 1
+	grep -E "^core_clk +slow .* MISS$$" $(CLOCK_REPORTS)/slow_leaves.txt
+	grep -x "1 misses" $(CLOCK_REPORTS)/slow_leaves.txt
+	sed -f tests/cases/cut_transmit_gate.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/cut_gate.def
+	$(call clock_report,gated_share,slow,$(CLOCK_REPORTS)/cut_gate.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/cut_gate.txt); \
+	  test $$? -eq 1
+	grep -E "^Gated share: .* MISS$$" $(CLOCK_REPORTS)/cut_gate.txt
+	grep -E "^MISS [0-9]+ flops have no clock$$" $(CLOCK_REPORTS)/cut_gate.txt
+	sed -f tests/cases/far_transmit_enable.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/far_enable.def
+	$(call clock_report,enable_slack,slow,$(CLOCK_REPORTS)/far_enable.def,,$(CLOCK_REPORTS)/far_enable.txt); \
+	  test $$? -eq 1
+	grep -E "^transmit +setup .* MISS$$" $(CLOCK_REPORTS)/far_enable.txt
+	grep -x "1 misses" $(CLOCK_REPORTS)/far_enable.txt

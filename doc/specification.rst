@@ -472,11 +472,11 @@ arm. Connection lies around the state SRAMs and command along the left edge.
 ============  =====  ====  ===============  =====================================
 region        flops  SRAM  centre (um)      extent, 5% to 95% of flops (um)
 ============  =====  ====  ===============  =====================================
-receive         190     2  (53.5, 146.5)    x 34 to 71, y 88 to 182
-connection    2,041     0  (75.0, 85.5)     x 41 to 100, y 37 to 168
-transmit      5,861     6  (160.0, 113.0)   x 102 to 232, y 32 to 181
-command       2,201     0  (34.0, 104.0)    x 7 to 52, y 58 to 149
-free-running  1,691     2  (67.5, 89.0)     x 40 to 103, y 38 to 160
+receive         190     2  (53.6, 146.3)    x 34 to 71, y 88 to 182
+connection    2,041     0  (75.4, 86.8)     x 41 to 100, y 37 to 168
+transmit      5,861     6  (160.8, 113.2)   x 102 to 232, y 32 to 181
+command       2,201     0  (35.0, 104.2)    x 7 to 52, y 58 to 149
+free-running  1,691     2  (66.7, 89.5)     x 40 to 103, y 38 to 160
 ============  =====  ====  ===============  =====================================
 
 The counts are those of the placed design. The SRAM clock pins are the write
@@ -506,13 +506,13 @@ pin. The fifth is the root of the free-running tree.
 ==========  ==============  ================================================
 branch      gate at (um)    route from the hub
 ==========  ==============  ================================================
-transmit    (160.0, 113.0)  M6 east 70 um above the bank row, M7 north 22 um
-connection  (75.0, 85.5)    M6 west 15 um, M7 south 5 um
-command     (34.0, 104.0)   M6 west 56 um, M7 north 13 um
-receive     (53.5, 146.5)   M6 west 37 um, M7 north 56 um, left of the SRAM
+transmit    (160.8, 113.2)  M6 east 71 um above the bank row, M7 north 23 um
+connection  (75.4, 86.8)    M6 west 15 um, M7 south 4 um
+command     (35.0, 104.2)   M6 west 55 um, M7 north 14 um
+receive     (53.6, 146.3)   M6 west 37 um, M7 north 56 um, left of the SRAM
 ==========  ==============  ================================================
 
-The transmit branch turns north at x = 160.0, 5 um inside the inner corner
+The transmit branch turns north at x = 160.8, 4 um inside the inner corner
 (165.0, 131.8), so its gate sits in the corner of the L and its tree reaches
 the bank channels below, the bottom arm beside the mac_tx pins to the east and
 the upper arm beside the mac_rx pins to the north. Every trunk net carries a
@@ -520,7 +520,9 @@ non-default rule of double width and double spacing, and clock nets that reach
 no register or SRAM clock pin (the trunk and the upper levels of each tree)
 route on M6 and M7 alone. M6 carries the 0.288 um supply straps every 5.4 um,
 so the branches along x run between them. The entry buffer is a BUFx24 and
-the hub buffers are BUFx16f, all RVT.
+the hub buffers are BUFx16f. The trunk, the gates and the trees are SLVT,
+because an RVT stage with its load costs about 55 ps at SS and the transmit
+tree needs five stages below its gate.
 
 Gates and enables
 ~~~~~~~~~~~~~~~~~
@@ -528,7 +530,7 @@ Gates and enables
 Each ICG is placed at its region's centre, and its enable flop and the
 inverter between the flop's QN and the gate's ENA are placed beside it, so
 that the enable is a wire of a few microns. The enable flops stay on the
-free-running tree.
+free-running tree. The gates keep the ICGx1 of the RTL in its SLVT flavour.
 
 Each enable is a free-running flop beside its gate. Its input is the OR of
 the region's FIFO and queue flags, its pipeline valid bits, the valid bits of
@@ -549,8 +551,10 @@ off their nets before the tree and joined to the nearest leaf net of their own
 region's tree after it, because the builder would otherwise give the macros a
 tree of their own with a different insertion delay. Each tree is built with a
 skew limit of 40 ps. The trees are then levelled: a region whose mean arrival
-is more than 15 ps ahead of the latest region gets buffers after its gate,
-one at a time, until it is within 15 ps. Clock wires are estimated with M5's
+is more than 15 ps ahead of the latest region gets buffers after its gate
+(after the hub buffer for the free-running tree), one at a time, until it is
+within 15 ps. The latest region is taken before the first buffer, so that
+levelling never raises the insertion delay. Clock wires are estimated with M5's
 resistance and capacitance, which is close to what the trees get.
 
 Budgets
@@ -562,27 +566,28 @@ tables and the layer values before the tree is built.
 ==================================  ==========  ==========
 stage                               budget      estimate
 ==================================  ==========  ==========
-pin to gate clock pin (trunk)       100 ps      105 ps
-gate to leaf, transmit              230 ps      220 ps
-insertion, every flop and SRAM      350 ps      325 ps
+pin to gate clock pin (trunk)       100 ps      85 ps
+gate to leaf, transmit              230 ps      225 ps
+insertion, every flop and SRAM      350 ps      320 ps
 skew in each domain                 80 ps       70 ps
 ==================================  ==========  ==========
 
 The trunk estimate is the port's driving cell from the constraints (BUFx4,
-about 30 ps into the entry buffer), the entry buffer into 86 um of M7 and five
-buffer inputs (about 40 ps), a hub buffer into at most 93 um and one gate
-(about 32 ps) and the wires (about 5 ps at double width). The transmit tree
-has the most sinks: 5,867 pins in clusters of about 25 give four levels of
-about 38 ps with their wires, after about 50 ps in the ICG. The smaller trees
-are padded up to it, so that insertion is about 325 ps everywhere, and skew
-is the 40 ps inside a tree plus 15 ps either way between trees.
+about 30 ps into the entry buffer), the SLVT entry buffer into 86 um of M7 and
+five buffer inputs (about 28 ps), a hub buffer into at most 93 um and one gate
+(about 22 ps) and the wires (about 5 ps at double width). The transmit tree
+has the most sinks: 5,867 pins spread over both arms need five levels of
+about 36 ps at SS with 5% derate and their wires, after about 45 ps in the
+ICG. The smaller trees are padded up to it, so that insertion is about 320 ps
+everywhere, and skew is the 40 ps inside a tree plus 15 ps either way between
+trees.
 
-The enable flop launches at leaf time, about 325 ps, and the gate captures at
-about 105 ps, so the enable loses 220 ps of the 969.7 ps cycle. After 29.1 ps
+The enable flop launches at leaf time, about 320 ps, and the gate captures at
+about 85 ps, so the enable loses about 235 ps of the 969.7 ps cycle. After 29.1 ps
 of uncertainty, about 97 ps of clock-to-output, 10 ps in the inverter, the
-gate's setup of about 36 ps and 5% derate, about 560 ps of setup slack is
-left. For hold the gate's clock comes about 220 ps ahead of the launch, so
-hold is met by that margin at every corner.
+gate's setup of about 36 ps and 5% derate, about 545 ps of setup slack is
+left. For hold the gate's clock comes about 235 ps ahead of the launch at SS
+and about 100 ps ahead at FF, so hold is met by that margin at every corner.
 
 Other clocks
 ~~~~~~~~~~~~

@@ -1,3 +1,117 @@
+set block [ord::get_db_block]
+
+# TREE ROOTS
+set roots {receive clock_receive connection clock_connection transmit clock_transmit command clock_command
+  free clock_free mac_clk mac_clk fab_clk fab_clk ring_clk ring_clk}
+
+# Leaf nets of a tree: the nets below its root, through the tree's buffers and inverters, that
+# reach a register clock pin.
+proc leaf_nets {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set is_leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        foreach output [[$iterm getInst] getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+        }
+      } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+        set is_leaf 1
+      }
+    }
+    if {$is_leaf} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+# SRAM CLOCK PINS
+# Each SRAM clock pin joins the leaf net of its own region's tree whose driver stands nearest.
+foreach entry $::clock_sram_pins {
+  lassign $entry inst_name pin_name region
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach net [leaf_nets [$block findNet [dict get $roots $region]]] {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set box [[$driver getInst] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { error "clock tree: no leaf net in the $region tree for $inst_name/$pin_name" }
+  $iterm connect $best
+  puts [format "Clock SRAM pin %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+estimate_parasitics -placement
+
+# LEVELLING
+# The trees are built one by one and are not balanced against each other. Every region whose mean
+# arrival is more than 15 ps ahead of the latest region's gets a buffer right after its gate, one
+# a round. The latest is taken once, before the first buffer, so that levelling cannot raise it. A
+# buffer adds about 30 ps, so no region passes it by more than 15 ps.
+proc mean_arrival {region} {
+  set flops [dict get $::clock_region_flops $region]
+  set step [expr {max(1, [llength $flops] / 200)}]
+  set sum 0.0
+  set count 0
+  for {set index 0} {$index < [llength $flops]} {incr index $step} {
+    set iterm [lindex $flops $index]
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$sum / $count}
+}
+
+set core_regions {receive connection transmit command free}
+set arrivals {}
+foreach region $core_regions {
+  dict set arrivals $region [mean_arrival $region]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set level_cells {}
+for {set round 1} {$round <= 8} {incr round} {
+  puts "Clock levelling round $round: [dict map {region time} $arrivals { format %.1f $time }]"
+  set added 0
+  foreach region $core_regions {
+    if {$latest - [dict get $arrivals $region] <= 15.0} continue
+    set root_name [expr {$region eq "free" ? "clock_hub_free" : "u_clock_control.u_gate_$region.u_cell"}]
+    set root [$block findInst $root_name]
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+    }
+    set box [$root getBBox]
+    set location [list [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]]]
+    lappend level_cells [insert_buffer -net [$net getName] -buffer_cell BUFx12f_ASAP7_75t_R -location $location \
+      -buffer_name clock_level_$region -net_name clock_level_$region]
+    incr added
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+  foreach region $core_regions {
+    dict set arrivals $region [mean_arrival $region]
+  }
+}
+
+# The trunk and the levelling buffers are placed by hand, and repair must leave them as they are.
+set_dont_touch [get_cells {clock_entry clock_hub_*}]
+if {[llength $level_cells]} { set_dont_touch $level_cells }
+set_dont_touch [get_nets {core_clk clock_trunk clock_branch_*}]
+
+# REPAIR
 # Port budgets count from the tree's mean arrival, so the constraints are read again once the tree
 # is built and timing is repaired only then. SDC_FILE is unset in this step: GIBBON_SDC names the file.
 set ::clock_tree_built 1

@@ -40,3 +40,13 @@ what went unchecked.
      - 0 router markers
      - 66,277 placed
      - 11,034 (standard cells and taps)
+   * - `003 <003_clock_tree.rst>`_
+     - 6d52e90
+     - routed and finished
+     - +96 routed
+     - 0
+     - +3.5
+     - 152 tracks at global route, routed clean
+     - 0 router markers
+     - 66,277 placed
+     - 11,021 (standard cells and taps)
