@@ -403,3 +403,98 @@ clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
 	  test $$? -eq 1
 	grep -E "^transmit +setup .* MISS$$" $(CLOCK_REPORTS)/far_enable.txt
 	grep -x "1 misses" $(CLOCK_REPORTS)/far_enable.txt
+
+# HAND-OFF VIEWS
+# GDS, netlist, LEF abstract, Liberty and SPEF at three corners, both modes' constraints, the clock
+# reports and the scan chain report, for the controller's top level, from the final database.
+HANDOFF = $(VIEWS)/handoff
+VIEW_LOGS = $(VIEWS)/logs
+VIEW_CORNERS = slow typical fast
+FINAL_DEF = $(RESULTS)/6_final.def
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,gibbon_toe.gds gibbon_toe.v gibbon_toe.lef func.sdc shift.sdc \
+  clock_tree_stage.rpt scan_chains.txt) \
+  $(foreach corner,$(VIEW_CORNERS),$(addprefix $(HANDOFF)/,gibbon_toe_$(corner).lib gibbon_toe_$(corner).spef clocks_$(corner).rpt))
+
+# write_timing_model counts the driving cell of the clock port into every arc, which makes hold at
+# the top look better than it is, so the models are written from a copy without set_driving_cell.
+TIMING_MODEL_SDC = $(VIEWS)/timing_model.sdc
+
+.PHONY: views views-check views-check-bad
+
+views: $(HANDOFF_FILES)
+
+$(HANDOFF)/gibbon_toe.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/gibbon_toe.v: $(RESULTS)/6_final.v
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/%.sdc: constraints/%.sdc
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/clock_tree_stage.rpt: $(RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF)
+	cp $(REPORTS)/4_cts_final.rpt $@
+
+$(HANDOFF)/scan_chains.txt: $(RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF)
+	cp $(REPORTS)/scan_chains.txt $@
+
+$(HANDOFF)/gibbon_toe.lef: $(RESULTS)/6_final.odb scripts/write_abstract.tcl
+	mkdir -p $(HANDOFF) $(VIEW_LOGS)
+	$(call write_abstract,$<,$@,$(VIEW_LOGS)/abstract.log)
+
+$(TIMING_MODEL_SDC): constraints/func.sdc
+	mkdir -p $(VIEWS)
+	grep -v '^set_driving_cell' $< > $@
+	! grep -q 'set_driving_cell' $@
+
+$(HANDOFF)/gibbon_toe_%.lib $(HANDOFF)/gibbon_toe_%.spef $(HANDOFF)/clocks_%.rpt: $(RESULTS)/6_final.odb $(TIMING_MODEL_SDC) \
+  scripts/write_timing_views.tcl
+	mkdir -p $(HANDOFF) $(VIEW_LOGS)
+	$(call write_timing_views,$*,$<,$(TIMING_MODEL_SDC),$(HANDOFF),$(VIEW_LOGS)/timing_$*.log)
+
+# READ-BACK CHECK
+# The LEF is read in OpenROAD and held to the final DEF's outline and pin count. The Liberty views
+# and the SPEF files are read in sta, on the netlist, and any warning of the SPEF reader fails.
+# $(1) LEF file, $(2) log
+check_abstract = DIE_AREA="$$(grep -m1 '^DIEAREA' $(FINAL_DEF))" \
+  DEF_UNITS=$$(grep -m1 '^UNITS DISTANCE MICRONS' $(FINAL_DEF) | awk '{print $$4}') \
+  DEF_PINS=$$(grep -m1 '^PINS' $(FINAL_DEF) | awk '{print $$2}') LEF_FILE=$(1) \
+  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_abstract.tcl > $(2) 2>&1
+# $(1) folder of the views, $(2) corners, $(3) log
+check_timing_views = NETLIST_FILE=$(HANDOFF)/gibbon_toe.v VIEWS_DIR=$(1) CORNERS='$(2)' \
+  sta -no_init -exit -threads $(NUM_CORES) scripts/check_timing_views.tcl > $(3) 2>&1
+SPEF_WARNINGS = ^Warning [0-9]+: .*\.spef line
+
+views-check: $(HANDOFF_FILES) $(FINAL_DEF)
+	$(call check_abstract,$(HANDOFF)/gibbon_toe.lef,$(VIEW_LOGS)/check_abstract.log); echo $$? > $(VIEW_LOGS)/check_abstract.status
+	grep -E '^(Layout|PASS|MISS|[0-9]+ misses)' $(VIEW_LOGS)/check_abstract.log
+	$(call check_timing_views,$(HANDOFF),$(VIEW_CORNERS),$(VIEW_LOGS)/check_timing.log); \
+	  echo $$? > $(VIEW_LOGS)/check_timing.status
+	grep -E '^(Netlist|PASS|MISS|[0-9]+ misses)' $(VIEW_LOGS)/check_timing.log
+	! grep -E '$(SPEF_WARNINGS)' $(VIEW_LOGS)/check_timing.log | head -5 | grep .
+	test "$$(cat $(VIEW_LOGS)/check_abstract.status)" = 0
+	test "$$(cat $(VIEW_LOGS)/check_timing.status)" = 0
+
+# Each check must fail on a bad copy of its view, for that reason alone: the abstract with the
+# notch left open on M5, and the slow SPEF without the parasitics of the first loaded net.
+BAD_VIEWS = $(VIEWS)/bad
+
+views-check-bad: $(HANDOFF_FILES) $(FINAL_DEF)
+	rm -rf $(BAD_VIEWS) && mkdir -p $(BAD_VIEWS)
+	sed -f tests/cases/abstract_open_notch.sed $(HANDOFF)/gibbon_toe.lef > $(BAD_VIEWS)/gibbon_toe.lef
+	! cmp -s $(HANDOFF)/gibbon_toe.lef $(BAD_VIEWS)/gibbon_toe.lef
+	$(call check_abstract,$(BAD_VIEWS)/gibbon_toe.lef,$(BAD_VIEWS)/check_abstract.log); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/check_abstract.log
+	grep -qx 'MISS notch obstructed on every routing layer (open: M5)' $(BAD_VIEWS)/check_abstract.log
+	grep -qx '1 misses' $(BAD_VIEWS)/check_abstract.log
+	cp $(HANDOFF)/gibbon_toe_slow.lib $(BAD_VIEWS)/
+	$(PYTHON) tests/cases/drop_spef_net.py $(HANDOFF)/gibbon_toe_slow.spef $(BAD_VIEWS)/gibbon_toe_slow.spef
+	$(call check_timing_views,$(BAD_VIEWS),slow,$(BAD_VIEWS)/check_timing.log); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/check_timing.log
+	grep -q '^MISS slow SPEF annotates every loaded net (1 left' $(BAD_VIEWS)/check_timing.log
+	grep -qx '1 misses' $(BAD_VIEWS)/check_timing.log

@@ -1,0 +1,68 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(CORNER)
+
+# LIBRARIES
+# One corner alone in the session. With several loaded, every view takes the slow corner's clock to
+# output, which hides hold at the top. The SRAMs have a typical view only, so it is read at every corner.
+set process [dict get {slow SS typical TT fast FF} $corner]
+foreach vt {RVT LVT SLVT} {
+  foreach {group release} {INVBUF 220122.lib.gz AO 211120.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release
+  }
+}
+foreach macro {fakeram_256x128 fakeram7_256x256 fakeregfile_128x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+read_db $::env(ODB_FILE)
+
+# NET NAMES
+# A net can keep the name of a port that it no longer carries: the tie net of the constant AXI outputs
+# is named scan_out[0] once the scan stitch gives that port a buffer. The SPEF reader takes such a name
+# for the port's own net, so the net gets the name that the netlist writer gives it.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port eq "NULL" || [$port getNet] eq $net} continue
+  set name net_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+  if {[$block findNet $name] ne "NULL"} { error "write_timing_views: net name $name is taken" }
+  puts "Net [$net getName] renamed $name"
+  $net rename $name
+}
+
+# PARASITICS
+# The kit has one set of extraction rules, so the three corners' SPEF files hold the same values.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(SPEF_FILE)
+read_spef $::env(SPEF_FILE)
+
+# CONSTRAINTS
+# The port budgets count from the mean arrival of the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# CLOCK SUMMARY
+set summary [open $::env(CLOCK_FILE) w]
+puts $summary "gibbon_toe clocks, $corner corner ($process libraries), func mode, extracted parasitics\n"
+foreach command {
+  report_clock_properties
+  {report_clock_latency -digits 1}
+  {report_clock_skew -setup -digits 1}
+  {report_clock_skew -hold -digits 1}
+} {
+  with_output_to_variable text $command
+  puts $summary "$command\n$text"
+}
+
+# The port budgets count from these arrivals.
+puts $summary "Mean arrival at the rising-edge registers, the reference of the port budgets\n"
+foreach clock {core_clk mac_clk fab_clk ring_clk} {
+  puts $summary [format "%-9s %7.1f ps" $clock [mean_clock_arrival $clock]]
+}
+close $summary
+
+# TIMING VIEW
+# The model carries the tree's delay from each clock pin, so the source latency is left out.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name gibbon_toe_$corner -cell_name gibbon_toe $::env(LIB_FILE)
