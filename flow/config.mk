@@ -46,6 +46,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Both directions are named, so that every port that switches gets its own buffer, as sign-off asks.
 export BUFFER_PORTS_ARGS = -inputs -outputs
+# Repair keeps slews 20% under their limits, because the scan enable tree's leaves came out of
+# routing up to 2% over the 320 ps limit of the scan flops' SE pins, against estimates just under it.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(GIBBON_FLOW)/scan_stitch.tcl
 
 # CLOCK TREE
