@@ -498,3 +498,27 @@ views-check-bad: $(HANDOFF_FILES) $(FINAL_DEF)
 	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/check_timing.log
 	grep -q '^MISS slow SPEF annotates every loaded net (1 left' $(BAD_VIEWS)/check_timing.log
 	grep -qx '1 misses' $(BAD_VIEWS)/check_timing.log
+
+# SIGN-OFF
+# Every stage from an empty build folder to GDS and the hand-off views, then the sign-off command and
+# the project's own checks of what it does not measure. Each step runs even after one has failed,
+# and any failure fails the target. The sign-off command's verdict is its last line.
+SIGNOFF_BUILD = build/signoff_run
+SIGNOFF_STEPS = gds views views-check signoff-full check targets scan-sim xcheck clock-reports
+
+.PHONY: signoff signoff-full
+
+signoff-full: $(RESULTS)/6_final.gds
+	signoff run signoff/gibbon_toe.toml -j $(NUM_CORES) -D build=$(BUILD)
+
+signoff:
+	mkdir -p build
+	rm -rf $(SIGNOFF_BUILD) && mkdir -p $(SIGNOFF_BUILD)
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step BUILD=$(SIGNOFF_BUILD); then result=PASS; passed=$$((passed + 1)); \
+	  else result=FAIL; failed=$$((failed + 1)); fi; \
+	  echo "SIGNOFF STEP $$result $$step" | tee -a $(SIGNOFF_BUILD)/signoff_steps.txt; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
