@@ -44,6 +44,12 @@ set x_grid 0.432
 set y_grid 0.54
 set width [expr {round($width / $x_grid) * $x_grid}]
 set height [expr {round($height / $y_grid) * $y_grid}]
+puts [format "Floorplan: the cell area asks for a die of %.3f x %.3f um" $width $height]
+
+# OUTLINE AT RTL FREEZE
+# The derivation above gave this die for the RTL at freeze, and the outline stays fixed from then on.
+set width 277.344
+set height 221.940
 set notch_x [expr {round((1 - $notch_share) * $width / $x_grid) * $x_grid}]
 set notch_y [expr {round((1 - $notch_share) * $height / $y_grid) * $y_grid}]
 

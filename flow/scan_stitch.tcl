@@ -201,3 +201,19 @@ puts "Ports: $added buffers added"
 # SUPPLIES
 # The flow joined every supply pin before these buffers existed.
 global_connect
+
+# PORT BUFFERS
+# Later repair may fold a port's buffer into the gate behind it, which leaves the port with none.
+# Every buffer on a port's net is kept as it is.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
