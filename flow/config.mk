@@ -53,13 +53,11 @@ export POST_GLOBAL_PLACE_TCL = $(GIBBON_FLOW)/scan_stitch.tcl
 
 # CLOCK TREE
 # The trunk, the gates and the SRAM clock pins are set up before the tree, so the tree builder
-# works only on the nets below the gates and the hub, and on the other three clocks. Sink slews are
-# held to 70 ps at the slow corner, so that they stay under sign-off's 60 ps at the typical one; the
-# library's own limit let 62 receive-tree pins reach 71 ps there.
+# works only on the nets below the gates and the hub, and on the other three clocks.
 export PRE_CTS_TCL = $(GIBBON_FLOW)/clock_tree.tcl
 export CTS_ARGS = -clk_nets {clock_free clock_receive clock_connection clock_transmit clock_command mac_clk fab_clk ring_clk} \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
-  -apply_ndr none -max_skew 40 -max_sink_slew 70
+  -apply_ndr none -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GIBBON_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
