@@ -326,7 +326,7 @@ CI_STEPS = signoff-rtl place place-gates place-gates-bad check check-bad equiv s
 
 signoff-rtl:
 	mkdir -p build
-	signoff run signoff/gibbon_toe.toml --only lock,design,bench,mutants -j $(NUM_CORES) -D build=$(BUILD)
+	signoff run signoff/gibbon_toe.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) -D build=$(BUILD)
 
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/gibbon_toe.toml -D build=$(BUILD) --early $(PLACED_DEF)
