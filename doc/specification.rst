@@ -31,25 +31,25 @@ The four clocks are asynchronous to each other. Hold uncertainty is 8 ps.
 core_clk is 6.6 times the 156.25 MHz Ethernet reference, which leaves 32%
 headroom over the line. In scan shift all four clock pins run at 100 MHz.
 
-=======================  ========  ===========  ================================
-module                   clock     gated region job
-=======================  ========  ===========  ================================
-mac_rx_fifo              mac, core receive      MAC receive crossing, flops
-receive_parser           core      receive      header checks, payload split
-connection_engine        core      connection   state check, accept or drop
-state_store              core      free         state SRAMs, slots, timer scan
-command_translator       core      command      commands to AXI, replies
-payload_buffer           core, fab receive      write data crossing, SRAM
-read_buffer              fab, core transmit     read data crossing, SRAM
-fabric_port              fab       none         AXI4 master
-transmit_encapsulator    core      transmit     frame building, transmit state
-retransmit_manager       core      transmit     slots, replay
-mac_tx_fifo              core, mac transmit     MAC transmit crossing, flops
-ring_node                ring      none         register ring node
-register_file            core      free         configuration, counters
-clock_control            core      free         regional gates and enables
-reset_control            all       none         reset synchronizers, handshakes
-=======================  ========  ===========  ================================
+=======================  ==========  ===========  ================================
+module                   clock       region       job
+=======================  ==========  ===========  ================================
+mac_rx_fifo              mac, core   receive      MAC receive crossing, flops
+receive_parser           core        receive      header checks, payload split
+connection_engine        core        connection   state check, accept or drop
+state_store              core        free         state SRAMs, slots, timer scan
+command_translator       core        command      commands to AXI, replies
+payload_buffer           core, fab   receive      write data crossing, SRAM
+read_buffer              fab, core   transmit     read data crossing, SRAM
+fabric_port              fab         none         AXI4 master
+transmit_encapsulator    core        transmit     frame building, transmit state
+retransmit_manager       core        transmit     slots, replay
+mac_tx_fifo              core, mac   transmit     MAC transmit crossing, flops
+ring_node                ring        none         register ring node
+register_file            core        free         configuration, counters
+clock_control            core        free         regional gates and enables
+reset_control            all         none         reset synchronizers, handshakes
+=======================  ==========  ===========  ================================
 
 Frames
 ------

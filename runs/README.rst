@@ -50,3 +50,53 @@ what went unchecked.
      - 0 router markers
      - 66,277 placed
      - 11,021 (standard cells and taps)
+   * - `004 <004_scan_and_reset_checks.rst>`_
+     - 6d52e90
+     - scan and reset checks
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 63,125 placed
+     - \-
+   * - `005 <005_ci_and_equivalence.rst>`_
+     - 8a0639a
+     - CI through placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - `006 <006_bench_and_rtl_fixes.rst>`_
+     - 4eddfb4
+     - bench, coverage, mutants
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 61,012 synthesized
+     - \-
+   * - `007 <007_frozen_layout_signoff.rst>`_
+     - 459a1b4
+     - GDS, whole sign-off
+     - +91.8 flow, +97.8 sign-off
+     - 0
+     - +10.8
+     - 123 tracks
+     - 2,209 DRC markers, 0 router markers
+     - 64,440 placed
+     - 11,024
+   * - `008 <007_frozen_layout_signoff.rst>`_
+     - acec85d
+     - GDS, part of sign-off
+     - +25.4 flow
+     - 0
+     - +9.6
+     - 110 tracks
+     - not run
+     - 80,475 with taps
+     - \-
