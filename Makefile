@@ -104,7 +104,7 @@ check-bad: $(PLACED_DEF)
 	sed -f tests/cases/flipped_bank.sed $(PLACED_DEF) > $(BUILD)/flipped_bank.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flipped_bank.def --config flow/config.mk \
 	  --chains $(REPORTS)/scan_chains.txt > $(BUILD)/flipped_bank.txt; test $$? -eq 1
-	grep -x "MISS banks face each other in pairs (FN FN FN N)" $(BUILD)/flipped_bank.txt
+	grep -x "MISS banks face each other in pairs (S S S FS)" $(BUILD)/flipped_bank.txt
 	grep -x "1 misses" $(BUILD)/flipped_bank.txt
 
 picture: $(PLACED_DEF)

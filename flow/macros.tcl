@@ -39,17 +39,23 @@ proc place_on_grid {inst x y orientation} {
 # One row on the bottom edge, ending at the right edge. Each pair faces one channel, which carries
 # the wires to both banks' pins, and the pairs stand back to back. The backs keep four sites
 # apart, because the obstructions of two macros closer than the M1 to M4 spacing are a violation.
+# The banks are also flipped upside down (MX faces the pins left, R180 right), so that the read data
+# pins, which fill the lowest 37 um of the edge, stand at the top of the row, beside the read
+# register and the logic above it. The bank mux takes read data from both channels: with the read
+# pins at the foot of the row, those wires crossed over the banks' lowest 37 um on M6, the only
+# horizontal layer over a macro below M8, and global routing overflowed there by 110 to 230 tracks.
+# The channels are 24 um, so that the row starts near x = 94, as planned.
 set bank_master fakeram7_256x256
 set bank_width [expr {[[[ord::get_db] findMaster $bank_master] getWidth] / double($dbu)}]
 set bank_height [expr {[[[ord::get_db] findMaster $bank_master] getHeight] / double($dbu)}]
-set bank_channel 14.0
+set bank_channel 24.0
 set back_gap 0.216
 set bank_y [expr {ceil($core_bottom / 2.16) * 2.16}]
 set x $core_right
-foreach bank {3 2 1 0} orientation {R0 MY R0 MY} {
+foreach bank {3 2 1 0} orientation {MX R180 MX R180} {
   set inst [find_macro $bank_master "u_bank${bank}\[./\]u_macro\$"]
   place_on_grid $inst [expr {$x - $bank_width}] $bank_y $orientation
-  set x [expr {[[$inst getBBox] xMin] / double($dbu) - ($orientation eq "R0" ? $bank_channel : $back_gap)}]
+  set x [expr {[[$inst getBBox] xMin] / double($dbu) - ($orientation eq "MX" ? $bank_channel : $back_gap)}]
 }
 set row_left [expr {$x}]
 puts [format "Retransmit row from x = %.3f, channels %.1f um" $row_left $bank_channel]

@@ -18,9 +18,10 @@ CHAIN_CLOCKS = {0: "core_clk", 1: "core_clk", 2: "core_clk", 3: "core_clk", 4: "
                 5: "mac_clk", 6: "fab_clk", 7: "ring_clk"}
 SYNCHRONIZER = re.compile(r"(^|[./])stage[12][\\\[\]0-9]*(\$|$)")
 
-# DEF orientations: N is R0, FN is MY (pins on the right edge for these macros)
-FACING_RIGHT = "FN"
-FACING_LEFT = "N"
+# DEF orientations: N is R0 and FS is MX (pins on the left edge for these macros), FN is MY and S is
+# R180 (pins on the right edge)
+FACING_RIGHT = ("FN", "S")
+FACING_LEFT = ("N", "FS")
 
 
 class Check:
@@ -280,9 +281,13 @@ def macros(check, design, masters, shape):
     if len(banks) == 4:
         boxes = [box_of(design["components"][name], masters) for name in banks]
         orientations = [design["components"][name]["place"][2] for name in banks]
-        check.expect(orientations == [FACING_RIGHT, FACING_LEFT, FACING_RIGHT, FACING_LEFT],
+        check.expect(all(orientation in facing for orientation, facing
+                         in zip(orientations, [FACING_RIGHT, FACING_LEFT, FACING_RIGHT, FACING_LEFT])),
                      f"banks face each other in pairs ({' '.join(orientations)})")
-        check.expect(all(abs(b[1] - shape["core_bottom"]) <= 0.01 for b in boxes), "banks flush with the bottom edge")
+        # Macro placement puts the pins on the M4 tracks (0.048 um apart), which lifts a bank turned
+        # upside down by up to one pitch.
+        check.expect(all(-0.01 <= b[1] - shape["core_bottom"] <= 0.05 for b in boxes),
+                     "banks flush with the bottom edge (within one M4 pitch)")
         check.expect(shape["core_right"] - boxes[3][2] <= 0.1, "bank row ends at the right edge")
         channels = [boxes[1][0] - boxes[0][2], boxes[3][0] - boxes[2][2]]
         check.figure("bank channels", " and ".join(f"{c:.2f} um" for c in channels))
@@ -297,15 +302,15 @@ def macros(check, design, masters, shape):
     if len(receive) == 1 and len(transmit) == 1:
         left = box_of(design["components"][receive[0]], masters)
         right = box_of(design["components"][transmit[0]], masters)
-        check.expect(design["components"][receive[0]]["place"][2] == FACING_RIGHT
-                     and design["components"][transmit[0]]["place"][2] == FACING_LEFT
+        check.expect(design["components"][receive[0]]["place"][2] in FACING_RIGHT
+                     and design["components"][transmit[0]]["place"][2] in FACING_LEFT
                      and right[0] - left[2] >= 8.0, "state SRAMs face a shared channel of 8 um or more")
         check.expect(all(b[1] < shape["notch_y"] < b[3] for b in (left, right)), "state SRAMs span both arms")
         check.expect(right[2] < shape["notch_x"] - 20.0, "state SRAMs stand well left of the notch")
     files = find("fakeregfile_128x64", r"u_(payload|read)_buffer[./\\]+u_ram[./\\]+u_macro_(low|high)$")
     report(files)
     check.expect(len(files) == 4, f"four register file macros ({len(files)} found)")
-    check.expect(all(design["components"][name]["place"][2] == FACING_RIGHT for name in files),
+    check.expect(all(design["components"][name]["place"][2] in FACING_RIGHT for name in files),
                  "register files face inward")
     check.expect(all(box_of(design["components"][name], masters)[0] - shape["core_left"] <= 15.0 for name in files),
                  "register files stand along the left edge")
