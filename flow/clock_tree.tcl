@@ -18,22 +18,48 @@ proc is_clock_pin {iterm} {
   expr {[$mterm getSigType] eq "CLOCK" || [regexp -nocase {^[rw]?clk$} [$mterm getName]]}
 }
 
-# Puts an instance on the nearest free site, searching along the row that holds y and then the
-# rows above and below, and fixes it there for the later legalizations.
+# Puts an instance on a free site near (x, y), searching along the row that holds y and then the
+# rows above and below (up to 12 rows and 80 sites, about 3 um and 4 um, for a centre that falls in
+# a macro's halo), and fixes it there for the later legalizations.
 proc place_at {inst x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  set x [expr {round($x * $dbu) - $width / 2}]
-  foreach row_step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6} {
+  # A point inside a macro or its halo moves to the nearest side of it.
+  set x [expr {round($x * $dbu)}]
+  set y_dbu [expr {round($y * $dbu)}]
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x <= $x1 || $x >= $x2 || $y_dbu <= $y1 || $y_dbu >= $y2} continue
+    set moves [list [list [expr {$x1 - $width}] $y_dbu] [list [expr {$x2 + $width}] $y_dbu] \
+      [list $x [expr {$y1 - $height}]] [list $x [expr {$y2 + $height}]]]
+    set core [$block getCoreArea]
+    set moves [lsearch -all -inline -not -exact [lmap move $moves {
+      lassign $move move_x move_y
+      if {$move_x < [$core xMin] || $move_x > [$core xMax] || $move_y < [$core yMin] || $move_y > [$core yMax]} {
+        list
+      } else {
+        list [expr {abs($move_x - $x) + abs($move_y - $y_dbu)}] $move_x $move_y
+      }
+    }] {}]
+    set moves [lsort -real -index 0 $moves]
+    lassign [lindex $moves 0] distance x y_dbu
+  }
+  set y [expr {double($y_dbu) / $dbu}]
+  set x [expr {$x - $width / 2}]
+  set row_steps {0}
+  set site_steps {0}
+  for {set step 1} {$step <= 12} {incr step} { lappend row_steps $step -$step }
+  for {set step 1} {$step <= 80} {incr step} { lappend site_steps $step -$step }
+  foreach row_step $row_steps {
     set row_y [expr {round($y * $dbu) + $row_step * $height}]
     foreach row [$block getRows] {
       set box [$row getBBox]
-      if {$row_y < [$box yMin] || $row_y >= [$box yMax] || $x < [$box xMin] || $x >= [$box xMax]} continue
+      if {$row_y < [$box yMin] || $row_y >= [$box yMax]} continue
       set site [[$row getSite] getWidth]
-      foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 14 -14 20 -20} {
-        set left [expr {[$box xMin] + (($x - [$box xMin]) / $site + $step) * $site}]
+      foreach step $site_steps {
+        set left [expr {[$box xMin] + (int(floor(double($x - [$box xMin]) / $site)) + $step) * $site}]
         if {$left < [$box xMin] || $left + $width > [$box xMax]} continue
         set taken 0
         foreach other $::fixed_boxes {
@@ -57,6 +83,7 @@ proc place_at {inst x y} {
 
 # Macros with their halos, taps and anything else that is fixed block a site.
 set ::fixed_boxes {}
+set ::macro_boxes {}
 set halo [expr {round(2.0 * $dbu)}]
 foreach inst [$block getInsts] {
   if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} continue
@@ -64,6 +91,7 @@ foreach inst [$block getInsts] {
   set grow [expr {[[$inst getMaster] isBlock] ? $halo : 0}]
   lappend ::fixed_boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
     [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+  if {$grow} { lappend ::macro_boxes [lindex $::fixed_boxes end] }
 }
 
 # REGIONS
@@ -190,28 +218,31 @@ dict for {region gate} $gates {
   [[$gate findITerm GCLK] getNet] rename clock_$region
   lassign [dict get $sites $region] x y
   place_at $gate $x $y
+  # The enable's cells take the free sites nearest the gate as it stands.
+  lassign [center_of $gate] x y
   set net [[$gate findITerm ENA] getNet]
-  set step 1
   while {1} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     if {$driver eq ""} { error "clock tree: no driver on the enable of $region" }
-    place_at $driver [expr {$x - 1.5 * $step}] $y
+    place_at $driver $x $y
     if {[regexp {^(SDF|DFF)} [[$driver getMaster] getName]]} break
     foreach iterm [$driver getITerms] {
       if {[$iterm isInputSignal]} { set net [$iterm getNet] }
     }
-    incr step 2
   }
   puts [format "Clock gate %-10s at (%.1f, %.1f), enable flop %s" $region {*}[center_of $gate] [$driver getName]]
 }
 
 # TRUNK RULE
-# Double width and double spacing on every trunk net. The trees themselves get no rule, because
+# The trunk routes on M6 and M7, whose width table allows 32, 160, 288, 416 and 544 nm, and whose
+# deck forbids an even multiple of the minimum width: a rule of double width (64 nm) is left aside by
+# the router, which then routes the trunk at the minimum width. The rule gives M6 and M7 160 nm with
+# double spacing, and the other layers their own width. The trees themselves get no rule, because
 # repair after the tree stops on the rules that the tree builder makes.
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -width {M1:M5 *1 M6:M7 0.16 M8:M9 *1} -spacing {M1:M5 *1 M6:M7 *2 M8:M9 *1}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -4,33 +4,53 @@ set block [ord::get_db_block]
 set roots {receive clock_receive connection clock_connection transmit clock_transmit command clock_command
   free clock_free mac_clk mac_clk fab_clk fab_clk ring_clk ring_clk}
 
-# Leaf nets of a tree: the nets below its root, through the tree's buffers and inverters, that
-# reach a register clock pin.
-proc leaf_nets {root} {
+# SRAM CLOCK PINS
+# Each SRAM clock pin gets a buffer of its own beside the pin. The buffer hangs on the net one level
+# above the leaves of its region's tree, at the leaf buffer that stands nearest the pin, so that the
+# macro sees one buffer stage where a flop sees the leaf buffer. Joined straight to the nearest leaf
+# net, the pins stretched leaf nets over 40 to 86 um and their flops' clock slews went past 60 ps at
+# the typical corner.
+proc tree_buffer {iterm} {
+  if {[$iterm isOutputSignal]} { return "" }
+  set inst [$iterm getInst]
+  if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return "" }
+  return $inst
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+# Leaf buffers of a tree: the buffers and inverters below its root whose output reaches a register
+# clock pin, each with the net that feeds it.
+proc leaf_buffers {root} {
   set leaves {}
   set pending [list $root]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set is_leaf 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^(BUF|INV)} [$master getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      set inst [tree_buffer $iterm]
+      if {$inst eq ""} continue
+      set output [output_net $inst]
+      if {$output eq "NULL"} continue
+      lappend pending $output
+      foreach load [$output getITerms] {
+        if {![$load isOutputSignal] && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+          lappend leaves [list $inst $net]
+          break
         }
-      } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
-        set is_leaf 1
       }
     }
-    if {$is_leaf} { lappend leaves $net }
   }
   return $leaves
 }
 
-# SRAM CLOCK PINS
-# Each SRAM clock pin joins the leaf net of its own region's tree whose driver stands nearest.
+set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set sram_buffers {}
 foreach entry $::clock_sram_pins {
   lassign $entry inst_name pin_name region
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -39,21 +59,34 @@ foreach entry $::clock_sram_pins {
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set best ""
   set best_distance 0
-  foreach net [leaf_nets [$block findNet [dict get $roots $region]]] {
-    foreach driver [$net getITerms] {
-      if {![$driver isOutputSignal]} continue
-      set box [[$driver getInst] getBBox]
-      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
+  foreach leaf [leaf_buffers [$block findNet [dict get $roots $region]]] {
+    lassign $leaf buffer parent
+    set box [$buffer getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
     }
   }
-  if {$best eq ""} { error "clock tree: no leaf net in the $region tree for $inst_name/$pin_name" }
-  $iterm connect $best
-  puts [format "Clock SRAM pin %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  if {$best eq ""} { error "clock tree: no leaf buffer in the $region tree for $inst_name/$pin_name" }
+  lassign $best leaf_buffer parent
+  set name clock_sram_[llength $sram_buffers]
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  # The pin is on the macro's edge: the buffer stands just outside it, clear of the halo, and the
+  # detailed placement after repair legalizes it.
+  set macro_box [[$iterm getInst] getBBox]
+  set clear [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+  set outside [expr {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? [$macro_box xMin] - $clear : [$macro_box xMax] + $clear}]
+  $buffer setLocation [expr {$outside - [$sram_buffer_master getWidth] / 2}] $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers $name
+  puts [format "Clock SRAM pin %s/%s on %s, fed from %s beside leaf buffer %s %.1f um away" $inst_name $pin_name \
+    $name [$parent getName] [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
 }
 estimate_parasitics -placement
 
