@@ -53,7 +53,7 @@ $(eval $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl,$(TOOL_VERSIONS) $(NUM_C
 $(eval $(call stamp,floorplan,$(NETLIST) $(SDC) $(REGFILE_LEF) $(FLOORPLAN_SCRIPTS),$(FLOW_SETTINGS)))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl,$(FLOW_SETTINGS)))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl,$(FLOW_SETTINGS)))
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/clock_route.tcl,$(FLOW_SETTINGS)))
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/pre_global_route.tcl flow/post_global_route.tcl,$(FLOW_SETTINGS)))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb flow/config.mk,$(FLOW_SETTINGS)))
 
 # MACRO VIEWS

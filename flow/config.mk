@@ -61,7 +61,8 @@ export CTS_ARGS = -clk_nets {clock_free clock_receive clock_connection clock_tra
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GIBBON_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
-export PRE_GLOBAL_ROUTE_TCL = $(GIBBON_FLOW)/clock_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(GIBBON_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(GIBBON_FLOW)/post_global_route.tcl
 
 # FINISHING
 export GDS_ALLOW_EMPTY = fake.*
