@@ -508,8 +508,10 @@ SIGNOFF_STEPS = gds views views-check signoff-full check targets scan-sim xcheck
 
 .PHONY: signoff signoff-full
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
+SIGNOFF_ARGS ?=
 signoff-full: $(RESULTS)/6_final.gds
-	signoff run signoff/gibbon_toe.toml -j $(NUM_CORES) -D build=$(BUILD)
+	signoff run signoff/gibbon_toe.toml -j $(NUM_CORES) -D build=$(BUILD) $(SIGNOFF_ARGS)
 
 signoff:
 	mkdir -p build

@@ -103,11 +103,12 @@ the notch with the overlap of the two boxes allowed.
 Power
 -----
 
-The block's supply pins are the M9 straps of its own M8 and M9 mesh. Both
-layers have straps 1.6 um wide at a pitch of 21.6 um, VDD and VSS 1.6 um
-apart. Below M8 the grid has M5 and M6 straps every 5.4 um and M1 and M2
-rails. M7 carries signals only, so the M9 straps come down to M6 through
-stacked vias where they cross.
+The block's supply pins are the M9 straps of its own M8 and M9 mesh. The M9
+straps are 1.6 um wide at a pitch of 21.6 um, the M8 straps 1.6 um wide at a
+pitch of 10.8 um, VDD and VSS 1.6 um apart on both. Under each M9 strap runs
+an M7 strap of 0.544 um, which joins M8 above and the M6 straps below. Below
+M7 the grid has M5 and M6 straps every 5.4 um and M1 and M2 rails. Between
+the M7 straps, M7 carries signals.
 
 ======  =======  ======================  ==========================
 net     straps   x of the left edges     y extent (um)

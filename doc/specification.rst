@@ -463,29 +463,33 @@ core_clk has one buffered trunk from the pin to a hub, four regional gates at
 the centres of their regions, and a tree below each gate and below the hub for
 the free-running flops. The tree builder makes those trees, and the trunk is
 placed by script and left as it is. The regions are taken from the placed
-design, because the placer gathered each unit's flops around its macros and
-pins rather than in the strips of the floorplan outline. Receive lies in the
-upper arm near the left edge, next to payload_buffer. Transmit covers both
-arms around the inner corner, from the bank channels to the top of the upper
-arm. Connection lies around the state SRAMs and command along the left edge.
+design, because the placer gathers each unit's flops around its macros and
+pins rather than in the strips of the floorplan outline. With the bank row
+from x = 94 and the state SRAMs at x = 58 to 104, receive lies in the upper
+arm between payload_buffer and the notch, command above connection at the
+left of the upper arm, connection around the state SRAMs, and transmit over
+both arms around the inner corner, from the bank channels to the top of the
+upper arm.
 
 ============  =====  ====  ===============  =====================================
 region        flops  SRAM  centre (um)      extent, 5% to 95% of flops (um)
 ============  =====  ====  ===============  =====================================
-receive         190     2  (53.6, 146.3)    x 34 to 71, y 88 to 182
-connection    2,041     0  (75.4, 86.8)     x 41 to 100, y 37 to 168
-transmit      5,861     6  (160.8, 113.2)   x 102 to 232, y 32 to 181
-command       2,201     0  (35.0, 104.2)    x 7 to 52, y 58 to 149
-free-running  1,691     2  (66.7, 89.5)     x 40 to 103, y 38 to 160
+receive         210     2  (93.9, 164.3)    x 31 to 132, y 95 to 199
+connection    2,323     0  (68.1, 106.4)    x 39 to 117, y 55 to 183
+transmit      5,910     6  (166.6, 117.0)   x 83 to 234, y 58 to 186
+command       2,245     0  (58.8, 159.8)    x 8 to 110, y 89 to 211
+free-running  1,691     2  (86.1, 91.9)     x 40 to 128, y 31 to 179
 ============  =====  ====  ===============  =====================================
 
-The counts are those of the placed design. The SRAM clock pins are the write
-clocks of payload_buffer (receive), the four retransmit banks and the read
-clocks of read_buffer (transmit), and the two state SRAMs (free-running).
-Of the 11,984 core_clk flops, 10,293 (85.9%) sit behind a gate. The 1,691
-free-running flops are these:
+The counts and places are those of the routed layout of run 009 (an earlier
+floorplan, with 14 um bank channels, had the same regions elsewhere, and the
+gates follow them). The SRAM clock pins are the write clocks of payload_buffer
+(receive), the four retransmit banks and the read clocks of read_buffer
+(transmit), and the two state SRAMs (free-running). Of the 12,379 core_clk
+flops, 10,688 (86.3%) sit behind a gate. The 1,691 free-running flops are
+these:
 
-* register_file, 851 flops, which must answer the ring in any state.
+* register_file, 854 flops, which must answer the ring in any state.
 * state_store, 436 flops (slot counter, timer scan, time base and the read
   words), because all three regions use the state SRAMs.
 * the open and closing flags, 266 flops, which the core reset clears.
@@ -496,27 +500,33 @@ free-running flops are these:
 Trunk
 ~~~~~
 
-core_clk enters at (90.1, 0.1) on the bottom edge. An entry buffer at the pin
-drives a straight M7 run north along x = 90.1 to the hub at (90.1, 90.6),
-which stands in the strip between the top of the bank row (y = 86.2) and the
-foot of the receive state SRAM (y = 95.0). Five hub buffers there drive one
-branch each. The four gate branches are wires on M6 and M7 to the gate's clock
-pin. The fifth is the root of the free-running tree.
+core_clk enters at (90.8, 0.1) on the bottom edge, 3 um left of the bank row.
+An entry buffer at the pin drives a straight M7 run north along x = 90.8 to
+the hub at (90.8, 90.6), which stands in the strip between the top of the bank
+row (y = 86.2) and the foot of the state SRAMs (y = 95.0). Five hub buffers
+there drive one branch each. The four gate branches are wires on M6 and M7 to
+the gate's clock pin. The fifth is the root of the free-running tree.
 
 ==========  ==============  ================================================
 branch      gate at (um)    route from the hub
 ==========  ==============  ================================================
-transmit    (160.8, 113.2)  M6 east 71 um above the bank row, M7 north 23 um
-connection  (75.4, 86.8)    M6 west 15 um, M7 south 4 um
-command     (35.0, 104.2)   M6 west 55 um, M7 north 14 um
-receive     (53.6, 146.3)   M6 west 37 um, M7 north 56 um, left of the SRAM
+transmit    (167.3, 117.0)  M6 east 77 um above the bank row, M7 north 26 um
+connection  (77.8, 106.5)   M6 west 13 um, M7 north 16 um, up the channel
+                            between the state SRAMs
+command     (55.1, 160.0)   M6 west 36 um below the state SRAMs, M7 north
+                            69 um left of them
+receive     (83.9, 164.3)   M6 west 7 um, M7 north 74 um up the channel
+                            between the state SRAMs
 ==========  ==============  ================================================
 
-The transmit branch turns north at x = 160.8, 4 um inside the inner corner
-(165.0, 131.8), so its gate sits in the corner of the L and its tree reaches
-the bank channels below, the bottom arm beside the mac_tx pins to the east and
+The transmit branch turns north at x = 167.3, 1 um right of the inner corner
+(166.3, 133.4), and stops 16 um below it, so its gate sits in the corner of
+the L and its tree reaches the bank channels below, the bottom arm beside the
+mac_tx pins to the east and
 the upper arm beside the mac_rx pins to the north. Every trunk net carries a
-non-default rule of double width and double spacing, and clock nets that reach
+non-default rule of 160 nm on M6 and M7 with double spacing (M6 and M7 allow
+widths of 32, 160, 288, 416 and 544 nm only, so a double width of 64 nm is no
+width that the router can draw), and clock nets that reach
 no register or SRAM clock pin (the trunk and the upper levels of each tree)
 route on M6 and M7 alone. M6 carries the 0.288 um supply straps every 5.4 um,
 so the branches along x run between them. The entry buffer is a BUFx24 and
@@ -547,9 +557,13 @@ Trees
 
 The tree builder makes one tree on each gate's output net and one on the
 free-running root, and no others on core_clk. The SRAM clock pins are taken
-off their nets before the tree and joined to the nearest leaf net of their own
-region's tree after it, because the builder would otherwise give the macros a
-tree of their own with a different insertion delay. Each tree is built with a
+off their nets before the tree, because the builder would otherwise give the
+macros a tree of their own with a different insertion delay. After it, each
+SRAM clock pin gets a buffer of its own beside the pin, hung on the net that
+feeds the leaf buffer of its region's tree nearest the pin, so that the macro
+sees one buffer stage where a flop sees the leaf buffer. (Hung on the nearest
+leaf net itself, the pins stretched leaf nets over 40 to 86 um, and their
+flops' clock slews went past 60 ps at the typical corner.) Each tree is built with a
 skew limit of 40 ps. The trees are then levelled: a region whose mean arrival
 is more than 15 ps ahead of the latest region gets buffers after its gate
 (after the hub buffer for the free-running tree), one at a time, until it is
@@ -575,7 +589,7 @@ skew in each domain                 80 ps       70 ps
 The trunk estimate is the port's driving cell from the constraints (BUFx4,
 about 30 ps into the entry buffer), the SLVT entry buffer into 86 um of M7 and
 five buffer inputs (about 28 ps), a hub buffer into at most 93 um and one gate
-(about 22 ps) and the wires (about 5 ps at double width). The transmit tree
+(about 22 ps) and the wires (about 5 ps at 160 nm). The transmit tree
 has the most sinks: 5,867 pins spread over both arms need five levels of
 about 36 ps at SS with 5% derate and their wires, after about 45 ps in the
 ICG. The smaller trees are padded up to it, so that insertion is about 320 ps
@@ -599,7 +613,7 @@ core_clk.
 ========  ===============  =====  ====  ======================================
 clock     pin (um)         flops  SRAM  sinks
 ========  ===============  =====  ====  ======================================
-mac_clk   (164.8, 136.0)   1,112     0  mac_rx_fifo storage in the upper arm,
+mac_clk   (164.8, 136.0)   1,224     0  mac_rx_fifo storage in the upper arm,
                                         mac_tx_fifo beside the mac_tx pins
 fab_clk   (0.1, 105.7)     1,162     4  fabric_port and the buffers' fab
                                         sides along the left edge
@@ -635,7 +649,10 @@ script for the arithmetic). The die is a rectilinear L.
   mac_rx_fifo beside them, receive_parser flowing left.
 * Bottom arm, right: transmit. The four retransmit banks stand in a row flush
   with the bottom edge from the right edge to about x = 90, mirrored in pairs
-  so that each pair's pins face one channel.
+  so that each pair's pins face one channel of 24 um, and turned upside down,
+  so that their read data pins stand in the upper 37 um of the row, next to
+  the logic above it. The first level of the bank mux and the read register
+  sit in the channels.
 * Centre: connection. Both state SRAMs stand side by side across the two arms
   at about x = 55 to 100, pins facing a shared channel.
 * Left: command region and fabric_port, with the four 128x64 macros along the
@@ -643,7 +660,8 @@ script for the arithmetic). The die is a rectilinear L.
 * Bottom left: ring_node, register_file and the core_clk entry.
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1 and
-M2 rails, straps on M5 and M6, and an M8 and M9 mesh. Static drop stays within
+M2 rails, straps on M5 and M6, M7 straps of 0.544 um under the M9 straps, and
+an M8 and M9 mesh. Static drop stays within
 3% per rail with 9 mW per 256x256, 5 mW per 256x128 and 2 mW per 128x64 macro.
 
 Unit boundaries
