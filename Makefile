@@ -27,7 +27,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(LAYOUT_TOOL) $(FL
 FLOORPLAN_SCRIPTS = flow/config.mk flow/layer_rc.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place cts route final gds def check check-bad picture clean FORCE
+.PHONY: synth floorplan place cts route final gds def check check-bad picture picture-routed clean FORCE
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -109,6 +109,10 @@ check-bad: $(PLACED_DEF)
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath doc/layout.png) \
+	  openroad -gui -no_init scripts/layout_picture.tcl
+
+picture-routed: $(RESULTS)/6_final.odb
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(RESULTS)/6_final.def) IMAGE_FILE=$(abspath doc/layout_routed.png) \
 	  openroad -gui -no_init scripts/layout_picture.tcl
 
 clean:
