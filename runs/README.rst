@@ -100,3 +100,23 @@ what went unchecked.
      - not run
      - 80,475 with taps
      - \-
+   * - `009 <009_grid_bank_row_clock.rst>`_
+     - f37b1fc to 2526cba
+     - GDS (12 layouts), whole sign-off of one
+     - +57.2 flow, +64.5 sign-off (f37b1fc)
+     - 0
+     - +6.6 sign-off (f37b1fc)
+     - 232 to 7 tracks at the first route
+     - 0 DRC markers (f37b1fc), 0 router markers
+     - 64,168 placed
+     - 11,050
+   * - `010 <010_make_signoff.rst>`_
+     - f871db0
+     - make signoff from a clean checkout, GDS and whole sign-off
+     - +58.0 flow, +65.6 sign-off
+     - 0
+     - +8.4 flow, +8.1 sign-off
+     - 7 tracks at the first route, 3 after repair
+     - 0 DRC markers, 0 router markers
+     - 64,168 placed
+     - 11,055
