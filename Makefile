@@ -279,13 +279,14 @@ define gates_case
 endef
 
 place-gates-bad: $(RESULTS)/3_place.odb $(addprefix $(GATES_DIR)/,no_output_delay.sdc unmatched_clock.sdc \
-  macro_in_notch.odb cut_supply.odb)
+  macro_in_notch.odb macro_off_grid.odb cut_supply.odb)
 	$(call check_placed,placed,$<,$(SDC),$(PLACE_LOGS))
 	$(call gates_case,no_output_delay,$<,$(GATES_DIR)/no_output_delay.sdc,'no unconstrained endpoint in func mode' \
 	  'every port delayed or bounded$(comma) every register clocked')
 	$(call gates_case,unmatched_clock,$<,$(GATES_DIR)/unmatched_clock.sdc,'every constraint matches an object')
 	$(call gates_case,macro_in_notch,$(GATES_DIR)/macro_in_notch.odb,$(SDC),'placement legal' \
 	  'macros inside the die polygon' 'grid of VDD connected' 'grid of VSS connected')
+	$(call gates_case,macro_off_grid,$(GATES_DIR)/macro_off_grid.odb,$(SDC),'macros on the site and row grid')
 	$(call gates_case,cut_supply,$(GATES_DIR)/cut_supply.odb,$(SDC),'every supply pin on VDD or VSS')
 
 # EQUIVALENCE

@@ -77,7 +77,10 @@ foreach inst $macros {
   set box [$inst getBBox]
   if {![inside_die $box $corners $heights]} { lappend outside [$inst getName] }
   lassign [$inst getLocation] x y
-  if {($x - $row_x) % $site_width || ($y - $row_y) % $row_height} { lappend off_grid [$inst getName] }
+  # x is on the site grid. y is on the row grid, or above it by less than one M4 pitch (48 nm): macro
+  # placement lifts a macro turned upside down by that much, so that its M4 pins lie on tracks.
+  set lift [expr {($y - $row_y) % $row_height}]
+  if {($x - $row_x) % $site_width || $lift >= [ord::microns_to_dbu 0.048]} { lappend off_grid [$inst getName] }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend loose [$inst getName] }
 }
 expect [expr {![llength $outside]}] "macros inside the die polygon ([llength $outside] outside: [join [lrange $outside 0 3]])"
