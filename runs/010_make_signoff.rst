@@ -92,8 +92,11 @@ read from the global-route log and listed in ``signoff/pending``.
 Not met or not run
 ------------------
 
-- Placed instances are 28.3% over the plan's 50,000; no attempt to cut
-  them was made in this run.
+- Placed instances are 28.3% over the plan's 50,000. After the run, the
+  synthesis script was run once more with an area goal in place of the
+  balanced one (outside the flow, same RTL and constraints): it gave the
+  same 61,022 cells, 14,897 of them registers kept under their RTL names, so
+  the count rests on the frozen RTL.
 - Global routing ends 3 tracks over the adjusted capacity on 3 edges, each
   with free tracks (the router's own words), which detailed routing clears.
 - The design is therefore not signed off, although the sign-off command
