@@ -60,7 +60,7 @@ Serious findings
    * - R7
      - Gated flops saw no clock edge during reset and left it unknown.
      - Enables include the synchronized resets and reset to 1.
-     - ``make xcheck`` (four-state, runs 004 and 007); each reset alone
+     - ``make xcheck`` (four-state, runs 004, 007 and 010); each reset alone
    * - R8
      - With all slots full, read commands stalled the receive path and the
        acknowledges that would free slots sat behind them.
@@ -70,7 +70,7 @@ Serious findings
    * - R9
      - The core_clk logic budget was overstated by 120 ps.
      - 740 ps budget, stages cut to 660 ps.
-     - placed and signed-off timing at SS (runs 002 and 007)
+     - placed and signed-off timing at SS (runs 002, 007 and 010)
    * - R10
      - The transmit-state write slot needed up to 1.58 writes per round.
      - Peer window and progress time in receive state; transmit state written
@@ -82,8 +82,9 @@ Serious findings
      - ``workload`` (tx_word_pct)
    * - R12
      - The retransmit row and the state SRAMs did not fit where planned.
-     - Row from the right edge to about x = 90; state SRAMs across both arms.
-     - runs 002 and 007 and their pictures; ``make check`` in CI
+     - Row from the right edge to about x = 90 (x = 93.9 from run 009 on);
+       state SRAMs across both arms.
+     - runs 002, 007 and 010 and their pictures; ``make check`` in CI
    * - S1
      - Write commands from two connections, with the second connection's data
        first: one FIFO gave B's data to A's address, or filled with data that
@@ -138,7 +139,7 @@ Minor findings
      - The enable budget left out clock-to-output.
      - About 510 ps, the enable flop to gate path is only a wire.
      - ``make clock-reports``: enable slack per gate at SS and FF on the
-       routed design (run 007)
+       routed design (runs 007 and 010)
    * - R14
      - Peer MAC was in both state words.
      - Only in receive state.
