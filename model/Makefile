@@ -57,13 +57,13 @@ old_scan_write_MODEL := pipeline.m
 old_scan_write_SED := s/^  RECEIVE_SIDE : true;/  RECEIVE_SIDE : false;/; s/^  REARM_AS_REQUEST : true;/  REARM_AS_REQUEST : false;/
 old_scan_write_EXPECT := invariant "no transmit write lost" failed
 
-old_request_bound_MODEL := pipeline.m
-old_request_bound_SED := s/^  TRANSMIT_SIDE : true;/  TRANSMIT_SIDE : false;/; s/^  REQUEST_BOUND : 5; .*/  REQUEST_BOUND : 4;/
-old_request_bound_EXPECT := ring request waited past its bound
+old_commit_priority_MODEL := pipeline.m
+old_commit_priority_SED := s/^  TRANSMIT_SIDE : true;/  TRANSMIT_SIDE : false;/; s/^  DISPLACE_COMMIT : true;/  DISPLACE_COMMIT : false;/; s/^  REQUEST_BOUND : 5; .*/  REQUEST_BOUND : 4;/
+old_commit_priority_EXPECT := ring request waited past its bound
 
 CHECKS := messages messages_two_commands pipeline_receive pipeline_transmit
 OLD_RULES := old_wrap_compare old_duplicate_replay old_no_probe old_stale_completion \
-             old_no_bypass old_close_commit old_scan_write old_request_bound
+             old_no_bypass old_close_commit old_scan_write old_commit_priority
 
 .PHONY: all checks old_rules clean
 .SECONDEXPANSION:

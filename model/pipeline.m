@@ -10,6 +10,7 @@ const
   -- the state.
   MAC_BACKLOG : 2;            -- whole frames that mac_rx_fifo holds
   REQUEST_BOUND : 5;          -- rounds of 4 cycles, 20 cycles
+  REQUEST_URGENT : 2;         -- rounds after which a request displaces a commit write
   AGE_LIMIT : 5;
 
 -- HALVES
@@ -23,6 +24,7 @@ const
   BYPASS : true;              -- false: no forwarding from write-back
   CLOSE_WAITS_FOR_FRAMES : true; -- false: a close completes with a frame still in the engine
   REARM_AS_REQUEST : true;    -- false: the timer scan writes its copy back a round later
+  DISPLACE_COMMIT : true;     -- false: commit writes go first, and a request waits for a free slot
 
 type
   value : 0..VALUES-1;
@@ -97,6 +99,7 @@ var
   backlog : 0..MAC_BACKLOG;
   frames : array [0..1] of frame_state;  -- 0 is the frame ahead, undefined when empty
   pending_write : write_back; -- undefined when empty
+  older_write : write_back;   -- a commit write displaced by a request, undefined when empty
   ring : ring_request;
   send_recent : boolean;      -- a frame was sent in the last round
   job : transmit_job;
@@ -150,6 +153,29 @@ begin
   return 2;
 end;
 
+-- a write register holds a write of the connection
+function holds(w : write_back; c : connection) : boolean;
+begin
+  if isundefined(w.conn) then
+    return false;
+  endif;
+  return w.conn = c;
+end;
+
+-- the receive SRAM takes the write, and a frame waiting for its decision
+-- sees it through the bypass
+procedure land(w : write_back);
+begin
+  for i := 0 to 1 do
+    if BYPASS & !isundefined(frames[i].conn) then
+      if frames[i].stage = WAIT_DECIDE & frames[i].conn = w.conn then
+        frames[i].receive_data := w.data;
+      endif;
+    endif;
+  endfor;
+  receive_ram[w.conn] := w.data;
+end;
+
 startstate "two open connections"
 begin
   slot := 0;
@@ -166,6 +192,7 @@ begin
   backlog := 0;
   undefine frames;
   undefine pending_write;
+  undefine older_write;
   undefine ring;
   send_recent := false;
   undefine job;
@@ -190,6 +217,8 @@ var
   current : receive_word;
   last : 0..2;
   new_index : 0..1;
+  ring_wins : boolean;
+  older_busy : boolean;
 begin
   if frame_choice = 0 then
     in_start := 0;
@@ -208,6 +237,9 @@ begin
     in_send_conn := send_choice - 1;
   endif;
 
+  -- registered at the start of the cycle, as outputs_free in the RTL
+  older_busy := !isundefined(older_write.conn);
+
   -- MAC ARRIVALS
   if arrive then
     backlog := backlog + 1;
@@ -218,7 +250,11 @@ begin
 
   -- RECEIVE STATE SLOTS
   -- phase 2 writes first, and a decision in the same cycle still sees the
-  -- value through the bypass
+  -- value through the bypass. A request takes the write slot when no commit
+  -- write waits, and once it has waited REQUEST_URGENT rounds it takes it
+  -- anyway, but an open never passes a commit write of its own connection
+  -- (a close writes nothing). Of the commit writes, the displaced one in
+  -- older_write goes first.
   switch slot
   case 0:
     for i := 0 to 1 do
@@ -230,17 +266,22 @@ begin
       endif;
     endfor;
   case 2:
-    if !isundefined(pending_write.conn) then
-      for i := 0 to 1 do
-        if BYPASS & !isundefined(frames[i].conn) then
-          if frames[i].stage = WAIT_DECIDE & frames[i].conn = pending_write.conn then
-            frames[i].receive_data := pending_write.data;
-          endif;
-        endif;
-      endfor;
-      receive_ram[pending_write.conn] := pending_write.data;
+    ring_wins := false;
+    if !isundefined(ring.conn) then
+      if isundefined(pending_write.conn) & isundefined(older_write.conn) then
+        ring_wins := true;
+      elsif DISPLACE_COMMIT & ring.waited >= REQUEST_URGENT then
+        ring_wins := ring.kind = CLOSE
+                     | (!holds(pending_write, ring.conn) & !holds(older_write, ring.conn));
+      endif;
+    endif;
+    if !ring_wins & !isundefined(older_write.conn) then
+      land(older_write);
+      undefine older_write;
+    elsif !ring_wins & !isundefined(pending_write.conn) then
+      land(pending_write);
       undefine pending_write;
-    elsif !isundefined(ring.conn) then
+    elsif ring_wins then
       if ring.kind = CLOSE then
         open[ring.conn] := false;
         closing[ring.conn] := true;
@@ -314,15 +355,19 @@ begin
   endswitch;
 
   -- DECISION
+  -- The frame behind decides only once the frame ahead has committed, which
+  -- can wait while a displaced write is in older_write.
   for i := 0 to 1 do
     if !isundefined(frames[i].conn) then
-      if frames[i].stage = WAIT_DECIDE & slot = 2 then
+      if frames[i].stage = WAIT_DECIDE & slot = 2
+         & (i = 0 | frames[0].stage != DECIDED) then
         alias f : frames[i] do
           current := f.receive_data;
-          if BYPASS & !isundefined(pending_write.conn) then
-            if pending_write.conn = f.conn then
-              current := pending_write.data;
-            endif;
+          if BYPASS & holds(older_write, f.conn) then
+            current := older_write.data;
+          endif;
+          if BYPASS & holds(pending_write, f.conn) then
+            current := pending_write.data;
           endif;
           assert current = receive_shadow[f.conn] "decision on a stale rcv_nxt or snd_una";
           f.used := current;
@@ -342,11 +387,17 @@ begin
     frames[last].failed := bad_fcs;
   endif;
   if !isundefined(frames[0].conn) then
-    if frames[0].words_left = 0 & frames[0].stage = DECIDED then
+    -- A commit waits while older_write is full. A commit write that finds
+    -- the last one still waiting moves it to older_write.
+    if frames[0].words_left = 0 & frames[0].stage = DECIDED & !older_busy then
       alias f : frames[0] do
         if !f.failed & f.accepted then
           assert receive_shadow[f.conn] = f.used "state changed between decision and commit";
-          assert isundefined(pending_write.conn) "write-back overrun";
+          if !isundefined(pending_write.conn) then
+            assert DISPLACE_COMMIT "write-back overrun";
+            assert isundefined(older_write.conn) "second write register overrun";
+            older_write := pending_write;
+          endif;
           pending_write.conn := f.conn;
           pending_write.data.rcv_nxt := next_value(f.used.rcv_nxt);
           receive_shadow[f.conn] := pending_write.data;
@@ -478,7 +529,7 @@ end;
 -- INVARIANTS
 invariant "no receive write lost"
   forall c : connection do
-    (!isundefined(pending_write.conn) & pending_write.conn = c) |
+    holds(pending_write, c) | holds(older_write, c) |
     receive_ram[c] = receive_shadow[c]
   endforall;
 
