@@ -58,7 +58,7 @@ old_scan_write_SED := s/^  RECEIVE_SIDE : true;/  RECEIVE_SIDE : false;/; s/^  R
 old_scan_write_EXPECT := invariant "no transmit write lost" failed
 
 old_commit_priority_MODEL := pipeline.m
-old_commit_priority_SED := s/^  TRANSMIT_SIDE : true;/  TRANSMIT_SIDE : false;/; s/^  DISPLACE_COMMIT : true;/  DISPLACE_COMMIT : false;/; s/^  REQUEST_BOUND : 5; .*/  REQUEST_BOUND : 4;/
+old_commit_priority_SED := s/^  TRANSMIT_SIDE : true;/  TRANSMIT_SIDE : false;/; s/^  DISPLACE_COMMIT : true;/  DISPLACE_COMMIT : false;/
 old_commit_priority_EXPECT := ring request waited past its bound
 
 CHECKS := messages messages_two_commands pipeline_receive pipeline_transmit

@@ -9,7 +9,7 @@ const
   -- allowed once every 8 cycles (two rounds), which keeps the counters out of
   -- the state.
   MAC_BACKLOG : 2;            -- whole frames that mac_rx_fifo holds
-  REQUEST_BOUND : 5;          -- rounds of 4 cycles, 20 cycles
+  REQUEST_BOUND : 4;          -- rounds of 4 cycles, 16 cycles
   REQUEST_URGENT : 2;         -- rounds after which a request displaces a commit write
   AGE_LIMIT : 5;
 
