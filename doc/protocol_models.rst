@@ -118,11 +118,20 @@ Receive half:
   receive state in phase 0, transmit state in phase 1, and is decided in
   phase 2 with the bypass from write-back.
 - At the last word an accepted frame without error writes ``rcv_nxt + 1``
-  into a one-entry write-back register, which reaches the SRAM in the next
-  phase 2 slot and is forwarded to any later decision on its connection.
+  into the write-back register, which reaches the SRAM in the next phase 2
+  slot and is forwarded to any later decision on its connection.
 - Ring close and open requests are served in a phase 2 slot that no commit
-  needs. The open and closing flags are flops. The ring master opens a
-  connection only after its close has completed.
+  write needs, and a request that has waited two rounds takes the slot
+  anyway, as in connection_engine. The commit write that it displaces stays
+  in write-back, or moves to a second write register when the next commit
+  comes. The second register reaches the SRAM first, in the next phase 2
+  slot, and the bypass reads both registers, the newest first. A commit
+  waits while the second register is full, and an open never passes a
+  commit write of its own connection. A close writes nothing, so it takes
+  the slot regardless (connection_engine clears the open flag without a
+  slot; the model keeps the close a request, as the specification does).
+  The open and closing flags are flops. The ring master opens a connection
+  only after its close has completed.
 
 Transmit half:
 
@@ -141,46 +150,48 @@ Checks:
 - A decision sees the newest ``rcv_nxt`` of its connection, and the state
   has not changed between the decision and the commit. Any last word may
   carry an error, after which the frame changes nothing.
-- No write is lost in either SRAM (the SRAM, or the write-back for its
-  connection, always equals the reference value) and the write-back never
-  overflows.
+- No write is lost in either SRAM (the SRAM, or a write register that holds
+  a write of its connection, always equals the reference value) and neither
+  write register overflows.
 - The encapsulator reads the newest ``snd_nxt``.
-- A ring request and a re-arm request are served within 20 cycles.
+- A ring request and a re-arm request are served within 16 cycles.
 
 Not covered: ``snd_una`` and the acknowledge check (``snd_una`` shares the
 word and the write of ``rcv_nxt``), the lag of the phase 1 transmit read,
-ring reads, the open's write of transmit state, and fields other than ``rcv_nxt``, ``snd_nxt`` and one deadline
-bit. The line rate in the model is one 64-byte frame every 8 cycles against
-6.9 on the line, so the request bound of the specification is derived below
-rather than taken from the model.
+ring reads, the open's write of transmit state, and fields other than
+``rcv_nxt``, ``snd_nxt`` and one deadline bit. The line rate in the model is
+one 64-byte frame every 8 cycles against 6.9 on the line. The bound of 16
+cycles does not rest on it, because a request that has waited two rounds no
+longer waits for a slot free of commits. Why the old rule needs 32 cycles at
+line rate is derived below.
 
 Runs
 ----
 
-Figures from one ``make -C model`` run on the 15-core build machine, with
-4 verifier threads. Times are those of the verifiers, without generation and
-compilation. The whole target took 319 s.
+Figures from one ``make -C model`` run on a 15-core development machine,
+with 4 verifier threads. Times are those of the verifiers, without
+generation and compilation. The whole target took 272 s.
 
 ======================  ==================================  =========  ==========  ======
 configuration           result                              states     rules       time
 ======================  ==================================  =========  ==========  ======
-messages                no error                            4,267,811  17,326,483  45 s
-messages_two_commands   no error                            5,836,832  20,457,504  68 s
-pipeline_receive        no error                            896,320    1,578,496   12 s
+messages                no error                            4,267,811  17,326,483  37 s
+messages_two_commands   no error                            5,836,832  20,457,504  59 s
+pipeline_receive        no error                            965,184    1,688,768   11 s
 pipeline_transmit       no error                            768        960         0 s
-old_wrap_compare        slot invariant fails                6,418      13,249      0 s
-old_duplicate_replay    replay bound fails                  2,718      6,005       0 s
-old_no_probe            deadlock                            82,935     280,536     1 s
-old_stale_completion    completion with nothing issued      83         124         0 s
-old_no_bypass           stale decision                      1,101      1,239       0 s
-old_close_commit        state changed before commit         34,874     50,960      0 s
+old_wrap_compare        slot invariant fails                7,060      14,706      0 s
+old_duplicate_replay    replay bound fails                  2,582      6,011       0 s
+old_no_probe            deadlock                            22,259     60,616      0 s
+old_stale_completion    completion with nothing issued      62         83          0 s
+old_no_bypass           stale decision                      2,262      2,465       0 s
+old_close_commit        state changed before commit         41,721     56,147      0 s
 old_scan_write          transmit write lost                 41         42          0 s
-old_request_bound       ring request past 16 cycles         764,883    1,336,252   10 s
+old_commit_priority     ring request past 16 cycles         791,115    1,366,744   8 s
 ======================  ==================================  =========  ==========  ======
 
 The counts of the failing variants are those explored when the first error
 was found, and vary from run to run with the thread timing. Most of the
-319 s goes into compiling the twelve verifiers.
+272 s goes into compiling the twelve verifiers.
 
 Decisions taken to write the models
 -----------------------------------
@@ -264,7 +275,7 @@ target names the variant that shows it again.
        phase 2 slot carries a commit, and a ring request waits 16 cycles.
      - A request that has waited two rounds displaces a commit write by
        one round, so the bound of 16 cycles holds (see below).
-     - old_request_bound
+     - old_commit_priority
      - protocol_ring_request_burst
    * - A new DATA_READ goes out while a timer replay of an older one is
        queued. The host sees a gap and NAKs, and a second replay of the same
@@ -292,18 +303,18 @@ Rules the specification must change
 The models found three rules of the current specification wrong or
 incomplete, and one case that it leaves open.
 
-- The specification serves a ring or re-arm request "within 16 cycles at
-  the most". That is wrong under a burst: with two 64-byte frames waiting
-  in mac_rx_fifo, every phase 2 slot can carry a commit for 16 cycles
-  (old_request_bound). A request waits while commits take every slot. In W
-  cycles there are W/4 slots and at most 2 + W/6.93 commits, so a free slot
-  is certain once W/4 > 3 + W/6.93, that is W > 28.4. Rather than loosen the
-  bound to 32 cycles, the specification now lets a request that has waited
-  two rounds take the write slot, and the displaced commit write waits one
-  round in a second register that the bypass reads. The model still gives
-  commits priority, so it checks the rule of the bound only in its old form
-  (old_request_bound); the RTL's assertion ``request_in_time`` and the
-  testbench cover the new one.
+- The specification served a ring or re-arm request "within 16 cycles at
+  the most" in a slot that no commit needs. That is wrong under a burst:
+  with two 64-byte frames waiting in mac_rx_fifo, every phase 2 slot can
+  carry a commit for 16 cycles (old_commit_priority). A request waits while
+  commits take every slot. In W cycles there are W/4 slots and at most
+  2 + W/6.93 commits, so a free slot is certain once W/4 > 3 + W/6.93, that
+  is W > 28.4. Rather than loosen the bound to 32 cycles, the specification
+  now lets a request that has waited two rounds take the write slot, and the
+  displaced commit write waits one round in a second register that the
+  bypass reads. The pipeline model has this rule as connection_engine
+  implements it and checks the bound of 16 cycles with it;
+  old_commit_priority shows the old form failing.
 - A close completes when no command, write, read or slot of the connection
   is left. It must also wait until no frame of the connection is in
   connection_engine, because a frame decided before the close still
