@@ -161,9 +161,12 @@ word and the write of ``rcv_nxt``), the lag of the phase 1 transmit read,
 ring reads, the open's write of transmit state, and fields other than
 ``rcv_nxt``, ``snd_nxt`` and one deadline bit. The line rate in the model is
 one 64-byte frame every 8 cycles against 6.9 on the line. The bound of 16
-cycles does not rest on it, because a request that has waited two rounds no
-longer waits for a slot free of commits. Why the old rule needs 32 cycles at
-line rate is derived below.
+cycles for a ring request does not rest on it, because a request that has
+waited two rounds no longer waits for a slot free of commits. Why the old
+rule needs 32 cycles at line rate is derived below. The bound for a re-arm
+does rest on the send rate of the model: transmit_encapsulator lets an open
+or re-arm that has waited two rounds go ahead of the next frame, and the
+model does not have that rule.
 
 Runs
 ----
