@@ -120,3 +120,13 @@ what went unchecked.
      - 0 DRC markers, 0 router markers
      - 64,168 placed
      - 11,055
+   * - `011 <011_overflow_study.rst>`_
+     - 4114363
+     - global route (21 layouts, seeds 1 to 3)
+     - \-
+     - \-
+     - \-
+     - 0 to 18 edges at the first route, 0 to 13 after repair, on unchanged settings
+     - \-
+     - \-
+     - \-
