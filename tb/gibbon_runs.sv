@@ -1050,6 +1050,9 @@ package gibbon_runs;
     // CLOCK GATING AND TIMERS
     static task gating();
       command order;
+      realtime sent_time;
+      realtime tick_ns;
+      longint count;
 
       configure_local_mac();
       host_window[11] = 32;
@@ -1093,6 +1096,47 @@ package gibbon_runs;
       quiesce(20000, "time base wrap");
       check_state(12, "time base wrap");
       check_state(13, "progress age above 2^15");
+
+      // ACK_EVERY WITH THE TRANSMIT GATE OPEN
+      // Checked last, so that the cases above run whatever its outcome. A read
+      // on connection 14 that the host never acknowledges keeps a retransmit
+      // slot valid, so the transmit gate stays open while connection 11 sends
+      // 16 command and data pairs at offsets of one mac_clk cycle. The B
+      // responses are held, so no REPLY carries the acknowledge, and each data
+      // frame must be acknowledged by ACK_EVERY 2 or at the latest by ACK_DELAY.
+      configure_timers(10, 10000);
+      ring_write(REG_ACK_EVERY, 2);
+      ring_write(REG_ACK_DELAY, 40);
+      tick_ns = 10.0 * core_period_ns;
+      host_window[14] = 32;
+      open_connection(14, 24'h380000, 24'hA20000);
+      hold_acks[14] = 1;
+      order = read_block(14, 310, 16);
+      wait_answered(order, 5000, "read held unacknowledged");
+      for (int offset = 0; offset < 16; offset++) begin
+        fabric_hold_writes = 1;
+        wait_mac(offset);
+        count = host_frames_taken;
+        order = write_block(11, 304 + offset % 4, 64);
+        while (host_frames_taken < count + 2)
+          @(mac_edge);
+        sent_time = host_last_taken_time;
+        while (host_una[11] != host_next[11] &&
+               $realtime - sent_time < 40 * tick_ns + 1280 * core_period_ns + 50)
+          @(mac_edge);
+        if (host_una[11] != host_next[11])
+          fail($sformatf("ACK_EVERY 2 with the transmit gate open, offset %0d: data frame %06h not acknowledged within ACK_DELAY (acknowledged to %06h)",
+                         offset, host_next[11] - 24'd1, host_una[11]));
+        fabric_hold_writes = 0;
+        wait_answered(order, 5000, "write with the transmit gate open");
+      end
+      hold_acks[14] = 0;
+      send_ack(14);
+      ring_write(REG_ACK_EVERY, 4);
+      ring_write(REG_ACK_DELAY, 10);
+      quiesce(20000, "ACK_EVERY with the transmit gate open");
+      check_state(11, "ACK_EVERY with the transmit gate open");
+      check_state(14, "ACK_EVERY with the transmit gate open");
     endtask
 
     static realtime open_time[CONNECTIONS];
