@@ -773,10 +773,17 @@ module connection_engine (
   logic [2:0] queue_read_pointer;
   logic [8:0] queue_entry [QUEUE_DEPTH];
   logic       queue_pop;
+  logic       control_waits;
+
+  // An ACK or NAK stays at the head while a write of its connection has not landed. The encapsulator's
+  // receive read gets no bypass, so it would otherwise send the old rcv_nxt.
+  assign control_waits = (write_valid && (write_connection == control_connection))
+                         || (older_valid && (older_connection == control_connection))
+                         || (request_valid && (request_connection == control_connection));
 
   assign queue_full = queue_count == 4'(QUEUE_DEPTH);
   assign queue_pop = control_valid && control_ready;
-  assign control_valid = queue_count != 4'd0;
+  assign control_valid = (queue_count != 4'd0) && !control_waits;
   assign control_nak = queue_entry[queue_read_pointer][8];
   assign control_connection = queue_entry[queue_read_pointer][7:0];
 
@@ -1376,6 +1383,12 @@ module connection_engine (
 
   request_in_time: assert property (@(posedge clk) disable iff (reset)
     request_valid |-> (request_age != 4'hF));
+
+  // an ACK or NAK leaves the queue only after every write of its connection has landed
+  control_after_write: assert property (@(posedge clk) disable iff (reset)
+    queue_pop |-> !((write_valid && (write_connection == control_connection))
+                    || (older_valid && (older_connection == control_connection))
+                    || (request_valid && (request_connection == control_connection))));
 
   decision_in_time: assert property (@(posedge clk) disable iff (reset)
     (frame_valid[head] && frame_header_ok[head] && frame_header[head]) |-> (frame_age[head] <= 4'd6));
