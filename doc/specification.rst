@@ -293,8 +293,9 @@ arrive back to back, so a request that has waited two rounds takes the slot
 anyway, and the commit write that it displaces waits one round in a second
 write register, where the bypass still reads it. A request is therefore served
 within 16 cycles at the most. The owner keeps the values of its
-writes that have not reached the SRAM and forwards them to a read of the same
-connection (the same-connection bypass). Phase 3 reads both words of one
+writes that have not reached the SRAM and forwards them to its own reads of
+the same connection, the frame's state read and the ring's read-back (the
+same-connection bypass). Phase 3 reads both words of one
 connection: a pending ring read takes it, otherwise the timer scan, which
 visits each connection once every 1024 cycles.
 
@@ -302,6 +303,16 @@ The transmit read in phase 1 gives connection_engine a ``snd_nxt`` that may
 lag a send by up to 8 cycles. That is safe, because ``snd_nxt`` advances
 before the frame's last word leaves the engine, and no acknowledge of it can
 return within that time.
+
+The receive read in phase 1 takes no bypass, so it gives
+transmit_encapsulator a word that may lag a commit by up to 8 cycles. A
+sequenced frame may carry that older ``rcv_nxt``, because its acknowledge
+frees an owed ACK only when it equals the owed value. An ACK or NAK must not.
+A due ACK has freed its owed entry when it is queued, and an answer must
+carry the ``rcv_nxt`` that its frame was decided on. The control queue
+therefore offers its head only while no write of that connection waits,
+whether a commit, a displaced commit or an open, so the encapsulator's read
+comes after the write has landed.
 
 Pipeline
 --------
