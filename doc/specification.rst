@@ -285,14 +285,20 @@ phase  receive state                   transmit state
 3      timer scan or ring read         timer scan or ring read
 =====  ==============================  ======================================
 
-Only the owner writes, as a read-modify-write in its own slots. Ring writes,
-opens and closes are queued to the owner as requests, and so are timer
-re-arms. A request is served in the owner's write slot when no frame commit
-needs it. Frame commits alone can fill every write slot when 64-byte frames
-arrive back to back, so a request that has waited two rounds takes the slot
-anyway, and the commit write that it displaces waits one round in a second
-write register, where the bypass still reads it. A request is therefore served
-within 16 cycles at the most. The owner keeps the values of its
+Only the owner writes, as a read-modify-write in its own slots. Other
+writers queue requests to the owner. An open's write of receive state goes
+to connection_engine, and its write of transmit state and the timer's
+re-arms go to transmit_encapsulator. A close clears the connection's open
+flag, which is a flop, and writes no state. connection_engine serves its
+request in the write slot when no frame commit needs it. Frame commits alone
+can fill every write slot when 64-byte frames arrive back to back, so a
+request that has waited 8 cycles takes the slot anyway, and the commit write
+that it displaces waits in a second write register, where the bypass still
+reads it, until the next write slot. An open never passes a write of its own
+connection, which lands first, and a commit waits while the second register
+is full. transmit_encapsulator lets an open or re-arm that has waited 8
+cycles go ahead of the next frame's claim of the transmit port. A request is
+therefore served within 16 cycles at the most. The owner keeps the values of its
 writes that have not reached the SRAM and forwards them to its own reads of
 the same connection, the frame's state read and the ring's read-back (the
 same-connection bypass). Phase 3 reads both words of one
