@@ -129,7 +129,7 @@ Receive half:
   waits while the second register is full, and an open never passes a
   commit write of its own connection. A close writes nothing, so it takes
   the slot regardless (connection_engine clears the open flag without a
-  slot; the model keeps the close a request, as the specification does).
+  slot, and the model keeps the close as a request).
   The open and closing flags are flops. The ring master opens a connection
   only after its close has completed.
 
