@@ -565,8 +565,9 @@ work that other regions offer it, and every synchronized reset that reaches
 its flops. Every request between regions is a valid and ready handshake held
 until taken, so a region that wakes one cycle after work arrives loses none.
 The enable flops reset to 1, so reset reaches the gated flops, which take it
-synchronously (R7). The transmit enable also includes the slot valid bits and
-an owed acknowledge, so replay and acknowledge timers run while anything is
+synchronously (R7). The transmit enable also includes the slot valid bits, and
+the connection enable the owed acknowledges, whose ACK_DELAY timers are in
+connection_engine, so replay and acknowledge timers run while anything is
 owed.
 
 Trees
