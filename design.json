@@ -74,12 +74,12 @@
   "bench": {
     "top": "gibbon_tb",
     "files": [
-      "tb/models/clock_gate_cell.sv",
       "tb/models/fakeram7_256x256.sv",
       "tb/models/fakeram_256x128.sv",
       "tb/models/fakeregfile_128x64.sv",
       "tb/reference_model.sv",
       "tb/bench_state.sv",
+      "tb/models/clock_gate_cell.sv",
       "tb/gibbon_runs.sv",
       "tb/host_model.sv",
       "tb/mac_sink.sv",

@@ -34,6 +34,7 @@ package bench_state;
   longint  sink_eligible_cycles;
   longint  sink_moved_cycles;
   int      sink_data_read_started;
+  realtime sink_last_taken_time;
 
   // FABRIC
   int          fabric_ready_pattern;   // 0 always, 1 random, 2 write data slow
@@ -60,6 +61,45 @@ package bench_state;
   bit          ring_expecting;
   bit          ring_cut;
   int          ring_idle_between;
+  realtime     ring_last_flit_time;
+
+  // CLOCK GATES
+  // The gate cell model hands its enable pin to the bench, which then sees
+  // the enable flops of clock_control without a path into the design.
+  localparam int GATES = 4;
+  int      gate_models = 0;               // gate cells that found their region
+  logic    gate_enable [GATES];           // receive, connection, transmit, command
+  int      gate_rises [GATES];
+  realtime gate_fall_time [GATES];
+
+  function automatic string gate_name(int gate);
+    case (gate)
+      0: return "receive";
+      1: return "connection";
+      2: return "transmit";
+      default: return "command";
+    endcase
+  endfunction
+
+  // The region of a gate cell instance, from the u_gate_NAME above it
+  function automatic int gate_of(string path);
+    for (int gate = 0; gate < GATES; gate++) begin
+      string key;
+      key = {"u_gate_", gate_name(gate)};
+      for (int start = 0; start + key.len() <= path.len(); start++)
+        if (path.substr(start, start + key.len() - 1) == key)
+          return gate;
+    end
+    return -1;
+  endfunction
+
+  function automatic void gate_changed(int gate, logic enable);
+    if (enable === 1'b1 && gate_enable[gate] !== 1'b1)
+      gate_rises[gate]++;
+    if (enable === 1'b0 && gate_enable[gate] !== 1'b0)
+      gate_fall_time[gate] = $realtime;
+    gate_enable[gate] = enable;
+  endfunction
 
   function automatic void initialize();
     core_cycles = 0;
@@ -84,6 +124,7 @@ package bench_state;
     sink_eligible_cycles = 0;
     sink_moved_cycles = 0;
     sink_data_read_started = 0;
+    sink_last_taken_time = 0;
     fabric_ready_pattern = 0;
     fabric_hold_reads = 0;
     fabric_hold_writes = 0;
@@ -106,6 +147,7 @@ package bench_state;
     ring_expecting = 0;
     ring_cut = 0;
     ring_idle_between = 0;
+    ring_last_flit_time = 0;
   endfunction
 
 endpackage

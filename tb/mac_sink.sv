@@ -142,6 +142,7 @@ module mac_sink (
                    mac_tx_keep, mac_tx_last, mac_tx_error, mac_tx_data);
         if (mac_tx_last) begin
           sink_in_frame = 0;
+          sink_last_taken_time = $realtime;
           core_pending_end = 0;
           current.error = mac_tx_error;
           current.end_time = $realtime;

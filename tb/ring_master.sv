@@ -83,6 +83,7 @@ module ring_master (
         if (verbose)
           $display("%0.3f ring   out %04h", $realtime, ring_out_data);
         ring_received.push_back(ring_out_data);
+        ring_last_flit_time = $realtime;
       end
     end
   end

@@ -6,7 +6,10 @@ module ICGx1_ASAP7_75t_R (
   input  logic CLK
 );
 
+  import bench_state::*;
+
   logic enable_latched;
+  int   gate = -1;
 
   always_latch begin
     if (!CLK)
@@ -14,5 +17,16 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latched;
+
+  // ENABLE SEEN BY THE BENCH
+  initial begin
+    gate = gate_of($sformatf("%m"));
+    if (gate >= 0)
+      gate_models++;
+  end
+
+  always @(ENA)
+    if (gate >= 0)
+      gate_changed(gate, ENA);
 
 endmodule
