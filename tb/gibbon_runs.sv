@@ -1047,6 +1047,79 @@ package gibbon_runs;
       return item.sequence_number;
     endfunction
 
+    // CLOCK GATE ENABLES
+    // GATE_CLOSE_CYCLES bounds the fall of every enable after the last word
+    // on mac_rx, mac_tx or the ring, and is derived in the testbench notes.
+    localparam int GATE_CLOSE_CYCLES = 48;
+    localparam int TIMER_SCAN_CYCLES = 1024;
+
+    static int gate_mark[GATES];
+    static bit gates_unseen_noted;
+
+    // In a netlist the gate cells take the library's behaviour and report
+    // nothing, so the checks are skipped there with a note.
+    static function bit gates_seen();
+      if (gate_models == GATES)
+        return 1;
+      if (gate_models != 0)
+        fail($sformatf("%0d gate cells found their region, expected %0d", gate_models, GATES));
+      else if (!gates_unseen_noted) begin
+        $display("NOTE no gate cell on the bench's model, the gate enables are not checked");
+        gates_unseen_noted = 1;
+      end
+      return 0;
+    endfunction
+
+    static function realtime last_port_word();
+      realtime latest;
+      latest = host_last_taken_time;
+      if (sink_last_taken_time > latest)
+        latest = sink_last_taken_time;
+      if (ring_last_flit_time > latest)
+        latest = ring_last_flit_time;
+      return latest;
+    endfunction
+
+    static task expect_gates_closed(string what);
+      realtime last_word;
+      real since;
+      real latest;
+      bit closed[GATES];
+      if (!gates_seen())
+        return;
+      last_word = last_port_word();
+      latest = -1.0e9;
+      for (int gate = 0; gate < GATES; gate++) begin
+        since = (gate_fall_time[gate] - last_word) / core_period_ns;
+        closed[gate] = gate_enable[gate] === 1'b0;
+        if (!closed[gate])
+          fail($sformatf("%s: %s enable still high %0.0f cycles after the last port word", what,
+                         gate_name(gate), ($realtime - last_word) / core_period_ns));
+        else if (since > GATE_CLOSE_CYCLES)
+          fail($sformatf("%s: %s enable fell %0.0f cycles after the last port word, bound %0d", what,
+                         gate_name(gate), since, GATE_CLOSE_CYCLES));
+        if (since > latest)
+          latest = since;
+        gate_mark[gate] = gate_rises[gate];
+      end
+      if (closed.and())
+        $display("%s: last gate enable fell %0.1f cycles after the last port word", what, latest);
+
+      // A timer scan passes every connection, and wakes nothing while nothing is owed.
+      wait_ns((TIMER_SCAN_CYCLES + 64) * core_period_ns);
+      for (int gate = 0; gate < GATES; gate++)
+        if (closed[gate] && gate_rises[gate] != gate_mark[gate])
+          fail($sformatf("%s: %s enable rose while quiet", what, gate_name(gate)));
+    endtask
+
+    static function void expect_gates_woken(string what);
+      if (!gates_seen())
+        return;
+      for (int gate = 0; gate < GATES; gate++)
+        if (gate_rises[gate] == gate_mark[gate])
+          fail($sformatf("%s: %s enable did not rise", what, gate_name(gate)));
+    endfunction
+
     // CLOCK GATING AND TIMERS
     static task gating();
       command order;
@@ -1058,10 +1131,17 @@ package gibbon_runs;
       host_window[11] = 32;
       open_connection(11, 24'h350000, 24'h900000);
 
+      // GATES CLOSED AFTER THE OPEN
+      quiesce(10000, "gates after the open");
+      expect_gates_closed("gates after the open");
+
       // WRITE COMMAND AND DATA BACK TO BACK AFTER IDLE (R6)
       wait_ns(3000);
       order = write_block(11, 300, 1024);
       wait_answered(order, 10000, "R6 write after idle");
+      expect_gates_woken("R6 write after idle");
+      quiesce(10000, "R6 write after idle");
+      expect_gates_closed("R6 write after idle");
       wait_ns(3000);
       order = read_block(11, 300, 1024);
       wait_answered(order, 10000, "R6 read after idle");
@@ -1075,6 +1155,7 @@ package gibbon_runs;
       if (replays[11] < 1)
         fail("R6: the lost reply was answered without a replay");
       quiesce(10000, "R6");
+      expect_gates_closed("R6 lost last reply");
       check_state(11, "R6");
 
       // REPLAY AFTER A LONG IDLE PERIOD
@@ -1094,6 +1175,7 @@ package gibbon_runs;
       replay_after_idle(13, 303, 40000, "progress age above 2^15");
       replay_after_idle(12, 302, 65536 - 1000 - 120, "time base wrap");
       quiesce(20000, "time base wrap");
+      expect_gates_closed("time base wrap");
       check_state(12, "time base wrap");
       check_state(13, "progress age above 2^15");
 
@@ -1135,6 +1217,7 @@ package gibbon_runs;
       ring_write(REG_ACK_EVERY, 4);
       ring_write(REG_ACK_DELAY, 10);
       quiesce(20000, "ACK_EVERY with the transmit gate open");
+      expect_gates_closed("ACK_EVERY with the transmit gate open");
       check_state(11, "ACK_EVERY with the transmit gate open");
       check_state(14, "ACK_EVERY with the transmit gate open");
     endtask
