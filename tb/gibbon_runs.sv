@@ -1112,6 +1112,18 @@ package gibbon_runs;
           fail($sformatf("%s: %s enable rose while quiet", what, gate_name(gate)));
     endtask
 
+    // Fails for a rise since the last quiet check, then marks the enables
+    // for a wake that should follow.
+    static function void mark_gates_quiet(string what);
+      if (!gates_seen())
+        return;
+      for (int gate = 0; gate < GATES; gate++) begin
+        if (gate_rises[gate] != gate_mark[gate] || gate_enable[gate] !== 1'b0)
+          fail($sformatf("%s: %s enable not low over the idle period", what, gate_name(gate)));
+        gate_mark[gate] = gate_rises[gate];
+      end
+    endfunction
+
     static function void expect_gates_woken(string what);
       if (!gates_seen())
         return;
@@ -1137,6 +1149,7 @@ package gibbon_runs;
 
       // WRITE COMMAND AND DATA BACK TO BACK AFTER IDLE (R6)
       wait_ns(3000);
+      mark_gates_quiet("R6 write after idle");
       order = write_block(11, 300, 1024);
       wait_answered(order, 10000, "R6 write after idle");
       expect_gates_woken("R6 write after idle");
