@@ -172,7 +172,7 @@ scan-sim-bad: $(SCAN_SIM_DIR)/cells.f $(SCAN_BENCH) $(SCAN_NETLIST)
 # The RTL starts unknown with all four resets asserted. After each reset pin is released, every
 # one-bit control output of its domain must stay known for at least 400 of its clock cycles.
 XCHECK_DIR = $(BUILD)/xcheck
-XCHECK_BENCH = tb/models/clock_gate_cell.sv $(MACRO_MODELS) tests/xcheck/xcheck_tb.sv
+XCHECK_BENCH = tb/bench_state.sv tb/models/clock_gate_cell.sv $(MACRO_MODELS) tests/xcheck/xcheck_tb.sv
 
 xcheck:
 	mkdir -p $(XCHECK_DIR)
