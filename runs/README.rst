@@ -130,3 +130,13 @@ what went unchecked.
      - \-
      - \-
      - \-
+   * - `012 <012_ack_fix_signoff.rst>`_
+     - f8d12d6
+     - make signoff from a clean checkout, GDS and whole sign-off
+     - +61.9 flow, +65.4 sign-off
+     - 0
+     - +7.3 flow, +7.8 sign-off
+     - 7 tracks at the first route, 7 after repair
+     - 0 DRC markers, 0 router markers
+     - 63,677 placed
+     - 10,943
