@@ -146,7 +146,6 @@ module mac_sink (
           core_pending_end = 0;
           current.error = mac_tx_error;
           current.end_time = $realtime;
-          if (mac_tx_error)
           if (!mac_tx_error && current.bytes.size() < MINIMUM_FRAME_BYTES)
             fail($sformatf("mac_tx frame of %0d bytes, shorter than %0d", current.bytes.size(),
                            MINIMUM_FRAME_BYTES));
