@@ -70,6 +70,10 @@ Diagnosis
 - The router stops its repair once each edge over the adjusted capacity
   still has free tracks, so it never spreads the wires of the upper band
   into the free rows below.
+- The router rounds each edge's adjusted capacity down to whole tracks. A
+  gcell is 0.57 um, so an M6 edge holds 8 or 9 tracks, and 15% in reserve
+  leaves 6 or 7 of them. Its resource table shows M6 reduced by 23.0% in
+  all, and M7 by 32.5% for a reserve of 25%.
 - Each change that eased one place moved the last edges to the other. The
   changes that helped on one seed lost on another, and the spread between
   seeds on unchanged settings (0 to 13 edges after repair) is larger than
