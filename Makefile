@@ -99,13 +99,20 @@ check: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	  --chains $(REPORTS)/scan_chains.txt
 
-# The check must fail on a copy of the placement with one bank mirrored, and for that reason alone.
+# The check must fail on a copy of the placement with one bank mirrored, and on one with a cell of
+# the bank mux lifted out of its channel, each for that reason alone.
 check-bad: $(PLACED_DEF)
 	sed -f tests/cases/flipped_bank.sed $(PLACED_DEF) > $(BUILD)/flipped_bank.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flipped_bank.def --config flow/config.mk \
 	  --chains $(REPORTS)/scan_chains.txt > $(BUILD)/flipped_bank.txt; test $$? -eq 1
 	grep -x "MISS banks face each other in pairs (S S S FS)" $(BUILD)/flipped_bank.txt
 	grep -x "1 misses" $(BUILD)/flipped_bank.txt
+	$(PYTHON) tests/cases/lift_mux_cell.py $(PLACED_DEF) $(BUILD)/lifted_mux_cell.def
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/lifted_mux_cell.def --config flow/config.mk \
+	  --chains $(REPORTS)/scan_chains.txt > $(BUILD)/lifted_mux_cell.txt; test $$? -eq 1
+	grep -E "^MISS bank mux in its pair's channel beside its read pins \(1 bits outside: .* \(bit 0 of banks 0 and 1\)" \
+	  $(BUILD)/lifted_mux_cell.txt
+	grep -x "1 misses" $(BUILD)/lifted_mux_cell.txt
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath doc/layout.png) \

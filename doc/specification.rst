@@ -669,10 +669,15 @@ script for the arithmetic). The die is a rectilinear L.
   with the bottom edge from the right edge to about x = 90, mirrored in pairs
   so that each pair's pins face one channel of 24 um, and turned upside down,
   so that their read data pins stand in the upper 37 um of the row, next to
-  the logic above it. The first level of the bank mux and the read register
-  sit in the channels.
+  the logic above it. The first level of the bank mux sits in the channels:
+  placement regions hold the cell where bit i of a pair meets in bands of 32
+  bits beside the bits' read pins, so that the wires from one channel to the
+  other cross the middle banks at the height of their own bits. The read
+  register is left to the placer.
 * Centre: connection. Both state SRAMs stand side by side across the two arms
-  at about x = 55 to 100, pins facing a shared channel.
+  at about x = 44 to 98, pins facing a shared channel of 20 um, with their
+  foot 24 um above the bank row, so that the read buffer's data and the state
+  logic pass under them on their way east.
 * Left: command region and fabric_port, with the four 128x64 macros along the
   left edge, pins facing inward.
 * Bottom left: ring_node, register_file and the core_clk entry.

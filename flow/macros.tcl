@@ -61,14 +61,18 @@ set row_left [expr {$x}]
 puts [format "Retransmit row from x = %.3f, channels %.1f um" $row_left $bank_channel]
 
 # CONNECTION STATE
-# Side by side across both arms, left of the bank row's start, facing a shared channel.
-# The pair's foot stays one routing channel above the bank row.
+# Side by side across both arms, left of the bank row's start, facing a shared channel. Horizontal
+# wires cross a macro on M6 alone, and the transmit SRAM's right edge, where those wires come down
+# to the logic on its right, was the last place where global routing overflowed. So the pair's foot
+# stands 24 um above the bank row, which leaves a strip of rows under the pair for the read buffer's
+# data and the state logic on their way east, and the channel is 20 um, so that more of the state
+# logic fits between the two SRAMs.
 set state_master fakeram_256x128
 set state_width [expr {[[[ord::get_db] findMaster $state_master] getWidth] / double($dbu)}]
-set state_channel 12.0
-set state_right [expr {$row_left + 10.0}]
+set state_channel 20.0
+set state_right [expr {$row_left + 4.0}]
 set state_left [expr {$state_right - 2 * $state_width - $state_channel}]
-set state_y [expr {$bank_y + $bank_height + 8.0}]
+set state_y [expr {$bank_y + $bank_height + 24.0}]
 place_on_grid [find_macro $state_master "u_receive_state_ram\[./\]u_macro\$"] $state_left $state_y MY
 place_on_grid [find_macro $state_master "u_transmit_state_ram\[./\]u_macro\$"] \
   [expr {$state_left + $state_width + $state_channel}] $state_y R0
@@ -129,5 +133,53 @@ foreach first $macros {
     if {$gap_y > 0 && $gap_y < $min_channel && $bx1 < $ax2 && $bx2 > $ax1} {
       block_gap [expr {max($ax1, $bx1)}] $ay2 [expr {min($ax2, $bx2)}] $by1
     }
+  }
+}
+
+# BANK MUX
+# The first level of the bank mux takes bit i of both banks of a pair in one cell. Those cells stand
+# in their pair's channel, in bands of 32 bits beside the bits' read pins, so that the wires between
+# the two channels cross the middle banks at the height of their own bits, spread over the 37 um of
+# read pins. Left to itself the placer gathered the cells near the top of the channels, and M6 over
+# the top of the middle banks, the only layer that crosses them, overflowed at their pin edges.
+# The cells are found from the read data nets, and each bit of a pair must meet in one cell.
+proc micron_dbu {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
+proc read_bit_cell {bank bit} {
+  set macro [find_macro fakeram7_256x256 "u_bank${bank}\[./\]u_macro\$"]
+  set net [[$macro findITerm "rd_out\[$bit\]"] getNet]
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $macro} { lappend cells [$iterm getInst] }
+  }
+  if {[llength $cells] != 1} { error "rd_out\[$bit\] of bank $bank reaches [llength $cells] cells" }
+  lindex $cells 0
+}
+# rd_out[i] of a bank turned upside down stands 0.060 + 0.144 i um below the bank's top edge.
+set band_bits 32
+set pin_pitch 0.144
+foreach pair {{0 1} {2 3}} {
+  lassign $pair left right
+  set left_box [[find_macro $bank_master "u_bank${left}\[./\]u_macro\$"] getBBox]
+  set right_box [[find_macro $bank_master "u_bank${right}\[./\]u_macro\$"] getBBox]
+  set x1 [expr {[$left_box xMax] / double($dbu) + $halo}]
+  set x2 [expr {[$right_box xMin] / double($dbu) - $halo}]
+  set top [expr {[$left_box yMax] / double($dbu)}]
+  for {set band 0} {$band < 256 / $band_bits} {incr band} {
+    set y2 [expr {$top - $pin_pitch * $band_bits * $band}]
+    set y1 [expr {$y2 - $pin_pitch * $band_bits}]
+    set name bank_mux_${left}${right}_$band
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [micron_dbu $x1] [micron_dbu $y1] [micron_dbu $x2] [micron_dbu $y2]
+    set group [odb::dbGroup_create $region $name]
+    set cells {}
+    for {set bit [expr {$band * $band_bits}]} {$bit < ($band + 1) * $band_bits} {incr bit} {
+      set cell [read_bit_cell $left $bit]
+      if {[read_bit_cell $right $bit] ne $cell} { error "bit $bit of banks $left and $right meets in two cells" }
+      if {$cell ni $cells} {
+        lappend cells $cell
+        $group addInst $cell
+      }
+    }
+    puts [format "Bank mux %s (%.3f, %.3f) to (%.3f, %.3f): %d cells" $name $x1 $y1 $x2 $y2 [llength $cells]]
   }
 }

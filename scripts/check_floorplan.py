@@ -12,6 +12,9 @@ NOTCH_SHARE = 0.4
 SHARE_TOLERANCE = 0.01
 EDGE_TOLERANCE = 0.25
 SCAN_ENABLE_FANOUT = 64
+# The bank mux's first level stands in its pair's channel, in bands of 32 bits beside their read pins.
+MUX_BAND_BITS = 32
+READ_PIN_PITCH = 0.144
 TOP_LAYER = "M7"
 
 CHAIN_CLOCKS = {0: "core_clk", 1: "core_clk", 2: "core_clk", 3: "core_clk", 4: "core_clk",
@@ -292,6 +295,7 @@ def macros(check, design, masters, shape):
         channels = [boxes[1][0] - boxes[0][2], boxes[3][0] - boxes[2][2]]
         check.figure("bank channels", " and ".join(f"{c:.2f} um" for c in channels))
         check.expect(min(channels) >= 8.0, "each bank pair has a channel of 8 um or more")
+        bank_mux(check, design, masters, banks, boxes)
         start = boxes[0][0] / shape["width"]
         check.figure("bank row start", f"{boxes[0][0]:.3f} um, {start:.3f} W")
         check.expect(0.30 <= start <= 0.42, "bank row starts between 0.30 W and 0.42 W")
@@ -314,6 +318,37 @@ def macros(check, design, masters, shape):
                  "register files face inward")
     check.expect(all(box_of(design["components"][name], masters)[0] - shape["core_left"] <= 15.0 for name in files),
                  "register files stand along the left edge")
+
+
+def bank_mux(check, design, masters, banks, boxes):
+    """Each read data bit of a bank pair meets in one cell, which stands in the pair's channel, in
+    the band of 32 bits that holds the bit's read pins."""
+    drivers, loads, pin_net = build_netlist(design, masters)
+    placed = 0
+    outside = []
+    for pair in ((0, 1), (2, 3)):
+        channel = (boxes[pair[0]][2], boxes[pair[1]][0])
+        top = boxes[pair[0]][3]
+        for bit in range(256):
+            cells = set()
+            for bank in pair:
+                net = pin_net.get((banks[bank], f"rd_out[{bit}]"))
+                cells |= {instance for instance, _ in loads.get(net, [])}
+            if len(cells) != 1:
+                outside.append(f"bits {bit} of banks {pair[0]} and {pair[1]} reach {len(cells)} cells")
+                continue
+            name = cells.pop()
+            x1, y1, x2, y2 = box_of(design["components"][name], masters)
+            band = bit // MUX_BAND_BITS
+            band_top = top - band * MUX_BAND_BITS * READ_PIN_PITCH
+            band_bottom = band_top - MUX_BAND_BITS * READ_PIN_PITCH
+            if channel[0] <= x1 and x2 <= channel[1] and band_bottom - 1e-3 <= y1 and y2 <= band_top + 1e-3:
+                placed += 1
+            else:
+                outside.append(f"{name} (bit {bit} of banks {pair[0]} and {pair[1]}) at ({x1:.3f}, {y1:.3f})")
+    check.figure("bank mux", f"{placed} of 512 bits meet in their channel's band")
+    check.expect(not outside, f"bank mux in its pair's channel beside its read pins ({len(outside)} bits outside"
+                 f"{': ' + outside[0] if outside else ''})")
 
 
 def build_netlist(design, masters):
