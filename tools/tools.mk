@@ -61,3 +61,10 @@ write_abstract = ODB_FILE=$(1) LEF_FILE=$(2) $(LAYPNR) -exit -no_init -threads $
 write_timing_views = CORNER=$(1) ODB_FILE=$(2) SDC_FILE=$(3) LIB_FILE=$(4)/gibbon_toe_$(1).lib \
   SPEF_FILE=$(4)/gibbon_toe_$(1).spef CLOCK_FILE=$(4)/clocks_$(1).rpt \
   $(LAYPNR) -exit -no_init -threads $(NUM_CORES) scripts/write_timing_views.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+
+# GLOBAL ROUTE OVERFLOW
+# Read from laypnr's log of the global route step; the bad case is a copy of that log whose first
+# route left 7 edges over the adjusted capacity. $(1) log
+route_overflow = $(PYTHON) tools/route_overflow.py $(1)
+ROUTE_OVERFLOW_CASE = tools/cases/route_overflow.sed
+GRT_LOG_NAME = 5_1_grt.log
