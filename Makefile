@@ -416,6 +416,26 @@ clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
 	grep -E "^transmit +setup .* MISS$$" $(CLOCK_REPORTS)/far_enable.txt
 	grep -x "1 misses" $(CLOCK_REPORTS)/far_enable.txt
 
+# GLOBAL ROUTE OVERFLOW
+# No gcell edge may end over the router's adjusted capacity after any route of the global route
+# step, the first route and those after each repair. The check must fail on a copy of the step's log
+# whose first route left 7 edges over, and for that reason alone.
+GRT_LOG = $(BUILD)/logs/asap7/gibbon_toe/base/$(GRT_LOG_NAME)
+
+.PHONY: route-overflow route-overflow-bad
+
+route-overflow: $(RESULTS)/5_route.odb
+	mkdir -p $(REPORTS)
+	$(call route_overflow,$(GRT_LOG)) > $(REPORTS)/route_overflow.txt; status=$$?; \
+	  cat $(REPORTS)/route_overflow.txt; exit $$status
+
+route-overflow-bad: $(RESULTS)/5_route.odb
+	sed -f $(ROUTE_OVERFLOW_CASE) $(GRT_LOG) > $(BUILD)/route_overflow_bad.log
+	$(call route_overflow,$(BUILD)/route_overflow_bad.log) > $(BUILD)/route_overflow_bad.txt; test $$? -eq 1
+	cat $(BUILD)/route_overflow_bad.txt
+	grep -qx "MISS no gcell edge over the adjusted capacity in any route of the step" $(BUILD)/route_overflow_bad.txt
+	grep -qx "1 misses" $(BUILD)/route_overflow_bad.txt
+
 # HAND-OFF VIEWS
 # GDS, netlist, LEF abstract, Liberty and SPEF at three corners, both modes' constraints, the clock
 # reports and the scan chain report, for the controller's top level, from the final database.
@@ -516,7 +536,7 @@ views-check-bad: $(HANDOFF_FILES) $(FINAL_DEF)
 # the project's own checks of what it does not measure. Each step runs even after one has failed,
 # and any failure fails the target. The sign-off command's verdict is its last line.
 SIGNOFF_BUILD = build/signoff_run
-SIGNOFF_STEPS = gds views views-check signoff-full check targets scan-sim xcheck clock-reports
+SIGNOFF_STEPS = gds route-overflow views views-check signoff-full check targets scan-sim xcheck clock-reports
 
 .PHONY: signoff signoff-full
 
