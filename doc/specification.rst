@@ -482,25 +482,25 @@ the free-running flops. The tree builder makes those trees, and the trunk is
 placed by script and left as it is. The regions are taken from the placed
 design, because the placer gathers each unit's flops around its macros and
 pins rather than in the strips of the floorplan outline. With the bank row
-from x = 94 and the state SRAMs at x = 58 to 104, receive lies in the upper
-arm between payload_buffer and the notch, command above connection at the
-left of the upper arm, connection around the state SRAMs, and transmit over
-both arms around the inner corner, from the bank channels to the top of the
-upper arm.
+from x = 94 and the state SRAMs at x = 44 to 98 from y = 110, receive lies
+in the upper arm right of the state SRAMs, command at the left beside the
+foot of the receive state SRAM, connection between the state SRAMs and the
+notch, and transmit over the bank row and its channels.
 
-============  =====  ====  ===============  =====================================
-region        flops  SRAM  centre (um)      extent, 5% to 95% of flops (um)
-============  =====  ====  ===============  =====================================
-receive         210     2  (93.9, 164.3)    x 31 to 132, y 95 to 199
-connection    2,323     0  (68.1, 106.4)    x 39 to 117, y 55 to 183
-transmit      5,910     6  (166.6, 117.0)   x 83 to 234, y 58 to 186
-command       2,245     0  (58.8, 159.8)    x 8 to 110, y 89 to 211
-free-running  1,691     2  (86.1, 91.9)     x 40 to 128, y 31 to 179
-============  =====  ====  ===============  =====================================
+============  =====  ====  ===============  ===============
+region        flops  SRAM  centre (um)      gate at (um)
+============  =====  ====  ===============  ===============
+receive         210     2  (120.8, 188.0)   (120.8, 188.1)
+connection    2,323     0  (111.8, 143.8)   (111.8, 143.8)
+transmit      5,910     6  (129.6, 82.1)    (129.7, 82.2)
+command       2,245     0  (43.6, 116.9)    (41.1, 116.8)
+free-running  1,691     2  (121.4, 129.9)   hub
+============  =====  ====  ===============  ===============
 
-The counts and places are those of the routed layout of run 009 (an earlier
-floorplan, with 14 um bank channels, had the same regions elsewhere, and the
-gates follow them). The SRAM clock pins are the write clocks of payload_buffer
+The counts, the centres (the mean place of the region's flops) and the gate
+sites are those that the clock tree step printed in run 013. A gate whose
+centre falls in a macro's halo or on a taken site moves to the nearest free
+site. The SRAM clock pins are the write clocks of payload_buffer
 (receive), the four retransmit banks and the read clocks of read_buffer
 (transmit), and the two state SRAMs (free-running). Of the 12,379 core_clk
 flops, 10,688 (86.3%) sit behind a gate. The 1,691 free-running flops are
@@ -517,31 +517,28 @@ these:
 Trunk
 ~~~~~
 
-core_clk enters at (90.8, 0.1) on the bottom edge, 3 um left of the bank row.
-An entry buffer at the pin drives a straight M7 run north along x = 90.8 to
-the hub at (90.8, 90.6), which stands in the strip between the top of the bank
-row (y = 86.2) and the foot of the state SRAMs (y = 95.0). Five hub buffers
-there drive one branch each. The four gate branches are wires on M6 and M7 to
-the gate's clock pin. The fifth is the root of the free-running tree.
+core_clk enters at (90.5, 0.1) on the bottom edge, 3 um left of the bank row.
+An entry buffer at the pin drives a straight M7 run north along x = 91.5 to
+the hub at (90.8, 98.2), which stands in the strip between the top of the bank
+row (y = 86.2) and the foot of the state SRAMs (y = 110.2), midway. Five hub
+buffers there drive one branch each. The four gate branches are wires on M6
+and M7 to the gate's clock pin. The fifth is the root of the free-running
+tree.
 
 ==========  ==============  ================================================
-branch      gate at (um)    route from the hub
+branch      gate at (um)    route from the hub (routed layout of run 013)
 ==========  ==============  ================================================
-transmit    (167.3, 117.0)  M6 east 77 um above the bank row, M7 north 26 um
-connection  (77.8, 106.5)   M6 west 13 um, M7 north 16 um, up the channel
-                            between the state SRAMs
-command     (55.1, 160.0)   M6 west 36 um below the state SRAMs, M7 north
-                            69 um left of them
-receive     (83.9, 164.3)   M6 west 7 um, M7 north 74 um up the channel
-                            between the state SRAMs
+transmit    (129.7, 82.2)   M7 south 11 um, M6 east 38 um along the top of
+                            the bank row, M7 south 5 um into the mouth of
+                            the channel of banks 0 and 1
+connection  (111.8, 143.8)  M7 north 9 um, M6 east 19 um, M7 north 36 um
+command     (41.1, 116.8)   M7 north 10 um, M6 west 47 um under the state
+                            SRAMs, M7 north 9 um
+receive     (120.8, 188.1)  M6 east 27 um, M7 north 90 um
 ==========  ==============  ================================================
 
-The transmit branch turns north at x = 167.3, 1 um right of the inner corner
-(166.3, 133.4), and stops 16 um below it, so its gate sits in the corner of
-the L and its tree reaches the bank channels below, the bottom arm beside the
-mac_tx pins to the east and
-the upper arm beside the mac_rx pins to the north. Every trunk net carries a
-non-default rule of 160 nm on M6 and M7 with double spacing (M6 and M7 allow
+Every trunk net carries a non-default rule of 160 nm on M6 and M7 with
+double spacing (M6 and M7 allow
 widths of 32, 160, 288, 416 and 544 nm only, so a double width of 64 nm is no
 width that the router can draw), and clock nets that reach
 no register or SRAM clock pin (the trunk and the upper levels of each tree)
