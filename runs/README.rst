@@ -140,3 +140,13 @@ what went unchecked.
      - 0 DRC markers, 0 router markers
      - 63,677 placed
      - 10,943
+   * - `013 <013_bank_mux_regions.rst>`_
+     - 710b108
+     - global route (32 layouts, seeds 1 to 5), then make signoff from a clean checkout, GDS and whole sign-off
+     - +84.0 flow, +91.5 sign-off
+     - 0
+     - +5.5 flow, +4.6 sign-off
+     - 0 at the first route and after repair (kept settings, seeds 1 to 4; 2 edges on seed 5)
+     - 0 DRC markers, 0 router markers
+     - 64,108 placed
+     - 11,006
