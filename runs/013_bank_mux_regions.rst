@@ -216,7 +216,13 @@ Not met or not run
   rests on the RTL; this run changed only the floorplan.
 - Hold is thinner than in run 012: +4.6 ps at FF, into a bank's write data
   pin. The flow keeps a hold margin of 15 ps on its own estimate, which read
-  +5.5 ps here.
+  +5.5 ps here. After this run, layouts to the finished database with the
+  kept floorplan and a hold margin of 25 ps (``make final
+  HOLD_SLACK_MARGIN=25``) read +14.4, +13.4 and +13.1 ps of hold on seeds 1
+  to 3, but the extra hold buffers left 2 and 4 edges over after the repairs
+  of the global route step on seeds 2 and 3; with 30 ps seed 1 had 1 edge
+  over. The margin stays at 15 ps, and no layout with 25 ps went through
+  sign-off.
 - Seed 5 of the placer leaves 2 edges over at the transmit state SRAM with
   the kept settings; seeds 1 to 4 leave none. No seed other than the
   default was run through sign-off.
