@@ -573,6 +573,15 @@ check_timing_views = NETLIST_FILE=$(HANDOFF)/gibbon_toe.v VIEWS_DIR=$(1) CORNERS
   sta -no_init -exit -threads $(NUM_CORES) scripts/check_timing_views.tcl > $(3) 2>&1
 SPEF_WARNINGS = ^Warning [0-9]+: .*\.spef line
 
+# DELAYS OF THE VIEWS
+# Each corner's view is timed in one session against the routed netlist and that corner's SPEF, over
+# the same port constraints, and each port's worst setup and hold slack must agree.
+# $(1) corner, $(2) Liberty view, $(3) folder for the wrapper and the port table, $(4) log
+VIEW_TIMING = $(VIEWS)/view_timing
+check_view_timing = CORNER=$(1) LIB_FILE=$(2) NETLIST_FILE=$(HANDOFF)/gibbon_toe.v SPEF_FILE=$(HANDOFF)/gibbon_toe_$(1).spef \
+  WRAPPER_FILE=$(3)/view_top_$(1).v TABLE_FILE=$(3)/ports_$(1).txt \
+  sta -no_init -exit -threads $(NUM_CORES) scripts/check_view_timing.tcl > $(4) 2>&1
+
 views-check: $(HANDOFF_FILES) $(FINAL_DEF)
 	$(call check_abstract,$(HANDOFF)/gibbon_toe.lef,$(VIEW_LOGS)/check_abstract.log); echo $$? > $(VIEW_LOGS)/check_abstract.status
 	grep -E '^(Layout|PASS|MISS|[0-9]+ misses)' $(VIEW_LOGS)/check_abstract.log
@@ -580,11 +589,22 @@ views-check: $(HANDOFF_FILES) $(FINAL_DEF)
 	  echo $$? > $(VIEW_LOGS)/check_timing.status
 	grep -E '^(Netlist|PASS|MISS|[0-9]+ misses)' $(VIEW_LOGS)/check_timing.log
 	! grep -E '$(SPEF_WARNINGS)' $(VIEW_LOGS)/check_timing.log | head -5 | grep .
+	mkdir -p $(VIEW_TIMING)
+	for corner in $(VIEW_CORNERS); do \
+	  $(call check_view_timing,$$corner,$(HANDOFF)/gibbon_toe_$$corner.lib,$(VIEW_TIMING),$(VIEW_LOGS)/view_timing_$$corner.log); \
+	  echo $$? > $(VIEW_LOGS)/view_timing_$$corner.status; \
+	  grep -E '^(PASS|MISS|Untimed|[0-9]+ misses)' $(VIEW_LOGS)/view_timing_$$corner.log; \
+	done
 	test "$$(cat $(VIEW_LOGS)/check_abstract.status)" = 0
 	test "$$(cat $(VIEW_LOGS)/check_timing.status)" = 0
+	for corner in $(VIEW_CORNERS); do \
+	  test "$$(cat $(VIEW_LOGS)/view_timing_$$corner.status)" = 0 && grep -qx '0 misses' $(VIEW_LOGS)/view_timing_$$corner.log \
+	  || exit 1; \
+	done
 
 # Each check must fail on a bad copy of its view, for that reason alone: the abstract with the
-# notch obstructed on M6, and the slow SPEF without the parasitics of the first loaded net.
+# notch obstructed on M6, the slow SPEF without the parasitics of the first loaded net, and the slow
+# Liberty view renamed as the fast one, whose four delay items must miss at the fast corner.
 BAD_VIEWS = $(VIEWS)/bad
 
 views-check-bad: $(HANDOFF_FILES) $(FINAL_DEF)
@@ -601,6 +621,14 @@ views-check-bad: $(HANDOFF_FILES) $(FINAL_DEF)
 	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/check_timing.log
 	grep -q '^MISS slow SPEF annotates every loaded net (1 left' $(BAD_VIEWS)/check_timing.log
 	grep -qx '1 misses' $(BAD_VIEWS)/check_timing.log
+	sed 's/^library (gibbon_toe_slow) {$$/library (gibbon_toe_fast) {/' $(HANDOFF)/gibbon_toe_slow.lib > $(BAD_VIEWS)/gibbon_toe_fast.lib
+	grep -qx 'library (gibbon_toe_fast) {' $(BAD_VIEWS)/gibbon_toe_fast.lib
+	$(call check_view_timing,fast,$(BAD_VIEWS)/gibbon_toe_fast.lib,$(BAD_VIEWS),$(BAD_VIEWS)/view_timing_fast.log); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/view_timing_fast.log
+	for item in 'inputs setup' 'inputs hold' 'outputs setup' 'outputs hold'; do \
+	  grep -qE "^MISS fast view: $$item within [0-9]+ ps of flat timing \(worst " $(BAD_VIEWS)/view_timing_fast.log || exit 1; \
+	done
+	grep -qx '4 misses' $(BAD_VIEWS)/view_timing_fast.log
 
 # SIGN-OFF
 # Every stage from an empty build folder to GDS and the hand-off views, then the sign-off command and
