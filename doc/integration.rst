@@ -531,6 +531,51 @@ own reason alone: an abstract with the notch obstructed on M6, which holds
 no pin, so that only the notch item fails, and a slow SPEF without the
 parasitics of its first loaded net.
 
+``make views-check`` then compares the delays of each Liberty view with flat
+timing of the routed block, in one sta session per corner. The session times
+a wrapper that holds one instance of the view, and then the routed netlist
+with that corner's SPEF, under the same constraints in both runs:
+
+* the four clocks at the func periods, propagated
+* input and output delays of 0 from the clock at the port
+* a 30 ps transition on every input and 10 fF on every output, both between
+  the table points of the views
+* test_mode and scan_en held low, and the func derates
+
+The view's clock-to-output arcs are nominal and take the top's cell derate
+as any cell does, while its setup and hold tables already carry the block's
+derates. The two runs therefore agree only with the derates in both. The
+clocks are propagated in the wrapper as well, because with an ideal clock
+sta takes the view's clock tree path off every arc and check.
+
+For each data port the session compares the worst setup and hold slack, rise
+and fall, and the worst difference of each of four items (setup and hold, at
+the inputs and at the outputs) must stay within 10 ps. The resets are left
+out, because func bounds them in time only and does not check their hold,
+and so are test_mode and scan_en, which func holds low. The 18 AXI outputs
+driven by tie cells (the ID, size and burst of both address channels) and
+the 9 AXI inputs that drive nothing (axi_bid, axi_rid and axi_bresp[0]) have
+no path in either run, and the view must have no arc at them. No port path
+may reach a register or port of another clock in either run. The table gives
+the worst differences on the views of run 016's build, in ps, as the view's
+slack less the flat slack.
+
+=======  ============  ===========  =============  ============
+run 016  inputs setup  inputs hold  outputs setup  outputs hold
+=======  ============  ===========  =============  ============
+SS       -0.6          -6.2         -0.5           -0.6
+TT       +0.4          -4.2         -0.4           -0.3
+FF       +0.3          -2.9         -0.4           -0.4
+=======  ============  ===========  =============  ============
+
+All 745 timed data ports agree within 1.1 ps but for the hold of
+ring_in_valid, axi_arready and mac_rx_valid, which the view reads 2.4 to 6.2
+ps worse than flat timing. No port path left its own clock. ``make
+views-check-bad`` also times a copy of the slow view renamed as the fast one
+at the fast corner, and all four items must miss. On the same views they
+missed by 117 to 250 ps, and the copy read hold at the inputs and outputs
+117 and 217 ps better than flat timing.
+
 In run 015 ``make views-check`` passed inside ``make signoff``: 11 items for
 the abstract, and 33 for the three Liberty views and SPEF files, with 22
 drivers without a load not annotated. The bad cases of the read-back check
@@ -551,9 +596,10 @@ Estimates and open points
 * The ASAP7 extraction rules hold one set of values, so the three SPEF files
   are the same extraction.
 * write_timing_model leaves out exceptions with ``-to``, which here are the
-  crossing bounds between clocks. Each port is registered in its
-  domain, so no port arc should depend on them. We reasoned this from the
-  constraints and did not compare the arcs with flat timing.
+  crossing bounds between clocks. Each port is registered in its own
+  domain, so no port arc should depend on them. In flat timing of the views
+  of run 016's build no port path left its own clock, and every port arc
+  agreed with flat timing within 6.2 ps (see Hand-off views).
 * The clock report times the trees on the flow's extraction, and the
   sign-off on its own. The two put core_clk's mean arrival 10.1 ps (SS) and
   14.2 ps (FF) apart, so the report's means are for planning and the top's
