@@ -55,11 +55,11 @@ SDC_NO_MATCH = \[WARNING STA-[0-9]+\] .*( not found\.| keeps nothing\.| does not
 write_abstract = ODB_FILE=$(1) LEF_FILE=$(2) $(LAYPNR) -exit -no_init -threads $(NUM_CORES) scripts/write_abstract.tcl \
   > $(3) 2>&1 || { tail -20 $(3); exit 1; }; grep -h "^Abstract:" $(3)
 
-# One session a corner. $(1) corner, $(2) database, $(3) constraints, $(4) output folder, $(5) log.
-# LPN-0006 in the log says that write_timing_model leaves out the exceptions with -to, which are the
-# crossing bounds between clocks.
-write_timing_views = CORNER=$(1) ODB_FILE=$(2) SDC_FILE=$(3) LIB_FILE=$(4)/gibbon_toe_$(1).lib \
-  SPEF_FILE=$(4)/gibbon_toe_$(1).spef $(LAYPNR) -exit -no_init -threads $(NUM_CORES) scripts/write_timing_views.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+# One session a corner. $(1) corner, $(2) database, $(3) SPEF, $(4) constraints, $(5) output folder,
+# $(6) log. LPN-0006 in the log says that write_timing_model leaves out the exceptions with -to, which
+# are the crossing bounds between clocks.
+write_timing_views = CORNER=$(1) ODB_FILE=$(2) SPEF_FILE=$(3) SDC_FILE=$(4) LIB_FILE=$(5)/gibbon_toe_$(1).lib \
+  $(LAYPNR) -exit -no_init -threads $(NUM_CORES) scripts/write_timing_views.tcl > $(6) 2>&1 || { tail -20 $(6); exit 1; }
 
 # GLOBAL ROUTE OVERFLOW
 # Read from laypnr's log of the global route step; the bad case is a copy of that log whose first
