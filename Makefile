@@ -54,7 +54,7 @@ $(eval $(call stamp,floorplan,$(NETLIST) $(SDC) $(REGFILE_LEF) $(FLOORPLAN_SCRIP
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl,$(FLOW_SETTINGS)))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl,$(FLOW_SETTINGS)))
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/pre_global_route.tcl flow/post_global_route.tcl,$(FLOW_SETTINGS)))
-$(eval $(call stamp,hold_eco,$(RESULTS)/5_2_route_detail.odb flow/config.mk flow/hold_eco.tcl,$(FLOW_SETTINGS)))
+$(eval $(call stamp,hold_eco,$(RESULTS)/5_2_route_detail.odb flow/config.mk flow/hold_eco.tcl flow/extract.tcl,$(FLOW_SETTINGS)))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb flow/config.mk,$(FLOW_SETTINGS)))
 
 # MACRO VIEWS
@@ -385,11 +385,29 @@ ci:
 model:
 	$(MAKE) -C model
 
-# CLOCK TREE REPORTS
-# On the routed DEF with the flow's extracted SPEF, in a session for each corner. Each script exits
-# 1 on a miss, and its lines from "Design" on are kept in the reports folder.
+# EXTRACTION
+# The routed DEF is extracted again in OpenROAD with the platform's via resistance, as sign-off
+# extracts it. The flow's own SPEF reads core_clk's trunk with a third of that resistance, and the
+# clock reports and views would then differ from sign-off by up to 14 ps of clock arrival.
 ROUTED_DEF = $(RESULTS)/6_final.def
-ROUTED_SPEF = $(RESULTS)/6_final.spef
+ROUTED_SPEF = $(RESULTS)/6_final_extracted.spef
+LEF_FILES = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_256x256.lef) \
+  $(REGFILE_LEF)
+
+$(ROUTED_DEF): $(RESULTS)/6_final.odb ;
+
+$(ROUTED_SPEF): $(ROUTED_DEF) $(REGFILE_LEF) flow/extract.tcl
+	mkdir -p $(BUILD)/logs
+	rm -f $@ $@.new
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LEF_FILES='$(abspath $(LEF_FILES))' DEF_FILE=$(abspath $<) \
+	  SPEF_FILE=$(abspath $@.new) openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/extract.tcl \
+	  > $(BUILD)/logs/extract.log 2>&1 || { tail -20 $(BUILD)/logs/extract.log; exit 1; }
+	mv $@.new $@
+
+# CLOCK TREE REPORTS
+# On the routed DEF and its extracted SPEF, in a session for each corner. Each script exits 1 on a
+# miss, and its lines from "Design" on are kept in the reports folder.
 CLOCK_REPORTS = $(REPORTS)/clock
 # $(1) script, $(2) corner, $(3) DEF, $(4) SPEF or empty for wires estimated from the placement,
 # $(5) output file
@@ -399,8 +417,6 @@ clock_report = (FLOW_HOME=$(FLOW_HOME) REGFILE_LEF=$(abspath $(REGFILE_LEF)) SDC
   sed -n '/^Design /,$$p' $(5).log > $(5); cat $(5); exit $$status)
 
 .PHONY: clock-reports clock-latency clock-share clock-enables clock-reports-bad
-
-$(ROUTED_DEF) $(ROUTED_SPEF): $(RESULTS)/6_final.odb ;
 
 clock-reports: clock-latency clock-share clock-enables
 
@@ -461,9 +477,10 @@ route-overflow-bad: $(RESULTS)/5_route.odb
 
 # HAND-OFF VIEWS
 # GDS, netlist, LEF abstract, Liberty and SPEF at three corners, both modes' constraints, the clock
-# reports and the scan chain report, for the controller's top level, from the final database.
-# The clock report of each corner comes from the routed DEF and the flow's SPEF instead, as the
-# clock tree reports do.
+# reports and the scan chain report, for the controller's top level, from the final database and
+# the extracted SPEF. The kit has one set of extraction rules, so the three SPEF files are one
+# extraction. The clock report of each corner comes from the routed DEF, as the clock tree reports
+# do.
 HANDOFF = $(VIEWS)/handoff
 VIEW_LOGS = $(VIEWS)/logs
 VIEW_CORNERS = slow typical fast
@@ -509,10 +526,13 @@ $(TIMING_MODEL_SDC): constraints/func.sdc
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
-$(HANDOFF)/gibbon_toe_%.lib $(HANDOFF)/gibbon_toe_%.spef: $(RESULTS)/6_final.odb $(TIMING_MODEL_SDC) \
-  scripts/write_timing_views.tcl
+$(HANDOFF)/gibbon_toe_%.spef: $(ROUTED_SPEF)
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/gibbon_toe_%.lib: $(RESULTS)/6_final.odb $(ROUTED_SPEF) $(TIMING_MODEL_SDC) scripts/write_timing_views.tcl
 	mkdir -p $(HANDOFF) $(VIEW_LOGS)
-	$(call write_timing_views,$*,$<,$(TIMING_MODEL_SDC),$(HANDOFF),$(VIEW_LOGS)/timing_$*.log)
+	$(call write_timing_views,$*,$<,$(ROUTED_SPEF),$(TIMING_MODEL_SDC),$(HANDOFF),$(VIEW_LOGS)/timing_$*.log)
 
 # One session a corner. The session writes the report only when every section could be made, and
 # otherwise exits 1 and names each section or row that is missing on a line of its own.

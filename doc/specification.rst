@@ -739,9 +739,11 @@ Hold is met at FF with a margin of 15 ps in both modes, so that the block
 keeps room for the 4 to 6 ps that flat timing at the top has been seen to
 lose against a block timed alone. The flow repairs hold to 15 ps on estimated
 wires after the tree and after global routing. A hold ECO on the routed
-database then reads the extracted wires and puts a delay buffer in front of
-each endpoint under 23 ps at FF, because sign-off's own extraction reads some
-endpoints up to 7 ps lower than the flow's. The SRAMs' hold requirement of
+database then puts a delay buffer in front of each endpoint under 16 ps at FF.
+It judges the routed wires as sign-off does, extracted in OpenROAD with the
+platform's via resistance, because the router's own extraction reads the
+core_clk trunk's wide wires with a third of that resistance and reads hold up
+to 7 ps better than sign-off. The SRAMs' hold requirement of
 50 ps (typical view only) is met mainly by clocking each macro with the
 registers that write it (see Trees), so that only a few of its pins need
 delay.

@@ -4,25 +4,48 @@ set_propagated_clock [all_clocks]
 
 # The margin is the flow's own. Each endpoint under the aim at the fast corner gets one delay buffer
 # in front of its pin in each round, and the changed nets are routed and extracted again before the
-# next round, so that every round is judged on routed wires. The aim is 8 ps over the margin, because
-# sign-off's own timing read endpoints that were at 18 ps here as low as 13.6 ps, and at 21 ps as low
-# as 15.0 ps, most of them scan inputs fed from another gated tree.
+# next round, so that every round is judged on routed wires. The wires are extracted as sign-off
+# extracts them, so the aim needs only 1 ps over the margin for rounding.
 set margin $::env(HOLD_SLACK_MARGIN)
-set aim [expr {$margin + 8}]
+set aim [expr {$margin + 1}]
 set delay_cell BUFx2_ASAP7_75t_R
 set rounds 3
-set rcx_rules $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route_detail.spef
 set block [ord::get_db_block]
 
+# NET NAMES
+# A net can keep the name of a port that it no longer carries: the tie net of the constant AXI
+# outputs is named scan_out[0] once the scan stitch gives that port a buffer. A SPEF reader takes
+# such a name for the port's own net, so the net gets the name that the netlist writer gives it.
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port eq "NULL" || [$port getNet] eq $net} continue
+  set name net_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]
+  if {[$block findNet $name] ne "NULL"} { error "hold_eco: net name $name is taken" }
+  puts "Net [$net getName] renamed $name"
+  $net rename $name
+}
+
 # EXTRACTED PARASITICS
-# One SPEF, read for each corner. Read once for both, the fast corner's hold came out several ps
-# off from sign-off's.
-proc extract_corners {rcx_rules spef} {
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef
+# The routed wires go out as DEF and are extracted in OpenROAD with the platform's via resistance,
+# which is how sign-off extracts them. The flow's own extraction gave the core_clk trunk's wide M6
+# and M7 wires a third of that resistance and put core_clk's mean arrival at FF 14 ps earlier, which
+# read hold up to 7 ps better than sign-off. One SPEF is read for each corner, because read once
+# for both, the fast corner's hold comes out several ps off.
+set extract_script [file join [file dirname [info script]] extract.tcl]
+set ::env(LEF_FILES) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+set ::env(DEF_FILE) $::env(RESULTS_DIR)/5_2_hold_eco.def
+set ::env(SPEF_FILE) $::env(RESULTS_DIR)/5_2_hold_eco.spef
+
+proc extract_corners {script pass} {
+  write_def $::env(DEF_FILE)
+  file delete $::env(SPEF_FILE)
+  set log $::env(LOG_DIR)/5_2_hold_eco_extract_$pass.log
+  if {[catch { exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) $script > $log 2>@1 } message]} {
+    error "hold_eco: extraction $pass failed, see $log: $message"
+  }
+  if {![file exists $::env(SPEF_FILE)]} { error "hold_eco: extraction $pass wrote no SPEF, see $log" }
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(SPEF_FILE)
   }
 }
 
@@ -43,8 +66,7 @@ proc report_hold {title limit} {
     [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
 }
 
-define_process_corner -ext_model_index 0 X
-extract_corners $rcx_rules $spef
+extract_corners $extract_script 0
 report_hold before $margin
 report_hold before $aim
 
@@ -97,7 +119,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
   }
-  extract_corners $rcx_rules $spef
+  extract_corners $extract_script $round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 report_hold after $margin

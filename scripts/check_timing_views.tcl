@@ -65,8 +65,11 @@ foreach corner $corners {
 # or a spare carry output) has no wire to annotate.
 proc loaded {name} {
   set pin [get_pins -quiet $name]
-  if {![llength $pin]} { set pin [get_ports -quiet $name] }
-  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $pin]} {
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    set net [get_nets -quiet $name]
+  }
   if {![llength $net]} { return 0 }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   expr {[llength $loads] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0}

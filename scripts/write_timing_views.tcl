@@ -16,24 +16,8 @@ foreach macro {fakeram_256x128 fakeram7_256x256 fakeregfile_128x64} {
 
 read_db $::env(ODB_FILE)
 
-# NET NAMES
-# A net can keep the name of a port that it no longer carries: the tie net of the constant AXI outputs
-# is named scan_out[0] once the scan stitch gives that port a buffer. The SPEF reader takes such a name
-# for the port's own net, so the net gets the name that the netlist writer gives it.
-set block [ord::get_db_block]
-foreach net [$block getNets] {
-  set port [$block findBTerm [$net getName]]
-  if {$port eq "NULL" || [$port getNet] eq $net} continue
-  set name net_[regsub -all {[^A-Za-z0-9_]} [$net getName] _]
-  if {[$block findNet $name] ne "NULL"} { error "write_timing_views: net name $name is taken" }
-  puts "Net [$net getName] renamed $name"
-  $net rename $name
-}
-
 # PARASITICS
-# The kit has one set of extraction rules, so the three corners' SPEF files hold the same values.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(SPEF_FILE)
+# The routed DEF's extraction, which names nets as the netlist does.
 read_spef $::env(SPEF_FILE)
 
 # CONSTRAINTS
