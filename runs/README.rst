@@ -170,3 +170,13 @@ what went unchecked.
      - 0 DRC markers, 0 router markers
      - 63,973 placed
      - 11,137
+   * - `016 <016_extraction_and_release.rst>`_
+     - 66e1018
+     - release 1.1: the hold ECO and the views on sign-off's extraction, make signoff with the release bars from a clean checkout, GDS, hand-off views read back and timed against flat timing, whole sign-off
+     - +55.8 flow, +56.2 sign-off
+     - 0
+     - +16.0 flow, +15.6 sign-off
+     - 0 at the first route and after repair
+     - 0 DRC markers, 0 router markers
+     - 63,973 placed
+     - 10,955
