@@ -8,11 +8,12 @@ data port is registered at the pin in its own clock domain. Signals use M1
 to M7, and M8 and M9 carry power only.
 
 The block is signed off. Every measured figure below comes from the release
-run, run 015 (commit a6ca75e), which ``make signoff`` built from an empty
-folder in a clean checkout. The sign-off command gave SIGNOFF PASS with 28
-checks passed, the project's own checks all passed, and no item is pending.
-The placed instance count is held to the corrected plan of 64,108 within
-10%, and run 015 placed 63,973 (buffers, taps and fill left out). Each table
+run of version 1.1, run 016 (commit 66e1018), which ``make signoff`` built
+from an empty folder in a clean checkout. The sign-off command gave SIGNOFF
+PASS with 29 checks passed under its release bars, the project's own checks
+all passed, and no item is pending. The placed instance count is held to the
+corrected plan of 64,108 within 10%, and run 016 placed 63,973 (buffers,
+taps and fill left out). Each table
 names the run it was taken from, and the views and reports of a later run
 take precedence over it.
 
@@ -24,7 +25,7 @@ right. The corners below are the routed DEF's DIEAREA, in um from the
 block's origin at the lower left.
 
 ==================  ===============================================
-item (run 015)      value
+item (run 016)      value
 ==================  ===============================================
 bounding box        277.344 x 221.940
 corners             (0, 0), (0, 221.940), (166.320, 221.940),
@@ -48,7 +49,7 @@ Abstract
 LEF describes a block by a rectangle, and the ASAP7 technology LEF has no
 overlap layer, so the abstract ``gibbon_toe.lef`` is a CLASS BLOCK whose
 SIZE is the bounding box, 277.344 x 221.940 um. Its obstructions cover the L
-only (489 rectangles on 20 layers in run 015), and the notch from the inner corner
+only (489 rectangles on 20 layers in run 016), and the notch from the inner corner
 (166.320, 133.380) to the upper right corner is free on every layer. At each
 of the 298 MAC pins the M4 or M5 obstruction is cut back from the pin to the
 notch, 72 nm wider than the pin on each side, so that a router reaches the
@@ -72,13 +73,13 @@ Every signal pin is a 0.024 x 0.2 um rectangle on the nearest track of its
 layer, reaching 0.2 um into the die. The pins on the two notch edges stand
 0.1 um back from the notch, because the router treats the notch as an
 obstruction and a pin on its edge is reported as a short. The table counts
-the pins of the routed DEF of run 015. A span runs between the centres of
+the pins of the routed DEF of run 016. A span runs between the centres of
 the first and last pin, and the pitch is the mean spacing. Each pin is
 moved to the nearest 48 nm track, so neighbours are up to 0.05 um closer or
 farther apart than the mean.
 
 ========================  =====  ====  =========================  ==================  =====
-edge (run 015)            layer  pins  ports                      span (um)           pitch
+edge (run 016)            layer  pins  ports                      span (um)           pitch
 ========================  =====  ====  =========================  ==================  =====
 left (x 0)                M4     428   ``axi_*``, fab_clk,        y 4.236 to 217.692  0.50
                                        rst_fab_n
@@ -101,7 +102,7 @@ first, next to the inner corner. The bottom edge runs from left to right in
 the order of the table.
 
 ================  ===========  =====  ==========================
-pin (run 015)     edge         layer  centre (um)
+pin (run 016)     edge         layer  centre (um)
 ================  ===========  =====  ==========================
 core_clk          bottom       M5     (90.828, 0.1)
 rst_core_n        bottom       M5     (89.436, 0.1)
@@ -140,7 +141,7 @@ carries signals. Over each SRAM macro, M5 straps every 2.7 um join the
 macro's M4 supply bars to the M6 straps.
 
 ======  =======  ======================  ===================================
-net     straps   x of the left edges     y extent (um, run 015)
+net     straps   x of the left edges     y extent (um, run 016)
 ======  =======  ======================  ===================================
 VDD     13       8.56 + 21.6 k           2.151 to 219.789 (k 0 to 7),
                                          2.151 to 132.380 (k 8 to 12)
@@ -154,12 +155,12 @@ The static drop limit is 3% per rail from the chip's supply to every cell of
 the block (the specification, section Floorplan). The block's drop from its
 M9 straps and the top's drop to those straps add, so the top must stay
 within 3% less the block's figure. The sign-off measured the block's
-part at 0.7 V, with the workload's power at TT (101.3 mW), and with each M9
+part at 0.7 V, with the workload's power at TT (101.2 mW), and with each M9
 strap of the rail held at the supply over its whole length.
 
 ======  ====================  ==============================  ===============
 rail    block's worst drop    place                           top's share
-        (run 015)                                             of the 3%
+        (run 016)                                             of the 3%
 ======  ====================  ==============================  ===============
 VDD     10.5 mV, 1.50%        payload_buffer's upper macro,   10.5 mV, 1.50%
                               (16.3, 157.3)
@@ -170,7 +171,7 @@ The share holds only where the top feeds all 13 straps of each rail along
 their length. A top that feeds fewer straps, or only their ends, must count
 the drop along the straps in its share.
 
-Of the 101.3 mW, 82.0 mW is in the SRAM macros, 10.9 mW in the flops, 7.0 mW
+Of the 101.2 mW, 82.0 mW is in the SRAM macros, 10.9 mW in the flops, 7.0 mW
 in the clock trees and 1.3 mW in the other logic. The macros' figure is an
 estimate. Their Liberty views give 28.0 mW in the workload, and the
 specification's figures add 54 mW:
@@ -195,32 +196,33 @@ and every crossing inside the block is synchronized, so the top needs no
 phase relation between them.
 
 The hand-off clock report of each corner (``clock_report_CORNER.rpt``)
-times the trees on the routed layout with the flow's extracted parasitics
-and the 5% derates. Its arrivals are late arrivals of the rising edge at the
+times the trees on the routed layout with the 5% derates and the parasitics
+of the hand-off SPEF, which is extracted as the sign-off extracts the layout. Its arrivals are late arrivals of the rising edge at the
 flop and SRAM clock pins, counted from the edge at the block's clock pin with
 the BUFx4 that the constraints put in front of every input, so every figure
 includes that driver. Skew is the latest arrival less the earliest. The
 pin capacitance is the slow Liberty view's.
 
 ========  ==========  ===============  =====  ===============  =====  ========
-run 015   pin         SS, ps (mean)    skew   FF, ps (mean)    skew   pin cap
+run 016   pin         SS, ps (mean)    skew   FF, ps (mean)    skew   pin cap
 ========  ==========  ===============  =====  ===============  =====  ========
-core_clk  bottom, M5  222.9 to 250.3   27.4   139.9 to 164.8   25.0   3.35 fF
-                      (236.6)                 (151.1)
-mac_clk   notch, M4   121.4 to 128.2   6.8    77.9 to 82.3     4.4    4.62 fF
-                      (126.3)                 (80.3)
-fab_clk   left, M4    116.4 to 124.7   8.4    74.5 to 81.7     7.2    5.13 fF
-                      (119.6)                 (77.5)
-ring_clk  bottom, M5  118.2 to 122.2   4.0    76.8 to 82.0     5.3    3.59 fF
-                      (121.0)                 (81.0)
+core_clk  bottom, M5  237.4 to 264.3   26.9   159.0 to 182.8   23.8   3.35 fF
+                      (248.4)                 (167.4)
+mac_clk   notch, M4   122.5 to 129.1   6.6    78.6 to 82.9     4.3    4.62 fF
+                      (127.1)                 (80.8)
+fab_clk   left, M4    117.2 to 126.0   8.8    74.9 to 82.6     7.6    5.13 fF
+                      (120.5)                 (78.1)
+ring_clk  bottom, M5  122.8 to 125.4   2.6    80.2 to 84.2     4.0    3.59 fF
+                      (124.2)                 (83.1)
 ========  ==========  ===============  =====  ===============  =====  ========
 
 The project's clock reports (``make clock-reports``) count the same way and
 hold every domain to the specification's limits of 350 ps insertion and 80
-ps skew, which run 015 met at SS and FF. The hand-off report also splits
+ps skew, which run 016 met at SS and FF. The hand-off report also splits
 each domain between the lower arm, below the foot of the notch (y = 133.380
-um), and the upper arm. In each domain the two arms' means are within 2.4 ps
-of each other (core_clk at SS), and every ring_clk sink is in the lower arm.
+um), and the upper arm. In each domain the two arms' means are within 2.1 ps
+of each other (core_clk and mac_clk at SS), and every ring_clk sink is in
+the lower arm.
 
 The core_clk regions below are those of the specification (section Clock
 plan). A region's leaves are its flop and SRAM clock pins, the gate arrival
@@ -228,14 +230,14 @@ is that at the regional gate's clock pin, and the enable slacks are those of
 the enable flop into its gate, the worse corner of each, all in ps.
 
 ==========  =====  ====  ==============  ==============  =====  =====
-run 015     flops  SRAM  gate SS / FF    leaf mean       setup  hold
+run 016     flops  SRAM  gate SS / FF    leaf mean       setup  hold
                                          SS / FF         SS     FF
 ==========  =====  ====  ==============  ==============  =====  =====
-receive     210    2     80.2 / 53.5     227.1 / 143.1   614.5  128.7
-connection  2,323  0     75.2 / 50.0     244.9 / 153.4   587.5  142.0
-transmit    5,910  6     72.9 / 48.3     236.3 / 152.2   577.3  148.8
-command     2,245  0     75.5 / 50.3     230.4 / 147.0   629.9  128.9
-free        1,691  2     hub             235.5 / 150.6   none   none
+receive     210    2     94.3 / 73.1     241.8 / 163.5   610.0  121.8
+connection  2,323  0     86.5 / 65.7     255.2 / 169.0   586.6  135.3
+transmit    5,910  6     84.8 / 64.3     248.5 / 168.8   578.3  140.5
+command     2,245  0     87.0 / 66.2     242.2 / 163.4   623.9  125.3
+free        1,691  2     hub             247.9 / 166.4   none   none
 ==========  =====  ====  ==============  ==============  =====  =====
 
 That puts 10,688 of the 12,379 core_clk flops (86.3%) behind a regional
@@ -250,25 +252,23 @@ with SRAMs and gates left out. Beside it stands the driver's share, the
 arrival at the first cell behind the pin, in ps.
 
 ========  ================  ================  ================
-run 015   SS mean / driver  TT mean / driver  FF mean / driver
+run 016   SS mean / driver  TT mean / driver  FF mean / driver
 ========  ================  ================  ================
-core_clk  218.4 / 6.6       167.1 / 4.5       140.4 / 3.6
-mac_clk   117.0 / 9.9       89.3 / 6.8        74.8 / 5.4
-fab_clk   110.6 / 11.0      85.1 / 7.5        72.0 / 6.0
-ring_clk  112.8 / 7.8       88.0 / 5.2        75.5 / 4.0
+core_clk  228.5 / 5.9       179.5 / 4.1       154.6 / 3.3
+mac_clk   117.7 / 10.3      89.9 / 7.0        75.3 / 5.6
+fab_clk   111.5 / 11.2      85.7 / 7.6        72.6 / 6.1
+ring_clk  115.9 / 8.8       90.4 / 5.8        77.5 / 4.4
 ========  ================  ================  ================
 
 The port budgets count from this mean, with the BUFx4 in. The constraints
 name the register nearest the mean arrival of each clock as the reference of
 its port delays, and the tool that reads them takes the mean on its own
-parasitics. On its own extraction the sign-off of run 015 read the means
-at SS as 228.5, 117.8, 111.5 and 115.9 ps (core_clk, mac_clk, fab_clk,
-ring_clk) and at FF as 154.6, 75.4, 72.6 and 77.6 ps. That is 10.1 ps (SS)
-and 14.2 ps (FF) later than the report for core_clk, and at most 3.1 ps
-later for the other three. The top should therefore take the reference from
-its own flat timing of the block, and use the table above for planning. The
-sign-off also holds each port register near its clock's mean arrival, and in
-run 015 none was more than 13.2 ps away (core_clk at FF).
+parasitics. The sign-off of run 016 read the same means as the report at
+SS and FF, to 0.1 ps, because both extract the layout in the same way. Until
+run 015 the report was timed on the router's own extraction, which put
+core_clk's mean 10.1 ps (SS) and 14.2 ps (FF) earlier (see Estimates and open
+points). The sign-off also holds each port register near its clock's mean
+arrival, and in run 016 none was more than 13.2 ps away (core_clk at FF).
 
 The Liberty views are written from the constraints without the driver, so
 their arcs count from the edge at the block's clock pin, with the slew that
@@ -315,23 +315,23 @@ the block's register and on the output side after it. Every budget is
 counted from the mean clock arrival at the block's registers of that clock,
 not from the clock pin. An input with a 450 ps budget must be stable 450 ps
 after the mac_clk edge as it arrives at the block's registers, which by the
-clock report at SS is 450 + 117.0 = 567.0 ps after the edge at the pin. An
+clock report at SS is 450 + 117.7 = 567.7 ps after the edge at the pin. An
 output with a 450 ps budget is valid 1280 - 450 = 830 ps after that same
 mean arrival. The minimum delay of each port is 0, so an input must not
 change before the mean arrival.
 
 The block meets its side of each budget. The worst port paths in the
-sign-off's func timing of run 015 are these, in ps:
+sign-off's func timing of run 016 are these, in ps:
 
 ========  ===============  ===============  ===============  ===============
-run 015   input setup SS   output setup SS  input hold FF    output hold FF
+run 016   input setup SS   output setup SS  input hold FF    output hold FF
 ========  ===============  ===============  ===============  ===============
-AXI       +150.1           +144.2           +23.1            +62.0
-          (axi_wready)     (axi_awaddr)     (axi_wready)     (axi_rready)
-MAC       +358.1           +520.0           +23.6            +62.3
-          (mac_tx_ready)   (mac_tx_last)    (mac_rx_data)    (mac_tx_data)
-ring      +5,306.3         +5,392.6         at least +22.5   +91.4
-scan      +246.1           +195.5           +24.2            +87.4
+AXI       +150.1           +144.1           +15.6            +62.0
+          (axi_wready)     (axi_awaddr)     (axi_rdata)      (axi_rready)
+MAC       +358.3           +520.2           +16.8            +61.9
+          (mac_tx_ready)   (mac_tx_last)    (mac_rx_keep)    (mac_tx_data)
+ring      +5,306.3         +5,392.5         at least +16.3   +91.7
+scan      +246.1           +195.7           +19.0            +87.6
 ========  ===============  ===============  ===============  ===============
 
 For the ring inputs the sign-off's report gives only a bound, the worst hold
@@ -359,16 +359,16 @@ Hold margin
 The block leaves the top at least 15 ps of hold at FF, the flow's margin
 (the specification, section Timing budget). The flow repairs hold to that
 margin on estimated wires, and a hold ECO on the routed database then puts a
-delay buffer in front of each endpoint under 23 ps at FF on the extracted
-wires. In run 015 the sign-off's worst hold at FF is +16.2 ps in func and in
-shift alike, inside the block, from a register of the connection region
-into an address pin of the transmit state SRAM. At the ports the thinnest
-are the AXI inputs (+23.1 ps) and the MAC inputs (+23.6 ps) at FF, as in the
-table above.
+delay buffer in front of each endpoint under 16 ps at FF, on wires extracted
+as the sign-off extracts them. In run 016 the sign-off's worst hold at FF is
++15.6 ps in func and in shift alike, at the AXI read data inputs. Inside the
+block the worst is +16.0 ps, from one register of connection_engine into the
+scan input of another. At the ports the thinnest are the AXI inputs (+15.6
+ps) and the MAC inputs (+16.8 ps) at FF, as in the table above.
 
 Flat timing at the top has been seen to read hold 4 to 6 ps worse than the
-block timed alone, which would take the AXI inputs to 17 to 19 ps and the
-worst path inside the block to 10 to 12 ps. The top must therefore time the
+block timed alone, which would take the AXI and MAC inputs and the worst
+paths inside the block to 10 to 12 ps. The top must therefore time the
 block's ports flat, at FF, with the block's netlist and SPEF and the top's
 clock tree and wires, and must not take the Liberty view's hold figures as
 final. The block's internal hold was timed with a BUFx4 driving each clock
@@ -418,7 +418,7 @@ and released. The functional flops take reset synchronously, and the core,
 MAC and fab domains leave reset only after the clock on the other side of
 each of their crossings has run. The testbench releases core, MAC, fab and
 ring in that order. The four-state reset check releases fab, MAC, core and
-ring, and in run 015 it found none of the 11 control outputs unknown.
+ring, and in run 016 it found none of the 11 control outputs unknown.
 
 No port takes a transfer while the logic behind it is in reset.
 mac_rx_ready, the AXI valid signals and ring_out_valid are low in the first
@@ -443,7 +443,7 @@ with an odd length delivers its data inverted at scan_out.
 
 ======  ===============  ========  ==========  ==============
 chain   scan_in and out  clock     flops       scan_out
-        (run 015)
+        (run 016)
 ======  ===============  ========  ==========  ==============
 0       [0]              core_clk  2,457       inverted
 1 to 4  [1] to [4]       core_clk  2,458 each  as shifted in
@@ -452,7 +452,7 @@ chain   scan_in and out  clock     flops       scan_out
 7       [7]              ring_clk  124         as shifted in
 ======  ===============  ========  ==========  ==============
 
-The lengths are those of the chain report of run 015, on whose routed
+The lengths are those of the chain report of run 016, on whose routed
 netlist all eight chains shifted a walking 1 and a PRBS run in simulation
 (``make scan-sim``). They change with the RTL and with placement, so the top
 must take them, and the first and last flop of each chain, from
@@ -465,12 +465,12 @@ Hand-off views
 ``$(BUILD)/views/handoff``. The GDS, the netlist, the two SDC files, the
 clock tree stage report and the chain report are copies of the flow's and
 the project's files. The abstract is written from the final database. The
-timing view and the SPEF of each corner are written in one session per
-corner, which extracts the parasitics from the final database. The clock
-report of each corner is written in a session of its own from the routed
-DEF and the flow's SPEF, as the project's clock reports are. In run 015 the
-views took about nine minutes on 8 threads, most of it in the three clock
-report sessions.
+final DEF is extracted once in OpenROAD with the platform's via resistance,
+as the sign-off extracts it, and the three SPEF files are that extraction,
+because the kit has one set of extraction rules. The timing view of each
+corner is written in a session of its own that reads this SPEF, and so is
+the clock report of each corner, from the routed DEF, as the project's clock
+reports are.
 
 ================================  ===========================================
 file                              contents
@@ -483,7 +483,7 @@ file                              contents
 ``clock_tree_stage.rpt``          the report of the clock tree stage
 ``scan_chains.txt``               the chain report
 ``gibbon_toe_CORNER.lib``         timing view
-``gibbon_toe_CORNER.spef``        parasitics of the final database
+``gibbon_toe_CORNER.spef``        parasitics of the final DEF
 ``clock_report_CORNER.rpt``       insertion and skew of each domain and arm,
                                   the core_clk regions, gates and enables,
                                   the gated share, the trunk's route and
@@ -505,11 +505,11 @@ from a copy of the func constraints without the set_driving_cell line,
 because the model would otherwise count the clock port's driver into every
 arc, and the top would read hold better than flat timing does.
 
-One net is renamed in the SPEF session. The tie net of the constant AXI
-outputs keeps the name ``scan_out[0]`` in the database, and the SPEF reader
-would resolve that name to the net of the scan_out[0] port and leave the
-tie net unannotated. The session renames the net as the netlist writer does
-(``net_scan_out_0_``).
+One net is renamed by the hold ECO. The tie net of the constant AXI outputs
+kept the name ``scan_out[0]`` after the scan stitch gave that port a buffer,
+and a SPEF reader would resolve that name to the net of the scan_out[0] port
+and leave the tie net unannotated. The ECO renames it as the netlist writer
+does (``net_scan_out_0_``), so the netlist, the DEF and the SPEF agree.
 
 ``make views-check`` reads each view back. The abstract is read in OpenROAD
 and held to the final DEF in these items:
@@ -557,31 +557,32 @@ driven by tie cells (the ID, size and burst of both address channels) and
 the 9 AXI inputs that drive nothing (axi_bid, axi_rid and axi_bresp[0]) have
 no path in either run, and the view must have no arc at them. No port path
 may reach a register or port of another clock in either run. The table gives
-the worst differences on the views of run 016's build, in ps, as the view's
-slack less the flat slack.
+the worst differences on the views of run 016, in ps, as the view's slack
+less the flat slack.
 
 =======  ============  ===========  =============  ============
 run 016  inputs setup  inputs hold  outputs setup  outputs hold
 =======  ============  ===========  =============  ============
-SS       -0.6          -6.2         -0.5           -0.6
-TT       +0.4          -4.2         -0.4           -0.3
-FF       +0.3          -2.9         -0.4           -0.4
+SS       -0.6          -6.3         -0.7           -0.6
+TT       +0.4          -4.1         -0.5           -0.5
+FF       +0.4          -2.8         -0.5           -0.4
 =======  ============  ===========  =============  ============
 
 All 745 timed data ports agree within 1.1 ps but for the hold of
-ring_in_valid, axi_arready and mac_rx_valid, which the view reads 2.4 to 6.2
+ring_in_valid, axi_arready and mac_rx_valid, which the view reads 2.7 to 6.3
 ps worse than flat timing. No port path left its own clock. ``make
 views-check-bad`` also times a copy of the slow view renamed as the fast one
-at the fast corner, and all four items must miss. On the same views they
-missed by 117 to 250 ps, and the copy read hold at the inputs and outputs
-117 and 217 ps better than flat timing.
+at the fast corner, and all four items must miss. On the layout of run 016
+they missed by 115 to 245 ps, and the copy read hold at the inputs and
+outputs 115 and 212 ps better than flat timing.
 
-In run 015 ``make views-check`` passed inside ``make signoff``: 11 items for
-the abstract, and 33 for the three Liberty views and SPEF files, with 22
-drivers without a load not annotated. The bad cases of the read-back check
-and of the clock report are not steps of ``make signoff``. Both were run
-after run 015 on its build folder, and each failed on its bad inputs as it
-must (the run record, Bad cases).
+In run 016 ``make views-check`` passed inside ``make signoff``: 11 items for
+the abstract, 33 for the three Liberty views and SPEF files, with 31
+drivers without a load not annotated (the nine unread AXI inputs among
+them), and 12 for the delays of each view. The bad cases of the read-back
+check and of the clock report are not steps of ``make signoff``. Both were
+run on the same layout and failed on their bad inputs as they must (the run
+record, Bad cases).
 
 Estimates and open points
 -------------------------
@@ -598,12 +599,15 @@ Estimates and open points
 * write_timing_model leaves out exceptions with ``-to``, which here are the
   crossing bounds between clocks. Each port is registered in its own
   domain, so no port arc should depend on them. In flat timing of the views
-  of run 016's build no port path left its own clock, and every port arc
-  agreed with flat timing within 6.2 ps (see Hand-off views).
-* The clock report times the trees on the flow's extraction, and the
-  sign-off on its own. The two put core_clk's mean arrival 10.1 ps (SS) and
-  14.2 ps (FF) apart, so the report's means are for planning and the top's
-  flat timing sets the reference of the port budgets.
+  of run 016 no port path left its own clock, and every port arc agreed with
+  flat timing within 6.3 ps (see Hand-off views).
+* The hand-off SPEF, like the sign-off's extraction, reads the trunk's 0.16
+  um M6 and M7 wires at the resistance of a minimum-width wire, about five
+  times that of the drawn wire, while the router's own extraction reads them
+  at their drawn width. On one layout the two put core_clk's mean arrival 14
+  ps apart at FF (run 016 record). The views follow the sign-off. A top whose
+  extraction reads wide wires at their drawn width will see core_clk arrive
+  up to that much earlier than the views say.
 * The kit has no antenna rules, so the sign-off made no antenna check.
 * The scan chains were shifted in simulation only. There is no capture mode,
   no test pattern and no fault coverage.

@@ -552,7 +552,7 @@ free-running  1,691     2  (122.4, 129.7)   hub
 ============  =====  ====  ===============  ===============
 
 The counts, the centres (the mean place of the region's flops) and the gate
-sites are those that the clock tree step printed in run 015. A gate whose
+sites are those that the clock tree step printed in run 016. A gate whose
 centre falls in a macro's halo or on a taken site moves to the nearest free
 site. The SRAM clock pins are the write clocks of payload_buffer
 (receive), the four retransmit banks and the read clocks of read_buffer
@@ -702,27 +702,30 @@ edge below ring_node.
 Measured
 ~~~~~~~~
 
-The clock report of the release run (run 015, ``make views``) gives these
-figures from the routed layout with extracted parasitics, as late arrivals
-with the 5% derate, counted from the edge at each clock pin, to every flop
-and SRAM clock pin of the domain or region across both arms of the L. The
-enable slacks are captured at the gate's own clock arrival, which is 72.9 to
-80.2 ps at SS and 48.3 to 53.5 ps at FF. 10,688 of the 12,379 core_clk flops
-(86.3%) sit behind a gate.
+The clock report of the release run (run 016, ``make views``) gives these
+figures from the routed layout, extracted as sign-off extracts it, as late
+arrivals with the 5% derate, counted from the edge at each clock pin, to
+every flop and SRAM clock pin of the domain or region across both arms of
+the L. The enable slacks are captured at the gate's own clock arrival, which
+is 84.8 to 94.3 ps at SS and 64.3 to 73.1 ps at FF. 10,688 of the 12,379
+core_clk flops (86.3%) sit behind a gate. Sign-off's extraction gives the
+trunk's 0.16 um wires the resistance of a minimum-width wire, so the
+arrivals behind the trunk are about 14 ps later at FF than the router's own
+extraction reads them (run 016 record).
 
 ==================  ===============  ===============  ================  ================
 clock or region     SS insertion /   FF insertion /   enable setup /    enable setup /
                     skew (ps)        skew (ps)        hold, SS (ps)     hold, FF (ps)
 ==================  ===============  ===============  ================  ================
-core_clk            250.3 / 27.4     164.8 / 25.0
-receive             236.2 / 13.3     150.0 / 10.1     +614.5 / +240.3   +758.5 / +128.7
-connection          249.5 / 9.8      158.9 / 11.3     +587.5 / +272.7   +745.1 / +142.0
-transmit            250.3 / 19.9     164.8 / 19.9     +577.3 / +282.4   +739.9 / +148.8
-command             232.9 / 5.6      150.4 / 7.7      +629.9 / +228.8   +762.1 / +128.9
-free-running        243.0 / 10.9     155.9 / 9.2
-mac_clk             128.2 / 6.8      82.3 / 4.4
-fab_clk             124.7 / 8.4      81.7 / 7.2
-ring_clk            122.2 / 4.0      82.0 / 5.3
+core_clk            264.3 / 26.9     182.8 / 23.8
+receive             252.5 / 15.1     171.7 / 11.5     +610.0 / +232.7   +754.9 / +121.8
+connection          260.1 / 9.6      174.3 / 11.3     +586.6 / +265.5   +742.2 / +135.3
+transmit            264.3 / 22.0     182.8 / 21.7     +578.3 / +274.0   +737.8 / +140.5
+command             244.9 / 5.8      166.8 / 7.8      +623.9 / +225.9   +756.3 / +125.3
+free-running        255.9 / 10.8     172.3 / 9.2
+mac_clk             129.1 / 6.6      82.9 / 4.3
+fab_clk             126.0 / 8.8      82.6 / 7.6
+ring_clk            125.4 / 2.6      84.2 / 4.0
 ==================  ===============  ===============  ================  ================
 
 Timing budget
