@@ -570,7 +570,14 @@ FF       +0.4          -2.8         -0.5           -0.4
 
 All 745 timed data ports agree within 1.1 ps but for the hold of
 ring_in_valid, axi_arready and mac_rx_valid, which the view reads 2.7 to 6.3
-ps worse than flat timing. No port path left its own clock. ``make
+ps worse than flat timing. The worst hold path of each of the three ends in
+an AO32x1 that takes the port on two inputs (A1 and B2). The router's
+timer, which writes the views, shortens a cell's early delay when two of its
+inputs switch together from one launch, by 6.0 to 6.1 ps on these cells at
+SS, and sta, which the flat run and the sign-off use, does not. Every other
+cell on these paths reads within 0.3 ps in both timers (run 017 record). The
+views are therefore pessimistic for hold at these three ports by about that
+much, so a top that closes hold on them also closes it in flat timing. No port path left its own clock. ``make
 views-check-bad`` also times a copy of the slow view renamed as the fast one
 at the fast corner, and all four items must miss. On the layout of run 016
 they missed by 115 to 245 ps, and the copy read hold at the inputs and
@@ -600,7 +607,8 @@ Estimates and open points
   crossing bounds between clocks. Each port is registered in its own
   domain, so no port arc should depend on them. In flat timing of the views
   of run 016 no port path left its own clock, and every port arc agreed with
-  flat timing within 6.3 ps (see Hand-off views).
+  flat timing within 6.3 ps, the view the more pessimistic (see Hand-off
+  views).
 * The hand-off SPEF, like the sign-off's extraction, reads the trunk's 0.16
   um M6 and M7 wires at the resistance of a minimum-width wire, about five
   times that of the drawn wire, while the router's own extraction reads them

@@ -181,8 +181,10 @@ proc parse {value} {
 
 # The good views of run 016 came within 6.2 ps of flat timing. The largest differences were the
 # hold of three valid and ready inputs, with the view the more pessimistic, and every other port
-# was within 1.1 ps. A slow view read as the fast one was 117 to 250 ps off. 10 ps leaves room for
-# another layout and stays under the block's 15 ps hold margin.
+# was within 1.1 ps. Each of the three ends in an AO32x1 with the port on two inputs, whose early
+# delay the router's timer shortens for inputs that switch together, and sta does not. A slow
+# view read as the fast one was 117 to 250 ps off. 10 ps leaves room for another layout and stays
+# under the block's 15 ps hold margin.
 set tolerance 10
 set items {{inputs setup} {inputs hold} {outputs setup} {outputs hold}}
 foreach item $items { dict set worst $item {} }
