@@ -54,7 +54,8 @@ $(eval $(call stamp,floorplan,$(NETLIST) $(SDC) $(REGFILE_LEF) $(FLOORPLAN_SCRIP
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl,$(FLOW_SETTINGS)))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl,$(FLOW_SETTINGS)))
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/pre_global_route.tcl flow/post_global_route.tcl,$(FLOW_SETTINGS)))
-$(eval $(call stamp,hold_eco,$(RESULTS)/5_2_route_detail.odb flow/config.mk flow/hold_eco.tcl flow/extract.tcl,$(FLOW_SETTINGS)))
+$(eval $(call stamp,hold_eco,$(RESULTS)/5_2_route_detail.odb $(SDC) flow/config.mk flow/hold_eco.tcl flow/hold_eco_setup.tcl \
+  flow/corner_session.tcl flow/extract.tcl,$(FLOW_SETTINGS)))
 $(eval $(call stamp,final,$(RESULTS)/5_route.odb flow/config.mk,$(FLOW_SETTINGS)))
 
 # MACRO VIEWS
@@ -89,9 +90,20 @@ $(RESULTS)/5_2_route_detail.odb: $(STAMPS)/route
 	$(FLOW) do-5_1_grt do-5_2_route
 	mv $(RESULTS)/5_2_route.odb $@
 
+# The ECO times the fast corner alone and setup is read at the slow corner alone, before and after
+# it, each as sign-off reads that corner. The flow's run step logs through tee, so a crash shows only
+# as a missing database or report line.
+ECO_SETUP = $(FLOW) run RUN_SCRIPT=$(abspath flow/hold_eco_setup.tcl) CORNERS=slow
 $(RESULTS)/5_route.odb: $(STAMPS)/hold_eco
-	$(FLOW) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=5_2_hold_eco > /dev/null
-	grep -E '^Hold ECO' $(LOGS)/5_2_hold_eco.log
+	rm -f $(RESULTS)/5_2_route.odb
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/hold_eco.tcl) RUN_LOG_NAME_STEM=5_2_hold_eco CORNERS=fast > /dev/null
+	test -f $(RESULTS)/5_2_route.odb
+	$(ECO_SETUP) RUN_LOG_NAME_STEM=5_2_hold_eco_setup_before ECO_REPORT_TITLE=before \
+	  ECO_REPORT_DB=5_2_route_detail.odb ECO_REPORT_SPEF=5_2_hold_eco_before.spef > /dev/null
+	$(ECO_SETUP) RUN_LOG_NAME_STEM=5_2_hold_eco_setup_after ECO_REPORT_TITLE=after \
+	  ECO_REPORT_DB=5_2_route.odb ECO_REPORT_SPEF=5_2_hold_eco.spef > /dev/null
+	grep -h -E '^Hold ECO' $(LOGS)/5_2_hold_eco.log
+	grep -h -E '^Hold ECO (before|after): worst setup' $(LOGS)/5_2_hold_eco_setup_before.log $(LOGS)/5_2_hold_eco_setup_after.log
 	$(FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final

@@ -1,6 +1,8 @@
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_detail.odb 5_1_grt.sdc
-set_propagated_clock [all_clocks]
+# The fast corner alone, as sign-off judges hold. The Makefile runs the setup report at the slow
+# corner in sessions of its own.
+set session_db 5_2_route_detail.odb
+source [file join [file dirname [info script]] corner_session.tcl]
+if {$::env(CORNERS) ne "fast"} { error "hold_eco: run at the fast corner, not $::env(CORNERS)" }
 
 # The margin is the flow's own. Each endpoint under the aim at the fast corner gets one delay buffer
 # in front of its pin in each round, and the changed nets are routed and extracted again before the
@@ -29,14 +31,13 @@ foreach net [$block getNets] {
 # The routed wires go out as DEF and are extracted in OpenROAD with the platform's via resistance,
 # which is how sign-off extracts them. The flow's own extraction gave the core_clk trunk's wide M6
 # and M7 wires a third of that resistance and put core_clk's mean arrival at FF 14 ps earlier, which
-# read hold up to 7 ps better than sign-off. One SPEF is read for each corner, because read once
-# for both, the fast corner's hold comes out several ps off.
+# read hold up to 7 ps better than sign-off. The constraints are read again with each SPEF.
 set extract_script [file join [file dirname [info script]] extract.tcl]
 set ::env(LEF_FILES) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
 set ::env(DEF_FILE) $::env(RESULTS_DIR)/5_2_hold_eco.def
 set ::env(SPEF_FILE) $::env(RESULTS_DIR)/5_2_hold_eco.spef
 
-proc extract_corners {script pass} {
+proc extract_routed {script pass} {
   write_def $::env(DEF_FILE)
   file delete $::env(SPEF_FILE)
   set log $::env(LOG_DIR)/5_2_hold_eco_extract_$pass.log
@@ -44,9 +45,7 @@ proc extract_corners {script pass} {
     error "hold_eco: extraction $pass failed, see $log: $message"
   }
   if {![file exists $::env(SPEF_FILE)]} { error "hold_eco: extraction $pass wrote no SPEF, see $log" }
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(SPEF_FILE)
-  }
+  read_parasitics $::env(SPEF_FILE)
 }
 
 proc hold_paths {limit} {
@@ -62,11 +61,11 @@ proc report_hold {title limit} {
   foreach row [lrange $rows 0 19] {
     puts [format "  %7.1f  %s from %s" {*}$row]
   }
-  puts [format "Hold ECO %s: worst setup %.1f ps at the slow corner, worst hold %.1f ps at the fast corner" $title \
-    [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+  puts [format "Hold ECO %s: worst hold %.1f ps at the fast corner" $title [worst_slack -corner fast -min]]
 }
 
-extract_corners $extract_script 0
+extract_routed $extract_script 0
+file copy -force $::env(SPEF_FILE) $::env(RESULTS_DIR)/5_2_hold_eco_before.spef
 report_hold before $margin
 report_hold before $aim
 
@@ -119,7 +118,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
   }
-  extract_corners $extract_script $round
+  extract_routed $extract_script $round
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 report_hold after $margin
