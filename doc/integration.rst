@@ -8,11 +8,11 @@ data port is registered at the pin in its own clock domain. Signals use M1
 to M7, and M8 and M9 carry power only.
 
 The block is signed off. Every measured figure below comes from the release
-run of version 1.1, run 016 (commit 66e1018), which ``make signoff`` built
+run of version 1.2, run 017 (commit 4248ebe), which ``make signoff`` built
 from an empty folder in a clean checkout. The sign-off command gave SIGNOFF
 PASS with 29 checks passed under its release bars, the project's own checks
 all passed, and no item is pending. The placed instance count is held to the
-corrected plan of 64,108 within 10%, and run 016 placed 63,973 (buffers,
+corrected plan of 64,108 within 10%, and run 017 placed 63,973 (buffers,
 taps and fill left out). Each table
 names the run it was taken from, and the views and reports of a later run
 take precedence over it.
@@ -25,7 +25,7 @@ right. The corners below are the routed DEF's DIEAREA, in um from the
 block's origin at the lower left.
 
 ==================  ===============================================
-item (run 016)      value
+item (run 017)      value
 ==================  ===============================================
 bounding box        277.344 x 221.940
 corners             (0, 0), (0, 221.940), (166.320, 221.940),
@@ -49,7 +49,7 @@ Abstract
 LEF describes a block by a rectangle, and the ASAP7 technology LEF has no
 overlap layer, so the abstract ``gibbon_toe.lef`` is a CLASS BLOCK whose
 SIZE is the bounding box, 277.344 x 221.940 um. Its obstructions cover the L
-only (489 rectangles on 20 layers in run 016), and the notch from the inner corner
+only (489 rectangles on 20 layers in run 017), and the notch from the inner corner
 (166.320, 133.380) to the upper right corner is free on every layer. At each
 of the 298 MAC pins the M4 or M5 obstruction is cut back from the pin to the
 notch, 72 nm wider than the pin on each side, so that a router reaches the
@@ -73,13 +73,13 @@ Every signal pin is a 0.024 x 0.2 um rectangle on the nearest track of its
 layer, reaching 0.2 um into the die. The pins on the two notch edges stand
 0.1 um back from the notch, because the router treats the notch as an
 obstruction and a pin on its edge is reported as a short. The table counts
-the pins of the routed DEF of run 016. A span runs between the centres of
+the pins of the routed DEF of run 017. A span runs between the centres of
 the first and last pin, and the pitch is the mean spacing. Each pin is
 moved to the nearest 48 nm track, so neighbours are up to 0.05 um closer or
 farther apart than the mean.
 
 ========================  =====  ====  =========================  ==================  =====
-edge (run 016)            layer  pins  ports                      span (um)           pitch
+edge (run 017)            layer  pins  ports                      span (um)           pitch
 ========================  =====  ====  =========================  ==================  =====
 left (x 0)                M4     428   ``axi_*``, fab_clk,        y 4.236 to 217.692  0.50
                                        rst_fab_n
@@ -102,7 +102,7 @@ first, next to the inner corner. The bottom edge runs from left to right in
 the order of the table.
 
 ================  ===========  =====  ==========================
-pin (run 016)     edge         layer  centre (um)
+pin (run 017)     edge         layer  centre (um)
 ================  ===========  =====  ==========================
 core_clk          bottom       M5     (90.828, 0.1)
 rst_core_n        bottom       M5     (89.436, 0.1)
@@ -141,7 +141,7 @@ carries signals. Over each SRAM macro, M5 straps every 2.7 um join the
 macro's M4 supply bars to the M6 straps.
 
 ======  =======  ======================  ===================================
-net     straps   x of the left edges     y extent (um, run 016)
+net     straps   x of the left edges     y extent (um, run 017)
 ======  =======  ======================  ===================================
 VDD     13       8.56 + 21.6 k           2.151 to 219.789 (k 0 to 7),
                                          2.151 to 132.380 (k 8 to 12)
@@ -160,7 +160,7 @@ strap of the rail held at the supply over its whole length.
 
 ======  ====================  ==============================  ===============
 rail    block's worst drop    place                           top's share
-        (run 016)                                             of the 3%
+        (run 017)                                             of the 3%
 ======  ====================  ==============================  ===============
 VDD     10.5 mV, 1.50%        payload_buffer's upper macro,   10.5 mV, 1.50%
                               (16.3, 157.3)
@@ -204,7 +204,7 @@ includes that driver. Skew is the latest arrival less the earliest. The
 pin capacitance is the slow Liberty view's.
 
 ========  ==========  ===============  =====  ===============  =====  ========
-run 016   pin         SS, ps (mean)    skew   FF, ps (mean)    skew   pin cap
+run 017   pin         SS, ps (mean)    skew   FF, ps (mean)    skew   pin cap
 ========  ==========  ===============  =====  ===============  =====  ========
 core_clk  bottom, M5  237.4 to 264.3   26.9   159.0 to 182.8   23.8   3.35 fF
                       (248.4)                 (167.4)
@@ -218,7 +218,7 @@ ring_clk  bottom, M5  122.8 to 125.4   2.6    80.2 to 84.2     4.0    3.59 fF
 
 The project's clock reports (``make clock-reports``) count the same way and
 hold every domain to the specification's limits of 350 ps insertion and 80
-ps skew, which run 016 met at SS and FF. The hand-off report also splits
+ps skew, which run 017 met at SS and FF. The hand-off report also splits
 each domain between the lower arm, below the foot of the notch (y = 133.380
 um), and the upper arm. In each domain the two arms' means are within 2.1 ps
 of each other (core_clk and mac_clk at SS), and every ring_clk sink is in
@@ -230,11 +230,11 @@ is that at the regional gate's clock pin, and the enable slacks are those of
 the enable flop into its gate, the worse corner of each, all in ps.
 
 ==========  =====  ====  ==============  ==============  =====  =====
-run 016     flops  SRAM  gate SS / FF    leaf mean       setup  hold
+run 017     flops  SRAM  gate SS / FF    leaf mean       setup  hold
                                          SS / FF         SS     FF
 ==========  =====  ====  ==============  ==============  =====  =====
 receive     210    2     94.3 / 73.1     241.8 / 163.5   610.0  121.8
-connection  2,323  0     86.5 / 65.7     255.2 / 169.0   586.6  135.3
+connection  2,323  0     86.5 / 65.7     255.2 / 169.0   586.5  135.3
 transmit    5,910  6     84.8 / 64.3     248.5 / 168.8   578.3  140.5
 command     2,245  0     87.0 / 66.2     242.2 / 163.4   623.9  125.3
 free        1,691  2     hub             247.9 / 166.4   none   none
@@ -252,7 +252,7 @@ with SRAMs and gates left out. Beside it stands the driver's share, the
 arrival at the first cell behind the pin, in ps.
 
 ========  ================  ================  ================
-run 016   SS mean / driver  TT mean / driver  FF mean / driver
+run 017   SS mean / driver  TT mean / driver  FF mean / driver
 ========  ================  ================  ================
 core_clk  228.5 / 5.9       179.5 / 4.1       154.6 / 3.3
 mac_clk   117.7 / 10.3      89.9 / 7.0        75.3 / 5.6
@@ -263,12 +263,12 @@ ring_clk  115.9 / 8.8       90.4 / 5.8        77.5 / 4.4
 The port budgets count from this mean, with the BUFx4 in. The constraints
 name the register nearest the mean arrival of each clock as the reference of
 its port delays, and the tool that reads them takes the mean on its own
-parasitics. The sign-off of run 016 read the same means as the report at
+parasitics. The sign-off of run 017 read the same means as the report at
 SS and FF, to 0.1 ps, because both extract the layout in the same way. Until
 run 015 the report was timed on the router's own extraction, which put
 core_clk's mean 10.1 ps (SS) and 14.2 ps (FF) earlier (see Estimates and open
 points). The sign-off also holds each port register near its clock's mean
-arrival, and in run 016 none was more than 13.2 ps away (core_clk at FF).
+arrival, and in run 017 none was more than 13.2 ps away (core_clk at FF).
 
 The Liberty views are written from the constraints without the driver, so
 their arcs count from the edge at the block's clock pin, with the slew that
@@ -321,17 +321,17 @@ mean arrival. The minimum delay of each port is 0, so an input must not
 change before the mean arrival.
 
 The block meets its side of each budget. The worst port paths in the
-sign-off's func timing of run 016 are these, in ps:
+sign-off's func timing of run 017 are these, in ps:
 
 ========  ===============  ===============  ===============  ===============
-run 016   input setup SS   output setup SS  input hold FF    output hold FF
+run 017   input setup SS   output setup SS  input hold FF    output hold FF
 ========  ===============  ===============  ===============  ===============
-AXI       +150.1           +144.1           +15.6            +62.0
+AXI       +150.1           +144.2           +16.0            +62.0
           (axi_wready)     (axi_awaddr)     (axi_rdata)      (axi_rready)
-MAC       +358.3           +520.2           +16.8            +61.9
-          (mac_tx_ready)   (mac_tx_last)    (mac_rx_keep)    (mac_tx_data)
+MAC       +358.3           +520.2           +16.5            +61.9
+          (mac_tx_ready)   (mac_tx_last)    (mac_rx_data)    (mac_tx_data)
 ring      +5,306.3         +5,392.5         at least +16.3   +91.7
-scan      +246.1           +195.7           +19.0            +87.6
+scan      +246.1           +195.7           +19.1            +87.5
 ========  ===============  ===============  ===============  ===============
 
 For the ring inputs the sign-off's report gives only a bound, the worst hold
@@ -359,12 +359,16 @@ Hold margin
 The block leaves the top at least 15 ps of hold at FF, the flow's margin
 (the specification, section Timing budget). The flow repairs hold to that
 margin on estimated wires, and a hold ECO on the routed database then puts a
-delay buffer in front of each endpoint under 16 ps at FF, on wires extracted
-as the sign-off extracts them. In run 016 the sign-off's worst hold at FF is
-+15.6 ps in func and in shift alike, at the AXI read data inputs. Inside the
-block the worst is +16.0 ps, from one register of connection_engine into the
-scan input of another. At the ports the thinnest are the AXI inputs (+15.6
-ps) and the MAC inputs (+16.8 ps) at FF, as in the table above.
+delay buffer in front of each endpoint under 16 ps at FF. The ECO times the
+fast corner alone, on wires extracted as the sign-off extracts them and with
+the port budgets read as the sign-off reads them, so the two agree. In run
+017 the sign-off's worst hold at FF is +16.0 ps in func and in shift alike,
+at the AXI read data inputs and inside the block, for example from one
+register of connection_engine into the scan input of another. At the ports
+the thinnest are the AXI inputs (+16.0 ps) and the MAC inputs (+16.5 ps) at
+FF, as in the table above. Each of placer seeds 1 to 5 also ended at +16.0
+ps in the sign-off's timing (run 017 record), so a netlist ECO that moves
+cells as much as a seed does should leave the same margin.
 
 Flat timing at the top has been seen to read hold 4 to 6 ps worse than the
 block timed alone, which would take the AXI and MAC inputs and the worst
@@ -418,7 +422,7 @@ and released. The functional flops take reset synchronously, and the core,
 MAC and fab domains leave reset only after the clock on the other side of
 each of their crossings has run. The testbench releases core, MAC, fab and
 ring in that order. The four-state reset check releases fab, MAC, core and
-ring, and in run 016 it found none of the 11 control outputs unknown.
+ring, and in run 017 it found none of the 11 control outputs unknown.
 
 No port takes a transfer while the logic behind it is in reset.
 mac_rx_ready, the AXI valid signals and ring_out_valid are low in the first
@@ -443,7 +447,7 @@ with an odd length delivers its data inverted at scan_out.
 
 ======  ===============  ========  ==========  ==============
 chain   scan_in and out  clock     flops       scan_out
-        (run 016)
+        (run 017)
 ======  ===============  ========  ==========  ==============
 0       [0]              core_clk  2,457       inverted
 1 to 4  [1] to [4]       core_clk  2,458 each  as shifted in
@@ -452,7 +456,7 @@ chain   scan_in and out  clock     flops       scan_out
 7       [7]              ring_clk  124         as shifted in
 ======  ===============  ========  ==========  ==============
 
-The lengths are those of the chain report of run 016, on whose routed
+The lengths are those of the chain report of run 017, on whose routed
 netlist all eight chains shifted a walking 1 and a PRBS run in simulation
 (``make scan-sim``). They change with the RTL and with placement, so the top
 must take them, and the first and last flop of each chain, from
@@ -557,11 +561,11 @@ driven by tie cells (the ID, size and burst of both address channels) and
 the 9 AXI inputs that drive nothing (axi_bid, axi_rid and axi_bresp[0]) have
 no path in either run, and the view must have no arc at them. No port path
 may reach a register or port of another clock in either run. The table gives
-the worst differences on the views of run 016, in ps, as the view's slack
+the worst differences on the views of run 017, in ps, as the view's slack
 less the flat slack.
 
 =======  ============  ===========  =============  ============
-run 016  inputs setup  inputs hold  outputs setup  outputs hold
+run 017  inputs setup  inputs hold  outputs setup  outputs hold
 =======  ============  ===========  =============  ============
 SS       -0.6          -6.3         -0.7           -0.6
 TT       +0.4          -4.1         -0.5           -0.5
@@ -579,11 +583,11 @@ cell on these paths reads within 0.3 ps in both timers (run 017 record). The
 views are therefore pessimistic for hold at these three ports by about that
 much, so a top that closes hold on them also closes it in flat timing. No port path left its own clock. ``make
 views-check-bad`` also times a copy of the slow view renamed as the fast one
-at the fast corner, and all four items must miss. On the layout of run 016
+at the fast corner, and all four items must miss. On the layout of run 017
 they missed by 115 to 245 ps, and the copy read hold at the inputs and
 outputs 115 and 212 ps better than flat timing.
 
-In run 016 ``make views-check`` passed inside ``make signoff``: 11 items for
+In run 017 ``make views-check`` passed inside ``make signoff``: 11 items for
 the abstract, 33 for the three Liberty views and SPEF files, with 31
 drivers without a load not annotated (the nine unread AXI inputs among
 them), and 12 for the delays of each view. The bad cases of the read-back
@@ -606,7 +610,7 @@ Estimates and open points
 * write_timing_model leaves out exceptions with ``-to``, which here are the
   crossing bounds between clocks. Each port is registered in its own
   domain, so no port arc should depend on them. In flat timing of the views
-  of run 016 no port path left its own clock, and every port arc agreed with
+  of run 017 no port path left its own clock, and every port arc agreed with
   flat timing within 6.3 ps, the view the more pessimistic (see Hand-off
   views).
 * The hand-off SPEF, like the sign-off's extraction, reads the trunk's 0.16

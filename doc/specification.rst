@@ -552,7 +552,7 @@ free-running  1,691     2  (122.4, 129.7)   hub
 ============  =====  ====  ===============  ===============
 
 The counts, the centres (the mean place of the region's flops) and the gate
-sites are those that the clock tree step printed in run 016. A gate whose
+sites are those that the clock tree step printed in run 017. A gate whose
 centre falls in a macro's halo or on a taken site moves to the nearest free
 site. The SRAM clock pins are the write clocks of payload_buffer
 (receive), the four retransmit banks and the read clocks of read_buffer
@@ -702,7 +702,7 @@ edge below ring_node.
 Measured
 ~~~~~~~~
 
-The clock report of the release run (run 016, ``make views``) gives these
+The clock report of the release run (run 017, ``make views``) gives these
 figures from the routed layout, extracted as sign-off extracts it, as late
 arrivals with the 5% derate, counted from the edge at each clock pin, to
 every flop and SRAM clock pin of the domain or region across both arms of
@@ -719,7 +719,7 @@ clock or region     SS insertion /   FF insertion /   enable setup /    enable s
 ==================  ===============  ===============  ================  ================
 core_clk            264.3 / 26.9     182.8 / 23.8
 receive             252.5 / 15.1     171.7 / 11.5     +610.0 / +232.7   +754.9 / +121.8
-connection          260.1 / 9.6      174.3 / 11.3     +586.6 / +265.5   +742.2 / +135.3
+connection          260.1 / 9.6      174.3 / 11.3     +586.5 / +265.5   +742.2 / +135.3
 transmit            264.3 / 22.0     182.8 / 21.7     +578.3 / +274.0   +737.8 / +140.5
 command             244.9 / 5.8      166.8 / 7.8      +623.9 / +225.9   +756.3 / +125.3
 free-running        255.9 / 10.8     172.3 / 9.2
@@ -746,7 +746,12 @@ database then puts a delay buffer in front of each endpoint under 16 ps at FF.
 It judges the routed wires as sign-off does, extracted in OpenROAD with the
 platform's via resistance, because the router's own extraction reads the
 core_clk trunk's wide wires with a third of that resistance and reads hold up
-to 7 ps better than sign-off. The SRAMs' hold requirement of
+to 7 ps better than sign-off. It also times the fast corner alone and reads
+the constraints after the SPEF, as sign-off does, so that the port budgets
+count from the same reference register and the inputs have the fast
+library's driver. Timed with both corners and the flow's own copy of the
+constraints, the ECO read the ports up to 1.5 ps better than sign-off, and
+one placer seed ended at 14.5 ps (run 017). The SRAMs' hold requirement of
 50 ps (typical view only) is met mainly by clocking each macro with the
 registers that write it (see Trees), so that only a few of its pins need
 delay.

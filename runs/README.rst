@@ -180,3 +180,13 @@ what went unchecked.
      - 0 DRC markers, 0 router markers
      - 63,973 placed
      - 10,955
+   * - `017 <017_port_budgets_in_the_eco.rst>`_
+     - 4248ebe
+     - seeds 1 to 5 through the hold ECO and the sign-off's timing, the ECO at the fast corner alone; make signoff with the record and then with the release bars from clean checkouts, GDS, hand-off views read back, whole sign-off
+     - +55.8 flow, +56.2 sign-off
+     - 0
+     - +16.0 flow, +16.0 sign-off
+     - 0 at the first route and after repair, on seeds 1 to 5
+     - 0 DRC markers, 0 router markers
+     - 63,973 placed
+     - 10,955
