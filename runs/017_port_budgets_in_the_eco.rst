@@ -55,7 +55,12 @@ On the ECO's result for seed 4, a session in the router with the fast
 libraries alone, the SPEF and then the project's constraints, as sign-off
 reads them, gave +13.9 ps at the scan input where the ECO had read +16.0
 and sign-off +14.5. The 0.6 ps left between that session and sign-off is
-the two timers'.
+the two timers'. On the final layout of seed 4 both read the same path with
+the same SPEF and constraints. The router's timer puts the edge at the
+core_clk pin 0.5 ps earlier through the BUFx4 driver, and so takes another
+register as the one nearest the mean (launch reference at 146.1 ps, against
+146.8 ps in OpenROAD), while every cell of the data and capture paths reads
+within 0.1 ps in both.
 
 Fix
 ---
@@ -136,7 +141,15 @@ last step, clock-reports, had passed its insertion, skew and gated-share
 reports when it was stopped in its enable-slack report, together with a
 bad-case run that had been started in the same build folder with another
 thread count and would have rebuilt the layout. That run therefore did not
-end as one passing command. The release run below ran all ten steps.
+end as one passing command. The release run below ran all ten steps, and so
+did a second record run at the end.
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` ran again in a clean
+checkout of commit 704126a, which adds only documents to the release
+commit, as one command in 57 minutes. All ten steps passed, the sign-off
+gave ``SIGNOFF PASS gibbon_toe: 28 passed`` with the same figures, the
+final DEF is the same file as the release run's, and ``runs/signoff.csv``
+came out unchanged.
 
 Release run
 -----------
@@ -239,8 +252,6 @@ Not met or not run
 - Hold at FF is +16.0 ps, 1 ps over the flow's margin of 15 ps, in the
   block and at the AXI and MAC inputs. The 4 to 6 ps that flat timing at a
   top has been seen to lose would take them to 10 to 12 ps.
-- The 0.6 ps between the router's timer and sta at seed 4's scan input was
-  not traced. It lies on the pessimistic side for the ECO.
 - The probes of the cause and of the view difference (sessions on seed 4's
   database and on run 016's views) were run by hand and not kept.
 - The sign-off's extraction still reads the trunk's wide wires at the
