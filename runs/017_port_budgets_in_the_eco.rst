@@ -54,13 +54,15 @@ flow's SDC.
 On the ECO's result for seed 4, a session in the router with the fast
 libraries alone, the SPEF and then the project's constraints, as sign-off
 reads them, gave +13.9 ps at the scan input where the ECO had read +16.0
-and sign-off +14.5. The 0.6 ps left between that session and sign-off is
-the two timers'. On the final layout of seed 4 both read the same path with
-the same SPEF and constraints. The router's timer puts the edge at the
-core_clk pin 0.5 ps earlier through the BUFx4 driver, and so takes another
-register as the one nearest the mean (launch reference at 146.1 ps, against
-146.8 ps in OpenROAD), while every cell of the data and capture paths reads
-within 0.1 ps in both.
+and sign-off +14.5. The 0.6 ps of slack left between that session and
+sign-off comes from the two timers. On the final layout of seed 4 both read
+the same path with the same SPEF and constraints, and every cell of its
+data and capture paths reads within 0.1 ps in both. The router's timer has
+the clock edge 0.5 ps earlier at the output of the BUFx4 that drives the
+core_clk port, and so takes another register as the one nearest the mean.
+The reference arrival that the port budget counts from is then 146.1 ps in
+the router against 146.8 ps in OpenROAD, 0.7 ps apart, which with the
+cells' differences of up to 0.1 ps accounts for the 0.6 ps.
 
 Fix
 ---
@@ -242,6 +244,68 @@ targets-bad route-overflow-bad xcheck-bad equiv-bad views-check-bad
 scan-sim-bad clock-reports-bad clock-report-bad``, all passed). The cases
 are those of run 016, and the slow view read as the fast one missed by the
 same amounts as there (115 to 245 ps).
+
+Twenty worst hold endpoints
+---------------------------
+
+Before the ECO, the twenty worst hold endpoints at FF as the ECO's session
+read them on the detailed-routed database of the release run (its log,
+slack in ps, endpoint pin and startpoint). It reads the func constraints,
+in which the hold check at a scan flop's SI input still stands, so the
+chains' paths into SI count too::
+
+    10.2  u_state_store.receive_word[25]$_DFFE_PP_/SI from u_transmit_encapsulator.port_word[4]$_DFFE_PP_/QN
+    10.6  u_register_file.counters[6][5]$_SDFFE_PP0P_/SI from u_transmit_encapsulator.frame_receive_word[93]$_DFFE_PP_/QN
+    11.2  u_connection_engine.open_flags[110]$_SDFFE_PP0P_/SI from u_mac_rx_fifo.out_word[75]$_DFFE_PP_/QN
+    11.4  u_register_file.counters[11][8]$_SDFFE_PP0P_/SI from u_read_buffer.queue_data[2][14]$_DFFE_PP_/QN
+    11.9  u_state_store.receive_word[28]$_DFFE_PP_/SI from u_transmit_encapsulator.port_word[51]$_DFFE_PP_/QN
+    12.6  u_read_buffer.u_ram.u_macro_low/wdata_in[30] from u_fabric_port.beat_data[30]$_DFF_P_/QN
+    12.8  u_state_store.rearm_connection[0]$_DFFE_PP_/SI from u_transmit_encapsulator.deadline_value[13]$_DFF_P_/QN
+    12.8  u_register_file.counters[3][12]$_SDFFE_PP0P_/SI from u_read_buffer.queue_data[2][34]$_DFFE_PP_/QN
+    12.9  u_fabric_port.beat_data[45]$_DFF_P_/D from axi_rdata[45]
+    12.9  u_register_file.counters[8][11]$_SDFFE_PP0P_/SI from u_read_buffer.queue_data[0][11]$_DFFE_PP_/QN
+    13.0  u_fabric_port.beat_data[50]$_DFF_P_/D from axi_rdata[50]
+    13.0  u_mac_rx_fifo.in_word[58]$_DFFE_PP_/D from mac_rx_data[58]
+    13.1  u_register_file.ack_delay[2]$_SDFFE_PP0P_/SI from u_connection_engine.done_rcv_nxt[6]$_DFFE_PP_/QN
+    13.1  u_register_file.byte_full[6][2]$_SDFF_PP0_/SI from u_transmit_encapsulator.held_word[53]$_DFFE_PP_/QN
+    13.2  u_fabric_port.beat_data[54]$_DFF_P_/D from axi_rdata[54]
+    13.3  u_clock_control.awake_receive$_SDFF_PP1_/SI from u_receive_parser.state[2]$_SDFFE_PP0P_/QN
+    13.3  u_state_store.receive_word[116]$_DFFE_PP_/SI from u_transmit_encapsulator.deadline_value[12]$_DFF_P_/QN
+    13.3  u_fabric_port.beat_data[84]$_DFF_P_/D from axi_rdata[84]
+    13.3  u_register_file.counters[8][5]$_SDFFE_PP0P_/SI from u_read_buffer.queue_data[1][112]$_DFFE_PP_/QN
+    13.4  u_state_store.u_receive_state_ram.u_macro/wd_in[52] from u_connection_engine.request_data[52]$_DFFE_PP_/QN
+
+After the ECO, the twenty worst at FF in func mode as the sign-off read
+them in the release run (its report timing/func/FF/hold.rpt, read with
+scripts/hold_paths.py; launch and capture are the clock arrivals at the
+start and end registers, "port" a path from an input). Shift mode at FF
+gives the same twenty::
+
+      slack  launch  capture   hold  endpoint / startpoint (ps)
+       16.0   142.6    171.4    6.4  u_connection_engine.stage_snd_nxt[7]$_DFFE_PP_ / u_connection_engine.frame_ack[1][5]$_DFFE_PP_
+       16.0   138.1    165.6    7.5  u_connection_engine.open_flags[158]$_SDFFE_PP0P_ / u_connection_engine.decision_accept$_SDFFE_PP0P_
+       16.0   141.5    167.3    7.3  u_retransmit_manager.fifo_data[0][23]$_DFFE_PP_ / u_transmit_encapsulator.tx_data[59]$_DFFE_PP_
+       16.0   137.1    164.6    5.5  u_fabric_port.u_request_crossing.storage[3][44]$_DFFE_PP_ / u_fabric_port.u_request_crossing.storage[2][33]$_DFFE_PP_
+       16.0    port     76.0    4.3  u_fabric_port.beat_data[76]$_DFF_P_ / axi_rdata[76]
+       16.0    port     76.0    4.0  u_fabric_port.beat_data[24]$_DFF_P_ / axi_rdata[24]
+       16.1   141.4    170.4    6.5  u_connection_engine.frame_word[0][3]$_DFFE_PP_ / u_connection_engine.owed_time[2][2]$_DFFE_PP_
+       16.1    port     76.0    4.0  u_fabric_port.beat_data[2]$_DFF_P_ / axi_rdata[2]
+       16.2    port     77.1    5.5  u_fabric_port.read_beat_valid$_DFF_P_ / axi_rvalid
+       16.2    port     76.3    5.0  u_fabric_port.beat_data[48]$_DFF_P_ / axi_rdata[48]
+       16.2    68.5     81.4    7.3  u_mac_rx_fifo.in_word[32]$_DFFE_PP_ / u_mac_rx_fifo.in_word[30]$_DFFE_PP_
+       16.3    71.8     83.8    6.3  u_ring_node.access_address[15]$_DFFE_PP_ / u_ring_node.access_address[6]$_DFFE_PP_
+       16.5    port     80.7    6.6  u_mac_rx_fifo.in_word[111]$_DFFE_PP_ / mac_rx_data[111]
+       16.6    68.5     81.3    7.3  u_mac_rx_fifo.in_word[101]$_DFFE_PP_ / u_mac_rx_fifo.in_word[34]$_DFFE_PP_
+       16.6    port     80.0    7.0  u_mac_rx_fifo.in_word[126]$_DFFE_PP_ / mac_rx_data[126]
+       16.6    port     80.7    6.6  u_mac_rx_fifo.in_word[105]$_DFFE_PP_ / mac_rx_data[105]
+       16.6    71.7     83.7    6.2  u_ring_node.ring_out_data[11]$_DFFE_PP_ / u_ring_node.ring_out_data[9]$_DFFE_PP_
+       16.9    71.5     82.8    6.3  u_ring_node.ring_out_data[2]$_DFFE_PP_ / u_ring_node.ring_out_data[14]$_DFFE_PP_
+       17.5    71.6     83.7    6.1  u_ring_node.access_address[13]$_DFFE_PP_ / u_ring_node.in_data[12]$_DFFE_PP_
+       18.3    70.8     80.2   11.3  u_reset_control.u_reset_ring.stage2$_DFF_PN0_ / u_reset_control.u_reset_ring.stage1$_DFF_PN0_
+
+The ECO added 179 delay buffers. Setup at SS read 55.8 ps before and after
+it in the ECO's own session, and the sign-off read +56.2 ps, as in run 016,
+so the ECO cost no setup.
 
 Not met or not run
 ------------------
