@@ -385,7 +385,7 @@ begin
   undefine responses;
 end;
 
--- HOST HELPERS
+-- HOST PROCEDURES
 procedure host_close(c : connection);
 begin
   alias h : host[c] do
