@@ -661,6 +661,17 @@ package gibbon_runs;
         fail($sformatf("ACK of 32 bytes: snd_una %06h, expected %06h", snd_una, engine_next[3]));
       hold_acks[3] = 0;
 
+      // A DATA_WRITE of one 16-byte block is 48 bytes, the shortest that the
+      // header allows. Its REPLY must answer the unpadded copy, since the host
+      // timer is off and the frame is sent once.
+      order = send_write(3, block_address(32), 16, 32'h5407_0001, data_frame);
+      data_frame.unpadded = 1;
+      queue_frame(data_frame);
+      wait_answered(order, 5000, "DATA_WRITE of 48 bytes");
+      if (order.answered && (order.answer_status != STATUS_DONE || data_frame.sent_count != 1))
+        fail($sformatf("DATA_WRITE of 48 bytes: REPLY status %0d after %0d copies of the data frame",
+                       order.answer_status, data_frame.sent_count));
+
       // BAD COMMANDS
       reads_before = fabric_read_addresses.size();
       orders.push_back(send_read(1, block_address(40), 0));
