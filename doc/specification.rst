@@ -11,9 +11,9 @@ kept until it is acknowledged, and lost frames are recovered by go-back-N
 replay. The engine is configured over a 16-bit daisy-chained register ring.
 
 The ports, the registers and the outcome of requests that meet on one
-resource are specified in the interface notes (doc/interface.rst). This
-document gives the protocol, the structure and the derivations behind the
-sizes.
+resource are specified in the interface notes (sections Ports, Registers
+and Where requests meet). This document gives the protocol, the structure
+and the derivations behind the sizes.
 
 Clocks and units
 ----------------
@@ -711,7 +711,7 @@ is 84.8 to 94.3 ps at SS and 64.3 to 73.1 ps at FF. 10,688 of the 12,379
 core_clk flops (86.3%) sit behind a gate. Sign-off's extraction gives the
 trunk's 0.16 um wires the resistance of a minimum-width wire, so the
 arrivals behind the trunk are about 14 ps later at FF than the router's own
-extraction reads them (run 016 record).
+extraction reads them (run 016).
 
 ==================  ===============  ===============  ================  ================
 clock or region     SS insertion /   FF insertion /   enable setup /    enable setup /
@@ -771,7 +771,7 @@ count                         depth  figure                              run, co
 ============================  =====  ==================================  ============
 estimate of the requirements  8      about 50,000 placed instances
 first synthesis               8      61,165 cells                        001, 1071cc3
-first synthesis               6      59,616 cells                        001
+first synthesis               6      59,616 cells                        001, f447ce9
 synthesis                     6      61,087 cells (10 macros, 14,897     013, 710b108
                                      registers)
 placed instances              6      64,108                              013, 710b108
@@ -842,7 +842,7 @@ The table was made by ``scripts/size_by_unit.py`` at commit 710b108. The
 registers are those of the flat netlist of ``make synth`` (the netlist of run
 013), whose register names carry the RTL hierarchy. The cells come from a
 second synthesis of the same RTL with the same script, libraries and
-constraints, in which each unit keeps its own ports (the tool notes,
+constraints, in which each unit keeps its own ports (the tools notes,
 Synthesis settings). Nothing is optimized across a unit's ports there, so it
 gives 63,556 standard cells against 61,077 in the flat netlist (2,479 or 4%
 more). It also keeps 14,918 registers, because 21 register bits that drive a
