@@ -774,8 +774,9 @@ first synthesis               8      61,165 cells                        001, 10
 first synthesis               6      59,616 cells                        001, f447ce9
 synthesis                     6      61,087 cells (10 macros, 14,897     013, 710b108
                                      registers)
-placed instances              6      64,108                              013, 710b108
+placed instances              6      64,108 (72,110 with buffers)        013, 710b108
 planned size                  6      64,108, within 10%                  013, 710b108
+placed instances              6      63,973 (71,240 with buffers)        017, 4248ebe
 ============================  =====  ==================================  ============
 
 The count rests on the function. Nothing was added to reach a size, and
@@ -785,33 +786,76 @@ holds the placed count within 10% of 64,108, so that a change of the design
 that moves the size by more is noticed and explained. Every register that
 synthesis keeps carries its RTL name. The 113 register bits that nothing
 reads, such as the upper six bits of the 8-bit reply status, are removed.
+The RTL has not changed since run 014, whose netlist was byte for byte that
+of run 013, and run 017 synthesized the same 61,077 standard cells and
+14,897 registers.
 
-Placed instances are counted by the target check on the routed DEF. Every
-component whose master is a standard cell counts, except taps, fill and decap
-cells and buffers (masters named BUF and HB, which the clock tree, repair and
-hold fixing insert). Inverters, tie cells and the clock gates count, and the
-ten macros do not. The groups are those of the flow's final cell report.
+Counting rule
+~~~~~~~~~~~~~
+
+Placed instances are counted by the target check (``scripts/check_targets.py``)
+on the routed DEF. Every component whose master is a standard cell counts,
+except taps, fill and decap cells and buffers (masters named BUF and HB).
+Inverters, tie cells and the clock gates count, and the ten macros do not.
+
+Run 001 counted repair buffers in. The target check leaves every buffer out
+from its first version on (run 004, commit 8a0639a), and so does the plan.
+Buffers are inserted by the layout, not by the function: the clock tree,
+timing repair, hold repair and the hold ECO put them in, and their number
+follows the hold margin, the ECO's aim and the placer seed. Runs 014 and 017
+placed the same 63,973 counted cells from the same netlist, with 9,764 and
+7,267 buffers, because the ECO of run 014 aimed at 23 ps and added 2,676
+buffers, while that of run 017 aims at 16 ps and added 179. With buffers left
+out, the count moves only when the design does.
+
+The check also prints the count with buffers, and the sign-off reports that
+count as its ``placed_cells`` figure. In run 017 it is 71,240, which is
+11.1% above the planned size and 42.5% above the requirements' estimate,
+against -0.2% and +27.9% without buffers.
+
+The groups below are those of the flow's final cell report.
 
 ==================================  ========  ========
-placed in run 013                   counted   left out
+placed cells                        run 013   run 017
 ==================================  ========  ========
-registers                           14,897
-logic cells of two or more inputs   31,422
-inverters                           14,369
-inverters added by timing repair    3,119
-tie cells                           297
-clock gates                         4
-buffers                                       8,002
-taps, fill and decap                          130,060
-macros                                        10
-total                               64,108    138,072
+registers                           14,897    14,897
+logic cells of two or more inputs   31,422    31,485
+inverters                           14,369    14,268
+inverters added by timing repair    3,119     3,022
+tie cells                           297       297
+clock gates                         4         4
+counted                             64,108    63,973
+buffers                             8,002     7,267
+taps, fill and decap                130,060   129,592
+macros                              10        10
+left out                            138,072   136,869
 ==================================  ========  ========
 
-The placed count is 3,031 above the 61,077 standard cells of the netlist.
-Repair adds the 3,119 inverters and 277 of the tie cells (no tie cell may hold
-too many pins or too much wire), while the 94 buffers of the netlist and the
-8,002 of the layout are left out. The flow's report counts 601 of these as
-clock buffers, 7,347 as repair buffers and 54 as other buffers.
+The netlist of both runs holds 61,077 standard cells: 14,897 registers,
+31,433 logic cells, 14,621 inverters, 28 tie cells, the 4 clock gates and 94
+buffers, so 60,983 of them count. From the netlist to the routed DEF of run
+017, matched by instance name:
+
+* Timing repair rebuilds logic in places. It takes out 478 logic cells and
+  353 inverters of the netlist and puts in 530 logic cells and 131 inverters
+  of its own, 170 cells fewer.
+* Its rebuffering adds 2,891 inverters. With the 131 above, these are the
+  report's 3,022 inverters added by timing repair.
+* The tie repair adds 277 tie cells, because no tie cell may hold too many
+  pins or too much wire. The 8 tie cells of the netlist that held the scan
+  outputs low are gone, so 297 remain.
+
+That is 2,990 cells more than the netlist, or 63,973. The groups of run 013
+close in the same way: 3,125 cells more than the netlist, from 3,119 repair
+inverters and 269 more tie cells, less 11 logic cells and 252 inverters of
+the netlist that repair rebuilt.
+
+The buffers are left out whole. In run 017 the flow's report counts 549 of
+them as clock buffers, 6,664 as timing repair buffers (port buffers, setup,
+slew and hold repair, and the 179 of the hold ECO) and 54 as other buffers,
+which the project's scripts place (the trunk, the SRAM clock buffers, and
+the scan and ring port buffers). Run 013 had 601, 7,347 and 54. The
+netlist's own 94 buffers are taken out at global placement.
 
 Registers and cells by unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -891,8 +935,15 @@ the RTL or a field of the protocol.
   counters of 32 bits with three byte carry flags each (420), the
   configuration (local MAC 48, EtherType 16, advertised window 8, tick
   divider 16, timeout 14, retry limit 4, ACK_EVERY 4, ACK_DELAY 16, 126 in
-  all), the connection command fields and read-back values (180) and the
-  ring access registers (112).
+  all), the connection command and its read-back (187) and the ring access
+  (121). The command holds the connection 8, peer MAC 48, initial
+  ``rcv_nxt`` and ``snd_nxt`` 48, and the operation, valid, busy and
+  refusal flops 5. The read-back holds ``rcv_nxt``, ``snd_nxt`` and
+  ``snd_una`` 72, the retry count 4 and the open and closing flags 2. The
+  ring access holds the address 16, the write data 32, the read data 32, the
+  counter value held for a read 32, the request synchronizer 2 and seven
+  control flops. These groups are counted from the register names of the
+  netlist of run 017.
 * connection_engine, 2,588 registers: the 256 open flags, the 8 owed
   acknowledges of 52 bits (``rcv_nxt``, time, connection and count, 416), the
   records of the two frames in flight, and three 128-bit state words in the
