@@ -572,24 +572,47 @@ Trunk
 ~~~~~
 
 core_clk enters at (90.8, 0.1) on the bottom edge, 3 um left of the bank row.
-An entry buffer at the pin drives a straight M7 run north along x = 91.5 to
-the hub at (90.8, 98.2), which stands in the strip between the top of the bank
-row (y = 86.2) and the foot of the state SRAMs (y = 110.2), midway. Five hub
-buffers there drive one branch each. The four gate branches are wires on M6
+The entry buffer stands above the pin at (90.8, 4.2) and drives a straight
+M7 run north along x = 91.5 to the hub at y = 98.1, which stands in the strip
+between the top of the bank row (y = 86.2) and the foot of the state SRAMs
+(y = 110.2), midway. Five hub buffers stand there side by side, from x = 88.5
+to 93.2, and drive one branch each. The four gate branches are wires on M6
 and M7 to the gate's clock pin. The fifth is the root of the free-running
 tree.
 
-==========  ==============  ================================================
-branch      gate at (um)    route from the hub (routed layout of run 013)
-==========  ==============  ================================================
-transmit    (129.7, 82.2)   M7 south 11 um, M6 east 38 um along the top of
-                            the bank row, M7 south 5 um into the mouth of
-                            the channel of banks 0 and 1
-connection  (111.8, 143.8)  M7 north 9 um, M6 east 19 um, M7 north 36 um
-command     (41.1, 116.8)   M7 north 10 um, M6 west 47 um under the state
-                            SRAMs, M7 north 9 um
-receive     (120.8, 188.1)  M6 east 27 um, M7 north 90 um
-==========  ==============  ================================================
+``flow/clock_tree.tcl`` places the entry buffer, the five hub buffers and the
+four gates after placement and before the tree is built, and fixes them
+there. The entry and hub sites follow from the pin and the macros alone, so
+they are the same in every layout of this floorplan. A gate's site is the
+mean place of its region's flops (the region table above), moved to the
+nearest free site, so it follows the placement. The command region's centre
+falls on the receive state SRAM, so its gate stands at the SRAM's left side,
+3.3 um from the centre, and the other three gates stand within 0.2 um of
+their centres. No later step moves these ten cells: the final DEF of run 017
+has each of them fixed where the clock tree step printed it. The branch
+routes are the router's own. On the placement of run 013 the gates stood up
+to 2.9 um away from these sites.
+
+The routes below are those of run 017's final DEF, and the lengths those of
+its clock report.
+
+==========  ==============  =========  =========================================
+branch      gate at (um)    M6 / M7    route from the hub
+                            (um)
+==========  ==============  =========  =========================================
+transmit    (129.7, 81.4)   38.1 /     M7 south 11 um, M6 east 38 um along the
+                            16.6       top of the bank row, M7 south 6 um into
+                                       the mouth of the channel of banks 0
+                                       and 1
+connection  (112.5, 144.0)  20.1 /     M6 east 9 um and M7 north 5 um in two
+                            45.7       steps, M7 north 41 um beside the
+                                       transmit state SRAM, M6 east 11 um
+command     (41.1, 119.7)   48.6 /     M7 north 12 um, M6 west 48 um along the
+                            21.8       foot of the state SRAMs, M7 north 9 um
+receive     (121.0, 186.4)  22.9 /     M6 east 6 um, M7 north 87 um beside the
+                            87.3       transmit state SRAM's right edge, M6
+                                       east 17 um, M4 east 5 um to the gate
+==========  ==============  =========  =========================================
 
 Every trunk net carries a non-default rule of 160 nm on M6 and M7 with
 double spacing (M6 and M7 allow
@@ -598,9 +621,17 @@ width that the router can draw), and clock nets that reach
 no register or SRAM clock pin (the trunk and the upper levels of each tree)
 route on M6 and M7 alone. M6 carries the 0.288 um supply straps every 5.4 um,
 so the branches along x run between them. The entry buffer is a BUFx24 and
-the hub buffers are BUFx16f. The trunk, the gates and the trees are SLVT,
-because an RVT stage with its load costs about 55 ps at SS and the transmit
-tree needs five stages below its gate.
+the hub buffers are BUFx16f. The trunk, the gates, the trees and the SRAM
+clock buffers are SLVT, because an RVT stage with its load costs about 55 ps
+at SS and the transmit tree needs five stages below its gate.
+
+The levelling buffers (see Trees) are the exception. They are
+BUFx12f_ASAP7_75t_R, in RVT, and their job is delay. Run 017 has five: one
+after each of the receive, connection and command gates, and two after the
+free-running hub buffer. The connection region's buffer lies on both clock
+paths of the worst hold path at FF in run 017's sign-off timing (+16.0 ps,
+from ``frame_ack[1][5]`` to ``stage_snd_nxt[7]`` in connection_engine), where
+it takes 12.6 ps on the launch side and 14.8 ps on the capture side.
 
 Gates and enables
 ~~~~~~~~~~~~~~~~~
@@ -641,8 +672,13 @@ skew limit of 40 ps. The trees are then levelled: a region whose mean arrival
 is more than 15 ps ahead of the latest region gets buffers after its gate
 (after the hub buffer for the free-running tree), one at a time, until it is
 within 15 ps. The latest region is taken before the first buffer, so that
-levelling never raises the insertion delay. Clock wires are estimated with M5's
-resistance and capacitance, which is close to what the trees get.
+levelling never raises the insertion delay. Clock wires are estimated with
+M5's resistance and capacitance, which is close to what the trees get.
+
+A levelling buffer is put at the corner of its gate (or hub buffer), and an
+SRAM clock buffer 3 um outside its macro at the height of the pin. Detailed
+placement legalizes both, so unlike the trunk and the gates they are not
+fixed.
 
 Budgets
 ~~~~~~~
