@@ -989,11 +989,41 @@ the RTL or a field of the protocol.
 Floorplan
 ---------
 
-The bounding box is W by H with W = 1.25 H, and the notch takes 0.4 W by
-0.4 H at the upper right, so the L covers 0.84 W H. The macros take
-15,105 um\ :sup:`2`. With the cell area of the first placement and a
-utilization of 54% on the L, the outline follows (see the flow's floorplan
-script for the arithmetic). The die is a rectilinear L.
+The die is a rectilinear L. Its bounding box is W by H with W = 1.25 H, and
+the notch takes 0.4 W by 0.4 H at the upper right, so the L covers 0.84 W H.
+The core is the die less a margin m = 2.16 um all round, so the core's L has
+the area (W - 2m)(H - 2m) - 0.16 W H = 1.05 H\ :sup:`2` - 4.5 m H + 4
+m\ :sup:`2`. Cells and macros are to fill 54% of it. The floorplan step
+sizes it from the synthesized netlist, with 15% of the cell area for repair
+and the clock tree and 1% for taps, an allowance that the first layout
+confirmed (52.4% placed and 53.7% routed in run 002). Its figures in run 017
+are these:
+
+===========================================  ======================
+item                                         area (um\ :sup:`2`)
+===========================================  ======================
+synthesized cells                            8,929
+scan flops in place of plain ones            1,085
+repair, clock tree and taps (16%)            1,603
+placed cells, estimate                       11,617
+ten macros                                   15,105
+cells and macros                             26,722
+core L at 54%                                49,485
+===========================================  ======================
+
+The area equation then gives H = 221.73 um and W = 277.16 um. W is rounded
+to the 0.432 um pitch of the sites and M5 tracks and H to 0.54 um, an even
+number of rows, so the die is 277.344 by 221.940 um (61,553.7
+um\ :sup:`2`), and the notch's inner corner, rounded the same way, is
+(166.320, 133.380). The core's L is 273.024 by 217.620 um less the notch's
+111.024 by 88.560 um, 49,583 um\ :sup:`2`, which the cells and macros above
+fill to 53.9%.
+
+This is the outline that was frozen with the RTL (run 007). The floorplan
+script keeps it fixed from then on and prints the die that the netlist asks
+for, which in run 017 is still the same. The sign-off's limits hold the die
+area to 60,900 to 62,200 um\ :sup:`2`, about 1% either way. The routed
+layout of run 017 fills 53.0% of the L with cells, taps and macros.
 
 * Upper arm, right: receive. mac_rx pins on the notch's left edge,
   mac_rx_fifo beside them, receive_parser flowing left.
