@@ -792,6 +792,145 @@ one placer seed ended at 14.5 ps (run 017). The SRAMs' hold requirement of
 registers that write it (see Trees), so that only a few of its pins need
 delay.
 
+Targets
+-------
+
+Every target of the block is listed below with its bound and where the
+bound comes from. The requirements are cited by section. The sign-off's
+limits are those of ``signoff/gibbon_toe.limits.toml``, which is locked, and
+its bars are those that the sign-off command applies to every ASAP7 block.
+Where the bound is our own, the reason is given.
+
+The sign-off command measures the testbench, coverage, mutants, throughput,
+equivalence, timing, port budgets, slew, IR drop, DRC, LVS, the die area and
+the synthesized cells. The project's own checks measure the rest: the clock
+targets and enable slacks, utilization, SLVT share, placed instances,
+overflow, scan, the four-state reset check and the view check. The hold
+margin of 15 ps at FF is the one exception. The flow repairs to it and the
+sign-off reports the figure, but no step fails below it, so it is read off
+the sign-off's hold slack at each release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - target
+     - bound
+     - source
+   * - sign-off
+     - SIGNOFF PASS with the release bars
+     - the requirements, Exit criteria
+   * - testbench runs
+     - every run passes, on the RTL and on the netlists
+     - the sign-off's checks
+   * - line and branch coverage
+     - at least 90% each
+     - the sign-off's bars
+   * - mutants caught
+     - at least 85% of 30, and 70% of 20 more in control logic
+     - the sign-off's bars
+   * - ``rx_line_rate_pct``
+     - at least 100 (Throughput figures)
+     - the sign-off's limits, for 64-byte frames at line rate (the
+       requirements, Function)
+   * - ``tx_word_pct``
+     - at least 99 (Throughput figures)
+     - the sign-off's limits, for one word a cycle on transmit (the
+       requirements, Function)
+   * - equivalence of the routed netlist and the RTL
+     - proved
+     - the sign-off's checks (the requirements, Verification and
+       sign-off)
+   * - scan chains
+     - every chain shifts a walking 1 and a pseudo-random run through
+       exactly its length
+     - the requirements, Verification and sign-off
+   * - control outputs after each reset, four-state
+     - none unknown
+     - the requirements, Verification and sign-off
+   * - setup and hold slack, func and shift, SS and FF
+     - not negative, with 5% OCV and 10% on typical-only views
+     - the requirements, Modes, and the sign-off's limits (periods,
+       uncertainties) and bars (derates)
+   * - hold slack at FF, both modes
+     - at least 15 ps
+     - our own, to leave room for the 4 to 6 ps that flat timing at the
+       top has been seen to lose against a block timed alone (Timing
+       budget)
+   * - port budgets
+     - MAC streams 450 ps, AXI 550 ps and ring 4 ns each way, other ports
+       40% of the period from a BUFx4 into 10 fF
+     - the requirements, Interface timing, and the sign-off's limits
+   * - hand-off timing views against flat timing of the routed block
+     - within 10 ps at every port, for the setup and hold of inputs and
+       outputs at each corner
+     - our own: the good views of run 016 came within 6.2 ps, and a slow
+       view read as the fast one was 117 to 250 ps off. 10 ps leaves room
+       for another layout and stays under the 15 ps hold margin
+   * - regional gate enables
+     - setup and hold not negative at SS and FF, against the gate's own
+       clock arrival
+     - the requirements, Targets
+   * - insertion delay
+     - at most 350 ps to every flop and SRAM clock pin, in every domain,
+       at SS and FF
+     - the requirements, Targets and Exit criteria
+   * - skew
+     - at most 80 ps in each domain across both arms, at SS and FF
+     - the requirements, Targets
+   * - gated share
+     - at least 85% of core_clk flops behind the four regional gates
+     - the requirements, Targets
+   * - clock-pin slew
+     - at most 60 ps at register clock pins, at TT
+     - the sign-off's bars
+   * - utilization on the L
+     - 54%, held within 4 points in the floorplan and target checks
+     - the requirements, Targets, for the 54%. The band is our own: the
+       outline is frozen, so the figure moves only with the cell area,
+       which grows from placement to routing (52.4% to 53.7% in run 002).
+       4 points is about 7% of the area of cells and macros, and a design
+       that moves it more no longer fits the outline it was sized for
+   * - die area (bounding box)
+     - 60,900 to 62,200 um\ :sup:`2`, the frozen 277.344 by 221.940 um
+       within about 1%
+     - the sign-off's limits, outline at RTL freeze (Floorplan)
+   * - outline and pins
+     - W = 1.25 H and a notch of 0.4 W by 0.4 H at the upper right, each
+       within 1%, and every port on its edge within 0.25 um
+     - the requirements, Floorplan. The tolerances are our own and cover
+       the rounding of the outline to the site and row grid
+   * - SLVT share
+     - at most 35% of standard cells, taps, fill and decap left out
+     - the requirements, Targets
+   * - static IR drop
+     - at most 3% on each rail, with 9, 5 and 2 mW per 256x256, 256x128
+       and 128x64 macro
+     - the requirements, Targets and Floorplan, and the sign-off's
+       limits, which tighten its bar of 5%
+   * - routing layers
+     - signals on M1 to M7, M8 and M9 for power only
+     - the requirements, Floorplan, and the sign-off's limits
+   * - DRC, router markers and LVS
+     - no DRC class beyond a stock block's, no router marker, LVS clean
+     - the requirements, Verification and sign-off, and the sign-off's
+       checks
+   * - global route overflow
+     - no edge over the adjusted capacity after any route, on the default
+       placer seed and on seeds 1 to 5
+     - our own: the edges over came and went with the placer seed (0 to
+       18 at the first route in run 011), so a layout is held on five
+       seeds and not on one
+   * - placed instances
+     - 64,108 within 10%, buffers left out (Size)
+     - our own plan, in place of the requirements' estimate of about
+       50,000 (the requirements, Function), which every accepted FIFO
+       depth exceeds
+   * - synthesized cells
+     - at most 150,000
+     - the sign-off's limits (100,000 cells, twice the estimate) and its
+       bar of 1.5 times that
+
 Size
 ----
 
