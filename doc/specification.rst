@@ -797,9 +797,10 @@ Targets
 
 Every target of the block is listed below with its bound and where the
 bound comes from. The requirements are cited by section. The sign-off's
-limits are those of ``signoff/gibbon_toe.limits.toml``, which is locked, and
-its bars are those that the sign-off command applies to every ASAP7 block.
-Where the bound is our own, the reason is given.
+limits are this specification's bounds as the sign-off command reads them,
+from the locked file ``signoff/gibbon_toe.limits.toml``, and its bars are
+those that the command applies to every ASAP7 block. Where the bound is our
+own, the reason is given.
 
 The sign-off command measures the testbench, coverage, mutants, throughput,
 equivalence, timing, port budgets, slew, IR drop, DRC, LVS, the die area and
