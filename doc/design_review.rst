@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added cases
 S1 to S6. Every row below is a fault shown by a failing case, with the fix now
-in the specification and the test or run that covers it. Test names are the
-testbench's runs (``+test=NAME``).
+in the specification and the test or run that covers it. Rows R22 to R26
+were found after the RTL freeze, by the testbench and in the layout, and each
+names the run that showed the fault and the commits of the fix. Test names
+are the testbench's runs (``+test=NAME``).
 
 Serious findings
 ----------------
@@ -123,6 +125,45 @@ Serious findings
      - The age of the progress time is read as an unsigned 16-bit
        difference, so an expiry is late by at most one timeout.
      - ``gating`` (replay after a wrapped idle period)
+   * - R22
+     - The last case of ``gating`` holds the transmit gate open with
+       ACK_EVERY 2. The encapsulator took a due ACK and read receive state
+       in phase 1 before the commit write of that connection had landed, so
+       the ACK carried the old ``rcv_nxt`` after its owed entry was freed,
+       and the DATA_WRITE was never acknowledged (frozen RTL, run 012).
+     - The control queue offers its head only while no commit, displaced
+       commit or open write of that connection waits (commit aaddce9, the
+       one change of logic after the freeze).
+     - ``gating`` (ACK_EVERY 2 with the gate held open); RTL assertion
+       ``control_after_write``; the testbench notes, Results; run 012
+   * - R23
+     - SRAM clock pins hung on the nearest leaf net stretched it up to 75 um,
+       and 62 flops of the receive tree saw clock slews up to 70.9 ps at TT
+       against 60 (run 007). With a BUFx4 for each pin, the banks were
+       clocked about 50 ps after the line register at FF, and their write
+       data had 4.6 ps of hold against the macro's 50 ps requirement
+       (run 013).
+     - Each SRAM clock pin has a BUFx12f of its own beside it, as strong as
+       a leaf buffer, on the net that feeds its region's nearest leaf
+       buffer (commits f37b1fc and 906be1a).
+     - sign-off's slew and hold checks; runs 009 (slew) and 014 (no bank pin
+       among the worst hold paths at FF)
+   * - R24
+     - Hold repair after the tree and after global routing works on
+       estimated wires, and the routed layout read less. Run 013 signed off
+       at +4.6 ps at FF, and with R23 fixed 37 endpoints still read under
+       15 ps, the worst at 11.9 ps (run 014). An ECO timed on the router's
+       own extraction had to aim at 23 ps, because sign-off read some
+       endpoints up to 7 ps lower (runs 014 and 016), and one timed at both
+       corners on the flow's copy of the constraints left placer seed 4 at
+       14.5 ps (run 017).
+     - An ECO on the routed database (``flow/hold_eco.tcl``, run by
+       ``make route``) extracts the layout as sign-off does, times the fast
+       corner alone with the constraints read after each SPEF, and puts a
+       delay buffer before each endpoint under 16 ps, in up to three rounds
+       (commits d6f5a1a, 12506cc and 5725612).
+     - run 017: +16.0 ps at FF in sign-off's timing on placer seeds 1 to 5
+       and in the release run
 
 Minor findings
 --------------
@@ -172,3 +213,27 @@ Minor findings
      - Small read frames each hold a whole slot.
      - The transmit target assumes 1 KB frames (stated).
      - specification
+   * - R25
+     - The trees are built one by one. Before levelling, the regions' mean
+       arrivals spread from 179.0 to 265.2 ps (run 003), more than the skew
+       limit of 80 ps before the 40 ps inside a tree is added. With
+       RVT trees, levelling that chased the latest region took it to
+       428 ps.
+     - Levelling buffers after a region's gate (after the hub buffer for the
+       free-running tree), one a round, until every region is within 15 ps
+       of the latest, which is taken before the first buffer. The trees are
+       SLVT, and the levelling buffers are BUFx12f in RVT (commit adcabc4).
+     - ``make clock-reports``; run 017: core_clk insertion 264.3 ps and
+       skew 26.9 ps at SS
+   * - R26
+     - On placer seed 5 global routing left 2 edges over capacity at the
+       transmit state SRAM (run 013), and 4 with the clock buffers of R23.
+       The logic in the channel and the logic east of the state SRAM pair
+       gathered near the pair's foot, and their wires overflowed M6, the
+       only layer over the lowest 25 um of the transmit SRAM (run 014).
+     - The 4 um of rows under the pair, from the channel to the transmit
+       SRAM's right edge, are kept free of cells at global placement by a
+       soft blockage (commit eba0813), which the floorplan check holds
+       (commit f067ede). A hard blockage stopped detailed placement.
+     - runs 014 and 017: no overflow on placer seeds 1 to 5;
+       ``make check-bad`` (a placement without the blockage)
