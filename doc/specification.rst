@@ -588,8 +588,8 @@ mean place of its region's flops (the region table above), moved to the
 nearest free site, so it follows the placement. The command region's centre
 falls on the receive state SRAM, so its gate stands at the SRAM's left side,
 3.3 um from the centre, and the other three gates stand within 0.2 um of
-their centres. No later step moves these ten cells: the final DEF of run 017
-has each of them fixed where the clock tree step printed it. The branch
+their centres. No later step moves these ten cells, and the final DEF of run
+017 has each of them fixed where the clock tree step printed it. The branch
 routes are the router's own. On the placement of run 013 the gates stood up
 to 2.9 um away from these sites.
 
@@ -865,7 +865,7 @@ the sign-off's hold slack at each release.
    * - hand-off timing views against flat timing of the routed block
      - within 10 ps at every port, for the setup and hold of inputs and
        outputs at each corner
-     - our own: the good views of run 016 came within 6.2 ps, and a slow
+     - our own. The good views of run 016 came within 6.2 ps, and a slow
        view read as the fast one was 117 to 250 ps off. 10 ps leaves room
        for another layout and stays under the 15 ps hold margin
    * - regional gate enables
@@ -887,7 +887,7 @@ the sign-off's hold slack at each release.
      - the sign-off's bars
    * - utilization on the L
      - 54%, held within 4 points in the floorplan and target checks
-     - the requirements, Targets, for the 54%. The band is our own: the
+     - the requirements, Targets, for the 54%. The band is our own. The
        outline is frozen, so the figure moves only with the cell area,
        which grows from placement to routing (52.4% to 53.7% in run 002).
        4 points is about 7% of the area of cells and macros, and a design
@@ -919,7 +919,7 @@ the sign-off's hold slack at each release.
    * - global route overflow
      - no edge over the adjusted capacity after any route, on the default
        placer seed and on seeds 1 to 5
-     - our own: the edges over came and went with the placer seed (0 to
+     - our own. The edges over came and went with the placer seed (0 to
        18 at the first route in run 011), so a layout is held on five
        seeds and not on one
    * - placed instances
@@ -976,7 +976,7 @@ Inverters, tie cells and the clock gates count, and the ten macros do not.
 
 Run 001 counted repair buffers in. The target check leaves every buffer out
 from its first version on (run 004, commit 8a0639a), and so does the plan.
-Buffers are inserted by the layout, not by the function: the clock tree,
+Buffers are inserted by the layout, not by the function. The clock tree,
 timing repair, hold repair and the hold ECO put them in, and their number
 follows the hold margin, the ECO's aim and the placer seed. Runs 014 and 017
 placed the same 63,973 counted cells from the same netlist, with 9,764 and
@@ -1022,7 +1022,7 @@ buffers, so 60,983 of them count. From the netlist to the routed DEF of run
   outputs low are gone, so 297 remain.
 
 That is 2,990 cells more than the netlist, or 63,973. The groups of run 013
-close in the same way: 3,125 cells more than the netlist, from 3,119 repair
+close in the same way, with 3,125 cells more than the netlist: 3,119 repair
 inverters and 269 more tie cells, less 11 logic cells and 252 inverters of
 the netlist that repair rebuilt.
 
