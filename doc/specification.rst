@@ -1165,6 +1165,8 @@ for, which in run 017 is still the same. The sign-off's limits hold the die
 area to 60,900 to 62,200 um\ :sup:`2`, about 1% either way. The routed
 layout of run 017 fills 53.0% of the L with cells, taps and macros.
 
+The units lie in the L as follows.
+
 * Upper arm, right: receive. mac_rx pins on the notch's left edge,
   mac_rx_fifo beside them, receive_parser flowing left.
 * Bottom arm, right: transmit. The four retransmit banks stand in a row flush
