@@ -11,9 +11,9 @@ kept until it is acknowledged, and lost frames are recovered by go-back-N
 replay. The engine is configured over a 16-bit daisy-chained register ring.
 
 The ports, the registers and the outcome of requests that meet on one
-resource are specified in the interface notes (doc/interface.rst). This
-document gives the protocol, the structure and the derivations behind the
-sizes.
+resource are specified in the interface notes (sections Ports, Registers
+and Where requests meet). This document gives the protocol, the structure
+and the derivations behind the sizes.
 
 Clocks and units
 ----------------
@@ -572,24 +572,47 @@ Trunk
 ~~~~~
 
 core_clk enters at (90.8, 0.1) on the bottom edge, 3 um left of the bank row.
-An entry buffer at the pin drives a straight M7 run north along x = 91.5 to
-the hub at (90.8, 98.2), which stands in the strip between the top of the bank
-row (y = 86.2) and the foot of the state SRAMs (y = 110.2), midway. Five hub
-buffers there drive one branch each. The four gate branches are wires on M6
+The entry buffer stands above the pin at (90.8, 4.2) and drives a straight
+M7 run north along x = 91.5 to the hub at y = 98.1, which stands in the strip
+between the top of the bank row (y = 86.2) and the foot of the state SRAMs
+(y = 110.2), midway. Five hub buffers stand there side by side, from x = 88.5
+to 93.2, and drive one branch each. The four gate branches are wires on M6
 and M7 to the gate's clock pin. The fifth is the root of the free-running
 tree.
 
-==========  ==============  ================================================
-branch      gate at (um)    route from the hub (routed layout of run 013)
-==========  ==============  ================================================
-transmit    (129.7, 82.2)   M7 south 11 um, M6 east 38 um along the top of
-                            the bank row, M7 south 5 um into the mouth of
-                            the channel of banks 0 and 1
-connection  (111.8, 143.8)  M7 north 9 um, M6 east 19 um, M7 north 36 um
-command     (41.1, 116.8)   M7 north 10 um, M6 west 47 um under the state
-                            SRAMs, M7 north 9 um
-receive     (120.8, 188.1)  M6 east 27 um, M7 north 90 um
-==========  ==============  ================================================
+``flow/clock_tree.tcl`` places the entry buffer, the five hub buffers and the
+four gates after placement and before the tree is built, and fixes them
+there. The entry and hub sites follow from the pin and the macros alone, so
+they are the same in every layout of this floorplan. A gate's site is the
+mean place of its region's flops (the region table above), moved to the
+nearest free site, so it follows the placement. The command region's centre
+falls on the receive state SRAM, so its gate stands at the SRAM's left side,
+3.3 um from the centre, and the other three gates stand within 0.2 um of
+their centres. No later step moves these ten cells, and the final DEF of run
+017 has each of them fixed where the clock tree step printed it. The branch
+routes are the router's own. On the placement of run 013 the gates stood up
+to 2.9 um away from these sites.
+
+The routes below are those of run 017's final DEF, and the lengths those of
+its clock report.
+
+==========  ==============  =========  =========================================
+branch      gate at (um)    M6 / M7    route from the hub
+                            (um)
+==========  ==============  =========  =========================================
+transmit    (129.7, 81.4)   38.1 /     M7 south 11 um, M6 east 38 um along the
+                            16.6       top of the bank row, M7 south 6 um into
+                                       the mouth of the channel of banks 0
+                                       and 1
+connection  (112.5, 144.0)  20.1 /     M6 east 9 um and M7 north 5 um in two
+                            45.7       steps, M7 north 41 um beside the
+                                       transmit state SRAM, M6 east 11 um
+command     (41.1, 119.7)   48.6 /     M7 north 12 um, M6 west 48 um along the
+                            21.8       foot of the state SRAMs, M7 north 9 um
+receive     (121.0, 186.4)  22.9 /     M6 east 6 um, M7 north 87 um beside the
+                            87.3       transmit state SRAM's right edge, M6
+                                       east 17 um, M4 east 5 um to the gate
+==========  ==============  =========  =========================================
 
 Every trunk net carries a non-default rule of 160 nm on M6 and M7 with
 double spacing (M6 and M7 allow
@@ -598,9 +621,17 @@ width that the router can draw), and clock nets that reach
 no register or SRAM clock pin (the trunk and the upper levels of each tree)
 route on M6 and M7 alone. M6 carries the 0.288 um supply straps every 5.4 um,
 so the branches along x run between them. The entry buffer is a BUFx24 and
-the hub buffers are BUFx16f. The trunk, the gates and the trees are SLVT,
-because an RVT stage with its load costs about 55 ps at SS and the transmit
-tree needs five stages below its gate.
+the hub buffers are BUFx16f. The trunk, the gates, the trees and the SRAM
+clock buffers are SLVT, because an RVT stage with its load costs about 55 ps
+at SS and the transmit tree needs five stages below its gate.
+
+The levelling buffers (see Trees) are the exception. They are
+BUFx12f_ASAP7_75t_R, in RVT, and their job is delay. Run 017 has five: one
+after each of the receive, connection and command gates, and two after the
+free-running hub buffer. The connection region's buffer lies on both clock
+paths of the worst hold path at FF in run 017's sign-off timing (+16.0 ps,
+from ``frame_ack[1][5]`` to ``stage_snd_nxt[7]`` in connection_engine), where
+it takes 12.6 ps on the launch side and 14.8 ps on the capture side.
 
 Gates and enables
 ~~~~~~~~~~~~~~~~~
@@ -641,8 +672,13 @@ skew limit of 40 ps. The trees are then levelled: a region whose mean arrival
 is more than 15 ps ahead of the latest region gets buffers after its gate
 (after the hub buffer for the free-running tree), one at a time, until it is
 within 15 ps. The latest region is taken before the first buffer, so that
-levelling never raises the insertion delay. Clock wires are estimated with M5's
-resistance and capacitance, which is close to what the trees get.
+levelling never raises the insertion delay. Clock wires are estimated with
+M5's resistance and capacitance, which is close to what the trees get.
+
+A levelling buffer is put at the corner of its gate (or hub buffer), and an
+SRAM clock buffer 3 um outside its macro at the height of the pin. Detailed
+placement legalizes both, so unlike the trunk and the gates they are not
+fixed.
 
 Budgets
 ~~~~~~~
@@ -711,7 +747,7 @@ is 84.8 to 94.3 ps at SS and 64.3 to 73.1 ps at FF. 10,688 of the 12,379
 core_clk flops (86.3%) sit behind a gate. Sign-off's extraction gives the
 trunk's 0.16 um wires the resistance of a minimum-width wire, so the
 arrivals behind the trunk are about 14 ps later at FF than the router's own
-extraction reads them (run 016 record).
+extraction reads them (run 016).
 
 ==================  ===============  ===============  ================  ================
 clock or region     SS insertion /   FF insertion /   enable setup /    enable setup /
@@ -756,6 +792,146 @@ one placer seed ended at 14.5 ps (run 017). The SRAMs' hold requirement of
 registers that write it (see Trees), so that only a few of its pins need
 delay.
 
+Targets
+-------
+
+Every target of the block is listed below with its bound and where the
+bound comes from. The requirements are cited by section. The sign-off's
+limits are this specification's bounds as the sign-off command reads them,
+from the locked file ``signoff/gibbon_toe.limits.toml``, and its bars are
+those that the command applies to every ASAP7 block. Where the bound is our
+own, the reason is given.
+
+The sign-off command measures the testbench, coverage, mutants, throughput,
+equivalence, timing, port budgets, slew, IR drop, DRC, LVS, the die area and
+the synthesized cells. The project's own checks measure the rest: the clock
+targets and enable slacks, utilization, SLVT share, placed instances,
+overflow, scan, the four-state reset check and the view check. The hold
+margin of 15 ps at FF is the one exception. The flow repairs to it and the
+sign-off reports the figure, but no step fails below it, so it is read off
+the sign-off's hold slack at each release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - target
+     - bound
+     - source
+   * - sign-off
+     - SIGNOFF PASS with the release bars
+     - the requirements, Exit criteria
+   * - testbench runs
+     - every run passes, on the RTL and on the netlists
+     - the sign-off's checks
+   * - line and branch coverage
+     - at least 90% each
+     - the sign-off's bars
+   * - mutants caught
+     - at least 85% of 30, and 70% of 20 more in control logic
+     - the sign-off's bars
+   * - ``rx_line_rate_pct``
+     - at least 100 (Throughput figures)
+     - the sign-off's limits, for 64-byte frames at line rate (the
+       requirements, Function)
+   * - ``tx_word_pct``
+     - at least 99 (Throughput figures)
+     - the sign-off's limits, for one word a cycle on transmit (the
+       requirements, Function)
+   * - equivalence of the routed netlist and the RTL
+     - proved
+     - the sign-off's checks (the requirements, Verification and
+       sign-off)
+   * - scan chains
+     - every chain shifts a walking 1 and a pseudo-random run through
+       exactly its length
+     - the requirements, Verification and sign-off
+   * - control outputs after each reset, four-state
+     - none unknown
+     - the requirements, Verification and sign-off
+   * - setup and hold slack, func and shift, SS and FF
+     - not negative, with 5% OCV and 10% on typical-only views
+     - the requirements, Modes, and the sign-off's limits (periods,
+       uncertainties) and bars (derates)
+   * - hold slack at FF, both modes
+     - at least 15 ps
+     - our own, to leave room for the 4 to 6 ps that flat timing at the
+       top has been seen to lose against a block timed alone (Timing
+       budget)
+   * - port budgets
+     - MAC streams 450 ps, AXI 550 ps and ring 4 ns each way, other ports
+       40% of the period from a BUFx4 into 10 fF
+     - the requirements, Interface timing, and the sign-off's limits
+   * - hand-off timing views against flat timing of the routed block
+     - within 10 ps at every port, for the setup and hold of inputs and
+       outputs at each corner
+     - our own. The good views of run 016 came within 6.2 ps, and a slow
+       view read as the fast one was 117 to 250 ps off. 10 ps leaves room
+       for another layout and stays under the 15 ps hold margin
+   * - regional gate enables
+     - setup and hold not negative at SS and FF, against the gate's own
+       clock arrival
+     - the requirements, Targets
+   * - insertion delay
+     - at most 350 ps to every flop and SRAM clock pin, in every domain,
+       at SS and FF
+     - the requirements, Targets and Exit criteria
+   * - skew
+     - at most 80 ps in each domain across both arms, at SS and FF
+     - the requirements, Targets
+   * - gated share
+     - at least 85% of core_clk flops behind the four regional gates
+     - the requirements, Targets
+   * - clock-pin slew
+     - at most 60 ps at register clock pins, at TT
+     - the sign-off's bars
+   * - utilization on the L
+     - 54%, held within 4 points in the floorplan and target checks
+     - the requirements, Targets, for the 54%. The band is our own. The
+       outline is frozen, so the figure moves only with the cell area,
+       which grows from placement to routing (52.4% to 53.7% in run 002).
+       4 points is about 7% of the area of cells and macros, and a design
+       that moves it more no longer fits the outline it was sized for
+   * - die area (bounding box)
+     - 60,900 to 62,200 um\ :sup:`2`, the frozen 277.344 by 221.940 um
+       within about 1%
+     - the sign-off's limits, outline at RTL freeze (Floorplan)
+   * - outline and pins
+     - W = 1.25 H and a notch of 0.4 W by 0.4 H at the upper right, each
+       within 1%, and every port on its edge within 0.25 um
+     - the requirements, Floorplan. The tolerances are our own and cover
+       the rounding of the outline to the site and row grid
+   * - SLVT share
+     - at most 35% of standard cells, taps, fill and decap left out
+     - the requirements, Targets
+   * - static IR drop
+     - at most 3% on each rail, with 9, 5 and 2 mW per 256x256, 256x128
+       and 128x64 macro
+     - the requirements, Targets and Floorplan, and the sign-off's
+       limits, which tighten its bar of 5%
+   * - routing layers
+     - signals on M1 to M7, M8 and M9 for power only
+     - the requirements, Floorplan, and the sign-off's limits
+   * - DRC, router markers and LVS
+     - no DRC class beyond a stock block's, no router marker, LVS clean
+     - the requirements, Verification and sign-off, and the sign-off's
+       checks
+   * - global route overflow
+     - no edge over the adjusted capacity after any route, on the default
+       placer seed and on seeds 1 to 5
+     - our own. The edges over came and went with the placer seed (0 to
+       18 at the first route in run 011), so a layout is held on five
+       seeds and not on one
+   * - placed instances
+     - 64,108 within 10%, buffers left out (Size)
+     - our own plan, in place of the requirements' estimate of about
+       50,000 (the requirements, Function), which every accepted FIFO
+       depth exceeds
+   * - synthesized cells
+     - at most 150,000
+     - the sign-off's limits (100,000 cells, twice the estimate) and its
+       bar of 1.5 times that
+
 Size
 ----
 
@@ -771,11 +947,12 @@ count                         depth  figure                              run, co
 ============================  =====  ==================================  ============
 estimate of the requirements  8      about 50,000 placed instances
 first synthesis               8      61,165 cells                        001, 1071cc3
-first synthesis               6      59,616 cells                        001
+first synthesis               6      59,616 cells                        001, f447ce9
 synthesis                     6      61,087 cells (10 macros, 14,897     013, 710b108
                                      registers)
-placed instances              6      64,108                              013, 710b108
+placed instances              6      64,108 (72,110 with buffers)        013, 710b108
 planned size                  6      64,108, within 10%                  013, 710b108
+placed instances              6      63,973 (71,240 with buffers)        017, 4248ebe
 ============================  =====  ==================================  ============
 
 The count rests on the function. Nothing was added to reach a size, and
@@ -785,33 +962,76 @@ holds the placed count within 10% of 64,108, so that a change of the design
 that moves the size by more is noticed and explained. Every register that
 synthesis keeps carries its RTL name. The 113 register bits that nothing
 reads, such as the upper six bits of the 8-bit reply status, are removed.
+The RTL has not changed since run 014, whose netlist was byte for byte that
+of run 013, and run 017 synthesized the same 61,077 standard cells and
+14,897 registers.
 
-Placed instances are counted by the target check on the routed DEF. Every
-component whose master is a standard cell counts, except taps, fill and decap
-cells and buffers (masters named BUF and HB, which the clock tree, repair and
-hold fixing insert). Inverters, tie cells and the clock gates count, and the
-ten macros do not. The groups are those of the flow's final cell report.
+Counting rule
+~~~~~~~~~~~~~
+
+Placed instances are counted by the target check (``scripts/check_targets.py``)
+on the routed DEF. Every component whose master is a standard cell counts,
+except taps, fill and decap cells and buffers (masters named BUF and HB).
+Inverters, tie cells and the clock gates count, and the ten macros do not.
+
+Run 001 counted repair buffers in. The target check leaves every buffer out
+from its first version on (run 004, commit 8a0639a), and so does the plan.
+Buffers are inserted by the layout, not by the function. The clock tree,
+timing repair, hold repair and the hold ECO put them in, and their number
+follows the hold margin, the ECO's aim and the placer seed. Runs 014 and 017
+placed the same 63,973 counted cells from the same netlist, with 9,764 and
+7,267 buffers, because the ECO of run 014 aimed at 23 ps and added 2,676
+buffers, while that of run 017 aims at 16 ps and added 179. With buffers left
+out, the count moves only when the design does.
+
+The check also prints the count with buffers, and the sign-off reports that
+count as its ``placed_cells`` figure. In run 017 it is 71,240, which is
+11.1% above the planned size and 42.5% above the requirements' estimate,
+against -0.2% and +27.9% without buffers.
+
+The groups below are those of the flow's final cell report.
 
 ==================================  ========  ========
-placed in run 013                   counted   left out
+placed cells                        run 013   run 017
 ==================================  ========  ========
-registers                           14,897
-logic cells of two or more inputs   31,422
-inverters                           14,369
-inverters added by timing repair    3,119
-tie cells                           297
-clock gates                         4
-buffers                                       8,002
-taps, fill and decap                          130,060
-macros                                        10
-total                               64,108    138,072
+registers                           14,897    14,897
+logic cells of two or more inputs   31,422    31,485
+inverters                           14,369    14,268
+inverters added by timing repair    3,119     3,022
+tie cells                           297       297
+clock gates                         4         4
+counted                             64,108    63,973
+buffers                             8,002     7,267
+taps, fill and decap                130,060   129,592
+macros                              10        10
+left out                            138,072   136,869
 ==================================  ========  ========
 
-The placed count is 3,031 above the 61,077 standard cells of the netlist.
-Repair adds the 3,119 inverters and 277 of the tie cells (no tie cell may hold
-too many pins or too much wire), while the 94 buffers of the netlist and the
-8,002 of the layout are left out. The flow's report counts 601 of these as
-clock buffers, 7,347 as repair buffers and 54 as other buffers.
+The netlist of both runs holds 61,077 standard cells: 14,897 registers,
+31,433 logic cells, 14,621 inverters, 28 tie cells, the 4 clock gates and 94
+buffers, so 60,983 of them count. From the netlist to the routed DEF of run
+017, matched by instance name:
+
+* Timing repair rebuilds logic in places. It takes out 478 logic cells and
+  353 inverters of the netlist and puts in 530 logic cells and 131 inverters
+  of its own, 170 cells fewer.
+* Its rebuffering adds 2,891 inverters. With the 131 above, these are the
+  report's 3,022 inverters added by timing repair.
+* The tie repair adds 277 tie cells, because no tie cell may hold too many
+  pins or too much wire. The 8 tie cells of the netlist that held the scan
+  outputs low are gone, so 297 remain.
+
+That is 2,990 cells more than the netlist, or 63,973. The groups of run 013
+close in the same way, with 3,125 cells more than the netlist: 3,119 repair
+inverters and 269 more tie cells, less 11 logic cells and 252 inverters of
+the netlist that repair rebuilt.
+
+The buffers are left out whole. In run 017 the flow's report counts 549 of
+them as clock buffers, 6,664 as timing repair buffers (port buffers, setup,
+slew and hold repair, and the 179 of the hold ECO) and 54 as other buffers,
+which the project's scripts place (the trunk, the SRAM clock buffers, and
+the scan and ring port buffers). Run 013 had 601, 7,347 and 54. The
+netlist's own 94 buffers are taken out at global placement.
 
 Registers and cells by unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -842,7 +1062,7 @@ The table was made by ``scripts/size_by_unit.py`` at commit 710b108. The
 registers are those of the flat netlist of ``make synth`` (the netlist of run
 013), whose register names carry the RTL hierarchy. The cells come from a
 second synthesis of the same RTL with the same script, libraries and
-constraints, in which each unit keeps its own ports (the tool notes,
+constraints, in which each unit keeps its own ports (the tools notes,
 Synthesis settings). Nothing is optimized across a unit's ports there, so it
 gives 63,556 standard cells against 61,077 in the flat netlist (2,479 or 4%
 more). It also keeps 14,918 registers, because 21 register bits that drive a
@@ -891,8 +1111,15 @@ the RTL or a field of the protocol.
   counters of 32 bits with three byte carry flags each (420), the
   configuration (local MAC 48, EtherType 16, advertised window 8, tick
   divider 16, timeout 14, retry limit 4, ACK_EVERY 4, ACK_DELAY 16, 126 in
-  all), the connection command fields and read-back values (180) and the
-  ring access registers (112).
+  all), the connection command and its read-back (187) and the ring access
+  (121). The command holds the connection 8, peer MAC 48, initial
+  ``rcv_nxt`` and ``snd_nxt`` 48, and the operation, valid, busy and
+  refusal flops 5. The read-back holds ``rcv_nxt``, ``snd_nxt`` and
+  ``snd_una`` 72, the retry count 4 and the open and closing flags 2. The
+  ring access holds the address 16, the write data 32, the read data 32, the
+  counter value held for a read 32, the request synchronizer 2 and seven
+  control flops. These groups are counted from the register names of the
+  netlist of run 017.
 * connection_engine, 2,588 registers: the 256 open flags, the 8 owed
   acknowledges of 52 bits (``rcv_nxt``, time, connection and count, 416), the
   records of the two frames in flight, and three 128-bit state words in the
@@ -902,11 +1129,43 @@ the RTL or a field of the protocol.
 Floorplan
 ---------
 
-The bounding box is W by H with W = 1.25 H, and the notch takes 0.4 W by
-0.4 H at the upper right, so the L covers 0.84 W H. The macros take
-15,105 um\ :sup:`2`. With the cell area of the first placement and a
-utilization of 54% on the L, the outline follows (see the flow's floorplan
-script for the arithmetic). The die is a rectilinear L.
+The die is a rectilinear L. Its bounding box is W by H with W = 1.25 H, and
+the notch takes 0.4 W by 0.4 H at the upper right, so the L covers 0.84 W H.
+The core is the die less a margin m = 2.16 um all round, so the core's L has
+the area (W - 2m)(H - 2m) - 0.16 W H = 1.05 H\ :sup:`2` - 4.5 m H + 4
+m\ :sup:`2`. Cells and macros are to fill 54% of it. The floorplan step
+sizes it from the synthesized netlist, with 15% of the cell area for repair
+and the clock tree and 1% for taps, an allowance that the first layout
+confirmed (52.4% placed and 53.7% routed in run 002). Its figures in run 017
+are these:
+
+===========================================  ======================
+item                                         area (um\ :sup:`2`)
+===========================================  ======================
+synthesized cells                            8,929
+scan flops in place of plain ones            1,085
+repair, clock tree and taps (16%)            1,603
+placed cells, estimate                       11,617
+ten macros                                   15,105
+cells and macros                             26,722
+core L at 54%                                49,485
+===========================================  ======================
+
+The area equation then gives H = 221.73 um and W = 277.16 um. W is rounded
+to the 0.432 um pitch of the sites and M5 tracks and H to 0.54 um, an even
+number of rows, so the die is 277.344 by 221.940 um (61,553.7
+um\ :sup:`2`), and the notch's inner corner, rounded the same way, is
+(166.320, 133.380). The core's L is 273.024 by 217.620 um less the notch's
+111.024 by 88.560 um, 49,583 um\ :sup:`2`, which the cells and macros above
+fill to 53.9%.
+
+This is the outline that was frozen with the RTL (run 007). The floorplan
+script keeps it fixed from then on and prints the die that the netlist asks
+for, which in run 017 is still the same. The sign-off's limits hold the die
+area to 60,900 to 62,200 um\ :sup:`2`, about 1% either way. The routed
+layout of run 017 fills 53.0% of the L with cells, taps and macros.
+
+The units lie in the L as follows.
 
 * Upper arm, right: receive. mac_rx pins on the notch's left edge,
   mac_rx_fifo beside them, receive_parser flowing left.
