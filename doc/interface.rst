@@ -224,7 +224,10 @@ A close while ACK or NAK frames are queued
    that the connection's receive state holds when the frame is built. A host
    must ignore an ACK or NAK for a connection that it has closed. Once the
    connection is reopened, such a frame waits for the open's state write and
-   carries the new ``rcv_nxt``.
+   carries the new ``rcv_nxt``. While mac_tx is held off, at most three ACK or
+   NAK frames are built ahead of the port (two whole between the encapsulator
+   and the MAC, and one in progress in the encapsulator), and only a frame
+   built before the reopen still carries the old ``rcv_nxt`` after it.
 
 A replay and a new frame on one connection
    A new frame waits while its connection is in replay, and goes after the

@@ -207,8 +207,11 @@ package gibbon_runs;
         written_snd_nxt = 32'(snd_nxt);
       end
       reset_connection(connection, rcv_nxt, snd_nxt);
-      // answers queued before an earlier close may still come, carrying the new rcv_nxt
+      // Answers queued before an earlier close may still come. Those built
+      // before the open carry the old rcv_nxt, the rest the new one.
       control_budget[connection] = closed_controls[connection];
+      carried_controls[connection] = (closed_controls[connection] < CONTROL_BUILT_AHEAD)
+                                     ? closed_controls[connection] : CONTROL_BUILT_AHEAD;
       closed_controls[connection] = 0;
       connection_open[connection] = 1;
       ring_write(REG_CONN_COMMAND, COMMAND_OPEN);
@@ -233,8 +236,8 @@ package gibbon_runs;
         wait_ns(200);
       end
       connection_closing[connection] = 0;
-      closed_controls[connection] = (control_budget[connection] < CONTROL_QUEUE) ? control_budget[connection]
-                                                                                 : CONTROL_QUEUE;
+      closed_controls[connection] = (control_budget[connection] < CONTROL_QUEUE + CONTROL_BUILT_AHEAD)
+                                    ? control_budget[connection] : CONTROL_QUEUE + CONTROL_BUILT_AHEAD;
       closed_low[connection] = host_una[connection];
       closed_high[connection] = host_next[connection];
       reset_connection(connection, 0, 0);
@@ -1088,6 +1091,47 @@ package gibbon_runs;
       if (control_frames_closed - count != 3 || last_control_opcode[41] != ACK || last_control_value[41] != rcv_nxt)
         fail($sformatf("close with answers queued: %0d control frames after the close, last %02h of %06h, expected 3 ACKs of %06h",
                        control_frames_closed - count, last_control_opcode[41], last_control_value[41], rcv_nxt));
+
+      // ANSWERS QUEUED ACROSS A CLOSE AND A REOPEN
+      // With mac_tx stopped, four frames behind rcv_nxt and one ahead of it
+      // queue four ACKs and a NAK for connection 42, which is then closed and
+      // reopened with other sequences. The frames built ahead of the stopped
+      // port carry the old rcv_nxt, and the rest wait for the open's state
+      // write and carry the new one.
+      sink_ready_pattern = 3;
+      for (int index = 0; index < 4; index++)
+        queue_frame(stray_command(42, host_next[42] - 1, 16'hD300 + 16'(index)));
+      queue_frame(stray_command(42, host_next[42] + 3, 16'hD304));
+      wait_ns(1000);
+      count = control_frames_closed;
+      rcv_nxt = host_next[42];
+      close_connection(42, "reopen with answers queued");
+      open_connection(42, 24'h3C4000, 24'hB2C000);
+      if (control_frames_closed != count || control_frames[42] != 0)
+        fail("reopen with answers queued: an answer left while mac_tx was stopped");
+      sink_ready_pattern = 0;
+      wait_ns(1000);
+      count = 0;
+      foreach (control_history[42][index]) begin
+        logic [23:0] expected;
+        expected = (index < carried_frames[42]) ? rcv_nxt : 24'h3C4000;
+        if (control_history[42][index][23:0] != expected ||
+            control_history[42][index][31:24] != ((index == 4) ? NAK : ACK))
+          count++;
+      end
+      if (control_history[42].size() != 5 || carried_frames[42] > CONTROL_BUILT_AHEAD || count != 0)
+        fail($sformatf("reopen with answers queued: %0d frames, %0d of them with rcv_nxt %06h, %0d not as expected; expected four ACKs and a NAK, at most %0d of them old and the rest %06h",
+                       control_history[42].size(), carried_frames[42], rcv_nxt, count, CONTROL_BUILT_AHEAD,
+                       24'h3C4000));
+      $display("reopen with answers queued: %0d of 5 frames carried %06h from before the close, %0d carried %06h",
+               carried_frames[42], rcv_nxt, control_history[42].size() - carried_frames[42], 24'h3C4000);
+      order = read_block(42, 342, 16);
+      wait_answered(order, 5000, "read after the reopen");
+      if (order.answer_sequence != 24'hB2C000)
+        fail($sformatf("reopen with answers queued: the first read answered with sequence %06h, expected b2c000",
+                       order.answer_sequence));
+      quiesce(10000, "reopen with answers queued");
+      check_state(42, "reopen with answers queued");
 
       // NO FRAME ANSWERS AN ACKNOWLEDGE (R15)
       open_connection(9, 24'h330000, 24'h700000);

@@ -26,6 +26,11 @@ package reference_model;
   // ACK and NAK frames that the control queue holds when a close completes
   localparam int CONTROL_QUEUE = 8;
 
+  // ACK and NAK frames built ahead of a held-off mac_tx, two whole on their
+  // way to the MAC and one in the encapsulator (interface notes, Where
+  // requests meet). Only these can carry the rcv_nxt from before a reopen.
+  localparam int CONTROL_BUILT_AHEAD = 3;
+
   // OPCODES
   localparam byte unsigned CMD_READ   = 8'h01;
   localparam byte unsigned CMD_WRITE  = 8'h02;
@@ -421,6 +426,8 @@ package reference_model;
   int          closed_controls [CONNECTIONS];
   logic [23:0] closed_low [CONNECTIONS];
   logic [23:0] closed_high [CONNECTIONS];
+  int          carried_controls [CONNECTIONS];
+  int          carried_frames [CONNECTIONS];
   bit          host_nak_sent [CONNECTIONS];
   logic [23:0] host_nak_replayed [CONNECTIONS];
   bit          host_nak_replayed_valid [CONNECTIONS];
@@ -438,6 +445,7 @@ package reference_model;
   int          nak_frames [CONNECTIONS];
   byte unsigned last_control_opcode [CONNECTIONS];
   logic [23:0] last_control_value [CONNECTIONS];
+  logic [31:0] control_history [CONNECTIONS][$];   // opcode and acknowledge of each ACK and NAK
   int          deaf_frames [CONNECTIONS];
   realtime     last_engine_frame_time [CONNECTIONS];
   realtime     last_replay_start [CONNECTIONS];
@@ -514,6 +522,9 @@ package reference_model;
     deaf[connection] = 0;
     lost_pending[connection] = 0;
     control_budget[connection] = 0;
+    carried_controls[connection] = 0;
+    carried_frames[connection] = 0;
+    control_history[connection].delete();
     replays[connection] = 0;
     engine_frames[connection] = 0;
     control_frames[connection] = 0;
@@ -1119,6 +1130,7 @@ package reference_model;
         nak_frames[connection]++;
       last_control_opcode[connection] = item.opcode();
       last_control_value[connection] = item.acknowledge();
+      control_history[connection].push_back({item.opcode(), item.acknowledge()});
     end else
       engine_frames[connection]++;
     if (deaf[connection]) begin
@@ -1127,9 +1139,25 @@ package reference_model;
       return;
     end
 
+    // A frame built before a reopen carries the rcv_nxt of the closed
+    // connection, and none follows a frame of the reopened one.
+    if ((item.opcode() == ACK || item.opcode() == NAK) && carried_controls[connection] > 0 &&
+        distance(item.acknowledge(), host_una[connection]) > distance(host_next[connection], host_una[connection])) begin
+      carried_controls[connection]--;
+      carried_frames[connection]++;
+      control_budget[connection]--;
+      if (distance(item.acknowledge(), closed_low[connection]) >
+          distance(closed_high[connection], closed_low[connection]))
+        fail($sformatf("connection %0d: %s of %06h after its reopen, the host had sent [%06h, %06h) before the close",
+                       connection, item.opcode() == ACK ? "ACK" : "NAK", item.acknowledge(),
+                       closed_low[connection], closed_high[connection]));
+      return;
+    end
+
     apply_engine_acknowledge(connection, item.acknowledge());
 
     if (item.opcode() == ACK || item.opcode() == NAK) begin
+      carried_controls[connection] = 0;
       control_budget[connection]--;
       if (control_budget[connection] < 0)
         fail($sformatf("connection %0d: %s with no sequenced host frame left to answer",
