@@ -831,6 +831,7 @@ package gibbon_runs;
       int control_count[CONNECTIONS];
       realtime sent_time;
       realtime tick_ns;
+      realtime lag_before;
 
       configure_local_mac();
       for (int connection = 5; connection <= 10; connection++)
@@ -1038,6 +1039,69 @@ package gibbon_runs;
       end
       $display("window shrink: %0d frames left on a replaced window, longest lag %0.1f cycles",
                window_lag_frames - count, longest_window_lag / core_period_ns);
+
+      // WINDOW SHRINK WITH MAC_TX HELD OFF
+      // The same shrink on connection 20, with mac_tx stopped before the first
+      // ACK and an ACK of connection 21 queued ahead of it, so that a frame
+      // chosen on the first ACK waits behind a word that the sink does not
+      // take. The sink takes nothing for 150 ns after the second ACK and then
+      // eight words in sixteen cycles, so the frame is offered more than 96
+      // cycles after the second ACK, and only the held-off cycles bring it
+      // within the bound.
+      host_window[20] = 4;
+      host_window[21] = 16;
+      open_connection(20, 24'h360000, 24'hA00000);
+      open_connection(21, 24'h370000, 24'hA10000);
+      configure_timers(10, 400);
+      count = window_lag_frames;
+      lag_before = longest_window_lag;
+      longest_window_lag = 0;
+      longest_window_lag_raw = 0;
+      for (int offset = 0; offset < 12; offset++) begin
+        logic [23:0] freed;
+        host_window[20] = 4;
+        hold_acks[20] = 1;
+        for (int index = 0; index < 6; index++)
+          orders.push_back(read_block(20, 300 + index, 16));
+        sent_time = $realtime;
+        while (distance(engine_top[20], ack_sent[20]) < 4 && $realtime - sent_time < 5000)
+          wait_mac(4);
+        wait_ns(300);
+        sink_ready_pattern = 3;
+        queue_frame(stray_command(21, host_next[21] - 1, 16'hD400 + 16'(offset)));
+        while (transmit_queue.size() != 0 || host_busy)
+          @(mac_edge);
+        wait_ns(100);
+        freed = ack_sent[20] + 2;
+        send_forced_ack(20, ACK, freed);
+        while (transmit_queue.size() != 0 || host_busy)
+          @(mac_edge);
+        repeat (offset)
+          @(mac_edge);
+        host_window[20] = 1;
+        send_forced_ack(20, ACK, freed);
+        while (transmit_queue.size() != 0 || host_busy)
+          @(mac_edge);
+        wait_ns(150);
+        sink_ready_pattern = 2;
+        wait_ns(500);
+        sink_ready_pattern = 0;
+        host_window[20] = 16;
+        hold_acks[20] = 0;
+        send_ack(20);
+        foreach (orders[index])
+          wait_answered(orders[index], 10000, "window shrink with mac_tx held off");
+        orders.delete();
+        quiesce(10000, "window shrink with mac_tx held off");
+      end
+      configure_timers(10, 50);
+      if (window_lag_frames == count)
+        fail("window shrink with mac_tx held off: no frame left on a replaced window");
+      $display("window shrink with mac_tx held off: %0d frames left on a replaced window, longest lag %0.1f cycles, %0.1f cycles before the held-off cycles are taken out",
+               window_lag_frames - count, longest_window_lag / core_period_ns,
+               longest_window_lag_raw / core_period_ns);
+      if (lag_before > longest_window_lag)
+        longest_window_lag = lag_before;
 
       // CONTROL QUEUE FULL
       // With mac_tx stopped, 16 frames behind rcv_nxt ask for 16 ACKs. The

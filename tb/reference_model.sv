@@ -473,6 +473,8 @@ package reference_model;
   int          total_replays;
   int          control_frames_closed;
   realtime     longest_window_lag;
+  realtime     longest_window_lag_raw;   // the same before the held-off time is taken out
+  realtime     window_lag_raw;
   int          window_lag_frames;
   realtime     window_lag_limit_ns;
   realtime     mac_tx_held_ns;
@@ -590,6 +592,7 @@ package reference_model;
     total_replays = 0;
     control_frames_closed = 0;
     longest_window_lag = 0;
+    longest_window_lag_raw = 0;
     window_lag_frames = 0;
     mac_tx_held_ns = 0;
     window_lag_limit_ns = WINDOW_LAG_CYCLES * 0.9697;
@@ -807,12 +810,13 @@ package reference_model;
       if (distance(sequence_number, entry.acknowledge) < ((entry.window == 0) ? 1 : entry.window))
         newest_fit = index;
     end
+    window_lag_raw = 0;
     if (newest_fit < 0)
       return -1;
     if (newest_fit == latest)
       return 0;
-    return offered - window_history[connection][newest_fit + 1].taken
-           - (offered_held - window_history[connection][newest_fit + 1].held);
+    window_lag_raw = offered - window_history[connection][newest_fit + 1].taken;
+    return window_lag_raw - (offered_held - window_history[connection][newest_fit + 1].held);
   endfunction
 
   // Go-back-N replay of the host's own unacknowledged frames.
@@ -1213,6 +1217,8 @@ package reference_model;
             window_lag_frames++;
           if (lag > longest_window_lag)
             longest_window_lag = lag;
+          if (window_lag_raw > longest_window_lag_raw)
+            longest_window_lag_raw = window_lag_raw;
           if (lag > window_lag_limit_ns)
             fail($sformatf("connection %0d: sequence %06h fits only a window replaced %0.1f ns before it was offered",
                            connection, sequence_number, lag));
