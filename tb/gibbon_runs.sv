@@ -207,8 +207,11 @@ package gibbon_runs;
         written_snd_nxt = 32'(snd_nxt);
       end
       reset_connection(connection, rcv_nxt, snd_nxt);
-      // answers queued before an earlier close may still come, carrying the new rcv_nxt
+      // Answers queued before an earlier close may still come. Those built
+      // before the open carry the old rcv_nxt, the rest the new one.
       control_budget[connection] = closed_controls[connection];
+      carried_controls[connection] = (closed_controls[connection] < CONTROL_BUILT_AHEAD)
+                                     ? closed_controls[connection] : CONTROL_BUILT_AHEAD;
       closed_controls[connection] = 0;
       connection_open[connection] = 1;
       ring_write(REG_CONN_COMMAND, COMMAND_OPEN);
@@ -233,8 +236,8 @@ package gibbon_runs;
         wait_ns(200);
       end
       connection_closing[connection] = 0;
-      closed_controls[connection] = (control_budget[connection] < CONTROL_QUEUE) ? control_budget[connection]
-                                                                                 : CONTROL_QUEUE;
+      closed_controls[connection] = (control_budget[connection] < CONTROL_QUEUE + CONTROL_BUILT_AHEAD)
+                                    ? control_budget[connection] : CONTROL_QUEUE + CONTROL_BUILT_AHEAD;
       closed_low[connection] = host_una[connection];
       closed_high[connection] = host_next[connection];
       reset_connection(connection, 0, 0);
@@ -839,6 +842,7 @@ package gibbon_runs;
       int control_count[CONNECTIONS];
       realtime sent_time;
       realtime tick_ns;
+      realtime lag_before;
 
       configure_local_mac();
       for (int connection = 5; connection <= 10; connection++)
@@ -1047,6 +1051,69 @@ package gibbon_runs;
       $display("window shrink: %0d frames left on a replaced window, longest lag %0.1f cycles",
                window_lag_frames - count, longest_window_lag / core_period_ns);
 
+      // WINDOW SHRINK WITH MAC_TX HELD OFF
+      // The same shrink on connection 20, with mac_tx stopped before the first
+      // ACK and an ACK of connection 21 queued ahead of it, so that a frame
+      // chosen on the first ACK waits behind a word that the sink does not
+      // take. The sink takes nothing for 150 ns after the second ACK and then
+      // eight words in sixteen cycles, so the frame is offered more than 96
+      // cycles after the second ACK, and only the held-off cycles bring it
+      // within the bound.
+      host_window[20] = 4;
+      host_window[21] = 16;
+      open_connection(20, 24'h360000, 24'hA00000);
+      open_connection(21, 24'h370000, 24'hA10000);
+      configure_timers(10, 400);
+      count = window_lag_frames;
+      lag_before = longest_window_lag;
+      longest_window_lag = 0;
+      longest_window_lag_raw = 0;
+      for (int offset = 0; offset < 12; offset++) begin
+        logic [23:0] freed;
+        host_window[20] = 4;
+        hold_acks[20] = 1;
+        for (int index = 0; index < 6; index++)
+          orders.push_back(read_block(20, 300 + index, 16));
+        sent_time = $realtime;
+        while (distance(engine_top[20], ack_sent[20]) < 4 && $realtime - sent_time < 5000)
+          wait_mac(4);
+        wait_ns(300);
+        sink_ready_pattern = 3;
+        queue_frame(stray_command(21, host_next[21] - 1, 16'hD400 + 16'(offset)));
+        while (transmit_queue.size() != 0 || host_busy)
+          @(mac_edge);
+        wait_ns(100);
+        freed = ack_sent[20] + 2;
+        send_forced_ack(20, ACK, freed);
+        while (transmit_queue.size() != 0 || host_busy)
+          @(mac_edge);
+        repeat (offset)
+          @(mac_edge);
+        host_window[20] = 1;
+        send_forced_ack(20, ACK, freed);
+        while (transmit_queue.size() != 0 || host_busy)
+          @(mac_edge);
+        wait_ns(150);
+        sink_ready_pattern = 2;
+        wait_ns(500);
+        sink_ready_pattern = 0;
+        host_window[20] = 16;
+        hold_acks[20] = 0;
+        send_ack(20);
+        foreach (orders[index])
+          wait_answered(orders[index], 10000, "window shrink with mac_tx held off");
+        orders.delete();
+        quiesce(10000, "window shrink with mac_tx held off");
+      end
+      configure_timers(10, 50);
+      if (window_lag_frames == count)
+        fail("window shrink with mac_tx held off: no frame left on a replaced window");
+      $display("window shrink with mac_tx held off: %0d frames left on a replaced window, longest lag %0.1f cycles, %0.1f cycles before the held-off cycles are taken out",
+               window_lag_frames - count, longest_window_lag / core_period_ns,
+               longest_window_lag_raw / core_period_ns);
+      if (lag_before > longest_window_lag)
+        longest_window_lag = lag_before;
+
       // CONTROL QUEUE FULL
       // With mac_tx stopped, 16 frames behind rcv_nxt ask for 16 ACKs. The
       // control queue holds 8, and the rest are owed and sent by the
@@ -1099,6 +1166,47 @@ package gibbon_runs;
       if (control_frames_closed - count != 3 || last_control_opcode[41] != ACK || last_control_value[41] != rcv_nxt)
         fail($sformatf("close with answers queued: %0d control frames after the close, last %02h of %06h, expected 3 ACKs of %06h",
                        control_frames_closed - count, last_control_opcode[41], last_control_value[41], rcv_nxt));
+
+      // ANSWERS QUEUED ACROSS A CLOSE AND A REOPEN
+      // With mac_tx stopped, four frames behind rcv_nxt and one ahead of it
+      // queue four ACKs and a NAK for connection 42, which is then closed and
+      // reopened with other sequences. The frames built ahead of the stopped
+      // port carry the old rcv_nxt, and the rest wait for the open's state
+      // write and carry the new one.
+      sink_ready_pattern = 3;
+      for (int index = 0; index < 4; index++)
+        queue_frame(stray_command(42, host_next[42] - 1, 16'hD300 + 16'(index)));
+      queue_frame(stray_command(42, host_next[42] + 3, 16'hD304));
+      wait_ns(1000);
+      count = control_frames_closed;
+      rcv_nxt = host_next[42];
+      close_connection(42, "reopen with answers queued");
+      open_connection(42, 24'h3C4000, 24'hB2C000);
+      if (control_frames_closed != count || control_frames[42] != 0)
+        fail("reopen with answers queued: an answer left while mac_tx was stopped");
+      sink_ready_pattern = 0;
+      wait_ns(1000);
+      count = 0;
+      foreach (control_history[42][index]) begin
+        logic [23:0] expected;
+        expected = (index < carried_frames[42]) ? rcv_nxt : 24'h3C4000;
+        if (control_history[42][index][23:0] != expected ||
+            control_history[42][index][31:24] != ((index == 4) ? NAK : ACK))
+          count++;
+      end
+      if (control_history[42].size() != 5 || carried_frames[42] > CONTROL_BUILT_AHEAD || count != 0)
+        fail($sformatf("reopen with answers queued: %0d frames, %0d of them with rcv_nxt %06h, %0d not as expected; expected four ACKs and a NAK, at most %0d of them old and the rest %06h",
+                       control_history[42].size(), carried_frames[42], rcv_nxt, count, CONTROL_BUILT_AHEAD,
+                       24'h3C4000));
+      $display("reopen with answers queued: %0d of 5 frames carried %06h from before the close, %0d carried %06h",
+               carried_frames[42], rcv_nxt, control_history[42].size() - carried_frames[42], 24'h3C4000);
+      order = read_block(42, 342, 16);
+      wait_answered(order, 5000, "read after the reopen");
+      if (order.answer_sequence != 24'hB2C000)
+        fail($sformatf("reopen with answers queued: the first read answered with sequence %06h, expected b2c000",
+                       order.answer_sequence));
+      quiesce(10000, "reopen with answers queued");
+      check_state(42, "reopen with answers queued");
 
       // NO FRAME ANSWERS AN ACKNOWLEDGE (R15)
       open_connection(9, 24'h330000, 24'h700000);

@@ -26,6 +26,11 @@ package reference_model;
   // ACK and NAK frames that the control queue holds when a close completes
   localparam int CONTROL_QUEUE = 8;
 
+  // ACK and NAK frames built ahead of a held-off mac_tx, two whole on their
+  // way to the MAC and one in the encapsulator (interface notes, Where
+  // requests meet). Only these can carry the rcv_nxt from before a reopen.
+  localparam int CONTROL_BUILT_AHEAD = 3;
+
   // OPCODES
   localparam byte unsigned CMD_READ   = 8'h01;
   localparam byte unsigned CMD_WRITE  = 8'h02;
@@ -421,6 +426,8 @@ package reference_model;
   int          closed_controls [CONNECTIONS];
   logic [23:0] closed_low [CONNECTIONS];
   logic [23:0] closed_high [CONNECTIONS];
+  int          carried_controls [CONNECTIONS];
+  int          carried_frames [CONNECTIONS];
   bit          host_nak_sent [CONNECTIONS];
   logic [23:0] host_nak_replayed [CONNECTIONS];
   bit          host_nak_replayed_valid [CONNECTIONS];
@@ -438,6 +445,7 @@ package reference_model;
   int          nak_frames [CONNECTIONS];
   byte unsigned last_control_opcode [CONNECTIONS];
   logic [23:0] last_control_value [CONNECTIONS];
+  logic [31:0] control_history [CONNECTIONS][$];   // opcode and acknowledge of each ACK and NAK
   int          deaf_frames [CONNECTIONS];
   realtime     last_engine_frame_time [CONNECTIONS];
   realtime     last_replay_start [CONNECTIONS];
@@ -465,6 +473,8 @@ package reference_model;
   int          total_replays;
   int          control_frames_closed;
   realtime     longest_window_lag;
+  realtime     longest_window_lag_raw;   // the same before the held-off time is taken out
+  realtime     window_lag_raw;
   int          window_lag_frames;
   realtime     window_lag_limit_ns;
   realtime     mac_tx_held_ns;
@@ -514,6 +524,9 @@ package reference_model;
     deaf[connection] = 0;
     lost_pending[connection] = 0;
     control_budget[connection] = 0;
+    carried_controls[connection] = 0;
+    carried_frames[connection] = 0;
+    control_history[connection].delete();
     replays[connection] = 0;
     engine_frames[connection] = 0;
     control_frames[connection] = 0;
@@ -579,6 +592,7 @@ package reference_model;
     total_replays = 0;
     control_frames_closed = 0;
     longest_window_lag = 0;
+    longest_window_lag_raw = 0;
     window_lag_frames = 0;
     mac_tx_held_ns = 0;
     window_lag_limit_ns = WINDOW_LAG_CYCLES * 0.9697;
@@ -796,12 +810,13 @@ package reference_model;
       if (distance(sequence_number, entry.acknowledge) < ((entry.window == 0) ? 1 : entry.window))
         newest_fit = index;
     end
+    window_lag_raw = 0;
     if (newest_fit < 0)
       return -1;
     if (newest_fit == latest)
       return 0;
-    return offered - window_history[connection][newest_fit + 1].taken
-           - (offered_held - window_history[connection][newest_fit + 1].held);
+    window_lag_raw = offered - window_history[connection][newest_fit + 1].taken;
+    return window_lag_raw - (offered_held - window_history[connection][newest_fit + 1].held);
   endfunction
 
   // Go-back-N replay of the host's own unacknowledged frames.
@@ -1119,6 +1134,7 @@ package reference_model;
         nak_frames[connection]++;
       last_control_opcode[connection] = item.opcode();
       last_control_value[connection] = item.acknowledge();
+      control_history[connection].push_back({item.opcode(), item.acknowledge()});
     end else
       engine_frames[connection]++;
     if (deaf[connection]) begin
@@ -1127,9 +1143,25 @@ package reference_model;
       return;
     end
 
+    // A frame built before a reopen carries the rcv_nxt of the closed
+    // connection, and none follows a frame of the reopened one.
+    if ((item.opcode() == ACK || item.opcode() == NAK) && carried_controls[connection] > 0 &&
+        distance(item.acknowledge(), host_una[connection]) > distance(host_next[connection], host_una[connection])) begin
+      carried_controls[connection]--;
+      carried_frames[connection]++;
+      control_budget[connection]--;
+      if (distance(item.acknowledge(), closed_low[connection]) >
+          distance(closed_high[connection], closed_low[connection]))
+        fail($sformatf("connection %0d: %s of %06h after its reopen, the host had sent [%06h, %06h) before the close",
+                       connection, item.opcode() == ACK ? "ACK" : "NAK", item.acknowledge(),
+                       closed_low[connection], closed_high[connection]));
+      return;
+    end
+
     apply_engine_acknowledge(connection, item.acknowledge());
 
     if (item.opcode() == ACK || item.opcode() == NAK) begin
+      carried_controls[connection] = 0;
       control_budget[connection]--;
       if (control_budget[connection] < 0)
         fail($sformatf("connection %0d: %s with no sequenced host frame left to answer",
@@ -1185,6 +1217,8 @@ package reference_model;
             window_lag_frames++;
           if (lag > longest_window_lag)
             longest_window_lag = lag;
+          if (window_lag_raw > longest_window_lag_raw)
+            longest_window_lag_raw = window_lag_raw;
           if (lag > window_lag_limit_ns)
             fail($sformatf("connection %0d: sequence %06h fits only a window replaced %0.1f ns before it was offered",
                            connection, sequence_number, lag));
