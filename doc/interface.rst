@@ -219,8 +219,9 @@ A ring command to a connection under traffic
 
 A close while ACK or NAK frames are queued
    The close drops the connection's owed acknowledges but leaves the control
-   queue as it is. Up to 8 ACK or NAK frames queued before the close are
-   still sent, also after the close has completed, each with the ``rcv_nxt``
+   queue as it is. Up to 8 ACK or NAK frames queued before the close, and
+   up to three built ahead of a held-off mac_tx (see below), are still sent,
+   also after the close has completed, each with the ``rcv_nxt``
    that the connection's receive state holds when the frame is built. A host
    must ignore an ACK or NAK for a connection that it has closed. Once the
    connection is reopened, such a frame waits for the open's state write and
