@@ -265,6 +265,43 @@ targets-bad: $(TARGETS_DEF)
 	$(call targets_case,def_all_slvt,slvt,SLVT share at most 35.0%)
 	$(call targets_case,def_half_cells,instances,placed instances within 10% of 64108)
 
+# SIGN-OFF FIGURES
+# Targets tighter than the sign-off's own limits, read from its report.json: hold at FF at the flow's
+# margin from the whole sign-off, whose report must list this build's final DEF as it is.
+SIGNOFF_REPORT ?= build/signoff/gibbon_toe/report.json
+FIGURES_BAD = $(BUILD)/figures_bad
+HOLD_MARGIN = scripts/check_signoff_figures.py hold --def $(ROUTED_DEF)
+
+.PHONY: hold-margin hold-margin-bad
+
+hold-margin:
+	$(PYTHON) $(HOLD_MARGIN) --report $(SIGNOFF_REPORT)
+
+# A copy of the report altered by tests/cases/$(2).sed must miss the item given, and no other.
+# $(1) check, $(2) case, $(3) report, $(4) the miss expected
+define figures_case
+	mkdir -p $(FIGURES_BAD)
+	sed -f tests/cases/$(2).sed $(3) > $(FIGURES_BAD)/$(2).json
+	! cmp -s $(3) $(FIGURES_BAD)/$(2).json
+	$(PYTHON) $(1) --report $(FIGURES_BAD)/$(2).json > $(FIGURES_BAD)/$(2).txt; test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(FIGURES_BAD)/$(2).txt
+	grep -qxF '$(4)' $(FIGURES_BAD)/$(2).txt
+	grep -qx '1 misses' $(FIGURES_BAD)/$(2).txt
+endef
+
+# The hold check must fail on each altered copy of the report, and on a report that is missing.
+NO_SHIFT_FIGURE = MISS shift hold at FF at least 15 ps (no hold_slack_shift_FF_ns in the report)
+OTHER_DEF = MISS report made from $(ROUTED_DEF) as it is (sha256 differs)
+
+hold-margin-bad:
+	$(call figures_case,$(HOLD_MARGIN),hold_func_12ps,$(SIGNOFF_REPORT),MISS func hold at FF at least 15 ps (+12.00 ps))
+	$(call figures_case,$(HOLD_MARGIN),no_hold_shift_figure,$(SIGNOFF_REPORT),$(NO_SHIFT_FIGURE))
+	$(call figures_case,$(HOLD_MARGIN),signoff_verdict_open,$(SIGNOFF_REPORT),MISS sign-off verdict SIGNOFF PASS (SIGNOFF OPEN))
+	$(call figures_case,$(HOLD_MARGIN),report_of_other_def,$(SIGNOFF_REPORT),$(OTHER_DEF))
+	$(PYTHON) $(HOLD_MARGIN) --report $(FIGURES_BAD)/none.json > $(FIGURES_BAD)/no_report.txt; test $$? -eq 1
+	cat $(FIGURES_BAD)/no_report.txt
+	grep -qxF 'MISS sign-off report $(FIGURES_BAD)/none.json read (no such file)' $(FIGURES_BAD)/no_report.txt
+
 # PLACEMENT GATES
 # The placed database in func mode: endpoints constrained, macros legal and supply pins connected.
 # The stage logs up to placement and the check's own log must hold no warning of a constraint that
@@ -667,7 +704,7 @@ views-check-bad: $(HANDOFF_FILES) $(FINAL_DEF)
 # the project's own checks of what it does not measure. Each step runs even after one has failed,
 # and any failure fails the target. The sign-off command's verdict is its last line.
 SIGNOFF_BUILD = build/signoff_run
-SIGNOFF_STEPS = gds route-overflow views views-check signoff-full check targets scan-sim xcheck clock-reports
+SIGNOFF_STEPS = gds route-overflow views views-check signoff-full hold-margin check targets scan-sim xcheck clock-reports
 
 .PHONY: signoff signoff-full
 
