@@ -267,15 +267,21 @@ targets-bad: $(TARGETS_DEF)
 
 # SIGN-OFF FIGURES
 # Targets tighter than the sign-off's own limits, read from its report.json: hold at FF at the flow's
-# margin from the whole sign-off, whose report must list this build's final DEF as it is.
+# margin from the whole sign-off, whose report must list this build's final DEF as it is, and coverage
+# and mutants at the levels of run 013 from the report of signoff-rtl.
 SIGNOFF_REPORT ?= build/signoff/gibbon_toe/report.json
+BENCH_REPORT = $(BUILD)/signoff_rtl/report.json
 FIGURES_BAD = $(BUILD)/figures_bad
 HOLD_MARGIN = scripts/check_signoff_figures.py hold --def $(ROUTED_DEF)
+BENCH_LEVELS = scripts/check_signoff_figures.py bench
 
-.PHONY: hold-margin hold-margin-bad
+.PHONY: hold-margin hold-margin-bad bench-levels bench-levels-bad
 
 hold-margin:
 	$(PYTHON) $(HOLD_MARGIN) --report $(SIGNOFF_REPORT)
+
+bench-levels:
+	$(PYTHON) $(BENCH_LEVELS) --report $(BENCH_REPORT)
 
 # A copy of the report altered by tests/cases/$(2).sed must miss the item given, and no other.
 # $(1) check, $(2) case, $(3) report, $(4) the miss expected
@@ -301,6 +307,14 @@ hold-margin-bad:
 	$(PYTHON) $(HOLD_MARGIN) --report $(FIGURES_BAD)/none.json > $(FIGURES_BAD)/no_report.txt; test $$? -eq 1
 	cat $(FIGURES_BAD)/no_report.txt
 	grep -qxF 'MISS sign-off report $(FIGURES_BAD)/none.json read (no such file)' $(FIGURES_BAD)/no_report.txt
+
+# The levels must fail on a copy of the report with coverage or a mutant short, or without a figure.
+NO_BRANCH_FIGURE = MISS branch coverage at least 96.06% (no branches_percent in the report)
+
+bench-levels-bad:
+	$(call figures_case,$(BENCH_LEVELS),bench_low_lines,$(BENCH_REPORT),MISS line coverage at least 97.08% (97.07%))
+	$(call figures_case,$(BENCH_LEVELS),bench_control_18_of_20,$(BENCH_REPORT),MISS control mutants caught at least 95.00% (90.00%))
+	$(call figures_case,$(BENCH_LEVELS),no_branches_figure,$(BENCH_REPORT),$(NO_BRANCH_FIGURE))
 
 # PLACEMENT GATES
 # The placed database in func mode: endpoints constrained, macros legal and supply pins connected.
@@ -404,13 +418,16 @@ equiv-bad: $(EQUIV_DIR)/inputs/reference.v $(EQUIV_DIR)/inputs/placed.v
 # CI works in its own folder, which it empties first. Every step runs even after one has failed, so
 # that a run reports them all, and the last line counts the steps that passed and failed.
 CI_BUILD = build/ci
-CI_STEPS = signoff-rtl place place-gates place-gates-bad check check-bad equiv signoff-early
+CI_STEPS = signoff-rtl bench-levels bench-levels-bad place place-gates place-gates-bad check check-bad equiv signoff-early
 
 .PHONY: signoff-rtl signoff-early
 
+# The partial run writes its report into the build folder, which CI empties first, so that it leaves
+# the whole sign-off's folder alone and bench-levels reads this run's report and no older one.
 signoff-rtl:
-	mkdir -p build
-	signoff run signoff/gibbon_toe.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) -D build=$(BUILD)
+	mkdir -p $(BUILD)
+	signoff run signoff/gibbon_toe.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) -D build=$(BUILD) \
+	  --out $(dir $(BENCH_REPORT))
 
 signoff-early: $(PLACED_DEF)
 	signoff run signoff/gibbon_toe.toml -D build=$(BUILD) --early $(PLACED_DEF)

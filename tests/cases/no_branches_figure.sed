@@ -1,0 +1,2 @@
+# The report without its branch coverage figure.
+/^  "branches_percent": /d
