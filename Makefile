@@ -120,9 +120,42 @@ check: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	  --chains $(REPORTS)/scan_chains.txt
 
+# The ports, scan chains and scan_en tree: each copy of the placement or of the chain report, altered
+# by tests/cases, must miss exactly the items given, each in quotes and without its figures. The scan
+# cases alter the middle flop of a chain, as the chain order report gives it.
+FLOORPLAN_BAD = $(BUILD)/floorplan_bad
+CHAIN_REPORT = $(REPORTS)/scan_chains.txt
+
+# $(1) case, $(2) DEF, $(3) chain report, $(4) items
+define floorplan_case
+	$(PYTHON) scripts/check_floorplan.py --def $(2) --config flow/config.mk --chains $(3) > $(FLOORPLAN_BAD)/$(1).txt; \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(FLOORPLAN_BAD)/$(1).txt
+	printf 'MISS %s\n' $(4) > $(FLOORPLAN_BAD)/$(1).expected
+	grep '^MISS' $(FLOORPLAN_BAD)/$(1).txt | sed 's/ (.*//' | diff $(FLOORPLAN_BAD)/$(1).expected -
+endef
+
+# $(1) case, $(2) items, in the three cases below alike
+define floorplan_def_case
+	sed -f tests/cases/$(1).sed $(PLACED_DEF) > $(FLOORPLAN_BAD)/$(1).def
+	! cmp -s $(PLACED_DEF) $(FLOORPLAN_BAD)/$(1).def
+	$(call floorplan_case,$(1),$(FLOORPLAN_BAD)/$(1).def,$(CHAIN_REPORT),$(2))
+endef
+
+define floorplan_scan_case
+	$(PYTHON) tests/cases/scan_chain_case.py $(1) $(PLACED_DEF) $(REPORTS)/scan_chain_order.txt $(FLOORPLAN_BAD)/scan_$(1).def
+	$(call floorplan_case,scan_$(1),$(FLOORPLAN_BAD)/scan_$(1).def,$(CHAIN_REPORT),$(2))
+endef
+
+define floorplan_report_case
+	sed -f tests/cases/$(1).sed $(CHAIN_REPORT) > $(FLOORPLAN_BAD)/$(1).chains
+	! cmp -s $(CHAIN_REPORT) $(FLOORPLAN_BAD)/$(1).chains
+	$(call floorplan_case,$(1),$(PLACED_DEF),$(FLOORPLAN_BAD)/$(1).chains,$(2))
+endef
+
 # The check must fail on a copy of the placement with one bank mirrored, on one with a cell of the
 # bank mux lifted out of its channel, and on one without the soft blockage under the state SRAMs,
-# each for that reason alone.
+# each for that reason alone, and then on each port, scan chain and scan_en case.
 check-bad: $(PLACED_DEF)
 	sed -f tests/cases/flipped_bank.sed $(PLACED_DEF) > $(BUILD)/flipped_bank.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flipped_bank.def --config flow/config.mk \
@@ -141,6 +174,21 @@ check-bad: $(PLACED_DEF)
 	  --chains $(REPORTS)/scan_chains.txt > $(BUILD)/no_free_strip.txt; test $$? -eq 1
 	grep -E "^MISS rows under the state SRAMs kept free at global placement \(0 soft blockages\)$$" $(BUILD)/no_free_strip.txt
 	grep -x "1 misses" $(BUILD)/no_free_strip.txt
+	rm -rf $(FLOORPLAN_BAD) && mkdir -p $(FLOORPLAN_BAD)
+	$(call floorplan_def_case,pins_off_edges,'left edge holds its ports' 'notch left edge holds its ports' \
+	  'notch bottom edge holds its ports' 'bottom edge holds its ports')
+	$(call floorplan_def_case,high_mac_clock_pin,"mac_clk and rst_mac_n within the lowest tenth of the notch's left edge")
+	$(call floorplan_def_case,stray_port,'every port in a group')
+	$(call floorplan_def_case,pin_on_m8,'no signal pin above M7')
+	$(call floorplan_def_case,cut_scan_enable,'scan_en reaches every SE pin through buffers alone')
+	$(call floorplan_scan_case,fanout,'no scan_en net drives more than 64 pins')
+	$(call floorplan_scan_case,break,'chain 3 runs from scan_in[3] to scan_out[3]' 'chain 3 matches its report line' \
+	  'every scan flop in a chain')
+	$(call floorplan_scan_case,clock,'chain 5 stays in mac_clk')
+	$(call floorplan_scan_case,synchronizer,'chain 7 holds no synchronizer flop')
+	$(call floorplan_report_case,cut_chain_report_line,'chain report line 9 read' 'eight chains in the report' \
+	  'chain 7 matches its report line')
+	$(call floorplan_report_case,short_chain_report,'chain 0 matches its report line' 'core_clk chains balanced')
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath doc/layout.png) \

@@ -391,13 +391,13 @@ def chains(check, design, masters, path):
         return
     rows = [line.rstrip("\n").split("\t") for line in open(path)][1:]
     report = {}
-    for row in rows:
-        if len(row) != 6:
-            check.expect(False, f"chain report line read: {row}")
-            continue
-        report[int(row[0])] = {"clock": row[1], "length": int(row[2]),
-                               "first": row[3].replace("\\", ""), "last": row[4].replace("\\", ""),
-                               "inversions": int(row[5])}
+    for number, row in enumerate(rows, start=2):
+        try:
+            chain, clock, length, first, last, inversions = row
+            report[int(chain)] = {"clock": clock, "length": int(length), "first": first.replace("\\", ""),
+                                  "last": last.replace("\\", ""), "inversions": int(inversions)}
+        except ValueError:
+            check.expect(False, f"chain report line {number} read ({len(row)} fields: {' '.join(row)[:80]})")
     check.expect(sorted(report) == list(range(8)), f"eight chains in the report ({len(report)} found)")
     drivers, loads, pin_net = build_netlist(design, masters)
     port_nets = {name: pin["net"] for name, pin in design["pins"].items()}
