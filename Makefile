@@ -549,8 +549,9 @@ clock-enables: $(ROUTED_DEF) $(ROUTED_SPEF)
 	$(call clock_report,enable_slack,fast,$(ROUTED_DEF),$(ROUTED_SPEF),$(CLOCK_REPORTS)/enables_fast.txt)
 
 # Each report must fail on a copy of the routed DEF that breaks its own target, and for that reason:
-# slow leaves on the transmit tree, the transmit gate cut off its tree, and the transmit enable flop
-# moved far from its gate (wires estimated, because the SPEF keeps the old wire).
+# slow leaves on the transmit tree, the transmit gate cut off its tree, the transmit enable flop moved
+# far from its gate (setup at SS), and the transmit gate's hub buffer moved far from the trunk and the
+# gate (hold at FF). The last two estimate the wires, because the SPEF keeps the old ones.
 clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
 	mkdir -p $(CLOCK_REPORTS)
 	sed -f tests/cases/slow_transmit_leaves.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/slow_leaves.def
@@ -568,6 +569,12 @@ clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
 	  test $$? -eq 1
 	grep -E "^transmit +setup .* MISS$$" $(CLOCK_REPORTS)/far_enable.txt
 	grep -x "1 misses" $(CLOCK_REPORTS)/far_enable.txt
+	sed -f tests/cases/far_transmit_hub.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/far_hub.def
+	! cmp -s $(ROUTED_DEF) $(CLOCK_REPORTS)/far_hub.def
+	$(call clock_report,enable_slack,fast,$(CLOCK_REPORTS)/far_hub.def,,$(CLOCK_REPORTS)/far_hub.txt); \
+	  test $$? -eq 1
+	grep -E "^transmit +hold .* MISS$$" $(CLOCK_REPORTS)/far_hub.txt
+	grep -x "1 misses" $(CLOCK_REPORTS)/far_hub.txt
 
 # GLOBAL ROUTE OVERFLOW
 # No gcell edge may end over the router's adjusted capacity after any route of the global route
