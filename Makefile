@@ -478,7 +478,7 @@ signoff-rtl:
 	  --out $(dir $(BENCH_REPORT))
 
 signoff-early: $(PLACED_DEF)
-	signoff run signoff/gibbon_toe.toml -D build=$(BUILD) --early $(PLACED_DEF)
+	signoff run signoff/gibbon_toe.toml -j $(NUM_CORES) -D build=$(BUILD) --early $(PLACED_DEF)
 
 ci:
 	mkdir -p build
@@ -527,7 +527,7 @@ CLOCK_REPORTS = $(REPORTS)/clock
 # $(5) output file
 clock_report = (FLOW_HOME=$(FLOW_HOME) REGFILE_LEF=$(abspath $(REGFILE_LEF)) SDC_FILE=$(abspath $(SDC)) \
   CORNER=$(2) DEF_FILE=$(abspath $(3)) SPEF_FILE=$(if $(4),$(abspath $(4))) \
-  openroad -no_init -exit scripts/$(1).tcl > $(5).log 2>&1; status=$$?; \
+  openroad -no_init -exit -threads $(NUM_CORES) scripts/$(1).tcl > $(5).log 2>&1; status=$$?; \
   sed -n '/^Design /,$$p' $(5).log > $(5); cat $(5); exit $$status)
 
 .PHONY: clock-reports clock-latency clock-share clock-enables clock-reports-bad
