@@ -120,9 +120,42 @@ check: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	  --chains $(REPORTS)/scan_chains.txt
 
+# The ports, scan chains and scan_en tree: each copy of the placement or of the chain report, altered
+# by tests/cases, must miss exactly the items given, each in quotes and without its figures. The scan
+# cases alter the middle flop of a chain, as the chain order report gives it.
+FLOORPLAN_BAD = $(BUILD)/floorplan_bad
+CHAIN_REPORT = $(REPORTS)/scan_chains.txt
+
+# $(1) case, $(2) DEF, $(3) chain report, $(4) items
+define floorplan_case
+	$(PYTHON) scripts/check_floorplan.py --def $(2) --config flow/config.mk --chains $(3) > $(FLOORPLAN_BAD)/$(1).txt; \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(FLOORPLAN_BAD)/$(1).txt
+	printf 'MISS %s\n' $(4) > $(FLOORPLAN_BAD)/$(1).expected
+	grep '^MISS' $(FLOORPLAN_BAD)/$(1).txt | sed 's/ (.*//' | diff $(FLOORPLAN_BAD)/$(1).expected -
+endef
+
+# $(1) case, $(2) items, in the three cases below alike
+define floorplan_def_case
+	sed -f tests/cases/$(1).sed $(PLACED_DEF) > $(FLOORPLAN_BAD)/$(1).def
+	! cmp -s $(PLACED_DEF) $(FLOORPLAN_BAD)/$(1).def
+	$(call floorplan_case,$(1),$(FLOORPLAN_BAD)/$(1).def,$(CHAIN_REPORT),$(2))
+endef
+
+define floorplan_scan_case
+	$(PYTHON) tests/cases/scan_chain_case.py $(1) $(PLACED_DEF) $(REPORTS)/scan_chain_order.txt $(FLOORPLAN_BAD)/scan_$(1).def
+	$(call floorplan_case,scan_$(1),$(FLOORPLAN_BAD)/scan_$(1).def,$(CHAIN_REPORT),$(2))
+endef
+
+define floorplan_report_case
+	sed -f tests/cases/$(1).sed $(CHAIN_REPORT) > $(FLOORPLAN_BAD)/$(1).chains
+	! cmp -s $(CHAIN_REPORT) $(FLOORPLAN_BAD)/$(1).chains
+	$(call floorplan_case,$(1),$(PLACED_DEF),$(FLOORPLAN_BAD)/$(1).chains,$(2))
+endef
+
 # The check must fail on a copy of the placement with one bank mirrored, on one with a cell of the
 # bank mux lifted out of its channel, and on one without the soft blockage under the state SRAMs,
-# each for that reason alone.
+# each for that reason alone, and then on each port, scan chain and scan_en case.
 check-bad: $(PLACED_DEF)
 	sed -f tests/cases/flipped_bank.sed $(PLACED_DEF) > $(BUILD)/flipped_bank.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flipped_bank.def --config flow/config.mk \
@@ -141,6 +174,21 @@ check-bad: $(PLACED_DEF)
 	  --chains $(REPORTS)/scan_chains.txt > $(BUILD)/no_free_strip.txt; test $$? -eq 1
 	grep -E "^MISS rows under the state SRAMs kept free at global placement \(0 soft blockages\)$$" $(BUILD)/no_free_strip.txt
 	grep -x "1 misses" $(BUILD)/no_free_strip.txt
+	rm -rf $(FLOORPLAN_BAD) && mkdir -p $(FLOORPLAN_BAD)
+	$(call floorplan_def_case,pins_off_edges,'left edge holds its ports' 'notch left edge holds its ports' \
+	  'notch bottom edge holds its ports' 'bottom edge holds its ports')
+	$(call floorplan_def_case,high_mac_clock_pin,"mac_clk and rst_mac_n within the lowest tenth of the notch's left edge")
+	$(call floorplan_def_case,stray_port,'every port in a group')
+	$(call floorplan_def_case,pin_on_m8,'no signal pin above M7')
+	$(call floorplan_def_case,cut_scan_enable,'scan_en reaches every SE pin through buffers alone')
+	$(call floorplan_scan_case,fanout,'no scan_en net drives more than 64 pins')
+	$(call floorplan_scan_case,break,'chain 3 runs from scan_in[3] to scan_out[3]' 'chain 3 matches its report line' \
+	  'every scan flop in a chain')
+	$(call floorplan_scan_case,clock,'chain 5 stays in mac_clk')
+	$(call floorplan_scan_case,synchronizer,'chain 7 holds no synchronizer flop')
+	$(call floorplan_report_case,cut_chain_report_line,'chain report line 9 read' 'eight chains in the report' \
+	  'chain 7 matches its report line')
+	$(call floorplan_report_case,short_chain_report,'chain 0 matches its report line' 'core_clk chains balanced')
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath doc/layout.png) \
@@ -265,6 +313,57 @@ targets-bad: $(TARGETS_DEF)
 	$(call targets_case,def_all_slvt,slvt,SLVT share at most 35.0%)
 	$(call targets_case,def_half_cells,instances,placed instances within 10% of 64108)
 
+# SIGN-OFF FIGURES
+# Targets tighter than the sign-off's own limits, read from its report.json: hold at FF at the flow's
+# margin from the whole sign-off, whose report must list this build's final DEF as it is, and coverage
+# and mutants at the levels of run 013 from the report of signoff-rtl.
+SIGNOFF_REPORT ?= build/signoff/gibbon_toe/report.json
+BENCH_REPORT = $(BUILD)/signoff_rtl/report.json
+FIGURES_BAD = $(BUILD)/figures_bad
+HOLD_MARGIN = scripts/check_signoff_figures.py hold --def $(ROUTED_DEF)
+BENCH_LEVELS = scripts/check_signoff_figures.py bench
+
+.PHONY: hold-margin hold-margin-bad bench-levels bench-levels-bad
+
+hold-margin:
+	$(PYTHON) $(HOLD_MARGIN) --report $(SIGNOFF_REPORT)
+
+bench-levels:
+	$(PYTHON) $(BENCH_LEVELS) --report $(BENCH_REPORT)
+
+# A copy of the report altered by tests/cases/$(2).sed must miss the item given, and no other.
+# $(1) check, $(2) case, $(3) report, $(4) the miss expected
+define figures_case
+	mkdir -p $(FIGURES_BAD)
+	sed -f tests/cases/$(2).sed $(3) > $(FIGURES_BAD)/$(2).json
+	! cmp -s $(3) $(FIGURES_BAD)/$(2).json
+	$(PYTHON) $(1) --report $(FIGURES_BAD)/$(2).json > $(FIGURES_BAD)/$(2).txt; test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(FIGURES_BAD)/$(2).txt
+	grep -qxF '$(4)' $(FIGURES_BAD)/$(2).txt
+	grep -qx '1 misses' $(FIGURES_BAD)/$(2).txt
+endef
+
+# The hold check must fail on each altered copy of the report, and on a report that is missing.
+NO_SHIFT_FIGURE = MISS shift hold at FF at least 15 ps (no hold_slack_shift_FF_ns in the report)
+OTHER_DEF = MISS report made from $(ROUTED_DEF) as it is (sha256 differs)
+
+hold-margin-bad:
+	$(call figures_case,$(HOLD_MARGIN),hold_func_12ps,$(SIGNOFF_REPORT),MISS func hold at FF at least 15 ps (+12.00 ps))
+	$(call figures_case,$(HOLD_MARGIN),no_hold_shift_figure,$(SIGNOFF_REPORT),$(NO_SHIFT_FIGURE))
+	$(call figures_case,$(HOLD_MARGIN),signoff_verdict_open,$(SIGNOFF_REPORT),MISS sign-off verdict SIGNOFF PASS (SIGNOFF OPEN))
+	$(call figures_case,$(HOLD_MARGIN),report_of_other_def,$(SIGNOFF_REPORT),$(OTHER_DEF))
+	$(PYTHON) $(HOLD_MARGIN) --report $(FIGURES_BAD)/none.json > $(FIGURES_BAD)/no_report.txt; test $$? -eq 1
+	cat $(FIGURES_BAD)/no_report.txt
+	grep -qxF 'MISS sign-off report $(FIGURES_BAD)/none.json read (no such file)' $(FIGURES_BAD)/no_report.txt
+
+# The levels must fail on a copy of the report with coverage or a mutant short, or without a figure.
+NO_BRANCH_FIGURE = MISS branch coverage at least 96.06% (no branches_percent in the report)
+
+bench-levels-bad:
+	$(call figures_case,$(BENCH_LEVELS),bench_low_lines,$(BENCH_REPORT),MISS line coverage at least 97.08% (97.07%))
+	$(call figures_case,$(BENCH_LEVELS),bench_control_18_of_20,$(BENCH_REPORT),MISS control mutants caught at least 95.00% (90.00%))
+	$(call figures_case,$(BENCH_LEVELS),no_branches_figure,$(BENCH_REPORT),$(NO_BRANCH_FIGURE))
+
 # PLACEMENT GATES
 # The placed database in func mode: endpoints constrained, macros legal and supply pins connected.
 # The stage logs up to placement and the check's own log must hold no warning of a constraint that
@@ -367,16 +466,19 @@ equiv-bad: $(EQUIV_DIR)/inputs/reference.v $(EQUIV_DIR)/inputs/placed.v
 # CI works in its own folder, which it empties first. Every step runs even after one has failed, so
 # that a run reports them all, and the last line counts the steps that passed and failed.
 CI_BUILD = build/ci
-CI_STEPS = signoff-rtl place place-gates place-gates-bad check check-bad equiv signoff-early
+CI_STEPS = signoff-rtl bench-levels bench-levels-bad place place-gates place-gates-bad check check-bad equiv signoff-early
 
 .PHONY: signoff-rtl signoff-early
 
+# The partial run writes its report into the build folder, which CI empties first, so that it leaves
+# the whole sign-off's folder alone and bench-levels reads this run's report and no older one.
 signoff-rtl:
-	mkdir -p build
-	signoff run signoff/gibbon_toe.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) -D build=$(BUILD)
+	mkdir -p $(BUILD)
+	signoff run signoff/gibbon_toe.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) -D build=$(BUILD) \
+	  --out $(dir $(BENCH_REPORT))
 
 signoff-early: $(PLACED_DEF)
-	signoff run signoff/gibbon_toe.toml -D build=$(BUILD) --early $(PLACED_DEF)
+	signoff run signoff/gibbon_toe.toml -j $(NUM_CORES) -D build=$(BUILD) --early $(PLACED_DEF)
 
 ci:
 	mkdir -p build
@@ -425,7 +527,7 @@ CLOCK_REPORTS = $(REPORTS)/clock
 # $(5) output file
 clock_report = (FLOW_HOME=$(FLOW_HOME) REGFILE_LEF=$(abspath $(REGFILE_LEF)) SDC_FILE=$(abspath $(SDC)) \
   CORNER=$(2) DEF_FILE=$(abspath $(3)) SPEF_FILE=$(if $(4),$(abspath $(4))) \
-  openroad -no_init -exit scripts/$(1).tcl > $(5).log 2>&1; status=$$?; \
+  openroad -no_init -exit -threads $(NUM_CORES) scripts/$(1).tcl > $(5).log 2>&1; status=$$?; \
   sed -n '/^Design /,$$p' $(5).log > $(5); cat $(5); exit $$status)
 
 .PHONY: clock-reports clock-latency clock-share clock-enables clock-reports-bad
@@ -447,8 +549,9 @@ clock-enables: $(ROUTED_DEF) $(ROUTED_SPEF)
 	$(call clock_report,enable_slack,fast,$(ROUTED_DEF),$(ROUTED_SPEF),$(CLOCK_REPORTS)/enables_fast.txt)
 
 # Each report must fail on a copy of the routed DEF that breaks its own target, and for that reason:
-# slow leaves on the transmit tree, the transmit gate cut off its tree, and the transmit enable flop
-# moved far from its gate (wires estimated, because the SPEF keeps the old wire).
+# slow leaves on the transmit tree, the transmit gate cut off its tree, the transmit enable flop moved
+# far from its gate (setup at SS), and the transmit gate's hub buffer moved far from the trunk and the
+# gate (hold at FF). The last two estimate the wires, because the SPEF keeps the old ones.
 clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
 	mkdir -p $(CLOCK_REPORTS)
 	sed -f tests/cases/slow_transmit_leaves.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/slow_leaves.def
@@ -466,6 +569,12 @@ clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
 	  test $$? -eq 1
 	grep -E "^transmit +setup .* MISS$$" $(CLOCK_REPORTS)/far_enable.txt
 	grep -x "1 misses" $(CLOCK_REPORTS)/far_enable.txt
+	sed -f tests/cases/far_transmit_hub.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/far_hub.def
+	! cmp -s $(ROUTED_DEF) $(CLOCK_REPORTS)/far_hub.def
+	$(call clock_report,enable_slack,fast,$(CLOCK_REPORTS)/far_hub.def,,$(CLOCK_REPORTS)/far_hub.txt); \
+	  test $$? -eq 1
+	grep -E "^transmit +hold .* MISS$$" $(CLOCK_REPORTS)/far_hub.txt
+	grep -x "1 misses" $(CLOCK_REPORTS)/far_hub.txt
 
 # GLOBAL ROUTE OVERFLOW
 # No gcell edge may end over the router's adjusted capacity after any route of the global route
@@ -667,7 +776,7 @@ views-check-bad: $(HANDOFF_FILES) $(FINAL_DEF)
 # the project's own checks of what it does not measure. Each step runs even after one has failed,
 # and any failure fails the target. The sign-off command's verdict is its last line.
 SIGNOFF_BUILD = build/signoff_run
-SIGNOFF_STEPS = gds route-overflow views views-check signoff-full check targets scan-sim xcheck clock-reports
+SIGNOFF_STEPS = gds route-overflow views views-check signoff-full hold-margin check targets scan-sim xcheck clock-reports
 
 .PHONY: signoff signoff-full
 
