@@ -497,9 +497,12 @@ HANDOFF = $(VIEWS)/handoff
 VIEW_LOGS = $(VIEWS)/logs
 VIEW_CORNERS = slow typical fast
 FINAL_DEF = $(RESULTS)/6_final.def
+MODES = func shift
+PORT_CONSTRAINTS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc))
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,gibbon_toe.gds gibbon_toe.v gibbon_toe.lef func.sdc shift.sdc \
   clock_tree_stage.rpt scan_chains.txt) \
-  $(foreach corner,$(VIEW_CORNERS),$(addprefix $(HANDOFF)/,gibbon_toe_$(corner).lib gibbon_toe_$(corner).spef clock_report_$(corner).rpt))
+  $(foreach corner,$(VIEW_CORNERS),$(addprefix $(HANDOFF)/,gibbon_toe_$(corner).lib gibbon_toe_$(corner).spef clock_report_$(corner).rpt)) \
+  $(PORT_CONSTRAINTS)
 
 # write_timing_model counts the driving cell of the clock port into every arc, which makes hold at
 # the top look better than it is, so the models are written from a copy without set_driving_cell.
@@ -545,6 +548,86 @@ $(HANDOFF)/gibbon_toe_%.spef: $(ROUTED_SPEF)
 $(HANDOFF)/gibbon_toe_%.lib: $(RESULTS)/6_final.odb $(ROUTED_SPEF) $(TIMING_MODEL_SDC) scripts/write_timing_views.tcl
 	mkdir -p $(HANDOFF) $(VIEW_LOGS)
 	$(call write_timing_views,$*,$<,$(ROUTED_SPEF),$(TIMING_MODEL_SDC),$(HANDOFF),$(VIEW_LOGS)/timing_$*.log)
+
+# SELF-CONTAINED CONSTRAINTS
+# The port delays of both modes take their reference register from the sign-off's helper, which a
+# top level may not have. Each mode and corner gets a copy in which every call is replaced by the
+# words it gives on this layout, found in an OpenROAD session with that corner alone, as sign-off
+# reads it. sta would count the SRAM clock pins into the mean as well, and there picked another
+# core_clk register. The session fails on a call that gives no register clock pin, and on a call or
+# source line left in the copy, and keeps the port slacks of the source constraints in the same
+# folder for views-check.
+PORT_WORK = $(VIEWS)/port_constraints
+
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1 by case analysis, because of
+# the when condition on its CLK to GCLK arcs, so in shift mode the registers behind the four regional
+# gates would have no rising clock edge. The run-time copies of the sequential libraries drop that
+# condition from those arcs alone.
+SEQ_LIB_DIR = $(VIEWS)/liberty
+SEQ_LIBS = $(foreach corner,SS TT FF,$(foreach vt,RVT LVT SLVT,$(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+GATE_CONDITION = when : "(ENA) + (!ENA \* SE)"
+
+$(SEQ_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(SEQ_LIB_DIR)
+	sed '/timing_type : combinational_\(rise\|fall\) *;/{n;/^ *$(GATE_CONDITION) *;$$/d}' $< > $@.new
+	! cmp -s $< $@.new
+	! grep -A1 -E 'timing_type : combinational_(rise|fall)' $@.new | grep -q '$(GATE_CONDITION)'
+	mv $@.new $@
+
+# $(1) constraints, $(2) corner, $(3) output stem
+write_port_constraints = FLOW_HOME=$(FLOW_HOME) LEF_FILES='$(abspath $(LEF_FILES))' SEQ_LIB_DIR=$(SEQ_LIB_DIR) CORNER=$(2) SDC_FILE=$(1) \
+  NETLIST_FILE=$(HANDOFF)/gibbon_toe.v SPEF_FILE=$(HANDOFF)/gibbon_toe_$(2).spef OUT_FILE=$(3).sdc \
+  PROBE_FILE=$(3).probe SLACK_FILE=$(3).slacks \
+  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/write_port_constraints.tcl > $(3).log 2>&1
+HELPER_LINES = at_mean_arrival|^[[:space:]]*source[[:space:]]
+
+# $(1) mode
+define port_constraints_rule
+$(HANDOFF)/$(1)_%.sdc: constraints/$(1).sdc $(HANDOFF)/gibbon_toe.v $(HANDOFF)/gibbon_toe_%.spef $(REGFILE_LEF) \
+  $(SEQ_LIBS) scripts/write_port_constraints.tcl
+	mkdir -p $(HANDOFF) $(PORT_WORK)
+	rm -f $$@ $(PORT_WORK)/$(1)_$$*.sdc
+	$$(call write_port_constraints,$$<,$$*,$(PORT_WORK)/$(1)_$$*) \
+	  || { grep -E '^(MISS|[0-9]+ misses)' $(PORT_WORK)/$(1)_$$*.log || tail -20 $(PORT_WORK)/$(1)_$$*.log; exit 1; }
+	grep -h '^Reference' $(PORT_WORK)/$(1)_$$*.log
+	! grep -nE '$(HELPER_LINES)' $(PORT_WORK)/$(1)_$$*.sdc
+	cp $(PORT_WORK)/$(1)_$$*.sdc $$@
+endef
+$(foreach mode,$(MODES),$(eval $(call port_constraints_rule,$(mode))))
+
+# Each copy must fail, and reach no hand-off folder, for its own reason: a call that names no clock
+# of the constraints, a call whose clock is an expression and so stays in the copy, and a helper that
+# answers core_clk with an SRAM clock pin. The last copy keeps the line that replaces the helper, so
+# it also fails for that line.
+BAD_PORTS = $(VIEWS)/bad_ports
+
+.PHONY: port-constraints-bad
+
+port-constraints-bad: $(HANDOFF)/gibbon_toe.v $(HANDOFF)/gibbon_toe_slow.spef $(REGFILE_LEF) $(SEQ_LIBS)
+	rm -rf $(BAD_PORTS) && mkdir -p $(BAD_PORTS)
+	sed 's/\[at_mean_arrival mac_clk\]/[at_mean_arrival mac_clock]/' constraints/func.sdc > $(BAD_PORTS)/unknown_clock.sdc
+	! cmp -s constraints/func.sdc $(BAD_PORTS)/unknown_clock.sdc
+	$(call write_port_constraints,$(BAD_PORTS)/unknown_clock.sdc,slow,$(BAD_PORTS)/unknown_clock_slow); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORTS)/unknown_clock_slow.log
+	grep -qE '^MISS slow: call 1, at_mean_arrival mac_clock, fails \(' $(BAD_PORTS)/unknown_clock_slow.log
+	grep -qx '1 misses' $(BAD_PORTS)/unknown_clock_slow.log
+	test ! -e $(BAD_PORTS)/unknown_clock_slow.sdc
+	sed 's/\[at_mean_arrival ring_clk\]/[at_mean_arrival [lindex ring_clk 0]]/' constraints/func.sdc > $(BAD_PORTS)/expression.sdc
+	! cmp -s constraints/func.sdc $(BAD_PORTS)/expression.sdc
+	$(call write_port_constraints,$(BAD_PORTS)/expression.sdc,slow,$(BAD_PORTS)/expression_slow); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORTS)/expression_slow.log
+	grep -qx 'MISS slow: no at_mean_arrival or source line left (1)' $(BAD_PORTS)/expression_slow.log
+	grep -qx '1 misses' $(BAD_PORTS)/expression_slow.log
+	grep -nE '$(HELPER_LINES)' $(BAD_PORTS)/expression_slow.sdc
+	sed '/^source /a rename at_mean_arrival helper_arrival; proc at_mean_arrival {clock} { if {$$clock ne "core_clk"} { return [helper_arrival $$clock] }; list -clock core_clk -reference_pin [get_pins {u_retransmit_manager.u_bank0.u_macro/clk}] }' \
+	  constraints/func.sdc > $(BAD_PORTS)/sram_pin.sdc
+	grep -q '^rename at_mean_arrival helper_arrival' $(BAD_PORTS)/sram_pin.sdc
+	$(call write_port_constraints,$(BAD_PORTS)/sram_pin.sdc,slow,$(BAD_PORTS)/sram_pin_slow); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORTS)/sram_pin_slow.log
+	grep -qx 'MISS slow: core_clk refers to u_retransmit_manager.u_bank0.u_macro/clk, a register clock pin (fakeram7_256x256)' \
+	  $(BAD_PORTS)/sram_pin_slow.log
+	grep -qx 'MISS slow: no at_mean_arrival or source line left (1)' $(BAD_PORTS)/sram_pin_slow.log
+	grep -qx '2 misses' $(BAD_PORTS)/sram_pin_slow.log
 
 # One session a corner. The session writes the report only when every section could be made, and
 # otherwise exits 1 and names each section or row that is missing on a line of its own.
