@@ -697,6 +697,58 @@ check_view_timing = CORNER=$(1) LIB_FILE=$(2) NETLIST_FILE=$(HANDOFF)/gibbon_toe
   WRAPPER_FILE=$(3)/view_top_$(1).v TABLE_FILE=$(3)/ports_$(1).txt \
   sta -no_init -exit -threads $(NUM_CORES) scripts/check_view_timing.tcl > $(4) 2>&1
 
+# SELF-CONTAINED CONSTRAINTS IN STA
+# Each copy is read in sta with the hand-off netlist and its corner's SPEF, and every warning from
+# the netlist on fails. Its port slacks must equal those of the source constraints in the session
+# that wrote it. $(1) constraints, $(2) corner, $(3) port slack table, $(4) log
+check_port_constraints = FLOW_HOME=$(FLOW_HOME) SEQ_LIB_DIR=$(SEQ_LIB_DIR) CORNER=$(2) SDC_FILE=$(1) \
+  NETLIST_FILE=$(HANDOFF)/gibbon_toe.v SPEF_FILE=$(HANDOFF)/gibbon_toe_$(2).spef TABLE_FILE=$(3) \
+  sta -no_init -exit -threads $(NUM_CORES) scripts/check_port_constraints.tcl > $(4) 2>&1
+DESIGN_WARNINGS = ^Warning|\[WARNING
+
+run_port_constraint_checks = for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+  log=$(VIEW_LOGS)/port_constraints_$${mode}_$$corner.log; \
+  $(call check_port_constraints,$(HANDOFF)/$${mode}_$$corner.sdc,$$corner,$(PORT_WORK)/$${mode}_$$corner.slacks,$$log); \
+  echo $$? > $$log.status; \
+  grep -E '^(Slacks|PASS|MISS|[0-9]+ misses)' $$log; \
+  sed -n '/^Reading /,$$p' $$log | grep -E '$(DESIGN_WARNINGS)' | head -5; \
+  done; done
+test_port_constraint_checks = for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+  log=$(VIEW_LOGS)/port_constraints_$${mode}_$$corner.log; \
+  test "$$(cat $$log.status)" = 0 && grep -qx '0 misses' $$log || exit 1; \
+  ! sed -n '/^Reading /,$$p' $$log | grep -qE '$(DESIGN_WARNINGS)' || exit 1; \
+  done; done
+
+.PHONY: port-constraints-check port-constraints-check-bad
+
+port-constraints-check: $(PORT_CONSTRAINTS)
+	mkdir -p $(VIEW_LOGS)
+	$(run_port_constraint_checks)
+	$(test_port_constraint_checks)
+
+# The check must fail on two bad copies of func_slow.sdc, each for its own reason alone: one whose
+# core_clk reference is the register that sta alone picks, which moves the slacks of the core_clk
+# scan ports, and one with a load on a port that does not exist, which sta warns of.
+BAD_PORT_CHECK = $(VIEWS)/bad_port_check
+
+port-constraints-check-bad: $(HANDOFF)/func_slow.sdc
+	rm -rf $(BAD_PORT_CHECK) && mkdir -p $(BAD_PORT_CHECK)
+	sed 's/u_transmit_encapsulator\.pad_last\$$_SDFFE_PP0P_\/CLK/u_register_file.counters[5][14]$$_SDFFE_PP0P_\/CLK/' \
+	  $(HANDOFF)/func_slow.sdc > $(BAD_PORT_CHECK)/other_register.sdc
+	! cmp -s $(HANDOFF)/func_slow.sdc $(BAD_PORT_CHECK)/other_register.sdc
+	$(call check_port_constraints,$(BAD_PORT_CHECK)/other_register.sdc,slow,$(PORT_WORK)/func_slow.slacks,$(BAD_PORT_CHECK)/other_register.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|  differs|[0-9]+ misses)' $(BAD_PORT_CHECK)/other_register.log
+	grep -qE '^MISS slow: every port slack as with the source constraints \([0-9]+ differ' $(BAD_PORT_CHECK)/other_register.log
+	! grep -E '^  differs: ' $(BAD_PORT_CHECK)/other_register.log | grep -vE 'scan_(in|out)\[[0-4]\] '
+	grep -qx '1 misses' $(BAD_PORT_CHECK)/other_register.log
+	! sed -n '/^Reading /,$$p' $(BAD_PORT_CHECK)/other_register.log | grep -qE '$(DESIGN_WARNINGS)'
+	{ cat $(HANDOFF)/func_slow.sdc; echo 'set_load 10 [get_ports no_such_port]'; } > $(BAD_PORT_CHECK)/unknown_port.sdc
+	$(call check_port_constraints,$(BAD_PORT_CHECK)/unknown_port.sdc,slow,$(PORT_WORK)/func_slow.slacks,$(BAD_PORT_CHECK)/unknown_port.log); \
+	  test $$? -eq 0
+	sed -n '/^Reading /,$$p' $(BAD_PORT_CHECK)/unknown_port.log | grep -E '$(DESIGN_WARNINGS)'
+	grep -qx '0 misses' $(BAD_PORT_CHECK)/unknown_port.log
+
 views-check: $(HANDOFF_FILES) $(FINAL_DEF)
 	$(call check_abstract,$(HANDOFF)/gibbon_toe.lef,$(VIEW_LOGS)/check_abstract.log); echo $$? > $(VIEW_LOGS)/check_abstract.status
 	grep -E '^(Layout|PASS|MISS|[0-9]+ misses)' $(VIEW_LOGS)/check_abstract.log
@@ -710,12 +762,14 @@ views-check: $(HANDOFF_FILES) $(FINAL_DEF)
 	  echo $$? > $(VIEW_LOGS)/view_timing_$$corner.status; \
 	  grep -E '^(PASS|MISS|Untimed|[0-9]+ misses)' $(VIEW_LOGS)/view_timing_$$corner.log; \
 	done
+	$(run_port_constraint_checks)
 	test "$$(cat $(VIEW_LOGS)/check_abstract.status)" = 0
 	test "$$(cat $(VIEW_LOGS)/check_timing.status)" = 0
 	for corner in $(VIEW_CORNERS); do \
 	  test "$$(cat $(VIEW_LOGS)/view_timing_$$corner.status)" = 0 && grep -qx '0 misses' $(VIEW_LOGS)/view_timing_$$corner.log \
 	  || exit 1; \
 	done
+	$(test_port_constraint_checks)
 
 # Each check must fail on a bad copy of its view, for that reason alone: the abstract with the
 # notch obstructed on M6, the slow SPEF without the parasitics of the first loaded net, and the slow
