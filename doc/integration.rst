@@ -341,11 +341,67 @@ is worse than the one from the port. The scan ports' figures are func mode,
 against 40% of their clock's period, and each scan input reaches only the SI
 pin of its chain's first flop, through buffers.
 
-The SDC files take the mean arrival from the sign-off tool's procedure
-(``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), which points the port
-delays at a register clock pin inside the block. They therefore work as
-written only where the block's netlist is timed flat. With the Liberty view
-the top writes its port constraints from the figures above.
+``func.sdc`` and ``shift.sdc`` take each clock's reference register from
+the sign-off command's helper. They source ``/opt/signoff/sdc.tcl`` and call
+``at_mean_arrival`` for each clock, which picks the register clock pin
+nearest the clock's mean arrival when the file is read, on the parasitics of
+that session, so they can be read only where the sign-off command is
+installed. The hand-off views therefore also hold a self-contained copy for
+each mode and corner, ``func_slow.sdc`` to ``shift_fast.sdc``. In each copy
+every call is replaced by the ``-clock CLOCK -reference_pin PIN`` that it
+gave on the routed block with that corner alone loaded, as the sign-off
+reads each corner, and the source line by ``set_propagated_clock
+[all_clocks]``, which the helper also does on a built tree. The first line of each copy
+says which script wrote it and from which inputs. On the hand-off netlist and
+SPEF of run 017 the copies name these registers (each pin is the register's
+CLK):
+
+========  ======  =====================================================
+run 017   corner  reference register, func and shift
+========  ======  =====================================================
+core_clk  SS      ``u_transmit_encapsulator.pad_last$_SDFFE_PP0P_``
+          TT      ``u_retransmit_manager.slot_length[28][7]$_DFFE_PP_``
+          FF      ``u_connection_engine.stage_owed_free[6]$_DFFE_PP_``
+mac_clk   SS      ``u_mac_rx_fifo.u_fifo.storage[5][68]$_DFFE_PP_``
+          TT      ``u_mac_rx_fifo.u_fifo.storage[4][127]$_DFFE_PP_``
+          FF      ``u_mac_tx_fifo.mac_tx_data[125]$_DFFE_PP_``
+fab_clk   SS      ``u_fabric_port.staged_address[42]$_DFFE_PP_``
+          TT      ``u_payload_buffer.queue_data[2][60]$_DFFE_PP_``
+          FF      ``u_payload_buffer.queue_data[1][32]$_DFFE_PP_``
+ring_clk  SS      ``u_ring_node.in_data[1]$_DFFE_PP_``
+          TT      ``u_ring_node.message_data[23]$_DFFE_PP_``
+          FF      ``u_ring_node.access_write_data[1]$_DFFE_PP_``
+========  ======  =====================================================
+
+The register is chosen anew at each corner, so it differs between corners,
+and both modes choose the same one at a corner. These are the registers
+that the sign-off's own timing of run 017 named in its constraints as read,
+at SS, TT and FF in both modes.
+
+Like the originals, the copies point the port delays at registers inside the
+block, so they serve only where the block's netlist is timed flat, with the
+block's instance path before each pin name at a top. They belong to the
+netlist and SPEF of the build that wrote them, and a new layout needs new
+copies. With the Liberty view the top writes its port constraints from the
+figures above.
+
+Two traps of OpenSTA bear on these files:
+
+* Read in sta alone, without OpenROAD's database, the helper cannot tell the
+  SRAM clock pins from registers and counts them into the mean. On the slow
+  SPEF of run 017 it then picked ``u_register_file.counters[5][14]`` for
+  core_clk in func, and the setup slack of scan_in[0] read 335.1 ps where
+  the sign-off's register gives 334.4 ps. The copies hold the sign-off's
+  register whatever reads them.
+* OpenSTA passes no rising edge through a clock gate (ICGx1) whose SE is
+  held at 1 by case analysis, because of the ``when`` condition on the
+  cell's CLK to GCLK arcs. In shift mode the registers behind the four
+  regional gates then see only the falling edge, and with the stock
+  libraries the copies named another core_clk register at every corner. The
+  copies were written, and are checked, with run-time copies of the
+  sequential libraries that drop that condition from those arcs alone. A top
+  that times shift mode in OpenSTA needs the same. The sign-off command's
+  notes on closing describe this trap.
 
 The four reset pins have no input delay. Each is bounded to one period of
 its clock (one shift period in shift) by ``set_max_delay
@@ -483,7 +539,13 @@ file                              contents
 ``gibbon_toe.v``                  the routed netlist, without taps and fill
 ``gibbon_toe.lef``                the abstract, the bounding box with the L
                                   obstructed and the notch free
-``func.sdc``, ``shift.sdc``       the constraints of both modes
+``func.sdc``, ``shift.sdc``       the constraints of both modes, as the
+                                  sign-off reads them (they source its
+                                  helper)
+``MODE_CORNER.sdc``               the constraints of each mode at each
+                                  corner, self-contained, with the reference
+                                  registers written in (see Constraints and
+                                  port budgets)
 ``clock_tree_stage.rpt``          the report of the clock tree stage
 ``scan_chains.txt``               the chain report
 ``gibbon_toe_CORNER.lib``         timing view
@@ -495,10 +557,10 @@ file                              contents
                                   clock pin (see Clocks)
 ================================  ===========================================
 
-CORNER is slow (SS), typical (TT) and fast (FF), so there are 16 files. The
-clock report session writes its file only when every section could be made.
-Otherwise it exits with an error, names each missing section or row on a
-line of its own and leaves no file. ``make clock-report-bad`` must see it
+CORNER is slow (SS), typical (TT) and fast (FF) and MODE is func or shift,
+so there are 22 files. The clock report session writes its file only when
+every section could be made. Otherwise it exits with an error, names each
+missing section or row on a line of its own and leaves no file. ``make clock-report-bad`` must see it
 fail on a routed DEF with one trunk branch unrouted, on one with the
 transmit gate cut off its tree, and at a corner that has no libraries.
 
@@ -508,6 +570,21 @@ corner's clock-to-output, which hides hold at the top. The views are written
 from a copy of the func constraints without the set_driving_cell line,
 because the model would otherwise count the clock port's driver into every
 arc, and the top would read hold better than flat timing does.
+
+Each self-contained copy of the constraints is written in an OpenROAD
+session of its own, with the corner's libraries, the hand-off netlist and
+that corner's SPEF. The session reads the source constraints with every
+call of the helper passed through a wrapper that records what the call
+gives, so it reads them exactly as written, and then writes the copy with
+those words in place of the calls. The step fails, and puts no file into the
+hand-off folder, when a call gives no clock pin of an edge-triggered
+register that its clock reaches (an SRAM does not count), or when a call or
+a source line is left in the copy. ``make port-constraints-bad`` must see
+it fail on three bad copies of func.sdc, each for its own reason: a call
+that names a clock the constraints do not create (mac_clock), a call whose
+clock is an expression and so stays in the copy, and a helper that answers
+core_clk with an SRAM clock pin. The last copy also keeps its own
+replacement of the helper, so it fails for that line as well.
 
 One net is renamed by the hold ECO. The tie net of the constant AXI outputs
 kept the name ``scan_out[0]`` after the scan stitch gave that port a buffer,
@@ -586,6 +663,48 @@ views-check-bad`` also times a copy of the slow view renamed as the fast one
 at the fast corner, and all four items must miss. On the layout of run 017
 they missed by 115 to 245 ps, and the copy read hold at the inputs and
 outputs 115 and 212 ps better than flat timing.
+
+``make views-check`` also reads each self-contained copy of the
+constraints in sta, with the hand-off netlist and that corner's SPEF. Any
+warning from the netlist on fails the check, and so does a copy whose first
+line does not say it is generated, or that still sources a file or calls
+the helper. Every port's worst setup and hold slack, rise and fall, must
+equal what the source constraints gave in the session that wrote the copy,
+to 0.001 ps. ``make port-constraints-check-bad`` must see it fail on a copy
+of ``func_slow.sdc`` whose core_clk reference is the register that sta alone
+picks, and on one with a load on a port that does not exist.
+
+These copies and their check came after run 017, and ``make signoff`` of
+run 017 did not run them. They were run afterwards on the hand-off netlist
+and SPEF of run 017, in a build folder of their own. sta read all six copies
+without a warning, and at every corner of both modes all 782 ports gave the
+same slacks as the source constraints, with no difference in the six
+decimals that both timers print. A few of them, in ps:
+
+=====  ======  ==============  ======================  ====================
+mode   corner  port            setup, rise / fall      hold, rise / fall
+=====  ======  ==============  ======================  ====================
+func   SS      axi_awready     257.147 / 261.312       61.723 / 80.881
+func   SS      mac_rx_data[0]  618.836 / 612.232       87.770 / 76.748
+func   SS      scan_in[0]      334.426 / 340.533       96.406 / 80.599
+func   FF      axi_awready     340.080 / 340.700       22.348 / 31.440
+func   FF      mac_rx_data[0]  707.397 / 709.128       33.872 / 21.590
+func   FF      ring_out_valid  5,579.129 / 5,583.484   99.195 / 95.162
+shift  SS      scan_in[0]      5,481.706 / 5,487.814   96.406 / 80.599
+shift  FF      scan_in[0]      5,595.126 / 5,594.402   29.132 / 19.103
+=====  ======  ==============  ======================  ====================
+
+Each bad case failed as it must. The writing step exited with 1 on the
+three bad copies of func.sdc, with these lines::
+
+    MISS slow: call 1, at_mean_arrival mac_clock, fails (Error: unknown_clock_slow.probe, 57 STA-0138)
+    MISS slow: no at_mean_arrival or source line left (1)
+    MISS slow: core_clk refers to u_retransmit_manager.u_bank0.u_macro/clk, a register clock pin (fakeram7_256x256)
+
+The last copy also gave the second line, for the line that replaces the
+helper. With the other core_clk register, 40 slacks of the ten core_clk scan
+ports differed, by up to 0.69 ps, and the load on a missing port drew
+``Warning 366: unknown_port.sdc line 179, port 'no_such_port' not found``.
 
 In run 017 ``make views-check`` passed inside ``make signoff``: 11 items for
 the abstract, 33 for the three Liberty views and SPEF files, with 31
