@@ -714,6 +714,66 @@ check and of the clock report are not steps of ``make signoff``. Both were
 run on the same layout and failed on their bad inputs as they must (the run
 record, Bad cases).
 
+What the sign-off left out
+--------------------------
+
+The sign-off of run 017 passed every check, but several checks judged less
+than the whole block, and the notes in its report say what each left out.
+We list them here, with what the top must do about each.
+
+* DRC ran the deck on 129 of the die's 644 windows, a random draw that
+  another seed changes, so the other 515 windows, four fifths of the die,
+  were not checked against the deck. 57,405 markers lie in 15 rules that stock ASAP7 blocks break too, and
+  the sign-off does not judge them: V4.M5.AUX.2, V5.M6.AUX.2, V2.M3.AUX.2,
+  V7.M8.AUX.2, M1.S.2, LIG.S.4-5, M4.S.5, V6.M7.AUX.2, LIG.LISD.S.7,
+  M5.S.5, V0.S.1, V1.S.4, M4.S.3, M4.S.4 and LIG.SDT.S.8. The top must run
+  DRC on the whole top with the block's GDS merged, and judge these rules
+  there as it judges its other blocks. A separate DRC draw on other windows
+  of this layout is being run, and its result will be recorded in the run
+  record.
+* The SRAM macros (fakeram7_256x256, fakeram_256x128 and
+  fakeregfile_128x64) are black boxes in DRC and LVS, taken as their LEF
+  pins. Their layout and the wiring over them were checked only against
+  those pins, so the top must check them with the macros' real layout
+  merged.
+* ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
+  pins and found no short and no open among 73,239 nets, and every port
+  labelled, but no device was extracted. No device-level comparison of the
+  block has been made.
+* Equivalence of the routed netlist with the RTL was proved only with
+  scan_en = 0 and test_mode = 0, and scan_out[0] to scan_out[7] were not
+  compared. The scan paths and the test mode rest on the shift simulation
+  alone (see Test).
+* The crossing check is structural. It found a synchronizer or a qualifying
+  pointer or handshake at each crossing, and leaves Gray coding, pulse
+  widths and the data's stability to the testbench. Shift mode was not
+  searched, and crossings inside the register file macro
+  (fakeregfile_128x64, which takes unrelated read and write clocks) are not
+  seen. It also takes every input that the constraints time against a clock
+  as synchronous to that clock, so the top must drive each data port from
+  the clock that the port table gives it (see Constraints and port budgets).
+* The power figure leaves glitch power out, because the activity comes
+  from a simulation without cell delays. The macros' share is only what
+  their Liberty views and the specification's estimates give (see Power).
+* The static drop was analysed with each of the 13 M9 supply pin shapes of
+  a rail held at the ideal supply over its whole length. The top's own drop
+  to those straps comes on top (see Power).
+* One set of RC rules serves the slow and the fast corner, so the three
+  SPEF files are one extraction and the corners differ only in their cells.
+* The routing check held the six nets of the core_clk trunk, which carry
+  the non-default rule clock_trunk (0.16 um wide at 0.064 um spacing on M6
+  and M7), to the LEF's spacing, not to the rule's own. A top-level check
+  that holds the block's wires to the rule may find spacing that the
+  sign-off did not judge.
+* The kit has no antenna rules, so no antenna check was made, in the block
+  or at its ports. The port nets grow longer at the top.
+* The four resets are timed by their set_max_delay bound alone and have no
+  port budget. The top must deliver each reset edge to the pin within that
+  bound (see Constraints and port budgets).
+* The 18 tied AXI outputs and 9 unread AXI inputs are listed as such in the
+  sign-off's configuration, so it does not count them as faults (see
+  Hand-off views).
+
 Estimates and open points
 -------------------------
 
@@ -724,8 +784,6 @@ Estimates and open points
   are the macros' power and the static drop that rests on it.
 * The drop was analysed static only. Dynamic drop and electromigration were
   not checked.
-* The ASAP7 extraction rules hold one set of values, so the three SPEF files
-  are the same extraction.
 * write_timing_model leaves out exceptions with ``-to``, which here are the
   crossing bounds between clocks. Each port is registered in its own
   domain, so no port arc should depend on them. In flat timing of the views
@@ -739,6 +797,5 @@ Estimates and open points
   ps apart at FF (run 016 record). The views follow the sign-off. A top whose
   extraction reads wide wires at their drawn width will see core_clk arrive
   up to that much earlier than the views say.
-* The kit has no antenna rules, so the sign-off made no antenna check.
 * The scan chains were shifted in simulation only. There is no capture mode,
   no test pattern and no fault coverage.
