@@ -59,12 +59,21 @@ and the layout in the GDS, and the top must take the L from there.
 
 The top places gibbon_toe first and the MAC/PCS inside the notch, so the two
 bounding boxes overlap. The top's placement check reports that overlap, so
-both blocks are placed fixed and the overlap is allowed for this pair. In a
-test top level with the abstract alone, all 298 MAC nets routed from the
-notch side with no violation after detailed routing. Global routing showed
-overflow in the gcell row of the notch's bottom-edge pins when the notch edge
-fell just past a gcell boundary, and none with the block moved by 0.24 um,
-so the top should put the notch edge on a gcell boundary.
+both blocks are placed fixed and the overlap is allowed for this pair.
+
+No routing of the MAC nets at a top level is on record. Earlier versions of
+these notes said that a test top level with the abstract alone routed all
+298 MAC nets from the notch side without a violation, and that its global
+route overflowed in the gcell row of the notch's bottom-edge pins until the
+block was moved by 0.24 um to put the notch edge on a gcell boundary. That
+top level's script, log and figures were not kept. No run record holds
+them, and the commit that added the sentence (16ca4d3) names neither the
+run nor the abstract it used, so we do not rely on it. What every build
+checks is pin access: ``make views-check`` places the abstract in a small
+top level and finds an access point from the router at every signal pin
+(see Hand-off views). The top must route the 298 MAC nets itself. Until its
+own global route says otherwise, we suggest it puts the notch edge on a
+gcell boundary.
 
 Pins
 ----
@@ -426,14 +435,16 @@ FF, as in the table above. Each of placer seeds 1 to 5 also ended at +16.0
 ps in the sign-off's timing (run 017 record), so a netlist ECO that moves
 cells as much as a seed does should leave the same margin.
 
-Flat timing at the top has been seen to read hold 4 to 6 ps worse than the
-block timed alone, which would take the AXI and MAC inputs and the worst
-paths inside the block to 10 to 12 ps. The top must therefore time the
-block's ports flat, at FF, with the block's netlist and SPEF and the top's
-clock tree and wires, and must not take the Liberty view's hold figures as
-final. The block's internal hold was timed with a BUFx4 driving each clock
-pin, and should be read again in the same flat run, with the top's clock
-edge at the pins.
+The sign-off command's notes on closing (the part for ASAP7 at 20,000 cells
+and more) report that flat timing at a top read hold inside a block 4 to 6
+ps worse than the block timed alone. That figure is from those notes, not
+from a run of this project. Taken at face value, it would bring the AXI and
+MAC inputs and the worst paths inside the block to 10 to 12 ps. The top must
+therefore time the block's ports flat, at FF, with the block's netlist and
+SPEF and the top's clock tree and wires, and must not take the Liberty
+view's hold figures as final. The block's internal hold was timed with a
+BUFx4 driving each clock pin, and should be read again in the same flat run,
+with the top's clock edge at the pins.
 
 Resets
 ------
@@ -517,6 +528,35 @@ netlist all eight chains shifted a walking 1 and a PRBS run in simulation
 (``make scan-sim``). They change with the RTL and with placement, so the top
 must take them, and the first and last flop of each chain, from
 ``scan_chains.txt`` in the hand-off views of the database it integrates.
+
+The chains hold 14,729 of the block's 14,897 flops. The other 168 are
+synchronizer stages. The scan swap leaves both stages of every synchronizer
+as plain flops (DFFHQN), so no chain passes through a synchronizer. The
+eight reset synchronizer flops could not be scan flops in any case, because
+they reset asynchronously and no ASAP7 scan flop has an asynchronous reset.
+The counts are those of the routed netlist of run 017:
+
+=====================================================  =====  ==========
+flops left off the chains (run 017)                    flops  cell
+=====================================================  =====  ==========
+pointer synchronizers of the crossing FIFOs and        124    DFFHQN
+buffers (mac_rx_fifo 16, mac_tx_fifo 16, the three
+fabric_port crossings 44, payload_buffer 32,
+read_buffer 16)
+reset handshake synchronizers in reset_control (4      32     DFFHQN
+handshakes, 4 signals each, 2 stages)
+register ring request and done synchronizers           4      DFFHQN
+(register_file and ring_node)
+reset synchronizers, two stages for each of the four   8      DFFASRHQN
+clocks
+total                                                  168
+=====================================================  =====  ==========
+
+A tester can neither load nor observe these flops through the chains. They
+keep whatever their functional inputs give them while the chains shift, and
+test_mode holds the synchronized resets released whatever the reset
+synchronizers hold. A capture-mode pattern set, which the block does not
+define, would have to take them as uncontrolled.
 
 Hand-off views
 --------------
