@@ -606,9 +606,12 @@ HANDOFF = $(VIEWS)/handoff
 VIEW_LOGS = $(VIEWS)/logs
 VIEW_CORNERS = slow typical fast
 FINAL_DEF = $(RESULTS)/6_final.def
+MODES = func shift
+PORT_CONSTRAINTS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc))
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,gibbon_toe.gds gibbon_toe.v gibbon_toe.lef func.sdc shift.sdc \
   clock_tree_stage.rpt scan_chains.txt) \
-  $(foreach corner,$(VIEW_CORNERS),$(addprefix $(HANDOFF)/,gibbon_toe_$(corner).lib gibbon_toe_$(corner).spef clock_report_$(corner).rpt))
+  $(foreach corner,$(VIEW_CORNERS),$(addprefix $(HANDOFF)/,gibbon_toe_$(corner).lib gibbon_toe_$(corner).spef clock_report_$(corner).rpt)) \
+  $(PORT_CONSTRAINTS)
 
 # write_timing_model counts the driving cell of the clock port into every arc, which makes hold at
 # the top look better than it is, so the models are written from a copy without set_driving_cell.
@@ -654,6 +657,86 @@ $(HANDOFF)/gibbon_toe_%.spef: $(ROUTED_SPEF)
 $(HANDOFF)/gibbon_toe_%.lib: $(RESULTS)/6_final.odb $(ROUTED_SPEF) $(TIMING_MODEL_SDC) scripts/write_timing_views.tcl
 	mkdir -p $(HANDOFF) $(VIEW_LOGS)
 	$(call write_timing_views,$*,$<,$(ROUTED_SPEF),$(TIMING_MODEL_SDC),$(HANDOFF),$(VIEW_LOGS)/timing_$*.log)
+
+# SELF-CONTAINED CONSTRAINTS
+# The port delays of both modes take their reference register from the sign-off's helper, which a
+# top level may not have. Each mode and corner gets a copy in which every call is replaced by the
+# words it gives on this layout, found in an OpenROAD session with that corner alone, as sign-off
+# reads it. sta would count the SRAM clock pins into the mean as well, and there picked another
+# core_clk register. The session fails on a call that gives no register clock pin, and on a call or
+# source line left in the copy, and keeps the port slacks of the source constraints in the same
+# folder for views-check.
+PORT_WORK = $(VIEWS)/port_constraints
+
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1 by case analysis, because of
+# the when condition on its CLK to GCLK arcs, so in shift mode the registers behind the four regional
+# gates would have no rising clock edge. The run-time copies of the sequential libraries drop that
+# condition from those arcs alone.
+SEQ_LIB_DIR = $(VIEWS)/liberty
+SEQ_LIBS = $(foreach corner,SS TT FF,$(foreach vt,RVT LVT SLVT,$(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+GATE_CONDITION = when : "(ENA) + (!ENA \* SE)"
+
+$(SEQ_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	mkdir -p $(SEQ_LIB_DIR)
+	sed '/timing_type : combinational_\(rise\|fall\) *;/{n;/^ *$(GATE_CONDITION) *;$$/d}' $< > $@.new
+	! cmp -s $< $@.new
+	! grep -A1 -E 'timing_type : combinational_(rise|fall)' $@.new | grep -q '$(GATE_CONDITION)'
+	mv $@.new $@
+
+# $(1) constraints, $(2) corner, $(3) output stem
+write_port_constraints = FLOW_HOME=$(FLOW_HOME) LEF_FILES='$(abspath $(LEF_FILES))' SEQ_LIB_DIR=$(SEQ_LIB_DIR) CORNER=$(2) SDC_FILE=$(1) \
+  NETLIST_FILE=$(HANDOFF)/gibbon_toe.v SPEF_FILE=$(HANDOFF)/gibbon_toe_$(2).spef OUT_FILE=$(3).sdc \
+  PROBE_FILE=$(3).probe SLACK_FILE=$(3).slacks \
+  openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/write_port_constraints.tcl > $(3).log 2>&1
+HELPER_LINES = at_mean_arrival|^[[:space:]]*source[[:space:]]
+
+# $(1) mode
+define port_constraints_rule
+$(HANDOFF)/$(1)_%.sdc: constraints/$(1).sdc $(HANDOFF)/gibbon_toe.v $(HANDOFF)/gibbon_toe_%.spef $(REGFILE_LEF) \
+  $(SEQ_LIBS) scripts/write_port_constraints.tcl
+	mkdir -p $(HANDOFF) $(PORT_WORK)
+	rm -f $$@ $(PORT_WORK)/$(1)_$$*.sdc
+	$$(call write_port_constraints,$$<,$$*,$(PORT_WORK)/$(1)_$$*) \
+	  || { grep -E '^(MISS|[0-9]+ misses)' $(PORT_WORK)/$(1)_$$*.log || tail -20 $(PORT_WORK)/$(1)_$$*.log; exit 1; }
+	grep -h '^Reference' $(PORT_WORK)/$(1)_$$*.log
+	! grep -nE '$(HELPER_LINES)' $(PORT_WORK)/$(1)_$$*.sdc
+	cp $(PORT_WORK)/$(1)_$$*.sdc $$@
+endef
+$(foreach mode,$(MODES),$(eval $(call port_constraints_rule,$(mode))))
+
+# Each copy must fail, and reach no hand-off folder, for its own reason: a call that names no clock
+# of the constraints, a call whose clock is an expression and so stays in the copy, and a helper that
+# answers core_clk with an SRAM clock pin. The last copy keeps the line that replaces the helper, so
+# it also fails for that line.
+BAD_PORTS = $(VIEWS)/bad_ports
+
+.PHONY: port-constraints-bad
+
+port-constraints-bad: $(HANDOFF)/gibbon_toe.v $(HANDOFF)/gibbon_toe_slow.spef $(REGFILE_LEF) $(SEQ_LIBS)
+	rm -rf $(BAD_PORTS) && mkdir -p $(BAD_PORTS)
+	sed 's/\[at_mean_arrival mac_clk\]/[at_mean_arrival mac_clock]/' constraints/func.sdc > $(BAD_PORTS)/unknown_clock.sdc
+	! cmp -s constraints/func.sdc $(BAD_PORTS)/unknown_clock.sdc
+	$(call write_port_constraints,$(BAD_PORTS)/unknown_clock.sdc,slow,$(BAD_PORTS)/unknown_clock_slow); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORTS)/unknown_clock_slow.log
+	grep -qE '^MISS slow: call 1, at_mean_arrival mac_clock, fails \(' $(BAD_PORTS)/unknown_clock_slow.log
+	grep -qx '1 misses' $(BAD_PORTS)/unknown_clock_slow.log
+	test ! -e $(BAD_PORTS)/unknown_clock_slow.sdc
+	sed 's/\[at_mean_arrival ring_clk\]/[at_mean_arrival [lindex ring_clk 0]]/' constraints/func.sdc > $(BAD_PORTS)/expression.sdc
+	! cmp -s constraints/func.sdc $(BAD_PORTS)/expression.sdc
+	$(call write_port_constraints,$(BAD_PORTS)/expression.sdc,slow,$(BAD_PORTS)/expression_slow); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORTS)/expression_slow.log
+	grep -qx 'MISS slow: no at_mean_arrival or source line left (1)' $(BAD_PORTS)/expression_slow.log
+	grep -qx '1 misses' $(BAD_PORTS)/expression_slow.log
+	grep -nE '$(HELPER_LINES)' $(BAD_PORTS)/expression_slow.sdc
+	sed '/^source /a rename at_mean_arrival helper_arrival; proc at_mean_arrival {clock} { if {$$clock ne "core_clk"} { return [helper_arrival $$clock] }; list -clock core_clk -reference_pin [get_pins {u_retransmit_manager.u_bank0.u_macro/clk}] }' \
+	  constraints/func.sdc > $(BAD_PORTS)/sram_pin.sdc
+	grep -q '^rename at_mean_arrival helper_arrival' $(BAD_PORTS)/sram_pin.sdc
+	$(call write_port_constraints,$(BAD_PORTS)/sram_pin.sdc,slow,$(BAD_PORTS)/sram_pin_slow); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORTS)/sram_pin_slow.log
+	grep -qx 'MISS slow: core_clk refers to u_retransmit_manager.u_bank0.u_macro/clk, a register clock pin (fakeram7_256x256)' \
+	  $(BAD_PORTS)/sram_pin_slow.log
+	grep -qx 'MISS slow: no at_mean_arrival or source line left (1)' $(BAD_PORTS)/sram_pin_slow.log
+	grep -qx '2 misses' $(BAD_PORTS)/sram_pin_slow.log
 
 # One session a corner. The session writes the report only when every section could be made, and
 # otherwise exits 1 and names each section or row that is missing on a line of its own.
@@ -723,6 +806,58 @@ check_view_timing = CORNER=$(1) LIB_FILE=$(2) NETLIST_FILE=$(HANDOFF)/gibbon_toe
   WRAPPER_FILE=$(3)/view_top_$(1).v TABLE_FILE=$(3)/ports_$(1).txt \
   sta -no_init -exit -threads $(NUM_CORES) scripts/check_view_timing.tcl > $(4) 2>&1
 
+# SELF-CONTAINED CONSTRAINTS IN STA
+# Each copy is read in sta with the hand-off netlist and its corner's SPEF, and every warning from
+# the netlist on fails. Its port slacks must equal those of the source constraints in the session
+# that wrote it. $(1) constraints, $(2) corner, $(3) port slack table, $(4) log
+check_port_constraints = FLOW_HOME=$(FLOW_HOME) SEQ_LIB_DIR=$(SEQ_LIB_DIR) CORNER=$(2) SDC_FILE=$(1) \
+  NETLIST_FILE=$(HANDOFF)/gibbon_toe.v SPEF_FILE=$(HANDOFF)/gibbon_toe_$(2).spef TABLE_FILE=$(3) \
+  sta -no_init -exit -threads $(NUM_CORES) scripts/check_port_constraints.tcl > $(4) 2>&1
+DESIGN_WARNINGS = ^Warning|\[WARNING
+
+run_port_constraint_checks = for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+  log=$(VIEW_LOGS)/port_constraints_$${mode}_$$corner.log; \
+  $(call check_port_constraints,$(HANDOFF)/$${mode}_$$corner.sdc,$$corner,$(PORT_WORK)/$${mode}_$$corner.slacks,$$log); \
+  echo $$? > $$log.status; \
+  grep -E '^(Slacks|PASS|MISS|[0-9]+ misses)' $$log; \
+  sed -n '/^Reading /,$$p' $$log | grep -E '$(DESIGN_WARNINGS)' | head -5; \
+  done; done
+test_port_constraint_checks = for mode in $(MODES); do for corner in $(VIEW_CORNERS); do \
+  log=$(VIEW_LOGS)/port_constraints_$${mode}_$$corner.log; \
+  test "$$(cat $$log.status)" = 0 && grep -qx '0 misses' $$log || exit 1; \
+  ! sed -n '/^Reading /,$$p' $$log | grep -qE '$(DESIGN_WARNINGS)' || exit 1; \
+  done; done
+
+.PHONY: port-constraints-check port-constraints-check-bad
+
+port-constraints-check: $(PORT_CONSTRAINTS)
+	mkdir -p $(VIEW_LOGS)
+	$(run_port_constraint_checks)
+	$(test_port_constraint_checks)
+
+# The check must fail on two bad copies of func_slow.sdc, each for its own reason alone: one whose
+# core_clk reference is the register that sta alone picks, which moves the slacks of the core_clk
+# scan ports, and one with a load on a port that does not exist, which sta warns of.
+BAD_PORT_CHECK = $(VIEWS)/bad_port_check
+
+port-constraints-check-bad: $(HANDOFF)/func_slow.sdc
+	rm -rf $(BAD_PORT_CHECK) && mkdir -p $(BAD_PORT_CHECK)
+	sed 's/u_transmit_encapsulator\.pad_last\$$_SDFFE_PP0P_\/CLK/u_register_file.counters[5][14]$$_SDFFE_PP0P_\/CLK/' \
+	  $(HANDOFF)/func_slow.sdc > $(BAD_PORT_CHECK)/other_register.sdc
+	! cmp -s $(HANDOFF)/func_slow.sdc $(BAD_PORT_CHECK)/other_register.sdc
+	$(call check_port_constraints,$(BAD_PORT_CHECK)/other_register.sdc,slow,$(PORT_WORK)/func_slow.slacks,$(BAD_PORT_CHECK)/other_register.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|  differs|[0-9]+ misses)' $(BAD_PORT_CHECK)/other_register.log
+	grep -qE '^MISS slow: every port slack as with the source constraints \([0-9]+ differ' $(BAD_PORT_CHECK)/other_register.log
+	! grep -E '^  differs: ' $(BAD_PORT_CHECK)/other_register.log | grep -vE 'scan_(in|out)\[[0-4]\] '
+	grep -qx '1 misses' $(BAD_PORT_CHECK)/other_register.log
+	! sed -n '/^Reading /,$$p' $(BAD_PORT_CHECK)/other_register.log | grep -qE '$(DESIGN_WARNINGS)'
+	{ cat $(HANDOFF)/func_slow.sdc; echo 'set_load 10 [get_ports no_such_port]'; } > $(BAD_PORT_CHECK)/unknown_port.sdc
+	$(call check_port_constraints,$(BAD_PORT_CHECK)/unknown_port.sdc,slow,$(PORT_WORK)/func_slow.slacks,$(BAD_PORT_CHECK)/unknown_port.log); \
+	  test $$? -eq 0
+	sed -n '/^Reading /,$$p' $(BAD_PORT_CHECK)/unknown_port.log | grep -E '$(DESIGN_WARNINGS)'
+	grep -qx '0 misses' $(BAD_PORT_CHECK)/unknown_port.log
+
 views-check: $(HANDOFF_FILES) $(FINAL_DEF)
 	$(call check_abstract,$(HANDOFF)/gibbon_toe.lef,$(VIEW_LOGS)/check_abstract.log); echo $$? > $(VIEW_LOGS)/check_abstract.status
 	grep -E '^(Layout|PASS|MISS|[0-9]+ misses)' $(VIEW_LOGS)/check_abstract.log
@@ -736,12 +871,14 @@ views-check: $(HANDOFF_FILES) $(FINAL_DEF)
 	  echo $$? > $(VIEW_LOGS)/view_timing_$$corner.status; \
 	  grep -E '^(PASS|MISS|Untimed|[0-9]+ misses)' $(VIEW_LOGS)/view_timing_$$corner.log; \
 	done
+	$(run_port_constraint_checks)
 	test "$$(cat $(VIEW_LOGS)/check_abstract.status)" = 0
 	test "$$(cat $(VIEW_LOGS)/check_timing.status)" = 0
 	for corner in $(VIEW_CORNERS); do \
 	  test "$$(cat $(VIEW_LOGS)/view_timing_$$corner.status)" = 0 && grep -qx '0 misses' $(VIEW_LOGS)/view_timing_$$corner.log \
 	  || exit 1; \
 	done
+	$(test_port_constraint_checks)
 
 # Each check must fail on a bad copy of its view, for that reason alone: the abstract with the
 # notch obstructed on M6, the slow SPEF without the parasitics of the first loaded net, and the slow

@@ -59,12 +59,21 @@ and the layout in the GDS, and the top must take the L from there.
 
 The top places gibbon_toe first and the MAC/PCS inside the notch, so the two
 bounding boxes overlap. The top's placement check reports that overlap, so
-both blocks are placed fixed and the overlap is allowed for this pair. In a
-test top level with the abstract alone, all 298 MAC nets routed from the
-notch side with no violation after detailed routing. Global routing showed
-overflow in the gcell row of the notch's bottom-edge pins when the notch edge
-fell just past a gcell boundary, and none with the block moved by 0.24 um,
-so the top should put the notch edge on a gcell boundary.
+both blocks are placed fixed and the overlap is allowed for this pair.
+
+No routing of the MAC nets at a top level is on record. Earlier versions of
+these notes said that a test top level with the abstract alone routed all
+298 MAC nets from the notch side without a violation, and that its global
+route overflowed in the gcell row of the notch's bottom-edge pins until the
+block was moved by 0.24 um to put the notch edge on a gcell boundary. That
+top level's script, log and figures were not kept. No run record holds
+them, and the commit that added the sentence (16ca4d3) names neither the
+run nor the abstract it used, so we do not rely on it. What every build
+checks is pin access: ``make views-check`` places the abstract in a small
+top level and finds an access point from the router at every signal pin
+(see Hand-off views). The top must route the 298 MAC nets itself. Until its
+own global route says otherwise, we suggest it puts the notch edge on a
+gcell boundary.
 
 Pins
 ----
@@ -341,11 +350,67 @@ is worse than the one from the port. The scan ports' figures are func mode,
 against 40% of their clock's period, and each scan input reaches only the SI
 pin of its chain's first flop, through buffers.
 
-The SDC files take the mean arrival from the sign-off tool's procedure
-(``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``), which points the port
-delays at a register clock pin inside the block. They therefore work as
-written only where the block's netlist is timed flat. With the Liberty view
-the top writes its port constraints from the figures above.
+``func.sdc`` and ``shift.sdc`` take each clock's reference register from
+the sign-off command's helper. They source ``/opt/signoff/sdc.tcl`` and call
+``at_mean_arrival`` for each clock, which picks the register clock pin
+nearest the clock's mean arrival when the file is read, on the parasitics of
+that session, so they can be read only where the sign-off command is
+installed. The hand-off views therefore also hold a self-contained copy for
+each mode and corner, ``func_slow.sdc`` to ``shift_fast.sdc``. In each copy
+every call is replaced by the ``-clock CLOCK -reference_pin PIN`` that it
+gave on the routed block with that corner alone loaded, as the sign-off
+reads each corner, and the source line by ``set_propagated_clock
+[all_clocks]``, which the helper also does on a built tree. The first line of each copy
+says which script wrote it and from which inputs. On the hand-off netlist and
+SPEF of run 017 the copies name these registers (each pin is the register's
+CLK):
+
+========  ======  =====================================================
+run 017   corner  reference register, func and shift
+========  ======  =====================================================
+core_clk  SS      ``u_transmit_encapsulator.pad_last$_SDFFE_PP0P_``
+          TT      ``u_retransmit_manager.slot_length[28][7]$_DFFE_PP_``
+          FF      ``u_connection_engine.stage_owed_free[6]$_DFFE_PP_``
+mac_clk   SS      ``u_mac_rx_fifo.u_fifo.storage[5][68]$_DFFE_PP_``
+          TT      ``u_mac_rx_fifo.u_fifo.storage[4][127]$_DFFE_PP_``
+          FF      ``u_mac_tx_fifo.mac_tx_data[125]$_DFFE_PP_``
+fab_clk   SS      ``u_fabric_port.staged_address[42]$_DFFE_PP_``
+          TT      ``u_payload_buffer.queue_data[2][60]$_DFFE_PP_``
+          FF      ``u_payload_buffer.queue_data[1][32]$_DFFE_PP_``
+ring_clk  SS      ``u_ring_node.in_data[1]$_DFFE_PP_``
+          TT      ``u_ring_node.message_data[23]$_DFFE_PP_``
+          FF      ``u_ring_node.access_write_data[1]$_DFFE_PP_``
+========  ======  =====================================================
+
+The register is chosen anew at each corner, so it differs between corners,
+and both modes choose the same one at a corner. These are the registers
+that the sign-off's own timing of run 017 named in its constraints as read,
+at SS, TT and FF in both modes.
+
+Like the originals, the copies point the port delays at registers inside the
+block, so they serve only where the block's netlist is timed flat, with the
+block's instance path before each pin name at a top. They belong to the
+netlist and SPEF of the build that wrote them, and a new layout needs new
+copies. With the Liberty view the top writes its port constraints from the
+figures above.
+
+Two traps of OpenSTA bear on these files:
+
+* Read in sta alone, without OpenROAD's database, the helper cannot tell the
+  SRAM clock pins from registers and counts them into the mean. On the slow
+  SPEF of run 017 it then picked ``u_register_file.counters[5][14]`` for
+  core_clk in func, and the setup slack of scan_in[0] read 335.1 ps where
+  the sign-off's register gives 334.4 ps. The copies hold the sign-off's
+  register whatever reads them.
+* OpenSTA passes no rising edge through a clock gate (ICGx1) whose SE is
+  held at 1 by case analysis, because of the ``when`` condition on the
+  cell's CLK to GCLK arcs. In shift mode the registers behind the four
+  regional gates then see only the falling edge, and with the stock
+  libraries the copies named another core_clk register at every corner. The
+  copies were written, and are checked, with run-time copies of the
+  sequential libraries that drop that condition from those arcs alone. A top
+  that times shift mode in OpenSTA needs the same. The sign-off command's
+  notes on closing describe this trap.
 
 The four reset pins have no input delay. Each is bounded to one period of
 its clock (one shift period in shift) by ``set_max_delay
@@ -370,14 +435,16 @@ FF, as in the table above. Each of placer seeds 1 to 5 also ended at +16.0
 ps in the sign-off's timing (run 017 record), so a netlist ECO that moves
 cells as much as a seed does should leave the same margin.
 
-Flat timing at the top has been seen to read hold 4 to 6 ps worse than the
-block timed alone, which would take the AXI and MAC inputs and the worst
-paths inside the block to 10 to 12 ps. The top must therefore time the
-block's ports flat, at FF, with the block's netlist and SPEF and the top's
-clock tree and wires, and must not take the Liberty view's hold figures as
-final. The block's internal hold was timed with a BUFx4 driving each clock
-pin, and should be read again in the same flat run, with the top's clock
-edge at the pins.
+The sign-off command's notes on closing (the part for ASAP7 at 20,000 cells
+and more) report that flat timing at a top read hold inside a block 4 to 6
+ps worse than the block timed alone. That figure is from those notes, not
+from a run of this project. Taken at face value, it would bring the AXI and
+MAC inputs and the worst paths inside the block to 10 to 12 ps. The top must
+therefore time the block's ports flat, at FF, with the block's netlist and
+SPEF and the top's clock tree and wires, and must not take the Liberty
+view's hold figures as final. The block's internal hold was timed with a
+BUFx4 driving each clock pin, and should be read again in the same flat run,
+with the top's clock edge at the pins.
 
 Resets
 ------
@@ -462,6 +529,35 @@ netlist all eight chains shifted a walking 1 and a PRBS run in simulation
 must take them, and the first and last flop of each chain, from
 ``scan_chains.txt`` in the hand-off views of the database it integrates.
 
+The chains hold 14,729 of the block's 14,897 flops. The other 168 are
+synchronizer stages. The scan swap leaves both stages of every synchronizer
+as plain flops (DFFHQN), so no chain passes through a synchronizer. The
+eight reset synchronizer flops could not be scan flops in any case, because
+they reset asynchronously and no ASAP7 scan flop has an asynchronous reset.
+The counts are those of the routed netlist of run 017:
+
+=====================================================  =====  ==========
+flops left off the chains (run 017)                    flops  cell
+=====================================================  =====  ==========
+pointer synchronizers of the crossing FIFOs and        124    DFFHQN
+buffers (mac_rx_fifo 16, mac_tx_fifo 16, the three
+fabric_port crossings 44, payload_buffer 32,
+read_buffer 16)
+reset handshake synchronizers in reset_control (4      32     DFFHQN
+handshakes, 4 signals each, 2 stages)
+register ring request and done synchronizers           4      DFFHQN
+(register_file and ring_node)
+reset synchronizers, two stages for each of the four   8      DFFASRHQN
+clocks
+total                                                  168
+=====================================================  =====  ==========
+
+A tester can neither load nor observe these flops through the chains. They
+keep whatever their functional inputs give them while the chains shift, and
+test_mode holds the synchronized resets released whatever the reset
+synchronizers hold. A capture-mode pattern set, which the block does not
+define, would have to take them as uncontrolled.
+
 Hand-off views
 --------------
 
@@ -483,7 +579,13 @@ file                              contents
 ``gibbon_toe.v``                  the routed netlist, without taps and fill
 ``gibbon_toe.lef``                the abstract, the bounding box with the L
                                   obstructed and the notch free
-``func.sdc``, ``shift.sdc``       the constraints of both modes
+``func.sdc``, ``shift.sdc``       the constraints of both modes, as the
+                                  sign-off reads them (they source its
+                                  helper)
+``MODE_CORNER.sdc``               the constraints of each mode at each
+                                  corner, self-contained, with the reference
+                                  registers written in (see Constraints and
+                                  port budgets)
 ``clock_tree_stage.rpt``          the report of the clock tree stage
 ``scan_chains.txt``               the chain report
 ``gibbon_toe_CORNER.lib``         timing view
@@ -495,10 +597,10 @@ file                              contents
                                   clock pin (see Clocks)
 ================================  ===========================================
 
-CORNER is slow (SS), typical (TT) and fast (FF), so there are 16 files. The
-clock report session writes its file only when every section could be made.
-Otherwise it exits with an error, names each missing section or row on a
-line of its own and leaves no file. ``make clock-report-bad`` must see it
+CORNER is slow (SS), typical (TT) and fast (FF) and MODE is func or shift,
+so there are 22 files. The clock report session writes its file only when
+every section could be made. Otherwise it exits with an error, names each
+missing section or row on a line of its own and leaves no file. ``make clock-report-bad`` must see it
 fail on a routed DEF with one trunk branch unrouted, on one with the
 transmit gate cut off its tree, and at a corner that has no libraries.
 
@@ -508,6 +610,21 @@ corner's clock-to-output, which hides hold at the top. The views are written
 from a copy of the func constraints without the set_driving_cell line,
 because the model would otherwise count the clock port's driver into every
 arc, and the top would read hold better than flat timing does.
+
+Each self-contained copy of the constraints is written in an OpenROAD
+session of its own, with the corner's libraries, the hand-off netlist and
+that corner's SPEF. The session reads the source constraints with every
+call of the helper passed through a wrapper that records what the call
+gives, so it reads them exactly as written, and then writes the copy with
+those words in place of the calls. The step fails, and puts no file into the
+hand-off folder, when a call gives no clock pin of an edge-triggered
+register that its clock reaches (an SRAM does not count), or when a call or
+a source line is left in the copy. ``make port-constraints-bad`` must see
+it fail on three bad copies of func.sdc, each for its own reason: a call
+that names a clock the constraints do not create (mac_clock), a call whose
+clock is an expression and so stays in the copy, and a helper that answers
+core_clk with an SRAM clock pin. The last copy also keeps its own
+replacement of the helper, so it fails for that line as well.
 
 One net is renamed by the hold ECO. The tie net of the constant AXI outputs
 kept the name ``scan_out[0]`` after the scan stitch gave that port a buffer,
@@ -587,6 +704,48 @@ at the fast corner, and all four items must miss. On the layout of run 017
 they missed by 115 to 245 ps, and the copy read hold at the inputs and
 outputs 115 and 212 ps better than flat timing.
 
+``make views-check`` also reads each self-contained copy of the
+constraints in sta, with the hand-off netlist and that corner's SPEF. Any
+warning from the netlist on fails the check, and so does a copy whose first
+line does not say it is generated, or that still sources a file or calls
+the helper. Every port's worst setup and hold slack, rise and fall, must
+equal what the source constraints gave in the session that wrote the copy,
+to 0.001 ps. ``make port-constraints-check-bad`` must see it fail on a copy
+of ``func_slow.sdc`` whose core_clk reference is the register that sta alone
+picks, and on one with a load on a port that does not exist.
+
+These copies and their check came after run 017, and ``make signoff`` of
+run 017 did not run them. They were run afterwards on the hand-off netlist
+and SPEF of run 017, in a build folder of their own. sta read all six copies
+without a warning, and at every corner of both modes all 782 ports gave the
+same slacks as the source constraints, with no difference in the six
+decimals that both timers print. A few of them, in ps:
+
+=====  ======  ==============  ======================  ====================
+mode   corner  port            setup, rise / fall      hold, rise / fall
+=====  ======  ==============  ======================  ====================
+func   SS      axi_awready     257.147 / 261.312       61.723 / 80.881
+func   SS      mac_rx_data[0]  618.836 / 612.232       87.770 / 76.748
+func   SS      scan_in[0]      334.426 / 340.533       96.406 / 80.599
+func   FF      axi_awready     340.080 / 340.700       22.348 / 31.440
+func   FF      mac_rx_data[0]  707.397 / 709.128       33.872 / 21.590
+func   FF      ring_out_valid  5,579.129 / 5,583.484   99.195 / 95.162
+shift  SS      scan_in[0]      5,481.706 / 5,487.814   96.406 / 80.599
+shift  FF      scan_in[0]      5,595.126 / 5,594.402   29.132 / 19.103
+=====  ======  ==============  ======================  ====================
+
+Each bad case failed as it must. The writing step exited with 1 on the
+three bad copies of func.sdc, with these lines::
+
+    MISS slow: call 1, at_mean_arrival mac_clock, fails (Error: unknown_clock_slow.probe, 57 STA-0138)
+    MISS slow: no at_mean_arrival or source line left (1)
+    MISS slow: core_clk refers to u_retransmit_manager.u_bank0.u_macro/clk, a register clock pin (fakeram7_256x256)
+
+The last copy also gave the second line, for the line that replaces the
+helper. With the other core_clk register, 40 slacks of the ten core_clk scan
+ports differed, by up to 0.69 ps, and the load on a missing port drew
+``Warning 366: unknown_port.sdc line 179, port 'no_such_port' not found``.
+
 In run 017 ``make views-check`` passed inside ``make signoff``: 11 items for
 the abstract, 33 for the three Liberty views and SPEF files, with 31
 drivers without a load not annotated (the nine unread AXI inputs among
@@ -594,6 +753,66 @@ them), and 12 for the delays of each view. The bad cases of the read-back
 check and of the clock report are not steps of ``make signoff``. Both were
 run on the same layout and failed on their bad inputs as they must (the run
 record, Bad cases).
+
+What the sign-off left out
+--------------------------
+
+The sign-off of run 017 passed every check, but several checks judged less
+than the whole block, and the notes in its report say what each left out.
+We list them here, with what the top must do about each.
+
+* DRC ran the deck on 129 of the die's 644 windows, a random draw that
+  another seed changes, so the other 515 windows, four fifths of the die,
+  were not checked against the deck. 57,405 markers lie in 15 rules that stock ASAP7 blocks break too, and
+  the sign-off does not judge them: V4.M5.AUX.2, V5.M6.AUX.2, V2.M3.AUX.2,
+  V7.M8.AUX.2, M1.S.2, LIG.S.4-5, M4.S.5, V6.M7.AUX.2, LIG.LISD.S.7,
+  M5.S.5, V0.S.1, V1.S.4, M4.S.3, M4.S.4 and LIG.SDT.S.8. The top must run
+  DRC on the whole top with the block's GDS merged, and judge these rules
+  there as it judges its other blocks. A separate DRC draw on other windows
+  of this layout is being run, and its result will be recorded in the run
+  record.
+* The SRAM macros (fakeram7_256x256, fakeram_256x128 and
+  fakeregfile_128x64) are black boxes in DRC and LVS, taken as their LEF
+  pins. Their layout and the wiring over them were checked only against
+  those pins, so the top must check them with the macros' real layout
+  merged.
+* ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
+  pins and found no short and no open among 73,239 nets, and every port
+  labelled, but no device was extracted. No device-level comparison of the
+  block has been made.
+* Equivalence of the routed netlist with the RTL was proved only with
+  scan_en = 0 and test_mode = 0, and scan_out[0] to scan_out[7] were not
+  compared. The scan paths and the test mode rest on the shift simulation
+  alone (see Test).
+* The crossing check is structural. It found a synchronizer or a qualifying
+  pointer or handshake at each crossing, and leaves Gray coding, pulse
+  widths and the data's stability to the testbench. Shift mode was not
+  searched, and crossings inside the register file macro
+  (fakeregfile_128x64, which takes unrelated read and write clocks) are not
+  seen. It also takes every input that the constraints time against a clock
+  as synchronous to that clock, so the top must drive each data port from
+  the clock that the port table gives it (see Constraints and port budgets).
+* The power figure leaves glitch power out, because the activity comes
+  from a simulation without cell delays. The macros' share is only what
+  their Liberty views and the specification's estimates give (see Power).
+* The static drop was analysed with each of the 13 M9 supply pin shapes of
+  a rail held at the ideal supply over its whole length. The top's own drop
+  to those straps comes on top (see Power).
+* One set of RC rules serves the slow and the fast corner, so the three
+  SPEF files are one extraction and the corners differ only in their cells.
+* The routing check held the six nets of the core_clk trunk, which carry
+  the non-default rule clock_trunk (0.16 um wide at 0.064 um spacing on M6
+  and M7), to the LEF's spacing, not to the rule's own. A top-level check
+  that holds the block's wires to the rule may find spacing that the
+  sign-off did not judge.
+* The kit has no antenna rules, so no antenna check was made, in the block
+  or at its ports. The port nets grow longer at the top.
+* The four resets are timed by their set_max_delay bound alone and have no
+  port budget. The top must deliver each reset edge to the pin within that
+  bound (see Constraints and port budgets).
+* The 18 tied AXI outputs and 9 unread AXI inputs are listed as such in the
+  sign-off's configuration, so it does not count them as faults (see
+  Hand-off views).
 
 Estimates and open points
 -------------------------
@@ -605,8 +824,6 @@ Estimates and open points
   are the macros' power and the static drop that rests on it.
 * The drop was analysed static only. Dynamic drop and electromigration were
   not checked.
-* The ASAP7 extraction rules hold one set of values, so the three SPEF files
-  are the same extraction.
 * write_timing_model leaves out exceptions with ``-to``, which here are the
   crossing bounds between clocks. Each port is registered in its own
   domain, so no port arc should depend on them. In flat timing of the views
@@ -620,6 +837,5 @@ Estimates and open points
   ps apart at FF (run 016 record). The views follow the sign-off. A top whose
   extraction reads wide wires at their drawn width will see core_clk arrive
   up to that much earlier than the views say.
-* The kit has no antenna rules, so the sign-off made no antenna check.
 * The scan chains were shifted in simulation only. There is no capture mode,
   no test pattern and no fault coverage.
