@@ -802,8 +802,9 @@ SPEF_WARNINGS = ^Warning [0-9]+: .*\.spef line
 # the same port constraints, and each port's worst setup and hold slack must agree.
 # $(1) corner, $(2) Liberty view, $(3) folder for the wrapper and the port table, $(4) log
 VIEW_TIMING = $(VIEWS)/view_timing
-check_view_timing = CORNER=$(1) LIB_FILE=$(2) NETLIST_FILE=$(HANDOFF)/gibbon_toe.v SPEF_FILE=$(HANDOFF)/gibbon_toe_$(1).spef \
-  WRAPPER_FILE=$(3)/view_top_$(1).v TABLE_FILE=$(3)/ports_$(1).txt \
+# $(5), if given, replaces the hand-off netlist.
+check_view_timing = CORNER=$(1) LIB_FILE=$(2) NETLIST_FILE=$(or $(5),$(HANDOFF)/gibbon_toe.v) \
+  SPEF_FILE=$(HANDOFF)/gibbon_toe_$(1).spef WRAPPER_FILE=$(3)/view_top_$(1).v TABLE_FILE=$(3)/ports_$(1).txt \
   sta -no_init -exit -threads $(NUM_CORES) scripts/check_view_timing.tcl > $(4) 2>&1
 
 # SELF-CONTAINED CONSTRAINTS IN STA
@@ -881,8 +882,10 @@ views-check: $(HANDOFF_FILES) $(FINAL_DEF)
 	$(test_port_constraint_checks)
 
 # Each check must fail on a bad copy of its view, for that reason alone: the abstract with the
-# notch obstructed on M6, the slow SPEF without the parasitics of the first loaded net, and the slow
-# Liberty view renamed as the fast one, whose four delay items must miss at the fast corner.
+# notch obstructed on M6, the slow SPEF without the parasitics of the first loaded net, the slow
+# Liberty view renamed as the fast one, whose four delay items must miss at the fast corner, a fast
+# view with a hold check of ring_in_valid against fab_clk, a netlist whose ring_out_valid flop takes
+# fab_clk, and a fast view whose check tables for ring_in_valid read nan, which sta drops.
 BAD_VIEWS = $(VIEWS)/bad
 
 views-check-bad: $(HANDOFF_FILES) $(FINAL_DEF)
@@ -907,6 +910,31 @@ views-check-bad: $(HANDOFF_FILES) $(FINAL_DEF)
 	  grep -qE "^MISS fast view: $$item within [0-9]+ ps of flat timing \(worst " $(BAD_VIEWS)/view_timing_fast.log || exit 1; \
 	done
 	grep -qx '4 misses' $(BAD_VIEWS)/view_timing_fast.log
+	mkdir -p $(BAD_VIEWS)/crossing $(BAD_VIEWS)/flat_crossing $(BAD_VIEWS)/nan
+	sed -f tests/cases/view_crossing_hold.sed $(HANDOFF)/gibbon_toe_fast.lib > $(BAD_VIEWS)/crossing/gibbon_toe_fast.lib
+	! cmp -s $(HANDOFF)/gibbon_toe_fast.lib $(BAD_VIEWS)/crossing/gibbon_toe_fast.lib
+	$(call check_view_timing,fast,$(BAD_VIEWS)/crossing/gibbon_toe_fast.lib,$(BAD_VIEWS)/crossing,$(BAD_VIEWS)/crossing/view_timing_fast.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/crossing/view_timing_fast.log
+	grep -qE "^MISS fast view: no port path leaves its port's clock \([1-9][0-9]*\)$$" $(BAD_VIEWS)/crossing/view_timing_fast.log
+	grep -qx '1 misses' $(BAD_VIEWS)/crossing/view_timing_fast.log
+	sed -f tests/cases/view_flat_crossing.sed $(HANDOFF)/gibbon_toe.v > $(BAD_VIEWS)/flat_crossing/gibbon_toe.v
+	! cmp -s $(HANDOFF)/gibbon_toe.v $(BAD_VIEWS)/flat_crossing/gibbon_toe.v
+	$(call check_view_timing,fast,$(HANDOFF)/gibbon_toe_fast.lib,$(BAD_VIEWS)/flat_crossing,$(BAD_VIEWS)/flat_crossing/view_timing_fast.log,$(BAD_VIEWS)/flat_crossing/gibbon_toe.v); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/flat_crossing/view_timing_fast.log
+	grep -qE "^MISS fast flat: no port path leaves its port's clock \([1-9][0-9]*\)$$" $(BAD_VIEWS)/flat_crossing/view_timing_fast.log
+	for item in 'outputs setup' 'outputs hold'; do \
+	  grep -qE "^MISS fast view: $$item within [0-9]+ ps of flat timing \(worst ring_out_valid " $(BAD_VIEWS)/flat_crossing/view_timing_fast.log || exit 1; \
+	done
+	grep -qx '3 misses' $(BAD_VIEWS)/flat_crossing/view_timing_fast.log
+	sed -f tests/cases/view_nan_checks.sed $(HANDOFF)/gibbon_toe_fast.lib > $(BAD_VIEWS)/nan/gibbon_toe_fast.lib
+	! cmp -s $(HANDOFF)/gibbon_toe_fast.lib $(BAD_VIEWS)/nan/gibbon_toe_fast.lib
+	$(call check_view_timing,fast,$(BAD_VIEWS)/nan/gibbon_toe_fast.lib,$(BAD_VIEWS)/nan,$(BAD_VIEWS)/nan/view_timing_fast.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/nan/view_timing_fast.log
+	grep -qE '^MISS fast: [0-9]+ data ports timed in both runs, 1 in one run only or with no reason$$' $(BAD_VIEWS)/nan/view_timing_fast.log
+	grep -qx '1 misses' $(BAD_VIEWS)/nan/view_timing_fast.log
 
 # SIGN-OFF
 # Every stage from an empty build folder to GDS and the hand-off views, then the sign-off command and
