@@ -775,8 +775,9 @@ it. The 24-bit sequence compare with its same-connection bypass is one cycle.
 Port registers sit at the pins.
 
 Hold is met at FF with a margin of 15 ps in both modes, so that the block
-keeps room for the 4 to 6 ps that flat timing at the top has been seen to
-lose against a block timed alone. The flow repairs hold to 15 ps on estimated
+keeps room for the 4 to 6 ps that flat timing at a top read worse inside a
+block than the block alone, in the sign-off command's notes on closing (ASAP7
+at 20,000 cells and more). That figure is not from a run of this block. The flow repairs hold to 15 ps on estimated
 wires after the tree and after global routing. A hold ECO on the routed
 database then puts a delay buffer in front of each endpoint under 16 ps at FF.
 It judges the routed wires as sign-off does, extracted in OpenROAD with the
@@ -807,9 +808,12 @@ equivalence, timing, port budgets, slew, IR drop, DRC, LVS, the die area and
 the synthesized cells. The project's own checks measure the rest: the clock
 targets and enable slacks, utilization, SLVT share, placed instances,
 overflow, scan, the four-state reset check and the view check. The hold
-margin of 15 ps at FF is the one exception. The flow repairs to it and the
-sign-off reports the figure, but no step fails below it, so it is read off
-the sign-off's hold slack at each release.
+margin of 15 ps at FF is read from the sign-off's own report: ``make
+hold-margin``, a step of ``make signoff``, fails when its hold slack at FF in
+either mode is under 15 ps, when its verdict is not SIGNOFF PASS, or when the
+report was not made from the build's final DEF. CI holds coverage and mutants
+at the levels of run 013 (97.08% of lines, 96.06% of branches, 27 of 30
+mutants and 19 of 20 in control logic), above the sign-off's bars.
 
 .. list-table::
    :header-rows: 1
@@ -855,9 +859,9 @@ the sign-off's hold slack at each release.
        uncertainties) and bars (derates)
    * - hold slack at FF, both modes
      - at least 15 ps
-     - our own, to leave room for the 4 to 6 ps that flat timing at the
-       top has been seen to lose against a block timed alone (Timing
-       budget)
+     - our own, to leave room for the 4 to 6 ps that flat timing at a
+       top has lost against a block timed alone, in the sign-off command's
+       notes on closing (Timing budget)
    * - port budgets
      - MAC streams 450 ps, AXI 550 ps and ring 4 ns each way, other ports
        40% of the period from a BUFx4 into 10 fF

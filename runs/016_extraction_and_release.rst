@@ -249,7 +249,8 @@ Not met or not run
 - Hold at FF is now +15.6 ps at the AXI read data inputs, 0.6 ps less than
   in run 015, and the AXI and MAC inputs, which had about 23 ps, now have
   16 to 17 ps. The margin is the specification's 15 ps; the 4 to 6 ps that
-  flat timing at a top has been seen to lose would take them to 10 to 12 ps.
+  flat timing at a top lost in the sign-off command's notes on closing (not
+  a run of this block) would take them to 10 to 12 ps.
 - The sign-off's extraction reads the trunk's wide wires at the resistance
   of minimum-width wires, about five times that of the drawn wire. The block
   is now closed against that reading, which is the sign-off's, and the

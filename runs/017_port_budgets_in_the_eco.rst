@@ -315,7 +315,8 @@ Not met or not run
   checks only. The whole sign-off ran on the default seed alone.
 - Hold at FF is +16.0 ps, 1 ps over the flow's margin of 15 ps, in the
   block and at the AXI and MAC inputs. The 4 to 6 ps that flat timing at a
-  top has been seen to lose would take them to 10 to 12 ps.
+  top lost against a block alone, in the sign-off command's notes on
+  closing (not a run of this block), would take them to 10 to 12 ps.
 - The probes of the cause and of the view difference (sessions on seed 4's
   database and on run 016's views) were run by hand and not kept.
 - The sign-off's extraction still reads the trunk's wide wires at the
