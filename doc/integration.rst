@@ -768,9 +768,12 @@ We list them here, with what the top must do about each.
   V7.M8.AUX.2, M1.S.2, LIG.S.4-5, M4.S.5, V6.M7.AUX.2, LIG.LISD.S.7,
   M5.S.5, V0.S.1, V1.S.4, M4.S.3, M4.S.4 and LIG.SDT.S.8. The top must run
   DRC on the whole top with the block's GDS merged, and judge these rules
-  there as it judges its other blocks. A separate DRC draw on other windows
-  of this layout is being run, and its result will be recorded in the run
-  record.
+  there as it judges its other blocks. Three more draws on the same GDS
+  (sign-off seeds 2, 3 and 4, 129 windows each, run 018) found no
+  violation either. Those draws overlap each other and the first, so the
+  four together still leave part of the die unchecked. Two of them also
+  met a sixteenth stock rule, GATE.S.1, with 11 markers at one place,
+  where a tap cell abuts an OA332x1 at (22.2, 137.0) um.
 * The SRAM macros (fakeram7_256x256, fakeram_256x128 and
   fakeregfile_128x64) are black boxes in DRC and LVS, taken as their LEF
   pins. Their layout and the wiring over them were checked only against
