@@ -9,7 +9,10 @@ to M7, and M8 and M9 carry power only.
 
 The block is signed off. Every measured figure below comes from the release
 run of version 1.2, run 017 (commit 4248ebe), which ``make signoff`` built
-from an empty folder in a clean checkout. The sign-off command gave SIGNOFF
+from an empty folder in a clean checkout. Version 1.3 has the same layout:
+its record run (run 018, commit 968dead) rebuilt the same final DEF and the
+sign-off gave the same figures, and it adds the self-contained constraint
+files. The sign-off command gave SIGNOFF
 PASS with 29 checks passed under its release bars, the project's own checks
 all passed, and no item is pending. The placed instance count is held to the
 corrected plan of 64,108 within 10%, and run 017 placed 63,973 (buffers,

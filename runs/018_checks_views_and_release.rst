@@ -1,5 +1,5 @@
 018 Own checks for the claimed targets, self-contained constraints, release 1.3
-==============================================================================
+===============================================================================
 
 Run 017 closed every target, but three of them were claimed without a check
 that could fail: hold at FF of at least 15 ps, coverage and mutants at the
@@ -143,7 +143,47 @@ flops are on no chain (168: the synchronizer and reset synchronizer
 stages), and that the test top level of the abstract was not kept. The run
 017 record gives the twenty worst hold endpoints before and after the ECO.
 
-@RECORD@
+Record run
+----------
+
+``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` ran in a clean checkout
+of commit 968dead beside the locked limits, as one command in 66 minutes
+while CI and DRC draws shared the machine::
+
+    SIGNOFF STEP PASS gds
+    SIGNOFF STEP PASS route-overflow
+    SIGNOFF STEP PASS views
+    SIGNOFF STEP PASS views-check
+    SIGNOFF STEP PASS signoff-full
+    SIGNOFF STEP PASS hold-margin
+    SIGNOFF STEP PASS check
+    SIGNOFF STEP PASS targets
+    SIGNOFF STEP PASS scan-sim
+    SIGNOFF STEP PASS xcheck
+    SIGNOFF STEP PASS clock-reports
+    signoff: 11 passed, 0 failed
+
+The sign-off gave ``SIGNOFF PASS gibbon_toe: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``, and ``runs/signoff.csv``
+came out unchanged. The final DEF is the same file as run 017's, and of the
+108 figures in the sign-off's report only the RTL simulation time differs
+from run 017's release run (6.2 s against 5.4 s). The hold margin step
+printed::
+
+    PASS sign-off verdict SIGNOFF PASS
+    PASS report made from build/signoff_run/results/asap7/gibbon_toe/base/6_final.def as it is (sha256 499b2b16bb38)
+    PASS func hold at FF at least 15 ps (+15.98 ps)
+    PASS shift hold at FF at least 15 ps (+15.98 ps)
+    0 misses
+
+Every figure of run 017's record therefore stands for version 1.3: setup
++56.2 ps at SS, hold +16.0 ps at FF, core_clk 264.3 / 26.9 ps at SS and
+182.8 / 23.8 ps at FF, 86.3% of core_clk flops gated, the worst enable
+slack +578.3 ps setup at SS and +121.8 ps hold at FF, IR drop 1.50% and
+1.77%, 101.2 mW, 63,973 placed instances, 53.0% on the L and 2.4% SLVT.
+``make ci NUM_CORES=4`` passed all 10 steps on commit 968dead in 11.7
+minutes, beside the record run.
+
 
 Not met or not run
 ------------------

@@ -190,3 +190,13 @@ what went unchecked.
      - 0 DRC markers, 0 router markers
      - 63,973 placed
      - 10,955
+   * - `018 <018_checks_views_and_release.rst>`_
+     - 968dead
+     - own checks for hold at FF and coverage levels, self-contained constraints, three bench cases, DRC draws on seeds 2 to 4; make signoff with the record from a clean checkout, then release 1.3 with the release bars
+     - +55.8 flow, +56.2 sign-off
+     - 0
+     - +16.0 flow, +16.0 sign-off
+     - 0 at the first route and after repair
+     - 0 DRC markers (four draws), 0 router markers
+     - 63,973 placed
+     - 10,955
