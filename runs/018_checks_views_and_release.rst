@@ -185,6 +185,48 @@ slack +578.3 ps setup at SS and +121.8 ps hold at FF, IR drop 1.50% and
 minutes, beside the record run.
 
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release NUM_CORES=8`` then ran in a clean
+checkout of commit 2779eec, the release commit of version 1.3, as one
+command in 69 minutes on 8 threads, while the bad cases below shared the
+machine. All 11 steps passed, its final DEF is the same file as the record
+run's, and the hold margin step read +15.98 ps in both modes. Excerpt of
+the sign-off command's output, notes left out::
+
+    PASS  slack        42 of 42 items passed, 384 s
+    PASS  lvs          7 of 7 items passed, 388 s
+    PASS  bench        17 of 17 items passed, 533 s
+    PASS  power        6 of 6 items passed, 944 s
+    PASS  routing      5 of 5 items passed, 1185 s
+    PASS  clocks       28 of 28 items passed, 1204 s
+    PASS  ir           2 of 2 items passed, 1233 s
+    PASS  gatesim      22 of 22 items passed, 1338 s
+    PASS  drc          3 of 3 items passed, 1792 s
+    PASS  mutants      2 of 2 items passed, 1834 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gibbon_toe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other checks (lock, placement, size, structure, grid, design, coverage,
+crossings, equiv, parasitics, electrical, corners, rtl, macros, constrained,
+exceptions, sdc) passed too.
+
+Bad cases
+---------
+
+On the build of the record run, ``make -k check-bad targets-bad
+route-overflow-bad xcheck-bad equiv-bad views-check-bad scan-sim-bad
+clock-reports-bad clock-report-bad hold-margin-bad port-constraints-bad
+port-constraints-check-bad NUM_CORES=8`` passed: every check failed on its
+bad inputs for its own reason, with 52 MISS lines in all, for example::
+
+    MISS func hold at FF at least 15 ps (+12.00 ps)
+    MISS shift hold at FF at least 15 ps (no hold_slack_shift_FF_ns in the report)
+    MISS sign-off verdict SIGNOFF PASS (SIGNOFF OPEN)
+    MISS report made from build/signoff_run/results/asap7/gibbon_toe/base/6_final.def as it is (sha256 differs)
+
 Not met or not run
 ------------------
 
