@@ -13,11 +13,14 @@ gds = "$build/results/asap7/gibbon_toe/base/6_final.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/fanout.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/shift.sdc", "constraints/fanout.sdc"]
+
+[timing]
+max_fanout = 64
 
 # MACROS
 [[macro]]
