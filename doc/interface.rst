@@ -172,7 +172,7 @@ address  name                  type  reset        function
 0x18     CONN_STATE_SND_UNA    RO    0            23:0
 0x19     CONN_STATE_SND_NXT    RO    0            23:0
 0x1A     CONN_STATE_RETRY      RO    0            3:0
-0x20     RX_ACCEPTED           RO    0            frames accepted
+0x20     RX_ACCEPTED           RO    0            sequenced frames accepted
 0x21     RX_DROPPED_SEQUENCE   RO    0            frames ahead of or behind rcv_nxt
 0x22     RX_DROPPED_CLOSED     RO    0            frames for a closed connection
 0x23     RX_BAD_FCS            RO    0            frames ended with mac_rx_error
@@ -180,14 +180,37 @@ address  name                  type  reset        function
 0x25     RX_NOT_FOR_US         RO    0            MAC, EtherType or opcode mismatch
 0x26     RX_NO_ROOM            RO    0            in-sequence frames without room
 0x27     RX_STALE_ACK          RO    0            acknowledges outside the range
-0x28     TX_FRAMES             RO    0            frames sent, replays included
+0x28     TX_FRAMES             RO    0            frames built, of every opcode
 0x29     TX_REPLAYED           RO    0            frames sent again
 0x2A     TX_ABORTED            RO    0            frames ended with mac_tx_error
 0x2B     CLOSED_BY_RETRY       RO    0            connections closed at the limit
 =======  ====================  ====  ===========  ======================================
 
+A write of 0 to ADVERTISED_WINDOW is stored as 1, so it reads back 1.
+TICK_DIVIDER, RETRY_LIMIT and ACK_EVERY keep a written 0, which reads back 0
+and acts as 1. A read of CONN_COMMAND returns 0 without error and starts no
+command.
+
 Counters count by one per event, wrap at 2\ :sup:`32` and clear on the core
-reset.
+reset. RX_ACCEPTED counts CMD_READ, CMD_WRITE and DATA_WRITE frames as they
+are accepted, so a host frame counts once, and a copy that a host replays
+behind ``rcv_nxt`` counts in RX_DROPPED_SEQUENCE. ACK and NAK frames never
+count in RX_ACCEPTED. They count only where they are dropped (RX_BAD_FCS,
+RX_TRUNCATED, RX_NOT_FOR_US, RX_DROPPED_CLOSED) or where their acknowledge
+is stale (RX_STALE_ACK). TX_FRAMES counts every frame that the engine builds
+and does not end with mac_tx_error, of every opcode, ACK and NAK and replays
+included, and TX_REPLAYED counts the replays among them. A frame ended with
+mac_tx_error counts in TX_ABORTED alone. A frame counts in TX_FRAMES once it
+is built, which can be before its last word has left on mac_tx.
+
+ACK_DELAY is counted in whole ticks from the tick in which the oldest
+unacknowledged accepted frame committed, so its owed acknowledge falls due
+up to one tick before ACK_DELAY ticks have passed since that commit, and never
+after. The engine checks the age of its eight owed entries one per core cycle, so
+an entry is queued at most 9 cycles after it falls due. With mac_tx ready and no other frame queued
+or under way, the ACK's first word is offered on mac_tx no earlier than
+ACK_DELAY - 1 ticks and no later than ACK_DELAY ticks plus 48 core cycles
+after the last word of that frame was taken on mac_rx.
 
 CONN_STATUS bits: 0 busy (a connection command is in progress), 1 the
 selected connection is open, 2 the selected connection is closing, 3 the last
@@ -222,7 +245,14 @@ A close while ACK or NAK frames are queued
    queue as it is. Up to 8 ACK or NAK frames queued before the close, and
    up to three built ahead of a held-off mac_tx (see below), are still sent,
    also after the close has completed, each with the ``rcv_nxt``
-   that the connection's receive state holds when the frame is built. A host
+   that the connection's receive state holds when the frame is built. A
+   frame that commits as the close takes effect, in the cycle in which the
+   owed acknowledges are dropped or in the first cycle after the open flag
+   clears (Retry limit and close in the specification), makes a new owed
+   entry that the close does not drop. That entry is sent as one plain ACK
+   when ACK_EVERY or ACK_DELAY makes it due, with the ``rcv_nxt`` that the
+   commit wrote. A closed connection therefore sends at most 12 ACK or NAK
+   frames: 8 queued, 3 built ahead and 1 owed. A host
    must ignore an ACK or NAK for a connection that it has closed. Once the
    connection is reopened, such a frame waits for the open's state write and
    carries the new ``rcv_nxt``. While mac_tx is held off, at most three ACK or
@@ -281,6 +311,16 @@ first expiry after progress         retry count 1, so RETRY_LIMIT 3 gives two
 RETRY_LIMIT 0                       acts as 1: the first expiry closes the
                                     connection, with no replay
 TICK_DIVIDER 0                      acts as 1: one tick per core cycle
+sequence field of an ACK or NAK     ignored. A NAK's value is its acknowledge
+from the host                       field, and the engine's own ACK and NAK
+                                    frames carry ``rcv_nxt`` there and 0 in
+                                    the sequence field
+a host that gives up at its retry   not seen: the connection stays open with
+limit while the engine has nothing  nothing sent and CLOSED_BY_RETRY
+outstanding                         unchanged, an open for the next host is
+                                    refused (CONN_STATUS 0xA), and the open
+                                    succeeds once software has closed the
+                                    connection
 ==================================  ===========================================
 
 A host must not send the DATA_WRITE of a command that it has made bad. Once

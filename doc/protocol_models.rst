@@ -200,11 +200,15 @@ state for it:
   which writes nothing.
 - Closes in the transmit half, because a close writes no transmit state.
 - The owed acknowledge table, the control queue and the answers of a
-  commit. By reading connection_engine we found that a commit in the cycle
-  of the owed-table scrub or the cycle after it can leave an owed entry for
-  the closed connection, so one plain ACK may still go out for it. The
-  testbench counts ACK and NAK frames for closed connections and does not
-  fail on them. No model or test checks this case.
+  commit. A frame that commits in the cycle in which the close drops the
+  connection's owed acknowledges, or in the cycle after, leaves an owed
+  entry for the closed connection, so one plain ACK still goes out for it
+  when ACK_EVERY or ACK_DELAY makes it due. The interface notes (Where
+  requests meet) give this case and the bound of 12 ACK or NAK frames after
+  a close, and the testbench holds every closed connection to that bound.
+  The ``sequence`` run ends a frame at 24 offsets around a close and requires
+  that one or two of them, and no others, send that ACK, within the bound
+  on ACK_DELAY.
 
 Runs
 ----
@@ -268,8 +272,9 @@ Decisions taken to write the models
 Counterexamples
 ---------------
 
-Each counterexample below has a directed test in ``tests/cases``. The make
-target names the variant that shows it again.
+Each counterexample below has a directed case in ``tests/cases``, which the
+testbench runs in the ``protocol`` run, or in ``ring`` for the last one. The
+make target names the variant that shows it again.
 
 .. list-table::
    :header-rows: 1
@@ -348,7 +353,7 @@ target names the variant that shows it again.
      - Software closes the engine side of a connection whose host has given
        up (new, see below).
      - none, found while the model was written
-     - none, a rule for software
+     - protocol_host_gives_up
 
 Rules the specification must change
 -----------------------------------

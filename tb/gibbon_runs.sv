@@ -7,6 +7,12 @@ package gibbon_runs;
 
     localparam int RETURN_TIMEOUT_CYCLES = 300;
 
+    // The first word of an ACK that ACK_DELAY sends is offered at most this
+    // many core cycles after ACK_DELAY ticks from the last word of the frame
+    // that made it owed (interface notes, Registers), with mac_tx idle and
+    // ready. The steps are in the testbench notes.
+    localparam int ACK_PATH_CYCLES = 48;
+
     // results of a ring message sent from a forked process
     static bit          message_done;
     static logic [15:0] forked_head;
@@ -236,8 +242,8 @@ package gibbon_runs;
         wait_ns(200);
       end
       connection_closing[connection] = 0;
-      closed_controls[connection] = (control_budget[connection] < CONTROL_QUEUE + CONTROL_BUILT_AHEAD)
-                                    ? control_budget[connection] : CONTROL_QUEUE + CONTROL_BUILT_AHEAD;
+      closed_controls[connection] = (control_budget[connection] < CONTROL_AFTER_CLOSE)
+                                    ? control_budget[connection] : CONTROL_AFTER_CLOSE;
       closed_low[connection] = host_una[connection];
       closed_high[connection] = host_next[connection];
       reset_connection(connection, 0, 0);
@@ -310,6 +316,33 @@ package gibbon_runs;
       delta = counter_delta(counts_before, counts_after, address);
       if (delta !== 32'(expected))
         fail($sformatf("%s: counter %02h moved by %0d, expected %0d", what, address, delta, expected));
+    endtask
+
+    // COUNTERS AGAINST THE FRAMES AT THE PORTS
+    // TX_FRAMES counts every engine frame that ends without mac_tx_error, ACK,
+    // NAK and replays included, and RX_ACCEPTED only accepted sequenced host
+    // frames (interface notes, Registers).
+    static function int sent_of(frame_counts counts, byte unsigned opcode);
+      return counts.exists(opcode) ? counts[opcode] : 0;
+    endfunction
+
+    static task expect_frame_counters(counters_t counts_before, counters_t counts_after, frame_counts sent_before,
+                                      int replays_before, int accepted, string what);
+      byte unsigned kinds[4];
+      int sent[4];
+      int total;
+      kinds = '{DATA_READ, REPLY, ACK, NAK};
+      total = 0;
+      foreach (kinds[index]) begin
+        sent[index] = sent_of(engine_sent, kinds[index]) - sent_of(sent_before, kinds[index]);
+        total += sent[index];
+      end
+      expect_delta(counts_before, counts_after, REG_TX_FRAMES, total, $sformatf("%s, TX_FRAMES", what));
+      expect_delta(counts_before, counts_after, REG_TX_REPLAYED, total_replays - replays_before,
+                   $sformatf("%s, TX_REPLAYED", what));
+      expect_delta(counts_before, counts_after, REG_RX_ACCEPTED, accepted, $sformatf("%s, RX_ACCEPTED", what));
+      $display("%s: TX_FRAMES %0d (%0d DATA_READ, %0d REPLY, %0d ACK, %0d NAK, %0d of them replays), RX_ACCEPTED %0d",
+               what, total, sent[0], sent[1], sent[2], sent[3], total_replays - replays_before, accepted);
     endtask
 
     // SET-UP
@@ -817,6 +850,19 @@ package gibbon_runs;
       queue_frame(item);
     endtask
 
+    // A NAK whose sequence field holds a value of its own, which the engine
+    // ignores, because a NAK's value is its acknowledge field.
+    static task send_nak_with_sequence(int connection, logic [23:0] value, logic [23:0] sequence_field);
+      host_frame item;
+      byte unsigned none[$];
+      item = new_frame(connection, NAK, 0, none);
+      item.force_ack = 1;
+      item.ack_value = value;
+      item.force_sequence = 1;
+      item.sequence_value = sequence_field;
+      queue_frame(item);
+    endtask
+
     static task expect_snd_una(int connection, logic [23:0] expected, string what);
       logic [23:0] rcv_nxt;
       logic [23:0] snd_una;
@@ -841,8 +887,10 @@ package gibbon_runs;
       int count;
       int control_count[CONNECTIONS];
       realtime sent_time;
-      realtime tick_ns;
       realtime lag_before;
+      real longest_ack_delay;
+      frame_counts sent_before;
+      int replays_before;
 
       configure_local_mac();
       for (int connection = 5; connection <= 10; connection++)
@@ -882,7 +930,12 @@ package gibbon_runs;
       expect_delta(counts_before, counts_after, REG_RX_STALE_ACK, 3, "R4 stale acknowledges");
 
       // ONE LOSS AMONG SIXTEEN OUTSTANDING (R3)
+      // The two NAKs carry other values in their sequence fields, and the
+      // replay still starts from their acknowledge field.
       counts_before = counts_after;
+      sent_before = engine_sent;
+      replays_before = total_replays;
+      rcv_nxt = host_next[6];
       hold_acks[6] = 1;
       drop_once[frame_key(6, 24'h400004)] = 1;
       for (int index = 0; index < 16; index++)
@@ -893,8 +946,8 @@ package gibbon_runs;
         fail($sformatf("R3: %0d frames and %0d replays before any NAK, expected 16 and 0",
                        engine_frames[6], replays[6]));
       send_forced_ack(6, ACK, 24'h400004);
-      send_forced_ack(6, NAK, 24'h400004);
-      send_forced_ack(6, NAK, 24'h400004);
+      send_nak_with_sequence(6, 24'h400004, 24'h123456);
+      send_nak_with_sequence(6, 24'h400004, 24'h400010);
       hold_acks[6] = 0;
       quiesce(20000, "R3 replay");
       if (replays[6] < 1 || replays[6] > 16)
@@ -910,6 +963,9 @@ package gibbon_runs;
         fail($sformatf("R3: duplicate acknowledges started %0d more replays", replays[6] - count));
       read_counters(counts_after);
       expect_delta(counts_before, counts_after, REG_TX_REPLAYED, replays[6], "R3 replay count");
+      expect_delta(counts_before, counts_after, REG_RX_DROPPED_SEQUENCE, 0, "R3");
+      expect_frame_counters(counts_before, counts_after, sent_before, replays_before,
+                            distance(host_next[6], rcv_nxt), "R3");
       $display("R3: %0d frames replayed for one loss among 16 outstanding", count);
 
       // FULL 1 KB REPLAY BESIDE AN OUTSTANDING SLOT (R2)
@@ -1125,6 +1181,9 @@ package gibbon_runs;
         void'(read_block(connection, 340, 16));
       end
       quiesce(20000, "control queue set-up");
+      read_counters(counts_before);
+      sent_before = engine_sent;
+      replays_before = total_replays;
       sink_ready_pattern = 3;
       for (int connection = 40; connection < 56; connection++)
         queue_frame(stray_command(connection, host_next[connection] - 1, 16'hD000 + 16'(connection)));
@@ -1146,6 +1205,13 @@ package gibbon_runs;
       if (nak_frames[40] != 1)
         fail($sformatf("control queue full: %0d NAKs for the next frame ahead, expected 1", nak_frames[40]));
       quiesce(20000, "control queue full");
+      foreach (control_history[40][index])
+        if (control_history[40][index][31:24] == NAK && control_history[40][index][23:0] != host_next[40])
+          fail($sformatf("control queue full: NAK of %06h, rcv_nxt is %06h", control_history[40][index][23:0],
+                         host_next[40]));
+      read_counters(counts_after);
+      expect_delta(counts_before, counts_after, REG_RX_DROPPED_SEQUENCE, 18, "control queue full");
+      expect_frame_counters(counts_before, counts_after, sent_before, replays_before, 0, "control queue full");
 
       // CLOSE WITH ANSWERS QUEUED
       // With mac_tx stopped, three frames behind rcv_nxt queue three ACKs for
@@ -1208,6 +1274,60 @@ package gibbon_runs;
       quiesce(10000, "reopen with answers queued");
       check_state(42, "reopen with answers queued");
 
+      // A COMMIT AS THE CLOSE TAKES EFFECT
+      // A CMD_READ of connection 58 ends about when a close clears the open
+      // flag, at offsets of one mac_clk cycle from the ring message. A frame
+      // that commits in the close's first two cycles leaves an owed entry
+      // that the close does not drop, and its one plain ACK follows when
+      // ACK_DELAY makes it due. At any other offset no ACK comes.
+      count = 0;
+      for (int offset = 0; offset < 24; offset++) begin
+        int seen_before;
+        logic [23:0] acknowledge;
+        host_window[58] = 16;
+        open_connection(58, 24'h3C0000 + 24'(offset << 8), 24'hB30000 + 24'(offset << 8));
+        quiesce(10000, "commit at the close");
+        select_connection(58);
+        seen_before = control_seen[58];
+        @(ring_edge);
+        fork
+          begin
+            wait_ns(40.0 + 1.28 * real'(offset));
+            void'(read_block(58, 344, 16));
+          end
+          ring_write(REG_CONN_COMMAND, COMMAND_CLOSE);
+        join
+        acknowledge = host_next[58];
+        sent_time = host_last_taken_time;
+        forget_writes(58);
+        connection_open[58] = 0;
+        connection_closing[58] = 1;
+        closing_since[58] = $realtime;
+        wait_closed(58, 20000, "commit at the close");
+        wait_ns(800);
+        if (control_seen[58] - seen_before > 1 ||
+            (control_seen[58] != seen_before &&
+             (control_seen_opcode[58] != ACK || control_seen_value[58] != acknowledge)))
+          fail($sformatf("commit at the close, offset %0d: %0d ACK or NAK frames, the last %02h of %06h, expected at most one ACK of %06h",
+                         offset, control_seen[58] - seen_before, control_seen_opcode[58], control_seen_value[58],
+                         acknowledge));
+        else if (control_seen[58] != seen_before) begin
+          real since_last_word;
+          since_last_word = (control_offered[58] - sent_time) / core_period_ns;
+          $display("commit at the close, offset %0d: ACK of %06h %0.1f cycles after the read's last word", offset,
+                   acknowledge, since_last_word);
+          if (since_last_word < real'((ack_delay - 1) * tick_cycles()) ||
+              since_last_word > real'(ack_delay * tick_cycles() + ACK_PATH_CYCLES))
+            fail($sformatf("commit at the close, offset %0d: the ACK left %0.1f cycles after the read's last word, ACK_DELAY gives %0d to %0d",
+                           offset, since_last_word, (ack_delay - 1) * tick_cycles(), ack_delay * tick_cycles() + ACK_PATH_CYCLES));
+          count++;
+        end
+      end
+      $display("commit at the close: %0d of 24 offsets sent the ACK of an owed entry that the close left", count);
+      // Two core cycles span at most two offsets of one mac_clk cycle.
+      if (count == 0 || count > 2)
+        fail($sformatf("commit at the close: %0d offsets sent an ACK after the close, expected 1 or 2", count));
+
       // NO FRAME ANSWERS AN ACKNOWLEDGE (R15)
       open_connection(9, 24'h330000, 24'h700000);
       wait_ns(500);
@@ -1237,27 +1357,46 @@ package gibbon_runs;
       fabric_hold_writes = 0;
       wait_answered(order, 5000, "write after ACK_EVERY");
 
+      // ACK_DELAY
+      // The command of a write is acknowledged by ACK_DELAY alone while its
+      // data frame is held back. Its ACK must come no earlier than ACK_DELAY
+      // less one tick, and its first word no later than the bound of the
+      // interface notes, at ACK_DELAY 40 and 0 from twelve starting points.
       ring_write(REG_ACK_EVERY, 8);
-      ring_write(REG_ACK_DELAY, 40);
-      tick_ns = 10.0 * core_period_ns;
-      order = send_write(10, block_address(271), 64, 32'hACDE_0001, data_frame);
-      count = host_frames_taken;
-      while (host_frames_taken == count)
-        @(mac_edge);
-      sent_time = host_last_taken_time;
-      while (host_una[10] != order_sequence(data_frame) && $realtime - sent_time < 5000)
-        @(mac_edge);
-      if (host_una[10] != order_sequence(data_frame))
-        fail("ACK_DELAY: the lone accepted command was never acknowledged");
-      else if ($realtime - sent_time < 39 * tick_ns ||
-               $realtime - sent_time > 40 * tick_ns + 1280 * core_period_ns + 50)
-        fail($sformatf("ACK_DELAY 40 ticks of %0.1f ns: acknowledged %0.1f ns after the command",
-                       tick_ns, $realtime - sent_time));
-      queue_frame(data_frame);
-      wait_answered(order, 5000, "write after ACK_DELAY");
+      longest_ack_delay = -1.0e9;
+      for (int round = 0; round < 12; round++) begin
+        int delay_ticks;
+        real since_last_word;
+        delay_ticks = (round < 8) ? 40 : 0;
+        if (round == 0 || round == 8)
+          ring_write(REG_ACK_DELAY, delay_ticks);
+        wait_ns(1.9 * real'(round));
+        order = send_write(10, block_address(271), 64, 32'hACDE_0100 + 32'(round), data_frame);
+        count = host_frames_taken;
+        while (host_frames_taken == count)
+          @(mac_edge);
+        sent_time = host_last_taken_time;
+        while (host_una[10] != order_sequence(data_frame) && $realtime - sent_time < 5000)
+          @(mac_edge);
+        if (host_una[10] != order_sequence(data_frame))
+          fail($sformatf("ACK_DELAY %0d: the lone accepted command was never acknowledged", delay_ticks));
+        else begin
+          since_last_word = (control_offered[10] - sent_time) / core_period_ns;
+          if (since_last_word - real'(delay_ticks * tick_cycles()) > longest_ack_delay)
+            longest_ack_delay = since_last_word - real'(delay_ticks * tick_cycles());
+          if ((delay_ticks > 0 && since_last_word < real'((delay_ticks - 1) * tick_cycles())) ||
+              since_last_word > real'(delay_ticks * tick_cycles() + ACK_PATH_CYCLES))
+            fail($sformatf("ACK_DELAY %0d ticks of %0d cycles: ACK offered %0.1f cycles after the command's last word, bound %0d",
+                           delay_ticks, tick_cycles(), since_last_word, delay_ticks * tick_cycles() + ACK_PATH_CYCLES));
+        end
+        queue_frame(data_frame);
+        wait_answered(order, 5000, "write after ACK_DELAY");
+        quiesce(10000, "ACK_DELAY");
+      end
+      $display("ACK_DELAY: first word of the ACK at most %0.1f cycles after ACK_DELAY ticks, bound %0d",
+               longest_ack_delay, ACK_PATH_CYCLES);
 
       // ACK_EVERY 0 ACTS AS 1
-      quiesce(10000, "ACK_DELAY");
       ring_write(REG_ACK_DELAY, 1000);
       ring_write(REG_ACK_EVERY, 0);
       fabric_hold_writes = 1;
@@ -1379,7 +1518,6 @@ package gibbon_runs;
     static task gating();
       command order;
       realtime sent_time;
-      realtime tick_ns;
       longint count;
 
       configure_local_mac();
@@ -1445,7 +1583,6 @@ package gibbon_runs;
       configure_timers(10, 10000);
       ring_write(REG_ACK_EVERY, 2);
       ring_write(REG_ACK_DELAY, 40);
-      tick_ns = 10.0 * core_period_ns;
       host_window[14] = 32;
       open_connection(14, 24'h380000, 24'hA20000);
       hold_acks[14] = 1;
@@ -1459,8 +1596,9 @@ package gibbon_runs;
         while (host_frames_taken < count + 2)
           @(mac_edge);
         sent_time = host_last_taken_time;
+        // the host takes the ACK whole four words after its first
         while (host_una[11] != host_next[11] &&
-               $realtime - sent_time < 40 * tick_ns + 1280 * core_period_ns + 50)
+               $realtime - sent_time < real'(40 * tick_cycles() + ACK_PATH_CYCLES) * core_period_ns + 4 * MAC_PERIOD_NS)
           @(mac_edge);
         if (host_una[11] != host_next[11])
           fail($sformatf("ACK_EVERY 2 with the transmit gate open, offset %0d: data frame %06h not acknowledged within ACK_DELAY (acknowledged to %06h)",
@@ -1623,6 +1761,9 @@ package gibbon_runs;
       realtime start;
       logic [23:0] una_before;
       realtime release_time;
+      command order;
+      int sent_before;
+      int acks_before;
 
       // RESET VALUES
       for (int index = 0; index < REGISTER_COUNT; index++) begin
@@ -1662,6 +1803,22 @@ package gibbon_runs;
       end
       forget_written_registers();
 
+      // A WRITTEN 0 TAKEN AS 1
+      // ADVERTISED_WINDOW stores it as 1. TICK_DIVIDER, RETRY_LIMIT and
+      // ACK_EVERY keep the 0 and act as 1.
+      ring_write(REG_ADVERTISED_WINDOW, 0);
+      ring_expect(REG_ADVERTISED_WINDOW, 1, "ADVERTISED_WINDOW after a write of 0");
+      ring_write(REG_TICK_DIVIDER, 0);
+      ring_expect(REG_TICK_DIVIDER, 0, "TICK_DIVIDER after a write of 0");
+      ring_write(REG_RETRY_LIMIT, 0);
+      ring_expect(REG_RETRY_LIMIT, 0, "RETRY_LIMIT after a write of 0");
+      ring_write(REG_ACK_EVERY, 0);
+      ring_expect(REG_ACK_EVERY, 0, "ACK_EVERY after a write of 0");
+      ring_write(REG_ADVERTISED_WINDOW, 8);
+      ring_write(REG_TICK_DIVIDER, 1031);
+      ring_write(REG_RETRY_LIMIT, 8);
+      ring_write(REG_ACK_EVERY, 4);
+
       // FLITS WITH IDLE CYCLES BETWEEN THEM
       ring_raw(1, 0, REG_ACK_DELAY, 32'h0000_0123, 0, 3, head, data, returned);
       if (!returned || !head[14] || head[13] || data !== 32'h123)
@@ -1689,6 +1846,10 @@ package gibbon_runs;
       ring_read(REG_CONN_STATUS, status);
       if (status[3:0] !== 4'b1010)
         fail($sformatf("open of an open connection: CONN_STATUS %01h, expected a", status[3:0]));
+      ring_expect(REG_CONN_COMMAND, 0, "read of CONN_COMMAND");
+      ring_read(REG_CONN_STATUS, status);
+      if (status[3:0] !== 4'b1010)
+        fail($sformatf("read of CONN_COMMAND: CONN_STATUS %01h afterwards, expected a", status[3:0]));
       close_connection(20, "ring close");
       ring_write(REG_CONN_COMMAND, COMMAND_CLOSE);
       ring_read(REG_CONN_STATUS, status);
@@ -1778,6 +1939,64 @@ package gibbon_runs;
       check_state(9, "reopen under traffic");
       check_state(25, "close of another connection");
       check_state(23, "reopen after the retry limit");
+
+      // A HOST THAT GIVES UP WITH NOTHING OUTSTANDING
+      // The host of connection 24 replays its last command three times, sees
+      // none of the ACKs and closes at its own retry limit. The engine has
+      // nothing outstanding, so it answers each copy with a plain ACK and
+      // keeps the connection open. An open for the next host is refused, and
+      // succeeds once software has closed the connection.
+      ring_write(REG_RETRY_LIMIT, 3);
+      host_window[24] = 16;
+      open_connection(24, 24'h3B0000, 24'hD10000);
+      order = read_block(24, 506, 16);
+      wait_answered(order, 5000, "host that gives up, its read");
+      quiesce(10000, "host that gives up");
+      read_counters(counts_before);
+      sent_before = engine_frames[24];
+      acks_before = control_frames[24];
+      deaf[24] = 1;
+      for (int index = 0; index < 3; index++) begin
+        queue_frame(stray_command(24, host_next[24] - 1, 16'hD500 + 16'(index)));
+        wait_ns(1000);
+      end
+      wait_ns(5000);
+      read_counters(counts_after);
+      connection_status(24, status);
+      if (status[3:0] !== 4'b0010)
+        fail($sformatf("host that gives up: CONN_STATUS %01h after its replays, expected 2 (open)", status[3:0]));
+      if (engine_frames[24] != sent_before || control_frames[24] - acks_before != 3 ||
+          last_control_opcode[24] != ACK || last_control_value[24] != host_next[24])
+        fail($sformatf("host that gives up: %0d sequenced frames and %0d ACK or NAK frames, the last %02h of %06h; expected none and 3 ACKs of %06h",
+                       engine_frames[24] - sent_before, control_frames[24] - acks_before,
+                       last_control_opcode[24], last_control_value[24], host_next[24]));
+      expect_delta(counts_before, counts_after, REG_CLOSED_BY_RETRY, 0, "host that gives up");
+      expect_delta(counts_before, counts_after, REG_RX_DROPPED_SEQUENCE, 3, "host that gives up");
+      expect_delta(counts_before, counts_after, REG_RX_ACCEPTED, 0, "host that gives up");
+      read_state(24, rcv_nxt, snd_una, snd_nxt, retry);
+      if (rcv_nxt !== host_next[24] || snd_una !== engine_top[24] || snd_nxt !== engine_top[24] || retry !== 0)
+        fail($sformatf("host that gives up: state %06h %06h %06h retry %0d, expected %06h %06h %06h 0",
+                       rcv_nxt, snd_una, snd_nxt, retry, host_next[24], engine_top[24], engine_top[24]));
+      ring_write(REG_CONN_RCV_NXT, 32'h3B1000);
+      ring_write(REG_CONN_SND_NXT, 32'hD11000);
+      written_rcv_nxt = 32'h3B1000;
+      written_snd_nxt = 32'hD11000;
+      ring_write(REG_CONN_COMMAND, COMMAND_OPEN);
+      ring_read(REG_CONN_STATUS, status);
+      if (status[3:0] !== 4'b1010)
+        fail($sformatf("host that gives up: open for the next host gave CONN_STATUS %01h, expected a (refused, open)",
+                       status[3:0]));
+      check_state(24, "host that gives up, after the refused open");
+      close_connection(24, "host that gives up");
+      open_connection(24, 24'h3B1000, 24'hD11000);
+      order = read_block(24, 507, 16);
+      wait_answered(order, 5000, "host that gives up, read of the next host");
+      if (order.answer_sequence !== 24'hD11000)
+        fail($sformatf("host that gives up: the next host's read answered as %06h, expected d11000",
+                       order.answer_sequence));
+      quiesce(10000, "next host after a software close");
+      check_state(24, "next host after a software close");
+      ring_write(REG_RETRY_LIMIT, 8);
 
       // CLOSE WITH READ DATA STILL OWED
       // The fabric holds the read's beats, so the close can complete only
@@ -2883,8 +3102,9 @@ package gibbon_runs;
       watchdog_ns = 200000;
       case (name)
         "workload":   watchdog_ns = 400000;
+        "sequence":   watchdog_ns = 300000;
         "gating":     watchdog_ns = 300000;
-      "protocol":   watchdog_ns = 300000;
+        "protocol":   watchdog_ns = 300000;
         default: ;
       endcase
       reset_all();

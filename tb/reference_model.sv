@@ -31,6 +31,11 @@ package reference_model;
   // requests meet). Only these can carry the rcv_nxt from before a reopen.
   localparam int CONTROL_BUILT_AHEAD = 3;
 
+  // One owed acknowledge that a frame committing in the close's first two
+  // cycles leaves, and the ACK and NAK frames after a close in all.
+  localparam int CONTROL_OWED_AFTER_CLOSE = 1;
+  localparam int CONTROL_AFTER_CLOSE = CONTROL_QUEUE + CONTROL_BUILT_AHEAD + CONTROL_OWED_AFTER_CLOSE;
+
   // OPCODES
   localparam byte unsigned CMD_READ   = 8'h01;
   localparam byte unsigned CMD_WRITE  = 8'h02;
@@ -367,6 +372,10 @@ package reference_model;
     int           last_keep_bytes;
     bit           unpadded;
 
+    // a sequence field other than 0 in an ACK or NAK
+    bit           force_sequence;
+    logic [23:0]  sequence_value;
+
     function automatic bit faulty();
       return bad_fcs || cut_words != 0 || lose || force_destination || force_ethertype ||
              force_opcode || last_keep_bytes != 0;
@@ -411,6 +420,8 @@ package reference_model;
     logic [23:0] acknowledge;
     int          window;
   } window_entry;
+
+  typedef int frame_counts [byte unsigned];
 
   // HOST AND ENGINE STATE PER CONNECTION
   bit          connection_open [CONNECTIONS];
@@ -480,6 +491,11 @@ package reference_model;
   realtime     mac_tx_held_ns;
   int          aborted_frames;
   int          tx_frame_count;
+  frame_counts engine_sent;          // engine frames taken whole without mac_tx_error
+  realtime     control_offered [CONNECTIONS];   // first word of the latest ACK or NAK
+  int          control_seen [CONNECTIONS];      // ACK and NAK frames, open, closing or closed
+  byte unsigned control_seen_opcode [CONNECTIONS];
+  logic [23:0] control_seen_value [CONNECTIONS];
   int          answered_commands;
   bit          slverr_words [bit [43:0]];
 
@@ -598,6 +614,7 @@ package reference_model;
     window_lag_limit_ns = WINDOW_LAG_CYCLES * 0.9697;
     aborted_frames = 0;
     tx_frame_count = 0;
+    engine_sent.delete();
     answered_commands = 0;
     read_beats_delivered = 0;
     data_words_sent = 0;
@@ -742,7 +759,8 @@ package reference_model;
                          host_mac(connection),
                          item.force_ethertype ? item.type_field : ethertype,
                          item.force_opcode ? item.wrong_opcode : item.opcode,
-                         connection, item.sequenced ? item.sequence_number : 24'h0,
+                         connection, item.sequenced ? item.sequence_number :
+                                     item.force_sequence ? item.sequence_value : 24'h0,
                          acknowledge, window, 0, item.length, item.tag, item.payload);
     result.error = item.bad_fcs;
     if (item.unpadded)
@@ -1094,6 +1112,16 @@ package reference_model;
     end
 
     last_engine_frame_time[connection] = $realtime;
+    if (engine_sent.exists(item.opcode()))
+      engine_sent[item.opcode()]++;
+    else
+      engine_sent[item.opcode()] = 1;
+    if (item.opcode() == ACK || item.opcode() == NAK) begin
+      control_offered[connection] = item.offer_time;
+      control_seen[connection]++;
+      control_seen_opcode[connection] = item.opcode();
+      control_seen_value[connection] = item.acknowledge();
+    end
     if (!connection_open[connection]) begin
       if (connection_closing[connection]) begin
         if (item.opcode() != ACK && item.opcode() != NAK &&
