@@ -77,7 +77,8 @@ Serious findings
      - The transmit-state write slot needed up to 1.58 writes per round.
      - Peer window and progress time in receive state; transmit state written
        once per frame sent.
-     - pipeline model; ``workload``
+     - pipeline model, each half alone; ``workload``, both directions at
+       line rate together with ring opens
    * - R11
      - The allowed fabric latency was twice too long for full transmit rate.
      - Derived as about 70 ns; the fabric model uses 60 ns; one AXI ID.

@@ -446,23 +446,35 @@ package gibbon_runs;
     endtask
 
     // WORKLOAD
+    static bit both_ways_on;
+
     static task workload();
       counters_t counts_before;
       counters_t counts_after;
+      frame_counts sent_before;
+      int replays_before;
+      logic [23:0] next_before[16];
+      int accepted;
       longint start_taken;
       realtime first_time;
       realtime last_time;
       real rx_pct;
       real tx_pct;
+      real both_rx_pct;
+      real both_tx_pct;
       int issued;
       int base;
+      int ring_opens;
 
       configure_local_mac();
       for (int connection = 0; connection < 16; connection++) begin
         host_window[connection] = 64;
         open_connection(connection, 24'h00A000, 24'h00B000);
+        next_before[connection] = host_next[connection];
       end
       read_counters(counts_before);
+      sent_before = engine_sent;
+      replays_before = total_replays;
 
       // 1 KB WRITES
       for (int connection = 0; connection < 16; connection++)
@@ -521,17 +533,89 @@ package gibbon_runs;
       if (sink_eligible_cycles == 0)
         fail("workload: no cycle with read data pending was measured");
       tx_pct = 100.0 * real'(sink_moved_cycles) / real'(sink_eligible_cycles == 0 ? 1 : sink_eligible_cycles);
+      $display("workload: receive window %0.1f ns, transmit window %0d of %0d cycles",
+               last_time - first_time, sink_moved_cycles, sink_eligible_cycles);
+
+      // BOTH DIRECTIONS AT ONCE
+      // After the measured windows, 1 KB reads keep mac_tx busy while ACKs
+      // offered back to back keep mac_rx at line rate, and the ring opens and
+      // closes connections 100 to 107 meanwhile. Each open waits for a
+      // receive-state write slot that the ACKs' commits also want, and the
+      // RTL's request_in_time assertion bounds that wait.
+      read_beats_delivered = 0;
+      data_words_sent = 0;
+      sink_eligible_cycles = 0;
+      sink_moved_cycles = 0;
+      base = sink_data_read_started;
+      issued = 0;
+      ring_opens = 0;
+      both_ways_on = 1;
+      fork
+        begin
+          while (issued < 96) begin
+            if (commands_outstanding(-1) < 6) begin
+              void'(read_block(issued % 16, issued % 32, 1024));
+              issued++;
+            end else
+              wait_mac(4);
+          end
+        end
+        begin
+          int turn;
+          turn = 0;
+          while (both_ways_on) begin
+            if (transmit_queue.size() < 3) begin
+              queue_ack(turn % 16);
+              turn++;
+            end
+            @(mac_edge);
+          end
+        end
+        begin
+          while (both_ways_on) begin
+            int connection;
+            connection = 100 + ring_opens % 8;
+            host_window[connection] = 16;
+            open_connection(connection, 24'h00C000 + 24'(ring_opens), 24'h00D000 + 24'(ring_opens));
+            close_connection(connection, "workload ring opens");
+            ring_opens++;
+          end
+        end
+        begin
+          while (sink_data_read_started < base + 4)
+            @(mac_edge);
+          start_taken = host_frames_taken;
+          first_time = $realtime;
+          sink_measure = 1;
+          while (sink_data_read_started < base + 84)
+            @(mac_edge);
+          sink_measure = 0;
+          last_time = $realtime;
+          both_rx_pct = real'(host_frames_taken - start_taken) / ((last_time - first_time) * 1.0e-9) / 148.81e6 * 100.0;
+          while (issued < 96)
+            wait_mac(8);
+          both_ways_on = 0;
+        end
+      join
+      quiesce(40000, "workload both directions");
+      both_tx_pct = 100.0 * real'(sink_moved_cycles) / real'(sink_eligible_cycles == 0 ? 1 : sink_eligible_cycles);
+      $display("workload both directions: receive %0.1f%% of line rate and transmit %0.1f%% of words over %0.1f ns, %0d ring opens",
+               both_rx_pct, both_tx_pct, last_time - first_time, ring_opens);
+      if (both_rx_pct < 100.0 || both_tx_pct < 99.0)
+        fail($sformatf("workload both directions: receive %0.1f%% of line rate and transmit %0.1f%%, the specification asks 100 and 99",
+                       both_rx_pct, both_tx_pct));
 
       for (int connection = 0; connection < 16; connection += 5)
         check_state(connection, "workload");
       read_counters(counts_after);
       expect_delta(counts_before, counts_after, REG_RX_BAD_FCS, 0, "workload");
       expect_delta(counts_before, counts_after, REG_TX_ABORTED, 0, "workload");
-      $display("workload: %0d frames sent, %0d replayed, %0d dropped for no room, %0d stale acknowledges",
-               counter_delta(counts_before, counts_after, REG_TX_FRAMES), counter_delta(counts_before, counts_after, REG_TX_REPLAYED),
+      accepted = 0;
+      for (int connection = 0; connection < 16; connection++)
+        accepted += distance(host_next[connection], next_before[connection]);
+      expect_frame_counters(counts_before, counts_after, sent_before, replays_before, accepted, "workload");
+      $display("workload: %0d dropped for no room, %0d stale acknowledges",
                counter_delta(counts_before, counts_after, REG_RX_NO_ROOM), counter_delta(counts_before, counts_after, REG_RX_STALE_ACK));
-      $display("workload: receive window %0.1f ns, transmit window %0d of %0d cycles",
-               last_time - first_time, sink_moved_cycles, sink_eligible_cycles);
       $display("FIGURE rx_line_rate_pct %0.1f", rx_pct);
       $display("FIGURE tx_word_pct %0.1f", tx_pct);
       if (rx_pct < 100.0)
