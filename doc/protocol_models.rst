@@ -2,14 +2,25 @@ Protocol models
 ===============
 
 The ordering and replay rules of the transport are checked by two Murphi
-models in ``model/`` before the connection-state RTL is written.
-``messages.m`` holds a host and the engine exchanging frames over a lossy
+models in ``model/``. ``messages.m`` holds a host and the engine exchanging frames over a lossy
 link. ``pipeline.m`` holds the connection-state pipeline cycle by cycle,
 with both state SRAMs and their slot schedule. ``make model`` generates each
 verifier with rumur (Debian package ``rumur``), compiles it with ``cc -O2
 -mcx16`` and runs it with 4 threads for at most 300 s. A time-out, a crash or
 a result other than the expected one fails the target. The models run
 outside CI.
+
+The models came after the RTL. The history has the RTL of every unit in
+commit 1071cc3, the testbench and its reference model in 3445c5e and the
+models in 269276d, all on 20 December, and holds no earlier draft of the
+models. Every rule that the models check was in the RTL before 269276d: both
+close rules from 1071cc3 on, and the request that displaces a commit write
+from 9780bbb on. The models therefore led to no change of the RTL. What they
+changed is the specification (see below) and the directed cases of the
+``protocol`` run, which passed on the RTL of 9780bbb. The RTL fixes since
+then (32652c2, 4eddfb4, aaddce9) came from the testbench, and the pipeline
+model was brought in line with the RTL twice, for the displaced commit write
+(6eed1ca) and for the close (50f9b4c).
 
 Each model also has switches that bring back a rule of an earlier draft.
 For every switch, make builds that variant and fails unless the checker
@@ -355,39 +366,41 @@ make target names the variant that shows it again.
      - none, found while the model was written
      - protocol_host_gives_up
 
-Rules the specification must change
------------------------------------
+What the models changed in the specification
+--------------------------------------------
 
-The models found three rules of the current specification wrong or
-incomplete, and one case that it leaves open.
+The models found three rules of the specification of the time wrong or
+incomplete and one case that it left open, and two decisions taken to write
+them were not in it. Commit 269276d wrote all but one into the sections of
+the specification below, commit 8ca2e17 added the cycle in which a commit
+after a close still writes, and commit 87c1207 the window byte rule.
 
-- The specification served a ring or re-arm request "within 16 cycles at
-  the most" in a slot that no commit needs. That is wrong under a burst:
-  with two 64-byte frames waiting in mac_rx_fifo, every phase 2 slot can
-  carry a commit for 16 cycles (old_commit_priority). A request waits while
-  commits take every slot. In W cycles there are W/4 slots and at most
-  2 + W/6.93 commits, so a free slot is certain once W/4 > 3 + W/6.93, that
-  is W > 28.4. Rather than loosen the bound to 32 cycles, the specification
-  now lets a request that has waited two rounds take the write slot, and the
-  displaced commit write waits one round in a second register that the
-  bypass reads. The pipeline model has this rule as connection_engine
-  implements it and checks the bound of 16 cycles with it;
-  old_commit_priority shows the old form failing.
-- A close completes when no command, write, read or slot of the connection
-  is left. A frame decided before the close must also be kept from writing
-  over a reopen (old_close_commit). connection_engine has two rules for
-  this. The close waits until no frame of the connection is left, and the
-  commit writes nothing once it has seen the open flag clear. Without either, the
-  rule leans on the ring being slower than a 1 KB frame. The specification
-  now has both, with the one cycle in which a commit after the clear still
-  writes.
-- After a core reset, a host with acknowledged commands and nothing to send
-  learns of the reset only from a command timeout of its own. The
-  specification should say so under the core reset.
-- A host can close at its retry limit while the engine, with nothing
-  outstanding, keeps the connection open. Software must close the engine
-  side before a reopen, and the specification should say so under close.
-
-The split of ahead and behind at half the sequence space, and the window
-byte taken only with an applied acknowledge, are also not written in the
-specification yet.
+- Slot schedules. The specification served a ring or re-arm request
+  "within 16 cycles at the most" in a slot that no commit needs. That is
+  wrong under a burst: with two 64-byte frames waiting in mac_rx_fifo,
+  every phase 2 slot can carry a commit for 16 cycles (old_commit_priority).
+  A request waits while commits take every slot. In W cycles there are W/4
+  slots and at most 2 + W/6.93 commits, so a free slot is certain once W/4 >
+  3 + W/6.93, that is W > 28.4. Rather than loosen the bound to 32 cycles,
+  the section now lets a request that has waited two rounds take the write
+  slot, and the displaced commit write waits one round in a second register
+  that the bypass reads. connection_engine had this rule from 9780bbb on,
+  and the pipeline model checks the bound of 16 cycles with it.
+- Sequence rules, under Retry limit and close. A close completes when no
+  command, write, read or slot of the connection is left, but a frame
+  decided before the close must also be kept from writing over a reopen
+  (old_close_commit). connection_engine has two rules for this. The close
+  waits until no frame of the connection is left, and the commit writes
+  nothing once it has seen the open flag clear. Without either, the rule
+  leans on the ring being slower than a 1 KB frame. The section has both,
+  with the one cycle in which a commit after the clear still writes.
+- Resets and mode changes, under Core reset alone. A host with acknowledged
+  commands and nothing to send learns of a core reset only from a command
+  timeout of its own, so hosts must time out their outstanding commands.
+- Sequence rules, under Retry limit and close. A host can close at its
+  retry limit while the engine, with nothing outstanding, keeps the
+  connection open, so software must close the engine's side before it
+  reopens the connection for another host.
+- Sequence rules, under Drops, splits ahead and behind at half the sequence
+  space, and under Acknowledges takes the window byte only with an applied
+  acknowledge. Both are decisions taken to write the models (see above).
