@@ -2652,10 +2652,8 @@ package gibbon_runs;
     endtask
 
     // ACKNOWLEDGES ACROSS THE SEQUENCE WRAP
-    // The case sends an ACK of FFFFFA after the first eight reads, when
-    // snd_nxt is FFFFF8 and that acknowledge is stale by the sequence rules.
-    // Its "six slots stay valid" fits FFFFF2, so FFFFF2 goes there and
-    // FFFFFA after the ten further reads.
+    // FFFFFA would be stale after the first eight reads, while snd_nxt is
+    // FFFFF8, so it follows the ten further reads.
     static task case_sequence_wrap();
       counters_t counts_before;
       counters_t counts_after;
@@ -2895,8 +2893,8 @@ package gibbon_runs;
     endtask
 
     // RETRY LIMIT CLOSES THE CONNECTION
-    // The read data is held for 600 ticks, longer than the case's 300, so that
-    // the close has to wait for it.
+    // The read data is held for 600 ticks, past the third expiry, so that the
+    // close has to wait for it.
     static task case_retry_limit_close();
       counters_t counts_before;
       counters_t counts_after;
