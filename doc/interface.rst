@@ -242,23 +242,24 @@ A ring command to a connection under traffic
 
 A close while ACK or NAK frames are queued
    The close drops the connection's owed acknowledges but leaves the control
-   queue as it is. Up to 8 ACK or NAK frames queued before the close, and
-   up to three built ahead of a held-off mac_tx (see below), are still sent,
-   also after the close has completed, each with the ``rcv_nxt``
-   that the connection's receive state holds when the frame is built. A
-   frame that commits as the close takes effect, in the cycle in which the
-   owed acknowledges are dropped or in the first cycle after the open flag
-   clears (Retry limit and close in the specification), makes a new owed
-   entry that the close does not drop. That entry is sent as one plain ACK
-   when ACK_EVERY or ACK_DELAY makes it due, with the ``rcv_nxt`` that the
-   commit wrote. A closed connection therefore sends at most 12 ACK or NAK
-   frames: 8 queued, 3 built ahead and 1 owed. A host
-   must ignore an ACK or NAK for a connection that it has closed. Once the
-   connection is reopened, such a frame waits for the open's state write and
-   carries the new ``rcv_nxt``. While mac_tx is held off, at most three ACK or
-   NAK frames are built ahead of the port (two whole between the encapsulator
-   and the MAC, and one in progress in the encapsulator), and only a frame
-   built before the reopen still carries the old ``rcv_nxt`` after it.
+   queue as it is. Up to 8 ACK or NAK frames queued before the close, and up
+   to three built ahead of a held-off mac_tx (see below), are still sent,
+   also after the close has completed, each with the ``rcv_nxt`` that the
+   connection's receive state holds when the frame is built. A frame that
+   commits as the close takes effect, in the cycle in which the owed
+   acknowledges are dropped or in the first cycle after the open flag clears
+   (the specification, Sequence rules, Retry limit and close), makes a new
+   owed entry that the close does not drop. That entry is sent as one plain
+   ACK when ACK_EVERY or ACK_DELAY makes it due, also after the close has
+   completed, and it too carries the ``rcv_nxt`` that the receive state holds
+   when it is built. A closed connection therefore sends at most 12 ACK or
+   NAK frames: 8 queued, 3 built ahead and 1 owed. A host must ignore an ACK
+   or NAK for a connection that it has closed. Once the connection is
+   reopened, such a frame waits for the open's state write and carries the
+   new ``rcv_nxt``. While mac_tx is held off, at most three ACK or NAK frames
+   are built ahead of the port (two whole between the encapsulator and the
+   MAC, and one in progress in the encapsulator), and only a frame built
+   before the reopen still carries the old ``rcv_nxt`` after it.
 
 A replay and a new frame on one connection
    A new frame waits while its connection is in replay, and goes after the
