@@ -180,7 +180,7 @@ address  name                  type  reset        function
 0x25     RX_NOT_FOR_US         RO    0            MAC, EtherType or opcode mismatch
 0x26     RX_NO_ROOM            RO    0            in-sequence frames without room
 0x27     RX_STALE_ACK          RO    0            acknowledges outside the range
-0x28     TX_FRAMES             RO    0            frames built, of every opcode
+0x28     TX_FRAMES             RO    0            frames built, ACK and NAK included
 0x29     TX_REPLAYED           RO    0            frames sent again
 0x2A     TX_ABORTED            RO    0            frames ended with mac_tx_error
 0x2B     CLOSED_BY_RETRY       RO    0            connections closed at the limit
@@ -198,19 +198,20 @@ behind ``rcv_nxt`` counts in RX_DROPPED_SEQUENCE. ACK and NAK frames never
 count in RX_ACCEPTED. They count only where they are dropped (RX_BAD_FCS,
 RX_TRUNCATED, RX_NOT_FOR_US, RX_DROPPED_CLOSED) or where their acknowledge
 is stale (RX_STALE_ACK). TX_FRAMES counts every frame that the engine builds
-and does not end with mac_tx_error, of every opcode, ACK and NAK and replays
-included, and TX_REPLAYED counts the replays among them. A frame ended with
+and does not end with mac_tx_error, ACK and NAK frames and replays included,
+and TX_REPLAYED counts the replays among them. A frame ended with
 mac_tx_error counts in TX_ABORTED alone. A frame counts in TX_FRAMES once it
 is built, which can be before its last word has left on mac_tx.
 
 ACK_DELAY is counted in whole ticks from the tick in which the oldest
-unacknowledged accepted frame committed, so its owed acknowledge falls due
-up to one tick before ACK_DELAY ticks have passed since that commit, and never
-after. The engine checks the age of its eight owed entries one per core cycle, so
-an entry is queued at most 9 cycles after it falls due. With mac_tx ready and no other frame queued
-or under way, the ACK's first word is offered on mac_tx no earlier than
-ACK_DELAY - 1 ticks and no later than ACK_DELAY ticks plus 48 core cycles
-after the last word of that frame was taken on mac_rx.
+unacknowledged accepted frame committed, so its owed acknowledge falls due up
+to one tick before ACK_DELAY ticks have passed since that commit, and never
+after. The engine checks the age of its eight owed entries one per core
+cycle, so an entry is queued at most 9 cycles after it falls due. With
+mac_tx ready and no other frame queued or under way, the ACK's first word is
+offered on mac_tx no earlier than ACK_DELAY - 1 ticks and no later than
+ACK_DELAY ticks plus 48 core cycles after the last word of that frame was
+taken on mac_rx.
 
 CONN_STATUS bits: 0 busy (a connection command is in progress), 1 the
 selected connection is open, 2 the selected connection is closing, 3 the last
@@ -316,12 +317,13 @@ sequence field of an ACK or NAK     ignored. A NAK's value is its acknowledge
 from the host                       field, and the engine's own ACK and NAK
                                     frames carry ``rcv_nxt`` there and 0 in
                                     the sequence field
-a host that gives up at its retry   not seen: the connection stays open with
-limit while the engine has nothing  nothing sent and CLOSED_BY_RETRY
-outstanding                         unchanged, an open for the next host is
-                                    refused (CONN_STATUS 0xA), and the open
-                                    succeeds once software has closed the
-                                    connection
+a host that gives up at its retry   not seen: the connection stays open, a
+limit while the engine has nothing  frame behind ``rcv_nxt`` still draws a
+outstanding                         plain ACK and nothing else is sent,
+                                    CLOSED_BY_RETRY is unchanged, an open for
+                                    the next host is refused (CONN_STATUS
+                                    0xA), and it succeeds once software has
+                                    closed the connection
 ==================================  ===========================================
 
 A host must not send the DATA_WRITE of a command that it has made bad. Once
