@@ -561,15 +561,19 @@ site. The SRAM clock pins are the write clocks of payload_buffer
 (receive), the four retransmit banks and the read clocks of read_buffer
 (transmit), and the two state SRAMs (free-running). Of the 12,379 core_clk
 flops, 10,688 (86.3%) sit behind a gate. The 1,691 free-running flops are
-these:
+these, counted by unit in the gated share report of run 018:
 
 * register_file, 854 flops, which must answer the ring in any state.
 * state_store, 436 flops (slot counter, timer scan, time base and the read
   words), because all three regions use the state SRAMs.
-* the open and closing flags, 266 flops, which the core reset clears.
-* crossing pointers and their synchronizers, 104 flops.
-* reset synchronizers and handshakes, 26 flops.
-* the four enable flops and their four awake copies.
+* in connection_engine, the 256 open flags and the record of the connection
+  being closed (a valid bit and its number), 265 flops, which the core reset
+  clears.
+* crossing pointers and their synchronizers, 102 flops: 48 in
+  payload_buffer, 22 in fabric_port, 16 in read_buffer and 8 in each MAC
+  FIFO.
+* reset synchronizers and handshakes in reset_control, 26 flops.
+* the four enable flops and their four awake copies in clock_control.
 
 Trunk
 ~~~~~
