@@ -787,10 +787,15 @@ block than the block alone, in the sign-off command's notes on closing (ASAP7
 at 20,000 cells and more). That figure is not from a run of this block. The flow repairs hold to 15 ps on estimated
 wires after the tree and after global routing. A hold ECO on the routed
 database then puts a delay buffer in front of each endpoint under 16 ps at FF.
-It judges the routed wires as sign-off does, extracted in OpenROAD with the
-platform's via resistance, because the router's own extraction reads the
-core_clk trunk's wide wires with a third of that resistance and reads hold up
-to 7 ps better than sign-off. It also times the fast corner alone and reads
+The hold ECO is a stage of the flow, which make rebuilds from the routed
+database in every build. It is not an ECO on a frozen design in the sense of
+the requirements (Verification and sign-off), so the sign-off configuration
+has no ``[frozen]`` table and the sign-off reports its frozen check as not
+applicable. The ECO judges the routed wires as sign-off does, extracted in
+OpenROAD with the platform's via resistance, because the router's own
+extraction reads the core_clk trunk's nets at about a third of that
+resistance (543 against 1,648 ohm on the receive branch, run 016) and reads
+hold up to 7 ps better than sign-off. It also times the fast corner alone and reads
 the constraints after the SPEF, as sign-off does, so that the port budgets
 count from the same reference register and the inputs have the fast
 library's driver. Timed with both corners and the flow's own copy of the
@@ -850,7 +855,9 @@ mutants and 19 of 20 in control logic), above the sign-off's bars.
      - the sign-off's limits, for one word a cycle on transmit (the
        requirements, Function)
    * - equivalence of the routed netlist and the RTL
-     - proved
+     - proved in func mode, with scan_en and test_mode held at 0 and the
+       eight scan_out ports left out. Scan mode rests on the scan chain
+       simulation
      - the sign-off's checks (the requirements, Verification and
        sign-off)
    * - scan chains
@@ -917,7 +924,9 @@ mutants and 19 of 20 in control logic), above the sign-off's bars.
      - the requirements, Targets
    * - static IR drop
      - at most 3% on each rail, with 9, 5 and 2 mW per 256x256, 256x128
-       and 128x64 macro
+       and 128x64 macro. The measured drop and the power under it are
+       estimates, because the SRAMs' power is these per-macro figures
+       added to what their Liberty views give
      - the requirements, Targets and Floorplan, and the sign-off's
        limits, which tighten its bar of 5%
    * - routing layers
@@ -942,6 +951,24 @@ mutants and 19 of 20 in control logic), above the sign-off's bars.
      - at most 150,000
      - the sign-off's limits (100,000 cells, twice the estimate) and its
        bar of 1.5 times that
+
+Three figures of the sign-off's report do not read as these bounds do.
+
+* ``utilisation_pct`` (44.2% in run 018) is taken over the core's bounding
+  box of 59,415 um\ :sup:`2`, which includes the notch's 9,832
+  um\ :sup:`2`. The 54% target and our 53.0% of run 018 are taken over
+  the core's L of 49,583 um\ :sup:`2`, on which the sign-off's figure
+  would also read 53.0%.
+* The mutant check sets aside, without proof, a survivor whose only change
+  is one of a RAM's address bits inverted at every access, and draws
+  another in its place. In run 018 that was mutant 16 (address bit 1 at
+  the pins of retransmit bank 3), so the draw numbered 31 mutants and
+  judged 30 of them.
+* The size check holds the synthesized cells (60,955 in run 018, buffers
+  and ties aside) to 1.5 times the locked setting of 100,000 cells. That
+  setting is twice the requirements' first estimate of 50,000 placed
+  instances. It is the sign-off's limit and stays as locked, although our
+  plan of placed instances is now 64,108.
 
 Size
 ----
