@@ -354,8 +354,9 @@ against 40% of their clock's period, and each scan input reaches only the SI
 pin of its chain's first flop, through buffers.
 
 ``func.sdc`` and ``shift.sdc`` take each clock's reference register from
-the sign-off command's helper. They source ``/opt/signoff/sdc.tcl`` and call
-``at_mean_arrival`` for each clock, which picks the register clock pin
+the sign-off's procedure ``at_mean_arrival``. They source
+``/opt/signoff/sdc.tcl`` and call the procedure for each clock, and it picks
+the register clock pin
 nearest the clock's mean arrival when the file is read, on the parasitics of
 that session, so they can be read only where the sign-off command is
 installed. The hand-off views therefore also hold a self-contained copy for
@@ -363,7 +364,7 @@ each mode and corner, ``func_slow.sdc`` to ``shift_fast.sdc``. In each copy
 every call is replaced by the ``-clock CLOCK -reference_pin PIN`` that it
 gave on the routed block with that corner alone loaded, as the sign-off
 reads each corner, and the source line by ``set_propagated_clock
-[all_clocks]``, which the helper also does on a built tree. The first line of each copy
+[all_clocks]``, which the procedure also does on a built tree. The first line of each copy
 says which script wrote it and from which inputs. On the hand-off netlist and
 SPEF of run 017 the copies name these registers (each pin is the register's
 CLK):
@@ -399,7 +400,7 @@ figures above.
 
 Two traps of OpenSTA bear on these files:
 
-* Read in sta alone, without OpenROAD's database, the helper cannot tell the
+* Read in sta alone, without OpenROAD's database, the procedure cannot tell the
   SRAM clock pins from registers and counts them into the mean. On the slow
   SPEF of run 017 it then picked ``u_register_file.counters[5][14]`` for
   core_clk in func, and the setup slack of scan_in[0] read 335.1 ps where
@@ -435,8 +436,8 @@ at the AXI read data inputs and inside the block, for example from one
 register of connection_engine into the scan input of another. At the ports
 the thinnest are the AXI inputs (+16.0 ps) and the MAC inputs (+16.5 ps) at
 FF, as in the table above. Each of placer seeds 1 to 5 also ended at +16.0
-ps in the sign-off's timing (run 017 record), so a netlist ECO that moves
-cells as much as a seed does should leave the same margin.
+ps in the sign-off's timing (the record of run 017, Fix), so a netlist ECO
+that moves cells as much as a seed does should leave the same margin.
 
 The sign-off command's notes on closing (the part for ASAP7 at 20,000 cells
 and more) report that flat timing at a top read hold inside a block 4 to 6
@@ -499,7 +500,7 @@ mac_rx_ready, the AXI valid signals and ring_out_valid are low in the first
 cycle after their domain's reset ends. Software configures the block over
 the ring once rst_ring_n and rst_core_n are both released. The ring master
 must send no flit before the third rising ring_clk edge after rst_ring_n
-rises (the interface notes, section Where requests meet).
+rises (the interface notes, section Corner cases).
 
 Test
 ----
@@ -584,7 +585,7 @@ file                              contents
                                   obstructed and the notch free
 ``func.sdc``, ``shift.sdc``       the constraints of both modes, as the
                                   sign-off reads them (they source its
-                                  helper)
+                                  procedure ``at_mean_arrival``)
 ``MODE_CORNER.sdc``               the constraints of each mode at each
                                   corner, self-contained, with the reference
                                   registers written in (see Constraints and
@@ -617,7 +618,7 @@ arc, and the top would read hold better than flat timing does.
 Each self-contained copy of the constraints is written in an OpenROAD
 session of its own, with the corner's libraries, the hand-off netlist and
 that corner's SPEF. The session reads the source constraints with every
-call of the helper passed through a wrapper that records what the call
+call of the procedure passed through a wrapper that records what the call
 gives, so it reads them exactly as written, and then writes the copy with
 those words in place of the calls. The step fails, and puts no file into the
 hand-off folder, when a call gives no clock pin of an edge-triggered
@@ -625,9 +626,9 @@ register that its clock reaches (an SRAM does not count), or when a call or
 a source line is left in the copy. ``make port-constraints-bad`` must see
 it fail on three bad copies of func.sdc, each for its own reason: a call
 that names a clock the constraints do not create (mac_clock), a call whose
-clock is an expression and so stays in the copy, and a helper that answers
-core_clk with an SRAM clock pin. The last copy also keeps its own
-replacement of the helper, so it fails for that line as well.
+clock is an expression and so stays in the copy, and a replacement of the
+procedure that answers core_clk with an SRAM clock pin. That replacement
+stays in the last copy's text, so it fails for that line as well.
 
 One net is renamed by the hold ECO. The tie net of the constant AXI outputs
 kept the name ``scan_out[0]`` after the scan stitch gave that port a buffer,
@@ -699,7 +700,8 @@ an AO32x1 that takes the port on two inputs (A1 and B2). The router's
 timer, which writes the views, shortens a cell's early delay when two of its
 inputs switch together from one launch, by 6.0 to 6.1 ps on these cells at
 SS, and sta, which the flat run and the sign-off use, does not. Every other
-cell on these paths reads within 0.3 ps in both timers (run 017 record). The
+cell on these paths reads within 0.3 ps in both timers (the record of run
+017, Views against flat timing). The
 views are therefore pessimistic for hold at these three ports by about that
 much, so a top that closes hold on them also closes it in flat timing. No port path left its own clock. ``make
 views-check-bad`` also times a copy of the slow view renamed as the fast one
@@ -711,7 +713,7 @@ outputs 115 and 212 ps better than flat timing.
 constraints in sta, with the hand-off netlist and that corner's SPEF. Any
 warning from the netlist on fails the check, and so does a copy whose first
 line does not say it is generated, or that still sources a file or calls
-the helper. Every port's worst setup and hold slack, rise and fall, must
+the procedure. Every port's worst setup and hold slack, rise and fall, must
 equal what the source constraints gave in the session that wrote the copy,
 to 0.001 ps. ``make port-constraints-check-bad`` must see it fail on a copy
 of ``func_slow.sdc`` whose core_clk reference is the register that sta alone
@@ -745,7 +747,7 @@ three bad copies of func.sdc, with these lines::
     MISS slow: core_clk refers to u_retransmit_manager.u_bank0.u_macro/clk, a register clock pin (fakeram7_256x256)
 
 The last copy also gave the second line, for the line that replaces the
-helper. With the other core_clk register, 40 slacks of the ten core_clk scan
+procedure. With the other core_clk register, 40 slacks of the ten core_clk scan
 ports differed, by up to 0.69 ps, and the load on a missing port drew
 ``Warning 366: unknown_port.sdc line 179, port 'no_such_port' not found``.
 
@@ -754,8 +756,8 @@ the abstract, 33 for the three Liberty views and SPEF files, with 31
 drivers without a load not annotated (the nine unread AXI inputs among
 them), and 12 for the delays of each view. The bad cases of the read-back
 check and of the clock report are not steps of ``make signoff``. Both were
-run on the same layout and failed on their bad inputs as they must (the run
-record, Bad cases).
+run on the same layout and failed on their bad inputs as they must (the
+record of run 017, Bad cases).
 
 What the sign-off left out
 --------------------------
