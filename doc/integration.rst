@@ -567,22 +567,26 @@ Hand-off views
 
 ``make views`` writes the views from ``$(BUILD)``'s final database into
 ``$(BUILD)/views/handoff``. The GDS, the netlist, the two SDC files, the
-clock tree stage report and the chain report are copies of the flow's and
-the project's files. The abstract is written from the final database. The
-final DEF is extracted once in OpenROAD with the platform's via resistance,
-as the sign-off extracts it, and the three SPEF files are that extraction,
-because the kit has one set of extraction rules. The timing view of each
-corner is written in a session of its own that reads this SPEF, and so is
-the clock report of each corner, from the routed DEF, as the project's clock
-reports are.
+clock tree stage report, the chain report and the register file's view are
+copies of the flow's and the project's files. The abstract is written from
+the final database. The final DEF is extracted once in OpenROAD with the
+platform's via resistance, as the sign-off extracts it, and the three SPEF
+files are that extraction, because the kit has one set of extraction rules.
+The timing view of each corner is written in a session of its own that reads
+this SPEF, and so is the clock report of each corner, from the routed DEF,
+as the project's clock reports are.
 
 ================================  ===========================================
 file                              contents
 ================================  ===========================================
-``gibbon_toe.gds``                the layout, the flow's merged GDS
+``gibbon_toe.gds``                the layout, the flow's merged GDS, with
+                                  the ten SRAMs as empty cells
 ``gibbon_toe.v``                  the routed netlist, without taps and fill
 ``gibbon_toe.lef``                the abstract, the bounding box with the L
                                   obstructed and the notch free
+``fakeregfile_128x64.lef``        the register file's view that the block
+                                  was laid out with, the kit's view with
+                                  its M4 supply bars moved in from the pins
 ``func.sdc``, ``shift.sdc``       the constraints of both modes, as the
                                   sign-off reads them (they source its
                                   procedure ``at_mean_arrival``)
@@ -602,11 +606,35 @@ file                              contents
 ================================  ===========================================
 
 CORNER is slow (SS), typical (TT) and fast (FF) and MODE is func or shift,
-so there are 22 files. The clock report session writes its file only when
+so there are 23 files. The clock report session writes its file only when
 every section could be made. Otherwise it exits with an error, names each
 missing section or row on a line of its own and leaves no file. ``make clock-report-bad`` must see it
 fail on a routed DEF with one trunk branch unrouted, on one with the
 transmit gate cut off its tree, and at a corner that has no libraries.
+
+The kit ships no layout for its SRAMs, and the flow lets their cells stay
+empty, so the GDS holds the four fakeram7_256x256, the two fakeram_256x128
+and the four fakeregfile_128x64 as cells of those names with no shapes. The
+top must put the macros' real layout into these cells.
+
+The block was laid out against a copy of the register file's LEF, not
+against the kit's view. In the kit's view of fakeregfile_128x64 the M4 pins
+stand on the left edge at a 0.144 um pitch, and the 88 M4 supply bars run
+from 0.048 um off that edge at a 0.384 um pitch, so three pins in eight
+stand in line with a bar, or corner to corner with it, 24 nm from the bar's
+end. Once such a pin is wired it breaks the spacing, corner and end-of-line
+rules, and with the kit's view the four register files gave 1,258 router
+markers (the record of run 002, Routing markers). The Makefile writes the
+copy with every VDD and VSS bar starting at x = 0.120 um in place of
+0.048 um. Pins, size and obstructions are the kit's. The router and the
+sign-off's macro check both read this copy, and ``fakeregfile_128x64.lef``
+in the hand-off is that file. The top must read the register files with it
+wherever it reads the block, and must confirm from the macro's real layout
+that its supply shapes keep the same clearance from the pins. A register
+file whose bars reach to 0.048 um, as the kit's view draws them, will meet
+the kind of markers that run 002 found, at the wired pins of all four
+macros. In the release run of version 1.3 the copy was written beside the
+hand-off folder, as ``views/fakeregfile_128x64.lef``, and not into it.
 
 Each timing view is written in a session that has only its own corner
 loaded, because with several corners loaded every view takes the slow
@@ -781,9 +809,11 @@ We list them here, with what the top must do about each.
   where a tap cell abuts an OA332x1 at (22.2, 137.0) um.
 * The SRAM macros (fakeram7_256x256, fakeram_256x128 and
   fakeregfile_128x64) are black boxes in DRC and LVS, taken as their LEF
-  pins. Their layout and the wiring over them were checked only against
-  those pins, so the top must check them with the macros' real layout
-  merged.
+  pins, and the hand-off GDS holds them as empty cells. Their layout and the
+  wiring over them were checked only against those pins, and the register
+  files' pins against the edited copy of their view (see Hand-off views).
+  The top must check them with the macros' real layout merged, and the
+  register files' supply shapes against the wired pins.
 * ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and found no short and no open among 73,239 nets, and every port
   labelled, but no device was extracted. No device-level comparison of the
