@@ -168,7 +168,10 @@ the block (the specification, section Floorplan). The block's drop from its
 M9 straps and the top's drop to those straps add, so the top must stay
 within 3% less the block's figure. The sign-off measured the block's
 part at 0.7 V, with the workload's power at TT (101.2 mW), and with each M9
-strap of the rail held at the supply over its whole length.
+strap of the rail held at the supply over its whole length. The power and
+the drops below are estimates, because most of the power is in the SRAMs,
+whose share is the configuration's per-macro figure added to what their
+Liberty views give (see the end of this section).
 
 ======  ====================  ==============================  ===============
 rail    block's worst drop    place                           top's share
@@ -868,12 +871,13 @@ Estimates and open points
   of run 017 no port path left its own clock, and every port arc agreed with
   flat timing within 6.3 ps, the view the more pessimistic (see Hand-off
   views).
-* The hand-off SPEF, like the sign-off's extraction, reads the trunk's 0.16
-  um M6 and M7 wires at the resistance of a minimum-width wire, about five
-  times that of the drawn wire, while the router's own extraction reads them
-  at their drawn width. On one layout the two put core_clk's mean arrival 14
-  ps apart at FF (run 016 record). The views follow the sign-off. A top whose
-  extraction reads wide wires at their drawn width will see core_clk arrive
-  up to that much earlier than the views say.
+* The hand-off SPEF, like the sign-off's extraction, reads the trunk's
+  0.16 um M6 and M7 wires at the resistance of a minimum-width wire, while
+  the router's own extraction reads them at their drawn width. On the layout
+  of run 015 the trunk's receive branch read 1,648 ohm against the router's
+  543, about three times as much, and core_clk's mean arrival came 14 ps
+  later at FF (the record of run 016, Cause). The views follow the
+  sign-off. A top whose extraction reads wide wires at their drawn width
+  will see core_clk arrive up to that much earlier than the views say.
 * The scan chains were shifted in simulation only. There is no capture mode,
   no test pattern and no fault coverage.
