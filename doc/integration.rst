@@ -356,21 +356,20 @@ is worse than the one from the port. The scan ports' figures are func mode,
 against 40% of their clock's period, and each scan input reaches only the SI
 pin of its chain's first flop, through buffers.
 
-``func.sdc`` and ``shift.sdc`` take each clock's reference register from
-the sign-off's procedure ``at_mean_arrival``. They source
+``func.sdc`` and ``shift.sdc`` take each clock's reference register from the
+sign-off's procedure ``at_mean_arrival``. They source
 ``/opt/signoff/sdc.tcl`` and call the procedure for each clock, and it picks
-the register clock pin
-nearest the clock's mean arrival when the file is read, on the parasitics of
-that session, so they can be read only where the sign-off command is
-installed. The hand-off views therefore also hold a self-contained copy for
-each mode and corner, ``func_slow.sdc`` to ``shift_fast.sdc``. In each copy
-every call is replaced by the ``-clock CLOCK -reference_pin PIN`` that it
-gave on the routed block with that corner alone loaded, as the sign-off
-reads each corner, and the source line by ``set_propagated_clock
-[all_clocks]``, which the procedure also does on a built tree. The first line of each copy
-says which script wrote it and from which inputs. On the hand-off netlist and
-SPEF of run 017 the copies name these registers (each pin is the register's
-CLK):
+the register clock pin nearest the clock's mean arrival when the file is
+read, on the parasitics of that session, so they can be read only where the
+sign-off command is installed. The hand-off views therefore also hold a
+self-contained copy for each mode and corner, ``func_slow.sdc`` to
+``shift_fast.sdc``. In each copy every call is replaced by the ``-clock
+CLOCK -reference_pin PIN`` that it gave on the routed block with that corner
+alone loaded, as the sign-off reads each corner, and the source line by
+``set_propagated_clock [all_clocks]``, which the procedure also does on a
+built tree. The first line of each copy says which script wrote it and from
+which inputs. On the hand-off netlist and SPEF of run 017 the copies name
+these registers (each pin is the register's CLK):
 
 ========  ======  =====================================================
 run 017   corner  reference register, func and shift
@@ -403,12 +402,12 @@ figures above.
 
 Two traps of OpenSTA bear on these files:
 
-* Read in sta alone, without OpenROAD's database, the procedure cannot tell the
-  SRAM clock pins from registers and counts them into the mean. On the slow
-  SPEF of run 017 it then picked ``u_register_file.counters[5][14]`` for
-  core_clk in func, and the setup slack of scan_in[0] read 335.1 ps where
-  the sign-off's register gives 334.4 ps. The copies hold the sign-off's
-  register whatever reads them.
+* Read in sta alone, without OpenROAD's database, the procedure cannot tell
+  the SRAM clock pins from registers and counts them into the mean. On the
+  slow SPEF of run 017 it then picked ``u_register_file.counters[5][14]``
+  for core_clk in func, and the setup slack of scan_in[0] read 335.1 ps
+  where the sign-off's register gives 334.4 ps. The copies hold the
+  sign-off's register whatever reads them.
 * OpenSTA passes no rising edge through a clock gate (ICGx1) whose SE is
   held at 1 by case analysis, because of the ``when`` condition on the
   cell's CLK to GCLK arcs. In shift mode the registers behind the four
@@ -725,16 +724,16 @@ FF       +0.4          -2.8         -0.5           -0.4
 =======  ============  ===========  =============  ============
 
 All 745 timed data ports agree within 1.1 ps but for the hold of
-ring_in_valid, axi_arready and mac_rx_valid, which the view reads 2.7 to 6.3
-ps worse than flat timing. The worst hold path of each of the three ends in
-an AO32x1 that takes the port on two inputs (A1 and B2). The router's
+ring_in_valid, axi_arready and mac_rx_valid, which the view reads 2.7 to
+6.3 ps worse than flat timing. The worst hold path of each of the three ends
+in an AO32x1 that takes the port on two inputs (A1 and B2). The router's
 timer, which writes the views, shortens a cell's early delay when two of its
 inputs switch together from one launch, by 6.0 to 6.1 ps on these cells at
 SS, and sta, which the flat run and the sign-off use, does not. Every other
 cell on these paths reads within 0.3 ps in both timers (the record of run
-017, Views against flat timing). The
-views are therefore pessimistic for hold at these three ports by about that
-much, so a top that closes hold on them also closes it in flat timing. No port path left its own clock. ``make
+017, Views against flat timing). The views are therefore pessimistic for
+hold at these three ports by about that much, so a top that closes hold on
+them also closes it in flat timing. No port path left its own clock. ``make
 views-check-bad`` also times a copy of the slow view renamed as the fast one
 at the fast corner, and all four items must miss. On the layout of run 017
 they missed by 115 to 245 ps, and the copy read hold at the inputs and
@@ -778,8 +777,8 @@ three bad copies of func.sdc, with these lines::
     MISS slow: core_clk refers to u_retransmit_manager.u_bank0.u_macro/clk, a register clock pin (fakeram7_256x256)
 
 The last copy also gave the second line, for the line that replaces the
-procedure. With the other core_clk register, 40 slacks of the ten core_clk scan
-ports differed, by up to 0.69 ps, and the load on a missing port drew
+procedure. With the other core_clk register, 40 slacks of the ten core_clk
+scan ports differed, by up to 0.69 ps, and the load on a missing port drew
 ``Warning 366: unknown_port.sdc line 179, port 'no_such_port' not found``.
 
 In run 017 ``make views-check`` passed inside ``make signoff``: 11 items for

@@ -783,21 +783,22 @@ Port registers sit at the pins.
 
 Hold is met at FF with a margin of 15 ps in both modes, so that the block
 keeps room for the 4 to 6 ps that flat timing at a top read worse inside a
-block than the block alone, in the sign-off command's notes on closing (ASAP7
-at 20,000 cells and more). That figure is not from a run of this block. The flow repairs hold to 15 ps on estimated
-wires after the tree and after global routing. A hold ECO on the routed
-database then puts a delay buffer in front of each endpoint under 16 ps at FF.
-The hold ECO is a stage of the flow, which make rebuilds from the routed
-database in every build. It is not an ECO on a frozen design in the sense of
-the requirements (Verification and sign-off), so the sign-off configuration
-has no ``[frozen]`` table and the sign-off reports its frozen check as not
+block than the block alone, in the sign-off command's notes on closing
+(ASAP7 at 20,000 cells and more). That figure is not from a run of this
+block. The flow repairs hold to 15 ps on estimated wires after the tree and
+after global routing. A hold ECO on the routed database then puts a delay
+buffer in front of each endpoint under 16 ps at FF. The hold ECO is a stage
+of the flow, run by make on the routed database and rebuilt whenever that
+database is. It is not an ECO on a frozen design in the sense of the
+requirements (Verification and sign-off), so the sign-off configuration has
+no ``[frozen]`` table and the sign-off reports its frozen check as not
 applicable. The ECO judges the routed wires as sign-off does, extracted in
 OpenROAD with the platform's via resistance, because the router's own
 extraction reads the core_clk trunk's nets at about a third of that
 resistance (543 against 1,648 ohm on the receive branch, run 016) and reads
-hold up to 7 ps better than sign-off. It also times the fast corner alone and reads
-the constraints after the SPEF, as sign-off does, so that the port budgets
-count from the same reference register and the inputs have the fast
+hold up to 7 ps better than sign-off. It also times the fast corner alone
+and reads the constraints after the SPEF, as sign-off does, so that the port
+budgets count from the same reference register and the inputs have the fast
 library's driver. Timed with both corners and the flow's own copy of the
 constraints, the ECO read the ports up to 1.5 ps better than sign-off, and
 one placer seed ended at 14.5 ps (run 017). The SRAMs' hold requirement of
