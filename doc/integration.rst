@@ -168,7 +168,10 @@ the block (the specification, section Floorplan). The block's drop from its
 M9 straps and the top's drop to those straps add, so the top must stay
 within 3% less the block's figure. The sign-off measured the block's
 part at 0.7 V, with the workload's power at TT (101.2 mW), and with each M9
-strap of the rail held at the supply over its whole length.
+strap of the rail held at the supply over its whole length. The power and
+the drops below are estimates, because most of the power is in the SRAMs,
+whose share is the configuration's per-macro figure added to what their
+Liberty views give (see the end of this section).
 
 ======  ====================  ==============================  ===============
 rail    block's worst drop    place                           top's share
@@ -353,20 +356,20 @@ is worse than the one from the port. The scan ports' figures are func mode,
 against 40% of their clock's period, and each scan input reaches only the SI
 pin of its chain's first flop, through buffers.
 
-``func.sdc`` and ``shift.sdc`` take each clock's reference register from
-the sign-off command's helper. They source ``/opt/signoff/sdc.tcl`` and call
-``at_mean_arrival`` for each clock, which picks the register clock pin
-nearest the clock's mean arrival when the file is read, on the parasitics of
-that session, so they can be read only where the sign-off command is
-installed. The hand-off views therefore also hold a self-contained copy for
-each mode and corner, ``func_slow.sdc`` to ``shift_fast.sdc``. In each copy
-every call is replaced by the ``-clock CLOCK -reference_pin PIN`` that it
-gave on the routed block with that corner alone loaded, as the sign-off
-reads each corner, and the source line by ``set_propagated_clock
-[all_clocks]``, which the helper also does on a built tree. The first line of each copy
-says which script wrote it and from which inputs. On the hand-off netlist and
-SPEF of run 017 the copies name these registers (each pin is the register's
-CLK):
+``func.sdc`` and ``shift.sdc`` take each clock's reference register from the
+sign-off's procedure ``at_mean_arrival``. They source
+``/opt/signoff/sdc.tcl`` and call the procedure for each clock, and it picks
+the register clock pin nearest the clock's mean arrival when the file is
+read, on the parasitics of that session, so they can be read only where the
+sign-off command is installed. The hand-off views therefore also hold a
+self-contained copy for each mode and corner, ``func_slow.sdc`` to
+``shift_fast.sdc``. In each copy every call is replaced by the ``-clock
+CLOCK -reference_pin PIN`` that it gave on the routed block with that corner
+alone loaded, as the sign-off reads each corner, and the source line by
+``set_propagated_clock [all_clocks]``, which the procedure also does on a
+built tree. The first line of each copy says which script wrote it and from
+which inputs. On the hand-off netlist and SPEF of run 017 the copies name
+these registers (each pin is the register's CLK):
 
 ========  ======  =====================================================
 run 017   corner  reference register, func and shift
@@ -399,12 +402,12 @@ figures above.
 
 Two traps of OpenSTA bear on these files:
 
-* Read in sta alone, without OpenROAD's database, the helper cannot tell the
-  SRAM clock pins from registers and counts them into the mean. On the slow
-  SPEF of run 017 it then picked ``u_register_file.counters[5][14]`` for
-  core_clk in func, and the setup slack of scan_in[0] read 335.1 ps where
-  the sign-off's register gives 334.4 ps. The copies hold the sign-off's
-  register whatever reads them.
+* Read in sta alone, without OpenROAD's database, the procedure cannot tell
+  the SRAM clock pins from registers and counts them into the mean. On the
+  slow SPEF of run 017 it then picked ``u_register_file.counters[5][14]``
+  for core_clk in func, and the setup slack of scan_in[0] read 335.1 ps
+  where the sign-off's register gives 334.4 ps. The copies hold the
+  sign-off's register whatever reads them.
 * OpenSTA passes no rising edge through a clock gate (ICGx1) whose SE is
   held at 1 by case analysis, because of the ``when`` condition on the
   cell's CLK to GCLK arcs. In shift mode the registers behind the four
@@ -435,8 +438,8 @@ at the AXI read data inputs and inside the block, for example from one
 register of connection_engine into the scan input of another. At the ports
 the thinnest are the AXI inputs (+16.0 ps) and the MAC inputs (+16.5 ps) at
 FF, as in the table above. Each of placer seeds 1 to 5 also ended at +16.0
-ps in the sign-off's timing (run 017 record), so a netlist ECO that moves
-cells as much as a seed does should leave the same margin.
+ps in the sign-off's timing (the record of run 017, Fix), so a netlist ECO
+that moves cells as much as a seed does should leave the same margin.
 
 The sign-off command's notes on closing (the part for ASAP7 at 20,000 cells
 and more) report that flat timing at a top read hold inside a block 4 to 6
@@ -499,7 +502,7 @@ mac_rx_ready, the AXI valid signals and ring_out_valid are low in the first
 cycle after their domain's reset ends. Software configures the block over
 the ring once rst_ring_n and rst_core_n are both released. The ring master
 must send no flit before the third rising ring_clk edge after rst_ring_n
-rises (the interface notes, section Where requests meet).
+rises (the interface notes, section Corner cases).
 
 Test
 ----
@@ -566,25 +569,29 @@ Hand-off views
 
 ``make views`` writes the views from ``$(BUILD)``'s final database into
 ``$(BUILD)/views/handoff``. The GDS, the netlist, the two SDC files, the
-clock tree stage report and the chain report are copies of the flow's and
-the project's files. The abstract is written from the final database. The
-final DEF is extracted once in OpenROAD with the platform's via resistance,
-as the sign-off extracts it, and the three SPEF files are that extraction,
-because the kit has one set of extraction rules. The timing view of each
-corner is written in a session of its own that reads this SPEF, and so is
-the clock report of each corner, from the routed DEF, as the project's clock
-reports are.
+clock tree stage report, the chain report and the register file's view are
+copies of the flow's and the project's files. The abstract is written from
+the final database. The final DEF is extracted once in OpenROAD with the
+platform's via resistance, as the sign-off extracts it, and the three SPEF
+files are that extraction, because the kit has one set of extraction rules.
+The timing view of each corner is written in a session of its own that reads
+this SPEF, and so is the clock report of each corner, from the routed DEF,
+as the project's clock reports are.
 
 ================================  ===========================================
 file                              contents
 ================================  ===========================================
-``gibbon_toe.gds``                the layout, the flow's merged GDS
+``gibbon_toe.gds``                the layout, the flow's merged GDS, with
+                                  the ten SRAMs as empty cells
 ``gibbon_toe.v``                  the routed netlist, without taps and fill
 ``gibbon_toe.lef``                the abstract, the bounding box with the L
                                   obstructed and the notch free
+``fakeregfile_128x64.lef``        the register file's view that the block
+                                  was laid out with, the kit's view with
+                                  its M4 supply bars moved in from the pins
 ``func.sdc``, ``shift.sdc``       the constraints of both modes, as the
                                   sign-off reads them (they source its
-                                  helper)
+                                  procedure ``at_mean_arrival``)
 ``MODE_CORNER.sdc``               the constraints of each mode at each
                                   corner, self-contained, with the reference
                                   registers written in (see Constraints and
@@ -601,11 +608,35 @@ file                              contents
 ================================  ===========================================
 
 CORNER is slow (SS), typical (TT) and fast (FF) and MODE is func or shift,
-so there are 22 files. The clock report session writes its file only when
+so there are 23 files. The clock report session writes its file only when
 every section could be made. Otherwise it exits with an error, names each
 missing section or row on a line of its own and leaves no file. ``make clock-report-bad`` must see it
 fail on a routed DEF with one trunk branch unrouted, on one with the
 transmit gate cut off its tree, and at a corner that has no libraries.
+
+The kit ships no layout for its SRAMs, and the flow lets their cells stay
+empty, so the GDS holds the four fakeram7_256x256, the two fakeram_256x128
+and the four fakeregfile_128x64 as cells of those names with no shapes. The
+top must put the macros' real layout into these cells.
+
+The block was laid out against a copy of the register file's LEF, not
+against the kit's view. In the kit's view of fakeregfile_128x64 the M4 pins
+stand on the left edge at a 0.144 um pitch, and the 88 M4 supply bars run
+from 0.048 um off that edge at a 0.384 um pitch, so three pins in eight
+stand in line with a bar, or corner to corner with it, 24 nm from the bar's
+end. Once such a pin is wired it breaks the spacing, corner and end-of-line
+rules, and with the kit's view the four register files gave 1,258 router
+markers (the record of run 002, Routing markers). The Makefile writes the
+copy with every VDD and VSS bar starting at x = 0.120 um in place of
+0.048 um. Pins, size and obstructions are the kit's. The router and the
+sign-off's macro check both read this copy, and ``fakeregfile_128x64.lef``
+in the hand-off is that file. The top must read the register files with it
+wherever it reads the block, and must confirm from the macro's real layout
+that its supply shapes keep the same clearance from the pins. A register
+file whose bars reach to 0.048 um, as the kit's view draws them, will meet
+the kind of markers that run 002 found, at the wired pins of all four
+macros. In the release run of version 1.3 the copy was written beside the
+hand-off folder, as ``views/fakeregfile_128x64.lef``, and not into it.
 
 Each timing view is written in a session that has only its own corner
 loaded, because with several corners loaded every view takes the slow
@@ -617,7 +648,7 @@ arc, and the top would read hold better than flat timing does.
 Each self-contained copy of the constraints is written in an OpenROAD
 session of its own, with the corner's libraries, the hand-off netlist and
 that corner's SPEF. The session reads the source constraints with every
-call of the helper passed through a wrapper that records what the call
+call of the procedure passed through a wrapper that records what the call
 gives, so it reads them exactly as written, and then writes the copy with
 those words in place of the calls. The step fails, and puts no file into the
 hand-off folder, when a call gives no clock pin of an edge-triggered
@@ -625,9 +656,9 @@ register that its clock reaches (an SRAM does not count), or when a call or
 a source line is left in the copy. ``make port-constraints-bad`` must see
 it fail on three bad copies of func.sdc, each for its own reason: a call
 that names a clock the constraints do not create (mac_clock), a call whose
-clock is an expression and so stays in the copy, and a helper that answers
-core_clk with an SRAM clock pin. The last copy also keeps its own
-replacement of the helper, so it fails for that line as well.
+clock is an expression and so stays in the copy, and a replacement of the
+procedure that answers core_clk with an SRAM clock pin. That replacement
+stays in the last copy's text, so it fails for that line as well.
 
 One net is renamed by the hold ECO. The tie net of the constant AXI outputs
 kept the name ``scan_out[0]`` after the scan stitch gave that port a buffer,
@@ -693,15 +724,16 @@ FF       +0.4          -2.8         -0.5           -0.4
 =======  ============  ===========  =============  ============
 
 All 745 timed data ports agree within 1.1 ps but for the hold of
-ring_in_valid, axi_arready and mac_rx_valid, which the view reads 2.7 to 6.3
-ps worse than flat timing. The worst hold path of each of the three ends in
-an AO32x1 that takes the port on two inputs (A1 and B2). The router's
+ring_in_valid, axi_arready and mac_rx_valid, which the view reads 2.7 to
+6.3 ps worse than flat timing. The worst hold path of each of the three ends
+in an AO32x1 that takes the port on two inputs (A1 and B2). The router's
 timer, which writes the views, shortens a cell's early delay when two of its
 inputs switch together from one launch, by 6.0 to 6.1 ps on these cells at
 SS, and sta, which the flat run and the sign-off use, does not. Every other
-cell on these paths reads within 0.3 ps in both timers (run 017 record). The
-views are therefore pessimistic for hold at these three ports by about that
-much, so a top that closes hold on them also closes it in flat timing. No port path left its own clock. ``make
+cell on these paths reads within 0.3 ps in both timers (the record of run
+017, Views against flat timing). The views are therefore pessimistic for
+hold at these three ports by about that much, so a top that closes hold on
+them also closes it in flat timing. No port path left its own clock. ``make
 views-check-bad`` also times a copy of the slow view renamed as the fast one
 at the fast corner, and all four items must miss. On the layout of run 017
 they missed by 115 to 245 ps, and the copy read hold at the inputs and
@@ -711,7 +743,7 @@ outputs 115 and 212 ps better than flat timing.
 constraints in sta, with the hand-off netlist and that corner's SPEF. Any
 warning from the netlist on fails the check, and so does a copy whose first
 line does not say it is generated, or that still sources a file or calls
-the helper. Every port's worst setup and hold slack, rise and fall, must
+the procedure. Every port's worst setup and hold slack, rise and fall, must
 equal what the source constraints gave in the session that wrote the copy,
 to 0.001 ps. ``make port-constraints-check-bad`` must see it fail on a copy
 of ``func_slow.sdc`` whose core_clk reference is the register that sta alone
@@ -745,8 +777,8 @@ three bad copies of func.sdc, with these lines::
     MISS slow: core_clk refers to u_retransmit_manager.u_bank0.u_macro/clk, a register clock pin (fakeram7_256x256)
 
 The last copy also gave the second line, for the line that replaces the
-helper. With the other core_clk register, 40 slacks of the ten core_clk scan
-ports differed, by up to 0.69 ps, and the load on a missing port drew
+procedure. With the other core_clk register, 40 slacks of the ten core_clk
+scan ports differed, by up to 0.69 ps, and the load on a missing port drew
 ``Warning 366: unknown_port.sdc line 179, port 'no_such_port' not found``.
 
 In run 017 ``make views-check`` passed inside ``make signoff``: 11 items for
@@ -754,8 +786,8 @@ the abstract, 33 for the three Liberty views and SPEF files, with 31
 drivers without a load not annotated (the nine unread AXI inputs among
 them), and 12 for the delays of each view. The bad cases of the read-back
 check and of the clock report are not steps of ``make signoff``. Both were
-run on the same layout and failed on their bad inputs as they must (the run
-record, Bad cases).
+run on the same layout and failed on their bad inputs as they must (the
+record of run 017, Bad cases).
 
 What the sign-off left out
 --------------------------
@@ -779,9 +811,11 @@ We list them here, with what the top must do about each.
   where a tap cell abuts an OA332x1 at (22.2, 137.0) um.
 * The SRAM macros (fakeram7_256x256, fakeram_256x128 and
   fakeregfile_128x64) are black boxes in DRC and LVS, taken as their LEF
-  pins. Their layout and the wiring over them were checked only against
-  those pins, so the top must check them with the macros' real layout
-  merged.
+  pins, and the hand-off GDS holds them as empty cells. Their layout and the
+  wiring over them were checked only against those pins, and the register
+  files' pins against the edited copy of their view (see Hand-off views).
+  The top must check them with the macros' real layout merged, and the
+  register files' supply shapes against the wired pins.
 * ASAP7 has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and found no short and no open among 73,239 nets, and every port
   labelled, but no device was extracted. No device-level comparison of the
@@ -836,12 +870,13 @@ Estimates and open points
   of run 017 no port path left its own clock, and every port arc agreed with
   flat timing within 6.3 ps, the view the more pessimistic (see Hand-off
   views).
-* The hand-off SPEF, like the sign-off's extraction, reads the trunk's 0.16
-  um M6 and M7 wires at the resistance of a minimum-width wire, about five
-  times that of the drawn wire, while the router's own extraction reads them
-  at their drawn width. On one layout the two put core_clk's mean arrival 14
-  ps apart at FF (run 016 record). The views follow the sign-off. A top whose
-  extraction reads wide wires at their drawn width will see core_clk arrive
-  up to that much earlier than the views say.
+* The hand-off SPEF, like the sign-off's extraction, reads the trunk's
+  0.16 um M6 and M7 wires at the resistance of a minimum-width wire, while
+  the router's own extraction reads them at their drawn width. On the layout
+  of run 015 the trunk's receive branch read 1,648 ohm against the router's
+  543, about three times as much, and core_clk's mean arrival came 14 ps
+  later at FF (the record of run 016, Cause). The views follow the
+  sign-off. A top whose extraction reads wide wires at their drawn width
+  will see core_clk arrive up to that much earlier than the views say.
 * The scan chains were shifted in simulation only. There is no capture mode,
   no test pattern and no fault coverage.
