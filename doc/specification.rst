@@ -806,6 +806,15 @@ one placer seed ended at 14.5 ps (run 017). The SRAMs' hold requirement of
 registers that write it (see Trees), so that only a few of its pins need
 delay.
 
+No net may drive more than 64 loads. ASAP7's Liberty sets no fanout limit,
+so ``constraints/fanout.sdc`` sets it for the sign-off in both modes, and
+64 is the bound to which the scan enable tree is built. Synthesis and the
+layout do not read that file. Given to synthesis with the mode constraints,
+the limit cost 420 cells (61,507 against 61,087) and a netlist whose global
+route left 11 edges over capacity, while the routed layout already met it
+with 62 loads at worst (run 019). A netlist ECO that adds loads to a net
+must keep to it.
+
 Targets
 -------
 
@@ -817,8 +826,8 @@ those that the command applies to every ASAP7 block. Where the bound is our
 own, the reason is given.
 
 The sign-off command measures the testbench, coverage, mutants, throughput,
-equivalence, timing, port budgets, slew, IR drop, DRC, LVS, the die area and
-the synthesized cells. The project's own checks measure the rest: the clock
+equivalence, timing, port budgets, slew, capacitance, fanout, IR drop, DRC,
+LVS, the die area and the synthesized cells. The project's own checks measure the rest: the clock
 targets and enable slacks, utilization, SLVT share, placed instances,
 overflow, scan, the four-state reset check and the view check. The hold
 margin of 15 ps at FF is read from the sign-off's own report: ``make
@@ -904,6 +913,10 @@ mutants and 19 of 20 in control logic), above the sign-off's bars.
    * - clock-pin slew
      - at most 60 ps at register clock pins, at TT
      - the sign-off's bars
+   * - fanout
+     - at most 64 loads on every net, in both modes and at every corner
+     - our own, since Liberty sets none. 64 is the scan enable tree's bound
+       (Timing budget)
    * - utilization on the L
      - 54%, held within 4 points in the floorplan and target checks
      - the requirements, Targets, for the 54%. The band is our own. The
