@@ -610,8 +610,8 @@ file                              contents
 CORNER is slow (SS), typical (TT) and fast (FF) and MODE is func or shift,
 so there are 23 files. The sign-off also reads ``constraints/fanout.sdc``,
 which holds every net of the block to 64 loads. It is left out of the
-hand-off, because it bounds only the block's own nets and none of its
-ports. The clock report session writes its file only when
+hand-off, because it bounds nets inside the block, which the top does not
+time again, and the top sets its own limits for its nets. The clock report session writes its file only when
 every section could be made. Otherwise it exits with an error, names each
 missing section or row on a line of its own and leaves no file. ``make clock-report-bad`` must see it
 fail on a routed DEF with one trunk branch unrouted, on one with the
