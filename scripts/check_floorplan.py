@@ -208,12 +208,13 @@ def box_of(component, masters):
 def utilization_and_keepouts(check, design, masters, shape):
     cell_area = 0.0
     macro_area = 0.0
+    unknown = []
     unplaced = []
     in_notch = []
     for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None:
-            check.expect(False, f"master {component['master']} of {name} is in the LEF")
+            unknown.append(f"{component['master']} of {name}")
             continue
         if component["place"] is None:
             unplaced.append(name)
@@ -229,6 +230,7 @@ def utilization_and_keepouts(check, design, masters, shape):
     utilization = 100 * (cell_area + macro_area) / shape["core_area"]
     check.figure("cells", f"{len(design['components'])} instances, {cell_area:.0f} um2 of cells and taps, {macro_area:.0f} um2 of macros")
     check.figure("utilization on the L", f"{utilization:.1f}%")
+    check.expect(not unknown, f"every master in the LEF ({len(unknown)} not{': ' + unknown[0] if unknown else ''})")
     check.expect(not unplaced, f"every instance placed ({len(unplaced)} not)")
     check.expect(abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_BAND,
                  f"utilization within {UTILIZATION_TARGET} +- {UTILIZATION_BAND}%")
@@ -362,6 +364,8 @@ def bank_mux(check, design, masters, banks, boxes):
 
 def build_netlist(design, masters):
     """Per net its driver and loads; per instance pin its net."""
+    if "netlist" in design:
+        return design["netlist"]
     drivers = {}
     loads = defaultdict(list)
     pin_net = {}
@@ -378,7 +382,8 @@ def build_netlist(design, masters):
                 drivers[net] = (instance, pin)
             else:
                 loads[net].append((instance, pin))
-    return drivers, loads, pin_net
+    design["netlist"] = drivers, loads, pin_net
+    return design["netlist"]
 
 
 def is_buffer(master):
@@ -401,12 +406,14 @@ def chains(check, design, masters, path):
     check.expect(sorted(report) == list(range(8)), f"eight chains in the report ({len(report)} found)")
     drivers, loads, pin_net = build_netlist(design, masters)
     port_nets = {name: pin["net"] for name, pin in design["pins"].items()}
+    net_ports = {}
+    for name, port_net in port_nets.items():
+        net_ports.setdefault(port_net, name)
 
     def clock_root(net):
         for _ in range(64):
-            ports = [name for name, port_net in port_nets.items() if port_net == net]
-            if ports:
-                return ports[0]
+            if net in net_ports:
+                return net_ports[net]
             if net not in drivers:
                 return None
             instance, _ = drivers[net]
