@@ -120,15 +120,16 @@ check: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	  --chains $(REPORTS)/scan_chains.txt
 
-# The ports, scan chains and scan_en tree: each copy of the placement or of the chain report, altered
-# by tests/cases, must miss exactly the items given, each in quotes and without its figures. The scan
-# cases alter the middle flop of a chain, as the chain order report gives it.
+# The macro halos, ports, scan chains and scan_en tree: each copy of the placement, of the chain report
+# or of the settings, altered by tests/cases, must miss exactly the items given, each in quotes and
+# without its figures. The scan cases alter the middle flop of a chain, as the chain order report gives
+# it.
 FLOORPLAN_BAD = $(BUILD)/floorplan_bad
 CHAIN_REPORT = $(REPORTS)/scan_chains.txt
 
-# $(1) case, $(2) DEF, $(3) chain report, $(4) items
+# $(1) case, $(2) DEF, $(3) chain report, $(4) items, $(5) flow settings if not flow/config.mk
 define floorplan_case
-	$(PYTHON) scripts/check_floorplan.py --def $(2) --config flow/config.mk --chains $(3) > $(FLOORPLAN_BAD)/$(1).txt; \
+	$(PYTHON) scripts/check_floorplan.py --def $(2) --config $(or $(5),flow/config.mk) --chains $(3) > $(FLOORPLAN_BAD)/$(1).txt; \
 	  test $$? -eq 1
 	grep -E '^(MISS|[0-9]+ misses)' $(FLOORPLAN_BAD)/$(1).txt
 	printf 'MISS %s\n' $(4) > $(FLOORPLAN_BAD)/$(1).expected
@@ -147,6 +148,11 @@ define floorplan_scan_case
 	$(call floorplan_case,scan_$(1),$(FLOORPLAN_BAD)/scan_$(1).def,$(CHAIN_REPORT),$(2))
 endef
 
+define floorplan_edit_case
+	$(PYTHON) tests/cases/floorplan_case.py $(1) $(PLACED_DEF) $(FLOORPLAN_BAD)/$(1).def
+	$(call floorplan_case,$(1),$(FLOORPLAN_BAD)/$(1).def,$(CHAIN_REPORT),$(2))
+endef
+
 define floorplan_report_case
 	sed -f tests/cases/$(1).sed $(CHAIN_REPORT) > $(FLOORPLAN_BAD)/$(1).chains
 	! cmp -s $(CHAIN_REPORT) $(FLOORPLAN_BAD)/$(1).chains
@@ -155,7 +161,9 @@ endef
 
 # The check must fail on a copy of the placement with one bank mirrored, on one with a cell of the
 # bank mux lifted out of its channel, and on one without the soft blockage under the state SRAMs,
-# each for that reason alone, and then on each port, scan chain and scan_en case.
+# each for that reason alone, and then on each port, scan chain, scan_en, halo and settings case. The
+# settings case reads a copy of the macro placement script beside the copy of the settings, because
+# the check finds that script in the settings' own folder.
 check-bad: $(PLACED_DEF)
 	sed -f tests/cases/flipped_bank.sed $(PLACED_DEF) > $(BUILD)/flipped_bank.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flipped_bank.def --config flow/config.mk \
@@ -189,6 +197,13 @@ check-bad: $(PLACED_DEF)
 	$(call floorplan_report_case,cut_chain_report_line,'chain report line 9 read' 'eight chains in the report' \
 	  'chain 7 matches its report line')
 	$(call floorplan_report_case,short_chain_report,'chain 0 matches its report line' 'core_clk chains balanced')
+	$(call floorplan_edit_case,halo,'no standard cell within 2 um of a macro')
+	sed -f tests/cases/top_layer_m8.sed flow/config.mk > $(FLOORPLAN_BAD)/config.mk
+	! cmp -s flow/config.mk $(FLOORPLAN_BAD)/config.mk
+	sed -f tests/cases/no_macro_halo.sed flow/macros.tcl > $(FLOORPLAN_BAD)/macros.tcl
+	! cmp -s flow/macros.tcl $(FLOORPLAN_BAD)/macros.tcl
+	$(call floorplan_case,settings,$(PLACED_DEF),$(CHAIN_REPORT),'macro halo read from MACRO_PLACEMENT_TCL' \
+	  'MAX_ROUTING_LAYER is M7',$(FLOORPLAN_BAD)/config.mk)
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath doc/layout.png) \

@@ -331,6 +331,59 @@ def macros(check, design, masters, shape):
                  "register files stand along the left edge")
 
 
+def read_halo(settings, config):
+    """The halo that the macro placement script sets around every macro, and where it was read."""
+    script = settings.get("MACRO_PLACEMENT_TCL")
+    if not script:
+        return None, "not set"
+    # $(GIBBON_FLOW) is the folder that holds the flow settings
+    path = os.path.normpath(script.replace("$(GIBBON_FLOW)", os.path.dirname(os.path.abspath(config))))
+    if not os.path.exists(path):
+        return None, f"{path}: no such file"
+    text = open(path).read()
+    calls = re.findall(r"^\s*set_macro_halo\b.*-halo\s+(?:\[list\s+([^\]]*)\]|\{([^}]*)\})", text, re.M)
+    if len(calls) != 1:
+        return None, f"{path}: {len(calls)} set_macro_halo calls"
+    variables = dict(re.findall(r"^\s*set\s+(\w+)\s+(\S+)\s*$", text, re.M))
+    sides = set()
+    for word in "".join(calls[0]).split():
+        value = variables.get(word[1:], "") if word.startswith("$") else word
+        try:
+            sides.add(float(value))
+        except ValueError:
+            return None, f"{path}: halo {word} not a number"
+    if len(sides) != 1:
+        return None, f"{path}: halo sides {sorted(sides)} differ"
+    return sides.pop(), os.path.relpath(path)
+
+
+def macro_halos(check, design, masters, settings, config):
+    halo, source = read_halo(settings, config)
+    check.expect(halo is not None, f"macro halo read from MACRO_PLACEMENT_TCL ({source})")
+    if halo is None:
+        return
+    macros = {}
+    cells = []
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None or component["place"] is None:
+            continue
+        if master["class"] == "BLOCK":
+            macros[name] = box_of(component, masters)
+        else:
+            cells.append(name)
+    check.figure("macro halo", f"{halo:g} um around each of {len(macros)} macros")
+    inside = []
+    for name in cells:
+        x1, y1, x2, y2 = box_of(design["components"][name], masters)
+        for macro, (left, bottom, right, top) in macros.items():
+            if x1 < right + halo - 1e-3 and x2 > left - halo + 1e-3 and y1 < top + halo - 1e-3 and y2 > bottom - halo + 1e-3:
+                inside.append(f"{name} by {macro}")
+                break
+    check.expect(macros and not inside, f"no standard cell within {halo:g} um of a macro "
+                                        f"({len(inside)} found{': ' + inside[0] if inside else ''})")
+
+
 def bank_mux(check, design, masters, banks, boxes):
     """Each read data bit of a bank pair meets in one cell, which stands in the pair's channel, in
     the band of 32 bits that holds the bit's read pins."""
@@ -537,6 +590,7 @@ def main():
     utilization_and_keepouts(check, design, masters, shape)
     pin_sides(check, design, shape)
     macros(check, design, masters, shape)
+    macro_halos(check, design, masters, settings, arguments.config)
     chains(check, design, masters, arguments.chains)
     routing_layers(check, design, settings)
     print(f"{check.misses} misses")
