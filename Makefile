@@ -120,10 +120,10 @@ check: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	  --chains $(REPORTS)/scan_chains.txt
 
-# The macro halos, ports, scan chains and scan_en tree: each copy of the placement, of the chain report
-# or of the settings, altered by tests/cases, must miss exactly the items given, each in quotes and
-# without its figures. The scan cases alter the middle flop of a chain, as the chain order report gives
-# it.
+# The outline, instances, wires, macros, ports, scan chains and scan_en tree: each copy of the
+# placement, of the chain report or of the settings, altered by tests/cases, must miss exactly the items
+# given, each in quotes and without its figures. The scan cases alter the middle flop of a chain, as the
+# chain order report gives it.
 FLOORPLAN_BAD = $(BUILD)/floorplan_bad
 CHAIN_REPORT = $(REPORTS)/scan_chains.txt
 
@@ -161,9 +161,9 @@ endef
 
 # The check must fail on a copy of the placement with one bank mirrored, on one with a cell of the
 # bank mux lifted out of its channel, and on one without the soft blockage under the state SRAMs,
-# each for that reason alone, and then on each port, scan chain, scan_en, halo and settings case. The
-# settings case reads a copy of the macro placement script beside the copy of the settings, because
-# the check finds that script in the settings' own folder.
+# each for that reason alone, and then on each port, scan chain, scan_en, outline, instance, wire,
+# macro and settings case. The settings case reads a copy of the macro placement script beside the
+# copy of the settings, because the check finds that script in the settings' own folder.
 check-bad: $(PLACED_DEF)
 	sed -f tests/cases/flipped_bank.sed $(PLACED_DEF) > $(BUILD)/flipped_bank.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flipped_bank.def --config flow/config.mk \
@@ -197,7 +197,23 @@ check-bad: $(PLACED_DEF)
 	$(call floorplan_report_case,cut_chain_report_line,'chain report line 9 read' 'eight chains in the report' \
 	  'chain 7 matches its report line')
 	$(call floorplan_report_case,short_chain_report,'chain 0 matches its report line' 'core_clk chains balanced')
+	$(call floorplan_case,no_chain_report,$(PLACED_DEF),$(FLOORPLAN_BAD)/no_chain_report.chains, \
+	  'chain report $(FLOORPLAN_BAD)/no_chain_report.chains exists')
+	$(call floorplan_edit_case,wide_die,'notch at the upper right' 'width is 1.25 times the height' \
+	  'notch takes 0.4 of width and height')
+	$(call floorplan_edit_case,extra_corner,'die is an L of six corners' 'bank row ends at the right edge')
+	$(call floorplan_def_case,no_rows,'rows found')
+	$(call floorplan_def_case,rows_in,'utilization within 54.0 +- 4.0%')
+	$(call floorplan_edit_case,instances,'every master in the LEF' 'every instance placed' 'no instance in the notch')
+	$(call floorplan_def_case,stray_wires,'no supply wire in the notch' 'no signal wire in the notch' 'no signal wire above M7')
 	$(call floorplan_edit_case,halo,'no standard cell within 2 um of a macro')
+	$(call floorplan_edit_case,turned_macros,'state SRAMs face a shared channel of 8 um or more' 'register files face inward')
+	$(call floorplan_edit_case,missing_macros,'four retransmit banks' 'both state SRAMs found' 'four register file macros')
+	$(call floorplan_edit_case,moved_banks,'banks flush with the bottom edge' 'each bank pair has a channel of 8 um or more' \
+	  "bank mux in its pair's channel beside its read pins" 'bank row starts between 0.30 W and 0.42 W' \
+	  'no standard cell within 2 um of a macro')
+	$(call floorplan_edit_case,moved_macros,'state SRAMs span both arms' 'state SRAMs stand well left of the notch' \
+	  'register files stand along the left edge' 'no standard cell within 2 um of a macro')
 	sed -f tests/cases/top_layer_m8.sed flow/config.mk > $(FLOORPLAN_BAD)/config.mk
 	! cmp -s flow/config.mk $(FLOORPLAN_BAD)/config.mk
 	sed -f tests/cases/no_macro_halo.sed flow/macros.tcl > $(FLOORPLAN_BAD)/macros.tcl

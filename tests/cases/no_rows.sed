@@ -1,0 +1,2 @@
+# The placed DEF without its rows.
+/^ROW /d
