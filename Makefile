@@ -441,7 +441,8 @@ $(GATES_DIR)/%.sdc: $(SDC) tests/cases/%.sed
 
 # Against the run on the placed database as it is, each altered input must change exactly the items
 # named, and each of them to a MISS. An item that already misses must miss by more. A macro in the
-# notch also leaves its pins off the grid and fails the legality check.
+# notch also leaves its pins off the grid and fails the legality check, and so do two macros that
+# overlap.
 # $(1) run, $(2) database, $(3) constraints, $(4) items, each in quotes
 define gates_case
 	$(call check_placed,$(1),$(2),$(3))
@@ -451,7 +452,7 @@ define gates_case
 endef
 
 place-gates-bad: $(RESULTS)/3_place.odb $(addprefix $(GATES_DIR)/,no_output_delay.sdc unmatched_clock.sdc \
-  macro_in_notch.odb macro_off_grid.odb cut_supply.odb)
+  macro_in_notch.odb macro_off_grid.odb cut_supply.odb macro_removed.odb macro_loose.odb macros_overlap.odb)
 	$(call check_placed,placed,$<,$(SDC),$(PLACE_LOGS))
 	$(call gates_case,no_output_delay,$<,$(GATES_DIR)/no_output_delay.sdc,'no unconstrained endpoint in func mode' \
 	  'every port delayed or bounded$(comma) every register clocked')
@@ -460,6 +461,9 @@ place-gates-bad: $(RESULTS)/3_place.odb $(addprefix $(GATES_DIR)/,no_output_dela
 	  'macros inside the die polygon' 'grid of VDD connected' 'grid of VSS connected')
 	$(call gates_case,macro_off_grid,$(GATES_DIR)/macro_off_grid.odb,$(SDC),'macros on the site and row grid')
 	$(call gates_case,cut_supply,$(GATES_DIR)/cut_supply.odb,$(SDC),'every supply pin on VDD or VSS')
+	$(call gates_case,macro_removed,$(GATES_DIR)/macro_removed.odb,$(SDC),'ten macros placed')
+	$(call gates_case,macro_loose,$(GATES_DIR)/macro_loose.odb,$(SDC),'macros fixed')
+	$(call gates_case,macros_overlap,$(GATES_DIR)/macros_overlap.odb,$(SDC),'placement legal' 'macros apart')
 
 # EQUIVALENCE
 # The placed netlist, with the chains stitched and the port and repair buffers in, against the RTL in
