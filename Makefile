@@ -920,8 +920,25 @@ views-check: $(HANDOFF_FILES) $(FINAL_DEF)
 # notch obstructed on M6, the slow SPEF without the parasitics of the first loaded net, the slow
 # Liberty view renamed as the fast one, whose four delay items must miss at the fast corner, a fast
 # view with a hold check of ring_in_valid against fab_clk, a netlist whose ring_out_valid flop takes
-# fab_clk, and a fast view whose check tables for ring_in_valid read nan, which sta drops.
+# fab_clk, and a fast view whose check tables for ring_in_valid read nan, which sta drops. Then each
+# further item of the three checks fails on its own copy, several items to a copy where they do not
+# meet: abstracts altered by tests/cases/abstract_case.py, whose MISS lines without their figures must
+# be exactly the items given, views without their cell, without test_mode or with mac_clk not marked
+# as a clock, a SPEF cut off, a port renamed in the view and the netlist, and a view without its
+# clock to output arcs. A pin that the abstract closes off, or puts on M8, also leaves the router
+# without access to it.
 BAD_VIEWS = $(VIEWS)/bad
+# the final DEF's pins less VDD and VSS
+ABSTRACT_SIGNAL_PINS = $(shell awk '/^PINS / {print $$2 - 2; exit}' $(FINAL_DEF))
+
+# $(1) case, $(2) edits, $(3) items
+define abstract_case
+	$(PYTHON) tests/cases/abstract_case.py $(2) --def $(FINAL_DEF) --lef $(HANDOFF)/gibbon_toe.lef --output $(BAD_VIEWS)/$(1).lef
+	$(call check_abstract,$(BAD_VIEWS)/$(1).lef,$(BAD_VIEWS)/$(1).log); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/$(1).log
+	printf 'MISS %s\n' $(3) > $(BAD_VIEWS)/$(1).expected
+	grep '^MISS' $(BAD_VIEWS)/$(1).log | sed 's/ (.*//' | diff $(BAD_VIEWS)/$(1).expected -
+endef
 
 views-check-bad: $(HANDOFF_FILES) $(FINAL_DEF)
 	rm -rf $(BAD_VIEWS) && mkdir -p $(BAD_VIEWS)
@@ -970,6 +987,65 @@ views-check-bad: $(HANDOFF_FILES) $(FINAL_DEF)
 	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/nan/view_timing_fast.log
 	grep -qE '^MISS fast: [0-9]+ data ports timed in both runs, 1 in one run only or with no reason$$' $(BAD_VIEWS)/nan/view_timing_fast.log
 	grep -qx '1 misses' $(BAD_VIEWS)/nan/view_timing_fast.log
+	$(call abstract_case,abstract_header,class size pin_count,'class BLOCK' "size is the die's bounding box" \
+	  'as many pins as the layout')
+	$(call abstract_case,abstract_pins,notch_pin swapped_pins supply_m8,'no pin inside the notch' \
+	  'every signal pin on its planned edge and layer' 'supply pins on M9')
+	$(call abstract_case,abstract_open,open_layer,'the L obstructed on every routing layer')
+	$(call abstract_case,abstract_blocked_pin,blocked_pin,'every notch pin reachable from the notch on its layer' \
+	  'the router finds access to each of the $(ABSTRACT_SIGNAL_PINS) signal pins')
+	$(call abstract_case,abstract_high_pin,high_pin,'the router finds access to each of the $(ABSTRACT_SIGNAL_PINS) signal pins' \
+	  'every signal pin on its planned edge and layer' 'signal pins on M1 to M7 only')
+	mkdir -p $(BAD_VIEWS)/no_cell $(BAD_VIEWS)/pins $(BAD_VIEWS)/renamed $(BAD_VIEWS)/no_output_arcs
+	sed -f tests/cases/view_no_cell.sed $(HANDOFF)/gibbon_toe_slow.lib > $(BAD_VIEWS)/no_cell/gibbon_toe_slow.lib
+	! cmp -s $(HANDOFF)/gibbon_toe_slow.lib $(BAD_VIEWS)/no_cell/gibbon_toe_slow.lib
+	$(PYTHON) tests/cases/cut_spef.py $(HANDOFF)/gibbon_toe_slow.spef $(BAD_VIEWS)/no_cell/gibbon_toe_slow.spef
+	$(call check_timing_views,$(BAD_VIEWS)/no_cell,slow,$(BAD_VIEWS)/no_cell/check_timing.log); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/no_cell/check_timing.log
+	grep -qx 'MISS slow view holds the cell gibbon_toe' $(BAD_VIEWS)/no_cell/check_timing.log
+	grep -q '^MISS slow SPEF reads on the netlist (.* syntax error)$$' $(BAD_VIEWS)/no_cell/check_timing.log
+	grep -qx '2 misses' $(BAD_VIEWS)/no_cell/check_timing.log
+	sed -f tests/cases/view_no_test_mode.sed -f tests/cases/view_clock_pins.sed $(HANDOFF)/gibbon_toe_slow.lib \
+	  > $(BAD_VIEWS)/pins/gibbon_toe_slow.lib
+	ln -sf $(abspath $(HANDOFF)/gibbon_toe_slow.spef) $(BAD_VIEWS)/pins/gibbon_toe_slow.spef
+	$(call check_timing_views,$(BAD_VIEWS)/pins,slow,$(BAD_VIEWS)/pins/check_timing.log); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/pins/check_timing.log
+	grep -qE "^MISS slow view has the netlist's ([0-9]+) ports \(([0-9]+)\)$$" $(BAD_VIEWS)/pins/check_timing.log
+	grep -qx 'MISS slow view clocks: core_clk fab_clk ring_clk' $(BAD_VIEWS)/pins/check_timing.log
+	grep -qx 'MISS slow view: 0 hold_rising checks on ring_clk' $(BAD_VIEWS)/pins/check_timing.log
+	grep -qx '3 misses' $(BAD_VIEWS)/pins/check_timing.log
+	sed -f tests/cases/view_no_cell.sed $(HANDOFF)/gibbon_toe_fast.lib > $(BAD_VIEWS)/no_cell/gibbon_toe_fast.lib
+	$(call check_view_timing,fast,$(BAD_VIEWS)/no_cell/gibbon_toe_fast.lib,$(BAD_VIEWS)/no_cell,$(BAD_VIEWS)/no_cell/view_timing_fast.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/no_cell/view_timing_fast.log
+	grep -qx 'MISS fast view: library gibbon_toe_fast holds the cell gibbon_toe' $(BAD_VIEWS)/no_cell/view_timing_fast.log
+	grep -qx '1 misses' $(BAD_VIEWS)/no_cell/view_timing_fast.log
+	sed -f tests/cases/view_no_test_mode.sed $(HANDOFF)/gibbon_toe_fast.lib > $(BAD_VIEWS)/pins/gibbon_toe_fast.lib
+	$(call check_view_timing,fast,$(BAD_VIEWS)/pins/gibbon_toe_fast.lib,$(BAD_VIEWS)/pins,$(BAD_VIEWS)/pins/view_timing_fast.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/pins/view_timing_fast.log
+	grep -qE '^MISS fast view: wrapper links, ([0-9]+) ports on ([0-9]+) pins of the view$$' $(BAD_VIEWS)/pins/view_timing_fast.log
+	grep -qx '1 misses' $(BAD_VIEWS)/pins/view_timing_fast.log
+	sed -f tests/cases/rename_mac_rx_ready.sed $(HANDOFF)/gibbon_toe_fast.lib > $(BAD_VIEWS)/renamed/gibbon_toe_fast.lib
+	sed -f tests/cases/rename_mac_rx_ready.sed $(HANDOFF)/gibbon_toe.v > $(BAD_VIEWS)/renamed/gibbon_toe.v
+	grep -q 'output rx_ready;' $(BAD_VIEWS)/renamed/gibbon_toe.v
+	grep -q '^    pin("rx_ready") {$$' $(BAD_VIEWS)/renamed/gibbon_toe_fast.lib
+	$(call check_view_timing,fast,$(BAD_VIEWS)/renamed/gibbon_toe_fast.lib,$(BAD_VIEWS)/renamed,$(BAD_VIEWS)/renamed/view_timing_fast.log,$(BAD_VIEWS)/renamed/gibbon_toe.v); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/renamed/view_timing_fast.log
+	grep -qx 'MISS fast: every port but the clocks, resets and test ports has a clock (1 without)' $(BAD_VIEWS)/renamed/view_timing_fast.log
+	grep -qE '^MISS fast: [0-9]+ data ports timed in both runs, 1 in one run only or with no reason$$' $(BAD_VIEWS)/renamed/view_timing_fast.log
+	grep -qx '2 misses' $(BAD_VIEWS)/renamed/view_timing_fast.log
+	$(PYTHON) tests/cases/view_without_output_arcs.py $(HANDOFF)/gibbon_toe_fast.lib $(BAD_VIEWS)/no_output_arcs/gibbon_toe_fast.lib
+	$(call check_view_timing,fast,$(BAD_VIEWS)/no_output_arcs/gibbon_toe_fast.lib,$(BAD_VIEWS)/no_output_arcs,$(BAD_VIEWS)/no_output_arcs/view_timing_fast.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/no_output_arcs/view_timing_fast.log
+	grep -qE '^MISS fast: [0-9]+ data ports timed in both runs, [1-9][0-9]* in one run only or with no reason$$' \
+	  $(BAD_VIEWS)/no_output_arcs/view_timing_fast.log
+	for check in setup hold; do \
+	  grep -qx "MISS fast view: outputs $$check compared with flat timing (no port)" $(BAD_VIEWS)/no_output_arcs/view_timing_fast.log || exit 1; \
+	done
+	grep -qx '3 misses' $(BAD_VIEWS)/no_output_arcs/view_timing_fast.log
 
 # SIGN-OFF
 # Every stage from an empty build folder to GDS and the hand-off views, then the sign-off command and
