@@ -387,13 +387,16 @@ hold-margin-bad:
 	cat $(FIGURES_BAD)/no_report.txt
 	grep -qxF 'MISS sign-off report $(FIGURES_BAD)/none.json read (no such file)' $(FIGURES_BAD)/no_report.txt
 
-# The levels must fail on a copy of the report with coverage or a mutant short, or without a figure.
+# The levels must fail on a copy of the report with line or branch coverage, a mutant or a control
+# mutant short, or without a figure.
 NO_BRANCH_FIGURE = MISS branch coverage at least 96.06% (no branches_percent in the report)
 
 bench-levels-bad:
 	$(call figures_case,$(BENCH_LEVELS),bench_low_lines,$(BENCH_REPORT),MISS line coverage at least 97.08% (97.07%))
 	$(call figures_case,$(BENCH_LEVELS),bench_control_18_of_20,$(BENCH_REPORT),MISS control mutants caught at least 95.00% (90.00%))
 	$(call figures_case,$(BENCH_LEVELS),no_branches_figure,$(BENCH_REPORT),$(NO_BRANCH_FIGURE))
+	$(call figures_case,$(BENCH_LEVELS),bench_low_branches,$(BENCH_REPORT),MISS branch coverage at least 96.06% (96.05%))
+	$(call figures_case,$(BENCH_LEVELS),bench_mutants_26_of_30,$(BENCH_REPORT),MISS mutants caught at least 90.00% (86.67%))
 
 # PLACEMENT GATES
 # The placed database in func mode: endpoints constrained, macros legal and supply pins connected.
