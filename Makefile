@@ -697,10 +697,10 @@ $(HANDOFF)/gibbon_toe_%.lib: $(RESULTS)/6_final.odb $(ROUTED_SPEF) $(TIMING_MODE
 	$(call write_timing_views,$*,$<,$(ROUTED_SPEF),$(TIMING_MODEL_SDC),$(HANDOFF),$(VIEW_LOGS)/timing_$*.log)
 
 # SELF-CONTAINED CONSTRAINTS
-# The port delays of both modes take their reference register from the sign-off's helper, which a
-# top level may not have. Each mode and corner gets a copy in which every call is replaced by the
-# words it gives on this layout, found in an OpenROAD session with that corner alone, as sign-off
-# reads it. sta would count the SRAM clock pins into the mean as well, and there picked another
+# The port delays of both modes take their reference register from the sign-off's procedure
+# at_mean_arrival, which a top level may not have. Each mode and corner gets a copy in which every
+# call is replaced by the words it gives on this layout, found in an OpenROAD session with that corner
+# alone, as sign-off reads it. sta would count the SRAM clock pins into the mean as well, and there picked another
 # core_clk register. The session fails on a call that gives no register clock pin, and on a call or
 # source line left in the copy, and keeps the port slacks of the source constraints in the same
 # folder for views-check.
@@ -726,7 +726,7 @@ write_port_constraints = FLOW_HOME=$(FLOW_HOME) LEF_FILES='$(abspath $(LEF_FILES
   NETLIST_FILE=$(HANDOFF)/gibbon_toe.v SPEF_FILE=$(HANDOFF)/gibbon_toe_$(2).spef OUT_FILE=$(3).sdc \
   PROBE_FILE=$(3).probe SLACK_FILE=$(3).slacks \
   openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/write_port_constraints.tcl > $(3).log 2>&1
-HELPER_LINES = at_mean_arrival|^[[:space:]]*source[[:space:]]
+PROCEDURE_LINES = at_mean_arrival|^[[:space:]]*source[[:space:]]
 
 # $(1) mode
 define port_constraints_rule
@@ -737,14 +737,14 @@ $(HANDOFF)/$(1)_%.sdc: constraints/$(1).sdc $(HANDOFF)/gibbon_toe.v $(HANDOFF)/g
 	$$(call write_port_constraints,$$<,$$*,$(PORT_WORK)/$(1)_$$*) \
 	  || { grep -E '^(MISS|[0-9]+ misses)' $(PORT_WORK)/$(1)_$$*.log || tail -20 $(PORT_WORK)/$(1)_$$*.log; exit 1; }
 	grep -h '^Reference' $(PORT_WORK)/$(1)_$$*.log
-	! grep -nE '$(HELPER_LINES)' $(PORT_WORK)/$(1)_$$*.sdc
+	! grep -nE '$(PROCEDURE_LINES)' $(PORT_WORK)/$(1)_$$*.sdc
 	cp $(PORT_WORK)/$(1)_$$*.sdc $$@
 endef
 $(foreach mode,$(MODES),$(eval $(call port_constraints_rule,$(mode))))
 
 # Each copy must fail, and reach no hand-off folder, for its own reason: a call that names no clock
-# of the constraints, a call whose clock is an expression and so stays in the copy, and a helper that
-# answers core_clk with an SRAM clock pin. The last copy keeps the line that replaces the helper, so
+# of the constraints, a call whose clock is an expression and so stays in the copy, and a procedure that
+# answers core_clk with an SRAM clock pin. The last copy keeps the line that replaces the procedure, so
 # it also fails for that line.
 BAD_PORTS = $(VIEWS)/bad_ports
 
@@ -765,10 +765,10 @@ port-constraints-bad: $(HANDOFF)/gibbon_toe.v $(HANDOFF)/gibbon_toe_slow.spef $(
 	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORTS)/expression_slow.log
 	grep -qx 'MISS slow: no at_mean_arrival or source line left (1)' $(BAD_PORTS)/expression_slow.log
 	grep -qx '1 misses' $(BAD_PORTS)/expression_slow.log
-	grep -nE '$(HELPER_LINES)' $(BAD_PORTS)/expression_slow.sdc
-	sed '/^source /a rename at_mean_arrival helper_arrival; proc at_mean_arrival {clock} { if {$$clock ne "core_clk"} { return [helper_arrival $$clock] }; list -clock core_clk -reference_pin [get_pins {u_retransmit_manager.u_bank0.u_macro/clk}] }' \
+	grep -nE '$(PROCEDURE_LINES)' $(BAD_PORTS)/expression_slow.sdc
+	sed '/^source /a rename at_mean_arrival signoff_arrival; proc at_mean_arrival {clock} { if {$$clock ne "core_clk"} { return [signoff_arrival $$clock] }; list -clock core_clk -reference_pin [get_pins {u_retransmit_manager.u_bank0.u_macro/clk}] }' \
 	  constraints/func.sdc > $(BAD_PORTS)/sram_pin.sdc
-	grep -q '^rename at_mean_arrival helper_arrival' $(BAD_PORTS)/sram_pin.sdc
+	grep -q '^rename at_mean_arrival signoff_arrival' $(BAD_PORTS)/sram_pin.sdc
 	$(call write_port_constraints,$(BAD_PORTS)/sram_pin.sdc,slow,$(BAD_PORTS)/sram_pin_slow); test $$? -eq 1
 	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORTS)/sram_pin_slow.log
 	grep -qx 'MISS slow: core_clk refers to u_retransmit_manager.u_bank0.u_macro/clk, a register clock pin (fakeram7_256x256)' \
