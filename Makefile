@@ -636,8 +636,8 @@ route-overflow-bad: $(RESULTS)/5_route.odb
 
 # HAND-OFF VIEWS
 # GDS, netlist, LEF abstract, Liberty and SPEF at three corners, both modes' constraints, the clock
-# reports and the scan chain report, for the controller's top level, from the final database and
-# the extracted SPEF. The kit has one set of extraction rules, so the three SPEF files are one
+# reports, the scan chain report and the register file's LEF that the block was laid out with, for
+# the controller's top level, from the final database and the extracted SPEF. The kit has one set of extraction rules, so the three SPEF files are one
 # extraction. The clock report of each corner comes from the routed DEF, as the clock tree reports
 # do.
 HANDOFF = $(VIEWS)/handoff
@@ -646,8 +646,8 @@ VIEW_CORNERS = slow typical fast
 FINAL_DEF = $(RESULTS)/6_final.def
 MODES = func shift
 PORT_CONSTRAINTS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc))
-HANDOFF_FILES = $(addprefix $(HANDOFF)/,gibbon_toe.gds gibbon_toe.v gibbon_toe.lef func.sdc shift.sdc \
-  clock_tree_stage.rpt scan_chains.txt) \
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,gibbon_toe.gds gibbon_toe.v gibbon_toe.lef fakeregfile_128x64.lef func.sdc \
+  shift.sdc clock_tree_stage.rpt scan_chains.txt) \
   $(foreach corner,$(VIEW_CORNERS),$(addprefix $(HANDOFF)/,gibbon_toe_$(corner).lib gibbon_toe_$(corner).spef clock_report_$(corner).rpt)) \
   $(PORT_CONSTRAINTS)
 
@@ -664,6 +664,12 @@ $(HANDOFF)/gibbon_toe.gds: $(RESULTS)/6_final.gds
 	cp $< $@
 
 $(HANDOFF)/gibbon_toe.v: $(RESULTS)/6_final.v
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The top level must place the four register files with this copy, whose supply bars start 120 nm in,
+# and not with the kit's view.
+$(HANDOFF)/fakeregfile_128x64.lef: $(REGFILE_LEF)
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
