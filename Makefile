@@ -539,8 +539,8 @@ model:
 
 # EXTRACTION
 # The routed DEF is extracted again in OpenROAD with the platform's via resistance, as sign-off
-# extracts it. The flow's own SPEF reads core_clk's trunk with a third of that resistance, and the
-# clock reports and views would then differ from sign-off by up to 14 ps of clock arrival.
+# extracts it. The router's own SPEF reads the wide wires of core_clk's trunk at their drawn width,
+# and the clock reports and views would then differ from sign-off by up to 14 ps of clock arrival.
 ROUTED_DEF = $(RESULTS)/6_final.def
 ROUTED_SPEF = $(RESULTS)/6_final_extracted.spef
 LEF_FILES = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
