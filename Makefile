@@ -880,9 +880,11 @@ port-constraints-check: $(PORT_CONSTRAINTS)
 	$(run_port_constraint_checks)
 	$(test_port_constraint_checks)
 
-# The check must fail on two bad copies of func_slow.sdc, each for its own reason alone: one whose
+# The check must fail on bad copies of func_slow.sdc, each for its own reason alone: one whose
 # core_clk reference is the register that sta alone picks, which moves the slacks of the core_clk
-# scan ports, and one with a load on a port that does not exist, which sta warns of.
+# scan ports, one with a load on a port that does not exist, which sta warns of, one without its
+# first line and with the sign-off's source line put back, and one that ends in a command of OpenROAD
+# that sta does not know. It must also fail on a slack table with a port that the netlist lacks.
 BAD_PORT_CHECK = $(VIEWS)/bad_port_check
 
 port-constraints-check-bad: $(HANDOFF)/func_slow.sdc
@@ -902,6 +904,27 @@ port-constraints-check-bad: $(HANDOFF)/func_slow.sdc
 	  test $$? -eq 0
 	sed -n '/^Reading /,$$p' $(BAD_PORT_CHECK)/unknown_port.log | grep -E '$(DESIGN_WARNINGS)'
 	grep -qx '0 misses' $(BAD_PORT_CHECK)/unknown_port.log
+	{ sed -n 2p $(HANDOFF)/func_slow.sdc; grep -m1 '^source ' constraints/func.sdc; sed 1,2d $(HANDOFF)/func_slow.sdc; } \
+	  > $(BAD_PORT_CHECK)/sourcing.sdc
+	grep -q '^source ' $(BAD_PORT_CHECK)/sourcing.sdc
+	$(call check_port_constraints,$(BAD_PORT_CHECK)/sourcing.sdc,slow,$(PORT_WORK)/func_slow.slacks,$(BAD_PORT_CHECK)/sourcing.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORT_CHECK)/sourcing.log
+	grep -qx 'MISS slow: first line says the file is generated' $(BAD_PORT_CHECK)/sourcing.log
+	grep -qx 'MISS slow: nothing sourced and no at_mean_arrival (1 lines)' $(BAD_PORT_CHECK)/sourcing.log
+	grep -qx '2 misses' $(BAD_PORT_CHECK)/sourcing.log
+	{ cat $(HANDOFF)/func_slow.sdc; echo 'estimate_parasitics -placement'; } > $(BAD_PORT_CHECK)/openroad_command.sdc
+	$(call check_port_constraints,$(BAD_PORT_CHECK)/openroad_command.sdc,slow,$(PORT_WORK)/func_slow.slacks,$(BAD_PORT_CHECK)/openroad_command.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORT_CHECK)/openroad_command.log
+	grep -qE '^MISS slow: openroad_command.sdc reads in sta \(.*estimate_parasitics' $(BAD_PORT_CHECK)/openroad_command.log
+	grep -qx '1 misses' $(BAD_PORT_CHECK)/openroad_command.log
+	{ cat $(PORT_WORK)/func_slow.slacks; echo 'no_such_port 0 0 0 0'; } > $(BAD_PORT_CHECK)/extra_port.slacks
+	$(call check_port_constraints,$(HANDOFF)/func_slow.sdc,slow,$(BAD_PORT_CHECK)/extra_port.slacks,$(BAD_PORT_CHECK)/extra_port.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORT_CHECK)/extra_port.log
+	grep -qE "^MISS slow: ([0-9]+) of the table's [0-9]+ ports compared$$" $(BAD_PORT_CHECK)/extra_port.log
+	grep -qx '1 misses' $(BAD_PORT_CHECK)/extra_port.log
 
 views-check: $(HANDOFF_FILES) $(FINAL_DEF)
 	$(call check_abstract,$(HANDOFF)/gibbon_toe.lef,$(VIEW_LOGS)/check_abstract.log); echo $$? > $(VIEW_LOGS)/check_abstract.status
