@@ -120,15 +120,16 @@ check: $(PLACED_DEF)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	  --chains $(REPORTS)/scan_chains.txt
 
-# The ports, scan chains and scan_en tree: each copy of the placement or of the chain report, altered
-# by tests/cases, must miss exactly the items given, each in quotes and without its figures. The scan
-# cases alter the middle flop of a chain, as the chain order report gives it.
+# The outline, instances, wires, macros, ports, scan chains and scan_en tree: each copy of the
+# placement, of the chain report or of the settings, altered by tests/cases, must miss exactly the items
+# given, each in quotes and without its figures. The scan cases alter the middle flop of a chain, as the
+# chain order report gives it.
 FLOORPLAN_BAD = $(BUILD)/floorplan_bad
 CHAIN_REPORT = $(REPORTS)/scan_chains.txt
 
-# $(1) case, $(2) DEF, $(3) chain report, $(4) items
+# $(1) case, $(2) DEF, $(3) chain report, $(4) items, $(5) flow settings if not flow/config.mk
 define floorplan_case
-	$(PYTHON) scripts/check_floorplan.py --def $(2) --config flow/config.mk --chains $(3) > $(FLOORPLAN_BAD)/$(1).txt; \
+	$(PYTHON) scripts/check_floorplan.py --def $(2) --config $(or $(5),flow/config.mk) --chains $(3) > $(FLOORPLAN_BAD)/$(1).txt; \
 	  test $$? -eq 1
 	grep -E '^(MISS|[0-9]+ misses)' $(FLOORPLAN_BAD)/$(1).txt
 	printf 'MISS %s\n' $(4) > $(FLOORPLAN_BAD)/$(1).expected
@@ -147,6 +148,11 @@ define floorplan_scan_case
 	$(call floorplan_case,scan_$(1),$(FLOORPLAN_BAD)/scan_$(1).def,$(CHAIN_REPORT),$(2))
 endef
 
+define floorplan_edit_case
+	$(PYTHON) tests/cases/floorplan_case.py $(1) $(PLACED_DEF) $(FLOORPLAN_BAD)/$(1).def
+	$(call floorplan_case,$(1),$(FLOORPLAN_BAD)/$(1).def,$(CHAIN_REPORT),$(2))
+endef
+
 define floorplan_report_case
 	sed -f tests/cases/$(1).sed $(CHAIN_REPORT) > $(FLOORPLAN_BAD)/$(1).chains
 	! cmp -s $(CHAIN_REPORT) $(FLOORPLAN_BAD)/$(1).chains
@@ -155,7 +161,9 @@ endef
 
 # The check must fail on a copy of the placement with one bank mirrored, on one with a cell of the
 # bank mux lifted out of its channel, and on one without the soft blockage under the state SRAMs,
-# each for that reason alone, and then on each port, scan chain and scan_en case.
+# each for that reason alone, and then on each port, scan chain, scan_en, outline, instance, wire,
+# macro and settings case. The settings case reads a copy of the macro placement script beside the
+# copy of the settings, because the check finds that script in the settings' own folder.
 check-bad: $(PLACED_DEF)
 	sed -f tests/cases/flipped_bank.sed $(PLACED_DEF) > $(BUILD)/flipped_bank.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/flipped_bank.def --config flow/config.mk \
@@ -189,6 +197,29 @@ check-bad: $(PLACED_DEF)
 	$(call floorplan_report_case,cut_chain_report_line,'chain report line 9 read' 'eight chains in the report' \
 	  'chain 7 matches its report line')
 	$(call floorplan_report_case,short_chain_report,'chain 0 matches its report line' 'core_clk chains balanced')
+	$(call floorplan_case,no_chain_report,$(PLACED_DEF),$(FLOORPLAN_BAD)/no_chain_report.chains, \
+	  'chain report $(FLOORPLAN_BAD)/no_chain_report.chains exists')
+	$(call floorplan_edit_case,wide_die,'notch at the upper right' 'width is 1.25 times the height' \
+	  'notch takes 0.4 of width and height')
+	$(call floorplan_edit_case,extra_corner,'die is an L of six corners' 'bank row ends at the right edge')
+	$(call floorplan_def_case,no_rows,'rows found')
+	$(call floorplan_def_case,rows_in,'utilization within 54.0 +- 4.0%')
+	$(call floorplan_edit_case,instances,'every master in the LEF' 'every instance placed' 'no instance in the notch')
+	$(call floorplan_def_case,stray_wires,'no supply wire in the notch' 'no signal wire in the notch' 'no signal wire above M7')
+	$(call floorplan_edit_case,halo,'no standard cell within 2 um of a macro')
+	$(call floorplan_edit_case,turned_macros,'state SRAMs face a shared channel of 8 um or more' 'register files face inward')
+	$(call floorplan_edit_case,missing_macros,'four retransmit banks' 'both state SRAMs found' 'four register file macros')
+	$(call floorplan_edit_case,moved_banks,'banks flush with the bottom edge' 'each bank pair has a channel of 8 um or more' \
+	  "bank mux in its pair's channel beside its read pins" 'bank row starts between 0.30 W and 0.42 W' \
+	  'no standard cell within 2 um of a macro')
+	$(call floorplan_edit_case,moved_macros,'state SRAMs span both arms' 'state SRAMs stand well left of the notch' \
+	  'register files stand along the left edge' 'no standard cell within 2 um of a macro')
+	sed -f tests/cases/top_layer_m8.sed flow/config.mk > $(FLOORPLAN_BAD)/config.mk
+	! cmp -s flow/config.mk $(FLOORPLAN_BAD)/config.mk
+	sed -f tests/cases/no_macro_halo.sed flow/macros.tcl > $(FLOORPLAN_BAD)/macros.tcl
+	! cmp -s flow/macros.tcl $(FLOORPLAN_BAD)/macros.tcl
+	$(call floorplan_case,settings,$(PLACED_DEF),$(CHAIN_REPORT),'macro halo read from MACRO_PLACEMENT_TCL' \
+	  'MAX_ROUTING_LAYER is M7',$(FLOORPLAN_BAD)/config.mk)
 
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(abspath $(PLACED_DEF)) IMAGE_FILE=$(abspath doc/layout.png) \
@@ -356,13 +387,16 @@ hold-margin-bad:
 	cat $(FIGURES_BAD)/no_report.txt
 	grep -qxF 'MISS sign-off report $(FIGURES_BAD)/none.json read (no such file)' $(FIGURES_BAD)/no_report.txt
 
-# The levels must fail on a copy of the report with coverage or a mutant short, or without a figure.
+# The levels must fail on a copy of the report with line or branch coverage, a mutant or a control
+# mutant short, or without a figure.
 NO_BRANCH_FIGURE = MISS branch coverage at least 96.06% (no branches_percent in the report)
 
 bench-levels-bad:
 	$(call figures_case,$(BENCH_LEVELS),bench_low_lines,$(BENCH_REPORT),MISS line coverage at least 97.08% (97.07%))
 	$(call figures_case,$(BENCH_LEVELS),bench_control_18_of_20,$(BENCH_REPORT),MISS control mutants caught at least 95.00% (90.00%))
 	$(call figures_case,$(BENCH_LEVELS),no_branches_figure,$(BENCH_REPORT),$(NO_BRANCH_FIGURE))
+	$(call figures_case,$(BENCH_LEVELS),bench_low_branches,$(BENCH_REPORT),MISS branch coverage at least 96.06% (96.05%))
+	$(call figures_case,$(BENCH_LEVELS),bench_mutants_26_of_30,$(BENCH_REPORT),MISS mutants caught at least 90.00% (86.67%))
 
 # PLACEMENT GATES
 # The placed database in func mode: endpoints constrained, macros legal and supply pins connected.
@@ -410,7 +444,8 @@ $(GATES_DIR)/%.sdc: $(SDC) tests/cases/%.sed
 
 # Against the run on the placed database as it is, each altered input must change exactly the items
 # named, and each of them to a MISS. An item that already misses must miss by more. A macro in the
-# notch also leaves its pins off the grid and fails the legality check.
+# notch also leaves its pins off the grid and fails the legality check, and so do two macros that
+# overlap.
 # $(1) run, $(2) database, $(3) constraints, $(4) items, each in quotes
 define gates_case
 	$(call check_placed,$(1),$(2),$(3))
@@ -420,7 +455,7 @@ define gates_case
 endef
 
 place-gates-bad: $(RESULTS)/3_place.odb $(addprefix $(GATES_DIR)/,no_output_delay.sdc unmatched_clock.sdc \
-  macro_in_notch.odb macro_off_grid.odb cut_supply.odb)
+  macro_in_notch.odb macro_off_grid.odb cut_supply.odb macro_removed.odb macro_loose.odb macros_overlap.odb)
 	$(call check_placed,placed,$<,$(SDC),$(PLACE_LOGS))
 	$(call gates_case,no_output_delay,$<,$(GATES_DIR)/no_output_delay.sdc,'no unconstrained endpoint in func mode' \
 	  'every port delayed or bounded$(comma) every register clocked')
@@ -429,6 +464,9 @@ place-gates-bad: $(RESULTS)/3_place.odb $(addprefix $(GATES_DIR)/,no_output_dela
 	  'macros inside the die polygon' 'grid of VDD connected' 'grid of VSS connected')
 	$(call gates_case,macro_off_grid,$(GATES_DIR)/macro_off_grid.odb,$(SDC),'macros on the site and row grid')
 	$(call gates_case,cut_supply,$(GATES_DIR)/cut_supply.odb,$(SDC),'every supply pin on VDD or VSS')
+	$(call gates_case,macro_removed,$(GATES_DIR)/macro_removed.odb,$(SDC),'ten macros placed')
+	$(call gates_case,macro_loose,$(GATES_DIR)/macro_loose.odb,$(SDC),'macros fixed')
+	$(call gates_case,macros_overlap,$(GATES_DIR)/macros_overlap.odb,$(SDC),'placement legal' 'macros apart')
 
 # EQUIVALENCE
 # The placed netlist, with the chains stitched and the port and repair buffers in, against the RTL in
@@ -501,8 +539,8 @@ model:
 
 # EXTRACTION
 # The routed DEF is extracted again in OpenROAD with the platform's via resistance, as sign-off
-# extracts it. The flow's own SPEF reads core_clk's trunk with a third of that resistance, and the
-# clock reports and views would then differ from sign-off by up to 14 ps of clock arrival.
+# extracts it. The router's own SPEF reads the wide wires of core_clk's trunk at their drawn width,
+# and the clock reports and views would then differ from sign-off by up to 14 ps of clock arrival.
 ROUTED_DEF = $(RESULTS)/6_final.def
 ROUTED_SPEF = $(RESULTS)/6_final_extracted.spef
 LEF_FILES = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
@@ -549,9 +587,12 @@ clock-enables: $(ROUTED_DEF) $(ROUTED_SPEF)
 	$(call clock_report,enable_slack,fast,$(ROUTED_DEF),$(ROUTED_SPEF),$(CLOCK_REPORTS)/enables_fast.txt)
 
 # Each report must fail on a copy of the routed DEF that breaks its own target, and for that reason:
-# slow leaves on the transmit tree, the transmit gate cut off its tree, the transmit enable flop moved
-# far from its gate (setup at SS), and the transmit gate's hub buffer moved far from the trunk and the
-# gate (hold at FF). The last two estimate the wires, because the SPEF keeps the old ones.
+# slow leaves on the transmit tree, ten of the 45 leaves of mac_clk's tree slow, which must miss on skew
+# with the insertion 50 ps or more under its limit, on the same copy ring_clk's tree cut off its port,
+# which leaves that clock without registers, the transmit gate cut off its tree, the transmit
+# enable flop moved far from its gate (setup at SS), and the transmit gate's hub buffer moved far from
+# the trunk and the gate (hold at FF). The last two estimate the wires, because the SPEF keeps the old
+# ones.
 clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
 	mkdir -p $(CLOCK_REPORTS)
 	sed -f tests/cases/slow_transmit_leaves.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/slow_leaves.def
@@ -559,6 +600,14 @@ clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
 	  test $$? -eq 1
 	grep -E "^core_clk +slow .* MISS$$" $(CLOCK_REPORTS)/slow_leaves.txt
 	grep -x "1 misses" $(CLOCK_REPORTS)/slow_leaves.txt
+	sed -f tests/cases/slow_mac_leaves.sed -f tests/cases/cut_ring_clock.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/slow_mac_leaves.def
+	grep -q '^    - ring_clk ( PIN ring_clk ) + USE CLOCK$$' $(CLOCK_REPORTS)/slow_mac_leaves.def
+	$(call clock_report,clock_latency,slow,$(CLOCK_REPORTS)/slow_mac_leaves.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/slow_mac_leaves.txt); \
+	  test $$? -eq 1
+	grep -E "^mac_clk +slow .* MISS$$" $(CLOCK_REPORTS)/slow_mac_leaves.txt
+	awk '$$1 == "mac_clk" && $$5 < 300 && $$7 > 80 { found = 1 } END { exit !found }' $(CLOCK_REPORTS)/slow_mac_leaves.txt
+	grep -x "MISS ring_clk has no register clock pins" $(CLOCK_REPORTS)/slow_mac_leaves.txt
+	grep -x "2 misses" $(CLOCK_REPORTS)/slow_mac_leaves.txt
 	sed -f tests/cases/cut_transmit_gate.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/cut_gate.def
 	$(call clock_report,gated_share,slow,$(CLOCK_REPORTS)/cut_gate.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/cut_gate.txt); \
 	  test $$? -eq 1
@@ -598,8 +647,8 @@ route-overflow-bad: $(RESULTS)/5_route.odb
 
 # HAND-OFF VIEWS
 # GDS, netlist, LEF abstract, Liberty and SPEF at three corners, both modes' constraints, the clock
-# reports and the scan chain report, for the controller's top level, from the final database and
-# the extracted SPEF. The kit has one set of extraction rules, so the three SPEF files are one
+# reports, the scan chain report and the register file's LEF that the block was laid out with, for
+# the controller's top level, from the final database and the extracted SPEF. The kit has one set of extraction rules, so the three SPEF files are one
 # extraction. The clock report of each corner comes from the routed DEF, as the clock tree reports
 # do.
 HANDOFF = $(VIEWS)/handoff
@@ -608,8 +657,8 @@ VIEW_CORNERS = slow typical fast
 FINAL_DEF = $(RESULTS)/6_final.def
 MODES = func shift
 PORT_CONSTRAINTS = $(foreach mode,$(MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(mode)_$(corner).sdc))
-HANDOFF_FILES = $(addprefix $(HANDOFF)/,gibbon_toe.gds gibbon_toe.v gibbon_toe.lef func.sdc shift.sdc \
-  clock_tree_stage.rpt scan_chains.txt) \
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,gibbon_toe.gds gibbon_toe.v gibbon_toe.lef fakeregfile_128x64.lef func.sdc \
+  shift.sdc clock_tree_stage.rpt scan_chains.txt) \
   $(foreach corner,$(VIEW_CORNERS),$(addprefix $(HANDOFF)/,gibbon_toe_$(corner).lib gibbon_toe_$(corner).spef clock_report_$(corner).rpt)) \
   $(PORT_CONSTRAINTS)
 
@@ -626,6 +675,12 @@ $(HANDOFF)/gibbon_toe.gds: $(RESULTS)/6_final.gds
 	cp $< $@
 
 $(HANDOFF)/gibbon_toe.v: $(RESULTS)/6_final.v
+	mkdir -p $(HANDOFF)
+	cp $< $@
+
+# The top level must place the four register files with this copy, whose supply bars start 120 nm in,
+# and not with the kit's view.
+$(HANDOFF)/fakeregfile_128x64.lef: $(REGFILE_LEF)
 	mkdir -p $(HANDOFF)
 	cp $< $@
 
@@ -659,10 +714,10 @@ $(HANDOFF)/gibbon_toe_%.lib: $(RESULTS)/6_final.odb $(ROUTED_SPEF) $(TIMING_MODE
 	$(call write_timing_views,$*,$<,$(ROUTED_SPEF),$(TIMING_MODEL_SDC),$(HANDOFF),$(VIEW_LOGS)/timing_$*.log)
 
 # SELF-CONTAINED CONSTRAINTS
-# The port delays of both modes take their reference register from the sign-off's helper, which a
-# top level may not have. Each mode and corner gets a copy in which every call is replaced by the
-# words it gives on this layout, found in an OpenROAD session with that corner alone, as sign-off
-# reads it. sta would count the SRAM clock pins into the mean as well, and there picked another
+# The port delays of both modes take their reference register from the sign-off's procedure
+# at_mean_arrival, which a top level may not have. Each mode and corner gets a copy in which every
+# call is replaced by the words it gives on this layout, found in an OpenROAD session with that corner
+# alone, as sign-off reads it. sta would count the SRAM clock pins into the mean as well, and there picked another
 # core_clk register. The session fails on a call that gives no register clock pin, and on a call or
 # source line left in the copy, and keeps the port slacks of the source constraints in the same
 # folder for views-check.
@@ -688,7 +743,7 @@ write_port_constraints = FLOW_HOME=$(FLOW_HOME) LEF_FILES='$(abspath $(LEF_FILES
   NETLIST_FILE=$(HANDOFF)/gibbon_toe.v SPEF_FILE=$(HANDOFF)/gibbon_toe_$(2).spef OUT_FILE=$(3).sdc \
   PROBE_FILE=$(3).probe SLACK_FILE=$(3).slacks \
   openroad -no_init -no_splash -exit -threads $(NUM_CORES) scripts/write_port_constraints.tcl > $(3).log 2>&1
-HELPER_LINES = at_mean_arrival|^[[:space:]]*source[[:space:]]
+PROCEDURE_LINES = at_mean_arrival|^[[:space:]]*source[[:space:]]
 
 # $(1) mode
 define port_constraints_rule
@@ -699,14 +754,14 @@ $(HANDOFF)/$(1)_%.sdc: constraints/$(1).sdc $(HANDOFF)/gibbon_toe.v $(HANDOFF)/g
 	$$(call write_port_constraints,$$<,$$*,$(PORT_WORK)/$(1)_$$*) \
 	  || { grep -E '^(MISS|[0-9]+ misses)' $(PORT_WORK)/$(1)_$$*.log || tail -20 $(PORT_WORK)/$(1)_$$*.log; exit 1; }
 	grep -h '^Reference' $(PORT_WORK)/$(1)_$$*.log
-	! grep -nE '$(HELPER_LINES)' $(PORT_WORK)/$(1)_$$*.sdc
+	! grep -nE '$(PROCEDURE_LINES)' $(PORT_WORK)/$(1)_$$*.sdc
 	cp $(PORT_WORK)/$(1)_$$*.sdc $$@
 endef
 $(foreach mode,$(MODES),$(eval $(call port_constraints_rule,$(mode))))
 
 # Each copy must fail, and reach no hand-off folder, for its own reason: a call that names no clock
-# of the constraints, a call whose clock is an expression and so stays in the copy, and a helper that
-# answers core_clk with an SRAM clock pin. The last copy keeps the line that replaces the helper, so
+# of the constraints, a call whose clock is an expression and so stays in the copy, and a procedure that
+# answers core_clk with an SRAM clock pin. The last copy keeps the line that replaces the procedure, so
 # it also fails for that line.
 BAD_PORTS = $(VIEWS)/bad_ports
 
@@ -727,10 +782,10 @@ port-constraints-bad: $(HANDOFF)/gibbon_toe.v $(HANDOFF)/gibbon_toe_slow.spef $(
 	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORTS)/expression_slow.log
 	grep -qx 'MISS slow: no at_mean_arrival or source line left (1)' $(BAD_PORTS)/expression_slow.log
 	grep -qx '1 misses' $(BAD_PORTS)/expression_slow.log
-	grep -nE '$(HELPER_LINES)' $(BAD_PORTS)/expression_slow.sdc
-	sed '/^source /a rename at_mean_arrival helper_arrival; proc at_mean_arrival {clock} { if {$$clock ne "core_clk"} { return [helper_arrival $$clock] }; list -clock core_clk -reference_pin [get_pins {u_retransmit_manager.u_bank0.u_macro/clk}] }' \
+	grep -nE '$(PROCEDURE_LINES)' $(BAD_PORTS)/expression_slow.sdc
+	sed '/^source /a rename at_mean_arrival signoff_arrival; proc at_mean_arrival {clock} { if {$$clock ne "core_clk"} { return [signoff_arrival $$clock] }; list -clock core_clk -reference_pin [get_pins {u_retransmit_manager.u_bank0.u_macro/clk}] }' \
 	  constraints/func.sdc > $(BAD_PORTS)/sram_pin.sdc
-	grep -q '^rename at_mean_arrival helper_arrival' $(BAD_PORTS)/sram_pin.sdc
+	grep -q '^rename at_mean_arrival signoff_arrival' $(BAD_PORTS)/sram_pin.sdc
 	$(call write_port_constraints,$(BAD_PORTS)/sram_pin.sdc,slow,$(BAD_PORTS)/sram_pin_slow); test $$? -eq 1
 	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORTS)/sram_pin_slow.log
 	grep -qx 'MISS slow: core_clk refers to u_retransmit_manager.u_bank0.u_macro/clk, a register clock pin (fakeram7_256x256)' \
@@ -836,9 +891,11 @@ port-constraints-check: $(PORT_CONSTRAINTS)
 	$(run_port_constraint_checks)
 	$(test_port_constraint_checks)
 
-# The check must fail on two bad copies of func_slow.sdc, each for its own reason alone: one whose
+# The check must fail on bad copies of func_slow.sdc, each for its own reason alone: one whose
 # core_clk reference is the register that sta alone picks, which moves the slacks of the core_clk
-# scan ports, and one with a load on a port that does not exist, which sta warns of.
+# scan ports, one with a load on a port that does not exist, which sta warns of, one without its
+# first line and with the sign-off's source line put back, and one that ends in a command of OpenROAD
+# that sta does not know. It must also fail on a slack table with a port that the netlist lacks.
 BAD_PORT_CHECK = $(VIEWS)/bad_port_check
 
 port-constraints-check-bad: $(HANDOFF)/func_slow.sdc
@@ -858,6 +915,27 @@ port-constraints-check-bad: $(HANDOFF)/func_slow.sdc
 	  test $$? -eq 0
 	sed -n '/^Reading /,$$p' $(BAD_PORT_CHECK)/unknown_port.log | grep -E '$(DESIGN_WARNINGS)'
 	grep -qx '0 misses' $(BAD_PORT_CHECK)/unknown_port.log
+	{ sed -n 2p $(HANDOFF)/func_slow.sdc; grep -m1 '^source ' constraints/func.sdc; sed 1,2d $(HANDOFF)/func_slow.sdc; } \
+	  > $(BAD_PORT_CHECK)/sourcing.sdc
+	grep -q '^source ' $(BAD_PORT_CHECK)/sourcing.sdc
+	$(call check_port_constraints,$(BAD_PORT_CHECK)/sourcing.sdc,slow,$(PORT_WORK)/func_slow.slacks,$(BAD_PORT_CHECK)/sourcing.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORT_CHECK)/sourcing.log
+	grep -qx 'MISS slow: first line says the file is generated' $(BAD_PORT_CHECK)/sourcing.log
+	grep -qx 'MISS slow: nothing sourced and no at_mean_arrival (1 lines)' $(BAD_PORT_CHECK)/sourcing.log
+	grep -qx '2 misses' $(BAD_PORT_CHECK)/sourcing.log
+	{ cat $(HANDOFF)/func_slow.sdc; echo 'estimate_parasitics -placement'; } > $(BAD_PORT_CHECK)/openroad_command.sdc
+	$(call check_port_constraints,$(BAD_PORT_CHECK)/openroad_command.sdc,slow,$(PORT_WORK)/func_slow.slacks,$(BAD_PORT_CHECK)/openroad_command.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORT_CHECK)/openroad_command.log
+	grep -qE '^MISS slow: openroad_command.sdc reads in sta \(.*estimate_parasitics' $(BAD_PORT_CHECK)/openroad_command.log
+	grep -qx '1 misses' $(BAD_PORT_CHECK)/openroad_command.log
+	{ cat $(PORT_WORK)/func_slow.slacks; echo 'no_such_port 0 0 0 0'; } > $(BAD_PORT_CHECK)/extra_port.slacks
+	$(call check_port_constraints,$(HANDOFF)/func_slow.sdc,slow,$(BAD_PORT_CHECK)/extra_port.slacks,$(BAD_PORT_CHECK)/extra_port.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_PORT_CHECK)/extra_port.log
+	grep -qE "^MISS slow: ([0-9]+) of the table's [0-9]+ ports compared$$" $(BAD_PORT_CHECK)/extra_port.log
+	grep -qx '1 misses' $(BAD_PORT_CHECK)/extra_port.log
 
 views-check: $(HANDOFF_FILES) $(FINAL_DEF)
 	$(call check_abstract,$(HANDOFF)/gibbon_toe.lef,$(VIEW_LOGS)/check_abstract.log); echo $$? > $(VIEW_LOGS)/check_abstract.status
@@ -885,8 +963,25 @@ views-check: $(HANDOFF_FILES) $(FINAL_DEF)
 # notch obstructed on M6, the slow SPEF without the parasitics of the first loaded net, the slow
 # Liberty view renamed as the fast one, whose four delay items must miss at the fast corner, a fast
 # view with a hold check of ring_in_valid against fab_clk, a netlist whose ring_out_valid flop takes
-# fab_clk, and a fast view whose check tables for ring_in_valid read nan, which sta drops.
+# fab_clk, and a fast view whose check tables for ring_in_valid read nan, which sta drops. Then each
+# further item of the three checks fails on its own copy, several items to a copy where they do not
+# meet: abstracts altered by tests/cases/abstract_case.py, whose MISS lines without their figures must
+# be exactly the items given, views without their cell, without test_mode or with mac_clk not marked
+# as a clock, a SPEF cut off, a port renamed in the view and the netlist, and a view without its
+# clock to output arcs. A pin that the abstract closes off, or puts on M8, also leaves the router
+# without access to it.
 BAD_VIEWS = $(VIEWS)/bad
+# the final DEF's pins less VDD and VSS
+ABSTRACT_SIGNAL_PINS = $(shell awk '/^PINS / {print $$2 - 2; exit}' $(FINAL_DEF))
+
+# $(1) case, $(2) edits, $(3) items
+define abstract_case
+	$(PYTHON) tests/cases/abstract_case.py $(2) --def $(FINAL_DEF) --lef $(HANDOFF)/gibbon_toe.lef --output $(BAD_VIEWS)/$(1).lef
+	$(call check_abstract,$(BAD_VIEWS)/$(1).lef,$(BAD_VIEWS)/$(1).log); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/$(1).log
+	printf 'MISS %s\n' $(3) > $(BAD_VIEWS)/$(1).expected
+	grep '^MISS' $(BAD_VIEWS)/$(1).log | sed 's/ (.*//' | diff $(BAD_VIEWS)/$(1).expected -
+endef
 
 views-check-bad: $(HANDOFF_FILES) $(FINAL_DEF)
 	rm -rf $(BAD_VIEWS) && mkdir -p $(BAD_VIEWS)
@@ -935,6 +1030,65 @@ views-check-bad: $(HANDOFF_FILES) $(FINAL_DEF)
 	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/nan/view_timing_fast.log
 	grep -qE '^MISS fast: [0-9]+ data ports timed in both runs, 1 in one run only or with no reason$$' $(BAD_VIEWS)/nan/view_timing_fast.log
 	grep -qx '1 misses' $(BAD_VIEWS)/nan/view_timing_fast.log
+	$(call abstract_case,abstract_header,class size pin_count,'class BLOCK' "size is the die's bounding box" \
+	  'as many pins as the layout')
+	$(call abstract_case,abstract_pins,notch_pin swapped_pins supply_m8,'no pin inside the notch' \
+	  'every signal pin on its planned edge and layer' 'supply pins on M9')
+	$(call abstract_case,abstract_open,open_layer,'the L obstructed on every routing layer')
+	$(call abstract_case,abstract_blocked_pin,blocked_pin,'every notch pin reachable from the notch on its layer' \
+	  'the router finds access to each of the $(ABSTRACT_SIGNAL_PINS) signal pins')
+	$(call abstract_case,abstract_high_pin,high_pin,'the router finds access to each of the $(ABSTRACT_SIGNAL_PINS) signal pins' \
+	  'every signal pin on its planned edge and layer' 'signal pins on M1 to M7 only')
+	mkdir -p $(BAD_VIEWS)/no_cell $(BAD_VIEWS)/pins $(BAD_VIEWS)/renamed $(BAD_VIEWS)/no_output_arcs
+	sed -f tests/cases/view_no_cell.sed $(HANDOFF)/gibbon_toe_slow.lib > $(BAD_VIEWS)/no_cell/gibbon_toe_slow.lib
+	! cmp -s $(HANDOFF)/gibbon_toe_slow.lib $(BAD_VIEWS)/no_cell/gibbon_toe_slow.lib
+	$(PYTHON) tests/cases/cut_spef.py $(HANDOFF)/gibbon_toe_slow.spef $(BAD_VIEWS)/no_cell/gibbon_toe_slow.spef
+	$(call check_timing_views,$(BAD_VIEWS)/no_cell,slow,$(BAD_VIEWS)/no_cell/check_timing.log); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/no_cell/check_timing.log
+	grep -qx 'MISS slow view holds the cell gibbon_toe' $(BAD_VIEWS)/no_cell/check_timing.log
+	grep -q '^MISS slow SPEF reads on the netlist (.* syntax error)$$' $(BAD_VIEWS)/no_cell/check_timing.log
+	grep -qx '2 misses' $(BAD_VIEWS)/no_cell/check_timing.log
+	sed -f tests/cases/view_no_test_mode.sed -f tests/cases/view_clock_pins.sed $(HANDOFF)/gibbon_toe_slow.lib \
+	  > $(BAD_VIEWS)/pins/gibbon_toe_slow.lib
+	ln -sf $(abspath $(HANDOFF)/gibbon_toe_slow.spef) $(BAD_VIEWS)/pins/gibbon_toe_slow.spef
+	$(call check_timing_views,$(BAD_VIEWS)/pins,slow,$(BAD_VIEWS)/pins/check_timing.log); test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/pins/check_timing.log
+	grep -qE "^MISS slow view has the netlist's ([0-9]+) ports \(([0-9]+)\)$$" $(BAD_VIEWS)/pins/check_timing.log
+	grep -qx 'MISS slow view clocks: core_clk fab_clk ring_clk' $(BAD_VIEWS)/pins/check_timing.log
+	grep -qx 'MISS slow view: 0 hold_rising checks on ring_clk' $(BAD_VIEWS)/pins/check_timing.log
+	grep -qx '3 misses' $(BAD_VIEWS)/pins/check_timing.log
+	sed -f tests/cases/view_no_cell.sed $(HANDOFF)/gibbon_toe_fast.lib > $(BAD_VIEWS)/no_cell/gibbon_toe_fast.lib
+	$(call check_view_timing,fast,$(BAD_VIEWS)/no_cell/gibbon_toe_fast.lib,$(BAD_VIEWS)/no_cell,$(BAD_VIEWS)/no_cell/view_timing_fast.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/no_cell/view_timing_fast.log
+	grep -qx 'MISS fast view: library gibbon_toe_fast holds the cell gibbon_toe' $(BAD_VIEWS)/no_cell/view_timing_fast.log
+	grep -qx '1 misses' $(BAD_VIEWS)/no_cell/view_timing_fast.log
+	sed -f tests/cases/view_no_test_mode.sed $(HANDOFF)/gibbon_toe_fast.lib > $(BAD_VIEWS)/pins/gibbon_toe_fast.lib
+	$(call check_view_timing,fast,$(BAD_VIEWS)/pins/gibbon_toe_fast.lib,$(BAD_VIEWS)/pins,$(BAD_VIEWS)/pins/view_timing_fast.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/pins/view_timing_fast.log
+	grep -qE '^MISS fast view: wrapper links, ([0-9]+) ports on ([0-9]+) pins of the view$$' $(BAD_VIEWS)/pins/view_timing_fast.log
+	grep -qx '1 misses' $(BAD_VIEWS)/pins/view_timing_fast.log
+	sed -f tests/cases/rename_mac_rx_ready.sed $(HANDOFF)/gibbon_toe_fast.lib > $(BAD_VIEWS)/renamed/gibbon_toe_fast.lib
+	sed -f tests/cases/rename_mac_rx_ready.sed $(HANDOFF)/gibbon_toe.v > $(BAD_VIEWS)/renamed/gibbon_toe.v
+	grep -q 'output rx_ready;' $(BAD_VIEWS)/renamed/gibbon_toe.v
+	grep -q '^    pin("rx_ready") {$$' $(BAD_VIEWS)/renamed/gibbon_toe_fast.lib
+	$(call check_view_timing,fast,$(BAD_VIEWS)/renamed/gibbon_toe_fast.lib,$(BAD_VIEWS)/renamed,$(BAD_VIEWS)/renamed/view_timing_fast.log,$(BAD_VIEWS)/renamed/gibbon_toe.v); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/renamed/view_timing_fast.log
+	grep -qx 'MISS fast: every port but the clocks, resets and test ports has a clock (1 without)' $(BAD_VIEWS)/renamed/view_timing_fast.log
+	grep -qE '^MISS fast: [0-9]+ data ports timed in both runs, 1 in one run only or with no reason$$' $(BAD_VIEWS)/renamed/view_timing_fast.log
+	grep -qx '2 misses' $(BAD_VIEWS)/renamed/view_timing_fast.log
+	$(PYTHON) tests/cases/view_without_output_arcs.py $(HANDOFF)/gibbon_toe_fast.lib $(BAD_VIEWS)/no_output_arcs/gibbon_toe_fast.lib
+	$(call check_view_timing,fast,$(BAD_VIEWS)/no_output_arcs/gibbon_toe_fast.lib,$(BAD_VIEWS)/no_output_arcs,$(BAD_VIEWS)/no_output_arcs/view_timing_fast.log); \
+	  test $$? -eq 1
+	grep -E '^(MISS|[0-9]+ misses)' $(BAD_VIEWS)/no_output_arcs/view_timing_fast.log
+	grep -qE '^MISS fast: [0-9]+ data ports timed in both runs, [1-9][0-9]* in one run only or with no reason$$' \
+	  $(BAD_VIEWS)/no_output_arcs/view_timing_fast.log
+	for check in setup hold; do \
+	  grep -qx "MISS fast view: outputs $$check compared with flat timing (no port)" $(BAD_VIEWS)/no_output_arcs/view_timing_fast.log || exit 1; \
+	done
+	grep -qx '3 misses' $(BAD_VIEWS)/no_output_arcs/view_timing_fast.log
 
 # SIGN-OFF
 # Every stage from an empty build folder to GDS and the hand-off views, then the sign-off command and
