@@ -485,6 +485,11 @@ The workload run prints two figures.
    share of mac_clk cycles with the sink ready and read data pending in which
    a word moves on mac_tx. At least 99.
 
+After the two windows the workload run also sends and receives at line rate
+together, with ring opens, and must still receive at least 100% of line rate
+and send at least 99% of words. The figures of this phase are printed but
+not read as FIGURE lines.
+
 Resets and mode changes
 -----------------------
 
