@@ -193,8 +193,7 @@ package gibbon_runs;
       ring_read(REG_CONN_STATUS, status);
     endtask
 
-    static task open_connection(int connection, logic [23:0] rcv_nxt, logic [23:0] snd_nxt);
-      logic [31:0] status;
+    static task write_open_registers(int connection, logic [23:0] rcv_nxt, logic [23:0] snd_nxt);
       select_connection(connection);
       if (written_peer[47:32] != host_mac(connection)[47:32]) begin
         ring_write(REG_CONN_PEER_MAC_HIGH, 32'(host_mac(connection)[47:32]));
@@ -212,6 +211,11 @@ package gibbon_runs;
         ring_write(REG_CONN_SND_NXT, 32'(snd_nxt));
         written_snd_nxt = 32'(snd_nxt);
       end
+    endtask
+
+    static task open_connection(int connection, logic [23:0] rcv_nxt, logic [23:0] snd_nxt);
+      logic [31:0] status;
+      write_open_registers(connection, rcv_nxt, snd_nxt);
       reset_connection(connection, rcv_nxt, snd_nxt);
       // Answers queued before an earlier close may still come. Those built
       // before the open carry the old rcv_nxt, the rest the new one.
@@ -2109,6 +2113,8 @@ package gibbon_runs;
       quiesce(20000, "reopen after a close with read data owed");
       check_state(26, "reopen after a close with read data owed");
 
+      open_among_commits();
+
       // CLOSE OF A CONNECTION WAITING FOR WINDOW
       // Connection 27 stops acknowledging until its window is full, with
       // reads still queued, and is then closed while 28 carries traffic. The
@@ -2134,6 +2140,86 @@ package gibbon_runs;
       traffic_on = 0;
       quiesce(20000, "close of a connection waiting for window");
       check_state(28, "traffic beside a close waiting for window");
+    endtask
+
+    // OPEN AMONG COMMIT WRITES
+    // Reads of 48 bytes on 70 and 71 alternate with ACKs of 32 bytes on 72
+    // and 73, all without padding, so the line brings a frame faster than
+    // the engine takes one every 4 cycles and every write slot has a commit.
+    // The open then waits 8 cycles, takes a slot anyway, and the commit it
+    // displaces waits in the second write register. The open starts at a
+    // different time against the stream in each round.
+    static task open_among_commits();
+      localparam int ROUNDS = 12;
+      localparam int PAIRS = 16;
+      counters_t counts_before;
+      counters_t counts_after;
+      command orders[$];
+      host_frame reads[$];
+      host_frame item;
+      byte unsigned none[$];
+      logic [23:0] rcv_nxt;
+      logic [23:0] snd_una;
+      logic [23:0] snd_nxt;
+      logic [3:0] retry;
+      logic [23:0] open_rcv_nxt;
+      logic [23:0] open_snd_nxt;
+      longint taken;
+      int opened;
+      string what;
+      for (int connection = 70; connection < 74; connection++) begin
+        host_window[connection] = 32;
+        open_connection(connection, 24'h4A0000 + 24'(connection << 12), 24'hD40000 + 24'(connection << 12));
+      end
+      read_counters(counts_before);
+
+      for (int round = 0; round < ROUNDS; round++) begin
+        what = $sformatf("open among commit writes, round %0d", round);
+        opened = 80 + round;
+        open_rcv_nxt = 24'h4B0000 + 24'(round << 8);
+        open_snd_nxt = 24'hD50000 + 24'(round << 8);
+        host_window[opened] = 16;
+        write_open_registers(opened, open_rcv_nxt, open_snd_nxt);
+        hold_acks[70] = 1;
+        hold_acks[71] = 1;
+        orders.delete();
+        reads.delete();
+        taken = host_frames_taken;
+        for (int index = 0; index < PAIRS; index++) begin
+          orders.push_back(read_block(70 + index % 2, 700 + index % 8, 16));
+          item = unacked[70 + index % 2][unacked[70 + index % 2].size() - 1];
+          item.unpadded = 1;
+          reads.push_back(item);
+          item = new_frame(72 + index % 2, ACK, 0, none);
+          item.unpadded = 1;
+          queue_frame(item);
+        end
+
+        while (host_frames_taken < taken + 2)
+          wait_mac(1);
+        wait_ns(3.7 * real'(round));
+        open_connection(opened, open_rcv_nxt, open_snd_nxt);
+
+        foreach (orders[index])
+          wait_answered(orders[index], 10000, what);
+        hold_acks[70] = 0;
+        hold_acks[71] = 0;
+        send_ack(70);
+        send_ack(71);
+        quiesce(20000, what);
+        foreach (reads[index])
+          if (reads[index].sent_count != 1)
+            fail($sformatf("%s: read %0d sent %0d times", what, index, reads[index].sent_count));
+        read_state(opened, rcv_nxt, snd_una, snd_nxt, retry);
+        if (rcv_nxt !== open_rcv_nxt || snd_una !== open_snd_nxt || snd_nxt !== open_snd_nxt || retry !== 0)
+          fail($sformatf("%s: connection %0d state %06h %06h %06h %0d, opened with %06h %06h", what, opened,
+                         rcv_nxt, snd_una, snd_nxt, retry, open_rcv_nxt, open_snd_nxt));
+      end
+      read_counters(counts_after);
+      expect_delta(counts_before, counts_after, REG_RX_NO_ROOM, 0, "open among commit writes");
+      expect_delta(counts_before, counts_after, REG_RX_DROPPED_SEQUENCE, 0, "open among commit writes");
+      for (int connection = 70; connection < 74; connection++)
+        check_state(connection, "open among commit writes");
     endtask
 
     // CORE RESET ALONE
