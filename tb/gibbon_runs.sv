@@ -1131,6 +1131,8 @@ package gibbon_runs;
       quiesce(20000, "close during a replay");
       check_state(19, "close during a replay");
 
+      close_during_own_replay();
+
       // LOST WINDOW UPDATE AT WINDOW 0
       configure_timers(10, 50);
       open_connection(8, 24'h320000, 24'h600000);
@@ -1511,6 +1513,56 @@ package gibbon_runs;
       quiesce(20000, "sequence");
       for (int connection = 6; connection <= 10; connection++)
         check_state(connection, "sequence");
+    endtask
+
+    // CLOSE DURING ITS OWN REPLAY
+    // A NAK replays all twelve of a connection's 1 KB frames with the sink at
+    // half rate, and the connection is closed by software once 1, 4 or 7 of
+    // them have gone out again. The purge must stop the walk, so no frame of
+    // the connection starts later than the grace after the close took effect.
+    static task close_during_own_replay();
+      localparam int FRAMES = 12;
+      localparam int OFFSETS[3] = '{1, 4, 7};
+      realtime sent_time;
+      realtime start;
+      int connection;
+      int replayed;
+      string what;
+      foreach (OFFSETS[round]) begin
+        connection = 30 + round;
+        what = $sformatf("close during its own replay after %0d frames", OFFSETS[round]);
+        host_window[connection] = 16;
+        open_connection(connection, 24'h3AB000 + 24'(round << 8), 24'hB1A000 + 24'(round << 8));
+        hold_acks[connection] = 1;
+        for (int index = 0; index < FRAMES; index++) begin
+          while (commands_outstanding(connection) >= 4)
+            wait_mac(8);
+          void'(read_block(connection, 380 + FRAMES * round + index, 1024));
+        end
+        wait_engine_frames(connection, FRAMES, 30000, {what, ", first sends"});
+
+        select_connection(connection);
+        sink_ready_pattern = 2;
+        send_forced_ack(connection, NAK, 24'hB1A000 + 24'(round << 8));
+        sent_time = $realtime;
+        while (replays[connection] < OFFSETS[round] && $realtime - sent_time < 10000)
+          wait_mac(1);
+        if (replays[connection] < OFFSETS[round])
+          fail($sformatf("%s: %0d frames replayed within 10000 ns of the NAK", what, replays[connection]));
+
+        // The model stops counting replays at the close, and from then on fails
+        // any sequenced frame of the connection that starts more than its grace
+        // after the close took effect, so that check is what sees the walk stop.
+        replayed = replays[connection];
+        start = $realtime;
+        close_connection(connection, what);
+        $display("close during its own replay after %0d frames: %0d replayed at the close, closed in %0.0f ns",
+                 OFFSETS[round], replayed, $realtime - start);
+
+        sink_ready_pattern = 0;
+        hold_acks[connection] = 0;
+        quiesce(20000, what);
+      end
     endtask
 
     static function logic [23:0] order_sequence(host_frame item);
