@@ -9,16 +9,18 @@ to M7, and M8 and M9 carry power only.
 
 The block is signed off. Every measured figure below comes from the release
 run of version 1.2, run 017 (commit 4248ebe), which ``make signoff`` built
-from an empty folder in a clean checkout. Version 1.3 has the same layout:
-its record run (run 018, commit 968dead) rebuilt the same final DEF and the
-sign-off gave the same figures, and it adds the self-contained constraint
-files. The sign-off command gave SIGNOFF
-PASS with 29 checks passed under its release bars, the project's own checks
-all passed, and no item is pending. The placed instance count is held to the
-corrected plan of 64,108 within 10%, and run 017 placed 63,973 (buffers,
-taps and fill left out). Each table
-names the run it was taken from, and the views and reports of a later run
-take precedence over it.
+from an empty folder in a clean checkout, unless its table names another
+run. Versions 1.3 and 1.4 have the same layout: their record runs (run 018,
+commit 968dead, and run 019, commit fd191e8) rebuilt the same final DEF, and
+the sign-off gave the same timing, clock, area and placement figures.
+Version 1.3 added the self-contained constraint files, and version 1.4 adds
+the register file's view to the hand-off, holds every net to 64 loads in the
+sign-off, and raises the workload's power to 105.3 mW (Power).
+The sign-off command gave SIGNOFF PASS under its release bars, the project's
+own checks all passed, and no item is pending. The placed instance count is
+held to the corrected plan of 64,108 within 10%, and run 017 placed 63,973
+(buffers, taps and fill left out). Each table names the run it was taken
+from, and the views and reports of a later run take precedence over it.
 
 Outline
 -------
@@ -167,7 +169,7 @@ The static drop limit is 3% per rail from the chip's supply to every cell of
 the block (the specification, section Floorplan). The block's drop from its
 M9 straps and the top's drop to those straps add, so the top must stay
 within 3% less the block's figure. The sign-off measured the block's
-part at 0.7 V, with the workload's power at TT (101.2 mW), and with each M9
+part at 0.7 V, with the workload's power at TT (105.3 mW), and with each M9
 strap of the rail held at the supply over its whole length. The power and
 the drops below are estimates, because most of the power is in the SRAMs,
 whose share is the configuration's per-macro figure added to what their
@@ -175,20 +177,22 @@ Liberty views give (see the end of this section).
 
 ======  ====================  ==============================  ===============
 rail    block's worst drop    place                           top's share
-        (run 017)                                             of the 3%
+        (run 019)                                             of the 3%
 ======  ====================  ==============================  ===============
-VDD     10.5 mV, 1.50%        payload_buffer's upper macro,   10.5 mV, 1.50%
+VDD     10.8 mV, 1.55%        payload_buffer's upper macro,   10.2 mV, 1.45%
                               (16.3, 157.3)
-VSS     12.4 mV, 1.77%        the same macro, (16.3, 157.0)   8.6 mV, 1.23%
+VSS     12.8 mV, 1.83%        the same macro, (16.3, 157.0)   8.2 mV, 1.17%
 ======  ====================  ==============================  ===============
 
 The share holds only where the top feeds all 13 straps of each rail along
 their length. A top that feeds fewer straps, or only their ends, must count
 the drop along the straps in its share.
 
-Of the 101.2 mW, 82.0 mW is in the SRAM macros, 10.9 mW in the flops, 7.0 mW
-in the clock trees and 1.3 mW in the other logic. The macros' figure is an
-estimate. Their Liberty views give 28.0 mW in the workload, and the
+Of the 105.3 mW, 83.8 mW is in the SRAM macros, 12.0 mW in the flops, 7.6 mW
+in the clock trees and 1.8 mW in the other logic (run 019). It was 101.2 mW
+in run 018, before the workload run gained its phase with both directions
+at line rate together. The macros' figure is an
+estimate. Their Liberty views give 29.8 mW in the workload, and the
 specification's figures add 54 mW:
 
 ==================  =====  ============  ========
@@ -799,19 +803,22 @@ The sign-off of run 017 passed every check, but several checks judged less
 than the whole block, and the notes in its report say what each left out.
 We list them here, with what the top must do about each.
 
-* DRC ran the deck on 129 of the die's 644 windows, a random draw that
-  another seed changes, so the other 515 windows, four fifths of the die,
-  were not checked against the deck. 57,405 markers lie in 15 rules that stock ASAP7 blocks break too, and
-  the sign-off does not judge them: V4.M5.AUX.2, V5.M6.AUX.2, V2.M3.AUX.2,
-  V7.M8.AUX.2, M1.S.2, LIG.S.4-5, M4.S.5, V6.M7.AUX.2, LIG.LISD.S.7,
-  M5.S.5, V0.S.1, V1.S.4, M4.S.3, M4.S.4 and LIG.SDT.S.8. The top must run
-  DRC on the whole top with the block's GDS merged, and judge these rules
-  there as it judges its other blocks. Three more draws on the same GDS
-  (sign-off seeds 2, 3 and 4, 129 windows each, run 018) found no
-  violation either. Those draws overlap each other and the first, so the
-  four together still leave part of the die unchecked. Two of them also
-  met a sixteenth stock rule, GATE.S.1, with 11 markers at one place,
-  where a tap cell abuts an OA332x1 at (22.2, 137.0) um.
+* DRC ran the deck on 129 of the die's 644 windows of 9.905 by 9.650 um, a
+  random draw that another seed changes. 57,405 markers lie in 15 rules
+  that stock ASAP7 blocks break too, and the sign-off does not judge them:
+  V4.M5.AUX.2, V5.M6.AUX.2, V2.M3.AUX.2, V7.M8.AUX.2, M1.S.2, LIG.S.4-5,
+  M4.S.5, V6.M7.AUX.2, LIG.LISD.S.7, M5.S.5, V0.S.1, V1.S.4, M4.S.3, M4.S.4
+  and LIG.SDT.S.8. Eleven more draws on the same geometry (seeds 2 to 12,
+  runs 018 and 019) found no violation either. Together the twelve draws
+  judged 351 windows, among them 318 of the 413 windows that hold standard
+  cells. The draw keeps returning to the same windows, and the 95 windows
+  with cells that no draw reached lie along the top edge, beside the
+  register files and the state SRAMs, and around the retransmit banks,
+  where cells stand next to macro pins (the record of run 019, DRC draws,
+  has the map). The top must run DRC on the whole top with the block's GDS
+  merged, and judge the stock rules there as it judges its other blocks.
+  Some draws also met a sixteenth stock rule, GATE.S.1, with 11 markers at
+  each of three places, (22.2, 137.0), (44.0, 197.5) and (155.0, 89.4) um.
 * The SRAM macros (fakeram7_256x256, fakeram_256x128 and
   fakeregfile_128x64) are black boxes in DRC and LVS, taken as their LEF
   pins, and the hand-off GDS holds them as empty cells. Their layout and the

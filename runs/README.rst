@@ -200,3 +200,13 @@ what went unchecked.
      - 0 DRC markers (four draws), 0 router markers
      - 63,973 placed
      - 10,955
+   * - `019 <019_fanout_checks_and_release.rst>`_
+     - fd191e8
+     - fanout limit of 64 in the sign-off (a scratch layout with the limit in synthesis overflowed), bad cases for every check item but three, settled port behaviours and new bench cases, DRC draws on seeds 5 to 12; make signoff with the record from a clean checkout, then release 1.4 with the release bars
+     - +55.8 flow, +56.2 sign-off
+     - 0
+     - +16.0 flow, +16.0 sign-off
+     - 0 at the first route and after repair (the scratch layout: 11 edges over at the last route)
+     - 0 DRC markers (twelve draws), 0 router markers
+     - 63,973 placed
+     - 10,955

@@ -9,7 +9,7 @@ gibbon_toe,exceptions,44
 gibbon_toe,hold_slack_ns,0.01598
 gibbon_toe,max_delays_ns,13.2497
 gibbon_toe,period_ns,0.9697
-gibbon_toe,power_mw,101.249
+gibbon_toe,power_mw,105.344
 gibbon_toe,setup_slack_ns,0.056201
 gibbon_toe,synth_cells,61077
 gibbon_toe,timed_endpoints,63426
