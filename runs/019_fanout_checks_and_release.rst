@@ -258,6 +258,57 @@ fail), and the RTL-level sign-off on commit 6b6c57a read 98.1% of lines
 (2562 of 2612) and 97.1% of branches (1291 of 1329), with the same four
 surviving mutants.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release NUM_CORES=8`` then ran in a clean
+checkout of commit 8f70e15, the release commit of version 1.4 (tag
+``v1.4``), beside the locked limits, as one command in 50 minutes on 8
+threads while the bad cases below shared the machine. All 11 steps passed,
+its final DEF is the same file as the record run's (sha256 499b2b16bb38),
+the hold margin step read +15.98 ps in both modes, and the hand-off folder
+holds 23 files, the register file's view among them. Excerpt of the
+sign-off command's output, notes left out::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 261 s
+    PASS  slack        42 of 42 items passed, 278 s
+    PASS  bench        17 of 17 items passed, 395 s
+    PASS  power        6 of 6 items passed, 872 s
+    PASS  clocks       28 of 28 items passed, 882 s
+    PASS  sdc          25 of 25 items passed, 882 s
+    PASS  gatesim      22 of 22 items passed, 985 s
+    PASS  routing      5 of 5 items passed, 988 s
+    PASS  ir           2 of 2 items passed, 1036 s
+    PASS  drc          3 of 3 items passed, 1360 s
+    PASS  mutants      2 of 2 items passed, 1414 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS gibbon_toe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The other checks (placement, size, structure, grid, design, coverage,
+crossings, equiv, parasitics, electrical, corners, rtl, macros,
+constrained, exceptions) passed too. With the two bench cases added after
+the record run, coverage read 98.09% of lines and 97.14% of branches, the
+mutants 27 of 30 and 19 of 20 with the same four survivors, and power
+(105.3 mW), the drop (1.55% VDD, 1.83% VSS) and the throughput figures
+(115.3 and 99.8) did not move.
+
+Bad cases
+---------
+
+On the build of the record run, ``make -k check-bad targets-bad
+route-overflow-bad xcheck-bad equiv-bad views-check-bad scan-sim-bad
+clock-reports-bad clock-report-bad hold-margin-bad port-constraints-bad
+port-constraints-check-bad BUILD=build/signoff_run NUM_CORES=8`` passed:
+every check failed on its bad inputs for its own reason, with 113 MISS
+lines in all, for example::
+
+    MISS no standard cell within 2 um of a macro (1 found: PHY_EDGE_ROW_336_1_Right_3336 by u_read_buffer.u_ram.u_macro_low)
+    MISS macro halo read from MACRO_PLACEMENT_TCL (/work/r19/build/signoff_run/floorplan_bad/macros.tcl: 0 set_macro_halo calls)
+    MISS banks face each other in pairs (S S S FS)
+    MISS rows under the state SRAMs kept free at global placement (0 soft blockages)
+
 Not met or not run
 ------------------
 
@@ -281,7 +332,7 @@ Not met or not run
   delay under load. The bench notes list each.
 - The two bench cases added after the record run were judged by the
   RTL-level sign-off on commit 6b6c57a and by the release run, not by a
-  record run.
+  record run. No figure of ``runs/signoff.csv`` rests on them.
 - Hold at FF is +16.0 ps, 1 ps over the flow's margin, and flat timing at
   a top was not run. Figures through the SRAMs, the power and the static
   drop rest on the SRAMs' typical-only views and per-macro power, and are
