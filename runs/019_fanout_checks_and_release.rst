@@ -309,6 +309,11 @@ lines in all, for example::
     MISS banks face each other in pairs (S S S FS)
     MISS rows under the state SRAMs kept free at global placement (0 soft blockages)
 
+``make ci NUM_CORES=4`` passed all 10 steps again on commit cf38d7e, which
+holds the release run's record, in a clean checkout beside the locked
+limits (the steps took 699 s, the sign-off's bench, coverage and mutants
+280 s of them).
+
 Not met or not run
 ------------------
 
