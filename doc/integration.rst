@@ -818,7 +818,8 @@ We list them here, with what the top must do about each.
   has the map). The top must run DRC on the whole top with the block's GDS
   merged, and judge the stock rules there as it judges its other blocks.
   Some draws also met a sixteenth stock rule, GATE.S.1, with 11 markers at
-  each of three places, (22.2, 137.0), (44.0, 197.5) and (155.0, 89.4) um.
+  each of four places, (22.2, 137.0), (43.9, 197.5), (155.0, 89.5) and
+  (155.9, 89.5) um.
 * The SRAM macros (fakeram7_256x256, fakeram_256x128 and
   fakeregfile_128x64) are black boxes in DRC and LVS, taken as their LEF
   pins, and the hand-off GDS holds them as empty cells. Their layout and the

@@ -58,8 +58,9 @@ check's "SPEF annotation report parsed". The new cases:
   overlap.
 * ``views-check-bad``: an abstract with another class and size, pins in the
   notch and on the wrong edge, an open layer, a blocked notch pin and a pin
-  on M8; a timing view without its cell, without a port, with a clock
-  renamed and with a hold check across clocks; a SPEF cut off; a view without
+  on M8; a timing view without its cell, without a port, with mac_clk not
+  marked as a clock and ring_clk's hold checks on the falling edge, and
+  with a hold check across clocks; a SPEF cut off; a view without
   ``test_mode``, with ``mac_rx_ready`` renamed, and without clock-to-output
   arcs.
 * ``port-constraints-check-bad``: a copy without its generated line and with
@@ -117,8 +118,9 @@ the models came after the RTL and changed no RTL.
 Each new check failed on a bad copy of the RTL or the bench (the bench notes,
 Checks seen to fail). All 11 runs passed in both simulators, and
 ``bench-random`` with seeds 1 to 3 passed all 66 runs on commit 49fd9b2. A
-probe found that no run makes an open displace a commit write, so the second
-write register of the state store is never used. The bench notes list it.
+probe on 49fd9b2 found that no run made an open displace a commit write, so
+the second write register of the state store was never used. The open among
+commit writes, added before the release (Record run), now uses it.
 
 DRC draws
 ---------
@@ -184,8 +186,9 @@ interiors hold no cell (``.``). ``$PYTHON_EXE scripts/drc_windows.py GDS 28
 
 The top row is the die's top edge and ``#`` a judged window. GATE.S.1, a
 stock rule that the sign-off does not judge, gave 11 markers at each of
-three places in the draws that reached them: (22.2, 137.0) um, seen in run
-018, and (44.0, 197.5) and (155.0, 89.4) um, new in seeds 5 to 12.
+four places in the draws that reached them: (22.2, 137.0) um, seen in run
+018, and (43.9, 197.5), (155.0, 89.5) and (155.9, 89.5) um, new in seeds 5
+to 12.
 
 Record run
 ----------
