@@ -1,5 +1,5 @@
-019 Fanout limit, bad cases for every check item, settled port behaviours, release 1.4
-========================================================================================
+019 Fanout limit, bad cases for the check items, settled port behaviours, release 1.4
+======================================================================================
 
 After release 1.3, a read of the repository against the requirements found
 that the sign-off judged no fanout, because neither Liberty nor the SDC set a
@@ -331,7 +331,10 @@ Not met or not run
 - Three items of the project's checks have never been seen to fail,
   because only the timer's own answers reach them: the view check's "times
   in ps" and "every slack parsed", and the timing view check's "SPEF
-  annotation report parsed".
+  annotation report parsed". The items of the gated share, enable slack,
+  clock report, target, hold margin and overflow checks were not gone
+  through one by one. Each of those checks has failed on its own bad inputs,
+  but not every item of each.
 - The bench leaves out the bypass of the state store's second write
   register into a frame's state read and into the ring read-back, an ACK or
   NAK queued while a displaced write of its connection waits (only the RTL

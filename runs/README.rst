@@ -202,7 +202,7 @@ what went unchecked.
      - 10,955
    * - `019 <019_fanout_checks_and_release.rst>`_
      - fd191e8
-     - fanout limit of 64 in the sign-off (a scratch layout with the limit in synthesis overflowed), bad cases for every check item but three, settled port behaviours and new bench cases, DRC draws on seeds 5 to 12; make signoff with the record from a clean checkout, then release 1.4 with the release bars
+     - fanout limit of 64 in the sign-off (a scratch layout with the limit in synthesis overflowed), bad cases for the items of eight checks but three, settled port behaviours and new bench cases, DRC draws on seeds 5 to 12; make signoff with the record from a clean checkout, then release 1.4 with the release bars
      - +55.8 flow, +56.2 sign-off
      - 0
      - +16.0 flow, +16.0 sign-off
