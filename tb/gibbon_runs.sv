@@ -2165,7 +2165,8 @@ package gibbon_runs;
       quiesce(20000, "reopen after a close with read data owed");
       check_state(26, "reopen after a close with read data owed");
 
-      open_among_commits();
+      open_among_commits(80, 2, 1);
+      open_among_commits(92, 1, 1);
 
       // CLOSE OF A CONNECTION WAITING FOR WINDOW
       // Connection 27 stops acknowledging until its window is full, with
@@ -2201,7 +2202,10 @@ package gibbon_runs;
     // The open then waits 8 cycles, takes a slot anyway, and the commit it
     // displaces waits in the second write register. The open starts at a
     // different time against the stream in each round.
-    static task open_among_commits();
+    // With one connection of each kind, a connection's next frame follows
+    // two frames behind, and its state read finds the last commit still in
+    // the second register.
+    static task open_among_commits(int first_opened, int lanes, int group);
       localparam int ROUNDS = 12;
       localparam int PAIRS = 16;
       counters_t counts_before;
@@ -2219,15 +2223,16 @@ package gibbon_runs;
       longint taken;
       int opened;
       string what;
-      for (int connection = 70; connection < 74; connection++) begin
-        host_window[connection] = 32;
-        open_connection(connection, 24'h4A0000 + 24'(connection << 12), 24'hD40000 + 24'(connection << 12));
-      end
+      for (int connection = 70; connection < 74; connection++)
+        if (!connection_open[connection]) begin
+          host_window[connection] = 32;
+          open_connection(connection, 24'h4A0000 + 24'(connection << 12), 24'hD40000 + 24'(connection << 12));
+        end
       read_counters(counts_before);
 
       for (int round = 0; round < ROUNDS; round++) begin
-        what = $sformatf("open among commit writes, round %0d", round);
-        opened = 80 + round;
+        what = $sformatf("open among commit writes on %0d connections in groups of %0d, round %0d", 2 * lanes, group, round);
+        opened = first_opened + round;
         open_rcv_nxt = 24'h4B0000 + 24'(round << 8);
         open_snd_nxt = 24'hD50000 + 24'(round << 8);
         host_window[opened] = 16;
@@ -2237,14 +2242,18 @@ package gibbon_runs;
         orders.delete();
         reads.delete();
         taken = host_frames_taken;
-        for (int index = 0; index < PAIRS; index++) begin
-          orders.push_back(read_block(70 + index % 2, 700 + index % 8, 16));
-          item = unacked[70 + index % 2][unacked[70 + index % 2].size() - 1];
-          item.unpadded = 1;
-          reads.push_back(item);
-          item = new_frame(72 + index % 2, ACK, 0, none);
-          item.unpadded = 1;
-          queue_frame(item);
+        for (int block = 0; block < PAIRS / group; block++) begin
+          for (int index = 0; index < group; index++) begin
+            orders.push_back(read_block(70 + block % lanes, 700 + orders.size() % 8, 16));
+            item = unacked[70 + block % lanes][unacked[70 + block % lanes].size() - 1];
+            item.unpadded = 1;
+            reads.push_back(item);
+          end
+          for (int index = 0; index < group; index++) begin
+            item = new_frame(72 + block % lanes, ACK, 0, none);
+            item.unpadded = 1;
+            queue_frame(item);
+          end
         end
 
         while (host_frames_taken < taken + 2)
