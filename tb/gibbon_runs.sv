@@ -903,7 +903,7 @@ package gibbon_runs;
       expect_delta(counts_before, counts_after, REG_RX_DROPPED_CLOSED, 3, "errors");
 
       // PAYLOAD SHORT IN ITS LAST WORD
-      // Checked last, so that the checks above run whatever its outcome.
+      // Checked after the cases above, so that they run whatever its outcome.
       counts_before = counts_after;
       order = send_write(3, block_address(4), 64, 32'h7A11_0002, data_frame);
       data_frame.last_keep_bytes = 8;
@@ -2166,13 +2166,12 @@ package gibbon_runs;
       check_state(26, "reopen after a close with read data owed");
 
       open_among_commits(80, 2, 1);
-      open_among_commits(92, 1, 1);
 
       // CLOSE OF A CONNECTION WAITING FOR WINDOW
       // Connection 27 stops acknowledging until its window is full, with
       // reads still queued, and is then closed while 28 carries traffic. The
       // close discards 27's read data, so it completes and 28 goes on.
-      // Checked last, so that the checks above run whatever its outcome.
+      // Checked after the cases above, so that they run whatever its outcome.
       host_window[27] = 16;
       host_window[28] = 16;
       open_connection(27, 24'h3D8000, 24'hC30000);
@@ -2193,6 +2192,9 @@ package gibbon_runs;
       traffic_on = 0;
       quiesce(20000, "close of a connection waiting for window");
       check_state(28, "traffic beside a close waiting for window");
+
+      // Placed after the close so that the cases above keep their timing.
+      open_among_commits(92, 1, 1);
     endtask
 
     // OPEN AMONG COMMIT WRITES
