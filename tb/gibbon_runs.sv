@@ -2195,6 +2195,7 @@ package gibbon_runs;
 
       // Placed after the close so that the cases above keep their timing.
       open_among_commits(92, 1, 1);
+      open_among_commits(104, 2, 2);
     endtask
 
     // OPEN AMONG COMMIT WRITES
@@ -2206,7 +2207,8 @@ package gibbon_runs;
     // different time against the stream in each round.
     // With one connection of each kind, a connection's next frame follows
     // two frames behind, and its state read finds the last commit still in
-    // the second register.
+    // the second register. In groups of 2, two reads and then two ACKs come
+    // back to back on one connection each.
     static task open_among_commits(int first_opened, int lanes, int group);
       localparam int ROUNDS = 12;
       localparam int PAIRS = 16;
@@ -3336,6 +3338,7 @@ package gibbon_runs;
         "sequence":   watchdog_ns = 300000;
         "gating":     watchdog_ns = 300000;
         "protocol":   watchdog_ns = 300000;
+        "ring":       watchdog_ns = 300000;
         default: ;
       endcase
       reset_all();
