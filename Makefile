@@ -339,10 +339,30 @@ define targets_case
 	grep -qx '1 misses' $(BUILD)/$(1).txt
 endef
 
+# A copy that the check can't read must stop it with its reason: a section or line missing, or a
+# master that no LEF holds.
+# $(1) case, $(2) pattern of the reason
+define targets_unread_case
+	sed -f tests/cases/$(1).sed $(TARGETS_DEF) > $(BUILD)/$(1).def
+	! cmp -s $(TARGETS_DEF) $(BUILD)/$(1).def
+	$(PYTHON) scripts/check_targets.py --def $(BUILD)/$(1).def > $(BUILD)/$(1).txt 2>&1; test $$? -eq 1
+	cat $(BUILD)/$(1).txt
+	grep -qE '$(2)' $(BUILD)/$(1).txt
+endef
+
+NOT_AN_L = outline read as an L (die is an L of six corners (2 given))
+
 targets-bad: $(TARGETS_DEF)
 	$(call targets_case,def_units_1100,utilization,utilization on the L within 54.0 +- 4.0%)
 	$(call targets_case,def_all_slvt,slvt,SLVT share at most 35.0%)
 	$(call targets_case,def_half_cells,instances,placed instances within 10% of 64108)
+	$(call targets_case,die_rectangle,utilization,$(NOT_AN_L))
+	$(call targets_unread_case,def_no_units,^$(BUILD)/def_no_units.def: no UNITS line$$)
+	$(call targets_unread_case,def_no_diearea,^$(BUILD)/def_no_diearea.def: no DIEAREA$$)
+	$(call targets_unread_case,def_no_components,^$(BUILD)/def_no_components.def: no COMPONENTS section$$)
+	$(call targets_unread_case,def_no_pins,^$(BUILD)/def_no_pins.def: no PINS section$$)
+	$(call targets_unread_case,def_no_nets,^$(BUILD)/def_no_nets.def: no NETS section$$)
+	$(call targets_unread_case,def_unknown_master,^master INVx1_ASAP7_75t_Q of [^ ]+ is in no LEF$$)
 
 # SIGN-OFF FIGURES
 # Targets tighter than the sign-off's own limits, read from its report.json: hold at FF at the flow's

@@ -1,0 +1,2 @@
+# The DEF without its die outline.
+/^DIEAREA /d

@@ -1,0 +1,2 @@
+# The DEF without its units.
+/^UNITS DISTANCE MICRONS /d
