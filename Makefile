@@ -390,26 +390,36 @@ define figures_case
 	! cmp -s $(3) $(FIGURES_BAD)/$(2).json
 	$(PYTHON) $(1) --report $(FIGURES_BAD)/$(2).json > $(FIGURES_BAD)/$(2).txt; test $$? -eq 1
 	grep -E '^(MISS|[0-9]+ misses)' $(FIGURES_BAD)/$(2).txt
-	grep -qxF '$(4)' $(FIGURES_BAD)/$(2).txt
+	grep -qxF "$(4)" $(FIGURES_BAD)/$(2).txt
 	grep -qx '1 misses' $(FIGURES_BAD)/$(2).txt
 endef
 
-# The hold check must fail on each altered copy of the report, and on a report that is missing.
+# The hold check must fail on each altered copy of the report, and on a report that is missing. The
+# copy cut after its first line gives the JSON reader's own message.
 NO_SHIFT_FIGURE = MISS shift hold at FF at least 15 ps (no hold_slack_shift_FF_ns in the report)
 OTHER_DEF = MISS report made from $(ROUTED_DEF) as it is (sha256 differs)
+UNLISTED_DEF = MISS report made from $(ROUTED_DEF) as it is (not among the report's inputs)
+LISTED_FUNC_FIGURE = MISS func hold at FF at least 15 ps (hold_slack_func_FF_ns is [0.02], not a number)
+CUT_REPORT = MISS sign-off report $(FIGURES_BAD)/report_cut.json read (Expecting property name enclosed in double \
+  quotes: line 2 column 1 (char 2))
 
 hold-margin-bad:
 	$(call figures_case,$(HOLD_MARGIN),hold_func_12ps,$(SIGNOFF_REPORT),MISS func hold at FF at least 15 ps (+12.00 ps))
 	$(call figures_case,$(HOLD_MARGIN),no_hold_shift_figure,$(SIGNOFF_REPORT),$(NO_SHIFT_FIGURE))
 	$(call figures_case,$(HOLD_MARGIN),signoff_verdict_open,$(SIGNOFF_REPORT),MISS sign-off verdict SIGNOFF PASS (SIGNOFF OPEN))
 	$(call figures_case,$(HOLD_MARGIN),report_of_other_def,$(SIGNOFF_REPORT),$(OTHER_DEF))
+	$(call figures_case,$(HOLD_MARGIN),report_of_unlisted_def,$(SIGNOFF_REPORT),$(UNLISTED_DEF))
+	$(call figures_case,$(HOLD_MARGIN),hold_shift_12ps,$(SIGNOFF_REPORT),MISS shift hold at FF at least 15 ps (+12.00 ps))
+	$(call figures_case,$(HOLD_MARGIN),hold_func_list,$(SIGNOFF_REPORT),$(LISTED_FUNC_FIGURE))
+	$(call figures_case,$(HOLD_MARGIN),report_cut,$(SIGNOFF_REPORT),$(CUT_REPORT))
 	$(PYTHON) $(HOLD_MARGIN) --report $(FIGURES_BAD)/none.json > $(FIGURES_BAD)/no_report.txt; test $$? -eq 1
 	cat $(FIGURES_BAD)/no_report.txt
 	grep -qxF 'MISS sign-off report $(FIGURES_BAD)/none.json read (no such file)' $(FIGURES_BAD)/no_report.txt
 
 # The levels must fail on a copy of the report with line or branch coverage, a mutant or a control
-# mutant short, or without a figure.
+# mutant short, without a figure or with one that is no number, and on a report that is no object.
 NO_BRANCH_FIGURE = MISS branch coverage at least 96.06% (no branches_percent in the report)
+FLAG_CONTROL_FIGURE = MISS control mutants caught at least 95.00% (control_mutants_percent is True, not a number)
 
 bench-levels-bad:
 	$(call figures_case,$(BENCH_LEVELS),bench_low_lines,$(BENCH_REPORT),MISS line coverage at least 97.08% (97.07%))
@@ -417,6 +427,8 @@ bench-levels-bad:
 	$(call figures_case,$(BENCH_LEVELS),no_branches_figure,$(BENCH_REPORT),$(NO_BRANCH_FIGURE))
 	$(call figures_case,$(BENCH_LEVELS),bench_low_branches,$(BENCH_REPORT),MISS branch coverage at least 96.06% (96.05%))
 	$(call figures_case,$(BENCH_LEVELS),bench_mutants_26_of_30,$(BENCH_REPORT),MISS mutants caught at least 90.00% (86.67%))
+	$(call figures_case,$(BENCH_LEVELS),bench_control_flag,$(BENCH_REPORT),$(FLAG_CONTROL_FIGURE))
+	$(call figures_case,$(BENCH_LEVELS),report_list,$(BENCH_REPORT),MISS sign-off report $(FIGURES_BAD)/report_list.json read (not a JSON object))
 
 # PLACEMENT GATES
 # The placed database in func mode: endpoints constrained, macros legal and supply pins connected.

@@ -1,0 +1,2 @@
+# The report cut off after its first line.
+1!d

@@ -1,0 +1,3 @@
+# The report wrapped in a list.
+1s/^/[/
+$s/$/]/
