@@ -62,8 +62,16 @@ write_timing_views = CORNER=$(1) ODB_FILE=$(2) SPEF_FILE=$(3) SDC_FILE=$(4) LIB_
   $(LAYPNR) -exit -no_init -threads $(NUM_CORES) scripts/write_timing_views.tcl > $(6) 2>&1 || { tail -20 $(6); exit 1; }
 
 # GLOBAL ROUTE OVERFLOW
-# Read from laypnr's log of the global route step; the bad case is a copy of that log whose first
-# route left 7 edges over the adjusted capacity. $(1) log
+# Read from laypnr's log of the global route step. $(1) log
 route_overflow = $(PYTHON) tools/route_overflow.py $(1)
 ROUTE_OVERFLOW_CASE = tools/cases/route_overflow.sed
+
+# Bad cases, each a sed script in tools/cases on a copy of that log, with the one miss that it must
+# give: the first route 7 edges over, the first route's congestion report left out, a route after a
+# repair 3 edges over, and an overflow line in another wording.
+ROUTE_OVERFLOW_ANY = MISS no gcell edge over the adjusted capacity in any route of the step
+ROUTE_OVERFLOW_MISS_route_overflow = $(ROUTE_OVERFLOW_ANY)
+ROUTE_OVERFLOW_MISS_route_overflow_no_report = MISS final congestion report of the first route found and read
+ROUTE_OVERFLOW_MISS_route_overflow_late = $(ROUTE_OVERFLOW_ANY)
+ROUTE_OVERFLOW_MISS_route_overflow_unread = MISS GRT-9010 line read: [INFO GRT-9010] 7 edges over the adjusted capacity.
 GRT_LOG_NAME = 5_1_grt.log
