@@ -659,8 +659,8 @@ clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
 
 # GLOBAL ROUTE OVERFLOW
 # No gcell edge may end over the router's adjusted capacity after any route of the global route
-# step, the first route and those after each repair. The check must fail on a copy of the step's log
-# whose first route left 7 edges over, and for that reason alone.
+# step, the first route and those after each repair. The check must fail on each altered copy of the
+# step's log for its own reason alone, and on a log that is missing.
 GRT_LOG = $(BUILD)/logs/asap7/gibbon_toe/base/$(GRT_LOG_NAME)
 
 .PHONY: route-overflow route-overflow-bad
@@ -670,12 +670,27 @@ route-overflow: $(RESULTS)/5_route.odb
 	$(call route_overflow,$(GRT_LOG)) > $(REPORTS)/route_overflow.txt; status=$$?; \
 	  cat $(REPORTS)/route_overflow.txt; exit $$status
 
+# $(1) case in tools/cases
+define route_overflow_case
+	sed -f tools/cases/$(1).sed $(GRT_LOG) > $(BUILD)/$(1)_bad.log
+	! cmp -s $(GRT_LOG) $(BUILD)/$(1)_bad.log
+	$(call route_overflow,$(BUILD)/$(1)_bad.log) > $(BUILD)/$(1)_bad.txt; test $$? -eq 1
+	cat $(BUILD)/$(1)_bad.txt
+	grep -qxF "$(ROUTE_OVERFLOW_MISS_$(1))" $(BUILD)/$(1)_bad.txt
+	grep -qx "1 misses" $(BUILD)/$(1)_bad.txt
+endef
+
+NO_ROUTE_LOG = MISS global route log readable ([Errno 2] No such file or directory: '$(BUILD)/no_route.log')
+
 route-overflow-bad: $(RESULTS)/5_route.odb
-	sed -f $(ROUTE_OVERFLOW_CASE) $(GRT_LOG) > $(BUILD)/route_overflow_bad.log
-	$(call route_overflow,$(BUILD)/route_overflow_bad.log) > $(BUILD)/route_overflow_bad.txt; test $$? -eq 1
-	cat $(BUILD)/route_overflow_bad.txt
-	grep -qx "MISS no gcell edge over the adjusted capacity in any route of the step" $(BUILD)/route_overflow_bad.txt
-	grep -qx "1 misses" $(BUILD)/route_overflow_bad.txt
+	$(call route_overflow_case,route_overflow)
+	$(call route_overflow_case,route_overflow_no_report)
+	$(call route_overflow_case,route_overflow_late)
+	$(call route_overflow_case,route_overflow_unread)
+	rm -f $(BUILD)/no_route.log
+	$(call route_overflow,$(BUILD)/no_route.log) > $(BUILD)/route_overflow_no_log.txt; test $$? -eq 1
+	cat $(BUILD)/route_overflow_no_log.txt
+	grep -qxF "$(NO_ROUTE_LOG)" $(BUILD)/route_overflow_no_log.txt
 
 # HAND-OFF VIEWS
 # GDS, netlist, LEF abstract, Liberty and SPEF at three corners, both modes' constraints, the clock
