@@ -64,7 +64,6 @@ write_timing_views = CORNER=$(1) ODB_FILE=$(2) SPEF_FILE=$(3) SDC_FILE=$(4) LIB_
 # GLOBAL ROUTE OVERFLOW
 # Read from laypnr's log of the global route step. $(1) log
 route_overflow = $(PYTHON) tools/route_overflow.py $(1)
-ROUTE_OVERFLOW_CASE = tools/cases/route_overflow.sed
 
 # Bad cases, each a sed script in tools/cases on a copy of that log, with the one miss that it must
 # give: the first route 7 edges over, the first route's congestion report left out, a route after a
