@@ -394,10 +394,12 @@ define figures_case
 	grep -qx '1 misses' $(FIGURES_BAD)/$(2).txt
 endef
 
-# The hold check must fail on each altered copy of the report, and on a report that is missing. The
-# copy cut after its first line gives the JSON reader's own message.
+# The hold check must fail on each altered copy of the report, on a report that is missing, and on
+# a final DEF that is missing where the report lists it. The copy cut after its first line gives
+# the JSON reader's own message.
 NO_SHIFT_FIGURE = MISS shift hold at FF at least 15 ps (no hold_slack_shift_FF_ns in the report)
 OTHER_DEF = MISS report made from $(ROUTED_DEF) as it is (sha256 differs)
+ABSENT_DEF = $(FIGURES_BAD)/absent/6_final.def
 UNLISTED_DEF = MISS report made from $(ROUTED_DEF) as it is (not among the report's inputs)
 LISTED_FUNC_FIGURE = MISS func hold at FF at least 15 ps (hold_slack_func_FF_ns is [0.02], not a number)
 CUT_REPORT = MISS sign-off report $(FIGURES_BAD)/report_cut.json read (Expecting property name enclosed in double \
@@ -415,6 +417,13 @@ hold-margin-bad:
 	$(PYTHON) $(HOLD_MARGIN) --report $(FIGURES_BAD)/none.json > $(FIGURES_BAD)/no_report.txt; test $$? -eq 1
 	cat $(FIGURES_BAD)/no_report.txt
 	grep -qxF 'MISS sign-off report $(FIGURES_BAD)/none.json read (no such file)' $(FIGURES_BAD)/no_report.txt
+	sed 's|"[^"]*/6_final[.]def": "|"$(ABSENT_DEF)": "|' $(SIGNOFF_REPORT) > $(FIGURES_BAD)/absent_def.json
+	! cmp -s $(SIGNOFF_REPORT) $(FIGURES_BAD)/absent_def.json
+	$(PYTHON) scripts/check_signoff_figures.py hold --def $(ABSENT_DEF) --report $(FIGURES_BAD)/absent_def.json \
+	  > $(FIGURES_BAD)/absent_def.txt; test $$? -eq 1
+	cat $(FIGURES_BAD)/absent_def.txt
+	grep -qxF 'MISS report made from $(ABSENT_DEF) as it is (no such file)' $(FIGURES_BAD)/absent_def.txt
+	grep -qx '1 misses' $(FIGURES_BAD)/absent_def.txt
 
 # The levels must fail on a copy of the report with line or branch coverage, a mutant or a control
 # mutant short, without a figure or with one that is no number, and on a report that is no object.
