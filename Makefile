@@ -633,7 +633,10 @@ clock-enables: $(ROUTED_DEF) $(ROUTED_SPEF)
 # which leaves that clock without registers, the transmit gate cut off its tree, the transmit
 # enable flop moved far from its gate (setup at SS), and the transmit gate's hub buffer moved far from
 # the trunk and the gate (hold at FF). The last two estimate the wires, because the SPEF keeps the old
-# ones.
+# ones. Then a slow entry buffer, which must miss on insertion with the skew within its limit, a
+# hold buffer at the root of the transmit tree, which takes the share under its limit with every flop
+# still clocked, core_clk's port cut off the trunk, the transmit enable pin left open, the enable flop
+# left unclocked, and the receive gate renamed as a second transmit gate.
 clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
 	mkdir -p $(CLOCK_REPORTS)
 	sed -f tests/cases/slow_transmit_leaves.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/slow_leaves.def
@@ -665,6 +668,40 @@ clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
 	  test $$? -eq 1
 	grep -E "^transmit +hold .* MISS$$" $(CLOCK_REPORTS)/far_hub.txt
 	grep -x "1 misses" $(CLOCK_REPORTS)/far_hub.txt
+	sed -f tests/cases/slow_clock_entry.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/slow_entry.def
+	$(call clock_report,clock_latency,slow,$(CLOCK_REPORTS)/slow_entry.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/slow_entry.txt); \
+	  test $$? -eq 1
+	awk '$$1 == "core_clk" && $$5 > 350 && $$7 <= 80 && $$8 == "MISS" { found = 1 } END { exit !found }' $(CLOCK_REPORTS)/slow_entry.txt
+	grep -x "1 misses" $(CLOCK_REPORTS)/slow_entry.txt
+	sed -f tests/cases/transmit_root_hold_buffer.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/ungated_transmit.def
+	$(call clock_report,gated_share,slow,$(CLOCK_REPORTS)/ungated_transmit.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/ungated_transmit.txt); \
+	  test $$? -eq 1
+	grep -E "^Gated share: .* MISS$$" $(CLOCK_REPORTS)/ungated_transmit.txt
+	! grep -q "^MISS" $(CLOCK_REPORTS)/ungated_transmit.txt
+	sed -f tests/cases/cut_core_clock.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/cut_core_clock.def
+	! cmp -s $(ROUTED_DEF) $(CLOCK_REPORTS)/cut_core_clock.def
+	$(call clock_report,gated_share,slow,$(CLOCK_REPORTS)/cut_core_clock.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/cut_core_clock.txt); \
+	  test $$? -eq 1
+	grep -x "MISS no core_clk flops found" $(CLOCK_REPORTS)/cut_core_clock.txt
+	sed -f tests/cases/open_transmit_enable.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/open_enable.def
+	! cmp -s $(ROUTED_DEF) $(CLOCK_REPORTS)/open_enable.def
+	$(call clock_report,enable_slack,slow,$(CLOCK_REPORTS)/open_enable.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/open_enable.txt); \
+	  test $$? -eq 1
+	grep -x "MISS transmit: the enable does not come from a flop through buffers and inverters" $(CLOCK_REPORTS)/open_enable.txt
+	grep -x "1 misses" $(CLOCK_REPORTS)/open_enable.txt
+	sed -f tests/cases/unclocked_transmit_enable.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/unclocked_enable.def
+	! cmp -s $(ROUTED_DEF) $(CLOCK_REPORTS)/unclocked_enable.def
+	$(call clock_report,enable_slack,slow,$(CLOCK_REPORTS)/unclocked_enable.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/unclocked_enable.txt); \
+	  test $$? -eq 1
+	grep -x "MISS transmit setup: the enable is not timed" $(CLOCK_REPORTS)/unclocked_enable.txt
+	grep -x "MISS transmit hold: the enable is not timed" $(CLOCK_REPORTS)/unclocked_enable.txt
+	grep -x "2 misses" $(CLOCK_REPORTS)/unclocked_enable.txt
+	sed -f tests/cases/twin_transmit_gate.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/twin_gate.def
+	! cmp -s $(ROUTED_DEF) $(CLOCK_REPORTS)/twin_gate.def
+	$(call clock_report,enable_slack,slow,$(CLOCK_REPORTS)/twin_gate.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/twin_gate.txt); \
+	  test $$? -eq 1
+	grep -x "MISS 3 clock gates found, 4 expected" $(CLOCK_REPORTS)/twin_gate.txt
+	grep -x "1 misses" $(CLOCK_REPORTS)/twin_gate.txt
 
 # GLOBAL ROUTE OVERFLOW
 # No gcell edge may end over the router's adjusted capacity after any route of the global route
@@ -868,8 +905,21 @@ $(HANDOFF)/clock_report_%.rpt: $(ROUTED_DEF) $(ROUTED_SPEF) $(REGFILE_LEF) $(SDC
 
 # The report must fail, and leave no file, on a copy of the routed DEF with the receive branch of
 # the trunk unrouted, on one with the transmit gate cut off its tree, and at a corner that has no
-# libraries.
+# libraries. Then on copies with the transmit enable pin left open, the enable flop unclocked, the
+# receive gate renamed to a region that the design lacks (which also leaves its site unfound), the
+# die drawn as a rectangle, a trunk net renamed, the free hub unplaced, and core_clk's port cut off
+# the trunk, which misses nine items.
 BAD_CLOCK = $(VIEWS)/bad_clock
+
+# $(1) case, $(2) misses expected
+define clock_report_case
+	sed -f tests/cases/$(1).sed $(ROUTED_DEF) > $(BAD_CLOCK)/$(1).def
+	! cmp -s $(ROUTED_DEF) $(BAD_CLOCK)/$(1).def
+	$(call write_clock_report,slow,$(BAD_CLOCK)/$(1).def,$(BAD_CLOCK)/$(1).rpt,$(BAD_CLOCK)/$(1).log); test $$? -eq 1
+	grep -E '^MISS|misses, no report' $(BAD_CLOCK)/$(1).log
+	grep -qx '$(2) misses, no report written' $(BAD_CLOCK)/$(1).log
+	test ! -e $(BAD_CLOCK)/$(1).rpt
+endef
 
 .PHONY: clock-report-bad
 
@@ -894,6 +944,27 @@ clock-report-bad: $(ROUTED_DEF) $(ROUTED_SPEF) $(REGFILE_LEF)
 	$(call write_clock_report,nominal,$(ROUTED_DEF),$(BAD_CLOCK)/nominal.rpt,$(BAD_CLOCK)/nominal.log); test $$? -eq 1
 	grep -q 'key "nominal" not known' $(BAD_CLOCK)/nominal.log
 	test ! -e $(BAD_CLOCK)/nominal.rpt
+	$(call clock_report_case,open_transmit_enable,1)
+	grep -qx 'MISS transmit: the enable does not come from a flop through buffers and inverters' $(BAD_CLOCK)/open_transmit_enable.log
+	$(call clock_report_case,unclocked_transmit_enable,3)
+	grep -qx 'MISS transmit setup: the enable is not timed' $(BAD_CLOCK)/unclocked_transmit_enable.log
+	grep -qx 'MISS transmit hold: the enable is not timed' $(BAD_CLOCK)/unclocked_transmit_enable.log
+	grep -qx 'MISS 1 flops have no clock, so they are in neither count' $(BAD_CLOCK)/unclocked_transmit_enable.log
+	$(call clock_report_case,spare_clock_gate,3)
+	grep -qx 'MISS unexpected clock gate spare' $(BAD_CLOCK)/spare_clock_gate.log
+	grep -qx 'MISS receive: no clock pins below its gate' $(BAD_CLOCK)/spare_clock_gate.log
+	grep -qx 'MISS u_clock_control.u_gate_receive.u_cell not found or not placed' $(BAD_CLOCK)/spare_clock_gate.log
+	$(call clock_report_case,die_rectangle,1)
+	grep -qx "MISS the die outline is no L, so the pins can't be split by arm" $(BAD_CLOCK)/die_rectangle.log
+	$(call clock_report_case,renamed_command_branch,1)
+	grep -qx 'MISS trunk net clock_branch_command not found' $(BAD_CLOCK)/renamed_command_branch.log
+	$(call clock_report_case,unplaced_free_hub,1)
+	grep -qx 'MISS clock_hub_free not found or not placed' $(BAD_CLOCK)/unplaced_free_hub.log
+	$(call clock_report_case,cut_core_clock,9)
+	grep -qx 'MISS core_clk: no timed register or SRAM clock pins in the L' $(BAD_CLOCK)/cut_core_clock.log
+	grep -qx 'MISS free: no clock pins below its hub' $(BAD_CLOCK)/cut_core_clock.log
+	grep -qx 'MISS no core_clk flops found' $(BAD_CLOCK)/cut_core_clock.log
+	grep -qx 'MISS core_clk: no mean arrival' $(BAD_CLOCK)/cut_core_clock.log
 
 # READ-BACK CHECK
 # The LEF is read in OpenROAD and held to the final DEF's outline and pin count. The Liberty views
