@@ -339,10 +339,30 @@ define targets_case
 	grep -qx '1 misses' $(BUILD)/$(1).txt
 endef
 
+# A copy that the check can't read must stop it with its reason: a section or line missing, or a
+# master that no LEF holds.
+# $(1) case, $(2) pattern of the reason
+define targets_unread_case
+	sed -f tests/cases/$(1).sed $(TARGETS_DEF) > $(BUILD)/$(1).def
+	! cmp -s $(TARGETS_DEF) $(BUILD)/$(1).def
+	$(PYTHON) scripts/check_targets.py --def $(BUILD)/$(1).def > $(BUILD)/$(1).txt 2>&1; test $$? -eq 1
+	cat $(BUILD)/$(1).txt
+	grep -qE '$(2)' $(BUILD)/$(1).txt
+endef
+
+NOT_AN_L = outline read as an L (die is an L of six corners (2 given))
+
 targets-bad: $(TARGETS_DEF)
 	$(call targets_case,def_units_1100,utilization,utilization on the L within 54.0 +- 4.0%)
 	$(call targets_case,def_all_slvt,slvt,SLVT share at most 35.0%)
 	$(call targets_case,def_half_cells,instances,placed instances within 10% of 64108)
+	$(call targets_case,die_rectangle,utilization,$(NOT_AN_L))
+	$(call targets_unread_case,def_no_units,^$(BUILD)/def_no_units.def: no UNITS line$$)
+	$(call targets_unread_case,def_no_diearea,^$(BUILD)/def_no_diearea.def: no DIEAREA$$)
+	$(call targets_unread_case,def_no_components,^$(BUILD)/def_no_components.def: no COMPONENTS section$$)
+	$(call targets_unread_case,def_no_pins,^$(BUILD)/def_no_pins.def: no PINS section$$)
+	$(call targets_unread_case,def_no_nets,^$(BUILD)/def_no_nets.def: no NETS section$$)
+	$(call targets_unread_case,def_unknown_master,^master INVx1_ASAP7_75t_Q of [^ ]+ is in no LEF$$)
 
 # SIGN-OFF FIGURES
 # Targets tighter than the sign-off's own limits, read from its report.json: hold at FF at the flow's
@@ -370,26 +390,45 @@ define figures_case
 	! cmp -s $(3) $(FIGURES_BAD)/$(2).json
 	$(PYTHON) $(1) --report $(FIGURES_BAD)/$(2).json > $(FIGURES_BAD)/$(2).txt; test $$? -eq 1
 	grep -E '^(MISS|[0-9]+ misses)' $(FIGURES_BAD)/$(2).txt
-	grep -qxF '$(4)' $(FIGURES_BAD)/$(2).txt
+	grep -qxF "$(4)" $(FIGURES_BAD)/$(2).txt
 	grep -qx '1 misses' $(FIGURES_BAD)/$(2).txt
 endef
 
-# The hold check must fail on each altered copy of the report, and on a report that is missing.
+# The hold check must fail on each altered copy of the report, on a report that is missing, and on
+# a final DEF that is missing where the report lists it. The copy cut after its first line gives
+# the JSON reader's own message.
 NO_SHIFT_FIGURE = MISS shift hold at FF at least 15 ps (no hold_slack_shift_FF_ns in the report)
 OTHER_DEF = MISS report made from $(ROUTED_DEF) as it is (sha256 differs)
+ABSENT_DEF = $(FIGURES_BAD)/absent/6_final.def
+UNLISTED_DEF = MISS report made from $(ROUTED_DEF) as it is (not among the report's inputs)
+LISTED_FUNC_FIGURE = MISS func hold at FF at least 15 ps (hold_slack_func_FF_ns is [0.02], not a number)
+CUT_REPORT = MISS sign-off report $(FIGURES_BAD)/report_cut.json read (Expecting property name enclosed in double \
+  quotes: line 2 column 1 (char 2))
 
 hold-margin-bad:
 	$(call figures_case,$(HOLD_MARGIN),hold_func_12ps,$(SIGNOFF_REPORT),MISS func hold at FF at least 15 ps (+12.00 ps))
 	$(call figures_case,$(HOLD_MARGIN),no_hold_shift_figure,$(SIGNOFF_REPORT),$(NO_SHIFT_FIGURE))
 	$(call figures_case,$(HOLD_MARGIN),signoff_verdict_open,$(SIGNOFF_REPORT),MISS sign-off verdict SIGNOFF PASS (SIGNOFF OPEN))
 	$(call figures_case,$(HOLD_MARGIN),report_of_other_def,$(SIGNOFF_REPORT),$(OTHER_DEF))
+	$(call figures_case,$(HOLD_MARGIN),report_of_unlisted_def,$(SIGNOFF_REPORT),$(UNLISTED_DEF))
+	$(call figures_case,$(HOLD_MARGIN),hold_shift_12ps,$(SIGNOFF_REPORT),MISS shift hold at FF at least 15 ps (+12.00 ps))
+	$(call figures_case,$(HOLD_MARGIN),hold_func_list,$(SIGNOFF_REPORT),$(LISTED_FUNC_FIGURE))
+	$(call figures_case,$(HOLD_MARGIN),report_cut,$(SIGNOFF_REPORT),$(CUT_REPORT))
 	$(PYTHON) $(HOLD_MARGIN) --report $(FIGURES_BAD)/none.json > $(FIGURES_BAD)/no_report.txt; test $$? -eq 1
 	cat $(FIGURES_BAD)/no_report.txt
 	grep -qxF 'MISS sign-off report $(FIGURES_BAD)/none.json read (no such file)' $(FIGURES_BAD)/no_report.txt
+	sed 's|"[^"]*/6_final[.]def": "|"$(ABSENT_DEF)": "|' $(SIGNOFF_REPORT) > $(FIGURES_BAD)/absent_def.json
+	! cmp -s $(SIGNOFF_REPORT) $(FIGURES_BAD)/absent_def.json
+	$(PYTHON) scripts/check_signoff_figures.py hold --def $(ABSENT_DEF) --report $(FIGURES_BAD)/absent_def.json \
+	  > $(FIGURES_BAD)/absent_def.txt; test $$? -eq 1
+	cat $(FIGURES_BAD)/absent_def.txt
+	grep -qxF 'MISS report made from $(ABSENT_DEF) as it is (no such file)' $(FIGURES_BAD)/absent_def.txt
+	grep -qx '1 misses' $(FIGURES_BAD)/absent_def.txt
 
 # The levels must fail on a copy of the report with line or branch coverage, a mutant or a control
-# mutant short, or without a figure.
+# mutant short, without a figure or with one that is no number, and on a report that is no object.
 NO_BRANCH_FIGURE = MISS branch coverage at least 96.06% (no branches_percent in the report)
+FLAG_CONTROL_FIGURE = MISS control mutants caught at least 95.00% (control_mutants_percent is True, not a number)
 
 bench-levels-bad:
 	$(call figures_case,$(BENCH_LEVELS),bench_low_lines,$(BENCH_REPORT),MISS line coverage at least 97.08% (97.07%))
@@ -397,6 +436,8 @@ bench-levels-bad:
 	$(call figures_case,$(BENCH_LEVELS),no_branches_figure,$(BENCH_REPORT),$(NO_BRANCH_FIGURE))
 	$(call figures_case,$(BENCH_LEVELS),bench_low_branches,$(BENCH_REPORT),MISS branch coverage at least 96.06% (96.05%))
 	$(call figures_case,$(BENCH_LEVELS),bench_mutants_26_of_30,$(BENCH_REPORT),MISS mutants caught at least 90.00% (86.67%))
+	$(call figures_case,$(BENCH_LEVELS),bench_control_flag,$(BENCH_REPORT),$(FLAG_CONTROL_FIGURE))
+	$(call figures_case,$(BENCH_LEVELS),report_list,$(BENCH_REPORT),MISS sign-off report $(FIGURES_BAD)/report_list.json read (not a JSON object))
 
 # PLACEMENT GATES
 # The placed database in func mode: endpoints constrained, macros legal and supply pins connected.
@@ -592,7 +633,10 @@ clock-enables: $(ROUTED_DEF) $(ROUTED_SPEF)
 # which leaves that clock without registers, the transmit gate cut off its tree, the transmit
 # enable flop moved far from its gate (setup at SS), and the transmit gate's hub buffer moved far from
 # the trunk and the gate (hold at FF). The last two estimate the wires, because the SPEF keeps the old
-# ones.
+# ones. Then a slow entry buffer, which must miss on insertion with the skew within its limit, a
+# hold buffer at the root of the transmit tree, which takes the share under its limit with every flop
+# still clocked, core_clk's port cut off the trunk, the transmit enable pin left open, the enable flop
+# left unclocked, and the receive gate renamed as a second transmit gate.
 clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
 	mkdir -p $(CLOCK_REPORTS)
 	sed -f tests/cases/slow_transmit_leaves.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/slow_leaves.def
@@ -624,11 +668,45 @@ clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
 	  test $$? -eq 1
 	grep -E "^transmit +hold .* MISS$$" $(CLOCK_REPORTS)/far_hub.txt
 	grep -x "1 misses" $(CLOCK_REPORTS)/far_hub.txt
+	sed -f tests/cases/slow_clock_entry.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/slow_entry.def
+	$(call clock_report,clock_latency,slow,$(CLOCK_REPORTS)/slow_entry.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/slow_entry.txt); \
+	  test $$? -eq 1
+	awk '$$1 == "core_clk" && $$5 > 350 && $$7 <= 80 && $$8 == "MISS" { found = 1 } END { exit !found }' $(CLOCK_REPORTS)/slow_entry.txt
+	grep -x "1 misses" $(CLOCK_REPORTS)/slow_entry.txt
+	sed -f tests/cases/transmit_root_hold_buffer.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/ungated_transmit.def
+	$(call clock_report,gated_share,slow,$(CLOCK_REPORTS)/ungated_transmit.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/ungated_transmit.txt); \
+	  test $$? -eq 1
+	grep -E "^Gated share: .* MISS$$" $(CLOCK_REPORTS)/ungated_transmit.txt
+	! grep -q "^MISS" $(CLOCK_REPORTS)/ungated_transmit.txt
+	sed -f tests/cases/cut_core_clock.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/cut_core_clock.def
+	! cmp -s $(ROUTED_DEF) $(CLOCK_REPORTS)/cut_core_clock.def
+	$(call clock_report,gated_share,slow,$(CLOCK_REPORTS)/cut_core_clock.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/cut_core_clock.txt); \
+	  test $$? -eq 1
+	grep -x "MISS no core_clk flops found" $(CLOCK_REPORTS)/cut_core_clock.txt
+	sed -f tests/cases/open_transmit_enable.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/open_enable.def
+	! cmp -s $(ROUTED_DEF) $(CLOCK_REPORTS)/open_enable.def
+	$(call clock_report,enable_slack,slow,$(CLOCK_REPORTS)/open_enable.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/open_enable.txt); \
+	  test $$? -eq 1
+	grep -x "MISS transmit: the enable does not come from a flop through buffers and inverters" $(CLOCK_REPORTS)/open_enable.txt
+	grep -x "1 misses" $(CLOCK_REPORTS)/open_enable.txt
+	sed -f tests/cases/unclocked_transmit_enable.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/unclocked_enable.def
+	! cmp -s $(ROUTED_DEF) $(CLOCK_REPORTS)/unclocked_enable.def
+	$(call clock_report,enable_slack,slow,$(CLOCK_REPORTS)/unclocked_enable.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/unclocked_enable.txt); \
+	  test $$? -eq 1
+	grep -x "MISS transmit setup: the enable is not timed" $(CLOCK_REPORTS)/unclocked_enable.txt
+	grep -x "MISS transmit hold: the enable is not timed" $(CLOCK_REPORTS)/unclocked_enable.txt
+	grep -x "2 misses" $(CLOCK_REPORTS)/unclocked_enable.txt
+	sed -f tests/cases/twin_transmit_gate.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/twin_gate.def
+	! cmp -s $(ROUTED_DEF) $(CLOCK_REPORTS)/twin_gate.def
+	$(call clock_report,enable_slack,slow,$(CLOCK_REPORTS)/twin_gate.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/twin_gate.txt); \
+	  test $$? -eq 1
+	grep -x "MISS 3 clock gates found, 4 expected" $(CLOCK_REPORTS)/twin_gate.txt
+	grep -x "1 misses" $(CLOCK_REPORTS)/twin_gate.txt
 
 # GLOBAL ROUTE OVERFLOW
 # No gcell edge may end over the router's adjusted capacity after any route of the global route
-# step, the first route and those after each repair. The check must fail on a copy of the step's log
-# whose first route left 7 edges over, and for that reason alone.
+# step, the first route and those after each repair. The check must fail on each altered copy of the
+# step's log for its own reason alone, and on a log that is missing.
 GRT_LOG = $(BUILD)/logs/asap7/gibbon_toe/base/$(GRT_LOG_NAME)
 
 .PHONY: route-overflow route-overflow-bad
@@ -638,12 +716,27 @@ route-overflow: $(RESULTS)/5_route.odb
 	$(call route_overflow,$(GRT_LOG)) > $(REPORTS)/route_overflow.txt; status=$$?; \
 	  cat $(REPORTS)/route_overflow.txt; exit $$status
 
+# $(1) case in tools/cases
+define route_overflow_case
+	sed -f tools/cases/$(1).sed $(GRT_LOG) > $(BUILD)/$(1)_bad.log
+	! cmp -s $(GRT_LOG) $(BUILD)/$(1)_bad.log
+	$(call route_overflow,$(BUILD)/$(1)_bad.log) > $(BUILD)/$(1)_bad.txt; test $$? -eq 1
+	cat $(BUILD)/$(1)_bad.txt
+	grep -qxF "$(ROUTE_OVERFLOW_MISS_$(1))" $(BUILD)/$(1)_bad.txt
+	grep -qx "1 misses" $(BUILD)/$(1)_bad.txt
+endef
+
+NO_ROUTE_LOG = MISS global route log readable ([Errno 2] No such file or directory: '$(BUILD)/no_route.log')
+
 route-overflow-bad: $(RESULTS)/5_route.odb
-	sed -f $(ROUTE_OVERFLOW_CASE) $(GRT_LOG) > $(BUILD)/route_overflow_bad.log
-	$(call route_overflow,$(BUILD)/route_overflow_bad.log) > $(BUILD)/route_overflow_bad.txt; test $$? -eq 1
-	cat $(BUILD)/route_overflow_bad.txt
-	grep -qx "MISS no gcell edge over the adjusted capacity in any route of the step" $(BUILD)/route_overflow_bad.txt
-	grep -qx "1 misses" $(BUILD)/route_overflow_bad.txt
+	$(call route_overflow_case,route_overflow)
+	$(call route_overflow_case,route_overflow_no_report)
+	$(call route_overflow_case,route_overflow_late)
+	$(call route_overflow_case,route_overflow_unread)
+	rm -f $(BUILD)/no_route.log
+	$(call route_overflow,$(BUILD)/no_route.log) > $(BUILD)/route_overflow_no_log.txt; test $$? -eq 1
+	cat $(BUILD)/route_overflow_no_log.txt
+	grep -qxF "$(NO_ROUTE_LOG)" $(BUILD)/route_overflow_no_log.txt
 
 # HAND-OFF VIEWS
 # GDS, netlist, LEF abstract, Liberty and SPEF at three corners, both modes' constraints, the clock
@@ -812,8 +905,21 @@ $(HANDOFF)/clock_report_%.rpt: $(ROUTED_DEF) $(ROUTED_SPEF) $(REGFILE_LEF) $(SDC
 
 # The report must fail, and leave no file, on a copy of the routed DEF with the receive branch of
 # the trunk unrouted, on one with the transmit gate cut off its tree, and at a corner that has no
-# libraries.
+# libraries. Then on copies with the transmit enable pin left open, the enable flop unclocked, the
+# receive gate renamed to a region that the design lacks (which also leaves its site unfound), the
+# die drawn as a rectangle, a trunk net renamed, the free hub unplaced, and core_clk's port cut off
+# the trunk, which misses nine items.
 BAD_CLOCK = $(VIEWS)/bad_clock
+
+# $(1) case, $(2) misses expected
+define clock_report_case
+	sed -f tests/cases/$(1).sed $(ROUTED_DEF) > $(BAD_CLOCK)/$(1).def
+	! cmp -s $(ROUTED_DEF) $(BAD_CLOCK)/$(1).def
+	$(call write_clock_report,slow,$(BAD_CLOCK)/$(1).def,$(BAD_CLOCK)/$(1).rpt,$(BAD_CLOCK)/$(1).log); test $$? -eq 1
+	grep -E '^MISS|misses, no report' $(BAD_CLOCK)/$(1).log
+	grep -qx '$(2) misses, no report written' $(BAD_CLOCK)/$(1).log
+	test ! -e $(BAD_CLOCK)/$(1).rpt
+endef
 
 .PHONY: clock-report-bad
 
@@ -838,6 +944,27 @@ clock-report-bad: $(ROUTED_DEF) $(ROUTED_SPEF) $(REGFILE_LEF)
 	$(call write_clock_report,nominal,$(ROUTED_DEF),$(BAD_CLOCK)/nominal.rpt,$(BAD_CLOCK)/nominal.log); test $$? -eq 1
 	grep -q 'key "nominal" not known' $(BAD_CLOCK)/nominal.log
 	test ! -e $(BAD_CLOCK)/nominal.rpt
+	$(call clock_report_case,open_transmit_enable,1)
+	grep -qx 'MISS transmit: the enable does not come from a flop through buffers and inverters' $(BAD_CLOCK)/open_transmit_enable.log
+	$(call clock_report_case,unclocked_transmit_enable,3)
+	grep -qx 'MISS transmit setup: the enable is not timed' $(BAD_CLOCK)/unclocked_transmit_enable.log
+	grep -qx 'MISS transmit hold: the enable is not timed' $(BAD_CLOCK)/unclocked_transmit_enable.log
+	grep -qx 'MISS 1 flops have no clock, so they are in neither count' $(BAD_CLOCK)/unclocked_transmit_enable.log
+	$(call clock_report_case,spare_clock_gate,3)
+	grep -qx 'MISS unexpected clock gate spare' $(BAD_CLOCK)/spare_clock_gate.log
+	grep -qx 'MISS receive: no clock pins below its gate' $(BAD_CLOCK)/spare_clock_gate.log
+	grep -qx 'MISS u_clock_control.u_gate_receive.u_cell not found or not placed' $(BAD_CLOCK)/spare_clock_gate.log
+	$(call clock_report_case,die_rectangle,1)
+	grep -qx "MISS the die outline is no L, so the pins can't be split by arm" $(BAD_CLOCK)/die_rectangle.log
+	$(call clock_report_case,renamed_command_branch,1)
+	grep -qx 'MISS trunk net clock_branch_command not found' $(BAD_CLOCK)/renamed_command_branch.log
+	$(call clock_report_case,unplaced_free_hub,1)
+	grep -qx 'MISS clock_hub_free not found or not placed' $(BAD_CLOCK)/unplaced_free_hub.log
+	$(call clock_report_case,cut_core_clock,9)
+	grep -qx 'MISS core_clk: no timed register or SRAM clock pins in the L' $(BAD_CLOCK)/cut_core_clock.log
+	grep -qx 'MISS free: no clock pins below its hub' $(BAD_CLOCK)/cut_core_clock.log
+	grep -qx 'MISS no core_clk flops found' $(BAD_CLOCK)/cut_core_clock.log
+	grep -qx 'MISS core_clk: no mean arrival' $(BAD_CLOCK)/cut_core_clock.log
 
 # READ-BACK CHECK
 # The LEF is read in OpenROAD and held to the final DEF's outline and pin count. The Liberty views
