@@ -54,6 +54,10 @@ def utilization(check, design, masters):
         check.expect(False, f"outline read as an L ({'; '.join(figures.failed)})")
         return
     floorplan.utilization_and_keepouts(figures, design, masters, shape)
+    # The area counts only placed instances of known masters, so the figure stands only without either.
+    for item in ("every master in the LEF", "every instance placed"):
+        failed = [text for text in figures.failed if text.startswith(item)]
+        check.expect(not failed, failed[0] if failed else f"{item}, for the area")
     value = float(figures.figures["utilization on the L"].rstrip("%"))
     check.figure("core area of the L", f"{shape['core_area']:.0f} um2")
     check.figure("utilization on the L", f"{value:.1f}% (cells, taps and macros; fill and decap left out)")
