@@ -45,7 +45,9 @@ that misses it for its own reason, except three that only the timer's own
 answers reach: the view check's "times in ps" (the session takes its units
 from the kit's first library, so a view in ns still reads 1ps), its "every
 slack parsed" (sta returns only numbers or infinities) and the timing view
-check's "SPEF annotation report parsed". The new cases:
+check's "SPEF annotation report parsed". The clock latency report's
+insertion item was not among them after all (After the release). The new
+cases:
 
 * ``check-bad``: a missing chain report, a die with the notch at the lower
   right and one edge moved out, an extra corner, no rows, rows moved in, an
@@ -317,6 +319,51 @@ holds the release run's record, in a clean checkout beside the locked
 limits (the steps took 699 s, the sign-off's bench, coverage and mutants
 280 s of them).
 
+After the release
+-----------------
+
+Three changes landed after the release commit, on the bench and the
+project's checks alone. The RTL, constraints, flow and layout did not change.
+
+* ``ring`` gained a second open among commit writes, with one read and one
+  ACK connection, so that a frame's state read finds its connection's commit
+  still in the second write register. A probe found 16 such reads, in two of
+  the 12 rounds, and the RTL-level sign-off on commit 6aefb7b reached the
+  bypass (98.16% of lines, 97.22% of branches, mutants unchanged). A copy of
+  the RTL whose state read ignores the second register failed the case in
+  both simulators. The ring read-back of a connection whose word waits there
+  is still not reached.
+* The same stream with the frames in back-to-back pairs failed on the frozen
+  RTL: the assertion ``decision_in_time`` in connection_engine fires on the
+  second of two 32-byte ACKs, decided one cycle past its bound, in both
+  simulators, while every bench check passes. Two 32-byte frames back to
+  back come faster than a MAC delivers frames of 64 bytes or more and faster
+  than the one header every 4 cycles that the specification gives the
+  engine. The case stays in as a listed miss, the run ``ring_pairs``, which
+  is not among the sign-off's runs, and the interface notes say that the
+  decision bound is not shown for such frames. The RTL was not changed.
+* Bad cases were added for the items of the gated share, enable slack,
+  clock latency, hand-off clock report, target, sign-off figure and overflow
+  checks, 40 in all. One was wrong in this record before: the clock latency
+  report's insertion item had never failed, because the slow transmit leaves
+  of the existing case reached 349.9 ps against 350 ps and missed on skew
+  alone. A clock entry slowed to 513.7 ps now misses it. The target check
+  was found to give the utilization of a DEF with an unknown master or an
+  unplaced instance, which it counts as no area, and now misses both first.
+
+Nine items have no bad case, because no altered input reaches them: the view
+check's "times in ps" (the session takes its units from the kit's first
+library) and "every slack parsed" (sta returns numbers or infinities), the
+timing view check's "SPEF annotation report parsed" (the timer's own
+report), five items of the hand-off clock report (an arm without timed
+pins, an untimed leaf pin, a region without its gate, an untimed gate clock
+pin and a clock with no cell behind its pin, each of which the report's way
+of finding pins rules out), and the target check's missing LEF, which only a
+wrong option reaches.
+
+The new bad cases passed on a copy of this run's build, and the target,
+hold margin, overflow and clock cases again on the build itself (see below).
+
 Not met or not run
 ------------------
 
@@ -328,13 +375,8 @@ Not met or not run
   standard cells were never drawn, and the SRAMs are black boxes in DRC and
   LVS. ASAP7 has no LVS deck, so LVS traced metal and vias to the cells'
   pins and extracted no device.
-- Three items of the project's checks have never been seen to fail,
-  because only the timer's own answers reach them: the view check's "times
-  in ps" and "every slack parsed", and the timing view check's "SPEF
-  annotation report parsed". The items of the gated share, enable slack,
-  clock report, target, hold margin and overflow checks were not gone
-  through one by one. Each of those checks has failed on its own bad inputs,
-  but not every item of each.
+- Nine items of the project's checks have never been seen to fail, because
+  no altered input reaches them (After the release lists them).
 - The bench leaves out the bypass of the state store's second write
   register into a frame's state read and into the ring read-back, an ACK or
   NAK queued while a displaced write of its connection waits (only the RTL
