@@ -361,8 +361,12 @@ pin and a clock with no cell behind its pin, each of which the report's way
 of finding pins rules out), and the target check's missing LEF, which only a
 wrong option reaches.
 
-The new bad cases passed on a copy of this run's build, and the target,
-hold margin, overflow and clock cases again on the build itself (see below).
+The new bad cases passed on a copy of this run's build. A second pass of
+the target, hold margin, overflow and clock cases on the build itself was
+cut off with its machine before it ended, so no result is given for it.
+``make ci NUM_CORES=4`` passed all 10 steps on commit a5be379, which holds
+the target check's fix, in a clean checkout (the steps took 630 s; 98.16%
+of lines, 97.22% of branches, mutants 27 of 30 and 19 of 20).
 
 Not met or not run
 ------------------
