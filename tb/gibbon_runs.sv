@@ -1132,6 +1132,7 @@ package gibbon_runs;
       check_state(19, "close during a replay");
 
       close_during_own_replay();
+      close_swept_over_replay();
 
       // LOST WINDOW UPDATE AT WINDOW 0
       configure_timers(10, 50);
@@ -1563,6 +1564,133 @@ package gibbon_runs;
         hold_acks[connection] = 0;
         quiesce(20000, what);
       end
+    endtask
+
+    // CLOSE SWEPT OVER A REPLAYED FRAME
+    // A NAK replays six 512-byte frames of connection 36, and software closes
+    // the connection 29 ring cycles after a ring edge. The NAK goes one core
+    // cycle later at each offset, so over the 180 offsets the close moves back
+    // across three replayed frames and lands in the cycles in which the replay
+    // picks its next frame. The close frees the slots about 70 ns after its
+    // first flit, and mac_tx stops 10 ns before that, so a replayed frame that
+    // is still being read when the close returns stays stuck behind the port.
+    // With nothing but its slots left, the connection must read closed at the
+    // first CONN_STATUS read all the same (bound in the testbench notes).
+    // At most one replayed frame may start after the close, the one that
+    // follows the last frame started before it. Each offset reopens the
+    // connection with new sequences, so a frame of the closed connection that
+    // leaves after the reopen fails against the new one.
+    static task close_swept_over_replay();
+      localparam int FRAMES = 6;
+      localparam int LENGTH = 512;
+      localparam int OFFSETS = 180;
+      localparam int CLOSE_RING_CYCLES = 29;
+      localparam real SINK_STOP_NS = 60.0;
+      localparam int CONNECTION = 36;
+      logic [31:0] status;
+      logic [23:0] snd_base;
+      logic [23:0] last_before;
+      realtime close_time;
+      realtime sent_time;
+      realtime nak_time;
+      int started_after;
+      int offsets_with_frame;
+      int least_replayed;
+      int most_replayed;
+      int replayed;
+      command order;
+      string what;
+
+      offsets_with_frame = 0;
+      least_replayed = FRAMES + 1;
+      most_replayed = -1;
+      host_window[CONNECTION] = 16;
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        what = $sformatf("close swept over a replayed frame, offset %0d", offset);
+        snd_base = 24'hC40000 + 24'(offset << 4);
+        open_connection(CONNECTION, 24'h3E8000 + 24'(offset << 4), snd_base);
+        hold_acks[CONNECTION] = 1;
+        for (int index = 0; index < FRAMES; index++)
+          void'(read_block(CONNECTION, 420 + index, LENGTH));
+        wait_engine_frames(CONNECTION, FRAMES, 10000, what);
+
+        // NAK and close
+        @(ring_edge);
+        fork
+          begin
+            wait_ns(core_period_ns * real'(offset));
+            send_forced_ack(CONNECTION, NAK, snd_base);
+            nak_time = $realtime;
+          end
+          begin
+            repeat (CLOSE_RING_CYCLES)
+              @(ring_edge);
+            forget_writes(CONNECTION);
+            connection_open[CONNECTION] = 0;
+            connection_closing[CONNECTION] = 1;
+            closing_since[CONNECTION] = $realtime + 1.0e9;
+            sent_time = $realtime;
+            fork
+              begin
+                wait_ns(SINK_STOP_NS);
+                sink_ready_pattern = 3;
+              end
+              ring_write(REG_CONN_COMMAND, COMMAND_CLOSE);
+            join
+            close_time = $realtime;
+            closing_since[CONNECTION] = close_time;
+          end
+        join
+        replayed = replays[CONNECTION];
+
+        // closed at the first read, with mac_tx stopped
+        ring_read(REG_CONN_STATUS, status);
+        if (status[STATUS_REFUSED] || status[STATUS_OPEN] || status[STATUS_CLOSING])
+          fail($sformatf("%s: CONN_STATUS %01h at the first read after the close, with only its slots left",
+                         what, status[3:0]));
+        sink_ready_pattern = 0;
+        wait_ns(400);
+
+        // frames after the close
+        last_before = (replayed == 0) ? snd_base - 24'd1 : last_replay_sequence[CONNECTION];
+        started_after = 0;
+        foreach (closing_starts[CONNECTION][index]) begin
+          if (closing_starts[CONNECTION][index] <= close_time) begin
+            last_before = closing_sequences[CONNECTION][index];
+            replayed++;
+          end else begin
+            started_after++;
+            if (closing_sequences[CONNECTION][index] != last_before + 24'd1 ||
+                distance(closing_sequences[CONNECTION][index], snd_base) >= FRAMES)
+              fail($sformatf("%s: sequence %06h started after the close, the last before it was %06h",
+                             what, closing_sequences[CONNECTION][index], last_before));
+          end
+        end
+        if (started_after > 1)
+          fail($sformatf("%s: %0d replayed frames started after the close, expected at most one", what,
+                         started_after));
+        if (started_after != 0)
+          offsets_with_frame++;
+        if (replayed < least_replayed)
+          least_replayed = replayed;
+        if (replayed > most_replayed)
+          most_replayed = replayed;
+        wait_closed(CONNECTION, 2000, what);
+        if (verbose)
+          $display("%0.3f %s: NAK %0.3f, close sent %0.3f and returned %0.3f, %0d frames replayed before it, %0d after",
+                   $realtime, what, nak_time, sent_time, close_time, replayed, started_after);
+      end
+      $display("close swept over a replayed frame: %0d offsets, %0d to %0d frames replayed before the close, %0d with a frame started after it",
+               OFFSETS, least_replayed, most_replayed, offsets_with_frame);
+
+      // reopen
+      what = "close swept over a replayed frame, reopen";
+      open_connection(CONNECTION, 24'h3EC000, 24'hC50000);
+      order = read_block(CONNECTION, 424, 1024);
+      wait_answered(order, 5000, what);
+      quiesce(10000, what);
+      check_state(CONNECTION, what);
+      close_connection(CONNECTION, what);
     endtask
 
     static function logic [23:0] order_sequence(host_frame item);
@@ -3334,7 +3462,7 @@ package gibbon_runs;
       watchdog_ns = 200000;
       case (name)
         "workload":   watchdog_ns = 400000;
-        "sequence":   watchdog_ns = 300000;
+        "sequence":   watchdog_ns = 800000;
         "gating":     watchdog_ns = 300000;
         "protocol":   watchdog_ns = 300000;
         "ring_pairs": watchdog_ns = 300000;

@@ -460,6 +460,9 @@ package reference_model;
   int          deaf_frames [CONNECTIONS];
   realtime     last_engine_frame_time [CONNECTIONS];
   realtime     last_replay_start [CONNECTIONS];
+  logic [23:0] last_replay_sequence [CONNECTIONS];
+  realtime     closing_starts [CONNECTIONS][$];      // sequenced frames that end while the connection closes
+  logic [23:0] closing_sequences [CONNECTIONS][$];
   logic [23:0] initial_rcv_nxt [CONNECTIONS];
   host_frame   unacked [CONNECTIONS][$];
 
@@ -544,6 +547,8 @@ package reference_model;
     carried_frames[connection] = 0;
     control_history[connection].delete();
     replays[connection] = 0;
+    closing_starts[connection].delete();
+    closing_sequences[connection].delete();
     engine_frames[connection] = 0;
     control_frames[connection] = 0;
     nak_frames[connection] = 0;
@@ -596,6 +601,7 @@ package reference_model;
       next_tag[connection] = 16'h0100 + 16'(connection);
       last_engine_frame_time[connection] = 0;
       last_replay_start[connection] = 0;
+      last_replay_sequence[connection] = 0;
       reset_connection(connection, 0, 0);
     end
     allow_gaps = 0;
@@ -1124,11 +1130,18 @@ package reference_model;
     end
     if (!connection_open[connection]) begin
       if (connection_closing[connection]) begin
-        if (item.opcode() != ACK && item.opcode() != NAK &&
-            item.start_time > closing_since[connection] + CLOSE_GRACE_NS)
-          fail($sformatf("connection %0d: opcode %02h sequence %06h sent %0.0f ns after its close took effect",
-                         connection, item.opcode(), item.sequence_number(),
-                         item.start_time - closing_since[connection]));
+        if (item.opcode() != ACK && item.opcode() != NAK) begin
+          closing_starts[connection].push_back(item.start_time);
+          closing_sequences[connection].push_back(item.sequence_number());
+          key = frame_key(connection, item.sequence_number());
+          if (first_copy.exists(key) && !same_content(first_copy[key], item))
+            fail($sformatf("connection %0d: replay of sequence %06h during its close differs from the first copy",
+                           connection, item.sequence_number()));
+          if (item.start_time > closing_since[connection] + CLOSE_GRACE_NS)
+            fail($sformatf("connection %0d: opcode %02h sequence %06h sent %0.0f ns after its close took effect",
+                           connection, item.opcode(), item.sequence_number(),
+                           item.start_time - closing_since[connection]));
+        end
         return;
       end
       if (item.opcode() == ACK || item.opcode() == NAK) begin
@@ -1212,6 +1225,7 @@ package reference_model;
       replays[connection]++;
       total_replays++;
       last_replay_start[connection] = item.start_time;
+      last_replay_sequence[connection] = sequence_number;
       if (connection == floor_connection && item.start_time > floor_time &&
           distance(floor_sequence, sequence_number) < (1 << 23) && sequence_number != floor_sequence)
         fail($sformatf("connection %0d: sequence %06h replayed after an acknowledge of %06h freed its slot",
