@@ -262,6 +262,22 @@ A close while ACK or NAK frames are queued
    MAC, and one in progress in the encapsulator), and only a frame built
    before the reopen still carries the old ``rcv_nxt`` after it.
 
+A close during the connection's own replay
+   The replay stops at the close, and the close does not wait for it. A
+   replayed frame that the engine has begun to build when the open flag
+   clears is sent whole. The replay chooses its next frame in the cycle after
+   it has read the previous one, and the close frees the connection's slots
+   two cycles after the flag clears. A frame chosen in the first cycle after
+   the flag clears is therefore sent as well, and no frame chosen later. At
+   most one replayed frame of the connection is chosen after the close has
+   taken effect, and it is the next sequence of the replay. With nothing else
+   of the connection left, the close completes within 8 core cycles of the
+   open flag clearing, also while mac_tx is held off, so CONN_STATUS can read
+   closed while replayed frames of the connection still wait for mac_tx.
+   They are sent once mac_tx takes words again, also after the close has
+   completed, and a host must ignore them as it ignores an ACK or NAK of a
+   closed connection.
+
 A replay and a new frame on one connection
    A new frame waits while its connection is in replay, and goes after the
    last replayed frame, so frames leave in sequence order.
