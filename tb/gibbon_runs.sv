@@ -1575,7 +1575,8 @@ package gibbon_runs;
     // first flit, and mac_tx stops 10 ns before that, so a replayed frame that
     // is still being read when the close returns stays stuck behind the port.
     // With nothing but its slots left, the connection must read closed at the
-    // first CONN_STATUS read all the same (bound in the testbench notes).
+    // first CONN_STATUS read all the same, since it completes within 8 core
+    // cycles of the open flag clearing.
     // At most one replayed frame may start after the close, the one that
     // follows the last frame started before it. Each offset reopens the
     // connection with new sequences, so a frame of the closed connection that
