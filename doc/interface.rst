@@ -276,7 +276,10 @@ A close during the connection's own replay
    closed while replayed frames of the connection still wait for mac_tx.
    They are sent once mac_tx takes words again, also after the close has
    completed, and a host must ignore them as it ignores an ACK or NAK of a
-   closed connection.
+   closed connection. Whether such a frame can still wait when software
+   reopens the connection at once was not shown. To keep it outside the new
+   host's window in any case, software should give the reopen sequences
+   apart from the closed connection's by more than the window.
 
 A replay and a new frame on one connection
    A new frame waits while its connection is in replay, and goes after the
