@@ -210,3 +210,13 @@ what went unchecked.
      - 0 DRC markers (twelve draws), 0 router markers
      - 63,973 placed
      - 10,955
+   * - `020 <020_close_sweep_and_rebuild.rst>`_
+     - 017ed45
+     - bench case for a close during its own replay (a copy without the walk's cancel fails); the same final DEF rebuilt on a new machine; make signoff with the record from a clean checkout of the closing commit
+     - +55.8 flow, +56.2 sign-off
+     - 0
+     - +16.0 flow, +16.0 sign-off
+     - 0 at the first route and after repair
+     - 0 DRC markers, 0 router markers
+     - 63,973 placed
+     - 10,955
