@@ -121,6 +121,25 @@ and the hold margin step::
     PASS func hold at FF at least 15 ps (+15.98 ps)
     PASS shift hold at FF at least 15 ps (+15.98 ps)
 
+Bad cases
+---------
+
+On the build of the record run, ``make -k check-bad targets-bad
+route-overflow-bad xcheck-bad equiv-bad views-check-bad scan-sim-bad
+clock-reports-bad clock-report-bad hold-margin-bad port-constraints-bad
+port-constraints-check-bad BUILD=build/signoff_run NUM_CORES=8`` passed in
+82 minutes: every check failed on its bad inputs for its own reason, with 155
+MISS lines in all (113 in run 019, before the 40 cases added after its
+release), for example::
+
+    MISS notch left edge holds its ports (first off: mac_rx_data[0])
+    MISS no signal wire in the notch (1 nets: mac_tx_data[0])
+    MISS fast view: wrapper links, 782 ports on 781 pins of the view
+    MISS the die outline is no L, so the pins can't be split by arm
+
+This is the pass on the record build itself that run 019 did not finish.
+The CI levels' bad cases ran in CI, which has the RTL-level report they need.
+
 CI
 --
 
