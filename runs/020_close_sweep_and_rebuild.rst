@@ -93,10 +93,8 @@ figure                       run 019 (fd191e8)  run 020 (017ed45)
 ===========================  =================  =================
 setup, SS                    +56.2 ps           +56.2 ps
 hold, FF, func and shift     +15.98 ps          +15.98 ps
-core_clk insertion / skew    264.3 / 26.9 ps    264.3 / 26.9 ps
-  SS
-core_clk insertion / skew    182.8 / 23.8 ps    182.8 / 23.8 ps
-  FF
+core_clk SS insertion/skew   264.3 / 26.9 ps    264.3 / 26.9 ps
+core_clk FF insertion/skew   182.8 / 23.8 ps    182.8 / 23.8 ps
 gated share of core_clk      86.3%              86.3%
 placed instances             63,973             63,973
 utilization on the L         53.0%              53.0%
