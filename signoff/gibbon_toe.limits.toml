@@ -79,6 +79,11 @@ min = 100
 figure = "bench_tx_word_pct"
 min = 99
 
+# One 128-bit word per cycle on receive as well: 1 KB frames offered back to back on mac_rx.
+[[goal]]
+figure = "bench_rx_word_pct"
+min = 99
+
 # OUTLINE AT RTL FREEZE
 # 277.344 x 221.940 um bounding box of the L, sized for 54% utilization on the L; held within 1%.
 [[goal]]
