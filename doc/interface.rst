@@ -135,11 +135,14 @@ flit  bits    field
 A node that receives a message with done clear and a hop count above zero
 forwards it with the count one lower. A node that receives done clear and a
 hop count of zero executes it, then sends it on with done set, the read data
-or the write data in flits 2 and 3, and the error bit. A message with done
-set is forwarded unchanged. A node sends flits out one per cycle, and holds a
+or the write data in flits 2 and 3, and the error bit of its own access,
+whatever the master sent. A message with done set is forwarded unchanged. A
+node sends the flits of a message that it executes in consecutive cycles, and
+forwards other messages flit by flit, with the gaps they came with. It holds a
 message for as long as its access takes (a connection command waits for the
-state write). A ring reset alone loses the message in flight. A message that
-reaches this node while the core is in reset returns with error set.
+state write). A ring reset alone loses the message in flight. A message
+addressed to this node that reaches it while the core is in reset returns with
+error set, and other messages are forwarded as usual.
 
 Registers
 ---------
@@ -161,7 +164,7 @@ address  name                  type  reset        function
 0x08     RETRY_LIMIT           RW    8            3:0, 0 as 1
 0x09     ACK_EVERY             RW    4            3:0, accepted frames per ACK, 0 as 1
 0x0A     ACK_DELAY             RW    10           15:0, ticks
-0x10     CONN_SELECT           RW    0            7:0, the connection of 0x11-0x1A
+0x10     CONN_SELECT           RW    0            7:0, the connection of 0x15-0x1A
 0x11     CONN_PEER_MAC_HIGH    RW    0            15:0
 0x12     CONN_PEER_MAC_LOW     RW    0            31:0
 0x13     CONN_RCV_NXT          RW    0            23:0, first sequence expected
@@ -189,7 +192,11 @@ address  name                  type  reset        function
 A write of 0 to ADVERTISED_WINDOW is stored as 1, so it reads back 1.
 TICK_DIVIDER, RETRY_LIMIT and ACK_EVERY keep a written 0, which reads back 0
 and acts as 1. A read of CONN_COMMAND returns 0 without error and starts no
-command.
+command. A write of another value than 1, 2 or 3 returns error and starts no
+command. CONN_PEER_MAC_HIGH to CONN_SND_NXT (0x11 to 0x14) are one set of
+registers for all connections, which an open copies. A register write under
+traffic takes effect at once. A deadline or owed acknowledge that is already
+running may end by the old value or the new one.
 
 Counters count by one per event, wrap at 2\ :sup:`32` and clear on the core
 reset. RX_ACCEPTED counts CMD_READ, CMD_WRITE and DATA_WRITE frames as they
@@ -197,7 +204,11 @@ are accepted, so a host frame counts once, and a copy that a host replays
 behind ``rcv_nxt`` counts in RX_DROPPED_SEQUENCE. ACK and NAK frames never
 count in RX_ACCEPTED. They count only where they are dropped (RX_BAD_FCS,
 RX_TRUNCATED, RX_NOT_FOR_US, RX_DROPPED_CLOSED) or where their acknowledge
-is stale (RX_STALE_ACK). TX_FRAMES counts every frame that the engine builds
+is stale (RX_STALE_ACK). A frame counts in one counter: RX_NOT_FOR_US before
+RX_BAD_FCS before RX_TRUNCATED. A frame that ends before its opcode byte
+counts in RX_NOT_FOR_US. A DATA_WRITE frame released by a close counts in
+RX_ACCEPTED when its write goes to the fabric, and in RX_DROPPED_CLOSED
+otherwise. TX_FRAMES counts every frame that the engine builds
 and does not end with mac_tx_error, ACK and NAK frames and replays included,
 and TX_REPLAYED counts the replays among them. A frame ended with
 mac_tx_error counts in TX_ABORTED alone. A frame counts in TX_FRAMES once it
@@ -222,8 +233,9 @@ message returns. Open writes receive state (``rcv_nxt`` from CONN_RCV_NXT,
 ``snd_una`` from CONN_SND_NXT, the peer MAC, peer window 1, progress time
 now, the flags clear) and transmit state (``snd_nxt`` from CONN_SND_NXT,
 retry count 0), then sets the open flag. Open of a connection that is open or
-closing is refused. Close of a closed connection is refused. Read state loads
-CONN_STATE_* from the two state words and the connection's retry count.
+closing is refused. Close of a closed or closing connection is refused. Read
+state loads CONN_STATE_* from the two state words and the connection's retry
+count.
 
 Where requests meet
 -------------------
@@ -284,6 +296,10 @@ A close during the connection's own replay
 A replay and a new frame on one connection
    A new frame waits while its connection is in replay, and goes after the
    last replayed frame, so frames leave in sequence order.
+
+A commit while a due ACK of its connection is queued
+   A frame that commits while a due ACK of its connection waits in the
+   control queue can draw a second ACK of the same value.
 
 A timer expiry during a replay
    Ignored. The replay re-arms the deadline with its first frame.

@@ -79,7 +79,8 @@ word     bytes   field                value
 1        22      window               frames the sender may still accept
 1        23      status               REPLY status, 0 elsewhere
 1        24-25   length               payload bytes
-1        26-27   tag                  the host's command tag, echoed
+1        26-27   tag                  the host's command tag, echoed; 0 in
+                                      ACK and NAK
 1        28-31   reserved             0 on transmit, ignored on receive
 =======  ======  ===================  =========================================
 
@@ -103,6 +104,8 @@ opcode  name        direction  payload
 The command word holds the byte address of the block (bytes 32 to 37, 48
 bits, 16-byte aligned) and the transfer length in bytes (bytes 38 and 39, a
 multiple of 16 from 16 to 1024). The length field of a command frame is 16.
+The opcode decides the payload, so the length field of a command, ACK or NAK
+frame is ignored.
 A command with a length out of range or an unaligned address is accepted and
 answered with a REPLY of status 3, and moves no data.
 
@@ -228,7 +231,11 @@ Acknowledge policy
    A plain ACK is sent for a connection after ACK_EVERY accepted frames that no
    outgoing frame has acknowledged, or when its oldest unacknowledged accepted
    frame is ACK_DELAY ticks old. Every outgoing frame carries ``rcv_nxt`` and
-   clears the count.
+   clears the count. An outgoing frame clears the ACK_EVERY count even when it
+   carries an older ``rcv_nxt``. The owed entry then stays, and its ACK falls
+   due from its oldest frame. With all eight owed entries taken, an accepted
+   frame of another connection is answered at once through the control queue,
+   and when that is full too, only by the connection's next outgoing frame.
 
 Write data matching
    Accepted CMD_WRITE commands go to an 8-entry write table (one open write
@@ -526,7 +533,9 @@ Fab reset alone
    frame that is cut ends with ``mac_tx_error``. Only commands accepted before
    the core half of the fabric crossings went into reset are answered with
    status 2, and a DATA_WRITE frame that arrives before those replies have all
-   been sent finds no room.
+   been sent finds no room. A write whose data has not committed is not in
+   flight. Its DATA_WRITE is taken once the replies have been sent, and the
+   write completes normally.
 
 Ring reset alone
    The ring access in flight is lost. Register contents are kept.
