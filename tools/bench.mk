@@ -30,9 +30,12 @@ $(BENCH_BINARY): $(BENCH_DIR)/files.f
 	  --top-module gibbon_tb -Mdir $(BENCH_DIR)/verilator -o Vgibbon_tb -f $< \
 	  > $(BENCH_DIR)/verilator/build.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator/build.log; exit 1; }
 
-# A run passes when the simulator exits 0 and its log holds BENCH PASS and no BENCH FAIL. Poppy
-# also exits 1 on a failed assertion of the RTL.
-bench_verdict = if [ "$$(cat $(1).status)" = 0 ] && grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1); \
+# A run passes when the simulator exits 0 and its log holds BENCH PASS, no BENCH FAIL and no failed
+# assertion. Poppy exits 1 on a failed assertion of the RTL, and Verilator stops on one, but with
+# +verilator+error+limit+N it prints the failure and runs on to BENCH PASS and exit 0.
+ASSERTION_FAILED = Assertion failed in|ProcAssertFail
+bench_verdict = if [ "$$(cat $(1).status)" = 0 ] && grep -qx 'BENCH PASS' $(1) && ! grep -q 'BENCH FAIL' $(1) && \
+  ! grep -qE '$(ASSERTION_FAILED)' $(1); \
   then echo "$(2) PASS"; else echo "$(2) FAIL (exit $$(cat $(1).status))"; grep -m 3 -E 'BENCH FAIL|ERROR|Error' $(1); exit 1; fi
 
 bench-verilator-%: $(BENCH_BINARY)
@@ -65,13 +68,13 @@ bench-random: $(BENCH_RANDOM_BINARY) $(BENCH_DIR)/files.f
 	@failed=0; for seed in $(RANDOM_SEEDS); do for test in $(BENCH_TESTS); do \
 	  log=$(BENCH_DIR)/random/verilator-$$test-$$seed.log; \
 	  $(BENCH_RANDOM_BINARY) +test=$$test +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; status=$$?; \
-	  if [ $$status = 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
+	  if [ $$status = 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && ! grep -qE '$(ASSERTION_FAILED)' $$log; \
 	  then echo "verilator random $$seed $$test PASS"; else echo "verilator random $$seed $$test FAIL (exit $$status)"; \
 	    grep -m 3 -E 'BENCH FAIL|Error' $$log; failed=$$((failed + 1)); fi; \
 	  log=$(BENCH_DIR)/random/simulator-$$test-$$seed.log; \
 	  $(POPPY) sim --threads 2 --timescale 1ns/1ps -f $(BENCH_DIR)/files.f --top gibbon_tb +test=$$test \
 	    --two-state=random:$$seed --two-state-module gibbon_toe > $$log 2>&1; status=$$?; \
-	  if [ $$status = 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; \
+	  if [ $$status = 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && ! grep -qE '$(ASSERTION_FAILED)' $$log; \
 	  then echo "simulator random $$seed $$test PASS"; else echo "simulator random $$seed $$test FAIL (exit $$status)"; \
 	    grep -m 3 -E 'BENCH FAIL|ERROR|Error' $$log; failed=$$((failed + 1)); fi; \
 	done; done; echo "$$failed random runs failed"; [ $$failed = 0 ]
