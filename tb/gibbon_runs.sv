@@ -1096,6 +1096,7 @@ package gibbon_runs;
       if (replays[14] > 16)
         fail($sformatf("acknowledge during a replay: %0d frames replayed of 16", replays[14]));
       check_state(14, "acknowledge during a replay");
+      acknowledge_behind_nak();
 
       // CLOSE DURING ANOTHER CONNECTION'S REPLAY
       // Connection 19 (0x13) differs from 3 in bit 4 alone. A NAK replays all
@@ -1514,6 +1515,82 @@ package gibbon_runs;
       quiesce(20000, "sequence");
       for (int connection = 6; connection <= 10; connection++)
         check_state(connection, "sequence");
+    endtask
+
+    // ACKNOWLEDGE RIGHT BEHIND A NAK
+    // Six DATA_READ frames U to U+5 are outstanding, and the host sends a NAK
+    // of U with a second frame 0 to 3 idle mac_clk cycles behind it, so that
+    // the second lands while the replay walk runs: an ACK of U+2, an ACK of
+    // U+3, or a NAK of U+2 after the host lost U+2. Frames below the new
+    // snd_una may still go, and every frame from it must be resent in order.
+    // The timers are at their reset values, so only a NAK can recover U+2
+    // in the third case within the time allowed.
+    static task acknowledge_behind_nak();
+      localparam int CONNECTION = 22;
+      localparam int FRAMES = 6;
+      localparam realtime REPLAY_NS = 2000;
+      logic [23:0] first;
+      logic [23:0] acknowledge;
+      logic [23:0] previous;
+      host_frame item;
+      byte unsigned none[$];
+      realtime nak_time;
+      string what;
+      host_window[CONNECTION] = 32;
+      open_connection(CONNECTION, 24'h3AC000, 24'hB1F000);
+      for (int kind = 0; kind < 3; kind++)
+        for (int gap = 0; gap < 4; gap++) begin
+          first = engine_top[CONNECTION];
+          acknowledge = first + ((kind == 1) ? 24'd3 : 24'd2);
+          what = $sformatf("%s of %06h %0d idle cycles behind a NAK of %06h",
+                           (kind == 2) ? "NAK" : "ACK", acknowledge, gap, first);
+          hold_acks[CONNECTION] = 1;
+          if (kind == 2)
+            drop_once[frame_key(CONNECTION, acknowledge)] = 1;
+          for (int index = 0; index < FRAMES; index++)
+            void'(read_block(CONNECTION, 430 + index, 16));
+          wait_sends(CONNECTION, first + 24'(FRAMES - 1), 1, 10000, what);
+          wait_ns(300);
+
+          send_forced_ack(CONNECTION, NAK, first);
+          item = new_frame(CONNECTION, (kind == 2) ? NAK : ACK, 0, none);
+          item.force_ack = 1;
+          item.ack_value = acknowledge;
+          item.idle_before = gap;
+          queue_frame(item);
+          nak_time = $realtime;
+
+          // lost frame
+          if (kind == 2) begin
+            hold_acks[CONNECTION] = 0;
+            while (engine_next[CONNECTION] != first + 24'(FRAMES) && $realtime - nak_time < REPLAY_NS)
+              wait_mac(4);
+            if (engine_next[CONNECTION] != first + 24'(FRAMES))
+              fail($sformatf("%s: the host still waits for %06h %0.0f ns after the NAKs", what,
+                             engine_next[CONNECTION], REPLAY_NS));
+            quiesce(10000, what);
+            continue;
+          end
+
+          // replay from the new snd_una
+          wait_ns(REPLAY_NS);
+          previous = acknowledge;
+          for (logic [23:0] number = acknowledge; number != first + 24'(FRAMES); number++) begin
+            if (sends(CONNECTION, number) != 2) begin
+              fail($sformatf("%s: %06h sent %0d times, every frame from %06h must be resent once", what,
+                             number, sends(CONNECTION, number), acknowledge));
+              break;
+            end
+            if (number != acknowledge &&
+                send_times[frame_key(CONNECTION, number)][1] < send_times[frame_key(CONNECTION, previous)][1])
+              fail($sformatf("%s: %06h resent before %06h", what, number, previous));
+            previous = number;
+          end
+          hold_acks[CONNECTION] = 0;
+          send_ack(CONNECTION);
+          quiesce(10000, what);
+        end
+      check_state(CONNECTION, "acknowledge right behind a NAK");
     endtask
 
     // CLOSE DURING ITS OWN REPLAY

@@ -47,6 +47,12 @@ module host_model (
     int last_keep_bytes;
     int count;
     while (transmit_queue.size() != 0) begin
+      // this cycle is the first idle one
+      if (transmit_queue[0].idle_before > 0) begin
+        idle_cycles = transmit_queue[0].idle_before - 1;
+        transmit_queue[0].idle_before = 0;
+        return;
+      end
       current = next_queued();
       if (current.lose) begin
         current.clear_faults();

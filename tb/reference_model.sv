@@ -376,6 +376,9 @@ package reference_model;
     bit           force_sequence;
     logic [23:0]  sequence_value;
 
+    // idle mac_clk cycles on mac_rx ahead of this frame, next transmission only
+    int           idle_before;
+
     function automatic bit faulty();
       return bad_fcs || cut_words != 0 || lose || force_destination || force_ethertype ||
              force_opcode || last_keep_bytes != 0;
