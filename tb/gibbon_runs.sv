@@ -1861,6 +1861,11 @@ package gibbon_runs;
     endfunction
 
     // CLOCK GATING AND TIMERS
+    // RETRANSMIT_TIMEOUT of the steady progress case, and its acknowledges'
+    // lead on each expiry
+    localparam int STEADY_TIMEOUT = 15500;
+    localparam int STEADY_EARLY = 600;
+
     static task gating();
       command order;
       realtime sent_time;
@@ -1960,6 +1965,146 @@ package gibbon_runs;
       expect_gates_closed("ACK_EVERY with the transmit gate open");
       check_state(11, "ACK_EVERY with the transmit gate open");
       check_state(14, "ACK_EVERY with the transmit gate open");
+
+      // TIMER AND ACK_DELAY NEAR THE ENDS OF THEIR RANGES
+      // One tick a cycle. The steady progress on connection 15 takes about
+      // 60000 ticks, and ACK_DELAY 0xFFFF on connections 16 to 19 runs beside
+      // it once connection 15's reads are answered, then 0xFFF0 alone. The
+      // host timer is off, because a replayed command would draw a plain ACK.
+      host_timer_enabled = 0;
+      configure_timers(0, STEADY_TIMEOUT);
+      ring_write(REG_ACK_EVERY, 15);
+      for (int connection = 15; connection <= 19; connection++) begin
+        host_window[connection] = 32;
+        open_connection(connection, 24'h390000 + 24'(connection << 12), 24'hA30000 + 24'(connection << 12));
+      end
+      fork
+        expiry_after_progress(15, 320);
+        begin
+          while (engine_top[15] != 24'hA3F004 || commands_outstanding(15) != 0)
+            wait_mac(8);
+          wait_ns(500);
+          ack_delay_at_top(16, 330, 16'hFFFF);
+        end
+      join
+      ack_delay_at_top(16, 340, 16'hFFF0);
+      configure_timers(10, 10000);
+      ring_write(REG_ACK_EVERY, 4);
+      ring_write(REG_ACK_DELAY, 10);
+      host_timer_enabled = 1;
+      quiesce(20000, "timer and ACK_DELAY near the ends of their ranges");
+      expect_gates_closed("timer and ACK_DELAY near the ends of their ranges");
+      check_state(15, "expiry after steady progress");
+      for (int connection = 16; connection <= 19; connection++)
+        check_state(connection, "ACK_DELAY near its top value");
+    endtask
+
+    // EXPIRY AFTER STEADY PROGRESS
+    // Four reads go out, and the host acknowledges one frame 600 ticks before
+    // each timeout since the last progress, three times, and then stays
+    // silent. The deadline of the last first send is by then about 44000
+    // ticks old, beyond 2^15, and the replay must still start within one
+    // timeout plus one scan of the last progress.
+    static task expiry_after_progress(int connection, int block);
+      logic [23:0] first;
+      realtime progress;
+      real since;
+      host_frame item;
+      byte unsigned none[$];
+      string what;
+      what = "expiry after steady progress";
+      first = engine_top[connection];
+      hold_acks[connection] = 1;
+      for (int index = 0; index < 4; index++)
+        void'(read_block(connection, block + index, 16));
+      wait_sends(connection, first + 24'd3, 1, 5000, what);
+      progress = send_times[frame_key(connection, first + 24'd3)][0];
+
+      // three acknowledges
+      for (int step = 1; step <= 3; step++) begin
+        wait_ns(progress + real'(STEADY_TIMEOUT - STEADY_EARLY) * core_period_ns - $realtime);
+        item = new_frame(connection, ACK, 0, none);
+        item.force_ack = 1;
+        item.ack_value = first + 24'(step);
+        queue_frame(item);
+        while (item.queued || host_busy)
+          @(mac_edge);
+        progress = host_last_taken_time;
+        if (replays[connection] != 0)
+          fail($sformatf("%s: replay before the acknowledge of %06h, each %0d ticks after the last progress",
+                         what, first + 24'(step), STEADY_TIMEOUT - STEADY_EARLY));
+      end
+
+      // silence
+      while (replays[connection] == 0 &&
+             $realtime < progress + real'(STEADY_TIMEOUT + TIMER_SCAN_CYCLES + 200) * core_period_ns)
+        wait_mac(4);
+      since = (last_replay_start[connection] - progress) / core_period_ns;
+      if (replays[connection] == 0)
+        fail($sformatf("%s: no replay %0d cycles after the last progress, timeout %0d and a scan of %0d",
+                       what, STEADY_TIMEOUT + TIMER_SCAN_CYCLES + 200, STEADY_TIMEOUT, TIMER_SCAN_CYCLES));
+      else begin
+        $display("%s: replay %0.0f cycles after the last progress, timeout %0d", what, since, STEADY_TIMEOUT);
+        if (since < real'(STEADY_TIMEOUT) || since > real'(STEADY_TIMEOUT + TIMER_SCAN_CYCLES + 200))
+          fail($sformatf("%s: replay %0.0f cycles after the last progress, timeout %0d and a scan of %0d",
+                         what, since, STEADY_TIMEOUT, TIMER_SCAN_CYCLES));
+      end
+      hold_acks[connection] = 0;
+      send_ack(connection);
+    endtask
+
+    // ACK_DELAY NEAR ITS TOP VALUE
+    // ACK_EVERY is 15 and the fabric holds the read data, so only ACK_DELAY
+    // can acknowledge a lone CMD_READ. One goes on each of four connections,
+    // 14 mac_clk cycles (18.5 core cycles) apart, so that they commit about
+    // 2.5 cycles apart in the phase of the eight-cycle age scan, and each ACK
+    // must come within the bound of the interface notes.
+    localparam int TOP_DELAY_CONNECTIONS = 4;
+
+    static task ack_delay_at_top(int first, int block, logic [15:0] delay);
+      command orders[TOP_DELAY_CONNECTIONS];
+      host_frame item;
+      realtime sent_time[TOP_DELAY_CONNECTIONS];
+      real since;
+      real bound;
+      bit acknowledged;
+      string what;
+      ring_write(REG_ACK_DELAY, 32'(delay));
+      fabric_hold_reads = 1;
+      for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++) begin
+        orders[index] = read_block(first + index, block + index, 16);
+        item = unacked[first + index][unacked[first + index].size() - 1];
+        while (item.sent_count == 0 || host_busy)
+          @(mac_edge);
+        sent_time[index] = host_last_taken_time;
+        wait_mac(9);
+      end
+
+      // the host takes an ACK whole four words after its first
+      bound = real'(int'(delay) * tick_cycles() + ACK_PATH_CYCLES);
+      do begin
+        @(mac_edge);
+        acknowledged = 1;
+        for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++)
+          if (host_una[first + index] != host_next[first + index])
+            acknowledged = 0;
+      end while (!acknowledged && $realtime - sent_time[TOP_DELAY_CONNECTIONS - 1] <
+                                  bound * core_period_ns + 4 * MAC_PERIOD_NS);
+      for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++) begin
+        what = $sformatf("ACK_DELAY %04h, connection %0d", delay, first + index);
+        if (host_una[first + index] != host_next[first + index])
+          fail($sformatf("%s: the lone CMD_READ not acknowledged %0.0f cycles after its last word", what, bound));
+        else begin
+          since = (control_offered[first + index] - sent_time[index]) / core_period_ns;
+          $display("%s: ACK offered %0.1f cycles after the command's last word, bound %0.0f", what, since, bound);
+          if (since < real'((int'(delay) - 1) * tick_cycles()) || since > bound)
+            fail($sformatf("%s: ACK offered %0.1f cycles after the command's last word, ACK_DELAY gives %0d to %0.0f",
+                           what, since, (int'(delay) - 1) * tick_cycles(), bound));
+        end
+      end
+      fabric_hold_reads = 0;
+      foreach (orders[index])
+        wait_answered(orders[index], 5000, $sformatf("ACK_DELAY %04h", delay));
     endtask
 
     static realtime open_time[CONNECTIONS];
@@ -3541,7 +3686,7 @@ package gibbon_runs;
       case (name)
         "workload":   watchdog_ns = 400000;
         "sequence":   watchdog_ns = 800000;
-        "gating":     watchdog_ns = 300000;
+        "gating":     watchdog_ns = 400000;
         "protocol":   watchdog_ns = 300000;
         "ring_pairs": watchdog_ns = 300000;
         default: ;
