@@ -784,6 +784,7 @@ package gibbon_runs;
       if (snd_una !== engine_next[3])
         fail($sformatf("ACK of 32 bytes: snd_una %06h, expected %06h", snd_una, engine_next[3]));
       hold_acks[3] = 0;
+      short_pairs();
 
       // A DATA_WRITE of one 16-byte block is 48 bytes, the shortest that the
       // header allows. Its REPLY must answer the unpadded copy, since the host
@@ -916,6 +917,38 @@ package gibbon_runs;
       quiesce(10000, "short data frame");
       read_counters(counts_after);
       expect_delta(counts_before, counts_after, REG_RX_TRUNCATED, 1, "payload short in its last word");
+    endtask
+
+    // SHORT FRAMES BACK TO BACK
+    // Two unpadded ACKs of 32 bytes and then two unpadded CMD_READs of 48
+    // bytes, each pair back to back with valid high on connection 3. Their
+    // headers come 2 and 3 words apart, faster than one header every 4
+    // cycles. The 16 pairs of each kind start a whole number of mac_clk
+    // cycles apart, at different phases of core_clk and of the slot counter.
+    // Only the RTL assertion decision_in_time sees the decision bound.
+    static task short_pairs();
+      command orders[$];
+      host_frame item;
+      byte unsigned none[$];
+      for (int offset = 0; offset < 16; offset++) begin
+        wait_mac(40 + offset);
+        for (int index = 0; index < 2; index++) begin
+          item = new_frame(3, ACK, 0, none);
+          item.unpadded = 1;
+          queue_frame(item);
+        end
+        while (transmit_queue.size() != 0 || host_busy)
+          @(mac_edge);
+
+        wait_mac(40 + offset);
+        for (int index = 0; index < 2; index++) begin
+          orders.push_back(read_block(3, 33 + index, 16));
+          unacked[3][unacked[3].size() - 1].unpadded = 1;
+        end
+        foreach (orders[index])
+          wait_answered(orders[index], 5000, $sformatf("CMD_READ pair of 48 bytes, offset %0d", offset));
+        orders.delete();
+      end
     endtask
 
     // SEQUENCE RULES
@@ -2546,6 +2579,9 @@ package gibbon_runs;
 
       // Placed after the close so that the cases above keep their timing.
       open_among_commits(92, 1, 1);
+
+      // Pairs of reads and pairs of ACKs back to back on one connection
+      open_among_commits(104, 2, 2);
     endtask
 
     // OPEN AMONG COMMIT WRITES
@@ -3687,8 +3723,8 @@ package gibbon_runs;
         "workload":   watchdog_ns = 400000;
         "sequence":   watchdog_ns = 800000;
         "gating":     watchdog_ns = 400000;
+        "ring":       watchdog_ns = 300000;
         "protocol":   watchdog_ns = 300000;
-        "ring_pairs": watchdog_ns = 300000;
         default: ;
       endcase
       reset_all();
@@ -3699,18 +3735,11 @@ package gibbon_runs;
         "gating":     gating();
         "buffers":    buffers();
         "ring":       ring();
-        // Pairs of 32- and 48-byte frames back to back come faster than a MAC delivers frames of
-        // 64 bytes or more, and the second ACK of a pair is decided one cycle past the bound of
-        // decision_in_time. The run is a listed miss and is not among the sign-off's runs.
-        "ring_pairs": begin
-          ring();
-          open_among_commits(104, 2, 2);
-        end
         "reset_core": reset_core();
         "reset_mac":  reset_mac();
         "reset_fab":  reset_fab();
         "reset_ring": reset_ring();
-      "protocol":   protocol();
+        "protocol":   protocol();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
