@@ -318,13 +318,11 @@ case                                what the ports show
 ==================================  ===========================================
 a frame shorter than 60 bytes that  taken like a padded frame (an ACK of 32
 holds its header and payload        bytes, a CMD_READ of 48 bytes)
-two such frames back to back,       each is taken and answered as the
-their headers less than 4 core      bench's reference model expects, but the
-cycles apart                        8-cycle bound on the decision is not
-                                    shown to hold: the RTL assertion of that
-                                    bound fails on the second of two 32-byte
-                                    ACKs (the testbench notes, run
-                                    ``ring_pairs``)
+two such frames back to back       the second waits in mac_rx_fifo until
+                                    the first has issued its state reads,
+                                    so their first words leave it at most 4
+                                    core cycles apart, and each decision
+                                    keeps the 8-cycle bound
 DATA_READ or REPLY arriving at the  dropped and counted in RX_NOT_FOR_US, and
 engine                              its acknowledge and window are not applied
 CMD_WRITE with a bad length or      answered with a REPLY of status 3, and no

@@ -391,6 +391,8 @@ Receive:
    cycles), takes transmit state from phase 1, compares the sequence with
    ``rcv_nxt`` with the bypass from the frame ahead, checks the acknowledge,
    asks command_translator for room and posts the decision within 8 cycles.
+   A frame leaves mac_rx_fifo only when the frame ahead has issued both of
+   its state reads, so its own reads go in the next round.
 4. Payload words go to payload_buffer or, for a command, to the command word
    register as they arrive.
 5. At the last word the frame commits or rolls back. The state write goes to

@@ -425,8 +425,10 @@ module connection_engine (
       captured_word = receive_word;
   end
 
-  // Two frames can wait for their state words, so a short frame behind a slow decision is not stalled.
-  assign start_ready = awake && !(&frame_valid);
+  // Two frames can wait for their state words, but a frame stays in mac_rx_fifo while the one ahead
+  // still has a state read to issue. Its own reads then go in the next round, and its decision keeps
+  // the 8-cycle bound even when two short frames come back to back.
+  assign start_ready = awake && !(&frame_valid) && !(|receive_wants) && !(|transmit_wants);
 
   // DECISION
   logic        decide;
