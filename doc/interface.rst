@@ -207,11 +207,12 @@ ACK_DELAY is counted in whole ticks from the tick in which the oldest
 unacknowledged accepted frame committed, so its owed acknowledge falls due up
 to one tick before ACK_DELAY ticks have passed since that commit, and never
 after. The engine checks the age of its eight owed entries one per core
-cycle, so an entry is queued at most 9 cycles after it falls due. With
-mac_tx ready and no other frame queued or under way, the ACK's first word is
-offered on mac_tx no earlier than ACK_DELAY - 1 ticks and no later than
-ACK_DELAY ticks plus 48 core cycles after the last word of that frame was
-taken on mac_rx.
+cycle, and an age that reaches the top of its 16 bits stays there, so an
+entry is queued at most 9 cycles after it falls due for every ACK_DELAY up
+to 0xFFFF. With mac_tx ready and no other frame queued or under way, the
+ACK's first word is offered on mac_tx no earlier than ACK_DELAY - 1 ticks
+and no later than ACK_DELAY ticks plus 48 core cycles after the last word
+of that frame was taken on mac_rx.
 
 CONN_STATUS bits: 0 busy (a connection command is in progress), 1 the
 selected connection is open, 2 the selected connection is closing, 3 the last

@@ -817,6 +817,7 @@ module connection_engine (
   logic [7:0]              owed_connection [OWED_ENTRIES];
   logic [3:0]              owed_count [OWED_ENTRIES];
   logic [15:0]             owed_time [OWED_ENTRIES];
+  logic [OWED_ENTRIES-1:0] owed_old;     // the age has passed 0x8000
   logic [23:0]             owed_rcv_nxt [OWED_ENTRIES];
   logic [OWED_ENTRIES-1:0] stage_owed_hit;
   logic [OWED_ENTRIES-1:0] stage_owed_free;
@@ -968,8 +969,13 @@ module connection_engine (
   end
 
   logic [15:0] age_value;
+  logic        age_wrapped;
 
+  // An entry seen with the age's top bit set is marked old, and an old entry whose age has wrapped
+  // counts as due. The age therefore saturates, and an ACK_DELAY near 0xFFFF cannot be passed over
+  // between two visits of the entry.
   assign age_value = now - owed_time[age_pointer];
+  assign age_wrapped = owed_old[age_pointer] && !age_value[15];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -978,7 +984,7 @@ module connection_engine (
       age_pointer <= 3'd0;
     end else begin
       age_pointer <= age_pointer + 3'd1;
-      if (owed_valid[age_pointer] && (age_value >= ack_delay))
+      if (owed_valid[age_pointer] && ((age_value >= ack_delay) || age_wrapped))
         owed_due[age_pointer] <= 1'b1;
 
       for (int i = 0; i < OWED_ENTRIES; i++) begin
@@ -1014,6 +1020,15 @@ module connection_engine (
           owed_time[i] <= now;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OWED_ENTRIES; i++) begin
+      if (owed_update && owed_target[i] && !(owed_valid[i] && (owed_connection[i] == stage_connection)))
+        owed_old[i] <= 1'b0;
+      else if ((age_pointer == 3'(i)) && age_value[15])
+        owed_old[i] <= 1'b1;
     end
   end
 
