@@ -242,6 +242,10 @@ module state_store (
   assign scan_deadline = transmit_word[39:24];
   assign scan_retry_count = transmit_word[43:40];
   assign scan_expiry_una = transmit_word[67:44];
+
+  // Both ages are read unsigned, the send age as now - deadline + timeout, which reaches the timeout
+  // exactly when now - deadline is at most ~timeout. A wrapped age reads too small for one timeout in
+  // every 2^16 ticks, so an old deadline can delay an expiry by one timeout at the most.
   assign deadline_difference = now - scan_deadline;
   assign progress_age = now - scan_progress_time;
 
@@ -263,7 +267,7 @@ module state_store (
     if (scan_data_ready) begin
       candidate_expired <= open_flags[scan_connection]
                            && (scan_rcv_snd_una != scan_snd_nxt)
-                           && (deadline_difference < 16'h8000)
+                           && (deadline_difference <= ~{2'b00, retransmit_timeout})
                            && (progress_age >= {2'b00, retransmit_timeout});
       candidate_connection <= scan_connection;
       candidate_una <= scan_rcv_snd_una;
