@@ -290,11 +290,19 @@ A timer expiry during a replay
    Ignored. The replay re-arms the deadline with its first frame.
 
 An acknowledge during a replay
-   Applied. Slots it frees are not sent, and the replay ends at the first
-   sequence at or past ``snd_nxt``.
+   Applied, also to a replay that still waits in the queue. A replay that
+   has not reached the acknowledge goes on from it, so every frame from the
+   new ``snd_una`` is sent in order, though a frame below it that the replay
+   had already chosen may still go. The replay ends at the first sequence
+   at or past ``snd_nxt``.
 
-A NAK equal to snd_una during a replay of the same snd_una
-   Ignored (``nak_replayed`` is set).
+A NAK equal to snd_una during a replay
+   Ignored if a NAK of this ``snd_una`` has started a replay already
+   (``nak_replayed`` is set). Otherwise the replay, running or queued, goes
+   on from the NAK's value, back or forward, and resends everything from
+   there in order. A NAK that finds the replay queue full, with eight other
+   connections waiting, is dropped with ``nak_replayed`` set, and the timer
+   recovers.
 
 AXI requests to one address
    The engine keeps the order of the host's commands on one connection in

@@ -78,17 +78,19 @@ module retransmit_manager (
   logic [1:0]       slot_status [SLOTS];
 
   // FREE SLOT PICK
-  // The first free slot is found a cycle ahead and registered.
-  logic [4:0] first_free;
-  logic       any_free;
-  logic [4:0] free_pick;
-  logic       free_pick_valid;
+  // The first free slot is found a cycle ahead and registered. The slot that the replay walk has
+  // matched is skipped until its lines are read, because an acknowledge can free it meanwhile.
+  logic [4:0]       first_free;
+  logic             any_free;
+  logic [4:0]       free_pick;
+  logic             free_pick_valid;
+  logic [SLOTS-1:0] slot_held;
 
   always_comb begin
     first_free = 5'd0;
     any_free = 1'b0;
     for (int i = SLOTS - 1; i >= 0; i--) begin
-      if (!slot_valid[i]) begin
+      if (!slot_valid[i] && !slot_held[i]) begin
         first_free = 5'(i);
         any_free = 1'b1;
       end
@@ -218,6 +220,7 @@ module retransmit_manager (
   logic                   push;
   logic [7:0]             push_connection;
   logic [23:0]            push_sequence;
+  logic [23:0]            push_value;
   logic                   pop;
   logic                   take;
   logic [3:0]             queue_count;
@@ -243,10 +246,12 @@ module retransmit_manager (
   assign check_replaying = check_listed;
   assign queue_full = (queue_count + {3'd0, push}) >= 4'(QUEUE_DEPTH);
 
-  // A NAK replay that finds its connection listed or the queue full is dropped, and the timer recovers.
+  // A NAK of a listed connection moves that replay to the NAK's value instead of queueing a second
+  // one. A NAK that finds the queue full is dropped, and the timer recovers. An expiry waits while an
+  // acknowledge is applied, so its snd_una cannot miss it.
   assign replay_ready = awake;
   assign nak_take = replay_valid && replay_ready;
-  assign expiry_ready = awake && !nak_take;
+  assign expiry_ready = awake && !nak_take && !free_stage_valid;
   assign expiry_take = expiry_valid && expiry_ready;
   assign expiry_ignored = expiry_listed || queue_full;
 
@@ -292,10 +297,40 @@ module retransmit_manager (
     end
   end
 
+  // ACKNOWLEDGES AND NAKS ON QUEUED REPLAYS
+  // An acknowledge past a queued replay's start moves the start to it, and a NAK of the connection
+  // moves it to the NAK's value, so no walk begins on a freed sequence.
+  logic [QUEUE_DEPTH-1:0] queue_ack;
+  logic [QUEUE_DEPTH-1:0] queue_nak;
+  logic [23:0]            queue_distance [QUEUE_DEPTH];
+  logic [23:0]            push_distance;
+
+  always_comb begin
+    for (int q = 0; q < QUEUE_DEPTH; q++) begin
+      queue_distance[q] = free_stage_sequence + ~queue_sequence[q];
+      queue_ack[q] = free_stage_valid && queue_valid[q] && (queue_connection[q] == free_stage_connection)
+                     && !queue_distance[q][23];
+      queue_nak[q] = nak_take && queue_valid[q] && (queue_connection[q] == replay_connection);
+    end
+
+    push_distance = free_stage_sequence + ~push_sequence;
+    push_value = push_sequence;
+    if (nak_take && (push_connection == replay_connection))
+      push_value = replay_sequence;
+    else if (free_stage_valid && (push_connection == free_stage_connection) && !push_distance[23])
+      push_value = free_stage_sequence;
+  end
+
   always_ff @(posedge clk) begin
-    if (push) begin
-      queue_connection[queue_tail] <= push_connection;
-      queue_sequence[queue_tail] <= push_sequence;
+    for (int q = 0; q < QUEUE_DEPTH; q++) begin
+      if (push && (queue_tail == 3'(q))) begin
+        queue_connection[q] <= push_connection;
+        queue_sequence[q] <= push_value;
+      end else if (queue_nak[q]) begin
+        queue_sequence[q] <= replay_sequence;
+      end else if (queue_ack[q]) begin
+        queue_sequence[q] <= free_stage_sequence;
+      end
     end
   end
 
@@ -320,8 +355,13 @@ module retransmit_manager (
   logic             stream_done;
   logic             stream_start;
   logic [23:0]      skip_distance;
+  logic             walk_ack;
+  logic             walk_nak;
+  logic             walk_again;               // a NAK moved replay_next after the search
+  logic [23:0]      resend_next;
 
-  assign pop = (walk_state == WALK_IDLE) && queue_valid[queue_head];
+  // The head waits while an acknowledge or NAK is applied, so that its start takes them.
+  assign pop = (walk_state == WALK_IDLE) && queue_valid[queue_head] && !free_stage_valid && !nak_take;
 
   always_comb begin
     match_slot = 5'd0;
@@ -331,14 +371,23 @@ module retransmit_manager (
     end
   end
 
-  // an acknowledge that passes the replay point moves it forward
+  // An acknowledge that passes the replay point moves it forward, and a NAK moves it to the NAK's
+  // value, back or forward. A frame that starts goes on from its own sequence unless one of them has
+  // moved the point since its search.
   assign skip_distance = free_stage_sequence + ~replay_next;
+  assign walk_ack = free_stage_valid && replay_active && (free_stage_connection == replay_current)
+                    && !skip_distance[23];
+  assign walk_nak = nak_take && replay_active && (replay_current == replay_connection);
+  assign resend_next = resend_sequence + 24'd1;
+  assign slot_held = ((walk_state == WALK_FOUND) || (walk_state == WALK_OFFER) || (walk_state == WALK_STREAM))
+                     ? walk_match : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       walk_state <= WALK_IDLE;
       replay_active <= 1'b0;
       walk_cancel <= 1'b0;
+      walk_again <= 1'b0;
       resend_valid <= 1'b0;
     end else begin
       case (walk_state)
@@ -358,6 +407,8 @@ module retransmit_manager (
           if ((|walk_match) && !walk_cancel) begin
             resend_valid <= 1'b1;
             walk_state <= WALK_OFFER;
+          end else if ((walk_again || walk_nak) && !walk_cancel) begin
+            walk_state <= WALK_SEARCH;
           end else begin
             replay_active <= 1'b0;
             walk_state <= WALK_IDLE;
@@ -379,6 +430,11 @@ module retransmit_manager (
 
       if (purge_stage_valid && replay_active && (purge_stage_connection == replay_current))
         walk_cancel <= 1'b1;
+
+      if (walk_nak)
+        walk_again <= 1'b1;
+      else if (walk_state == WALK_SEARCH)
+        walk_again <= 1'b0;
     end
   end
 
@@ -386,11 +442,12 @@ module retransmit_manager (
     if ((walk_state == WALK_IDLE) && pop) begin
       replay_current <= queue_connection[queue_head];
       replay_next <= queue_sequence[queue_head];
-    end else begin
-      if (stream_start)
-        replay_next <= replay_next + 24'd1;
-      else if (free_stage_valid && replay_active && (free_stage_connection == replay_current) && (skip_distance < 24'h800000))
-        replay_next <= free_stage_sequence;
+    end else if (walk_nak) begin
+      replay_next <= (stream_start && (replay_sequence == resend_sequence)) ? resend_next : replay_sequence;
+    end else if (walk_ack) begin
+      replay_next <= free_stage_sequence;
+    end else if (stream_start && (replay_next == resend_sequence)) begin
+      replay_next <= resend_next;
     end
 
     if (walk_state == WALK_SEARCH) begin
