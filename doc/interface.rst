@@ -207,11 +207,12 @@ ACK_DELAY is counted in whole ticks from the tick in which the oldest
 unacknowledged accepted frame committed, so its owed acknowledge falls due up
 to one tick before ACK_DELAY ticks have passed since that commit, and never
 after. The engine checks the age of its eight owed entries one per core
-cycle, so an entry is queued at most 9 cycles after it falls due. With
-mac_tx ready and no other frame queued or under way, the ACK's first word is
-offered on mac_tx no earlier than ACK_DELAY - 1 ticks and no later than
-ACK_DELAY ticks plus 48 core cycles after the last word of that frame was
-taken on mac_rx.
+cycle, and an age that reaches the top of its 16 bits stays there, so an
+entry is queued at most 9 cycles after it falls due for every ACK_DELAY up
+to 0xFFFF. With mac_tx ready and no other frame queued or under way, the
+ACK's first word is offered on mac_tx no earlier than ACK_DELAY - 1 ticks
+and no later than ACK_DELAY ticks plus 48 core cycles after the last word
+of that frame was taken on mac_rx.
 
 CONN_STATUS bits: 0 busy (a connection command is in progress), 1 the
 selected connection is open, 2 the selected connection is closing, 3 the last
@@ -289,11 +290,19 @@ A timer expiry during a replay
    Ignored. The replay re-arms the deadline with its first frame.
 
 An acknowledge during a replay
-   Applied. Slots it frees are not sent, and the replay ends at the first
-   sequence at or past ``snd_nxt``.
+   Applied, also to a replay that still waits in the queue. A replay that
+   has not reached the acknowledge goes on from it, so every frame from the
+   new ``snd_una`` is sent in order, though a frame below it that the replay
+   had already chosen may still go. The replay ends at the first sequence
+   at or past ``snd_nxt``.
 
-A NAK equal to snd_una during a replay of the same snd_una
-   Ignored (``nak_replayed`` is set).
+A NAK equal to snd_una during a replay
+   Ignored if a NAK of this ``snd_una`` has started a replay already
+   (``nak_replayed`` is set). Otherwise the replay, running or queued, goes
+   on from the NAK's value, back or forward, and resends everything from
+   there in order. A NAK that finds the replay queue full, with eight other
+   connections waiting, is dropped with ``nak_replayed`` set, and the timer
+   recovers.
 
 AXI requests to one address
    The engine keeps the order of the host's commands on one connection in
@@ -318,13 +327,11 @@ case                                what the ports show
 ==================================  ===========================================
 a frame shorter than 60 bytes that  taken like a padded frame (an ACK of 32
 holds its header and payload        bytes, a CMD_READ of 48 bytes)
-two such frames back to back,       each is taken and answered as the
-their headers less than 4 core      bench's reference model expects, but the
-cycles apart                        8-cycle bound on the decision is not
-                                    shown to hold: the RTL assertion of that
-                                    bound fails on the second of two 32-byte
-                                    ACKs (the testbench notes, run
-                                    ``ring_pairs``)
+two such frames back to back       the second waits in mac_rx_fifo until
+                                    the first has issued its state reads,
+                                    so their first words leave it at most 4
+                                    core cycles apart, and each decision
+                                    keeps the 8-cycle bound
 DATA_READ or REPLY arriving at the  dropped and counted in RX_NOT_FOR_US, and
 engine                              its acknowledge and window are not applied
 CMD_WRITE with a bad length or      answered with a REPLY of status 3, and no
