@@ -192,15 +192,17 @@ Timer
    The time base counts ticks of TICK_DIVIDER core cycles (1 us at reset, and
    one cycle at 0) in 16 bits. Every sequenced frame sent sets the deadline to
    the current time plus RETRANSMIT_TIMEOUT. The timer scan reports an expiry
-   for a connection that is open, has frames outstanding, and whose last send
-   and last progress are both at least RETRANSMIT_TIMEOUT old. The send age is
-   ``(now - deadline + RETRANSMIT_TIMEOUT) mod 2^16`` and the progress age
-   ``(now - progress) mod 2^16``, each read as an unsigned number, so an age
-   that wraps after a long idle period or steady progress can only read too
-   small by a multiple of the range. A wrapped age reads below the timeout
-   for one timeout in every 2\ :sup:`16` ticks, so the expiry is late by at
-   most one timeout plus one scan, never by half the range.
-   RETRANSMIT_TIMEOUT must be below 2\ :sup:`14` ticks.
+   for a connection that is open, has frames outstanding, whose deadline has
+   passed and whose last progress is at least RETRANSMIT_TIMEOUT old. A
+   deadline has passed when ``(now - deadline) mod 2^16`` is at most
+   2\ :sup:`16` - 1 - RETRANSMIT_TIMEOUT, and once a scan has found it
+   passed, it stays passed until the connection's transmit state is written
+   again, so a deadline left old by steady progress never reads as in the
+   future. The age is ``(now - progress) mod 2^16`` read as an unsigned
+   number, so an age that wraps after a long idle period can only read too
+   small by a multiple of the range. The expiry is then late by at most one
+   timeout plus one scan, never by half the range. RETRANSMIT_TIMEOUT must be
+   below 2\ :sup:`14` ticks.
 
 Retry limit and close
    Each expiry without progress since the previous one adds one to the

@@ -242,12 +242,25 @@ module state_store (
   assign scan_deadline = transmit_word[39:24];
   assign scan_retry_count = transmit_word[43:40];
   assign scan_expiry_una = transmit_word[67:44];
-
-  // Both ages are read unsigned, the send age as now - deadline + timeout, which reaches the timeout
-  // exactly when now - deadline is at most ~timeout. A wrapped age reads too small for one timeout in
-  // every 2^16 ticks, so an old deadline can delay an expiry by one timeout at the most.
   assign deadline_difference = now - scan_deadline;
   assign progress_age = now - scan_progress_time;
+
+  // DEADLINES FOUND PASSED
+  // A deadline is in the future only within one timeout of now, so it has passed when now - deadline
+  // is at most ~timeout. Once the scan has seen that, the flag holds it passed until the next write of
+  // the transmit state, because the 16-bit difference of a deadline left alone by steady progress
+  // would wrap and read as in the future.
+  logic [255:0] deadline_passed;
+  logic         deadline_reached;
+
+  assign deadline_reached = deadline_difference <= ~{2'b00, retransmit_timeout};
+
+  always_ff @(posedge clk) begin
+    if (transmit_write)
+      deadline_passed[encapsulator_transmit_write_connection] <= 1'b0;
+    if (scan_data_ready && deadline_reached)
+      deadline_passed[scan_connection] <= 1'b1;
+  end
 
   logic        candidate_valid;
   logic        candidate_expired;
@@ -267,7 +280,7 @@ module state_store (
     if (scan_data_ready) begin
       candidate_expired <= open_flags[scan_connection]
                            && (scan_rcv_snd_una != scan_snd_nxt)
-                           && (deadline_difference <= ~{2'b00, retransmit_timeout})
+                           && (deadline_reached || deadline_passed[scan_connection])
                            && (progress_age >= {2'b00, retransmit_timeout});
       candidate_connection <= scan_connection;
       candidate_una <= scan_rcv_snd_una;
