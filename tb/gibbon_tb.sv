@@ -17,12 +17,21 @@ module gibbon_tb;
   real core_half_ns = 0.48485;
 
   // Odd phase offsets keep the four clocks' edges apart.
+  // Time steps are whole picoseconds, so each core_clk edge goes to the
+  // picosecond nearest its exact time, and the period averages 969.7 ps.
+  // A fixed half period would round to 970 ps and drift 20 cycles in 65536.
   initial begin
     real period;
+    realtime edge_time;
     if ($value$plusargs("period_ns=%f", period))
       core_half_ns = period / 2.0;
+    edge_time = 0.113;
     #0.113;
-    forever #(core_half_ns) core_clk = ~core_clk;
+    forever begin
+      edge_time += core_half_ns;
+      #(edge_time - $realtime);
+      core_clk = ~core_clk;
+    end
   end
 
   initial begin
