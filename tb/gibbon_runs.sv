@@ -2002,7 +2002,7 @@ package gibbon_runs;
       // TIMER AND ACK_DELAY NEAR THE ENDS OF THEIR RANGES
       // One tick a cycle. The steady progress on connection 15 takes about
       // 60000 ticks, and ACK_DELAY 0xFFFF on connections 16 to 19 runs beside
-      // it once connection 15's reads are answered, then 0xFFF0 alone. The
+      // it once connection 15's reads are answered, then 0xFFFE alone. The
       // host timer is off, because a replayed command would draw a plain ACK.
       host_timer_enabled = 0;
       configure_timers(0, STEADY_TIMEOUT);
@@ -2020,7 +2020,7 @@ package gibbon_runs;
           ack_delay_at_top(16, 330, 16'hFFFF);
         end
       join
-      ack_delay_at_top(16, 340, 16'hFFF0);
+      ack_delay_at_top(16, 340, 16'hFFFE);
       configure_timers(10, 10000);
       ring_write(REG_ACK_EVERY, 4);
       ring_write(REG_ACK_DELAY, 10);
