@@ -194,14 +194,18 @@ Replay
 Timer
    The time base counts ticks of TICK_DIVIDER core cycles (1 us at reset, and
    one cycle at 0) in 16 bits. Every sequenced frame sent sets the deadline to
-   the current time plus RETRANSMIT_TIMEOUT. The timer scan reports an expiry for a connection
-   that is open, has frames outstanding, whose deadline has passed (``now -
-   deadline`` below 2\ :sup:`15` as a 16-bit difference) and whose last
-   progress is at least RETRANSMIT_TIMEOUT old. The age is ``(now -
-   progress) mod 2^16`` read as an unsigned number, so an age that wraps after
-   a long idle period can only read too small by a multiple of the range. The
-   expiry is then late by at most one timeout plus one scan, never by half the
-   range. RETRANSMIT_TIMEOUT must be below 2\ :sup:`14` ticks.
+   the current time plus RETRANSMIT_TIMEOUT. The timer scan reports an expiry
+   for a connection that is open, has frames outstanding, whose deadline has
+   passed and whose last progress is at least RETRANSMIT_TIMEOUT old. A
+   deadline has passed when ``(now - deadline) mod 2^16`` is at most
+   2\ :sup:`16` - 1 - RETRANSMIT_TIMEOUT, and once a scan has found it
+   passed, it stays passed until the connection's transmit state is written
+   again, so a deadline left old by steady progress never reads as in the
+   future. The age is ``(now - progress) mod 2^16`` read as an unsigned
+   number, so an age that wraps after a long idle period can only read too
+   small by a multiple of the range. The expiry is then late by at most one
+   timeout plus one scan, never by half the range. RETRANSMIT_TIMEOUT must be
+   below 2\ :sup:`14` ticks.
 
 Retry limit and close
    Each expiry without progress since the previous one adds one to the
@@ -398,6 +402,8 @@ Receive:
    cycles), takes transmit state from phase 1, compares the sequence with
    ``rcv_nxt`` with the bypass from the frame ahead, checks the acknowledge,
    asks command_translator for room and posts the decision within 8 cycles.
+   A frame leaves mac_rx_fifo only when the frame ahead has issued both of
+   its state reads, so its own reads go in the next round.
 4. Payload words go to payload_buffer or, for a command, to the command word
    register as they arrive.
 5. At the last word the frame commits or rolls back. The state write goes to

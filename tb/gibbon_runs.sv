@@ -784,6 +784,7 @@ package gibbon_runs;
       if (snd_una !== engine_next[3])
         fail($sformatf("ACK of 32 bytes: snd_una %06h, expected %06h", snd_una, engine_next[3]));
       hold_acks[3] = 0;
+      short_pairs();
 
       // A DATA_WRITE of one 16-byte block is 48 bytes, the shortest that the
       // header allows. Its REPLY must answer the unpadded copy, since the host
@@ -916,6 +917,38 @@ package gibbon_runs;
       quiesce(10000, "short data frame");
       read_counters(counts_after);
       expect_delta(counts_before, counts_after, REG_RX_TRUNCATED, 1, "payload short in its last word");
+    endtask
+
+    // SHORT FRAMES BACK TO BACK
+    // Two unpadded ACKs of 32 bytes and then two unpadded CMD_READs of 48
+    // bytes, each pair back to back with valid high on connection 3. Their
+    // headers come 2 and 3 words apart, faster than one header every 4
+    // cycles. The 16 pairs of each kind start a whole number of mac_clk
+    // cycles apart, at different phases of core_clk and of the slot counter.
+    // Only the RTL assertion decision_in_time sees the decision bound.
+    static task short_pairs();
+      command orders[$];
+      host_frame item;
+      byte unsigned none[$];
+      for (int offset = 0; offset < 16; offset++) begin
+        wait_mac(40 + offset);
+        for (int index = 0; index < 2; index++) begin
+          item = new_frame(3, ACK, 0, none);
+          item.unpadded = 1;
+          queue_frame(item);
+        end
+        while (transmit_queue.size() != 0 || host_busy)
+          @(mac_edge);
+
+        wait_mac(40 + offset);
+        for (int index = 0; index < 2; index++) begin
+          orders.push_back(read_block(3, 33 + index, 16));
+          unacked[3][unacked[3].size() - 1].unpadded = 1;
+        end
+        foreach (orders[index])
+          wait_answered(orders[index], 5000, $sformatf("CMD_READ pair of 48 bytes, offset %0d", offset));
+        orders.delete();
+      end
     endtask
 
     // SEQUENCE RULES
@@ -1096,6 +1129,7 @@ package gibbon_runs;
       if (replays[14] > 16)
         fail($sformatf("acknowledge during a replay: %0d frames replayed of 16", replays[14]));
       check_state(14, "acknowledge during a replay");
+      acknowledge_behind_nak();
 
       // CLOSE DURING ANOTHER CONNECTION'S REPLAY
       // Connection 19 (0x13) differs from 3 in bit 4 alone. A NAK replays all
@@ -1516,6 +1550,82 @@ package gibbon_runs;
         check_state(connection, "sequence");
     endtask
 
+    // ACKNOWLEDGE RIGHT BEHIND A NAK
+    // Six DATA_READ frames U to U+5 are outstanding, and the host sends a NAK
+    // of U with a second frame 0 to 3 idle mac_clk cycles behind it, so that
+    // the second lands while the replay walk runs: an ACK of U+2, an ACK of
+    // U+3, or a NAK of U+2 after the host lost U+2. Frames below the new
+    // snd_una may still go, and every frame from it must be resent in order.
+    // The timers are at their reset values, so only a NAK can recover U+2
+    // in the third case within the time allowed.
+    static task acknowledge_behind_nak();
+      localparam int CONNECTION = 22;
+      localparam int FRAMES = 6;
+      localparam realtime REPLAY_NS = 2000;
+      logic [23:0] first;
+      logic [23:0] acknowledge;
+      logic [23:0] previous;
+      host_frame item;
+      byte unsigned none[$];
+      realtime nak_time;
+      string what;
+      host_window[CONNECTION] = 32;
+      open_connection(CONNECTION, 24'h3AC000, 24'hB1F000);
+      for (int kind = 0; kind < 3; kind++)
+        for (int gap = 0; gap < 4; gap++) begin
+          first = engine_top[CONNECTION];
+          acknowledge = first + ((kind == 1) ? 24'd3 : 24'd2);
+          what = $sformatf("%s of %06h %0d idle cycles behind a NAK of %06h",
+                           (kind == 2) ? "NAK" : "ACK", acknowledge, gap, first);
+          hold_acks[CONNECTION] = 1;
+          if (kind == 2)
+            drop_once[frame_key(CONNECTION, acknowledge)] = 1;
+          for (int index = 0; index < FRAMES; index++)
+            void'(read_block(CONNECTION, 430 + index, 16));
+          wait_sends(CONNECTION, first + 24'(FRAMES - 1), 1, 10000, what);
+          wait_ns(300);
+
+          send_forced_ack(CONNECTION, NAK, first);
+          item = new_frame(CONNECTION, (kind == 2) ? NAK : ACK, 0, none);
+          item.force_ack = 1;
+          item.ack_value = acknowledge;
+          item.idle_before = gap;
+          queue_frame(item);
+          nak_time = $realtime;
+
+          // lost frame
+          if (kind == 2) begin
+            hold_acks[CONNECTION] = 0;
+            while (engine_next[CONNECTION] != first + 24'(FRAMES) && $realtime - nak_time < REPLAY_NS)
+              wait_mac(4);
+            if (engine_next[CONNECTION] != first + 24'(FRAMES))
+              fail($sformatf("%s: the host still waits for %06h %0.0f ns after the NAKs", what,
+                             engine_next[CONNECTION], REPLAY_NS));
+            quiesce(10000, what);
+            continue;
+          end
+
+          // replay from the new snd_una
+          wait_ns(REPLAY_NS);
+          previous = acknowledge;
+          for (logic [23:0] number = acknowledge; number != first + 24'(FRAMES); number++) begin
+            if (sends(CONNECTION, number) != 2) begin
+              fail($sformatf("%s: %06h sent %0d times, every frame from %06h must be resent once", what,
+                             number, sends(CONNECTION, number), acknowledge));
+              break;
+            end
+            if (number != acknowledge &&
+                send_times[frame_key(CONNECTION, number)][1] < send_times[frame_key(CONNECTION, previous)][1])
+              fail($sformatf("%s: %06h resent before %06h", what, number, previous));
+            previous = number;
+          end
+          hold_acks[CONNECTION] = 0;
+          send_ack(CONNECTION);
+          quiesce(10000, what);
+        end
+      check_state(CONNECTION, "acknowledge right behind a NAK");
+    endtask
+
     // CLOSE DURING ITS OWN REPLAY
     // A NAK replays all twelve of a connection's 1 KB frames with the sink at
     // half rate, and the connection is closed by software once 1, 4 or 7 of
@@ -1784,6 +1894,11 @@ package gibbon_runs;
     endfunction
 
     // CLOCK GATING AND TIMERS
+    // RETRANSMIT_TIMEOUT of the steady progress case, and its acknowledges'
+    // lead on each expiry
+    localparam int STEADY_TIMEOUT = 15500;
+    localparam int STEADY_EARLY = 600;
+
     static task gating();
       command order;
       realtime sent_time;
@@ -1883,6 +1998,146 @@ package gibbon_runs;
       expect_gates_closed("ACK_EVERY with the transmit gate open");
       check_state(11, "ACK_EVERY with the transmit gate open");
       check_state(14, "ACK_EVERY with the transmit gate open");
+
+      // TIMER AND ACK_DELAY NEAR THE ENDS OF THEIR RANGES
+      // One tick a cycle. The steady progress on connection 15 takes about
+      // 60000 ticks, and ACK_DELAY 0xFFFF on connections 16 to 19 runs beside
+      // it once connection 15's reads are answered, then 0xFFFE alone. The
+      // host timer is off, because a replayed command would draw a plain ACK.
+      host_timer_enabled = 0;
+      configure_timers(0, STEADY_TIMEOUT);
+      ring_write(REG_ACK_EVERY, 15);
+      for (int connection = 15; connection <= 19; connection++) begin
+        host_window[connection] = 32;
+        open_connection(connection, 24'h390000 + 24'(connection << 12), 24'hA30000 + 24'(connection << 12));
+      end
+      fork
+        expiry_after_progress(15, 320);
+        begin
+          while (engine_top[15] != 24'hA3F004 || commands_outstanding(15) != 0)
+            wait_mac(8);
+          wait_ns(500);
+          ack_delay_at_top(16, 330, 16'hFFFF);
+        end
+      join
+      ack_delay_at_top(16, 340, 16'hFFFE);
+      configure_timers(10, 10000);
+      ring_write(REG_ACK_EVERY, 4);
+      ring_write(REG_ACK_DELAY, 10);
+      host_timer_enabled = 1;
+      quiesce(20000, "timer and ACK_DELAY near the ends of their ranges");
+      expect_gates_closed("timer and ACK_DELAY near the ends of their ranges");
+      check_state(15, "expiry after steady progress");
+      for (int connection = 16; connection <= 19; connection++)
+        check_state(connection, "ACK_DELAY near its top value");
+    endtask
+
+    // EXPIRY AFTER STEADY PROGRESS
+    // Four reads go out, and the host acknowledges one frame 600 ticks before
+    // each timeout since the last progress, three times, and then stays
+    // silent. The deadline of the last first send is by then about 44000
+    // ticks old, beyond 2^15, and the replay must still start within one
+    // timeout plus one scan of the last progress.
+    static task expiry_after_progress(int connection, int block);
+      logic [23:0] first;
+      realtime progress;
+      real since;
+      host_frame item;
+      byte unsigned none[$];
+      string what;
+      what = "expiry after steady progress";
+      first = engine_top[connection];
+      hold_acks[connection] = 1;
+      for (int index = 0; index < 4; index++)
+        void'(read_block(connection, block + index, 16));
+      wait_sends(connection, first + 24'd3, 1, 5000, what);
+      progress = send_times[frame_key(connection, first + 24'd3)][0];
+
+      // three acknowledges
+      for (int step = 1; step <= 3; step++) begin
+        wait_ns(progress + real'(STEADY_TIMEOUT - STEADY_EARLY) * core_period_ns - $realtime);
+        item = new_frame(connection, ACK, 0, none);
+        item.force_ack = 1;
+        item.ack_value = first + 24'(step);
+        queue_frame(item);
+        while (item.queued || host_busy)
+          @(mac_edge);
+        progress = host_last_taken_time;
+        if (replays[connection] != 0)
+          fail($sformatf("%s: replay before the acknowledge of %06h, each %0d ticks after the last progress",
+                         what, first + 24'(step), STEADY_TIMEOUT - STEADY_EARLY));
+      end
+
+      // silence
+      while (replays[connection] == 0 &&
+             $realtime < progress + real'(STEADY_TIMEOUT + TIMER_SCAN_CYCLES + 200) * core_period_ns)
+        wait_mac(4);
+      since = (last_replay_start[connection] - progress) / core_period_ns;
+      if (replays[connection] == 0)
+        fail($sformatf("%s: no replay %0d cycles after the last progress, timeout %0d and a scan of %0d",
+                       what, STEADY_TIMEOUT + TIMER_SCAN_CYCLES + 200, STEADY_TIMEOUT, TIMER_SCAN_CYCLES));
+      else begin
+        $display("%s: replay %0.0f cycles after the last progress, timeout %0d", what, since, STEADY_TIMEOUT);
+        if (since < real'(STEADY_TIMEOUT) || since > real'(STEADY_TIMEOUT + TIMER_SCAN_CYCLES + 200))
+          fail($sformatf("%s: replay %0.0f cycles after the last progress, timeout %0d and a scan of %0d",
+                         what, since, STEADY_TIMEOUT, TIMER_SCAN_CYCLES));
+      end
+      hold_acks[connection] = 0;
+      send_ack(connection);
+    endtask
+
+    // ACK_DELAY NEAR ITS TOP VALUE
+    // ACK_EVERY is 15 and the fabric holds the read data, so only ACK_DELAY
+    // can acknowledge a lone CMD_READ. One goes on each of four connections,
+    // 14 mac_clk cycles (18.5 core cycles) apart, so that they commit about
+    // 2.5 cycles apart in the phase of the eight-cycle age scan, and each ACK
+    // must come within the bound of the interface notes.
+    localparam int TOP_DELAY_CONNECTIONS = 4;
+
+    static task ack_delay_at_top(int first, int block, logic [15:0] delay);
+      command orders[TOP_DELAY_CONNECTIONS];
+      host_frame item;
+      realtime sent_time[TOP_DELAY_CONNECTIONS];
+      real since;
+      real bound;
+      bit acknowledged;
+      string what;
+      ring_write(REG_ACK_DELAY, 32'(delay));
+      fabric_hold_reads = 1;
+      for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++) begin
+        orders[index] = read_block(first + index, block + index, 16);
+        item = unacked[first + index][unacked[first + index].size() - 1];
+        while (item.sent_count == 0 || host_busy)
+          @(mac_edge);
+        sent_time[index] = host_last_taken_time;
+        wait_mac(9);
+      end
+
+      // the host takes an ACK whole four words after its first
+      bound = real'(int'(delay) * tick_cycles() + ACK_PATH_CYCLES);
+      do begin
+        @(mac_edge);
+        acknowledged = 1;
+        for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++)
+          if (host_una[first + index] != host_next[first + index])
+            acknowledged = 0;
+      end while (!acknowledged && $realtime - sent_time[TOP_DELAY_CONNECTIONS - 1] <
+                                  bound * core_period_ns + 4 * MAC_PERIOD_NS);
+      for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++) begin
+        what = $sformatf("ACK_DELAY %04h, connection %0d", delay, first + index);
+        if (host_una[first + index] != host_next[first + index])
+          fail($sformatf("%s: the lone CMD_READ not acknowledged %0.0f cycles after its last word", what, bound));
+        else begin
+          since = (control_offered[first + index] - sent_time[index]) / core_period_ns;
+          $display("%s: ACK offered %0.1f cycles after the command's last word, bound %0.0f", what, since, bound);
+          if (since < real'((int'(delay) - 1) * tick_cycles()) || since > bound)
+            fail($sformatf("%s: ACK offered %0.1f cycles after the command's last word, ACK_DELAY gives %0d to %0.0f",
+                           what, since, (int'(delay) - 1) * tick_cycles(), bound));
+        end
+      end
+      fabric_hold_reads = 0;
+      foreach (orders[index])
+        wait_answered(orders[index], 5000, $sformatf("ACK_DELAY %04h", delay));
     endtask
 
     static realtime open_time[CONNECTIONS];
@@ -2324,6 +2579,9 @@ package gibbon_runs;
 
       // Placed after the close so that the cases above keep their timing.
       open_among_commits(92, 1, 1);
+
+      // Pairs of reads and pairs of ACKs back to back on one connection
+      open_among_commits(104, 2, 2);
     endtask
 
     // OPEN AMONG COMMIT WRITES
@@ -3464,9 +3722,9 @@ package gibbon_runs;
       case (name)
         "workload":   watchdog_ns = 400000;
         "sequence":   watchdog_ns = 800000;
-        "gating":     watchdog_ns = 300000;
+        "gating":     watchdog_ns = 400000;
+        "ring":       watchdog_ns = 300000;
         "protocol":   watchdog_ns = 300000;
-        "ring_pairs": watchdog_ns = 300000;
         default: ;
       endcase
       reset_all();
@@ -3477,18 +3735,11 @@ package gibbon_runs;
         "gating":     gating();
         "buffers":    buffers();
         "ring":       ring();
-        // Pairs of 32- and 48-byte frames back to back come faster than a MAC delivers frames of
-        // 64 bytes or more, and the second ACK of a pair is decided one cycle past the bound of
-        // decision_in_time. The run is a listed miss and is not among the sign-off's runs.
-        "ring_pairs": begin
-          ring();
-          open_among_commits(104, 2, 2);
-        end
         "reset_core": reset_core();
         "reset_mac":  reset_mac();
         "reset_fab":  reset_fab();
         "reset_ring": reset_ring();
-      "protocol":   protocol();
+        "protocol":   protocol();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
