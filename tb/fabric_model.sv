@@ -58,6 +58,8 @@ module fabric_model (
   typedef struct {
     logic [1:0]  response;
     longint      ready_cycle;
+    logic [47:0] address;
+    int          beats;
   } write_response_t;
 
   // STATE
@@ -132,6 +134,8 @@ module fabric_model (
       fail($sformatf("%s address %012h is not 16-byte aligned", channel, address));
     if (length > 8'd63)
       fail($sformatf("%s length %0d beats, more than 1 KB", channel, int'(length) + 1));
+    if (int'(address[11:0]) + 16 * (int'(length) + 1) > 4096)
+      fail($sformatf("%s %012h of %0d beats crosses a 4 KB boundary", channel, address, int'(length) + 1));
   endfunction
 
   always @(posedge fab_clk) begin
@@ -150,6 +154,7 @@ module fabric_model (
       reads.delete();
       writes.delete();
       responses.delete();
+      unconfirmed_words.delete();
       read_beat = 0;
       fabric_read_paused = 0;
       writes_open = 0;
@@ -217,6 +222,8 @@ module fabric_model (
         burst.failed = address_slverr(axi_awaddr, burst.beats);
         writes.push_back(burst);
         fabric_write_addresses.push_back(axi_awaddr);
+        for (int beat = 0; beat < burst.beats; beat++)
+          unconfirmed_words[axi_awaddr[47:4] + 44'(beat)]++;
         if (verbose)
           $display("%0.3f fabric AW %012h beats %0d", $realtime, axi_awaddr, burst.beats);
         writes_open++;
@@ -254,6 +261,8 @@ module fabric_model (
             write_response_t response;
             response.response = writes[0].failed ? 2'b10 : 2'b00;
             response.ready_cycle = cycle + WRITE_RESPONSE_CYCLES;
+            response.address = writes[0].address;
+            response.beats = writes[0].beats;
             responses.push_back(response);
             void'(writes.pop_front());
           end
@@ -262,6 +271,13 @@ module fabric_model (
 
       // WRITE RESPONSE
       if (axi_bvalid && axi_bready === 1'b1) begin
+        for (int beat = 0; beat < responses[0].beats; beat++) begin
+          logic [43:0] index;
+          index = responses[0].address[47:4] + 44'(beat);
+          unconfirmed_words[index]--;
+          if (unconfirmed_words[index] == 0)
+            unconfirmed_words.delete(index);
+        end
         void'(responses.pop_front());
         writes_open--;
       end else if (axi_bvalid && release_cycles > 4)

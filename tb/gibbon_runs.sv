@@ -813,6 +813,24 @@ package gibbon_runs;
       if (fabric_read_addresses.size() != reads_before)
         fail("bad commands reached the fabric");
 
+      // TRANSFERS ACROSS A 4 KB BOUNDARY
+      // 512 bytes from 294076FA0F00 run across 294076FA1000, so neither AR
+      // nor AW may carry them in one burst. A block that ends exactly at a
+      // boundary needs no split.
+      orders.push_back(send_read(1, 48'h2940_76FA_0F00, 512));
+      orders.push_back(send_write(1, 48'h2940_76FA_1F00, 512, 32'h4B00_0001, data_frame));
+      queue_frame(data_frame);
+      orders.push_back(send_write(1, 48'h2940_76FA_2E00, 512, 32'h4B00_0002, data_frame));
+      queue_frame(data_frame);
+      foreach (orders[index])
+        wait_answered(orders[index], 5000, "4 KB boundary");
+      orders.delete();
+      orders.push_back(send_read(1, 48'h2940_76FA_1F00, 512));
+      orders.push_back(send_read(1, 48'h2940_76FA_2E00, 512));
+      foreach (orders[index])
+        wait_answered(orders[index], 5000, "4 KB boundary, read back");
+      orders.delete();
+
       // FABRIC ERROR ON A WRITE
       for (int word = 0; word < 16; word++)
         slverr_words[block_address(41)[47:4] + 44'(word)] = 1;

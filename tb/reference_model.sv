@@ -248,6 +248,7 @@ package reference_model;
 
   // MEMORIES
   logic [127:0] fabric_memory [bit [43:0]];
+  int           unconfirmed_words [bit [43:0]];   // words of write bursts whose B has not been given
   logic [127:0] memory_image [bit [43:0]];
   bit           undefined_words [bit [43:0]];
 
@@ -583,6 +584,7 @@ package reference_model;
     note_count = 0;
     first_error = "";
     fabric_memory.delete();
+    unconfirmed_words.delete();
     memory_image.delete();
     undefined_words.delete();
     first_copy.delete();
@@ -980,6 +982,12 @@ package reference_model;
                          connection, order.tag, order.bad ? "bad command" : "read"));
           return;
         end
+        for (int word = 0; word < order.length / 16; word++)
+          if (unconfirmed_words.exists(order.address[47:4] + 44'(word))) begin
+            fail($sformatf("connection %0d tag %04h: REPLY status 0 before the B of word %0d at %012h",
+                           connection, order.tag, word, order.address + 48'(16*word)));
+            break;
+          end
         for (int word = 0; word < order.length / 16; word++) begin
           bit [43:0] index;
           index = order.address[47:4] + 44'(word);
