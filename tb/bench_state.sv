@@ -34,6 +34,7 @@ package bench_state;
   longint  sink_eligible_cycles;
   longint  sink_moved_cycles;
   int      sink_data_read_started;
+  realtime sink_data_read_time;    // first word of the latest DATA_READ frame
   realtime sink_last_taken_time;
 
   // FABRIC
@@ -62,6 +63,7 @@ package bench_state;
   bit          ring_cut;
   int          ring_idle_between;
   realtime     ring_last_flit_time;
+  realtime     ring_last_sent_time;    // edge that drove the last flit of a message
 
   // CLOCK GATES
   // The gate cell model hands its enable pin to the bench, which then sees
@@ -124,6 +126,7 @@ package bench_state;
     sink_eligible_cycles = 0;
     sink_moved_cycles = 0;
     sink_data_read_started = 0;
+    sink_data_read_time = 0;
     sink_last_taken_time = 0;
     fabric_ready_pattern = 0;
     fabric_hold_reads = 0;
@@ -148,6 +151,7 @@ package bench_state;
     ring_cut = 0;
     ring_idle_between = 0;
     ring_last_flit_time = 0;
+    ring_last_sent_time = 0;
   endfunction
 
 endpackage

@@ -1151,6 +1151,7 @@ package gibbon_runs;
 
       close_during_own_replay();
       close_swept_over_replay();
+      close_at_read_start();
 
       // LOST WINDOW UPDATE AT WINDOW 0
       configure_timers(10, 50);
@@ -1710,6 +1711,97 @@ package gibbon_runs;
       quiesce(10000, what);
       check_state(CONNECTION, what);
       close_connection(CONNECTION, what);
+    endtask
+
+    // CLOSE AS A DATA_READ BEGINS
+    // Four 1 KB reads of connection 37 wait in the fabric, which releases
+    // their data at a chosen time after a ring edge, and software closes the
+    // connection from the same edge. Over the offsets the close's last flit
+    // moves from the first DATA_READ word on mac_tx to 163 ns after it, in
+    // 1.7 ns steps. Every frame must have its header's length or end with
+    // mac_tx_error, mac_tx must not stop inside a frame, and a read of
+    // connection 38 must still be answered.
+    static task close_at_read_start();
+      localparam int OFFSETS = 97;
+      localparam real STEP_NS = 1.7;
+      localparam int CLOSE_RING_CYCLES = 24;
+      localparam real CLOSE_RELEASE_NS = 280.0;
+      localparam int CONNECTION = 37;
+      localparam int OTHER = 38;
+      realtime release_delay;
+      realtime flit_time;
+      realtime first_word;
+      realtime earliest;
+      realtime latest;
+      int started;
+      command order;
+      string what;
+
+      host_window[CONNECTION] = 16;
+      host_window[OTHER] = 16;
+      open_connection(OTHER, 24'h3F0000, 24'hC60000);
+      earliest = 1.0e9;
+      latest = -1.0e9;
+      for (int offset = 0; offset < OFFSETS; offset++) begin
+        what = $sformatf("close as a DATA_READ begins, offset %0d", offset);
+        open_connection(CONNECTION, 24'h3F8000 + 24'(offset << 4), 24'hC70000 + 24'(offset << 4));
+        select_connection(CONNECTION);
+        fabric_hold_reads = 1;
+        for (int index = 0; index < 4; index++)
+          void'(read_block(CONNECTION, 430 + index, 1024));
+        while (fabric_reads_pending < 2)
+          wait_mac(4);
+        wait_ns(100);
+        started = sink_data_read_started;
+
+        // release and close
+        release_delay = CLOSE_RELEASE_NS - STEP_NS * real'(offset);
+        @(ring_edge);
+        fork
+          begin
+            wait_ns(release_delay);
+            fabric_hold_reads = 0;
+            repeat (1600)
+              if (sink_data_read_started == started)
+                wait_mac(1);
+            first_word = sink_data_read_time;
+          end
+          begin
+            repeat (CLOSE_RING_CYCLES)
+              @(ring_edge);
+            forget_writes(CONNECTION);
+            connection_open[CONNECTION] = 0;
+            connection_closing[CONNECTION] = 1;
+            closing_since[CONNECTION] = $realtime;
+            ring_write(REG_CONN_COMMAND, COMMAND_CLOSE);
+            flit_time = ring_last_sent_time;
+          end
+        join
+
+        // quiet period
+        wait_ns(500);
+        if (sink_data_read_started == started)
+          fail($sformatf("%s: no DATA_READ started on mac_tx", what));
+        else begin
+          if (flit_time - first_word < earliest)
+            earliest = flit_time - first_word;
+          if (flit_time - first_word > latest)
+            latest = flit_time - first_word;
+        end
+        if (verbose)
+          $display("%0.3f %s: last flit of the close %0.1f ns after the first DATA_READ word", $realtime, what,
+                   flit_time - first_word);
+        if (sink_in_frame)
+          fail($sformatf("%s: mac_tx stopped inside a frame for 500 ns", what));
+        order = read_block(OTHER, 440, 16);
+        wait_answered(order, 5000, what);
+        wait_closed(CONNECTION, 2000, what);
+      end
+      $display("close as a DATA_READ begins: %0d offsets, last flit of the close %0.1f to %0.1f ns after the first DATA_READ word",
+               OFFSETS, earliest, latest);
+      quiesce(10000, "close as a DATA_READ begins");
+      check_state(OTHER, "close as a DATA_READ begins");
+      close_connection(OTHER, "close as a DATA_READ begins");
     endtask
 
     static function logic [23:0] order_sequence(host_frame item);
@@ -3481,7 +3573,7 @@ package gibbon_runs;
       watchdog_ns = 200000;
       case (name)
         "workload":   watchdog_ns = 400000;
-        "sequence":   watchdog_ns = 800000;
+        "sequence":   watchdog_ns = 1000000;
         "gating":     watchdog_ns = 300000;
         "protocol":   watchdog_ns = 300000;
         "ring_pairs": watchdog_ns = 300000;

@@ -147,8 +147,10 @@ module mac_sink (
 
         if (word_index == 0) begin
           sink_data_read_frame = mac_tx_data[8*14 +: 8] == DATA_READ;
-          if (sink_data_read_frame)
+          if (sink_data_read_frame) begin
             sink_data_read_started++;
+            sink_data_read_time = $realtime;
+          end
         end
         if (word_index == 1)
           data_words = int'({mac_tx_data[8*8 +: 8], mac_tx_data[8*9 +: 8]}) / 16;

@@ -1052,7 +1052,6 @@ package reference_model;
   function automatic void check_header(frame item);
     int connection;
     int length;
-    int expected_bytes;
     connection = item.connection();
     length = item.length();
     if (item.destination() != host_mac(connection))
@@ -1086,15 +1085,24 @@ package reference_model;
       default:
         fail($sformatf("connection %0d: engine sent opcode %02h", connection, item.opcode()));
     endcase
+  endfunction
+
+  // Every frame not ended with mac_tx_error, whatever the state of its
+  // connection, has the length of its header and zero padding.
+  function automatic void check_length(frame item);
+    int length;
+    int expected_bytes;
+    length = item.length();
     expected_bytes = HEADER_BYTES + length;
     if (expected_bytes < MINIMUM_FRAME_BYTES)
       expected_bytes = MINIMUM_FRAME_BYTES;
     if (item.bytes.size() != expected_bytes)
-      fail($sformatf("connection %0d: opcode %02h frame of %0d bytes, expected %0d",
-                     connection, item.opcode(), item.bytes.size(), expected_bytes));
+      fail($sformatf("connection %0d: opcode %02h sequence %06h frame of %0d bytes under length %0d, expected %0d",
+                     item.connection(), item.opcode(), item.sequence_number(), item.bytes.size(), length,
+                     expected_bytes));
     for (int index = HEADER_BYTES + length; index < item.bytes.size(); index++)
       if (item.bytes[index] != 0) begin
-        fail($sformatf("connection %0d: pad byte %0d is %02h", connection, index, item.bytes[index]));
+        fail($sformatf("connection %0d: pad byte %0d is %02h", item.connection(), index, item.bytes[index]));
         break;
       end
   endfunction
@@ -1125,6 +1133,7 @@ package reference_model;
       return;
     end
 
+    check_length(item);
     last_engine_frame_time[connection] = $realtime;
     if (engine_sent.exists(item.opcode()))
       engine_sent[item.opcode()]++;

@@ -57,9 +57,10 @@ module ring_master (
         $display("%0.3f ring   in  %04h", $realtime, ring_send_queue[0]);
       ring_in_data <= ring_send_queue.pop_front();
       flits_sent++;
-      if (ring_send_queue.size() == 0)
+      if (ring_send_queue.size() == 0) begin
         flits_sent = 0;
-      else
+        ring_last_sent_time = $realtime;
+      end else
         idle_left = ring_idle_between;
     end else
       ring_in_valid <= 1'b0;
