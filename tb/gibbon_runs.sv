@@ -2113,8 +2113,316 @@ package gibbon_runs;
       sink_ready_pattern = 0;
       quiesce(20000, "read_buffer room");
       fabric_check_room = 0;
+
+      payload_room();
+      write_table_at_aw();
+
       for (int connection = 0; connection < 8; connection += 3)
         check_state(connection, "buffers");
+    endtask
+
+    // PAYLOAD_BUFFER ROOM
+    // The slot schedule of the engine repeats every four core cycles, so the
+    // data frames of a trial start at a chosen share of that round, counted
+    // from a core_clk edge taken at the start of the case.
+    static realtime round_reference;
+
+    static task queue_at_phase(host_frame frames[$], int step, int steps);
+      realtime round;
+      realtime phase;
+      round = 4.0 * core_period_ns;
+      while (transmit_queue.size() != 0 || host_busy)
+        @(mac_edge);
+      forever begin
+        @(mac_edge);
+        phase = $realtime + MAC_PERIOD_NS - round_reference;
+        phase = phase - round * $floor(phase / round);
+        if (phase >= round * step / steps && phase < round * (step + 1) / steps)
+          break;
+      end
+      #0.1;
+      foreach (frames[index])
+        queue_frame(frames[index]);
+    endtask
+
+    // With ACK_EVERY 1 an accepted frame is acknowledged at once, and a
+    // refused one draws a plain ACK of its own sequence (and a NAK of it for
+    // any frame behind). The caller marks the control history after the ACK
+    // of the frame ahead, whose value is the same.
+    static task wait_fate(host_frame item, int control_mark, output bit accepted, input string what);
+      realtime start;
+      int connection;
+      bit refused;
+      connection = item.connection;
+      start = $realtime;
+      refused = 0;
+      forever begin
+        accepted = distance(host_una[connection], item.sequence_number) != 0;
+        for (int index = control_mark; index < control_history[connection].size(); index++)
+          if (control_history[connection][index][23:0] == item.sequence_number)
+            refused = 1;
+        if (accepted || refused)
+          break;
+        if ($realtime - start > 3000) begin
+          fail($sformatf("%s: opcode %02h of connection %0d neither acknowledged nor refused within 3000 ns",
+                         what, item.opcode, connection));
+          break;
+        end
+        wait_mac(2);
+      end
+    endtask
+
+    // Opens one write per length on connections from first on, with the
+    // fabric holding AW and W, and waits for each command's ACK. The caller
+    // releases the fabric in drain_writes.
+    static task open_writes(int first, int lengths[$], int block, output command orders[$],
+                            output host_frame data_frames[$], output int control_marks[$], input string what);
+      realtime start;
+      fabric_ready_pattern = 3;
+      orders.delete();
+      data_frames.delete();
+      control_marks.delete();
+      foreach (lengths[index]) begin
+        host_frame data_frame;
+        orders.push_back(send_write(first + index, block_address(block + index), lengths[index],
+                                    32'h900D_0000 + 32'(block + index), data_frame));
+        data_frames.push_back(data_frame);
+      end
+      start = $realtime;
+      foreach (data_frames[index])
+        while (host_una[first + index] != data_frames[index].sequence_number && $realtime - start < 3000)
+          wait_mac(2);
+      foreach (data_frames[index]) begin
+        if (host_una[first + index] != data_frames[index].sequence_number)
+          fail($sformatf("%s: CMD_WRITE of connection %0d not acknowledged within 3000 ns", what, first + index));
+        control_marks.push_back(control_history[first + index].size());
+      end
+    endtask
+
+    // Refused data frames are sent again one at a time once the taken ones
+    // are through, rather than on the host's timer, to keep each trial short.
+    static task drain_writes(command orders[$], host_frame data_frames[$], string what);
+      bit refused[$];
+      fabric_ready_pattern = 0;
+      foreach (data_frames[index]) begin
+        refused.push_back(distance(host_una[data_frames[index].connection], data_frames[index].sequence_number) == 0);
+        if (!refused[index])
+          wait_answered(orders[index], 20000, what);
+      end
+      foreach (data_frames[index])
+        if (refused[index]) begin
+          host_replay(data_frames[index].connection);
+          wait_answered(orders[index], 20000, what);
+        end
+    endtask
+
+    static task payload_room();
+      localparam int STEPS = 16;
+      // The fabric side reads ahead of a held W into the three-word output
+      // queue of payload_buffer and the write data and skid registers of
+      // fabric_port, which frees their SRAM words.
+      localparam int PAYLOAD_HELD_WORDS = 128 + 3 + 2;
+      int lengths[$];
+      command orders[$];
+      host_frame data_frames[$];
+      host_frame frames[$];
+      host_frame bad_copy;
+      int control_marks[$];
+      bit accepted;
+      int taken_words;
+      int refused;
+      logic [31:0] no_room_before;
+      logic [31:0] no_room_after;
+      string what;
+
+      quiesce(20000, "before payload_buffer room");
+      ring_write(REG_ACK_EVERY, 1);
+      @(core_edge);
+      round_reference = $realtime;
+
+      // FRAMES BEYOND THE ROOM
+      // Each commit of a large frame is followed by one that no longer fits,
+      // so that a room counted twice for the commit would let it in. The
+      // first frame covers the words that the fabric side reads ahead. The
+      // double count is met with frames back to back at the built
+      // MAC_FIFO_DEPTH and with a gap of one cycle at depth 12, so the steps
+      // alternate between the two.
+      lengths = '{96, 1024, 1024, 944, 1024, 64, 1024, 16};
+      for (int step = 0; step < STEPS; step++) begin
+        what = $sformatf("payload_buffer room, eight writes, step %0d", step);
+        open_writes(0, lengths, 500, orders, data_frames, control_marks, what);
+        foreach (data_frames[index])
+          if (index != 0)
+            data_frames[index].gap_before = step % 2;
+        queue_at_phase(data_frames, step, STEPS);
+        taken_words = 0;
+        foreach (data_frames[index]) begin
+          wait_fate(data_frames[index], control_marks[index], accepted, what);
+          if (accepted)
+            taken_words += lengths[index] / 16;
+        end
+        if (verbose)
+          $display("%0.3f %s: %0d words taken", $realtime, what, taken_words);
+        if (taken_words > PAYLOAD_HELD_WORDS)
+          fail($sformatf("%s: %0d words taken with AW and W held, at most %0d fit", what, taken_words,
+                         PAYLOAD_HELD_WORDS));
+        drain_writes(orders, data_frames, what);
+      end
+
+      // TWO 1 KB FRAMES INTO AN EMPTY BUFFER
+      ring_read(REG_RX_NO_ROOM, no_room_before);
+      refused = 0;
+      lengths = '{1024, 1024};
+      for (int gap = 0; gap < 2; gap++)
+        for (int step = 0; step < STEPS; step++) begin
+          what = $sformatf("payload_buffer room, two 1 KB frames with a gap of %0d, step %0d", gap, step);
+          open_writes(0, lengths, 520, orders, data_frames, control_marks, what);
+          data_frames[1].gap_before = gap;
+          queue_at_phase(data_frames, step, STEPS);
+          foreach (data_frames[index]) begin
+            wait_fate(data_frames[index], control_marks[index], accepted, what);
+            if (!accepted) begin
+              fail($sformatf("%s: the data frame of connection %0d refused with payload_buffer empty", what, index));
+              refused++;
+            end
+          end
+          drain_writes(orders, data_frames, what);
+        end
+      ring_read(REG_RX_NO_ROOM, no_room_after);
+      if (no_room_after - no_room_before != 32'(refused))
+        fail($sformatf("payload_buffer room: RX_NO_ROOM moved by %0d over the 1 KB pairs, %0d refusals seen",
+                       no_room_after - no_room_before, refused));
+
+      // A GOOD COPY BEHIND ONE ENDED WITH MAC_RX_ERROR
+      // 64 words wait for AW, so the good copy fits exactly.
+      lengths = '{1024, 1024};
+      for (int step = 0; step < STEPS; step += 4) begin
+        what = $sformatf("payload_buffer room, good copy behind a bad one, step %0d", step);
+        open_writes(0, lengths, 530, orders, data_frames, control_marks, what);
+        frames.delete();
+        frames.push_back(data_frames[0]);
+        queue_at_phase(frames, 0, 1);
+        wait_fate(data_frames[0], control_marks[0], accepted, what);
+        bad_copy = new data_frames[1];
+        bad_copy.bad_fcs = 1;
+        frames.delete();
+        frames.push_back(bad_copy);
+        frames.push_back(data_frames[1]);
+        queue_at_phase(frames, step, STEPS);
+        wait_fate(data_frames[1], control_marks[1], accepted, what);
+        if (!accepted)
+          fail($sformatf("%s: refused with only 64 words waiting for AW", what));
+        drain_writes(orders, data_frames, what);
+      end
+
+      ring_write(REG_ACK_EVERY, 4);
+      quiesce(20000, "payload_buffer room");
+    endtask
+
+    // WRITE-TABLE ENTRIES FREED AT AW
+    // A CMD_WRITE must find a free entry once every earlier write has had its
+    // AW, whether its B or its REPLY is still to come.
+    static task write_table_at_aw();
+      command orders[$];
+      command order;
+      host_frame data_frames[$];
+      host_frame data_frame;
+      host_frame command_item;
+      int mark;
+      int aw_before;
+      int held_back;
+      int taken;
+      bit accepted;
+      realtime start;
+      string what;
+
+      quiesce(20000, "before the write-table cases");
+      for (int connection = 8; connection < 24; connection++) begin
+        host_window[connection] = 16;
+        open_connection(connection, 24'h3A0000, 24'hB10000);
+      end
+      ring_write(REG_ACK_EVERY, 1);
+
+      // B HELD BEHIND EIGHT WRITES
+      what = "write table with B held";
+      fabric_hold_writes = 1;
+      for (int connection = 0; connection < 8; connection++)
+        orders.push_back(write_block(connection, 540 + connection, 64));
+      start = $realtime;
+      while (fabric_responses_pending < 8 && $realtime - start < 5000)
+        wait_mac(4);
+      if (fabric_responses_pending < 8)
+        fail($sformatf("%s: %0d of 8 writes through W within 5000 ns", what, fabric_responses_pending));
+      for (int connection = 8; connection < 12; connection++) begin
+        mark = control_history[connection].size();
+        orders.push_back(send_write(connection, block_address(540 + connection), 64,
+                                    32'hA110_0000 + 32'(connection), data_frame));
+        data_frames.push_back(data_frame);
+        command_item = unacked[connection][unacked[connection].size() - 2];
+        wait_fate(command_item, mark, accepted, what);
+        if (!accepted)
+          fail($sformatf("%s: CMD_WRITE of connection %0d refused with every earlier write past AW", what,
+                         connection));
+      end
+      foreach (data_frames[index])
+        queue_frame(data_frames[index]);
+      wait_ns(1000);
+      fabric_hold_writes = 0;
+      foreach (orders[index])
+        wait_answered(orders[index], 20000, what);
+      orders.delete();
+      quiesce(20000, what);
+
+      // EVERY RETRANSMIT SLOT TAKEN
+      // Eight reads on each of four connections fill the 32 slots, so no
+      // REPLY can be built. Writes then come one at a time, 1.5 us apart.
+      what = "write table with every slot taken";
+      for (int connection = 0; connection < 4; connection++) begin
+        hold_acks[connection] = 1;
+        for (int index = 0; index < 8; index++)
+          orders.push_back(read_block(connection, 550 + 8 * connection + index, 16));
+      end
+      start = $realtime;
+      while (outstanding_frames() < SLOTS && $realtime - start < 10000)
+        wait_mac(8);
+      if (outstanding_frames() != SLOTS)
+        fail($sformatf("%s: %0d frames outstanding, expected %0d", what, outstanding_frames(), SLOTS));
+      aw_before = fabric_write_addresses.size();
+      held_back = 0;
+      taken = 0;
+      for (int index = 0; index < 16; index++) begin
+        int connection;
+        bit past_aw;
+        connection = 8 + index;
+        past_aw = fabric_write_addresses.size() >= aw_before + index;
+        if (!past_aw)
+          held_back++;
+        mark = control_history[connection].size();
+        order = write_block(connection, 590 + index, 16);
+        orders.push_back(order);
+        command_item = unacked[connection][unacked[connection].size() - 2];
+        wait_fate(command_item, mark, accepted, what);
+        if (accepted)
+          taken++;
+        else if (past_aw)
+          fail($sformatf("%s: CMD_WRITE %0d refused with every earlier write past AW", what, index));
+        if (verbose)
+          $display("%0.3f %s: CMD_WRITE %0d %s, %0d AW before it", $realtime, what, index,
+                   accepted ? string'("taken") : string'("refused"), fabric_write_addresses.size() - aw_before);
+        wait_ns(1500);
+      end
+      $display("%s: %0d of 16 CMD_WRITE taken at once, %0d sent before an earlier write had its AW", what, taken,
+               held_back);
+      for (int connection = 0; connection < 4; connection++) begin
+        hold_acks[connection] = 0;
+        queue_ack(connection);
+      end
+      foreach (orders[index])
+        wait_answered(orders[index], 20000, what);
+      orders.delete();
+
+      ring_write(REG_ACK_EVERY, 4);
+      quiesce(20000, what);
     endtask
 
     // REGISTER RING

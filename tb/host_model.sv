@@ -127,10 +127,16 @@ module host_model (
         host_abandon = 0;
       end
 
+      // The cycle in which a frame's gap is seen is the first idle cycle of it.
       if (idle_cycles > 0)
         idle_cycles--;
-      else if (!host_busy)
-        load_next();
+      else if (!host_busy) begin
+        if (gap_ahead() > 0) begin
+          idle_cycles = transmit_queue[0].gap_before - 1;
+          transmit_queue[0].gap_before = 0;
+        end else
+          load_next();
+      end
 
       host_paused = host_busy && host_word_index == host_pause_at_word && !mac_rx_valid_held();
       if (host_busy && !host_paused && !(host_gap_pattern == 1 && !mac_rx_valid_held() && ($urandom % 8) == 0)) begin
@@ -146,6 +152,12 @@ module host_model (
       end
     end
   end
+
+  function automatic int gap_ahead();
+    if (transmit_queue.size() == 0)
+      return 0;
+    return transmit_queue[0].gap_before;
+  endfunction
 
   // A word offered and not yet taken stays on the port.
   function automatic bit mac_rx_valid_held();

@@ -355,6 +355,7 @@ package reference_model;
     byte unsigned payload[$];
     bit           queued;
     int           sent_count;
+    int           gap_before;     // idle mac_clk cycles ahead of the next transmission
 
     // faults for the next transmission only
     bit           bad_fcs;
