@@ -150,7 +150,10 @@ Acceptance
    room is free for it. A command needs a free command-queue entry. CMD_WRITE
    also needs a free write-table entry and no write already open on the
    connection. DATA_WRITE needs an open write on the connection whose length
-   equals the frame's, and room in payload_buffer for its length. The room is
+   equals the frame's, and room in payload_buffer for its length. It has room
+   when its own words and the committed words whose read the core has not yet
+   seen add up to at most 128, the size of the buffer. Each committed word is
+   counted once, and the words of a released frame are not counted. The room is
    reserved at the decision, and ``rcv_nxt`` advances when the frame commits.
 
 Drops

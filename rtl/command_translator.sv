@@ -170,7 +170,7 @@ module command_translator (
   logic        reservation_poisoned;
   logic [6:0]  held_words;
   logic        held_active;
-  logic [1:0]  held_settle;
+  logic        held_settle;           // the used count takes the update at the next edge
 
   // REPLY SOURCES
   logic        poison_valid;
@@ -201,15 +201,15 @@ module command_translator (
   // The request is first copied, then judged, and answered in the cycle
   // after, so the table search starts from registers. The copy may be taken
   // while the previous reservation is still open, and the judgement waits
-  // only for its commit or release. The words of an update that the
-  // buffer's used count has not caught up with are held out of the room.
+  // only for its commit or release. The words of a commit that the
+  // buffer's used count has not taken yet are held out of the room.
   logic       update_free;
   logic [7:0] table_free;
   logic [7:0] table_open_here;
   logic [7:0] table_data_match;
   logic [2:0] free_index;
   logic [2:0] match_index;
-  logic [7:0] room_words;
+  logic [8:0] room_needed;            // used, held and requested words
   logic       decision;
 
   always_comb begin
@@ -231,7 +231,7 @@ module command_translator (
     end
   end
 
-  assign room_words = BUFFER_WORDS - payload_used_words - {1'b0, held_words};
+  assign room_needed = {1'b0, payload_used_words} + {2'b00, held_words} + {2'b00, captured_length[10:4]};
 
   // Write data is refused, and an open data reservation poisoned, until the
   // flush after a fabric reset has ended. The flush empties the committed
@@ -245,7 +245,7 @@ module command_translator (
       KIND_WRITE:
         decision = command_count != 4'd8 && |table_free && !(|table_open_here);
       KIND_DATA:
-        decision = |table_data_match && !fabric_reset && !flushing && room_words >= {1'b0, captured_length[10:4]};
+        decision = |table_data_match && !fabric_reset && !flushing && room_needed <= {1'b0, BUFFER_WORDS};
       default:
         decision = 1'b0;
     endcase
@@ -585,32 +585,34 @@ module command_translator (
   end
 
   // PAYLOAD BUFFER UPDATES
-  // The updated words stay counted for two cycles after the update is taken,
-  // until the buffer's used count has caught up.
+  // Committed words are held out of the room until the edge after the
+  // update is taken, the edge at which the buffer's used count takes them.
+  // A roll back holds none, since its words never entered the used count.
+  logic data_kept;
+
+  assign data_kept = commit_take && !commit_purged && !reservation_poisoned;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       payload_update_valid <= 1'b0;
       payload_update_commit <= 1'b0;
       held_words <= 7'd0;
       held_active <= 1'b0;
-      held_settle <= 2'd0;
+      held_settle <= 1'b0;
     end else begin
-      if (payload_update_valid && payload_update_ready) begin
+      held_settle <= payload_update_valid && payload_update_ready;
+      if (payload_update_valid && payload_update_ready)
         payload_update_valid <= 1'b0;
-        held_settle <= 2'd2;
-      end else if (held_settle != 2'd0) begin
-        held_settle <= held_settle - 2'd1;
-        if (held_settle == 2'd1) begin
-          held_active <= 1'b0;
-          held_words <= 7'd0;
-        end
+      if (held_settle) begin
+        held_active <= 1'b0;
+        held_words <= 7'd0;
       end
 
       if ((commit_take || release_take) && reservation_kind == KIND_DATA) begin
         payload_update_valid <= 1'b1;
-        payload_update_commit <= commit_take && !commit_purged && !reservation_poisoned;
+        payload_update_commit <= data_kept;
         held_active <= 1'b1;
-        held_words <= reservation_words;
+        held_words <= data_kept ? reservation_words : 7'd0;
       end
     end
   end
