@@ -240,8 +240,10 @@ Write data matching
    commit order, and AW is issued in that order with the table's address, so
    payload_buffer is always read in the order it was written. Two writers on
    different connections therefore never exchange data, and a data frame
-   never waits for another connection's command. The write is answered with a
-   REPLY after its B response.
+   never waits for another connection's command. The table entry is freed
+   when AW is issued. The connection and tag then wait for the B response in
+   an 8-entry queue, which holds AW back when 8 writes are outstanding. The
+   write is answered with a REPLY after its B response.
 
 Reads
    A CMD_READ becomes one AXI read burst of ``length / 16`` beats, issued only

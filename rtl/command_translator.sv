@@ -119,11 +119,13 @@ module command_translator (
   logic [2:0]  committed_head;
   logic [2:0]  committed_tail;
   logic [3:0]  committed_count;
-  logic [2:0]  flight_entry [8];
   logic [2:0]  committed_front;       // entry at the committed head, a cycle old
   logic        committed_settled;
-  logic [2:0]  flight_front;          // entry at the flight head, a cycle old
-  logic        flight_settled;
+  logic [7:0]  flight_valid;          // AW issued, REPLY owed
+  logic [7:0]  flight_connection [8];
+  logic [15:0] flight_tag [8];
+  logic [7:0]  flight_purged;
+  logic        flight_room;           // flight queue not full, a cycle old
   logic        read_room;             // read queue not full, a cycle old
   logic [2:0]  flush_index;
   logic [2:0]  flight_head;
@@ -195,6 +197,8 @@ module command_translator (
   logic [7:0]  table_fresh;
   logic [7:0]  read_hit;
   logic [7:0]  read_fresh;
+  logic [7:0]  flight_hit;
+  logic [7:0]  flight_fresh;
   logic        other_hit;             // reservation, poison or reply of the target
 
   // RESERVATION DECISION
@@ -292,7 +296,7 @@ module command_translator (
   assign committed_index = committed_front;
 
   assign read_candidate = command_head_valid && !command_entry_dead[command_index] && !command_entry_bad[command_index] && read_room && !debit_valid && credit_ok && command_settled && !flushing && !fabric_reset;
-  assign write_candidate = committed_count != 4'd0 && committed_settled && !flushing && !fabric_reset;
+  assign write_candidate = committed_count != 4'd0 && committed_settled && flight_room && !flushing && !fabric_reset;
   assign choose_write = write_candidate && (!read_candidate || prefer_write);
 
   // The request is registered and loaded only when empty, so the queue
@@ -314,7 +318,6 @@ module command_translator (
 
   // REPLY SLOT ARBITRATION
   logic       slot_free;
-  logic [2:0] flight_index;
   logic [2:0] read_head_index;
   logic       write_response_go;
   logic       write_response_reply;
@@ -341,11 +344,10 @@ module command_translator (
   end
 
   assign slot_free = !reply_valid && !flushing;
-  assign flight_index = flight_front;
   assign read_head_index = read_head[2:0];
 
-  assign write_response_reply = !table_purged[flight_index];
-  assign write_response_go = response_valid && response_write && flight_count != 4'd0 && flight_settled && !flushing && (!write_response_reply || (slot_free && reply_turn == 2'd0));
+  assign write_response_reply = !flight_purged[flight_head];
+  assign write_response_go = response_valid && response_write && flight_count != 4'd0 && !flushing && (!write_response_reply || (slot_free && reply_turn == 2'd0));
   assign read_completion_go = response_valid && !response_write && read_done_pointer != read_tail && !flushing;
   assign response_ready = write_response_go || read_completion_go;
   assign slot_used_write = write_response_go && write_response_reply;
@@ -461,11 +463,12 @@ module command_translator (
   assign first_offered = read_valid && read_first && !word_take;
 
   // FLUSH AFTER A FABRIC RESET
-  // Reads are walked in queue order, then writes by table entry, because
-  // every committed entry is either queued for AW or waiting for B.
+  // Reads are walked in queue order, then the writes that had their AW in
+  // issue order, then the table by entry for data still waiting for AW.
   logic any_in_flight;
   logic flush_read;
   logic flush_read_reply;
+  logic flush_flight;
   logic flush_write;
   logic flush_write_hit;
   logic flush_reply;
@@ -473,15 +476,16 @@ module command_translator (
 
   assign any_in_flight = read_head != read_tail || flight_count != 4'd0 || committed_count != 4'd0;
   assign flush_read = flushing && !abort_pending && read_head != read_tail;
-  assign flush_write = flushing && !abort_pending && read_head == read_tail && (flight_count != 4'd0 || committed_count != 4'd0);
+  assign flush_flight = flushing && !abort_pending && read_head == read_tail && flight_count != 4'd0;
+  assign flush_write = flushing && !abort_pending && read_head == read_tail && flight_count == 4'd0 && committed_count != 4'd0;
   assign flush_write_hit = table_state[flush_index] == ENTRY_COMMITTED;
 
   // A read whose data was all delivered ends without a reply
   assign flush_read_reply = !read_entry_purged[read_head_index] && read_head == read_data_pointer;
-  assign flush_reply = flush_read ? flush_read_reply : flush_write_hit && !table_purged[flush_index];
+  assign flush_reply = flush_read ? flush_read_reply : flush_flight ? !flight_purged[flight_head] : flush_write_hit && !table_purged[flush_index];
 
   // The walk waits for a free reply slot at every entry, replied or not
-  assign flush_go = (flush_read || flush_write) && !reply_valid;
+  assign flush_go = (flush_read || flush_flight || flush_write) && !reply_valid;
 
   // REPLY OUTPUT
   logic reply_load;
@@ -500,14 +504,17 @@ module command_translator (
       if (flush_read) begin
         reply_connection <= read_entry_connection[read_head_index];
         reply_tag <= read_entry_tag[read_head_index];
+      end else if (flush_flight) begin
+        reply_connection <= flight_connection[flight_head];
+        reply_tag <= flight_tag[flight_head];
       end else begin
         reply_connection <= table_connection[flush_index];
         reply_tag <= table_tag[flush_index];
       end
     end else if (slot_used_write) begin
       reply_valid <= 1'b1;
-      reply_connection <= table_connection[flight_index];
-      reply_tag <= table_tag[flight_index];
+      reply_connection <= flight_connection[flight_head];
+      reply_tag <= flight_tag[flight_head];
       reply_status <= response_error ? STATUS_FABRIC_ERROR : STATUS_DONE;
     end else if (slot_used_retire) begin
       reply_valid <= 1'b1;
@@ -675,8 +682,9 @@ module command_translator (
       if (release_take && reservation_kind == KIND_DATA)
         table_state[reservation_entry] <= commit_purged ? ENTRY_FREE : ENTRY_OPEN;
 
-      if (write_response_go)
-        table_state[flight_index] <= ENTRY_FREE;
+      // Freed as AW is loaded, because the request register keeps the address
+      if (request_load && choose_write)
+        table_state[committed_index] <= ENTRY_FREE;
       if (flush_go && flush_write && flush_write_hit)
         table_state[flush_index] <= ENTRY_FREE;
     end
@@ -732,7 +740,7 @@ module command_translator (
   assign committed_push = commit_take && reservation_kind == KIND_DATA && !commit_purged && !reservation_poisoned;
   assign committed_pop = request_load && choose_write;
   assign flight_push = request_load && choose_write;
-  assign flight_pop = write_response_go;
+  assign flight_pop = write_response_go || (flush_go && flush_flight);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -742,13 +750,13 @@ module command_translator (
       flight_head <= 3'd0;
       flight_tail <= 3'd0;
       flight_count <= 4'd0;
+      flight_valid <= 8'd0;
+      flight_room <= 1'b0;
       prefer_write <= 1'b0;
       committed_settled <= 1'b0;
-      flight_settled <= 1'b0;
       flush_index <= 3'd0;
     end else begin
       committed_settled <= !committed_pop && !(committed_push && committed_count == 4'd0);
-      flight_settled <= !flight_pop && !(flight_push && flight_count == 4'd0);
 
       if (committed_push) begin
         committed_entry[committed_tail] <= reservation_entry;
@@ -761,38 +769,49 @@ module command_translator (
       else if (committed_pop && !committed_push)
         committed_count <= committed_count - 4'd1;
 
+      // Writes on the fabric keep what their REPLY needs
+      for (int i = 0; i < 8; i++) begin
+        if (purge_marking && flight_hit[i] && !flight_fresh[i] && flight_valid[i])
+          flight_purged[i] <= 1'b1;
+      end
+
       if (flight_push) begin
-        flight_entry[flight_tail] <= committed_index;
+        flight_valid[flight_tail] <= 1'b1;
+        flight_connection[flight_tail] <= table_connection[committed_index];
+        flight_tag[flight_tail] <= table_tag[committed_index];
+        flight_purged[flight_tail] <= table_purged[committed_index];
         flight_tail <= flight_tail + 3'd1;
       end
-      if (flight_pop)
+      if (flight_pop) begin
+        flight_valid[flight_head] <= 1'b0;
         flight_head <= flight_head + 3'd1;
+      end
       if (flight_push && !flight_pop)
         flight_count <= flight_count + 4'd1;
       else if (flight_pop && !flight_push)
         flight_count <= flight_count - 4'd1;
 
+      // Loads are at least two cycles apart, as for read_room
+      flight_room <= flight_count != 4'd8;
+
       if (request_load)
         prefer_write <= !choose_write;
 
-      // The write walk of a flush empties both queues at its end
+      // The table walk of a flush empties the committed queue at its end
       if (flush_go && flush_write) begin
         flush_index <= flush_index + 3'd1;
         if (flush_index == 3'd7) begin
           committed_head <= committed_tail;
           committed_count <= 4'd0;
-          flight_head <= flight_tail;
-          flight_count <= 4'd0;
         end
       end
     end
   end
 
-  // Queue fronts are copied a cycle ahead, so the table is reached through
-  // one index register.
+  // The queue front is copied a cycle ahead, so the table is reached
+  // through one index register.
   always_ff @(posedge clk) begin
     committed_front <= committed_entry[committed_head];
-    flight_front <= flight_entry[flight_head];
   end
 
   // READ QUEUE
@@ -912,7 +931,8 @@ module command_translator (
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      purge_hits[i] = (command_entry_valid[i] && (command_hit[i] || command_fresh[i])) || (table_state[i] != ENTRY_FREE && (table_hit[i] || table_fresh[i])) || (read_entry_valid[i] && (read_hit[i] || read_fresh[i]));
+      purge_hits[i] = (command_entry_valid[i] && (command_hit[i] || command_fresh[i])) || (table_state[i] != ENTRY_FREE && (table_hit[i] || table_fresh[i])) || (read_entry_valid[i] && (read_hit[i] || read_fresh[i]))
+                      || (flight_valid[i] && (flight_hit[i] || flight_fresh[i]));
     end
   end
 
@@ -929,6 +949,8 @@ module command_translator (
       table_fresh <= 8'd0;
       read_hit <= 8'd0;
       read_fresh <= 8'd0;
+      flight_hit <= 8'd0;
+      flight_fresh <= 8'd0;
     end else begin
       for (int i = 0; i < 8; i++) begin
         command_hit[i] <= command_entry_connection[i] == purge_target_copy;
@@ -937,6 +959,8 @@ module command_translator (
         table_fresh[i] <= reserve_take && evaluated_grant && reserve_kind == KIND_WRITE && evaluated_entry == 3'(i);
         read_hit[i] <= read_entry_connection[i] == purge_target_copy;
         read_fresh[i] <= read_push && read_tail_index == 3'(i);
+        flight_hit[i] <= flight_connection[i] == purge_target_copy;
+        flight_fresh[i] <= flight_push && flight_tail == 3'(i);
       end
       other_hit <= (reservation_active && reservation_connection == purge_target) || reserve_take || (poison_valid && poison_connection == purge_target) || poison_go || commit_take || (reply_valid && reply_connection == purge_target) || reply_load;
     end
@@ -980,7 +1004,8 @@ module command_translator (
     if (reset_seen && !reset) begin
       assert (command_count <= 4'd8);
       assert (committed_count <= 4'd8);
-      assert (flight_count + committed_count <= 4'd8);
+      assert (flight_count <= 4'd8);
+      assert (!(request_load && choose_write) || table_state[committed_index] == ENTRY_COMMITTED);
       assert (read_tail - read_head <= 4'd8);
       assert (read_credit <= BUFFER_WORDS);
       assert (!(commit_take && release_take));
