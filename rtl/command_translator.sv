@@ -1008,6 +1008,7 @@ module command_translator (
       assert (!(request_load && choose_write) || table_state[committed_index] == ENTRY_COMMITTED);
       assert (read_tail - read_head <= 4'd8);
       assert (read_credit <= BUFFER_WORDS);
+      assert ({1'b0, payload_used_words} + {2'b00, held_words} <= {1'b0, BUFFER_WORDS});
       assert (!(commit_take && release_take));
       assert (!(reserve_take && reservation_active));
       assert (!data_entry_valid || (data_connection == read_entry_connection[data_index] && data_words == read_entry_words[data_index]));
