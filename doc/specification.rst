@@ -150,7 +150,10 @@ Acceptance
    room is free for it. A command needs a free command-queue entry. CMD_WRITE
    also needs a free write-table entry and no write already open on the
    connection. DATA_WRITE needs an open write on the connection whose length
-   equals the frame's, and room in payload_buffer for its length. The room is
+   equals the frame's, and room in payload_buffer for its length. It has room
+   when its own words and the committed words whose read the core has not yet
+   seen add up to at most 128, the size of the buffer. Each committed word is
+   counted once, and the words of a released frame are not counted. The room is
    reserved at the decision, and ``rcv_nxt`` advances when the frame commits.
 
 Drops
@@ -237,8 +240,10 @@ Write data matching
    commit order, and AW is issued in that order with the table's address, so
    payload_buffer is always read in the order it was written. Two writers on
    different connections therefore never exchange data, and a data frame
-   never waits for another connection's command. The write is answered with a
-   REPLY after its B response.
+   never waits for another connection's command. The table entry is freed
+   when AW is issued. The connection and tag then wait for the B response in
+   an 8-entry queue, which holds AW back when 8 writes are outstanding. The
+   write is answered with a REPLY after its B response.
 
 Reads
    A CMD_READ becomes one AXI read burst of ``length / 16`` beats, issued only
