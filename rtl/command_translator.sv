@@ -61,6 +61,7 @@ module command_translator (
   output logic         read_last,
   output logic         read_abort,
   output logic         read_drop,          // offered frame of a closed connection
+  input  logic         read_discard,       // the encapsulator took the first word without a frame
   output logic [7:0]   read_connection,
   output logic [15:0]  read_tag,
   output logic [15:0]  read_length,
@@ -373,7 +374,11 @@ module command_translator (
   // goes on only while the copy is a cycle old and its entry has not
   // changed, so the encapsulator sees flops. A first word already offered
   // stays offered if a purge marks its entry, and read_drop then asks the
-  // encapsulator to take that word without sending the frame.
+  // encapsulator to take that word without sending the frame. The rest of
+  // the burst is dropped only when read_discard says it did, so a frame that
+  // has begun gets all its words. read_drop rises in the cycle after the
+  // purge is taken, as reply_drop does, so no frame of the connection takes a
+  // retransmit slot once the slot purge has passed.
   logic        data_settled;
   logic [7:0]  data_connection;
   logic [15:0] data_tag;
@@ -405,7 +410,7 @@ module command_translator (
     data_tag <= read_entry_tag[data_index];
     data_words <= read_entry_words[data_index];
     data_last_word <= read_entry_words[data_index] - 7'd1;
-    data_closed <= read_entry_purged[data_index];
+    data_closed <= read_entry_purged[data_index] || (purge_active && purge_target == read_entry_connection[data_index]);
     if (!read_valid)
       data_purged <= read_entry_purged[data_index];
   end
@@ -456,8 +461,11 @@ module command_translator (
   // frame that has just ended gets no abort and one just begun gets one.
   logic frame_continues;
   logic first_offered;
+  logic first_discard;
 
-  assign frame_continues = word_take ? !word_last && (delivered_words == 7'd0 ? !(data_purged || data_closed) : !frame_discard) : delivered_words != 7'd0 && !frame_discard;
+  assign first_discard = data_purged || read_discard;
+
+  assign frame_continues = word_take ? !word_last && (delivered_words == 7'd0 ? !first_discard : !frame_discard) : delivered_words != 7'd0 && !frame_discard;
   assign first_offered = read_valid && read_first && !word_take;
 
   // FLUSH AFTER A FABRIC RESET
@@ -865,7 +873,7 @@ module command_translator (
 
       if (word_take) begin
         if (delivered_words == 7'd0)
-          frame_discard <= data_purged || data_closed;
+          frame_discard <= first_discard;
         if (word_last) begin
           delivered_words <= 7'd0;
           read_data_pointer <= read_data_pointer + 4'd1;

@@ -551,6 +551,7 @@ module gibbon_toe #(
   logic         read_last;
   logic         read_abort;
   logic         read_drop;
+  logic         read_discard;
   logic [7:0]   read_connection;
   logic [15:0]  read_tag;
   logic [15:0]  read_length;
@@ -609,6 +610,7 @@ module gibbon_toe #(
     .read_last             (read_last),
     .read_abort            (read_abort),
     .read_drop             (read_drop),
+    .read_discard          (read_discard),
     .read_connection       (read_connection),
     .read_tag              (read_tag),
     .read_length           (read_length),
@@ -790,6 +792,7 @@ module gibbon_toe #(
     .read_last                 (read_last),
     .read_abort                (read_abort),
     .read_drop                 (read_drop),
+    .read_discard              (read_discard),
     .read_connection           (read_connection),
     .read_tag                  (read_tag),
     .read_length               (read_length),

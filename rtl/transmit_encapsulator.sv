@@ -37,6 +37,7 @@ module transmit_encapsulator (
   input  logic         read_last,
   input  logic         read_abort,
   input  logic         read_drop,
+  output logic         read_discard,       // first word taken without a frame
   input  logic [7:0]   read_connection,
   input  logic [15:0]  read_tag,
   input  logic [15:0]  read_length,
@@ -447,9 +448,11 @@ module transmit_encapsulator (
   assign read_ready = take_read || drop_read;
   assign resend_word_ready = take_resend_word;
 
-  // A reply or read frame whose connection closed after it was offered is
-  // taken here and never started. The translator drops the rest of the frame.
+  // A reply or read frame whose connection closed before it took a slot is
+  // taken here and never started. A read frame that has its slot is sent
+  // whole, because the translator drops the rest of a burst only on read_discard.
   assign drop_read = awake && (frame_state == FRAME_IDLE) && read_valid && read_first && read_drop;
+  assign read_discard = drop_read;
   assign drop_reply = awake && (frame_state == FRAME_IDLE) && reply_valid && reply_drop;
 
   assign control_ready = awake && (frame_state == FRAME_IDLE) && select_control;
