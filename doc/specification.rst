@@ -209,10 +209,12 @@ Retry limit and close
    acts as 1, and the first expiry then closes the connection. A close, by
    retry limit or by software, clears the open flag at once, frees every
    retransmit slot of the connection, and discards its queued commands, its
-   write-table entry and any read data that returns for it (the DATA_READ
-   frame is read from read_buffer and not sent). The close completes when no
-   command, write, read or slot of the connection is left, and only then can
-   the connection be opened again. Frames that arrive for it meanwhile are dropped as for a
+   write-table entry and the read data of every DATA_READ frame of it that has
+   no slot yet (the data is read from read_buffer and not sent). A DATA_READ
+   frame that took its slot before the open flag cleared is sent whole with
+   its own data, and no frame of the connection takes a slot after that. The
+   close completes when no command, write, read or slot of the connection is
+   left, and only then can the connection be opened again. Frames that arrive for it meanwhile are dropped as for a
    closed connection. A frame of the connection that was decided before the
    close writes nothing at its commit, except in the first cycle after the
    open flag clears, because connection_engine samples the flag a cycle
@@ -1296,9 +1298,12 @@ command_translator to transmit_encapsulator
    ``read_abort`` (the burst was cut by a fab reset; the frame ends with an
    error). Read data of a closing connection is consumed by the translator
    and never offered. A reply or read frame that was already offered when its
-   connection closed stays offered with ``reply_drop`` or ``read_drop`` high,
-   and the encapsulator then takes the reply or first word without starting a
-   frame, while the translator consumes the rest. ``read_abort`` is offered
+   connection closed stays offered with ``reply_drop`` or ``read_drop`` high.
+   If it has no retransmit slot yet, the encapsulator takes the reply or
+   first word without starting a frame, with ``read_discard`` high for a
+   first word, and the translator then consumes the rest of the burst. A read
+   frame that has its slot is sent whole whatever ``read_drop`` shows, and
+   the translator consumes nothing of it. ``read_abort`` is offered
    as a transfer of its own with ``read_last`` set, and its data is
    discarded, either inside a frame whose first word has been taken or, with
    ``read_first`` and ``read_drop`` also set, in place of a first word that
