@@ -67,8 +67,8 @@ address and read data channels with these signals, and no others.
 port            dir  width  value
 ==============  ===  =====  =============================================
 axi_awid        out  4      0
-axi_awaddr      out  48     the command's block address
-axi_awlen       out  8      length / 16 - 1
+axi_awaddr      out  48     the block address, or its 4 KB boundary
+axi_awlen       out  8      beats of the burst - 1
 axi_awsize      out  3      4 (16 bytes)
 axi_awburst     out  2      1 (INCR)
 axi_awvalid     out  1
@@ -83,8 +83,8 @@ axi_bresp       in   2      OKAY or EXOKAY done, else status 1
 axi_bvalid      in   1
 axi_bready      out  1      always 1 out of reset
 axi_arid        out  4      0
-axi_araddr      out  48     the command's block address
-axi_arlen       out  8      length / 16 - 1
+axi_araddr      out  48     the block address, or its 4 KB boundary
+axi_arlen       out  8      beats of the burst - 1
 axi_arsize      out  3      4
 axi_arburst     out  2      1 (INCR)
 axi_arvalid     out  1
@@ -97,10 +97,16 @@ axi_rvalid      in   1
 axi_rready      out  1      1 out of reset, since AR waits for room
 ==============  ===  =====  =============================================
 
+A command's block is moved in one burst of ``length / 16`` beats, or in two
+bursts when it crosses a 4 KB boundary (AMBA AXI4, A3.4.1). The first burst
+then ends at the boundary, and the second starts there with the remaining
+beats. The beats of both bursts of a read fill one DATA_READ frame in order.
+A write is answered by one REPLY after the B responses of both bursts.
+
 Every read and write uses ID 0, so responses return in order. The engine
-issues at most 8 reads and 8 writes outstanding, and never more read beats
-than read_buffer has room for. A burst's W beats follow its AW in order, and
-the next AW may go before the previous burst's B response.
+issues at most 8 read bursts and 8 write bursts outstanding, and never more
+read beats than read_buffer has room for. A burst's W beats follow its AW in
+order, and the next AW may go before the previous burst's B response.
 
 Register ring (ring_clk):
 

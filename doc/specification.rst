@@ -238,12 +238,13 @@ Write data matching
    payload_buffer is always read in the order it was written. Two writers on
    different connections therefore never exchange data, and a data frame
    never waits for another connection's command. The write is answered with a
-   REPLY after its B response.
+   REPLY after the B responses of its bursts.
 
 Reads
-   A CMD_READ becomes one AXI read burst of ``length / 16`` beats, issued only
-   when read_buffer has room for the whole burst, so ``axi_r_ready`` stays
-   high. The data returns as one DATA_READ frame with the command's tag.
+   A CMD_READ becomes one AXI read burst of ``length / 16`` beats, or two
+   when the block crosses a 4 KB boundary. It is issued only when
+   read_buffer has room for the whole block, so ``axi_r_ready`` stays high.
+   The data returns as one DATA_READ frame with the command's tag.
 
 State words
 -----------
@@ -456,10 +457,10 @@ because a read takes 218 ps plus the 10% derate of a typical-only view.
 Fabric read latency
 -------------------
 
-read_buffer holds 2 KB, two 1 KB bursts. With whole-burst credit a read for
-the next burst can be issued only when a whole 1 KB has drained, and a
+read_buffer holds 2 KB, two 1 KB blocks. With whole-block credit a read for
+the next block can be issued only when a whole 1 KB has drained, and a
 DATA_READ frame starts on its first beat. Full transmit rate then needs the
-next burst's first beat in the core while the other 1 KB drains. A 66-word
+next block's first beat in the core while the other 1 KB drains. A 66-word
 frame takes 66 mac_clk cycles, 84.5 ns. The AR crossing into fab_clk and the
 write pointer's crossing back take about 3 cycles each, 15 ns with the
 pipeline. The fabric's first-beat latency from AR accepted to the first R

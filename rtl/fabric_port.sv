@@ -118,7 +118,9 @@ module fabric_port (
   logic        staged_valid;
   logic        staged_write;
   logic [47:0] staged_address;
-  logic [5:0]  staged_beats;
+  logic [5:0]  staged_beats;         // beats - 1 of the next burst
+  logic        staged_split;         // a second burst follows in the next page
+  logic [5:0]  staged_rest;          // beats - 1 of that second burst
   logic        staged_take;
   logic [3:0]  reads_outstanding;
   logic [3:0]  writes_outstanding;
@@ -133,6 +135,17 @@ module fabric_port (
   assign write_address_free = !axi_awvalid;
   assign staged_take = staged_valid && (staged_write ? write_address_free && writes_outstanding != 4'd8 && burst_count != 4'd8 : address_free && reads_outstanding != 4'd8);
 
+  // 4 KB PAGE SPLIT
+  // A block is 16-byte aligned and at most 64 beats, so it crosses at most
+  // one 4 KB boundary. The carry of page offset plus beats - 1 marks the
+  // crossing. The first burst then runs to the end of its page and the
+  // second starts the next page with the remaining beats.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0] page_end;              // bits 7:6 unused
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign page_end = {1'b0, fifo_word[17:10]} + {3'b000, fifo_word[5:0]};
+
   always_ff @(posedge fab_clk) begin
     if (reset_fab) begin
       staged_valid <= 1'b0;
@@ -140,7 +153,13 @@ module fabric_port (
       staged_valid <= 1'b1;
       staged_write <= fifo_word[54];
       staged_address <= fifo_word[53:6];
-      staged_beats <= fifo_word[5:0];
+      staged_split <= page_end[8];
+      staged_beats <= page_end[8] ? ~fifo_word[15:10] : fifo_word[5:0];
+      staged_rest <= page_end[5:0];
+    end else if (staged_take && staged_split) begin
+      staged_split <= 1'b0;
+      staged_address <= {staged_address[47:12] + 36'd1, 12'd0};
+      staged_beats <= staged_rest;
     end else if (staged_take) begin
       staged_valid <= 1'b0;
     end
@@ -340,7 +359,6 @@ module fabric_port (
     if (fab_reset) begin
       reads_outstanding <= 4'd0;
       writes_outstanding <= 4'd0;
-      read_error <= 1'b0;
     end else begin
       if (staged_take && !staged_write && !read_done)
         reads_outstanding <= reads_outstanding + 4'd1;
@@ -351,11 +369,66 @@ module fabric_port (
         writes_outstanding <= writes_outstanding + 4'd1;
       else if (write_response_valid && !(staged_take && staged_write))
         writes_outstanding <= writes_outstanding - 4'd1;
+    end
+  end
 
+  // BURSTS OF ONE BLOCK
+  // Every burst in flight keeps a flag, set on the first burst of a split
+  // block, so the two bursts complete to the core as one. The flags follow
+  // the outstanding counts, in AXI order.
+  logic       read_follows [8];
+  logic       write_follows [8];
+  logic [2:0] read_follow_head;
+  logic [2:0] read_follow_tail;
+  logic [2:0] write_follow_head;
+  logic [2:0] write_follow_tail;
+  logic       read_end;
+  logic       write_end;
+  logic       write_error;          // a B response of the block not OKAY
+
+  assign read_end = read_done && !read_follows[read_follow_head];
+  assign write_end = write_response_valid && !write_follows[write_follow_head];
+
+  always_ff @(posedge fab_clk) begin
+    if (fab_reset) begin
+      read_follow_head <= 3'd0;
+      read_follow_tail <= 3'd0;
+      write_follow_head <= 3'd0;
+      write_follow_tail <= 3'd0;
+    end else begin
+      if (staged_take && !staged_write) begin
+        read_follows[read_follow_tail] <= staged_split;
+        read_follow_tail <= read_follow_tail + 3'd1;
+      end
       if (read_done)
+        read_follow_head <= read_follow_head + 3'd1;
+
+      if (staged_take && staged_write) begin
+        write_follows[write_follow_tail] <= staged_split;
+        write_follow_tail <= write_follow_tail + 3'd1;
+      end
+      if (write_response_valid)
+        write_follow_head <= write_follow_head + 3'd1;
+    end
+  end
+
+  // Errors gather over the bursts of a block. They also clear in the
+  // crossing reset, because a core reset can cut a block after its first
+  // burst, and that burst's error must not reach a later block.
+  always_ff @(posedge fab_clk) begin
+    if (fab_reset || reset_fab) begin
+      read_error <= 1'b0;
+      write_error <= 1'b0;
+    end else begin
+      if (read_end)
         read_error <= 1'b0;
       else if (read_beat_valid)
         read_error <= read_error || read_beat_error;
+
+      if (write_end)
+        write_error <= 1'b0;
+      else if (write_response_valid)
+        write_error <= write_error || write_response_error;
     end
   end
 
@@ -380,7 +453,7 @@ module fabric_port (
     .write_clk      (fab_clk),
     .write_sync_clk (fab_clk),
     .write_reset    (reset_fab),
-    .write_valid    (read_done),
+    .write_valid    (read_end),
     .write_ready    (read_crossing_ready),
     .write_data     (read_error || read_beat_error),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -402,9 +475,9 @@ module fabric_port (
     .write_clk      (fab_clk),
     .write_sync_clk (fab_clk),
     .write_reset    (reset_fab),
-    .write_valid    (write_response_valid),
+    .write_valid    (write_end),
     .write_ready    (write_crossing_ready),
-    .write_data     (write_response_error),
+    .write_data     (write_error || write_response_error),
     /* verilator lint_off PINCONNECTEMPTY */
     .write_count    (),
     .read_clk       (clk_command),
@@ -439,14 +512,16 @@ module fabric_port (
     if (fab_reset)
       reset_seen <= 1'b1;
     if (crossing_reset_seen && !reset_fab) begin
-      assert (!read_done || read_crossing_ready);
-      assert (!write_response_valid || write_crossing_ready);
+      assert (!read_end || read_crossing_ready);
+      assert (!write_end || write_crossing_ready);
     end
     if (reset_seen && !fab_reset) begin
       assert (reads_outstanding <= 4'd8);
       assert (writes_outstanding <= 4'd8);
       assert (!read_done || reads_outstanding != 4'd0);
       assert (!(skid_valid && beat_load));
+      assert (read_follow_tail - read_follow_head == reads_outstanding[2:0]);
+      assert (write_follow_tail - write_follow_head == writes_outstanding[2:0]);
     end
   end
 
