@@ -153,7 +153,10 @@ Acceptance
    room is free for it. A command needs a free command-queue entry. CMD_WRITE
    also needs a free write-table entry and no write already open on the
    connection. DATA_WRITE needs an open write on the connection whose length
-   equals the frame's, and room in payload_buffer for its length. The room is
+   equals the frame's, and room in payload_buffer for its length. It has room
+   when its own words and the committed words whose read the core has not yet
+   seen add up to at most 128, the size of the buffer. Each committed word is
+   counted once, and the words of a released frame are not counted. The room is
    reserved at the decision, and ``rcv_nxt`` advances when the frame commits.
 
 Drops
@@ -216,10 +219,12 @@ Retry limit and close
    acts as 1, and the first expiry then closes the connection. A close, by
    retry limit or by software, clears the open flag at once, frees every
    retransmit slot of the connection, and discards its queued commands, its
-   write-table entry and any read data that returns for it (the DATA_READ
-   frame is read from read_buffer and not sent). The close completes when no
-   command, write, read or slot of the connection is left, and only then can
-   the connection be opened again. Frames that arrive for it meanwhile are dropped as for a
+   write-table entry and the read data of every DATA_READ frame of it that has
+   no slot yet (the data is read from read_buffer and not sent). A DATA_READ
+   frame that took its slot before the open flag cleared is sent whole with
+   its own data, and no frame of the connection takes a slot after that. The
+   close completes when no command, write, read or slot of the connection is
+   left, and only then can the connection be opened again. Frames that arrive for it meanwhile are dropped as for a
    closed connection. A frame of the connection that was decided before the
    close writes nothing at its commit, except in the first cycle after the
    open flag clears, because connection_engine samples the flag a cycle
@@ -248,13 +253,16 @@ Write data matching
    commit order, and AW is issued in that order with the table's address, so
    payload_buffer is always read in the order it was written. Two writers on
    different connections therefore never exchange data, and a data frame
-   never waits for another connection's command. The write is answered with a
-   REPLY after its B response.
+   never waits for another connection's command. The table entry is freed
+   when AW is issued. The connection and tag then wait for the B response in
+   an 8-entry queue, which holds AW back when 8 writes are outstanding. The
+   write is answered with a REPLY after the B responses of its bursts.
 
 Reads
-   A CMD_READ becomes one AXI read burst of ``length / 16`` beats, issued only
-   when read_buffer has room for the whole burst, so ``axi_r_ready`` stays
-   high. The data returns as one DATA_READ frame with the command's tag.
+   A CMD_READ becomes one AXI read burst of ``length / 16`` beats, or two
+   when the block crosses a 4 KB boundary. It is issued only when
+   read_buffer has room for the whole block, so ``axi_r_ready`` stays high.
+   The data returns as one DATA_READ frame with the command's tag.
 
 State words
 -----------
@@ -469,10 +477,10 @@ because a read takes 218 ps plus the 10% derate of a typical-only view.
 Fabric read latency
 -------------------
 
-read_buffer holds 2 KB, two 1 KB bursts. With whole-burst credit a read for
-the next burst can be issued only when a whole 1 KB has drained, and a
+read_buffer holds 2 KB, two 1 KB blocks. With whole-block credit a read for
+the next block can be issued only when a whole 1 KB has drained, and a
 DATA_READ frame starts on its first beat. Full transmit rate then needs the
-next burst's first beat in the core while the other 1 KB drains. A 66-word
+next block's first beat in the core while the other 1 KB drains. A 66-word
 frame takes 66 mac_clk cycles, 84.5 ns. The AR crossing into fab_clk and the
 write pointer's crossing back take about 3 cycles each, 15 ns with the
 pipeline. The fabric's first-beat latency from AR accepted to the first R
@@ -1311,9 +1319,12 @@ command_translator to transmit_encapsulator
    ``read_abort`` (the burst was cut by a fab reset; the frame ends with an
    error). Read data of a closing connection is consumed by the translator
    and never offered. A reply or read frame that was already offered when its
-   connection closed stays offered with ``reply_drop`` or ``read_drop`` high,
-   and the encapsulator then takes the reply or first word without starting a
-   frame, while the translator consumes the rest. ``read_abort`` is offered
+   connection closed stays offered with ``reply_drop`` or ``read_drop`` high.
+   If it has no retransmit slot yet, the encapsulator takes the reply or
+   first word without starting a frame, with ``read_discard`` high for a
+   first word, and the translator then consumes the rest of the burst. A read
+   frame that has its slot is sent whole whatever ``read_drop`` shows, and
+   the translator consumes nothing of it. ``read_abort`` is offered
    as a transfer of its own with ``read_last`` set, and its data is
    discarded, either inside a frame whose first word has been taken or, with
    ``read_first`` and ``read_drop`` also set, in place of a first word that

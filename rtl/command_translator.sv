@@ -61,6 +61,7 @@ module command_translator (
   output logic         read_last,
   output logic         read_abort,
   output logic         read_drop,          // offered frame of a closed connection
+  input  logic         read_discard,       // the encapsulator took the first word without a frame
   output logic [7:0]   read_connection,
   output logic [15:0]  read_tag,
   output logic [15:0]  read_length,
@@ -119,11 +120,13 @@ module command_translator (
   logic [2:0]  committed_head;
   logic [2:0]  committed_tail;
   logic [3:0]  committed_count;
-  logic [2:0]  flight_entry [8];
   logic [2:0]  committed_front;       // entry at the committed head, a cycle old
   logic        committed_settled;
-  logic [2:0]  flight_front;          // entry at the flight head, a cycle old
-  logic        flight_settled;
+  logic [7:0]  flight_valid;          // AW issued, REPLY owed
+  logic [7:0]  flight_connection [8];
+  logic [15:0] flight_tag [8];
+  logic [7:0]  flight_purged;
+  logic        flight_room;           // flight queue not full, a cycle old
   logic        read_room;             // read queue not full, a cycle old
   logic [2:0]  flush_index;
   logic [2:0]  flight_head;
@@ -170,7 +173,7 @@ module command_translator (
   logic        reservation_poisoned;
   logic [6:0]  held_words;
   logic        held_active;
-  logic [1:0]  held_settle;
+  logic        held_settle;           // the used count takes the update at the next edge
 
   // REPLY SOURCES
   logic        poison_valid;
@@ -195,21 +198,23 @@ module command_translator (
   logic [7:0]  table_fresh;
   logic [7:0]  read_hit;
   logic [7:0]  read_fresh;
+  logic [7:0]  flight_hit;
+  logic [7:0]  flight_fresh;
   logic        other_hit;             // reservation, poison or reply of the target
 
   // RESERVATION DECISION
   // The request is first copied, then judged, and answered in the cycle
   // after, so the table search starts from registers. The copy may be taken
   // while the previous reservation is still open, and the judgement waits
-  // only for its commit or release. The words of an update that the
-  // buffer's used count has not caught up with are held out of the room.
+  // only for its commit or release. The words of a commit that the
+  // buffer's used count has not taken yet are held out of the room.
   logic       update_free;
   logic [7:0] table_free;
   logic [7:0] table_open_here;
   logic [7:0] table_data_match;
   logic [2:0] free_index;
   logic [2:0] match_index;
-  logic [7:0] room_words;
+  logic [8:0] room_needed;            // used, held and requested words
   logic       decision;
 
   always_comb begin
@@ -231,7 +236,7 @@ module command_translator (
     end
   end
 
-  assign room_words = BUFFER_WORDS - payload_used_words - {1'b0, held_words};
+  assign room_needed = {1'b0, payload_used_words} + {2'b00, held_words} + {2'b00, captured_length[10:4]};
 
   // Write data is refused, and an open data reservation poisoned, until the
   // flush after a fabric reset has ended. The flush empties the committed
@@ -245,7 +250,7 @@ module command_translator (
       KIND_WRITE:
         decision = command_count != 4'd8 && |table_free && !(|table_open_here);
       KIND_DATA:
-        decision = |table_data_match && !fabric_reset && !flushing && room_words >= {1'b0, captured_length[10:4]};
+        decision = |table_data_match && !fabric_reset && !flushing && room_needed <= {1'b0, BUFFER_WORDS};
       default:
         decision = 1'b0;
     endcase
@@ -292,7 +297,7 @@ module command_translator (
   assign committed_index = committed_front;
 
   assign read_candidate = command_head_valid && !command_entry_dead[command_index] && !command_entry_bad[command_index] && read_room && !debit_valid && credit_ok && command_settled && !flushing && !fabric_reset;
-  assign write_candidate = committed_count != 4'd0 && committed_settled && !flushing && !fabric_reset;
+  assign write_candidate = committed_count != 4'd0 && committed_settled && flight_room && !flushing && !fabric_reset;
   assign choose_write = write_candidate && (!read_candidate || prefer_write);
 
   // The request is registered and loaded only when empty, so the queue
@@ -314,7 +319,6 @@ module command_translator (
 
   // REPLY SLOT ARBITRATION
   logic       slot_free;
-  logic [2:0] flight_index;
   logic [2:0] read_head_index;
   logic       write_response_go;
   logic       write_response_reply;
@@ -341,11 +345,10 @@ module command_translator (
   end
 
   assign slot_free = !reply_valid && !flushing;
-  assign flight_index = flight_front;
   assign read_head_index = read_head[2:0];
 
-  assign write_response_reply = !table_purged[flight_index];
-  assign write_response_go = response_valid && response_write && flight_count != 4'd0 && flight_settled && !flushing && (!write_response_reply || (slot_free && reply_turn == 2'd0));
+  assign write_response_reply = !flight_purged[flight_head];
+  assign write_response_go = response_valid && response_write && flight_count != 4'd0 && !flushing && (!write_response_reply || (slot_free && reply_turn == 2'd0));
   assign read_completion_go = response_valid && !response_write && read_done_pointer != read_tail && !flushing;
   assign response_ready = write_response_go || read_completion_go;
   assign slot_used_write = write_response_go && write_response_reply;
@@ -373,7 +376,11 @@ module command_translator (
   // goes on only while the copy is a cycle old and its entry has not
   // changed, so the encapsulator sees flops. A first word already offered
   // stays offered if a purge marks its entry, and read_drop then asks the
-  // encapsulator to take that word without sending the frame.
+  // encapsulator to take that word without sending the frame. The rest of
+  // the burst is dropped only when read_discard says it did, so a frame that
+  // has begun gets all its words. read_drop rises in the cycle after the
+  // purge is taken, as reply_drop does, so no frame of the connection takes a
+  // retransmit slot once the slot purge has passed.
   logic        data_settled;
   logic [7:0]  data_connection;
   logic [15:0] data_tag;
@@ -405,7 +412,7 @@ module command_translator (
     data_tag <= read_entry_tag[data_index];
     data_words <= read_entry_words[data_index];
     data_last_word <= read_entry_words[data_index] - 7'd1;
-    data_closed <= read_entry_purged[data_index];
+    data_closed <= read_entry_purged[data_index] || (purge_active && purge_target == read_entry_connection[data_index]);
     if (!read_valid)
       data_purged <= read_entry_purged[data_index];
   end
@@ -456,16 +463,20 @@ module command_translator (
   // frame that has just ended gets no abort and one just begun gets one.
   logic frame_continues;
   logic first_offered;
+  logic first_discard;
 
-  assign frame_continues = word_take ? !word_last && (delivered_words == 7'd0 ? !(data_purged || data_closed) : !frame_discard) : delivered_words != 7'd0 && !frame_discard;
+  assign first_discard = data_purged || read_discard;
+
+  assign frame_continues = word_take ? !word_last && (delivered_words == 7'd0 ? !first_discard : !frame_discard) : delivered_words != 7'd0 && !frame_discard;
   assign first_offered = read_valid && read_first && !word_take;
 
   // FLUSH AFTER A FABRIC RESET
-  // Reads are walked in queue order, then writes by table entry, because
-  // every committed entry is either queued for AW or waiting for B.
+  // Reads are walked in queue order, then the writes that had their AW in
+  // issue order, then the table by entry for data still waiting for AW.
   logic any_in_flight;
   logic flush_read;
   logic flush_read_reply;
+  logic flush_flight;
   logic flush_write;
   logic flush_write_hit;
   logic flush_reply;
@@ -473,15 +484,16 @@ module command_translator (
 
   assign any_in_flight = read_head != read_tail || flight_count != 4'd0 || committed_count != 4'd0;
   assign flush_read = flushing && !abort_pending && read_head != read_tail;
-  assign flush_write = flushing && !abort_pending && read_head == read_tail && (flight_count != 4'd0 || committed_count != 4'd0);
+  assign flush_flight = flushing && !abort_pending && read_head == read_tail && flight_count != 4'd0;
+  assign flush_write = flushing && !abort_pending && read_head == read_tail && flight_count == 4'd0 && committed_count != 4'd0;
   assign flush_write_hit = table_state[flush_index] == ENTRY_COMMITTED;
 
   // A read whose data was all delivered ends without a reply
   assign flush_read_reply = !read_entry_purged[read_head_index] && read_head == read_data_pointer;
-  assign flush_reply = flush_read ? flush_read_reply : flush_write_hit && !table_purged[flush_index];
+  assign flush_reply = flush_read ? flush_read_reply : flush_flight ? !flight_purged[flight_head] : flush_write_hit && !table_purged[flush_index];
 
   // The walk waits for a free reply slot at every entry, replied or not
-  assign flush_go = (flush_read || flush_write) && !reply_valid;
+  assign flush_go = (flush_read || flush_flight || flush_write) && !reply_valid;
 
   // REPLY OUTPUT
   logic reply_load;
@@ -500,14 +512,17 @@ module command_translator (
       if (flush_read) begin
         reply_connection <= read_entry_connection[read_head_index];
         reply_tag <= read_entry_tag[read_head_index];
+      end else if (flush_flight) begin
+        reply_connection <= flight_connection[flight_head];
+        reply_tag <= flight_tag[flight_head];
       end else begin
         reply_connection <= table_connection[flush_index];
         reply_tag <= table_tag[flush_index];
       end
     end else if (slot_used_write) begin
       reply_valid <= 1'b1;
-      reply_connection <= table_connection[flight_index];
-      reply_tag <= table_tag[flight_index];
+      reply_connection <= flight_connection[flight_head];
+      reply_tag <= flight_tag[flight_head];
       reply_status <= response_error ? STATUS_FABRIC_ERROR : STATUS_DONE;
     end else if (slot_used_retire) begin
       reply_valid <= 1'b1;
@@ -585,32 +600,34 @@ module command_translator (
   end
 
   // PAYLOAD BUFFER UPDATES
-  // The updated words stay counted for two cycles after the update is taken,
-  // until the buffer's used count has caught up.
+  // Committed words are held out of the room until the edge after the
+  // update is taken, the edge at which the buffer's used count takes them.
+  // A roll back holds none, since its words never entered the used count.
+  logic data_kept;
+
+  assign data_kept = commit_take && !commit_purged && !reservation_poisoned;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       payload_update_valid <= 1'b0;
       payload_update_commit <= 1'b0;
       held_words <= 7'd0;
       held_active <= 1'b0;
-      held_settle <= 2'd0;
+      held_settle <= 1'b0;
     end else begin
-      if (payload_update_valid && payload_update_ready) begin
+      held_settle <= payload_update_valid && payload_update_ready;
+      if (payload_update_valid && payload_update_ready)
         payload_update_valid <= 1'b0;
-        held_settle <= 2'd2;
-      end else if (held_settle != 2'd0) begin
-        held_settle <= held_settle - 2'd1;
-        if (held_settle == 2'd1) begin
-          held_active <= 1'b0;
-          held_words <= 7'd0;
-        end
+      if (held_settle) begin
+        held_active <= 1'b0;
+        held_words <= 7'd0;
       end
 
       if ((commit_take || release_take) && reservation_kind == KIND_DATA) begin
         payload_update_valid <= 1'b1;
-        payload_update_commit <= commit_take && !commit_purged && !reservation_poisoned;
+        payload_update_commit <= data_kept;
         held_active <= 1'b1;
-        held_words <= reservation_words;
+        held_words <= data_kept ? reservation_words : 7'd0;
       end
     end
   end
@@ -673,8 +690,9 @@ module command_translator (
       if (release_take && reservation_kind == KIND_DATA)
         table_state[reservation_entry] <= commit_purged ? ENTRY_FREE : ENTRY_OPEN;
 
-      if (write_response_go)
-        table_state[flight_index] <= ENTRY_FREE;
+      // Freed as AW is loaded, because the request register keeps the address
+      if (request_load && choose_write)
+        table_state[committed_index] <= ENTRY_FREE;
       if (flush_go && flush_write && flush_write_hit)
         table_state[flush_index] <= ENTRY_FREE;
     end
@@ -730,7 +748,7 @@ module command_translator (
   assign committed_push = commit_take && reservation_kind == KIND_DATA && !commit_purged && !reservation_poisoned;
   assign committed_pop = request_load && choose_write;
   assign flight_push = request_load && choose_write;
-  assign flight_pop = write_response_go;
+  assign flight_pop = write_response_go || (flush_go && flush_flight);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -740,13 +758,13 @@ module command_translator (
       flight_head <= 3'd0;
       flight_tail <= 3'd0;
       flight_count <= 4'd0;
+      flight_valid <= 8'd0;
+      flight_room <= 1'b0;
       prefer_write <= 1'b0;
       committed_settled <= 1'b0;
-      flight_settled <= 1'b0;
       flush_index <= 3'd0;
     end else begin
       committed_settled <= !committed_pop && !(committed_push && committed_count == 4'd0);
-      flight_settled <= !flight_pop && !(flight_push && flight_count == 4'd0);
 
       if (committed_push) begin
         committed_entry[committed_tail] <= reservation_entry;
@@ -759,38 +777,49 @@ module command_translator (
       else if (committed_pop && !committed_push)
         committed_count <= committed_count - 4'd1;
 
+      // Writes on the fabric keep what their REPLY needs
+      for (int i = 0; i < 8; i++) begin
+        if (purge_marking && flight_hit[i] && !flight_fresh[i] && flight_valid[i])
+          flight_purged[i] <= 1'b1;
+      end
+
       if (flight_push) begin
-        flight_entry[flight_tail] <= committed_index;
+        flight_valid[flight_tail] <= 1'b1;
+        flight_connection[flight_tail] <= table_connection[committed_index];
+        flight_tag[flight_tail] <= table_tag[committed_index];
+        flight_purged[flight_tail] <= table_purged[committed_index];
         flight_tail <= flight_tail + 3'd1;
       end
-      if (flight_pop)
+      if (flight_pop) begin
+        flight_valid[flight_head] <= 1'b0;
         flight_head <= flight_head + 3'd1;
+      end
       if (flight_push && !flight_pop)
         flight_count <= flight_count + 4'd1;
       else if (flight_pop && !flight_push)
         flight_count <= flight_count - 4'd1;
 
+      // Loads are at least two cycles apart, as for read_room
+      flight_room <= flight_count != 4'd8;
+
       if (request_load)
         prefer_write <= !choose_write;
 
-      // The write walk of a flush empties both queues at its end
+      // The table walk of a flush empties the committed queue at its end
       if (flush_go && flush_write) begin
         flush_index <= flush_index + 3'd1;
         if (flush_index == 3'd7) begin
           committed_head <= committed_tail;
           committed_count <= 4'd0;
-          flight_head <= flight_tail;
-          flight_count <= 4'd0;
         end
       end
     end
   end
 
-  // Queue fronts are copied a cycle ahead, so the table is reached through
-  // one index register.
+  // The queue front is copied a cycle ahead, so the table is reached
+  // through one index register.
   always_ff @(posedge clk) begin
     committed_front <= committed_entry[committed_head];
-    flight_front <= flight_entry[flight_head];
   end
 
   // READ QUEUE
@@ -865,7 +894,7 @@ module command_translator (
 
       if (word_take) begin
         if (delivered_words == 7'd0)
-          frame_discard <= data_purged || data_closed;
+          frame_discard <= first_discard;
         if (word_last) begin
           delivered_words <= 7'd0;
           read_data_pointer <= read_data_pointer + 4'd1;
@@ -910,7 +939,8 @@ module command_translator (
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      purge_hits[i] = (command_entry_valid[i] && (command_hit[i] || command_fresh[i])) || (table_state[i] != ENTRY_FREE && (table_hit[i] || table_fresh[i])) || (read_entry_valid[i] && (read_hit[i] || read_fresh[i]));
+      purge_hits[i] = (command_entry_valid[i] && (command_hit[i] || command_fresh[i])) || (table_state[i] != ENTRY_FREE && (table_hit[i] || table_fresh[i])) || (read_entry_valid[i] && (read_hit[i] || read_fresh[i]))
+                      || (flight_valid[i] && (flight_hit[i] || flight_fresh[i]));
     end
   end
 
@@ -927,6 +957,8 @@ module command_translator (
       table_fresh <= 8'd0;
       read_hit <= 8'd0;
       read_fresh <= 8'd0;
+      flight_hit <= 8'd0;
+      flight_fresh <= 8'd0;
     end else begin
       for (int i = 0; i < 8; i++) begin
         command_hit[i] <= command_entry_connection[i] == purge_target_copy;
@@ -935,6 +967,8 @@ module command_translator (
         table_fresh[i] <= reserve_take && evaluated_grant && reserve_kind == KIND_WRITE && evaluated_entry == 3'(i);
         read_hit[i] <= read_entry_connection[i] == purge_target_copy;
         read_fresh[i] <= read_push && read_tail_index == 3'(i);
+        flight_hit[i] <= flight_connection[i] == purge_target_copy;
+        flight_fresh[i] <= flight_push && flight_tail == 3'(i);
       end
       other_hit <= (reservation_active && reservation_connection == purge_target) || reserve_take || (poison_valid && poison_connection == purge_target) || poison_go || commit_take || (reply_valid && reply_connection == purge_target) || reply_load;
     end
@@ -978,9 +1012,11 @@ module command_translator (
     if (reset_seen && !reset) begin
       assert (command_count <= 4'd8);
       assert (committed_count <= 4'd8);
-      assert (flight_count + committed_count <= 4'd8);
+      assert (flight_count <= 4'd8);
+      assert (!(request_load && choose_write) || table_state[committed_index] == ENTRY_COMMITTED);
       assert (read_tail - read_head <= 4'd8);
       assert (read_credit <= BUFFER_WORDS);
+      assert ({1'b0, payload_used_words} + {2'b00, held_words} <= {1'b0, BUFFER_WORDS});
       assert (!(commit_take && release_take));
       assert (!(reserve_take && reservation_active));
       assert (!data_entry_valid || (data_connection == read_entry_connection[data_index] && data_words == read_entry_words[data_index]));

@@ -248,6 +248,7 @@ package reference_model;
 
   // MEMORIES
   logic [127:0] fabric_memory [bit [43:0]];
+  int           unconfirmed_words [bit [43:0]];   // words of write bursts whose B has not been given
   logic [127:0] memory_image [bit [43:0]];
   bit           undefined_words [bit [43:0]];
 
@@ -354,6 +355,7 @@ package reference_model;
     byte unsigned payload[$];
     bit           queued;
     int           sent_count;
+    int           gap_before;     // idle mac_clk cycles ahead of the next transmission
 
     // faults for the next transmission only
     bit           bad_fcs;
@@ -586,6 +588,7 @@ package reference_model;
     note_count = 0;
     first_error = "";
     fabric_memory.delete();
+    unconfirmed_words.delete();
     memory_image.delete();
     undefined_words.delete();
     first_copy.delete();
@@ -983,6 +986,12 @@ package reference_model;
                          connection, order.tag, order.bad ? "bad command" : "read"));
           return;
         end
+        for (int word = 0; word < order.length / 16; word++)
+          if (unconfirmed_words.exists(order.address[47:4] + 44'(word))) begin
+            fail($sformatf("connection %0d tag %04h: REPLY status 0 before the B of word %0d at %012h",
+                           connection, order.tag, word, order.address + 48'(16*word)));
+            break;
+          end
         for (int word = 0; word < order.length / 16; word++) begin
           bit [43:0] index;
           index = order.address[47:4] + 44'(word);
@@ -1047,7 +1056,6 @@ package reference_model;
   function automatic void check_header(frame item);
     int connection;
     int length;
-    int expected_bytes;
     connection = item.connection();
     length = item.length();
     if (item.destination() != host_mac(connection))
@@ -1081,15 +1089,24 @@ package reference_model;
       default:
         fail($sformatf("connection %0d: engine sent opcode %02h", connection, item.opcode()));
     endcase
+  endfunction
+
+  // Every frame not ended with mac_tx_error, whatever the state of its
+  // connection, has the length of its header and zero padding.
+  function automatic void check_length(frame item);
+    int length;
+    int expected_bytes;
+    length = item.length();
     expected_bytes = HEADER_BYTES + length;
     if (expected_bytes < MINIMUM_FRAME_BYTES)
       expected_bytes = MINIMUM_FRAME_BYTES;
     if (item.bytes.size() != expected_bytes)
-      fail($sformatf("connection %0d: opcode %02h frame of %0d bytes, expected %0d",
-                     connection, item.opcode(), item.bytes.size(), expected_bytes));
+      fail($sformatf("connection %0d: opcode %02h sequence %06h frame of %0d bytes under length %0d, expected %0d",
+                     item.connection(), item.opcode(), item.sequence_number(), item.bytes.size(), length,
+                     expected_bytes));
     for (int index = HEADER_BYTES + length; index < item.bytes.size(); index++)
       if (item.bytes[index] != 0) begin
-        fail($sformatf("connection %0d: pad byte %0d is %02h", connection, index, item.bytes[index]));
+        fail($sformatf("connection %0d: pad byte %0d is %02h", item.connection(), index, item.bytes[index]));
         break;
       end
   endfunction
@@ -1120,6 +1137,7 @@ package reference_model;
       return;
     end
 
+    check_length(item);
     last_engine_frame_time[connection] = $realtime;
     if (engine_sent.exists(item.opcode()))
       engine_sent[item.opcode()]++;
