@@ -131,7 +131,8 @@ module receive_parser (
   assign start_connection = rx_data[127:120];
   assign start_opcode = opcode_byte;
 
-  // A frame cut after its start still owes the engine a header, so a failed one is sent.
+  // A frame cut after its start still owes the engine a header, so a failed one is sent. A write frame
+  // cut while it waits for its decision also owes its end, without which it would hold the commit stage.
   logic cut;
 
   assign cut = rx_flush && (state != STATE_WORD0) && (state != STATE_DRAIN) && (state != STATE_SHORT);
@@ -163,7 +164,7 @@ module receive_parser (
       end_valid = 1'b1;
       end_good = !rx_error && !payload_short;
     end
-    if ((state == STATE_PAYLOAD) && cut) begin
+    if (((state == STATE_DECIDE) || (state == STATE_PAYLOAD)) && cut) begin
       end_valid = 1'b1;
     end
   end
@@ -247,9 +248,10 @@ module receive_parser (
         end
 
         STATE_DECIDE: begin
+          // A decision that comes with the cut is the last one owed, so the drain is skipped.
           if (cut) begin
             count_truncated <= 1'b1;
-            state <= STATE_DRAIN;
+            state <= decision_valid ? STATE_WORD0 : STATE_DRAIN;
           end else if (decision_valid) begin
             frame_accepted <= decision_accept;
             state <= STATE_PAYLOAD;
