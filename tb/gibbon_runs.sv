@@ -1716,19 +1716,25 @@ package gibbon_runs;
     // CLOSE AS A DATA_READ BEGINS
     // Four 1 KB reads of connection 37 wait in the fabric, which releases
     // their data at a chosen time after a ring edge, and software closes the
-    // connection from the same edge. Over the offsets the close's last flit
-    // moves from the first DATA_READ word on mac_tx to 163 ns after it, in
-    // 1.7 ns steps. Every frame must have its header's length or end with
+    // connection from the same edge. A first trial measures the latency from
+    // the release to the first DATA_READ word and the time of the close's
+    // last flit, so that over the offsets the last flit moves from the first
+    // DATA_READ word to 164 ns after it, whatever the latency of the RTL.
+    // The step is 0.85 ns, below one core cycle, because a step of 1.7 ns can
+    // pass over the cycle in which the close meets the first data word of a
+    // frame. Every frame must have its header's length or end with
     // mac_tx_error, mac_tx must not stop inside a frame, and a read of
     // connection 38 must still be answered.
     static task close_at_read_start();
-      localparam int OFFSETS = 97;
-      localparam real STEP_NS = 1.7;
+      localparam int OFFSETS = 194;
+      localparam real STEP_NS = 0.85;
       localparam int CLOSE_RING_CYCLES = 24;
-      localparam real CLOSE_RELEASE_NS = 280.0;
       localparam int CONNECTION = 37;
       localparam int OTHER = 38;
-      realtime release_delay;
+      realtime latency;
+      realtime flit_after;
+      realtime edge_time;
+      realtime release_time;
       realtime flit_time;
       realtime first_word;
       realtime earliest;
@@ -1742,9 +1748,11 @@ package gibbon_runs;
       open_connection(OTHER, 24'h3F0000, 24'hC60000);
       earliest = 1.0e9;
       latest = -1.0e9;
-      for (int offset = 0; offset < OFFSETS; offset++) begin
+      latency = 0.0;
+      flit_after = 280.0;
+      for (int offset = -1; offset < OFFSETS; offset++) begin
         what = $sformatf("close as a DATA_READ begins, offset %0d", offset);
-        open_connection(CONNECTION, 24'h3F8000 + 24'(offset << 4), 24'hC70000 + 24'(offset << 4));
+        open_connection(CONNECTION, 24'h3F8000 + 24'((offset + 1) << 4), 24'hC70000 + 24'((offset + 1) << 4));
         select_connection(CONNECTION);
         fabric_hold_reads = 1;
         for (int index = 0; index < 4; index++)
@@ -1755,12 +1763,13 @@ package gibbon_runs;
         started = sink_data_read_started;
 
         // release and close
-        release_delay = CLOSE_RELEASE_NS - STEP_NS * real'(offset);
         @(ring_edge);
+        edge_time = $realtime;
         fork
           begin
-            wait_ns(release_delay);
+            wait_ns(flit_after - latency - STEP_NS * real'(offset < 0 ? 0 : offset));
             fabric_hold_reads = 0;
+            release_time = $realtime;
             repeat (1600)
               if (sink_data_read_started == started)
                 wait_mac(1);
@@ -1779,10 +1788,13 @@ package gibbon_runs;
         join
 
         // quiet period
-        wait_ns(500);
+        wait_ns(300);
         if (sink_data_read_started == started)
           fail($sformatf("%s: no DATA_READ started on mac_tx", what));
-        else begin
+        else if (offset < 0) begin
+          latency = first_word - release_time;
+          flit_after = flit_time - edge_time;
+        end else begin
           if (flit_time - first_word < earliest)
             earliest = flit_time - first_word;
           if (flit_time - first_word > latest)
@@ -1792,7 +1804,7 @@ package gibbon_runs;
           $display("%0.3f %s: last flit of the close %0.1f ns after the first DATA_READ word", $realtime, what,
                    flit_time - first_word);
         if (sink_in_frame)
-          fail($sformatf("%s: mac_tx stopped inside a frame for 500 ns", what));
+          fail($sformatf("%s: mac_tx stopped inside a frame for 300 ns", what));
         order = read_block(OTHER, 440, 16);
         wait_answered(order, 5000, what);
         wait_closed(CONNECTION, 2000, what);
@@ -3881,7 +3893,7 @@ package gibbon_runs;
       watchdog_ns = 200000;
       case (name)
         "workload":   watchdog_ns = 400000;
-        "sequence":   watchdog_ns = 1000000;
+        "sequence":   watchdog_ns = 1200000;
         "gating":     watchdog_ns = 300000;
         "protocol":   watchdog_ns = 300000;
         "ring_pairs": watchdog_ns = 300000;
