@@ -544,12 +544,15 @@ Core reset alone
 
 Fab reset alone
    Commands in flight are completed with a REPLY of status 2. A DATA_READ
-   frame that is cut ends with ``mac_tx_error``. Only commands accepted before
-   the core half of the fabric crossings went into reset are answered with
-   status 2, and a DATA_WRITE frame that arrives before those replies have all
-   been sent finds no room. A write whose data has not committed is not in
-   flight. Its DATA_WRITE is taken once the replies have been sent, and the
-   write completes normally.
+   frame that is cut ends with ``mac_tx_error``, and the REPLY of status 2 of
+   its read takes its sequence number. A REPLY of the same connection that was
+   already waiting when the frame was cut is held back and sent after the
+   replies of status 2. Only commands accepted before the core half of the
+   fabric crossings went into reset are answered with status 2, and a
+   DATA_WRITE frame that arrives before those replies have all been sent finds
+   no room. A write whose data has not committed is not in flight. Its
+   DATA_WRITE is taken once the replies have been sent, and the write
+   completes normally.
 
 Ring reset alone
    The ring access in flight is lost. Register contents are kept.

@@ -183,6 +183,11 @@ module command_translator (
   logic        abort_pending;
   logic        abort_first;           // the abort stands for a first word that was offered
   logic        prefer_write;
+  logic        parked_valid;          // reply set aside behind the flush
+  logic [7:0]  parked_connection;
+  logic [15:0] parked_tag;
+  logic [7:0]  parked_status;
+  logic        parked_drop;
 
   // PURGE
   logic        purge_active;
@@ -344,7 +349,7 @@ module command_translator (
       reply_turn <= reply_turn + 2'd1;
   end
 
-  assign slot_free = !reply_valid && !flushing;
+  assign slot_free = !reply_valid && !flushing && !parked_valid;
   assign read_head_index = read_head[2:0];
 
   assign write_response_reply = !flight_purged[flight_head];
@@ -496,16 +501,29 @@ module command_translator (
   assign flush_go = (flush_read || flush_flight || flush_write) && !reply_valid;
 
   // REPLY OUTPUT
+  // A cut DATA_READ frame gives its sequence back, and the error REPLY of its
+  // read must take it. A REPLY of the same connection that already waits
+  // would take it first, so it is parked until the flush has ended. The
+  // encapsulator is still in the cut frame then and has not chosen it.
   logic reply_load;
+  logic reply_park;
+  logic reply_unpark;
 
-  assign reply_load = !reply_valid && ((flush_go && flush_reply) || slot_used_write || slot_used_retire || slot_used_poison || bad_go);
+  assign reply_park = abort_take && !read_discard && reply_valid && reply_connection == read_connection;
+  assign reply_unpark = !reply_valid && parked_valid && !flushing;
+  assign reply_load = !reply_valid && ((flush_go && flush_reply) || reply_unpark || slot_used_write || slot_used_retire || slot_used_poison || bad_go);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       reply_valid <= 1'b0;
     end else if (reply_valid) begin
-      if (reply_ready)
+      if (reply_ready || reply_park)
         reply_valid <= 1'b0;
+    end else if (reply_unpark) begin
+      reply_valid <= 1'b1;
+      reply_connection <= parked_connection;
+      reply_tag <= parked_tag;
+      reply_status <= parked_status;
     end else if (flush_go && flush_reply) begin
       reply_valid <= 1'b1;
       reply_status <= STATUS_FABRIC_RESET;
@@ -545,10 +563,36 @@ module command_translator (
   // A reply that waits for window when its connection closes is marked, and
   // the encapsulator takes it without sending it.
   always_ff @(posedge clk) begin
-    if (reset || reply_load)
+    if (reset)
       reply_drop <= 1'b0;
+    else if (reply_load)
+      reply_drop <= reply_unpark && parked_drop;
     else if (reply_valid && purge_active && reply_connection == purge_target)
       reply_drop <= 1'b1;
+  end
+
+  // PARKED REPLY
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      parked_valid <= 1'b0;
+      parked_drop <= 1'b0;
+    end else if (reply_park) begin
+      parked_valid <= 1'b1;
+      parked_drop <= reply_drop;
+    end else begin
+      if (reply_unpark)
+        parked_valid <= 1'b0;
+      if (parked_valid && purge_active && parked_connection == purge_target)
+        parked_drop <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reply_park) begin
+      parked_connection <= reply_connection;
+      parked_tag <= reply_tag;
+      parked_status <= reply_status;
+    end
   end
 
   // RESERVATION STATE
@@ -970,7 +1014,7 @@ module command_translator (
         flight_hit[i] <= flight_connection[i] == purge_target_copy;
         flight_fresh[i] <= flight_push && flight_tail == 3'(i);
       end
-      other_hit <= (reservation_active && reservation_connection == purge_target) || reserve_take || (poison_valid && poison_connection == purge_target) || poison_go || commit_take || (reply_valid && reply_connection == purge_target) || reply_load;
+      other_hit <= (reservation_active && reservation_connection == purge_target) || reserve_take || (poison_valid && poison_connection == purge_target) || poison_go || commit_take || (reply_valid && reply_connection == purge_target) || (parked_valid && parked_connection == purge_target) || reply_load;
     end
   end
 
@@ -1000,7 +1044,7 @@ module command_translator (
   end
 
   // ACTIVITY
-  assign busy = captured || request_valid || command_count != 4'd0 || committed_count != 4'd0 || reply_valid || poison_valid || flushing || abort_pending || purge_active || payload_update_valid || held_active || (read_head != read_data_pointer && read_head != read_done_pointer);
+  assign busy = captured || request_valid || command_count != 4'd0 || committed_count != 4'd0 || reply_valid || parked_valid || poison_valid || flushing || abort_pending || purge_active || payload_update_valid || held_active || (read_head != read_data_pointer && read_head != read_done_pointer);
 
   // INVARIANTS
   // Checked only after the first reset, because a random start state means nothing before it.
@@ -1022,6 +1066,7 @@ module command_translator (
       assert (!data_entry_valid || (data_connection == read_entry_connection[data_index] && data_words == read_entry_words[data_index]));
       assert (!evaluated || !reserve_valid || (reserve_kind == captured_kind && reserve_connection == captured_connection && reserve_length == captured_length));
       assert (!commit_valid || !reservation_active || (commit_kind == reservation_kind && commit_connection == reservation_connection));
+      assert (!(reply_park && reply_ready));
     end
   end
 
