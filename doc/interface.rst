@@ -262,8 +262,8 @@ A ring command to a connection under traffic
 
 A close while ACK or NAK frames are queued
    The close drops the connection's owed acknowledges but leaves the control
-   queue as it is. Up to 8 ACK or NAK frames queued before the close, and up
-   to three built ahead of a held-off mac_tx (see below), are still sent,
+   queue as it is. Up to 8 ACK or NAK frames queued before the close, and
+   those built ahead of a held-off mac_tx (see below), are still sent,
    also after the close has completed, each with the ``rcv_nxt`` that the
    connection's receive state holds when the frame is built. A frame that
    commits as the close takes effect, in the cycle in which the owed
@@ -272,14 +272,25 @@ A close while ACK or NAK frames are queued
    owed entry that the close does not drop. That entry is sent as one plain
    ACK when ACK_EVERY or ACK_DELAY makes it due, also after the close has
    completed, and it too carries the ``rcv_nxt`` that the receive state holds
-   when it is built. A closed connection therefore sends at most 12 ACK or
-   NAK frames: 8 queued, 3 built ahead and 1 owed. A host must ignore an ACK
-   or NAK for a connection that it has closed. Once the connection is
-   reopened, such a frame waits for the open's state write and carries the
-   new ``rcv_nxt``. While mac_tx is held off, at most three ACK or NAK frames
-   are built ahead of the port (two whole between the encapsulator and the
-   MAC, and one in progress in the encapsulator), and only a frame built
-   before the reopen still carries the old ``rcv_nxt`` after it.
+   when it is built. A host must ignore an ACK or NAK for a connection that
+   it has closed. Once the connection is reopened, such a frame waits for the
+   open's state write and carries the new ``rcv_nxt``.
+
+   While mac_tx is held off, the encapsulator's output register, the
+   MAC_FIFO_DEPTH entries of mac_tx_fifo and its MAC output register hold
+   MAC_FIFO_DEPTH + 2 words. An ACK or NAK frame is 4 words, so
+   floor((MAC_FIFO_DEPTH + 2) / 4) of them fit there whole, and one more is
+   in progress in the encapsulator with its ``rcv_nxt`` already read. Only
+   these frames can still carry the old ``rcv_nxt`` after a reopen. With the
+   8 queued and the 1 owed, they bound the ACK and NAK frames of a closed
+   connection:
+
+   ==============  ===========  ===========
+   MAC_FIFO_DEPTH  built ahead  after close
+   ==============  ===========  ===========
+   6 to 9          3            12
+   10 to 12        4            13
+   ==============  ===========  ===========
 
 A close during the connection's own replay
    The replay stops at the close, and the close does not wait for it. A

@@ -215,8 +215,9 @@ state for it:
   connection's owed acknowledges, or in the cycle after, leaves an owed
   entry for the closed connection, so one plain ACK still goes out for it
   when ACK_EVERY or ACK_DELAY makes it due. The interface notes (Where
-  requests meet) give this case and the bound of 12 ACK or NAK frames after
-  a close, and the testbench holds every closed connection to that bound.
+  requests meet) give this case and the bound on ACK or NAK frames after a
+  close. The testbench holds every closed connection to 12, the bound at
+  MAC_FIFO_DEPTH 6 to 9.
   The ``sequence`` run ends a frame at 24 offsets around a close and requires
   that one or two of them, and no others, send that ACK, within the bound
   on ACK_DELAY.
