@@ -156,8 +156,11 @@ Acceptance
    equals the frame's, and room in payload_buffer for its length. It has room
    when its own words and the committed words whose read the core has not yet
    seen add up to at most 128, the size of the buffer. Each committed word is
-   counted once, and the words of a released frame are not counted. The room is
-   reserved at the decision, and ``rcv_nxt`` advances when the frame commits.
+   counted once, and the words of a released frame are not counted. Room is
+   counted in the 128 words of payload_buffer's SRAM. A word frees its room
+   when it moves on to the output queue, before W, so with W held up to 133
+   words are taken. The room is reserved at the decision, and ``rcv_nxt``
+   advances when the frame commits.
 
 Drops
    A frame whose sequence equals ``rcv_nxt`` but that finds no room is dropped
@@ -262,7 +265,9 @@ Reads
    A CMD_READ becomes one AXI read burst of ``length / 16`` beats, or two
    when the block crosses a 4 KB boundary. It is issued only when
    read_buffer has room for the whole block, so ``axi_r_ready`` stays high.
-   The data returns as one DATA_READ frame with the command's tag.
+   The data returns as one DATA_READ frame with the command's tag. The
+   DATA_READ is sent as its beats arrive. A read with a beat not OKAY is then
+   answered with a REPLY of status 1 and the same tag.
 
 State words
 -----------
