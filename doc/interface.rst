@@ -332,10 +332,10 @@ An acknowledge during a replay
 A NAK equal to snd_una during a replay
    A NAK is compared with ``snd_una`` after its own acknowledge has been
    applied. A NAK whose connection is queued for or in a replay, timer or
-   NAK, starts no second replay. It is ignored if a NAK of this ``snd_una`` has started a replay already
-   (``nak_replayed`` is set). Otherwise the replay, running or queued, goes
-   on from the NAK's value, back or forward, and resends everything from
-   there in order. A NAK that finds the replay queue full, with eight other
+   NAK, starts no second replay. It is ignored if a NAK of this ``snd_una``
+   has started a replay already (``nak_replayed`` is set). Otherwise the
+   replay, running or queued, goes on from the NAK's value, back or forward,
+   and resends everything from there in order. A NAK that finds the replay queue full, with eight other
    connections waiting, is dropped with ``nak_replayed`` set, and the timer
    recovers.
 
