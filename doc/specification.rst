@@ -171,14 +171,21 @@ Commit at the last word
    rolls back any payload it wrote and is not answered.
 
 Sending
-   The engine may have at most ``max(peer_window, 1)`` sequenced frames
-   outstanding on a connection. At window 0 one frame still goes as a probe,
-   so its timer and replay recover a window update that was lost. The engine
-   advertises the ADVERTISED_WINDOW register (never 0) and relies on drops and
-   replay when it has no room, so no host waits for a window to reopen.
-   The window is checked on a copy of ``snd_una`` and ``peer_window`` that lags
-   the host's frames (see Window lag), so a frame chosen on one host frame's
-   window can still leave after a later host frame has shrunk it.
+   The window of a connection is ``max(peer_window, 1)`` frames. It covers
+   the sequenced frames sent and not yet acknowledged (``snd_nxt -
+   snd_una``) together with the DATA_READ frames whose reads have been
+   issued and that have not yet been sent. A read is issued only when its
+   DATA_READ fits, that is when this sum is below the window, and the
+   DATA_READ is then sent without a further window check, as a replay is. A
+   REPLY is checked against the same sum when it is sent. At window 0 one
+   frame still goes as a probe, so its timer and replay recover a window
+   update that was lost. The engine advertises the ADVERTISED_WINDOW register
+   (never 0) and relies on drops and replay when it has no room, so no host
+   waits for a window to reopen. The window is checked on a copy of
+   ``snd_una`` and ``peer_window`` that lags the host's frames (see Window
+   lag). A DATA_READ is sent on the window that held when its read was
+   issued, so it can leave after a later host frame has shrunk the window,
+   however long it waited for its data or for mac_tx.
 
 Replay
    Everything from ``snd_una`` is resent in sequence order when the
@@ -244,6 +251,10 @@ Reads
    A CMD_READ becomes one AXI read burst of ``length / 16`` beats, issued only
    when read_buffer has room for the whole burst, so ``axi_r_ready`` stays
    high. The data returns as one DATA_READ frame with the command's tag.
+   A read whose DATA_READ does not fit the window goes to the back of the
+   command queue, so the commands behind it are issued first. The later
+   commands of its own connection follow it to the back, which keeps the
+   connection's reads in command order.
 
 State words
 -----------
@@ -338,23 +349,37 @@ Window lag
 
 The transmit side reads ``snd_una`` and ``peer_window`` in its phase 1 slot,
 with no bypass, while the receive side writes them when a host frame commits.
-A DATA_READ frame chosen ahead reads them while the frame before it still has
-up to 12 payload words to send. A new frame can therefore be sent on the
+The window is checked twice on such a copy: for a read before it is issued,
+and for a REPLY, which may be chosen while the frame before it still has up
+to 12 payload words to send. A new frame can therefore be sent on the
 acknowledge and window of a host frame for a while after a later host frame
 has replaced them, and go beyond a window that the later frame shrank.
 
-The bound at the ports is this. The acknowledge and window of a good host
-frame bind every new sequenced frame of its connection whose first word is
-offered on mac_tx more than 96 core cycles after the host frame's last word
-was taken on mac_rx, not counting the mac_clk cycles in which mac_tx offers a
-word that the MAC does not take. Until then a new frame fits the acknowledge
-and window of this host frame or of an earlier one. A replay resends frames
-that were inside the window when they were first sent, and is not checked
-against it again.
+The bound at the ports is this, for a host frame and a later good host frame
+of the same connection that replaces its acknowledge and window:
 
-The lag is the receive path of the later host frame up to its commit write,
-the lag of the phase 1 read, and the transmit path of the new frame from that
-read to its first word on mac_tx, with the MAC taking a word every cycle:
+* A new REPLY fits the acknowledge and window of the latest good host frame
+  of its connection whose last word was taken on mac_rx more than 96 core
+  cycles before the REPLY's first word was offered on mac_tx, or of a later
+  one. The mac_clk cycles in which mac_tx offers a word that the MAC does not
+  take are not counted.
+* A new DATA_READ fits the acknowledge and window of a host frame of its
+  connection that was the latest good host frame at some time from 96 core
+  cycles before the last word of its CMD_READ was taken on mac_rx until its
+  own first word was offered on mac_tx.
+
+A replay resends frames that were inside the window when they were first
+sent, and is not checked against it again.
+
+The count of a connection rises only at a check that passes, and every
+check keeps the count within the window that it read. A DATA_READ's
+sequence is therefore below the count left by the last passing check of its
+connection before it was sent. That check is its own read's or a later one,
+made after its CMD_READ committed, and it read a window no older than the
+first five rows of the table below (42 cycles). The lag of a REPLY is the
+receive path of the later host frame up to its commit write, the lag of the
+phase 1 read, and the transmit path of the REPLY from that read to its first
+word on mac_tx, with the MAC taking a word every cycle:
 
 ==========================================================  ======
 step                                                        cycles
@@ -410,7 +435,10 @@ sequenced frame it takes a free slot, reads ``snd_nxt`` in phase 0 and the
 peer MAC, ``rcv_nxt`` and window in phase 1, checks the window, builds the two
 header words, writes the payload into the slot's lines as it sends it, and
 writes ``snd_nxt + 1`` and the deadline in phase 2 before the last word goes
-to mac_tx_fifo. A frame waiting for window holds the sources behind it.
+to mac_tx_fifo. A DATA_READ is not checked against the window here (see
+Sending), so only a REPLY can wait for window. While it waits, DATA_READ
+frames of every connection are sent ahead of it, and the REPLY frames behind
+it wait.
 While a DATA_READ frame has at most 12 payload words left to send, the next
 DATA_READ frame is chosen if no other source is waiting, and its state reads
 are done then, so its header follows the last word at once. A control frame,
