@@ -69,6 +69,15 @@ module command_translator (
   output logic [15:0]  next_tag,
   output logic [15:0]  next_length,
 
+  // WINDOW CHECKS
+  output logic         window_query_valid,
+  output logic [7:0]   window_query_connection,
+  input  logic         window_answer_valid,
+  output logic         window_answer_ready,
+  input  logic [7:0]   window_room,        // frames the window still takes, sent ones counted
+  input  logic         window_answer_stale,
+  output logic [3:0]   reply_reads_pending, // issued reads of the REPLY's connection not yet sent
+
   // PURGE
   input  logic         purge_valid,
   output logic         purge_ready,
@@ -106,6 +115,7 @@ module command_translator (
   logic [7:0]  command_entry_valid;
   logic [7:0]  command_entry_dead;
   logic [7:0]  command_entry_bad;
+  logic [7:0]  command_entry_rotated; // sent to the back once for window
   logic [7:0]  command_entry_connection [8];
   logic [15:0] command_entry_tag [8];
   logic [43:0] command_entry_address [8];
@@ -291,7 +301,8 @@ module command_translator (
   assign command_head_valid = command_entry_valid[command_index];
   assign committed_index = committed_front;
 
-  assign read_candidate = command_head_valid && !command_entry_dead[command_index] && !command_entry_bad[command_index] && read_room && !debit_valid && credit_ok && command_settled && !flushing && !fabric_reset;
+  assign read_candidate = command_head_valid && !command_entry_dead[command_index] && !command_entry_bad[command_index] && read_room && !debit_valid && credit_ok && command_settled && !flushing && !fabric_reset
+                          && window_granted;
   assign write_candidate = committed_count != 4'd0 && committed_settled && !flushing && !fabric_reset;
   assign choose_write = write_candidate && (!read_candidate || prefer_write);
 
@@ -309,6 +320,115 @@ module command_translator (
       request_beats <= choose_write ? 6'(table_words[committed_index] - 7'd1) : 6'(command_entry_words[command_index] - 7'd1);
     end else if (request_ready) begin
       request_valid <= 1'b0;
+    end
+  end
+
+  // WINDOW CHECK OF THE HEAD READ
+  // The encapsulator reads the connection's state under its transmit port and answers with the room
+  // left in the window. A DATA_READ writes snd_nxt under that port before its last word is taken, so
+  // the issued reads counted here cover every frame that the state read missed. One answer grants
+  // the run of reads of the head's connection at the front of the queue, as far as the room goes.
+  logic       window_granted;
+  logic [3:0] granted_count;         // reads at the front that fit the window
+  logic [3:0] head_run;              // reads of the head's connection at the front, a cycle old
+  logic [3:0] run_count;
+  logic [8:0] grant_room;
+  logic       rotate_pending;
+  logic       command_rotate;
+  logic       order_clear;           // no earlier read of the head's connection waits behind it, a cycle old
+  logic [3:0] head_pending;          // issued reads of the head's connection not yet sent, a cycle old
+  logic [7:0] unsent;
+  logic [7:0] head_same;
+  logic [7:0] reply_same;
+  logic [3:0] head_count;
+  logic [3:0] reply_count;
+  logic       window_query_go;
+  logic       window_take;
+  logic       window_grant;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      unsent[i] = {1'b0, 3'(3'(i) - read_data_pointer[2:0])} < read_tail - read_data_pointer;
+      head_same[i] = command_entry_connection[i] == command_entry_connection[command_index];
+      reply_same[i] = unsent[i] && read_entry_connection[i] == reply_connection;
+    end
+
+    head_count = 4'd0;
+    reply_count = (command_entry_connection[command_index] == reply_connection) ? granted_count : 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (unsent[i] && read_entry_connection[i] == command_entry_connection[command_index])
+        head_count = head_count + 4'd1;
+      if (reply_same[i])
+        reply_count = reply_count + 4'd1;
+    end
+
+    run_count = 4'd0;
+    for (int k = 0; k < 8; k++) begin
+      if ((run_count == 4'(k)) && (4'(k) < command_count) && command_entry_valid[3'(command_head + 3'(k))]
+          && !command_entry_dead[3'(command_head + 3'(k))] && !command_entry_bad[3'(command_head + 3'(k))]
+          && head_same[3'(command_head + 3'(k))])
+        run_count = run_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_pending <= head_count;
+    head_run <= run_count;
+    reply_reads_pending <= reply_count;
+    order_clear <= command_entry_rotated[command_index] || !(|(command_entry_valid & command_entry_rotated & head_same));
+  end
+
+  // A read with an earlier read of its connection behind it follows that read to the back unchecked
+  logic head_waiting;
+  logic order_rotate;
+
+  assign head_waiting = !window_query_valid && command_head_valid && !command_entry_dead[command_index]
+                        && !command_entry_bad[command_index] && !window_granted && !rotate_pending && command_settled
+                        && !flushing && !fabric_reset;
+  assign window_query_go = head_waiting && order_clear;
+  assign order_rotate = head_waiting && !order_clear;
+  assign window_answer_ready = awake && window_query_valid;
+  assign window_take = window_answer_valid && window_answer_ready;
+  // The REPLY waiting in the register has no sequence yet, so it is counted as one
+  logic       reply_same_query;
+  logic [4:0] query_pending;
+
+  always_ff @(posedge clk) begin
+    reply_same_query <= reply_valid && reply_connection == window_query_connection;
+  end
+
+  assign query_pending = {1'b0, head_pending} + {4'd0, reply_same_query};
+  assign window_granted = granted_count != 4'd0;
+  assign window_grant = !window_answer_stale && window_room > {3'd0, query_pending};
+  assign grant_room = {1'b0, window_room} - {4'd0, query_pending};
+
+  // A read that does not fit goes to the back of the queue, in a cycle without a new command
+  assign command_rotate = rotate_pending && !command_push && !command_entry_dead[command_index];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_query_valid <= 1'b0;
+      granted_count <= 4'd0;
+      rotate_pending <= 1'b0;
+    end else begin
+      if (window_query_go) begin
+        window_query_valid <= 1'b1;
+        window_query_connection <= command_entry_connection[command_index];
+      end else if (window_take) begin
+        window_query_valid <= 1'b0;
+      end
+
+      if (dead_go)
+        granted_count <= 4'd0;
+      else if (command_pop && window_granted)
+        granted_count <= granted_count - 4'd1;
+      else if (window_take && window_grant)
+        granted_count <= (grant_room < {5'd0, head_run}) ? grant_room[3:0] : head_run;
+
+      if (command_rotate || dead_go)
+        rotate_pending <= 1'b0;
+      else if ((window_take && !window_grant && !window_answer_stale) || order_rotate)
+        rotate_pending <= 1'b1;
     end
   end
 
@@ -358,7 +478,7 @@ module command_translator (
   assign poison_go = poison_valid && slot_free && reply_turn == 2'd2;
   assign slot_used_poison = poison_go;
 
-  assign dead_go = command_head_valid && command_entry_dead[command_index] && !flushing;
+  assign dead_go = command_head_valid && command_entry_dead[command_index] && !flushing && !window_query_valid;
   assign bad_go = command_head_valid && !command_entry_dead[command_index] && command_entry_bad[command_index] && slot_free && reply_turn == 2'd3;
 
   // READ DATA FRAMES
@@ -683,14 +803,17 @@ module command_translator (
   // COMMAND QUEUE
   logic command_push;
   logic command_pop;
+  logic command_enter;
 
   assign command_push = commit_take && !commit_purged && (reservation_kind == KIND_READ || (reservation_kind == KIND_WRITE && commit_bad));
-  assign command_pop = (request_load && !choose_write) || dead_go || bad_go;
+  assign command_pop = (request_load && !choose_write) || dead_go || bad_go || command_rotate;
+  assign command_enter = command_push || command_rotate;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       command_entry_valid <= 8'd0;
       command_entry_dead <= 8'd0;
+      command_entry_rotated <= 8'd0;
       command_head <= 3'd0;
       command_tail <= 3'd0;
       command_count <= 4'd0;
@@ -708,15 +831,26 @@ module command_translator (
         command_entry_valid[command_tail] <= 1'b1;
         command_entry_dead[command_tail] <= 1'b0;
         command_entry_bad[command_tail] <= commit_bad;
+        command_entry_rotated[command_tail] <= 1'b0;
         command_entry_connection[command_tail] <= reservation_connection;
         command_entry_tag[command_tail] <= commit_tag;
         command_entry_address[command_tail] <= commit_address[47:4];
         command_entry_words[command_tail] <= commit_length[10:4];
         command_tail <= command_tail + 3'd1;
+      end else if (command_rotate) begin
+        command_entry_valid[command_tail] <= 1'b1;
+        command_entry_dead[command_tail] <= 1'b0;
+        command_entry_bad[command_tail] <= 1'b0;
+        command_entry_rotated[command_tail] <= 1'b1;
+        command_entry_connection[command_tail] <= command_entry_connection[command_index];
+        command_entry_tag[command_tail] <= command_entry_tag[command_index];
+        command_entry_address[command_tail] <= command_entry_address[command_index];
+        command_entry_words[command_tail] <= command_entry_words[command_index];
+        command_tail <= command_tail + 3'd1;
       end
-      if (command_push && !command_pop)
+      if (command_enter && !command_pop)
         command_count <= command_count + 4'd1;
-      else if (command_pop && !command_push)
+      else if (command_pop && !command_enter)
         command_count <= command_count - 4'd1;
     end
   end
@@ -930,7 +1064,7 @@ module command_translator (
     end else begin
       for (int i = 0; i < 8; i++) begin
         command_hit[i] <= command_entry_connection[i] == purge_target_copy;
-        command_fresh[i] <= command_push && command_tail == 3'(i);
+        command_fresh[i] <= command_enter && command_tail == 3'(i);
         table_hit[i] <= table_connection[i] == purge_target_copy;
         table_fresh[i] <= reserve_take && evaluated_grant && reserve_kind == KIND_WRITE && evaluated_entry == 3'(i);
         read_hit[i] <= read_entry_connection[i] == purge_target_copy;
@@ -981,6 +1115,7 @@ module command_translator (
       assert (flight_count + committed_count <= 4'd8);
       assert (read_tail - read_head <= 4'd8);
       assert (read_credit <= BUFFER_WORDS);
+      assert (!window_granted || (command_head_valid && !command_entry_bad[command_index] && granted_count <= command_count));
       assert (!(commit_take && release_take));
       assert (!(reserve_take && reservation_active));
       assert (!data_entry_valid || (data_connection == read_entry_connection[data_index] && data_words == read_entry_words[data_index]));

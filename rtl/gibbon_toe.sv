@@ -558,6 +558,13 @@ module gibbon_toe #(
   logic [7:0]   next_connection;
   logic [15:0]  next_tag;
   logic [15:0]  next_length;
+  logic         window_query_valid;
+  logic [7:0]   window_query_connection;
+  logic         window_answer_valid;
+  logic         window_answer_ready;
+  logic [7:0]   window_room;
+  logic         window_answer_stale;
+  logic [3:0]   reply_reads_pending;
 
   command_translator u_command_translator (
     .clk                   (clk_command),
@@ -616,6 +623,13 @@ module gibbon_toe #(
     .next_connection       (next_connection),
     .next_tag              (next_tag),
     .next_length           (next_length),
+    .window_query_valid    (window_query_valid),
+    .window_query_connection (window_query_connection),
+    .window_answer_valid   (window_answer_valid),
+    .window_answer_ready   (window_answer_ready),
+    .window_room           (window_room),
+    .window_answer_stale   (window_answer_stale),
+    .reply_reads_pending   (reply_reads_pending),
     .purge_valid           (purge_valid),
     .purge_ready           (purge_ready),
     .purge_connection      (purge_connection),
@@ -797,6 +811,13 @@ module gibbon_toe #(
     .next_connection           (next_connection),
     .next_tag                  (next_tag),
     .next_length               (next_length),
+    .window_query_valid        (window_query_valid),
+    .window_query_connection   (window_query_connection),
+    .window_answer_valid       (window_answer_valid),
+    .window_answer_ready       (window_answer_ready),
+    .window_room               (window_room),
+    .window_answer_stale       (window_answer_stale),
+    .reply_reads_pending       (reply_reads_pending),
     .check_connection          (check_connection),
     .check_replaying           (check_replaying),
     .resend_valid              (resend_valid),
@@ -1017,9 +1038,9 @@ module gibbon_toe #(
                            || carried_valid;
   assign transmit_work = encapsulator_busy || manager_busy || control_valid || reply_valid || read_valid
                          || read_buffer_pending || free_valid || replay_valid || slot_purge_valid
-                         || expiry_valid || rearm_valid || open_valid;
+                         || expiry_valid || rearm_valid || open_valid || window_query_valid;
   assign command_work = translator_busy || reserve_valid || commit_valid || release_valid || purge_valid
-                        || read_buffer_pending || response_valid;
+                        || read_buffer_pending || response_valid || window_answer_valid;
 
   logic unused_inputs;
 

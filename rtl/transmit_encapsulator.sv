@@ -44,6 +44,13 @@ module transmit_encapsulator (
   input  logic [7:0]   next_connection,
   input  logic [15:0]  next_tag,
   input  logic [15:0]  next_length,
+  input  logic         window_query_valid,
+  input  logic [7:0]   window_query_connection,
+  output logic         window_answer_valid,
+  input  logic         window_answer_ready,
+  output logic [7:0]   window_room,
+  output logic         window_answer_stale,
+  input  logic [3:0]   reply_reads_pending,
 
   // RETRANSMIT MANAGER
   output logic [7:0]   check_connection,
@@ -176,8 +183,10 @@ module transmit_encapsulator (
   logic         port_written;
   logic [7:0]   frame_connection;
 
-  assign transmit_read_valid = port_state == PORT_READ;
-  assign transmit_read_connection = port_connection;
+  logic window_transmit_request;
+
+  assign transmit_read_valid = (port_state == PORT_READ) || window_transmit_request;
+  assign transmit_read_connection = (port_state == PORT_READ) ? port_connection : window_query_connection;
   assign transmit_write_valid = port_state == PORT_WRITE;
   assign transmit_write_connection = port_connection;
   assign transmit_write_data = port_write_word;
@@ -308,32 +317,141 @@ module transmit_encapsulator (
   logic         port_release;
   logic         write_done;
 
+  // A REPLY that gave way for window lets the next read frame go first
+  logic reply_yield;
+  logic reply_offered;
+
+  assign reply_offered = reply_valid && !reply_drop && !reply_yield;
   assign check_connection = (frame_state != FRAME_IDLE) ? frame_connection
-                            : (reply_valid ? reply_connection : read_connection);
+                            : (reply_valid && !reply_yield ? reply_connection : read_connection);
   assign new_frame_blocked = check_replaying;
   assign select_control = control_valid;
   assign select_replay = !control_valid && resend_valid;
-  assign select_reply = !control_valid && !resend_valid && reply_valid && !reply_drop && !new_frame_blocked;
-  assign select_read = !control_valid && !resend_valid && !(reply_valid && !reply_drop) && read_valid && read_first
+  assign select_reply = !control_valid && !resend_valid && reply_offered && !new_frame_blocked;
+  assign select_read = !control_valid && !resend_valid && !reply_offered && read_valid && read_first
                        && !read_drop && !new_frame_blocked;
   assign needs_port = (frame_kind == KIND_REPLAY) || (frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA);
   assign write_done = !needs_port || frame_written;
 
   // receive state read in phase 1, captured in phase 3
-  assign receive_read_valid = ((frame_state == FRAME_READ) || prefetch_active) && !receive_issued && !frame_receive_ready;
-  assign receive_read_connection = prefetch_active ? prefetch_connection : frame_connection;
+  logic frame_receive_request;
+  logic window_receive_request;
+
+  assign frame_receive_request = ((frame_state == FRAME_READ) || prefetch_active) && !receive_issued && !frame_receive_ready;
+  assign receive_read_valid = frame_receive_request || window_receive_request;
+  assign receive_read_connection = !frame_receive_request ? window_query_connection
+                                   : (prefetch_active ? prefetch_connection : frame_connection);
   assign port_request = (((frame_state == FRAME_READ) && needs_port) || (frame_state == FRAME_ROLLBACK))
                         && (port_state == PORT_IDLE) && !frame_written;
 
-  // window check on the captured words, in two steps
+  // window check of a REPLY on the captured words, in two steps, with the issued reads of its connection
   logic [23:0] outstanding;
   logic [7:0]  window_limit;
 
   assign window_limit = (frame_receive_word[103:96] == 8'd0) ? 8'd1 : frame_receive_word[103:96];
 
   always_ff @(posedge clk) begin
-    outstanding <= port_word[23:0] - frame_receive_word[47:24];
+    outstanding <= port_word[23:0] - frame_receive_word[47:24] + {20'd0, reply_reads_pending};
     window_open <= outstanding < {16'd0, window_limit};
+  end
+
+  // WINDOW CHECK OF A READ
+  // The translator asks before it issues a read, and both state words are read in slots that no
+  // frame wants. A frame of the connection that has its slot but whose snd_nxt write lands after the
+  // transmit read, or that takes a slot before the room is worked out, is added to the outstanding
+  // frames. One that takes a slot later marks the answer stale, and the translator asks again.
+  logic        window_transmit_issued;
+  logic        window_transmit_ready;
+  logic        window_receive_issued;
+  logic        window_receive_ready;
+  logic        window_computed;
+  logic        window_stale;
+  logic        window_take;
+  logic        sequence_allocate;
+  logic        sequence_unwritten;           // a frame has its slot and its snd_nxt write is pending
+  logic [7:0]  unwritten_connection;
+  logic        allocate_here;
+  logic [1:0]  window_extra;
+  logic [23:0] window_snd_nxt;
+  logic [23:0] window_una;
+  logic [7:0]  window_peer;
+  logic [7:0]  window_query_limit;
+  logic [23:0] window_outstanding;
+
+  assign window_transmit_request = window_query_valid && !window_transmit_issued && !window_transmit_ready
+                                   && (port_state != PORT_READ);
+  assign window_receive_request = window_query_valid && !window_receive_issued && !window_receive_ready
+                                  && !frame_receive_request;
+  assign window_take = window_answer_valid && window_answer_ready;
+  assign window_answer_stale = window_stale;
+  assign sequence_allocate = allocate_valid && allocate_ready;
+  assign allocate_here = sequence_allocate && (frame_connection == window_query_connection);
+  assign window_query_limit = (window_peer == 8'd0) ? 8'd1 : window_peer;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_transmit_issued <= 1'b0;
+      window_transmit_ready <= 1'b0;
+      window_receive_issued <= 1'b0;
+      window_receive_ready <= 1'b0;
+      window_computed <= 1'b0;
+      window_stale <= 1'b0;
+      window_answer_valid <= 1'b0;
+      sequence_unwritten <= 1'b0;
+    end else begin
+      if (sequence_allocate)
+        sequence_unwritten <= 1'b1;
+      else if (port_written && (port_owner == OWNER_FRAME))
+        sequence_unwritten <= 1'b0;
+
+      if (window_transmit_request && (phase == 2'd0)) begin
+        window_transmit_issued <= 1'b1;
+        window_extra <= {1'b0, sequence_unwritten && (unwritten_connection == window_query_connection)}
+                        + {1'b0, allocate_here};
+        window_stale <= 1'b0;
+      end else if (window_transmit_ready && window_receive_ready && allocate_here) begin
+        window_stale <= 1'b1;
+      end else if ((window_transmit_issued || window_transmit_ready) && allocate_here) begin
+        window_extra <= window_extra + 2'd1;
+      end
+
+      if (window_transmit_issued && (phase == 2'd2)) begin
+        window_transmit_issued <= 1'b0;
+        window_transmit_ready <= 1'b1;
+      end
+      if (window_receive_request && (phase == 2'd1))
+        window_receive_issued <= 1'b1;
+      if (window_receive_issued && (phase == 2'd3)) begin
+        window_receive_issued <= 1'b0;
+        window_receive_ready <= 1'b1;
+      end
+
+      if (window_take) begin
+        window_transmit_ready <= 1'b0;
+        window_receive_ready <= 1'b0;
+        window_computed <= 1'b0;
+        window_answer_valid <= 1'b0;
+      end else if (window_computed) begin
+        window_answer_valid <= 1'b1;
+      end else if (window_transmit_ready && window_receive_ready) begin
+        window_computed <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sequence_allocate)
+      unwritten_connection <= frame_connection;
+    if (window_transmit_issued && (phase == 2'd2))
+      window_snd_nxt <= transmit_word[23:0];
+    if (window_receive_issued && (phase == 2'd3)) begin
+      window_una <= receive_word[47:24];
+      window_peer <= receive_word[103:96];
+    end
+    window_outstanding <= window_snd_nxt - window_una + {22'd0, window_extra};
+    if (!window_answer_valid)
+      window_room <= (window_outstanding < {16'd0, window_query_limit}) ? window_query_limit - window_outstanding[7:0]
+                     : 8'd0;
   end
 
   // OUTPUT REGISTER
@@ -456,8 +574,9 @@ module transmit_encapsulator (
   assign reply_ready = (awake && allocate_valid && allocate_ready && (frame_kind == KIND_REPLY)) || drop_reply;
   assign resend_ready = awake && (frame_state == FRAME_IDLE) && select_replay;
 
+  // A read frame was counted in the window when its read was issued, so it is not checked again
   assign allocate_valid = (frame_state == FRAME_ALLOCATE) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))
-                          && window_open && !check_replaying && !(frame_kind == KIND_DATA && read_drop)
+                          && (window_open || (frame_kind == KIND_DATA)) && !check_replaying && !(frame_kind == KIND_DATA && read_drop)
                           && !(frame_kind == KIND_REPLY && reply_drop);
   assign allocate_connection = frame_connection;
   assign allocate_sequence = frame_sequence;
@@ -553,7 +672,7 @@ module transmit_encapsulator (
         carried_valid <= 1'b0;
 
       // receive word tracking
-      if (receive_read_valid && (phase == 2'd1))
+      if (frame_receive_request && (phase == 2'd1))
         receive_issued <= 1'b1;
       if (receive_issued && (phase == 2'd3)) begin
         frame_receive_ready <= 1'b1;
@@ -710,6 +829,15 @@ module transmit_encapsulator (
   // the port lets go of a frame that gave way
   assign port_release = (frame_state == FRAME_ALLOCATE) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))
                         && !(allocate_valid && allocate_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset || !reply_valid)
+      reply_yield <= 1'b0;
+    else if (port_release && (frame_kind == KIND_REPLY))
+      reply_yield <= 1'b1;
+    else if ((frame_state == FRAME_IDLE) && (!(read_valid && read_first) || (awake && !carried_valid && select_read)))
+      reply_yield <= 1'b0;
+  end
 
   always_ff @(posedge clk) begin
     if ((frame_state == FRAME_IDLE) && awake && !carried_valid) begin
