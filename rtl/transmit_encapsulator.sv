@@ -140,16 +140,25 @@ module transmit_encapsulator (
   end
 
   // NEXT FRAME PREFETCH
-  // While a DATA_READ frame sends its last words, both state words of the next one are read and held,
-  // so that its header follows the last word at once. The port stays free for open and re-arm
+  // While a frame sends its last words, the next frame is chosen and both its state words are read and
+  // held, so that its header follows the last word at once. The port stays free for open and re-arm
   // requests, which go first, and a prefetch that holds the port gives way to them.
   localparam logic [6:0] PREFETCH_WORDS = 7'd12;
 
   logic        prefetch_active;
+  logic [2:0]  prefetch_kind;
   logic [7:0]  prefetch_connection;
   logic [15:0] prefetch_tag;
   logic [15:0] prefetch_length;
+  logic [1:0]  prefetch_status;
   logic        prefetch_start;
+  logic        prefetch_port;
+  logic        prefetch_control;
+  logic        prefetch_valid;
+  logic        pick_control;
+  logic        pick_reply;
+  logic        pick_read;
+  logic        lookahead;
   logic        prefetch_cancel;
   logic        prefetch_ready;
   logic        prefetch_match;
@@ -224,7 +233,7 @@ module transmit_encapsulator (
           end else if (rearm_valid) begin
             port_owner <= OWNER_REARM;
             port_state <= PORT_READ;
-          end else if (prefetch_start) begin
+          end else if (prefetch_port) begin
             port_owner <= OWNER_FRAME;
             port_state <= PORT_READ;
           end
@@ -263,8 +272,8 @@ module transmit_encapsulator (
         port_connection <= open_connection;
       else if (rearm_valid)
         port_connection <= rearm_connection;
-      else if (prefetch_start)
-        port_connection <= next_connection;
+      else if (prefetch_port)
+        port_connection <= pick_reply ? reply_connection : next_connection;
     end
 
     if ((port_state == PORT_WAIT) && (phase == 2'd2))
@@ -570,7 +579,7 @@ module transmit_encapsulator (
   assign drop_read = awake && (frame_state == FRAME_IDLE) && read_valid && read_first && read_drop;
   assign drop_reply = awake && (frame_state == FRAME_IDLE) && reply_valid && reply_drop;
 
-  assign control_ready = awake && (frame_state == FRAME_IDLE) && select_control;
+  assign control_ready = awake && (((frame_state == FRAME_IDLE) && select_control) || (prefetch_start && pick_control));
   assign reply_ready = (awake && allocate_valid && allocate_ready && (frame_kind == KIND_REPLY)) || drop_reply;
   assign resend_ready = awake && (frame_state == FRAME_IDLE) && select_replay;
 
@@ -794,7 +803,7 @@ module transmit_encapsulator (
           if (frame_aborted)
             frame_state <= FRAME_ROLLBACK;
           else if (prefetch_take)
-            frame_state <= (prefetch_age == 2'd2) ? FRAME_ALLOCATE : FRAME_CHECK;
+            frame_state <= ((prefetch_kind != KIND_REPLY) || (prefetch_age == 2'd2)) ? FRAME_ALLOCATE : FRAME_CHECK;
           else if (prefetch_active)
             frame_state <= FRAME_NEXT;
           else
@@ -803,14 +812,15 @@ module transmit_encapsulator (
 
         FRAME_NEXT: begin
           if (prefetch_take)
-            frame_state <= (prefetch_age == 2'd2) ? FRAME_ALLOCATE : FRAME_CHECK;
+            frame_state <= ((prefetch_kind != KIND_REPLY) || (prefetch_age == 2'd2)) ? FRAME_ALLOCATE : FRAME_CHECK;
           else if (!prefetch_active)
             frame_state <= FRAME_IDLE;
         end
 
+        // a control frame chosen ahead waits out the rollback
         default: begin
           if (frame_written)
-            frame_state <= FRAME_IDLE;
+            frame_state <= prefetch_active ? FRAME_NEXT : FRAME_IDLE;
         end
       endcase
 
@@ -820,7 +830,7 @@ module transmit_encapsulator (
       if (prefetch_start)
         frame_receive_ready <= 1'b0;
       if (prefetch_take) begin
-        frame_kind <= KIND_DATA;
+        frame_kind <= prefetch_kind;
         frame_index <= 6'd0;
       end
     end
@@ -836,6 +846,8 @@ module transmit_encapsulator (
     else if (port_release && (frame_kind == KIND_REPLY))
       reply_yield <= 1'b1;
     else if ((frame_state == FRAME_IDLE) && (!(read_valid && read_first) || (awake && !carried_valid && select_read)))
+      reply_yield <= 1'b0;
+    else if (prefetch_take && (prefetch_kind == KIND_DATA))
       reply_yield <= 1'b0;
   end
 
@@ -870,7 +882,7 @@ module transmit_encapsulator (
       frame_connection <= prefetch_connection;
       frame_tag <= prefetch_tag;
       frame_length <= prefetch_length[10:0];
-      frame_status <= 2'd0;
+      frame_status <= prefetch_status;
     end
 
     if (((frame_state == FRAME_CHECK) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))) || prefetch_take)
@@ -884,21 +896,42 @@ module transmit_encapsulator (
   end
 
   // PREFETCH CONTROL
+  // A frame with payload takes the next frame's choice in its last 12 words, any other frame in its
+  // pad words. A control frame is chosen ahead only behind a frame with payload, so that no more
+  // ACK or NAK frames are built ahead of a held-off mac_tx than without the prefetch.
   assign words_left = frame_payload_words - {1'b0, frame_index};
-  assign prefetch_start = awake && !prefetch_active && (frame_state == FRAME_PAYLOAD) && (frame_kind == KIND_DATA)
-                          && frame_written && (port_state == PORT_IDLE) && !port_request && !open_valid && !rearm_valid
-                          && next_valid && (frame_index >= 6'd2) && (words_left <= PREFETCH_WORDS)
-                          && !control_valid && !resend_valid && !reply_valid && !carried_valid && !receive_issued;
+  assign lookahead = ((frame_state == FRAME_PAYLOAD) && (frame_index >= 6'd2) && (words_left <= PREFETCH_WORDS))
+                     || (frame_state == FRAME_PAD) || (frame_state == FRAME_LAST);
+  assign pick_control = control_valid && (frame_payload_words != 7'd0);
+  assign pick_reply = !control_valid && !resend_valid && reply_offered;
+  assign pick_read = !control_valid && !resend_valid && !reply_offered && next_valid;
+  assign prefetch_start = awake && !prefetch_active && lookahead && !carried_valid && !receive_issued
+                          && (pick_control || ((pick_reply || pick_read) && write_done && (port_state == PORT_IDLE)
+                                               && !port_request && !open_valid && !rearm_valid));
+  assign prefetch_port = prefetch_start && !pick_control;
+  assign prefetch_control = (prefetch_kind == KIND_ACK) || (prefetch_kind == KIND_NAK);
   assign prefetch_match = next_valid && (next_connection == prefetch_connection) && (next_tag == prefetch_tag)
                           && (next_length == prefetch_length);
   assign prefetch_offered = read_valid && read_first && !read_drop && (read_connection == prefetch_connection)
                             && (read_tag == prefetch_tag) && (read_length == prefetch_length);
-  assign prefetch_ready = prefetch_active && frame_receive_ready && (port_state == PORT_HELD);
-  assign prefetch_take = prefetch_ready && prefetch_match && prefetch_offered
+
+  always_comb begin
+    case (prefetch_kind)
+      KIND_REPLY: prefetch_valid = reply_valid && !reply_drop && (reply_connection == prefetch_connection)
+                                   && (reply_tag == prefetch_tag);
+      KIND_DATA: prefetch_valid = prefetch_match && prefetch_offered;
+      default: prefetch_valid = 1'b1;
+    endcase
+  end
+
+  assign prefetch_ready = prefetch_active && frame_receive_ready && (prefetch_control || (port_state == PORT_HELD));
+  assign prefetch_take = prefetch_ready && prefetch_valid
                          && (((frame_state == FRAME_FINISH) && !frame_aborted) || (frame_state == FRAME_NEXT));
-  assign prefetch_cancel = prefetch_active && (port_state == PORT_HELD) && !prefetch_take
-                           && (!prefetch_match || open_valid || rearm_valid || (frame_state == FRAME_ROLLBACK)
-                               || (read_valid && read_first && !prefetch_offered));
+  assign prefetch_cancel = prefetch_active && !prefetch_control && (port_state == PORT_HELD) && !prefetch_take
+                           && (open_valid || rearm_valid || (frame_state == FRAME_ROLLBACK)
+                               || ((prefetch_kind == KIND_DATA)
+                                   && (!prefetch_match || (read_valid && read_first && !prefetch_offered)))
+                               || ((prefetch_kind == KIND_REPLY) && !prefetch_valid));
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -919,9 +952,25 @@ module transmit_encapsulator (
 
   always_ff @(posedge clk) begin
     if (prefetch_start) begin
-      prefetch_connection <= next_connection;
-      prefetch_tag <= next_tag;
-      prefetch_length <= next_length;
+      if (pick_control) begin
+        prefetch_kind <= control_nak ? KIND_NAK : KIND_ACK;
+        prefetch_connection <= control_connection;
+        prefetch_tag <= 16'd0;
+        prefetch_length <= 16'd0;
+        prefetch_status <= 2'd0;
+      end else if (pick_reply) begin
+        prefetch_kind <= KIND_REPLY;
+        prefetch_connection <= reply_connection;
+        prefetch_tag <= reply_tag;
+        prefetch_length <= 16'd0;
+        prefetch_status <= reply_status[1:0];
+      end else begin
+        prefetch_kind <= KIND_DATA;
+        prefetch_connection <= next_connection;
+        prefetch_tag <= next_tag;
+        prefetch_length <= next_length;
+        prefetch_status <= 2'd0;
+      end
     end
   end
 
