@@ -164,7 +164,10 @@ module transmit_encapsulator (
   logic        prefetch_match;
   logic        prefetch_offered;
   logic        prefetch_take;
-  logic [1:0]  prefetch_age;               // cycles the words have been ready, for the window check
+  logic        prefetch_receive_issued;
+  logic        prefetch_receive_ready;
+  logic [127:0] prefetch_receive_word;
+  logic        prefetch_receive_request;
   logic [6:0]  words_left;
 
   // TRANSMIT STATE PORT
@@ -194,8 +197,23 @@ module transmit_encapsulator (
 
   logic window_transmit_request;
 
-  assign transmit_read_valid = (port_state == PORT_READ) || window_transmit_request;
-  assign transmit_read_connection = (port_state == PORT_READ) ? port_connection : window_query_connection;
+  // READ AHEAD
+  // A frame chosen ahead for another connection reads its transmit word while the current frame's write
+  // is still pending, and takes the port with that word in the first idle cycle after the write.
+  localparam logic [1:0] AHEAD_IDLE = 2'd0;
+  localparam logic [1:0] AHEAD_READ = 2'd1;
+  localparam logic [1:0] AHEAD_WAIT = 2'd2;
+  localparam logic [1:0] AHEAD_HELD = 2'd3;
+
+  logic [1:0]   ahead_state;
+  logic [7:0]   ahead_connection;
+  logic [127:0] ahead_word;
+  logic         ahead_start;
+  logic         ahead_move;
+
+  assign transmit_read_valid = (port_state == PORT_READ) || (ahead_state == AHEAD_READ) || window_transmit_request;
+  assign transmit_read_connection = (port_state == PORT_READ) ? port_connection
+                                    : ((ahead_state == AHEAD_READ) ? ahead_connection : window_query_connection);
   assign transmit_write_valid = port_state == PORT_WRITE;
   assign transmit_write_connection = port_connection;
   assign transmit_write_data = port_write_word;
@@ -227,6 +245,9 @@ module transmit_encapsulator (
           if (frame_port_go) begin
             port_owner <= OWNER_FRAME;
             port_state <= PORT_READ;
+          end else if (ahead_move) begin
+            port_owner <= OWNER_FRAME;
+            port_state <= PORT_HELD;
           end else if (open_valid) begin
             port_owner <= OWNER_OPEN;
             port_state <= PORT_WRITE;
@@ -268,6 +289,8 @@ module transmit_encapsulator (
     if (port_state == PORT_IDLE) begin
       if (frame_port_go)
         port_connection <= frame_connection;
+      else if (ahead_move)
+        port_connection <= ahead_connection;
       else if (open_valid)
         port_connection <= open_connection;
       else if (rearm_valid)
@@ -278,6 +301,8 @@ module transmit_encapsulator (
 
     if ((port_state == PORT_WAIT) && (phase == 2'd2))
       port_word <= transmit_word;
+    else if (ahead_move)
+      port_word <= ahead_word;
 
     if ((port_state == PORT_IDLE) && !frame_port_go && open_valid)
       port_write_word <= {60'd0, open_snd_nxt, 4'd0, now, open_snd_nxt};
@@ -346,10 +371,12 @@ module transmit_encapsulator (
   logic frame_receive_request;
   logic window_receive_request;
 
-  assign frame_receive_request = ((frame_state == FRAME_READ) || prefetch_active) && !receive_issued && !frame_receive_ready;
-  assign receive_read_valid = frame_receive_request || window_receive_request;
-  assign receive_read_connection = !frame_receive_request ? window_query_connection
-                                   : (prefetch_active ? prefetch_connection : frame_connection);
+  assign frame_receive_request = (frame_state == FRAME_READ) && !receive_issued && !frame_receive_ready;
+  assign prefetch_receive_request = prefetch_active && !prefetch_receive_issued && !prefetch_receive_ready
+                                    && !frame_receive_request;
+  assign receive_read_valid = frame_receive_request || prefetch_receive_request || window_receive_request;
+  assign receive_read_connection = frame_receive_request ? frame_connection
+                                   : (prefetch_receive_request ? prefetch_connection : window_query_connection);
   assign port_request = (((frame_state == FRAME_READ) && needs_port) || (frame_state == FRAME_ROLLBACK))
                         && (port_state == PORT_IDLE) && !frame_written;
 
@@ -388,9 +415,9 @@ module transmit_encapsulator (
   logic [23:0] window_outstanding;
 
   assign window_transmit_request = window_query_valid && !window_transmit_issued && !window_transmit_ready
-                                   && (port_state != PORT_READ);
+                                   && (port_state != PORT_READ) && (ahead_state != AHEAD_READ);
   assign window_receive_request = window_query_valid && !window_receive_issued && !window_receive_ready
-                                  && !frame_receive_request;
+                                  && !frame_receive_request && !prefetch_receive_request;
   assign window_take = window_answer_valid && window_answer_ready;
   assign window_answer_stale = window_stale;
   assign sequence_allocate = allocate_valid && allocate_ready;
@@ -652,7 +679,7 @@ module transmit_encapsulator (
       port_commit = 1'b1;
     if ((frame_state == FRAME_ROLLBACK) && (port_state == PORT_HELD) && (port_owner == OWNER_FRAME))
       port_commit = 1'b1;
-    if (port_release || prefetch_cancel)
+    if (port_release || (prefetch_cancel && (ahead_state == AHEAD_IDLE)))
       port_cancel = 1'b1;
   end
 
@@ -803,7 +830,7 @@ module transmit_encapsulator (
           if (frame_aborted)
             frame_state <= FRAME_ROLLBACK;
           else if (prefetch_take)
-            frame_state <= ((prefetch_kind != KIND_REPLY) || (prefetch_age == 2'd2)) ? FRAME_ALLOCATE : FRAME_CHECK;
+            frame_state <= (prefetch_kind == KIND_REPLY) ? FRAME_READ : FRAME_ALLOCATE;
           else if (prefetch_active)
             frame_state <= FRAME_NEXT;
           else
@@ -812,7 +839,7 @@ module transmit_encapsulator (
 
         FRAME_NEXT: begin
           if (prefetch_take)
-            frame_state <= ((prefetch_kind != KIND_REPLY) || (prefetch_age == 2'd2)) ? FRAME_ALLOCATE : FRAME_CHECK;
+            frame_state <= (prefetch_kind == KIND_REPLY) ? FRAME_READ : FRAME_ALLOCATE;
           else if (!prefetch_active)
             frame_state <= FRAME_IDLE;
         end
@@ -827,8 +854,8 @@ module transmit_encapsulator (
       if (port_release)
         frame_receive_ready <= 1'b0;
 
-      if (prefetch_start)
-        frame_receive_ready <= 1'b0;
+      if (prefetch_take)
+        frame_receive_ready <= 1'b1;
       if (prefetch_take) begin
         frame_kind <= prefetch_kind;
         frame_index <= 6'd0;
@@ -890,6 +917,8 @@ module transmit_encapsulator (
 
     if (receive_issued && (phase == 2'd3))
       frame_receive_word <= receive_word;
+    else if (prefetch_take)
+      frame_receive_word <= prefetch_receive_word;
 
     if ((frame_state == FRAME_PAYLOAD) && (take_read || take_resend_word) && payload_word_last && !short_frame)
       held_word <= payload_word;
@@ -900,15 +929,25 @@ module transmit_encapsulator (
   // pad words. A control frame is chosen ahead only behind a frame with payload, so that no more
   // ACK or NAK frames are built ahead of a held-off mac_tx than without the prefetch.
   assign words_left = frame_payload_words - {1'b0, frame_index};
-  assign lookahead = ((frame_state == FRAME_PAYLOAD) && (frame_index >= 6'd2) && (words_left <= PREFETCH_WORDS))
+  assign lookahead = ((frame_state == FRAME_HEADER1) && (frame_payload_words <= PREFETCH_WORDS))
+                     || ((frame_state == FRAME_PAYLOAD) && (words_left <= PREFETCH_WORDS))
                      || (frame_state == FRAME_PAD) || (frame_state == FRAME_LAST);
   assign pick_control = control_valid && (frame_payload_words != 7'd0);
   assign pick_reply = !control_valid && !resend_valid && reply_offered;
   assign pick_read = !control_valid && !resend_valid && !reply_offered && next_valid;
-  assign prefetch_start = awake && !prefetch_active && lookahead && !carried_valid && !receive_issued
-                          && (pick_control || ((pick_reply || pick_read) && write_done && (port_state == PORT_IDLE)
-                                               && !port_request && !open_valid && !rearm_valid));
-  assign prefetch_port = prefetch_start && !pick_control;
+  logic [7:0] pick_connection;
+  logic       port_direct;
+  logic       port_ahead;
+
+  assign pick_connection = pick_reply ? reply_connection : next_connection;
+  assign port_direct = write_done && (port_state == PORT_IDLE) && !port_request;
+  assign port_ahead = (port_state == PORT_WRITE) && (port_owner == OWNER_FRAME) && (port_connection != pick_connection);
+  assign prefetch_start = awake && !prefetch_active && lookahead && !receive_issued
+                          && (pick_control || ((pick_reply || pick_read) && (port_direct || port_ahead)
+                                               && !open_valid && !rearm_valid));
+  assign prefetch_port = prefetch_start && !pick_control && (port_state == PORT_IDLE);
+  assign ahead_start = prefetch_start && !pick_control && (port_state != PORT_IDLE);
+  assign ahead_move = (ahead_state == AHEAD_HELD) && (port_state == PORT_IDLE) && !prefetch_cancel;
   assign prefetch_control = (prefetch_kind == KIND_ACK) || (prefetch_kind == KIND_NAK);
   assign prefetch_match = next_valid && (next_connection == prefetch_connection) && (next_tag == prefetch_tag)
                           && (next_length == prefetch_length);
@@ -924,10 +963,12 @@ module transmit_encapsulator (
     endcase
   end
 
-  assign prefetch_ready = prefetch_active && frame_receive_ready && (prefetch_control || (port_state == PORT_HELD));
-  assign prefetch_take = prefetch_ready && prefetch_valid
+  assign prefetch_ready = prefetch_active && prefetch_receive_ready
+                          && (prefetch_control || ((port_state == PORT_HELD) && (ahead_state == AHEAD_IDLE)));
+  assign prefetch_take = prefetch_ready && prefetch_valid && !carried_valid
                          && (((frame_state == FRAME_FINISH) && !frame_aborted) || (frame_state == FRAME_NEXT));
-  assign prefetch_cancel = prefetch_active && !prefetch_control && (port_state == PORT_HELD) && !prefetch_take
+  assign prefetch_cancel = prefetch_active && !prefetch_control && ((port_state == PORT_HELD) || (ahead_state == AHEAD_HELD))
+                           && !prefetch_receive_issued && !prefetch_take
                            && (open_valid || rearm_valid || (frame_state == FRAME_ROLLBACK)
                                || ((prefetch_kind == KIND_DATA)
                                    && (!prefetch_match || (read_valid && read_first && !prefetch_offered)))
@@ -935,19 +976,61 @@ module transmit_encapsulator (
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      ahead_state <= AHEAD_IDLE;
+    end else begin
+      case (ahead_state)
+        AHEAD_IDLE: begin
+          if (ahead_start)
+            ahead_state <= AHEAD_READ;
+        end
+        AHEAD_READ: begin
+          if ((phase == 2'd0) && (port_state != PORT_READ))
+            ahead_state <= AHEAD_WAIT;
+        end
+        AHEAD_WAIT: begin
+          if (phase == 2'd2)
+            ahead_state <= AHEAD_HELD;
+        end
+        default: begin
+          if (ahead_move || prefetch_cancel)
+            ahead_state <= AHEAD_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ahead_start)
+      ahead_connection <= pick_connection;
+    if ((ahead_state == AHEAD_WAIT) && (phase == 2'd2))
+      ahead_word <= transmit_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
       prefetch_active <= 1'b0;
-      prefetch_age <= 2'd0;
+      prefetch_receive_issued <= 1'b0;
+      prefetch_receive_ready <= 1'b0;
     end else begin
       if (prefetch_start)
         prefetch_active <= 1'b1;
       else if (prefetch_take || prefetch_cancel)
         prefetch_active <= 1'b0;
 
-      if (!prefetch_ready)
-        prefetch_age <= 2'd0;
-      else if (prefetch_age != 2'd2)
-        prefetch_age <= prefetch_age + 2'd1;
+      if (prefetch_receive_request && (phase == 2'd1))
+        prefetch_receive_issued <= 1'b1;
+      if (prefetch_receive_issued && (phase == 2'd3)) begin
+        prefetch_receive_issued <= 1'b0;
+        prefetch_receive_ready <= 1'b1;
+      end
+      if (prefetch_take || prefetch_cancel)
+        prefetch_receive_ready <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_receive_issued && (phase == 2'd3))
+      prefetch_receive_word <= receive_word;
   end
 
   always_ff @(posedge clk) begin
@@ -992,7 +1075,7 @@ module transmit_encapsulator (
 
   logic unused_bits;
 
-  assign unused_bits = ^{tx_discard, receive_word[127:104], frame_receive_word[127:104], read_length[15:11],
+  assign unused_bits = ^{tx_discard, receive_word[127:104], frame_receive_word[127:104], prefetch_receive_word[127:104], read_length[15:11],
                          reply_status[7:2], transmit_word[127:24]};
 
   // ASSERTIONS
