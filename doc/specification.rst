@@ -439,10 +439,17 @@ to mac_tx_fifo. A DATA_READ is not checked against the window here (see
 Sending), so only a REPLY can wait for window. While it waits, DATA_READ
 frames of every connection are sent ahead of it, and the REPLY frames behind
 it wait.
-While a DATA_READ frame has at most 12 payload words left to send, the next
-DATA_READ frame is chosen if no other source is waiting, and its state reads
-are done then, so its header follows the last word at once. A control frame,
-replay or REPLY that arrives after that choice goes after the chosen frame.
+The next frame is chosen while the current one sends its last words, from
+its second header word on when it carries at most 12 payload words, and
+otherwise once 12 are left. The choice follows the order of priority above,
+except that a replay is never chosen ahead and a control frame is chosen
+ahead only behind a frame with payload. Its state reads are done then, into
+registers of its own, and its transmit read goes ahead of the current
+frame's ``snd_nxt`` write when the two frames belong to different
+connections. Its header follows the last word of the current frame after two
+core cycles, or four for a REPLY, whose window check is repeated on the
+moved words. A control frame, replay or REPLY that arrives after that choice
+goes after the chosen frame.
 
 A DATA_READ frame starts as soon as its first beat has crossed into the
 core, and the fabric delivers the rest faster than the MAC drains it. If a
