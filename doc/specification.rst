@@ -471,7 +471,7 @@ less data in flight.
 Throughput figures
 ------------------
 
-The workload run prints two figures.
+The workload run prints three figures.
 
 ``FIGURE rx_line_rate_pct``
    64-byte frames processed per second, offered back to back on mac_rx, as a
@@ -485,10 +485,20 @@ The workload run prints two figures.
    share of mac_clk cycles with the sink ready and read data pending in which
    a word moves on mac_tx. At least 99.
 
-After the two windows the workload run also sends and receives at line rate
-together, with ring opens, and must still receive at least 100% of line rate
-and send at least 99% of words. The figures of this phase are printed but
-not read as FIGURE lines.
+``FIGURE rx_word_pct``
+   Over a window of at least 100 frames of 1056 bytes offered back to back on
+   mac_rx with ``mac_rx_valid`` held high, the share of mac_clk cycles with a
+   word offered in which mac_rx takes one. The frames are a mix of frames
+   dropped at the header (another EtherType), DATA_WRITE frames behind
+   ``rcv_nxt`` and accepted 1 KB writes. At least 99.
+
+After the windows the workload run also sends and receives together. It
+offers the ``rx_line_rate_pct`` mix back to back on 12 connections, keeps two
+1 KB reads outstanding on each of 4 more, and opens and closes a connection
+over the ring every 2 us, with mac_tx always ready. It must still receive at
+least 100% of line rate, and move a word on mac_tx in at least 99% of the
+mac_clk cycles with 1 KB read data pending. The figures of this phase are
+printed but not read as FIGURE lines.
 
 Resets and mode changes
 -----------------------
@@ -868,6 +878,10 @@ mutants and 19 of 20 in control logic), above the sign-off's bars.
    * - ``tx_word_pct``
      - at least 99 (Throughput figures)
      - the sign-off's limits, for one word a cycle on transmit (the
+       requirements, Function)
+   * - ``rx_word_pct``
+     - at least 99 (Throughput figures)
+     - the sign-off's limits, for one word a cycle on receive (the
        requirements, Function)
    * - equivalence of the routed netlist and the RTL
      - proved in func mode, with scan_en and test_mode held at 0 and the

@@ -25,6 +25,11 @@ package bench_state;
   realtime host_last_taken_time;
   int      host_pause_at_word;     // hold the frame in progress before this word, -1 never
   bit      host_paused;
+  bit      host_measure;
+  int      host_measure_bytes;     // frames of this length alone are counted
+  int      host_measured_frames;
+  longint  host_offered_cycles;
+  longint  host_moved_cycles;
 
   // MAC SINK
   int      sink_ready_pattern;     // 0 always, 1 three in four, 2 eight on and eight off
@@ -35,6 +40,9 @@ package bench_state;
   longint  sink_moved_cycles;
   int      sink_data_read_started;
   realtime sink_last_taken_time;
+  longint  sink_long_eligible_cycles;   // the same with 1 KB read data pending
+  longint  sink_long_moved_cycles;
+  int      sink_long_read_started;      // DATA_READ frames of 1 KB
 
   // FABRIC
   int          fabric_ready_pattern;   // 0 always, 1 random, 2 write data slow
@@ -117,6 +125,11 @@ package bench_state;
     host_last_taken_time = 0;
     host_pause_at_word = -1;
     host_paused = 0;
+    host_measure = 0;
+    host_measure_bytes = 1056;
+    host_measured_frames = 0;
+    host_offered_cycles = 0;
+    host_moved_cycles = 0;
     sink_ready_pattern = 0;
     sink_measure = 0;
     sink_in_frame = 0;
@@ -125,6 +138,9 @@ package bench_state;
     sink_moved_cycles = 0;
     sink_data_read_started = 0;
     sink_last_taken_time = 0;
+    sink_long_eligible_cycles = 0;
+    sink_long_moved_cycles = 0;
+    sink_long_read_started = 0;
     fabric_ready_pattern = 0;
     fabric_hold_reads = 0;
     fabric_hold_writes = 0;

@@ -272,6 +272,8 @@ module fabric_model (
         read_beat++;
         read_beats_owed--;
         read_beats_delivered++;
+        if (reads[0].beats == MAXIMUM_PAYLOAD / 16)
+          long_read_beats_delivered++;
         if (read_beat == reads[0].beats) begin
           if (reads[0].address == fabric_slow_address)
             fabric_slow_done = 1;

@@ -449,6 +449,25 @@ package gibbon_runs;
       end
     endtask
 
+    // A DATA_WRITE of 1 KB that the engine drops, of another EtherType or
+    // behind rcv_nxt. The host never replays it.
+    static function host_frame dropped_data(int connection, bit other_type);
+      host_frame item;
+      item = new;
+      item.connection = connection;
+      item.opcode = DATA_WRITE;
+      item.sequenced = 1;
+      item.sequence_number = host_next[connection] - 1;
+      item.tag = 16'hE000 + 16'(connection);
+      for (int word = 0; word < MAXIMUM_PAYLOAD / 16; word++)
+        for (int index = 0; index < 16; index++)
+          item.payload.push_back(hashed_word(32'hD809_0000 + 32'(connection), 32'(word))[8*index +: 8]);
+      item.length = 16'(MAXIMUM_PAYLOAD);
+      item.force_ethertype = other_type;
+      item.type_field = 16'h0800;
+      return item;
+    endfunction
+
     // WORKLOAD
     static bit both_ways_on;
 
@@ -466,9 +485,12 @@ package gibbon_runs;
       real tx_pct;
       real both_rx_pct;
       real both_tx_pct;
+      real both_any_pct;
+      real rx_word_pct;
       int issued;
       int base;
       int ring_opens;
+      command writes[$];
 
       configure_local_mac();
       for (int connection = 0; connection < 16; connection++) begin
@@ -540,28 +562,75 @@ package gibbon_runs;
       $display("workload: receive window %0.1f ns, transmit window %0d of %0d cycles",
                last_time - first_time, sink_moved_cycles, sink_eligible_cycles);
 
+      // RECEIVE WORD RATE
+      // Frames of 1056 bytes back to back, in four rounds: eight 1 KB writes
+      // on connections 0 to 7, their data frames among the first sixteen of
+      // the round, and 24 DATA_WRITE frames on connections 8 to 15 dropped at
+      // the header (another EtherType) or behind rcv_nxt. The write commands
+      // between the rounds are not counted. The first data frame of a round
+      // comes 1.4 us after the last of the round before, which leaves the
+      // writes time to free their write-table entries.
+      host_measure = 1;
+      host_measured_frames = 0;
+      host_offered_cycles = 0;
+      host_moved_cycles = 0;
+      for (int round = 0; round < 4; round++) begin
+        host_frame data_frames[8];
+        int stray;
+        stray = 0;
+        for (int connection = 0; connection < 8; connection++)
+          writes.push_back(send_write(connection, block_address(40 + 8 * round + connection), 1024,
+                                      32'h00D1_0000 + 32'(8 * round + connection), data_frames[connection]));
+        for (int slot = 0; slot < 32; slot++)
+          if (slot < 16 && slot % 2 == 0)
+            queue_frame(data_frames[slot / 2]);
+          else begin
+            queue_frame(dropped_data(8 + stray % 8, stray % 2 == 0));
+            stray++;
+          end
+      end
+      while (transmit_queue.size() != 0 || host_busy)
+        @(mac_edge);
+      host_measure = 0;
+      foreach (writes[index])
+        wait_answered(writes[index], 20000, "workload receive word rate");
+      quiesce(40000, "workload receive word rate");
+      rx_word_pct = 100.0 * real'(host_moved_cycles) / real'(host_offered_cycles == 0 ? 1 : host_offered_cycles);
+      $display("workload: receive word window %0d frames of %0d bytes, %0d of %0d cycles",
+               host_measured_frames, host_measure_bytes, host_moved_cycles, host_offered_cycles);
+      if (host_measured_frames < 100)
+        fail($sformatf("workload: receive word window of %0d frames, at least 100 needed", host_measured_frames));
+
       // BOTH DIRECTIONS AT ONCE
-      // After the measured windows, 1 KB reads keep mac_tx busy while ACKs
-      // offered back to back keep mac_rx at line rate, and the ring opens and
-      // closes connections 100 to 107 meanwhile. Each open waits for a
-      // receive-state write slot that the ACKs' commits also want, and the
-      // RTL's request_in_time assertion bounds that wait.
+      // The receive figure's mix of CMD_READ and ACK frames offered back to
+      // back on connections 4 to 15, two 1 KB reads always outstanding on
+      // each of connections 0 to 3, and a ring open and close of one of
+      // connections 100 to 107 every 2 us. The send share counts only the
+      // cycles with 1 KB read data pending, from the 4th to the 84th 1 KB
+      // DATA_READ frame. Each open waits for a receive-state write slot that
+      // the commits also want, and the RTL's request_in_time assertion bounds
+      // that wait.
       read_beats_delivered = 0;
       data_words_sent = 0;
+      long_read_beats_delivered = 0;
+      long_data_words_sent = 0;
       sink_eligible_cycles = 0;
       sink_moved_cycles = 0;
-      base = sink_data_read_started;
+      sink_long_eligible_cycles = 0;
+      sink_long_moved_cycles = 0;
+      base = sink_long_read_started;
       issued = 0;
       ring_opens = 0;
       both_ways_on = 1;
       fork
         begin
-          while (issued < 96) begin
-            if (commands_outstanding(-1) < 6) begin
-              void'(read_block(issued % 16, issued % 32, 1024));
-              issued++;
-            end else
-              wait_mac(4);
+          while (both_ways_on) begin
+            for (int connection = 0; connection < 4; connection++)
+              if (commands_outstanding(connection) < 2) begin
+                void'(read_block(connection, issued % 32, 1024));
+                issued++;
+              end
+            wait_mac(2);
           end
         end
         begin
@@ -569,7 +638,12 @@ package gibbon_runs;
           turn = 0;
           while (both_ways_on) begin
             if (transmit_queue.size() < 3) begin
-              queue_ack(turn % 16);
+              int connection;
+              connection = 4 + turn % 12;
+              if ((turn / 12 + connection) % 4 == 0)
+                void'(read_block(connection, (turn / 12) % 32, 16));
+              else
+                queue_ack(connection);
               turn++;
             end
             @(mac_edge);
@@ -578,33 +652,39 @@ package gibbon_runs;
         begin
           while (both_ways_on) begin
             int connection;
+            realtime start;
+            start = $realtime;
             connection = 100 + ring_opens % 8;
             host_window[connection] = 16;
             open_connection(connection, 24'h00C000 + 24'(ring_opens), 24'h00D000 + 24'(ring_opens));
             close_connection(connection, "workload ring opens");
             ring_opens++;
+            while (both_ways_on && $realtime - start < 2000)
+              wait_mac(8);
           end
         end
         begin
-          while (sink_data_read_started < base + 4)
+          while (sink_long_read_started < base + 4)
             @(mac_edge);
           start_taken = host_frames_taken;
           first_time = $realtime;
           sink_measure = 1;
-          while (sink_data_read_started < base + 84)
+          while (sink_long_read_started < base + 84)
             @(mac_edge);
           sink_measure = 0;
           last_time = $realtime;
           both_rx_pct = real'(host_frames_taken - start_taken) / ((last_time - first_time) * 1.0e-9) / 148.81e6 * 100.0;
-          while (issued < 96)
-            wait_mac(8);
           both_ways_on = 0;
         end
       join
       quiesce(40000, "workload both directions");
-      both_tx_pct = 100.0 * real'(sink_moved_cycles) / real'(sink_eligible_cycles == 0 ? 1 : sink_eligible_cycles);
-      $display("workload both directions: receive %0.1f%% of line rate and transmit %0.1f%% of words over %0.1f ns, %0d ring opens",
-               both_rx_pct, both_tx_pct, last_time - first_time, ring_opens);
+      both_tx_pct = 100.0 * real'(sink_long_moved_cycles) / real'(sink_long_eligible_cycles == 0 ? 1 : sink_long_eligible_cycles);
+      both_any_pct = 100.0 * real'(sink_moved_cycles) / real'(sink_eligible_cycles == 0 ? 1 : sink_eligible_cycles);
+      $display("workload both directions: receive %0.1f%% of line rate, transmit %0.1f%% of words with 1 KB read data pending (%0d of %0d cycles) and %0.1f%% with any, over %0.1f ns, %0d ring opens",
+               both_rx_pct, both_tx_pct, sink_long_moved_cycles, sink_long_eligible_cycles, both_any_pct,
+               last_time - first_time, ring_opens);
+      if (sink_long_eligible_cycles == 0)
+        fail("workload both directions: no cycle with 1 KB read data pending was measured");
       if (both_rx_pct < 100.0 || both_tx_pct < 99.0)
         fail($sformatf("workload both directions: receive %0.1f%% of line rate and transmit %0.1f%%, the specification asks 100 and 99",
                        both_rx_pct, both_tx_pct));
@@ -622,10 +702,13 @@ package gibbon_runs;
                counter_delta(counts_before, counts_after, REG_RX_NO_ROOM), counter_delta(counts_before, counts_after, REG_RX_STALE_ACK));
       $display("FIGURE rx_line_rate_pct %0.1f", rx_pct);
       $display("FIGURE tx_word_pct %0.1f", tx_pct);
+      $display("FIGURE rx_word_pct %0.1f", rx_word_pct);
       if (rx_pct < 100.0)
         fail($sformatf("workload: rx_line_rate_pct %0.1f, the specification asks at least 100", rx_pct));
       if (tx_pct < 99.0)
         fail($sformatf("workload: tx_word_pct %0.1f, the specification asks at least 99", tx_pct));
+      if (rx_word_pct < 99.0)
+        fail($sformatf("workload: rx_word_pct %0.1f, the specification asks at least 99", rx_word_pct));
     endtask
 
     // FRAME ERRORS

@@ -110,12 +110,21 @@ module host_model (
       if (core_reset_cycles > CORE_RESET_GRACE && mac_rx_ready === 1'b1)
         fail("mac_rx_ready high while the core half of the receive crossing is in reset");
 
+      // receive word figure
+      if (host_measure && mac_rx_valid && current_bytes.bytes.size() == host_measure_bytes) begin
+        host_offered_cycles++;
+        if (mac_rx_ready)
+          host_moved_cycles++;
+      end
+
       if (mac_rx_valid && mac_rx_ready) begin
         host_word_index++;
         if (host_word_index == words.size()) begin
           host_busy = 0;
           host_frames_taken++;
           host_last_taken_time = $realtime;
+          if (host_measure && current_bytes.bytes.size() == host_measure_bytes)
+            host_measured_frames++;
           host_frame_taken(current.connection);
           if (host_gap_pattern == 1)
             idle_cycles = $urandom % 3;

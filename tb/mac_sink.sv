@@ -113,6 +113,11 @@ module mac_sink (
         if (mac_tx_valid)
           sink_moved_cycles++;
       end
+      if (sink_measure && mac_tx_ready && long_read_beats_delivered > long_data_words_sent) begin
+        sink_long_eligible_cycles++;
+        if (mac_tx_valid)
+          sink_long_moved_cycles++;
+      end
 
       if (!sink_in_frame && mac_tx_valid === 1'b1 && header_offered < 0) begin
         header_offered = $realtime;
@@ -150,10 +155,16 @@ module mac_sink (
           if (sink_data_read_frame)
             sink_data_read_started++;
         end
-        if (word_index == 1)
+        if (word_index == 1) begin
           data_words = int'({mac_tx_data[8*8 +: 8], mac_tx_data[8*9 +: 8]}) / 16;
-        if (sink_data_read_frame && word_index >= 2 && word_index < 2 + data_words)
+          if (sink_data_read_frame && data_words == MAXIMUM_PAYLOAD / 16)
+            sink_long_read_started++;
+        end
+        if (sink_data_read_frame && word_index >= 2 && word_index < 2 + data_words) begin
           data_words_sent++;
+          if (data_words == MAXIMUM_PAYLOAD / 16)
+            long_data_words_sent++;
+        end
         word_index++;
 
         if (verbose)

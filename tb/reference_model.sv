@@ -505,6 +505,8 @@ package reference_model;
   // WORKLOAD ACCOUNTING
   longint      read_beats_delivered;
   longint      data_words_sent;
+  longint      long_read_beats_delivered;   // 1 KB reads alone
+  longint      long_data_words_sent;
 
   function automatic bit [31:0] frame_key(int connection, logic [23:0] sequence_number);
     return {8'(connection), sequence_number};
@@ -624,6 +626,8 @@ package reference_model;
     answered_commands = 0;
     read_beats_delivered = 0;
     data_words_sent = 0;
+    long_read_beats_delivered = 0;
+    long_data_words_sent = 0;
   endfunction
 
   // HOST TRANSMIT
