@@ -2088,6 +2088,100 @@ package gibbon_runs;
       fabric_check_room = 0;
       for (int connection = 0; connection < 8; connection += 3)
         check_state(connection, "buffers");
+
+      slow_host_beside_others();
+    endtask
+
+    // ONE HOST WAITING FOR ITS WINDOW
+    // Connections 10 to 13 read 256-byte blocks with two reads always
+    // pending and acknowledge every frame at once, while connection 14 has
+    // window 1, six 1 KB reads and acknowledges each frame 20 us after it
+    // arrives. Every read of 10 to 13 must complete within READ_BOUND_NS
+    // until the sixth read of 14 has arrived.
+    //
+    // The bound: a read of 10 to 13 waits at most for the seven other reads
+    // of those hosts (18 words each) and one 1 KB frame of 14 (66 words) at
+    // one word a mac_clk cycle, 269 ns, behind the 70 ns first-beat latency
+    // of the fabric and the command's own receive and AR paths, about 100 ns.
+    // 1 us leaves room for ACK frames between them. A frame of 14 that waits
+    // for its window can hold the others for up to 20 us.
+    localparam realtime READ_BOUND_NS = 1000.0;
+    localparam realtime SLOW_ACK_NS = 20000.0;
+
+    static task slow_host_beside_others();
+      command pending[$];
+      command slow_reads[6];
+      realtime arrivals[$];
+      logic [23:0] values[$];
+      logic [23:0] seen;
+      realtime longest;
+      int completed;
+      bit late;
+
+      for (int connection = 10; connection < 14; connection++) begin
+        host_window[connection] = 16;
+        open_connection(connection, 24'h3A0000 + 24'(connection), 24'hB40000 + 24'(connection));
+      end
+      host_window[14] = 1;
+      open_connection(14, 24'h3A000E, 24'hB4000E);
+      hold_acks[14] = 1;
+      seen = engine_next[14];
+      for (int index = 0; index < 6; index++)
+        slow_reads[index] = read_block(14, 560 + index, 1024);
+
+      longest = 0;
+      completed = 0;
+      late = 0;
+      fork
+        begin
+          int turn;
+          turn = 0;
+          while (!slow_reads[5].answered && !late) begin
+            for (int connection = 10; connection < 14; connection++)
+              if (commands_outstanding(connection) < 2) begin
+                pending.push_back(read_block(connection, 520 + 8 * (connection - 10) + turn % 8, 256));
+                turn++;
+              end
+            for (int index = pending.size() - 1; index >= 0; index--)
+              if (pending[index].answered) begin
+                if (pending[index].answer_time - pending[index].sent_time > longest)
+                  longest = pending[index].answer_time - pending[index].sent_time;
+                completed++;
+                pending.delete(index);
+              end else if ($realtime - pending[index].sent_time > READ_BOUND_NS && !late) begin
+                fail($sformatf("slow host beside others: read of connection %0d tag %04h not answered within %0.0f ns, %0d reads done",
+                               pending[index].connection, pending[index].tag, READ_BOUND_NS, completed));
+                late = 1;
+              end
+            wait_mac(2);
+          end
+        end
+        // acknowledges of connection 14, each 20 us after its frame
+        begin
+          while (!slow_reads[5].answered || arrivals.size() != 0) begin
+            if (engine_next[14] != seen) begin
+              seen = engine_next[14];
+              arrivals.push_back($realtime);
+              values.push_back(seen);
+            end
+            if (arrivals.size() != 0 && $realtime - arrivals[0] >= SLOW_ACK_NS) begin
+              send_forced_ack(14, ACK, values[0]);
+              void'(arrivals.pop_front());
+              void'(values.pop_front());
+            end
+            wait_mac(8);
+            if (late)
+              break;
+          end
+        end
+      join
+      $display("slow host beside others: %0d reads of 256 bytes done, the longest in %0.1f ns, bound %0.0f ns",
+               completed, longest, READ_BOUND_NS);
+      hold_acks[14] = 0;
+      send_ack(14);
+      quiesce(60000, "slow host beside others");
+      for (int connection = 10; connection < 15; connection++)
+        check_state(connection, "slow host beside others");
     endtask
 
     // REGISTER RING
@@ -3550,6 +3644,7 @@ package gibbon_runs;
         "gating":     watchdog_ns = 300000;
         "protocol":   watchdog_ns = 300000;
         "ring_pairs": watchdog_ns = 300000;
+        "buffers":    watchdog_ns = 400000;
         default: ;
       endcase
       reset_all();
