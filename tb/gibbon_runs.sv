@@ -1059,6 +1059,7 @@ package gibbon_runs;
       int control_count[CONNECTIONS];
       realtime sent_time;
       realtime lag_before;
+      realtime read_lag_before;
       real longest_ack_delay;
       frame_counts sent_before;
       int replays_before;
@@ -1278,8 +1279,9 @@ package gibbon_runs;
         orders.delete();
         quiesce(10000, "window shrink");
       end
-      $display("window shrink: %0d frames left on a replaced window, longest lag %0.1f cycles",
-               window_lag_frames - count, longest_window_lag / core_period_ns);
+      $display("window shrink: %0d frames left on a replaced window, longest lag %0.1f cycles, of a DATA_READ %0.1f cycles",
+               window_lag_frames - count, longest_window_lag / core_period_ns,
+               longest_read_window_lag / core_period_ns);
 
       // WINDOW SHRINK WITH MAC_TX HELD OFF
       // The same shrink on connection 20, with mac_tx stopped before the first
@@ -1296,8 +1298,10 @@ package gibbon_runs;
       configure_timers(10, 400);
       count = window_lag_frames;
       lag_before = longest_window_lag;
+      read_lag_before = longest_read_window_lag;
       longest_window_lag = 0;
       longest_window_lag_raw = 0;
+      longest_read_window_lag = 0;
       for (int offset = 0; offset < 12; offset++) begin
         logic [23:0] freed;
         host_window[20] = 4;
@@ -1338,11 +1342,13 @@ package gibbon_runs;
       configure_timers(10, 50);
       if (window_lag_frames == count)
         fail("window shrink with mac_tx held off: no frame left on a replaced window");
-      $display("window shrink with mac_tx held off: %0d frames left on a replaced window, longest lag %0.1f cycles, %0.1f cycles before the held-off cycles are taken out",
+      $display("window shrink with mac_tx held off: %0d frames left on a replaced window, longest lag %0.1f cycles, %0.1f cycles before the held-off cycles are taken out, of a DATA_READ %0.1f cycles",
                window_lag_frames - count, longest_window_lag / core_period_ns,
-               longest_window_lag_raw / core_period_ns);
+               longest_window_lag_raw / core_period_ns, longest_read_window_lag / core_period_ns);
       if (lag_before > longest_window_lag)
         longest_window_lag = lag_before;
+      if (read_lag_before > longest_read_window_lag)
+        longest_read_window_lag = read_lag_before;
 
       // CONTROL QUEUE FULL
       // With mac_tx stopped, 16 frames behind rcv_nxt ask for 16 ACKs. The

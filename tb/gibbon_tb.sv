@@ -247,7 +247,8 @@ module gibbon_tb;
              tx_frame_count, total_replays, aborted_frames, answered_commands, note_count);
     if (control_frames_closed != 0)
       $display("%0d ACK or NAK frames for connections already closed", control_frames_closed);
-    $display("longest window lag %0.1f ns (%0.1f cycles)", longest_window_lag, longest_window_lag / core_period_ns);
+    $display("longest window lag %0.1f ns (%0.1f cycles), DATA_READ on a replaced window up to %0.1f ns",
+             longest_window_lag, longest_window_lag / core_period_ns, longest_read_window_lag);
     if (error_count == 0)
       $display("BENCH PASS");
     else begin

@@ -125,7 +125,7 @@ module host_model (
           host_last_taken_time = $realtime;
           if (host_measure && current_bytes.bytes.size() == host_measure_bytes)
             host_measured_frames++;
-          host_frame_taken(current.connection);
+          host_frame_taken(current);
           if (host_gap_pattern == 1)
             idle_cycles = $urandom % 3;
         end

@@ -410,6 +410,7 @@ package reference_model;
     byte unsigned answer_status;
     bit           answered;
     bit           data_seen;
+    realtime      command_taken = -1;   // last word of the first copy on mac_rx
   endclass
 
   // An acknowledge and window that the engine applied, with the time the host
@@ -488,6 +489,7 @@ package reference_model;
   int          control_frames_closed;
   realtime     longest_window_lag;
   realtime     longest_window_lag_raw;   // the same before the held-off time is taken out
+  realtime     longest_read_window_lag;  // DATA_READ frames, which have no bound
   realtime     window_lag_raw;
   int          window_lag_frames;
   realtime     window_lag_limit_ns;
@@ -617,6 +619,7 @@ package reference_model;
     control_frames_closed = 0;
     longest_window_lag = 0;
     longest_window_lag_raw = 0;
+    longest_read_window_lag = 0;
     window_lag_frames = 0;
     mac_tx_held_ns = 0;
     window_lag_limit_ns = WINDOW_LAG_CYCLES * 0.9697;
@@ -808,14 +811,30 @@ package reference_model;
   endfunction
 
   // The host frame in progress has been taken whole, so the engine may apply
-  // its acknowledge and window from now on.
-  function automatic void host_frame_taken(int connection);
+  // its acknowledge and window from now on. A DATA_READ may go on a window
+  // from the time of its CMD_READ, so the history is kept from 20 us before
+  // the oldest command of the connection still outstanding.
+  function automatic void host_frame_taken(host_frame item);
+    int connection;
+    bit [23:0] key;
+    realtime horizon;
+    connection = item.connection;
     if (window_history[connection].size() != 0 && window_history[connection][$].taken < 0) begin
       window_history[connection][$].taken = $realtime;
       window_history[connection][$].held = mac_tx_held_ns;
     end
+    key = command_key(connection, item.tag);
+    if (item.opcode == CMD_READ && outstanding.exists(key) && outstanding[key].command_taken < 0)
+      outstanding[key].command_taken = $realtime;
+    horizon = $realtime;
+    if (outstanding.first(key))
+      do
+        if (int'(key[23:16]) == connection && outstanding[key].command_taken >= 0 &&
+            outstanding[key].command_taken < horizon)
+          horizon = outstanding[key].command_taken;
+      while (outstanding.next(key));
     while (window_history[connection].size() > 2 && window_history[connection][1].taken >= 0 &&
-           $realtime - window_history[connection][1].taken > 20000)
+           horizon - window_history[connection][1].taken > 20000)
       void'(window_history[connection].pop_front());
   endfunction
 
@@ -845,6 +864,38 @@ package reference_model;
       return 0;
     window_lag_raw = offered - window_history[connection][newest_fit + 1].taken;
     return window_lag_raw - (offered_held - window_history[connection][newest_fit + 1].held);
+  endfunction
+
+  // A DATA_READ fits the acknowledge and window of a host frame that was the
+  // latest good one at some time from the window lag before its CMD_READ was
+  // taken until its own first word was offered, however long it waited for
+  // data or for mac_tx. Gives -1 when it fits none, 0 when it fits the latest
+  // at its offer, else how long before the offer that window was replaced.
+  function automatic realtime read_window_lag(int connection, logic [23:0] sequence_number, realtime command_taken,
+                                              realtime offered);
+    realtime from_time;
+    int newest_fit;
+    int latest;
+    from_time = command_taken - window_lag_limit_ns;
+    newest_fit = -1;
+    latest = -1;
+    foreach (window_history[connection][index]) begin
+      window_entry entry;
+      entry = window_history[connection][index];
+      if (entry.taken < 0 || entry.taken > offered)
+        break;
+      latest = index;
+      if (index + 1 < window_history[connection].size() && window_history[connection][index + 1].taken >= 0 &&
+          window_history[connection][index + 1].taken <= from_time)
+        continue;
+      if (distance(sequence_number, entry.acknowledge) < ((entry.window == 0) ? 1 : entry.window))
+        newest_fit = index;
+    end
+    if (newest_fit < 0)
+      return -1;
+    if (newest_fit == latest)
+      return 0;
+    return offered - window_history[connection][newest_fit + 1].taken;
   endfunction
 
   // Go-back-N replay of the host's own unacknowledged frames.
@@ -1099,6 +1150,7 @@ package reference_model;
     int connection;
     logic [23:0] sequence_number;
     bit [31:0] key;
+    bit [23:0] order_key;
     int ahead;
     realtime lag;
 
@@ -1253,21 +1305,37 @@ package reference_model;
         if (ahead != 0 && !allow_gaps)
           fail($sformatf("connection %0d: new sequence %06h, next new sequence is %06h",
                          connection, sequence_number, engine_top[connection]));
-        lag = window_lag(connection, sequence_number, item.offer_time, item.offer_held);
-        if (lag < 0)
-          fail($sformatf("connection %0d: sequence %06h beyond every window the host advertised (last %0d from %06h)",
-                         connection, sequence_number, window_history[connection][$].window,
-                         window_history[connection][$].acknowledge));
-        else begin
-          if (lag > 0)
+        if (item.opcode() == DATA_READ) begin
+          order_key = command_key(connection, item.tag());
+          lag = read_window_lag(connection, sequence_number,
+                                outstanding.exists(order_key) ? outstanding[order_key].command_taken : -1.0,
+                                item.offer_time);
+          if (lag < 0)
+            fail($sformatf("connection %0d: DATA_READ %06h (tag %04h) beyond every window from its CMD_READ on (last %0d from %06h)",
+                           connection, sequence_number, item.tag(), window_history[connection][$].window,
+                           window_history[connection][$].acknowledge));
+          else if (lag > 0) begin
             window_lag_frames++;
-          if (lag > longest_window_lag)
-            longest_window_lag = lag;
-          if (window_lag_raw > longest_window_lag_raw)
-            longest_window_lag_raw = window_lag_raw;
-          if (lag > window_lag_limit_ns)
-            fail($sformatf("connection %0d: sequence %06h fits only a window replaced %0.1f ns before it was offered",
-                           connection, sequence_number, lag));
+            if (lag > longest_read_window_lag)
+              longest_read_window_lag = lag;
+          end
+        end else begin
+          lag = window_lag(connection, sequence_number, item.offer_time, item.offer_held);
+          if (lag < 0)
+            fail($sformatf("connection %0d: sequence %06h beyond every window the host advertised (last %0d from %06h)",
+                           connection, sequence_number, window_history[connection][$].window,
+                           window_history[connection][$].acknowledge));
+          else begin
+            if (lag > 0)
+              window_lag_frames++;
+            if (lag > longest_window_lag)
+              longest_window_lag = lag;
+            if (window_lag_raw > longest_window_lag_raw)
+              longest_window_lag_raw = window_lag_raw;
+            if (lag > window_lag_limit_ns)
+              fail($sformatf("connection %0d: sequence %06h fits only a window replaced %0.1f ns before it was offered",
+                             connection, sequence_number, lag));
+          end
         end
         engine_top[connection] = sequence_number + 1;
         if (outstanding_frames() > SLOTS)
