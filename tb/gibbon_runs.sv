@@ -2099,18 +2099,12 @@ package gibbon_runs;
     endtask
 
     // ONE HOST WAITING FOR ITS WINDOW
-    // Connections 10 to 13 read 256-byte blocks with two reads always
-    // pending and acknowledge every frame at once, while connection 14 has
-    // window 1, six 1 KB reads and acknowledges each frame 20 us after it
-    // arrives. Every read of 10 to 13 must complete within READ_BOUND_NS
-    // until the sixth read of 14 has arrived.
-    //
-    // The bound: a read of 10 to 13 waits at most for the seven other reads
-    // of those hosts (18 words each) and one 1 KB frame of 14 (66 words) at
-    // one word a mac_clk cycle, 269 ns, behind the 70 ns first-beat latency
-    // of the fabric and the command's own receive and AR paths, about 100 ns.
-    // 1 us leaves room for ACK frames between them. A frame of 14 that waits
-    // for its window can hold the others for up to 20 us.
+    // Connections 10 to 13 keep two 256-byte reads pending and acknowledge at
+    // once, while 14 has window 1, six 1 KB reads and acknowledges each frame
+    // 20 us after it arrives. Until all six have arrived, every read of 10 to
+    // 13 must be answered within READ_BOUND_NS, the frames that can stand
+    // ahead of it at one word a cycle behind the fabric latency (the steps are
+    // in the testbench notes).
     localparam realtime READ_BOUND_NS = 1000.0;
     localparam realtime SLOW_ACK_NS = 20000.0;
 
@@ -2142,7 +2136,13 @@ package gibbon_runs;
         begin
           int turn;
           turn = 0;
-          while (!slow_reads[5].answered && !late) begin
+          while (!late) begin
+            bit slow_done;
+            slow_done = 1;
+            foreach (slow_reads[index])
+              slow_done &= slow_reads[index].answered;
+            if (slow_done)
+              break;
             for (int connection = 10; connection < 14; connection++)
               if (commands_outstanding(connection) < 2) begin
                 pending.push_back(read_block(connection, 520 + 8 * (connection - 10) + turn % 8, 256));
@@ -2164,7 +2164,7 @@ package gibbon_runs;
         end
         // acknowledges of connection 14, each 20 us after its frame
         begin
-          while (!slow_reads[5].answered || arrivals.size() != 0) begin
+          while (!late) begin
             if (engine_next[14] != seen) begin
               seen = engine_next[14];
               arrivals.push_back($realtime);
@@ -2175,9 +2175,9 @@ package gibbon_runs;
               void'(arrivals.pop_front());
               void'(values.pop_front());
             end
-            wait_mac(8);
-            if (late)
+            if (arrivals.size() == 0 && distance(seen, engine_top[14]) == 0 && commands_outstanding(14) == 0)
               break;
+            wait_mac(8);
           end
         end
       join

@@ -411,6 +411,7 @@ package reference_model;
     bit           answered;
     bit           data_seen;
     realtime      command_taken = -1;   // last word of the first copy on mac_rx
+    longint       number;               // order of the host's commands
   endclass
 
   // An acknowledge and window that the engine applied, with the time the host
@@ -502,6 +503,7 @@ package reference_model;
   byte unsigned control_seen_opcode [CONNECTIONS];
   logic [23:0] control_seen_value [CONNECTIONS];
   int          answered_commands;
+  longint      commands_made;
   bit          slverr_words [bit [43:0]];
 
   // WORKLOAD ACCOUNTING
@@ -627,6 +629,7 @@ package reference_model;
     tx_frame_count = 0;
     engine_sent.delete();
     answered_commands = 0;
+    commands_made = 0;
     read_beats_delivered = 0;
     data_words_sent = 0;
     long_read_beats_delivered = 0;
@@ -721,6 +724,7 @@ package reference_model;
     order.bad = (length < 16) || (length > MAXIMUM_PAYLOAD) || (length % 16 != 0) || (address[3:0] != 0);
     order.fabric_resets_at_send = fabric_reset_count;
     order.sent_time = $realtime;
+    order.number = commands_made++;
     outstanding[command_key(connection, order.tag)] = order;
     return order;
   endfunction
@@ -976,6 +980,23 @@ package reference_model;
       return;
     end
     order = outstanding[key];
+
+    // reads of one connection in command order
+    if (item.opcode() == DATA_READ && order.opcode == CMD_READ && !order.data_seen &&
+        order.fabric_resets_at_send == fabric_reset_count) begin
+      bit [23:0] other;
+      if (outstanding.first(other))
+        do
+          if (int'(other[23:16]) == connection && outstanding[other].opcode == CMD_READ &&
+              !outstanding[other].bad && !outstanding[other].data_seen &&
+              outstanding[other].fabric_resets_at_send == fabric_reset_count &&
+              outstanding[other].number < order.number) begin
+            fail($sformatf("connection %0d: DATA_READ of tag %04h before that of tag %04h, an earlier command",
+                           connection, order.tag, outstanding[other].tag));
+            break;
+          end
+        while (outstanding.next(other));
+    end
 
     // A read whose beats carry SLVERR still sends its DATA_READ cut-through,
     // and its status 1 follows in a REPLY. The data of such a frame is not
