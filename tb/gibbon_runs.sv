@@ -563,13 +563,9 @@ package gibbon_runs;
                last_time - first_time, sink_moved_cycles, sink_eligible_cycles);
 
       // RECEIVE WORD RATE
-      // Frames of 1056 bytes back to back, in four rounds: eight 1 KB writes
-      // on connections 0 to 7, their data frames among the first sixteen of
-      // the round, and 24 DATA_WRITE frames on connections 8 to 15 dropped at
-      // the header (another EtherType) or behind rcv_nxt. The write commands
-      // between the rounds are not counted. The first data frame of a round
-      // comes 1.4 us after the last of the round before, which leaves the
-      // writes time to free their write-table entries.
+      // Each round's data frames come in its first half, so that its writes
+      // have freed their write-table entries before the next round's
+      // commands arrive. The commands' 64-byte frames are not counted.
       host_measure = 1;
       host_measured_frames = 0;
       host_offered_cycles = 0;
