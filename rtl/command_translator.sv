@@ -115,7 +115,7 @@ module command_translator (
   logic [7:0]  command_entry_valid;
   logic [7:0]  command_entry_dead;
   logic [7:0]  command_entry_bad;
-  logic [7:0]  command_entry_rotated; // sent to the back once for window
+  logic [2:0]  command_entry_order [8]; // earlier reads of its connection in the queue
   logic [7:0]  command_entry_connection [8];
   logic [15:0] command_entry_tag [8];
   logic [43:0] command_entry_address [8];
@@ -335,7 +335,9 @@ module command_translator (
   logic [8:0] grant_room;
   logic       rotate_pending;
   logic       command_rotate;
-  logic       order_clear;           // no earlier read of the head's connection waits behind it, a cycle old
+  logic       order_clear;           // no earlier read of the head's connection waits behind it
+  logic [3:0] order_count;
+  logic       order_pop;             // a read leaves the head, so the later reads of its connection move up
   logic [3:0] head_pending;          // issued reads of the head's connection not yet sent, a cycle old
   logic [7:0] unsent;
   logic [7:0] head_same;
@@ -366,7 +368,7 @@ module command_translator (
     for (int k = 0; k < 8; k++) begin
       if ((run_count == 4'(k)) && (4'(k) < command_count) && command_entry_valid[3'(command_head + 3'(k))]
           && !command_entry_dead[3'(command_head + 3'(k))] && !command_entry_bad[3'(command_head + 3'(k))]
-          && head_same[3'(command_head + 3'(k))])
+          && head_same[3'(command_head + 3'(k))] && (command_entry_order[3'(command_head + 3'(k))] == 3'(k)))
         run_count = run_count + 4'd1;
     end
   end
@@ -375,7 +377,6 @@ module command_translator (
     head_pending <= head_count;
     head_run <= run_count;
     reply_reads_pending <= reply_count;
-    order_clear <= command_entry_rotated[command_index] || !(|(command_entry_valid & command_entry_rotated & head_same));
   end
 
   // A read with an earlier read of its connection behind it follows that read to the back unchecked
@@ -385,6 +386,7 @@ module command_translator (
   assign head_waiting = !window_query_valid && command_head_valid && !command_entry_dead[command_index]
                         && !command_entry_bad[command_index] && !window_granted && !rotate_pending && command_settled
                         && !flushing && !fabric_reset;
+  assign order_clear = command_entry_order[command_index] == 3'd0;
   assign window_query_go = head_waiting && order_clear;
   assign order_rotate = head_waiting && !order_clear;
   assign window_answer_ready = awake && window_query_valid;
@@ -425,10 +427,11 @@ module command_translator (
       else if (window_take && window_grant)
         granted_count <= (grant_room < {5'd0, head_run}) ? grant_room[3:0] : head_run;
 
-      if (command_rotate || dead_go)
+      if (command_rotate || dead_go) begin
         rotate_pending <= 1'b0;
-      else if ((window_take && !window_grant && !window_answer_stale) || order_rotate)
+      end else if ((window_take && !window_grant && !window_answer_stale) || order_rotate) begin
         rotate_pending <= 1'b1;
+      end
     end
   end
 
@@ -808,12 +811,22 @@ module command_translator (
   assign command_push = commit_take && !commit_purged && (reservation_kind == KIND_READ || (reservation_kind == KIND_WRITE && commit_bad));
   assign command_pop = (request_load && !choose_write) || dead_go || bad_go || command_rotate;
   assign command_enter = command_push || command_rotate;
+  assign order_pop = command_pop && !command_rotate && !command_entry_bad[command_index];
+
+  always_comb begin
+    order_count = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (command_entry_valid[i] && !command_entry_bad[i] && command_entry_connection[i] == reservation_connection)
+        order_count = order_count + 4'd1;
+    end
+    if (order_pop && command_entry_connection[command_index] == reservation_connection)
+      order_count = order_count - 4'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       command_entry_valid <= 8'd0;
       command_entry_dead <= 8'd0;
-      command_entry_rotated <= 8'd0;
       command_head <= 3'd0;
       command_tail <= 3'd0;
       command_count <= 4'd0;
@@ -823,6 +836,10 @@ module command_translator (
           command_entry_dead[i] <= 1'b1;
       end
 
+      for (int i = 0; i < 8; i++) begin
+        if (order_pop && head_same[i] && !command_entry_bad[i] && (command_entry_order[i] != 3'd0))
+          command_entry_order[i] <= command_entry_order[i] - 3'd1;
+      end
       if (command_pop) begin
         command_entry_valid[command_head] <= 1'b0;
         command_head <= command_head + 3'd1;
@@ -831,7 +848,7 @@ module command_translator (
         command_entry_valid[command_tail] <= 1'b1;
         command_entry_dead[command_tail] <= 1'b0;
         command_entry_bad[command_tail] <= commit_bad;
-        command_entry_rotated[command_tail] <= 1'b0;
+        command_entry_order[command_tail] <= commit_bad ? 3'd0 : order_count[2:0];
         command_entry_connection[command_tail] <= reservation_connection;
         command_entry_tag[command_tail] <= commit_tag;
         command_entry_address[command_tail] <= commit_address[47:4];
@@ -841,7 +858,7 @@ module command_translator (
         command_entry_valid[command_tail] <= 1'b1;
         command_entry_dead[command_tail] <= 1'b0;
         command_entry_bad[command_tail] <= 1'b0;
-        command_entry_rotated[command_tail] <= 1'b1;
+        command_entry_order[command_tail] <= command_entry_order[command_index];
         command_entry_connection[command_tail] <= command_entry_connection[command_index];
         command_entry_tag[command_tail] <= command_entry_tag[command_index];
         command_entry_address[command_tail] <= command_entry_address[command_index];
