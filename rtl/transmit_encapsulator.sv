@@ -677,7 +677,9 @@ module transmit_encapsulator (
     // snd_nxt and the deadline are written as the header leaves, and an aborted read frame takes snd_nxt back
     if ((frame_state == FRAME_HEADER0) && needs_port && (port_state == PORT_HELD))
       port_commit = 1'b1;
-    if ((frame_state == FRAME_ROLLBACK) && (port_state == PORT_HELD) && (port_owner == OWNER_FRAME))
+    // a rollback writes only under its own hold, never under a prefetch that is still being let go
+    if ((frame_state == FRAME_ROLLBACK) && (port_state == PORT_HELD) && (port_owner == OWNER_FRAME)
+        && !(prefetch_active && !prefetch_control))
       port_commit = 1'b1;
     if (port_release || (prefetch_cancel && (ahead_state == AHEAD_IDLE)))
       port_cancel = 1'b1;
