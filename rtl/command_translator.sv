@@ -123,6 +123,10 @@ module command_translator (
   logic [2:0]  command_head;
   logic [2:0]  command_tail;
   logic [3:0]  command_count;
+  logic        command_push;
+  logic        command_pop;
+  logic        dead_go;
+  logic        window_granted;        // the head read fits its connection's window
 
   // COMMITTED DATA AND WRITES IN FLIGHT
   logic [2:0]  committed_entry [8];
@@ -328,7 +332,6 @@ module command_translator (
   // left in the window. A DATA_READ writes snd_nxt under that port before its last word is taken, so
   // the issued reads counted here cover every frame that the state read missed. One answer grants
   // the run of reads of the head's connection at the front of the queue, as far as the room goes.
-  logic       window_granted;
   logic [3:0] granted_count;         // reads at the front that fit the window
   logic [3:0] head_run;              // reads of the head's connection at the front, a cycle old
   logic [3:0] run_count;
@@ -447,7 +450,6 @@ module command_translator (
   logic       retire_go;
   logic       poison_go;
   logic       bad_go;
-  logic       dead_go;
   logic       slot_used_write;
   logic       slot_used_retire;
   logic       slot_used_poison;
@@ -804,8 +806,6 @@ module command_translator (
   end
 
   // COMMAND QUEUE
-  logic command_push;
-  logic command_pop;
   logic command_enter;
 
   assign command_push = commit_take && !commit_purged && (reservation_kind == KIND_READ || (reservation_kind == KIND_WRITE && commit_bad));
