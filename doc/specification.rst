@@ -446,9 +446,9 @@ except that a replay is never chosen ahead and a control frame is chosen
 ahead only behind a frame with payload. Its state reads are done then, into
 registers of its own, and its transmit read goes ahead of the current
 frame's ``snd_nxt`` write when the two frames belong to different
-connections. Its header follows the last word of the current frame after two
-core cycles, or four for a REPLY, whose window check is repeated on the
-moved words. A control frame, replay or REPLY that arrives after that choice
+connections. Its first header word is loaded three core cycles after the
+last word of the current frame, or five for a REPLY, whose window check is
+repeated on the moved words. A control frame, replay or REPLY that arrives after that choice
 goes after the chosen frame.
 
 A DATA_READ frame starts as soon as its first beat has crossed into the
