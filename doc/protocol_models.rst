@@ -47,11 +47,13 @@ count, the replay position and ``write_open``, and shares these tables with
 every connection: retransmit slots, the command queue, the write table, the
 queue of committed writes, payload_buffer room, the fabric's outstanding
 transfers with the core's list of issued ones, and read_buffer and reply
-room. A read is issued only with room reserved for its data, and a write
-only after its data has committed. The fabric returns transfers in issue
-order. Core resets and software closes are budgeted, so that every run ends
-in a stretch where only the protocol moves and the deadlock check can see a
-stuck connection.
+room. A read is issued only with room reserved for its data and when its
+DATA_READ fits the window, counting the reads issued and not yet sent, and
+a write only after its data has committed. A DATA_READ is then sent
+without a second window check, and a REPLY is checked against the same
+count. The fabric returns transfers in issue order. Core resets and
+software closes are budgeted, so that every run ends in a stretch where
+only the protocol moves and the deadlock check can see a stuck connection.
 
 Two configurations are run.
 

@@ -169,6 +169,37 @@ begin
 end;
 
 -- LINK
+-- DATA_READ frames whose reads are issued and that are not yet sent
+function reads_pending(c : connection) : 0..2*RESPONSE_ROOM;
+var
+  n : 0..2*RESPONSE_ROOM;
+begin
+  n := 0;
+  for i := 0 to RESPONSE_ROOM - 1 do
+    if i < issued_count then
+      if issued[i].conn = c & issued[i].opcode = DATA_READ then
+        n := n + 1;
+      endif;
+    endif;
+    if i < response_count then
+      if responses[i].conn = c & responses[i].opcode = DATA_READ then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- the window covers the frames sent and the reads issued
+function window_fits(c : connection) : boolean;
+begin
+  if WINDOW_PROBE then
+    return distance(engine[c].snd_una, engine[c].snd_nxt) + reads_pending(c) < max_one(engine[c].peer_window);
+  else
+    return distance(engine[c].snd_una, engine[c].snd_nxt) + reads_pending(c) < engine[c].peer_window;
+  endif;
+end;
+
 procedure push(var l : link; f : frame);
 begin
   assert l.count < LINK_DEPTH "link overflow";
@@ -887,6 +918,7 @@ end;
 rule "translator issues a read"
   queue_count > 0 & queue[0].opcode = CMD_READ
   & fabric_count + response_count < RESPONSE_ROOM
+  & window_fits(queue[0].conn)
 ==>
 var
   j : job;
@@ -999,12 +1031,7 @@ rule "encapsulator sends a response"
   response_count > 0 & engine[responses[0].conn].open
   & isundefined(engine[responses[0].conn].replay_next)
   & free_slot() < SLOTS & to_host.count < LINK_DEPTH
-  & (WINDOW_PROBE
-     -> distance(engine[responses[0].conn].snd_una, engine[responses[0].conn].snd_nxt)
-        < max_one(engine[responses[0].conn].peer_window))
-  & (!WINDOW_PROBE
-     -> distance(engine[responses[0].conn].snd_una, engine[responses[0].conn].snd_nxt)
-        < engine[responses[0].conn].peer_window)
+  & (responses[0].opcode = DATA_READ | window_fits(responses[0].conn))
 ==>
 var
   f : frame;
