@@ -180,14 +180,21 @@ Commit at the last word
    rolls back any payload it wrote and is not answered.
 
 Sending
-   The engine may have at most ``max(peer_window, 1)`` sequenced frames
-   outstanding on a connection. At window 0 one frame still goes as a probe,
-   so its timer and replay recover a window update that was lost. The engine
-   advertises the ADVERTISED_WINDOW register (never 0) and relies on drops and
-   replay when it has no room, so no host waits for a window to reopen.
-   The window is checked on a copy of ``snd_una`` and ``peer_window`` that lags
-   the host's frames (see Window lag), so a frame chosen on one host frame's
-   window can still leave after a later host frame has shrunk it.
+   The window of a connection is ``max(peer_window, 1)`` frames. It covers
+   the sequenced frames sent and not yet acknowledged (``snd_nxt -
+   snd_una``) together with the DATA_READ frames whose reads have been
+   issued and that have not yet been sent. A read is issued only when its
+   DATA_READ fits, that is when this sum is below the window, and the
+   DATA_READ is then sent without a further window check, as a replay is. A
+   REPLY is checked against the same sum when it is sent. At window 0 one
+   frame still goes as a probe, so its timer and replay recover a window
+   update that was lost. The engine advertises the ADVERTISED_WINDOW register
+   (never 0) and relies on drops and replay when it has no room, so no host
+   waits for a window to reopen. The window is checked on a copy of
+   ``snd_una`` and ``peer_window`` that lags the host's frames (see Window
+   lag). A DATA_READ is sent on the window that held when its read was
+   issued, so it can leave after a later host frame has shrunk the window,
+   however long it waited for its data or for mac_tx.
 
 Replay
    Everything from ``snd_una`` is resent in sequence order when the
@@ -268,6 +275,10 @@ Reads
    The data returns as one DATA_READ frame with the command's tag. The
    DATA_READ is sent as its beats arrive. A read with a beat not OKAY is then
    answered with a REPLY of status 1 and the same tag.
+   A read whose DATA_READ does not fit the window goes to the back of the
+   command queue, so the commands behind it are issued first. The later
+   commands of its own connection follow it to the back, which keeps the
+   connection's reads in command order.
 
 State words
 -----------
@@ -362,23 +373,37 @@ Window lag
 
 The transmit side reads ``snd_una`` and ``peer_window`` in its phase 1 slot,
 with no bypass, while the receive side writes them when a host frame commits.
-A DATA_READ frame chosen ahead reads them while the frame before it still has
-up to 12 payload words to send. A new frame can therefore be sent on the
+The window is checked twice on such a copy: for a read before it is issued,
+and for a REPLY, which may be chosen while the frame before it still has up
+to 12 payload words to send. A new frame can therefore be sent on the
 acknowledge and window of a host frame for a while after a later host frame
 has replaced them, and go beyond a window that the later frame shrank.
 
-The bound at the ports is this. The acknowledge and window of a good host
-frame bind every new sequenced frame of its connection whose first word is
-offered on mac_tx more than 96 core cycles after the host frame's last word
-was taken on mac_rx, not counting the mac_clk cycles in which mac_tx offers a
-word that the MAC does not take. Until then a new frame fits the acknowledge
-and window of this host frame or of an earlier one. A replay resends frames
-that were inside the window when they were first sent, and is not checked
-against it again.
+The bound at the ports is this, for a host frame and a later good host frame
+of the same connection that replaces its acknowledge and window:
 
-The lag is the receive path of the later host frame up to its commit write,
-the lag of the phase 1 read, and the transmit path of the new frame from that
-read to its first word on mac_tx, with the MAC taking a word every cycle:
+* A new REPLY fits the acknowledge and window of the latest good host frame
+  of its connection whose last word was taken on mac_rx more than 96 core
+  cycles before the REPLY's first word was offered on mac_tx, or of a later
+  one. The mac_clk cycles in which mac_tx offers a word that the MAC does not
+  take are not counted.
+* A new DATA_READ fits the acknowledge and window of a host frame of its
+  connection that was the latest good host frame at some time from 96 core
+  cycles before the last word of its CMD_READ was taken on mac_rx until its
+  own first word was offered on mac_tx.
+
+A replay resends frames that were inside the window when they were first
+sent, and is not checked against it again.
+
+The count of a connection rises only at a check that passes, and every
+check keeps the count within the window that it read. A DATA_READ's
+sequence is therefore below the count left by the last passing check of its
+connection before it was sent. That check is its own read's or a later one,
+made after its CMD_READ committed, and it read a window no older than the
+first five rows of the table below (42 cycles). The lag of a REPLY is the
+receive path of the later host frame up to its commit write, the lag of the
+phase 1 read, and the transmit path of the REPLY from that read to its first
+word on mac_tx, with the MAC taking a word every cycle:
 
 ==========================================================  ======
 step                                                        cycles
@@ -436,11 +461,21 @@ sequenced frame it takes a free slot, reads ``snd_nxt`` in phase 0 and the
 peer MAC, ``rcv_nxt`` and window in phase 1, checks the window, builds the two
 header words, writes the payload into the slot's lines as it sends it, and
 writes ``snd_nxt + 1`` and the deadline in phase 2 before the last word goes
-to mac_tx_fifo. A frame waiting for window holds the sources behind it.
-While a DATA_READ frame has at most 12 payload words left to send, the next
-DATA_READ frame is chosen if no other source is waiting, and its state reads
-are done then, so its header follows the last word at once. A control frame,
-replay or REPLY that arrives after that choice goes after the chosen frame.
+to mac_tx_fifo. A DATA_READ is not checked against the window here (see
+Sending), so only a REPLY can wait for window. While it waits, DATA_READ
+frames of every connection are sent ahead of it, and the REPLY frames behind
+it wait.
+The next frame is chosen while the current one sends its last words, from
+its second header word on when it carries at most 12 payload words, and
+otherwise once 12 are left. The choice follows the order of priority above,
+except that a replay is never chosen ahead and a control frame is chosen
+ahead only behind a frame with payload. Its state reads are done then, into
+registers of its own, and its transmit read goes ahead of the current
+frame's ``snd_nxt`` write when the two frames belong to different
+connections. Its first header word is loaded three core cycles after the
+last word of the current frame, or five for a REPLY, whose window check is
+repeated on the moved words. A control frame, replay or REPLY that arrives after that choice
+goes after the chosen frame.
 
 A DATA_READ frame starts as soon as its first beat has crossed into the
 core, and the fabric delivers the rest faster than the MAC drains it. If a
@@ -497,7 +532,7 @@ less data in flight.
 Throughput figures
 ------------------
 
-The workload run prints two figures.
+The workload run prints three figures.
 
 ``FIGURE rx_line_rate_pct``
    64-byte frames processed per second, offered back to back on mac_rx, as a
@@ -511,10 +546,21 @@ The workload run prints two figures.
    share of mac_clk cycles with the sink ready and read data pending in which
    a word moves on mac_tx. At least 99.
 
-After the two windows the workload run also sends and receives at line rate
-together, with ring opens, and must still receive at least 100% of line rate
-and send at least 99% of words. The figures of this phase are printed but
-not read as FIGURE lines.
+``FIGURE rx_word_pct``
+   Over a window of at least 100 frames of 1056 bytes offered back to back on
+   mac_rx with ``mac_rx_valid`` held high, the share of mac_clk cycles with a
+   word offered in which mac_rx takes one. The frames are a mix of frames
+   dropped at the header (another EtherType), DATA_WRITE frames behind
+   ``rcv_nxt`` and accepted 1 KB writes. At least 99.
+
+After the windows the workload run also sends and receives together. It
+offers the ``rx_line_rate_pct`` mix back to back on 12 connections, keeps two
+1 KB reads outstanding on each of 4 more, and opens and closes a connection
+over the ring every 2 us, with the fabric at the latency above and mac_tx
+always ready. It must still receive at least 100% of line rate, and move a
+word on mac_tx in at least 99% of the mac_clk cycles with 1 KB read data
+pending. The figures of this phase are printed but not read as FIGURE
+lines.
 
 Resets and mode changes
 -----------------------
@@ -899,6 +945,10 @@ mutants and 19 of 20 in control logic), above the sign-off's bars.
    * - ``tx_word_pct``
      - at least 99 (Throughput figures)
      - the sign-off's limits, for one word a cycle on transmit (the
+       requirements, Function)
+   * - ``rx_word_pct``
+     - at least 99 (Throughput figures)
+     - the sign-off's limits, for one word a cycle on receive (the
        requirements, Function)
    * - equivalence of the routed netlist and the RTL
      - proved in func mode, with scan_en and test_mode held at 0 and the

@@ -70,6 +70,15 @@ module command_translator (
   output logic [15:0]  next_tag,
   output logic [15:0]  next_length,
 
+  // WINDOW CHECKS
+  output logic         window_query_valid,
+  output logic [7:0]   window_query_connection,
+  input  logic         window_answer_valid,
+  output logic         window_answer_ready,
+  input  logic [7:0]   window_room,        // frames the window still takes, sent ones counted
+  input  logic         window_answer_stale,
+  output logic [3:0]   reply_reads_pending, // issued reads of the REPLY's connection not yet sent
+
   // PURGE
   input  logic         purge_valid,
   output logic         purge_ready,
@@ -107,6 +116,7 @@ module command_translator (
   logic [7:0]  command_entry_valid;
   logic [7:0]  command_entry_dead;
   logic [7:0]  command_entry_bad;
+  logic [2:0]  command_entry_order [8]; // earlier reads of its connection in the queue
   logic [7:0]  command_entry_connection [8];
   logic [15:0] command_entry_tag [8];
   logic [43:0] command_entry_address [8];
@@ -114,6 +124,10 @@ module command_translator (
   logic [2:0]  command_head;
   logic [2:0]  command_tail;
   logic [3:0]  command_count;
+  logic        command_push;
+  logic        command_pop;
+  logic        dead_go;
+  logic        window_granted;        // the head read fits its connection's window
 
   // COMMITTED DATA AND WRITES IN FLIGHT
   logic [2:0]  committed_entry [8];
@@ -301,7 +315,8 @@ module command_translator (
   assign command_head_valid = command_entry_valid[command_index];
   assign committed_index = committed_front;
 
-  assign read_candidate = command_head_valid && !command_entry_dead[command_index] && !command_entry_bad[command_index] && read_room && !debit_valid && credit_ok && command_settled && !flushing && !fabric_reset;
+  assign read_candidate = command_head_valid && !command_entry_dead[command_index] && !command_entry_bad[command_index] && read_room && !debit_valid && credit_ok && command_settled && !flushing && !fabric_reset
+                          && window_granted;
   assign write_candidate = committed_count != 4'd0 && committed_settled && flight_room && !flushing && !fabric_reset;
   assign choose_write = write_candidate && (!read_candidate || prefer_write);
 
@@ -322,6 +337,117 @@ module command_translator (
     end
   end
 
+  // WINDOW CHECK OF THE HEAD READ
+  // The encapsulator reads the connection's state under its transmit port and answers with the room
+  // left in the window. A DATA_READ writes snd_nxt under that port before its last word is taken, so
+  // the issued reads counted here cover every frame that the state read missed. One answer grants
+  // the run of reads of the head's connection at the front of the queue, as far as the room goes.
+  logic [3:0] granted_count;         // reads at the front that fit the window
+  logic [3:0] head_run;              // reads of the head's connection at the front, a cycle old
+  logic [3:0] run_count;
+  logic [8:0] grant_room;
+  logic       rotate_pending;
+  logic       command_rotate;
+  logic       order_clear;           // no earlier read of the head's connection waits behind it
+  logic [3:0] order_count;
+  logic       order_pop;             // a read leaves the head, so the later reads of its connection move up
+  logic [3:0] head_pending;          // issued reads of the head's connection not yet sent, a cycle old
+  logic [7:0] unsent;
+  logic [7:0] head_same;
+  logic [7:0] reply_same;
+  logic [3:0] head_count;
+  logic [3:0] reply_count;
+  logic       window_query_go;
+  logic       window_take;
+  logic       window_grant;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      unsent[i] = {1'b0, 3'(3'(i) - read_data_pointer[2:0])} < read_tail - read_data_pointer;
+      head_same[i] = command_entry_connection[i] == command_entry_connection[command_index];
+      reply_same[i] = unsent[i] && read_entry_connection[i] == reply_connection;
+    end
+
+    head_count = 4'd0;
+    reply_count = (command_entry_connection[command_index] == reply_connection) ? granted_count : 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (unsent[i] && read_entry_connection[i] == command_entry_connection[command_index])
+        head_count = head_count + 4'd1;
+      if (reply_same[i])
+        reply_count = reply_count + 4'd1;
+    end
+
+    run_count = 4'd0;
+    for (int k = 0; k < 8; k++) begin
+      if ((run_count == 4'(k)) && (4'(k) < command_count) && command_entry_valid[3'(command_head + 3'(k))]
+          && !command_entry_dead[3'(command_head + 3'(k))] && !command_entry_bad[3'(command_head + 3'(k))]
+          && head_same[3'(command_head + 3'(k))] && (command_entry_order[3'(command_head + 3'(k))] == 3'(k)))
+        run_count = run_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_pending <= head_count;
+    head_run <= run_count;
+    reply_reads_pending <= reply_count;
+  end
+
+  // A read with an earlier read of its connection behind it follows that read to the back unchecked
+  logic head_waiting;
+  logic order_rotate;
+
+  assign head_waiting = !window_query_valid && command_head_valid && !command_entry_dead[command_index]
+                        && !command_entry_bad[command_index] && !window_granted && !rotate_pending && command_settled
+                        && !flushing && !fabric_reset;
+  assign order_clear = command_entry_order[command_index] == 3'd0;
+  assign window_query_go = head_waiting && order_clear;
+  assign order_rotate = head_waiting && !order_clear;
+  assign window_answer_ready = awake && window_query_valid;
+  assign window_take = window_answer_valid && window_answer_ready;
+  // The REPLY waiting in the register has no sequence yet, so it is counted as one
+  logic       reply_same_query;
+  logic [4:0] query_pending;
+
+  always_ff @(posedge clk) begin
+    reply_same_query <= reply_valid && reply_connection == window_query_connection;
+  end
+
+  assign query_pending = {1'b0, head_pending} + {4'd0, reply_same_query};
+  assign window_granted = granted_count != 4'd0;
+  assign window_grant = !window_answer_stale && window_room > {3'd0, query_pending};
+  assign grant_room = {1'b0, window_room} - {4'd0, query_pending};
+
+  // A read that does not fit goes to the back of the queue, in a cycle without a new command
+  assign command_rotate = rotate_pending && !command_push && !command_entry_dead[command_index];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      window_query_valid <= 1'b0;
+      granted_count <= 4'd0;
+      rotate_pending <= 1'b0;
+    end else begin
+      if (window_query_go) begin
+        window_query_valid <= 1'b1;
+        window_query_connection <= command_entry_connection[command_index];
+      end else if (window_take) begin
+        window_query_valid <= 1'b0;
+      end
+
+      if (dead_go)
+        granted_count <= 4'd0;
+      else if (command_pop && window_granted)
+        granted_count <= granted_count - 4'd1;
+      else if (window_take && window_grant)
+        granted_count <= (grant_room < {5'd0, head_run}) ? grant_room[3:0] : head_run;
+
+      if (command_rotate || dead_go) begin
+        rotate_pending <= 1'b0;
+      end else if ((window_take && !window_grant && !window_answer_stale) || order_rotate) begin
+        rotate_pending <= 1'b1;
+      end
+    end
+  end
+
   // REPLY SLOT ARBITRATION
   logic       slot_free;
   logic [2:0] read_head_index;
@@ -333,7 +459,6 @@ module command_translator (
   logic       retire_go;
   logic       poison_go;
   logic       bad_go;
-  logic       dead_go;
   logic       slot_used_write;
   logic       slot_used_retire;
   logic       slot_used_poison;
@@ -366,7 +491,7 @@ module command_translator (
   assign poison_go = poison_valid && slot_free && reply_turn == 2'd2;
   assign slot_used_poison = poison_go;
 
-  assign dead_go = command_head_valid && command_entry_dead[command_index] && !flushing;
+  assign dead_go = command_head_valid && command_entry_dead[command_index] && !flushing && !window_query_valid;
   assign bad_go = command_head_valid && !command_entry_dead[command_index] && command_entry_bad[command_index] && slot_free && reply_turn == 2'd3;
 
   // READ DATA FRAMES
@@ -743,11 +868,22 @@ module command_translator (
   end
 
   // COMMAND QUEUE
-  logic command_push;
-  logic command_pop;
+  logic command_enter;
 
   assign command_push = commit_take && !commit_purged && (reservation_kind == KIND_READ || (reservation_kind == KIND_WRITE && commit_bad));
-  assign command_pop = (request_load && !choose_write) || dead_go || bad_go;
+  assign command_pop = (request_load && !choose_write) || dead_go || bad_go || command_rotate;
+  assign command_enter = command_push || command_rotate;
+  assign order_pop = command_pop && !command_rotate && !command_entry_bad[command_index];
+
+  always_comb begin
+    order_count = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (command_entry_valid[i] && !command_entry_bad[i] && command_entry_connection[i] == reservation_connection)
+        order_count = order_count + 4'd1;
+    end
+    if (order_pop && command_entry_connection[command_index] == reservation_connection)
+      order_count = order_count - 4'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -762,6 +898,10 @@ module command_translator (
           command_entry_dead[i] <= 1'b1;
       end
 
+      for (int i = 0; i < 8; i++) begin
+        if (order_pop && head_same[i] && !command_entry_bad[i] && (command_entry_order[i] != 3'd0))
+          command_entry_order[i] <= command_entry_order[i] - 3'd1;
+      end
       if (command_pop) begin
         command_entry_valid[command_head] <= 1'b0;
         command_head <= command_head + 3'd1;
@@ -770,15 +910,26 @@ module command_translator (
         command_entry_valid[command_tail] <= 1'b1;
         command_entry_dead[command_tail] <= 1'b0;
         command_entry_bad[command_tail] <= commit_bad;
+        command_entry_order[command_tail] <= commit_bad ? 3'd0 : order_count[2:0];
         command_entry_connection[command_tail] <= reservation_connection;
         command_entry_tag[command_tail] <= commit_tag;
         command_entry_address[command_tail] <= commit_address[47:4];
         command_entry_words[command_tail] <= commit_length[10:4];
         command_tail <= command_tail + 3'd1;
+      end else if (command_rotate) begin
+        command_entry_valid[command_tail] <= 1'b1;
+        command_entry_dead[command_tail] <= 1'b0;
+        command_entry_bad[command_tail] <= 1'b0;
+        command_entry_order[command_tail] <= command_entry_order[command_index];
+        command_entry_connection[command_tail] <= command_entry_connection[command_index];
+        command_entry_tag[command_tail] <= command_entry_tag[command_index];
+        command_entry_address[command_tail] <= command_entry_address[command_index];
+        command_entry_words[command_tail] <= command_entry_words[command_index];
+        command_tail <= command_tail + 3'd1;
       end
-      if (command_push && !command_pop)
+      if (command_enter && !command_pop)
         command_count <= command_count + 4'd1;
-      else if (command_pop && !command_push)
+      else if (command_pop && !command_enter)
         command_count <= command_count - 4'd1;
     end
   end
@@ -1006,7 +1157,7 @@ module command_translator (
     end else begin
       for (int i = 0; i < 8; i++) begin
         command_hit[i] <= command_entry_connection[i] == purge_target_copy;
-        command_fresh[i] <= command_push && command_tail == 3'(i);
+        command_fresh[i] <= command_enter && command_tail == 3'(i);
         table_hit[i] <= table_connection[i] == purge_target_copy;
         table_fresh[i] <= reserve_take && evaluated_grant && reserve_kind == KIND_WRITE && evaluated_entry == 3'(i);
         read_hit[i] <= read_entry_connection[i] == purge_target_copy;
@@ -1061,6 +1212,7 @@ module command_translator (
       assert (read_tail - read_head <= 4'd8);
       assert (read_credit <= BUFFER_WORDS);
       assert ({1'b0, payload_used_words} + {2'b00, held_words} <= {1'b0, BUFFER_WORDS});
+      assert (!window_granted || (command_head_valid && !command_entry_bad[command_index] && granted_count <= command_count));
       assert (!(commit_take && release_take));
       assert (!(reserve_take && reservation_active));
       assert (!data_entry_valid || (data_connection == read_entry_connection[data_index] && data_words == read_entry_words[data_index]));

@@ -449,6 +449,25 @@ package gibbon_runs;
       end
     endtask
 
+    // A DATA_WRITE of 1 KB that the engine drops, of another EtherType or
+    // behind rcv_nxt. The host never replays it.
+    static function host_frame dropped_data(int connection, bit other_type);
+      host_frame item;
+      item = new;
+      item.connection = connection;
+      item.opcode = DATA_WRITE;
+      item.sequenced = 1;
+      item.sequence_number = host_next[connection] - 1;
+      item.tag = 16'hE000 + 16'(connection);
+      for (int word = 0; word < MAXIMUM_PAYLOAD / 16; word++)
+        for (int index = 0; index < 16; index++)
+          item.payload.push_back(hashed_word(32'hD809_0000 + 32'(connection), 32'(word))[8*index +: 8]);
+      item.length = 16'(MAXIMUM_PAYLOAD);
+      item.force_ethertype = other_type;
+      item.type_field = 16'h0800;
+      return item;
+    endfunction
+
     // WORKLOAD
     static bit both_ways_on;
 
@@ -466,9 +485,12 @@ package gibbon_runs;
       real tx_pct;
       real both_rx_pct;
       real both_tx_pct;
+      real both_any_pct;
+      real rx_word_pct;
       int issued;
       int base;
       int ring_opens;
+      command writes[$];
 
       configure_local_mac();
       for (int connection = 0; connection < 16; connection++) begin
@@ -540,28 +562,71 @@ package gibbon_runs;
       $display("workload: receive window %0.1f ns, transmit window %0d of %0d cycles",
                last_time - first_time, sink_moved_cycles, sink_eligible_cycles);
 
+      // RECEIVE WORD RATE
+      // Each round's data frames come in its first half, so that its writes
+      // have freed their write-table entries before the next round's
+      // commands arrive. The commands' 64-byte frames are not counted.
+      host_measure = 1;
+      host_measured_frames = 0;
+      host_offered_cycles = 0;
+      host_moved_cycles = 0;
+      for (int round = 0; round < 4; round++) begin
+        host_frame data_frames[8];
+        int stray;
+        stray = 0;
+        for (int connection = 0; connection < 8; connection++)
+          writes.push_back(send_write(connection, block_address(40 + 8 * round + connection), 1024,
+                                      32'h00D1_0000 + 32'(8 * round + connection), data_frames[connection]));
+        for (int slot = 0; slot < 32; slot++)
+          if (slot < 16 && slot % 2 == 0)
+            queue_frame(data_frames[slot / 2]);
+          else begin
+            queue_frame(dropped_data(8 + stray % 8, stray % 2 == 0));
+            stray++;
+          end
+      end
+      while (transmit_queue.size() != 0 || host_busy)
+        @(mac_edge);
+      host_measure = 0;
+      foreach (writes[index])
+        wait_answered(writes[index], 20000, "workload receive word rate");
+      quiesce(40000, "workload receive word rate");
+      rx_word_pct = 100.0 * real'(host_moved_cycles) / real'(host_offered_cycles == 0 ? 1 : host_offered_cycles);
+      $display("workload: receive word window %0d frames of %0d bytes, %0d of %0d cycles",
+               host_measured_frames, host_measure_bytes, host_moved_cycles, host_offered_cycles);
+      if (host_measured_frames < 100)
+        fail($sformatf("workload: receive word window of %0d frames, at least 100 needed", host_measured_frames));
+
       // BOTH DIRECTIONS AT ONCE
-      // After the measured windows, 1 KB reads keep mac_tx busy while ACKs
-      // offered back to back keep mac_rx at line rate, and the ring opens and
-      // closes connections 100 to 107 meanwhile. Each open waits for a
-      // receive-state write slot that the ACKs' commits also want, and the
-      // RTL's request_in_time assertion bounds that wait.
+      // The receive figure's mix of CMD_READ and ACK frames offered back to
+      // back on connections 4 to 15, two 1 KB reads always outstanding on
+      // each of connections 0 to 3, and a ring open and close of one of
+      // connections 100 to 107 every 2 us. The send share counts only the
+      // cycles with 1 KB read data pending, from the 4th to the 84th 1 KB
+      // DATA_READ frame. Each open waits for a receive-state write slot that
+      // the commits also want, and the RTL's request_in_time assertion bounds
+      // that wait.
       read_beats_delivered = 0;
       data_words_sent = 0;
+      long_read_beats_delivered = 0;
+      long_data_words_sent = 0;
       sink_eligible_cycles = 0;
       sink_moved_cycles = 0;
-      base = sink_data_read_started;
+      sink_long_eligible_cycles = 0;
+      sink_long_moved_cycles = 0;
+      base = sink_long_read_started;
       issued = 0;
       ring_opens = 0;
       both_ways_on = 1;
       fork
         begin
-          while (issued < 96) begin
-            if (commands_outstanding(-1) < 6) begin
-              void'(read_block(issued % 16, issued % 32, 1024));
-              issued++;
-            end else
-              wait_mac(4);
+          while (both_ways_on) begin
+            for (int connection = 0; connection < 4; connection++)
+              if (commands_outstanding(connection) < 2) begin
+                void'(read_block(connection, issued % 32, 1024));
+                issued++;
+              end
+            wait_mac(2);
           end
         end
         begin
@@ -569,7 +634,12 @@ package gibbon_runs;
           turn = 0;
           while (both_ways_on) begin
             if (transmit_queue.size() < 3) begin
-              queue_ack(turn % 16);
+              int connection;
+              connection = 4 + turn % 12;
+              if ((turn / 12 + connection) % 4 == 0)
+                void'(read_block(connection, (turn / 12) % 32, 16));
+              else
+                queue_ack(connection);
               turn++;
             end
             @(mac_edge);
@@ -578,33 +648,39 @@ package gibbon_runs;
         begin
           while (both_ways_on) begin
             int connection;
+            realtime start;
+            start = $realtime;
             connection = 100 + ring_opens % 8;
             host_window[connection] = 16;
             open_connection(connection, 24'h00C000 + 24'(ring_opens), 24'h00D000 + 24'(ring_opens));
             close_connection(connection, "workload ring opens");
             ring_opens++;
+            while (both_ways_on && $realtime - start < 2000)
+              wait_mac(8);
           end
         end
         begin
-          while (sink_data_read_started < base + 4)
+          while (sink_long_read_started < base + 4)
             @(mac_edge);
           start_taken = host_frames_taken;
           first_time = $realtime;
           sink_measure = 1;
-          while (sink_data_read_started < base + 84)
+          while (sink_long_read_started < base + 84)
             @(mac_edge);
           sink_measure = 0;
           last_time = $realtime;
           both_rx_pct = real'(host_frames_taken - start_taken) / ((last_time - first_time) * 1.0e-9) / 148.81e6 * 100.0;
-          while (issued < 96)
-            wait_mac(8);
           both_ways_on = 0;
         end
       join
       quiesce(40000, "workload both directions");
-      both_tx_pct = 100.0 * real'(sink_moved_cycles) / real'(sink_eligible_cycles == 0 ? 1 : sink_eligible_cycles);
-      $display("workload both directions: receive %0.1f%% of line rate and transmit %0.1f%% of words over %0.1f ns, %0d ring opens",
-               both_rx_pct, both_tx_pct, last_time - first_time, ring_opens);
+      both_tx_pct = 100.0 * real'(sink_long_moved_cycles) / real'(sink_long_eligible_cycles == 0 ? 1 : sink_long_eligible_cycles);
+      both_any_pct = 100.0 * real'(sink_moved_cycles) / real'(sink_eligible_cycles == 0 ? 1 : sink_eligible_cycles);
+      $display("workload both directions: receive %0.1f%% of line rate, transmit %0.1f%% of words with 1 KB read data pending (%0d of %0d cycles) and %0.1f%% with any, over %0.1f ns, %0d ring opens",
+               both_rx_pct, both_tx_pct, sink_long_moved_cycles, sink_long_eligible_cycles, both_any_pct,
+               last_time - first_time, ring_opens);
+      if (sink_long_eligible_cycles == 0)
+        fail("workload both directions: no cycle with 1 KB read data pending was measured");
       if (both_rx_pct < 100.0 || both_tx_pct < 99.0)
         fail($sformatf("workload both directions: receive %0.1f%% of line rate and transmit %0.1f%%, the specification asks 100 and 99",
                        both_rx_pct, both_tx_pct));
@@ -622,10 +698,13 @@ package gibbon_runs;
                counter_delta(counts_before, counts_after, REG_RX_NO_ROOM), counter_delta(counts_before, counts_after, REG_RX_STALE_ACK));
       $display("FIGURE rx_line_rate_pct %0.1f", rx_pct);
       $display("FIGURE tx_word_pct %0.1f", tx_pct);
+      $display("FIGURE rx_word_pct %0.1f", rx_word_pct);
       if (rx_pct < 100.0)
         fail($sformatf("workload: rx_line_rate_pct %0.1f, the specification asks at least 100", rx_pct));
       if (tx_pct < 99.0)
         fail($sformatf("workload: tx_word_pct %0.1f, the specification asks at least 99", tx_pct));
+      if (rx_word_pct < 99.0)
+        fail($sformatf("workload: rx_word_pct %0.1f, the specification asks at least 99", rx_word_pct));
     endtask
 
     // FRAME ERRORS
@@ -1027,6 +1106,7 @@ package gibbon_runs;
       int control_count[CONNECTIONS];
       realtime sent_time;
       realtime lag_before;
+      realtime read_lag_before;
       real longest_ack_delay;
       frame_counts sent_before;
       int replays_before;
@@ -1248,8 +1328,9 @@ package gibbon_runs;
         orders.delete();
         quiesce(10000, "window shrink");
       end
-      $display("window shrink: %0d frames left on a replaced window, longest lag %0.1f cycles",
-               window_lag_frames - count, longest_window_lag / core_period_ns);
+      $display("window shrink: %0d frames left on a replaced window, longest lag %0.1f cycles, of a DATA_READ %0.1f cycles",
+               window_lag_frames - count, longest_window_lag / core_period_ns,
+               longest_read_window_lag / core_period_ns);
 
       // WINDOW SHRINK WITH MAC_TX HELD OFF
       // The same shrink on connection 20, with mac_tx stopped before the first
@@ -1266,8 +1347,10 @@ package gibbon_runs;
       configure_timers(10, 400);
       count = window_lag_frames;
       lag_before = longest_window_lag;
+      read_lag_before = longest_read_window_lag;
       longest_window_lag = 0;
       longest_window_lag_raw = 0;
+      longest_read_window_lag = 0;
       for (int offset = 0; offset < 12; offset++) begin
         logic [23:0] freed;
         host_window[20] = 4;
@@ -1308,11 +1391,13 @@ package gibbon_runs;
       configure_timers(10, 50);
       if (window_lag_frames == count)
         fail("window shrink with mac_tx held off: no frame left on a replaced window");
-      $display("window shrink with mac_tx held off: %0d frames left on a replaced window, longest lag %0.1f cycles, %0.1f cycles before the held-off cycles are taken out",
+      $display("window shrink with mac_tx held off: %0d frames left on a replaced window, longest lag %0.1f cycles, %0.1f cycles before the held-off cycles are taken out, of a DATA_READ %0.1f cycles",
                window_lag_frames - count, longest_window_lag / core_period_ns,
-               longest_window_lag_raw / core_period_ns);
+               longest_window_lag_raw / core_period_ns, longest_read_window_lag / core_period_ns);
       if (lag_before > longest_window_lag)
         longest_window_lag = lag_before;
+      if (read_lag_before > longest_read_window_lag)
+        longest_read_window_lag = read_lag_before;
 
       // CONTROL QUEUE FULL
       // With mac_tx stopped, 16 frames behind rcv_nxt ask for 16 ACKs. The
@@ -2386,6 +2471,100 @@ package gibbon_runs;
 
       for (int connection = 0; connection < 8; connection += 3)
         check_state(connection, "buffers");
+
+      slow_host_beside_others();
+    endtask
+
+    // ONE HOST WAITING FOR ITS WINDOW
+    // Connections 10 to 13 keep two 256-byte reads pending and acknowledge at
+    // once, while 14 has window 1, six 1 KB reads and acknowledges each frame
+    // 20 us after it arrives. Until all six have arrived, every read of 10 to
+    // 13 must be answered within READ_BOUND_NS, the frames that can stand
+    // ahead of it at one word a cycle behind the fabric latency (the steps are
+    // in the testbench notes).
+    localparam realtime READ_BOUND_NS = 1000.0;
+    localparam realtime SLOW_ACK_NS = 20000.0;
+
+    static task slow_host_beside_others();
+      command pending[$];
+      command slow_reads[6];
+      realtime arrivals[$];
+      logic [23:0] values[$];
+      logic [23:0] seen;
+      realtime longest;
+      int completed;
+      bit late;
+
+      for (int connection = 10; connection < 14; connection++) begin
+        host_window[connection] = 16;
+        open_connection(connection, 24'h3A0000 + 24'(connection), 24'hB40000 + 24'(connection));
+      end
+      host_window[14] = 1;
+      open_connection(14, 24'h3A000E, 24'hB4000E);
+      hold_acks[14] = 1;
+      seen = engine_next[14];
+      for (int index = 0; index < 6; index++)
+        slow_reads[index] = read_block(14, 560 + index, 1024);
+
+      longest = 0;
+      completed = 0;
+      late = 0;
+      fork
+        begin
+          int turn;
+          turn = 0;
+          while (!late) begin
+            bit slow_done;
+            slow_done = 1;
+            foreach (slow_reads[index])
+              slow_done &= slow_reads[index].answered;
+            if (slow_done)
+              break;
+            for (int connection = 10; connection < 14; connection++)
+              if (commands_outstanding(connection) < 2) begin
+                pending.push_back(read_block(connection, 520 + 8 * (connection - 10) + turn % 8, 256));
+                turn++;
+              end
+            for (int index = pending.size() - 1; index >= 0; index--)
+              if (pending[index].answered) begin
+                if (pending[index].answer_time - pending[index].sent_time > longest)
+                  longest = pending[index].answer_time - pending[index].sent_time;
+                completed++;
+                pending.delete(index);
+              end else if ($realtime - pending[index].sent_time > READ_BOUND_NS && !late) begin
+                fail($sformatf("slow host beside others: read of connection %0d tag %04h not answered within %0.0f ns, %0d reads done",
+                               pending[index].connection, pending[index].tag, READ_BOUND_NS, completed));
+                late = 1;
+              end
+            wait_mac(2);
+          end
+        end
+        // acknowledges of connection 14, each 20 us after its frame
+        begin
+          while (!late) begin
+            if (engine_next[14] != seen) begin
+              seen = engine_next[14];
+              arrivals.push_back($realtime);
+              values.push_back(seen);
+            end
+            if (arrivals.size() != 0 && $realtime - arrivals[0] >= SLOW_ACK_NS) begin
+              send_forced_ack(14, ACK, values[0]);
+              void'(arrivals.pop_front());
+              void'(values.pop_front());
+            end
+            if (arrivals.size() == 0 && distance(seen, engine_top[14]) == 0 && commands_outstanding(14) == 0)
+              break;
+            wait_mac(8);
+          end
+        end
+      join
+      $display("slow host beside others: %0d reads of 256 bytes done, the longest in %0.1f ns, bound %0.0f ns",
+               completed, longest, READ_BOUND_NS);
+      hold_acks[14] = 0;
+      send_ack(14);
+      quiesce(60000, "slow host beside others");
+      for (int connection = 10; connection < 15; connection++)
+        check_state(connection, "slow host beside others");
     endtask
 
     // PAYLOAD_BUFFER ROOM
@@ -4155,6 +4334,7 @@ package gibbon_runs;
         "gating":     watchdog_ns = 400000;
         "ring":       watchdog_ns = 300000;
         "protocol":   watchdog_ns = 300000;
+        "buffers":    watchdog_ns = 400000;
         default: ;
       endcase
       reset_all();
