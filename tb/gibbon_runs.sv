@@ -529,6 +529,7 @@ package gibbon_runs;
       // The crossing FIFO can hold three frames taken but not yet processed,
       // so those are not counted.
       rx_pct = real'(2000 - 3) / ((last_time - first_time) * 1.0e-9) / 148.81e6 * 100.0;
+      $display("FIGURE rx_line_rate_pct %0.1f", rx_pct);
       quiesce(40000, "workload small reads");
 
       // TRANSMIT RATE
@@ -561,6 +562,7 @@ package gibbon_runs;
       tx_pct = 100.0 * real'(sink_moved_cycles) / real'(sink_eligible_cycles == 0 ? 1 : sink_eligible_cycles);
       $display("workload: receive window %0.1f ns, transmit window %0d of %0d cycles",
                last_time - first_time, sink_moved_cycles, sink_eligible_cycles);
+      $display("FIGURE tx_word_pct %0.1f", tx_pct);
 
       // RECEIVE WORD RATE
       // Each round's data frames come in its first half, so that its writes
@@ -594,6 +596,7 @@ package gibbon_runs;
       rx_word_pct = 100.0 * real'(host_moved_cycles) / real'(host_offered_cycles == 0 ? 1 : host_offered_cycles);
       $display("workload: receive word window %0d frames of %0d bytes, %0d of %0d cycles",
                host_measured_frames, host_measure_bytes, host_moved_cycles, host_offered_cycles);
+      $display("FIGURE rx_word_pct %0.1f", rx_word_pct);
       if (host_measured_frames < 100)
         fail($sformatf("workload: receive word window of %0d frames, at least 100 needed", host_measured_frames));
 
@@ -696,9 +699,6 @@ package gibbon_runs;
       expect_frame_counters(counts_before, counts_after, sent_before, replays_before, accepted, "workload");
       $display("workload: %0d dropped for no room, %0d stale acknowledges",
                counter_delta(counts_before, counts_after, REG_RX_NO_ROOM), counter_delta(counts_before, counts_after, REG_RX_STALE_ACK));
-      $display("FIGURE rx_line_rate_pct %0.1f", rx_pct);
-      $display("FIGURE tx_word_pct %0.1f", tx_pct);
-      $display("FIGURE rx_word_pct %0.1f", rx_word_pct);
       if (rx_pct < 100.0)
         fail($sformatf("workload: rx_line_rate_pct %0.1f, the specification asks at least 100", rx_pct));
       if (tx_pct < 99.0)
