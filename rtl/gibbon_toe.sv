@@ -1,6 +1,6 @@
 // 100GbE block-storage transport engine for one Ethernet port.
 module gibbon_toe #(
-  parameter int MAC_FIFO_DEPTH = 8
+  parameter int MAC_FIFO_DEPTH = 10
 ) (
   // CLOCKS AND RESETS
   input  logic         core_clk,
