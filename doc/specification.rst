@@ -415,12 +415,12 @@ commit write in the next phase 2 slot, displaced once       8
 phase 1 read ahead of the write                             8
 capture, window check, slot and first header word           6
 mac_tx_fifo crossing and output register, 4 mac_clk cycles  6
-12 payload words in the encapsulator, 6 in mac_tx_fifo and  26
-1 in its output register, one a mac_clk cycle
-total                                                       80
+12 payload words in the encapsulator, 10 in mac_tx_fifo     31
+and 1 in its output register, one a mac_clk cycle
+total                                                       85
 ==========================================================  ======
 
-The last row counts mac_tx_fifo at the built MAC_FIFO_DEPTH of 6. At the
+The last row counts mac_tx_fifo at the built MAC_FIFO_DEPTH of 10. At the
 largest accepted depth of 12 it holds 13 words with its output register, the
 row grows to 33 cycles and the total to 87. We take 96. The longest lag seen
 in the testbench is 23.8 cycles, in the window shrink case of the
