@@ -218,9 +218,10 @@ state for it:
   requests meet) give this case and the bound on ACK or NAK frames after a
   close. The testbench holds every closed connection to 12, the bound at
   MAC_FIFO_DEPTH 6 to 9.
-  The ``sequence`` run ends a frame at 24 offsets around a close and requires
-  that one or two of them, and no others, send that ACK, within the bound
-  on ACK_DELAY.
+  The ``sequence`` run ends a frame at 24 offsets of one mac_clk cycle around
+  a close and at 7 more a quarter cycle apart where the reads start to be
+  dropped as closed. It requires that ACK only from the last offsets whose
+  frame was taken, at least once, and within the bound on ACK_DELAY.
 
 Runs
 ----

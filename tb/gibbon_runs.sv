@@ -1013,6 +1013,86 @@ package gibbon_runs;
         fail($sformatf("%s: snd_una %06h, expected %06h", what, snd_una, expected));
     endtask
 
+    // One CMD_READ of connection 58 against a close of it. The read's first
+    // word is offered 40 ns plus a quarter mac_clk cycle per step after the
+    // ring edge that starts the close. The ring edge is chosen so that a
+    // mac_clk edge follows the read within a quarter cycle, since the read
+    // would otherwise wait up to a whole cycle for the host.
+    static realtime mac_reference = -1.0;
+
+    static task commit_at_close(int point, int quarter_steps, output bit acknowledged, output bit dropped);
+      longint delay_ps;
+      longint lead_ps;
+      int seen_before;
+      logic [23:0] acknowledge;
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
+      realtime sent_time;
+
+      host_window[58] = 16;
+      open_connection(58, 24'h3C0000 + 24'(point << 8), 24'hB30000 + 24'(point << 8));
+      quiesce(10000, "commit at the close");
+      select_connection(58);
+      ring_read(REG_RX_DROPPED_CLOSED, dropped_before);
+      seen_before = control_seen[58];
+
+      // MAC_CLK PHASE
+      if (mac_reference < 0.0) begin
+        @(mac_edge);
+        mac_reference = $realtime;
+      end
+      delay_ps = 40000 + 320 * longint'(quarter_steps);
+      do begin
+        longint start_ps;
+        @(ring_edge);
+        start_ps = longint'(($realtime - mac_reference) * 1000.0 + 0.5) + delay_ps;
+        lead_ps = (1280 - start_ps % 1280) % 1280;
+      end while (lead_ps < 20 || lead_ps >= 340);
+
+      // READ AGAINST THE CLOSE
+      fork
+        begin
+          wait_ns(real'(delay_ps) / 1000.0);
+          void'(read_block(58, 344, 16));
+        end
+        ring_write(REG_CONN_COMMAND, COMMAND_CLOSE);
+      join
+      acknowledge = host_next[58];
+      sent_time = host_last_taken_time;
+      forget_writes(58);
+      connection_open[58] = 0;
+      connection_closing[58] = 1;
+      closing_since[58] = $realtime;
+      wait_closed(58, 20000, "commit at the close");
+      wait_ns(800);
+      ring_read(REG_RX_DROPPED_CLOSED, dropped_after);
+      dropped = dropped_after != dropped_before;
+      acknowledged = control_seen[58] != seen_before;
+
+      // VERDICT
+      if (dropped_after - dropped_before > 1)
+        fail($sformatf("commit at the close, offset %0d: RX_DROPPED_CLOSED rose by %0d, expected 1 at most",
+                       point, dropped_after - dropped_before));
+      if (control_seen[58] - seen_before > 1 ||
+          (acknowledged && (control_seen_opcode[58] != ACK || control_seen_value[58] != acknowledge)))
+        fail($sformatf("commit at the close, offset %0d: %0d ACK or NAK frames, the last %02h of %06h, expected at most one ACK of %06h",
+                       point, control_seen[58] - seen_before, control_seen_opcode[58], control_seen_value[58],
+                       acknowledge));
+      else if (acknowledged && dropped)
+        fail($sformatf("commit at the close, offset %0d: an ACK of %06h for a read dropped as closed", point,
+                       acknowledge));
+      else if (acknowledged) begin
+        real since_last_word;
+        since_last_word = (control_offered[58] - sent_time) / core_period_ns;
+        $display("commit at the close, offset %0d (%0d ps): ACK of %06h %0.1f cycles after the read's last word",
+                 point, delay_ps + lead_ps, acknowledge, since_last_word);
+        if (since_last_word < real'((ack_delay - 1) * tick_cycles()) ||
+            since_last_word > real'(ack_delay * tick_cycles() + ACK_PATH_CYCLES))
+          fail($sformatf("commit at the close, offset %0d: the ACK left %0.1f cycles after the read's last word, ACK_DELAY gives %0d to %0d",
+                         point, since_last_word, (ack_delay - 1) * tick_cycles(), ack_delay * tick_cycles() + ACK_PATH_CYCLES));
+      end
+    endtask
+
     static task sequence_rules();
       counters_t counts_before;
       counters_t counts_after;
@@ -1420,57 +1500,64 @@ package gibbon_runs;
 
       // A COMMIT AS THE CLOSE TAKES EFFECT
       // A CMD_READ of connection 58 ends about when a close clears the open
-      // flag, at offsets of one mac_clk cycle from the ring message. A frame
-      // that commits in the close's first two cycles leaves an owed entry
-      // that the close does not drop, and its one plain ACK follows when
-      // ACK_DELAY makes it due. At any other offset no ACK comes.
+      // flag. A frame that commits in the close's first two cycles leaves an
+      // owed entry that the close does not drop, and its one plain ACK follows
+      // when ACK_DELAY makes it due. A frame that commits earlier sends no
+      // ACK, and a later one is dropped as closed. The read starts at 24
+      // offsets of one mac_clk cycle from the ring message, and the ACKs must
+      // come from the last offsets whose read was taken. The commit can move
+      // by a whole state-read round between two such offsets, so the two
+      // mac_clk cycles ahead of the first offset whose read was dropped are
+      // swept again in quarter-cycle steps, and one offset of either sweep
+      // must send the ACK.
       count = 0;
-      for (int offset = 0; offset < 24; offset++) begin
-        int seen_before;
-        logic [23:0] acknowledge;
-        host_window[58] = 16;
-        open_connection(58, 24'h3C0000 + 24'(offset << 8), 24'hB30000 + 24'(offset << 8));
-        quiesce(10000, "commit at the close");
-        select_connection(58);
-        seen_before = control_seen[58];
-        @(ring_edge);
-        fork
-          begin
-            wait_ns(40.0 + 1.28 * real'(offset));
-            void'(read_block(58, 344, 16));
-          end
-          ring_write(REG_CONN_COMMAND, COMMAND_CLOSE);
-        join
-        acknowledge = host_next[58];
-        sent_time = host_last_taken_time;
-        forget_writes(58);
-        connection_open[58] = 0;
-        connection_closing[58] = 1;
-        closing_since[58] = $realtime;
-        wait_closed(58, 20000, "commit at the close");
-        wait_ns(800);
-        if (control_seen[58] - seen_before > 1 ||
-            (control_seen[58] != seen_before &&
-             (control_seen_opcode[58] != ACK || control_seen_value[58] != acknowledge)))
-          fail($sformatf("commit at the close, offset %0d: %0d ACK or NAK frames, the last %02h of %06h, expected at most one ACK of %06h",
-                         offset, control_seen[58] - seen_before, control_seen_opcode[58], control_seen_value[58],
-                         acknowledge));
-        else if (control_seen[58] != seen_before) begin
-          real since_last_word;
-          since_last_word = (control_offered[58] - sent_time) / core_period_ns;
-          $display("commit at the close, offset %0d: ACK of %06h %0.1f cycles after the read's last word", offset,
-                   acknowledge, since_last_word);
-          if (since_last_word < real'((ack_delay - 1) * tick_cycles()) ||
-              since_last_word > real'(ack_delay * tick_cycles() + ACK_PATH_CYCLES))
-            fail($sformatf("commit at the close, offset %0d: the ACK left %0.1f cycles after the read's last word, ACK_DELAY gives %0d to %0d",
-                           offset, since_last_word, (ack_delay - 1) * tick_cycles(), ack_delay * tick_cycles() + ACK_PATH_CYCLES));
-          count++;
+      begin
+        bit acknowledged[24];
+        bit dropped[24];
+        int first_dropped;
+        int fine_count;
+
+        for (int offset = 0; offset < 24; offset++)
+          commit_at_close(offset, 4 * offset, acknowledged[offset], dropped[offset]);
+
+        first_dropped = -1;
+        for (int offset = 0; offset < 24; offset++) begin
+          if (first_dropped < 0 && dropped[offset])
+            first_dropped = offset;
+          if (acknowledged[offset])
+            count++;
+          if (offset > 0 && acknowledged[offset - 1] && !acknowledged[offset] && !dropped[offset])
+            fail($sformatf("commit at the close, offset %0d: read taken without an ACK after offset %0d sent one",
+                           offset, offset - 1));
+          if (first_dropped >= 0 && !dropped[offset])
+            fail($sformatf("commit at the close, offset %0d: read taken after offset %0d was dropped as closed",
+                           offset, first_dropped));
         end
+        $display("commit at the close: %0d of 24 offsets sent the ACK of an owed entry that the close left, first read dropped as closed at offset %0d",
+                 count, first_dropped);
+        // A state-read round can hold the commit still for up to three cycles of
+        // later arrival, and the close's synchronizer adds one, so the two-cycle
+        // window spans four offsets at most.
+        if (count > 4)
+          fail($sformatf("commit at the close: %0d offsets of one mac_clk cycle sent an ACK after the close, expected 4 at most",
+                         count));
+        if (first_dropped < 2)
+          fail($sformatf("commit at the close: first read dropped as closed at offset %0d, the sweep does not span the close",
+                         first_dropped));
+
+        fine_count = 0;
+        if (first_dropped >= 2)
+          for (int step = 1; step < 8; step++) begin
+            bit fine_acknowledged;
+            bit fine_dropped;
+            commit_at_close(24 + step, 4 * (first_dropped - 2) + step, fine_acknowledged, fine_dropped);
+            if (fine_acknowledged)
+              fine_count++;
+          end
+        $display("commit at the close: %0d of 7 quarter-cycle offsets sent the ACK", fine_count);
+        if (count + fine_count == 0)
+          fail("commit at the close: no offset sent an ACK after the close, expected one at least");
       end
-      $display("commit at the close: %0d of 24 offsets sent the ACK of an owed entry that the close left", count);
-      // Two core cycles span at most two offsets of one mac_clk cycle.
-      if (count == 0 || count > 2)
-        fail($sformatf("commit at the close: %0d offsets sent an ACK after the close, expected 1 or 2", count));
 
       // NO FRAME ANSWERS AN ACKNOWLEDGE (R15)
       open_connection(9, 24'h330000, 24'h700000);
