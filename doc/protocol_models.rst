@@ -216,8 +216,8 @@ state for it:
   entry for the closed connection, so one plain ACK still goes out for it
   when ACK_EVERY or ACK_DELAY makes it due. The interface notes (Where
   requests meet) give this case and the bound on ACK or NAK frames after a
-  close. The testbench holds every closed connection to 12, the bound at
-  MAC_FIFO_DEPTH 6 to 9.
+  close. The testbench holds every closed connection to that bound at the
+  MAC_FIFO_DEPTH that it is built with.
   The ``sequence`` run ends a frame at 24 offsets of one mac_clk cycle around
   a close and at 7 more a quarter cycle apart where the reads start to be
   dropped as closed. It requires that ACK only from the last offsets whose

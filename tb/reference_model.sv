@@ -26,10 +26,15 @@ package reference_model;
   // ACK and NAK frames that the control queue holds when a close completes
   localparam int CONTROL_QUEUE = 8;
 
-  // ACK and NAK frames built ahead of a held-off mac_tx, two whole on their
-  // way to the MAC and one in the encapsulator (interface notes, Where
-  // requests meet). Only these can carry the rcv_nxt from before a reopen.
-  localparam int CONTROL_BUILT_AHEAD = 3;
+  // Depth of the MAC crossing FIFOs. It must match MAC_FIFO_DEPTH of the
+  // design as the bench builds it, because the bench does not read it there.
+  localparam int MAC_FIFO_DEPTH = 8;
+
+  // ACK and NAK frames built ahead of a held-off mac_tx: those that fit whole
+  // in the MAC_FIFO_DEPTH + 2 words on their way to the MAC, and one in the
+  // encapsulator (interface notes, Where requests meet). Only these can carry
+  // the rcv_nxt from before a reopen.
+  localparam int CONTROL_BUILT_AHEAD = (MAC_FIFO_DEPTH + 2) / 4 + 1;
 
   // One owed acknowledge that a frame committing in the close's first two
   // cycles leaves, and the ACK and NAK frames after a close in all.
