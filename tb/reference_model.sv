@@ -28,7 +28,7 @@ package reference_model;
 
   // Depth of the MAC crossing FIFOs. It must match MAC_FIFO_DEPTH of the
   // design as the bench builds it, because the bench does not read it there.
-  localparam int MAC_FIFO_DEPTH = 8;
+  localparam int MAC_FIFO_DEPTH = 10;
 
   // ACK and NAK frames built ahead of a held-off mac_tx: those that fit whole
   // in the MAC_FIFO_DEPTH + 2 words on their way to the MAC, and one in the
