@@ -557,10 +557,11 @@ After the windows the workload run also sends and receives together. It
 offers the ``rx_line_rate_pct`` mix back to back on 12 connections, keeps two
 1 KB reads outstanding on each of 4 more, and opens and closes a connection
 over the ring every 2 us, with the fabric at the latency above and mac_tx
-always ready. It must still receive at least 100% of line rate, and move a
-word on mac_tx in at least 99% of the mac_clk cycles with 1 KB read data
-pending. The figures of this phase are printed but not read as FIGURE
-lines.
+always ready. It receives the mix of ``rx_line_rate_pct`` and measures the
+send share as ``tx_word_pct`` does, over the cycles with 1 KB read data
+pending. It must still receive at least 100% of line rate and move a word on
+mac_tx in at least 99% of those cycles. The figures of this phase are
+printed but not read as FIGURE lines.
 
 Resets and mode changes
 -----------------------
