@@ -2294,15 +2294,19 @@ package gibbon_runs;
     endtask
 
     // ACK_DELAY NEAR ITS TOP VALUE
-    // ACK_EVERY is 15 and the fabric holds the read data, so only ACK_DELAY
-    // can acknowledge a lone CMD_READ. One goes on each of four connections,
-    // 14 mac_clk cycles (18.5 core cycles) apart, so that they commit about
-    // 2.5 cycles apart in the phase of the eight-cycle age scan, and each ACK
-    // must come within the bound of the interface notes.
+    // ACK_EVERY is 15 and the host holds back the data frame, so only
+    // ACK_DELAY can acknowledge a lone CMD_WRITE. One goes on each of four
+    // connections, 14 mac_clk cycles (18.5 core cycles) apart, so that they
+    // commit about 2.5 cycles apart in the phase of the eight-cycle age scan,
+    // and each ACK must come within the bound of the interface notes.
+    // A CMD_READ does not serve here, even with AR or R held. Its read is
+    // queued, and once one ACK has gone the DATA_READ is chosen ahead and
+    // holds the other ACKs until its first beat, which the bound excludes.
     localparam int TOP_DELAY_CONNECTIONS = 4;
 
     static task ack_delay_at_top(int first, int block, logic [15:0] delay);
       command orders[TOP_DELAY_CONNECTIONS];
+      host_frame data_frames[TOP_DELAY_CONNECTIONS];
       host_frame item;
       realtime sent_time[TOP_DELAY_CONNECTIONS];
       real since;
@@ -2310,10 +2314,10 @@ package gibbon_runs;
       bit acknowledged;
       string what;
       ring_write(REG_ACK_DELAY, 32'(delay));
-      fabric_hold_reads = 1;
       for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++) begin
-        orders[index] = read_block(first + index, block + index, 16);
-        item = unacked[first + index][unacked[first + index].size() - 1];
+        orders[index] = send_write(first + index, block_address(block + index), 64,
+                                   32'hACDF_0000 + 32'(block + index), data_frames[index]);
+        item = unacked[first + index][unacked[first + index].size() - 2];
         while (item.sent_count == 0 || host_busy)
           @(mac_edge);
         sent_time[index] = host_last_taken_time;
@@ -2326,14 +2330,14 @@ package gibbon_runs;
         @(mac_edge);
         acknowledged = 1;
         for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++)
-          if (host_una[first + index] != host_next[first + index])
+          if (host_una[first + index] != data_frames[index].sequence_number)
             acknowledged = 0;
       end while (!acknowledged && $realtime - sent_time[TOP_DELAY_CONNECTIONS - 1] <
                                   bound * core_period_ns + 4 * MAC_PERIOD_NS);
       for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++) begin
         what = $sformatf("ACK_DELAY %04h, connection %0d", delay, first + index);
-        if (host_una[first + index] != host_next[first + index])
-          fail($sformatf("%s: the lone CMD_READ not acknowledged %0.0f cycles after its last word", what, bound));
+        if (host_una[first + index] != data_frames[index].sequence_number)
+          fail($sformatf("%s: the lone CMD_WRITE not acknowledged %0.0f cycles after its last word", what, bound));
         else begin
           since = (control_offered[first + index] - sent_time[index]) / core_period_ns;
           $display("%s: ACK offered %0.1f cycles after the command's last word, bound %0.0f", what, since, bound);
@@ -2342,7 +2346,8 @@ package gibbon_runs;
                            what, since, (int'(delay) - 1) * tick_cycles(), bound));
         end
       end
-      fabric_hold_reads = 0;
+      foreach (data_frames[index])
+        queue_frame(data_frames[index]);
       foreach (orders[index])
         wait_answered(orders[index], 5000, $sformatf("ACK_DELAY %04h", delay));
     endtask
@@ -2476,14 +2481,16 @@ package gibbon_runs;
     endtask
 
     // ONE HOST WAITING FOR ITS WINDOW
-    // Connections 10 to 13 keep two 256-byte reads pending and acknowledge at
-    // once, while 14 has window 1, six 1 KB reads and acknowledges each frame
-    // 20 us after it arrives. Until all six have arrived, every read of 10 to
-    // 13 must be answered within READ_BOUND_NS, the frames that can stand
+    // Connections 24 to 27 keep two 256-byte reads pending and acknowledge at
+    // once, while 28 has window 1, six 1 KB reads and acknowledges each frame
+    // 20 us after it arrives. Until all six have arrived, every read of 24 to
+    // 27 must be answered within READ_BOUND_NS, the frames that can stand
     // ahead of it at one word a cycle behind the fabric latency (the steps are
-    // in the testbench notes).
+    // in the testbench notes). The write-table cases leave 8 to 23 open.
     localparam realtime READ_BOUND_NS = 1000.0;
     localparam realtime SLOW_ACK_NS = 20000.0;
+    localparam int FAST_FIRST = 24;
+    localparam int SLOW_HOST = FAST_FIRST + 4;
 
     static task slow_host_beside_others();
       command pending[$];
@@ -2495,16 +2502,16 @@ package gibbon_runs;
       int completed;
       bit late;
 
-      for (int connection = 10; connection < 14; connection++) begin
+      for (int connection = FAST_FIRST; connection < SLOW_HOST; connection++) begin
         host_window[connection] = 16;
         open_connection(connection, 24'h3A0000 + 24'(connection), 24'hB40000 + 24'(connection));
       end
-      host_window[14] = 1;
-      open_connection(14, 24'h3A000E, 24'hB4000E);
-      hold_acks[14] = 1;
-      seen = engine_next[14];
+      host_window[SLOW_HOST] = 1;
+      open_connection(SLOW_HOST, 24'h3A0000 + 24'(SLOW_HOST), 24'hB40000 + 24'(SLOW_HOST));
+      hold_acks[SLOW_HOST] = 1;
+      seen = engine_next[SLOW_HOST];
       for (int index = 0; index < 6; index++)
-        slow_reads[index] = read_block(14, 560 + index, 1024);
+        slow_reads[index] = read_block(SLOW_HOST, 560 + index, 1024);
 
       longest = 0;
       completed = 0;
@@ -2520,9 +2527,9 @@ package gibbon_runs;
               slow_done &= slow_reads[index].answered;
             if (slow_done)
               break;
-            for (int connection = 10; connection < 14; connection++)
+            for (int connection = FAST_FIRST; connection < SLOW_HOST; connection++)
               if (commands_outstanding(connection) < 2) begin
-                pending.push_back(read_block(connection, 520 + 8 * (connection - 10) + turn % 8, 256));
+                pending.push_back(read_block(connection, 520 + 8 * (connection - FAST_FIRST) + turn % 8, 256));
                 turn++;
               end
             for (int index = pending.size() - 1; index >= 0; index--)
@@ -2539,20 +2546,21 @@ package gibbon_runs;
             wait_mac(2);
           end
         end
-        // acknowledges of connection 14, each 20 us after its frame
+        // acknowledges of the slow host, each 20 us after its frame
         begin
           while (!late) begin
-            if (engine_next[14] != seen) begin
-              seen = engine_next[14];
+            if (engine_next[SLOW_HOST] != seen) begin
+              seen = engine_next[SLOW_HOST];
               arrivals.push_back($realtime);
               values.push_back(seen);
             end
             if (arrivals.size() != 0 && $realtime - arrivals[0] >= SLOW_ACK_NS) begin
-              send_forced_ack(14, ACK, values[0]);
+              send_forced_ack(SLOW_HOST, ACK, values[0]);
               void'(arrivals.pop_front());
               void'(values.pop_front());
             end
-            if (arrivals.size() == 0 && distance(seen, engine_top[14]) == 0 && commands_outstanding(14) == 0)
+            if (arrivals.size() == 0 && distance(seen, engine_top[SLOW_HOST]) == 0 &&
+                commands_outstanding(SLOW_HOST) == 0)
               break;
             wait_mac(8);
           end
@@ -2560,10 +2568,10 @@ package gibbon_runs;
       join
       $display("slow host beside others: %0d reads of 256 bytes done, the longest in %0.1f ns, bound %0.0f ns",
                completed, longest, READ_BOUND_NS);
-      hold_acks[14] = 0;
-      send_ack(14);
+      hold_acks[SLOW_HOST] = 0;
+      send_ack(SLOW_HOST);
       quiesce(60000, "slow host beside others");
-      for (int connection = 10; connection < 15; connection++)
+      for (int connection = FAST_FIRST; connection <= SLOW_HOST; connection++)
         check_state(connection, "slow host beside others");
     endtask
 
