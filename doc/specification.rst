@@ -474,8 +474,11 @@ registers of its own, and its transmit read goes ahead of the current
 frame's ``snd_nxt`` write when the two frames belong to different
 connections. Its first header word is loaded three core cycles after the
 last word of the current frame, or five for a REPLY, whose window check is
-repeated on the moved words. A control frame, replay or REPLY that arrives after that choice
-goes after the chosen frame.
+repeated on the moved words. A control frame, replay or REPLY that arrives
+after that choice goes after the chosen frame. A chosen DATA_READ holds
+control frames, replays and REPLYs until its first read beat has crossed
+into the core, so the fabric's first-beat latency, AR acceptance included,
+bounds their delay.
 
 A DATA_READ frame starts as soon as its first beat has crossed into the
 core, and the fabric delivers the rest faster than the MAC drains it. If a
