@@ -150,7 +150,10 @@ Acknowledges
 
 Acceptance
    A sequenced frame is accepted only when its sequence equals ``rcv_nxt`` and
-   room is free for it. A command needs a free command-queue entry. CMD_WRITE
+   room is free for it. A command needs a free command-queue entry. CMD_READ
+   also needs room in the window that its own header advertises: the reads of
+   its connection that wait in the command queue or have been issued and not
+   yet sent must number fewer than ``max(window, 1)``. CMD_WRITE
    also needs a free write-table entry and no write already open on the
    connection. DATA_WRITE needs an open write on the connection whose length
    equals the frame's, and room in payload_buffer for its length. It has room
@@ -278,7 +281,11 @@ Reads
    A read whose DATA_READ does not fit the window goes to the back of the
    command queue, so the commands behind it are issued first. The later
    commands of its own connection follow it to the back, which keeps the
-   connection's reads in command order.
+   connection's reads in command order. Because a CMD_READ is taken only
+   within its header's window (see Acceptance), a host that waits for its
+   window holds at most that many command-queue entries, and its further
+   reads are refused for room and replayed by the host. Note that a host
+   with a window of 8 or more can still take every entry.
 
 State words
 -----------

@@ -11,6 +11,7 @@ module command_translator (
   input  logic [1:0]   reserve_kind,       // 0 read, 1 write, 2 data
   input  logic [7:0]   reserve_connection,
   input  logic [15:0]  reserve_length,
+  input  logic [7:0]   reserve_window,     // window of the command's own header
   output logic         reserve_granted,
   input  logic         commit_valid,
   output logic         commit_ready,
@@ -155,6 +156,7 @@ module command_translator (
   logic [7:0]  read_entry_purged;
   logic [7:0]  read_entry_error;
   logic [7:0]  read_entry_valid;
+  logic [7:0]  unsent;                // issued, first word not yet taken
   logic [3:0]  read_head;
   logic [3:0]  read_data_pointer;
   logic [3:0]  read_done_pointer;
@@ -175,6 +177,7 @@ module command_translator (
   logic [1:0]  captured_kind;
   logic [7:0]  captured_connection;
   logic [15:0] captured_length;
+  logic [7:0]  captured_window;
   logic        evaluated;
   logic        evaluated_grant;
   logic [2:0]  evaluated_entry;
@@ -257,6 +260,25 @@ module command_translator (
 
   assign room_needed = {1'b0, payload_used_words} + {2'b00, held_words} + {2'b00, captured_length[10:4]};
 
+  // A read is taken only while the reads of its connection that wait in the command queue or have
+  // not been sent leave room in the window of its own header. A host waiting for its window then
+  // keeps its later reads, and the queue stays free for the other connections.
+  logic [4:0] captured_reads;
+  logic [7:0] captured_limit;
+
+  always_comb begin
+    captured_reads = 5'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (command_entry_valid[i] && !command_entry_dead[i] && !command_entry_bad[i]
+          && command_entry_connection[i] == captured_connection)
+        captured_reads = captured_reads + 5'd1;
+      if (unsent[i] && read_entry_connection[i] == captured_connection)
+        captured_reads = captured_reads + 5'd1;
+    end
+  end
+
+  assign captured_limit = (captured_window == 8'd0) ? 8'd1 : captured_window;
+
   // Write data is refused, and an open data reservation poisoned, until the
   // flush after a fabric reset has ended. The flush empties the committed
   // queue, and payload_buffer would keep the words of a commit made meanwhile.
@@ -265,7 +287,7 @@ module command_translator (
     decision = 1'b0;
     case (captured_kind)
       KIND_READ:
-        decision = command_count != 4'd8;
+        decision = command_count != 4'd8 && {3'd0, captured_reads} < captured_limit;
       KIND_WRITE:
         decision = command_count != 4'd8 && |table_free && !(|table_open_here);
       KIND_DATA:
@@ -352,7 +374,6 @@ module command_translator (
   logic [3:0] order_count;
   logic       order_pop;             // a read leaves the head, so the later reads of its connection move up
   logic [3:0] head_pending;          // issued reads of the head's connection not yet sent, a cycle old
-  logic [7:0] unsent;
   logic [7:0] head_same;
   logic [7:0] reply_same;
   logic [3:0] head_count;
@@ -747,6 +768,7 @@ module command_translator (
         captured_kind <= reserve_kind;
         captured_connection <= reserve_connection;
         captured_length <= reserve_length;
+        captured_window <= reserve_window;
       end
 
       if (reserve_take && evaluated_grant) begin

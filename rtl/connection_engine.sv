@@ -55,6 +55,7 @@ module connection_engine (
   output logic [1:0]   reserve_kind,
   output logic [7:0]   reserve_connection,
   output logic [15:0]  reserve_length,
+  output logic [7:0]   reserve_window,
   input  logic         reserve_granted,
   output logic         commit_valid,
   input  logic         commit_ready,
@@ -497,6 +498,7 @@ module connection_engine (
   assign reserve_valid = room_asking;
   assign reserve_connection = frame_connection[room_frame];
   assign reserve_length = frame_length[room_frame];
+  assign reserve_window = frame_window[room_frame];
 
   always_comb begin
     case (frame_opcode[room_frame])

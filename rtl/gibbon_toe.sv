@@ -358,6 +358,7 @@ module gibbon_toe #(
   logic [1:0]   reserve_kind;
   logic [7:0]   reserve_connection;
   logic [15:0]  reserve_length;
+  logic [7:0]   reserve_window;
   logic         reserve_granted;
   logic         commit_valid;
   logic         commit_ready;
@@ -461,6 +462,7 @@ module gibbon_toe #(
     .reserve_kind             (reserve_kind),
     .reserve_connection       (reserve_connection),
     .reserve_length           (reserve_length),
+    .reserve_window           (reserve_window),
     .reserve_granted          (reserve_granted),
     .commit_valid             (commit_valid),
     .commit_ready             (commit_ready),
@@ -577,6 +579,7 @@ module gibbon_toe #(
     .reserve_kind          (reserve_kind),
     .reserve_connection    (reserve_connection),
     .reserve_length        (reserve_length),
+    .reserve_window        (reserve_window),
     .reserve_granted       (reserve_granted),
     .commit_valid          (commit_valid),
     .commit_ready          (commit_ready),
