@@ -479,10 +479,13 @@ except that a replay is never chosen ahead and a control frame is chosen
 ahead only behind a frame with payload. Its state reads are done then, into
 registers of its own, and its transmit read goes ahead of the current
 frame's ``snd_nxt`` write when the two frames belong to different
-connections. Its first header word is loaded three core cycles after the
-last word of the current frame, or five for a REPLY, whose window check is
-repeated on the moved words. A control frame, replay or REPLY that arrives after that choice
-goes after the chosen frame.
+connections. When the chosen frame is ready by the last word of the current
+frame, it is taken in that cycle, and its first header word is loaded one
+core cycle later for a control frame, two for a DATA_READ, which first takes
+its slot, and four for a REPLY, whose window check is repeated on the moved
+words. Otherwise it is taken as soon as it is ready, at the earliest one
+cycle after the last word. A control frame, replay or REPLY that arrives
+after that choice goes after the chosen frame.
 
 A DATA_READ frame starts as soon as its first beat has crossed into the
 core, and the fabric delivers the rest faster than the MAC drains it. If a

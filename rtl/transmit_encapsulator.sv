@@ -165,6 +165,8 @@ module transmit_encapsulator (
   logic        prefetch_match;
   logic        prefetch_offered;
   logic        prefetch_take;
+  logic [3:0]  prefetch_state;       // where a frame taken from the prefetch starts
+  logic        frame_ending;         // last word loaded
   logic        prefetch_receive_issued;
   logic        prefetch_receive_ready;
   logic [127:0] prefetch_receive_word;
@@ -816,7 +818,7 @@ module transmit_encapsulator (
         FRAME_PAD: begin
           if (out_load) begin
             if (pad_last)
-              frame_state <= FRAME_FINISH;
+              frame_state <= prefetch_take ? prefetch_state : FRAME_FINISH;
             else
               pad_last <= 1'b1;
           end
@@ -824,7 +826,7 @@ module transmit_encapsulator (
 
         FRAME_LAST: begin
           if (out_load)
-            frame_state <= FRAME_FINISH;
+            frame_state <= prefetch_take ? prefetch_state : FRAME_FINISH;
         end
 
         FRAME_FINISH: begin
@@ -835,7 +837,7 @@ module transmit_encapsulator (
           if (frame_aborted)
             frame_state <= FRAME_ROLLBACK;
           else if (prefetch_take)
-            frame_state <= (prefetch_kind == KIND_REPLY) ? FRAME_READ : FRAME_ALLOCATE;
+            frame_state <= prefetch_state;
           else if (prefetch_active)
             frame_state <= FRAME_NEXT;
           else
@@ -844,7 +846,7 @@ module transmit_encapsulator (
 
         FRAME_NEXT: begin
           if (prefetch_take)
-            frame_state <= (prefetch_kind == KIND_REPLY) ? FRAME_READ : FRAME_ALLOCATE;
+            frame_state <= prefetch_state;
           else if (!prefetch_active)
             frame_state <= FRAME_IDLE;
         end
@@ -861,9 +863,18 @@ module transmit_encapsulator (
 
       if (prefetch_take)
         frame_receive_ready <= 1'b1;
+      // the frame ends in the cycle of its last word when the next one is ready
+      if (prefetch_take && frame_ending) begin
+        count_frame <= 1'b1;
+        count_replayed <= frame_kind == KIND_REPLAY;
+        frame_written <= 1'b0;
+      end
+
       if (prefetch_take) begin
         frame_kind <= prefetch_kind;
         frame_index <= 6'd0;
+        if (prefetch_control)
+          frame_payload_words <= 7'd0;
       end
     end
   end
@@ -970,8 +981,18 @@ module transmit_encapsulator (
 
   assign prefetch_ready = prefetch_active && prefetch_receive_ready
                           && (prefetch_control || ((port_state == PORT_HELD) && (ahead_state == AHEAD_IDLE)));
+  assign frame_ending = out_load && out_last && !out_error && ((frame_state == FRAME_PAD) || (frame_state == FRAME_LAST));
   assign prefetch_take = prefetch_ready && prefetch_valid && !carried_valid
-                         && (((frame_state == FRAME_FINISH) && !frame_aborted) || (frame_state == FRAME_NEXT));
+                         && (((frame_state == FRAME_FINISH) && !frame_aborted) || (frame_state == FRAME_NEXT) || frame_ending);
+
+  // a control frame needs no slot, so it goes straight to its header
+  always_comb begin
+    case (prefetch_kind)
+      KIND_REPLY: prefetch_state = FRAME_READ;
+      KIND_ACK, KIND_NAK: prefetch_state = FRAME_HEADER0;
+      default: prefetch_state = FRAME_ALLOCATE;
+    endcase
+  end
   assign prefetch_cancel = prefetch_active && !prefetch_control && ((port_state == PORT_HELD) || (ahead_state == AHEAD_HELD))
                            && !prefetch_receive_issued && !prefetch_take
                            && (open_valid || rearm_valid || (frame_state == FRAME_ROLLBACK)
