@@ -473,17 +473,20 @@ Sending), so only a REPLY can wait for window. While it waits, DATA_READ
 frames of every connection are sent ahead of it, and the REPLY frames behind
 it wait.
 The next frame is chosen while the current one sends its last words, from
-its second header word on when it carries at most 12 payload words, and
+its first header word on when it carries at most 12 payload words, and
 otherwise once 12 are left. The choice follows the order of priority above,
 except that a replay is never chosen ahead and a control frame is chosen
-ahead only behind a frame with payload. Its state reads are done then, into
-registers of its own, and its transmit read goes ahead of the current
+ahead only behind a frame with payload. A DATA_READ that has its slot shows
+the read behind it at once, so that read can be chosen before the first
+payload word is taken. The chosen frame's receive state is read then, into
+registers of its own. Its transmit state is read ahead of the current
 frame's ``snd_nxt`` write when the two frames belong to different
-connections. When the chosen frame is ready by the last word of the current
-frame, it is taken in that cycle, and its first header word is loaded one
-core cycle later for a control frame, two for a DATA_READ, which first takes
-its slot, and four for a REPLY, whose window check is repeated on the moved
-words. Otherwise it is taken as soon as it is ready, at the earliest one
+connections, and taken from that write when they belong to the same one,
+because no other write of the connection can come between. When the chosen
+frame is ready by the last word of the current frame, it is taken in that
+cycle, and its first header word is loaded one core cycle later for a
+control frame, two for a DATA_READ, which first takes its slot, and four for
+a REPLY, whose window check is repeated on the moved words. Otherwise it is taken as soon as it is ready, at the earliest one
 cycle after the last word. A control frame, replay or REPLY that arrives
 after that choice goes after the chosen frame.
 

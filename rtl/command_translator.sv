@@ -63,6 +63,7 @@ module command_translator (
   output logic         read_abort,
   output logic         read_drop,          // offered frame of a closed connection
   input  logic         read_discard,       // the encapsulator took the first word without a frame
+  input  logic         read_claimed,       // the frame in delivery has its header out, no word taken yet
   output logic [7:0]   read_connection,
   output logic [15:0]  read_tag,
   output logic [15:0]  read_length,
@@ -583,11 +584,13 @@ module command_translator (
   // NEXT FRAME
   // The entry behind the frame in delivery is shown a cycle late, so the
   // encapsulator can read its state while the current frame streams. The
-  // frame itself still starts only with its first word on read_valid.
+  // frame itself still starts only with its first word on read_valid. Once
+  // the encapsulator has claimed the frame, the entry behind it is shown
+  // before its first word is taken, so a short frame is followed at once.
   logic [3:0] next_pointer;
   logic [2:0] next_index;
 
-  assign next_pointer = (delivered_words == 7'd0) ? read_data_pointer : read_data_pointer + 4'd1;
+  assign next_pointer = ((delivered_words == 7'd0) && !read_claimed) ? read_data_pointer : read_data_pointer + 4'd1;
   assign next_index = next_pointer[2:0];
 
   always_ff @(posedge clk) begin

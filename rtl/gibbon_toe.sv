@@ -554,6 +554,7 @@ module gibbon_toe #(
   logic         read_abort;
   logic         read_drop;
   logic         read_discard;
+  logic         read_claimed;
   logic [7:0]   read_connection;
   logic [15:0]  read_tag;
   logic [15:0]  read_length;
@@ -621,6 +622,7 @@ module gibbon_toe #(
     .read_abort            (read_abort),
     .read_drop             (read_drop),
     .read_discard          (read_discard),
+    .read_claimed          (read_claimed),
     .read_connection       (read_connection),
     .read_tag              (read_tag),
     .read_length           (read_length),
@@ -810,6 +812,7 @@ module gibbon_toe #(
     .read_abort                (read_abort),
     .read_drop                 (read_drop),
     .read_discard              (read_discard),
+    .read_claimed              (read_claimed),
     .read_connection           (read_connection),
     .read_tag                  (read_tag),
     .read_length               (read_length),

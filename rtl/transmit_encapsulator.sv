@@ -38,6 +38,7 @@ module transmit_encapsulator (
   input  logic         read_abort,
   input  logic         read_drop,
   output logic         read_discard,       // first word taken without a frame
+  output logic         read_claimed,       // the offered read is this frame's, no word taken yet
   input  logic [7:0]   read_connection,
   input  logic [15:0]  read_tag,
   input  logic [15:0]  read_length,
@@ -202,16 +203,19 @@ module transmit_encapsulator (
 
   // READ AHEAD
   // A frame chosen ahead for another connection reads its transmit word while the current frame's write
-  // is still pending, and takes the port with that word in the first idle cycle after the write.
-  localparam logic [1:0] AHEAD_IDLE = 2'd0;
-  localparam logic [1:0] AHEAD_READ = 2'd1;
-  localparam logic [1:0] AHEAD_WAIT = 2'd2;
-  localparam logic [1:0] AHEAD_HELD = 2'd3;
+  // is still pending, and takes the port with that word in the first idle cycle after the write. One of
+  // the same connection takes the word being written instead, because no other write can come between.
+  localparam logic [2:0] AHEAD_IDLE = 3'd0;
+  localparam logic [2:0] AHEAD_READ = 3'd1;
+  localparam logic [2:0] AHEAD_WAIT = 3'd2;
+  localparam logic [2:0] AHEAD_HELD = 3'd3;
+  localparam logic [2:0] AHEAD_CHAIN = 3'd4;
 
-  logic [1:0]   ahead_state;
+  logic [2:0]   ahead_state;
   logic [7:0]   ahead_connection;
   logic [127:0] ahead_word;
   logic         ahead_start;
+  logic         ahead_chain;
   logic         ahead_move;
 
   assign transmit_read_valid = (port_state == PORT_READ) || (ahead_state == AHEAD_READ) || window_transmit_request;
@@ -609,6 +613,9 @@ module transmit_encapsulator (
   // whole, because the translator drops the rest of a burst only on read_discard.
   assign drop_read = awake && (frame_state == FRAME_IDLE) && read_valid && read_first && read_drop;
   assign read_discard = drop_read;
+  assign read_claimed = (frame_kind == KIND_DATA) && !frame_aborted
+                        && ((frame_state == FRAME_ALLOCATE) || (frame_state == FRAME_HEADER0) || (frame_state == FRAME_HEADER1)
+                            || ((frame_state == FRAME_PAYLOAD) && (frame_index == 6'd0)));
   assign drop_reply = awake && (frame_state == FRAME_IDLE) && reply_valid && reply_drop;
 
   assign control_ready = awake && (((frame_state == FRAME_IDLE) && select_control) || (prefetch_start && pick_control));
@@ -679,8 +686,9 @@ module transmit_encapsulator (
       default: begin
       end
     endcase
-    // snd_nxt and the deadline are written as the header leaves, and an aborted read frame takes snd_nxt back
-    if ((frame_state == FRAME_HEADER0) && needs_port && (port_state == PORT_HELD))
+    // snd_nxt and the deadline are written as the header leaves, and an aborted read frame takes snd_nxt back.
+    // A first header word held up by mac_tx can see the port held again by the frame chosen ahead.
+    if ((frame_state == FRAME_HEADER0) && needs_port && (port_state == PORT_HELD) && !frame_written)
       port_commit = 1'b1;
     // a rollback writes only under its own hold, never under a prefetch that is still being let go
     if ((frame_state == FRAME_ROLLBACK) && (port_state == PORT_HELD) && (port_owner == OWNER_FRAME)
@@ -941,11 +949,11 @@ module transmit_encapsulator (
   end
 
   // PREFETCH CONTROL
-  // A frame with payload takes the next frame's choice in its last 12 words, any other frame in its
-  // pad words. A control frame is chosen ahead only behind a frame with payload, so that no more
-  // ACK or NAK frames are built ahead of a held-off mac_tx than without the prefetch.
+  // A frame of at most 12 payload words takes the next frame's choice from its first header word, a
+  // longer one in its last 12 words. A control frame is chosen ahead only behind a frame with payload,
+  // so that no more ACK or NAK frames are built ahead of a held-off mac_tx than without the prefetch.
   assign words_left = frame_payload_words - {1'b0, frame_index};
-  assign lookahead = ((frame_state == FRAME_HEADER1) && (frame_payload_words <= PREFETCH_WORDS))
+  assign lookahead = (((frame_state == FRAME_HEADER0) || (frame_state == FRAME_HEADER1)) && (frame_payload_words <= PREFETCH_WORDS))
                      || ((frame_state == FRAME_PAYLOAD) && (words_left <= PREFETCH_WORDS))
                      || (frame_state == FRAME_PAD) || (frame_state == FRAME_LAST);
   assign pick_control = control_valid && (frame_payload_words != 7'd0);
@@ -957,12 +965,13 @@ module transmit_encapsulator (
 
   assign pick_connection = pick_reply ? reply_connection : next_connection;
   assign port_direct = write_done && (port_state == PORT_IDLE) && !port_request;
-  assign port_ahead = (port_state == PORT_WRITE) && (port_owner == OWNER_FRAME) && (port_connection != pick_connection);
+  assign port_ahead = ((port_state == PORT_WRITE) || port_commit) && (port_owner == OWNER_FRAME);
   assign prefetch_start = awake && !prefetch_active && lookahead && !receive_issued
                           && (pick_control || ((pick_reply || pick_read) && (port_direct || port_ahead)
                                                && !open_valid && !rearm_valid));
   assign prefetch_port = prefetch_start && !pick_control && (port_state == PORT_IDLE);
   assign ahead_start = prefetch_start && !pick_control && (port_state != PORT_IDLE);
+  assign ahead_chain = port_connection == pick_connection;
   assign ahead_move = (ahead_state == AHEAD_HELD) && (port_state == PORT_IDLE) && !prefetch_cancel;
   assign prefetch_control = (prefetch_kind == KIND_ACK) || (prefetch_kind == KIND_NAK);
   assign prefetch_match = next_valid && (next_connection == prefetch_connection) && (next_tag == prefetch_tag)
@@ -1006,8 +1015,14 @@ module transmit_encapsulator (
     end else begin
       case (ahead_state)
         AHEAD_IDLE: begin
-          if (ahead_start)
+          if (ahead_start && ahead_chain)
+            ahead_state <= port_written ? AHEAD_HELD : AHEAD_CHAIN;
+          else if (ahead_start)
             ahead_state <= AHEAD_READ;
+        end
+        AHEAD_CHAIN: begin
+          if (port_written)
+            ahead_state <= AHEAD_HELD;
         end
         AHEAD_READ: begin
           if ((phase == 2'd0) && (port_state != PORT_READ))
@@ -1030,6 +1045,8 @@ module transmit_encapsulator (
       ahead_connection <= pick_connection;
     if ((ahead_state == AHEAD_WAIT) && (phase == 2'd2))
       ahead_word <= transmit_word;
+    else if (((ahead_state == AHEAD_CHAIN) || (ahead_start && ahead_chain)) && port_written)
+      ahead_word <= port_write_word;
   end
 
   always_ff @(posedge clk) begin
@@ -1043,7 +1060,8 @@ module transmit_encapsulator (
       else if (prefetch_take || prefetch_cancel)
         prefetch_active <= 1'b0;
 
-      if (prefetch_receive_request && (phase == 2'd1))
+      // a read issued as the prefetch is cancelled is dropped, or the next prefetch would take its word
+      if (prefetch_receive_request && (phase == 2'd1) && !prefetch_cancel)
         prefetch_receive_issued <= 1'b1;
       if (prefetch_receive_issued && (phase == 2'd3)) begin
         prefetch_receive_issued <= 1'b0;
