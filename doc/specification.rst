@@ -150,7 +150,10 @@ Acknowledges
 
 Acceptance
    A sequenced frame is accepted only when its sequence equals ``rcv_nxt`` and
-   room is free for it. A command needs a free command-queue entry. CMD_WRITE
+   room is free for it. A command needs a free command-queue entry. CMD_READ
+   also needs room in the window that its own header advertises: the reads of
+   its connection that wait in the command queue or have been issued and not
+   yet sent must number fewer than ``max(window, 1)``. CMD_WRITE
    also needs a free write-table entry and no write already open on the
    connection. DATA_WRITE needs an open write on the connection whose length
    equals the frame's, and room in payload_buffer for its length. It has room
@@ -278,7 +281,11 @@ Reads
    A read whose DATA_READ does not fit the window goes to the back of the
    command queue, so the commands behind it are issued first. The later
    commands of its own connection follow it to the back, which keeps the
-   connection's reads in command order.
+   connection's reads in command order. Because a CMD_READ is taken only
+   within its header's window (see Acceptance), a host that waits for its
+   window holds at most that many command-queue entries, and its further
+   reads are refused for room and replayed by the host. Note that a host
+   with a window of 8 or more can still take every entry.
 
 State words
 -----------
@@ -466,19 +473,25 @@ Sending), so only a REPLY can wait for window. While it waits, DATA_READ
 frames of every connection are sent ahead of it, and the REPLY frames behind
 it wait.
 The next frame is chosen while the current one sends its last words, from
-its second header word on when it carries at most 12 payload words, and
+its first header word on when it carries at most 12 payload words, and
 otherwise once 12 are left. The choice follows the order of priority above,
 except that a replay is never chosen ahead and a control frame is chosen
-ahead only behind a frame with payload. Its state reads are done then, into
-registers of its own, and its transmit read goes ahead of the current
+ahead only behind a frame with payload. A DATA_READ that has its slot shows
+the read behind it at once, so that read can be chosen before the first
+payload word is taken. The chosen frame's receive state is read then, into
+registers of its own. Its transmit state is read ahead of the current
 frame's ``snd_nxt`` write when the two frames belong to different
-connections. Its first header word is loaded three core cycles after the
-last word of the current frame, or five for a REPLY, whose window check is
-repeated on the moved words. A control frame, replay or REPLY that arrives
-after that choice goes after the chosen frame. A chosen DATA_READ holds
-control frames, replays and REPLYs until its first read beat has crossed
-into the core, so the fabric's first-beat latency, AR acceptance included,
-bounds their delay.
+connections, and taken from that write when they belong to the same one,
+because no other write of the connection can come between. When the chosen
+frame is ready by the last word of the current frame, it is taken in that
+cycle, and its first header word is loaded one core cycle later for a
+control frame, two for a DATA_READ, which first takes its slot, and four for
+a REPLY, whose window check is repeated on the moved words. Otherwise it is
+taken as soon as it is ready, at the earliest one cycle after the last word.
+A control frame, replay or REPLY that arrives after that choice goes after
+the chosen frame. A chosen DATA_READ holds control frames, replays and
+REPLYs until its first read beat has crossed into the core, so the fabric's
+first-beat latency, AR acceptance included, bounds their delay.
 
 A DATA_READ frame starts as soon as its first beat has crossed into the
 core, and the fabric delivers the rest faster than the MAC drains it. If a

@@ -358,6 +358,7 @@ module gibbon_toe #(
   logic [1:0]   reserve_kind;
   logic [7:0]   reserve_connection;
   logic [15:0]  reserve_length;
+  logic [7:0]   reserve_window;
   logic         reserve_granted;
   logic         commit_valid;
   logic         commit_ready;
@@ -461,6 +462,7 @@ module gibbon_toe #(
     .reserve_kind             (reserve_kind),
     .reserve_connection       (reserve_connection),
     .reserve_length           (reserve_length),
+    .reserve_window           (reserve_window),
     .reserve_granted          (reserve_granted),
     .commit_valid             (commit_valid),
     .commit_ready             (commit_ready),
@@ -552,6 +554,7 @@ module gibbon_toe #(
   logic         read_abort;
   logic         read_drop;
   logic         read_discard;
+  logic         read_claimed;
   logic [7:0]   read_connection;
   logic [15:0]  read_tag;
   logic [15:0]  read_length;
@@ -577,6 +580,7 @@ module gibbon_toe #(
     .reserve_kind          (reserve_kind),
     .reserve_connection    (reserve_connection),
     .reserve_length        (reserve_length),
+    .reserve_window        (reserve_window),
     .reserve_granted       (reserve_granted),
     .commit_valid          (commit_valid),
     .commit_ready          (commit_ready),
@@ -618,6 +622,7 @@ module gibbon_toe #(
     .read_abort            (read_abort),
     .read_drop             (read_drop),
     .read_discard          (read_discard),
+    .read_claimed          (read_claimed),
     .read_connection       (read_connection),
     .read_tag              (read_tag),
     .read_length           (read_length),
@@ -807,6 +812,7 @@ module gibbon_toe #(
     .read_abort                (read_abort),
     .read_drop                 (read_drop),
     .read_discard              (read_discard),
+    .read_claimed              (read_claimed),
     .read_connection           (read_connection),
     .read_tag                  (read_tag),
     .read_length               (read_length),
