@@ -150,12 +150,14 @@ Acknowledges
 
 Acceptance
    A sequenced frame is accepted only when its sequence equals ``rcv_nxt`` and
-   room is free for it. A command needs a free command-queue entry. CMD_READ
-   also needs room in the window that its own header advertises: the reads of
-   its connection that wait in the command queue or have been issued and not
-   yet sent must number fewer than ``max(window, 1)``. CMD_WRITE
-   also needs a free write-table entry and no write already open on the
-   connection. DATA_WRITE needs an open write on the connection whose length
+   room is free for it. A command needs a free entry of the 8-entry command
+   queue. A read leaves the queue when its AR request is loaded towards the
+   fabric, and a bad command when its REPLY is built. A good CMD_WRITE never
+   enters it. CMD_READ also needs room in the window that its own header
+   advertises: the reads of its connection that wait in the command queue or
+   have been issued and not yet sent must number fewer than
+   ``max(window, 1)``. CMD_WRITE also needs a free write-table entry and no
+   write already open on the connection. DATA_WRITE needs an open write on the connection whose length
    equals the frame's, and room in payload_buffer for its length. It has room
    when its own words and the committed words whose read the core has not yet
    seen add up to at most 128, the size of the buffer. Each committed word is
