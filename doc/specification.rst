@@ -1094,10 +1094,14 @@ Size
 
 The requirements give about 50,000 placed instances as an estimate and name
 the depth of the two MAC-side crossing FIFOs as the parameter that moves size
-most, with 8 entries planned and 6 to 12 accepted. MAC_FIFO_DEPTH is 6, the
-smallest accepted depth. The design is above the estimate at every accepted
-depth, so the plan now takes the placed count of the routed layout as its
-size.
+most, with 8 entries planned and 6 to 12 accepted. MAC_FIFO_DEPTH is 10.
+The receive crossing must cover the round trip of its read pointer (about 7
+mac_clk cycles) and the header decision on the core side to take a 1 KB
+frame in every cycle. At depth 6 it takes 85.7% of the offered words, at 8
+97.8%, at 10 99.7% and at 12 100.0% (``rx_word_pct``, Verilator, run 021),
+so 10 is the smallest accepted depth that meets the 99% of the target. The
+design is above the estimate at every accepted depth, so the plan takes the
+placed count of the routed layout as its size.
 
 ============================  =====  ==================================  ============
 count                         depth  figure                              run, commit
@@ -1110,18 +1114,30 @@ synthesis                     6      61,087 cells (10 macros, 14,897     013, 71
 placed instances              6      64,108 (72,110 with buffers)        013, 710b108
 planned size                  6      64,108, within 10%                  013, 710b108
 placed instances              6      63,973 (71,240 with buffers)        017, 4248ebe
+synthesis                     10     72,796 cells (10 macros, 17,024     021, c8f4bea
+                                     registers)
+placed instances              10     76,502 (85,287 with buffers)        021, c8f4bea
+planned size                  10     76,502, within 10%                  021, c8f4bea
 ============================  =====  ==================================  ============
 
 The count rests on the function. Nothing was added to reach a size, and
 nothing that the function needs was removed to shrink it. The planned size is
 an estimate of what the function takes and not a target. The target check
-holds the placed count within 10% of 64,108, so that a change of the design
-that moves the size by more is noticed and explained. Every register that
-synthesis keeps carries its RTL name. The 113 register bits that nothing
-reads, such as the upper six bits of the 8-bit reply status, are removed.
-The RTL has not changed since run 014, whose netlist was byte for byte that
-of run 013, and run 017 synthesized the same 61,077 standard cells and
-14,897 registers.
+holds the placed count within 10% of the planned size, so that a change of
+the design that moves the size by more is noticed and explained. Every
+register that synthesis keeps carries its RTL name. The register bits that
+nothing reads, such as the upper six bits of the 8-bit reply status, are
+removed.
+
+Run 021 moved the plan from 64,108 to 76,502 (+19.3%). The depth of 10 adds
+four entries of 146 bits to each MAC crossing FIFO, 4,290 cells by unit. The
+mends of run 021 add the rest: the window check at read issue, the write
+queue that frees the write-table entry at AW and the room count in
+command_translator (+2,616 cells), the frame chosen ahead from any source in
+transmit_encapsulator (+1,849), the deadline flags of state_store (+1,121),
+the replay queue that acknowledges move in retransmit_manager (+909) and the
+4 KB split in fabric_port (+367). The figures are those of the table below
+against the same table at commit 710b108.
 
 Counting rule
 ~~~~~~~~~~~~~
@@ -1196,38 +1212,35 @@ Registers and cells by unit
 =====================  =========  ======  ======
 unit                   registers   cells  macros
 =====================  =========  ======  ======
-retransmit_manager         3,781  17,362       4
-connection_engine          2,588  12,373       0
-command_translator         1,995   8,665       0
-mac_rx_fifo                1,210   4,155       0
-register_file                854   3,864       0
-mac_tx_fifo                1,064   3,747       0
-transmit_encapsulator        833   3,672       0
-fabric_port                  987   3,291       0
-state_store                  436   1,794       2
-payload_buffer               487   1,672       2
-read_buffer                  439   1,631       2
+retransmit_manager         3,782  18,271       4
+connection_engine          2,596  12,355       0
+command_translator         2,278  11,281       0
+mac_rx_fifo                1,804   6,284       0
+mac_tx_fifo                1,658   5,908       0
+transmit_encapsulator      1,188   5,521       0
+register_file                854   3,808       0
+fabric_port                1,023   3,658       0
+state_store                  692   2,915       2
+payload_buffer               487   1,791       2
+read_buffer                  439   1,553       2
 receive_parser                35     665       0
-ring_node                    124     487       0
+ring_node                    124     478       0
 reset_control                 56     129       0
-clock_control                  8      25       0
-top level                      0      24       0
-total                     14,897  63,556      10
+clock_control                  8      24       0
+top level                      0      27       0
+total                     17,024  74,668      10
 =====================  =========  ======  ======
 
-The table was made by ``scripts/size_by_unit.py`` at commit 710b108. The
-registers are those of the flat netlist of ``make synth`` (the netlist of run
-013), whose register names carry the RTL hierarchy. The cells come from a
-second synthesis of the same RTL with the same script, libraries and
-constraints, in which each unit keeps its own ports (the tools notes,
-Synthesis settings). Nothing is optimized across a unit's ports there, so it
-gives 63,556 standard cells against 61,077 in the flat netlist (2,479 or 4%
-more). It also keeps 14,918 registers, because 21 register bits that drive a
-port of their unit and are used nowhere else stay. These are the upper six
-bits of ``reply_status`` in command_translator, ``commit_connection`` and
-``commit_kind`` in connection_engine, and the reserved bits 127:123 of the
-receive state word in state_store. The cells by unit show where the size
-lies, and their sum is 4% above the flat count.
+The table was made by ``scripts/size_by_unit.py`` at commit c8f4bea (run
+021). The registers are those of the flat netlist of ``make synth``, whose
+register names carry the RTL hierarchy. The cells come from a second
+synthesis of the same RTL with the same script, libraries and constraints, in
+which each unit keeps its own ports (the tools notes, Synthesis settings).
+Nothing is optimized across a unit's ports there, so it gives 74,668 standard
+cells against 72,796 in the flat netlist (1,872 or 3% more). It also keeps
+17,051 registers, because 27 register bits that drive a port of their unit
+and are used nowhere else stay. The cells by unit show where the size lies,
+and their sum is 3% above the flat count.
 
 Largest structures
 ~~~~~~~~~~~~~~~~~~
@@ -1243,12 +1256,13 @@ the RTL or a field of the protocol.
   replay FIFO of four 128-bit words, the 256-bit line register and the
   128-bit register of its low word) and the replay queue of 8 connection and
   sequence pairs.
-* MAC crossing FIFO storage, 1,752 registers: MAC_FIFO_DEPTH entries of 146
+* MAC crossing FIFO storage, 2,920 registers: MAC_FIFO_DEPTH entries of 146
   bits (data 128, keep 16, last, error) in each of the two FIFOs, that is
-  6 x 146 x 2. mac_rx_fifo adds an input and an output word register of 146 bits, and
-  mac_tx_fifo its output registers at the MAC pins. One entry of depth is
-  292 registers and, by run 001, about 775 cells, so depth 12 would add about
-  4,650 cells.
+  10 x 146 x 2. mac_rx_fifo adds an input and an output word register of 146
+  bits, and mac_tx_fifo its output registers at the MAC pins. One entry of
+  depth is 292 registers and, by run 021, about 1,070 cells (the two FIFOs
+  grew by 4,290 cells from depth 6 to 10), so depth 12 would add about 2,150
+  cells.
 * Fabric crossings, 1,266 registers, of which 340 are in fabric_port's three
   crossing FIFOs and the rest in payload_buffer and read_buffer. The request
   crossing holds 4 entries of 55 bits (write flag, address 48, beats 6),
@@ -1263,7 +1277,10 @@ the RTL or a field of the protocol.
   words 7, and three flags), the command queue of 8 entries of 80
   bits and the read queue of 8 entries of 36 bits. An address needs 44 bits
   because a block is 16-byte aligned in a 48-bit space, and 7 bits count 1 to
-  64 words of a 1 KB transfer.
+  64 words of a 1 KB transfer. These are the tables of run 017. Run 021
+  adds the 8-entry queue of writes past AW (connection and tag), the read
+  counts of the window check and the room count, and the unit holds 2,278
+  registers.
 * Register file, 854 registers, all on the free-running clock: 12 event
   counters of 32 bits with three byte carry flags each (420), the
   configuration (local MAC 48, EtherType 16, advertised window 8, tick

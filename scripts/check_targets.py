@@ -7,7 +7,7 @@ import sys
 import check_floorplan as floorplan
 
 SLVT_LIMIT = 35.0
-PLANNED_INSTANCES = 64108   # routed count of run 013, which replaced the first estimate
+PLANNED_INSTANCES = 76502   # routed count of run 021 at MAC_FIFO_DEPTH 10, which replaced that of run 013
 ESTIMATED_INSTANCES = 50000
 INSTANCE_TOLERANCE = 10.0
 
