@@ -471,6 +471,101 @@ package gibbon_runs;
     // WORKLOAD
     static bit both_ways_on;
 
+    // BOTH DIRECTIONS AT ONCE
+    // The receive figure's mix of CMD_READ and ACK frames offered back to
+    // back on connections 4 to 15, two 1 KB reads always outstanding on
+    // each of connections 0 to 3, and a ring open and close of one of
+    // connections 100 to 107 every 2 us. The send share counts only the
+    // cycles with 1 KB read data pending, from the 4th to the 84th 1 KB
+    // DATA_READ frame. Each open waits for a receive-state write slot that
+    // the commits also want, and the RTL's request_in_time assertion bounds
+    // that wait.
+    static task both_ways(string label, output real both_rx_pct, output real both_tx_pct);
+      real both_any_pct;
+      longint start_taken;
+      realtime first_time;
+      realtime last_time;
+      int issued;
+      int base;
+      int ring_opens;
+
+      read_beats_delivered = 0;
+      data_words_sent = 0;
+      long_read_beats_delivered = 0;
+      long_data_words_sent = 0;
+      sink_eligible_cycles = 0;
+      sink_moved_cycles = 0;
+      sink_long_eligible_cycles = 0;
+      sink_long_moved_cycles = 0;
+      base = sink_long_read_started;
+      issued = 0;
+      ring_opens = 0;
+      both_ways_on = 1;
+      fork
+        begin
+          while (both_ways_on) begin
+            for (int connection = 0; connection < 4; connection++)
+              if (commands_outstanding(connection) < 2) begin
+                void'(read_block(connection, issued % 32, 1024));
+                issued++;
+              end
+            wait_mac(2);
+          end
+        end
+        begin
+          int turn;
+          turn = 0;
+          while (both_ways_on) begin
+            if (transmit_queue.size() < 3) begin
+              int connection;
+              connection = 4 + turn % 12;
+              if ((turn / 12 + connection) % 4 == 0)
+                void'(read_block(connection, (turn / 12) % 32, 16));
+              else
+                queue_ack(connection);
+              turn++;
+            end
+            @(mac_edge);
+          end
+        end
+        begin
+          while (both_ways_on) begin
+            int connection;
+            realtime start;
+            start = $realtime;
+            connection = 100 + ring_opens % 8;
+            host_window[connection] = 16;
+            open_connection(connection, 24'h00C000 + 24'(ring_opens), 24'h00D000 + 24'(ring_opens));
+            close_connection(connection, "workload ring opens");
+            ring_opens++;
+            while (both_ways_on && $realtime - start < 2000)
+              wait_mac(8);
+          end
+        end
+        begin
+          while (sink_long_read_started < base + 4)
+            @(mac_edge);
+          start_taken = host_frames_taken;
+          first_time = $realtime;
+          sink_measure = 1;
+          while (sink_long_read_started < base + 84)
+            @(mac_edge);
+          sink_measure = 0;
+          last_time = $realtime;
+          both_rx_pct = real'(host_frames_taken - start_taken) / ((last_time - first_time) * 1.0e-9) / 148.81e6 * 100.0;
+          both_ways_on = 0;
+        end
+      join
+      quiesce(40000, label);
+      both_tx_pct = 100.0 * real'(sink_long_moved_cycles) / real'(sink_long_eligible_cycles == 0 ? 1 : sink_long_eligible_cycles);
+      both_any_pct = 100.0 * real'(sink_moved_cycles) / real'(sink_eligible_cycles == 0 ? 1 : sink_eligible_cycles);
+      $display("%s: receive %0.1f%% of line rate, transmit %0.1f%% of words with 1 KB read data pending (%0d of %0d cycles) and %0.1f%% with any, over %0.1f ns, %0d ring opens",
+               label, both_rx_pct, both_tx_pct, sink_long_moved_cycles, sink_long_eligible_cycles, both_any_pct,
+               last_time - first_time, ring_opens);
+      if (sink_long_eligible_cycles == 0)
+        fail($sformatf("%s: no cycle with 1 KB read data pending was measured", label));
+    endtask
+
     static task workload();
       counters_t counts_before;
       counters_t counts_after;
@@ -485,7 +580,6 @@ package gibbon_runs;
       real tx_pct;
       real both_rx_pct;
       real both_tx_pct;
-      real both_any_pct;
       real rx_word_pct;
       int issued;
       int base;
@@ -601,92 +695,12 @@ package gibbon_runs;
         fail($sformatf("workload: receive word window of %0d frames, at least 100 needed", host_measured_frames));
 
       // BOTH DIRECTIONS AT ONCE
-      // The receive figure's mix of CMD_READ and ACK frames offered back to
-      // back on connections 4 to 15, two 1 KB reads always outstanding on
-      // each of connections 0 to 3, and a ring open and close of one of
-      // connections 100 to 107 every 2 us. The send share counts only the
-      // cycles with 1 KB read data pending, from the 4th to the 84th 1 KB
-      // DATA_READ frame. Each open waits for a receive-state write slot that
-      // the commits also want, and the RTL's request_in_time assertion bounds
-      // that wait.
-      read_beats_delivered = 0;
-      data_words_sent = 0;
-      long_read_beats_delivered = 0;
-      long_data_words_sent = 0;
-      sink_eligible_cycles = 0;
-      sink_moved_cycles = 0;
-      sink_long_eligible_cycles = 0;
-      sink_long_moved_cycles = 0;
-      base = sink_long_read_started;
-      issued = 0;
-      ring_opens = 0;
-      both_ways_on = 1;
-      fork
-        begin
-          while (both_ways_on) begin
-            for (int connection = 0; connection < 4; connection++)
-              if (commands_outstanding(connection) < 2) begin
-                void'(read_block(connection, issued % 32, 1024));
-                issued++;
-              end
-            wait_mac(2);
-          end
-        end
-        begin
-          int turn;
-          turn = 0;
-          while (both_ways_on) begin
-            if (transmit_queue.size() < 3) begin
-              int connection;
-              connection = 4 + turn % 12;
-              if ((turn / 12 + connection) % 4 == 0)
-                void'(read_block(connection, (turn / 12) % 32, 16));
-              else
-                queue_ack(connection);
-              turn++;
-            end
-            @(mac_edge);
-          end
-        end
-        begin
-          while (both_ways_on) begin
-            int connection;
-            realtime start;
-            start = $realtime;
-            connection = 100 + ring_opens % 8;
-            host_window[connection] = 16;
-            open_connection(connection, 24'h00C000 + 24'(ring_opens), 24'h00D000 + 24'(ring_opens));
-            close_connection(connection, "workload ring opens");
-            ring_opens++;
-            while (both_ways_on && $realtime - start < 2000)
-              wait_mac(8);
-          end
-        end
-        begin
-          while (sink_long_read_started < base + 4)
-            @(mac_edge);
-          start_taken = host_frames_taken;
-          first_time = $realtime;
-          sink_measure = 1;
-          while (sink_long_read_started < base + 84)
-            @(mac_edge);
-          sink_measure = 0;
-          last_time = $realtime;
-          both_rx_pct = real'(host_frames_taken - start_taken) / ((last_time - first_time) * 1.0e-9) / 148.81e6 * 100.0;
-          both_ways_on = 0;
-        end
-      join
-      quiesce(40000, "workload both directions");
-      both_tx_pct = 100.0 * real'(sink_long_moved_cycles) / real'(sink_long_eligible_cycles == 0 ? 1 : sink_long_eligible_cycles);
-      both_any_pct = 100.0 * real'(sink_moved_cycles) / real'(sink_eligible_cycles == 0 ? 1 : sink_eligible_cycles);
-      $display("workload both directions: receive %0.1f%% of line rate, transmit %0.1f%% of words with 1 KB read data pending (%0d of %0d cycles) and %0.1f%% with any, over %0.1f ns, %0d ring opens",
-               both_rx_pct, both_tx_pct, sink_long_moved_cycles, sink_long_eligible_cycles, both_any_pct,
-               last_time - first_time, ring_opens);
-      if (sink_long_eligible_cycles == 0)
-        fail("workload both directions: no cycle with 1 KB read data pending was measured");
-      if (both_rx_pct < 100.0 || both_tx_pct < 99.0)
-        fail($sformatf("workload both directions: receive %0.1f%% of line rate and transmit %0.1f%%, the specification asks 100 and 99",
-                       both_rx_pct, both_tx_pct));
+      // The phase gives the activity for power. Its send share is held to
+      // 99% in the run both_directions.
+      both_ways("workload both directions", both_rx_pct, both_tx_pct);
+      if (both_rx_pct < 100.0)
+        fail($sformatf("workload both directions: receive %0.1f%% of line rate, the specification asks 100",
+                       both_rx_pct));
 
       for (int connection = 0; connection < 16; connection += 5)
         check_state(connection, "workload");
@@ -705,6 +719,27 @@ package gibbon_runs;
         fail($sformatf("workload: tx_word_pct %0.1f, the specification asks at least 99", tx_pct));
       if (rx_word_pct < 99.0)
         fail($sformatf("workload: rx_word_pct %0.1f, the specification asks at least 99", rx_word_pct));
+    endtask
+
+    // BOTH DIRECTIONS, SEND SHARE
+    // The workload's phase with both directions on the workload's 16
+    // connections, failed below 100% of line rate received or 99% of words
+    // sent with 1 KB read data pending.
+    static task both_directions();
+      real both_rx_pct;
+      real both_tx_pct;
+
+      configure_local_mac();
+      for (int connection = 0; connection < 16; connection++) begin
+        host_window[connection] = 64;
+        open_connection(connection, 24'h00A000, 24'h00B000);
+      end
+      both_ways("both directions", both_rx_pct, both_tx_pct);
+      for (int connection = 0; connection < 16; connection += 5)
+        check_state(connection, "both directions");
+      if (both_rx_pct < 100.0 || both_tx_pct < 99.0)
+        fail($sformatf("both directions: receive %0.1f%% of line rate and transmit %0.1f%%, the specification asks 100 and 99",
+                       both_rx_pct, both_tx_pct));
     endtask
 
     // FRAME ERRORS
@@ -4445,6 +4480,7 @@ package gibbon_runs;
         "reset_fab":  reset_fab();
         "reset_ring": reset_ring();
         "protocol":   protocol();
+        "both_directions": both_directions();
         default: fail($sformatf("unknown test %s", name));
       endcase
     endtask
