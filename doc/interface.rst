@@ -279,18 +279,25 @@ A close while ACK or NAK frames are queued
    While mac_tx is held off, the encapsulator's output register, the
    MAC_FIFO_DEPTH entries of mac_tx_fifo and its MAC output register hold
    MAC_FIFO_DEPTH + 2 words. An ACK or NAK frame is 4 words, so
-   floor((MAC_FIFO_DEPTH + 2) / 4) of them fit there whole, and one more is
-   in progress in the encapsulator with its ``rcv_nxt`` already read. Only
-   these frames can still carry the old ``rcv_nxt`` after a reopen. With the
-   8 queued and the 1 owed, they bound the ACK and NAK frames of a closed
-   connection:
+   floor((MAC_FIFO_DEPTH + 2) / 4) of them fit there whole when mac_tx stops
+   between frames, and one more is in progress in the encapsulator with its
+   ``rcv_nxt`` already read. When mac_tx stops inside a frame, that frame's
+   unsent words hold part of the space, and up to
+   max(ceil((MAC_FIFO_DEPTH + 2) / 4) + 1, floor(MAC_FIFO_DEPTH / 4) + 2)
+   frames are built ahead. Only these frames can still carry the old
+   ``rcv_nxt`` after a reopen. With the 8 queued and the 1 owed, they bound
+   the ACK and NAK frames of a closed connection:
 
    ==============  ===========  ===========
    MAC_FIFO_DEPTH  built ahead  after close
    ==============  ===========  ===========
-   6 to 9          3            12
-   10 to 12        4            13
+   6               3            12
+   7 to 10         4            13
+   11 and 12       5            14
    ==============  ===========  ===========
+
+   The testbench stops mac_tx between frames and checks the bound at the
+   built depth of 10 alone.
 
 A close during the connection's own replay
    The replay stops at the close, and the close does not wait for it. A

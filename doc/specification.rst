@@ -579,7 +579,9 @@ always ready. It receives the mix of ``rx_line_rate_pct`` and measures the
 send share as ``tx_word_pct`` does, over the cycles with 1 KB read data
 pending. It must still receive at least 100% of line rate and move a word on
 mac_tx in at least 99% of those cycles. The figures of this phase are
-printed but not read as FIGURE lines.
+printed but not read as FIGURE lines. The run ``both_directions`` holds the
+phase to both bounds, and ``workload``, which keeps the phase for the
+activity for power, holds it to the receive bound alone.
 
 Resets and mode changes
 -----------------------
