@@ -200,7 +200,7 @@ check-bad: $(PLACED_DEF)
 	$(call floorplan_case,no_chain_report,$(PLACED_DEF),$(FLOORPLAN_BAD)/no_chain_report.chains, \
 	  'chain report $(FLOORPLAN_BAD)/no_chain_report.chains exists')
 	$(call floorplan_edit_case,wide_die,'notch at the upper right' 'width is 1.25 times the height' \
-	  'notch takes 0.4 of width and height')
+	  'notch takes 0.4 of width and height' 'utilization within 54.0 +- 4.0%')
 	$(call floorplan_edit_case,extra_corner,'die is an L of six corners' 'bank row ends at the right edge')
 	$(call floorplan_def_case,no_rows,'rows found')
 	$(call floorplan_def_case,rows_in,'utilization within 54.0 +- 4.0%')
