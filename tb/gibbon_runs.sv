@@ -2600,6 +2600,31 @@ package gibbon_runs;
         check_state(connection, "buffers");
 
       slow_host_beside_others();
+      short_read_credit();
+    endtask
+
+    // SHORT READS AGAINST READ_BUFFER ROOM
+    // Two 1 KB reads fill read_buffer while mac_tx is stopped. The 64-byte
+    // reads behind them must then wait for room, because a credit short by
+    // their 4 words would let the last 1 KB read in as well.
+    static task short_read_credit();
+      command orders[$];
+      int lengths[6] = '{1024, 1024, 64, 64, 64, 1024};
+
+      read_beats_delivered = 0;
+      data_words_sent = 0;
+      fabric_check_room = 1;
+      sink_ready_pattern = 3;
+      foreach (lengths[index]) begin
+        orders.push_back(read_block(index + 1, 430 + index, lengths[index]));
+        wait_ns(100);
+      end
+      wait_ns(2000);
+      sink_ready_pattern = 0;
+      foreach (orders[index])
+        wait_answered(orders[index], 10000, "short reads against read_buffer room");
+      quiesce(20000, "short reads against read_buffer room");
+      fabric_check_room = 0;
     endtask
 
     // ONE HOST WAITING FOR ITS WINDOW
