@@ -2601,6 +2601,7 @@ package gibbon_runs;
 
       slow_host_beside_others();
       short_read_credit();
+      window_behind_unsent();
     endtask
 
     // SHORT READS AGAINST READ_BUFFER ROOM
@@ -2625,6 +2626,56 @@ package gibbon_runs;
         wait_answered(orders[index], 10000, "short reads against read_buffer room");
       quiesce(20000, "short reads against read_buffer room");
       fabric_check_room = 0;
+    endtask
+
+    // WINDOW BEHIND UNSENT READS
+    // Connection 30 has window 2 and its acknowledges held, and one DATA_READ
+    // already sent. With mac_tx stopped inside a 1 KB DATA_READ of 29, its
+    // next read may be issued and the one after it may not, because that
+    // DATA_READ would be the third in the window. Six short reads of 29 ahead
+    // of each try move the read entries by two between the tries, so the
+    // count of reads issued and not yet sent is taken at both halves of the
+    // read ring.
+    localparam int WINDOW_LEFT = 29;
+    localparam int WINDOW_HELD = 30;
+
+    static task window_behind_unsent();
+      command orders[$];
+
+      host_window[WINDOW_LEFT] = 16;
+      open_connection(WINDOW_LEFT, 24'h3C0000, 24'hB60000);
+      host_window[WINDOW_HELD] = 2;
+      open_connection(WINDOW_HELD, 24'h3C0001, 24'hB60001);
+
+      for (int trial = 0; trial < 2; trial++) begin
+        for (int index = 0; index < 6; index++) begin
+          command order;
+          order = read_block(WINDOW_LEFT, 580 + index, 64);
+          wait_answered(order, 5000, "window behind unsent reads");
+        end
+        quiesce(10000, "window behind unsent reads");
+
+        hold_acks[WINDOW_HELD] = 1;
+        orders.push_back(read_block(WINDOW_HELD, 590, 64));
+        wait_answered(orders[0], 5000, "window behind unsent reads");
+        sink_ready_pattern = 3;
+        orders.push_back(read_block(WINDOW_LEFT, 588, 1024));
+        wait_ns(200);
+        for (int index = 1; index < 3; index++) begin
+          orders.push_back(read_block(WINDOW_HELD, 590 + index, 64));
+          wait_ns(150);
+        end
+        wait_ns(1500);
+        sink_ready_pattern = 0;
+        wait_ns(1000);
+        hold_acks[WINDOW_HELD] = 0;
+        queue_ack(WINDOW_HELD);
+        foreach (orders[index])
+          wait_answered(orders[index], 5000, "window behind unsent reads");
+        orders.delete();
+        quiesce(10000, "window behind unsent reads");
+      end
+      check_state(WINDOW_HELD, "window behind unsent reads");
     endtask
 
     // ONE HOST WAITING FOR ITS WINDOW
