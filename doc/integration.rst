@@ -7,20 +7,23 @@ VSS), four asynchronous clock pins and one reset pin for each clock. Every
 data port is registered at the pin in its own clock domain. Signals use M1
 to M7, and M8 and M9 carry power only.
 
-The block is signed off. Every measured figure below comes from the release
-run of version 1.2, run 017 (commit 4248ebe), which ``make signoff`` built
-from an empty folder in a clean checkout, unless its table names another
-run. Versions 1.3 and 1.4 have the same layout: their record runs (run 018,
-commit 968dead, and run 019, commit fd191e8) rebuilt the same final DEF, and
-the sign-off gave the same timing, clock, area and placement figures.
-Version 1.3 added the self-contained constraint files, and version 1.4 adds
-the register file's view to the hand-off, holds every net to 64 loads in the
-sign-off, and raises the workload's power to 105.3 mW (Power).
-The sign-off command gave SIGNOFF PASS under its release bars, the project's
-own checks all passed, and no item is pending. The placed instance count is
-held to the corrected plan of 64,108 within 10%, and run 017 placed 63,973
-(buffers, taps and fill left out). Each table names the run it was taken
-from, and the views and reports of a later run take precedence over it.
+The block is not signed off. Run 021 (commit 8ae703e) mended eleven defects
+seen at the ports of release 1.4, set MAC_FIFO_DEPTH to 10 and laid the block
+out again from an empty folder in a clean checkout. Its ``make signoff`` gave
+SIGNOFF PASS and every project check passed, but one target is missed and
+stands in ``signoff/pending``: with both directions at line rate, mac_tx
+moves a word in 95.7% of the cycles with 1 KB read data pending, against 99%.
+The top level should plan for the send share that this gives when the block
+receives at line rate at the same time. The hand-off views of run 021 replace
+those of release 1.4, whose RTL holds the mended defects. Its headline
+figures are setup +45.9 ps at SS, hold +15.85 ps at FF, core_clk insertion
+303.9 ps and skew 37.4 ps at SS (latest arrival and spread), 76,502 placed
+instances (85,287 with buffers), 56.8% utilization on the L, 110.5 mW at TT
+in the workload and a static drop of 1.58% on VDD and 1.87% on VSS, the last
+two estimates. The README's table gives the rest. The figures below come from
+the release run of version 1.2, run 017 (commit 4248ebe), unless their table
+names another run, and they describe the layout of releases 1.2 to 1.4. Where
+a figure of run 021 differs, the views and reports of run 021 take precedence.
 
 Outline
 -------
