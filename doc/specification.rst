@@ -569,7 +569,8 @@ The workload run prints three figures.
    mac_rx with ``mac_rx_valid`` held high, the share of mac_clk cycles with a
    word offered in which mac_rx takes one. The frames are a mix of frames
    dropped at the header (another EtherType), DATA_WRITE frames behind
-   ``rcv_nxt`` and accepted 1 KB writes. At least 99.
+   ``rcv_nxt`` and accepted 1 KB writes. At least 99. Run 021 measured 99.7
+   at MAC_FIFO_DEPTH 10 (commit 8ae703e, Verilator).
 
 After the windows the workload run also sends and receives together. It
 offers the ``rx_line_rate_pct`` mix back to back on 12 connections, keeps two
