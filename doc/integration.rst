@@ -12,7 +12,8 @@ seen at the ports of release 1.4, set MAC_FIFO_DEPTH to 10 and laid the block
 out again from an empty folder in a clean checkout. Its ``make signoff`` gave
 SIGNOFF PASS and every project check passed, but one target is missed and
 stands in ``signoff/pending``: with both directions at line rate, mac_tx
-moves a word in 95.7% of the cycles with 1 KB read data pending, against 99%.
+moves a word in 95.5% of the cycles with 1 KB read data pending, against 99%
+(93.6% in one simulator's run of the same phase).
 The top level should plan for the send share that this gives when the block
 receives at line rate at the same time. The hand-off views of run 021 replace
 those of release 1.4, whose RTL holds the mended defects. Its headline

@@ -205,9 +205,12 @@ On 8ae703e CI had failed ``bench-levels`` (26 of 30), ``bench-levels-bad``
 Not met or not run
 ------------------
 
-- The send share with both directions: 95.7% in Verilator and 93.6% in the
-  team's simulator, against 99%, in ``signoff/pending``. Three attempts at
-  the scheduler raised it from 79.9% (release 1.4) to 89.2%, then 95.7%, and a
+- The send share with both directions: 95.5% in the run ``both_directions``
+  in both simulators, and 95.7% in Verilator and 93.6% in the team's
+  simulator in the same phase of ``workload``, against 99%, in
+  ``signoff/pending``. Three attempts at
+  the scheduler raised it from 79.9% (release 1.4) to 89.2%, then 95.7% (the
+  phase in ``workload``, Verilator), and a
   trial at 97.3% broke ``ring`` and was not kept.
 - Mutants 13, 26, 29 and 104 survive.
 - The bad cases of the checks that run on a sign-off build were not run on

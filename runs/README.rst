@@ -222,7 +222,7 @@ what went unchecked.
      - 10,955
    * - `021 <021_port_defects_and_new_layout.rst>`_
      - 8ae703e
-     - eleven defects at the ports of release 1.4 mended with a bench case each, MAC_FIFO_DEPTH 10 for the receive word rate, new layout; make signoff with the record from a clean checkout (SIGNOFF PASS, the send share with both directions missed at 95.7%)
+     - eleven defects at the ports of release 1.4 mended with a bench case each, MAC_FIFO_DEPTH 10 for the receive word rate, new layout; make signoff with the record from a clean checkout (SIGNOFF PASS, the send share with both directions missed at 95.5%)
      - +45.9 flow and sign-off
      - 0
      - +16.0 flow, +15.85 sign-off
