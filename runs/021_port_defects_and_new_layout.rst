@@ -191,7 +191,8 @@ with that fault made by hand, yet the sign-off still lists mutant 26 as a
 survivor, for a reason not found. A floorplan bad case also changed: the die
 widened to the left now lifts utilization on the L over 58% as well. ``make
 ci`` through ``.ci/run`` with an empty HOME passed all 10 steps on ba41fe8 in
-11 minutes, with 27 of 30 mutants::
+11 minutes, with 27 of 30 mutants, and again on b178331 (10 minutes 50
+seconds, beside ``bench-random``)::
 
     CI PASS signoff-rtl (298 s)
     CI PASS bench-levels (0 s)
@@ -218,9 +219,8 @@ Not met or not run
 - The bench runs depth 10 alone; the other accepted depths were tried on
   copies in Verilator only, and the bound on ACK or NAK frames built ahead at
   other depths, or with mac_tx stopped inside a frame, is reasoned.
-- ``bench-random`` was run on intermediate commits (seeds 1 and 2 after the
-  parser fix, 22 of 22 in each simulator, and seeds 1 to 4 of ``sequence``)
-  but not on 8ae703e.
+- ``bench-random`` with seeds 1 to 3 passed all 66 runs on commit b178331,
+  whose RTL is that of 8ae703e.
 - ``make model`` passed all 14 configurations on commit 8ae703e with the
   message model updated to the window rule. The pipeline model was not
   changed and does not model the frame chosen ahead from any source.
