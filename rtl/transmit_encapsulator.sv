@@ -875,12 +875,14 @@ module transmit_encapsulator (
       if (prefetch_take && frame_ending) begin
         count_frame <= 1'b1;
         count_replayed <= frame_kind == KIND_REPLAY;
-        frame_written <= 1'b0;
       end
 
+      // A frame taken after a rollback has not passed FRAME_IDLE, so it clears the ended frame's flags here.
       if (prefetch_take) begin
         frame_kind <= prefetch_kind;
         frame_index <= 6'd0;
+        frame_written <= 1'b0;
+        frame_aborted <= 1'b0;
         if (prefetch_control)
           frame_payload_words <= 7'd0;
       end
@@ -936,7 +938,9 @@ module transmit_encapsulator (
       frame_status <= prefetch_status;
     end
 
-    if (((frame_state == FRAME_CHECK) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))) || prefetch_take)
+    // a control frame taken ahead has no port word of its own
+    if (((frame_state == FRAME_CHECK) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA)))
+        || (prefetch_take && !prefetch_control))
       frame_sequence <= port_word[23:0];
 
     if (receive_issued && (phase == 2'd3))
