@@ -491,9 +491,11 @@ control frame, two for a DATA_READ, which first takes its slot, and four for
 a REPLY, whose window check is repeated on the moved words. Otherwise it is
 taken as soon as it is ready, at the earliest one cycle after the last word.
 A control frame, replay or REPLY that arrives after that choice goes after
-the chosen frame. A chosen DATA_READ holds control frames, replays and
-REPLYs until its first read beat has crossed into the core, so the fabric's
-first-beat latency, AR acceptance included, bounds their delay.
+the chosen frame. A chosen DATA_READ whose first read beat has not crossed
+into the core waits for it 8 core cycles past the end of the current frame.
+After that it gives way to any control frame, replay or REPLY that waits, and
+it is chosen again behind them. A read that waits at the fabric therefore
+delays those frames by at most the 8 cycles.
 
 A DATA_READ frame starts as soon as its first beat has crossed into the
 core, and the fabric delivers the rest faster than the MAC drains it. If a

@@ -1006,11 +1006,27 @@ module transmit_encapsulator (
       default: prefetch_state = FRAME_ALLOCATE;
     endcase
   end
+
+  // A DATA_READ whose first beat is still not offered after 8 cycles in FRAME_NEXT gives way to a waiting
+  // control frame, replay or REPLY, because its read can wait at the fabric without bound. The 8 cycles keep
+  // a beat that is only just late in front. The read is chosen again behind them.
+  logic [3:0] next_wait;             // cycles in FRAME_NEXT, up to 8
+
+  always_ff @(posedge clk) begin
+    if (reset || (frame_state != FRAME_NEXT))
+      next_wait <= 4'd0;
+    else if (!next_wait[3])
+      next_wait <= next_wait + 4'd1;
+  end
+
   assign prefetch_cancel = prefetch_active && !prefetch_control && ((port_state == PORT_HELD) || (ahead_state == AHEAD_HELD))
                            && !prefetch_receive_issued && !prefetch_take
                            && (open_valid || rearm_valid || (frame_state == FRAME_ROLLBACK)
                                || ((prefetch_kind == KIND_DATA)
-                                   && (!prefetch_match || (read_valid && read_first && !prefetch_offered)))
+                                   && (!prefetch_match
+                                       || (!prefetch_offered
+                                           && ((read_valid && read_first)
+                                               || (next_wait[3] && (control_valid || resend_valid || reply_offered))))))
                                || ((prefetch_kind == KIND_REPLY) && !prefetch_valid));
 
   always_ff @(posedge clk) begin
