@@ -13,6 +13,7 @@ module command_translator (
   input  logic [15:0]  reserve_length,
   input  logic [7:0]   reserve_window,     // window of the command's own header
   output logic         reserve_granted,
+  output logic [7:0]   reserve_room,       // frames the read window still takes past the counted reads
   input  logic         commit_valid,
   output logic         commit_ready,
   input  logic [1:0]   commit_kind,
@@ -64,6 +65,8 @@ module command_translator (
   output logic         read_drop,          // offered frame of a closed connection
   input  logic         read_discard,       // the encapsulator took the first word without a frame
   input  logic         read_claimed,       // the frame in delivery has its header out, no word taken yet
+  input  logic         read_unwritten,     // a read frame has its first word out and its snd_nxt write pending
+  input  logic [7:0]   read_unwritten_connection,
   output logic [7:0]   read_connection,
   output logic [15:0]  read_tag,
   output logic [15:0]  read_length,
@@ -181,6 +184,7 @@ module command_translator (
   logic [7:0]  captured_window;
   logic        evaluated;
   logic        evaluated_grant;
+  logic [7:0]  evaluated_room;
   logic [2:0]  evaluated_entry;
   logic        reservation_active;
   logic [1:0]  reservation_kind;
@@ -262,10 +266,11 @@ module command_translator (
   assign room_needed = {1'b0, payload_used_words} + {2'b00, held_words} + {2'b00, captured_length[10:4]};
 
   // A read is taken only while the reads of its connection that wait in the command queue or have
-  // not been sent leave room in the window of its own header. A host waiting for its window then
-  // keeps its later reads, and the queue stays free for the other connections.
+  // not been sent leave room in the window of its own header. The connection engine then checks
+  // the frames sent and not acknowledged against the room that is left.
   logic [4:0] captured_reads;
   logic [7:0] captured_limit;
+  logic [7:0] captured_room;
 
   always_comb begin
     captured_reads = 5'd0;
@@ -276,9 +281,12 @@ module command_translator (
       if (unsent[i] && read_entry_connection[i] == captured_connection)
         captured_reads = captured_reads + 5'd1;
     end
+    if (read_unwritten && read_unwritten_connection == captured_connection)
+      captured_reads = captured_reads + 5'd1;
   end
 
   assign captured_limit = (captured_window == 8'd0) ? 8'd1 : captured_window;
+  assign captured_room = ({3'd0, captured_reads} < captured_limit) ? captured_limit - {3'd0, captured_reads} : 8'd0;
 
   // Write data is refused, and an open data reservation poisoned, until the
   // flush after a fabric reset has ended. The flush empties the committed
@@ -311,6 +319,7 @@ module command_translator (
   assign update_free = !payload_update_valid && !held_active;
   assign reserve_ready = awake && evaluated;
   assign reserve_granted = evaluated_grant;
+  assign reserve_room = evaluated_room;
   assign reserve_take = reserve_valid && reserve_ready;
 
   assign commit_ready = awake && reservation_active && (reservation_kind != KIND_DATA || (update_free && !poison_valid));
@@ -750,6 +759,7 @@ module command_translator (
       captured <= 1'b0;
       evaluated <= 1'b0;
       evaluated_grant <= 1'b0;
+      evaluated_room <= 8'd0;
       evaluated_entry <= 3'd0;
       reservation_active <= 1'b0;
       reservation_kind <= KIND_READ;
@@ -765,6 +775,7 @@ module command_translator (
       end else if (captured && !evaluated && !reservation_active) begin
         evaluated <= 1'b1;
         evaluated_grant <= decision;
+        evaluated_room <= captured_room;
         evaluated_entry <= captured_kind == KIND_DATA ? match_index : free_index;
       end else if (reserve_valid && !captured) begin
         captured <= 1'b1;

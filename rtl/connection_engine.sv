@@ -43,6 +43,9 @@ module connection_engine (
   output logic [127:0] receive_write_data,
   input  logic [127:0] receive_word,
   input  logic [127:0] transmit_word,
+  input  logic         transmit_write_valid,
+  input  logic [7:0]   transmit_write_connection,
+  input  logic [23:0]  transmit_write_snd_nxt,
   output logic         state_read_valid,
   output logic [7:0]   state_read_connection,
   input  logic         state_read_ready,
@@ -57,6 +60,7 @@ module connection_engine (
   output logic [15:0]  reserve_length,
   output logic [7:0]   reserve_window,
   input  logic         reserve_granted,
+  input  logic [7:0]   reserve_room,
   output logic         commit_valid,
   input  logic         commit_ready,
   output logic [1:0]   commit_kind,
@@ -324,7 +328,12 @@ module connection_engine (
   logic [1:0]   frame_transmit_state [2];
   logic [127:0] frame_word [2];
   logic [23:0]  frame_snd_nxt [2];
+  logic [23:0]  frame_send_next [2];      // snd_nxt with the transmit writes after the read
+  logic [1:0]   frame_send_written;       // a transmit write landed while the read was in flight
+  logic [7:0]   frame_outstanding [2];    // frames sent and unacknowledged after the frame's acknowledge
+  logic [1:0]   frame_counted;            // frame_outstanding is taken from both state words
   logic [1:0]   frame_room [2];
+  logic [7:0]   frame_read_room [2];
   logic [3:0]   frame_age [2];
   logic         head;                     // oldest frame of the read stage
   logic         tail;                     // newest frame of the read stage
@@ -431,6 +440,31 @@ module connection_engine (
   // the 8-cycle bound even when two short frames come back to back.
   assign start_ready = awake && !(&frame_valid) && !(|receive_wants) && !(|transmit_wants);
 
+  // READ WINDOW
+  // The frames sent and unacknowledged are counted with the frame's own acknowledge applied. An
+  // acknowledge outside the range gives the larger distance, so the smaller one is the count.
+  logic        transmit_landed;
+  logic [23:0] after_ack [2];
+  logic [23:0] after_una [2];
+  logic [23:0] unacknowledged [2];
+
+  assign transmit_landed = transmit_write_valid && (phase == 2'd2);
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      after_ack[e] = frame_send_next[e] - frame_ack[e];
+      after_una[e] = frame_send_next[e] - frame_word[e][47:24];
+      unacknowledged[e] = (after_ack[e] <= after_una[e]) ? after_ack[e] : after_una[e];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      frame_outstanding[e] <= (|unacknowledged[e][23:8]) ? 8'hFF : unacknowledged[e][7:0];
+      frame_counted[e] <= (frame_receive_state[e] == READ_DONE) && (frame_transmit_state[e] == READ_DONE);
+    end
+  end
+
   // DECISION
   logic        decide;
   logic        head_drop;
@@ -439,6 +473,8 @@ module connection_engine (
   logic        head_open;
   logic        head_control;
   logic        head_sequenced;
+  logic        head_read;
+  logic        head_window_fits;         // a CMD_READ's window takes the sent frames too
   logic [2:0]  head_class;
   logic        commit_free;
 
@@ -454,6 +490,8 @@ module connection_engine (
                         && (frame_opcode[head] != OPCODE_CMD_WRITE)
                         && (frame_opcode[head] != OPCODE_DATA_WRITE);
   assign head_sequenced = !head_control;
+  assign head_read = frame_opcode[head] == OPCODE_CMD_READ;
+  assign head_window_fits = !head_read || (frame_outstanding[head] < frame_read_room[head]);
 
   always_comb begin
     if (!head_open)
@@ -461,7 +499,7 @@ module connection_engine (
     else if (head_control)
       head_class = CLASS_CONTROL;
     else if (sequence_delta == 24'd0)
-      head_class = (frame_room[head] == ROOM_GRANTED) ? CLASS_ACCEPT : CLASS_NO_ROOM;
+      head_class = ((frame_room[head] == ROOM_GRANTED) && head_window_fits) ? CLASS_ACCEPT : CLASS_NO_ROOM;
     else if (!sequence_delta[23])
       head_class = CLASS_AHEAD;
     else
@@ -476,6 +514,7 @@ module connection_engine (
                   && (frame_receive_state[head] == READ_DONE)
                   && (frame_transmit_state[head] == READ_DONE)
                   && (!head_sequenced || (frame_room[head] == ROOM_GRANTED) || (frame_room[head] == ROOM_REFUSED))
+                  && (!head_read || (frame_room[head] != ROOM_GRANTED) || frame_counted[head])
                   && commit_free
                   && (!decision_valid || decision_ready);
 
@@ -594,8 +633,10 @@ module connection_engine (
           frame_transmit_state[e] <= READ_DONE;
 
         // room answer
-        if (reserve_valid && reserve_ready && (room_frame == e[0]))
+        if (reserve_valid && reserve_ready && (room_frame == e[0])) begin
           frame_room[e] <= reserve_granted ? ROOM_GRANTED : ROOM_REFUSED;
+          frame_read_room[e] <= reserve_room;
+        end
       end
 
       // leave the read stage
@@ -652,6 +693,17 @@ module connection_engine (
 
       if (transmit_return && (transmit_return_frame == e[0]))
         frame_snd_nxt[e] <= transmit_word[23:0];
+
+      // A write in the phase 2 slot between the read and its return is newer than the returned word.
+      if (transmit_landed && (transmit_write_connection == frame_connection[e])
+          && (frame_transmit_state[e] != READ_NONE)) begin
+        frame_send_next[e] <= transmit_write_snd_nxt;
+        frame_send_written[e] <= 1'b1;
+      end else if (transmit_return && (transmit_return_frame == e[0]) && !frame_send_written[e]) begin
+        frame_send_next[e] <= transmit_word[23:0];
+      end
+      if (start_take && (load_frame == e[0]))
+        frame_send_written[e] <= 1'b0;
     end
 
     if (start_take) begin

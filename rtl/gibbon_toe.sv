@@ -360,6 +360,7 @@ module gibbon_toe #(
   logic [15:0]  reserve_length;
   logic [7:0]   reserve_window;
   logic         reserve_granted;
+  logic [7:0]   reserve_room;
   logic         commit_valid;
   logic         commit_ready;
   logic [1:0]   commit_kind;
@@ -452,6 +453,9 @@ module gibbon_toe #(
     .receive_write_data       (engine_receive_write_data),
     .receive_word             (receive_word),
     .transmit_word            (transmit_word),
+    .transmit_write_valid     (encapsulator_transmit_write_valid),
+    .transmit_write_connection (encapsulator_transmit_write_connection),
+    .transmit_write_snd_nxt   (encapsulator_transmit_write_data[23:0]),
     .state_read_valid         (engine_state_read_valid),
     .state_read_connection    (engine_state_read_connection),
     .state_read_ready         (state_read_ready),
@@ -464,6 +468,7 @@ module gibbon_toe #(
     .reserve_length           (reserve_length),
     .reserve_window           (reserve_window),
     .reserve_granted          (reserve_granted),
+    .reserve_room             (reserve_room),
     .commit_valid             (commit_valid),
     .commit_ready             (commit_ready),
     .commit_kind              (commit_kind),
@@ -555,6 +560,8 @@ module gibbon_toe #(
   logic         read_drop;
   logic         read_discard;
   logic         read_claimed;
+  logic         read_unwritten;
+  logic [7:0]   read_unwritten_connection;
   logic [7:0]   read_connection;
   logic [15:0]  read_tag;
   logic [15:0]  read_length;
@@ -582,6 +589,7 @@ module gibbon_toe #(
     .reserve_length        (reserve_length),
     .reserve_window        (reserve_window),
     .reserve_granted       (reserve_granted),
+    .reserve_room          (reserve_room),
     .commit_valid          (commit_valid),
     .commit_ready          (commit_ready),
     .commit_kind           (commit_kind),
@@ -623,6 +631,8 @@ module gibbon_toe #(
     .read_drop             (read_drop),
     .read_discard          (read_discard),
     .read_claimed          (read_claimed),
+    .read_unwritten        (read_unwritten),
+    .read_unwritten_connection (read_unwritten_connection),
     .read_connection       (read_connection),
     .read_tag              (read_tag),
     .read_length           (read_length),
@@ -813,6 +823,8 @@ module gibbon_toe #(
     .read_drop                 (read_drop),
     .read_discard              (read_discard),
     .read_claimed              (read_claimed),
+    .read_unwritten            (read_unwritten),
+    .read_unwritten_connection (read_unwritten_connection),
     .read_connection           (read_connection),
     .read_tag                  (read_tag),
     .read_length               (read_length),
