@@ -154,10 +154,12 @@ Acceptance
    queue. A read leaves the queue when its AR request is loaded towards the
    fabric, and a bad command when its REPLY is built. A good CMD_WRITE never
    enters it. CMD_READ also needs room in the window that its own header
-   advertises: the reads of its connection that wait in the command queue or
-   have been issued and not yet sent must number fewer than
-   ``max(window, 1)``. CMD_WRITE also needs a free write-table entry and no
-   write already open on the connection. DATA_WRITE needs an open write on the connection whose length
+   advertises: the sequenced frames of its connection sent and not yet
+   acknowledged (``snd_nxt - snd_una``, with the frame's own acknowledge
+   applied as Acknowledges gives it) and the reads of the connection that
+   wait in the command queue or have been issued and not yet sent must
+   together number fewer than ``max(window, 1)``. CMD_WRITE also needs a
+   free write-table entry and no write already open on the connection. DATA_WRITE needs an open write on the connection whose length
    equals the frame's, and room in payload_buffer for its length. It has room
    when its own words and the committed words whose read the core has not yet
    seen add up to at most 128, the size of the buffer. Each committed word is
@@ -283,11 +285,14 @@ Reads
    A read whose DATA_READ does not fit the window goes to the back of the
    command queue, so the commands behind it are issued first. The later
    commands of its own connection follow it to the back, which keeps the
-   connection's reads in command order. Because a CMD_READ is taken only
-   within its header's window (see Acceptance), a host that waits for its
-   window holds at most that many command-queue entries, and its further
-   reads are refused for room and replayed by the host. Note that a host
-   with a window of 8 or more can still take every entry.
+   connection's reads in command order. A CMD_READ is taken only when its
+   read fits its header's window beside the frames already sent and not
+   acknowledged (see Acceptance). A host whose window is taken by frames
+   sent therefore holds no command-queue entry while it waits, and its
+   further reads are refused for room and replayed by the host. A read
+   waits in the queue for its window only when the window has shrunk since
+   its CMD_READ, a REPLY of the connection has taken the room, or the check
+   at issue has read a lagging ``snd_una`` (see Window lag).
 
 State words
 -----------
@@ -366,6 +371,19 @@ The transmit read in phase 1 gives connection_engine a ``snd_nxt`` that may
 lag a send by up to 8 cycles. That is safe, because ``snd_nxt`` advances
 before the frame's last word leaves the engine, and no acknowledge of it can
 return within that time.
+
+The window check of a CMD_READ must not miss a frame, so it does not use that
+copy alone. connection_engine follows every transmit write of the
+connection that lands after its phase 1 read, and a DATA_READ whose first
+word has been taken before its ``snd_nxt`` write has landed is still counted
+by command_translator among the reads not yet sent. The count of frames sent
+and not acknowledged is registered one cycle after both state words are in,
+from the ``snd_una`` of the receive word with the same-connection bypass. A
+frame whose first word leaves mac_rx_fifo in a phase 1 or phase 2 cycle has
+both state words 6 cycles later, so the count is ready 7 cycles after its
+first word, within the bound of Commit at the last word. A count that
+misses an acknowledge of the frame ahead is too large, never too small, so
+it can refuse a read but never take one beyond the window.
 
 The receive read in phase 1 takes no bypass, so it gives
 transmit_encapsulator a word that may lag a commit by up to 8 cycles. A
@@ -448,7 +466,8 @@ Receive:
 3. connection_engine reads receive state in its next phase 0 slot (at most 4
    cycles), takes transmit state from phase 1, compares the sequence with
    ``rcv_nxt`` with the bypass from the frame ahead, checks the acknowledge,
-   asks command_translator for room and posts the decision within 8 cycles.
+   asks command_translator for room, checks a CMD_READ against its window
+   and posts the decision within 8 cycles.
    A frame leaves mac_rx_fifo only when the frame ahead has issued both of
    its state reads, so its own reads go in the next round.
 4. Payload words go to payload_buffer or, for a command, to the command word
