@@ -11,9 +11,8 @@ module command_translator (
   input  logic [1:0]   reserve_kind,       // 0 read, 1 write, 2 data
   input  logic [7:0]   reserve_connection,
   input  logic [15:0]  reserve_length,
-  input  logic [7:0]   reserve_window,     // window of the command's own header
   output logic         reserve_granted,
-  output logic [7:0]   reserve_room,       // frames the read window still takes past the counted reads
+  output logic [5:0]   reserve_owed,       // frames the command's connection is still owed
   input  logic         commit_valid,
   output logic         commit_ready,
   input  logic [1:0]   commit_kind,
@@ -65,8 +64,8 @@ module command_translator (
   output logic         read_drop,          // offered frame of a closed connection
   input  logic         read_discard,       // the encapsulator took the first word without a frame
   input  logic         read_claimed,       // the frame in delivery has its header out, no word taken yet
-  input  logic         read_unwritten,     // a read frame has its first word out and its snd_nxt write pending
-  input  logic [7:0]   read_unwritten_connection,
+  input  logic         sent_unwritten,     // a DATA_READ or REPLY has left the count and its snd_nxt write is pending
+  input  logic [7:0]   sent_unwritten_connection,
   output logic [7:0]   read_connection,
   output logic [15:0]  read_tag,
   output logic [15:0]  read_length,
@@ -181,10 +180,9 @@ module command_translator (
   logic [1:0]  captured_kind;
   logic [7:0]  captured_connection;
   logic [15:0] captured_length;
-  logic [7:0]  captured_window;
   logic        evaluated;
   logic        evaluated_grant;
-  logic [7:0]  evaluated_room;
+  logic [5:0]  evaluated_owed;
   logic [2:0]  evaluated_entry;
   logic        reservation_active;
   logic [1:0]  reservation_kind;
@@ -265,28 +263,33 @@ module command_translator (
 
   assign room_needed = {1'b0, payload_used_words} + {2'b00, held_words} + {2'b00, captured_length[10:4]};
 
-  // A read is taken only while the reads of its connection that wait in the command queue or have
-  // not been sent leave room in the window of its own header. The connection engine then checks
-  // the frames sent and not acknowledged against the room that is left.
-  logic [4:0] captured_reads;
-  logic [7:0] captured_limit;
-  logic [7:0] captured_room;
+  // Frames the connection is still owed: commands in the queue, reads not yet sent, writes not yet
+  // answered and REPLYs built and not yet sent. The connection engine adds the frames sent and not
+  // acknowledged and checks the sum against the window of the command's header.
+  logic [5:0] captured_owed;
 
   always_comb begin
-    captured_reads = 5'd0;
+    captured_owed = 6'd0;
     for (int i = 0; i < 8; i++) begin
-      if (command_entry_valid[i] && !command_entry_dead[i] && !command_entry_bad[i]
-          && command_entry_connection[i] == captured_connection)
-        captured_reads = captured_reads + 5'd1;
+      if (command_entry_valid[i] && !command_entry_dead[i] && command_entry_connection[i] == captured_connection)
+        captured_owed = captured_owed + 6'd1;
       if (unsent[i] && read_entry_connection[i] == captured_connection)
-        captured_reads = captured_reads + 5'd1;
+        captured_owed = captured_owed + 6'd1;
+      if (table_state[i] != ENTRY_FREE && !table_purged[i] && table_connection[i] == captured_connection)
+        captured_owed = captured_owed + 6'd1;
+      if (flight_valid[i] && !flight_purged[i] && flight_connection[i] == captured_connection)
+        captured_owed = captured_owed + 6'd1;
     end
-    if (read_unwritten && read_unwritten_connection == captured_connection)
-      captured_reads = captured_reads + 5'd1;
+    if (reply_valid && reply_connection == captured_connection)
+      captured_owed = captured_owed + 6'd1;
+    if (parked_valid && parked_connection == captured_connection)
+      captured_owed = captured_owed + 6'd1;
+    if (poison_valid && poison_connection == captured_connection)
+      captured_owed = captured_owed + 6'd1;
+    if (sent_unwritten && sent_unwritten_connection == captured_connection)
+      captured_owed = captured_owed + 6'd1;
   end
 
-  assign captured_limit = (captured_window == 8'd0) ? 8'd1 : captured_window;
-  assign captured_room = ({3'd0, captured_reads} < captured_limit) ? captured_limit - {3'd0, captured_reads} : 8'd0;
 
   // Write data is refused, and an open data reservation poisoned, until the
   // flush after a fabric reset has ended. The flush empties the committed
@@ -296,7 +299,7 @@ module command_translator (
     decision = 1'b0;
     case (captured_kind)
       KIND_READ:
-        decision = command_count != 4'd8 && {3'd0, captured_reads} < captured_limit;
+        decision = command_count != 4'd8;
       KIND_WRITE:
         decision = command_count != 4'd8 && |table_free && !(|table_open_here);
       KIND_DATA:
@@ -319,7 +322,7 @@ module command_translator (
   assign update_free = !payload_update_valid && !held_active;
   assign reserve_ready = awake && evaluated;
   assign reserve_granted = evaluated_grant;
-  assign reserve_room = evaluated_room;
+  assign reserve_owed = evaluated_owed;
   assign reserve_take = reserve_valid && reserve_ready;
 
   assign commit_ready = awake && reservation_active && (reservation_kind != KIND_DATA || (update_free && !poison_valid));
@@ -759,7 +762,7 @@ module command_translator (
       captured <= 1'b0;
       evaluated <= 1'b0;
       evaluated_grant <= 1'b0;
-      evaluated_room <= 8'd0;
+      evaluated_owed <= 6'd0;
       evaluated_entry <= 3'd0;
       reservation_active <= 1'b0;
       reservation_kind <= KIND_READ;
@@ -775,14 +778,13 @@ module command_translator (
       end else if (captured && !evaluated && !reservation_active) begin
         evaluated <= 1'b1;
         evaluated_grant <= decision;
-        evaluated_room <= captured_room;
+        evaluated_owed <= captured_owed;
         evaluated_entry <= captured_kind == KIND_DATA ? match_index : free_index;
       end else if (reserve_valid && !captured) begin
         captured <= 1'b1;
         captured_kind <= reserve_kind;
         captured_connection <= reserve_connection;
         captured_length <= reserve_length;
-        captured_window <= reserve_window;
       end
 
       if (reserve_take && evaluated_grant) begin

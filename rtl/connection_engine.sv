@@ -58,9 +58,8 @@ module connection_engine (
   output logic [1:0]   reserve_kind,
   output logic [7:0]   reserve_connection,
   output logic [15:0]  reserve_length,
-  output logic [7:0]   reserve_window,
   input  logic         reserve_granted,
-  input  logic [7:0]   reserve_room,
+  input  logic [5:0]   reserve_owed,
   output logic         commit_valid,
   input  logic         commit_ready,
   output logic [1:0]   commit_kind,
@@ -333,7 +332,7 @@ module connection_engine (
   logic [7:0]   frame_outstanding [2];    // frames sent and unacknowledged after the frame's acknowledge
   logic [1:0]   frame_counted;            // frame_outstanding is taken from both state words
   logic [1:0]   frame_room [2];
-  logic [7:0]   frame_read_room [2];
+  logic [7:0]   frame_window_room [2];
   logic [3:0]   frame_age [2];
   logic         head;                     // oldest frame of the read stage
   logic         tail;                     // newest frame of the read stage
@@ -440,7 +439,7 @@ module connection_engine (
   // the 8-cycle bound even when two short frames come back to back.
   assign start_ready = awake && !(&frame_valid) && !(|receive_wants) && !(|transmit_wants);
 
-  // READ WINDOW
+  // COMMAND WINDOW
   // The frames sent and unacknowledged are counted with the frame's own acknowledge applied. An
   // acknowledge outside the range gives the larger distance, so the smaller one is the count.
   logic        transmit_landed;
@@ -473,8 +472,8 @@ module connection_engine (
   logic        head_open;
   logic        head_control;
   logic        head_sequenced;
-  logic        head_read;
-  logic        head_window_fits;         // a CMD_READ's window takes the sent frames too
+  logic        head_command;
+  logic        head_window_fits;         // a command's window takes the sent frames too
   logic [2:0]  head_class;
   logic        commit_free;
 
@@ -490,8 +489,8 @@ module connection_engine (
                         && (frame_opcode[head] != OPCODE_CMD_WRITE)
                         && (frame_opcode[head] != OPCODE_DATA_WRITE);
   assign head_sequenced = !head_control;
-  assign head_read = frame_opcode[head] == OPCODE_CMD_READ;
-  assign head_window_fits = !head_read || (frame_outstanding[head] < frame_read_room[head]);
+  assign head_command = (frame_opcode[head] == OPCODE_CMD_READ) || (frame_opcode[head] == OPCODE_CMD_WRITE);
+  assign head_window_fits = !head_command || (frame_outstanding[head] < frame_window_room[head]);
 
   always_comb begin
     if (!head_open)
@@ -514,13 +513,14 @@ module connection_engine (
                   && (frame_receive_state[head] == READ_DONE)
                   && (frame_transmit_state[head] == READ_DONE)
                   && (!head_sequenced || (frame_room[head] == ROOM_GRANTED) || (frame_room[head] == ROOM_REFUSED))
-                  && (!head_read || (frame_room[head] != ROOM_GRANTED) || frame_counted[head])
+                  && (!head_command || (frame_room[head] != ROOM_GRANTED) || frame_counted[head])
                   && commit_free
                   && (!decision_valid || decision_ready);
 
   // RESERVATIONS, ONE REQUEST AT A TIME IN FRAME ORDER
-  logic room_frame;
-  logic room_asking;
+  logic       room_frame;
+  logic       room_asking;
+  logic [7:0] reserve_window;             // window of the command's own header
 
   always_comb begin
     room_asking = 1'b0;
@@ -546,6 +546,13 @@ module connection_engine (
       default: reserve_kind = 2'd0;
     endcase
   end
+
+  // room left in the command's window by the frames its connection is owed
+  logic [7:0] reserve_limit;
+  logic [7:0] owed_room;
+
+  assign reserve_limit = (reserve_window == 8'd0) ? 8'd1 : reserve_window;
+  assign owed_room = ({2'd0, reserve_owed} < reserve_limit) ? reserve_limit - {2'd0, reserve_owed} : 8'd0;
 
   // COMMIT STAGE REGISTERS
   logic         stage_valid;
@@ -635,7 +642,7 @@ module connection_engine (
         // room answer
         if (reserve_valid && reserve_ready && (room_frame == e[0])) begin
           frame_room[e] <= reserve_granted ? ROOM_GRANTED : ROOM_REFUSED;
-          frame_read_room[e] <= reserve_room;
+          frame_window_room[e] <= owed_room;
         end
       end
 

@@ -358,9 +358,8 @@ module gibbon_toe #(
   logic [1:0]   reserve_kind;
   logic [7:0]   reserve_connection;
   logic [15:0]  reserve_length;
-  logic [7:0]   reserve_window;
   logic         reserve_granted;
-  logic [7:0]   reserve_room;
+  logic [5:0]   reserve_owed;
   logic         commit_valid;
   logic         commit_ready;
   logic [1:0]   commit_kind;
@@ -466,9 +465,8 @@ module gibbon_toe #(
     .reserve_kind             (reserve_kind),
     .reserve_connection       (reserve_connection),
     .reserve_length           (reserve_length),
-    .reserve_window           (reserve_window),
     .reserve_granted          (reserve_granted),
-    .reserve_room             (reserve_room),
+    .reserve_owed             (reserve_owed),
     .commit_valid             (commit_valid),
     .commit_ready             (commit_ready),
     .commit_kind              (commit_kind),
@@ -560,8 +558,8 @@ module gibbon_toe #(
   logic         read_drop;
   logic         read_discard;
   logic         read_claimed;
-  logic         read_unwritten;
-  logic [7:0]   read_unwritten_connection;
+  logic         sent_unwritten;
+  logic [7:0]   sent_unwritten_connection;
   logic [7:0]   read_connection;
   logic [15:0]  read_tag;
   logic [15:0]  read_length;
@@ -587,9 +585,8 @@ module gibbon_toe #(
     .reserve_kind          (reserve_kind),
     .reserve_connection    (reserve_connection),
     .reserve_length        (reserve_length),
-    .reserve_window        (reserve_window),
     .reserve_granted       (reserve_granted),
-    .reserve_room          (reserve_room),
+    .reserve_owed          (reserve_owed),
     .commit_valid          (commit_valid),
     .commit_ready          (commit_ready),
     .commit_kind           (commit_kind),
@@ -631,8 +628,8 @@ module gibbon_toe #(
     .read_drop             (read_drop),
     .read_discard          (read_discard),
     .read_claimed          (read_claimed),
-    .read_unwritten        (read_unwritten),
-    .read_unwritten_connection (read_unwritten_connection),
+    .sent_unwritten        (sent_unwritten),
+    .sent_unwritten_connection (sent_unwritten_connection),
     .read_connection       (read_connection),
     .read_tag              (read_tag),
     .read_length           (read_length),
@@ -823,8 +820,8 @@ module gibbon_toe #(
     .read_drop                 (read_drop),
     .read_discard              (read_discard),
     .read_claimed              (read_claimed),
-    .read_unwritten            (read_unwritten),
-    .read_unwritten_connection (read_unwritten_connection),
+    .sent_unwritten            (sent_unwritten),
+    .sent_unwritten_connection (sent_unwritten_connection),
     .read_connection           (read_connection),
     .read_tag                  (read_tag),
     .read_length               (read_length),

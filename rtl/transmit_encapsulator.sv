@@ -39,8 +39,8 @@ module transmit_encapsulator (
   input  logic         read_drop,
   output logic         read_discard,       // first word taken without a frame
   output logic         read_claimed,       // the offered read is this frame's, no word taken yet
-  output logic         read_unwritten,     // a read frame has its first word out and its snd_nxt write pending
-  output logic [7:0]   read_unwritten_connection,
+  output logic         sent_unwritten,     // a DATA_READ or REPLY has left the translator's count, snd_nxt write pending
+  output logic [7:0]   sent_unwritten_connection,
   input  logic [7:0]   read_connection,
   input  logic [15:0]  read_tag,
   input  logic [15:0]  read_length,
@@ -620,21 +620,30 @@ module transmit_encapsulator (
                             || ((frame_state == FRAME_PAYLOAD) && (frame_index == 6'd0)));
   assign drop_reply = awake && (frame_state == FRAME_IDLE) && reply_valid && reply_drop;
 
-  // A read frame leaves the translator's count with its first word, which can come before its
-  // snd_nxt write. Until that write lands the frame is counted here, so the acceptance of a
-  // CMD_READ never misses it.
+  // A DATA_READ leaves the translator's count with its first word, a REPLY when it takes its slot,
+  // and both can do so before their snd_nxt write. Until that write lands the frame is counted
+  // here, so the acceptance of a command never misses it. A REPLY's slot can come in the cycle in
+  // which the frame before it writes, so the new frame wins.
+  logic reply_allocate;
+  logic read_first_taken;
+
+  assign reply_allocate = sequence_allocate && (frame_kind == KIND_REPLY);
+  assign read_first_taken = take_read && (frame_index == 6'd0) && sequence_unwritten;
+
   always_ff @(posedge clk) begin
     if (reset)
-      read_unwritten <= 1'b0;
+      sent_unwritten <= 1'b0;
+    else if (reply_allocate)
+      sent_unwritten <= 1'b1;
     else if (port_written && (port_owner == OWNER_FRAME))
-      read_unwritten <= 1'b0;
-    else if (take_read && (frame_index == 6'd0) && sequence_unwritten)
-      read_unwritten <= 1'b1;
+      sent_unwritten <= 1'b0;
+    else if (read_first_taken)
+      sent_unwritten <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (take_read && (frame_index == 6'd0))
-      read_unwritten_connection <= frame_connection;
+    if (reply_allocate || read_first_taken)
+      sent_unwritten_connection <= frame_connection;
   end
 
   assign control_ready = awake && (((frame_state == FRAME_IDLE) && select_control) || (prefetch_start && pick_control));
