@@ -318,13 +318,13 @@ A close during the connection's own replay
    host's window in any case, software should give the reopen sequences
    apart from the closed connection's by more than the window.
 
-A CMD_READ while its host waits for its window
-   The frame is dropped for room, counted in RX_NO_ROOM and answered with a
-   plain ACK when the frames sent on its connection and not acknowledged,
-   after its own acknowledge, and the connection's reads not yet sent fill
-   the window of its header (the specification, Sequence rules, Acceptance).
-   The host replays it on its own timer, and the command queue stays free
-   for the other connections.
+A command while its host waits for its window
+   A CMD_READ or CMD_WRITE is dropped for room, counted in RX_NO_ROOM and
+   answered with a plain ACK when the frames sent on its connection and not
+   acknowledged, after its own acknowledge, and the frames still owed on the
+   connection fill the window of its header (the specification, Sequence
+   rules, Acceptance). The host replays it on its own timer, and the command
+   queue stays free for the other connections.
 
 A replay and a new frame on one connection
    A new frame waits while its connection is in replay, and goes after the

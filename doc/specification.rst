@@ -153,13 +153,15 @@ Acceptance
    room is free for it. A command needs a free entry of the 8-entry command
    queue. A read leaves the queue when its AR request is loaded towards the
    fabric, and a bad command when its REPLY is built. A good CMD_WRITE never
-   enters it. CMD_READ also needs room in the window that its own header
+   enters it. A command also needs room in the window that its own header
    advertises: the sequenced frames of its connection sent and not yet
    acknowledged (``snd_nxt - snd_una``, with the frame's own acknowledge
-   applied as Acknowledges gives it) and the reads of the connection that
-   wait in the command queue or have been issued and not yet sent must
-   together number fewer than ``max(window, 1)``. CMD_WRITE also needs a
-   free write-table entry and no write already open on the connection. DATA_WRITE needs an open write on the connection whose length
+   applied as Acknowledges gives it) and the frames still owed on the
+   connection must together number fewer than ``max(window, 1)``. The
+   frames owed are the connection's commands in the command queue, its reads
+   issued and not yet sent, its writes not yet answered and its REPLYs built
+   and not yet sent. CMD_WRITE also needs a free write-table entry and no
+   write already open on the connection. DATA_WRITE needs an open write on the connection whose length
    equals the frame's, and room in payload_buffer for its length. It has room
    when its own words and the committed words whose read the core has not yet
    seen add up to at most 128, the size of the buffer. Each committed word is
@@ -285,14 +287,15 @@ Reads
    A read whose DATA_READ does not fit the window goes to the back of the
    command queue, so the commands behind it are issued first. The later
    commands of its own connection follow it to the back, which keeps the
-   connection's reads in command order. A CMD_READ is taken only when its
-   read fits its header's window beside the frames already sent and not
-   acknowledged (see Acceptance). A host whose window is taken by frames
-   sent therefore holds no command-queue entry while it waits, and its
-   further reads are refused for room and replayed by the host. A read
+   connection's reads in command order. A command is taken only when it
+   fits its header's window beside the frames already sent and not
+   acknowledged and those still owed (see Acceptance). A host whose window
+   is taken therefore holds no command-queue entry while it waits, and its
+   further commands are refused for room and replayed by the host. A read
    waits in the queue for its window only when the window has shrunk since
-   its CMD_READ, a REPLY of the connection has taken the room, or the check
-   at issue has read a lagging ``snd_una`` (see Window lag).
+   its CMD_READ, a read of the connection has ended with a fabric error and
+   its REPLY of status 1 has taken the room, or the check at issue has read
+   a lagging ``snd_una`` (see Window lag).
 
 State words
 -----------
@@ -372,11 +375,12 @@ lag a send by up to 8 cycles. That is safe, because ``snd_nxt`` advances
 before the frame's last word leaves the engine, and no acknowledge of it can
 return within that time.
 
-The window check of a CMD_READ must not miss a frame, so it does not use that
+The window check of a command must not miss a frame, so it does not use that
 copy alone. connection_engine follows every transmit write of the
-connection that lands after its phase 1 read, and a DATA_READ whose first
-word has been taken before its ``snd_nxt`` write has landed is still counted
-by command_translator among the reads not yet sent. The count of frames sent
+connection that lands after its phase 1 read. command_translator counts the
+frames owed, and a DATA_READ whose first word has been taken, or a REPLY
+that has taken its slot, before its ``snd_nxt`` write has landed is still
+counted among them. The count of frames sent
 and not acknowledged is registered one cycle after both state words are in,
 from the ``snd_una`` of the receive word with the same-connection bypass. A
 frame whose first word leaves mac_rx_fifo in a phase 1 or phase 2 cycle has
@@ -466,7 +470,7 @@ Receive:
 3. connection_engine reads receive state in its next phase 0 slot (at most 4
    cycles), takes transmit state from phase 1, compares the sequence with
    ``rcv_nxt`` with the bypass from the frame ahead, checks the acknowledge,
-   asks command_translator for room, checks a CMD_READ against its window
+   asks command_translator for room, checks a command against its window
    and posts the decision within 8 cycles.
    A frame leaves mac_rx_fifo only when the frame ahead has issued both of
    its state reads, so its own reads go in the next round.
