@@ -358,8 +358,8 @@ module gibbon_toe #(
   logic [1:0]   reserve_kind;
   logic [7:0]   reserve_connection;
   logic [15:0]  reserve_length;
-  logic [7:0]   reserve_window;
   logic         reserve_granted;
+  logic [5:0]   reserve_owed;
   logic         commit_valid;
   logic         commit_ready;
   logic [1:0]   commit_kind;
@@ -452,6 +452,9 @@ module gibbon_toe #(
     .receive_write_data       (engine_receive_write_data),
     .receive_word             (receive_word),
     .transmit_word            (transmit_word),
+    .transmit_write_valid     (encapsulator_transmit_write_valid),
+    .transmit_write_connection (encapsulator_transmit_write_connection),
+    .transmit_write_snd_nxt   (encapsulator_transmit_write_data[23:0]),
     .state_read_valid         (engine_state_read_valid),
     .state_read_connection    (engine_state_read_connection),
     .state_read_ready         (state_read_ready),
@@ -462,8 +465,8 @@ module gibbon_toe #(
     .reserve_kind             (reserve_kind),
     .reserve_connection       (reserve_connection),
     .reserve_length           (reserve_length),
-    .reserve_window           (reserve_window),
     .reserve_granted          (reserve_granted),
+    .reserve_owed             (reserve_owed),
     .commit_valid             (commit_valid),
     .commit_ready             (commit_ready),
     .commit_kind              (commit_kind),
@@ -555,6 +558,8 @@ module gibbon_toe #(
   logic         read_drop;
   logic         read_discard;
   logic         read_claimed;
+  logic         sent_unwritten;
+  logic [7:0]   sent_unwritten_connection;
   logic [7:0]   read_connection;
   logic [15:0]  read_tag;
   logic [15:0]  read_length;
@@ -580,8 +585,8 @@ module gibbon_toe #(
     .reserve_kind          (reserve_kind),
     .reserve_connection    (reserve_connection),
     .reserve_length        (reserve_length),
-    .reserve_window        (reserve_window),
     .reserve_granted       (reserve_granted),
+    .reserve_owed          (reserve_owed),
     .commit_valid          (commit_valid),
     .commit_ready          (commit_ready),
     .commit_kind           (commit_kind),
@@ -623,6 +628,8 @@ module gibbon_toe #(
     .read_drop             (read_drop),
     .read_discard          (read_discard),
     .read_claimed          (read_claimed),
+    .sent_unwritten        (sent_unwritten),
+    .sent_unwritten_connection (sent_unwritten_connection),
     .read_connection       (read_connection),
     .read_tag              (read_tag),
     .read_length           (read_length),
@@ -813,6 +820,8 @@ module gibbon_toe #(
     .read_drop                 (read_drop),
     .read_discard              (read_discard),
     .read_claimed              (read_claimed),
+    .sent_unwritten            (sent_unwritten),
+    .sent_unwritten_connection (sent_unwritten_connection),
     .read_connection           (read_connection),
     .read_tag                  (read_tag),
     .read_length               (read_length),
