@@ -290,7 +290,6 @@ module command_translator (
       captured_owed = captured_owed + 6'd1;
   end
 
-
   // Write data is refused, and an open data reservation poisoned, until the
   // flush after a fabric reset has ended. The flush empties the committed
   // queue, and payload_buffer would keep the words of a commit made meanwhile.

@@ -622,8 +622,8 @@ module transmit_encapsulator (
 
   // A DATA_READ leaves the translator's count with its first word, a REPLY when it takes its slot,
   // and both can do so before their snd_nxt write. Until that write lands the frame is counted
-  // here, so the acceptance of a command never misses it. A REPLY's slot can come in the cycle in
-  // which the frame before it writes, so the new frame wins.
+  // here, so the acceptance of a command never misses it. A write that lands as a REPLY takes its
+  // slot is the frame before it, so the new mark wins.
   logic reply_allocate;
   logic read_first_taken;
 
