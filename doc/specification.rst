@@ -380,14 +380,14 @@ copy alone. connection_engine follows every transmit write of the
 connection that lands after its phase 1 read. command_translator counts the
 frames owed, and a DATA_READ whose first word has been taken, or a REPLY
 that has taken its slot, before its ``snd_nxt`` write has landed is still
-counted among them. The count of frames sent
-and not acknowledged is registered one cycle after both state words are in,
-from the ``snd_una`` of the receive word with the same-connection bypass. A
-frame whose first word leaves mac_rx_fifo in a phase 1 or phase 2 cycle has
-both state words 6 cycles later, so the count is ready 7 cycles after its
-first word, within the bound of Commit at the last word. A count that
-misses an acknowledge of the frame ahead is too large, never too small, so
-it can refuse a read but never take one beyond the window.
+counted among them. The count of frames sent and not acknowledged is
+registered one cycle after both state words are in, from the ``snd_una`` of
+the receive word with the same-connection bypass. A frame whose first word
+leaves mac_rx_fifo in a phase 1 or phase 2 cycle has both state words 6
+cycles later, so the count is ready 7 cycles after its first word, within
+the bound of Commit at the last word. A count that misses an acknowledge of
+the frame ahead is too large, never too small, so it can refuse a command
+but never take one beyond the window.
 
 The receive read in phase 1 takes no bypass, so it gives
 transmit_encapsulator a word that may lag a commit by up to 8 cycles. A
