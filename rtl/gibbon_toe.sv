@@ -775,11 +775,14 @@ module gibbon_toe #(
   logic         tx_last;
   logic         tx_error;
   logic         tx_discard;
+  logic [$clog2(MAC_FIFO_DEPTH + 1)-1:0] tx_count;
   logic         count_frame;
   logic         count_replayed;
   logic         count_aborted;
 
-  transmit_encapsulator u_transmit_encapsulator (
+  transmit_encapsulator #(
+    .CROSSING_DEPTH            (MAC_FIFO_DEPTH)
+  ) u_transmit_encapsulator (
     .clk                       (clk_transmit),
     .reset                     (core_reset),
     .awake                     (awake_transmit),
@@ -882,6 +885,7 @@ module gibbon_toe #(
     .tx_last                   (tx_last),
     .tx_error                  (tx_error),
     .tx_discard                (tx_discard),
+    .tx_count                  (tx_count),
     .count_frame               (count_frame),
     .count_replayed            (count_replayed),
     .count_aborted             (count_aborted)
@@ -959,6 +963,7 @@ module gibbon_toe #(
     .tx_last       (tx_last),
     .tx_error      (tx_error),
     .tx_discard    (tx_discard),
+    .tx_count      (tx_count),
     .mac_clk       (mac_clk),
     .mac_reset     (mac_reset),
     .tx_reset_mac  (tx_reset_mac),

@@ -14,6 +14,7 @@ module mac_tx_fifo #(
   input  logic         tx_last,
   input  logic         tx_error,
   output logic         tx_discard,
+  output logic [$clog2(DEPTH + 1)-1:0] tx_count,   // words held, as the core side sees them
 
   // MAC SIDE
   input  logic         mac_clk,
@@ -72,8 +73,8 @@ module mac_tx_fifo #(
     .write_valid    (write_valid),
     .write_ready    (write_ready),
     .write_data     ({tx_error, tx_last, tx_keep, tx_data}),
+    .write_count    (tx_count),
     /* verilator lint_off PINCONNECTEMPTY */
-    .write_count    (),
     .read_clk       (mac_clk),
     .read_sync_clk  (mac_clk),
     .read_reset     (tx_reset_mac),

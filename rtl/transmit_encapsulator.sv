@@ -1,5 +1,7 @@
 // Builds ACK, NAK, REPLY, DATA_READ and replayed frames and owns the transmit state.
-module transmit_encapsulator (
+module transmit_encapsulator #(
+  parameter int CROSSING_DEPTH = 10
+) (
   input  logic         clk,                // clk_transmit
   input  logic         reset,
   input  logic         awake,
@@ -116,6 +118,7 @@ module transmit_encapsulator (
   output logic         tx_last,
   output logic         tx_error,
   input  logic         tx_discard,
+  input  logic [$clog2(CROSSING_DEPTH + 1)-1:0] tx_count,
 
   // COUNTERS
   output logic         count_frame,
@@ -173,6 +176,7 @@ module transmit_encapsulator (
   logic [127:0] prefetch_receive_word;
   logic        prefetch_receive_request;
   logic [6:0]  words_left;
+  logic [7:0]  start_connection;     // connection of a frame chosen in this cycle
 
   // TRANSMIT STATE PORT
   // Every write is a read-modify-write that holds the port from its phase 0 read to its phase 2 write,
@@ -379,11 +383,12 @@ module transmit_encapsulator (
   logic window_receive_request;
 
   assign frame_receive_request = (frame_state == FRAME_READ) && !receive_issued && !frame_receive_ready;
-  assign prefetch_receive_request = prefetch_active && !prefetch_receive_issued && !prefetch_receive_ready
-                                    && !frame_receive_request;
+  assign prefetch_receive_request = (prefetch_active || prefetch_start) && !prefetch_receive_issued
+                                    && !prefetch_receive_ready && !frame_receive_request;
   assign receive_read_valid = frame_receive_request || prefetch_receive_request || window_receive_request;
   assign receive_read_connection = frame_receive_request ? frame_connection
-                                   : (prefetch_receive_request ? prefetch_connection : window_query_connection);
+                                   : (prefetch_receive_request ? (prefetch_active ? prefetch_connection : start_connection)
+                                                               : window_query_connection);
   assign port_request = (((frame_state == FRAME_READ) && needs_port) || (frame_state == FRAME_ROLLBACK))
                         && (port_state == PORT_IDLE) && !frame_written;
 
@@ -431,6 +436,15 @@ module transmit_encapsulator (
   assign allocate_here = sequence_allocate && (frame_connection == window_query_connection);
   assign window_query_limit = (window_peer == 8'd0) ? 8'd1 : window_peer;
 
+  // The outstanding count is taken from the receive word in the cycle that captures it
+  logic        window_receive_now;
+  logic        window_words_in;
+  logic [23:0] window_una_now;
+
+  assign window_receive_now = window_receive_issued && (phase == 2'd3);
+  assign window_words_in = window_transmit_ready && (window_receive_ready || window_receive_now);
+  assign window_una_now = window_receive_now ? receive_word[47:24] : window_una;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       window_transmit_issued <= 1'b0;
@@ -452,7 +466,7 @@ module transmit_encapsulator (
         window_extra <= {1'b0, sequence_unwritten && (unwritten_connection == window_query_connection)}
                         + {1'b0, allocate_here};
         window_stale <= 1'b0;
-      end else if (window_transmit_ready && window_receive_ready && allocate_here) begin
+      end else if (window_words_in && allocate_here) begin
         window_stale <= 1'b1;
       end else if ((window_transmit_issued || window_transmit_ready) && allocate_here) begin
         window_extra <= window_extra + 2'd1;
@@ -476,7 +490,7 @@ module transmit_encapsulator (
         window_answer_valid <= 1'b0;
       end else if (window_computed) begin
         window_answer_valid <= 1'b1;
-      end else if (window_transmit_ready && window_receive_ready) begin
+      end else if (window_words_in) begin
         window_computed <= 1'b1;
       end
     end
@@ -491,7 +505,7 @@ module transmit_encapsulator (
       window_una <= receive_word[47:24];
       window_peer <= receive_word[103:96];
     end
-    window_outstanding <= window_snd_nxt - window_una + {22'd0, window_extra};
+    window_outstanding <= window_snd_nxt - window_una_now + {22'd0, window_extra};
     if (!window_answer_valid)
       window_room <= (window_outstanding < {16'd0, window_query_limit}) ? window_query_limit - window_outstanding[7:0]
                      : 8'd0;
@@ -948,15 +962,43 @@ module transmit_encapsulator (
       held_word <= payload_word;
   end
 
+  // CROSSING ROOM
+  // Words in the output register and the crossing, registered and counted before the MAC takes any, so
+  // never fewer than are there. A frame without payload has four words.
+  localparam int CROSSING_WORDS = CROSSING_DEPTH + 1;
+
+  logic [$clog2(CROSSING_WORDS + 2)-1:0] crossing_words;
+  logic [2:0] frame_rest;
+  logic       frame_fits;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      crossing_words <= '0;
+    else
+      crossing_words <= tx_count + tx_valid + out_load;
+  end
+
+  always_comb begin
+    case (frame_state)
+      FRAME_HEADER0: frame_rest = 3'd4;
+      FRAME_HEADER1: frame_rest = 3'd3;
+      FRAME_PAD: frame_rest = pad_last ? 3'd1 : 3'd2;
+      default: frame_rest = 3'd4;
+    endcase
+  end
+
+  assign frame_fits = 32'(crossing_words) + 32'(frame_rest) <= CROSSING_WORDS;
+
   // PREFETCH CONTROL
   // A frame of at most 12 payload words takes the next frame's choice from its first header word, a
-  // longer one in its last 12 words. A control frame is chosen ahead only behind a frame with payload,
-  // so that no more ACK or NAK frames are built ahead of a held-off mac_tx than without the prefetch.
+  // longer one in its last 12 words. Behind a frame without payload a control frame is chosen ahead only
+  // while the crossing has room for the rest of the current frame, so that no more ACK or NAK frames are
+  // built ahead of a held-off mac_tx than without the prefetch.
   assign words_left = frame_payload_words - {1'b0, frame_index};
   assign lookahead = (((frame_state == FRAME_HEADER0) || (frame_state == FRAME_HEADER1)) && (frame_payload_words <= PREFETCH_WORDS))
                      || ((frame_state == FRAME_PAYLOAD) && (words_left <= PREFETCH_WORDS))
                      || (frame_state == FRAME_PAD) || (frame_state == FRAME_LAST);
-  assign pick_control = control_valid && (frame_payload_words != 7'd0);
+  assign pick_control = control_valid && ((frame_payload_words != 7'd0) || frame_fits);
   assign pick_reply = !control_valid && !resend_valid && reply_offered;
   assign pick_read = !control_valid && !resend_valid && !reply_offered && next_valid;
   logic [7:0] pick_connection;
@@ -964,6 +1006,7 @@ module transmit_encapsulator (
   logic       port_ahead;
 
   assign pick_connection = pick_reply ? reply_connection : next_connection;
+  assign start_connection = pick_control ? control_connection : pick_connection;
   assign port_direct = write_done && (port_state == PORT_IDLE) && !port_request;
   assign port_ahead = ((port_state == PORT_WRITE) || port_commit) && (port_owner == OWNER_FRAME);
   assign prefetch_start = awake && !prefetch_active && lookahead && !receive_issued
