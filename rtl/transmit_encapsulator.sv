@@ -169,6 +169,8 @@ module transmit_encapsulator #(
   logic        prefetch_match;
   logic        prefetch_offered;
   logic        prefetch_take;
+  logic        prefetch_allocate;    // a read frame taken from the prefetch asks for its slot at once
+  logic [23:0] take_sequence;
   logic [3:0]  prefetch_state;       // where a frame taken from the prefetch starts
   logic        frame_ending;         // last word loaded
   logic        prefetch_receive_issued;
@@ -176,6 +178,7 @@ module transmit_encapsulator #(
   logic [127:0] prefetch_receive_word;
   logic        prefetch_receive_request;
   logic [6:0]  words_left;
+  logic [7:0]  pick_connection;
   logic [7:0]  start_connection;     // connection of a frame chosen in this cycle
 
   // TRANSMIT STATE PORT
@@ -222,9 +225,17 @@ module transmit_encapsulator #(
   logic         ahead_chain;
   logic         ahead_move;
 
-  assign transmit_read_valid = (port_state == PORT_READ) || (ahead_state == AHEAD_READ) || window_transmit_request;
+  // A frame chosen in a phase 0 cycle reads its transmit word in that cycle
+  logic ahead_read_now;
+  logic port_read_now;
+
+  assign port_read_now = prefetch_port && (phase == 2'd0);
+  assign ahead_read_now = ahead_start && !ahead_chain && (phase == 2'd0);
+  assign transmit_read_valid = (port_state == PORT_READ) || (ahead_state == AHEAD_READ) || port_read_now || ahead_read_now
+                               || window_transmit_request;
   assign transmit_read_connection = (port_state == PORT_READ) ? port_connection
-                                    : ((ahead_state == AHEAD_READ) ? ahead_connection : window_query_connection);
+                                    : ((ahead_state == AHEAD_READ) ? ahead_connection
+                                       : ((port_read_now || ahead_read_now) ? pick_connection : window_query_connection));
   assign transmit_write_valid = port_state == PORT_WRITE;
   assign transmit_write_connection = port_connection;
   assign transmit_write_data = port_write_word;
@@ -267,7 +278,7 @@ module transmit_encapsulator #(
             port_state <= PORT_READ;
           end else if (prefetch_port) begin
             port_owner <= OWNER_FRAME;
-            port_state <= PORT_READ;
+            port_state <= port_read_now ? PORT_WAIT : PORT_READ;
           end
         end
 
@@ -367,8 +378,9 @@ module transmit_encapsulator #(
   logic reply_offered;
 
   assign reply_offered = reply_valid && !reply_drop && !reply_yield;
-  assign check_connection = (frame_state != FRAME_IDLE) ? frame_connection
-                            : (reply_valid && !reply_yield ? reply_connection : read_connection);
+  assign check_connection = (frame_state == FRAME_IDLE) ? (reply_valid && !reply_yield ? reply_connection : read_connection)
+                            : (lookahead || (frame_state == FRAME_FINISH) || (frame_state == FRAME_NEXT)) ? prefetch_connection
+                            : frame_connection;
   assign new_frame_blocked = check_replaying;
   assign select_control = control_valid;
   assign select_replay = !control_valid && resend_valid;
@@ -427,13 +439,13 @@ module transmit_encapsulator #(
   logic [23:0] window_outstanding;
 
   assign window_transmit_request = window_query_valid && !window_transmit_issued && !window_transmit_ready
-                                   && (port_state != PORT_READ) && (ahead_state != AHEAD_READ);
+                                   && (port_state != PORT_READ) && (ahead_state != AHEAD_READ) && !port_read_now && !ahead_read_now;
   assign window_receive_request = window_query_valid && !window_receive_issued && !window_receive_ready
                                   && !frame_receive_request && !prefetch_receive_request;
   assign window_take = window_answer_valid && window_answer_ready;
   assign window_answer_stale = window_stale;
   assign sequence_allocate = allocate_valid && allocate_ready;
-  assign allocate_here = sequence_allocate && (frame_connection == window_query_connection);
+  assign allocate_here = sequence_allocate && (allocate_connection == window_query_connection);
   assign window_query_limit = (window_peer == 8'd0) ? 8'd1 : window_peer;
 
   // The outstanding count is taken from the receive word in the cycle that captures it
@@ -498,7 +510,7 @@ module transmit_encapsulator #(
 
   always_ff @(posedge clk) begin
     if (sequence_allocate)
-      unwritten_connection <= frame_connection;
+      unwritten_connection <= allocate_connection;
     if (window_transmit_issued && (phase == 2'd2))
       window_snd_nxt <= transmit_word[23:0];
     if (window_receive_issued && (phase == 2'd3)) begin
@@ -629,23 +641,27 @@ module transmit_encapsulator #(
   assign read_discard = drop_read;
   assign read_claimed = (frame_kind == KIND_DATA) && !frame_aborted
                         && ((frame_state == FRAME_ALLOCATE) || (frame_state == FRAME_HEADER0) || (frame_state == FRAME_HEADER1)
-                            || ((frame_state == FRAME_PAYLOAD) && (frame_index == 6'd0)));
+                            || ((frame_state == FRAME_PAYLOAD) && (frame_index == 6'd0)))
+                        || (prefetch_take && (prefetch_kind == KIND_DATA));
   assign drop_reply = awake && (frame_state == FRAME_IDLE) && reply_valid && reply_drop;
 
   assign control_ready = awake && (((frame_state == FRAME_IDLE) && select_control) || (prefetch_start && pick_control));
-  assign reply_ready = (awake && allocate_valid && allocate_ready && (frame_kind == KIND_REPLY)) || drop_reply;
+  assign reply_ready = (awake && allocate_valid && allocate_ready && (frame_kind == KIND_REPLY) && !prefetch_allocate) || drop_reply;
   assign resend_ready = awake && (frame_state == FRAME_IDLE) && select_replay;
 
   // A read frame was counted in the window when its read was issued, so it is not checked again
-  assign allocate_valid = (frame_state == FRAME_ALLOCATE) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))
-                          && (window_open || (frame_kind == KIND_DATA)) && !check_replaying && !(frame_kind == KIND_DATA && read_drop)
-                          && !(frame_kind == KIND_REPLY && reply_drop);
-  assign allocate_connection = frame_connection;
-  assign allocate_sequence = frame_sequence;
-  assign allocate_reply = frame_kind == KIND_REPLY;
-  assign allocate_tag = frame_tag;
-  assign allocate_length = frame_length;
-  assign allocate_status = frame_status;
+  // A read frame chosen ahead takes its slot as it is taken, when a slot is free, and otherwise in FRAME_ALLOCATE
+  assign allocate_valid = ((frame_state == FRAME_ALLOCATE) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))
+                           && (window_open || (frame_kind == KIND_DATA)) && !check_replaying && !(frame_kind == KIND_DATA && read_drop)
+                           && !(frame_kind == KIND_REPLY && reply_drop))
+                          || prefetch_allocate;
+  assign prefetch_allocate = prefetch_take && (prefetch_kind == KIND_DATA) && !check_replaying;
+  assign allocate_connection = prefetch_allocate ? prefetch_connection : frame_connection;
+  assign allocate_sequence = prefetch_allocate ? take_sequence : frame_sequence;
+  assign allocate_reply = !prefetch_allocate && (frame_kind == KIND_REPLY);
+  assign allocate_tag = prefetch_allocate ? prefetch_tag : frame_tag;
+  assign allocate_length = prefetch_allocate ? prefetch_length[10:0] : frame_length;
+  assign allocate_status = prefetch_allocate ? 2'd0 : frame_status;
 
   // the new snd_nxt and deadline, or the deadline alone for a replay
   always_comb begin
@@ -897,7 +913,11 @@ module transmit_encapsulator #(
         frame_index <= 6'd0;
         if (prefetch_control)
           frame_payload_words <= 7'd0;
+        else
+          frame_payload_words <= 7'(({1'b0, prefetch_length[10:0]} + 12'd15) >> 4);
       end
+      if (prefetch_allocate && allocate_ready)
+        frame_slot <= allocate_slot;
     end
   end
 
@@ -950,8 +970,10 @@ module transmit_encapsulator #(
       frame_status <= prefetch_status;
     end
 
-    if (((frame_state == FRAME_CHECK) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))) || prefetch_take)
+    if ((frame_state == FRAME_CHECK) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA)))
       frame_sequence <= port_word[23:0];
+    else if (prefetch_take)
+      frame_sequence <= take_sequence;
 
     if (receive_issued && (phase == 2'd3))
       frame_receive_word <= receive_word;
@@ -1001,7 +1023,6 @@ module transmit_encapsulator #(
   assign pick_control = control_valid && ((frame_payload_words != 7'd0) || frame_fits);
   assign pick_reply = !control_valid && !resend_valid && reply_offered;
   assign pick_read = !control_valid && !resend_valid && !reply_offered && next_valid;
-  logic [7:0] pick_connection;
   logic       port_direct;
   logic       port_ahead;
 
@@ -1031,8 +1052,10 @@ module transmit_encapsulator #(
     endcase
   end
 
+  // a frame whose transmit word was read ahead is taken as the word moves to the port
   assign prefetch_ready = prefetch_active && prefetch_receive_ready
-                          && (prefetch_control || ((port_state == PORT_HELD) && (ahead_state == AHEAD_IDLE)));
+                          && (prefetch_control || ((port_state == PORT_HELD) && (ahead_state == AHEAD_IDLE)) || ahead_move);
+  assign take_sequence = ahead_move ? ahead_word[23:0] : port_word[23:0];
   assign frame_ending = out_load && out_last && !out_error && ((frame_state == FRAME_PAD) || (frame_state == FRAME_LAST));
   assign prefetch_take = prefetch_ready && prefetch_valid && !carried_valid
                          && (((frame_state == FRAME_FINISH) && !frame_aborted) || (frame_state == FRAME_NEXT) || frame_ending);
@@ -1042,7 +1065,7 @@ module transmit_encapsulator #(
     case (prefetch_kind)
       KIND_REPLY: prefetch_state = FRAME_READ;
       KIND_ACK, KIND_NAK: prefetch_state = FRAME_HEADER0;
-      default: prefetch_state = FRAME_ALLOCATE;
+      default: prefetch_state = (prefetch_allocate && allocate_ready) ? FRAME_HEADER0 : FRAME_ALLOCATE;
     endcase
   end
   assign prefetch_cancel = prefetch_active && !prefetch_control && ((port_state == PORT_HELD) || (ahead_state == AHEAD_HELD))
@@ -1061,7 +1084,7 @@ module transmit_encapsulator #(
           if (ahead_start && ahead_chain)
             ahead_state <= port_written ? AHEAD_HELD : AHEAD_CHAIN;
           else if (ahead_start)
-            ahead_state <= AHEAD_READ;
+            ahead_state <= ahead_read_now ? AHEAD_WAIT : AHEAD_READ;
         end
         AHEAD_CHAIN: begin
           if (port_written)
