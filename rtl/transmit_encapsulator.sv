@@ -905,12 +905,14 @@ module transmit_encapsulator #(
       if (prefetch_take && frame_ending) begin
         count_frame <= 1'b1;
         count_replayed <= frame_kind == KIND_REPLAY;
-        frame_written <= 1'b0;
       end
 
+      // A frame taken after a rollback has not passed FRAME_IDLE, so it clears the ended frame's flags here.
       if (prefetch_take) begin
         frame_kind <= prefetch_kind;
         frame_index <= 6'd0;
+        frame_written <= 1'b0;
+        frame_aborted <= 1'b0;
         if (prefetch_control)
           frame_payload_words <= 7'd0;
         else
@@ -972,7 +974,8 @@ module transmit_encapsulator #(
 
     if ((frame_state == FRAME_CHECK) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA)))
       frame_sequence <= port_word[23:0];
-    else if (prefetch_take)
+    // a control frame taken ahead has no port word of its own
+    else if (prefetch_take && !prefetch_control)
       frame_sequence <= take_sequence;
 
     if (receive_issued && (phase == 2'd3))
