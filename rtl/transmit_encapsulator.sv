@@ -175,6 +175,7 @@ module transmit_encapsulator #(
   logic        frame_ending;         // last word loaded
   logic        prefetch_receive_issued;
   logic        prefetch_receive_ready;
+  logic        prefetch_receive_now;    // the receive word is captured in this cycle
   logic [127:0] prefetch_receive_word;
   logic        prefetch_receive_request;
   logic [6:0]  words_left;
@@ -365,6 +366,7 @@ module transmit_encapsulator #(
   logic         receive_issued;
   logic         window_open;
   logic         needs_port;
+  logic         frame_control;
   logic         select_control;
   logic         select_replay;
   logic         select_reply;
@@ -388,6 +390,7 @@ module transmit_encapsulator #(
   assign select_read = !control_valid && !resend_valid && !reply_offered && read_valid && read_first
                        && !read_drop && !new_frame_blocked;
   assign needs_port = (frame_kind == KIND_REPLAY) || (frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA);
+  assign frame_control = (frame_kind == KIND_ACK) || (frame_kind == KIND_NAK);
   assign write_done = !needs_port || frame_written;
 
   // receive state read in phase 1, captured in phase 3
@@ -771,6 +774,7 @@ module transmit_encapsulator #(
           if (awake && !carried_valid) begin
             if (select_control) begin
               frame_kind <= control_nak ? KIND_NAK : KIND_ACK;
+              frame_payload_words <= 7'd0;
               frame_state <= FRAME_READ;
             end else if (select_replay) begin
               frame_kind <= KIND_REPLAY;
@@ -785,8 +789,11 @@ module transmit_encapsulator #(
           end
         end
 
+        // a control frame needs no window check and no slot, so it goes to its header with its receive word
         FRAME_READ: begin
-          if (frame_receive_ready && (!needs_port || (port_state == PORT_HELD && port_owner == OWNER_FRAME)))
+          if (frame_control && (frame_receive_ready || (receive_issued && (phase == 2'd3))))
+            frame_state <= FRAME_HEADER0;
+          else if (frame_receive_ready && (!needs_port || (port_state == PORT_HELD && port_owner == OWNER_FRAME)))
             frame_state <= FRAME_CHECK;
         end
 
@@ -981,7 +988,7 @@ module transmit_encapsulator #(
     if (receive_issued && (phase == 2'd3))
       frame_receive_word <= receive_word;
     else if (prefetch_take)
-      frame_receive_word <= prefetch_receive_word;
+      frame_receive_word <= prefetch_receive_now ? receive_word : prefetch_receive_word;
 
     if ((frame_state == FRAME_PAYLOAD) && (take_read || take_resend_word) && payload_word_last && !short_frame)
       held_word <= payload_word;
@@ -1056,7 +1063,8 @@ module transmit_encapsulator #(
   end
 
   // a frame whose transmit word was read ahead is taken as the word moves to the port
-  assign prefetch_ready = prefetch_active && prefetch_receive_ready
+  assign prefetch_receive_now = prefetch_receive_issued && (phase == 2'd3);
+  assign prefetch_ready = prefetch_active && (prefetch_receive_ready || prefetch_receive_now)
                           && (prefetch_control || ((port_state == PORT_HELD) && (ahead_state == AHEAD_IDLE)) || ahead_move);
   assign take_sequence = ahead_move ? ahead_word[23:0] : port_word[23:0];
   assign frame_ending = out_load && out_last && !out_error && ((frame_state == FRAME_PAD) || (frame_state == FRAME_LAST));
