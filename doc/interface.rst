@@ -281,8 +281,11 @@ A close while ACK or NAK frames are queued
    MAC_FIFO_DEPTH + 2 words. An ACK or NAK frame is 4 words, so
    floor((MAC_FIFO_DEPTH + 2) / 4) of them fit there whole when mac_tx stops
    between frames, and one more is in progress in the encapsulator with its
-   ``rcv_nxt`` already read. When mac_tx stops inside a frame, that frame's
-   unsent words hold part of the space, and up to
+   ``rcv_nxt`` already read. The encapsulator chooses an ACK or NAK ahead of
+   a frame without payload only while the rest of that frame fits in its
+   output register and mac_tx_fifo, so the frame chosen ahead is that one.
+   When mac_tx stops inside a frame, that frame's unsent words hold part of
+   the space, and up to
    max(ceil((MAC_FIFO_DEPTH + 2) / 4) + 1, floor(MAC_FIFO_DEPTH / 4) + 2)
    frames are built ahead. Only these frames can still carry the old
    ``rcv_nxt`` after a reopen. With the 8 queued and the 1 owed, they bound

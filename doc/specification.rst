@@ -474,22 +474,35 @@ to mac_tx_fifo. A DATA_READ is not checked against the window here (see
 Sending), so only a REPLY can wait for window. While it waits, DATA_READ
 frames of every connection are sent ahead of it, and the REPLY frames behind
 it wait.
+A control frame reads only its receive state, and its first header word is
+loaded in the cycle after that read is captured.
 The next frame is chosen while the current one sends its last words, from
 its first header word on when it carries at most 12 payload words, and
 otherwise once 12 are left. The choice follows the order of priority above,
-except that a replay is never chosen ahead and a control frame is chosen
-ahead only behind a frame with payload. A DATA_READ that has its slot shows
-the read behind it at once, so that read can be chosen before the first
-payload word is taken. The chosen frame's receive state is read then, into
-registers of its own. Its transmit state is read ahead of the current
-frame's ``snd_nxt`` write when the two frames belong to different
-connections, and taken from that write when they belong to the same one,
-because no other write of the connection can come between. When the chosen
-frame is ready by the last word of the current frame, it is taken in that
-cycle, and its first header word is loaded one core cycle later for a
-control frame, two for a DATA_READ, which first takes its slot, and four for
-a REPLY, whose window check is repeated on the moved words. Otherwise it is
-taken as soon as it is ready, at the earliest one cycle after the last word.
+except that a replay is never chosen ahead. Behind a frame without payload
+a control frame is chosen ahead only while the output register and
+mac_tx_fifo, counted from the core side, have room for the rest of the
+current frame. That frame then reaches the crossing whole, and no more ACK
+or NAK frames are built ahead of a held-off mac_tx than without the choice
+ahead (interface notes, Where requests meet).
+A DATA_READ that has its slot shows the read behind it at once, so that
+read can be chosen before the first payload word is taken. The chosen
+frame's receive state is read then, into registers of its own, in the cycle
+of the choice when that is a phase 1 cycle. Its transmit state is read ahead
+of the current frame's ``snd_nxt`` write when the two frames belong to
+different connections, also in the cycle of the choice when that is a phase 0
+cycle, and taken from that write when they belong to the same one, because
+no other write of the connection can come between. The chosen frame is ready
+from the cycle that captures its receive word, and when its transmit word was
+read ahead, from the cycle in which that word moves to the port. When it is
+ready by the last word of the current frame, it is taken in that cycle, and
+its first header word is loaded one core cycle later for a control frame and
+for a DATA_READ, which takes its slot as it is taken, and four for a REPLY,
+whose window check is repeated on the moved words. A DATA_READ that finds no
+free slot, or whose connection is being replayed, asks again in the next
+cycle, and if it fails again, gives way to control frames and replays and
+tries later. Otherwise the frame is taken as soon as it is ready, at the
+earliest one cycle after the last word.
 A control frame, replay or REPLY that arrives after that choice goes after
 the chosen frame. A chosen DATA_READ holds control frames, replays and
 REPLYs until its first read beat has crossed into the core, so the fabric's
