@@ -171,6 +171,8 @@ module transmit_encapsulator #(
   logic        prefetch_take;
   logic        prefetch_allocate;    // a read frame taken from the prefetch asks for its slot at once
   logic [23:0] take_sequence;
+  logic        ahead_idle_port;      // a word read ahead waits for the idle port
+  logic        read_just_taken;
   logic [3:0]  prefetch_state;       // where a frame taken from the prefetch starts
   logic        frame_ending;         // last word loaded
   logic        prefetch_receive_issued;
@@ -381,8 +383,7 @@ module transmit_encapsulator #(
 
   assign reply_offered = reply_valid && !reply_drop && !reply_yield;
   assign check_connection = (frame_state == FRAME_IDLE) ? (reply_valid && !reply_yield ? reply_connection : read_connection)
-                            : (lookahead || (frame_state == FRAME_FINISH) || (frame_state == FRAME_NEXT)) ? prefetch_connection
-                            : frame_connection;
+                            : (frame_state == FRAME_ALLOCATE) ? frame_connection : prefetch_connection;
   assign new_frame_blocked = check_replaying;
   assign select_control = control_valid;
   assign select_replay = !control_valid && resend_valid;
@@ -644,8 +645,7 @@ module transmit_encapsulator #(
   assign read_discard = drop_read;
   assign read_claimed = (frame_kind == KIND_DATA) && !frame_aborted
                         && ((frame_state == FRAME_ALLOCATE) || (frame_state == FRAME_HEADER0) || (frame_state == FRAME_HEADER1)
-                            || ((frame_state == FRAME_PAYLOAD) && (frame_index == 6'd0)))
-                        || (prefetch_take && (prefetch_kind == KIND_DATA));
+                            || ((frame_state == FRAME_PAYLOAD) && (frame_index == 6'd0)));
   assign drop_reply = awake && (frame_state == FRAME_IDLE) && reply_valid && reply_drop;
 
   assign control_ready = awake && (((frame_state == FRAME_IDLE) && select_control) || (prefetch_start && pick_control));
@@ -1032,7 +1032,7 @@ module transmit_encapsulator #(
                      || (frame_state == FRAME_PAD) || (frame_state == FRAME_LAST);
   assign pick_control = control_valid && ((frame_payload_words != 7'd0) || frame_fits);
   assign pick_reply = !control_valid && !resend_valid && reply_offered;
-  assign pick_read = !control_valid && !resend_valid && !reply_offered && next_valid;
+  assign pick_read = !control_valid && !resend_valid && !reply_offered && next_valid && !read_just_taken;
   logic       port_direct;
   logic       port_ahead;
 
@@ -1062,11 +1062,13 @@ module transmit_encapsulator #(
     endcase
   end
 
-  // a frame whose transmit word was read ahead is taken as the word moves to the port
+  // A frame whose transmit word was read ahead is taken as the word moves to the port. The take keeps the
+  // prefetch from being cancelled, so the move follows from it.
+  assign ahead_idle_port = (ahead_state == AHEAD_HELD) && (port_state == PORT_IDLE);
   assign prefetch_receive_now = prefetch_receive_issued && (phase == 2'd3);
   assign prefetch_ready = prefetch_active && (prefetch_receive_ready || prefetch_receive_now)
-                          && (prefetch_control || ((port_state == PORT_HELD) && (ahead_state == AHEAD_IDLE)) || ahead_move);
-  assign take_sequence = ahead_move ? ahead_word[23:0] : port_word[23:0];
+                          && (prefetch_control || ((port_state == PORT_HELD) && (ahead_state == AHEAD_IDLE)) || ahead_idle_port);
+  assign take_sequence = ahead_idle_port ? ahead_word[23:0] : port_word[23:0];
   assign frame_ending = out_load && out_last && !out_error && ((frame_state == FRAME_PAD) || (frame_state == FRAME_LAST));
   assign prefetch_take = prefetch_ready && prefetch_valid && !carried_valid
                          && (((frame_state == FRAME_FINISH) && !frame_aborted) || (frame_state == FRAME_NEXT) || frame_ending);
@@ -1131,6 +1133,14 @@ module transmit_encapsulator #(
         end
       endcase
     end
+  end
+
+  // The translator shows the read behind a claimed one a cycle late, so no read is chosen in the cycle after one is taken
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_just_taken <= 1'b0;
+    else
+      read_just_taken <= prefetch_take && (prefetch_kind == KIND_DATA);
   end
 
   always_ff @(posedge clk) begin
