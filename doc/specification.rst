@@ -485,8 +485,9 @@ mac_tx_fifo, counted from the core side, have room for the rest of the
 current frame. That frame then reaches the crossing whole, and no more ACK
 or NAK frames are built ahead of a held-off mac_tx than without the choice
 ahead (interface notes, Where requests meet).
-A DATA_READ that has its slot shows the read behind it at once, so that
-read can be chosen before the first payload word is taken. The chosen
+A DATA_READ shows the read behind it from the cycle after it is taken, so
+that read can be chosen from the second cycle after the take, before the
+first payload word is taken. The chosen
 frame's receive state is read then, into registers of its own, in the cycle
 of the choice when that is a phase 1 cycle. Its transmit state is read ahead
 of the current frame's ``snd_nxt`` write when the two frames belong to
