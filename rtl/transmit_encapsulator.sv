@@ -1,5 +1,7 @@
 // Builds ACK, NAK, REPLY, DATA_READ and replayed frames and owns the transmit state.
-module transmit_encapsulator (
+module transmit_encapsulator #(
+  parameter int CROSSING_DEPTH = 10
+) (
   input  logic         clk,                // clk_transmit
   input  logic         reset,
   input  logic         awake,
@@ -118,6 +120,7 @@ module transmit_encapsulator (
   output logic         tx_last,
   output logic         tx_error,
   input  logic         tx_discard,
+  input  logic [$clog2(CROSSING_DEPTH + 1)-1:0] tx_count,
 
   // COUNTERS
   output logic         count_frame,
@@ -168,13 +171,20 @@ module transmit_encapsulator (
   logic        prefetch_match;
   logic        prefetch_offered;
   logic        prefetch_take;
+  logic        prefetch_allocate;    // a read frame taken from the prefetch asks for its slot at once
+  logic [23:0] take_sequence;
+  logic        ahead_idle_port;      // a word read ahead waits for the idle port
+  logic        read_just_taken;
   logic [3:0]  prefetch_state;       // where a frame taken from the prefetch starts
   logic        frame_ending;         // last word loaded
   logic        prefetch_receive_issued;
   logic        prefetch_receive_ready;
+  logic        prefetch_receive_now;    // the receive word is captured in this cycle
   logic [127:0] prefetch_receive_word;
   logic        prefetch_receive_request;
   logic [6:0]  words_left;
+  logic [7:0]  pick_connection;
+  logic [7:0]  start_connection;     // connection of a frame chosen in this cycle
 
   // TRANSMIT STATE PORT
   // Every write is a read-modify-write that holds the port from its phase 0 read to its phase 2 write,
@@ -220,9 +230,17 @@ module transmit_encapsulator (
   logic         ahead_chain;
   logic         ahead_move;
 
-  assign transmit_read_valid = (port_state == PORT_READ) || (ahead_state == AHEAD_READ) || window_transmit_request;
+  // A frame chosen in a phase 0 cycle reads its transmit word in that cycle
+  logic ahead_read_now;
+  logic port_read_now;
+
+  assign port_read_now = prefetch_port && (phase == 2'd0);
+  assign ahead_read_now = ahead_start && !ahead_chain && (phase == 2'd0);
+  assign transmit_read_valid = (port_state == PORT_READ) || (ahead_state == AHEAD_READ) || port_read_now || ahead_read_now
+                               || window_transmit_request;
   assign transmit_read_connection = (port_state == PORT_READ) ? port_connection
-                                    : ((ahead_state == AHEAD_READ) ? ahead_connection : window_query_connection);
+                                    : ((ahead_state == AHEAD_READ) ? ahead_connection
+                                       : ((port_read_now || ahead_read_now) ? pick_connection : window_query_connection));
   assign transmit_write_valid = port_state == PORT_WRITE;
   assign transmit_write_connection = port_connection;
   assign transmit_write_data = port_write_word;
@@ -265,7 +283,7 @@ module transmit_encapsulator (
             port_state <= PORT_READ;
           end else if (prefetch_port) begin
             port_owner <= OWNER_FRAME;
-            port_state <= PORT_READ;
+            port_state <= port_read_now ? PORT_WAIT : PORT_READ;
           end
         end
 
@@ -352,6 +370,7 @@ module transmit_encapsulator (
   logic         receive_issued;
   logic         window_open;
   logic         needs_port;
+  logic         frame_control;
   logic         select_control;
   logic         select_replay;
   logic         select_reply;
@@ -365,8 +384,8 @@ module transmit_encapsulator (
   logic reply_offered;
 
   assign reply_offered = reply_valid && !reply_drop && !reply_yield;
-  assign check_connection = (frame_state != FRAME_IDLE) ? frame_connection
-                            : (reply_valid && !reply_yield ? reply_connection : read_connection);
+  assign check_connection = (frame_state == FRAME_IDLE) ? (reply_valid && !reply_yield ? reply_connection : read_connection)
+                            : (frame_state == FRAME_ALLOCATE) ? frame_connection : prefetch_connection;
   assign new_frame_blocked = check_replaying;
   assign select_control = control_valid;
   assign select_replay = !control_valid && resend_valid;
@@ -374,6 +393,7 @@ module transmit_encapsulator (
   assign select_read = !control_valid && !resend_valid && !reply_offered && read_valid && read_first
                        && !read_drop && !new_frame_blocked;
   assign needs_port = (frame_kind == KIND_REPLAY) || (frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA);
+  assign frame_control = (frame_kind == KIND_ACK) || (frame_kind == KIND_NAK);
   assign write_done = !needs_port || frame_written;
 
   // receive state read in phase 1, captured in phase 3
@@ -381,11 +401,12 @@ module transmit_encapsulator (
   logic window_receive_request;
 
   assign frame_receive_request = (frame_state == FRAME_READ) && !receive_issued && !frame_receive_ready;
-  assign prefetch_receive_request = prefetch_active && !prefetch_receive_issued && !prefetch_receive_ready
-                                    && !frame_receive_request;
+  assign prefetch_receive_request = (prefetch_active || prefetch_start) && !prefetch_receive_issued
+                                    && !prefetch_receive_ready && !frame_receive_request;
   assign receive_read_valid = frame_receive_request || prefetch_receive_request || window_receive_request;
   assign receive_read_connection = frame_receive_request ? frame_connection
-                                   : (prefetch_receive_request ? prefetch_connection : window_query_connection);
+                                   : (prefetch_receive_request ? (prefetch_active ? prefetch_connection : start_connection)
+                                                               : window_query_connection);
   assign port_request = (((frame_state == FRAME_READ) && needs_port) || (frame_state == FRAME_ROLLBACK))
                         && (port_state == PORT_IDLE) && !frame_written;
 
@@ -424,14 +445,23 @@ module transmit_encapsulator (
   logic [23:0] window_outstanding;
 
   assign window_transmit_request = window_query_valid && !window_transmit_issued && !window_transmit_ready
-                                   && (port_state != PORT_READ) && (ahead_state != AHEAD_READ);
+                                   && (port_state != PORT_READ) && (ahead_state != AHEAD_READ) && !port_read_now && !ahead_read_now;
   assign window_receive_request = window_query_valid && !window_receive_issued && !window_receive_ready
                                   && !frame_receive_request && !prefetch_receive_request;
   assign window_take = window_answer_valid && window_answer_ready;
   assign window_answer_stale = window_stale;
   assign sequence_allocate = allocate_valid && allocate_ready;
-  assign allocate_here = sequence_allocate && (frame_connection == window_query_connection);
+  assign allocate_here = sequence_allocate && (allocate_connection == window_query_connection);
   assign window_query_limit = (window_peer == 8'd0) ? 8'd1 : window_peer;
+
+  // The outstanding count is taken from the receive word in the cycle that captures it
+  logic        window_receive_now;
+  logic        window_words_in;
+  logic [23:0] window_una_now;
+
+  assign window_receive_now = window_receive_issued && (phase == 2'd3);
+  assign window_words_in = window_transmit_ready && (window_receive_ready || window_receive_now);
+  assign window_una_now = window_receive_now ? receive_word[47:24] : window_una;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -454,7 +484,7 @@ module transmit_encapsulator (
         window_extra <= {1'b0, sequence_unwritten && (unwritten_connection == window_query_connection)}
                         + {1'b0, allocate_here};
         window_stale <= 1'b0;
-      end else if (window_transmit_ready && window_receive_ready && allocate_here) begin
+      end else if (window_words_in && allocate_here) begin
         window_stale <= 1'b1;
       end else if ((window_transmit_issued || window_transmit_ready) && allocate_here) begin
         window_extra <= window_extra + 2'd1;
@@ -478,7 +508,7 @@ module transmit_encapsulator (
         window_answer_valid <= 1'b0;
       end else if (window_computed) begin
         window_answer_valid <= 1'b1;
-      end else if (window_transmit_ready && window_receive_ready) begin
+      end else if (window_words_in) begin
         window_computed <= 1'b1;
       end
     end
@@ -486,14 +516,14 @@ module transmit_encapsulator (
 
   always_ff @(posedge clk) begin
     if (sequence_allocate)
-      unwritten_connection <= frame_connection;
+      unwritten_connection <= allocate_connection;
     if (window_transmit_issued && (phase == 2'd2))
       window_snd_nxt <= transmit_word[23:0];
     if (window_receive_issued && (phase == 2'd3)) begin
       window_una <= receive_word[47:24];
       window_peer <= receive_word[103:96];
     end
-    window_outstanding <= window_snd_nxt - window_una + {22'd0, window_extra};
+    window_outstanding <= window_snd_nxt - window_una_now + {22'd0, window_extra};
     if (!window_answer_valid)
       window_room <= (window_outstanding < {16'd0, window_query_limit}) ? window_query_limit - window_outstanding[7:0]
                      : 8'd0;
@@ -647,19 +677,22 @@ module transmit_encapsulator (
   end
 
   assign control_ready = awake && (((frame_state == FRAME_IDLE) && select_control) || (prefetch_start && pick_control));
-  assign reply_ready = (awake && allocate_valid && allocate_ready && (frame_kind == KIND_REPLY)) || drop_reply;
+  assign reply_ready = (awake && allocate_valid && allocate_ready && (frame_kind == KIND_REPLY) && !prefetch_allocate) || drop_reply;
   assign resend_ready = awake && (frame_state == FRAME_IDLE) && select_replay;
 
   // A read frame was counted in the window when its read was issued, so it is not checked again
-  assign allocate_valid = (frame_state == FRAME_ALLOCATE) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))
-                          && (window_open || (frame_kind == KIND_DATA)) && !check_replaying && !(frame_kind == KIND_DATA && read_drop)
-                          && !(frame_kind == KIND_REPLY && reply_drop);
-  assign allocate_connection = frame_connection;
-  assign allocate_sequence = frame_sequence;
-  assign allocate_reply = frame_kind == KIND_REPLY;
-  assign allocate_tag = frame_tag;
-  assign allocate_length = frame_length;
-  assign allocate_status = frame_status;
+  // A read frame chosen ahead takes its slot as it is taken, when a slot is free, and otherwise in FRAME_ALLOCATE
+  assign allocate_valid = ((frame_state == FRAME_ALLOCATE) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))
+                           && (window_open || (frame_kind == KIND_DATA)) && !check_replaying && !(frame_kind == KIND_DATA && read_drop)
+                           && !(frame_kind == KIND_REPLY && reply_drop))
+                          || prefetch_allocate;
+  assign prefetch_allocate = prefetch_take && (prefetch_kind == KIND_DATA) && !check_replaying;
+  assign allocate_connection = prefetch_allocate ? prefetch_connection : frame_connection;
+  assign allocate_sequence = prefetch_allocate ? take_sequence : frame_sequence;
+  assign allocate_reply = !prefetch_allocate && (frame_kind == KIND_REPLY);
+  assign allocate_tag = prefetch_allocate ? prefetch_tag : frame_tag;
+  assign allocate_length = prefetch_allocate ? prefetch_length[10:0] : frame_length;
+  assign allocate_status = prefetch_allocate ? 2'd0 : frame_status;
 
   // the new snd_nxt and deadline, or the deadline alone for a replay
   always_comb begin
@@ -769,6 +802,7 @@ module transmit_encapsulator (
           if (awake && !carried_valid) begin
             if (select_control) begin
               frame_kind <= control_nak ? KIND_NAK : KIND_ACK;
+              frame_payload_words <= 7'd0;
               frame_state <= FRAME_READ;
             end else if (select_replay) begin
               frame_kind <= KIND_REPLAY;
@@ -783,8 +817,11 @@ module transmit_encapsulator (
           end
         end
 
+        // a control frame needs no window check and no slot, so it goes to its header with its receive word
         FRAME_READ: begin
-          if (frame_receive_ready && (!needs_port || (port_state == PORT_HELD && port_owner == OWNER_FRAME)))
+          if (frame_control && (frame_receive_ready || (receive_issued && (phase == 2'd3))))
+            frame_state <= FRAME_HEADER0;
+          else if (frame_receive_ready && (!needs_port || (port_state == PORT_HELD && port_owner == OWNER_FRAME)))
             frame_state <= FRAME_CHECK;
         end
 
@@ -913,7 +950,11 @@ module transmit_encapsulator (
         frame_aborted <= 1'b0;
         if (prefetch_control)
           frame_payload_words <= 7'd0;
+        else
+          frame_payload_words <= 7'(({1'b0, prefetch_length[10:0]} + 12'd15) >> 4);
       end
+      if (prefetch_allocate && allocate_ready)
+        frame_slot <= allocate_slot;
     end
   end
 
@@ -966,36 +1007,65 @@ module transmit_encapsulator (
       frame_status <= prefetch_status;
     end
 
-    // a control frame taken ahead has no port word of its own
-    if (((frame_state == FRAME_CHECK) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA)))
-        || (prefetch_take && !prefetch_control))
+    if ((frame_state == FRAME_CHECK) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA)))
       frame_sequence <= port_word[23:0];
+    // a control frame taken ahead has no port word of its own
+    else if (prefetch_take && !prefetch_control)
+      frame_sequence <= take_sequence;
 
     if (receive_issued && (phase == 2'd3))
       frame_receive_word <= receive_word;
     else if (prefetch_take)
-      frame_receive_word <= prefetch_receive_word;
+      frame_receive_word <= prefetch_receive_now ? receive_word : prefetch_receive_word;
 
     if ((frame_state == FRAME_PAYLOAD) && (take_read || take_resend_word) && payload_word_last && !short_frame)
       held_word <= payload_word;
   end
 
+  // CROSSING ROOM
+  // Words in the output register and the crossing, registered and counted before the MAC takes any, so
+  // never fewer than are there. A frame without payload has four words.
+  localparam int CROSSING_WORDS = CROSSING_DEPTH + 1;
+
+  logic [$clog2(CROSSING_WORDS + 2)-1:0] crossing_words;
+  logic [2:0] frame_rest;
+  logic       frame_fits;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      crossing_words <= '0;
+    else
+      crossing_words <= tx_count + tx_valid + out_load;
+  end
+
+  always_comb begin
+    case (frame_state)
+      FRAME_HEADER0: frame_rest = 3'd4;
+      FRAME_HEADER1: frame_rest = 3'd3;
+      FRAME_PAD: frame_rest = pad_last ? 3'd1 : 3'd2;
+      default: frame_rest = 3'd4;
+    endcase
+  end
+
+  assign frame_fits = 32'(crossing_words) + 32'(frame_rest) <= CROSSING_WORDS;
+
   // PREFETCH CONTROL
   // A frame of at most 12 payload words takes the next frame's choice from its first header word, a
-  // longer one in its last 12 words. A control frame is chosen ahead only behind a frame with payload,
-  // so that no more ACK or NAK frames are built ahead of a held-off mac_tx than without the prefetch.
+  // longer one in its last 12 words. Behind a frame without payload a control frame is chosen ahead only
+  // while the crossing has room for the rest of the current frame, so that no more ACK or NAK frames are
+  // built ahead of a held-off mac_tx than without the prefetch.
   assign words_left = frame_payload_words - {1'b0, frame_index};
   assign lookahead = (((frame_state == FRAME_HEADER0) || (frame_state == FRAME_HEADER1)) && (frame_payload_words <= PREFETCH_WORDS))
                      || ((frame_state == FRAME_PAYLOAD) && (words_left <= PREFETCH_WORDS))
                      || (frame_state == FRAME_PAD) || (frame_state == FRAME_LAST);
-  assign pick_control = control_valid && (frame_payload_words != 7'd0);
+  assign pick_control = control_valid && ((frame_payload_words != 7'd0) || frame_fits);
   assign pick_reply = !control_valid && !resend_valid && reply_offered;
-  assign pick_read = !control_valid && !resend_valid && !reply_offered && next_valid;
-  logic [7:0] pick_connection;
+  assign pick_read = !control_valid && !resend_valid && !reply_offered && next_valid && !read_just_taken;
   logic       port_direct;
   logic       port_ahead;
 
   assign pick_connection = pick_reply ? reply_connection : next_connection;
+  assign start_connection = pick_control ? control_connection : pick_connection;
   assign port_direct = write_done && (port_state == PORT_IDLE) && !port_request;
   assign port_ahead = ((port_state == PORT_WRITE) || port_commit) && (port_owner == OWNER_FRAME);
   assign prefetch_start = awake && !prefetch_active && lookahead && !receive_issued
@@ -1020,8 +1090,13 @@ module transmit_encapsulator (
     endcase
   end
 
-  assign prefetch_ready = prefetch_active && prefetch_receive_ready
-                          && (prefetch_control || ((port_state == PORT_HELD) && (ahead_state == AHEAD_IDLE)));
+  // A frame whose transmit word was read ahead is taken as the word moves to the port. The take keeps the
+  // prefetch from being cancelled, so the move follows from it.
+  assign ahead_idle_port = (ahead_state == AHEAD_HELD) && (port_state == PORT_IDLE);
+  assign prefetch_receive_now = prefetch_receive_issued && (phase == 2'd3);
+  assign prefetch_ready = prefetch_active && (prefetch_receive_ready || prefetch_receive_now)
+                          && (prefetch_control || ((port_state == PORT_HELD) && (ahead_state == AHEAD_IDLE)) || ahead_idle_port);
+  assign take_sequence = ahead_idle_port ? ahead_word[23:0] : port_word[23:0];
   assign frame_ending = out_load && out_last && !out_error && ((frame_state == FRAME_PAD) || (frame_state == FRAME_LAST));
   assign prefetch_take = prefetch_ready && prefetch_valid && !carried_valid
                          && (((frame_state == FRAME_FINISH) && !frame_aborted) || (frame_state == FRAME_NEXT) || frame_ending);
@@ -1031,7 +1106,7 @@ module transmit_encapsulator (
     case (prefetch_kind)
       KIND_REPLY: prefetch_state = FRAME_READ;
       KIND_ACK, KIND_NAK: prefetch_state = FRAME_HEADER0;
-      default: prefetch_state = FRAME_ALLOCATE;
+      default: prefetch_state = (prefetch_allocate && allocate_ready) ? FRAME_HEADER0 : FRAME_ALLOCATE;
     endcase
   end
 
@@ -1066,7 +1141,7 @@ module transmit_encapsulator (
           if (ahead_start && ahead_chain)
             ahead_state <= port_written ? AHEAD_HELD : AHEAD_CHAIN;
           else if (ahead_start)
-            ahead_state <= AHEAD_READ;
+            ahead_state <= ahead_read_now ? AHEAD_WAIT : AHEAD_READ;
         end
         AHEAD_CHAIN: begin
           if (port_written)
@@ -1086,6 +1161,14 @@ module transmit_encapsulator (
         end
       endcase
     end
+  end
+
+  // The translator shows the read behind a claimed one a cycle late, so no read is chosen in the cycle after one is taken
+  always_ff @(posedge clk) begin
+    if (reset)
+      read_just_taken <= 1'b0;
+    else
+      read_just_taken <= prefetch_take && (prefetch_kind == KIND_DATA);
   end
 
   always_ff @(posedge clk) begin
