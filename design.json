@@ -102,7 +102,8 @@
       "+test=reset_mac",
       "+test=reset_fab",
       "+test=reset_ring",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=both_directions"
     ]
   },
   "spec": "doc/specification.rst",
