@@ -3792,6 +3792,96 @@ package gibbon_runs;
       quiesce(30000, "fab reset of one edge");
       for (int connection = 0; connection < 4; connection++)
         check_state(connection, "fab reset of one edge");
+
+      cut_with_control_ahead();
+    endtask
+
+    // A FAB RESET WITH A CONTROL FRAME CHOSEN AHEAD
+    // The burst of a DATA_READ pauses within its last 12 payload words (from
+    // its header on for a read of 128 bytes), so the frame waits on mac_tx
+    // where the next frame is chosen. A CMD_READ behind rcv_nxt on another
+    // connection then draws a plain ACK, or one ahead of it a NAK, which is
+    // chosen ahead, and the fab reset cuts the DATA_READ 0 to 150 ns later.
+    // Every later frame of both connections must take its own snd_nxt, and
+    // TX_ABORTED must move by the frames ended with mac_tx_error alone.
+    localparam int CUT_ROUNDS = 8;
+
+    static task cut_with_control_ahead();
+      counters_t counts_before;
+      counters_t counts_after;
+      command orders[$];
+      host_frame item;
+      realtime start;
+      int aborted_before;
+      int cut;
+      int other;
+      int lengths[CUT_ROUNDS] = '{1024, 1024, 128, 1024, 128, 1024, 1024, 128};
+      int pauses[CUT_ROUNDS] = '{56, 60, 4, 53, 1, 62, 58, 6};
+      realtime delays[CUT_ROUNDS] = '{60.0, 150.0, 60.0, 20.0, 100.0, 40.0, 0.0, 30.0};
+      string what;
+
+      // The other connection's window is wide, so that a wrong snd_nxt still
+      // lets its reads go, and the frames show the sequence they took.
+      for (int connection = 4; connection < 8; connection++) begin
+        host_window[connection] = (connection < 6) ? 16 : 64;
+        open_connection(connection, 24'h3F0000 + 24'(connection),
+                        (connection < 6) ? 24'h000010 + 24'(connection) : 24'hFFFFF7 + 24'(connection));
+      end
+      fabric_pause_cycles = 2000;
+
+      for (int round = 0; round < CUT_ROUNDS; round++) begin
+        what = $sformatf("fab reset with a control frame chosen ahead, round %0d", round);
+        cut = 4 + round % 2;
+        other = 6 + (round / 2) % 2;
+        read_counters(counts_before);
+        aborted_before = aborted_frames;
+
+        // DATA_READ waiting on its paused burst
+        fabric_pause_after_beats = pauses[round];
+        void'(read_block(cut, 760 + round, lengths[round]));
+        start = $realtime;
+        while (!(sink_in_frame && sink_data_read_frame && fabric_read_paused) && $realtime - start < 5000)
+          wait_mac(1);
+        if (!(sink_in_frame && sink_data_read_frame && fabric_read_paused))
+          fail($sformatf("%s: no DATA_READ frame waiting on a paused burst", what));
+        wait_ns(40);
+
+        // the control frame of the other connection
+        if (round % 4 == 3)
+          item = stray_command(other, host_next[other] + 24'd1, 16'hE700 + 16'(round));
+        else
+          item = stray_command(other, host_next[other] - 24'd1, 16'hE700 + 16'(round));
+        queue_frame(item);
+        while (item.sent_count == 0 || host_busy)
+          @(mac_edge);
+        wait_ns(delays[round]);
+
+        #0.43;
+        fab_reset_n = 0;
+        fabric_reset_count++;
+        wait_ns(15);
+        fabric_pause_after_beats = 0;
+        #0.31;
+        fab_reset_n = 1;
+        fabric_reset_end = $realtime;
+
+        // both connections send again
+        wait_ns(600);
+        orders.push_back(read_block(other, 770 + round, 64));
+        orders.push_back(read_block(cut, 780 + round, 64));
+        orders.push_back(read_block(other, 790 + round, 16));
+        foreach (orders[index])
+          wait_answered(orders[index], 5000, what);
+        orders.delete();
+        quiesce(20000, what);
+        read_counters(counts_after);
+        if (aborted_frames == aborted_before)
+          fail($sformatf("%s: the DATA_READ frame was not cut", what));
+        expect_delta(counts_before, counts_after, REG_TX_ABORTED, aborted_frames - aborted_before,
+                     $sformatf("%s, TX_ABORTED against the frames ended with mac_tx_error", what));
+        check_state(cut, what);
+        check_state(other, what);
+      end
     endtask
 
     // RING RESET ALONE
