@@ -46,7 +46,7 @@ package bench_state;
   int      sink_long_read_started;      // DATA_READ frames of 1 KB
 
   // FABRIC
-  int          fabric_ready_pattern;   // 0 always, 1 random, 2 write data slow
+  int          fabric_ready_pattern;   // 0 always, 1 random, 2 write data slow, 3 none, 4 AR held
   bit          fabric_hold_reads;
   bit          fabric_hold_writes;
   int          fabric_pause_after_beats;

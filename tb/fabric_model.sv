@@ -111,6 +111,7 @@ module fabric_model (
       0: return 1;
       1: return ($urandom % 3) != 0;
       2: return channel != 1 || ($urandom % 4) == 0;
+      4: return channel != 2;
       default: return 0;
     endcase
   endfunction

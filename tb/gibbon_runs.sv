@@ -1746,6 +1746,8 @@ package gibbon_runs;
       end
       $display("ACK_DELAY: first word of the ACK at most %0.1f cycles after ACK_DELAY ticks, bound %0d",
                longest_ack_delay, ACK_PATH_CYCLES);
+      ack_beside_waiting_read();
+      acks_beside_sixteen_reads();
 
       // ACK_EVERY 0 ACTS AS 1
       ring_write(REG_ACK_DELAY, 1000);
@@ -1774,6 +1776,168 @@ package gibbon_runs;
       quiesce(20000, "sequence");
       for (int connection = 6; connection <= 10; connection++)
         check_state(connection, "sequence");
+    endtask
+
+    // ACKNOWLEDGE BESIDE A READ WAITING FOR AR
+    // ACK_EVERY 15, TICK_DIVIDER 10 and ACK_DELAY 30, with the fabric holding
+    // AR. Connection 65 sends a lone CMD_READ of 16 bytes, whose read is
+    // issued and gets no beat, and connection 64 then a CMD_READ behind its
+    // rcv_nxt, answered by a plain ACK, and four ACK frames. No other frame
+    // is queued when the lone command's ACK falls due, so its first word must
+    // come within the bound of the interface notes. Connection 64's frame
+    // follows 0 to 60 mac_clk cycles behind, so that its plain ACK goes
+    // before and after the read is issued.
+    localparam int HELD_DELAY_TICKS = 30;
+    localparam int HELD_AHEAD = 64;
+    localparam int HELD_LONE = 65;
+
+    // A refused frame draws a plain ACK of its own sequence after the
+    // control history's mark taken when it was sent.
+    static task expect_held_ack(int connection, logic [23:0] sequence_number, realtime sent_time, int control_mark,
+                                bit owed, input string what, output bit acknowledged, output bit refused);
+      real since;
+      real bound;
+      bound = real'(HELD_DELAY_TICKS * tick_cycles() + ACK_PATH_CYCLES);
+      acknowledged = distance(host_una[connection], sequence_number) != 0;
+      refused = 0;
+      for (int index = control_mark; index < control_history[connection].size(); index++)
+        if (control_history[connection][index] == {ACK, sequence_number})
+          refused = !acknowledged;
+      if (refused)
+        return;
+      if (!acknowledged) begin
+        fail($sformatf("%s: CMD_READ %06h of connection %0d neither acknowledged nor refused %0.0f cycles after its last word",
+                       what, sequence_number, connection, bound));
+        return;
+      end
+      since = (control_offered[connection] - sent_time) / core_period_ns;
+      $display("%s: connection %0d ACK offered %0.1f cycles after the command's last word, bound %0.0f",
+               what, connection, since, bound);
+      if (since > bound || (owed && since < real'((HELD_DELAY_TICKS - 1) * tick_cycles())))
+        fail($sformatf("%s: connection %0d ACK offered %0.1f cycles after the command's last word, ACK_DELAY gives %0d to %0.0f",
+                       what, connection, since, owed ? (HELD_DELAY_TICKS - 1) * tick_cycles() : 0, bound));
+    endtask
+
+    static task ack_beside_waiting_read();
+      command order;
+      host_frame item;
+      realtime sent_time;
+      bit acknowledged;
+      bit refused;
+      int mark;
+      int gaps[4] = '{0, 8, 24, 60};
+      string what;
+
+      ring_write(REG_TICK_DIVIDER, 10);
+      ring_write(REG_ACK_EVERY, 15);
+      ring_write(REG_ACK_DELAY, HELD_DELAY_TICKS);
+      for (int connection = HELD_AHEAD; connection <= HELD_LONE; connection++) begin
+        host_window[connection] = 16;
+        open_connection(connection, 24'h3C8000 + 24'(connection), 24'hB30000 + 24'(connection << 8));
+      end
+      foreach (gaps[round]) begin
+        what = $sformatf("ACK beside a read waiting for AR, gap %0d", gaps[round]);
+        fabric_ready_pattern = 4;
+        mark = control_history[HELD_LONE].size();
+        order = read_block(HELD_LONE, 810 + round, 16);
+        item = unacked[HELD_LONE][unacked[HELD_LONE].size() - 1];
+        while (item.sent_count == 0 || host_busy)
+          @(mac_edge);
+        sent_time = host_last_taken_time;
+        wait_mac(gaps[round]);
+        queue_frame(stray_command(HELD_AHEAD, host_next[HELD_AHEAD] - 24'd1, 16'hE800 + 16'(round)));
+        repeat (4)
+          queue_ack(HELD_AHEAD);
+
+        // the host takes the ACK whole four words after its first
+        while (distance(host_una[HELD_LONE], item.sequence_number) == 0 &&
+               $realtime - sent_time < real'(HELD_DELAY_TICKS * tick_cycles() + ACK_PATH_CYCLES) * core_period_ns +
+                                       4 * MAC_PERIOD_NS)
+          @(mac_edge);
+        expect_held_ack(HELD_LONE, item.sequence_number, sent_time, mark, 1, what, acknowledged, refused);
+        if (refused)
+          fail($sformatf("%s: the lone CMD_READ was refused", what));
+        wait_ns(500);
+        fabric_ready_pattern = 0;
+        wait_answered(order, 5000, what);
+        quiesce(10000, what);
+      end
+      check_state(HELD_AHEAD, "ACK beside a read waiting for AR");
+      check_state(HELD_LONE, "ACK beside a read waiting for AR");
+    endtask
+
+    // ACKNOWLEDGES BESIDE SIXTEEN READS WAITING FOR AR
+    // With the same settings and AR held for 15 us, each of sixteen
+    // connections sends one CMD_READ, 8 idle mac_clk cycles apart, so that
+    // their ACKs fall due one at a time. The first eight take the owed entries
+    // and are acknowledged by ACK_DELAY, the rest at once through the control
+    // queue, and a read refused for lack of a command-queue entry draws a
+    // plain ACK of its own sequence. Every frame is judged against the bound
+    // of the interface notes, the owed ones against ACK_DELAY as well.
+    localparam int SIXTEEN_FIRST = 66;
+    localparam realtime AR_HELD_NS = 15000.0;
+
+    static task acks_beside_sixteen_reads();
+      command orders[$];
+      host_frame items[16];
+      realtime sent_time[16];
+      int marks[16];
+      bit acknowledged;
+      bit refused;
+      int accepted;
+      int owed;
+      int refusals;
+      realtime start;
+      string what;
+
+      what = "ACKs beside sixteen reads waiting for AR";
+      for (int index = 0; index < 16; index++) begin
+        host_window[SIXTEEN_FIRST + index] = 16;
+        open_connection(SIXTEEN_FIRST + index, 24'h3C9000 + 24'(index), 24'hB38000 + 24'(index << 8));
+      end
+      fabric_ready_pattern = 4;
+      start = $realtime;
+      for (int index = 0; index < 16; index++) begin
+        marks[index] = control_history[SIXTEEN_FIRST + index].size();
+        orders.push_back(read_block(SIXTEEN_FIRST + index, 820 + index, 16));
+        items[index] = unacked[SIXTEEN_FIRST + index][unacked[SIXTEEN_FIRST + index].size() - 1];
+        items[index].idle_before = 8;
+      end
+      for (int index = 0; index < 16; index++) begin
+        while (items[index].sent_count == 0 || host_busy)
+          @(mac_edge);
+        sent_time[index] = host_last_taken_time;
+      end
+
+      // the host takes each ACK whole four words after its first
+      wait_ns(sent_time[15] + real'(HELD_DELAY_TICKS * tick_cycles() + ACK_PATH_CYCLES) * core_period_ns +
+              4 * MAC_PERIOD_NS - $realtime);
+      accepted = 0;
+      owed = 0;
+      refusals = 0;
+      for (int index = 0; index < 16; index++) begin
+        real since;
+        since = (control_offered[SIXTEEN_FIRST + index] - sent_time[index]) / core_period_ns;
+        expect_held_ack(SIXTEEN_FIRST + index, items[index].sequence_number, sent_time[index], marks[index],
+                        since >= real'((HELD_DELAY_TICKS - 1) * tick_cycles()), what, acknowledged, refused);
+        if (acknowledged)
+          accepted++;
+        if (refused)
+          refusals++;
+        if (acknowledged && since >= real'((HELD_DELAY_TICKS - 1) * tick_cycles()))
+          owed++;
+      end
+      $display("%s: %0d of 16 accepted, %0d of them acknowledged by ACK_DELAY, %0d refused", what, accepted, owed,
+               refusals);
+      if (owed > 8)
+        fail($sformatf("%s: %0d frames acknowledged by ACK_DELAY, there are 8 owed entries", what, owed));
+      wait_ns(start + AR_HELD_NS - $realtime);
+      fabric_ready_pattern = 0;
+      foreach (orders[index])
+        wait_answered(orders[index], 10000, what);
+      quiesce(20000, what);
+      for (int index = 0; index < 16; index += 5)
+        check_state(SIXTEEN_FIRST + index, what);
     endtask
 
     // ACKNOWLEDGE RIGHT BEHIND A NAK
@@ -2416,31 +2580,30 @@ package gibbon_runs;
     endtask
 
     // ACK_DELAY NEAR ITS TOP VALUE
-    // ACK_EVERY is 15 and the host holds back the data frame, so only
-    // ACK_DELAY can acknowledge a lone CMD_WRITE. One goes on each of four
-    // connections, 14 mac_clk cycles (18.5 core cycles) apart, so that they
-    // commit about 2.5 cycles apart in the phase of the eight-cycle age scan,
-    // and each ACK must come within the bound of the interface notes.
-    // A CMD_READ does not serve here, even with AR or R held. Its read is
-    // queued, and once one ACK has gone the DATA_READ is chosen ahead and
-    // holds the other ACKs until its first beat, which the bound excludes.
+    // ACK_EVERY is 15 and the fabric holds AR, so only ACK_DELAY can
+    // acknowledge a lone CMD_READ, whose read is issued and gets no beat.
+    // One goes on each of four connections, 14 mac_clk cycles (18.5 core
+    // cycles) apart, so that they commit about 2.5 cycles apart in the phase
+    // of the eight-cycle age scan, and each ACK must come within the bound of
+    // the interface notes. The first ACK lets the next frame be chosen, and
+    // a read that waits at the fabric is no frame on mac_tx, so it must not
+    // hold the others.
     localparam int TOP_DELAY_CONNECTIONS = 4;
 
     static task ack_delay_at_top(int first, int block, logic [15:0] delay);
       command orders[TOP_DELAY_CONNECTIONS];
-      host_frame data_frames[TOP_DELAY_CONNECTIONS];
-      host_frame item;
+      host_frame items[TOP_DELAY_CONNECTIONS];
       realtime sent_time[TOP_DELAY_CONNECTIONS];
       real since;
       real bound;
       bit acknowledged;
       string what;
       ring_write(REG_ACK_DELAY, 32'(delay));
+      fabric_ready_pattern = 4;
       for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++) begin
-        orders[index] = send_write(first + index, block_address(block + index), 64,
-                                   32'hACDF_0000 + 32'(block + index), data_frames[index]);
-        item = unacked[first + index][unacked[first + index].size() - 2];
-        while (item.sent_count == 0 || host_busy)
+        orders[index] = read_block(first + index, block + index, 64);
+        items[index] = unacked[first + index][unacked[first + index].size() - 1];
+        while (items[index].sent_count == 0 || host_busy)
           @(mac_edge);
         sent_time[index] = host_last_taken_time;
         wait_mac(9);
@@ -2452,14 +2615,14 @@ package gibbon_runs;
         @(mac_edge);
         acknowledged = 1;
         for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++)
-          if (host_una[first + index] != data_frames[index].sequence_number)
+          if (host_una[first + index] != host_next[first + index])
             acknowledged = 0;
       end while (!acknowledged && $realtime - sent_time[TOP_DELAY_CONNECTIONS - 1] <
                                   bound * core_period_ns + 4 * MAC_PERIOD_NS);
       for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++) begin
         what = $sformatf("ACK_DELAY %04h, connection %0d", delay, first + index);
-        if (host_una[first + index] != data_frames[index].sequence_number)
-          fail($sformatf("%s: the lone CMD_WRITE not acknowledged %0.0f cycles after its last word", what, bound));
+        if (host_una[first + index] != host_next[first + index])
+          fail($sformatf("%s: the lone CMD_READ not acknowledged %0.0f cycles after its last word", what, bound));
         else begin
           since = (control_offered[first + index] - sent_time[index]) / core_period_ns;
           $display("%s: ACK offered %0.1f cycles after the command's last word, bound %0.0f", what, since, bound);
@@ -2468,8 +2631,7 @@ package gibbon_runs;
                            what, since, (int'(delay) - 1) * tick_cycles(), bound));
         end
       end
-      foreach (data_frames[index])
-        queue_frame(data_frames[index]);
+      fabric_ready_pattern = 0;
       foreach (orders[index])
         wait_answered(orders[index], 5000, $sformatf("ACK_DELAY %04h", delay));
     endtask
