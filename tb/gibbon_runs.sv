@@ -2764,6 +2764,100 @@ package gibbon_runs;
       slow_host_beside_others();
       short_read_credit();
       window_behind_unsent();
+      full_window_beside_others();
+    endtask
+
+    // A HOST WAITING FOR A FULL WINDOW OF 8
+    // Connections 44 to 47 keep two 256-byte reads pending and acknowledge at
+    // once, first alone and then beside connection 48. Its host has window 8,
+    // asks for eight 1 KB reads, receives them, asks for eight more and then
+    // acknowledges nothing for WINDOW_WAIT_NS, every frame of it carrying its
+    // old acknowledge. Over that time the four must complete at least 90% of
+    // the reads they completed alone over the same time, and none may take
+    // longer than READ_BOUND_NS (the steps are in the testbench notes).
+    localparam realtime WINDOW_WAIT_NS = 40000.0;
+    localparam int READERS_FIRST = 44;
+    localparam int WINDOW_HOST = READERS_FIRST + 4;
+
+    static task four_readers(realtime duration, output int completed, output realtime longest);
+      command pending[$];
+      realtime start;
+      int turn;
+      start = $realtime;
+      completed = 0;
+      longest = 0;
+      turn = 0;
+      while ($realtime - start < duration) begin
+        for (int connection = READERS_FIRST; connection < WINDOW_HOST; connection++)
+          if (commands_outstanding(connection) < 2) begin
+            pending.push_back(read_block(connection, 600 + 8 * (connection - READERS_FIRST) + turn % 8, 256));
+            turn++;
+          end
+        for (int index = pending.size() - 1; index >= 0; index--)
+          if (pending[index].answered) begin
+            if (pending[index].answer_time - pending[index].sent_time > longest)
+              longest = pending[index].answer_time - pending[index].sent_time;
+            completed++;
+            pending.delete(index);
+          end
+        wait_mac(2);
+      end
+
+      // a read still pending counts with its age
+      foreach (pending[index])
+        if ($realtime - pending[index].sent_time > longest)
+          longest = $realtime - pending[index].sent_time;
+    endtask
+
+    static task full_window_beside_others();
+      command orders[$];
+      int alone;
+      int beside;
+      realtime longest_alone;
+      realtime longest_beside;
+      string what;
+
+      what = "host waiting for a full window of 8";
+      for (int connection = READERS_FIRST; connection < WINDOW_HOST; connection++) begin
+        host_window[connection] = 16;
+        open_connection(connection, 24'h3D8000 + 24'(connection), 24'hB70000 + 24'(connection << 8));
+      end
+      host_window[WINDOW_HOST] = 8;
+      open_connection(WINDOW_HOST, 24'h3D8000 + 24'(WINDOW_HOST), 24'hB70000 + 24'(WINDOW_HOST << 8));
+
+      four_readers(WINDOW_WAIT_NS, alone, longest_alone);
+      $display("%s: the four hosts alone complete %0d reads of 256 bytes in %0.0f ns, the longest in %0.1f ns",
+               what, alone, WINDOW_WAIT_NS, longest_alone);
+      quiesce(20000, what);
+
+      // eight reads received, eight more asked for without an acknowledge
+      hold_acks[WINDOW_HOST] = 1;
+      for (int index = 0; index < 8; index++)
+        orders.push_back(read_block(WINDOW_HOST, 620 + index, 1024));
+      foreach (orders[index])
+        wait_answered(orders[index], 10000, what);
+      orders.delete();
+      for (int index = 0; index < 8; index++)
+        orders.push_back(read_block(WINDOW_HOST, 628 + index, 1024));
+      while (unacked[WINDOW_HOST][$].sent_count == 0 || host_busy)
+        @(mac_edge);
+
+      four_readers(WINDOW_WAIT_NS, beside, longest_beside);
+      $display("%s: beside it the four complete %0d reads, %0.1f%% of %0d alone, the longest in %0.1f ns, bound %0.0f ns",
+               what, beside, 100.0 * beside / alone, alone, longest_beside, READ_BOUND_NS);
+      if (beside < alone * 0.9)
+        fail($sformatf("%s: the four hosts complete %0d reads beside it, %0d alone, below 90%%", what, beside, alone));
+      if (longest_beside > READ_BOUND_NS || longest_alone > READ_BOUND_NS)
+        fail($sformatf("%s: a read of the four hosts took %0.1f ns beside it (%0.1f ns alone), bound %0.0f ns",
+                       what, longest_beside, longest_alone, READ_BOUND_NS));
+
+      hold_acks[WINDOW_HOST] = 0;
+      send_ack(WINDOW_HOST);
+      foreach (orders[index])
+        wait_answered(orders[index], 20000, what);
+      quiesce(30000, what);
+      for (int connection = READERS_FIRST; connection <= WINDOW_HOST; connection++)
+        check_state(connection, what);
     endtask
 
     // SHORT READS AGAINST READ_BUFFER ROOM
@@ -4792,7 +4886,7 @@ package gibbon_runs;
         "gating":     watchdog_ns = 400000;
         "ring":       watchdog_ns = 300000;
         "protocol":   watchdog_ns = 300000;
-        "buffers":    watchdog_ns = 400000;
+        "buffers":    watchdog_ns = 500000;
         default: ;
       endcase
       reset_all();
