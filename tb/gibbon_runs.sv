@@ -1410,17 +1410,20 @@ package gibbon_runs;
         fail("window 0: the probe was never replayed");
 
       // WINDOW SHRINK
-      // An ACK frees two frames of a full window of 4, and a second ACK of
-      // the same value shrinks the window to 1 from 0 to 11 mac_clk cycles
-      // later. A frame that the engine chose on the first may still leave
-      // after the second, within the bound on the window lag.
+      // An ACK frees two frames of a full window of 4, two CMD_READs follow
+      // it on that window, and a second ACK of the same value shrinks the
+      // window to 1 from 0 to 11 mac_clk cycles later. A CMD_READ is taken
+      // only while the frames sent and its connection's reads fit its own
+      // header's window, so the two reads come after the first ACK. A frame
+      // that the engine chose on the first may still leave after the second,
+      // within the bound on the window lag.
       open_connection(12, 24'h350000, 24'h900000);
       count = window_lag_frames;
       for (int offset = 0; offset < 12; offset++) begin
         logic [23:0] freed;
         host_window[12] = 4;
         hold_acks[12] = 1;
-        for (int index = 0; index < 6; index++)
+        for (int index = 0; index < 4; index++)
           orders.push_back(read_block(12, 280 + index, 16));
         sent_time = $realtime;
         while (distance(engine_top[12], ack_sent[12]) < 4 && $realtime - sent_time < 5000)
@@ -1428,6 +1431,8 @@ package gibbon_runs;
         wait_ns(300);
         freed = ack_sent[12] + 2;
         send_forced_ack(12, ACK, freed);
+        for (int index = 4; index < 6; index++)
+          orders.push_back(read_block(12, 280 + index, 16));
         while (transmit_queue.size() != 0 || host_busy)
           @(mac_edge);
         repeat (offset)
@@ -1470,7 +1475,7 @@ package gibbon_runs;
         logic [23:0] freed;
         host_window[20] = 4;
         hold_acks[20] = 1;
-        for (int index = 0; index < 6; index++)
+        for (int index = 0; index < 4; index++)
           orders.push_back(read_block(20, 300 + index, 16));
         sent_time = $realtime;
         while (distance(engine_top[20], ack_sent[20]) < 4 && $realtime - sent_time < 5000)
@@ -1483,6 +1488,8 @@ package gibbon_runs;
         wait_ns(100);
         freed = ack_sent[20] + 2;
         send_forced_ack(20, ACK, freed);
+        for (int index = 4; index < 6; index++)
+          orders.push_back(read_block(20, 300 + index, 16));
         while (transmit_queue.size() != 0 || host_busy)
           @(mac_edge);
         repeat (offset)
