@@ -1879,8 +1879,10 @@ package gibbon_runs;
     // their ACKs fall due one at a time. The first eight take the owed entries
     // and are acknowledged by ACK_DELAY, the rest at once through the control
     // queue, and a read refused for lack of a command-queue entry draws a
-    // plain ACK of its own sequence. Every frame is judged against the bound
-    // of the interface notes, the owed ones against ACK_DELAY as well.
+    // plain ACK of its own sequence. Every accepted frame's ACK is judged
+    // against the upper bound of the interface notes, and at most eight may
+    // come as late as ACK_DELAY. A frame's ACK counts as owed by its time, so
+    // the lower bound holds there by definition.
     localparam int SIXTEEN_FIRST = 66;
     localparam realtime AR_HELD_NS = 15000.0;
 
