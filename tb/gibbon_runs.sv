@@ -1410,17 +1410,20 @@ package gibbon_runs;
         fail("window 0: the probe was never replayed");
 
       // WINDOW SHRINK
-      // An ACK frees two frames of a full window of 4, and a second ACK of
-      // the same value shrinks the window to 1 from 0 to 11 mac_clk cycles
-      // later. A frame that the engine chose on the first may still leave
-      // after the second, within the bound on the window lag.
+      // An ACK frees two frames of a full window of 4, two CMD_READs follow
+      // it on that window, and a second ACK of the same value shrinks the
+      // window to 1 from 0 to 11 mac_clk cycles later. A CMD_READ is taken
+      // only while the frames sent and its connection's reads fit its own
+      // header's window, so the two reads come after the first ACK. A frame
+      // that the engine chose on the first may still leave after the second,
+      // within the bound on the window lag.
       open_connection(12, 24'h350000, 24'h900000);
       count = window_lag_frames;
       for (int offset = 0; offset < 12; offset++) begin
         logic [23:0] freed;
         host_window[12] = 4;
         hold_acks[12] = 1;
-        for (int index = 0; index < 6; index++)
+        for (int index = 0; index < 4; index++)
           orders.push_back(read_block(12, 280 + index, 16));
         sent_time = $realtime;
         while (distance(engine_top[12], ack_sent[12]) < 4 && $realtime - sent_time < 5000)
@@ -1428,6 +1431,8 @@ package gibbon_runs;
         wait_ns(300);
         freed = ack_sent[12] + 2;
         send_forced_ack(12, ACK, freed);
+        for (int index = 4; index < 6; index++)
+          orders.push_back(read_block(12, 280 + index, 16));
         while (transmit_queue.size() != 0 || host_busy)
           @(mac_edge);
         repeat (offset)
@@ -1470,7 +1475,7 @@ package gibbon_runs;
         logic [23:0] freed;
         host_window[20] = 4;
         hold_acks[20] = 1;
-        for (int index = 0; index < 6; index++)
+        for (int index = 0; index < 4; index++)
           orders.push_back(read_block(20, 300 + index, 16));
         sent_time = $realtime;
         while (distance(engine_top[20], ack_sent[20]) < 4 && $realtime - sent_time < 5000)
@@ -1483,6 +1488,8 @@ package gibbon_runs;
         wait_ns(100);
         freed = ack_sent[20] + 2;
         send_forced_ack(20, ACK, freed);
+        for (int index = 4; index < 6; index++)
+          orders.push_back(read_block(20, 300 + index, 16));
         while (transmit_queue.size() != 0 || host_busy)
           @(mac_edge);
         repeat (offset)
@@ -1746,6 +1753,8 @@ package gibbon_runs;
       end
       $display("ACK_DELAY: first word of the ACK at most %0.1f cycles after ACK_DELAY ticks, bound %0d",
                longest_ack_delay, ACK_PATH_CYCLES);
+      ack_beside_waiting_read();
+      acks_beside_sixteen_reads();
 
       // ACK_EVERY 0 ACTS AS 1
       ring_write(REG_ACK_DELAY, 1000);
@@ -1774,6 +1783,170 @@ package gibbon_runs;
       quiesce(20000, "sequence");
       for (int connection = 6; connection <= 10; connection++)
         check_state(connection, "sequence");
+    endtask
+
+    // ACKNOWLEDGE BESIDE A READ WAITING FOR AR
+    // ACK_EVERY 15, TICK_DIVIDER 10 and ACK_DELAY 30, with the fabric holding
+    // AR. Connection 65 sends a lone CMD_READ of 16 bytes, whose read is
+    // issued and gets no beat, and connection 64 then a CMD_READ behind its
+    // rcv_nxt, answered by a plain ACK, and four ACK frames. No other frame
+    // is queued when the lone command's ACK falls due, so its first word must
+    // come within the bound of the interface notes. Connection 64's frame
+    // follows 0 to 60 mac_clk cycles behind, so that its plain ACK goes
+    // before and after the read is issued.
+    localparam int HELD_DELAY_TICKS = 30;
+    localparam int HELD_AHEAD = 64;
+    localparam int HELD_LONE = 65;
+
+    // A refused frame draws a plain ACK of its own sequence after the
+    // control history's mark taken when it was sent.
+    static task expect_held_ack(int connection, logic [23:0] sequence_number, realtime sent_time, int control_mark,
+                                bit owed, input string what, output bit acknowledged, output bit refused);
+      real since;
+      real bound;
+      bound = real'(HELD_DELAY_TICKS * tick_cycles() + ACK_PATH_CYCLES);
+      acknowledged = distance(host_una[connection], sequence_number) != 0;
+      refused = 0;
+      for (int index = control_mark; index < control_history[connection].size(); index++)
+        if (control_history[connection][index] == {ACK, sequence_number})
+          refused = !acknowledged;
+      if (refused)
+        return;
+      if (!acknowledged) begin
+        fail($sformatf("%s: CMD_READ %06h of connection %0d neither acknowledged nor refused %0.0f cycles after its last word",
+                       what, sequence_number, connection, bound));
+        return;
+      end
+      since = (control_offered[connection] - sent_time) / core_period_ns;
+      $display("%s: connection %0d ACK offered %0.1f cycles after the command's last word, bound %0.0f",
+               what, connection, since, bound);
+      if (since > bound || (owed && since < real'((HELD_DELAY_TICKS - 1) * tick_cycles())))
+        fail($sformatf("%s: connection %0d ACK offered %0.1f cycles after the command's last word, ACK_DELAY gives %0d to %0.0f",
+                       what, connection, since, owed ? (HELD_DELAY_TICKS - 1) * tick_cycles() : 0, bound));
+    endtask
+
+    static task ack_beside_waiting_read();
+      command order;
+      host_frame item;
+      realtime sent_time;
+      bit acknowledged;
+      bit refused;
+      int mark;
+      int gaps[4] = '{0, 8, 24, 60};
+      string what;
+
+      ring_write(REG_TICK_DIVIDER, 10);
+      ring_write(REG_ACK_EVERY, 15);
+      ring_write(REG_ACK_DELAY, HELD_DELAY_TICKS);
+      for (int connection = HELD_AHEAD; connection <= HELD_LONE; connection++) begin
+        host_window[connection] = 16;
+        open_connection(connection, 24'h3C8000 + 24'(connection), 24'hB30000 + 24'(connection << 8));
+      end
+      foreach (gaps[round]) begin
+        what = $sformatf("ACK beside a read waiting for AR, gap %0d", gaps[round]);
+        fabric_ready_pattern = 4;
+        mark = control_history[HELD_LONE].size();
+        order = read_block(HELD_LONE, 810 + round, 16);
+        item = unacked[HELD_LONE][unacked[HELD_LONE].size() - 1];
+        while (item.sent_count == 0 || host_busy)
+          @(mac_edge);
+        sent_time = host_last_taken_time;
+        wait_mac(gaps[round]);
+        queue_frame(stray_command(HELD_AHEAD, host_next[HELD_AHEAD] - 24'd1, 16'hE800 + 16'(round)));
+        repeat (4)
+          queue_ack(HELD_AHEAD);
+
+        // the host takes the ACK whole four words after its first
+        while (distance(host_una[HELD_LONE], item.sequence_number) == 0 &&
+               $realtime - sent_time < real'(HELD_DELAY_TICKS * tick_cycles() + ACK_PATH_CYCLES) * core_period_ns +
+                                       4 * MAC_PERIOD_NS)
+          @(mac_edge);
+        expect_held_ack(HELD_LONE, item.sequence_number, sent_time, mark, 1, what, acknowledged, refused);
+        if (refused)
+          fail($sformatf("%s: the lone CMD_READ was refused", what));
+        wait_ns(500);
+        fabric_ready_pattern = 0;
+        wait_answered(order, 5000, what);
+        quiesce(10000, what);
+      end
+      check_state(HELD_AHEAD, "ACK beside a read waiting for AR");
+      check_state(HELD_LONE, "ACK beside a read waiting for AR");
+    endtask
+
+    // ACKNOWLEDGES BESIDE SIXTEEN READS WAITING FOR AR
+    // With the same settings and AR held for 15 us, each of sixteen
+    // connections sends one CMD_READ, 8 idle mac_clk cycles apart, so that
+    // their ACKs fall due one at a time. The first eight take the owed entries
+    // and are acknowledged by ACK_DELAY, the rest at once through the control
+    // queue, and a read refused for lack of a command-queue entry draws a
+    // plain ACK of its own sequence. Every accepted frame's ACK is judged
+    // against the upper bound of the interface notes, and at most eight may
+    // come as late as ACK_DELAY. A frame's ACK counts as owed by its time, so
+    // the lower bound holds there by definition.
+    localparam int SIXTEEN_FIRST = 66;
+    localparam realtime AR_HELD_NS = 15000.0;
+
+    static task acks_beside_sixteen_reads();
+      command orders[$];
+      host_frame items[16];
+      realtime sent_time[16];
+      int marks[16];
+      bit acknowledged;
+      bit refused;
+      int accepted;
+      int owed;
+      int refusals;
+      realtime start;
+      string what;
+
+      what = "ACKs beside sixteen reads waiting for AR";
+      for (int index = 0; index < 16; index++) begin
+        host_window[SIXTEEN_FIRST + index] = 16;
+        open_connection(SIXTEEN_FIRST + index, 24'h3C9000 + 24'(index), 24'hB38000 + 24'(index << 8));
+      end
+      fabric_ready_pattern = 4;
+      start = $realtime;
+      for (int index = 0; index < 16; index++) begin
+        marks[index] = control_history[SIXTEEN_FIRST + index].size();
+        orders.push_back(read_block(SIXTEEN_FIRST + index, 820 + index, 16));
+        items[index] = unacked[SIXTEEN_FIRST + index][unacked[SIXTEEN_FIRST + index].size() - 1];
+        items[index].idle_before = 8;
+      end
+      for (int index = 0; index < 16; index++) begin
+        while (items[index].sent_count == 0 || host_busy)
+          @(mac_edge);
+        sent_time[index] = host_last_taken_time;
+      end
+
+      // the host takes each ACK whole four words after its first
+      wait_ns(sent_time[15] + real'(HELD_DELAY_TICKS * tick_cycles() + ACK_PATH_CYCLES) * core_period_ns +
+              4 * MAC_PERIOD_NS - $realtime);
+      accepted = 0;
+      owed = 0;
+      refusals = 0;
+      for (int index = 0; index < 16; index++) begin
+        real since;
+        since = (control_offered[SIXTEEN_FIRST + index] - sent_time[index]) / core_period_ns;
+        expect_held_ack(SIXTEEN_FIRST + index, items[index].sequence_number, sent_time[index], marks[index],
+                        since >= real'((HELD_DELAY_TICKS - 1) * tick_cycles()), what, acknowledged, refused);
+        if (acknowledged)
+          accepted++;
+        if (refused)
+          refusals++;
+        if (acknowledged && since >= real'((HELD_DELAY_TICKS - 1) * tick_cycles()))
+          owed++;
+      end
+      $display("%s: %0d of 16 accepted, %0d of them acknowledged by ACK_DELAY, %0d refused", what, accepted, owed,
+               refusals);
+      if (owed > 8)
+        fail($sformatf("%s: %0d frames acknowledged by ACK_DELAY, there are 8 owed entries", what, owed));
+      wait_ns(start + AR_HELD_NS - $realtime);
+      fabric_ready_pattern = 0;
+      foreach (orders[index])
+        wait_answered(orders[index], 10000, what);
+      quiesce(20000, what);
+      for (int index = 0; index < 16; index += 5)
+        check_state(SIXTEEN_FIRST + index, what);
     endtask
 
     // ACKNOWLEDGE RIGHT BEHIND A NAK
@@ -2416,31 +2589,30 @@ package gibbon_runs;
     endtask
 
     // ACK_DELAY NEAR ITS TOP VALUE
-    // ACK_EVERY is 15 and the host holds back the data frame, so only
-    // ACK_DELAY can acknowledge a lone CMD_WRITE. One goes on each of four
-    // connections, 14 mac_clk cycles (18.5 core cycles) apart, so that they
-    // commit about 2.5 cycles apart in the phase of the eight-cycle age scan,
-    // and each ACK must come within the bound of the interface notes.
-    // A CMD_READ does not serve here, even with AR or R held. Its read is
-    // queued, and once one ACK has gone the DATA_READ is chosen ahead and
-    // holds the other ACKs until its first beat, which the bound excludes.
+    // ACK_EVERY is 15 and the fabric holds AR, so only ACK_DELAY can
+    // acknowledge a lone CMD_READ, whose read is issued and gets no beat.
+    // One goes on each of four connections, 14 mac_clk cycles (18.5 core
+    // cycles) apart, so that they commit about 2.5 cycles apart in the phase
+    // of the eight-cycle age scan, and each ACK must come within the bound of
+    // the interface notes. The first ACK lets the next frame be chosen, and
+    // a read that waits at the fabric is no frame on mac_tx, so it must not
+    // hold the others.
     localparam int TOP_DELAY_CONNECTIONS = 4;
 
     static task ack_delay_at_top(int first, int block, logic [15:0] delay);
       command orders[TOP_DELAY_CONNECTIONS];
-      host_frame data_frames[TOP_DELAY_CONNECTIONS];
-      host_frame item;
+      host_frame items[TOP_DELAY_CONNECTIONS];
       realtime sent_time[TOP_DELAY_CONNECTIONS];
       real since;
       real bound;
       bit acknowledged;
       string what;
       ring_write(REG_ACK_DELAY, 32'(delay));
+      fabric_ready_pattern = 4;
       for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++) begin
-        orders[index] = send_write(first + index, block_address(block + index), 64,
-                                   32'hACDF_0000 + 32'(block + index), data_frames[index]);
-        item = unacked[first + index][unacked[first + index].size() - 2];
-        while (item.sent_count == 0 || host_busy)
+        orders[index] = read_block(first + index, block + index, 64);
+        items[index] = unacked[first + index][unacked[first + index].size() - 1];
+        while (items[index].sent_count == 0 || host_busy)
           @(mac_edge);
         sent_time[index] = host_last_taken_time;
         wait_mac(9);
@@ -2452,14 +2624,14 @@ package gibbon_runs;
         @(mac_edge);
         acknowledged = 1;
         for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++)
-          if (host_una[first + index] != data_frames[index].sequence_number)
+          if (host_una[first + index] != host_next[first + index])
             acknowledged = 0;
       end while (!acknowledged && $realtime - sent_time[TOP_DELAY_CONNECTIONS - 1] <
                                   bound * core_period_ns + 4 * MAC_PERIOD_NS);
       for (int index = 0; index < TOP_DELAY_CONNECTIONS; index++) begin
         what = $sformatf("ACK_DELAY %04h, connection %0d", delay, first + index);
-        if (host_una[first + index] != data_frames[index].sequence_number)
-          fail($sformatf("%s: the lone CMD_WRITE not acknowledged %0.0f cycles after its last word", what, bound));
+        if (host_una[first + index] != host_next[first + index])
+          fail($sformatf("%s: the lone CMD_READ not acknowledged %0.0f cycles after its last word", what, bound));
         else begin
           since = (control_offered[first + index] - sent_time[index]) / core_period_ns;
           $display("%s: ACK offered %0.1f cycles after the command's last word, bound %0.0f", what, since, bound);
@@ -2468,8 +2640,7 @@ package gibbon_runs;
                            what, since, (int'(delay) - 1) * tick_cycles(), bound));
         end
       end
-      foreach (data_frames[index])
-        queue_frame(data_frames[index]);
+      fabric_ready_pattern = 0;
       foreach (orders[index])
         wait_answered(orders[index], 5000, $sformatf("ACK_DELAY %04h", delay));
     endtask
@@ -2602,6 +2773,100 @@ package gibbon_runs;
       slow_host_beside_others();
       short_read_credit();
       window_behind_unsent();
+      full_window_beside_others();
+    endtask
+
+    // A HOST WAITING FOR A FULL WINDOW OF 8
+    // Connections 44 to 47 keep two 256-byte reads pending and acknowledge at
+    // once, first alone and then beside connection 48. Its host has window 8,
+    // asks for eight 1 KB reads, receives them, asks for eight more and then
+    // acknowledges nothing for WINDOW_WAIT_NS, every frame of it carrying its
+    // old acknowledge. Over that time the four must complete at least 90% of
+    // the reads they completed alone over the same time, and none may take
+    // longer than READ_BOUND_NS (the steps are in the testbench notes).
+    localparam realtime WINDOW_WAIT_NS = 40000.0;
+    localparam int READERS_FIRST = 44;
+    localparam int WINDOW_HOST = READERS_FIRST + 4;
+
+    static task four_readers(realtime duration, output int completed, output realtime longest);
+      command pending[$];
+      realtime start;
+      int turn;
+      start = $realtime;
+      completed = 0;
+      longest = 0;
+      turn = 0;
+      while ($realtime - start < duration) begin
+        for (int connection = READERS_FIRST; connection < WINDOW_HOST; connection++)
+          if (commands_outstanding(connection) < 2) begin
+            pending.push_back(read_block(connection, 600 + 8 * (connection - READERS_FIRST) + turn % 8, 256));
+            turn++;
+          end
+        for (int index = pending.size() - 1; index >= 0; index--)
+          if (pending[index].answered) begin
+            if (pending[index].answer_time - pending[index].sent_time > longest)
+              longest = pending[index].answer_time - pending[index].sent_time;
+            completed++;
+            pending.delete(index);
+          end
+        wait_mac(2);
+      end
+
+      // a read still pending counts with its age
+      foreach (pending[index])
+        if ($realtime - pending[index].sent_time > longest)
+          longest = $realtime - pending[index].sent_time;
+    endtask
+
+    static task full_window_beside_others();
+      command orders[$];
+      int alone;
+      int beside;
+      realtime longest_alone;
+      realtime longest_beside;
+      string what;
+
+      what = "host waiting for a full window of 8";
+      for (int connection = READERS_FIRST; connection < WINDOW_HOST; connection++) begin
+        host_window[connection] = 16;
+        open_connection(connection, 24'h3D8000 + 24'(connection), 24'hB70000 + 24'(connection << 8));
+      end
+      host_window[WINDOW_HOST] = 8;
+      open_connection(WINDOW_HOST, 24'h3D8000 + 24'(WINDOW_HOST), 24'hB70000 + 24'(WINDOW_HOST << 8));
+
+      four_readers(WINDOW_WAIT_NS, alone, longest_alone);
+      $display("%s: the four hosts alone complete %0d reads of 256 bytes in %0.0f ns, the longest in %0.1f ns",
+               what, alone, WINDOW_WAIT_NS, longest_alone);
+      quiesce(20000, what);
+
+      // eight reads received, eight more asked for without an acknowledge
+      hold_acks[WINDOW_HOST] = 1;
+      for (int index = 0; index < 8; index++)
+        orders.push_back(read_block(WINDOW_HOST, 620 + index, 1024));
+      foreach (orders[index])
+        wait_answered(orders[index], 10000, what);
+      orders.delete();
+      for (int index = 0; index < 8; index++)
+        orders.push_back(read_block(WINDOW_HOST, 628 + index, 1024));
+      while (unacked[WINDOW_HOST][$].sent_count == 0 || host_busy)
+        @(mac_edge);
+
+      four_readers(WINDOW_WAIT_NS, beside, longest_beside);
+      $display("%s: beside it the four complete %0d reads, %0.1f%% of %0d alone, the longest in %0.1f ns, bound %0.0f ns",
+               what, beside, 100.0 * beside / alone, alone, longest_beside, READ_BOUND_NS);
+      if (beside < alone * 0.9)
+        fail($sformatf("%s: the four hosts complete %0d reads beside it, %0d alone, below 90%%", what, beside, alone));
+      if (longest_beside > READ_BOUND_NS || longest_alone > READ_BOUND_NS)
+        fail($sformatf("%s: a read of the four hosts took %0.1f ns beside it (%0.1f ns alone), bound %0.0f ns",
+                       what, longest_beside, longest_alone, READ_BOUND_NS));
+
+      hold_acks[WINDOW_HOST] = 0;
+      send_ack(WINDOW_HOST);
+      foreach (orders[index])
+        wait_answered(orders[index], 20000, what);
+      quiesce(30000, what);
+      for (int connection = READERS_FIRST; connection <= WINDOW_HOST; connection++)
+        check_state(connection, what);
     endtask
 
     // SHORT READS AGAINST READ_BUFFER ROOM
@@ -3792,6 +4057,96 @@ package gibbon_runs;
       quiesce(30000, "fab reset of one edge");
       for (int connection = 0; connection < 4; connection++)
         check_state(connection, "fab reset of one edge");
+
+      cut_with_control_ahead();
+    endtask
+
+    // A FAB RESET WITH A CONTROL FRAME CHOSEN AHEAD
+    // The burst of a DATA_READ pauses within its last 12 payload words (from
+    // its header on for a read of 128 bytes), so the frame waits on mac_tx
+    // where the next frame is chosen. A CMD_READ behind rcv_nxt on another
+    // connection then draws a plain ACK, or one ahead of it a NAK, which is
+    // chosen ahead, and the fab reset cuts the DATA_READ 0 to 150 ns later.
+    // Every later frame of both connections must take its own snd_nxt, and
+    // TX_ABORTED must move by the frames ended with mac_tx_error alone.
+    localparam int CUT_ROUNDS = 8;
+
+    static task cut_with_control_ahead();
+      counters_t counts_before;
+      counters_t counts_after;
+      command orders[$];
+      host_frame item;
+      realtime start;
+      int aborted_before;
+      int cut;
+      int other;
+      int lengths[CUT_ROUNDS] = '{1024, 1024, 128, 1024, 128, 1024, 1024, 128};
+      int pauses[CUT_ROUNDS] = '{56, 60, 4, 53, 1, 62, 58, 6};
+      realtime delays[CUT_ROUNDS] = '{60.0, 150.0, 60.0, 20.0, 100.0, 40.0, 0.0, 30.0};
+      string what;
+
+      // The other connection's window is wide, so that a wrong snd_nxt still
+      // lets its reads go, and the frames show the sequence they took.
+      for (int connection = 4; connection < 8; connection++) begin
+        host_window[connection] = (connection < 6) ? 16 : 64;
+        open_connection(connection, 24'h3F0000 + 24'(connection),
+                        (connection < 6) ? 24'h000010 + 24'(connection) : 24'hFFFFF7 + 24'(connection));
+      end
+      fabric_pause_cycles = 2000;
+
+      for (int round = 0; round < CUT_ROUNDS; round++) begin
+        what = $sformatf("fab reset with a control frame chosen ahead, round %0d", round);
+        cut = 4 + round % 2;
+        other = 6 + (round / 2) % 2;
+        read_counters(counts_before);
+        aborted_before = aborted_frames;
+
+        // DATA_READ waiting on its paused burst
+        fabric_pause_after_beats = pauses[round];
+        void'(read_block(cut, 760 + round, lengths[round]));
+        start = $realtime;
+        while (!(sink_in_frame && sink_data_read_frame && fabric_read_paused) && $realtime - start < 5000)
+          wait_mac(1);
+        if (!(sink_in_frame && sink_data_read_frame && fabric_read_paused))
+          fail($sformatf("%s: no DATA_READ frame waiting on a paused burst", what));
+        wait_ns(40);
+
+        // the control frame of the other connection
+        if (round % 4 == 3)
+          item = stray_command(other, host_next[other] + 24'd1, 16'hE700 + 16'(round));
+        else
+          item = stray_command(other, host_next[other] - 24'd1, 16'hE700 + 16'(round));
+        queue_frame(item);
+        while (item.sent_count == 0 || host_busy)
+          @(mac_edge);
+        wait_ns(delays[round]);
+
+        #0.43;
+        fab_reset_n = 0;
+        fabric_reset_count++;
+        wait_ns(15);
+        fabric_pause_after_beats = 0;
+        #0.31;
+        fab_reset_n = 1;
+        fabric_reset_end = $realtime;
+
+        // both connections send again
+        wait_ns(600);
+        orders.push_back(read_block(other, 770 + round, 64));
+        orders.push_back(read_block(cut, 780 + round, 64));
+        orders.push_back(read_block(other, 790 + round, 16));
+        foreach (orders[index])
+          wait_answered(orders[index], 5000, what);
+        orders.delete();
+        quiesce(20000, what);
+        read_counters(counts_after);
+        if (aborted_frames == aborted_before)
+          fail($sformatf("%s: the DATA_READ frame was not cut", what));
+        expect_delta(counts_before, counts_after, REG_TX_ABORTED, aborted_frames - aborted_before,
+                     $sformatf("%s, TX_ABORTED against the frames ended with mac_tx_error", what));
+        check_state(cut, what);
+        check_state(other, what);
+      end
     endtask
 
     // RING RESET ALONE
@@ -4540,7 +4895,7 @@ package gibbon_runs;
         "gating":     watchdog_ns = 400000;
         "ring":       watchdog_ns = 300000;
         "protocol":   watchdog_ns = 300000;
-        "buffers":    watchdog_ns = 400000;
+        "buffers":    watchdog_ns = 500000;
         default: ;
       endcase
       reset_all();
