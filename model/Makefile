@@ -20,6 +20,13 @@ messages_two_commands_MODEL := messages.m
 messages_two_commands_SED := $(TWO_COMMANDS)
 messages_two_commands_EXPECT := pass
 
+# two commands at window 1, where the command's window check binds
+SMALL_WINDOW := s/^  HOST_PENDING : 1;/  HOST_PENDING : 2;/; s/^  QUEUE_DEPTH : 1;/  QUEUE_DEPTH : 2;/; \
+  s/^  WRITES : true;/  WRITES : false;/; s/^  DISRUPTIONS : 1; /  DISRUPTIONS : 0; /
+messages_small_window_MODEL := messages.m
+messages_small_window_SED := $(SMALL_WINDOW)
+messages_small_window_EXPECT := pass
+
 pipeline_receive_MODEL := pipeline.m
 pipeline_receive_SED := s/^  TRANSMIT_SIDE : true;/  TRANSMIT_SIDE : false;/
 pipeline_receive_EXPECT := pass
@@ -54,6 +61,10 @@ old_stale_completion_MODEL := messages.m
 old_stale_completion_SED := s/^  STALE_COMPLETION_DROP : true;/  STALE_COMPLETION_DROP : false;/
 old_stale_completion_EXPECT := completion with nothing issued
 
+old_command_window_MODEL := messages.m
+old_command_window_SED := $(SMALL_WINDOW); s/^  COMMAND_WINDOW : true;/  COMMAND_WINDOW : false;/
+old_command_window_EXPECT := invariant "frames sent and owed fit the window" failed
+
 old_no_bypass_MODEL := pipeline.m
 old_no_bypass_SED := s/^  TRANSMIT_SIDE : true;/  TRANSMIT_SIDE : false;/; s/^  BYPASS : true;/  BYPASS : false;/
 old_no_bypass_EXPECT := decision on a stale rcv_nxt
@@ -71,10 +82,10 @@ old_commit_priority_MODEL := pipeline.m
 old_commit_priority_SED := s/^  TRANSMIT_SIDE : true;/  TRANSMIT_SIDE : false;/; s/^  DISPLACE_COMMIT : true;/  DISPLACE_COMMIT : false;/
 old_commit_priority_EXPECT := ring request waited past its bound
 
-CHECKS := messages messages_two_commands pipeline_receive pipeline_transmit \
+CHECKS := messages messages_two_commands messages_small_window pipeline_receive pipeline_transmit \
           pipeline_close_no_wait pipeline_close_no_check
 OLD_RULES := old_wrap_compare old_duplicate_replay old_no_probe old_stale_completion \
-             old_no_bypass old_close_commit old_scan_write old_commit_priority
+             old_command_window old_no_bypass old_close_commit old_scan_write old_commit_priority
 
 .PHONY: all checks old_rules clean
 .SECONDEXPANSION:

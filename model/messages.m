@@ -26,6 +26,7 @@ const
   NAK_REPLAY_ONLY : true;     -- false: every duplicate acknowledge replays
   WINDOW_PROBE : true;        -- false: nothing is sent at window 0
   STALE_COMPLETION_DROP : true; -- false: fabric_port forgets its counts at core reset
+  COMMAND_WINDOW : true;      -- false: a command needs only a queue entry
 
 type
   sequence : 0..SEQUENCE_SPACE-1;
@@ -198,6 +199,51 @@ begin
   else
     return distance(engine[c].snd_una, engine[c].snd_nxt) + reads_pending(c) < engine[c].peer_window;
   endif;
+end;
+
+-- frames still owed: reads queued, issued or waiting, writes open or in
+-- flight, REPLYs waiting. A write command sits in the queue only until the
+-- translator takes it, and its table entry already counts it.
+function frames_owed(c : connection) : 0..QUEUE_DEPTH+WRITE_ENTRIES+2*RESPONSE_ROOM;
+var
+  n : 0..QUEUE_DEPTH+WRITE_ENTRIES+2*RESPONSE_ROOM;
+begin
+  n := 0;
+  for i := 0 to QUEUE_DEPTH - 1 do
+    if i < queue_count then
+      if queue[i].conn = c & queue[i].opcode = CMD_READ then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  for i := 0 to WRITE_ENTRIES - 1 do
+    if !isundefined(writes[i].conn) then
+      if writes[i].conn = c then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  for i := 0 to RESPONSE_ROOM - 1 do
+    if i < issued_count then
+      if issued[i].conn = c then
+        n := n + 1;
+      endif;
+    endif;
+    if i < response_count then
+      if responses[i].conn = c then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- a command fits the window of its own header beside the frames sent and
+-- those owed, taken after its acknowledge is applied
+function command_fits(c : connection; w : window_value) : boolean;
+begin
+  return !COMMAND_WINDOW
+         | distance(engine[c].snd_una, engine[c].snd_nxt) + frames_owed(c) < max_one(w);
 end;
 
 procedure push(var l : link; f : frame);
@@ -771,7 +817,7 @@ ruleset c : connection do
                 note_loss(c);
                 e.ack_owed := true;
               endif;
-            elsif queue_count < QUEUE_DEPTH
+            elsif queue_count < QUEUE_DEPTH & command_fits(c, f.window)
                   & (f.opcode = CMD_READ | (!e.write_open & free_write() < WRITE_ENTRIES)) then
               queue[queue_count].conn := c;
               queue[queue_count].opcode := f.opcode;
@@ -1163,4 +1209,11 @@ invariant "one open write per connection"
 invariant "a closed connection owns nothing"
   forall c : connection do
     (!engine[c].open & !engine[c].closing) -> !engine_owns(c)
+  endforall;
+
+-- a host that waits for its window holds no more than that window
+invariant "frames sent and owed fit the window"
+  forall c : connection do
+    engine[c].open ->
+      distance(engine[c].snd_una, engine[c].snd_nxt) + frames_owed(c) <= max_one(WINDOW_MAX)
   endforall;
