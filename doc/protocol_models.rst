@@ -47,7 +47,15 @@ count, the replay position and ``write_open``, and shares these tables with
 every connection: retransmit slots, the command queue, the write table, the
 queue of committed writes, payload_buffer room, the fabric's outstanding
 transfers with the core's list of issued ones, and read_buffer and reply
-room. A read is issued only with room reserved for its data and when its
+room. A command is taken only when a queue entry is free, a write also
+needs a free write-table entry and no open write, and the command must fit
+the window of its own header. The frames sent and not acknowledged, after
+the command's own acknowledge, and the frames still owed on the connection
+must number fewer than ``max(window, 1)``. The frames owed are the reads
+queued, issued or waiting to be sent, the writes open, committed or at the
+fabric, and the REPLYs waiting. A write command stays in the queue only
+until the translator takes it, and its write-table entry already counts it.
+A read is issued only with room reserved for its data and when its
 DATA_READ fits the window, counting the reads issued and not yet sent, and
 a write only after its data has committed. A DATA_READ is then sent
 without a second window check, and a REPLY is checked against the same
@@ -55,27 +63,32 @@ count. The fabric returns transfers in issue order. Core resets and
 software closes are budgeted, so that every run ends in a stretch where
 only the protocol moves and the deadlock check can see a stuck connection.
 
-Two configurations are run.
+Three configurations are run.
 
-=======================  ================  ======================
-size                     messages          messages_two_commands
-=======================  ================  ======================
-sequence space           3 bits            3 bits
-ADVERTISED_WINDOW        2                 2
-host receive room        1 (window 0, 1)   2 (window 0 to 2)
-commands in flight       1                 2
-command types            read, write       read
-retransmit slots         2                 2
-command queue            1                 2
-write table              1                 1
-link depth each way      1                 1
-RETRY_LIMIT              2                 2
-core reset or close      1 per run         none
-=======================  ================  ======================
+=======================  ================  ======================  ======================
+size                     messages          messages_two_commands   messages_small_window
+=======================  ================  ======================  ======================
+sequence space           3 bits            3 bits                  3 bits
+ADVERTISED_WINDOW        2                 2                       2
+host receive room        1 (window 0, 1)   2 (window 0 to 2)       1 (window 0, 1)
+commands in flight       1                 2                       2
+command types            read, write       read                    read
+retransmit slots         2                 2                       2
+command queue            1                 2                       2
+write table              1                 1                       1
+link depth each way      1                 1                       1
+RETRY_LIMIT              2                 2                       2
+core reset or close      1 per run         none                    none
+=======================  ================  ======================  ======================
 
 The first covers writes, window 0, the retry limit, close and core reset. The
 second has two commands in flight, which is the smallest case in which a
-replayed host frame carries an acknowledge older than ``snd_una``. Both
+replayed host frame carries an acknowledge older than ``snd_una``. The third
+has two commands in flight against a window of 1, so the host's second
+command finds its window taken and is dropped for room. In the first
+configuration the command's window check never refuses anything, because
+the host sends a command only when its last one has been answered, and the
+command's own acknowledge leaves nothing sent and unacknowledged. All three
 start two sequences below the wrap and reopen at other values, so both
 sequence spaces wrap.
 
@@ -94,6 +107,10 @@ Checks:
   entry, write, transfer or response.
 - ``snd_una`` never moves backwards: the peer's ``rcv_nxt`` always lies in
   ``[snd_una, snd_nxt]``, for each direction.
+- Window: the frames of a connection sent and not acknowledged and the
+  frames still owed on it together never exceed the largest window the host
+  can advertise (at least 1), so a host that waits for its window holds no
+  more of the engine than that window.
 - Deadlock: rumur's check for a state from which no rule changes anything.
 - Progress: at most two replays (one each side) follow one loss, drop for
   room, close or reset. A retry-limit close on a link that has lost nothing
@@ -104,7 +121,18 @@ Not covered:
 - A second connection. With two connections the state count did not settle
   within five minutes at any size that keeps writes and two commands, so
   slots and buffers shared by two connections are checked only in the
-  pipeline model (receive state) and by the testbench.
+  pipeline model (receive state) and by the testbench. For the same reason
+  the model cannot show a host that waits for its window taking the command
+  queue from another connection. It checks only that one connection stays
+  within its window.
+- The cases in which a read still waits in the queue for its window after
+  the command's window check has taken it. The window shrinking after the
+  CMD_READ is in the model, but a fabric error, whose REPLY of status 1
+  takes the room, and a check that reads a lagging ``snd_una`` are not. The
+  model has no status codes and applies an acknowledge in the step that
+  receives it. It also sends a frame and advances ``snd_nxt`` in one step,
+  so the count of a frame between its first word and its ``snd_nxt`` write
+  is not checked.
 - More than two frames outstanding, and two engine frames outstanding
   together with writes.
 - The acknowledge policy (ACK_EVERY, ACK_DELAY). An owed ACK may go at any
@@ -228,32 +256,42 @@ state for it:
 Runs
 ----
 
-Figures from one ``make model`` run at commit 50f9b4c on a 15-core
+Figures from one ``make model`` run at commit fd5c308 on a 15-core
 development machine, with 4 verifier threads. Times are those of the
-verifiers, without generation and compilation. The whole target took 382 s.
+verifiers, without generation and compilation. The whole target took 213 s.
 
 =======================  ==============================  =========  ==========  ======
 configuration            result                          states     rules       time
 =======================  ==============================  =========  ==========  ======
-messages                 no error                        4,267,811  17,326,483  34 s
-messages_two_commands    no error                        5,836,832  20,457,504  62 s
-pipeline_receive         no error                        1,245,248  2,688,448   31 s
+messages                 no error                        4,267,811  17,326,483  30 s
+messages_two_commands    no error                        3,120,592  10,236,384  24 s
+messages_small_window    no error                        418,144    1,300,864   3 s
+pipeline_receive         no error                        1,245,248  2,688,448   18 s
 pipeline_transmit        no error                        768        960         0 s
-pipeline_close_no_wait   no error                        1,315,264  2,877,440   37 s
-pipeline_close_no_check  no error                        1,258,176  2,706,816   29 s
-old_wrap_compare         slot invariant fails            16,103     36,038      0 s
-old_duplicate_replay     replay bound fails              2,708      6,013       0 s
-old_no_probe             deadlock                        17,719     43,133      1 s
-old_stale_completion     completion with nothing issued  57         77          0 s
-old_no_bypass            stale decision                  2,015      2,394       0 s
-old_close_commit         state changed before commit     35,304     55,454      1 s
+pipeline_close_no_wait   no error                        1,315,264  2,877,440   19 s
+pipeline_close_no_check  no error                        1,258,176  2,706,816   18 s
+old_wrap_compare         slot invariant fails            15,577     37,092      0 s
+old_duplicate_replay     replay bound fails              2,697      6,224       0 s
+old_no_probe             deadlock                        7,366      16,011      0 s
+old_stale_completion     completion with nothing issued  112        154         0 s
+old_command_window       window invariant fails          9          9           0 s
+old_no_bypass            stale decision                  424        429         0 s
+old_close_commit         state changed before commit     85,948     136,949     1 s
 old_scan_write           transmit write lost             41         42          0 s
-old_commit_priority      ring request past 16 cycles     1,086,965  2,293,304   24 s
+old_commit_priority      ring request past 16 cycles     1,085,069  2,283,167   15 s
 =======================  ==============================  =========  ==========  ======
 
 The counts of the failing variants are those explored when the first error
-was found, and vary from run to run with the thread timing. Most of the
-382 s goes into compiling the fourteen verifiers.
+was found, and vary from run to run with the thread timing. The verifiers
+ran for 128 s in all, and the other 85 s went into generating and compiling
+the sixteen of them.
+
+With ``COMMAND_WINDOW`` set to false at commit fd5c308, which takes a
+command whenever its queue entry is free, messages_two_commands explored
+4,637,520 states in 36 s and messages 4,267,811 in 30 s, each run alone.
+The check cuts messages_two_commands to 3,120,592 states, because a command
+that finds its window taken is dropped for room, and leaves messages
+unchanged, because there it never refuses a command.
 
 pipeline_receive grew from 965,184 states (16 s, a run of that target alone
 at f245e7c, before the close was remodelled) because a close can now come in any phase and its
@@ -287,8 +325,9 @@ Decisions taken to write the models
 Counterexamples
 ---------------
 
-Each counterexample below has a directed case in ``tests/cases``, which the
-testbench runs in the ``protocol`` run, or in ``ring`` for the last one. The
+Each counterexample below but the last has a directed case in
+``tests/cases``, which the testbench runs in the ``protocol`` run, or in
+``ring`` for the one before the last. The
 make target names the variant that shows it again.
 
 .. list-table::
@@ -369,6 +408,13 @@ make target names the variant that shows it again.
        up (new, see below).
      - none, found while the model was written
      - protocol_host_gives_up
+   * - A host at window 1 has two CMD_READs in flight. The second finds a
+       free queue entry and is taken, so the connection holds two frames
+       owed against a window of one.
+     - A command is taken only when the frames sent and not acknowledged
+       and those still owed fit the window of its header.
+     - old_command_window
+     - none
 
 What the models changed in the specification
 --------------------------------------------
