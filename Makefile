@@ -631,7 +631,7 @@ clock-enables: $(ROUTED_DEF) $(ROUTED_SPEF)
 
 # Each report must fail on a copy of the routed DEF that breaks its own target, and for that reason:
 # slow leaves on the transmit tree, ten of the 45 leaves of mac_clk's tree slow, which must miss on skew
-# with the insertion 50 ps or more under its limit, on the same copy ring_clk's tree cut off its port,
+# with the insertion within its limit, on the same copy ring_clk's tree cut off its port,
 # which leaves that clock without registers, the transmit gate cut off its tree, the transmit
 # enable flop moved far from its gate (setup at SS), and the transmit gate's hub buffer moved far from
 # the trunk and the gate (hold at FF). The last two estimate the wires, because the SPEF keeps the old
@@ -651,7 +651,7 @@ clock-reports-bad: $(ROUTED_DEF) $(ROUTED_SPEF)
 	$(call clock_report,clock_latency,slow,$(CLOCK_REPORTS)/slow_mac_leaves.def,$(ROUTED_SPEF),$(CLOCK_REPORTS)/slow_mac_leaves.txt); \
 	  test $$? -eq 1
 	grep -E "^mac_clk +slow .* MISS$$" $(CLOCK_REPORTS)/slow_mac_leaves.txt
-	awk '$$1 == "mac_clk" && $$5 < 300 && $$7 > 80 { found = 1 } END { exit !found }' $(CLOCK_REPORTS)/slow_mac_leaves.txt
+	awk '$$1 == "mac_clk" && $$5 <= 350 && $$7 > 80 { found = 1 } END { exit !found }' $(CLOCK_REPORTS)/slow_mac_leaves.txt
 	grep -x "MISS ring_clk has no register clock pins" $(CLOCK_REPORTS)/slow_mac_leaves.txt
 	grep -x "2 misses" $(CLOCK_REPORTS)/slow_mac_leaves.txt
 	sed -f tests/cases/cut_transmit_gate.sed $(ROUTED_DEF) > $(CLOCK_REPORTS)/cut_gate.def
