@@ -1021,16 +1021,16 @@ port-constraints-check: $(PORT_CONSTRAINTS)
 	$(test_port_constraint_checks)
 
 # The check must fail on bad copies of func_slow.sdc, each for its own reason alone: one whose
-# core_clk reference is the register that sta alone picks, which moves the slacks of the core_clk
-# scan ports, one with a load on a port that does not exist, which sta warns of, one without its
-# first line and with the sign-off's source line put back, and one that ends in a command of OpenROAD
-# that sta does not know. It must also fail on a slack table with a port that the netlist lacks.
+# core_clk reference is another register (a counter of the register file), which moves the slacks of
+# the core_clk scan ports, one with a load on a port that does not exist, which sta warns of, one
+# without its first line and with the sign-off's source line put back, and one that ends in a command
+# of OpenROAD that sta does not know. It must also fail on a slack table with a port that the netlist lacks.
 BAD_PORT_CHECK = $(VIEWS)/bad_port_check
 
 port-constraints-check-bad: $(HANDOFF)/func_slow.sdc
 	rm -rf $(BAD_PORT_CHECK) && mkdir -p $(BAD_PORT_CHECK)
-	sed 's/u_transmit_encapsulator\.pad_last\$$_SDFFE_PP0P_\/CLK/u_register_file.counters[5][14]$$_SDFFE_PP0P_\/CLK/' \
-	  $(HANDOFF)/func_slow.sdc > $(BAD_PORT_CHECK)/other_register.sdc
+	other=$$(grep -o -m1 'u_register_file[.]counters\[5\]\[14\][$$][A-Za-z0-9_]*' $(HANDOFF)/gibbon_toe.v); test -n "$$other"; \
+	  sed "/-clock core_clk -reference_pin/s|{[^}]*}|{$$other/CLK}|" $(HANDOFF)/func_slow.sdc > $(BAD_PORT_CHECK)/other_register.sdc
 	! cmp -s $(HANDOFF)/func_slow.sdc $(BAD_PORT_CHECK)/other_register.sdc
 	$(call check_port_constraints,$(BAD_PORT_CHECK)/other_register.sdc,slow,$(PORT_WORK)/func_slow.slacks,$(BAD_PORT_CHECK)/other_register.log); \
 	  test $$? -eq 1
