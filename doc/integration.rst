@@ -7,24 +7,24 @@ VSS), four asynchronous clock pins and one reset pin for each clock. Every
 data port is registered at the pin in its own clock domain. Signals use M1
 to M7, and M8 and M9 carry power only.
 
-The block is not signed off. Run 021 (commit 8ae703e) mended eleven defects
-seen at the ports of release 1.4, set MAC_FIFO_DEPTH to 10 and laid the block
-out again from an empty folder in a clean checkout. Its ``make signoff`` gave
-SIGNOFF PASS and every project check passed, but one target is missed and
-stands in ``signoff/pending``: with both directions at line rate, mac_tx
-moves a word in 95.5% of the cycles with 1 KB read data pending, against 99%
-(93.6% in one simulator's run of the same phase).
-The top level should plan for the send share that this gives when the block
-receives at line rate at the same time. The hand-off views of run 021 replace
-those of release 1.4, whose RTL holds the mended defects. Its headline
-figures are setup +45.9 ps at SS, hold +15.85 ps at FF, core_clk insertion
-303.9 ps and skew 37.4 ps at SS (latest arrival and spread), 76,502 placed
-instances (85,287 with buffers), 56.8% utilization on the L, 110.5 mW at TT
-in the workload and a static drop of 1.58% on VDD and 1.87% on VSS, the last
+Run 022 (commit a80043d) mended four defects seen at the ports of run 021's
+RTL and laid the block out again from an empty folder in a clean checkout.
+Its ``make signoff`` gave SIGNOFF PASS, and every target of the
+specification is met, the send share with both directions among them
+(99.6% of the cycles with 1 KB read data pending, 99.4% in the other
+simulator). One of the project's checks misses: the slow and typical timing
+views read the hold of input ``axi_wready`` 15.4 ps and 10.3 ps more
+pessimistic than flat timing, against a tolerance of 10 ps (see Views
+against flat timing). The hand-off views of run 022 replace those of run 021
+and of release 1.4, whose RTL holds the mended defects. Its headline
+figures are setup +35.0 ps at SS, hold +15.99 ps at FF, core_clk insertion
+294.8 ps and skew 27.9 ps at SS (latest arrival and spread), 77,708 placed
+instances (86,138 with buffers), 57.0% utilization on the L, 108.0 mW at TT
+in the workload and a static drop of 1.55% on VDD and 1.84% on VSS, the last
 two estimates. The README's table gives the rest. The figures below come from
 the release run of version 1.2, run 017 (commit 4248ebe), unless their table
 names another run, and they describe the layout of releases 1.2 to 1.4. Where
-a figure of run 021 differs, the views and reports of run 021 take precedence.
+a figure of run 022 differs, the views and reports of run 022 take precedence.
 
 Outline
 -------
@@ -744,7 +744,17 @@ SS, and sta, which the flat run and the sign-off use, does not. Every other
 cell on these paths reads within 0.3 ps in both timers (the record of run
 017, Views against flat timing). The views are therefore pessimistic for
 hold at these three ports by about that much, so a top that closes hold on
-them also closes it in flat timing. No port path left its own clock. ``make
+them also closes it in flat timing. No port path left its own clock.
+
+On the views of run 022 the hold of ``axi_wready`` reads 15.4 ps (SS), 10.3
+ps (TT) and 8.7 ps (FF) worse than flat timing, and ``make views-check``
+misses its 10 ps at SS and TT. The falling paths from that port pass an
+inverter that repair added in this layout, and on the one to the flop of
+``axi_wvalid`` the D pin rises, whose hold time is -15.8 ps against +7.2 ps
+for a falling D. The views are the more pessimistic here too, so a top that
+closes hold on them has up to 15.4 ps to spare at this port in flat timing.
+The next inputs, ``axi_arready``, ``axi_awready`` and ``ring_in_valid``,
+read 6.0 to 7.4 ps worse at SS. ``make
 views-check-bad`` also times a copy of the slow view renamed as the fast one
 at the fast corner, and all four items must miss. On the layout of run 017
 they missed by 115 to 245 ps, and the copy read hold at the inputs and

@@ -621,7 +621,8 @@ pending. It must still receive at least 100% of line rate and move a word on
 mac_tx in at least 99% of those cycles. The figures of this phase are
 printed but not read as FIGURE lines. The run ``both_directions`` holds the
 phase to both bounds, and ``workload``, which keeps the phase for the
-activity for power, holds it to the receive bound alone.
+activity for power, holds it to the receive bound alone. Run 022 measured a
+send share of 99.6% in ``both_directions`` (commit a80043d, Verilator).
 
 Resets and mode changes
 -----------------------

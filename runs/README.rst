@@ -230,3 +230,13 @@ what went unchecked.
      - 0 DRC markers, 0 router markers
      - 76,502 placed
      - 12,847
+   * - `022 <022_window_hold_and_send_share.rst>`_
+     - a80043d
+     - four defects at the ports of run 021's RTL mended with a bench case each (a control frame rolled back after a fab reset, a DATA_READ chosen before its data holding control frames, one host's window holding the command queue, the send share with both directions raised to 99.6%), new layout; make signoff with the record from a clean checkout (SIGNOFF PASS, 10 of 11 steps, views-check misses the input hold of axi_wready)
+     - +34.6 flow, +35.0 sign-off
+     - 0
+     - +16.0 flow, +15.99 sign-off
+     - 0 at the first route and after repair
+     - 0 DRC markers, 0 router markers
+     - 77,708 placed
+     - 12,961
