@@ -191,6 +191,9 @@ bad cases below::
     CI PASS signoff-early (186 s)
     CI: 10 passed, 0 failed
 
+On commit 82a5072, with the bad cases' expectations changed as below, CI
+passed all 10 steps again in 11 minutes (``CI: 10 passed, 0 failed``).
+
 ``bench-random`` with seeds 1 to 3 passed all 72 runs on a80043d (the 12 runs
 in each simulator at each seed).
 
