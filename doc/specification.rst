@@ -192,18 +192,27 @@ Sending
    The window of a connection is ``max(peer_window, 1)`` frames. It covers
    the sequenced frames sent and not yet acknowledged (``snd_nxt -
    snd_una``) together with the DATA_READ frames whose reads have been
-   issued and that have not yet been sent. A read is issued only when its
-   DATA_READ fits, that is when this sum is below the window, and the
-   DATA_READ is then sent without a further window check, as a replay is. A
-   REPLY is checked against the same sum when it is sent. At window 0 one
+   issued and that have not yet been sent. A read's DATA_READ has its room
+   from the window check of its CMD_READ (Acceptance), so the read is issued
+   and its DATA_READ sent without a further window check, as a replay is. A
+   REPLY is checked against the sum when it is sent, because the host may
+   have shrunk its window since the command, and a REPLY of status 1 follows
+   the DATA_READ of its read. A REPLY that does not fit moves from
+   command_translator's reply register to an 8-entry wait pool, so the
+   REPLYs of other connections go on. command_translator asks the
+   encapsulator for the window of each waiting REPLY's connection in turn,
+   in state slots that no frame uses, and offers the REPLY again once the
+   room exceeds the connection's reads issued and not yet sent. With all
+   eight entries taken, a REPLY that does not fit waits in the reply
+   register, and the REPLYs behind it wait with it. At window 0 one
    frame still goes as a probe, so its timer and replay recover a window
    update that was lost. The engine advertises the ADVERTISED_WINDOW register
    (never 0) and relies on drops and replay when it has no room, so no host
    waits for a window to reopen. The window is checked on a copy of
    ``snd_una`` and ``peer_window`` that lags the host's frames (see Window
-   lag). A DATA_READ is sent on the window that held when its read was
-   issued, so it can leave after a later host frame has shrunk the window,
-   however long it waited for its data or for mac_tx.
+   lag). A DATA_READ is sent on the window that held when its CMD_READ was
+   taken, so it can leave after a later host frame has shrunk the window,
+   however long it waited in the command queue, for its data or for mac_tx.
 
 Replay
    Everything from ``snd_una`` is resent in sequence order when the
@@ -284,18 +293,13 @@ Reads
    The data returns as one DATA_READ frame with the command's tag. The
    DATA_READ is sent as its beats arrive. A read with a beat not OKAY is then
    answered with a REPLY of status 1 and the same tag.
-   A read whose DATA_READ does not fit the window goes to the back of the
-   command queue, so the commands behind it are issued first. The later
-   commands of its own connection follow it to the back, which keeps the
-   connection's reads in command order. A command is taken only when it
-   fits its header's window beside the frames already sent and not
-   acknowledged and those still owed (see Acceptance). A host whose window
-   is taken therefore holds no command-queue entry while it waits, and its
-   further commands are refused for room and replayed by the host. A read
-   waits in the queue for its window only when the window has shrunk since
-   its CMD_READ, a read of the connection has ended with a fabric error and
-   its REPLY of status 1 has taken the room, or the check at issue has read
-   a lagging ``snd_una`` (see Window lag).
+   The queue is issued in order. A command is taken only when it fits its
+   header's window beside the frames already sent and not acknowledged and
+   those still owed (see Acceptance). A host whose window is taken therefore
+   holds no command-queue entry while it waits, and its further commands are
+   refused for room and replayed by the host. A read in the queue never
+   waits for its window, since its room was taken with its CMD_READ, so it
+   waits only for room in read_buffer and for the reads ahead of it.
 
 State words
 -----------
@@ -404,9 +408,9 @@ Window lag
 
 The transmit side reads ``snd_una`` and ``peer_window`` in its phase 1 slot,
 with no bypass, while the receive side writes them when a host frame commits.
-The window is checked twice on such a copy: for a read before it is issued,
-and for a REPLY, which may be chosen while the frame before it still has up
-to 12 payload words to send. A new frame can therefore be sent on the
+A REPLY's window is checked on such a copy, as are the queries for the
+wait pool, and a REPLY may be chosen while the frame before it still has up
+to 12 payload words to send. A REPLY can therefore be sent on the
 acknowledge and window of a host frame for a while after a later host frame
 has replaced them, and go beyond a window that the later frame shrank.
 
@@ -426,12 +430,11 @@ of the same connection that replaces its acknowledge and window:
 A replay resends frames that were inside the window when they were first
 sent, and is not checked against it again.
 
-The count of a connection rises only at a check that passes, and every
-check keeps the count within the window that it read. A DATA_READ's
-sequence is therefore below the count left by the last passing check of its
-connection before it was sent. That check is its own read's or a later one,
-made after its CMD_READ committed, and it read a window no older than the
-first five rows of the table below (42 cycles). The lag of a REPLY is the
+A DATA_READ has its room from the window check of its CMD_READ, which
+applies the CMD_READ's own acknowledge and window and counts every frame
+sent and owed (Sequence rules, Acceptance), so it fits the acknowledge and
+window of its own CMD_READ, which was the latest good host frame when its
+last word was taken. The lag of a REPLY is the
 receive path of the later host frame up to its commit write, the lag of the
 phase 1 read, and the transmit path of the REPLY from that read to its first
 word on mac_tx, with the MAC taking a word every cycle:
@@ -494,9 +497,10 @@ peer MAC, ``rcv_nxt`` and window in phase 1, checks the window, builds the two
 header words, writes the payload into the slot's lines as it sends it, and
 writes ``snd_nxt + 1`` and the deadline in phase 2 before the last word goes
 to mac_tx_fifo. A DATA_READ is not checked against the window here (see
-Sending), so only a REPLY can wait for window. While it waits, DATA_READ
-frames of every connection are sent ahead of it, and the REPLY frames behind
-it wait.
+Sending), so only a REPLY can wait for window. One that does not fit goes
+to the wait pool, and the next REPLY of any connection takes its place.
+While it waits, DATA_READ frames and the REPLY frames of other connections
+are sent ahead of it.
 A control frame reads only its receive state, and its first header word is
 loaded in the cycle after that read is captured.
 The next frame is chosen while the current one sends its last words, from

@@ -53,6 +53,7 @@ module command_translator (
   output logic [15:0]  reply_tag,
   output logic [7:0]   reply_status,
   output logic         reply_drop,         // reply of a closed connection
+  input  logic         reply_refused,      // the REPLY did not fit its window
 
   // READ DATA FRAMES
   output logic         read_valid,
@@ -74,7 +75,7 @@ module command_translator (
   output logic [15:0]  next_tag,
   output logic [15:0]  next_length,
 
-  // WINDOW CHECKS
+  // WINDOW QUERIES
   output logic         window_query_valid,
   output logic [7:0]   window_query_connection,
   input  logic         window_answer_valid,
@@ -120,7 +121,6 @@ module command_translator (
   logic [7:0]  command_entry_valid;
   logic [7:0]  command_entry_dead;
   logic [7:0]  command_entry_bad;
-  logic [2:0]  command_entry_order [8]; // earlier reads of its connection in the queue
   logic [7:0]  command_entry_connection [8];
   logic [15:0] command_entry_tag [8];
   logic [43:0] command_entry_address [8];
@@ -131,7 +131,6 @@ module command_translator (
   logic        command_push;
   logic        command_pop;
   logic        dead_go;
-  logic        window_granted;        // the head read fits its connection's window
 
   // COMMITTED DATA AND WRITES IN FLIGHT
   logic [2:0]  committed_entry [8];
@@ -208,6 +207,24 @@ module command_translator (
   logic [15:0] parked_tag;
   logic [7:0]  parked_status;
   logic        parked_drop;
+
+  // WAIT POOL
+  // A REPLY that does not fit its window leaves the reply register for an entry
+  // here, and comes back once a window query finds room.
+  logic [7:0]  pool_valid;
+  logic [7:0]  pool_ready;            // the last query found room
+  logic [7:0]  pool_connection [8];
+  logic [15:0] pool_tag [8];
+  logic [1:0]  pool_status [8];
+  logic        reply_pooled;          // the reply register holds pool entry reply_entry
+  logic [2:0]  reply_entry;
+  logic        pool_enter;
+  logic [2:0]  pool_free_index;
+  logic        pool_load;
+  logic [2:0]  pool_load_index;
+  logic [3:0]  pool_owed;             // entries of the connection to be judged, a cycle old
+  logic        pool_entered;          // an entry was written at the last edge
+  logic [7:0]  pool_entered_connection;
 
   // PURGE
   logic        purge_active;
@@ -288,6 +305,9 @@ module command_translator (
       captured_owed = captured_owed + 6'd1;
     if (sent_unwritten && sent_unwritten_connection == captured_connection)
       captured_owed = captured_owed + 6'd1;
+    if (pool_entered && pool_entered_connection == captured_connection)
+      captured_owed = captured_owed + 6'd1;
+    captured_owed = captured_owed + {2'd0, pool_owed};
   end
 
   // Write data is refused, and an open data reservation poisoned, until the
@@ -349,8 +369,7 @@ module command_translator (
   assign command_head_valid = command_entry_valid[command_index];
   assign committed_index = committed_front;
 
-  assign read_candidate = command_head_valid && !command_entry_dead[command_index] && !command_entry_bad[command_index] && read_room && !debit_valid && credit_ok && command_settled && !flushing && !fabric_reset
-                          && window_granted;
+  assign read_candidate = command_head_valid && !command_entry_dead[command_index] && !command_entry_bad[command_index] && read_room && !debit_valid && credit_ok && command_settled && !flushing && !fabric_reset;
   assign write_candidate = committed_count != 4'd0 && committed_settled && flight_room && !flushing && !fabric_reset;
   assign choose_write = write_candidate && (!read_candidate || prefer_write);
 
@@ -371,113 +390,69 @@ module command_translator (
     end
   end
 
-  // WINDOW CHECK OF THE HEAD READ
-  // The encapsulator reads the connection's state under its transmit port and answers with the room
-  // left in the window. A DATA_READ writes snd_nxt under that port before its last word is taken, so
-  // the issued reads counted here cover every frame that the state read missed. One answer grants
-  // the run of reads of the head's connection at the front of the queue, as far as the room goes.
-  logic [3:0] granted_count;         // reads at the front that fit the window
-  logic [3:0] head_run;              // reads of the head's connection at the front, a cycle old
-  logic [3:0] run_count;
-  logic [8:0] grant_room;
-  logic       rotate_pending;
-  logic       command_rotate;
-  logic       order_clear;           // no earlier read of the head's connection waits behind it
-  logic [3:0] order_count;
-  logic       order_pop;             // a read leaves the head, so the later reads of its connection move up
-  logic [3:0] head_pending;          // issued reads of the head's connection not yet sent, a cycle old
-  logic [7:0] head_same;
+  // WINDOW QUERIES FOR THE WAIT POOL
+  // The encapsulator reads the connection's state in slots that no frame wants and answers with
+  // the room left in the window. The connection's issued reads that are not yet sent, and a REPLY
+  // of it in the register, still take room, so an entry is ready only when the room exceeds them.
+  // The entries are visited in turn. A ready entry is checked again when it is sent.
   logic [7:0] reply_same;
-  logic [3:0] head_count;
   logic [3:0] reply_count;
-  logic       window_query_go;
+  logic [3:0] query_count;
+  logic [3:0] query_reads_pending;   // issued reads of the queried connection not yet sent, a cycle old
+  logic       reply_same_query;
+  logic [4:0] query_pending;
+  logic [2:0] query_next;
+  logic [2:0] query_entry;
+  logic [7:0] pool_offered;
+  logic       query_go;
   logic       window_take;
-  logic       window_grant;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       unsent[i] = {1'b0, 3'(3'(i) - read_data_pointer[2:0])} < read_tail - read_data_pointer;
-      head_same[i] = command_entry_connection[i] == command_entry_connection[command_index];
       reply_same[i] = unsent[i] && read_entry_connection[i] == reply_connection;
     end
 
-    head_count = 4'd0;
-    reply_count = (command_entry_connection[command_index] == reply_connection) ? granted_count : 4'd0;
+    reply_count = 4'd0;
+    query_count = 4'd0;
     for (int i = 0; i < 8; i++) begin
-      if (unsent[i] && read_entry_connection[i] == command_entry_connection[command_index])
-        head_count = head_count + 4'd1;
       if (reply_same[i])
         reply_count = reply_count + 4'd1;
-    end
-
-    run_count = 4'd0;
-    for (int k = 0; k < 8; k++) begin
-      if ((run_count == 4'(k)) && (4'(k) < command_count) && command_entry_valid[3'(command_head + 3'(k))]
-          && !command_entry_dead[3'(command_head + 3'(k))] && !command_entry_bad[3'(command_head + 3'(k))]
-          && head_same[3'(command_head + 3'(k))] && (command_entry_order[3'(command_head + 3'(k))] == 3'(k)))
-        run_count = run_count + 4'd1;
+      if (unsent[i] && read_entry_connection[i] == window_query_connection)
+        query_count = query_count + 4'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    head_pending <= head_count;
-    head_run <= run_count;
     reply_reads_pending <= reply_count;
-  end
-
-  // A read with an earlier read of its connection behind it follows that read to the back unchecked
-  logic head_waiting;
-  logic order_rotate;
-
-  assign head_waiting = !window_query_valid && command_head_valid && !command_entry_dead[command_index]
-                        && !command_entry_bad[command_index] && !window_granted && !rotate_pending && command_settled
-                        && !flushing && !fabric_reset;
-  assign order_clear = command_entry_order[command_index] == 3'd0;
-  assign window_query_go = head_waiting && order_clear;
-  assign order_rotate = head_waiting && !order_clear;
-  assign window_answer_ready = awake && window_query_valid;
-  assign window_take = window_answer_valid && window_answer_ready;
-  // The REPLY waiting in the register has no sequence yet, so it is counted as one
-  logic       reply_same_query;
-  logic [4:0] query_pending;
-
-  always_ff @(posedge clk) begin
+    query_reads_pending <= query_count;
     reply_same_query <= reply_valid && reply_connection == window_query_connection;
   end
 
-  assign query_pending = {1'b0, head_pending} + {4'd0, reply_same_query};
-  assign window_granted = granted_count != 4'd0;
-  assign window_grant = !window_answer_stale && window_room > {3'd0, query_pending};
-  assign grant_room = {1'b0, window_room} - {4'd0, query_pending};
+  always_comb begin
+    for (int i = 0; i < 8; i++)
+      pool_offered[i] = reply_valid && reply_pooled && reply_entry == 3'(i);
+  end
 
-  // A read that does not fit goes to the back of the queue, in a cycle without a new command
-  assign command_rotate = rotate_pending && !command_push && !command_entry_dead[command_index];
+  assign query_go = !window_query_valid && pool_valid[query_next] && !pool_ready[query_next] && !pool_offered[query_next];
+  assign window_answer_ready = awake && window_query_valid;
+  assign window_take = window_answer_valid && window_answer_ready;
+  assign query_pending = {1'b0, query_reads_pending} + {4'd0, reply_same_query};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       window_query_valid <= 1'b0;
-      granted_count <= 4'd0;
-      rotate_pending <= 1'b0;
+      query_next <= 3'd0;
     end else begin
-      if (window_query_go) begin
+      if (query_go) begin
         window_query_valid <= 1'b1;
-        window_query_connection <= command_entry_connection[command_index];
+        window_query_connection <= pool_connection[query_next];
+        query_entry <= query_next;
       end else if (window_take) begin
         window_query_valid <= 1'b0;
       end
-
-      if (dead_go)
-        granted_count <= 4'd0;
-      else if (command_pop && window_granted)
-        granted_count <= granted_count - 4'd1;
-      else if (window_take && window_grant)
-        granted_count <= (grant_room < {5'd0, head_run}) ? grant_room[3:0] : head_run;
-
-      if (command_rotate || dead_go) begin
-        rotate_pending <= 1'b0;
-      end else if ((window_take && !window_grant && !window_answer_stale) || order_rotate) begin
-        rotate_pending <= 1'b1;
-      end
+      if (!window_query_valid)
+        query_next <= query_next + 3'd1;
     end
   end
 
@@ -507,7 +482,7 @@ module command_translator (
       reply_turn <= reply_turn + 2'd1;
   end
 
-  assign slot_free = !reply_valid && !flushing && !parked_valid;
+  assign slot_free = !reply_valid && !flushing && !parked_valid && !pool_load;
   assign read_head_index = read_head[2:0];
 
   assign write_response_reply = !flight_purged[flight_head];
@@ -524,7 +499,7 @@ module command_translator (
   assign poison_go = poison_valid && slot_free && reply_turn == 2'd2;
   assign slot_used_poison = poison_go;
 
-  assign dead_go = command_head_valid && command_entry_dead[command_index] && !flushing && !window_query_valid;
+  assign dead_go = command_head_valid && command_entry_dead[command_index] && !flushing;
   assign bad_go = command_head_valid && !command_entry_dead[command_index] && command_entry_bad[command_index] && slot_free && reply_turn == 2'd3;
 
   // READ DATA FRAMES
@@ -665,25 +640,34 @@ module command_translator (
   // read must take it. A REPLY of the same connection that already waits
   // would take it first, so it is parked until the flush has ended. The
   // encapsulator is still in the cut frame then and has not chosen it.
+  // A REPLY from the wait pool goes back to its entry instead, and is not
+  // ready again before a new query.
   logic reply_load;
   logic reply_park;
   logic reply_unpark;
+  logic reply_return;
 
   assign reply_park = abort_take && !read_discard && reply_valid && reply_connection == read_connection;
   assign reply_unpark = !reply_valid && parked_valid && !flushing;
-  assign reply_load = !reply_valid && ((flush_go && flush_reply) || reply_unpark || slot_used_write || slot_used_retire || slot_used_poison || bad_go);
+  assign reply_return = reply_valid && reply_pooled && (reply_refused || reply_park);
+  assign reply_load = !reply_valid && ((flush_go && flush_reply) || reply_unpark || pool_load || slot_used_write || slot_used_retire || slot_used_poison || bad_go);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       reply_valid <= 1'b0;
     end else if (reply_valid) begin
-      if (reply_ready || reply_park)
+      if (reply_ready || reply_park || reply_return || pool_enter)
         reply_valid <= 1'b0;
     end else if (reply_unpark) begin
       reply_valid <= 1'b1;
       reply_connection <= parked_connection;
       reply_tag <= parked_tag;
       reply_status <= parked_status;
+    end else if (pool_load) begin
+      reply_valid <= 1'b1;
+      reply_connection <= pool_connection[pool_load_index];
+      reply_tag <= pool_tag[pool_load_index];
+      reply_status <= {6'd0, pool_status[pool_load_index]};
     end else if (flush_go && flush_reply) begin
       reply_valid <= 1'b1;
       reply_status <= STATUS_FABRIC_RESET;
@@ -731,12 +715,21 @@ module command_translator (
       reply_drop <= 1'b1;
   end
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reply_pooled <= 1'b0;
+    end else if (reply_load) begin
+      reply_pooled <= pool_load;
+      reply_entry <= pool_load_index;
+    end
+  end
+
   // PARKED REPLY
   always_ff @(posedge clk) begin
     if (reset) begin
       parked_valid <= 1'b0;
       parked_drop <= 1'b0;
-    end else if (reply_park) begin
+    end else if (reply_park && !reply_pooled) begin
       parked_valid <= 1'b1;
       parked_drop <= reply_drop;
     end else begin
@@ -748,11 +741,88 @@ module command_translator (
   end
 
   always_ff @(posedge clk) begin
-    if (reply_park) begin
+    if (reply_park && !reply_pooled) begin
       parked_connection <= reply_connection;
       parked_tag <= reply_tag;
       parked_status <= reply_status;
     end
+  end
+
+  // WAIT POOL ENTRIES
+  // An entry of a closing connection is freed by the purge, unless it is in
+  // the reply register, which drops it.
+  logic [7:0] pool_hit;
+  logic [7:0] pool_fresh;
+  logic [7:0] pool_load_mask;
+  logic [7:0] owed_connection_next;
+  logic [3:0] pool_owed_next;
+
+  assign pool_load_mask = pool_valid & pool_ready;
+  assign pool_load = !reply_valid && !flushing && !parked_valid && |pool_load_mask;
+  assign pool_enter = reply_valid && !reply_pooled && reply_refused && !(&pool_valid);
+
+  always_comb begin
+    pool_free_index = 3'd0;
+    pool_load_index = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (!pool_valid[i])
+        pool_free_index = 3'(i);
+      if (pool_load_mask[i])
+        pool_load_index = 3'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pool_valid <= 8'd0;
+      pool_ready <= 8'd0;
+    end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (purge_marking && pool_hit[i] && !pool_fresh[i] && pool_valid[i] && !pool_offered[i])
+          pool_valid[i] <= 1'b0;
+      end
+      if (window_take && !window_answer_stale && window_room > {3'd0, query_pending} && !pool_offered[query_entry])
+        pool_ready[query_entry] <= 1'b1;
+      if (pool_load)
+        pool_ready[pool_load_index] <= 1'b0;
+      if (reply_valid && reply_pooled && reply_ready)
+        pool_valid[reply_entry] <= 1'b0;
+      if (pool_enter) begin
+        pool_valid[pool_free_index] <= 1'b1;
+        pool_ready[pool_free_index] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pool_enter) begin
+      pool_connection[pool_free_index] <= reply_connection;
+      pool_tag[pool_free_index] <= reply_tag;
+      pool_status[pool_free_index] <= reply_status[1:0];
+    end
+  end
+
+  // The count for the command being judged is registered from the connection
+  // it will have, and an entry written at the last edge is added apart.
+  assign owed_connection_next = (reserve_valid && !captured) ? reserve_connection : captured_connection;
+
+  always_comb begin
+    pool_owed_next = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (pool_valid[i] && pool_connection[i] == owed_connection_next)
+        pool_owed_next = pool_owed_next + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pool_owed <= 4'd0;
+      pool_entered <= 1'b0;
+    end else begin
+      pool_owed <= pool_owed_next;
+      pool_entered <= pool_enter;
+    end
+    pool_entered_connection <= reply_connection;
   end
 
   // RESERVATION STATE
@@ -905,22 +975,8 @@ module command_translator (
   end
 
   // COMMAND QUEUE
-  logic command_enter;
-
   assign command_push = commit_take && !commit_purged && (reservation_kind == KIND_READ || (reservation_kind == KIND_WRITE && commit_bad));
-  assign command_pop = (request_load && !choose_write) || dead_go || bad_go || command_rotate;
-  assign command_enter = command_push || command_rotate;
-  assign order_pop = command_pop && !command_rotate && !command_entry_bad[command_index];
-
-  always_comb begin
-    order_count = 4'd0;
-    for (int i = 0; i < 8; i++) begin
-      if (command_entry_valid[i] && !command_entry_bad[i] && command_entry_connection[i] == reservation_connection)
-        order_count = order_count + 4'd1;
-    end
-    if (order_pop && command_entry_connection[command_index] == reservation_connection)
-      order_count = order_count - 4'd1;
-  end
+  assign command_pop = (request_load && !choose_write) || dead_go || bad_go;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -935,10 +991,6 @@ module command_translator (
           command_entry_dead[i] <= 1'b1;
       end
 
-      for (int i = 0; i < 8; i++) begin
-        if (order_pop && head_same[i] && !command_entry_bad[i] && (command_entry_order[i] != 3'd0))
-          command_entry_order[i] <= command_entry_order[i] - 3'd1;
-      end
       if (command_pop) begin
         command_entry_valid[command_head] <= 1'b0;
         command_head <= command_head + 3'd1;
@@ -947,26 +999,15 @@ module command_translator (
         command_entry_valid[command_tail] <= 1'b1;
         command_entry_dead[command_tail] <= 1'b0;
         command_entry_bad[command_tail] <= commit_bad;
-        command_entry_order[command_tail] <= commit_bad ? 3'd0 : order_count[2:0];
         command_entry_connection[command_tail] <= reservation_connection;
         command_entry_tag[command_tail] <= commit_tag;
         command_entry_address[command_tail] <= commit_address[47:4];
         command_entry_words[command_tail] <= commit_length[10:4];
         command_tail <= command_tail + 3'd1;
-      end else if (command_rotate) begin
-        command_entry_valid[command_tail] <= 1'b1;
-        command_entry_dead[command_tail] <= 1'b0;
-        command_entry_bad[command_tail] <= 1'b0;
-        command_entry_order[command_tail] <= command_entry_order[command_index];
-        command_entry_connection[command_tail] <= command_entry_connection[command_index];
-        command_entry_tag[command_tail] <= command_entry_tag[command_index];
-        command_entry_address[command_tail] <= command_entry_address[command_index];
-        command_entry_words[command_tail] <= command_entry_words[command_index];
-        command_tail <= command_tail + 3'd1;
       end
-      if (command_enter && !command_pop)
+      if (command_push && !command_pop)
         command_count <= command_count + 4'd1;
-      else if (command_pop && !command_enter)
+      else if (command_pop && !command_push)
         command_count <= command_count - 4'd1;
     end
   end
@@ -1172,7 +1213,7 @@ module command_translator (
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       purge_hits[i] = (command_entry_valid[i] && (command_hit[i] || command_fresh[i])) || (table_state[i] != ENTRY_FREE && (table_hit[i] || table_fresh[i])) || (read_entry_valid[i] && (read_hit[i] || read_fresh[i]))
-                      || (flight_valid[i] && (flight_hit[i] || flight_fresh[i]));
+                      || (flight_valid[i] && (flight_hit[i] || flight_fresh[i])) || (pool_valid[i] && (pool_hit[i] || pool_fresh[i]));
     end
   end
 
@@ -1191,16 +1232,20 @@ module command_translator (
       read_fresh <= 8'd0;
       flight_hit <= 8'd0;
       flight_fresh <= 8'd0;
+      pool_hit <= 8'd0;
+      pool_fresh <= 8'd0;
     end else begin
       for (int i = 0; i < 8; i++) begin
         command_hit[i] <= command_entry_connection[i] == purge_target_copy;
-        command_fresh[i] <= command_enter && command_tail == 3'(i);
+        command_fresh[i] <= command_push && command_tail == 3'(i);
         table_hit[i] <= table_connection[i] == purge_target_copy;
         table_fresh[i] <= reserve_take && evaluated_grant && reserve_kind == KIND_WRITE && evaluated_entry == 3'(i);
         read_hit[i] <= read_entry_connection[i] == purge_target_copy;
         read_fresh[i] <= read_push && read_tail_index == 3'(i);
         flight_hit[i] <= flight_connection[i] == purge_target_copy;
         flight_fresh[i] <= flight_push && flight_tail == 3'(i);
+        pool_hit[i] <= pool_connection[i] == purge_target_copy;
+        pool_fresh[i] <= pool_enter && pool_free_index == 3'(i);
       end
       other_hit <= (reservation_active && reservation_connection == purge_target) || reserve_take || (poison_valid && poison_connection == purge_target) || poison_go || commit_take || (reply_valid && reply_connection == purge_target) || (parked_valid && parked_connection == purge_target) || reply_load;
     end
@@ -1232,7 +1277,7 @@ module command_translator (
   end
 
   // ACTIVITY
-  assign busy = captured || request_valid || command_count != 4'd0 || committed_count != 4'd0 || reply_valid || parked_valid || poison_valid || flushing || abort_pending || purge_active || payload_update_valid || held_active || (read_head != read_data_pointer && read_head != read_done_pointer);
+  assign busy = captured || request_valid || command_count != 4'd0 || committed_count != 4'd0 || reply_valid || parked_valid || (|pool_valid) || poison_valid || flushing || abort_pending || purge_active || payload_update_valid || held_active || (read_head != read_data_pointer && read_head != read_done_pointer);
 
   // INVARIANTS
   // Checked only after the first reset, because a random start state means nothing before it.
@@ -1249,7 +1294,6 @@ module command_translator (
       assert (read_tail - read_head <= 4'd8);
       assert (read_credit <= BUFFER_WORDS);
       assert ({1'b0, payload_used_words} + {2'b00, held_words} <= {1'b0, BUFFER_WORDS});
-      assert (!window_granted || (command_head_valid && !command_entry_bad[command_index] && granted_count <= command_count));
       assert (!(commit_take && release_take));
       assert (!(reserve_take && reservation_active));
       assert (!data_entry_valid || (data_connection == read_entry_connection[data_index] && data_words == read_entry_words[data_index]));

@@ -549,6 +549,7 @@ module gibbon_toe #(
   logic [15:0]  reply_tag;
   logic [7:0]   reply_status;
   logic         reply_drop;
+  logic         reply_refused;
   logic         read_valid;
   logic         read_ready;
   logic [127:0] read_data;
@@ -619,6 +620,7 @@ module gibbon_toe #(
     .reply_tag             (reply_tag),
     .reply_status          (reply_status),
     .reply_drop            (reply_drop),
+    .reply_refused         (reply_refused),
     .read_valid            (read_valid),
     .read_ready            (read_ready),
     .read_data             (read_data),
@@ -814,6 +816,7 @@ module gibbon_toe #(
     .reply_tag                 (reply_tag),
     .reply_status              (reply_status),
     .reply_drop                (reply_drop),
+    .reply_refused             (reply_refused),
     .read_valid                (read_valid),
     .read_ready                (read_ready),
     .read_data                 (read_data),

@@ -32,6 +32,7 @@ module transmit_encapsulator #(
   input  logic [15:0]  reply_tag,
   input  logic [7:0]   reply_status,
   input  logic         reply_drop,
+  output logic         reply_refused,
   input  logic         read_valid,
   output logic         read_ready,
   input  logic [127:0] read_data,
@@ -421,8 +422,8 @@ module transmit_encapsulator #(
     window_open <= outstanding < {16'd0, window_limit};
   end
 
-  // WINDOW CHECK OF A READ
-  // The translator asks before it issues a read, and both state words are read in slots that no
+  // WINDOW QUERY
+  // The translator asks for a REPLY in its wait pool, and both state words are read in slots that no
   // frame wants. A frame of the connection that has its slot but whose snd_nxt write lands after the
   // transmit read, or that takes a slot before the room is worked out, is added to the outstanding
   // frames. One that takes a slot later marks the answer stale, and the translator asks again.
@@ -961,6 +962,10 @@ module transmit_encapsulator #(
   // the port lets go of a frame that gave way
   assign port_release = (frame_state == FRAME_ALLOCATE) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))
                         && !(allocate_valid && allocate_ready);
+
+  // A REPLY that gave way for its window goes to the translator's wait pool, and one that waits
+  // for a slot or a replay stays
+  assign reply_refused = port_release && (frame_kind == KIND_REPLY) && !window_open && !reply_drop;
 
   always_ff @(posedge clk) begin
     if (reset || !reply_valid)
