@@ -174,7 +174,6 @@ module transmit_encapsulator #(
   logic        prefetch_allocate;    // a read frame taken from the prefetch asks for its slot at once
   logic [23:0] take_sequence;
   logic        ahead_idle_port;      // a word read ahead waits for the idle port
-  logic        read_just_taken;
   logic [3:0]  prefetch_state;       // where a frame taken from the prefetch starts
   logic        frame_ending;         // last word loaded
   logic        prefetch_receive_issued;
@@ -645,9 +644,12 @@ module transmit_encapsulator #(
   // whole, because the translator drops the rest of a burst only on read_discard.
   assign drop_read = awake && (frame_state == FRAME_IDLE) && read_valid && read_first && read_drop;
   assign read_discard = drop_read;
-  assign read_claimed = (frame_kind == KIND_DATA) && !frame_aborted
-                        && ((frame_state == FRAME_ALLOCATE) || (frame_state == FRAME_HEADER0) || (frame_state == FRAME_HEADER1)
-                            || ((frame_state == FRAME_PAYLOAD) && (frame_index == 6'd0)));
+  // A read chosen ahead is claimed from its first offered beat, so the translator shows the read behind it
+  // by the cycle after the take.
+  assign read_claimed = ((frame_kind == KIND_DATA) && !frame_aborted
+                         && ((frame_state == FRAME_ALLOCATE) || (frame_state == FRAME_HEADER0) || (frame_state == FRAME_HEADER1)
+                             || ((frame_state == FRAME_PAYLOAD) && (frame_index == 6'd0))))
+                        || (prefetch_active && (prefetch_kind == KIND_DATA) && prefetch_offered);
   assign drop_reply = awake && (frame_state == FRAME_IDLE) && reply_valid && reply_drop;
 
   // A DATA_READ leaves the translator's count with its first word, a REPLY when it takes its slot,
@@ -1060,7 +1062,7 @@ module transmit_encapsulator #(
                      || (frame_state == FRAME_PAD) || (frame_state == FRAME_LAST);
   assign pick_control = control_valid && ((frame_payload_words != 7'd0) || frame_fits);
   assign pick_reply = !control_valid && !resend_valid && reply_offered;
-  assign pick_read = !control_valid && !resend_valid && !reply_offered && next_valid && !read_just_taken;
+  assign pick_read = !control_valid && !resend_valid && !reply_offered && next_valid;
   logic       port_direct;
   logic       port_ahead;
 
@@ -1085,7 +1087,7 @@ module transmit_encapsulator #(
     case (prefetch_kind)
       KIND_REPLY: prefetch_valid = reply_valid && !reply_drop && (reply_connection == prefetch_connection)
                                    && (reply_tag == prefetch_tag);
-      KIND_DATA: prefetch_valid = prefetch_match && prefetch_offered;
+      KIND_DATA: prefetch_valid = prefetch_offered;
       default: prefetch_valid = 1'b1;
     endcase
   end
@@ -1125,11 +1127,9 @@ module transmit_encapsulator #(
   assign prefetch_cancel = prefetch_active && !prefetch_control && ((port_state == PORT_HELD) || (ahead_state == AHEAD_HELD))
                            && !prefetch_receive_issued && !prefetch_take
                            && (open_valid || rearm_valid || (frame_state == FRAME_ROLLBACK)
-                               || ((prefetch_kind == KIND_DATA)
-                                   && (!prefetch_match
-                                       || (!prefetch_offered
-                                           && ((read_valid && read_first)
-                                               || (next_wait[3] && (control_valid || resend_valid || reply_offered))))))
+                               || ((prefetch_kind == KIND_DATA) && !prefetch_offered
+                                   && (!prefetch_match || (read_valid && read_first)
+                                       || (next_wait[3] && (control_valid || resend_valid || reply_offered))))
                                || ((prefetch_kind == KIND_REPLY) && !prefetch_valid));
 
   always_ff @(posedge clk) begin
@@ -1161,14 +1161,6 @@ module transmit_encapsulator #(
         end
       endcase
     end
-  end
-
-  // The translator shows the read behind a claimed one a cycle late, so no read is chosen in the cycle after one is taken
-  always_ff @(posedge clk) begin
-    if (reset)
-      read_just_taken <= 1'b0;
-    else
-      read_just_taken <= prefetch_take && (prefetch_kind == KIND_DATA);
   end
 
   always_ff @(posedge clk) begin
