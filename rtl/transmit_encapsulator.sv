@@ -836,7 +836,8 @@ module transmit_encapsulator #(
           if ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA)) begin
             if (!(allocate_valid && allocate_ready)) begin
               // give way to control frames and replays, then try again
-              frame_state <= FRAME_IDLE;
+              if (!allocate_hold)
+                frame_state <= FRAME_IDLE;
             end else begin
               frame_slot <= allocate_slot;
               frame_state <= FRAME_HEADER0;
@@ -960,9 +961,31 @@ module transmit_encapsulator #(
     end
   end
 
+  // SLOT RETRY
+  // The retransmit manager refuses allocation for two cycles while an acknowledge frees slots, which
+  // back-to-back host frames make common. A DATA_READ that gave way then would lose its state words and
+  // read them again in a later round, so it keeps asking for up to four more cycles while nothing waits.
+  logic [2:0] allocate_wait;         // cycles in FRAME_ALLOCATE
+  logic       nothing_waits;         // no control frame, replay, open or re-arm in the last cycle
+  logic       allocate_hold;
+
+  always_ff @(posedge clk) begin
+    if (reset || (frame_state != FRAME_ALLOCATE))
+      allocate_wait <= 3'd0;
+    else
+      allocate_wait <= allocate_wait + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    nothing_waits <= !control_valid && !resend_valid && !open_valid && !rearm_valid;
+  end
+
+  assign allocate_hold = (frame_kind == KIND_DATA) && (allocate_wait < 3'd4) && nothing_waits && !check_replaying
+                         && !read_drop;
+
   // the port lets go of a frame that gave way
   assign port_release = (frame_state == FRAME_ALLOCATE) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))
-                        && !(allocate_valid && allocate_ready);
+                        && !(allocate_valid && allocate_ready) && !allocate_hold;
 
   always_ff @(posedge clk) begin
     if (reset || !reply_valid)
