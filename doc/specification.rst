@@ -508,9 +508,9 @@ mac_tx_fifo, counted from the core side, have room for the rest of the
 current frame. That frame then reaches the crossing whole, and no more ACK
 or NAK frames are built ahead of a held-off mac_tx than without the choice
 ahead (interface notes, Where requests meet).
-A DATA_READ shows the read behind it from the cycle after it is taken, so
-that read can be chosen from the second cycle after the take, before the
-first payload word is taken. The chosen
+A chosen DATA_READ claims its read to command_translator while the read's
+first beat is offered, so the read behind it is shown from the cycle after the
+take and can be chosen at the first header word. The chosen
 frame's receive state is read then, into registers of its own, in the cycle
 of the choice when that is a phase 1 cycle. Its transmit state is read ahead
 of the current frame's ``snd_nxt`` write when the two frames belong to
@@ -524,9 +524,11 @@ its first header word is loaded one core cycle later for a control frame and
 for a DATA_READ, which takes its slot as it is taken, and four for a REPLY,
 whose window check is repeated on the moved words. A DATA_READ that finds no
 free slot, or whose connection is being replayed, asks again in the next
-cycle, and if it fails again, gives way to control frames and replays and
-tries later. Otherwise the frame is taken as soon as it is ready, at the
-earliest one cycle after the last word.
+cycle. While no control frame, replay, open or re-arm waits, one without a
+slot then asks in up to four more cycles, because allocation is refused for
+two cycles while an acknowledge frees slots. If it still fails, it gives way
+to control frames and replays and tries later. Otherwise the frame is taken
+as soon as it is ready, at the earliest one cycle after the last word.
 A control frame, replay or REPLY that arrives after that choice goes after
 the chosen frame. A chosen DATA_READ whose first read beat has not crossed
 into the core waits for it 8 core cycles past the end of the current frame.
@@ -618,11 +620,14 @@ over the ring every 2 us, with the fabric at the latency above and mac_tx
 always ready. It receives the mix of ``rx_line_rate_pct`` and measures the
 send share as ``tx_word_pct`` does, over the cycles with 1 KB read data
 pending. It must still receive at least 100% of line rate and move a word on
-mac_tx in at least 99% of those cycles. The figures of this phase are
-printed but not read as FIGURE lines. The run ``both_directions`` holds the
-phase to both bounds, and ``workload``, which keeps the phase for the
-activity for power, holds it to the receive bound alone. Run 022 measured a
-send share of 99.6% in ``both_directions`` (commit a80043d, Verilator).
+mac_tx in at least 99% of those cycles. The bounds also hold for a mix in
+which each of the 12 hosts keeps two 16-byte reads outstanding and sends a
+plain ACK when it has no read to send, with ADVERTISED_WINDOW 255, ACK_EVERY
+8 and ACK_DELAY 100. The figures of this phase are printed but not read as
+FIGURE lines. The run ``both_directions`` holds both mixes to both bounds, and
+``workload``, which keeps the phase for the activity for power, holds the
+first mix to the receive bound alone. On commit cc040ad ``both_directions``
+measured send shares of 99.7% and 99.4% (Verilator).
 
 Resets and mode changes
 -----------------------
