@@ -377,6 +377,9 @@ module transmit_encapsulator #(
   logic         new_frame_blocked;
   logic         port_release;
   logic         write_done;
+  logic [2:0]   allocate_wait;       // cycles in FRAME_ALLOCATE
+  logic         nothing_waits;       // no control frame, replay, open or re-arm in the last cycle
+  logic         allocate_hold;       // a DATA_READ without a slot asks again
 
   // A REPLY that gave way for window lets the next read frame go first
   logic reply_yield;
@@ -965,10 +968,6 @@ module transmit_encapsulator #(
   // The retransmit manager refuses allocation for two cycles while an acknowledge frees slots, which
   // back-to-back host frames make common. A DATA_READ that gave way then would lose its state words and
   // read them again in a later round, so it keeps asking for up to four more cycles while nothing waits.
-  logic [2:0] allocate_wait;         // cycles in FRAME_ALLOCATE
-  logic       nothing_waits;         // no control frame, replay, open or re-arm in the last cycle
-  logic       allocate_hold;
-
   always_ff @(posedge clk) begin
     if (reset || (frame_state != FRAME_ALLOCATE))
       allocate_wait <= 3'd0;
