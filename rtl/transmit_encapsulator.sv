@@ -175,7 +175,6 @@ module transmit_encapsulator #(
   logic        prefetch_allocate;    // a read frame taken from the prefetch asks for its slot at once
   logic [23:0] take_sequence;
   logic        ahead_idle_port;      // a word read ahead waits for the idle port
-  logic        read_just_taken;
   logic [3:0]  prefetch_state;       // where a frame taken from the prefetch starts
   logic        frame_ending;         // last word loaded
   logic        prefetch_receive_issued;
@@ -379,6 +378,9 @@ module transmit_encapsulator #(
   logic         new_frame_blocked;
   logic         port_release;
   logic         write_done;
+  logic [2:0]   allocate_wait;       // cycles in FRAME_ALLOCATE
+  logic         nothing_waits;       // no control frame, replay, open or re-arm in the last cycle
+  logic         allocate_hold;       // a DATA_READ without a slot asks again
 
   // A REPLY that gave way for window lets the next read frame go first
   logic reply_yield;
@@ -646,9 +648,12 @@ module transmit_encapsulator #(
   // whole, because the translator drops the rest of a burst only on read_discard.
   assign drop_read = awake && (frame_state == FRAME_IDLE) && read_valid && read_first && read_drop;
   assign read_discard = drop_read;
-  assign read_claimed = (frame_kind == KIND_DATA) && !frame_aborted
-                        && ((frame_state == FRAME_ALLOCATE) || (frame_state == FRAME_HEADER0) || (frame_state == FRAME_HEADER1)
-                            || ((frame_state == FRAME_PAYLOAD) && (frame_index == 6'd0)));
+  // A read chosen ahead is claimed from its first offered beat, so the translator shows the read behind it
+  // by the cycle after the take.
+  assign read_claimed = ((frame_kind == KIND_DATA) && !frame_aborted
+                         && ((frame_state == FRAME_ALLOCATE) || (frame_state == FRAME_HEADER0) || (frame_state == FRAME_HEADER1)
+                             || ((frame_state == FRAME_PAYLOAD) && (frame_index == 6'd0))))
+                        || (prefetch_active && (prefetch_kind == KIND_DATA) && prefetch_offered);
   assign drop_reply = awake && (frame_state == FRAME_IDLE) && reply_valid && reply_drop;
 
   // A DATA_READ leaves the translator's count with its first word, a REPLY when it takes its slot,
@@ -835,7 +840,8 @@ module transmit_encapsulator #(
           if ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA)) begin
             if (!(allocate_valid && allocate_ready)) begin
               // give way to control frames and replays, then try again
-              frame_state <= FRAME_IDLE;
+              if (!allocate_hold)
+                frame_state <= FRAME_IDLE;
             end else begin
               frame_slot <= allocate_slot;
               frame_state <= FRAME_HEADER0;
@@ -959,9 +965,27 @@ module transmit_encapsulator #(
     end
   end
 
+  // SLOT RETRY
+  // The retransmit manager refuses allocation for two cycles while an acknowledge frees slots, which
+  // back-to-back host frames make common. A DATA_READ that gave way then would lose its state words and
+  // read them again in a later round, so it keeps asking for up to four more cycles while nothing waits.
+  always_ff @(posedge clk) begin
+    if (reset || (frame_state != FRAME_ALLOCATE))
+      allocate_wait <= 3'd0;
+    else
+      allocate_wait <= allocate_wait + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    nothing_waits <= !control_valid && !resend_valid && !open_valid && !rearm_valid;
+  end
+
+  assign allocate_hold = (frame_kind == KIND_DATA) && (allocate_wait < 3'd4) && nothing_waits && !check_replaying
+                         && !read_drop;
+
   // the port lets go of a frame that gave way
   assign port_release = (frame_state == FRAME_ALLOCATE) && ((frame_kind == KIND_REPLY) || (frame_kind == KIND_DATA))
-                        && !(allocate_valid && allocate_ready);
+                        && !(allocate_valid && allocate_ready) && !allocate_hold;
 
   // A REPLY that gave way for its window goes to the translator's wait pool, and one that waits
   // for a slot or a replay stays
@@ -1065,7 +1089,7 @@ module transmit_encapsulator #(
                      || (frame_state == FRAME_PAD) || (frame_state == FRAME_LAST);
   assign pick_control = control_valid && ((frame_payload_words != 7'd0) || frame_fits);
   assign pick_reply = !control_valid && !resend_valid && reply_offered;
-  assign pick_read = !control_valid && !resend_valid && !reply_offered && next_valid && !read_just_taken;
+  assign pick_read = !control_valid && !resend_valid && !reply_offered && next_valid;
   logic       port_direct;
   logic       port_ahead;
 
@@ -1090,7 +1114,7 @@ module transmit_encapsulator #(
     case (prefetch_kind)
       KIND_REPLY: prefetch_valid = reply_valid && !reply_drop && (reply_connection == prefetch_connection)
                                    && (reply_tag == prefetch_tag);
-      KIND_DATA: prefetch_valid = prefetch_match && prefetch_offered;
+      KIND_DATA: prefetch_valid = prefetch_offered;
       default: prefetch_valid = 1'b1;
     endcase
   end
@@ -1130,11 +1154,9 @@ module transmit_encapsulator #(
   assign prefetch_cancel = prefetch_active && !prefetch_control && ((port_state == PORT_HELD) || (ahead_state == AHEAD_HELD))
                            && !prefetch_receive_issued && !prefetch_take
                            && (open_valid || rearm_valid || (frame_state == FRAME_ROLLBACK)
-                               || ((prefetch_kind == KIND_DATA)
-                                   && (!prefetch_match
-                                       || (!prefetch_offered
-                                           && ((read_valid && read_first)
-                                               || (next_wait[3] && (control_valid || resend_valid || reply_offered))))))
+                               || ((prefetch_kind == KIND_DATA) && !prefetch_offered
+                                   && (!prefetch_match || (read_valid && read_first)
+                                       || (next_wait[3] && (control_valid || resend_valid || reply_offered))))
                                || ((prefetch_kind == KIND_REPLY) && !prefetch_valid));
 
   always_ff @(posedge clk) begin
@@ -1166,14 +1188,6 @@ module transmit_encapsulator #(
         end
       endcase
     end
-  end
-
-  // The translator shows the read behind a claimed one a cycle late, so no read is chosen in the cycle after one is taken
-  always_ff @(posedge clk) begin
-    if (reset)
-      read_just_taken <= 1'b0;
-    else
-      read_just_taken <= prefetch_take && (prefetch_kind == KIND_DATA);
   end
 
   always_ff @(posedge clk) begin
