@@ -30,6 +30,8 @@ package bench_state;
   int      host_measured_frames;
   longint  host_offered_cycles;
   longint  host_moved_cycles;
+  longint  host_reads_taken;       // CMD_READ frames among host_frames_taken
+  longint  host_first_reads_taken; // the same, first copies alone
 
   // MAC SINK
   int      sink_ready_pattern;     // 0 always, 1 three in four, 2 eight on and eight off
@@ -44,6 +46,11 @@ package bench_state;
   longint  sink_long_eligible_cycles;   // the same with 1 KB read data pending
   longint  sink_long_moved_cycles;
   int      sink_long_read_started;      // DATA_READ frames of 1 KB
+
+  // Idle runs with 1 KB read data pending while sink_measure is set, keyed by
+  // the frame that ended before the run and the one that started after it
+  int      sink_idle_runs [string];
+  longint  sink_idle_cycles [string];
 
   // FABRIC
   int          fabric_ready_pattern;   // 0 always, 1 random, 2 write data slow, 3 none, 4 AR held
@@ -132,6 +139,8 @@ package bench_state;
     host_measured_frames = 0;
     host_offered_cycles = 0;
     host_moved_cycles = 0;
+    host_reads_taken = 0;
+    host_first_reads_taken = 0;
     sink_ready_pattern = 0;
     sink_measure = 0;
     sink_in_frame = 0;
@@ -144,6 +153,8 @@ package bench_state;
     sink_long_eligible_cycles = 0;
     sink_long_moved_cycles = 0;
     sink_long_read_started = 0;
+    sink_idle_runs.delete();
+    sink_idle_cycles.delete();
     fabric_ready_pattern = 0;
     fabric_hold_reads = 0;
     fabric_hold_writes = 0;

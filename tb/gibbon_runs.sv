@@ -479,15 +479,28 @@ package gibbon_runs;
     // cycles with 1 KB read data pending, from the 4th to the 84th 1 KB
     // DATA_READ frame. Each open waits for a receive-state write slot that
     // the commits also want, and the RTL's request_in_time assertion bounds
-    // that wait.
-    static task both_ways(string label, output real both_rx_pct, output real both_tx_pct);
+    // that wait. With kept_reads each of the 12 hosts keeps two 16-byte
+    // reads outstanding and sends a plain ACK at its turn when it has no
+    // read to send. Its frames are then queued a round of 12 ahead and the
+    // window runs to the 244th 1 KB DATA_READ frame, so that it holds the
+    // hosts' replays of refused reads.
+    static task both_ways(string label, output real both_rx_pct, output real both_tx_pct, input bit kept_reads = 0);
       real both_any_pct;
       longint start_taken;
+      longint start_reads;
       realtime first_time;
       realtime last_time;
       int issued;
       int base;
       int ring_opens;
+      longint reads_taken;
+      longint frames_taken;
+      longint first_reads;
+      int queue_ahead;
+      int window_end;
+      logic [31:0] no_room_before;
+      logic [31:0] no_room_after;
+      frame_counts sent_before;
 
       read_beats_delivered = 0;
       data_words_sent = 0;
@@ -497,9 +510,16 @@ package gibbon_runs;
       sink_moved_cycles = 0;
       sink_long_eligible_cycles = 0;
       sink_long_moved_cycles = 0;
+      sink_idle_runs.delete();
+      sink_idle_cycles.delete();
       base = sink_long_read_started;
       issued = 0;
       ring_opens = 0;
+      queue_ahead = kept_reads ? 12 : 3;
+      window_end = kept_reads ? 244 : 84;
+      if (kept_reads)
+        ring_read(REG_RX_NO_ROOM, no_room_before);
+      sent_before = engine_sent;
       both_ways_on = 1;
       fork
         begin
@@ -516,10 +536,10 @@ package gibbon_runs;
           int turn;
           turn = 0;
           while (both_ways_on) begin
-            if (transmit_queue.size() < 3) begin
+            if (transmit_queue.size() < queue_ahead) begin
               int connection;
               connection = 4 + turn % 12;
-              if ((turn / 12 + connection) % 4 == 0)
+              if (kept_reads ? commands_outstanding(connection) < 2 : (turn / 12 + connection) % 4 == 0)
                 void'(read_block(connection, (turn / 12) % 32, 16));
               else
                 queue_ack(connection);
@@ -546,12 +566,17 @@ package gibbon_runs;
           while (sink_long_read_started < base + 4)
             @(mac_edge);
           start_taken = host_frames_taken;
+          start_reads = host_reads_taken;
+          first_reads = host_first_reads_taken;
           first_time = $realtime;
           sink_measure = 1;
-          while (sink_long_read_started < base + 84)
+          while (sink_long_read_started < base + window_end)
             @(mac_edge);
           sink_measure = 0;
           last_time = $realtime;
+          reads_taken = host_reads_taken - start_reads;
+          first_reads = host_first_reads_taken - first_reads;
+          frames_taken = host_frames_taken - start_taken;
           both_rx_pct = real'(host_frames_taken - start_taken) / ((last_time - first_time) * 1.0e-9) / 148.81e6 * 100.0;
           both_ways_on = 0;
         end
@@ -562,9 +587,45 @@ package gibbon_runs;
       $display("%s: receive %0.1f%% of line rate, transmit %0.1f%% of words with 1 KB read data pending (%0d of %0d cycles) and %0.1f%% with any, over %0.1f ns, %0d ring opens",
                label, both_rx_pct, both_tx_pct, sink_long_moved_cycles, sink_long_eligible_cycles, both_any_pct,
                last_time - first_time, ring_opens);
+      if (kept_reads) begin
+        ring_read(REG_RX_NO_ROOM, no_room_after);
+        $display("%s: %0d of %0d frames taken on mac_rx were CMD_READ (%0.1f%%), %0d of them first copies (%0.1f%%), RX_NO_ROOM moved by %0d",
+                 label, reads_taken, frames_taken, 100.0 * real'(reads_taken) / real'(frames_taken == 0 ? 1 : frames_taken),
+                 first_reads, 100.0 * real'(first_reads) / real'(frames_taken == 0 ? 1 : frames_taken),
+                 no_room_after - no_room_before);
+        $display("%s: sent %0d DATA_READ, %0d REPLY, %0d ACK and %0d NAK frames", label,
+                 sent_of(engine_sent, DATA_READ) - sent_of(sent_before, DATA_READ),
+                 sent_of(engine_sent, REPLY) - sent_of(sent_before, REPLY),
+                 sent_of(engine_sent, ACK) - sent_of(sent_before, ACK), sent_of(engine_sent, NAK) - sent_of(sent_before, NAK));
+        idle_histogram(label);
+      end
       if (sink_long_eligible_cycles == 0)
         fail($sformatf("%s: no cycle with 1 KB read data pending was measured", label));
     endtask
+
+    // Idle runs with 1 KB read data pending, most cycles first
+    static function void idle_histogram(string label);
+      string keys[$];
+      string key;
+      longint total;
+      total = 0;
+      if (sink_idle_cycles.first(key))
+        do begin
+          keys.push_back(key);
+          total += sink_idle_cycles[key];
+        end while (sink_idle_cycles.next(key));
+      $display("%s: %0d idle cycles with 1 KB read data pending, by the frame before and the frame after", label, total);
+      while (keys.size() != 0) begin
+        int most;
+        most = 0;
+        foreach (keys[index])
+          if (sink_idle_cycles[keys[index]] > sink_idle_cycles[keys[most]])
+            most = index;
+        $display("%s:   %s: %0d cycles in %0d runs", label, keys[most], sink_idle_cycles[keys[most]],
+                 sink_idle_runs[keys[most]]);
+        keys.delete(most);
+      end
+    endfunction
 
     static task workload();
       counters_t counts_before;
@@ -739,6 +800,20 @@ package gibbon_runs;
         check_state(connection, "both directions");
       if (both_rx_pct < 100.0 || both_tx_pct < 99.0)
         fail($sformatf("both directions: receive %0.1f%% of line rate and transmit %0.1f%%, the specification asks 100 and 99",
+                       both_rx_pct, both_tx_pct));
+
+      // KEPT READS
+      ring_write(REG_ADVERTISED_WINDOW, 255);
+      ring_write(REG_ACK_EVERY, 8);
+      ring_write(REG_ACK_DELAY, 100);
+      configure_timers(10, 5000);
+      for (int connection = 0; connection < 16; connection++)
+        host_window[connection] = 255;
+      both_ways("both directions, kept reads", both_rx_pct, both_tx_pct, 1);
+      for (int connection = 0; connection < 16; connection += 5)
+        check_state(connection, "both directions, kept reads");
+      if (both_rx_pct < 100.0 || both_tx_pct < 99.0)
+        fail($sformatf("both directions, kept reads: receive %0.1f%% of line rate and transmit %0.1f%%, the specification asks 100 and 99",
                        both_rx_pct, both_tx_pct));
     endtask
 

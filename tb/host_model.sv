@@ -128,6 +128,10 @@ module host_model (
         if (host_word_index == words.size()) begin
           host_busy = 0;
           host_frames_taken++;
+          if (current.opcode == CMD_READ)
+            host_reads_taken++;
+          if (current.opcode == CMD_READ && current.sent_count == 1)
+            host_first_reads_taken++;
           host_last_taken_time = $realtime;
           if (host_measure && current_bytes.bytes.size() == host_measure_bytes)
             host_measured_frames++;

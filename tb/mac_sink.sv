@@ -36,8 +36,37 @@ module mac_sink (
   bit           core_pending_end;
   longint       cycle;
 
+  // idle runs with 1 KB read data pending
+  string        frame_kind;
+  string        last_kind;
+  int           idle_run;
+  string        idle_before;
+  bit           idle_waiting;         // ended by a frame whose length is not yet seen
+  int           idle_waiting_cycles;
+  string        idle_waiting_before;
+
   function automatic bit contiguous_keep(logic [15:0] keep);
     return keep != 0 && ((keep & (keep + 16'd1)) == 0);
+  endfunction
+
+  function automatic string kind_of(byte unsigned opcode, int words);
+    case (opcode)
+      DATA_READ: return (words == MAXIMUM_PAYLOAD / 16) ? "DATA_READ 1 KB" : $sformatf("DATA_READ %0d B", 16 * words);
+      REPLY:     return "REPLY";
+      ACK:       return "ACK";
+      NAK:       return "NAK";
+      default:   return $sformatf("opcode %02h", opcode);
+    endcase
+  endfunction
+
+  function automatic void idle_record(string key, int cycles);
+    if (sink_idle_runs.exists(key)) begin
+      sink_idle_runs[key]++;
+      sink_idle_cycles[key] += cycles;
+    end else begin
+      sink_idle_runs[key] = 1;
+      sink_idle_cycles[key] = cycles;
+    end
   endfunction
 
   initial begin
@@ -50,6 +79,10 @@ module mac_sink (
     header_offered = -1;
     cycle = 0;
     mac_tx_ready = 0;
+    frame_kind = "none";
+    last_kind = "none";
+    idle_run = 0;
+    idle_waiting = 0;
   end
 
   // READY
@@ -79,6 +112,8 @@ module mac_sink (
       header_offered = -1;
       offered = 0;
       core_pending_end = 0;
+      idle_run = 0;
+      idle_waiting = 0;
     end else begin
       mac_reset_cycles = 0;
       mac_released = 1;
@@ -119,6 +154,24 @@ module mac_sink (
           sink_long_moved_cycles++;
       end
 
+      // A run that a new frame ends is filed at that frame's second word,
+      // which carries its length.
+      if (sink_measure && mac_tx_ready && long_read_beats_delivered > long_data_words_sent && !mac_tx_valid) begin
+        if (idle_run == 0)
+          idle_before = sink_in_frame ? {"inside ", frame_kind} : last_kind;
+        idle_run++;
+      end else if (idle_run != 0) begin
+        if (taken && !sink_in_frame) begin
+          idle_waiting = 1;
+          idle_waiting_before = idle_before;
+          idle_waiting_cycles = idle_run;
+        end else if (taken)
+          idle_record(idle_before, idle_run);
+        else
+          idle_record({idle_before, " > no word"}, idle_run);
+        idle_run = 0;
+      end
+
       if (!sink_in_frame && mac_tx_valid === 1'b1 && header_offered < 0) begin
         header_offered = $realtime;
         header_offered_held = mac_tx_held_ns;
@@ -151,6 +204,7 @@ module mac_sink (
             current.bytes.push_back(mac_tx_data[8*index +: 8]);
 
         if (word_index == 0) begin
+          frame_kind = kind_of(mac_tx_data[8*14 +: 8], 0);
           sink_data_read_frame = mac_tx_data[8*14 +: 8] == DATA_READ;
           if (sink_data_read_frame) begin
             sink_data_read_started++;
@@ -161,6 +215,11 @@ module mac_sink (
           data_words = int'({mac_tx_data[8*8 +: 8], mac_tx_data[8*9 +: 8]}) / 16;
           if (sink_data_read_frame && data_words == MAXIMUM_PAYLOAD / 16)
             sink_long_read_started++;
+          frame_kind = kind_of(current.bytes[14], data_words);
+        end
+        if (idle_waiting && (word_index == 1 || mac_tx_last)) begin
+          idle_record({idle_waiting_before, " > ", frame_kind}, idle_waiting_cycles);
+          idle_waiting = 0;
         end
         if (sink_data_read_frame && word_index >= 2 && word_index < 2 + data_words) begin
           data_words_sent++;
@@ -173,6 +232,7 @@ module mac_sink (
           $display("%0.3f mac_tx word %0d keep %04h last %0b error %0b data %032h", $realtime, word_index,
                    mac_tx_keep, mac_tx_last, mac_tx_error, mac_tx_data);
         if (mac_tx_last) begin
+          last_kind = frame_kind;
           sink_in_frame = 0;
           sink_last_taken_time = $realtime;
           core_pending_end = 0;
