@@ -2849,6 +2849,285 @@ package gibbon_runs;
       short_read_credit();
       window_behind_unsent();
       full_window_beside_others();
+      reply_waiting_for_window();
+      reads_waiting_for_window();
+    endtask
+
+    // FOUR HOSTS KEEPING TWO COMMANDS OUTSTANDING
+    // Writes of 256 bytes (command and data) or reads of 256 bytes, each host
+    // on eight blocks of its own. Counts the commands answered in the time.
+    static task four_hosts(int first, bit writing, int block, realtime duration, output int completed);
+      command pending[$];
+      realtime start;
+      int turn;
+      start = $realtime;
+      completed = 0;
+      turn = 0;
+      while ($realtime - start < duration) begin
+        for (int connection = first; connection < first + 4; connection++)
+          if (commands_outstanding(connection) < 2) begin
+            int target;
+            target = block + 8 * (connection - first) + turn % 8;
+            pending.push_back(writing ? write_block(connection, target, 256) : read_block(connection, target, 256));
+            turn++;
+          end
+        for (int index = pending.size() - 1; index >= 0; index--)
+          if (pending[index].answered) begin
+            completed++;
+            pending.delete(index);
+          end
+        wait_mac(2);
+      end
+    endtask
+
+    // Waits until the four hosts have nothing outstanding, at most limit_ns.
+    static task four_hosts_drain(int first, realtime limit_ns);
+      realtime start;
+      int left;
+      start = $realtime;
+      do begin
+        left = 0;
+        for (int connection = first; connection < first + 4; connection++)
+          left += commands_outstanding(connection);
+        if (left != 0)
+          wait_mac(8);
+      end while (left != 0 && $realtime - start < limit_ns);
+    endtask
+
+    // A REPLY WAITING FOR ITS WINDOW
+    // Connection 128 has window 2 and holds its acknowledge of the DATA_READ
+    // that answers its 16-byte read. Its 256-byte CMD_WRITE is taken at
+    // window 2, and its DATA_WRITE shrinks the window to 1, so the write's
+    // REPLY must wait once its B has come. Meanwhile hosts 124 to 127 write
+    // and then read, each for REPLY_WAIT_NS, and must complete at least 90% of
+    // what they complete alone, and a bad command of 129 must be answered
+    // within ANSWER_BOUND_NS. The REPLY of 128 must follow its acknowledge
+    // within ANSWER_BOUND_NS, and the model's window check holds it until then.
+    localparam realtime REPLY_WAIT_NS = 10000.0;
+    localparam realtime ANSWER_BOUND_NS = 2000.0;
+    localparam int WRITERS_FIRST = 124;
+    localparam int REPLY_HOST = 128;
+    localparam int BAD_HOST = 129;
+
+    static task reply_waiting_for_window();
+      command read;
+      command write;
+      command bad;
+      host_frame data_frame;
+      int writes_alone;
+      int reads_alone;
+      int writes_beside;
+      int reads_beside;
+      realtime start;
+      realtime acknowledged;
+      string what;
+
+      what = "REPLY waiting for its window";
+      ring_write(REG_ADVERTISED_WINDOW, 64);
+      configure_timers(10, 8000);
+      for (int connection = WRITERS_FIRST; connection <= BAD_HOST; connection++) begin
+        host_window[connection] = (connection == REPLY_HOST) ? 2 : 32;
+        open_connection(connection, 24'h3E0000 + 24'(connection), 24'hB80000 + 24'(connection << 8));
+      end
+
+      // ALONE
+      four_hosts(WRITERS_FIRST, 1, 640, REPLY_WAIT_NS, writes_alone);
+      quiesce(20000, what);
+      four_hosts(WRITERS_FIRST, 0, 680, REPLY_WAIT_NS, reads_alone);
+      quiesce(20000, what);
+      $display("%s: the four hosts alone complete %0d writes and %0d reads of 256 bytes in %0.0f ns each",
+               what, writes_alone, reads_alone, REPLY_WAIT_NS);
+
+      // the read's DATA_READ stays unacknowledged
+      hold_acks[REPLY_HOST] = 1;
+      read = read_block(REPLY_HOST, 720, 16);
+      wait_answered(read, 5000, what);
+      write = send_write(REPLY_HOST, block_address(721), 256, 32'h00D3_0000, data_frame);
+      start = $realtime;
+      while ((transmit_queue.size() != 0 || host_busy) && $realtime - start < 5000)
+        wait_mac(1);
+      host_window[REPLY_HOST] = 1;
+      queue_frame(data_frame);
+      while ((data_frame.sent_count == 0 || host_busy) && $realtime - start < 5000)
+        wait_mac(4);
+      wait_ns(1000);
+      if (write.answered)
+        fail($sformatf("%s: the REPLY came at window 1 with a frame unacknowledged", what));
+
+      // BESIDE THE WAITING REPLY
+      four_hosts(WRITERS_FIRST, 1, 640, REPLY_WAIT_NS, writes_beside);
+      four_hosts_drain(WRITERS_FIRST, 5000);
+      bad = read_block(BAD_HOST, 722, 8);
+      start = $realtime;
+      while (!bad.answered && $realtime - start < 5000)
+        wait_mac(4);
+      if (!bad.answered || bad.answer_time - bad.sent_time > ANSWER_BOUND_NS)
+        fail($sformatf("%s: the bad command's REPLY came %0s, bound %0.0f ns", what,
+                       bad.answered ? $sformatf("%0.1f ns after it", bad.answer_time - bad.sent_time) : "not at all",
+                       ANSWER_BOUND_NS));
+      four_hosts(WRITERS_FIRST, 0, 680, REPLY_WAIT_NS, reads_beside);
+      $display("%s: beside it the four complete %0d writes (%0.1f%% of alone) and %0d reads (%0.1f%%), the bad command answered %0s",
+               what, writes_beside, 100.0 * writes_beside / (writes_alone == 0 ? 1 : writes_alone), reads_beside,
+               100.0 * reads_beside / (reads_alone == 0 ? 1 : reads_alone),
+               bad.answered ? $sformatf("%0.1f ns after it", bad.answer_time - bad.sent_time) : "not at all");
+      if (writes_beside < writes_alone * 0.9 || reads_beside < reads_alone * 0.9)
+        fail($sformatf("%s: the four hosts complete %0d writes and %0d reads beside it, %0d and %0d alone, below 90%%",
+                       what, writes_beside, reads_beside, writes_alone, reads_alone));
+      if (write.answered)
+        fail($sformatf("%s: the REPLY came before its acknowledge", what));
+
+      // the acknowledge opens the window
+      hold_acks[REPLY_HOST] = 0;
+      host_window[REPLY_HOST] = 8;
+      queue_ack(REPLY_HOST);
+      start = $realtime;
+      while ((window_history[REPLY_HOST][$].window != 8 || window_history[REPLY_HOST][$].taken < 0) &&
+             $realtime - start < 5000)
+        wait_mac(1);
+      acknowledged = window_history[REPLY_HOST][$].taken;
+      while (!write.answered && $realtime - acknowledged < 5000)
+        wait_mac(4);
+      if (!write.answered || write.answer_time - acknowledged > ANSWER_BOUND_NS)
+        fail($sformatf("%s: the REPLY of connection %0d came %0s its acknowledge, bound %0.0f ns", what, REPLY_HOST,
+                       write.answered ? $sformatf("%0.1f ns after", write.answer_time - acknowledged) : "not within 5000 ns of",
+                       ANSWER_BOUND_NS));
+      else
+        $display("%s: the REPLY of connection %0d came %0.1f ns after its acknowledge", what, REPLY_HOST,
+                 write.answer_time - acknowledged);
+      quiesce(40000, what);
+      for (int connection = WRITERS_FIRST; connection <= BAD_HOST; connection++)
+        check_state(connection, what);
+    endtask
+
+    // READS WAITING FOR THEIR WINDOWS
+    // With read_buffer full of two 1 KB reads of 149 whose data the fabric
+    // holds, each of connections 140 to 147 has one DATA_READ unacknowledged,
+    // sends a 64-byte CMD_READ at window 2, which is taken, and then a plain
+    // ACK with the same acknowledge at window 1. The read at the head of the
+    // command queue has its window checked before its ACK arrives and waits
+    // for room, so connection 148 does the same once the fabric has let the
+    // data go and that read has left the queue. The nine reads must be sent
+    // within QUEUE_BOUND_NS of the release (148 of its command) on the
+    // windows of their commands, and reads of connection 150, sent from 1 us
+    // after the release, must each be answered within QUEUE_BOUND_NS.
+    localparam realtime QUEUE_BOUND_NS = 3000.0;
+    localparam int HELD_FIRST = 140;
+    localparam int HELD_LAST = 148;
+    localparam int FILL_HOST = 149;
+    localparam int QUEUE_HOST = 150;
+
+    static task shrink_after_read(int connection, int block, ref command held[$]);
+      realtime start;
+      held.push_back(read_block(connection, block, 64));
+      start = $realtime;
+      while ((transmit_queue.size() != 0 || host_busy) && $realtime - start < 5000)
+        wait_mac(1);
+      host_window[connection] = 1;
+      queue_ack(connection);
+    endtask
+
+    static task reads_waiting_for_window();
+      command firsts[$];
+      command held[$];
+      command fills[$];
+      command queued[$];
+      logic [31:0] no_room_before;
+      logic [31:0] no_room_after;
+      realtime start;
+      realtime released;
+      realtime longest;
+      int sent;
+      string what;
+
+      what = "reads waiting for their windows";
+      for (int connection = HELD_FIRST; connection <= QUEUE_HOST; connection++) begin
+        host_window[connection] = 2;
+        open_connection(connection, 24'h3F0000 + 24'(connection), 24'hB90000 + 24'(connection << 8));
+      end
+      host_window[FILL_HOST] = 16;
+      host_window[QUEUE_HOST] = 16;
+
+      // one DATA_READ unacknowledged on each
+      for (int connection = HELD_FIRST; connection <= HELD_LAST; connection++) begin
+        hold_acks[connection] = 1;
+        firsts.push_back(read_block(connection, 730 + connection - HELD_FIRST, 16));
+      end
+      foreach (firsts[index])
+        wait_answered(firsts[index], 5000, what);
+
+      // read_buffer full, its data held at the fabric
+      fabric_hold_reads = 1;
+      fills.push_back(read_block(FILL_HOST, 740, 1024));
+      fills.push_back(read_block(FILL_HOST, 741, 1024));
+      start = $realtime;
+      while (fabric_reads_pending < 2 && $realtime - start < 5000)
+        wait_mac(4);
+      if (fabric_reads_pending < 2)
+        fail($sformatf("%s: %0d reads at the fabric, expected 2", what, fabric_reads_pending));
+
+      // taken at window 2, then the window shrinks to 1
+      for (int connection = HELD_FIRST; connection < HELD_LAST; connection++)
+        held.push_back(read_block(connection, 750 + connection - HELD_FIRST, 64));
+      start = $realtime;
+      while ((transmit_queue.size() != 0 || host_busy) && $realtime - start < 5000)
+        wait_mac(1);
+      for (int connection = HELD_FIRST; connection < HELD_LAST; connection++) begin
+        host_window[connection] = 1;
+        queue_ack(connection);
+      end
+      start = $realtime;
+      while ((transmit_queue.size() != 0 || host_busy) && $realtime - start < 5000)
+        wait_mac(4);
+      wait_ns(500);
+      foreach (held[index])
+        if (held[index].answered)
+          fail($sformatf("%s: connection %0d tag %04h answered with read_buffer full", what,
+                         held[index].connection, held[index].tag));
+
+      // RELEASE
+      ring_read(REG_RX_NO_ROOM, no_room_before);
+      fabric_hold_reads = 0;
+      released = $realtime;
+      while (!held[0].answered && $realtime - released < QUEUE_BOUND_NS)
+        wait_mac(1);
+      shrink_after_read(HELD_LAST, 750 + HELD_LAST - HELD_FIRST, held);
+      while ($realtime - released < 1000.0)
+        wait_mac(1);
+      longest = 0;
+      while ($realtime - released < 1000.0 + 4.0 * QUEUE_BOUND_NS) begin
+        if (commands_outstanding(QUEUE_HOST) == 0)
+          queued.push_back(read_block(QUEUE_HOST, 760 + queued.size() % 8, 64));
+        foreach (queued[index])
+          if ((queued[index].answered ? queued[index].answer_time : $realtime) - queued[index].sent_time > longest)
+            longest = (queued[index].answered ? queued[index].answer_time : $realtime) - queued[index].sent_time;
+        wait_mac(4);
+      end
+      ring_read(REG_RX_NO_ROOM, no_room_after);
+      sent = 0;
+      foreach (held[index])
+        if (held[index].answered &&
+            held[index].answer_time - (index == held.size() - 1 ? held[index].sent_time : released) <= QUEUE_BOUND_NS)
+          sent++;
+      $display("%s: %0d of the %0d reads sent within %0.0f ns, %0d reads of connection %0d, the longest %0.1f ns, RX_NO_ROOM moved by %0d",
+               what, sent, held.size(), QUEUE_BOUND_NS, queued.size(), QUEUE_HOST, longest,
+               no_room_after - no_room_before);
+      if (sent != held.size())
+        fail($sformatf("%s: %0d of the %0d reads taken at window 2 sent within %0.0f ns", what, sent, held.size(),
+                       QUEUE_BOUND_NS));
+      if (longest > QUEUE_BOUND_NS)
+        fail($sformatf("%s: a read of connection %0d took %0.1f ns, bound %0.0f ns (RX_NO_ROOM moved by %0d)",
+                       what, QUEUE_HOST, longest, QUEUE_BOUND_NS, no_room_after - no_room_before));
+
+      for (int connection = HELD_FIRST; connection <= HELD_LAST; connection++) begin
+        hold_acks[connection] = 0;
+        host_window[connection] = 16;
+        queue_ack(connection);
+      end
+      foreach (held[index])
+        wait_answered(held[index], 10000, what);
+      quiesce(40000, what);
+      for (int connection = HELD_FIRST; connection <= QUEUE_HOST; connection++)
+        check_state(connection, what);
     endtask
 
     // A HOST WAITING FOR A FULL WINDOW OF 8
@@ -4970,7 +5249,7 @@ package gibbon_runs;
         "gating":     watchdog_ns = 400000;
         "ring":       watchdog_ns = 300000;
         "protocol":   watchdog_ns = 300000;
-        "buffers":    watchdog_ns = 500000;
+        "buffers":    watchdog_ns = 700000;
         default: ;
       endcase
       reset_all();
