@@ -961,10 +961,10 @@ ruleset c : connection do
 end;
 
 -- TRANSLATOR AND FABRIC
+-- the command's window check has taken the read's room, so no second check
 rule "translator issues a read"
   queue_count > 0 & queue[0].opcode = CMD_READ
   & fabric_count + response_count < RESPONSE_ROOM
-  & window_fits(queue[0].conn)
 ==>
 var
   j : job;
