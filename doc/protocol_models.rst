@@ -55,11 +55,11 @@ must number fewer than ``max(window, 1)``. The frames owed are the reads
 queued, issued or waiting to be sent, the writes open, committed or at the
 fabric, and the REPLYs waiting. A write command stays in the queue only
 until the translator takes it, and its write-table entry already counts it.
-A read is issued only with room reserved for its data and when its
-DATA_READ fits the window, counting the reads issued and not yet sent, and
-a write only after its data has committed. A DATA_READ is then sent
-without a second window check, and a REPLY is checked against the same
-count. The fabric returns transfers in issue order. Core resets and
+A read is issued once room is reserved for its data, with no second window
+check, because the command's own check counted it among the frames owed.
+A write is issued only after its data has committed. A DATA_READ is sent
+without a window check, and a REPLY only when it fits the window, counting
+the frames sent and the reads issued and not yet sent. The fabric returns transfers in issue order. Core resets and
 software closes are budgeted, so that every run ends in a stretch where
 only the protocol moves and the deadlock check can see a stuck connection.
 
@@ -125,14 +125,14 @@ Not covered:
   the model cannot show a host that waits for its window taking the command
   queue from another connection. It checks only that one connection stays
   within its window.
-- The cases in which a read still waits in the queue for its window after
-  the command's window check has taken it. The window shrinking after the
-  CMD_READ is in the model, but a fabric error, whose REPLY of status 1
-  takes the room, and a check that reads a lagging ``snd_una`` are not. The
-  model has no status codes and applies an acknowledge in the step that
-  receives it. It also sends a frame and advances ``snd_nxt`` in one step,
-  so the count of a frame between its first word and its ``snd_nxt`` write
-  is not checked.
+- A REPLY of status 1 after a fabric error, which takes reply room and
+  may wait for its window while reads taken after it are issued, and a
+  REPLY's window check that reads a lagging ``snd_una``. The model has no
+  status codes and applies an acknowledge in the step that receives it. A
+  window that shrinks after its CMD_READ was taken is in the model, and the
+  read is then issued on the room that its command's check took. The model
+  also sends a frame and advances ``snd_nxt`` in one step, so the count of
+  a frame between its first word and its ``snd_nxt`` write is not checked.
 - More than two frames outstanding, and two engine frames outstanding
   together with writes.
 - The acknowledge policy (ACK_EVERY, ACK_DELAY). An owed ACK may go at any
@@ -256,35 +256,39 @@ state for it:
 Runs
 ----
 
-Figures from one ``make model`` run at commit fd5c308 on a 15-core
-development machine, with 4 verifier threads. Times are those of the
-verifiers, without generation and compilation. The whole target took 213 s.
+Figures from one ``make model`` run at commit fe8dd19, where a read is
+issued without a second window check, on a 15-core development machine,
+with 4 verifier threads. Times are those of the verifiers, without
+generation and compilation.
 
 =======================  ==============================  =========  ==========  ======
 configuration            result                          states     rules       time
 =======================  ==============================  =========  ==========  ======
-messages                 no error                        4,267,811  17,326,483  30 s
-messages_two_commands    no error                        3,120,592  10,236,384  24 s
-messages_small_window    no error                        418,144    1,300,864   3 s
-pipeline_receive         no error                        1,245,248  2,688,448   18 s
+messages                 no error                        4,267,811  17,326,483  29 s
+messages_two_commands    no error                        3,121,552  10,255,008  23 s
+messages_small_window    no error                        418,144    1,300,864   2 s
+pipeline_receive         no error                        1,245,248  2,688,448   17 s
 pipeline_transmit        no error                        768        960         0 s
 pipeline_close_no_wait   no error                        1,315,264  2,877,440   19 s
 pipeline_close_no_check  no error                        1,258,176  2,706,816   18 s
-old_wrap_compare         slot invariant fails            15,577     37,092      0 s
-old_duplicate_replay     replay bound fails              2,697      6,224       0 s
-old_no_probe             deadlock                        7,366      16,011      0 s
-old_stale_completion     completion with nothing issued  112        154         0 s
+old_wrap_compare         slot invariant fails            9,941      22,306      0 s
+old_duplicate_replay     replay bound fails              2,569      5,532       0 s
+old_no_probe             deadlock                        30,669     82,113      0 s
+old_stale_completion     completion with nothing issued  116        163         0 s
 old_command_window       window invariant fails          9          9           0 s
-old_no_bypass            stale decision                  424        429         0 s
-old_close_commit         state changed before commit     85,948     136,949     1 s
+old_no_bypass            stale decision                  2,700      3,532       0 s
+old_close_commit         state changed before commit     24,428     37,301      0 s
 old_scan_write           transmit write lost             41         42          0 s
-old_commit_priority      ring request past 16 cycles     1,085,069  2,283,167   15 s
+old_commit_priority      ring request past 16 cycles     1,036,585  2,196,208   15 s
 =======================  ==============================  =========  ==========  ======
 
 The counts of the failing variants are those explored when the first error
 was found, and vary from run to run with the thread timing. The verifiers
-ran for 128 s in all, and the other 85 s went into generating and compiling
-the sixteen of them.
+ran for 123 s in all, and the whole target was not timed. Against the run at
+commit fd5c308, which still checked the window at issue, only
+messages_two_commands changed, by 960 states and 18,624 rules, which the
+window check at issue had cut off. The other two message configurations
+explored the same states, so there that check never held a read back.
 
 With ``COMMAND_WINDOW`` set to false at commit fd5c308, which takes a
 command whenever its queue entry is free, messages_two_commands explored
