@@ -2851,6 +2851,7 @@ package gibbon_runs;
       full_window_beside_others();
       reply_waiting_for_window();
       reads_waiting_for_window();
+      read_behind_fabric_error();
     endtask
 
     // FOUR HOSTS KEEPING TWO COMMANDS OUTSTANDING
@@ -2997,6 +2998,85 @@ package gibbon_runs;
       quiesce(40000, what);
       for (int connection = WRITERS_FIRST; connection <= BAD_HOST; connection++)
         check_state(connection, what);
+    endtask
+
+    // A READ BEHIND A FABRIC ERROR
+    // Connection 151 has window 2 and holds its acknowledges. Its first
+    // 64-byte read gets SLVERR and so owes a DATA_READ and a REPLY of status
+    // 1. Its second read is taken while the first one's data is held at the
+    // fabric and waits behind a 1 KB read of 149 that waits for read_buffer
+    // room. Once the fabric lets the data go, the second read must be sent
+    // within QUEUE_BOUND_NS on the window of its command, and the REPLY of
+    // status 1, which no longer fits, must follow the host's acknowledge
+    // within ANSWER_BOUND_NS.
+    localparam int ERROR_HOST = 151;
+
+    static task read_behind_fabric_error();
+      command failed;
+      command behind;
+      command fills[$];
+      realtime start;
+      realtime released;
+      realtime acknowledged;
+      string what;
+
+      what = "read behind a fabric error";
+      host_window[ERROR_HOST] = 2;
+      open_connection(ERROR_HOST, 24'h3F0000 + 24'(ERROR_HOST), 24'hB90000 + 24'(ERROR_HOST << 8));
+      hold_acks[ERROR_HOST] = 1;
+      slverr_words[block_address(770)[47:4] + 44'(1)] = 1;
+
+      // the failing read and a 1 KB read at the fabric, another waiting for room
+      fabric_hold_reads = 1;
+      failed = read_block(ERROR_HOST, 770, 64);
+      start = $realtime;
+      while (fabric_reads_pending < 1 && $realtime - start < 5000)
+        wait_mac(4);
+      fills.push_back(read_block(FILL_HOST, 771, 1024));
+      fills.push_back(read_block(FILL_HOST, 772, 1024));
+      while (fabric_reads_pending < 2 && $realtime - start < 5000)
+        wait_mac(4);
+      wait_ns(300);
+      behind = read_block(ERROR_HOST, 773, 64);
+      while ((transmit_queue.size() != 0 || host_busy) && $realtime - start < 5000)
+        wait_mac(4);
+      wait_ns(300);
+      if (fabric_reads_pending != 2 || failed.data_seen || behind.answered)
+        fail($sformatf("%s: %0d reads at the fabric before the release, expected 2 and nothing sent", what,
+                       fabric_reads_pending));
+
+      // RELEASE
+      fabric_hold_reads = 0;
+      released = $realtime;
+      while (!behind.answered && $realtime - released < QUEUE_BOUND_NS)
+        wait_mac(4);
+      $display("%s: second read %0s, REPLY of status 1 %0s", what,
+               behind.answered ? $sformatf("sent %0.1f ns after the release", behind.answer_time - released) : "not sent",
+               failed.answered ? $sformatf("sent %0.1f ns after the release", failed.answer_time - released) : "waiting");
+      if (!behind.answered)
+        fail($sformatf("%s: the read of connection %0d taken behind the failing one not sent within %0.0f ns of the release",
+                       what, ERROR_HOST, QUEUE_BOUND_NS));
+
+      // the acknowledge opens the window for the REPLY of status 1
+      hold_acks[ERROR_HOST] = 0;
+      host_window[ERROR_HOST] = 8;
+      queue_ack(ERROR_HOST);
+      start = $realtime;
+      while ((window_history[ERROR_HOST][$].window != 8 || window_history[ERROR_HOST][$].taken < 0) &&
+             $realtime - start < 5000)
+        wait_mac(1);
+      acknowledged = window_history[ERROR_HOST][$].taken;
+      while (!failed.answered && $realtime - acknowledged < 5000)
+        wait_mac(4);
+      if (!failed.answered || (failed.answer_time > acknowledged && failed.answer_time - acknowledged > ANSWER_BOUND_NS))
+        fail($sformatf("%s: the REPLY of status 1 came %0s, bound %0.0f ns after the acknowledge", what,
+                       failed.answered ? $sformatf("%0.1f ns after the acknowledge", failed.answer_time - acknowledged)
+                                       : "not within 5000 ns of the acknowledge", ANSWER_BOUND_NS));
+      foreach (fills[index])
+        wait_answered(fills[index], 10000, what);
+      quiesce(40000, what);
+      slverr_words.delete(block_address(770)[47:4] + 44'(1));
+      check_state(ERROR_HOST, what);
     endtask
 
     // READS WAITING FOR THEIR WINDOWS
