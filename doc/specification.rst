@@ -592,6 +592,13 @@ beat must therefore be at most about 70 ns. The testbench's fabric model uses
 assumes 1 KB read frames; smaller frames each take a whole slot (R21) and keep
 less data in flight.
 
+A read holds an entry of command_translator's 16-entry read queue from its AR
+until its DATA_READ has been sent, and fabric_port keeps at most 8 reads
+outstanding at the AXI port. Short reads whose DATA_READ frames wait behind
+a 1 KB frame therefore leave room in the queue, and the next 1 KB read is
+issued as soon as read_buffer has room for it, not only after they have been
+sent.
+
 Throughput figures
 ------------------
 
@@ -630,8 +637,9 @@ plain ACK when it has no read to send, with ADVERTISED_WINDOW 255, ACK_EVERY
 8 and ACK_DELAY 100. The figures of this phase are printed but not read as
 FIGURE lines. The run ``both_directions`` holds both mixes to both bounds, and
 ``workload``, which keeps the phase for the activity for power, holds the
-first mix to the receive bound alone. On commit cc040ad ``both_directions``
-measured send shares of 99.7% and 99.4% (Verilator).
+first mix to the receive bound alone. With the 16-entry read queue,
+``both_directions`` measured send shares of 99.9% and 99.7% (Verilator, commit
+@COMMIT@).
 
 Resets and mode changes
 -----------------------
@@ -1327,7 +1335,7 @@ the RTL or a field of the protocol.
 * Command tables in command_translator, 1,576 registers: the write table of
   8 entries of 81 bits (state 3, connection 8, tag 16, block address 44,
   words 7, and three flags), the command queue of 8 entries of 80
-  bits and the read queue of 8 entries of 36 bits. An address needs 44 bits
+  bits and the read queue of 8 entries of 36 bits, 16 entries from run 023. An address needs 44 bits
   because a block is 16-byte aligned in a 48-bit space, and 7 bits count 1 to
   64 words of a 1 KB transfer. These are the tables of run 017. Run 021
   adds the 8-entry queue of writes past AW (connection and tag), the read

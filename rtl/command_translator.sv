@@ -82,7 +82,7 @@ module command_translator (
   output logic         window_answer_ready,
   input  logic [7:0]   window_room,        // frames the window still takes, sent ones counted
   input  logic         window_answer_stale,
-  output logic [3:0]   reply_reads_pending, // issued reads of the REPLY's connection not yet sent
+  output logic [4:0]   reply_reads_pending, // issued reads of the REPLY's connection not yet sent
 
   // PURGE
   input  logic         purge_valid,
@@ -152,18 +152,21 @@ module command_translator (
 
   // READ QUEUE
   // Entries from head to data are delivered, from head to done are completed.
-  logic [7:0]  read_entry_connection [8];
-  logic [15:0] read_entry_tag [8];
-  logic [6:0]  read_entry_words [8];
-  logic [7:0]  read_entry_purged;
-  logic [7:0]  read_entry_error;
-  logic [7:0]  read_entry_valid;
-  logic [7:0]  unsent;                // issued, first word not yet taken
-  logic [3:0]  read_head;
-  logic [3:0]  read_data_pointer;
-  logic [3:0]  read_done_pointer;
-  logic [3:0]  read_tail;
-  logic [2:0]  read_tail_index;
+  logic [7:0]  read_entry_connection [16];
+  logic [15:0] read_entry_tag [16];
+  logic [6:0]  read_entry_words [16];
+  logic [15:0] read_entry_purged;
+  logic [15:0] read_entry_error;
+  logic [15:0] read_entry_valid;
+  logic [15:0] unsent;                // issued, first word not yet taken
+  logic [4:0]  read_head;
+  logic [4:0]  read_data_pointer;
+  logic [4:0]  read_done_pointer;
+  logic [4:0]  read_tail;
+  logic [3:0]  read_tail_index;
+  logic [4:0]  read_owed;             // unsent reads of the connection to be judged, a cycle old
+  logic        read_pushed;           // a read entered at the last edge
+  logic [7:0]  read_pushed_connection;
   logic        read_push;
   logic [7:0]  read_credit;           // free read_buffer words
   logic        debit_valid;
@@ -238,8 +241,8 @@ module command_translator (
   logic [7:0]  command_fresh;         // written at the last edge
   logic [7:0]  table_hit;
   logic [7:0]  table_fresh;
-  logic [7:0]  read_hit;
-  logic [7:0]  read_fresh;
+  logic [15:0] read_hit;
+  logic [15:0] read_fresh;
   logic [7:0]  flight_hit;
   logic [7:0]  flight_fresh;
   logic        other_hit;             // reservation, poison or reply of the target
@@ -290,8 +293,6 @@ module command_translator (
     for (int i = 0; i < 8; i++) begin
       if (command_entry_valid[i] && !command_entry_dead[i] && command_entry_connection[i] == captured_connection)
         captured_owed = captured_owed + 6'd1;
-      if (unsent[i] && read_entry_connection[i] == captured_connection)
-        captured_owed = captured_owed + 6'd1;
       if (table_state[i] != ENTRY_FREE && !table_purged[i] && table_connection[i] == captured_connection)
         captured_owed = captured_owed + 6'd1;
       if (flight_valid[i] && !flight_purged[i] && flight_connection[i] == captured_connection)
@@ -307,7 +308,9 @@ module command_translator (
       captured_owed = captured_owed + 6'd1;
     if (pool_entered && pool_entered_connection == captured_connection)
       captured_owed = captured_owed + 6'd1;
-    captured_owed = captured_owed + {2'd0, pool_owed};
+    if (read_pushed && read_pushed_connection == captured_connection)
+      captured_owed = captured_owed + 6'd1;
+    captured_owed = captured_owed + {2'd0, pool_owed} + {1'b0, read_owed};
   end
 
   // Write data is refused, and an open data reservation poisoned, until the
@@ -395,12 +398,12 @@ module command_translator (
   // the room left in the window. The connection's issued reads that are not yet sent, and a REPLY
   // of it in the register, still take room, so an entry is ready only when the room exceeds them.
   // The entries are visited in turn. A ready entry is checked again when it is sent.
-  logic [7:0] reply_same;
-  logic [3:0] reply_count;
-  logic [3:0] query_count;
-  logic [3:0] query_reads_pending;   // issued reads of the queried connection not yet sent, a cycle old
+  logic [15:0] reply_same;
+  logic [4:0] reply_count;
+  logic [4:0] query_count;
+  logic [4:0] query_reads_pending;   // issued reads of the queried connection not yet sent, a cycle old
   logic       reply_same_query;
-  logic [4:0] query_pending;
+  logic [5:0] query_pending;
   logic [2:0] query_next;
   logic [2:0] query_entry;
   logic [7:0] pool_offered;
@@ -408,18 +411,18 @@ module command_translator (
   logic       window_take;
 
   always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      unsent[i] = {1'b0, 3'(3'(i) - read_data_pointer[2:0])} < read_tail - read_data_pointer;
+    for (int i = 0; i < 16; i++) begin
+      unsent[i] = {1'b0, 4'(4'(i) - read_data_pointer[3:0])} < read_tail - read_data_pointer;
       reply_same[i] = unsent[i] && read_entry_connection[i] == reply_connection;
     end
 
-    reply_count = 4'd0;
-    query_count = 4'd0;
-    for (int i = 0; i < 8; i++) begin
+    reply_count = 5'd0;
+    query_count = 5'd0;
+    for (int i = 0; i < 16; i++) begin
       if (reply_same[i])
-        reply_count = reply_count + 4'd1;
+        reply_count = reply_count + 5'd1;
       if (unsent[i] && read_entry_connection[i] == window_query_connection)
-        query_count = query_count + 4'd1;
+        query_count = query_count + 5'd1;
     end
   end
 
@@ -437,7 +440,7 @@ module command_translator (
   assign query_go = !window_query_valid && pool_valid[query_next] && !pool_ready[query_next] && !pool_offered[query_next];
   assign window_answer_ready = awake && window_query_valid;
   assign window_take = window_answer_valid && window_answer_ready;
-  assign query_pending = {1'b0, query_reads_pending} + {4'd0, reply_same_query};
+  assign query_pending = {1'b0, query_reads_pending} + {5'd0, reply_same_query};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -458,7 +461,7 @@ module command_translator (
 
   // REPLY SLOT ARBITRATION
   logic       slot_free;
-  logic [2:0] read_head_index;
+  logic [3:0] read_head_index;
   logic       write_response_go;
   logic       write_response_reply;
   logic       read_completion_go;
@@ -483,7 +486,7 @@ module command_translator (
   end
 
   assign slot_free = !reply_valid && !flushing && !parked_valid && !pool_load;
-  assign read_head_index = read_head[2:0];
+  assign read_head_index = read_head[3:0];
 
   assign write_response_reply = !flight_purged[flight_head];
   assign write_response_go = response_valid && response_write && flight_count != 4'd0 && !flushing && (!write_response_reply || (slot_free && reply_turn == 2'd0));
@@ -503,7 +506,7 @@ module command_translator (
   assign bad_go = command_head_valid && !command_entry_dead[command_index] && command_entry_bad[command_index] && slot_free && reply_turn == 2'd3;
 
   // READ DATA FRAMES
-  logic [2:0] data_index;
+  logic [3:0] data_index;
   logic       data_entry_valid;
   logic       frame_hidden;
   logic       word_take;
@@ -529,7 +532,7 @@ module command_translator (
   logic        data_changing;
   logic        data_present;
 
-  assign data_index = read_data_pointer[2:0];
+  assign data_index = read_data_pointer[3:0];
   assign data_entry_valid = data_present && !flushing && data_settled;
   assign frame_hidden = delivered_words == 7'd0 ? data_purged : frame_discard;
   assign word_last = delivered_words == data_last_word;
@@ -573,11 +576,11 @@ module command_translator (
   // frame itself still starts only with its first word on read_valid. Once
   // the encapsulator has claimed the frame, the entry behind it is shown
   // before its first word is taken, so a short frame is followed at once.
-  logic [3:0] next_pointer;
-  logic [2:0] next_index;
+  logic [4:0] next_pointer;
+  logic [3:0] next_index;
 
-  assign next_pointer = ((delivered_words == 7'd0) && !read_claimed) ? read_data_pointer : read_data_pointer + 4'd1;
-  assign next_index = next_pointer[2:0];
+  assign next_pointer = ((delivered_words == 7'd0) && !read_claimed) ? read_data_pointer : read_data_pointer + 5'd1;
+  assign next_index = next_pointer[3:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -781,7 +784,7 @@ module command_translator (
         if (purge_marking && pool_hit[i] && !pool_fresh[i] && pool_valid[i] && !pool_offered[i])
           pool_valid[i] <= 1'b0;
       end
-      if (window_take && !window_answer_stale && window_room > {3'd0, query_pending} && !pool_offered[query_entry])
+      if (window_take && !window_answer_stale && window_room > {2'd0, query_pending} && !pool_offered[query_entry])
         pool_ready[query_entry] <= 1'b1;
       if (pool_load)
         pool_ready[pool_load_index] <= 1'b0;
@@ -823,6 +826,29 @@ module command_translator (
       pool_entered <= pool_enter;
     end
     pool_entered_connection <= reply_connection;
+  end
+
+  // The unsent reads are counted the same way, and a read issued at the last
+  // edge, which has just left the command queue, is added apart.
+  logic [4:0] read_owed_next;
+
+  always_comb begin
+    read_owed_next = 5'd0;
+    for (int i = 0; i < 16; i++) begin
+      if (unsent[i] && read_entry_connection[i] == owed_connection_next)
+        read_owed_next = read_owed_next + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_owed <= 5'd0;
+      read_pushed <= 1'b0;
+    end else begin
+      read_owed <= read_owed_next;
+      read_pushed <= read_push;
+    end
+    read_pushed_connection <= command_entry_connection[command_index];
   end
 
   // RESERVATION STATE
@@ -1097,11 +1123,11 @@ module command_translator (
 
   // READ QUEUE
   logic read_retire;
-  logic [2:0] read_done_index;
+  logic [3:0] read_done_index;
 
   assign read_push = request_load && !choose_write;
   assign read_retire = retire_go || (flush_go && flush_read);
-  assign read_tail_index = read_tail[2:0];
+  assign read_tail_index = read_tail[3:0];
 
   // Loads are at least two cycles apart, so a room flag a cycle old has
   // seen every push before the next load.
@@ -1109,19 +1135,19 @@ module command_translator (
     if (reset)
       read_room <= 1'b0;
     else
-      read_room <= read_tail - read_head != 4'd8;
+      read_room <= read_tail - read_head != 5'd16;
   end
-  assign read_done_index = read_done_pointer[2:0];
+  assign read_done_index = read_done_pointer[3:0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_head <= 4'd0;
-      read_data_pointer <= 4'd0;
-      read_done_pointer <= 4'd0;
-      read_tail <= 4'd0;
-      read_entry_valid <= 8'd0;
-      read_entry_purged <= 8'd0;
-      read_entry_error <= 8'd0;
+      read_head <= 5'd0;
+      read_data_pointer <= 5'd0;
+      read_done_pointer <= 5'd0;
+      read_tail <= 5'd0;
+      read_entry_valid <= 16'd0;
+      read_entry_purged <= 16'd0;
+      read_entry_error <= 16'd0;
       read_credit <= BUFFER_WORDS;
       debit_valid <= 1'b0;
       debit_words <= 7'd0;
@@ -1134,7 +1160,7 @@ module command_translator (
       abort_first <= 1'b0;
       flushing <= 1'b0;
     end else begin
-      for (int i = 0; i < 8; i++) begin
+      for (int i = 0; i < 16; i++) begin
         if (purge_marking && read_hit[i] && !read_fresh[i] && read_entry_valid[i])
           read_entry_purged[i] <= 1'b1;
       end
@@ -1146,23 +1172,23 @@ module command_translator (
         read_entry_connection[read_tail_index] <= command_entry_connection[command_index];
         read_entry_tag[read_tail_index] <= command_entry_tag[command_index];
         read_entry_words[read_tail_index] <= command_entry_words[command_index];
-        read_tail <= read_tail + 4'd1;
+        read_tail <= read_tail + 5'd1;
       end
 
       if (read_completion_go) begin
         read_entry_error[read_done_index] <= response_error;
-        read_done_pointer <= read_done_pointer + 4'd1;
+        read_done_pointer <= read_done_pointer + 5'd1;
       end
 
       if (read_retire) begin
         read_entry_valid[read_head_index] <= 1'b0;
-        read_head <= read_head + 4'd1;
+        read_head <= read_head + 5'd1;
       end
       if (flush_go && flush_read) begin
         if (read_data_pointer == read_head)
-          read_data_pointer <= read_data_pointer + 4'd1;
+          read_data_pointer <= read_data_pointer + 5'd1;
         if (read_done_pointer == read_head)
-          read_done_pointer <= read_done_pointer + 4'd1;
+          read_done_pointer <= read_done_pointer + 5'd1;
       end
 
       if (word_take) begin
@@ -1170,7 +1196,7 @@ module command_translator (
           frame_discard <= first_discard;
         if (word_last) begin
           delivered_words <= 7'd0;
-          read_data_pointer <= read_data_pointer + 4'd1;
+          read_data_pointer <= read_data_pointer + 5'd1;
         end else begin
           delivered_words <= delivered_words + 7'd1;
         end
@@ -1212,7 +1238,7 @@ module command_translator (
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      purge_hits[i] = (command_entry_valid[i] && (command_hit[i] || command_fresh[i])) || (table_state[i] != ENTRY_FREE && (table_hit[i] || table_fresh[i])) || (read_entry_valid[i] && (read_hit[i] || read_fresh[i]))
+      purge_hits[i] = (command_entry_valid[i] && (command_hit[i] || command_fresh[i])) || (table_state[i] != ENTRY_FREE && (table_hit[i] || table_fresh[i])) 
                       || (flight_valid[i] && (flight_hit[i] || flight_fresh[i])) || (pool_valid[i] && (pool_hit[i] || pool_fresh[i]));
     end
   end
@@ -1228,8 +1254,8 @@ module command_translator (
       command_fresh <= 8'd0;
       table_hit <= 8'd0;
       table_fresh <= 8'd0;
-      read_hit <= 8'd0;
-      read_fresh <= 8'd0;
+      read_hit <= 16'd0;
+      read_fresh <= 16'd0;
       flight_hit <= 8'd0;
       flight_fresh <= 8'd0;
       pool_hit <= 8'd0;
@@ -1240,18 +1266,27 @@ module command_translator (
         command_fresh[i] <= command_push && command_tail == 3'(i);
         table_hit[i] <= table_connection[i] == purge_target_copy;
         table_fresh[i] <= reserve_take && evaluated_grant && reserve_kind == KIND_WRITE && evaluated_entry == 3'(i);
-        read_hit[i] <= read_entry_connection[i] == purge_target_copy;
-        read_fresh[i] <= read_push && read_tail_index == 3'(i);
         flight_hit[i] <= flight_connection[i] == purge_target_copy;
         flight_fresh[i] <= flight_push && flight_tail == 3'(i);
         pool_hit[i] <= pool_connection[i] == purge_target_copy;
         pool_fresh[i] <= pool_enter && pool_free_index == 3'(i);
       end
+      for (int i = 0; i < 16; i++) begin
+        read_hit[i] <= read_entry_connection[i] == purge_target_copy;
+        read_fresh[i] <= read_push && read_tail_index == 4'(i);
+      end
       other_hit <= (reservation_active && reservation_connection == purge_target) || reserve_take || (poison_valid && poison_connection == purge_target) || poison_go || commit_take || (reply_valid && reply_connection == purge_target) || (parked_valid && parked_connection == purge_target) || reply_load;
     end
   end
 
-  assign purge_match = |purge_hits || other_hit;
+  logic [15:0] purge_read_hits;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++)
+      purge_read_hits[i] = read_entry_valid[i] && (read_hit[i] || read_fresh[i]);
+  end
+
+  assign purge_match = |purge_hits || |purge_read_hits || other_hit;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1291,7 +1326,7 @@ module command_translator (
       assert (committed_count <= 4'd8);
       assert (flight_count <= 4'd8);
       assert (!(request_load && choose_write) || table_state[committed_index] == ENTRY_COMMITTED);
-      assert (read_tail - read_head <= 4'd8);
+      assert (read_tail - read_head <= 5'd16);
       assert (read_credit <= BUFFER_WORDS);
       assert ({1'b0, payload_used_words} + {2'b00, held_words} <= {1'b0, BUFFER_WORDS});
       assert (!(commit_take && release_take));

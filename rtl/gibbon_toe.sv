@@ -574,7 +574,7 @@ module gibbon_toe #(
   logic         window_answer_ready;
   logic [7:0]   window_room;
   logic         window_answer_stale;
-  logic [3:0]   reply_reads_pending;
+  logic [4:0]   reply_reads_pending;
 
   command_translator u_command_translator (
     .clk                   (clk_command),

@@ -57,7 +57,7 @@ module transmit_encapsulator #(
   input  logic         window_answer_ready,
   output logic [7:0]   window_room,
   output logic         window_answer_stale,
-  input  logic [3:0]   reply_reads_pending,
+  input  logic [4:0]   reply_reads_pending,
 
   // RETRANSMIT MANAGER
   output logic [7:0]   check_connection,
@@ -420,7 +420,7 @@ module transmit_encapsulator #(
   assign window_limit = (frame_receive_word[103:96] == 8'd0) ? 8'd1 : frame_receive_word[103:96];
 
   always_ff @(posedge clk) begin
-    outstanding <= port_word[23:0] - frame_receive_word[47:24] + {20'd0, reply_reads_pending};
+    outstanding <= port_word[23:0] - frame_receive_word[47:24] + {19'd0, reply_reads_pending};
     window_open <= outstanding < {16'd0, window_limit};
   end
 
