@@ -639,7 +639,7 @@ FIGURE lines. The run ``both_directions`` holds both mixes to both bounds, and
 ``workload``, which keeps the phase for the activity for power, holds the
 first mix to the receive bound alone. With the 16-entry read queue,
 ``both_directions`` measured send shares of 99.9% and 99.7% (Verilator, commit
-@COMMIT@).
+0f0c049).
 
 Resets and mode changes
 -----------------------
