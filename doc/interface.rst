@@ -329,6 +329,22 @@ A command while its host waits for its window
    rules, Acceptance). The host replays it on its own timer, and the command
    queue stays free for the other connections.
 
+REPLYs while their hosts wait for their windows
+   A REPLY that does not fit its connection's window waits in the wait pool
+   (the specification, Sequence rules, Sending), and the REPLYs, reads and
+   bad-command REPLYs of other connections go on. A waiting REPLY is sent
+   once a window query finds room for it, so it leaves some time after the
+   acknowledge or window update that opened the room (106 ns in the
+   testbench's case, Verilator), and REPLYs of one connection need not leave
+   in the order of their commands. With eight REPLYs waiting, a ninth that does not fit waits in
+   the reply register, and every REPLY behind it waits too.
+
+A read whose window shrank
+   A read that its CMD_READ's window check took is issued and sent even when
+   a later host frame has shrunk the window, because its room was taken with
+   the command. It waits in the command queue only for read_buffer and for
+   the reads ahead of it.
+
 A replay and a new frame on one connection
    A new frame waits while its connection is in replay, and goes after the
    last replayed frame, so frames leave in sequence order.
