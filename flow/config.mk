@@ -38,10 +38,12 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 # Cells need about a third of the room beside the macros, so the target density only sets how tightly
 # logic gathers at the macro channels and the pins. At 0.55 the placer's estimate of routing demand
-# stays below its target everywhere. Timing-driven placement weights the nets of late paths, since a
+# stays below its target everywhere, but the state logic in the channel of the state SRAMs and east of
+# them gathered near the pair's top, and their wires across the transmit SRAM on M6 took one track
+# more than its pin edge gives. At 0.52 they spread. Timing-driven placement weights the nets of late paths, since a
 # 970 ps clock leaves repair little to work with, and routability-driven placement keeps cells out of
 # the bank channels, whose wires to the bank pins are the most crowded spot of the die.
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.52
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Both directions are named, so that every port that switches gets its own buffer, as sign-off asks.
