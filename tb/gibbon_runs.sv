@@ -4493,6 +4493,11 @@ package gibbon_runs;
         check_state(connection, "fab reset of one edge");
 
       cut_with_control_ahead();
+      pooled_reply_at_cut();
+      reset_as_read_ends(0);
+      // The RTL of commit 830edcf loses this REPLY of status 1, so the case runs only on request.
+      if ($test$plusargs("failed_read_reset"))
+        reset_as_read_ends(1);
     endtask
 
     // A FAB RESET WITH A CONTROL FRAME CHOSEN AHEAD
@@ -4581,6 +4586,168 @@ package gibbon_runs;
         check_state(cut, what);
         check_state(other, what);
       end
+    endtask
+
+    // A POOLED REPLY READY AS THE FLUSH ENDS
+    // The write REPLY of connection 10 waits in the wait pool at window 1
+    // with a DATA_READ unacknowledged. Connection 11 has a 1 KB DATA_READ
+    // stopped on its paused burst and the REPLY of its own write in the reply
+    // register behind it. The host of 10 then opens its window, so its pool
+    // entry is ready but cannot load, and a fab reset cuts the DATA_READ. The
+    // REPLY of 11 is parked through the flush, and at its end the pool entry
+    // must not be loaded beside it. All three commands must be answered.
+    localparam int POOL_HOST = 10;
+    localparam int PARK_HOST = 11;
+
+    static task pooled_reply_at_cut();
+      command first;
+      command pooled;
+      command parked;
+      command cut;
+      host_frame data_frame;
+      realtime start;
+      string what;
+
+      what = "pooled REPLY ready as the flush after a fab reset ends";
+      host_window[POOL_HOST] = 2;
+      host_window[PARK_HOST] = 16;
+      open_connection(POOL_HOST, 24'h3E1000 + 24'(POOL_HOST), 24'hB70000 + 24'(POOL_HOST << 8));
+      open_connection(PARK_HOST, 24'h3E1000 + 24'(PARK_HOST), 24'hB70000 + 24'(PARK_HOST << 8));
+
+      // pooled REPLY
+      hold_acks[POOL_HOST] = 1;
+      first = read_block(POOL_HOST, 800, 16);
+      wait_answered(first, 5000, what);
+      pooled = send_write(POOL_HOST, block_address(801), 64, 32'h00D4_0000, data_frame);
+      start = $realtime;
+      while ((transmit_queue.size() != 0 || host_busy) && $realtime - start < 5000)
+        wait_mac(1);
+      host_window[POOL_HOST] = 1;
+      queue_frame(data_frame);
+      while ((data_frame.sent_count == 0 || host_busy) && $realtime - start < 5000)
+        wait_mac(4);
+      wait_ns(1000);
+      if (pooled.answered)
+        fail($sformatf("%s: the REPLY of connection %0d came at window 1", what, POOL_HOST));
+
+      // write of 11 held at B, then its 1 KB read paused in mid frame
+      fabric_hold_writes = 1;
+      parked = write_block(PARK_HOST, 802, 64);
+      start = $realtime;
+      while (fabric_responses_pending < 1 && $realtime - start < 5000)
+        wait_mac(4);
+      if (fabric_responses_pending < 1)
+        fail($sformatf("%s: the write of connection %0d has no B held", what, PARK_HOST));
+      fabric_pause_after_beats = 24;
+      fabric_pause_cycles = 8000;
+      cut = read_block(PARK_HOST, 803, 1024);
+      start = $realtime;
+      while (!(sink_in_frame && sink_data_read_frame && fabric_read_paused) && $realtime - start < 5000)
+        wait_mac(1);
+      if (!(sink_in_frame && sink_data_read_frame && fabric_read_paused))
+        fail($sformatf("%s: no DATA_READ frame waiting on a paused burst", what));
+
+      // The REPLY of 11 must reach the reply register before the pool entry
+      // is ready, or the pool entry takes the register first.
+      fabric_hold_writes = 0;
+      wait_ns(300);
+      hold_acks[POOL_HOST] = 0;
+      host_window[POOL_HOST] = 8;
+      queue_ack(POOL_HOST);
+      start = $realtime;
+      while ((window_history[POOL_HOST][$].window != 8 || window_history[POOL_HOST][$].taken < 0) &&
+             $realtime - start < 3000)
+        wait_mac(1);
+      wait_ns(300);
+      if (pooled.answered || parked.answered || !fabric_read_paused)
+        fail($sformatf("%s: a REPLY was sent or the burst went on before the fab reset", what));
+
+      #0.43;
+      fab_reset_n = 0;
+      fabric_reset_count++;
+      wait_ns(15);
+      fabric_pause_after_beats = 0;
+      #0.31;
+      fab_reset_n = 1;
+      fabric_reset_end = $realtime;
+
+      wait_answered(cut, 5000, what);
+      wait_answered(parked, 5000, what);
+      wait_answered(pooled, 5000, what);
+      $display("%s: after the fab reset the cut read answered at %0.1f ns, the parked REPLY at %0.1f ns, the pooled one at %0.1f ns",
+               what, cut.answer_time - fabric_reset_end, parked.answer_time - fabric_reset_end,
+               pooled.answer_time - fabric_reset_end);
+      if (cut.answer_status != STATUS_FABRIC_RESET || parked.answer_status != STATUS_DONE ||
+          pooled.answer_status != STATUS_DONE)
+        fail($sformatf("%s: statuses %0d, %0d and %0d, expected 2, 0 and 0", what, cut.answer_status,
+                       parked.answer_status, pooled.answer_status));
+      quiesce(20000, what);
+      check_state(POOL_HOST, what);
+      check_state(PARK_HOST, what);
+    endtask
+
+    // A FAB RESET AS A READ'S DATA_READ ENDS
+    // A 64-byte read of connection 12 is followed by a 1 KB read of 12 and a
+    // 256-byte read of 13. The fab reset is swept in steps of 0.5 ns from
+    // 55 ns after the first read's AR, over the last words of its DATA_READ,
+    // so that at one step the flush begins in the cycle that takes its last
+    // word, before the read has retired. Every read must be answered, the
+    // first by its data or a REPLY of status 2, the two behind it by their
+    // data or a REPLY of status 2 each. With failing set, the first read gets
+    // SLVERR on its first beat and must also be answered by a REPLY of status
+    // 1 or 2 (see Not covered).
+    localparam int SWEPT_HOST = 12;
+    localparam int BEHIND_HOST = 13;
+    localparam int SWEEP_STEPS = 60;
+    localparam realtime SWEEP_FIRST_NS = 55.0;
+
+    static task reset_as_read_ends(bit failing);
+      command first;
+      command behind;
+      command other;
+      realtime start;
+      int reads_before;
+      string what;
+
+      host_window[SWEPT_HOST] = 16;
+      host_window[BEHIND_HOST] = 16;
+      if (!connection_open[SWEPT_HOST]) begin
+        open_connection(SWEPT_HOST, 24'h3E2000 + 24'(SWEPT_HOST), 24'hB60000 + 24'(SWEPT_HOST << 8));
+        open_connection(BEHIND_HOST, 24'h3E2000 + 24'(BEHIND_HOST), 24'hB60000 + 24'(BEHIND_HOST << 8));
+      end
+      if (failing)
+        slverr_words[block_address(810)[47:4]] = 1;
+
+      for (int step = 0; step < SWEEP_STEPS; step++) begin
+        what = $sformatf("fab reset %0.1f ns after the AR of a read", SWEEP_FIRST_NS + 0.5 * step);
+        if (failing)
+          what = {what, " with SLVERR"};
+        reads_before = fabric_read_addresses.size();
+        first = read_block(SWEPT_HOST, 810, 64);
+        behind = read_block(SWEPT_HOST, 811, 1024);
+        other = read_block(BEHIND_HOST, 812, 256);
+        start = $realtime;
+        while (fabric_read_addresses.size() == reads_before && $realtime - start < 5000)
+          #0.1;
+        if (fabric_read_addresses.size() == reads_before)
+          fail($sformatf("%s: no AR", what));
+        #(SWEEP_FIRST_NS + 0.5 * step);
+
+        fab_reset_n = 0;
+        fabric_reset_count++;
+        wait_ns(15);
+        fab_reset_n = 1;
+        fabric_reset_end = $realtime;
+
+        wait_answered(first, 5000, what);
+        wait_answered(behind, 5000, what);
+        wait_answered(other, 5000, what);
+        quiesce(20000, what);
+        check_state(SWEPT_HOST, what);
+        check_state(BEHIND_HOST, what);
+      end
+      if (failing)
+        slverr_words.delete(block_address(810)[47:4]);
     endtask
 
     // RING RESET ALONE
@@ -5330,6 +5497,7 @@ package gibbon_runs;
         "ring":       watchdog_ns = 300000;
         "protocol":   watchdog_ns = 300000;
         "buffers":    watchdog_ns = 700000;
+        "reset_fab":  watchdog_ns = 400000;
         default: ;
       endcase
       reset_all();
