@@ -240,3 +240,13 @@ what went unchecked.
      - 0 DRC markers, 0 router markers
      - 77,708 placed
      - 12,961
+   * - `023 <023_reply_pool_and_read_queue.rst>`_
+     - bf6a003
+     - a REPLY waiting for its window moved to an 8-entry wait pool, reads issued on their command's room, read queue of 16, send share with both directions on a second mix; new layout at placement density 0.52; make signoff with the record from a clean checkout (SIGNOFF PASS, 11 of 11 steps)
+     - +30.7 flow, +41.4 sign-off
+     - 0
+     - +15.92 sign-off
+     - 0 at the first route and after repair
+     - 0 DRC markers, 0 router markers
+     - 79,530 placed
+     - 13,393
