@@ -4495,9 +4495,7 @@ package gibbon_runs;
       cut_with_control_ahead();
       pooled_reply_at_cut();
       reset_as_read_ends(0);
-      // The RTL of commit 830edcf loses this REPLY of status 1, so the case runs only on request.
-      if ($test$plusargs("failed_read_reset"))
-        reset_as_read_ends(1);
+      reset_as_read_ends(1);
     endtask
 
     // A FAB RESET WITH A CONTROL FRAME CHOSEN AHEAD
@@ -4695,7 +4693,7 @@ package gibbon_runs;
     // first by its data or a REPLY of status 2, the two behind it by their
     // data or a REPLY of status 2 each. With failing set, the first read gets
     // SLVERR on its first beat and must also be answered by a REPLY of status
-    // 1 or 2 (see Not covered).
+    // 1 or 2.
     localparam int SWEPT_HOST = 12;
     localparam int BEHIND_HOST = 13;
     localparam int SWEEP_STEPS = 60;
