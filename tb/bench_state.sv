@@ -70,6 +70,10 @@ package bench_state;
   int          fabric_zero_strobe_beats;
   logic [47:0] fabric_write_addresses[$];
   logic [47:0] fabric_read_addresses[$];
+  int          fabric_reads_done;      // bursts whose last R beat was taken
+  realtime     fabric_read_done_time;  // fab_clk edge of that handshake
+  logic [47:0] fabric_read_done_address;
+  logic [1:0]  fabric_read_done_response;
 
   // RING
   logic [15:0] ring_send_queue[$];
@@ -172,6 +176,10 @@ package bench_state;
     fabric_zero_strobe_beats = 0;
     fabric_write_addresses.delete();
     fabric_read_addresses.delete();
+    fabric_reads_done = 0;
+    fabric_read_done_time = 0;
+    fabric_read_done_address = 0;
+    fabric_read_done_response = 0;
     ring_send_queue.delete();
     ring_received.delete();
     ring_expecting = 0;

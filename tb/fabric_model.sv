@@ -292,6 +292,10 @@ module fabric_model (
         if (reads[0].beats == MAXIMUM_PAYLOAD / 16)
           long_read_beats_delivered++;
         if (read_beat == reads[0].beats) begin
+          fabric_read_done_time = $realtime;
+          fabric_read_done_address = reads[0].address;
+          fabric_read_done_response = axi_rresp;
+          fabric_reads_done++;
           if (reads[0].address == fabric_slow_address)
             fabric_slow_done = 1;
           void'(reads.pop_front());

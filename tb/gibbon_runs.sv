@@ -4496,6 +4496,7 @@ package gibbon_runs;
       pooled_reply_at_cut();
       reset_as_read_ends(0);
       reset_as_read_ends(1);
+      reset_after_failed_beat();
     endtask
 
     // A FAB RESET WITH A CONTROL FRAME CHOSEN AHEAD
@@ -4746,6 +4747,127 @@ package gibbon_runs;
       end
       if (failing)
         slverr_words.delete(block_address(810)[47:4]);
+    endtask
+
+    // A FAB RESET AFTER THE SLVERR BEAT OF A READ
+    // One 16-byte read of connection 14 at a time, whose only beat the fabric
+    // returns with SLVERR. The fab reset falls 0 to 63 core cycles after that
+    // beat's R handshake as the fabric model saw it, is held 100 ns, and the
+    // host acknowledges 5 us after the release. Each read must be answered by
+    // exactly one REPLY, of status 1 or 2.
+    localparam int FAILED_BEAT_HOST = 14;
+    localparam int FAILED_BEAT_BLOCK = 820;
+    localparam int FAILED_BEAT_OFFSETS = 64;
+
+    // The reset falls this far past the offset's core cycle. With the
+    // handshake on a fab_clk edge it then stays at least 5 ps clear of every
+    // fab_clk edge, at the fall and at the release, for all 64 offsets.
+    localparam realtime FAILED_BEAT_LEAD_NS = 0.07;
+
+    static function int frames_with_tag(int connection, byte unsigned opcode, logic [15:0] tag);
+      bit [31:0] key;
+      int count;
+      count = 0;
+      if (first_copy.first(key))
+        do
+          if (int'(key[31:24]) == connection && first_copy[key].opcode() == opcode &&
+              first_copy[key].tag() == tag)
+            count++;
+        while (first_copy.next(key));
+      return count;
+    endfunction
+
+    static function string offset_list(int offsets[$]);
+      string text;
+      text = "";
+      foreach (offsets[index])
+        text = {text, (index == 0) ? "" : " ", $sformatf("%0d", offsets[index])};
+      return (offsets.size() == 0) ? "none" : text;
+    endfunction
+
+    static task reset_after_failed_beat();
+      command orders[FAILED_BEAT_OFFSETS];
+      int fabric_status[$];
+      int reset_status[$];
+      int unanswered[$];
+      int cut_offsets[$];
+      realtime start;
+      realtime handshake;
+      int done_before;
+      int aborted_before;
+      int whole;
+      string what;
+
+      host_window[FAILED_BEAT_HOST] = 32;
+      open_connection(FAILED_BEAT_HOST, 24'h3E3000 + 24'(FAILED_BEAT_HOST), 24'hB50000 + 24'(FAILED_BEAT_HOST << 8));
+      slverr_words[block_address(FAILED_BEAT_BLOCK)[47:4]] = 1;
+      whole = 0;
+
+      for (int offset = 0; offset < FAILED_BEAT_OFFSETS; offset++) begin
+        what = $sformatf("fab reset %0d core cycles after the R handshake of a read with SLVERR", offset);
+        hold_acks[FAILED_BEAT_HOST] = 1;
+        aborted_before = aborted_frames;
+        done_before = fabric_reads_done;
+        orders[offset] = read_block(FAILED_BEAT_HOST, FAILED_BEAT_BLOCK, 16);
+
+        // R handshake of the failing beat
+        start = $realtime;
+        while (fabric_reads_done == done_before && $realtime - start < 5000) begin
+          @(fab_edge);
+          #0.01;
+        end
+        if (fabric_reads_done != done_before + 1 ||
+            fabric_read_done_address != block_address(FAILED_BEAT_BLOCK) || fabric_read_done_response != 2'b10) begin
+          fail($sformatf("%s: %0d bursts ended at the fabric, the last %012h with RRESP %0d, expected one at %012h with SLVERR",
+                         what, fabric_reads_done - done_before, fabric_read_done_address,
+                         fabric_read_done_response, block_address(FAILED_BEAT_BLOCK)));
+          break;
+        end
+        handshake = fabric_read_done_time;
+
+        #(handshake + offset * core_period_ns + FAILED_BEAT_LEAD_NS - $realtime);
+        fab_reset_n = 0;
+        fabric_reset_count++;
+        wait_ns(100);
+        fab_reset_n = 1;
+        fabric_reset_end = $realtime;
+
+        wait_ns(5000);
+        hold_acks[FAILED_BEAT_HOST] = 0;
+        queue_ack(FAILED_BEAT_HOST);
+        wait_answered(orders[offset], 5000, what);
+
+        // Forget a read left unanswered, so that every later offset is
+        // judged on its own read in a run with +keep_going.
+        if (!orders[offset].answered) begin
+          unanswered.push_back(offset);
+          outstanding.delete(command_key(FAILED_BEAT_HOST, orders[offset].tag));
+        end else if (orders[offset].answer_status == STATUS_FABRIC_ERROR)
+          fabric_status.push_back(offset);
+        else if (orders[offset].answer_status == STATUS_FABRIC_RESET)
+          reset_status.push_back(offset);
+        else
+          fail($sformatf("%s: connection %0d tag %04h answered with status %0d, expected 1 or 2", what,
+                         FAILED_BEAT_HOST, orders[offset].tag, orders[offset].answer_status));
+        if (aborted_frames != aborted_before)
+          cut_offsets.push_back(offset);
+        else if (frames_with_tag(FAILED_BEAT_HOST, DATA_READ, orders[offset].tag) == 1)
+          whole++;
+        quiesce(20000, what);
+        check_state(FAILED_BEAT_HOST, what);
+      end
+
+      // No second REPLY for any of the reads, also none that came late
+      wait_ns(2000);
+      foreach (orders[offset])
+        if (orders[offset] != null && frames_with_tag(FAILED_BEAT_HOST, REPLY, orders[offset].tag) > 1)
+          fail($sformatf("fab reset %0d core cycles after the R handshake of a read with SLVERR: connection %0d tag %04h answered by %0d REPLY frames",
+                         offset, FAILED_BEAT_HOST, orders[offset].tag,
+                         frames_with_tag(FAILED_BEAT_HOST, REPLY, orders[offset].tag)));
+      $display("fab reset 0 to %0d core cycles after the R handshake of a read with SLVERR: status 1 at %0d offsets, status 2 at %0d (%s), unanswered at %0d (%s); DATA_READ whole at %0d, cut at %0d (%s)",
+               FAILED_BEAT_OFFSETS - 1, fabric_status.size(), reset_status.size(), offset_list(reset_status),
+               unanswered.size(), offset_list(unanswered), whole, cut_offsets.size(), offset_list(cut_offsets));
+      slverr_words.delete(block_address(FAILED_BEAT_BLOCK)[47:4]);
     endtask
 
     // RING RESET ALONE
@@ -5495,7 +5617,7 @@ package gibbon_runs;
         "ring":       watchdog_ns = 300000;
         "protocol":   watchdog_ns = 300000;
         "buffers":    watchdog_ns = 700000;
-        "reset_fab":  watchdog_ns = 400000;
+        "reset_fab":  watchdog_ns = 1000000;
         default: ;
       endcase
       reset_all();
