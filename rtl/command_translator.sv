@@ -210,6 +210,8 @@ module command_translator (
   logic [15:0] parked_tag;
   logic [7:0]  parked_status;
   logic        parked_drop;
+  logic        cut_owed;              // the cut read's REPLY is built first in the flush
+  logic        cut_replied;           // the entry at read_data_pointer has had that REPLY
 
   // WAIT POOL
   // A REPLY that does not fit its window leaves the reply register for an entry
@@ -412,7 +414,7 @@ module command_translator (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      unsent[i] = {1'b0, 4'(4'(i) - read_data_pointer[3:0])} < read_tail - read_data_pointer;
+      unsent[i] = {1'b0, 4'(4'(i) - read_data_pointer[3:0])} < read_tail - read_data_pointer && !(cut_replied && 4'(i) == read_data_pointer[3:0]);
       reply_same[i] = unsent[i] && read_entry_connection[i] == reply_connection;
     end
 
@@ -616,9 +618,16 @@ module command_translator (
   // FLUSH AFTER A FABRIC RESET
   // Reads are walked in queue order, then the writes that had their AW in
   // issue order, then the table by entry for data still waiting for AW.
+  // A cut DATA_READ gives its sequence back, so its read is answered before
+  // the walk starts, ahead of any delivered read of the same connection.
   logic any_in_flight;
   logic flush_read;
   logic flush_read_reply;
+  logic read_delivered;
+  logic read_completed;
+  logic [7:0] flush_status;
+  logic cut_go;
+  logic cut_load;
   logic flush_flight;
   logic flush_write;
   logic flush_write_hit;
@@ -626,14 +635,22 @@ module command_translator (
   logic flush_go;
 
   assign any_in_flight = read_head != read_tail || flight_count != 4'd0 || committed_count != 4'd0;
-  assign flush_read = flushing && !abort_pending && read_head != read_tail;
+  assign flush_read = flushing && !abort_pending && !cut_owed && read_head != read_tail;
   assign flush_flight = flushing && !abort_pending && read_head == read_tail && flight_count != 4'd0;
   assign flush_write = flushing && !abort_pending && read_head == read_tail && flight_count == 4'd0 && committed_count != 4'd0;
   assign flush_write_hit = table_state[flush_index] == ENTRY_COMMITTED;
 
-  // A read whose data was all delivered ends without a reply
-  assign flush_read_reply = !read_entry_purged[read_head_index] && read_head == read_data_pointer;
+  // A delivered read still owes its error REPLY, or one of status 2 when its
+  // completion was lost to the reset. One delivered and completed without
+  // error ends without a reply.
+  assign read_delivered = read_head != read_data_pointer;
+  assign read_completed = read_head != read_done_pointer;
+  assign flush_read_reply = !read_entry_purged[read_head_index] && (read_delivered ? !read_completed || read_entry_error[read_head_index] : !cut_replied);
   assign flush_reply = flush_read ? flush_read_reply : flush_flight ? !flight_purged[flight_head] : flush_write_hit && !table_purged[flush_index];
+  assign flush_status = flush_read && read_delivered && read_completed ? STATUS_FABRIC_ERROR : STATUS_FABRIC_RESET;
+
+  assign cut_go = cut_owed && !reply_valid;
+  assign cut_load = cut_go && !read_entry_purged[data_index];
 
   // The walk waits for a free reply slot at every entry, replied or not
   assign flush_go = (flush_read || flush_flight || flush_write) && !reply_valid;
@@ -653,7 +670,7 @@ module command_translator (
   assign reply_park = abort_take && !read_discard && reply_valid && reply_connection == read_connection;
   assign reply_unpark = !reply_valid && parked_valid && !flushing;
   assign reply_return = reply_valid && reply_pooled && (reply_refused || reply_park);
-  assign reply_load = !reply_valid && ((flush_go && flush_reply) || reply_unpark || pool_load || slot_used_write || slot_used_retire || slot_used_poison || bad_go);
+  assign reply_load = !reply_valid && (cut_load || (flush_go && flush_reply) || reply_unpark || pool_load || slot_used_write || slot_used_retire || slot_used_poison || bad_go);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -671,9 +688,14 @@ module command_translator (
       reply_connection <= pool_connection[pool_load_index];
       reply_tag <= pool_tag[pool_load_index];
       reply_status <= {6'd0, pool_status[pool_load_index]};
+    end else if (cut_load) begin
+      reply_valid <= 1'b1;
+      reply_connection <= read_entry_connection[data_index];
+      reply_tag <= read_entry_tag[data_index];
+      reply_status <= STATUS_FABRIC_RESET;
     end else if (flush_go && flush_reply) begin
       reply_valid <= 1'b1;
-      reply_status <= STATUS_FABRIC_RESET;
+      reply_status <= flush_status;
       if (flush_read) begin
         reply_connection <= read_entry_connection[read_head_index];
         reply_tag <= read_entry_tag[read_head_index];
@@ -724,6 +746,23 @@ module command_translator (
     end else if (reply_load) begin
       reply_pooled <= pool_load;
       reply_entry <= pool_load_index;
+    end
+  end
+
+  // CUT READ
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cut_owed <= 1'b0;
+      cut_replied <= 1'b0;
+    end else begin
+      if (abort_take && !read_discard && !read_entry_purged[data_index])
+        cut_owed <= 1'b1;
+      if (cut_go) begin
+        cut_owed <= 1'b0;
+        cut_replied <= 1'b1;
+      end
+      if (flush_go && flush_read && !read_delivered)
+        cut_replied <= 1'b0;
     end
   end
 
