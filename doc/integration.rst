@@ -488,9 +488,10 @@ rst_core_n alone
    commands before software reopens the connections.
 
 rst_fab_n alone
-   Commands in flight are completed with a REPLY of status 2. A DATA_READ
-   frame that is cut ends with ``mac_tx_error``. A DATA_WRITE frame that
-   arrives before those replies have all been sent finds no room.
+   Commands in flight are completed with a REPLY of status 2, and a read
+   whose DATA_READ was sent in full still gets the REPLY that it owes. A
+   DATA_READ frame that is cut ends with ``mac_tx_error``. A DATA_WRITE frame
+   that arrives before those replies have all been sent finds no room.
 
 rst_ring_n alone
    The ring access in flight is lost. Register contents are kept.

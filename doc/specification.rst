@@ -673,11 +673,16 @@ Core reset alone
    only after that time.
 
 Fab reset alone
-   Commands in flight are completed with a REPLY of status 2. A DATA_READ
-   frame that is cut ends with ``mac_tx_error``, and the REPLY of status 2 of
-   its read takes its sequence number. A REPLY of the same connection that was
-   already waiting when the frame was cut is held back and sent after the
-   replies of status 2. Only commands accepted before the core half of the
+   Commands in flight are completed with a REPLY of status 2. A read whose
+   DATA_READ has been sent in full is not in flight, but its REPLY may still be
+   owed: it gets status 1 when its completion with a beat not OKAY had been
+   taken before the reset, and status 2 when the reset lost its completion. A
+   read delivered with every beat OKAY gets none. Every command owed a REPLY
+   therefore gets exactly one. A DATA_READ frame that is cut ends with
+   ``mac_tx_error``, and the REPLY of status 2 of its read takes its sequence
+   number, so that REPLY is built before any other of the flush. A REPLY of
+   the same connection that was already waiting when the frame was cut is
+   held back and sent after the replies of the flush. Only commands accepted before the core half of the
    fabric crossings went into reset are answered with status 2, and a
    DATA_WRITE frame that arrives before those replies have all been sent finds
    no room. A write whose data has not committed is not in flight. Its
