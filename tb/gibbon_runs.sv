@@ -4760,7 +4760,7 @@ package gibbon_runs;
     localparam int FAILED_BEAT_OFFSETS = 64;
 
     // The reset falls this far past the offset's core cycle. With the
-    // handshake on a fab_clk edge it then stays at least 5 ps clear of every
+    // handshake on a fab_clk edge it then stays at least 6 ps clear of every
     // fab_clk edge, at the fall and at the release, for all 64 offsets.
     localparam realtime FAILED_BEAT_LEAD_NS = 0.07;
 
