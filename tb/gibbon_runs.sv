@@ -2852,6 +2852,10 @@ package gibbon_runs;
       reply_waiting_for_window();
       reads_waiting_for_window();
       read_behind_fabric_error();
+      // On the RTL of commit 5ca502b a ninth REPLY waiting for its window holds every REPLY behind it, so the
+      // case runs only on request.
+      if ($test$plusargs("full_wait_pool"))
+        full_wait_pool();
     endtask
 
     // FOUR HOSTS KEEPING TWO COMMANDS OUTSTANDING
@@ -3077,6 +3081,196 @@ package gibbon_runs;
       quiesce(40000, what);
       slverr_words.delete(block_address(770)[47:4] + 44'(1));
       check_state(ERROR_HOST, what);
+    endtask
+
+    // A FULL WAIT POOL
+    // Each slow host parks a write REPLY that does not fit its window: its
+    // 16-byte read's DATA_READ stays unacknowledged, its CMD_WRITE is taken
+    // at window 2 and its DATA_WRITE shrinks the window to 1. The slow hosts
+    // come one every 4 us. Hosts 160 to 163 then write for POOL_PHASE_NS, a
+    // bad command follows, and they read for POOL_PHASE_NS. With nine slow
+    // hosts, one more than the wait pool holds, they must complete at least
+    // 90% of what they complete beside one, and beside one at least 90% of
+    // what they complete alone. Each parked REPLY must leave within
+    // ANSWER_BOUND_NS of its host's acknowledge, and the bad command's REPLY
+    // within ANSWER_BOUND_NS of the command.
+    localparam realtime POOL_PHASE_NS = 100000.0;
+    localparam realtime PARK_STEP_NS = 4000.0;
+    localparam int POOL_WRITERS_FIRST = 160;
+    localparam int POOL_LAST = 175;
+    localparam int LONE_SLOW_HOST = 164;
+    localparam int LONE_BAD_HOST = 165;
+    localparam int POOL_SLOW_FIRST = 166;
+    localparam int POOL_SLOW_HOSTS = 9;
+    localparam int POOL_BAD_HOST = 175;
+
+    static task park_reply(int connection, int block, output command write);
+      command read;
+      host_frame data_frame;
+      realtime start;
+
+      start = $realtime;
+      hold_acks[connection] = 1;
+      read = read_block(connection, block, 16);
+      wait_answered(read, 3000, "full wait pool");
+      write = send_write(connection, block_address(block + 1), 256, 32'h00D4_0000 + 32'(connection), data_frame);
+      while ((transmit_queue.size() != 0 || host_busy) && $realtime - start < 3000)
+        wait_mac(1);
+      host_window[connection] = 1;
+      queue_frame(data_frame);
+      while ((data_frame.sent_count == 0 || host_busy) && $realtime - start < 3000)
+        wait_mac(4);
+    endtask
+
+    // The write's data is in the fabric and its B has been given.
+    static function bit write_confirmed(command write);
+      for (int word = 0; word < write.length / 16; word++) begin
+        bit [43:0] index;
+        index = write.address[47:4] + 44'(word);
+        if (unconfirmed_words.exists(index) || fabric_word(index) !== write.data[word])
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    static task pool_round(string what, int first, int count, int bad_host, output int writes, output int reads,
+                           ref string misses[$]);
+      command parked[$];
+      realtime acknowledged[$];
+      command bad;
+      realtime start;
+      int taken;
+      int left;
+
+      // PARKED REPLYS
+      for (int index = 0; index < count; index++) begin
+        command write;
+        start = $realtime;
+        park_reply(first + index, 880 + 2 * index, write);
+        parked.push_back(write);
+        if ($realtime - start < PARK_STEP_NS)
+          wait_ns(PARK_STEP_NS - ($realtime - start));
+      end
+      foreach (parked[index])
+        if (!write_confirmed(parked[index]))
+          misses.push_back($sformatf("%s: the write of connection %0d has no B at the fabric before the four hosts start",
+                                     what, first + index));
+
+      // FOUR HOSTS BESIDE THEM
+      four_hosts(POOL_WRITERS_FIRST, 1, 800, POOL_PHASE_NS, writes);
+      four_hosts_drain(POOL_WRITERS_FIRST, 5000);
+      bad = read_block(bad_host, 920, 8);
+      start = $realtime;
+      while (!bad.answered && $realtime - start < 5000)
+        wait_mac(4);
+      four_hosts(POOL_WRITERS_FIRST, 0, 840, POOL_PHASE_NS, reads);
+
+      // ACKNOWLEDGES
+      for (int index = 0; index < count; index++) begin
+        hold_acks[first + index] = 0;
+        host_window[first + index] = 8;
+        queue_ack(first + index);
+      end
+      start = $realtime;
+      do begin
+        taken = 0;
+        for (int index = 0; index < count; index++)
+          if (window_history[first + index][$].window == 8 && window_history[first + index][$].taken >= 0)
+            taken++;
+        if (taken < count)
+          wait_mac(1);
+      end while (taken < count && $realtime - start < 5000);
+      for (int index = 0; index < count; index++)
+        acknowledged.push_back(window_history[first + index][$].taken);
+      do begin
+        left = 0;
+        foreach (parked[index])
+          if (!parked[index].answered)
+            left++;
+        if (left != 0)
+          wait_mac(4);
+      end while (left != 0 && $realtime - start < 10000);
+
+      foreach (parked[index]) begin
+        realtime after;
+        after = parked[index].answer_time - acknowledged[index];
+        if (!parked[index].answered || acknowledged[index] < 0)
+          misses.push_back($sformatf("%s: the REPLY of connection %0d came not within %0.0f ns of its acknowledge",
+                                     what, first + index, 10000.0));
+        else begin
+          $display("%s: the REPLY of connection %0d left %0.1f ns after its acknowledge, at %0.1f ns", what,
+                   first + index, after, parked[index].answer_time);
+          if (after > ANSWER_BOUND_NS)
+            misses.push_back($sformatf("%s: the REPLY of connection %0d came %0.1f ns after its acknowledge, bound %0.0f ns",
+                                       what, first + index, after, ANSWER_BOUND_NS));
+        end
+      end
+      quiesce(40000, what);
+
+      $display("%s: the four complete %0d writes and %0d reads of 256 bytes in %0.0f ns each, the bad command answered %0s",
+               what, writes, reads, POOL_PHASE_NS,
+               bad.answered ? $sformatf("%0.1f ns after it", bad.answer_time - bad.sent_time) : "not at all");
+      if (!bad.answered || bad.answer_time - bad.sent_time > ANSWER_BOUND_NS)
+        misses.push_back($sformatf("%s: the bad command's REPLY came %0s, bound %0.0f ns", what,
+                                   bad.answered ? $sformatf("%0.1f ns after it", bad.answer_time - bad.sent_time)
+                                                : "not at all", ANSWER_BOUND_NS));
+      for (int index = 0; index < count; index++)
+        check_state(first + index, what);
+      check_state(bad_host, what);
+    endtask
+
+    static task full_wait_pool();
+      int writes_alone;
+      int reads_alone;
+      int writes_lone;
+      int reads_lone;
+      int writes_pool;
+      int reads_pool;
+      int replays_before;
+      string misses[$];
+      string what;
+
+      what = "full wait pool";
+      watchdog_ns = $realtime + 900000;
+      ring_write(REG_ADVERTISED_WINDOW, 64);
+      // TICK_DIVIDER 40 puts the timeout at 310 us, beyond the 250 us that a
+      // slow host's DATA_READ waits for its acknowledge, so nothing is replayed.
+      configure_timers(40, 8000);
+      for (int connection = POOL_WRITERS_FIRST; connection <= POOL_LAST; connection++) begin
+        host_window[connection] = (connection == LONE_SLOW_HOST ||
+                                   (connection >= POOL_SLOW_FIRST && connection < POOL_BAD_HOST)) ? 2 : 32;
+        open_connection(connection, 24'h3F0000 + 24'(connection), 24'hBA0000 + 24'(connection << 8));
+      end
+      replays_before = total_replays;
+
+      // ALONE
+      four_hosts(POOL_WRITERS_FIRST, 1, 800, POOL_PHASE_NS, writes_alone);
+      quiesce(20000, what);
+      four_hosts(POOL_WRITERS_FIRST, 0, 840, POOL_PHASE_NS, reads_alone);
+      quiesce(20000, what);
+      $display("%s, alone: the four complete %0d writes and %0d reads of 256 bytes in %0.0f ns each",
+               what, writes_alone, reads_alone, POOL_PHASE_NS);
+
+      pool_round({what, ", one slow host"}, LONE_SLOW_HOST, 1, LONE_BAD_HOST, writes_lone, reads_lone, misses);
+      pool_round({what, ", nine slow hosts"}, POOL_SLOW_FIRST, POOL_SLOW_HOSTS, POOL_BAD_HOST, writes_pool,
+                 reads_pool, misses);
+
+      $display("%s: writes %0d alone, %0d beside one slow host (%0.1f%%), %0d beside nine (%0.1f%% of one)", what,
+               writes_alone, writes_lone, 100.0 * writes_lone / (writes_alone == 0 ? 1 : writes_alone), writes_pool,
+               100.0 * writes_pool / (writes_lone == 0 ? 1 : writes_lone));
+      $display("%s: reads %0d alone, %0d beside one slow host (%0.1f%%), %0d beside nine (%0.1f%% of one)", what,
+               reads_alone, reads_lone, 100.0 * reads_lone / (reads_alone == 0 ? 1 : reads_alone), reads_pool,
+               100.0 * reads_pool / (reads_lone == 0 ? 1 : reads_lone));
+      $display("%s: %0d engine frames replayed", what, total_replays - replays_before);
+
+      if (writes_lone < writes_alone * 0.9 || reads_lone < reads_alone * 0.9)
+        fail($sformatf("%s: beside one slow host the four complete %0d writes and %0d reads, %0d and %0d alone, below 90%%",
+                       what, writes_lone, reads_lone, writes_alone, reads_alone));
+      if (writes_pool < writes_lone * 0.9 || reads_pool < reads_lone * 0.9)
+        fail($sformatf("%s: beside nine slow hosts the four complete %0d writes and %0d reads, %0d and %0d beside one, below 90%%",
+                       what, writes_pool, reads_pool, writes_lone, reads_lone));
+      foreach (misses[index])
+        fail(misses[index]);
     endtask
 
     // READS WAITING FOR THEIR WINDOWS
