@@ -250,3 +250,13 @@ what went unchecked.
      - 0 DRC markers, 0 router markers
      - 79,530 placed
      - 13,393
+   * - `024 <024_fab_reset_reply_and_full_pool.rst>`_
+     - bbb687c
+     - a read with SLVERR whose REPLY was lost to a fab reset now answered by the flush, the cut read's REPLY built first; the full wait pool not mended, its case outside the sign-off's runs; new layout; make signoff with the record from a clean checkout (SIGNOFF PASS, 11 of 11 steps)
+     - +41.0 flow, +41.7 sign-off
+     - 0
+     - +16.0 flow, +15.92 sign-off
+     - 0 at the first route and after repair
+     - 0 DRC markers, 0 router markers
+     - 79,967 placed
+     - 13,352
